@@ -1,0 +1,83 @@
+{
+  "top": "shp_sensor",
+  "files": [
+    "rtl/shp_sync.sv",
+    "rtl/shp_reset_sync.sv",
+    "rtl/shp_clock_gate.sv",
+    "rtl/shp_sram_2p.sv",
+    "rtl/shp_sram_1p.sv",
+    "rtl/shp_input.sv",
+    "rtl/shp_sorter.sv",
+    "rtl/shp_overlap.sv",
+    "rtl/shp_pairer.sv",
+    "rtl/shp_pair_fifo.sv",
+    "rtl/shp_sensor_cfg.sv",
+    "rtl/shp_sensor.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_fe",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "turbot_shp_tb",
+    "files": [
+      "rtl/shp_link.sv",
+      "rtl/shp_epoch.sv",
+      "rtl/shp_merge.sv",
+      "rtl/shp_outbuf.sv",
+      "rtl/shp_ring.sv",
+      "rtl/shp_ring_bridge.sv",
+      "rtl/shp_watchdog.sv",
+      "rtl/shp_reset_ctrl.sv",
+      "rtl/shp_counters.sv",
+      "rtl/turbot_shp.sv",
+      "tb/turbot_shp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_sensor0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/shp_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/shp_sensor/config.tcl",
+    "sdc": [
+      "sdc/shp_sensor_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_n_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

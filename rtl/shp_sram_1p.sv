@@ -1,0 +1,35 @@
+// ----------------------------------------------------------------------
+// shp_sram_1p.sv   Single-port 1024x32 SRAM wrapper
+// ----------------------------------------------------------------------
+
+module shp_sram_1p (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [9:0]  addr,
+    input  logic [31:0] write_data,
+    output logic [31:0] read_data
+);
+
+    // One access per cycle: a read when write is low, else a write.
+    RM_IHPSG13_1P_1024x32_c2_bm_bist u_ram (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (enable & write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (addr),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (10'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+endmodule
