@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci_checks.sh   Checks run at every landing
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS="${JOBS:-8}"
+export TMPDIR=/tmp
+passed=0
+failed=0
+failures=()
+start_all=$(date +%s)
+
+step() {
+    local name="$1"
+    shift
+    local start=$(date +%s)
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($(( $(date +%s) - start )) s)"
+    fi
+}
+
+# Model
+step "model unit tests"        python3 -m unittest discover -s tests/model -t .
+step "cases up to date"        bash -c 'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q tests/cases build/ci_cases'
+
+# Bench through the sign-off command
+step "bench shp_sensor"        make -s bench-shp_sensor JOBS="$JOBS"
+step "bench turbot_shp"        make -s bench-turbot_shp JOBS="$JOBS"
+
+# Partition through global placement
+step "place shp_sensor"        make -s place-shp_sensor
+step "floorplan shp_sensor"    make -s check-floorplan
+step "early shp_sensor"        make -s early-shp_sensor
+step "early turbot_shp"        make -s early-turbot_shp
+
+echo "CI time: $(( $(date +%s) - start_all )) s"
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
