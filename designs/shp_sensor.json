@@ -55,7 +55,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single",
+      "+test=stop_fe2",
+      "+test=resets",
+      "+test=epoch",
+      "+test=backpressure",
+      "+test=skew",
+      "+test=overlap",
+      "+test=overflow"
     ],
     "instance": "dut.u_sensor0"
   },

@@ -40,7 +40,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=single", "+test=stop_fe2", "+test=resets", "+test=epoch", "+test=backpressure", "+test=skew", "+test=overlap", "+test=overflow"]
   },
   "spec": "doc/specification.rst",
   "model": "model/shp_model.py",
