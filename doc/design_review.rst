@@ -1,0 +1,204 @@
+========================
+Turbot-SHP design review
+========================
+
+The architecture of Turbot-SHP was reviewed before design work by reviewers who had only the
+requirements and the architecture. They worked concrete cases through it, recomputed its budgets
+and reported the faults that they could show, each with its failing case. The architecture was
+then fixed. A second review of the fixed design found five more cases, of which three are fixed
+and two remain known limits of this version.
+
+Bench runs are named as they stand in the testbench (``+test=NAME``), and flow runs by their
+command or script. No run listed here has been made on this version yet, because the testbench
+and the flow scripts are still being written. Every status is therefore planned.
+
+
+1. First review
+===============
+
+The faults of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - With T = 10, an n cluster at t = 1000 and its partner p at 1008, and both sorters reading
+       192 units behind, the n cluster reached the compare a cycle or two before the p cluster
+       entered the window, and the pair was lost. Partners 4 or more units later were lost or
+       depended on the clock phase, and three p clusters in one unit also missed.
+     - The p sorter reads 160 units behind and the n sorter 192. An n cluster enters the compare
+       only when every p cluster up to t_n + T has been admitted.
+     - ``+test=single``, with partners at dt = +T and -T and bursts of p clusters in one unit,
+       against the model
+     - planned
+   * - R2
+     - high
+     - Registered ready, send and capture made a four-cycle loop in which a two-entry skid moved
+       two records, so one sensor alone reached 0.5 pairs per cycle. Keeping ready high instead
+       lost two pairs whenever the merge stalled.
+     - Credit flow. The 8-entry link buffer covers the 5-cycle credit loop (Turbot-SHP
+       specification, section 9.1).
+     - ``+test=single``: ``n_per_kcycle`` and ``pairs_per_kcycle`` both 990 or more
+     - planned
+   * - R3
+     - high
+     - With ``up_ready`` low, or after 20 cycles of emission stalls, the read position R lagged. A
+       cluster of time R + 256 was written into bucket R[7:0] beside unread clusters, read 256
+       units early, compared against the wrong window and issued below a watermark already
+       sent, and nothing was counted.
+     - A cluster is written only if R <= t < R + 256. Otherwise it is dropped and counted as late
+       or overrun.
+     - ``+test=backpressure``: ``up_ready`` held low in mid-traffic, issued pairs are the model's
+       in its order, and the counters account for the rest
+     - planned
+   * - R4
+     - high
+     - With one sensor's data 320 units behind another's, the leading sensor had to hold 40 pairs
+       with room for 18, and a 64-unit watermark interval alone needed 20. Its pairer stalled and
+       its sorters overran at 80% load.
+     - Skew bound of 64 units, a watermark after every 16 units without a pair, and 44 cycles of
+       storage (FIFO 16, link 8, n sorter slack 64 units) against the 33 cycles needed
+       (specification, section 9.4).
+     - ``+test=skew``: one sensor's data offset by 64 units at full aggregate rate, no drop,
+       order kept
+     - planned
+   * - R5
+     - medium
+     - n cluster k matched entry 5 while the admission for n cluster k + 1 shifted the window at
+       the same edge, so the emitted pair carried the strip, charge and time difference of the
+       former entry 4. With two matches, a partner could be pushed out before its emission.
+     - The match stage captures the matched entries, and no admission overwrites an entry whose
+       match is pending.
+     - ``+test=workload``, at full rate with one and with two matches per n cluster
+     - planned
+   * - R6
+     - high
+     - In the stop test, with T = 4 and Q = 10 written through the ring, the clock-loss reset
+       returned T and Q to their defaults. The next strobe came before a frame could rewrite
+       them, and sensor 2 paired with wrong parameters.
+     - PARAM and the counters are reset by the pin reset only. Soft and clock-loss resets clear
+       the data path and keep the configuration.
+     - ``+test=stop_fe2``, with non-default T and Q written before the stop
+     - planned
+   * - R7
+     - high
+     - A soft reset with the clock running left the sensor active and silent for up to 51.8 us,
+       stalling the merge. A restarted sensor that rejoined early stalled the others, and one that
+       rejoined late broke the order. Records left in its skid were issued after the restart
+       under the new epoch.
+     - Any reset request drops the sensor from the merge at once and clears its link buffer, head
+       and epoch state. At a group opening an unnumbered sensor joins with an implied watermark at
+       (E, 0) and leaves if its pulse does not come.
+     - ``+test=softreset``, ``+test=stop_fe2``, ``+test=epoch`` (restarted sensor's strobe late
+       within the skew bound), ``+test=resets``
+     - planned
+   * - R8
+     - medium
+     - The watchdog and reset-control flops sit on scan chains, so shifted values reached a
+       partition's reset nets and cleared its chains in mid-shift. After scan the domains could
+       leave reset from an undefined state.
+     - Soft and clock-loss requests are forced off by ``test_mode`` ahead of every reset
+       synchronizer. A pin reset is required after scan.
+     - Scan shift simulation through every chain, with patterns that toggle the request flops
+     - planned, script not written yet
+   * - R9
+     - medium
+     - At the slow corner ``A_DIN`` needed about 1.0 ns of hold and ``B_ADDR`` 0.9 ns, against
+       about 0.42 ns of clock-to-Q and wire. With equal clocks that left -0.63 ns on about 620
+       pins.
+     - Each SRAM clock pin is scheduled 0.5 ns ahead of its registers, which also adds 0.5 ns to
+       the DOUT budget. Delay cells meet the rest and are counted in the cell estimates.
+     - ``signoff run --only timing`` at both levels, slow and fast corners, and the hold slack on
+       SRAM pins in the placed-design report
+     - planned
+   * - R10
+     - medium
+     - ``VDD!`` reaches only 39 to 47 um from the SRAM pin edge, so a Metal5 strap pitch over
+       about 40 um could miss it. The top had no Metal5 over its SRAMs, and the stock global
+       connections matched none of ``VDD!``, ``VDDARRAY!`` and ``VSS!``.
+     - One macro grid on all 14 SRAMs, with straps of both nets inside the ``VDD!`` band and over
+       the array, and global connections for all three pins.
+     - CI's global placement of ``shp_sensor`` with its unconnected-supply check, and the power
+       grid and macro checks of ``make signoff`` at both levels
+     - planned
+   * - R11
+     - medium
+     - A partition output flop launched at 0.15 ns. With the top's tree balanced at the slow
+       corner only, 0.35 ns of skew and 0.2 ns of OCV at the fast corner left -0.41 ns at the link
+       flop, on about 600 signals that neither level's sign-off times.
+     - The partition publishes its ``clk_core`` latency per corner, the top's tree is balanced at
+       slow and fast, and the link flops lie within 0.15 ns of the partition's port flops at fast.
+     - Flat timing script ``flow/scripts/flat_timing.tcl``, hold at the fast corner in both modes
+     - planned, script not written yet
+
+
+2. Second review
+================
+
+The cases of the second review are listed in the following table. S1 and S2 are not fixed in
+this version. Their drops are counted, reproduced by the reference model and listed in the
+specification's known limits (section 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - medium
+     - A fifth cluster with one time stamp on one side, or a cluster more than 256 units ahead of
+       a lagging read position, is dropped, and its pairs are lost.
+     - Open. The 1,024-entry SRAM fixes 256 buckets of four slots, because a shorter lap would
+       fall below the n sorter's delay of 192 units plus its slack. The drops are counted in
+       P_FULL, N_FULL, P_OVERRUN and N_OVERRUN.
+     - ``+test=overflow``, ``+test=backpressure``, counts against the model
+     - planned
+   * - S2
+     - medium
+     - More than ``WINDOW_DEPTH`` p clusters lie within T of one n cluster. The oldest entries
+       still in range are pushed out and their pairs are lost.
+     - Open. The depth is bounded by area (8 to 24, set after synthesis), and sustained flow
+       needs at most 10 entries at T = 15, so only bursts exceed it. The loss is counted in
+       WINDOW_OVERFLOW.
+     - ``+test=overflow``, counts against the model
+     - planned
+   * - S3
+     - high
+     - After a gap of about one epoch in the p stream an old entry was still valid. Its 14-bit
+       time difference to an n cluster one epoch later fell within T, and it formed a false pair.
+     - Fixed. An entry expires when ext_t_p + T < ext_t_n, on n clusters and watermarks, and the
+       compare uses the 16-bit extended times, which carry epoch bits.
+     - ``+test=epoch``
+     - planned
+   * - S4
+     - high
+     - A sensor out of reset whose strobe did not come joined at a group opening with an implied
+       watermark at (E, 0) and held every other sensor's pairs of epoch E for the 256-cycle group
+       window, far beyond the 44 cycles of storage behind their pairers, and they overran.
+     - Fixed. The group window is 32 cycles, above the 22 cycles of strobe skew and crossing
+       spread and below the 60 cycles before any pair of the new epoch can reach the merge.
+     - ``+test=epoch``, ``+test=stop_fe2``
+     - planned
+   * - S5
+     - medium
+     - A soft reset reached the asynchronous reset of the fe data path at any point of the
+       ``clk_fe`` cycle, so SRAM control inputs could change inside the setup and hold window of
+       an access in progress and leave a sorter write or an overlap-table write half done.
+     - Fixed. The fe data-path reset is the pin reset combined with the request synchronized by
+       ``shp_sync``, so a soft or clock-loss reset asserts synchronously to ``clk_fe``.
+     - ``+test=softreset``, ``+test=resets`` (soft reset in each cycle of a transfer, including a
+       table write)
+     - planned

@@ -1,0 +1,700 @@
+========================
+Turbot-SHP specification
+========================
+
+Turbot-SHP pairs the p-side and n-side strip clusters of four double-sided sensors and sends
+the pairs, merged in time order, to the uplink framer of the tracker concentrator chip. It sits
+between the link receivers and the framer and is built in IHP SG13G2 with the kit's standard
+cells and SRAMs. Each sensor has its own clock domain, which can stop, restart and be reset
+without disturbing the other three.
+
+The ports, protocols, registers and record formats are given in the Turbot-SHP interface
+specification.
+
+
+1. Design
+=========
+
+The block has two levels. The sensor partition ``shp_sensor`` is hardened once and placed four
+times (``u_sensor0`` to ``u_sensor3``). The top level ``turbot_shp`` holds the four partitions,
+the time merge, the output buffer, the register ring, the counters, the clock-loss watchdogs and
+the reset control. The planned sizes are given in the following table.
+
+=========================  =========  ================  ================================  ======================
+Level                      Instances  Cells (estimate)  SRAMs                             Clocks
+=========================  =========  ================  ================================  ======================
+``shp_sensor``             4          17,000 each       two 2P 1024x32, one 1P 1024x32    ``clk_fe``, ``clk_core``
+``turbot_shp`` own logic   1          11,000            two 2P 1024x32                    ``clk_core``, ``clk_ring``
+Total                                 79,000            14
+=========================  =========  ================  ================================  ======================
+
+The main characteristics are listed in the next table.
+
+=================================  ==========================================================
+Characteristic                     Value
+=================================  ==========================================================
+Sensors                            4, each on its own 100 MHz clock ``clk_fe0`` to ``clk_fe3``
+Cluster input per sensor           one p word and one n word per fe cycle, no back-pressure
+n clusters retired per partition   one per fe cycle while at most ``WINDOW_DEPTH`` p clusters
+                                   lie in range
+Pair output                        one 64-bit record per ``clk_core`` cycle
+Match window                       ``WINDOW_DEPTH`` = 16 p clusters (parameter, 8 to 24)
+Match parameters                   T = 0 to 15 time units, Q = 0 to 127 charge counts
+Sensor time skew accepted          64 units (200 ns)
+Output buffer                      1,024 records
+Clock-loss detection and release   lost after 8 core cycles without an edge, data path
+                                   released within 20 fe cycles of the clock's return
+=================================  ==========================================================
+
+1.1 Time base
+-------------
+
+Time is counted in units of 3.125 ns. An epoch is 16,384 units (51.2 us, 5,120 cycles of
+``clk_fe``), and the 14-bit time stamp of a cluster wraps once per epoch. The front end
+marks the start of each epoch with a one-cycle strobe on ``epoch``, every 5,120 of its own clock
+cycles.
+
+Each partition keeps a local time. At the ``clk_fe`` edge that samples the strobe, the local
+time becomes 0 and the local epoch count increments. At the k-th edge after it the local time is
+floor(16k/5), which advances 16 units every 5 cycles in steps of 3, 3, 3, 3 and 4. Inside the
+partition every time is extended to 16 bits with the two low bits of the local epoch count
+(ext = {epoch[1:0], time[13:0]}), and extended times are compared by their signed 16-bit
+difference.
+
+A cluster is tagged with the local extended time L of the edge that samples its word:
+s = signed14(t - L[13:0]) and ext_t = L + s, the extended time nearest L. A cluster sampled at
+the same edge as a strobe is tagged against the new epoch (L = 0).
+
+After a data-path reset the partition discards every cluster, without counting it, until it
+samples its first strobe. That strobe sets the local epoch to 0 and starts both sorters' read
+positions at extended time 0. A cluster whose ext_t is then below 0 belongs to the epoch before
+the first strobe and is dropped and counted as late.
+
+
+2. Sensor partition
+===================
+
+A partition receives both cluster streams of one sensor on ``clk_fe``, sorts each stream by
+time, pairs every n cluster with the p clusters that match it and sends the pairs to the top on
+``clk_core``. Its units are listed in the following table in data-flow order.
+
+======================  ===========================================================================  ==============
+Unit                    Function                                                                     Clock
+======================  ===========================================================================  ==============
+``shp_input``           registers both streams and the strobe, keeps the local time, tags each       ``clk_fe``
+                        cluster, discards clusters until the first strobe
+``shp_sorter`` (p, n)   bucket sort of one stream in a 2P SRAM, drop counters, markers (n only)      ``clk_fe``
+``shp_overlap``         overlap table in a 1P SRAM, one entry per n strip, read once per n cluster   ``clk_fe``
+``shp_pairer``          window of ``WINDOW_DEPTH`` p clusters, compare, match capture, emission      ``clk_fe``
+``shp_pair_fifo``       16 x 56-bit asynchronous FIFO for pairs and markers                          both
+``shp_sensor_cfg``      configuration port, crossing to ``clk_fe``, PARAM, STATUS, counters          both
+======================  ===========================================================================  ==============
+
+2.1 Sorters
+-----------
+
+Each sorter holds one lap of 256 time units in a two-port 1024x32 SRAM: 256 buckets of one unit
+with four slots each, at address {ext_t[7:0], slot[1:0]}. Port A writes and port B reads, one
+cluster each per cycle. The read position R is the oldest bucket that has not been read
+completely. A cluster is written only if R <= ext_t < R + 256 and its bucket holds fewer than
+four clusters. Otherwise it is dropped and counted in exactly one counter, as given in the next
+table.
+
+=============================  ============================
+Condition                      Counter (p sorter, n sorter)
+=============================  ============================
+ext_t < R                      P_LATE, N_LATE
+ext_t >= R + 256               P_OVERRUN, N_OVERRUN
+bucket already holds four      P_FULL, N_FULL
+=============================  ============================
+
+Bucket X becomes readable when the local time has passed it by the sorter's delay
+(L - X >= 160 for the p sorter, L - X >= 192 for the n sorter), and R never passes L minus the
+delay. Empty buckets are skipped with a 256-bit occupancy vector, and a sorter delivers one
+cluster per cycle whenever a readable bucket holds one. Slots are read in write order.
+
+The n sorter's stream also carries the markers for the merge. It inserts an epoch marker where R
+crosses into the next epoch, and a watermark with time R after every 16 units of R advance in
+which neither a pair nor a watermark was sent.
+
+2.2 Pairer
+----------
+
+The pairer keeps a window of the last ``WINDOW_DEPTH`` admitted p clusters and takes the n
+clusters in sorted order. Its result depends on the data alone, whatever the timing. Each n
+cluster goes through these steps:
+
+1. Admit. Every p cluster with ext_t_p <= ext_t_n + T is shifted into the window in order. An
+   entry shifted out that is still valid and still in range (ext_t_p + T >= ext_t_n) is counted
+   as a window overflow. The n cluster enters the compare only when the p stream has passed
+   ext_t_n + T, that is, when the next p cluster is later or the p sorter's R lies beyond it.
+2. Expire. Every entry with ext_t_p + T < ext_t_n becomes invalid. A watermark expires entries
+   in the same way, with its time W in place of t_n.
+3. Compare. The n cluster matches every valid entry with abs(ext_t_p - ext_t_n) <= T,
+   abs(q_p - q_n) <= Q, and the p centroid inside the range that the overlap entry of the n
+   strip gives, if that entry is enabled.
+4. Emit. Each match is a pair, across the epoch boundary too. The pairs of one n cluster leave
+   one per cycle, oldest entry first, and the next n cluster waits at the compare meanwhile. The
+   match stage captures the matched entries, so a later admission never changes a pending pair.
+
+T and Q are read from PARAM at the compare and change only between n clusters.
+
+The pipeline has five stages: sorter DOUT register, overlap SRAM address, overlap DOUT register,
+window compare with match register, and pair emission. Admission for an n cluster runs while it
+waits for its overlap entry, and the compare sees the finished window. The admission decision, a
+modulo time compare, selects the window shift in the same cycle. It is computed from registered
+values for the next p head, and the select is duplicated per byte lane to limit its fanout.
+
+2.3 Pair FIFO and link
+----------------------
+
+Pairs and markers cross to ``clk_core`` through a 16-entry asynchronous FIFO of 56-bit records
+with Gray pointers and two-flop synchronizers. When the FIFO is full the pairer stops and the
+sorters stop reading, and a stall longer than the sorters' slack ends in counted overrun drops.
+The FIFO's read side feeds the partition's output register, which sends one record per cycle to
+the top against credits. The top's link buffer holds ``LINK_DEPTH`` = 8 records, one per credit
+(section 9.1).
+
+
+3. Top level
+============
+
+The top takes the four partitions' record streams, merges their pairs in time order and sends
+them to the framer through the output buffer. Its units are listed in the following table.
+
+======================  ==========================================================================  ==============
+Unit                    Function                                                                    Clock
+======================  ==========================================================================  ==============
+``shp_link`` (x4)       8-entry receive buffer, one credit returned per record popped               ``clk_core``
+``shp_merge``           four-way time merge on the key (epoch, time, sensor)                        ``clk_core``
+``shp_epoch``           epoch numbering by groups of strobe pulses                                  ``clk_core``
+``shp_outbuf``          1,024 x 64-bit FIFO in two 2P SRAMs, read pipeline, 3-entry output skid     ``clk_core``
+``shp_ring``            serial register ring, frame decode and response                             ``clk_ring``
+``shp_ring_bridge``     request/acknowledge crossing to ``clk_core``, configuration master           both
+``shp_watchdog`` (x4)   clock-loss detection from the partition's ``alive`` toggle                  ``clk_core``
+``shp_reset_ctrl``      per-sensor data-path reset request                                          ``clk_core``
+``shp_counters``        PAIRS_ISSUED, OBUF_FULL, CLOCK_LOSS_N                                        ``clk_core``
+======================  ==========================================================================  ==============
+
+3.1 Merge
+---------
+
+The merge orders pairs by the key (epoch, time, sensor), with epochs compared modulo 128. For
+each active sensor it keeps a bound, the last key seen from that sensor: a pair, a watermark, an
+implied watermark at joining, or (e + 1, 0) after an epoch marker. The head pair with the
+smallest key is issued when it is below every other active sensor's head key or bound, and a
+sensor with an empty buffer blocks with its bound. At most one pair is issued per cycle. Markers
+are consumed in any cycle, including one with an issue, and take no output cycle.
+
+A sensor leaves the active set in the cycle its reset request is asserted, whatever the cause.
+Its link buffer, head, bound and epoch number are cleared in that cycle.
+
+3.2 Epoch numbering
+-------------------
+
+Each partition sends a one-cycle ``epoch_pulse`` on ``clk_core`` for every strobe that its data
+path accepts. A pulse that falls in no open group opens a group: the group number E increments
+(the first group after the pin reset is 0) and the group stays open for 32 core cycles. A sensor
+that is not numbered and whose pulse falls in the group takes the number E.
+
+When a group opens, each sensor that is out of reset and not numbered joins the merge with an
+implied watermark at (E, 0). If its pulse does not come within the 32 cycles it leaves again and
+tries at the next group. A numbered sensor's epoch number increments on each of its own epoch
+markers, and the output record carries it modulo 128. Strobes must lie within the skew bound of
+section 9.4, because a pulse outside every group opens a group of its own.
+
+3.3 Clock stop and restart
+--------------------------
+
+A sensor clock that stops and returns is handled in these steps:
+
+1. The watchdog synchronizes ``alive``, which toggles on every ``clk_fe`` edge. After 8 core
+   cycles without an edge it marks the sensor lost and counts one CLOCK_LOSS event.
+2. The reset control asserts the sensor's reset request. The merge drops the sensor at once, so
+   the other sensors' pairs continue unchanged. The link buffer and the core side of the
+   partition are cleared. The ``clk_fe`` side keeps its state while its clock is stopped.
+3. When the clock returns, the ``clk_fe`` side sees the request within three edges and is reset.
+   After 4 alive edges the watchdog marks the sensor present and the request is released. The
+   data path leaves reset within 20 fe cycles of the clock's return (section 9.6).
+4. The partition accepts clusters at once, discards them until its next strobe, and pairs from
+   that epoch, which ``shp_epoch`` numbers by its group. PARAM, the overlap table and the
+   counters are kept.
+
+
+4. Memories
+===========
+
+Every SRAM sits behind a wrapper (``shp_sram_2p``, ``shp_sram_1p``) that ties ``A_DLY`` and
+``B_DLY`` to 1, holds the BIST inputs inactive and sets the bit mask to all ones. The 14
+instances are listed in the following table.
+
+====================================================  ==================================  =====  ==================================
+Instance                                              Macro                               Count  Use
+====================================================  ==================================  =====  ==================================
+``u_sensorN/u_sort_p/u_ram``, ``u_sort_n/u_ram``      RM_IHPSG13_2P_1024x32_c2_bm_bist    8      bucket sort, port A write, B read
+``u_sensorN/u_overlap/u_ram``                         RM_IHPSG13_1P_1024x32_c2_bm_bist    4      overlap table
+``u_outbuf/u_ram_lo``, ``u_outbuf/u_ram_hi``          RM_IHPSG13_2P_1024x32_c2_bm_bist    2      output buffer, low and high word
+====================================================  ==================================  =====  ==================================
+
+A read is issued at one edge and its data are captured at the next edge by a flop placed along
+the SRAM's pin edge, with no logic between ``DOUT`` and that flop. The read data hold their last
+value when no read is issued. The slow-corner clock-to-DOUT is 7.42 to 7.57 ns for the two-port
+macro and 7.26 to 7.41 ns for the single-port macro, which leaves the budget derived in the next
+table (slow corner, ns).
+
+===========================================  ========  ========
+Term                                         2P        1P
+===========================================  ========  ========
+Clock period                                 10.00     10.00
+Setup uncertainty                            -0.30     -0.30
+Clock to DOUT, maximum, with 5% derate       -7.95     -7.78
+Capture flop setup with scan mux             -0.30     -0.30
+SRAM clock scheduled early                   +0.50     +0.50
+Left for wire and clock skew                 1.95      2.12
+===========================================  ========  ========
+
+The SRAM inputs need up to 1.0 ns of hold at the slow corner and 0.6 ns at the fast corner,
+against about 0.4 ns of flop clock-to-Q and wire. Each SRAM clock pin is therefore scheduled
+0.5 ns ahead of its registers. The hold still missing at the slow corner falls from about
+0.65 ns, on some 620 pins, to about 0.15 ns with uncertainty, which delay cells meet, and the
+DOUT budget gains the same 0.5 ns. The paths into the SRAM inputs lose 0.5 ns of their period.
+Clock skew is reported over the flip-flops, with the scheduled SRAM offset reported beside it.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``shp_clock_gate``, with ``SCE`` driven by
+``scan_en``. Synchronizers are ``shp_sync`` (two flops) and ``shp_reset_sync`` (asynchronous
+assertion, release on the domain's own clock, bypassed by ``test_mode``).
+
+
+5. Clocks and modes
+===================
+
+The clocks are listed in the following table. Every SDC clock has the name of its port.
+
+===========================  =======  ====================  ====================  ===============================  ==========================
+Clock                        Period   Source                Drives                Insertion (slow corner)          Skew
+===========================  =======  ====================  ====================  ===============================  ==========================
+``clk_core``                 10 ns    chip clock pad        top, FIFO read sides  5.1 ns from the block port       0.8 ns over the whole block
+``clk_fe0`` to ``clk_fe3``   10 ns    front-end board N     partition N           2.7 ns from the partition pin    0.5 ns per partition
+``clk_ring``                 40 ns    ring master           ring registers        none                             none
+===========================  =======  ====================  ====================  ===============================  ==========================
+
+All clocks are asynchronous to each other, and any ``clk_feN`` may stop and return at any time.
+Uncertainty is 0.3 ns for setup at 100 MHz, 1.0 ns at 25 MHz and 0.05 ns for hold. The mean
+insertion over the flip-flops must lie within 5% of its target.
+
+The partition publishes its internal ``clk_core`` latency at every corner. The top's tree
+delivers ``clk_core`` to each partition pin that much earlier than to its own flops, balanced at
+the slow and the fast corner, and the link flops lie within 0.15 ns of the partition's port
+flops at the fast corner, so the boundary hold is met in flat timing.
+
+Signals cross between clocks only at the points given in the next table.
+
+==================================  ======================  ======================================================
+Crossing                            Clocks                  Method
+==================================  ======================  ======================================================
+Pair FIFO                           ``clk_fe`` to core      Gray pointers, two-flop synchronizers
+Configuration access                core to ``clk_fe``      four-phase request/acknowledge, ``shp_sync`` both ways
+Epoch pulse                         ``clk_fe`` to core      toggle, ``shp_sync``, edge detect
+Data-path reset request             core to ``clk_fe``      ``shp_sync``
+Alive toggle                        ``clk_fe`` to core      ``shp_sync`` in the watchdog
+Ring access                         ``clk_ring`` to core    four-phase request/acknowledge, ``shp_sync`` both ways
+Pin reset release                   every domain            ``shp_reset_sync`` per domain
+==================================  ======================  ======================================================
+
+Gray pointers and request/acknowledge signals are constrained with ``set_max_delay`` of one
+destination period without clock latency, with a false path for hold. The data held stable by a
+handshake are constrained the same way.
+
+The block has two modes, given in the next table. ``func`` covers every set of stopped sensor
+clocks, because a stopped clock only removes paths.
+
+========  ==========================  ======================  ==================================
+Mode      Clocks                      ``scan_en``             ``test_mode``
+========  ==========================  ======================  ==================================
+func      every clock at its period   0                       0
+shift     every clock at 40 ns        1                       1
+========  ==========================  ======================  ==================================
+
+Scan chains never mix clock domains, so no lockup latch is needed. A pin reset is required after
+scan before functional use.
+
+
+6. Resets
+=========
+
+6.1 Sources
+-----------
+
+The block has one reset pin, ``rst_n``, active low and asynchronous. Each domain has its own
+``shp_reset_sync``, which asserts at once and releases on the domain's own clock, and each
+domain releases all of its flops on one edge through a buffered reset tree (rooted at mid-height
+in the corridor of each partition). A sensor's data path has two more sources, its soft-reset
+bit and clock loss. The next table gives what each source clears and what it keeps.
+
+===============  ==============================  ==========================================  ======================================
+Source           Asserted by                     Clears                                      Keeps
+===============  ==============================  ==========================================  ======================================
+Pin reset        ``rst_n`` low                   every flop in every domain                  SRAM contents (the overlap table is
+                                                                                             undefined until written)
+Soft reset N     CONTROL bit N                   sensor N data path on both clocks, the      PARAM, overlap table, counters,
+                                                 top's link N and the merge and epoch        ``alive`` toggle, configuration
+                                                 state of sensor N                           crossing, the other three sensors
+Clock loss N     watchdog N                      as soft reset N                             as soft reset N
+===============  ==============================  ==========================================  ======================================
+
+The data path on ``clk_fe`` comprises the input registers, local time, sorter positions and
+occupancy, window, match stage, FIFO write side and marker state. On ``clk_core`` it comprises
+the FIFO read side, the output register, the credit counter and the epoch pulse.
+
+The reset control holds every soft and clock-loss request for at least 16 core cycles. In
+``test_mode`` both are forced off ahead of the reset synchronizers, which leaves ``rst_n`` as
+the only reset of each domain.
+
+6.2 Reset of one domain alone
+-----------------------------
+
+A soft or clock-loss reset of one sensor runs in these steps:
+
+1. The reset control registers the request and drives ``sensor_rst_n`` low from a flop. In the
+   same cycle the merge drops the sensor, the link discards its buffer and stops returning
+   credits, and ``shp_epoch`` clears the sensor's numbering.
+2. The partition registers ``sensor_rst_n`` on ``clk_core`` and resets its core side.
+   ``pair_valid`` and ``epoch_pulse`` stay low, and the credit counter returns to 8.
+3. The request reaches the ``clk_fe`` side through ``shp_sync``, which resets the fe data path
+   synchronously to ``clk_fe``, so no SRAM access is cut in mid-cycle. With ``clk_fe`` stopped,
+   this step waits for the clock's return.
+4. At release the core side leaves reset first and the fe side about three fe cycles later. The
+   partition samples its south inputs at the first ``clk_fe`` edge after its release, discards
+   clusters until its first strobe and pairs from that epoch.
+
+The configuration crossing, PARAM, the counters and the ``alive`` toggle use the pin-reset
+synchronizers. The ring keeps access to the sensor's registers and table throughout. The
+other sensors, the merge's other inputs and the output buffer are not affected.
+
+The ``clk_core`` and ``clk_ring`` domains and each partition's pin-reset domains are reset only
+by ``rst_n``. After it, each domain leaves reset at the second edge of its own clock, and a
+domain whose clock does not run stays in reset. The watchdogs start in the lost state, and a
+sensor whose clock does not run after the pin reset is held in its data-path reset until 4
+alive edges have been seen. While the ring is in reset it ignores frames and drives
+``ring_out`` low. ``clk_core`` must run for the block to operate.
+
+6.3 Minimum lengths
+-------------------
+
+The minimum length of each reset is given in the next table and derived below it.
+
+=================  =================================================================
+Reset              Minimum length
+=================  =================================================================
+``rst_n``          100 ns low
+Soft reset         16 core cycles, enforced by the reset control
+Clock loss         from detection until 4 alive edges after the clock returns,
+                   and at least 16 core cycles
+=================  =================================================================
+
+The pin reset asserts all flops asynchronously. It needs no clock edge and clears all
+pipelines and handshakes at once, including those of a stopped clock. It must only outlast the
+buffered reset trees, which settle in a few nanoseconds. The 100 ns minimum carries a wide
+margin over that and spans at least two edges of every running clock, the slowest being
+``clk_ring`` with its 40 ns period.
+
+A soft reset must clear both sides of the partition and the FIFO crossing between them. The
+steps, counted in core cycles from the request flop, are given in the next table.
+
+==================================================================================  ======
+Step                                                                                Cycles
+==================================================================================  ======
+``sensor_rst_n`` flop in the top                                                    1
+``sensor_rst_n`` register in the partition                                          1
+``shp_sync`` on ``clk_fe``, with up to one cycle of phase                           3
+Cleared FIFO write pointer through the read side's synchronizer, with phase         3
+Total                                                                               8
+==================================================================================  ======
+
+The hold of 16 cycles leaves 8 cycles of margin. If ``clk_fe`` stops before the fe side has seen
+the request, the watchdog marks the sensor lost 11 core cycles after the last edge (8 cycles
+plus the synchronizer), and the loss request holds the reset until the clock returns.
+
+A clock-loss request is held until the clock has returned and shown 4 alive edges, which is at
+least 7 core cycles after the first returning edge. The fe side sees the request at its second
+or third edge after the return, and its cleared write pointer is back in the core domain three
+cycles later, before the core side is released (section 9.6).
+
+
+7. Floorplan
+============
+
+The die is a rectangle of 3,940 x 1,960 um (7.72 mm2, ratio 2.0). The four partitions stand in a
+row along the south edge and the top strip runs along the north edge, as given in the next
+table. These sizes are the first estimate and are derived again from the synthesized area
+before the outlines are frozen at RTL freeze.
+
+=======================  ===============  =================================================================
+Region                   Size (um)        Content
+=======================  ===============  =================================================================
+Die                      3,940 x 1,960    30 + 4 x 940 + 3 x 40 + 30 wide, 30 + 1,440 + 20 + 470 high
+Partition (x4)           940 x 1,440      three SRAM rows on the west, a 210 um logic corridor on the east
+Channels (x3)            40 wide          top-level buffers and power only
+West and east margins    30 wide
+South margin             30 high          port buffers for the south inputs
+Partition to top strip   20 high          top-level buffers and power only
+Top strip                3,940 x 470      logic band along its south side, output-buffer SRAMs above it
+=======================  ===============  =================================================================
+
+The partition outline follows from its macros. The 2P SRAM is 685.5 x 385.4 um and the 1P SRAM
+416.6 x 336.5 um. With halos of 20 um the SRAM column is 725.5 um wide, and with the 210 um
+corridor it fills 935.5 um of the 940 um width. The three SRAMs with their halos take 1,227 um
+of the 1,440 um height, and the remaining 213 um hold the logic bands. The rows of the
+partition, from south to north, are given in the next table.
+
+===================  ==============================================================  ===================
+Row                  Content                                                         SRAM orientation
+===================  ==============================================================  ===================
+Input band           south pins, input registers, local time
+p sorter             ``u_sort_p/u_ram``                                              mirrored, pins up
+p control band       p sorter control and occupancy vector
+n sorter             ``u_sort_n/u_ram``                                              mirrored, pins up
+Pairer band          window, compare, match stage, n sorter control
+Overlap              ``u_overlap/u_ram``, with the FIFO and configuration logic      pins down
+                     east of it
+North edge           ``clk_core`` side pins
+===================  ==============================================================  ===================
+
+The n sorter and the overlap SRAM face the pairer band with their pins. Vertical signals pass
+only through the corridor, because the SRAMs block Metal1 to Metal4 and Metal5 runs
+horizontally. The south pins carry the sensor inputs and ``clk_fe``, and the north pins carry
+the record link, the configuration port, ``clk_core``, the resets, ``alive``, ``epoch_pulse``
+and the scan ports.
+
+Utilization is the standard-cell area of the placed netlist before clock tree synthesis over the
+core area less the macros and their halos. About 0.56 mm2 of each partition remain for standard
+cells, and the starting utilization of 56% places about 0.32 mm2 of cells there.
+
+In the top strip the two output-buffer SRAMs stand side by side at the centre with their pins
+down to the logic band. The merge sits under them, each link above its partition's north pins,
+the ring registers at the west end and the output registers beside the SRAMs near the north
+pins. The strip's height is set by the SRAM with its halos (425 um) and its width by the
+partitions, which makes it much less dense than a partition. The uplink ports lie on the north
+edge, the ring and test ports on the west edge, and ``clk_core`` and ``rst_n`` on the north edge
+near the centre.
+
+
+8. Power grid
+=============
+
+Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power. The grid of each level is
+given in the next table.
+
+=============  ======================================================================================
+Level          Grid
+=============  ======================================================================================
+Partition      Metal1 rails, a macro grid on each SRAM and TopMetal1 straps as the supply pins,
+               with nothing above TopMetal1
+Top            Metal1 rails in its own rows and TopMetal1 and TopMetal2 straps. The TopMetal2 straps
+               cross the whole die east to west over the partitions' TopMetal1 straps and are the
+               block's supply pins, fed by the chip grid at their east and west ends
+=============  ======================================================================================
+
+The SRAM supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are vertical Metal4 stripes. ``VSS!``
+and ``VDDARRAY!`` run over the array, but ``VDD!`` reaches only 47.0 um (2P) or 38.8 um (1P)
+from the pin edge. Each macro grid therefore has Metal5 straps of both nets inside that band and
+further straps over the array, joined to TopMetal1 by TopVia1. All 14 SRAMs, the top's two
+included, use the same macro grid. The global connections tie ``VDD!`` and ``VDDARRAY!`` to VDD
+and ``VSS!`` to VSS.
+
+A TopMetal2 line wider than 5 um keeps 5 um to its neighbours wherever they run side by side for
+more than 50 um (TM2.bR), in straps and rings alike. This spacing is measured on the final
+layout.
+
+The static IR-drop limit of 3% per rail is split into 1.5% inside a partition and 1.5% in the
+top, because the drops of the two levels add. The top's analysis takes the east and west ends of
+the TopMetal2 straps as its feed points.
+
+
+9. Sizes and margins
+====================
+
+9.1 Credit loop
+---------------
+
+The partition sends a record only against a credit. One sensor alone moves one record per cycle
+if every credit returns within ``LINK_DEPTH`` cycles. The loop, counted from the edge that sends
+a record to the first edge that can send on the same credit, is given in the next table. Every
+step is registered, so no combinational path crosses the partition boundary.
+
+=====  ====================================================================
+Edge   Event
+=====  ====================================================================
+0      partition output register sends the record and spends the credit
+1      top link captures the record into its buffer
+2      merge pops the record, and the credit flop raises ``pair_ready``
+3      partition input flop captures ``pair_ready``
+4      credit counter increments
+5      a record can be sent on that credit
+=====  ====================================================================
+
+The loop is 5 cycles, and 5 credits would sustain one record per cycle. ``LINK_DEPTH`` = 8
+leaves 3 entries of margin for a record that waits at the head of the merge, and every entry
+adds to the elasticity of section 9.4.
+
+9.2 Sorter lap, delays and capacity
+-----------------------------------
+
+A sorter's lap is 256 units (800 ns, 80 fe cycles). An n cluster at time t is read when
+L >= t + 192, and by then the p sorter has released every bucket up to t + 32. With T at most 15
+every p cluster up to t + T has been released 17 units (5 cycles) earlier, which covers the
+pairer's pipeline ahead of the compare. An n cluster therefore waits for admission only when
+the p sorter lags.
+
+A cluster that arrives up to 160 units (p) or 192 units (n) after its time stamp is accepted,
+and a later one is counted as late. The n sorter's slack to the end of its lap is
+256 - 192 = 64 units, and its read position can lag by 20 cycles before an arriving cluster is
+counted as overrun. The p sorter's slack is 96 units.
+
+Each bucket holds four clusters of one time unit. At one cluster per side per fe cycle the input
+brings 0.31 clusters per unit on average. A lap then holds at most 60 clusters in flight at the
+nominal read position and 80 at the overrun limit. The 1,024 entries are never all in use, and
+the capacity limit is the bucket depth (section 10). More slots per bucket would shorten the lap
+below the n sorter's delay of 192 units plus its slack, which fixes the 1,024 entries at
+256 buckets of 4.
+
+9.3 Window depth and throughput
+-------------------------------
+
+A p cluster can match an n cluster only if their times differ by at most T. The window must
+therefore hold the p clusters of 2T + 1 units, 31 units at T = 15. At one p cluster per fe cycle
+that is at most 10 clusters in sustained flow, and ``WINDOW_DEPTH`` = 16 leaves 6 entries for
+bursts. The depth is a parameter from 8 to 24, set after the first synthesis to bring the
+partition nearest 17,000 cells, and the throughput follows it. The pairer retires one n cluster
+per fe cycle while no more than ``WINDOW_DEPTH`` p clusters lie within T of it and each n
+cluster has at most one match. An n cluster with k matches holds the compare for k cycles.
+
+The top issues one pair per core cycle while the output buffer has room. The throughput targets
+are given in the next table. They allow 1% for the start and end of a run and for markers.
+
+============================================  ===========================  ==============
+Figure                                        Run                          Target
+============================================  ===========================  ==============
+n clusters retired per 1,000 fe cycles        single sensor                990 or more
+Pairs issued per 1,000 core cycles            four sensors saturated       990 or more
+============================================  ===========================  ==============
+
+9.4 Elasticity against sensor skew
+----------------------------------
+
+The four sensors share the detector's time base, and data of equal time are taken to reach the
+block within 64 units (200 ns, 20 cycles) of each other. The merge issues a leading sensor's
+pair only when every other active sensor's bound has passed it, so the leading sensor must hold
+its output as long as the slowest bound lags. The longest time that the leading sensor's pairer
+can be kept from writing is derived in the next table.
+
+=========================================================================  ======  ======
+Term                                                                       Units   Cycles
+=========================================================================  ======  ======
+Skew bound                                                                 64      20
+Watermark interval of the lagging sensor                                   16      5
+Crossing round trip (credit loop 5, FIFO read pointer back to writer 3)            8
+Total                                                                              33
+=========================================================================  ======  ======
+
+The storage behind the pairer covers that time even when the leading sensor produces one record
+per cycle, as the next table shows.
+
+======================  ===========  ============================
+Storage                 Size         Cycles at one record a cycle
+======================  ===========  ============================
+Pair FIFO               16 records   16
+Link buffer             8 records    8
+n sorter slack          64 units     20
+Total                                44
+======================  ===========  ============================
+
+The margin is 11 cycles. A larger skew leads to counted overrun drops in the leading sensor's
+sorters, never to disorder, because the merge issues only below every bound.
+
+9.5 Epoch group window
+----------------------
+
+A group must collect the pulses of one strobe from every sensor, and it must close before any
+sensor's first pairs of the new epoch reach the merge. The lower bound is the strobe skew of 20
+cycles plus the difference between two sensors' pulse crossings, at most 2 cycles (one fe and
+one core sampling phase), which gives 22 cycles. The upper bound is set by the n sorter delay.
+No pair of the new epoch leaves a partition earlier than 192 units (60 cycles) after its strobe,
+and the implied watermark (E, 0) of a joining sensor blocks only pairs of epoch E. The window of
+32 cycles lies between the two bounds, and a sensor whose pulse does not come delays no other
+sensor's pair. It is also far below the epoch of 5,120 cycles, which keeps two strobes of one
+sensor out of one group.
+
+9.6 Clock-loss release
+----------------------
+
+After a stopped clock returns, the data path is released as given in the next table. Core and fe
+cycles are both 10 ns and are counted alike here.
+
+==================================================================  ======
+Step                                                                Cycles
+==================================================================  ======
+4 alive edges, from the first returning ``clk_fe`` edge              4
+``alive`` synchronizer and edge detection in the watchdog           3
+Lost flag and reset request flops                                   2
+``sensor_rst_n`` flop in the top and register in the partition      2
+``shp_sync`` on ``clk_fe``, with up to one cycle of phase           3
+Total                                                               14
+==================================================================  ======
+
+The fe data path is released within 14 cycles and samples its first cluster at the next edge.
+The limit stated for the design is 20 fe cycles, which keeps 5 cycles for the phases of the two
+clocks, well inside the 64 cycles required. Detection takes 11 core cycles from the last edge
+(the synchronizer and 8 cycles without an edge).
+
+9.7 Timing budgets
+------------------
+
+The paths that set the clock at the slow corner are listed in the next table. Each is registered
+at both ends.
+
+=======================================  =====================================================================
+Path                                     Budget
+=======================================  =====================================================================
+SRAM DOUT to capture flop                1.95 ns (2P), 2.12 ns (1P) of wire and skew (section 4)
+Admission compare to shift select        one cycle, the known critical loop, with the compare on registered
+                                         values and a duplicated select
+Window compare (16 entries)              16-bit modulo difference, charge and strip range, about 4 ns
+Partition port to top flop               30% of the period inside each partition, 40% for the top-level wire
+                                         (up to 1,800 um); hold met at the fast corner by the clock
+                                         balance of section 5
+SRAM DIN and ADDR hold                   SRAM clock 0.5 ns early, then delay cells
+Reset synchronizer to every flop         recovery within one cycle at the slow corner, removal at the fast
+                                         corner
+Gray pointers and handshakes             ``set_max_delay`` of one destination period without clock latency,
+                                         false path for hold
+=======================================  =====================================================================
+
+The north ports have 4.5 ns outside the block on both paths and the south inputs arrive 4.0 ns
+after the clock, both measured from the mean clock arrival. The ring ports have 20 ns each way.
+
+
+10. Known limits
+================
+
+Two limits found in review are not fixed in this version. Both lead to counted drops, never to
+wrong or disordered pairs. The reference model reproduces them, and the testbench checks them by
+count. They are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Limit
+     - Effect
+     - Counter
+   * - A bucket holds four clusters of one time unit, and a sorter holds one lap of 256 units
+     - a fifth cluster with the same time stamp, or one beyond the lap, is dropped
+     - P_FULL, N_FULL, P_OVERRUN, N_OVERRUN
+   * - More than ``WINDOW_DEPTH`` p clusters lie within T of one n cluster
+     - the oldest entries still in range are pushed out and their pairs are lost
+     - WINDOW_OVERFLOW
+
+Data of equal time that reach the block more than 64 units apart, and strobes outside that skew
+bound, are also outside the specification. The first leads to counted overrun drops, the second
+to a wrong epoch number for a sensor that joins in that group.
