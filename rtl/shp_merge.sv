@@ -1,0 +1,104 @@
+// ----------------------------------------------------------------------
+// shp_merge.sv   Four-way time merge of pair records
+// ----------------------------------------------------------------------
+
+module shp_merge (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [3:0]       head_valid,
+    input  logic [3:0][55:0] head_record,
+    input  logic [3:0]       active,
+    input  logic [3:0]       numbered,
+    input  logic [3:0][6:0]  epoch,
+    input  logic             outbuf_ready,
+    output logic [3:0]       pop,
+    output logic [3:0]       epoch_marker_taken,
+    output logic             issue_valid,
+    output logic [63:0]      issue_record,
+    output logic             stall
+);
+
+    logic [3:0]             present;
+    logic [3:0]             is_marker;
+    logic [3:0]             is_epoch_marker;
+    logic [3:0]             pair_at_head;
+    logic [3:0][13:0]       head_time;
+    logic [3:0][13:0]       front_time;
+    logic [3:0][13:0]       bound;
+    logic [3:0][20:0]       key;
+    logic [3:0][3:0]        precedes;
+    logic [3:0]             winner;
+    logic [3:0]             issue;
+    logic [63:0]            selected;
+
+    // Front key per sensor
+    // An epoch marker stands for (epoch + 1, 0). The key (epoch, 0x3FFF) orders
+    // the same against every other sensor except at time 0x3FFF, where it only
+    // holds a pair back for the one cycle that the marker takes to be consumed.
+    // The key ignores active, which is applied only after the compare to
+    // keep the reset request off the compare path.
+    for (genvar s = 0; s < 4; s++) begin : g_front
+        assign present[s]         = head_valid[s] && numbered[s];
+        assign is_marker[s]       = head_record[s][55];
+        assign is_epoch_marker[s] = head_record[s][55] && head_record[s][40];
+        assign pair_at_head[s]    = present[s] && active[s] && !is_marker[s];
+        assign head_time[s]       = head_record[s][54:41];
+        assign front_time[s]      = !present[s]         ? bound[s] :
+                                    is_epoch_marker[s]  ? 14'h3FFF :
+                                                          head_time[s];
+        assign key[s]             = {epoch[s], front_time[s]};
+    end
+
+    // Pairwise order
+    // Keys are compared by the sign of a 21-bit difference, so the 7-bit epoch
+    // wraps. Equal keys go to the lower sensor number.
+    for (genvar a = 0; a < 4; a++) begin : g_row
+        assign precedes[a][a] = 1'b1;
+        for (genvar b = a + 1; b < 4; b++) begin : g_column
+            assign precedes[a][b] = $signed(key[b] - key[a]) >= 0;
+            assign precedes[b][a] = !precedes[a][b];
+        end
+    end
+
+    // Winner and issue
+    for (genvar s = 0; s < 4; s++) begin : g_issue
+        assign winner[s]             = active[s] && ((precedes[s] | ~active) == 4'hF);
+        assign issue[s]              = winner[s] && pair_at_head[s] && outbuf_ready;
+        assign pop[s]                = issue[s] || (present[s] && active[s] && is_marker[s]);
+        assign epoch_marker_taken[s] = present[s] && active[s] && is_epoch_marker[s];
+    end
+
+    // Bound per sensor
+    for (genvar s = 0; s < 4; s++) begin : g_bound
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bound[s] <= 14'd0;
+            end else if (!active[s]) begin
+                bound[s] <= 14'd0;
+            end else if (pop[s]) begin
+                bound[s] <= is_epoch_marker[s] ? 14'd0 : head_time[s];
+            end
+        end
+    end
+
+    // Output record
+    always_comb begin
+        selected = '0;
+        for (int s = 0; s < 4; s++) begin
+            selected = selected | ({64{winner[s]}} & {s[1:0], epoch[s], head_record[s][54:0]});
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_valid  <= 1'b0;
+            issue_record <= '0;
+            stall        <= 1'b0;
+        end else begin
+            issue_valid  <= issue != 4'd0;
+            issue_record <= selected;
+            stall        <= ((winner & pair_at_head) != 4'd0) && !outbuf_ready;
+        end
+    end
+
+endmodule
