@@ -1,0 +1,721 @@
+// ----------------------------------------------------------------------
+// shp_pairer.sv   p-cluster window, n-cluster compare, pair emission
+// ----------------------------------------------------------------------
+
+module shp_pairer #(
+    parameter int unsigned WINDOW_DEPTH = 16
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic [3:0]  param_t,
+    input  logic [6:0]  param_q,
+    input  logic        p_valid,
+    input  logic [31:0] p_word,
+    input  logic [15:0] p_time,
+    input  logic [15:0] p_bound,
+    output logic [1:0]  p_credit,
+    input  logic        n_valid,
+    input  logic        n_marker,
+    input  logic [31:0] n_word,
+    input  logic [15:0] n_time,
+    input  logic [15:0] n_bound,
+    input  logic [22:0] n_range,
+    output logic        n_credit,
+    input  logic        record_room,
+    output logic        record_valid,
+    output logic [55:0] record,
+    output logic        n_retired,
+    output logic [2:0]  overflow
+);
+
+    // ------------------------------------------------------------------
+    // Sizes
+    // ------------------------------------------------------------------
+
+    // The window holds EXTRA entries beyond WINDOW_DEPTH, so p clusters for
+    // later n clusters can be admitted before the waiting n cluster is
+    // compared. Two spill slots keep entries whose pairs are not yet sent.
+    localparam int unsigned EXTRA     = 4;
+    localparam int unsigned POSITIONS = WINDOW_DEPTH + EXTRA;
+    localparam int unsigned SLOTS     = POSITIONS + 2;
+    localparam int unsigned P_QUEUE   = 6;
+    localparam int unsigned N_QUEUE   = 8;
+    localparam int unsigned GROUPS    = 3;
+
+    localparam logic [1:0] KIND_NONE   = 2'd0;
+    localparam logic [1:0] KIND_PAIR   = 2'd1;
+    localparam logic [1:0] KIND_MARKER = 2'd2;
+    localparam logic [1:0] KIND_EXPIRE = 2'd3;
+
+    // ------------------------------------------------------------------
+    // Time order on the 16-bit extended time
+    // ------------------------------------------------------------------
+
+    function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
+        return 1'((first - second) >> 15);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // p queue, head at position 0
+    // ------------------------------------------------------------------
+
+    logic        p_queue_valid  [P_QUEUE];
+    logic [15:0] p_queue_time   [P_QUEUE];
+    logic [10:0] p_queue_strip  [P_QUEUE];
+    logic [6:0]  p_queue_charge [P_QUEUE];
+
+    // ------------------------------------------------------------------
+    // n queue and the waiting n cluster (stage A)
+    // ------------------------------------------------------------------
+
+    logic [57:0]  n_queue [N_QUEUE];
+    logic [2:0]   n_write;
+    logic [2:0]   n_read;
+    logic [3:0]   n_count;
+
+    logic         a_valid;
+    logic         a_marker;
+    logic [15:0]  a_time;
+    logic [15:0]  a_limit;
+    logic [15:0]  a_low;
+    logic [4:0]   a_twice_t;
+    logic [10:0]  a_strip;
+    logic [6:0]   a_charge;
+    logic [22:0]  a_range;
+
+    // ------------------------------------------------------------------
+    // Window
+    // ------------------------------------------------------------------
+
+    logic [15:0]  window_time   [SLOTS];
+    logic [10:0]  window_strip  [SLOTS];
+    logic [6:0]   window_charge [SLOTS];
+    logic         window_valid  [POSITIONS];
+    logic         window_seen   [POSITIONS];
+
+    // ------------------------------------------------------------------
+    // Compare stage (C1)
+    // ------------------------------------------------------------------
+
+    logic [1:0]   c1_kind;
+    logic [15:0]  c1_time;
+    logic [15:0]  c1_low;
+    logic [4:0]   c1_twice_t;
+    logic [10:0]  c1_strip;
+    logic [6:0]   c1_charge;
+    logic [7:0]   c1_charge_low;
+    logic [7:0]   c1_twice_q;
+    logic [10:0]  c1_first;
+    logic [10:0]  c1_last;
+    logic         c1_enable;
+
+    // ------------------------------------------------------------------
+    // Match groups, one per compared n cluster or marker
+    // ------------------------------------------------------------------
+
+    logic             group_used    [GROUPS];
+    logic             group_marker  [GROUPS];
+    logic [15:0]      group_time    [GROUPS];
+    logic [10:0]      group_strip   [GROUPS];
+    logic [6:0]       group_charge  [GROUPS];
+    logic [SLOTS-1:0] group_pending [GROUPS];
+    logic [1:0]       group_write;
+    logic [1:0]       group_read;
+    logic [1:0]       group_count;
+
+    // ------------------------------------------------------------------
+    // Admission
+    // ------------------------------------------------------------------
+
+    // Every input of the admission decision is a register: the three p
+    // queue heads, the limit of the waiting n cluster, the two window
+    // entries that bound the extra entries, and the spill slots.
+    logic        head_within [3];
+    logic        bound_within;
+    logic        extra_full;
+    logic        extra_last;
+    logic        spill_one;
+    logic        spill_two;
+    logic        admit_first;
+    logic        admit_second;
+    logic [1:0]  admitted;
+    logic        next_within;
+    logic        ready;
+    logic        room;
+    logic        advance;
+
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            head_within[i] = p_queue_valid[i] & ~earlier(a_limit, p_queue_time[i]);
+        end
+    end
+
+    assign bound_within = ~earlier(a_limit, p_bound);
+    assign extra_full   = window_valid[EXTRA-1] & earlier(a_limit, window_time[EXTRA-1]);
+    assign extra_last   = window_valid[EXTRA-2] & earlier(a_limit, window_time[EXTRA-2]);
+
+    always_comb begin
+        spill_one = 1'b0;
+        spill_two = 1'b0;
+        for (int g = 0; g < GROUPS; g++) begin
+            spill_one = spill_one | group_pending[g][SLOTS-1];
+            spill_two = spill_two | group_pending[g][SLOTS-2];
+        end
+    end
+
+    // A p cluster within the limit is always admitted; one beyond it only
+    // while fewer than EXTRA such entries are in the window.
+    assign admit_first  = p_queue_valid[0] & (head_within[0] | ~extra_full) & ~spill_one;
+    assign admit_second = admit_first & p_queue_valid[1] & (head_within[0] | ~extra_last) & ~spill_one & ~spill_two;
+    assign admitted     = {admit_second, admit_first & ~admit_second};
+
+    // The n cluster is ready when the first p cluster left in the queue,
+    // or the p stream's bound when the queue empties, is beyond its limit.
+    always_comb begin
+        if (admit_second) begin
+            next_within = p_queue_valid[2] ? head_within[2] : bound_within;
+        end else if (admit_first) begin
+            next_within = p_queue_valid[1] ? head_within[1] : bound_within;
+        end else begin
+            next_within = p_queue_valid[0] ? head_within[0] : bound_within;
+        end
+    end
+
+    assign ready    = ~next_within;
+    assign room     = ({1'b0, group_count} + {2'd0, (c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER)}) < 3'(GROUPS);
+    assign advance  = a_valid & (a_marker | ready) & room;
+    assign p_credit = admitted;
+
+    // ------------------------------------------------------------------
+    // p queue update
+    // ------------------------------------------------------------------
+
+    logic        p_kept_valid  [P_QUEUE];
+    logic [15:0] p_kept_time   [P_QUEUE];
+    logic [10:0] p_kept_strip  [P_QUEUE];
+    logic [6:0]  p_kept_charge [P_QUEUE];
+
+    always_comb begin
+        for (int i = 0; i < P_QUEUE; i++) begin
+            p_kept_valid[i]  = 1'b0;
+            p_kept_time[i]   = p_queue_time[i];
+            p_kept_strip[i]  = p_queue_strip[i];
+            p_kept_charge[i] = p_queue_charge[i];
+            if (admit_second) begin
+                if (i + 2 < P_QUEUE) begin
+                    p_kept_valid[i]  = p_queue_valid[i+2];
+                    p_kept_time[i]   = p_queue_time[i+2];
+                    p_kept_strip[i]  = p_queue_strip[i+2];
+                    p_kept_charge[i] = p_queue_charge[i+2];
+                end
+            end else if (admit_first) begin
+                if (i + 1 < P_QUEUE) begin
+                    p_kept_valid[i]  = p_queue_valid[i+1];
+                    p_kept_time[i]   = p_queue_time[i+1];
+                    p_kept_strip[i]  = p_queue_strip[i+1];
+                    p_kept_charge[i] = p_queue_charge[i+1];
+                end
+            end else begin
+                p_kept_valid[i] = p_queue_valid[i];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < P_QUEUE; i++) begin
+                p_queue_valid[i]  <= 1'b0;
+                p_queue_time[i]   <= '0;
+                p_queue_strip[i]  <= '0;
+                p_queue_charge[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < P_QUEUE; i++) begin
+                if (p_valid & ~p_kept_valid[i] & ((i == 0) || p_kept_valid[(i == 0) ? 0 : i-1])) begin
+                    p_queue_valid[i]  <= 1'b1;
+                    p_queue_time[i]   <= p_time;
+                    p_queue_strip[i]  <= p_word[17:7];
+                    p_queue_charge[i] <= p_word[6:0];
+                end else begin
+                    p_queue_valid[i]  <= p_kept_valid[i];
+                    p_queue_time[i]   <= p_kept_time[i];
+                    p_queue_strip[i]  <= p_kept_strip[i];
+                    p_queue_charge[i] <= p_kept_charge[i];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // n queue: clock-gated entries
+    // ------------------------------------------------------------------
+
+    logic         load_a;
+    logic [57:0]  n_head;
+    logic [15:0]  n_head_time;
+
+    assign load_a      = (~a_valid | advance) & (n_count != 4'd0);
+    assign n_credit    = load_a;
+    assign n_head      = n_queue[n_read];
+    assign n_head_time = n_head[57:42];
+
+    for (genvar e = 0; e < N_QUEUE; e++) begin : g_n_entry
+        logic entry_clock;
+
+        shp_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (n_valid & (n_write == 3'(e))),
+            .scan_en (scan_en),
+            .gclk    (entry_clock)
+        );
+
+        logic [57:0] entry;
+
+        always_ff @(posedge entry_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                entry <= '0;
+            end else begin
+                entry <= {n_time, n_marker, n_word[17:7], n_word[6:0], n_range};
+            end
+        end
+
+        assign n_queue[e] = entry;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            n_write <= '0;
+            n_read  <= '0;
+            n_count <= '0;
+        end else begin
+            n_write <= n_write + {2'd0, n_valid};
+            n_read  <= n_read + {2'd0, load_a};
+            n_count <= n_count + {3'd0, n_valid} - {3'd0, load_a};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage A
+    // ------------------------------------------------------------------
+
+    // With no n cluster waiting, the limit follows the n stream's bound,
+    // which no later n cluster can precede.
+    logic         a_next_valid;
+
+    assign a_next_valid = load_a | (a_valid & ~advance);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_valid   <= 1'b0;
+            a_marker  <= 1'b0;
+            a_time    <= '0;
+            a_limit   <= '0;
+            a_low     <= '0;
+            a_twice_t <= '0;
+            a_strip   <= '0;
+            a_charge  <= '0;
+            a_range   <= '0;
+        end else begin
+            a_valid <= a_next_valid;
+            if (load_a) begin
+                a_marker  <= n_head[41];
+                a_time    <= n_head_time;
+                a_limit   <= n_head_time + {12'd0, param_t};
+                a_low     <= n_head_time - {12'd0, param_t};
+                a_twice_t <= {param_t, 1'b0};
+                a_strip   <= n_head[40:30];
+                a_charge  <= n_head[29:23];
+                a_range   <= n_head[22:0];
+            end else if (~a_next_valid) begin
+                a_marker  <= 1'b0;
+                a_time    <= n_bound;
+                a_limit   <= n_bound + {12'd0, param_t};
+                a_low     <= n_bound - {12'd0, param_t};
+                a_twice_t <= {param_t, 1'b0};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // C1 load: an advancing n cluster or marker, else expiry only
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            c1_kind       <= KIND_NONE;
+            c1_time       <= '0;
+            c1_low        <= '0;
+            c1_twice_t    <= '0;
+            c1_strip      <= '0;
+            c1_charge     <= '0;
+            c1_charge_low <= '0;
+            c1_twice_q    <= '0;
+            c1_first      <= '0;
+            c1_last       <= '0;
+            c1_enable     <= 1'b0;
+        end else begin
+            if (advance) begin
+                c1_kind <= a_marker ? KIND_MARKER : KIND_PAIR;
+            end else begin
+                c1_kind <= KIND_EXPIRE;
+            end
+            c1_time       <= a_time;
+            c1_low        <= a_low;
+            c1_twice_t    <= a_twice_t;
+            c1_strip      <= a_strip;
+            c1_charge     <= a_charge;
+            c1_charge_low <= {1'b0, a_charge} - {1'b0, param_q};
+            c1_twice_q    <= {param_q, 1'b0};
+            c1_first      <= a_range[10:0];
+            c1_last       <= a_range[21:11];
+            c1_enable     <= a_range[22];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Window compare
+    // ------------------------------------------------------------------
+
+    // d = t_p - (t_n - T): in time when 0 <= d <= 2T, expired when d < 0,
+    // newer than the n limit when d > 2T. Entries are in time order, so
+    // the newer ones form a prefix and the n cluster's own window of
+    // WINDOW_DEPTH entries starts just after it.
+    logic [15:0]          difference [POSITIONS];
+    logic [8:0]           charge_gap [POSITIONS];
+    logic [POSITIONS-1:0] expired;
+    logic [POSITIONS-1:0] newer;
+    logic [POSITIONS-1:0] match;
+    logic [POSITIONS-1:0] beyond;
+    logic [POSITIONS-1:0] counted;
+
+    always_comb begin
+        for (int i = 0; i < POSITIONS; i++) begin
+            logic in_time;
+            logic in_charge;
+            logic in_strip;
+            logic in_window;
+            difference[i] = window_time[i] - c1_low;
+            charge_gap[i] = {2'b00, window_charge[i]} - {c1_charge_low[7], c1_charge_low};
+            in_time       = ~difference[i][15] & (difference[i][14:5] == 10'd0) & (difference[i][4:0] <= c1_twice_t);
+            in_charge     = ~charge_gap[i][8] & (charge_gap[i][7:0] <= c1_twice_q);
+            in_strip      = (window_strip[i] >= c1_first) & (window_strip[i] <= c1_last);
+            expired[i]    = difference[i][15];
+            newer[i]      = window_valid[i] & ~difference[i][15] & ~in_time;
+            in_window     = 1'b1;
+            beyond[i]     = 1'b0;
+            if (i >= WINDOW_DEPTH) begin
+                in_window = newer[(i >= WINDOW_DEPTH) ? i - WINDOW_DEPTH : 0];
+                beyond[i] = (c1_kind == KIND_PAIR) & ~in_window;
+            end
+            match[i]   = (c1_kind == KIND_PAIR) & c1_enable & window_valid[i] & in_time & in_charge & in_strip & in_window;
+            counted[i] = beyond[i] & window_valid[i] & ~expired[i] & ~window_seen[i];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Window overflow
+    // ------------------------------------------------------------------
+
+    // An entry pushed out of the compared positions before any compare
+    // saw it beyond its window is charged to the waiting n cluster.
+    logic        drop_one;
+    logic        drop_two;
+    logic [2:0]  overflow_sum;
+
+    assign drop_one = admit_first & window_valid[POSITIONS-1] & ~window_seen[POSITIONS-1] & ~beyond[POSITIONS-1] & ~earlier(window_time[POSITIONS-1], a_low);
+    assign drop_two = admit_second & window_valid[POSITIONS-2] & ~window_seen[POSITIONS-2] & ~beyond[POSITIONS-2] & ~earlier(window_time[POSITIONS-2], a_low);
+
+    always_comb begin
+        overflow_sum = {2'b00, drop_one} + {2'b00, drop_two};
+        for (int i = WINDOW_DEPTH; i < POSITIONS; i++) begin
+            overflow_sum = overflow_sum + {2'b00, counted[i]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overflow  <= '0;
+            n_retired <= 1'b0;
+        end else begin
+            overflow  <= overflow_sum;
+            n_retired <= (c1_kind == KIND_PAIR);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Window shift: clock-gated data, valid and seen flags
+    // ------------------------------------------------------------------
+
+    logic shift;
+
+    assign shift = admit_first;
+
+    for (genvar e = 0; e < SLOTS; e++) begin : g_window_entry
+        logic entry_clock;
+
+        shp_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (shift),
+            .scan_en (scan_en),
+            .gclk    (entry_clock)
+        );
+
+        logic [15:0] entry_time;
+        logic [10:0] entry_strip;
+        logic [6:0]  entry_charge;
+        logic [15:0] source_time;
+        logic [10:0] source_strip;
+        logic [6:0]  source_charge;
+
+        // Entry 0 takes the newest admitted cluster, entry 1 the older of
+        // two; deeper entries move by one or two positions.
+        if (e == 0) begin : g_first
+            assign source_time   = admit_second ? p_queue_time[1]   : p_queue_time[0];
+            assign source_strip  = admit_second ? p_queue_strip[1]  : p_queue_strip[0];
+            assign source_charge = admit_second ? p_queue_charge[1] : p_queue_charge[0];
+        end else if (e == 1) begin : g_second
+            assign source_time   = admit_second ? p_queue_time[0]   : window_time[0];
+            assign source_strip  = admit_second ? p_queue_strip[0]  : window_strip[0];
+            assign source_charge = admit_second ? p_queue_charge[0] : window_charge[0];
+        end else begin : g_deeper
+            assign source_time   = admit_second ? window_time[e-2]   : window_time[e-1];
+            assign source_strip  = admit_second ? window_strip[e-2]  : window_strip[e-1];
+            assign source_charge = admit_second ? window_charge[e-2] : window_charge[e-1];
+        end
+
+        always_ff @(posedge entry_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_time   <= '0;
+                entry_strip  <= '0;
+                entry_charge <= '0;
+            end else begin
+                entry_time   <= source_time;
+                entry_strip  <= source_strip;
+                entry_charge <= source_charge;
+            end
+        end
+
+        assign window_time[e]   = entry_time;
+        assign window_strip[e]  = entry_strip;
+        assign window_charge[e] = entry_charge;
+    end
+
+    logic keep_valid [POSITIONS];
+    logic keep_seen  [POSITIONS];
+
+    always_comb begin
+        for (int i = 0; i < POSITIONS; i++) begin
+            keep_valid[i] = window_valid[i] & ~((c1_kind != KIND_NONE) & expired[i]);
+            keep_seen[i]  = window_seen[i] | beyond[i];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < POSITIONS; i++) begin
+                window_valid[i] <= 1'b0;
+                window_seen[i]  <= 1'b0;
+            end
+        end else begin
+            for (int i = 0; i < POSITIONS; i++) begin
+                if (admit_second) begin
+                    window_valid[i] <= (i < 2) ? 1'b1 : keep_valid[(i < 2) ? 0 : i-2];
+                    window_seen[i]  <= (i < 2) ? 1'b0 : keep_seen[(i < 2) ? 0 : i-2];
+                end else if (admit_first) begin
+                    window_valid[i] <= (i < 1) ? 1'b1 : keep_valid[(i < 1) ? 0 : i-1];
+                    window_seen[i]  <= (i < 1) ? 1'b0 : keep_seen[(i < 1) ? 0 : i-1];
+                end else begin
+                    window_valid[i] <= keep_valid[i];
+                    window_seen[i]  <= keep_seen[i];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Emission, oldest pending entry of the oldest group first
+    // ------------------------------------------------------------------
+
+    logic             head_used;
+    logic             head_marker;
+    logic [15:0]      head_time;
+    logic [10:0]      head_strip;
+    logic [6:0]       head_charge;
+    logic [SLOTS-1:0] head_pending;
+    logic [SLOTS-1:0] older;
+    logic [SLOTS-1:0] oldest;
+    logic             head_any;
+    logic             emit_pair;
+    logic             emit_marker;
+    logic             emit_watermark;
+    logic             retire;
+    logic             slot_free;
+    logic             c1_writes;
+
+    assign head_used    = group_used[group_read];
+    assign head_marker  = group_marker[group_read];
+    assign head_time    = group_time[group_read];
+    assign head_strip   = group_strip[group_read];
+    assign head_charge  = group_charge[group_read];
+    assign head_pending = group_pending[group_read];
+    assign head_any     = |head_pending;
+
+    // Suffix OR: older[i] is set when a higher (older) slot is pending
+    always_comb begin
+        logic [SLOTS-1:0] level;
+        level = head_pending >> 1;
+        for (int s = 1; s < SLOTS; s = s * 2) begin
+            level = level | (level >> s);
+        end
+        older = level;
+    end
+
+    assign oldest         = head_pending & ~older;
+    assign emit_pair      = head_used & ~head_marker & head_any & record_room;
+    assign emit_marker    = head_used & head_marker & record_room;
+    assign retire         = head_used & (head_marker ? record_room : (~head_any | (record_room & (older == '0))));
+    assign slot_free      = ~head_used | (~head_marker & ~head_any);
+    assign c1_writes      = (c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER);
+
+    // ------------------------------------------------------------------
+    // Watermarks
+    // ------------------------------------------------------------------
+
+    // watermark_time bounds the n time of every pair not yet sent. A
+    // watermark goes out in a free slot once it is 16 units past the last
+    // record, within the same epoch.
+    logic [15:0] watermark_time;
+    logic [15:0] last_sent;
+    logic        watermark_due;
+
+    assign watermark_due  = ~earlier(watermark_time, last_sent + 16'd16) & (watermark_time[15:14] == last_sent[15:14]);
+    assign emit_watermark = slot_free & record_room & watermark_due;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            watermark_time <= '0;
+            last_sent      <= '0;
+        end else begin
+            if (group_count != 2'd0) begin
+                watermark_time <= head_time;
+            end else if (c1_writes) begin
+                watermark_time <= c1_time;
+            end else if (a_valid) begin
+                watermark_time <= a_time;
+            end else if (n_count != 4'd0) begin
+                watermark_time <= n_head_time;
+            end else begin
+                watermark_time <= n_bound;
+            end
+            if (emit_pair | emit_marker) begin
+                last_sent <= head_time;
+            end else if (emit_watermark) begin
+                last_sent <= watermark_time;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Record
+    // ------------------------------------------------------------------
+
+    logic [15:0] pair_time;
+    logic [10:0] pair_strip;
+    logic [6:0]  pair_charge;
+    logic [4:0]  pair_difference;
+
+    always_comb begin
+        pair_time   = '0;
+        pair_strip  = '0;
+        pair_charge = '0;
+        for (int i = 0; i < SLOTS; i++) begin
+            if (oldest[i]) begin
+                pair_time   = pair_time | window_time[i];
+                pair_strip  = pair_strip | window_strip[i];
+                pair_charge = pair_charge | window_charge[i];
+            end
+        end
+    end
+
+    assign pair_difference = pair_time[4:0] - head_time[4:0];
+    assign record_valid    = emit_pair | emit_marker | emit_watermark;
+
+    always_comb begin
+        if (emit_pair) begin
+            record = {1'b0, head_time[13:0], pair_difference, pair_strip, head_strip, pair_charge, head_charge};
+        end else if (emit_marker) begin
+            record = {1'b1, head_time[13:0], 1'b1, 40'd0};
+        end else begin
+            record = {1'b1, watermark_time[13:0], 1'b0, 40'd0};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Group update
+    // ------------------------------------------------------------------
+
+    logic [SLOTS-1:0] match_slots;
+    logic [SLOTS-1:0] pending_base [GROUPS];
+
+    assign match_slots = {2'b00, match};
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            if (c1_writes & (group_write == 2'(g))) begin
+                pending_base[g] = match_slots;
+            end else if (emit_pair & (group_read == 2'(g))) begin
+                pending_base[g] = group_pending[g] & ~oldest;
+            end else begin
+                pending_base[g] = group_pending[g];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_write <= '0;
+            group_read  <= '0;
+            group_count <= '0;
+            for (int g = 0; g < GROUPS; g++) begin
+                group_used[g]    <= 1'b0;
+                group_marker[g]  <= 1'b0;
+                group_time[g]    <= '0;
+                group_strip[g]   <= '0;
+                group_charge[g]  <= '0;
+                group_pending[g] <= '0;
+            end
+        end else begin
+            if (c1_writes) begin
+                group_write <= (group_write == 2'(GROUPS - 1)) ? 2'd0 : group_write + 2'd1;
+            end
+            if (retire) begin
+                group_read <= (group_read == 2'(GROUPS - 1)) ? 2'd0 : group_read + 2'd1;
+            end
+            group_count <= group_count + {1'b0, c1_writes} - {1'b0, retire};
+            for (int g = 0; g < GROUPS; g++) begin
+                if (admit_second) begin
+                    group_pending[g] <= pending_base[g] << 2;
+                end else if (admit_first) begin
+                    group_pending[g] <= pending_base[g] << 1;
+                end else begin
+                    group_pending[g] <= pending_base[g];
+                end
+                if (c1_writes & (group_write == 2'(g))) begin
+                    group_used[g]   <= 1'b1;
+                    group_marker[g] <= (c1_kind == KIND_MARKER);
+                    group_time[g]   <= c1_time;
+                    group_strip[g]  <= c1_strip;
+                    group_charge[g] <= c1_charge;
+                end else if (retire & (group_read == 2'(g))) begin
+                    group_used[g]   <= 1'b0;
+                end
+            end
+        end
+    end
+
+    logic unused_word;
+
+    assign unused_word = ^{p_word[31:18], n_word[31:18]};
+
+endmodule

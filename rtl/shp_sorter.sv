@@ -1,0 +1,441 @@
+// ----------------------------------------------------------------------
+// shp_sorter.sv   Time bucket sort in a two-port SRAM
+// ----------------------------------------------------------------------
+
+module shp_sorter #(
+    parameter bit          MARKERS = 1'b0,
+    parameter int unsigned DELAY   = 160,
+    parameter int unsigned CREDITS = 6
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [15:0] local_time,
+    input  logic        in_valid,
+    input  logic [31:0] in_word,
+    input  logic [15:0] in_time,
+    input  logic        hold,
+    input  logic [1:0]  credit_return,
+    output logic        out_valid,
+    output logic        out_marker,
+    output logic [31:0] out_word,
+    output logic [15:0] out_time,
+    output logic [15:0] out_bound,
+    output logic        drop_late,
+    output logic        drop_overrun,
+    output logic        drop_full
+);
+
+    // ------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------
+
+    // A bucket holds up to four clusters of one time unit. occupied marks
+    // a bucket with unread clusters; last_slot is the slot written last.
+    logic [255:0] occupied;
+    logic [1:0]   last_slot [256];
+
+    // read_position is the first bucket not yet started. Buckets up to
+    // limit (local time less DELAY) may be started.
+    logic [15:0]  read_position;
+    logic [3:0]   group_next;
+    logic [5:0]   headroom;
+    logic         far;
+    logic [15:0]  limit;
+    logic         marker_pending;
+    logic [3:0]   credits;
+
+    // Read request presented to the SRAM and the slots still to read
+    logic         read_valid;
+    logic         read_marker;
+    logic [9:0]   read_address;
+    logic [15:0]  read_time;
+    logic [1:0]   remaining;
+
+    // Read pipeline
+    logic         stage_valid;
+    logic         stage_marker;
+    logic [15:0]  stage_time;
+
+    // ------------------------------------------------------------------
+    // Time order on the 16-bit extended time
+    // ------------------------------------------------------------------
+
+    function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
+        return 1'((first - second) >> 15);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------
+
+    logic [7:0]   write_bucket;
+    logic [15:0]  reference;
+    logic [15:0]  ahead_of_reference;
+    logic         is_late;
+    logic         is_overrun;
+    logic         is_full;
+    logic         bucket_occupied;
+    logic [1:0]   bucket_last;
+    logic [1:0]   write_slot;
+    logic         accept;
+
+    assign write_bucket       = in_time[7:0];
+    assign bucket_occupied    = occupied[write_bucket];
+    assign bucket_last        = last_slot[write_bucket];
+
+    // The upper bound counts from the bucket being read, so a cluster of
+    // the next lap never lands in a bucket whose slots are still read.
+    assign reference          = ((read_valid & ~read_marker) | (remaining != 2'd0)) ? read_time : read_position;
+    assign ahead_of_reference = in_time - reference;
+
+    logic unused_reference;
+
+    assign unused_reference = ^ahead_of_reference[7:0];
+
+    assign is_late    = earlier(in_time, read_position);
+    assign is_overrun = ~is_late & (ahead_of_reference[15:8] != 8'd0);
+    assign is_full    = ~is_late & ~is_overrun & bucket_occupied & (bucket_last == 2'd3);
+    assign accept     = in_valid & ~is_late & ~is_overrun & ~is_full;
+    assign write_slot = bucket_occupied ? bucket_last + 2'd1 : 2'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_late    <= 1'b0;
+            drop_overrun <= 1'b0;
+            drop_full    <= 1'b0;
+        end else begin
+            drop_late    <= in_valid & is_late;
+            drop_overrun <= in_valid & is_overrun;
+            drop_full    <= in_valid & is_full;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Search window: the read position's group of 16 buckets and the next
+    // ------------------------------------------------------------------
+
+    logic [3:0]   group;
+    logic [3:0]   offset;
+    logic [15:0]  occupied_low;
+    logic [15:0]  occupied_high;
+    logic [31:0]  window_occupied;
+    logic [63:0]  window_last;
+    logic [15:0]  write_onehot;
+    logic [31:0]  write_hit;
+    logic [31:0]  stop;
+    logic [31:0]  from_mask;
+    logic [31:0]  to_mask;
+    logic [5:0]   window_end;
+    logic         epoch_edge;
+    logic [31:0]  candidate;
+
+    assign group  = read_position[7:4];
+    assign offset = read_position[3:0];
+
+    always_comb begin
+        occupied_low  = '0;
+        occupied_high = '0;
+        window_last   = '0;
+        for (int g = 0; g < 16; g++) begin
+            if (group == g[3:0]) begin
+                occupied_low = occupied[16*g +: 16];
+                for (int i = 0; i < 16; i++) begin
+                    window_last[2*i +: 2] = last_slot[16*g + i];
+                end
+            end
+            if (group_next == g[3:0]) begin
+                occupied_high = occupied[16*g +: 16];
+                for (int i = 0; i < 16; i++) begin
+                    window_last[32 + 2*i +: 2] = last_slot[16*g + i];
+                end
+            end
+        end
+    end
+
+    assign window_occupied = {occupied_high, occupied_low};
+
+    // The cluster now being written stops the search at its bucket, so
+    // the read position never passes a bucket in the edge that fills it.
+    always_comb begin
+        write_onehot = '0;
+        write_onehot[write_bucket[3:0]] = 1'b1;
+    end
+
+    assign write_hit[15:0]  = (in_valid & (write_bucket[7:4] == group))      ? write_onehot : 16'd0;
+    assign write_hit[31:16] = (in_valid & (write_bucket[7:4] == group_next)) ? write_onehot : 16'd0;
+    assign stop             = window_occupied | write_hit;
+
+    // The n sorter stops at each epoch boundary to insert its marker
+    assign epoch_edge = MARKERS & (read_position[13:4] == 10'h3FF);
+    assign window_end = (epoch_edge & (headroom > 6'd16)) ? 6'd16 : headroom;
+
+    always_comb begin
+        for (int i = 0; i < 32; i++) begin
+            from_mask[i] = (i >= 16) | (i[3:0] >= offset);
+            to_mask[i]   = (6'(i) < window_end);
+        end
+    end
+
+    assign candidate = stop & from_mask & to_mask;
+
+    // ------------------------------------------------------------------
+    // First stop in the window
+    // ------------------------------------------------------------------
+
+    logic [31:0]  below;
+    logic [31:0]  first;
+    logic         found;
+    logic         blocked;
+    logic [4:0]   first_index;
+    logic [4:0]   after_index;
+    logic [1:0]   first_last;
+
+    // Prefix OR in five levels
+    always_comb begin
+        logic [31:0] level;
+        level = {candidate[30:0], 1'b0};
+        for (int s = 1; s < 32; s = s * 2) begin
+            level = level | (level << s);
+        end
+        below = level;
+    end
+
+    assign first   = candidate & ~below;
+    assign found   = |candidate;
+    assign blocked = |(first & write_hit);
+
+    always_comb begin
+        first_index = '0;
+        after_index = '0;
+        first_last  = '0;
+        for (int i = 0; i < 32; i++) begin
+            if (first[i]) begin
+                first_index = first_index | 5'(i);
+                after_index = after_index | 5'(i + 1);
+                first_last  = first_last | window_last[2*i +: 2];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Issue: next slot, new bucket or epoch marker
+    // ------------------------------------------------------------------
+
+    logic         issue_free;
+    logic         continue_drain;
+    logic         start;
+    logic         issue_marker;
+    logic         issue;
+    logic [5:0]   advance;
+    logic [11:0]  group_base;
+    logic [15:0]  position_next;
+    logic [7:0]   start_bucket;
+
+    assign issue_free     = (credits != 4'd0) & ~hold;
+    assign continue_drain = issue_free & (remaining != 2'd0);
+    assign start          = issue_free & (remaining == 2'd0) & ~marker_pending & found & ~blocked;
+    assign issue_marker   = issue_free & (remaining == 2'd0) & marker_pending;
+    assign issue          = continue_drain | start | issue_marker;
+
+    // Offset of the next read position from the group base. A found
+    // bucket that cannot start yet becomes the read position.
+    always_comb begin
+        if (marker_pending) begin
+            advance = {2'b00, offset};
+        end else if (found & start) begin
+            advance = (first_index == 5'd31) ? 6'd32 : {1'b0, after_index};
+        end else if (found) begin
+            advance = {1'b0, first_index};
+        end else begin
+            advance = window_end;
+        end
+    end
+
+    assign group_base    = read_position[15:4] + {10'd0, advance[5:4]};
+    assign position_next = {group_base, advance[3:0]};
+    assign start_bucket  = {first_index[4] ? group_next : group, first_index[3:0]};
+
+    // ------------------------------------------------------------------
+    // Headroom to the limit, relative to the next group base
+    // ------------------------------------------------------------------
+
+    logic [15:0]  room_now;
+    logic [15:0]  room_one;
+    logic [15:0]  room_two;
+    logic [15:0]  room_pick;
+    logic [5:0]   headroom_next;
+    logic         far_next;
+
+    assign room_now = limit + 16'd1 - {read_position[15:4], 4'd0};
+    assign room_one = room_now - 16'd16;
+    assign room_two = room_now - 16'd32;
+
+    always_comb begin
+        case (advance[5:4])
+            2'd0:    room_pick = room_now;
+            2'd1:    room_pick = room_one;
+            default: room_pick = room_two;
+        endcase
+    end
+
+    // A read position more than a quarter of the time range behind the
+    // limit keeps full headroom even after the difference wraps.
+    assign far_next = (~room_now[15] & room_now[14]) | (far & room_now[15]);
+
+    always_comb begin
+        if (far) begin
+            headroom_next = 6'd32;
+        end else if (room_pick[15]) begin
+            headroom_next = 6'd0;
+        end else if (room_pick[14:5] != 10'd0) begin
+            headroom_next = 6'd32;
+        end else begin
+            headroom_next = {1'b0, room_pick[4:0]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Read position, drain and credits
+    // ------------------------------------------------------------------
+
+    logic         marker_reached;
+
+    assign marker_reached = epoch_edge & ~marker_pending & (advance == 6'd16);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_position  <= '0;
+            group_next     <= 4'd1;
+            headroom       <= '0;
+            far            <= 1'b0;
+            limit          <= '0;
+            marker_pending <= 1'b0;
+            credits        <= 4'(CREDITS);
+        end else begin
+            read_position  <= position_next;
+            group_next     <= position_next[7:4] + 4'd1;
+            headroom       <= headroom_next;
+            far            <= far_next;
+            limit          <= local_time - 16'(DELAY);
+            marker_pending <= (marker_pending & ~issue_marker) | marker_reached;
+            credits        <= credits - {3'd0, issue} + {2'd0, credit_return};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid   <= 1'b0;
+            read_marker  <= 1'b0;
+            read_address <= '0;
+            read_time    <= '0;
+            remaining    <= '0;
+        end else begin
+            read_valid  <= issue;
+            read_marker <= issue_marker;
+            if (continue_drain) begin
+                read_address[1:0] <= read_address[1:0] + 2'd1;
+                remaining         <= remaining - 2'd1;
+            end else if (start) begin
+                read_address <= {start_bucket, 2'd0};
+                read_time    <= {read_position[15:4] + {11'd0, first_index[4]}, first_index[3:0]};
+                remaining    <= first_last;
+            end else if (issue_marker) begin
+                read_time    <= read_position;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Bucket state
+    // ------------------------------------------------------------------
+
+    logic         group_clear_low  [16];
+    logic         group_clear_high [16];
+
+    always_comb begin
+        for (int g = 0; g < 16; g++) begin
+            group_clear_low[g]  = start & ~first_index[4] & (group == g[3:0]);
+            group_clear_high[g] = start &  first_index[4] & (group_next == g[3:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            occupied <= '0;
+            for (int b = 0; b < 256; b++) begin
+                last_slot[b] <= '0;
+            end
+        end else begin
+            for (int b = 0; b < 256; b++) begin
+                if (accept & (write_bucket == 8'(b))) begin
+                    occupied[b]  <= 1'b1;
+                    last_slot[b] <= write_slot;
+                end else if ((group_clear_low[b/16] | group_clear_high[b/16]) & (first_index[3:0] == 4'(b % 16))) begin
+                    occupied[b]  <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // SRAM and read pipeline
+    // ------------------------------------------------------------------
+
+    logic [31:0]  read_data;
+
+    shp_sram_2p u_ram (
+        .clk_a      (clk),
+        .write_en   (accept),
+        .write_addr ({write_bucket, write_slot}),
+        .write_data (in_word),
+        .clk_b      (clk),
+        .read_en    (read_valid & ~read_marker),
+        .read_addr  (read_address),
+        .read_data  (read_data)
+    );
+
+    // Read data goes straight into out_word; the macro holds its output
+    // between reads, so the register captures every cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_word <= '0;
+        end else begin
+            out_word <= read_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid  <= 1'b0;
+            stage_marker <= 1'b0;
+            stage_time   <= '0;
+            out_valid    <= 1'b0;
+            out_marker   <= 1'b0;
+            out_time     <= '0;
+        end else begin
+            stage_valid  <= read_valid;
+            stage_marker <= read_marker;
+            stage_time   <= read_time;
+            out_valid    <= stage_valid;
+            out_marker   <= stage_marker;
+            out_time     <= stage_time;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Lower bound of every item after the one now at the output
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_bound <= '0;
+        end else if (stage_valid) begin
+            out_bound <= stage_time;
+        end else if (read_valid | (remaining != 2'd0)) begin
+            out_bound <= read_time;
+        end else begin
+            out_bound <= read_position;
+        end
+    end
+
+endmodule
