@@ -1,0 +1,677 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_cases.py   Testbench case generator for Turbot-SHP
+# ----------------------------------------------------------------------
+
+import argparse
+import bisect
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import shp_model as shp
+from shp_model import (Case, Clock, Frame, Line, cluster_word, local_time, NS,
+                       STOP, START, READY_LOW, READY_HIGH, PIN_RESET, END,
+                       WINDOW_START, WINDOW_END)
+
+FRAME_SPACING = 112
+EDGE_CLEARANCE = 300
+FIRST_STROBE = 100
+EPOCH_LINES = 5120
+P_RANGE = (512, 1535)
+
+
+# ----------------------------------------------------------------------
+# Run builder
+# ----------------------------------------------------------------------
+
+class Builder:
+    def __init__(self, name, seed, fe_periods=(10000, 10001, 10002, 10001)):
+        self.name = name
+        self.random = random.Random(seed)
+        self.clocks = [Clock(10000, 8000)]
+        self.clocks += [Clock(period, 1300 + 1700 * sensor)
+                        for sensor, period in enumerate(fe_periods)]
+        self.clocks.append(Clock(40000, 20000))
+        self.lines = [dict() for _ in range(shp.SENSORS)]
+        self.frames = []
+        self.events = [(0, PIN_RESET, 200)]
+        self.next_ring = 8
+        self.tables = [dict() for _ in range(shp.SENSORS)]
+        self.params = [(shp.DEFAULT_T, shp.DEFAULT_Q)] * shp.SENSORS
+
+    # clocks
+    def line_time(self, sensor, k):
+        return self.clocks[1 + sensor].edge(k)
+
+    def ring_time(self, k):
+        return self.clocks[shp.RING].edge(k)
+
+    def line_at(self, sensor, time):
+        return self.clocks[1 + sensor].first_edge_from(time)
+
+    # ring frames
+    def frame(self, write, address, data=0, after_ns=0, start=None):
+        if start is None:
+            start = max(self.next_ring, self.clocks[shp.RING].first_edge_from(after_ns * NS))
+        self.frames.append(Frame(start, write, address, data))
+        self.next_ring = start + FRAME_SPACING
+        return start
+
+    def frame_end_ns(self, start):
+        return self.ring_time(start + 48) // NS
+
+    def write_table(self, sensor, strip, first, last, enable=True, after_ns=0):
+        self.tables[sensor][strip] = (first, last, enable)
+        return self.frame(True, (sensor << 12) | 0x400 | strip,
+                          shp.overlap_entry(first, last, enable), after_ns)
+
+    def write_param(self, sensor, t, q, after_ns=0):
+        self.params[sensor] = (t, q)
+        return self.frame(True, sensor << 12, shp.param_value(t, q), after_ns)
+
+    def read(self, address, after_ns=0):
+        return self.frame(False, address, 0, after_ns)
+
+    def settled_ns(self):
+        """time after which every frame so far has taken effect"""
+        last = max(frame.start for frame in self.frames)
+        return self.frame_end_ns(last) + shp.EXECUTE_LATENCY // NS
+
+    # events
+    def event(self, time_ns, code, argument=0):
+        self.events.append((time_ns, code, argument))
+
+    def finish(self, after_ns=0):
+        start = self.read(shp.TOP_ID, after_ns)
+        self.event(self.frame_end_ns(start) + 1000, END)
+        self.events.sort(key=lambda event: event[0])
+        return Case(self.name, self.clocks, self.lines, self.frames, self.events)
+
+    def strobe(self, sensor, k):
+        self.lines[sensor].setdefault(k, Line()).strobe = True
+
+
+class Stream:
+    """Cluster placement for one sensor between data-path resets"""
+
+    def __init__(self, builder, sensor, strobes):
+        self.builder = builder
+        self.sensor = sensor
+        self.strobes = list(strobes)
+        self.n_placed = []
+        self.p_placed = []
+        for k in self.strobes:
+            builder.strobe(sensor, k)
+
+    @property
+    def random(self):
+        return self.builder.random
+
+    def local(self, k):
+        index = bisect.bisect_right(self.strobes, k) - 1
+        return index * shp.EPOCH_UNITS + local_time(k - self.strobes[index])
+
+    def line_for(self, ext):
+        epoch = min(max(0, ext // shp.EPOCH_UNITS), len(self.strobes) - 1)
+        k = self.strobes[epoch] + shp.cycles_to_reach(ext - epoch * shp.EPOCH_UNITS)
+        if epoch + 1 < len(self.strobes):
+            k = min(k, self.strobes[epoch + 1])
+        return k
+
+    def free(self, side, k):
+        line = self.builder.lines[self.sensor].get(k)
+        if line is None:
+            return True
+        return (line.p_word if side == "p" else line.n_word) is None
+
+    def place(self, side, ext, centroid, charge, k=None, delay=0, limit=24):
+        if k is None:
+            k = self.line_for(ext + delay)
+        for _ in range(limit):
+            if self.free(side, k):
+                break
+            k += 1
+        else:
+            raise ValueError(f"{self.builder.name}: no free {side} line near {k}")
+        line = self.builder.lines[self.sensor].setdefault(k, Line())
+        word = cluster_word(ext, centroid, charge)
+        if side == "p":
+            line.p_word = word
+            self.p_placed.append((ext, centroid, charge, k))
+        else:
+            line.n_word = word
+            self.n_placed.append((ext, centroid, charge, k))
+        return k
+
+    # matching as the pairer sees it, for placement only
+    def params(self):
+        return self.builder.params[self.sensor]
+
+    def would_match(self, p, n):
+        t, q = self.params()
+        first, last, enable = self.builder.tables[self.sensor].get(n[1] >> 1, (0, 0, False))
+        return (abs(p[0] - n[0]) <= t and abs(p[2] - n[2]) <= q and enable
+                and first <= p[1] <= last)
+
+    def conflicts(self, p, partner):
+        for n in self.n_placed:
+            if n is partner or abs(n[0] - p[0]) > 15:
+                continue
+            if self.would_match(p, n):
+                return True
+        return False
+
+    def place_partner(self, n, dts=None, k=None, tries=40):
+        """a p that matches n and no other placed n"""
+        t, q = self.params()
+        first, last, _ = self.builder.tables[self.sensor][n[1] >> 1]
+        dts = dts if dts is not None else range(-t, t + 1)
+        dts = list(dts)
+        for _ in range(tries):
+            dt = self.random.choice(dts)
+            charge = min(127, max(0, n[2] + self.random.randint(-q, q)))
+            p = (n[0] + dt, self.random.randint(first, last), charge)
+            if self.conflicts(p, n):
+                continue
+            self.place("p", p[0], p[1], p[2], k=k)
+            return p
+        return None
+
+    def n_is_safe(self, n):
+        """no placed in-range p matches this n"""
+        for p in self.p_placed:
+            if abs(p[0] - n[0]) <= 15 and self.would_match(p, n):
+                return False
+        return True
+
+    def filler_p(self, ext, k=None, delay=0):
+        """a p outside every enabled overlap range of this sensor"""
+        ranges = [(first, last) for first, last, enable in self.builder.tables[self.sensor].values()
+                  if enable]
+        for _ in range(100):
+            centroid = self.random.randint(0, 2047)
+            if not any(first <= centroid <= last for first, last in ranges):
+                break
+        else:
+            raise ValueError(f"{self.builder.name}: no centroid outside the overlap ranges")
+        return self.place("p", ext, centroid, self.random.randint(0, 127), k=k, delay=delay)
+
+    def new_n(self, ext, strip, k=None, delay=0, charge=None, avoid=True):
+        known = {placed[:3] for placed in self.n_placed}
+        for _ in range(40):
+            value = charge if charge is not None else self.random.randint(0, 127)
+            n = (ext, 2 * strip + self.random.randint(0, 1), value)
+            if n not in known and (not avoid or self.n_is_safe(n)):
+                break
+        self.place("n", n[0], n[1], n[2], k=k, delay=delay)
+        return self.n_placed[-1]
+
+
+# ----------------------------------------------------------------------
+# Traffic patterns
+# ----------------------------------------------------------------------
+
+def full_rate(stream, first_line, last_line, strip, share, phase=0, jitter=8):
+    """One n and one p on every line, and a share of the n clusters with one partner each"""
+    for k in range(first_line, last_line):
+        local = stream.local(k)
+        if stream.free("n", k):
+            stream.new_n(local - stream.random.randint(0, jitter), strip, k=k)
+    by_line = {n[3]: n for n in stream.n_placed}
+    placed = 0
+    for k in range(first_line, last_line):
+        if placed >= share * (k - first_line + phase) or not stream.free("p", k) or k not in by_line:
+            continue
+        if stream.place_partner(by_line[k], k=k) is not None:
+            placed += 1
+    for k in range(first_line, last_line):
+        if stream.free("p", k):
+            stream.filler_p(stream.local(k) - stream.random.randint(0, jitter), k=k)
+    return placed
+
+
+def one_match_per_n(stream, first_line, last_line, strip, shift=0):
+    """T = 2: every n at its line time, its partner at dt 0 on the same line"""
+    for k in range(first_line, last_line):
+        n = stream.new_n(stream.local(k), strip, k=k, avoid=False)
+        stream.place("p", n[0], stream.random.randint(*P_RANGE),
+                     min(127, max(0, n[2] + stream.random.randint(-8, 8))), k=k)
+
+
+def two_matches_per_n(stream, first_line, last_line, strip):
+    """T = 2: each p sits two units after its n, so it also matches the next n"""
+    charge = stream.random.randint(30, 90)
+    for k in range(first_line, last_line):
+        n = stream.new_n(stream.local(k), strip, k=k, avoid=False,
+                         charge=charge + stream.random.randint(-4, 4))
+        stream.place("p", n[0] + 2, stream.random.randint(*P_RANGE),
+                     charge + stream.random.randint(-4, 4), k=k)
+    k = last_line
+    stream.new_n(stream.local(k), strip, k=k, avoid=False,
+                 charge=charge + stream.random.randint(-4, 4))
+
+
+def sparse(stream, first_line, last_line, strip, every, partner_share, jitter=12):
+    """An n on every few lines, some with partners, and an occasional filler p"""
+    pending = []
+    for k in range(first_line, last_line, every):
+        local = stream.local(k)
+        n = stream.new_n(local - stream.random.randint(0, jitter), strip, k=k)
+        if stream.random.random() < partner_share:
+            pending.append(n)
+        elif stream.free("p", k + 1):
+            stream.filler_p(local - stream.random.randint(0, jitter), k=k + 1)
+    for n in pending:
+        stream.place_partner(n, k=None)
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+def strip_of(sensor):
+    return 100 + 200 * sensor
+
+
+def standard_tables(builder, sensors):
+    for sensor in sensors:
+        builder.write_table(sensor, strip_of(sensor), *P_RANGE)
+
+
+def idle_strobes(builder, sensors, strobes):
+    for sensor in sensors:
+        for k in strobes:
+            builder.strobe(sensor, k)
+
+
+def case_workload():
+    builder = Builder("workload", 1)
+    standard_tables(builder, range(4))
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stop = start + 2100
+    for sensor in range(4):
+        stream = Stream(builder, sensor, [FIRST_STROBE])
+        full_rate(stream, start, stop, strip_of(sensor), 0.249, phase=sensor)
+    window_start = builder.line_time(0, start + 200) // NS
+    window_end = builder.line_time(0, stop - 100) // NS
+    builder.event(window_start, WINDOW_START)
+    builder.event(window_end, WINDOW_END)
+    after = builder.line_time(0, stop) // NS + 2000
+    builder.read(shp.TOP_PAIRS_ISSUED, after)
+    builder.read(shp.TOP_OBUF_FULL)
+    return builder.finish()
+
+
+def case_single():
+    builder = Builder("single", 2, fe_periods=(10000, 10001, 10002, 10001))
+    builder.write_table(0, strip_of(0), *P_RANGE)
+    builder.write_param(0, 2, shp.DEFAULT_Q)
+    idle_strobes(builder, (1, 2, 3), [FIRST_STROBE])
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stop = start + 2000
+    stream = Stream(builder, 0, [FIRST_STROBE])
+    one_match_per_n(stream, start, stop, strip_of(0))
+    builder.event(builder.line_time(0, start + 200) // NS, WINDOW_START)
+    builder.event(builder.line_time(0, stop - 100) // NS, WINDOW_END)
+    after = builder.line_time(0, stop) // NS + 2000
+    builder.read(shp.TOP_PAIRS_ISSUED, after)
+    builder.read(0x004)
+    return builder.finish()
+
+
+def case_stop_fe2():
+    builder = Builder("stop_fe2", 3)
+    standard_tables(builder, range(4))
+    builder.write_param(2, 4, 10)
+    strobes = [FIRST_STROBE, FIRST_STROBE + EPOCH_LINES]
+    begin = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+
+    # clk_fe2 stop of 20 us, back 80 cycles before its next strobe
+    restart_line = strobes[1] - 80
+    restart_ns = builder.line_time(2, restart_line) // NS - 3
+    stop_ns = avoid_edges(builder, restart_ns - 20000)
+    builder.event(stop_ns, STOP, 2)
+    builder.event(restart_ns, START, 2)
+    stop_line = builder.line_at(2, stop_ns * NS)
+
+    end_line = strobes[1] + 2400
+    streams = [Stream(builder, sensor, strobes) for sensor in range(4)]
+    for sensor in (0, 1, 3):
+        sparse(streams[sensor], begin, end_line, strip_of(sensor), 5, 0.6)
+    sparse(streams[2], begin, stop_line - 10, strip_of(2), 5, 0.6)
+
+    # sensor 2 after its restart: partners inside and just outside T = 4, Q = 10
+    stream = streams[2]
+    k = strobes[1] + 300
+    while k < end_line:
+        n = stream.new_n(stream.local(k), strip_of(2), k=k)
+        dt = stream.random.choice([-6, -5, -4, -2, 0, 3, 4, 5, 6])
+        dq = stream.random.choice([-14, -11, -10, -3, 0, 6, 10, 11, 14])
+        p = (n[0] + dt, stream.random.randint(*P_RANGE), min(127, max(0, n[2] + dq)))
+        if not stream.conflicts(p, n):
+            stream.place("p", p[0], p[1], p[2])
+        k += 6
+
+    builder.read(0x2001, stop_ns + 3000)
+    builder.read(0x2000, restart_ns + 2000)
+    after = builder.line_time(0, end_line) // NS + 2000
+    builder.read(shp.TOP_CLOCK_LOSS + 2, after)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
+def case_resets():
+    builder = Builder("resets", 4)
+    standard_tables(builder, range(4))
+    begin = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    streams = [Stream(builder, sensor, [FIRST_STROBE]) for sensor in range(4)]
+
+    # shortest clock stop that is a loss, on sensor 3
+    stop_ns = avoid_edges(builder, builder.line_time(0, begin) // NS + 1500)
+    builder.event(stop_ns, STOP, 3)
+    builder.event(avoid_edges(builder, stop_ns + 400), START, 3)
+
+    # soft reset of sensor 1 alone
+    builder.frame(True, shp.TOP_CONTROL, 0x2, after_ns=stop_ns + 1500)
+    builder.read(0x1001)
+    builder.read(shp.TOP_CLOCK_LOSS + 3)
+    last_frame = builder.frame(True, shp.TOP_CONTROL, 0x0)
+
+    # pin reset alone
+    pin_ns = avoid_edges(builder, builder.frame_end_ns(last_frame) + 1500, 100)
+    release_ns = pin_ns + 100
+    builder.event(pin_ns, PIN_RESET, 100)
+    for sensor in range(4):
+        sparse(streams[sensor], begin, builder.line_at(sensor, (pin_ns - 3000) * NS),
+               strip_of(sensor), 4, 0.5)
+
+    # first ring cycle after the reset, first fe edge after it (ignored), then the strobe
+    ring_first = builder.clocks[shp.RING].first_edge_from(release_ns * NS) + 2
+    builder.frame(True, 0x0000, shp.param_value(6, 12), start=ring_first)
+    builder.params[0] = (6, 12)
+    streams = []
+    for sensor in range(4):
+        builder.strobe(sensor, builder.line_at(sensor, release_ns * NS))
+        strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
+        streams.append(Stream(builder, sensor, [strobe]))
+    second_begin = builder.line_at(0, (builder.settled_ns() + 300) * NS)
+    second_end = second_begin + 350
+    for sensor in range(4):
+        sparse(streams[sensor], second_begin, second_end, strip_of(sensor), 4, 0.5)
+
+    # the resets together: sensor 0 soft reset, clk_fe1 stopped, then the pin
+    control = builder.frame(True, shp.TOP_CONTROL, 0x1,
+                            after_ns=builder.line_time(0, second_end) // NS + 2000)
+    stop_ns = avoid_edges(builder, builder.frame_end_ns(control) + 1500)
+    pin_ns = avoid_edges(builder, stop_ns + 1000, 100)
+    builder.event(stop_ns, STOP, 1)
+    builder.event(pin_ns, PIN_RESET, 100)
+    builder.event(avoid_edges(builder, pin_ns + 600), START, 1)
+    builder.params[0] = (shp.DEFAULT_T, shp.DEFAULT_Q)
+    release_ns = pin_ns + 100
+    ring_first = builder.clocks[shp.RING].first_edge_from(release_ns * NS) + 2
+    builder.frame(False, 0x0000, start=ring_first)
+    streams = []
+    for sensor in range(4):
+        strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
+        streams.append(Stream(builder, sensor, [strobe]))
+    third_begin = builder.line_at(0, (release_ns + 2500) * NS)
+    third_end = third_begin + 250
+    for sensor in range(4):
+        sparse(streams[sensor], third_begin, third_end, strip_of(sensor), 3, 0.6)
+    builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, third_end) // NS + 1000)
+    return builder.finish()
+
+
+def avoid_edges(builder, time_ns, length=0):
+    """moves an event (and the end of a reset) away from every rising clock edge"""
+    for _ in range(100):
+        clear = True
+        for clock in builder.clocks:
+            for edge_time in (time_ns, time_ns + length):
+                offset = (edge_time * NS - clock.phase) % clock.period
+                if offset < EDGE_CLEARANCE or clock.period - offset < EDGE_CLEARANCE:
+                    clear = False
+        if clear:
+            return time_ns
+        time_ns += 1
+    raise ValueError("no reset time clear of the clock edges")
+
+
+def case_epoch():
+    builder = Builder("epoch", 5)
+    standard_tables(builder, range(4))
+    builder.write_param(1, 2, shp.DEFAULT_Q)
+    strobes = [FIRST_STROBE, FIRST_STROBE + EPOCH_LINES]
+    skewed = [k + 20 for k in strobes]
+    streams = [Stream(builder, 0, strobes), Stream(builder, 1, strobes),
+               Stream(builder, 2, strobes), Stream(builder, 3, skewed)]
+    begin = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    boundary = shp.EPOCH_UNITS
+
+    # sensor 2: a p left in the window for one epoch, then an n at its time stamp
+    old = streams[2]
+    old_time = old.local(400) - 5
+    old.place("p", old_time, 900, 50, k=400)
+    n = old.new_n(boundary + old_time, strip_of(2), charge=50, avoid=False)
+    old.place("p", n[0] + 1, 1000, 52)
+    sparse(old, old.line_for(boundary + old_time + 60), strobes[1] + 600, strip_of(2), 5, 0.6)
+
+    # sensor 0: partners at +T and -T, beyond T, a four-p burst in one time unit
+    stream = streams[0]
+    ext = stream.local(begin + 100)
+    for group in range(6):
+        base = ext + 60 * group
+        n = stream.new_n(base, strip_of(0), charge=40 + group, avoid=False)
+        stream.place("p", base + 8, 700 + group, 42 + group)
+        stream.place("p", base - 9, 800 + group, 40 + group)
+        n = stream.new_n(base + 30, strip_of(0), charge=90 + group, avoid=False)
+        stream.place("p", base + 22, 900 + group, 92 + group)
+        stream.place("p", base + 39, 1000 + group, 91 + group)
+    burst = ext + 400
+    for slot in range(4):
+        stream.place("p", burst, 600 + 37 * slot, 70 + slot)
+    stream.new_n(burst + 5, strip_of(0), charge=72, avoid=False)
+    stream.new_n(burst + 13, strip_of(0), charge=20, avoid=False)
+
+    # sensor 0 across the epoch boundary
+    crossing = [(-1, +4, 10), (2, -6, 40), (0, -8, 70), (-3, +7, 100), (3, -5, 125)]
+    for number, (n_offset, dt, charge) in enumerate(crossing):
+        stream.new_n(boundary + n_offset, strip_of(0), charge=charge, avoid=False)
+        stream.place("p", boundary + n_offset + dt, 560 + 50 * number, charge)
+    sparse(stream, stream.line_for(boundary + 150), stream.line_for(boundary + 900),
+           strip_of(0), 6, 0.6)
+
+    # sensor 1 (T = 2): one and two matches per n at full rate
+    stream = streams[1]
+    one_match_per_n(stream, begin + 200, begin + 400, strip_of(1))
+    two_matches_per_n(stream, begin + 500, begin + 512, strip_of(1))
+    two_matches_per_n(stream, begin + 600, begin + 612, strip_of(1))
+    one_match_per_n(stream, stream.line_for(boundary - 40), stream.line_for(boundary + 40),
+                    strip_of(1))
+
+    # sensor 3 (strobes 20 cycles late): traffic, soft reset, rejoin at the boundary
+    stream = streams[3]
+    control_on = builder.frame(True, shp.TOP_CONTROL, 0x8, after_ns=40000)
+    builder.read(shp.TOP_STATUS)
+    builder.frame(True, shp.TOP_CONTROL, 0x0)
+    sparse(stream, begin, builder.line_at(3, (builder.frame_end_ns(control_on) - 3000) * NS),
+           strip_of(3), 4, 0.5)
+    rejoin = stream.line_for(boundary + 300)
+    sparse(stream, rejoin, rejoin + 500, strip_of(3), 4, 0.5)
+    builder.read(shp.TOP_STATUS, builder.line_time(3, skewed[1]) // NS + 1500)
+    last = max(line for sensor in range(4) for line in builder.lines[sensor])
+    builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, last) // NS + 1500)
+    return builder.finish()
+
+
+def case_backpressure():
+    builder = Builder("backpressure", 6)
+    builder.write_table(0, strip_of(0), *P_RANGE)
+    builder.write_param(0, 2, shp.DEFAULT_Q)
+    idle_strobes(builder, (1, 2, 3), [FIRST_STROBE])
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stop = start + 1700
+    stream = Stream(builder, 0, [FIRST_STROBE])
+    one_match_per_n(stream, start, stop, strip_of(0))
+    low_ns = builder.line_time(0, start + 50) // NS
+    high_ns = builder.line_time(0, stop) // NS - 100
+    builder.event(low_ns, READY_LOW)
+    builder.event(high_ns, READY_HIGH)
+    after = high_ns + 2000
+    for register in (0x007, 0x00A):
+        builder.read(register, after)
+    builder.read(shp.TOP_OBUF_FULL)
+    builder.read(shp.TOP_PAIRS_ISSUED, high_ns + 13000)
+    return builder.finish()
+
+
+def case_skew():
+    builder = Builder("skew", 7)
+    standard_tables(builder, range(4))
+    start = builder.line_at(0, (builder.settled_ns() + 400) * NS)
+    stop = start + 1600
+    for sensor in range(4):
+        strobe = FIRST_STROBE + (20 if sensor == 3 else 0)
+        stream = Stream(builder, sensor, [strobe])
+        jitter = 64 if sensor == 1 else 8
+        offset = 20 if sensor == 3 else 0
+        full_rate(stream, start + offset, stop + offset, strip_of(sensor), 0.249,
+                  phase=sensor, jitter=jitter)
+    after = builder.line_time(0, stop + 20) // NS + 2000
+    builder.read(0x300A, after)
+    builder.read(0x1006)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
+def case_overlap():
+    builder = Builder("overlap", 9)
+    builder.write_table(0, 10, 100, 600)
+    builder.write_table(1, 20, 200, 900)
+    idle_strobes(builder, (2, 3), [FIRST_STROBE])
+    streams = [Stream(builder, 0, [FIRST_STROBE]), Stream(builder, 1, [FIRST_STROBE])]
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stop = start + 2000
+
+    # table writes while sensor 0 runs at full rate on strip 10
+    builder.write_table(0, 11, 700, 1500, after_ns=builder.line_time(0, start) // NS + 500)
+    builder.write_table(0, 12, 0, 2047, enable=False)
+    use_from = builder.line_at(0, (builder.settled_ns() + 300) * NS)
+    rewrite = builder.write_table(1, 20, 1000, 1800)
+    rewrite_end = builder.frame_end_ns(rewrite)
+
+    # sensor 0: strips 11 and 12 once written, first and last of the range and beyond
+    stream = streams[0]
+    for k in range(use_from, stop - 10, 7):
+        strip = 11 if k % 2 else 12
+        n = stream.new_n(stream.local(k) - 3, strip, k=k + 1, avoid=False,
+                         charge=builder.random.randint(0, 127))
+        centroid = builder.random.choice([700, 1500, 699, 1501, 1100])
+        stream.place("p", n[0] + builder.random.randint(-8, 8), centroid, n[2], k=k + 2)
+    full_rate(stream, start, stop, 10, 0.3)
+
+    # sensor 1: strip 20 rewritten in a gap of its traffic
+    stream = streams[1]
+    gap_start = builder.line_at(1, (rewrite_end - 2500) * NS)
+    gap_end = builder.line_at(1, (rewrite_end + 2000) * NS)
+    builder.tables[1][20] = (200, 900, True)
+    for k in range(start, gap_start, 5):
+        n = stream.new_n(stream.local(k) - 2, 20, k=k, avoid=False, charge=60)
+        centroid = builder.random.choice([200, 900, 199, 901, 1000, 1800, 550])
+        stream.place("p", n[0] + builder.random.randint(-8, 8), centroid, 60 + k % 7, k=k + 1)
+    builder.tables[1][20] = (1000, 1800, True)
+    for k in range(gap_end, stop, 5):
+        n = stream.new_n(stream.local(k) - 2, 20, k=k, avoid=False, charge=60)
+        centroid = builder.random.choice([200, 900, 999, 1000, 1800, 1801, 1400])
+        stream.place("p", n[0] + builder.random.randint(-8, 8), centroid, 60 + k % 7, k=k + 1)
+
+    after = builder.line_time(0, stop) // NS + 2000
+    builder.read(0x0400 | 11, after)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
+def case_overflow():
+    builder = Builder("overflow", 10)
+    builder.write_table(0, strip_of(0), *P_RANGE)
+    idle_strobes(builder, (1, 2, 3), [FIRST_STROBE])
+    stream = Stream(builder, 0, [FIRST_STROBE])
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+
+    # clusters of the previous epoch, just after the first strobe
+    for k in range(FIRST_STROBE + 4, FIRST_STROBE + 12):
+        stream.place("p", -10 - k % 5, 700, 60, k=k)
+        stream.place("n", -8 - k % 5, 2 * strip_of(0), 60, k=k)
+
+    # twenty p within T of one n, four to a time unit
+    ext = stream.local(start + 50)
+    for group in range(3):
+        base = ext + 200 * group
+        count = 16 + 2 * group + 2
+        for index in range(count):
+            stream.place("p", base + index // 4, 600 + 20 * index, 64, delay=0)
+        stream.new_n(base + 3, strip_of(0), charge=64, avoid=False)
+        stream.new_n(base + 4, strip_of(0), charge=66, avoid=False)
+
+    # a fifth p in one time unit, and a p far in the future
+    full = ext + 800
+    for slot in range(5):
+        stream.place("p", full, 900 + slot, 30)
+    stream.new_n(full + 1, strip_of(0), charge=30, avoid=False)
+    future = ext + 1000
+    k = stream.line_for(future)
+    stream.place("p", future + 400, 950, 30, k=k)
+    stream.new_n(future + 10, strip_of(0), charge=30, avoid=False)
+
+    last = max(builder.lines[0])
+    after = builder.line_time(0, last) // NS + 1500
+    for register in (0x00C, 0x008, 0x007, 0x006, 0x009):
+        builder.read(register, after)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
+CASES = {
+    "workload": case_workload,
+    "single": case_single,
+    "stop_fe2": case_stop_fe2,
+    "resets": case_resets,
+    "epoch": case_epoch,
+    "backpressure": case_backpressure,
+    "skew": case_skew,
+    "overlap": case_overlap,
+    "overflow": case_overflow,
+}
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def summary(case, result):
+    end = [time for time, code, _ in case.events if code == END][0]
+    required = sum(1 for kind, _ in result.records if kind == 0)
+    return (f"{case.name:14s} {end / 1000:7.1f} us  {len(result.records):6d} records  "
+            f"{required:6d} required  {len(case.frames):3d} frames")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench cases")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    for name, build in CASES.items():
+        if arguments.only and name not in arguments.only:
+            continue
+        case = build()
+        result = shp.run_case(case)
+        shp.write_case(case, result, os.path.join(arguments.out, name))
+        print(summary(case, result))
+
+
+if __name__ == "__main__":
+    main()

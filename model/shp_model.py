@@ -1,0 +1,1099 @@
+# ----------------------------------------------------------------------
+# shp_model.py   Reference model of the Turbot-SHP hit pairer
+# ----------------------------------------------------------------------
+
+import bisect
+import os
+from dataclasses import dataclass, field
+
+# ----------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------
+
+EPOCH_UNITS = 16384
+LAP_UNITS = 256
+BUCKET_SLOTS = 4
+P_DELAY = 160
+N_DELAY = 192
+WINDOW_DEPTH = 16
+DEFAULT_T = 8
+DEFAULT_Q = 16
+GROUP_CYCLES = 32
+ID_VALUE = 0x53485001
+
+SENSORS = 4
+CORE, RING = 0, 5
+
+# register addresses
+PARAM = 0x000
+STATUS = 0x001
+SENSOR_COUNTERS = {
+    0x004: "N_RETIRED",
+    0x005: "PAIRS",
+    0x006: "P_LATE",
+    0x007: "P_OVERRUN",
+    0x008: "P_FULL",
+    0x009: "N_LATE",
+    0x00A: "N_OVERRUN",
+    0x00B: "N_FULL",
+    0x00C: "WINDOW_OVERFLOW",
+}
+TOP_ID = 0x4000
+TOP_CONTROL = 0x4001
+TOP_STATUS = 0x4002
+TOP_PAIRS_ISSUED = 0x4004
+TOP_OBUF_FULL = 0x4005
+TOP_CLOCK_LOSS = 0x4008
+
+# event codes
+STOP, START, READY_LOW, READY_HIGH, PIN_RESET, END, WINDOW_START, WINDOW_END = range(1, 9)
+
+# check codes of a ring frame
+CHECK_NONE, CHECK_OK, CHECK_DATA, CHECK_ERROR, CHECK_DROPS = range(5)
+
+# Uncertainty of the timing that the model does not simulate, in ps. Each one is
+# a generous bound, and a case that puts an outcome inside one of them is refused.
+NS = 1000
+US = 1000 * NS
+EXECUTE_LATENCY = 1 * US        # ring frame end to the access done in a partition
+CONTROL_LATENCY = 400 * NS      # ring frame end to a soft reset request on clk_fe
+PIN_RELEASE_LATENCY = 600 * NS  # rst_n release to the data path out of reset
+RESTART_LATENCY = 640 * NS      # clock return to the data path out of reset (64 cycles)
+LOSS_DETECT_MIN = 80 * NS       # last alive edge to the clock marked lost
+LOSS_DETECT_MAX = 250 * NS
+SHORTEST_LOST_STOP = 300 * NS
+COMPARE_LAG = 1 * US            # pairer back-log on top of the ideal compare time
+ISSUE_LAG = 2 * US              # compare to the record leaving the partition link
+PULSE_LATENCY = (20 * NS, 60 * NS)
+STROBE_MARGIN = 2               # fe lines kept clear of clusters around a first strobe
+
+
+class AmbiguityError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Words and records
+# ----------------------------------------------------------------------
+
+def cluster_word(time, centroid, charge):
+    return ((time & 0x3FFF) << 18) | ((centroid & 0x7FF) << 7) | (charge & 0x7F)
+
+
+def word_fields(word):
+    return (word >> 18) & 0x3FFF, (word >> 7) & 0x7FF, word & 0x7F
+
+
+def local_time(cycles):
+    return 16 * cycles // 5
+
+
+def cycles_to_reach(units):
+    return -(-5 * units // 16)
+
+
+def extend_time(local, time):
+    offset = (time - local) & 0x3FFF
+    if offset >= 8192:
+        offset -= EPOCH_UNITS
+    return local + offset
+
+
+def pair_bits(n_time, dt, p_centroid, n_centroid, p_charge, n_charge):
+    return (((n_time & 0x3FFF) << 41) | ((dt & 0x1F) << 36) | ((p_centroid & 0x7FF) << 25)
+            | ((n_centroid & 0x7FF) << 14) | ((p_charge & 0x7F) << 7) | (n_charge & 0x7F))
+
+
+def output_record(sensor, epoch, bits):
+    return ((sensor & 3) << 62) | ((epoch & 0x7F) << 55) | (bits & ((1 << 55) - 1))
+
+
+def param_value(t, q):
+    return (t & 0xF) | ((q & 0x7F) << 8)
+
+
+def overlap_entry(first, last, enable=True):
+    return (first & 0x7FF) | ((last & 0x7FF) << 11) | (int(enable) << 22)
+
+
+# ----------------------------------------------------------------------
+# Case description
+# ----------------------------------------------------------------------
+
+@dataclass
+class Clock:
+    period: int
+    phase: int
+
+    def edge(self, k):
+        return self.phase + k * self.period
+
+    def first_edge_from(self, time):
+        if time <= self.phase:
+            return 0
+        return -(-(time - self.phase) // self.period)
+
+
+@dataclass
+class Line:
+    strobe: bool = False
+    p_word: int = None
+    n_word: int = None
+
+
+@dataclass
+class Frame:
+    start: int
+    write: bool
+    address: int
+    data: int = 0
+    check: int = CHECK_NONE
+    low: int = 0
+    high: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    clocks: list
+    lines: list
+    frames: list
+    events: list
+    window_depth: int = WINDOW_DEPTH
+
+
+# ----------------------------------------------------------------------
+# Sorter acceptance
+# ----------------------------------------------------------------------
+
+@dataclass
+class Cluster:
+    ext: int
+    centroid: int
+    charge: int
+    order: int
+    time: int
+
+
+WRITE_MARGIN = 16       # read position advance between sampling and the SRAM write
+LAG_MARGIN = 32         # read position behind its ideal value under a short back-log
+LAP_MARGIN = 48         # room kept below the lap limit for the same back-log
+
+
+def sort_side(arrivals, delay, counters, side):
+    """arrivals: (local ext time, word, event time) in arrival order
+
+    The ideal read position is max(0, L - delay). A cluster close enough to a
+    limit that the real read position could decide otherwise is refused.
+    """
+    accepted = []
+    bucket_count = {}
+    for order, (local, word, when) in enumerate(arrivals):
+        time, centroid, charge = word_fields(word)
+        ext = extend_time(local, time)
+        read = max(0, local - delay)
+        soon = max(0, local + WRITE_MARGIN - delay)
+        lagged = max(0, local - LAG_MARGIN - delay)
+        if ext < read:
+            if ext >= lagged:
+                raise AmbiguityError(f"{side} cluster at {ext} near the late limit {read}")
+            counters.append((side + "_LATE", when))
+            continue
+        if ext >= read + LAP_UNITS:
+            if ext < soon + LAP_UNITS:
+                raise AmbiguityError(f"{side} cluster at {ext} near the lap limit")
+            counters.append((side + "_OVERRUN", when))
+            continue
+        if ext < soon or ext >= read + LAP_UNITS - LAP_MARGIN:
+            raise AmbiguityError(f"{side} cluster at {ext} accepted too close to a limit "
+                                 f"(read position {read})")
+        if bucket_count.get(ext, 0) >= BUCKET_SLOTS:
+            counters.append((side + "_FULL", when))
+            continue
+        bucket_count[ext] = bucket_count.get(ext, 0) + 1
+        accepted.append(Cluster(ext, centroid, charge, order, when))
+    accepted.sort(key=lambda cluster: (cluster.ext, cluster.order))
+    return accepted
+
+
+# ----------------------------------------------------------------------
+# Pairer
+# ----------------------------------------------------------------------
+
+@dataclass
+class Pair:
+    n: Cluster
+    p: Cluster
+    compare: int
+    order: int = 0
+
+
+def run_pairer(p_stream, n_stream, settings, depth, mode="lazy"):
+    """settings(n) gives (T, Q, overlap entry) for an n cluster at its compare.
+
+    mode "lazy" expires and admits only at n clusters. "eager_previous" and
+    "eager_next" also place a watermark at every time unit between n clusters,
+    with the T of the n before or after. Watermark timing is not defined by the
+    data, so a case must give the same result in all three modes.
+    """
+    window = []
+    pairs = []
+    overflow = []
+    retired = []
+    next_p = 0
+    last_n = None
+    previous_t = None
+    for n, compare in n_stream:
+        t, q, entry = settings(n, compare)
+        if mode != "lazy" and last_n is not None:
+            watermark_t = t if mode == "eager_next" or previous_t is None else previous_t
+            for watermark in range(last_n + 1, n.ext + 1):
+                for entry_index in range(len(window)):
+                    p, valid = window[entry_index]
+                    if valid and p.ext + watermark_t < watermark:
+                        window[entry_index] = (p, False)
+                while next_p < len(p_stream) and p_stream[next_p].ext <= watermark + watermark_t:
+                    window.append((p_stream[next_p], True))
+                    next_p += 1
+                    if len(window) > depth:
+                        old, valid = window.pop(0)
+                        if valid and old.ext + watermark_t >= watermark:
+                            overflow.append(compare)
+
+        # admission
+        while next_p < len(p_stream) and p_stream[next_p].ext <= n.ext + t:
+            window.append((p_stream[next_p], True))
+            next_p += 1
+            if len(window) > depth:
+                old, valid = window.pop(0)
+                if valid and old.ext + t >= n.ext:
+                    overflow.append(compare)
+
+        # expiry
+        for entry_index in range(len(window)):
+            p, valid = window[entry_index]
+            if valid and p.ext + t < n.ext:
+                window[entry_index] = (p, False)
+
+        # compare, oldest entry first
+        first, last, enable = entry
+        for p, valid in window:
+            if not valid:
+                continue
+            if abs(p.ext - n.ext) > t or abs(p.charge - n.charge) > q:
+                continue
+            if not enable or not (first <= p.centroid <= last):
+                continue
+            pairs.append(Pair(n, p, compare))
+        retired.append(compare)
+        last_n = n.ext
+        previous_t = t
+    return pairs, overflow, retired
+
+
+# ----------------------------------------------------------------------
+# Timeline of one run
+# ----------------------------------------------------------------------
+
+@dataclass
+class Span:
+    kind: str
+    assert_low: int
+    assert_high: int
+    emit_end: int
+    release_low: int
+    release_high: int
+
+
+@dataclass
+class Session:
+    sensor: int
+    pin_period: int
+    strobes: list
+    end: object
+    lines: list = field(default_factory=list)
+    pairs: list = field(default_factory=list)
+    events: list = field(default_factory=list)
+    first_group: int = 0
+
+
+@dataclass
+class CounterEvent:
+    name: str
+    low: int
+    high: int
+    certain: bool
+
+
+@dataclass
+class Result:
+    records: list            # (class, 64-bit record)
+    counters: dict           # address -> (low, high) at the end of the run
+    frames: list             # frames with their checks filled in
+    sessions: list
+    pairs_by_sensor: list
+
+
+class Model:
+    def __init__(self, case):
+        self.case = case
+        self.clocks = case.clocks
+        self.end_time = None
+        self.pin_resets = []
+        self.stops = [[] for _ in range(SENSORS)]
+        self.ready_low = []
+        ready_since = None
+        for time_ns, code, argument in case.events:
+            time = time_ns * NS
+            if code == PIN_RESET:
+                self.pin_resets.append((time, time + argument * NS))
+            elif code == STOP:
+                self.stops[argument].append([time, None])
+            elif code == START:
+                self.stops[argument][-1][1] = time
+            elif code == READY_LOW:
+                ready_since = time
+            elif code == READY_HIGH:
+                self.ready_low.append((ready_since, time))
+                ready_since = None
+            elif code == END:
+                self.end_time = time
+        if not self.pin_resets or self.pin_resets[0][0] != 0:
+            raise AmbiguityError("the first event must be the reset at time zero")
+        if self.end_time is None:
+            raise AmbiguityError("no end event")
+        if ready_since is not None:
+            self.ready_low.append((ready_since, self.end_time))
+
+    # ------------------------------------------------------------------
+    # Clocks and resets
+    # ------------------------------------------------------------------
+
+    def ring_edge(self, k):
+        return self.clocks[RING].edge(k)
+
+    def fe_running(self, sensor, time):
+        for stop, start in self.stops[sensor]:
+            if stop <= time and (start is None or time < self.restart_edge(sensor, start)):
+                return False
+        return True
+
+    def restart_edge(self, sensor, start):
+        clock = self.clocks[1 + sensor]
+        return clock.edge(clock.first_edge_from(start))
+
+    def pin_period(self, time):
+        index = 0
+        for number, (low, high) in enumerate(self.pin_resets):
+            if time >= low:
+                index = number
+        return index
+
+    def frame_times(self, frame):
+        return self.ring_edge(frame.start), self.ring_edge(frame.start + 48)
+
+    def frame_accepted(self, frame):
+        first, end = self.frame_times(frame)
+        for low, high in self.pin_resets:
+            ring_release = self.ring_edge(self.clocks[RING].first_edge_from(high) + 2)
+            if end >= low and first < ring_release:
+                return False
+        return True
+
+    def executed_frames(self):
+        executed = []
+        for frame in self.case.frames:
+            if not self.frame_accepted(frame):
+                continue
+            end = self.ring_edge(frame.start + 48)
+            executed.append((end, frame))
+        return executed
+
+    def lost_intervals(self, sensor):
+        intervals = []
+        for stop, start in self.stops[sensor]:
+            clock = self.clocks[1 + sensor]
+            last_edge = clock.edge(clock.first_edge_from(stop) - 1)
+            restart = self.restart_edge(sensor, start) if start is not None else None
+            if restart is not None and restart - last_edge < SHORTEST_LOST_STOP:
+                raise AmbiguityError(f"fe{sensor} stop shorter than the loss detection")
+            lost_low = last_edge + LOSS_DETECT_MIN
+            lost_high = last_edge + LOSS_DETECT_MAX
+            back_low = restart if restart is not None else None
+            back_high = restart + RESTART_LATENCY if restart is not None else None
+            intervals.append((last_edge, lost_low, lost_high, back_low, back_high))
+        return intervals
+
+    def control_writes(self):
+        writes = []
+        for end, frame in self.executed_frames():
+            if frame.write and frame.address == TOP_CONTROL:
+                writes.append((end, frame.data & 0xF))
+        return writes
+
+    def spans(self, sensor):
+        spans = []
+        for low, high in self.pin_resets:
+            spans.append(Span("pin", low, low, low, high + 15 * NS, high + PIN_RELEASE_LATENCY))
+        for last_edge, lost_low, lost_high, back_low, back_high in self.lost_intervals(sensor):
+            release_low = back_low if back_low is not None else self.end_time * 2
+            release_high = back_high if back_high is not None else self.end_time * 2
+            spans.append(Span("loss", lost_low, lost_high, last_edge, release_low, release_high))
+        active = False
+        asserted = None
+        for end, value in self.control_writes():
+            period_start = self.pin_resets[self.pin_period(end)][0]
+            if asserted is not None and asserted < period_start:
+                spans.append(Span("soft", asserted, asserted + CONTROL_LATENCY,
+                                  asserted + CONTROL_LATENCY, period_start, period_start))
+                active = False
+                asserted = None
+            bit = bool(value >> sensor & 1)
+            if bit and not active:
+                active = True
+                asserted = end
+            elif not bit and active:
+                spans.append(Span("soft", asserted, asserted + CONTROL_LATENCY,
+                                  asserted + CONTROL_LATENCY, end, end + CONTROL_LATENCY))
+                active = False
+                asserted = None
+        if active:
+            next_pins = [low for low, _ in self.pin_resets if low > asserted]
+            stop = next_pins[0] if next_pins else self.end_time * 2
+            spans.append(Span("soft", asserted, asserted + CONTROL_LATENCY,
+                              asserted + CONTROL_LATENCY, stop, stop + PIN_RELEASE_LATENCY))
+        spans.sort(key=lambda span: span.assert_low)
+        return spans
+
+    # ------------------------------------------------------------------
+    # Configuration seen by the partitions
+    # ------------------------------------------------------------------
+
+    def build_configuration(self):
+        self.param_changes = [[] for _ in range(SENSORS)]
+        self.table_changes = [{} for _ in range(SENSORS)]
+        for low, _ in self.pin_resets:
+            for sensor in range(SENSORS):
+                self.param_changes[sensor].append((low, low, DEFAULT_T, DEFAULT_Q))
+        for end, frame in self.executed_frames():
+            if not frame.write or frame.address & 0x4000:
+                continue
+            sensor = frame.address >> 12 & 3
+            if self.sensor_lost_at(sensor, end, end + EXECUTE_LATENCY) is not False:
+                continue
+            register = frame.address & 0x7FF
+            if register & 0x400:
+                strip = register & 0x3FF
+                entry = (frame.data & 0x7FF, frame.data >> 11 & 0x7FF, bool(frame.data >> 22 & 1))
+                self.table_changes[sensor].setdefault(strip, []).append(
+                    (end, end + EXECUTE_LATENCY, entry))
+            elif register == PARAM:
+                self.param_changes[sensor].append(
+                    (end, end + EXECUTE_LATENCY, frame.data & 0xF, frame.data >> 8 & 0x7F))
+        for sensor in range(SENSORS):
+            self.param_changes[sensor].sort()
+
+    def sensor_lost_at(self, sensor, low, high):
+        """True, False, or None when the answer depends on clock phase"""
+        for _, lost_low, lost_high, back_low, back_high in self.lost_intervals(sensor):
+            back_low = back_low if back_low is not None else self.end_time * 2
+            back_high = back_high if back_high is not None else self.end_time * 2
+            if lost_high <= low and high < back_low:
+                return True
+            if high >= lost_low and low <= back_high:
+                return None
+        return False
+
+    def settings(self, sensor):
+        def lookup(n, compare):
+            low, high = compare, compare + COMPARE_LAG
+            t = q = None
+            for change_low, change_high, change_t, change_q in self.param_changes[sensor]:
+                if change_high < low:
+                    t, q = change_t, change_q
+                elif change_low <= high and (change_t, change_q) != (t, q):
+                    raise AmbiguityError(
+                        f"sensor {sensor}: PARAM changes while n at {n.ext} is compared")
+            strip = n.centroid >> 1
+            entry = None
+            for change_low, change_high, value in self.table_changes[sensor].get(strip, []):
+                if change_high < low:
+                    entry = value
+                elif change_low <= high and value != entry:
+                    raise AmbiguityError(
+                        f"sensor {sensor}: overlap entry {strip} changes while n at {n.ext} "
+                        "is compared")
+            if entry is None:
+                raise AmbiguityError(f"sensor {sensor}: overlap entry {strip} read before written")
+            return t, q, entry
+        return lookup
+
+    # ------------------------------------------------------------------
+    # Sensor data path
+    # ------------------------------------------------------------------
+
+    def sessions(self, sensor):
+        clock = self.clocks[1 + sensor]
+        lines = self.case.lines[sensor]
+        spans = self.spans(sensor)
+        sessions = []
+        current = None
+        for k in sorted(lines):
+            line = lines[k]
+            time = clock.edge(k)
+            if not self.fe_running(sensor, time):
+                continue
+            if current is not None and current.end is not None and time > current.end.assert_high:
+                current = None
+            if not line.strobe:
+                if current is not None:
+                    current.lines.append((k, time, line))
+                continue
+            state = "out"
+            blocking = None
+            for span in spans:
+                if span.assert_high < time < span.release_low:
+                    state = "reset"
+                elif span.assert_low <= time <= span.assert_high or \
+                        span.release_low <= time <= span.release_high:
+                    state = "unknown"
+                    blocking = span
+            if state == "unknown":
+                raise AmbiguityError(
+                    f"sensor {sensor}: strobe at line {k} inside the {blocking.kind} reset edge")
+            if state == "reset":
+                continue
+            if current is None:
+                later = [span for span in spans if span.assert_low > time]
+                current = Session(sensor, self.pin_period(time), [k], later[0] if later else None,
+                                  [(k, time, line)])
+                sessions.append(current)
+                for near in range(k - STROBE_MARGIN, k + STROBE_MARGIN + 1):
+                    other = lines.get(near)
+                    if near != k and other and (other.p_word is not None or
+                                                other.n_word is not None):
+                        raise AmbiguityError(
+                            f"sensor {sensor}: cluster at line {near} next to a first strobe")
+            else:
+                current.strobes.append(k)
+                current.lines.append((k, time, line))
+        return sessions
+
+    def local_ext(self, session, k):
+        index = bisect.bisect_right(session.strobes, k) - 1
+        cycles = k - session.strobes[index]
+        if cycles >= 5120 + 16:
+            raise AmbiguityError(f"sensor {session.sensor}: no strobe for {cycles} cycles")
+        return index * EPOCH_UNITS + local_time(cycles)
+
+    def edge_for_local(self, session, target):
+        epoch = max(0, target // EPOCH_UNITS)
+        epoch = min(epoch, len(session.strobes) - 1)
+        k = session.strobes[epoch] + cycles_to_reach(target - epoch * EPOCH_UNITS)
+        if epoch + 1 < len(session.strobes) and k > session.strobes[epoch + 1]:
+            k = session.strobes[epoch + 1]
+        return self.clocks[1 + session.sensor].edge(k)
+
+    def run_session(self, session):
+        p_arrivals = []
+        n_arrivals = []
+        events = []
+        emit_end = session.end.emit_end if session.end else None
+        for k, time, line in session.lines:
+            if emit_end is not None and time > emit_end:
+                break
+            local = self.local_ext(session, k)
+            if line.p_word is not None:
+                p_arrivals.append((local, line.p_word, time))
+            if line.n_word is not None:
+                n_arrivals.append((local, line.n_word, time))
+        drops = []
+        p_stream = sort_side(p_arrivals, P_DELAY, drops, "P")
+        n_sorted = sort_side(n_arrivals, N_DELAY, drops, "N")
+        n_stream = [(n, self.edge_for_local(session, n.ext + N_DELAY)) for n in n_sorted]
+        if emit_end is not None:
+            n_stream = [(n, compare) for n, compare in n_stream if compare <= emit_end]
+        settings = self.settings(session.sensor)
+        outcomes = {}
+        for mode in ("lazy", "eager_previous", "eager_next"):
+            pairs, overflow, retired = run_pairer(p_stream, n_stream, settings,
+                                                  self.case.window_depth, mode)
+            outcomes[mode] = (pairs, overflow)
+        lazy_pairs, lazy_overflow = outcomes["lazy"]
+        for mode, (pairs, overflow) in outcomes.items():
+            if [(pair.n.order, pair.p.order) for pair in pairs] != \
+                    [(pair.n.order, pair.p.order) for pair in lazy_pairs] or \
+                    len(overflow) != len(lazy_overflow):
+                raise AmbiguityError(
+                    f"sensor {session.sensor}: result depends on watermark timing ({mode})")
+        for order, pair in enumerate(lazy_pairs):
+            pair.order = order
+        session.pairs = lazy_pairs
+
+        # counter events
+        for name, when in drops:
+            events.append((name, when, when + 100 * NS, False))
+        for n, compare in n_stream:
+            events.append(("N_RETIRED", compare, compare + COMPARE_LAG,
+                           self.in_backpressure(n.time)))
+        for compare in lazy_overflow:
+            events.append(("WINDOW_OVERFLOW", compare, compare + COMPARE_LAG, False))
+        for pair in lazy_pairs:
+            fragile = self.in_backpressure(pair.n.time) or self.in_backpressure(pair.p.time)
+            events.append(("PAIRS", pair.compare, pair.compare + ISSUE_LAG, fragile))
+        session.events = []
+        for name, low, high, fragile in events:
+            event = self.classify_event(session, name, low, high)
+            if event is not None:
+                event.certain = event.certain and not fragile
+                session.events.append(event)
+
+    def classify_event(self, session, name, low, high):
+        if session.end is None or high < session.end.assert_low:
+            return CounterEvent(name, low, high, True)
+        if low > session.end.assert_high and low > session.end.emit_end:
+            return None
+        return CounterEvent(name, low, min(high, session.end.assert_high), False)
+
+    # ------------------------------------------------------------------
+    # Epoch numbering
+    # ------------------------------------------------------------------
+
+    def number_sessions(self, sessions):
+        pulses = []
+        for session in sessions:
+            clock = self.clocks[1 + session.sensor]
+            for index, k in enumerate(session.strobes):
+                pulses.append((clock.edge(k), session, index))
+        pulses.sort(key=lambda pulse: pulse[0])
+        window = GROUP_CYCLES * self.clocks[CORE].period
+        spread = PULSE_LATENCY[1] - PULSE_LATENCY[0] + 2 * self.clocks[CORE].period
+        group = -1
+        opened = None
+        period = None
+        for time, session, index in pulses:
+            if session.pin_period != period:
+                period = session.pin_period
+                group = -1
+                opened = None
+            if opened is None or time - opened > window + spread:
+                group += 1
+                opened = time
+            elif time - opened > window - spread:
+                raise AmbiguityError(
+                    f"sensor {session.sensor}: strobe at the edge of an epoch group")
+            if index == 0:
+                session.first_group = group
+
+    # ------------------------------------------------------------------
+    # Whole run
+    # ------------------------------------------------------------------
+
+    def run(self):
+        self.build_configuration()
+        all_sessions = []
+        for sensor in range(SENSORS):
+            for session in self.sessions(sensor):
+                self.run_session(session)
+                all_sessions.append(session)
+        self.number_sessions(all_sessions)
+
+        entries = []
+        for session in all_sessions:
+            for pair in session.pairs:
+                if session.end is not None and pair.compare > session.end.emit_end:
+                    continue
+                certain = session.end is None or pair.compare + ISSUE_LAG < session.end.assert_low
+                certain = certain and not self.backpressure_may_drop(session, pair)
+                epoch = session.first_group + pair.n.ext // EPOCH_UNITS
+                n = pair.n
+                p = pair.p
+                bits = pair_bits(n.ext, p.ext - n.ext, p.centroid, n.centroid, p.charge, n.charge)
+                record = output_record(session.sensor, epoch, bits)
+                key = (session.pin_period, epoch, n.ext % EPOCH_UNITS, session.sensor, pair.order)
+                entries.append((key, 0 if certain else 1, record, pair, session))
+        entries.sort(key=lambda entry: entry[0])
+        records = [(kind, record) for _, kind, record, _, _ in entries]
+        seen = set()
+        for _, record in records:
+            if record in seen:
+                raise AmbiguityError(f"record {record:016x} appears twice")
+            seen.add(record)
+        last_compare = max((entry[3].compare for entry in entries), default=0)
+        if last_compare + ISSUE_LAG + self.drain_time() > self.end_time:
+            raise AmbiguityError("the run ends before the last pair can be issued")
+
+        self.entries = entries
+        self.all_sessions = all_sessions
+        if any(kind for _, kind, _, _, _ in entries) and self.ready_low:
+            used = set()
+            for _, _, _, pair, session in entries:
+                for side, cluster in (("p", pair.p), ("n", pair.n)):
+                    key = (id(session), side, cluster.order)
+                    if key in used:
+                        raise AmbiguityError("a cluster in two pairs spoils the count by drops")
+                    used.add(key)
+        counter_events = self.counter_events(all_sessions, entries)
+        frames = self.judge_frames(counter_events)
+        counters = self.final_counters(counter_events)
+        pairs_by_sensor = [[entry for entry in entries if entry[4].sensor == sensor]
+                           for sensor in range(SENSORS)]
+        return Result(records, counters, frames, all_sessions, pairs_by_sensor)
+
+    def drain_time(self):
+        if not self.ready_low:
+            return 0
+        return 1100 * self.clocks[CORE].period
+
+    def backpressure_may_drop(self, session, pair):
+        for low, high in self.ready_low:
+            fill = low + 1000 * self.clocks[CORE].period
+            release = high + 1100 * self.clocks[CORE].period
+            for cluster in (pair.n, pair.p):
+                if fill <= cluster.time <= release:
+                    return True
+        return False
+
+    # ------------------------------------------------------------------
+    # Counters and register reads
+    # ------------------------------------------------------------------
+
+    def counter_events(self, sessions, entries):
+        events = {}
+        for session in sessions:
+            for event in session.events:
+                register = [address for address, name in SENSOR_COUNTERS.items()
+                            if name == event.name][0]
+                events.setdefault((session.sensor << 12) | register, []).append(event)
+        for key, kind, record, pair, session in entries:
+            low = pair.compare
+            high = pair.compare + ISSUE_LAG + self.drain_time()
+            if session.end is not None:
+                high = min(high, max(session.end.assert_high, low))
+            events.setdefault(TOP_PAIRS_ISSUED, []).append(
+                CounterEvent("PAIRS_ISSUED", low, high, kind == 0))
+        for sensor in range(SENSORS):
+            for last_edge, lost_low, lost_high, _, _ in self.lost_intervals(sensor):
+                events.setdefault(TOP_CLOCK_LOSS + sensor, []).append(
+                    CounterEvent("CLOCK_LOSS", lost_low, lost_high, True))
+            for low, high in self.pin_resets[1:]:
+                stopped = not self.fe_running(sensor, high + 100 * NS)
+                if stopped:
+                    events.setdefault(TOP_CLOCK_LOSS + sensor, []).append(
+                        CounterEvent("CLOCK_LOSS", high, high + LOSS_DETECT_MAX, False))
+        for low, high in self.ready_low:
+            events.setdefault(TOP_OBUF_FULL, []).append(
+                CounterEvent("OBUF_FULL", low, high + self.drain_time(), False))
+
+        # back-pressure overruns are possible, never certain
+        for session in sessions:
+            for k, time, line in session.lines:
+                if not self.in_backpressure(time):
+                    continue
+                for register, word in ((0x007, line.p_word), (0x00A, line.n_word)):
+                    if word is not None:
+                        events.setdefault((session.sensor << 12) | register, []).append(
+                            CounterEvent(SENSOR_COUNTERS[register], time, time + 100 * NS, False))
+        return events
+
+    def in_backpressure(self, time):
+        for low, high in self.ready_low:
+            if low + 1000 * self.clocks[CORE].period <= time <= high + 1100 * self.clocks[CORE].period:
+                return True
+        return False
+
+    def counter_range(self, events, address, low_time, high_time):
+        period = self.pin_period(low_time)
+        if self.pin_period(high_time) != period:
+            raise AmbiguityError(f"read of {address:04x} across a pin reset")
+        low = high = 0
+        for event in events.get(address, []):
+            if event.low < self.pin_resets[period][0]:
+                continue
+            if event.certain and event.high < low_time:
+                low += 1
+            if event.low <= high_time:
+                high += 1
+        if address == TOP_OBUF_FULL and high:
+            high = 0xFFFFFFFF
+        return low, high
+
+    def final_counters(self, events):
+        counters = {}
+        time = self.end_time
+        for sensor in range(SENSORS):
+            for register in SENSOR_COUNTERS:
+                address = (sensor << 12) | register
+                counters[address] = self.counter_range(events, address, time, time)
+        for address in [TOP_PAIRS_ISSUED, TOP_OBUF_FULL] + [TOP_CLOCK_LOSS + s for s in range(4)]:
+            counters[address] = self.counter_range(events, address, time, time)
+        counters[TOP_OBUF_FULL] = self.obuf_full_range()
+        return counters
+
+    def obuf_full_range(self):
+        """The buffer and the links hold about 1,100 records, filled at most one per cycle"""
+        if not self.ready_low:
+            return 0, 0
+        longest = max(high - low for low, high in self.ready_low)
+        if longest > 1100 * self.clocks[CORE].period + 2 * US:
+            return 1, 0xFFFFFFFF
+        return 0, 0xFFFFFFFF
+
+    def judge_frames(self, events):
+        frames = []
+        ordered = sorted(self.case.frames, key=lambda frame: frame.start)
+        for index, frame in enumerate(ordered):
+            judged = Frame(frame.start, frame.write, frame.address, frame.data, CHECK_NONE, 0, 0)
+            frames.append(judged)
+            if index == len(ordered) - 1 or not self.frame_accepted(frame):
+                continue
+            following = ordered[index + 1]
+            _, end = self.frame_times(frame)
+            next_start, _ = self.frame_times(following)
+            if any(end <= low <= next_start or low <= end < high for low, high in self.pin_resets):
+                continue
+            if not self.frame_accepted(following):
+                continue
+            low_time, high_time = end, end + EXECUTE_LATENCY
+            if frame.address & 0x4000:
+                judged.check = CHECK_OK
+                if not frame.write:
+                    judged.low, judged.high = self.read_top(frame.address, events, low_time,
+                                                            high_time)
+                    judged.check = CHECK_DATA
+                frame.check, frame.low, frame.high = judged.check, judged.low, judged.high
+                continue
+            sensor = frame.address >> 12 & 3
+            lost = self.sensor_lost_at(sensor, low_time, high_time)
+            if lost is None:
+                raise AmbiguityError(f"frame at ring edge {frame.start} meets a clock loss edge")
+            if lost:
+                judged.check = CHECK_ERROR
+            elif frame.write:
+                judged.check = CHECK_OK
+            else:
+                judged.low, judged.high = self.read_sensor(sensor, frame.address & 0x7FF, events,
+                                                           low_time, high_time)
+                register = frame.address & 0x7FF
+                name = SENSOR_COUNTERS.get(register, "")
+                judged.check = CHECK_DROPS if ("LATE" in name or "OVERRUN" in name or
+                                               "FULL" in name) else CHECK_DATA
+            frame.check, frame.low, frame.high = judged.check, judged.low, judged.high
+        return frames
+
+    def read_top(self, address, events, low_time, high_time):
+        if address == TOP_ID:
+            return ID_VALUE, ID_VALUE
+        if address == TOP_CONTROL:
+            value = 0
+            period_start = self.pin_resets[self.pin_period(low_time)][0]
+            for end, data in self.control_writes():
+                if period_start <= end < low_time:
+                    value = data
+            return value, value
+        if address in (TOP_PAIRS_ISSUED, TOP_OBUF_FULL) or \
+                TOP_CLOCK_LOSS <= address < TOP_CLOCK_LOSS + SENSORS:
+            if address == TOP_OBUF_FULL:
+                return self.obuf_full_range()
+            return self.counter_range(events, address, low_time, high_time)
+        if address == TOP_STATUS:
+            value = 0
+            for sensor in range(SENSORS):
+                lost = self.sensor_lost_at(sensor, low_time, high_time)
+                if lost is None:
+                    raise AmbiguityError("STATUS read at a clock loss edge")
+                in_reset = self.data_path_state(sensor, low_time, high_time)
+                numbered = self.numbered(sensor, low_time, high_time)
+                value |= int(lost) << sensor
+                value |= int(in_reset) << (4 + sensor)
+                value |= int(numbered) << (8 + sensor)
+            return value, value
+        return 0, 0
+
+    def data_path_state(self, sensor, low_time, high_time):
+        for span in self.spans(sensor):
+            if span.assert_high < low_time and high_time < span.release_low:
+                return True
+            if span.assert_low <= high_time and low_time <= span.release_high:
+                raise AmbiguityError(f"sensor {sensor} reset state read at its edge")
+        return False
+
+    def numbered(self, sensor, low_time, high_time):
+        for session in self.all_sessions:
+            if session.sensor != sensor:
+                continue
+            clock = self.clocks[1 + sensor]
+            start = clock.edge(session.strobes[0])
+            end = session.end.assert_low if session.end else self.end_time * 2
+            if start + 1 * US < low_time and high_time < end:
+                return True
+        return False
+
+    def read_sensor(self, sensor, register, events, low_time, high_time):
+        if register == PARAM:
+            value = None
+            for change_low, change_high, t, q in self.param_changes[sensor]:
+                if change_high < low_time:
+                    value = param_value(t, q)
+                elif change_low <= high_time:
+                    raise AmbiguityError(f"PARAM of sensor {sensor} read while it changes")
+            return value, value
+        if register == STATUS:
+            in_reset = self.data_path_state(sensor, low_time, high_time)
+            seen = False
+            for session in self.all_sessions:
+                if session.sensor != sensor:
+                    continue
+                start = self.clocks[1 + sensor].edge(session.strobes[0])
+                end = session.end.assert_low if session.end else self.end_time * 2
+                if start < low_time and high_time < end:
+                    seen = True
+            value = int(in_reset) | int(seen) << 1
+            return value, value
+        if register in SENSOR_COUNTERS:
+            return self.counter_range(events, (sensor << 12) | register, low_time, high_time)
+        if register & 0x400:
+            value = None
+            for end, frame in self.executed_frames():
+                if not frame.write or frame.address != (sensor << 12 | register):
+                    continue
+                if end + EXECUTE_LATENCY < low_time:
+                    value = frame.data
+                elif end <= high_time:
+                    raise AmbiguityError(f"overlap entry of sensor {sensor} read while written")
+            if value is None:
+                return 0, 0xFFFFFFFF
+            return value, value
+        return 0, 0
+
+
+def run_case(case):
+    return Model(case).run()
+
+
+# ----------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------
+
+HEADER = "// Generated by model/gen_cases.py; do not edit.\n"
+
+
+def line_value(line):
+    head = (int(line.strobe) << 3) | (int(line.p_word is not None) << 2) | \
+        (int(line.n_word is not None) << 1)
+    return (head << 64) | ((line.p_word or 0) << 32) | (line.n_word or 0)
+
+
+def write_hex(path, rows, digits):
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        expected = 0
+        for address, value in rows:
+            if address is not None and address != expected:
+                handle.write(f"@{address:x}\n")
+            handle.write(f"{value:0{digits}x}\n")
+            expected = (address if address is not None else expected) + 1
+
+
+def write_case(case, result, directory):
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "clocks.hex"),
+              [(None, (clock.period << 32) | clock.phase) for clock in case.clocks], 16)
+    for sensor in range(SENSORS):
+        lines = case.lines[sensor]
+        rows = [(k, line_value(lines[k])) for k in sorted(lines)
+                if line_value(lines[k]) != 0]
+        if rows and rows[-1][0] >= 0x4000:
+            raise ValueError("sensor file longer than 16,384 lines")
+        write_hex(os.path.join(directory, f"fe{sensor}.hex"), rows, 17)
+    rows = []
+    for frame in result.frames:
+        command = (int(frame.write) << 47) | ((frame.address & 0x7FFF) << 32) | frame.data
+        value = (frame.start << 116) | (command << 68) | (frame.check << 64) | \
+            (frame.low << 32) | frame.high
+        rows.append((None, value))
+    write_hex(os.path.join(directory, "ring.hex"), rows, 37)
+    rows = [(None, (time << 32) | (code << 24) | argument)
+            for time, code, argument in sorted(case.events, key=lambda event: event[0])]
+    write_hex(os.path.join(directory, "events.hex"), rows, 16)
+    write_hex(os.path.join(directory, "expect.hex"),
+              [(None, (kind << 64) | record) for kind, record in result.records], 17)
+    required = sum(1 for kind, _ in result.records if kind == 0)
+    write_hex(os.path.join(directory, "expect_count.hex"),
+              [(None, (len(result.records) << 32) | required)], 16)
+    write_hex(os.path.join(directory, "counters.hex"),
+              [(None, (address << 64) | (low << 32) | high)
+               for address, (low, high) in sorted(result.counters.items())], 20)
+
+
+def read_hex(path):
+    rows = {}
+    address = 0
+    with open(path) as handle:
+        for text in handle:
+            text = text.split("//")[0].strip()
+            if not text:
+                continue
+            if text.startswith("@"):
+                address = int(text[1:], 16)
+                continue
+            rows[address] = int(text, 16)
+            address += 1
+    return rows
+
+
+def read_case(directory, name=None):
+    clocks = [Clock(value >> 32, value & 0xFFFFFFFF)
+              for _, value in sorted(read_hex(os.path.join(directory, "clocks.hex")).items())]
+    lines = []
+    for sensor in range(SENSORS):
+        sensor_lines = {}
+        for k, value in read_hex(os.path.join(directory, f"fe{sensor}.hex")).items():
+            head = value >> 64
+            sensor_lines[k] = Line(bool(head & 8),
+                                   (value >> 32) & 0xFFFFFFFF if head & 4 else None,
+                                   value & 0xFFFFFFFF if head & 2 else None)
+        lines.append(sensor_lines)
+    frames = []
+    for _, value in sorted(read_hex(os.path.join(directory, "ring.hex")).items()):
+        command = (value >> 68) & ((1 << 48) - 1)
+        frames.append(Frame(value >> 116, bool(command >> 47), (command >> 32) & 0x7FFF,
+                            command & 0xFFFFFFFF))
+    events = [(value >> 32, (value >> 24) & 0xFF, value & 0xFFFFFF)
+              for _, value in sorted(read_hex(os.path.join(directory, "events.hex")).items())]
+    return Case(name or os.path.basename(directory.rstrip("/")), clocks, lines, frames, events)
+
+
+def read_expected(directory):
+    return [(value >> 64, value & ((1 << 64) - 1))
+            for _, value in sorted(read_hex(os.path.join(directory, "expect.hex")).items())]
+
+
+# ----------------------------------------------------------------------
+# Bench-side judgement, used by the model's own tests
+# ----------------------------------------------------------------------
+
+def judge_output(expected, issued, drop_sum=None):
+    """Returns a list of faults; empty when the issued records are acceptable"""
+    faults = []
+    position = 0
+    missing = 0
+    for record in issued:
+        while position < len(expected) and expected[position][1] != record:
+            if expected[position][0] == 0:
+                faults.append(f"required record {expected[position][1]:016x} missing")
+                return faults
+            missing += 1
+            position += 1
+        if position == len(expected):
+            faults.append(f"record {record:016x} not expected here")
+            return faults
+        position += 1
+    for kind, record in expected[position:]:
+        if kind == 0:
+            faults.append(f"required record {record:016x} missing")
+            return faults
+        missing += 1
+    if drop_sum is not None and missing > drop_sum:
+        faults.append(f"{missing} records missing, drop counters account for {drop_sum}")
+    return faults

@@ -1,0 +1,214 @@
+# ----------------------------------------------------------------------
+# test_shp_model.py   Unit tests of the reference model
+# ----------------------------------------------------------------------
+
+import os
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import gen_cases
+import shp_model as shp
+from shp_model import Cluster, NS
+
+
+def clusters(*items):
+    return [Cluster(ext, centroid, charge, order, 0)
+            for order, (ext, centroid, charge) in enumerate(items)]
+
+
+def fixed(t=8, q=16, entry=(0, 2047, True)):
+    return lambda n, compare: (t, q, entry)
+
+
+def pairs_of(p_stream, n_items, settings=None, depth=16, mode="lazy"):
+    n_stream = [(n, 0) for n in clusters(*n_items)]
+    pairs, overflow, retired = shp.run_pairer(p_stream, n_stream, settings or fixed(), depth, mode)
+    return [(pair.n.ext, pair.p.ext) for pair in pairs], len(overflow)
+
+
+class TimeTest(unittest.TestCase):
+    def test_local_time_steps(self):
+        self.assertEqual([shp.local_time(k) for k in range(7)], [0, 3, 6, 9, 12, 16, 19])
+        self.assertEqual(shp.local_time(5119), 16380)
+        self.assertEqual(shp.cycles_to_reach(16), 5)
+
+    def test_extension_picks_nearest_epoch(self):
+        self.assertEqual(shp.extend_time(16384 + 5, 16380), 16380)
+        self.assertEqual(shp.extend_time(16380, 3), 16387)
+        self.assertEqual(shp.extend_time(20, 16374), -10)
+
+
+class SorterTest(unittest.TestCase):
+    def arrive(self, local, time):
+        return (local, shp.cluster_word(time, 800, 10), 0)
+
+    def test_drops_are_counted(self):
+        drops = []
+        accepted = shp.sort_side([self.arrive(1000, 700),
+                                  self.arrive(1000, 1000 + 200),
+                                  *[self.arrive(1000, 950)] * 5], shp.P_DELAY, drops, "P")
+        self.assertEqual([name for name, _ in drops], ["P_LATE", "P_OVERRUN", "P_FULL"])
+        self.assertEqual([cluster.order for cluster in accepted], [2, 3, 4, 5])
+
+    def test_previous_epoch_is_late_after_first_strobe(self):
+        drops = []
+        shp.sort_side([self.arrive(20, 16380)], shp.N_DELAY, drops, "N")
+        self.assertEqual(drops[0][0], "N_LATE")
+
+    def test_stable_time_order(self):
+        drops = []
+        accepted = shp.sort_side([self.arrive(1000, 960), self.arrive(1003, 950),
+                                  self.arrive(1006, 960)], shp.P_DELAY, drops, "P")
+        self.assertEqual([(c.ext, c.order) for c in accepted], [(950, 1), (960, 0), (960, 2)])
+
+    def test_limit_cases_are_refused(self):
+        with self.assertRaises(shp.AmbiguityError):
+            shp.sort_side([self.arrive(1000, 1000 - 160 + 3)], shp.P_DELAY, [], "P")
+        with self.assertRaises(shp.AmbiguityError):
+            shp.sort_side([self.arrive(1000, 1000 - 160 - 10)], shp.P_DELAY, [], "P")
+
+
+class PairerTest(unittest.TestCase):
+    def test_time_limits_inclusive(self):
+        p = clusters((92, 900, 10), (108, 901, 10), (109, 902, 10), (91, 903, 10))
+        self.assertEqual(pairs_of(p, [(100, 200, 10)])[0], [(100, 92), (100, 108)])
+
+    def test_charge_and_overlap_limits(self):
+        p = clusters((100, 499, 10), (100, 500, 26), (100, 600, 27), (100, 601, 10))
+        result, _ = pairs_of(p, [(100, 200, 10)], fixed(entry=(500, 600, True)))
+        self.assertEqual(len(result), 1)
+        result, _ = pairs_of(p, [(100, 200, 10)], fixed(entry=(0, 2047, False)))
+        self.assertEqual(result, [])
+
+    def test_oldest_entry_first(self):
+        p = clusters((101, 900, 10), (99, 901, 10), (100, 902, 10))
+        p.sort(key=lambda cluster: (cluster.ext, cluster.order))
+        result, _ = pairs_of(p, [(100, 200, 10)])
+        self.assertEqual([p_ext for _, p_ext in result], [99, 100, 101])
+
+    def test_window_overflow(self):
+        p = clusters(*[(100 + index // 4, 900 + index, 10) for index in range(20)])
+        result, overflow = pairs_of(p, [(103, 200, 10)])
+        self.assertEqual(overflow, 4)
+        self.assertEqual(len(result), 16)
+
+    def test_expired_entry_stays_expired_when_t_grows(self):
+        p = clusters((100, 900, 10))
+        settings = iter([(4, 16, (0, 2047, True)), (10, 16, (0, 2047, True))])
+        result, _ = pairs_of(p, [(105, 200, 10), (106, 201, 10)],
+                             lambda n, compare: next(settings))
+        self.assertEqual(result, [])
+
+    def test_entry_one_epoch_old_never_pairs(self):
+        p = clusters((960, 900, 50))
+        result, _ = pairs_of(p, [(16384 + 960, 200, 50)])
+        self.assertEqual(result, [])
+
+    def test_watermark_modes_agree_on_plain_traffic(self):
+        p = clusters(*[(100 + 3 * index, 900, 10) for index in range(30)])
+        items = [(101 + 7 * index, 200, 10) for index in range(10)]
+        results = {mode: pairs_of(p, items, mode=mode)
+                   for mode in ("lazy", "eager_previous", "eager_next")}
+        self.assertEqual(len(set(map(str, results.values()))), 1)
+
+
+class RunTest(unittest.TestCase):
+    def small_case(self):
+        builder = gen_cases.Builder("small", 11)
+        for sensor in (0, 1):
+            builder.write_table(sensor, 5, 100, 200)
+        gen_cases.idle_strobes(builder, (2, 3), [100])
+        streams = [gen_cases.Stream(builder, sensor, [100]) for sensor in (0, 1)]
+        start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+        ext = streams[0].local(start)
+        for sensor, offset in ((0, 0), (1, 0), (0, 40), (1, -30)):
+            stream = streams[sensor]
+            stream.new_n(ext + offset, 5, charge=40 + sensor, avoid=False)
+            stream.place("p", ext + offset + 1, 150 + sensor, 40)
+        builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, start + 200) // NS + 1000)
+        return builder.finish()
+
+    def test_merge_order(self):
+        result = shp.run_case(self.small_case())
+        order = [(record >> 62, (record >> 41) & 0x3FFF) for _, record in result.records]
+        self.assertEqual(len(order), 4)
+        self.assertEqual(order, sorted(order, key=lambda item: (item[1], item[0])))
+        self.assertEqual([sensor for sensor, _ in order], [1, 0, 1, 0])
+
+    def test_files_round_trip(self):
+        case = self.small_case()
+        result = shp.run_case(case)
+        with tempfile.TemporaryDirectory() as directory:
+            shp.write_case(case, result, directory)
+            again = shp.run_case(shp.read_case(directory))
+            self.assertEqual(again.records, result.records)
+            self.assertEqual(shp.read_expected(directory), result.records)
+            with open(os.path.join(directory, "fe0.hex")) as handle:
+                self.assertIn("gen_cases.py", handle.readline())
+
+    def test_pairs_issued_read(self):
+        result = shp.run_case(self.small_case())
+        read = [frame for frame in result.frames if frame.address == shp.TOP_PAIRS_ISSUED][0]
+        self.assertEqual((read.check, read.low, read.high), (shp.CHECK_DATA, 4, 4))
+
+
+class JudgementTest(unittest.TestCase):
+    expected = [(0, 0x10), (1, 0x11), (0, 0x12), (1, 0x13)]
+
+    def test_accepts_the_model_order(self):
+        self.assertEqual(shp.judge_output(self.expected, [0x10, 0x11, 0x12, 0x13]), [])
+        self.assertEqual(shp.judge_output(self.expected, [0x10, 0x12], drop_sum=2), [])
+
+    def test_rejects_wrong_output(self):
+        self.assertTrue(shp.judge_output(self.expected, [0x10, 0x12, 0x11]))
+        self.assertTrue(shp.judge_output(self.expected, [0x10, 0x11, 0x13]))
+        self.assertTrue(shp.judge_output(self.expected, [0x10, 0x11, 0x12, 0x13, 0x14]))
+        self.assertTrue(shp.judge_output(self.expected, [0x10, 0x12], drop_sum=1))
+
+    def test_catches_a_pairer_without_epoch_bits(self):
+        """a pairer comparing 14-bit times pairs the entry left from the previous epoch"""
+        case = gen_cases.case_epoch()
+        result = shp.run_case(case)
+        original = shp.run_pairer
+
+        def short_compare(p_stream, n_stream, settings, depth, mode="lazy"):
+            def wrap(cluster):
+                return Cluster(cluster.ext % shp.EPOCH_UNITS, cluster.centroid, cluster.charge,
+                               cluster.order, cluster.time)
+            p_wrapped = [wrap(cluster) for cluster in p_stream]
+            n_wrapped = [(wrap(n), compare) for n, compare in n_stream]
+            pairs, overflow, retired = original(p_wrapped, n_wrapped, settings, depth, "lazy")
+            for pair in pairs:
+                pair.n = n_stream[[n.order for n, _ in n_wrapped].index(pair.n.order)][0]
+                pair.p = [p for p in p_stream if p.order == pair.p.order][0]
+            return pairs, overflow, retired
+
+        shp.run_pairer = short_compare
+        try:
+            wrong = shp.run_case(case)
+        finally:
+            shp.run_pairer = original
+        issued = [record for _, record in wrong.records]
+        stale = [record for record in issued
+                 if record >> 62 == 2 and (record >> 25) & 0x7FF == 900]
+        self.assertEqual(len(stale), 1)
+        self.assertNotIn(stale[0], [record for _, record in result.records])
+        self.assertTrue(shp.judge_output(result.records, issued))
+
+
+class CommittedCasesTest(unittest.TestCase):
+    def test_committed_files_match_the_generator(self):
+        directory = os.path.join(ROOT, "tests", "cases")
+        for name in ("single", "overflow", "overlap"):
+            case = gen_cases.CASES[name]()
+            result = shp.run_case(case)
+            self.assertEqual(shp.read_expected(os.path.join(directory, name)), result.records,
+                             name)
+
+
+if __name__ == "__main__":
+    unittest.main()
