@@ -39,9 +39,9 @@ module shp_pairer #(
     localparam int unsigned EXTRA     = 4;
     localparam int unsigned POSITIONS = WINDOW_DEPTH + EXTRA;
     localparam int unsigned SLOTS     = POSITIONS + 2;
-    localparam int unsigned P_QUEUE   = 6;
-    localparam int unsigned N_QUEUE   = 8;
-    localparam int unsigned GROUPS    = 3;
+    localparam int unsigned P_QUEUE   = 8;
+    localparam int unsigned N_QUEUE   = 12;
+    localparam int unsigned GROUPS    = 4;
 
     localparam logic [1:0] KIND_NONE   = 2'd0;
     localparam logic [1:0] KIND_PAIR   = 2'd1;
@@ -70,8 +70,8 @@ module shp_pairer #(
     // ------------------------------------------------------------------
 
     logic [57:0]  n_queue [N_QUEUE];
-    logic [2:0]   n_write;
-    logic [2:0]   n_read;
+    logic [3:0]   n_write;
+    logic [3:0]   n_read;
     logic [3:0]   n_count;
 
     logic         a_valid;
@@ -122,7 +122,7 @@ module shp_pairer #(
     logic [SLOTS-1:0] group_pending [GROUPS];
     logic [1:0]       group_write;
     logic [1:0]       group_read;
-    logic [1:0]       group_count;
+    logic [2:0]       group_count;
 
     // ------------------------------------------------------------------
     // Admission
@@ -183,7 +183,7 @@ module shp_pairer #(
     end
 
     assign ready    = ~next_within;
-    assign room     = ({1'b0, group_count} + {2'd0, (c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER)}) < 3'(GROUPS);
+    assign room     = (group_count + {2'd0, (c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER)}) < 3'(GROUPS);
     assign advance  = a_valid & (a_marker | ready) & room;
     assign p_credit = admitted;
 
@@ -265,7 +265,7 @@ module shp_pairer #(
 
         shp_clock_gate u_gate (
             .clk     (clk),
-            .enable  (n_valid & (n_write == 3'(e))),
+            .enable  (n_valid & (n_write == 4'(e))),
             .scan_en (scan_en),
             .gclk    (entry_clock)
         );
@@ -289,8 +289,12 @@ module shp_pairer #(
             n_read  <= '0;
             n_count <= '0;
         end else begin
-            n_write <= n_write + {2'd0, n_valid};
-            n_read  <= n_read + {2'd0, load_a};
+            if (n_valid) begin
+                n_write <= (n_write == 4'(N_QUEUE - 1)) ? 4'd0 : n_write + 4'd1;
+            end
+            if (load_a) begin
+                n_read <= (n_read == 4'(N_QUEUE - 1)) ? 4'd0 : n_read + 4'd1;
+            end
             n_count <= n_count + {3'd0, n_valid} - {3'd0, load_a};
         end
     end
@@ -545,6 +549,7 @@ module shp_pairer #(
     logic [SLOTS-1:0] head_pending;
     logic [SLOTS-1:0] older;
     logic [SLOTS-1:0] oldest;
+    logic [SLOTS-1:0] rest;
     logic             head_any;
     logic             emit_pair;
     logic             emit_marker;
@@ -572,11 +577,13 @@ module shp_pairer #(
     end
 
     assign oldest         = head_pending & ~older;
+    assign rest           = head_pending & older;
     assign emit_pair      = head_used & ~head_marker & head_any & record_room;
     assign emit_marker    = head_used & head_marker & record_room;
-    assign retire         = head_used & (head_marker ? record_room : (~head_any | (record_room & (older == '0))));
+    assign retire         = head_used & (head_marker ? record_room : (~head_any | (record_room & (rest == '0))));
     assign slot_free      = ~head_used | (~head_marker & ~head_any);
-    assign c1_writes      = (c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER);
+    // An n cluster without a match takes no group and no emission cycle
+    assign c1_writes      = ((c1_kind == KIND_PAIR) & (|match)) | (c1_kind == KIND_MARKER);
 
     // ------------------------------------------------------------------
     // Watermarks
@@ -597,9 +604,9 @@ module shp_pairer #(
             watermark_time <= '0;
             last_sent      <= '0;
         end else begin
-            if (group_count != 2'd0) begin
+            if (group_count != 3'd0) begin
                 watermark_time <= head_time;
-            end else if (c1_writes) begin
+            end else if ((c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER)) begin
                 watermark_time <= c1_time;
             end else if (a_valid) begin
                 watermark_time <= a_time;
@@ -687,12 +694,12 @@ module shp_pairer #(
             end
         end else begin
             if (c1_writes) begin
-                group_write <= (group_write == 2'(GROUPS - 1)) ? 2'd0 : group_write + 2'd1;
+                group_write <= group_write + 2'd1;
             end
             if (retire) begin
-                group_read <= (group_read == 2'(GROUPS - 1)) ? 2'd0 : group_read + 2'd1;
+                group_read <= group_read + 2'd1;
             end
-            group_count <= group_count + {1'b0, c1_writes} - {1'b0, retire};
+            group_count <= group_count + {2'd0, c1_writes} - {2'd0, retire};
             for (int g = 0; g < GROUPS; g++) begin
                 if (admit_second) begin
                     group_pending[g] <= pending_base[g] << 2;

@@ -150,7 +150,7 @@ module shp_sensor #(
     shp_sorter #(
         .MARKERS (1'b0),
         .DELAY   (160),
-        .CREDITS (6)
+        .CREDITS (8)
     ) u_sort_p (
         .clk           (clk_fe),
         .rst_n         (rst_data_fe_n),
@@ -173,7 +173,7 @@ module shp_sensor #(
     shp_sorter #(
         .MARKERS (1'b1),
         .DELAY   (192),
-        .CREDITS (8)
+        .CREDITS (12)
     ) u_sort_n (
         .clk           (clk_fe),
         .rst_n         (rst_data_fe_n),

@@ -37,7 +37,7 @@ module shp_sorter #(
     // read_position is the first bucket not yet started. Buckets up to
     // limit (local time less DELAY) may be started.
     logic [15:0]  read_position;
-    logic [3:0]   group_next;
+    logic [11:0]  group_next;
     logic [5:0]   headroom;
     logic         far;
     logic [15:0]  limit;
@@ -143,7 +143,7 @@ module shp_sorter #(
                     window_last[2*i +: 2] = last_slot[16*g + i];
                 end
             end
-            if (group_next == g[3:0]) begin
+            if (group_next[3:0] == g[3:0]) begin
                 occupied_high = occupied[16*g +: 16];
                 for (int i = 0; i < 16; i++) begin
                     window_last[32 + 2*i +: 2] = last_slot[16*g + i];
@@ -161,8 +161,8 @@ module shp_sorter #(
         write_onehot[write_bucket[3:0]] = 1'b1;
     end
 
-    assign write_hit[15:0]  = (in_valid & (write_bucket[7:4] == group))      ? write_onehot : 16'd0;
-    assign write_hit[31:16] = (in_valid & (write_bucket[7:4] == group_next)) ? write_onehot : 16'd0;
+    assign write_hit[15:0]  = (in_valid & (in_time[15:4] == read_position[15:4])) ? write_onehot : 16'd0;
+    assign write_hit[31:16] = (in_valid & (in_time[15:4] == group_next))          ? write_onehot : 16'd0;
     assign stop             = window_occupied | write_hit;
 
     // The n sorter stops at each epoch boundary to insert its marker
@@ -253,7 +253,7 @@ module shp_sorter #(
 
     assign group_base    = read_position[15:4] + {10'd0, advance[5:4]};
     assign position_next = {group_base, advance[3:0]};
-    assign start_bucket  = {first_index[4] ? group_next : group, first_index[3:0]};
+    assign start_bucket  = {first_index[4] ? group_next[3:0] : group, first_index[3:0]};
 
     // ------------------------------------------------------------------
     // Headroom to the limit, relative to the next group base
@@ -305,7 +305,7 @@ module shp_sorter #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_position  <= '0;
-            group_next     <= 4'd1;
+            group_next     <= 12'd1;
             headroom       <= '0;
             far            <= 1'b0;
             limit          <= '0;
@@ -313,7 +313,7 @@ module shp_sorter #(
             credits        <= 4'(CREDITS);
         end else begin
             read_position  <= position_next;
-            group_next     <= position_next[7:4] + 4'd1;
+            group_next     <= position_next[15:4] + 12'd1;
             headroom       <= headroom_next;
             far            <= far_next;
             limit          <= local_time - 16'(DELAY);
@@ -355,7 +355,7 @@ module shp_sorter #(
     always_comb begin
         for (int g = 0; g < 16; g++) begin
             group_clear_low[g]  = start & ~first_index[4] & (group == g[3:0]);
-            group_clear_high[g] = start &  first_index[4] & (group_next == g[3:0]);
+            group_clear_high[g] = start &  first_index[4] & (group_next[3:0] == g[3:0]);
         end
     end
 
