@@ -62,15 +62,25 @@ module turbot_shp_tb;
   bit    loaded     = 1'b0;
 
   // clocks.hex order: clk_core, clk_fe0 to clk_fe3, clk_ring
-  longint period_ps [6];
-  longint phase_ps  [6];
+  longint period_ps [6] = '{default: 0};
+  longint phase_ps  [6] = '{default: 0};
 
-  int unsigned errors = 0;
+  int unsigned errors        = 0;
+  int unsigned record_errors = 0;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= ERROR_LIMIT)
+    if (errors <= 3 * ERROR_LIMIT)
       $display("ERROR at %0t: %s", $realtime, message);
+  endfunction
+
+  // Record faults tend to come in runs, so only the first few are printed.
+  function automatic void fail_record(string message);
+    record_errors++;
+    if (record_errors <= ERROR_LIMIT)
+      fail(message);
+    else
+      errors++;
   endfunction
 
   function automatic bit file_exists(string file_name);
@@ -168,6 +178,15 @@ module turbot_shp_tb;
   int unsigned expect_must   = 0;
   int unsigned counter_count = 0;
 
+  string required_files [4] = '{"clocks.hex", "events.hex", "expect.hex", "expect_count.hex"};
+
+  function automatic string missing_file();
+    foreach (required_files[index])
+      if (!file_exists({case_dir, "/", required_files[index]}))
+        return required_files[index];
+    return "";
+  endfunction
+
   task automatic load_case();
     string file_name;
     for (int index = 0; index < EVENT_DEPTH; index++)
@@ -181,23 +200,14 @@ module turbot_shp_tb;
     count_line[0] = '0;
 
     file_name = {case_dir, "/clocks.hex"};
-    if (!file_exists(file_name)) begin
-      $display("BENCH FAIL no case %s: %s is missing", test_name, file_name);
-      $finish;
-    end
     $readmemh(file_name, clock_lines);
     for (int index = 0; index < 6; index++) begin
       period_ps[index] = longint'(clock_lines[index][63:32]);
       phase_ps[index]  = longint'(clock_lines[index][31:0]);
-      if (period_ps[index] == 0) begin
-        $display("BENCH FAIL %s: clock %0d has no period", file_name, index);
-        $finish;
-      end
     end
 
     file_name = {case_dir, "/events.hex"};
-    if (file_exists(file_name))
-      $readmemh(file_name, event_lines);
+    $readmemh(file_name, event_lines);
     while (event_count < EVENT_DEPTH && event_lines[event_count][31:24] != 8'd0)
       event_count++;
 
@@ -206,8 +216,7 @@ module turbot_shp_tb;
       $readmemh(file_name, frame_lines);
 
     file_name = {case_dir, "/expect_count.hex"};
-    if (file_exists(file_name))
-      $readmemh(file_name, count_line);
+    $readmemh(file_name, count_line);
     expect_total = count_line[0][63:32];
     expect_must  = count_line[0][31:0];
     file_name = {case_dir, "/expect.hex"};
@@ -227,7 +236,6 @@ module turbot_shp_tb;
   // Core and ring clocks
   // ----------------------------------------------------------------------
 
-  longint unsigned core_edges = 0;
   longint unsigned ring_edges = 0;
 
   initial begin : core_clock
@@ -255,9 +263,6 @@ module turbot_shp_tb;
       cycle++;
     end
   end
-
-  always @(posedge clk_core)
-    core_edges <= core_edges + 1;
 
   always @(posedge clk_ring)
     ring_edges <= ring_edges + 1;
@@ -578,6 +583,7 @@ module turbot_shp_tb;
   int unsigned received          = 0;
   int unsigned expect_index      = 0;
   int unsigned optional_missing  = 0;
+  int unsigned required_missing  = 0;
   int unsigned received_sensor [4] = '{0, 0, 0, 0};
   bit          stall_pending     = 1'b0;
   logic [63:0] stall_data        = '0;
@@ -592,20 +598,30 @@ module turbot_shp_tb;
     return $sformatf("%016h (sensor %0d, epoch %0d, n time %0d)", record, record[63:62], record[61:55], record[54:41]);
   endfunction
 
-  // Issued records are the class 0 records and some class 1 records, in file order.
+  // Issued records are the class 0 records and some class 1 records, in file order. After a
+  // mismatch the check resumes behind the issued record, so that each fault is reported once.
   function automatic void take_record(logic [63:0] record);
     int unsigned index = expect_index;
+    int unsigned skipped_required = 0;
     received_sensor[record[63:62]]++;
-    while (index < expect_total && expect_lines[index][63:0] !== record && expect_lines[index][67:64] == 4'd1)
+    while (index < expect_total && expect_lines[index][63:0] !== record) begin
+      if (expect_lines[index][67:64] == 4'd0)
+        skipped_required++;
       index++;
-    if (index < expect_total && expect_lines[index][63:0] === record) begin
+    end
+    if (index < expect_total && skipped_required == 0) begin
       optional_missing += index - expect_index;
       expect_index = index + 1;
+    end else if (index < expect_total) begin
+      fail_record($sformatf("record %0d is %s, expected %s; %0d required records skipped", received, record_text(record),
+                     record_text(expect_lines[expect_index][63:0]), skipped_required));
+      required_missing += skipped_required;
+      expect_index = index + 1;
     end else if (expect_index >= expect_total)
-      fail($sformatf("record %0d %s beyond the %0d expected", received, record_text(record), expect_total));
+      fail_record($sformatf("record %0d %s beyond the %0d expected", received, record_text(record), expect_total));
     else
-      fail($sformatf("record %0d is %s, expected %s", received, record_text(record),
-                     record_text(expect_lines[index][63:0])));
+      fail_record($sformatf("record %0d %s is not expected at or after %s", received, record_text(record),
+                     record_text(expect_lines[expect_index][63:0])));
     received++;
   endfunction
 
@@ -773,6 +789,8 @@ module turbot_shp_tb;
 
   function automatic void append_frame(longint start, logic [47:0] command, logic [3:0] check, logic [31:0] low,
                                        logic [31:0] high);
+    if (frames.size() != 0 && start < longint'(frames[$].start) + FRAME_SLOT)
+      start = longint'(frames[$].start) + FRAME_SLOT;
     frames.push_back('{start: 32'(start), command: command, check: check, low: low, high: high, added: 1'b1});
   endfunction
 
@@ -784,6 +802,7 @@ module turbot_shp_tb;
     longint      now_ps = longint'($realtime * 1000.0);
     int unsigned issued = received;
     append_frame(start, {1'b1, ADDR_CONTROL, 32'h0000_000F}, CHECK_OK, 0, 0);
+    start = longint'(frames[$].start);
     append_frame(start + FRAME_SLOT, {1'b0, ADDR_STATUS, 32'd0}, CHECK_MASKED, 32'h0000_0FFF, 32'h0000_00F0);
     replay_start_ps = ring_edge_ps(start + 48) + 1_500_000;
     release_edge    = first_ring_edge_from(replay_start_ps + REPLAY_LINES * 10_100 + 2_000_000);
@@ -800,21 +819,49 @@ module turbot_shp_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Counters
+  // ----------------------------------------------------------------------
+
+  // Once the case has ended, the bench reads the counters of counters.hex that the case's frames
+  // leave out: those of sensor 0 and the top, and every other one with a non-zero value. Sensor 0
+  // stands for the partition, so the run time stays within the bench's budget.
+  task automatic read_counters();
+    longint start = longint'(ring_edges) + 8;
+    int     count = 0;
+    for (int index = 0; index < counter_count; index++) begin
+      logic [14:0] address = counter_lines[index][78:64];
+      bit          read    = address[13:12] != 2'd0 && !address[14] && counter_lines[index][63:0] == '0;
+      foreach (frames[frame])
+        if (!frames[frame].command[47] && frames[frame].command[46:32] == address)
+          read = 1'b1;
+      if (!read) begin
+        append_frame(start + count * FRAME_SLOT, {1'b0, address, 32'd0}, CHECK_DATA, counter_lines[index][63:32],
+                     counter_lines[index][31:0]);
+        count++;
+      end
+    end
+    if (count != 0) begin
+      append_frame(start + count * FRAME_SLOT, {1'b0, ADDR_ID, 32'd0}, CHECK_NONE, 0, 0);
+      play_ring();
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
   // End of run
   // ----------------------------------------------------------------------
 
   task automatic final_checks();
-    int unsigned missing_required = 0;
+    int unsigned missing_at_end = 0;
     for (int index = expect_index; index < expect_total; index++)
       if (expect_lines[index][67:64] == 4'd0) begin
-        if (missing_required == 0)
+        if (missing_at_end == 0)
           fail($sformatf("record %s never issued (%0d of %0d issued)", record_text(expect_lines[index][63:0]),
                          received, expect_total));
-        missing_required++;
+        missing_at_end++;
       end else
         optional_missing++;
-    if (missing_required > 1)
-      fail($sformatf("%0d required records never issued", missing_required));
+    if (missing_at_end + required_missing > 1)
+      fail($sformatf("%0d required records never issued", missing_at_end + required_missing));
     if (drop_sum != 0 || optional_missing != 0)
       $display("optional records missing %0d, drop sum %0d", optional_missing, drop_sum);
     if (frames_have_drops() && optional_missing > drop_sum)
@@ -853,17 +900,7 @@ module turbot_shp_tb;
   // Run
   // ----------------------------------------------------------------------
 
-  initial begin : run
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    case_dir = {"tests/cases/", test_name};
-    $timeformat(-9, 3, " ns", 0);
-    load_case();
-    plan_frames();
-    if (end_ps == 0) begin
-      $display("BENCH FAIL %s/events.hex has no end event", case_dir);
-      $finish;
-    end
+  task automatic run_case();
     if (real'(period_ps[0]) > 1010.0 * period_ns || real'(period_ps[0]) < 990.0 * period_ns)
       $display("NOTE: clocks.hex sets clk_core to %0d ps, the run asks for %0.3f ns", period_ps[0], period_ns);
     $display("test %s: %0d events, %0d ring frames, %0d records expected (%0d required)", test_name, event_count,
@@ -891,6 +928,7 @@ module turbot_shp_tb;
     final_checks();
     if (test_name == "resets")
       hold_every_sensor();
+    read_counters();
     report_figures();
     $display("records issued %0d (sensor 0..3: %0d %0d %0d %0d), ring frames judged %0d", received,
              received_sensor[0], received_sensor[1], received_sensor[2], received_sensor[3], frames_judged);
@@ -899,6 +937,27 @@ module turbot_shp_tb;
     else
       $display("BENCH PASS");
     $finish;
+  endtask
+
+  // $finish ends the run only after the current time step, so a broken case must not start it.
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    case_dir = {"tests/cases/", test_name};
+    $timeformat(-9, 3, " ns", 0);
+    if (missing_file() != "") begin
+      $display("BENCH FAIL case %s has no %s", test_name, missing_file());
+      $finish;
+    end else begin
+      load_case();
+      plan_frames();
+      if (end_ps == 0 || period_ps[0] == 0 || period_ps[1] == 0 || period_ps[2] == 0 || period_ps[3] == 0 ||
+          period_ps[4] == 0 || period_ps[5] == 0) begin
+        $display("BENCH FAIL case %s has no end event or a clock without a period", test_name);
+        $finish;
+      end else
+        run_case();
+    end
   end
 
 endmodule
