@@ -787,10 +787,11 @@ module turbot_shp_tb;
   // Every sensor held in soft reset
   // ----------------------------------------------------------------------
 
+  // A frame keeps the full slot after the one before it unless a pin reset falls between them.
   function automatic void append_frame(longint start, logic [47:0] command, logic [3:0] check, logic [31:0] low,
-                                       logic [31:0] high);
-    if (frames.size() != 0 && start < longint'(frames[$].start) + FRAME_SLOT)
-      start = longint'(frames[$].start) + FRAME_SLOT;
+                                       logic [31:0] high, bit after_reset = 1'b0);
+    if (frames.size() != 0 && start < longint'(frames[$].start) + (after_reset ? 49 : FRAME_SLOT))
+      start = longint'(frames[$].start) + (after_reset ? 49 : FRAME_SLOT);
     frames.push_back('{start: 32'(start), command: command, check: check, low: low, high: high, added: 1'b1});
   endfunction
 
@@ -816,6 +817,45 @@ module turbot_shp_tb;
       fail("the output never settled while every sensor was held in soft reset");
     if (received != issued)
       fail($sformatf("%0d records issued after every sensor was held in soft reset", received - issued));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Pin reset in each cycle of a ring access
+  // ----------------------------------------------------------------------
+
+  // A read of a sensor register crosses from clk_ring to clk_core and clk_fe and back. The pin
+  // reset falls in a later core cycle of that crossing each time, and the read in the first ring
+  // cycle after the reset must answer with the reset value of PARAM.
+  localparam int          SWEEP_CYCLES  = 16;
+  localparam logic [31:0] PARAM_DEFAULT = 32'h0000_1008;
+
+  task automatic reset_sweep();
+    longint start = longint'(ring_edges) + 8;
+    longint reset_ps [SWEEP_CYCLES];
+    longint now_ps = longint'($realtime * 1000.0);
+    for (int cycle = 0; cycle < SWEEP_CYCLES; cycle++) begin
+      logic [14:0] address = sensor_address(cycle % 4, CFG_PARAM);
+      longint      release_ps;
+      append_frame(start, {1'b0, address, 32'd0}, CHECK_NONE, 0, 0);
+      start           = longint'(frames[$].start);
+      reset_ps[cycle] = ring_edge_ps(start + 48) + cycle * period_ps[0] + 370;
+      release_ps      = reset_ps[cycle] + 100_000;
+      append_frame(first_ring_edge_from(release_ps) + RING_RESET_EDGES, {1'b0, address, 32'd0}, CHECK_DATA,
+                   PARAM_DEFAULT, PARAM_DEFAULT, 1'b1);
+      if (longint'(frames[$].start) != first_ring_edge_from(release_ps) + RING_RESET_EDGES)
+        fail("the read after a swept pin reset misses the first ring cycle");
+      start = longint'(frames[$].start) + FRAME_SLOT;
+    end
+    append_frame(start, {1'b0, ADDR_CONTROL, 32'd0}, CHECK_DATA, 0, 0);
+    append_frame(start + FRAME_SLOT, {1'b0, ADDR_ID, 32'd0}, CHECK_NONE, 0, 0);
+    fork
+      for (int cycle = 0; cycle < SWEEP_CYCLES; cycle++) begin
+        wait_until(now_ps, reset_ps[cycle]);
+        pin_reset(100_000);
+        now_ps += 100_000;
+      end
+    join_none
+    play_ring();
   endtask
 
   // ----------------------------------------------------------------------
@@ -929,6 +969,8 @@ module turbot_shp_tb;
     if (test_name == "resets")
       hold_every_sensor();
     read_counters();
+    if (test_name == "resets")
+      reset_sweep();
     report_figures();
     $display("records issued %0d (sensor 0..3: %0d %0d %0d %0d), ring frames judged %0d", received,
              received_sensor[0], received_sensor[1], received_sensor[2], received_sensor[3], frames_judged);
