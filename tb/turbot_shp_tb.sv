@@ -419,7 +419,8 @@ module turbot_shp_tb;
     while (moved) begin
       moved = 1'b0;
       foreach (frames[index])
-        if (start < longint'(frames[index].start) + FRAME_SLOT && longint'(frames[index].start) < start + FRAME_SLOT) begin
+        if (start < longint'(frames[index].start) + FRAME_SLOT &&
+            longint'(frames[index].start) < start + FRAME_SLOT) begin
           start = longint'(frames[index].start) + FRAME_SLOT;
           moved = 1'b1;
         end
@@ -592,7 +593,6 @@ module turbot_shp_tb;
   bit          window_open       = 1'b0;
   longint      window_cycles     = 0;
   longint      window_transfers  = 0;
-  longint      window_fe_edges [2] = '{0, 0};
 
   function automatic string record_text(logic [63:0] record);
     return $sformatf("%016h (sensor %0d, epoch %0d, n time %0d)", record, record[63:62], record[61:55], record[54:41]);
@@ -613,15 +613,15 @@ module turbot_shp_tb;
       optional_missing += index - expect_index;
       expect_index = index + 1;
     end else if (index < expect_total) begin
-      fail_record($sformatf("record %0d is %s, expected %s; %0d required records skipped", received, record_text(record),
-                     record_text(expect_lines[expect_index][63:0]), skipped_required));
+      fail_record($sformatf("record %0d is %s, expected %s; %0d required records skipped", received,
+                            record_text(record), record_text(expect_lines[expect_index][63:0]), skipped_required));
       required_missing += skipped_required;
       expect_index = index + 1;
     end else if (expect_index >= expect_total)
       fail_record($sformatf("record %0d %s beyond the %0d expected", received, record_text(record), expect_total));
     else
       fail_record($sformatf("record %0d %s is not expected at or after %s", received, record_text(record),
-                     record_text(expect_lines[expect_index][63:0])));
+                            record_text(expect_lines[expect_index][63:0])));
     received++;
   endfunction
 
@@ -695,14 +695,8 @@ module turbot_shp_tb;
           ended = 1'b1;
           return;
         end
-        EVENT_WINDOW_START: begin
-          window_open        = 1'b1;
-          window_fe_edges[0] = longint'(g_sensor[0].edges);
-        end
-        EVENT_WINDOW_END: begin
-          window_open        = 1'b0;
-          window_fe_edges[1] = longint'(g_sensor[0].edges);
-        end
+        EVENT_WINDOW_START: window_open = 1'b1;
+        EVENT_WINDOW_END:   window_open = 1'b0;
         default: fail($sformatf("event %0d has unknown code %0d", index, code));
       endcase
     end
@@ -755,7 +749,8 @@ module turbot_shp_tb;
         logic [14:0] status_address = sensor_address(n, CFG_STATUS);
         // a read whose request is in flight as the clock stops
         slot = first_ring_edge_from(stop_ps) - 48 - 1;
-        add_frame(slot, slot, {1'b0, status_address, 32'd0}, CHECK_SETTLED, 0, 0, "an access in flight at a clock stop");
+        add_frame(slot, slot, {1'b0, status_address, 32'd0}, CHECK_SETTLED, 0, 0,
+                  "an access in flight at a clock stop");
         // a read of the stopped sensor, after it is marked lost
         slot = first_ring_edge_from(stop_ps + 1_000_000);
         add_frame(slot, first_ring_edge_from(restart_ps) - FRAME_SLOT, {1'b0, sensor_address(n, CFG_PARAM), 32'd0},
@@ -930,7 +925,8 @@ module turbot_shp_tb;
       if (retired_reads == 2 && retired_edges[1] > retired_edges[0]) begin
         real rate = 1000.0 * real'(retired_last - retired_first) / real'(retired_edges[1] - retired_edges[0]);
         $display("FIGURE n_per_kcycle %0.1f", rate);
-        $display("N_RETIRED: %0d to %0d in %0d fe cycles", retired_first, retired_last, retired_edges[1] - retired_edges[0]);
+        $display("N_RETIRED: %0d to %0d in %0d fe cycles", retired_first, retired_last,
+                 retired_edges[1] - retired_edges[0]);
       end else
         fail("N_RETIRED was not read at both ends of the measurement window");
     end
