@@ -129,12 +129,14 @@ module shp_link (
     // Every arriving record is written at the write pointer; a bypassed one
     // leaves the pointer in place, so its entry is simply reused.
     for (genvar i = 0; i < BODY_DEPTH; i++) begin : g_body
+        localparam logic [2:0] SLOT = i;
+
         logic        entry_clk;
         logic [55:0] entry;
 
         shp_clock_gate u_entry_gate (
             .clk     (clk),
-            .enable  (in_valid && (write_ptr == i[2:0])),
+            .enable  (in_valid && (write_ptr == SLOT)),
             .scan_en (scan_en),
             .gclk    (entry_clk)
         );

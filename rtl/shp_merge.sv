@@ -29,6 +29,7 @@ module shp_merge (
     logic [3:0][3:0]        precedes;
     logic [3:0]             winner;
     logic [3:0]             issue;
+    logic [3:0][63:0]       candidate;
     logic [63:0]            selected;
 
     // Front key per sensor
@@ -82,12 +83,13 @@ module shp_merge (
     end
 
     // Output record
-    always_comb begin
-        selected = '0;
-        for (int s = 0; s < 4; s++) begin
-            selected = selected | ({64{winner[s]}} & {s[1:0], epoch[s], head_record[s][54:0]});
-        end
+    for (genvar s = 0; s < 4; s++) begin : g_select
+        localparam logic [1:0] SENSOR = s;
+
+        assign candidate[s] = {64{winner[s]}} & {SENSOR, epoch[s], head_record[s][54:0]};
     end
+
+    assign selected = candidate[0] | candidate[1] | candidate[2] | candidate[3];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

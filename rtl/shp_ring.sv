@@ -9,14 +9,14 @@ module shp_ring (
     input  logic        ring_frame,
     output logic        ring_out,
     output logic        command_valid,
-    output logic [47:0] command,
+    output logic [46:0] command,
     input  logic        busy,
     input  logic [1:0]  result_status,
     input  logic [31:0] result_data
 );
 
-    localparam logic [5:0] FRAME_BITS = 6'd48;
-    localparam logic [5:0] COUNT_MAX  = 6'd63;
+    localparam logic [5:0] FRAME_BITS  = 6'd48;
+    localparam logic [5:0] COUNT_MAX   = 6'd63;
     localparam logic [1:0] STATUS_BUSY = 2'b11;
 
     logic        frame_last;
@@ -26,6 +26,7 @@ module shp_ring (
     logic        frame_busy;
     logic [5:0]  bit_count;
     logic [47:0] response;
+    logic [47:0] shift;
 
     assign first_bit = ring_frame && !frame_last;
     assign frame_end = !ring_frame && frame_last;
@@ -34,15 +35,17 @@ module shp_ring (
     assign engaged = busy || command_valid;
 
     // Command shift register and frame length
+    // frame_last and bit_count leave reset as if a frame were running, so a
+    // frame is recognized only after ring_frame has been sampled low once.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_last <= 1'b0;
-            bit_count  <= 6'd0;
-            command    <= '0;
+            frame_last <= 1'b1;
+            bit_count  <= COUNT_MAX;
+            shift      <= '0;
         end else begin
             frame_last <= ring_frame;
             if (ring_frame) begin
-                command <= {command[46:0], ring_in};
+                shift <= {shift[46:0], ring_in};
             end
             if (first_bit) begin
                 bit_count <= 6'd1;
@@ -51,6 +54,9 @@ module shp_ring (
             end
         end
     end
+
+    // Sensor address bit 11 is not decoded and is dropped here
+    assign command = {shift[47:44], shift[42:0]};
 
     // Command issue
     // A frame that starts while a command is still open reads busy, and its
@@ -79,6 +85,8 @@ module shp_ring (
             end
         end else if (ring_frame) begin
             response <= {response[46:0], 1'b0};
+        end else begin
+            response <= '0;
         end
     end
 

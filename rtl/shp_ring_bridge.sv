@@ -8,7 +8,7 @@ module shp_ring_bridge (
     input  logic             rst_ring_n,
     input  logic             scan_en,
     input  logic             command_valid,
-    input  logic [47:0]      command,
+    input  logic [46:0]      command,
     output logic             busy,
     output logic [1:0]       result_status,
     output logic [31:0]      result_data,
@@ -52,7 +52,7 @@ module shp_ring_bridge (
     logic        request_ring;
     logic        ack_ring;
     logic        hold_clk;
-    logic [47:0] command_hold;
+    logic [46:0] command_hold;
     logic        ack_core;
     logic [1:0]  status_core;
     logic [31:0] data_core;
@@ -111,15 +111,12 @@ module shp_ring_bridge (
     logic        request_core;
     logic        capture_clk;
     logic        start;
-    logic [47:0] command_core;
     logic        is_write;
-    logic [14:0] address;
-    logic [31:0] write_data;
     logic        top_access;
-    logic        top_mapped;
-    logic [7:0]  top_index;
     logic [1:0]  sensor;
-    logic        sensor_mapped;
+    logic [10:0] address;
+    logic [31:0] write_data;
+    logic [7:0]  top_index;
     logic [31:0] top_read;
     logic [3:0]  stale;
     logic [6:0]  wait_count;
@@ -148,42 +145,41 @@ module shp_ring_bridge (
 
     always_ff @(posedge capture_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            command_core <= '0;
+            is_write   <= 1'b0;
+            top_access <= 1'b0;
+            sensor     <= 2'd0;
+            address    <= '0;
+            write_data <= '0;
         end else begin
-            command_core <= command_hold;
+            is_write   <= command_hold[46];
+            top_access <= command_hold[45];
+            sensor     <= command_hold[44:43];
+            address    <= command_hold[42:32];
+            write_data <= command_hold[31:0];
         end
     end
 
     // Address decode
-    assign is_write      = command_core[47];
-    assign address       = command_core[46:32];
-    assign write_data    = command_core[31:0];
-    assign top_access    = address[14];
-    assign top_mapped    = (address[13:8] == 6'd0);
-    assign top_index     = address[7:0];
-    assign sensor        = address[13:12];
-    assign sensor_mapped = !address[11];
-    assign sensor_fail   = clock_lost[sensor] || stale[sensor];
-    assign sensor_done   = cfg_done[sensor];
-    assign abort         = clock_lost[sensor] || (wait_count == TIMEOUT_LAST);
+    // Top address bits [13:8] are not decoded and share the sensor fields.
+    assign top_index   = address[7:0];
+    assign sensor_fail = clock_lost[sensor] || stale[sensor];
+    assign sensor_done = cfg_done[sensor];
+    assign abort       = clock_lost[sensor] || (wait_count == TIMEOUT_LAST);
 
     // Top register read
     always_comb begin
-        top_read = 32'd0;
-        if (top_mapped) begin
-            case (top_index)
-                8'h00:   top_read = ID_VALUE;
-                8'h01:   top_read = {28'd0, soft_reset};
-                8'h02:   top_read = {20'd0, numbered, request, clock_lost};
-                8'h04:   top_read = pairs_issued;
-                8'h05:   top_read = outbuf_full;
-                8'h08:   top_read = clock_loss_count[0];
-                8'h09:   top_read = clock_loss_count[1];
-                8'h0A:   top_read = clock_loss_count[2];
-                8'h0B:   top_read = clock_loss_count[3];
-                default: top_read = 32'd0;
-            endcase
-        end
+        case (top_index)
+            8'h00:   top_read = ID_VALUE;
+            8'h01:   top_read = {28'd0, soft_reset};
+            8'h02:   top_read = {20'd0, numbered, request, clock_lost};
+            8'h04:   top_read = pairs_issued;
+            8'h05:   top_read = outbuf_full;
+            8'h08:   top_read = clock_loss_count[0];
+            8'h09:   top_read = clock_loss_count[1];
+            8'h0A:   top_read = clock_loss_count[2];
+            8'h0B:   top_read = clock_loss_count[3];
+            default: top_read = 32'd0;
+        endcase
     end
 
     // Access sequence
@@ -207,14 +203,14 @@ module shp_ring_bridge (
 
                 DECODE: begin
                     if (top_access) begin
-                        if (is_write && top_mapped && (top_index == 8'h01)) begin
+                        if (is_write && (top_index == 8'h01)) begin
                             soft_reset <= write_data[3:0];
                         end
                         status_core <= STATUS_OK;
                         data_core   <= is_write ? 32'd0 : top_read;
                         ack_core    <= 1'b1;
                         state       <= ACKNOWLEDGE;
-                    end else if (!sensor_mapped || sensor_fail) begin
+                    end else if (sensor_fail) begin
                         status_core <= STATUS_ERROR;
                         data_core   <= 32'd0;
                         ack_core    <= 1'b1;
@@ -261,10 +257,12 @@ module shp_ring_bridge (
     // that arrives, a new access to it ends with an error instead of being
     // taken for the old one.
     for (genvar s = 0; s < 4; s++) begin : g_stale
+        localparam logic [1:0] SENSOR = s;
+
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n) begin
                 stale[s] <= 1'b0;
-            end else if ((state == WAIT) && (sensor == s[1:0])) begin
+            end else if ((state == WAIT) && (sensor == SENSOR)) begin
                 if (!sensor_done && abort) begin
                     stale[s] <= 1'b1;
                 end
@@ -276,7 +274,7 @@ module shp_ring_bridge (
 
     // Configuration port
     assign cfg_write = is_write;
-    assign cfg_addr  = address[10:0];
+    assign cfg_addr  = address;
     assign cfg_wdata = write_data;
 
 endmodule

@@ -343,7 +343,7 @@ module turbot_shp (
     logic [31:0]      outbuf_full;
     logic [3:0][31:0] clock_loss_count;
     logic             command_valid;
-    logic [47:0]      command;
+    logic [46:0]      command;
     logic             ring_busy;
     logic [1:0]       result_status;
     logic [31:0]      result_data;
