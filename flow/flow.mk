@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# flow.mk   Physical flow stages for both levels
+# ----------------------------------------------------------------------
+
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+FLOW_CPUS  ?= 0-3
+export FLOW_HOME PDK_ROOT
+
+PIN_CPUS   := taskset -c $(FLOW_CPUS)
+OPENROAD   := $(PIN_CPUS) openroad -no_init -no_splash -threads 4 -exit
+ORPYTHON   := $(PIN_CPUS) openroad -no_init -no_splash -threads 4 -python -exit
+YOSYS      := $(PIN_CPUS) yosys
+
+# RTL files of a level, as its design description lists them
+rtl_files   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth place floorplan early check-floorplan image
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only
+# when one of them changes, so a stage reruns on content, not on dates.
+define stamp
+$(BUILD)/$(1)/$(2).inputs: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ----------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------
+
+COMMON_TCL := flow/paths.tcl flow/stage.tcl
+
+define level_stages
+$(1)_DIR     := $(BUILD)/$(1)
+$(1)_CONFIG  := flow/$(1)/config.tcl
+$(1)_RTL     := $(call rtl_files,$(1))
+$(1)_SDC     := sdc/$(1)_func.sdc sdc/$(1)_shift.sdc
+$(1)_RUN     := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
+
+$(call stamp,$(1),synth,$$($(1)_RTL) flow/synth.tcl flow/paths.tcl $$($(1)_CONFIG) $(2))
+$(call stamp,$(1),floorplan,flow/floorplan.tcl $(COMMON_TCL) $$($(1)_CONFIG) $(3))
+$(call stamp,$(1),macros,flow/place_macros.py flow/odb_stage.py $$($(1)_CONFIG))
+$(call stamp,$(1),tap,flow/tap_scan.tcl $(COMMON_TCL) $$($(1)_CONFIG))
+$(call stamp,$(1),pins,flow/place_pins.py flow/odb_stage.py $$($(1)_CONFIG))
+$(call stamp,$(1),pdn,flow/pdn.tcl flow/check_supply.py flow/odb_stage.py $(COMMON_TCL) $$($(1)_CONFIG))
+$(call stamp,$(1),gplace,flow/global_place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC) $(3))
+$(call stamp,$(1),scan,flow/stitch_scan.py flow/odb_stage.py $$($(1)_CONFIG))
+$(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC) $(3))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	mkdir -p $$(@D)
+	$$($(1)_RUN) OUT_DIR=$$(@D) RTL_FILES="$$($(1)_RTL)" TMPDIR=/tmp \
+	    $(YOSYS) -q -l $$(@D)/synth.log -c flow/synth.tcl
+	$(PYTHON) flow/cell_count.py $$(@D)/synth_stat.json | tee $$(@D)/synth_cells.txt
+
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/floorplan.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/2_1_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/$(1)/2_2_macros.odb: $(BUILD)/$(1)/2_1_floorplan.odb $(BUILD)/$(1)/macros.inputs
+	$$($(1)_RUN) IN_DB=$$< OUT_DB=$$@ $(ORPYTHON) -log $$(@D)/2_2_macros.log flow/place_macros.py
+
+$(BUILD)/$(1)/2_3_tap.odb: $(BUILD)/$(1)/2_2_macros.odb $(BUILD)/$(1)/tap.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/2_3_tap.log flow/tap_scan.tcl
+
+$(BUILD)/$(1)/2_4_pins.odb: $(BUILD)/$(1)/2_3_tap.odb $(BUILD)/$(1)/pins.inputs
+	$$($(1)_RUN) IN_DB=$$< OUT_DB=$$@ $(ORPYTHON) -log $$(@D)/2_4_pins.log flow/place_pins.py
+
+$(BUILD)/$(1)/2_5_pdn.odb: $(BUILD)/$(1)/2_4_pins.odb $(BUILD)/$(1)/pdn.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/2_5_pdn.log flow/pdn.tcl
+	$$($(1)_RUN) IN_DB=$$@ $(ORPYTHON) -log $$(@D)/2_5_supply.log flow/check_supply.py
+
+$(BUILD)/$(1)/3_1_gplace.odb: $(BUILD)/$(1)/2_5_pdn.odb $(BUILD)/$(1)/gplace.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/3_1_gplace.log flow/global_place.tcl
+
+$(BUILD)/$(1)/3_2_scan.odb: $(BUILD)/$(1)/3_1_gplace.odb $(BUILD)/$(1)/scan.inputs
+	$$($(1)_RUN) IN_DB=$$< OUT_DB=$$@ $(ORPYTHON) -log $$(@D)/3_2_scan.log flow/stitch_scan.py
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_2_scan.odb $(BUILD)/$(1)/place.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/3_place.log flow/place.tcl
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_5_pdn.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+endef
+
+# The top reads the partition's abstract and timing view
+SENSOR_VIEWS := $(BUILD)/shp_sensor/shp_sensor.lef $(BUILD)/shp_sensor/shp_sensor_slow.lib
+
+$(eval $(call level_stages,shp_sensor,,))
+$(eval $(call level_stages,turbot_shp,,$(SENSOR_VIEWS)))
+
+$(BUILD)/turbot_shp/2_1_floorplan.odb: $(SENSOR_VIEWS)
+
+# ----------------------------------------------------------------------
+# Partition abstract for the top
+# ----------------------------------------------------------------------
+
+$(call stamp,shp_sensor,abstract,flow/abstract.tcl $(COMMON_TCL) $(shp_sensor_CONFIG) $(shp_sensor_SDC))
+
+$(SENSOR_VIEWS) &: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/shp_sensor/abstract.inputs
+	$(shp_sensor_RUN) $(OPENROAD) -log $(BUILD)/shp_sensor/abstract.log flow/abstract.tcl
+
+abstract-shp_sensor: $(SENSOR_VIEWS)
+.PHONY: abstract-shp_sensor
+
+# ----------------------------------------------------------------------
+# Pictures, checks and early sign-off
+# ----------------------------------------------------------------------
+
+doc/figures/shp_sensor_placed.png: $(BUILD)/shp_sensor/3_place.odb flow/image.tcl
+	mkdir -p $(@D)
+	LEVEL=shp_sensor BUILD_DIR=$(BUILD)/shp_sensor IN_DB=$< OUT_PNG=$@ \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	    $(OPENROAD) -gui -log $(BUILD)/shp_sensor/image.log flow/image.tcl
+
+image: doc/figures/shp_sensor_placed.png
+
+check-floorplan: $(BUILD)/shp_sensor/3_place.odb
+	LEVEL=shp_sensor BUILD_DIR=$(BUILD)/shp_sensor IN_DB=$< \
+	    $(ORPYTHON) scripts/check_floorplan.py
+
+early: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/turbot_shp/synth.v
+	signoff run signoff/shp_sensor.toml --early $(BUILD)/shp_sensor/3_place.odb --out $(BUILD)/signoff/shp_sensor.early
+	signoff run signoff/turbot_shp.toml --early $(BUILD)/turbot_shp/synth.v --out $(BUILD)/signoff/turbot_shp.early
+
+synth: synth-shp_sensor synth-turbot_shp
+floorplan: floorplan-shp_sensor
+place: place-shp_sensor place-turbot_shp

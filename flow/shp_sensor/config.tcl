@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# config.tcl   Sensor partition flow settings
+# ----------------------------------------------------------------------
+
+set top               shp_sensor
+set extra_lefs        {}
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+set synth_clock_ps    10000
+set synth_blackboxes  {}
+set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+set sdc_func          sdc/shp_sensor_func.sdc
+set sdc_shift         sdc/shp_sensor_shift.sdc
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Die and core, um; the core edge lies on the site and row grid
+set die_area          {0 0 1080.0 1720.0}
+set core_area         {4.80 3.78 1075.20 1716.12}
+set site              CoreSite
+set utilization_goal  56.0
+set utilization_margin 2.0
+
+# SRAM column on the west, from south to north. A band is the
+# standard-cell height between two halos; "rest" takes what is left.
+# The last macro stands against the north core edge.
+set macro_halo        20.0
+set row_halo          20.0
+set macro_column {
+    {band   60}
+    {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_p*   MX}
+    {band   140}
+    {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_n*   MX}
+    {band   rest}
+    {macro  RM_IHPSG13_1P_1024x32_c2_bm_bist  *overlap*  R0}
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Edge, layer, span along the edge and ports in order. The span counts
+# from the west edge, or from the east edge where it is negative.
+set pin_groups {
+    {south  Metal4  {725 -10}  {clk_fe epoch p_valid p_word* n_valid n_word*}}
+    {north  Metal4  {465 -10}  {clk_core rst_n sensor_rst_n test_mode scan_en scan_in* scan_out*
+                                alive epoch_pulse pair_ready pair_valid pair_record*
+                                cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_done cfg_rdata*}}
+}
+set pin_width         0.20
+set pin_depth         1.60
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains       4
+
+# Chains per clock, numbered in this order from scan_in[0]; stitched in
+# bands of rows after global placement
+set scan_domains {
+    {clk_fe    3}
+    {clk_core  1}
+}
+set scan_first_chain  0
+set scan_row_bin      40.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set supply_pin_layer  TopMetal1
+set grid_top_layer    TopMetal1
+
+# Cell rails and TopMetal1 straps (also the partition's supply pins)
+set rail_width        0.44
+set strap_width       4.00
+set strap_pitch       60.48
+set strap_offset      20.0
+
+# SRAM grids: Metal5 straps of both nets every half pitch, so the 39 um
+# VDD! band at the pin edge always holds at least one strap of each net
+set sram_strap_width  2.40
+set sram_strap_pitch  19.20
+set sram_strap_offset 4.80
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set signal_layers     Metal2-Metal5
+set place_density     0.66
+set layer_adjustment  0.30

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# config.tcl   Top-level flow settings
+# ----------------------------------------------------------------------
+
+set top               turbot_shp
+
+# Partition views, preliminary until the partition is routed
+set partition         shp_sensor
+set partition_dir     [file join [file dirname $::env(BUILD_DIR)] $partition]
+set extra_lefs        [list $partition_dir/$partition.lef]
+set extra_liberty(slow) [list $partition_dir/${partition}_slow.lib]
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+set synth_clock_ps    10000
+set synth_blackboxes  [list $partition]
+set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+set sdc_func          sdc/turbot_shp_func.sdc
+set sdc_shift         sdc/turbot_shp_shift.sdc
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Partitions in a row along the south, 40 um apart, the top strip above.
+# The partition's outline comes from its own settings.
+set settings          [interp create]
+$settings eval [list source flow/$partition/config.tcl]
+set partition_width   [$settings eval {lindex $die_area 2}]
+set partition_height  [$settings eval {lindex $die_area 3}]
+interp delete $settings
+set channel           40.0
+set south_margin      30.0
+set strip_height      470.0
+set die_width         [expr {4 * $partition_width + 3 * $channel + 2 * $south_margin}]
+set die_height        [expr {$south_margin + $partition_height + $channel / 2 + $strip_height}]
+set die_area          [list 0 0 $die_width $die_height]
+set core_area         [list 4.80 3.78 [expr {$die_width - 4.80}] [expr {3.78 + 3.78 * floor(($die_height - 7.56) / 3.78)}]]
+set site              CoreSite
+
+# Hard macros by master and instance, lower-left corner in um. The
+# output-buffer SRAMs stand side by side at the centre of the strip, pins
+# down to the logic band, against the north core edge.
+set sram_width        685.49
+set sram_height       385.37
+set macro_halo        20.0
+set row_halo          4.0
+set sram_y            [expr {[lindex $core_area 3] - $sram_height}]
+set sram_x            [expr {$die_width / 2 - $sram_width - $macro_halo}]
+set macro_places [list \
+    [list $partition *u_sensor0* R0 $south_margin $south_margin] \
+    [list $partition *u_sensor1* R0 [expr {$south_margin + 1 * ($partition_width + $channel)}] $south_margin] \
+    [list $partition *u_sensor2* R0 [expr {$south_margin + 2 * ($partition_width + $channel)}] $south_margin] \
+    [list $partition *u_sensor3* R0 [expr {$south_margin + 3 * ($partition_width + $channel)}] $south_margin] \
+    [list RM_IHPSG13_2P_1024x32_c2_bm_bist *ram_lo* R0 $sram_x $sram_y] \
+    [list RM_IHPSG13_2P_1024x32_c2_bm_bist *ram_hi* R0 [expr {$sram_x + $sram_width + 2 * $macro_halo}] $sram_y] \
+]
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Sensor inputs and clocks on the south edge below their partitions, the
+# uplink on the north edge, the ring on the west edge
+set pin_groups {}
+for {set sensor 0} {$sensor < 4} {incr sensor} {
+    set west [expr {$south_margin + $sensor * ($partition_width + $channel) + 700}]
+    lappend pin_groups [list south Metal4 [list $west [expr {$west + 360}]] \
+        [list clk_fe$sensor fe${sensor}_epoch fe${sensor}_p_valid fe${sensor}_p_word* fe${sensor}_n_valid fe${sensor}_n_word*]]
+}
+lappend pin_groups [list north Metal4 [list [expr {$die_width / 2 - 700}] [expr {$die_width / 2 + 700}]] \
+    {clk_core up_ready up_valid up_data*}]
+lappend pin_groups [list west Metal3 [list [expr {$die_height - 400}] [expr {$die_height - 40}]] \
+    {clk_ring ring_in ring_frame ring_out rst_n test_mode scan_en scan_in* scan_out*}]
+set pin_width         0.20
+set pin_depth         1.60
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains       4
+set scan_domains {
+    {clk_core  3}
+    {clk_ring  1}
+}
+set scan_first_chain  16
+set scan_row_bin      40.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set supply_pin_layer  TopMetal2
+set grid_top_layer    TopMetal2
+set rail_width        0.44
+set strap_width       4.00
+set strap_pitch       60.48
+set strap_offset      20.0
+set tm2_width         5.00
+set tm2_pitch         60.0
+set tm2_offset        30.0
+set sram_strap_width  2.40
+set sram_strap_pitch  19.20
+set sram_strap_offset 4.80
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set signal_layers     Metal2-Metal5
+set place_density     0.40
+set layer_adjustment  0.30
