@@ -41,7 +41,7 @@ module shp_pairer #(
     localparam int unsigned SLOTS     = POSITIONS + 2;
     localparam int unsigned P_QUEUE   = 8;
     localparam int unsigned N_QUEUE   = 12;
-    localparam int unsigned GROUPS    = 4;
+    localparam int unsigned GROUPS    = 6;
 
     localparam logic [1:0] KIND_NONE   = 2'd0;
     localparam logic [1:0] KIND_PAIR   = 2'd1;
@@ -120,8 +120,8 @@ module shp_pairer #(
     logic [10:0]      group_strip   [GROUPS];
     logic [6:0]       group_charge  [GROUPS];
     logic [SLOTS-1:0] group_pending [GROUPS];
-    logic [1:0]       group_write;
-    logic [1:0]       group_read;
+    logic [2:0]       group_write;
+    logic [2:0]       group_read;
     logic [2:0]       group_count;
 
     // ------------------------------------------------------------------
@@ -304,10 +304,23 @@ module shp_pairer #(
     // ------------------------------------------------------------------
 
     // With no n cluster waiting, the limit follows the n stream's bound,
-    // which no later n cluster can precede.
+    // which no later n cluster can precede. The bound's limits are
+    // registered on their own, so only one adder feeds each select.
     logic         a_next_valid;
+    logic [15:0]  bound_limit;
+    logic [15:0]  bound_low;
 
     assign a_next_valid = load_a | (a_valid & ~advance);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bound_limit <= '0;
+            bound_low   <= '0;
+        end else begin
+            bound_limit <= n_bound + {12'd0, param_t};
+            bound_low   <= n_bound - {12'd0, param_t};
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -334,8 +347,8 @@ module shp_pairer #(
             end else if (~a_next_valid) begin
                 a_marker  <= 1'b0;
                 a_time    <= n_bound;
-                a_limit   <= n_bound + {12'd0, param_t};
-                a_low     <= n_bound - {12'd0, param_t};
+                a_limit   <= bound_limit;
+                a_low     <= bound_low;
                 a_twice_t <= {param_t, 1'b0};
             end
         end
@@ -669,9 +682,9 @@ module shp_pairer #(
 
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
-            if (c1_writes & (group_write == 2'(g))) begin
+            if (c1_writes & (group_write == 3'(g))) begin
                 pending_base[g] = match_slots;
-            end else if (emit_pair & (group_read == 2'(g))) begin
+            end else if (emit_pair & (group_read == 3'(g))) begin
                 pending_base[g] = group_pending[g] & ~oldest;
             end else begin
                 pending_base[g] = group_pending[g];
@@ -694,10 +707,10 @@ module shp_pairer #(
             end
         end else begin
             if (c1_writes) begin
-                group_write <= group_write + 2'd1;
+                group_write <= (group_write == 3'(GROUPS - 1)) ? 3'd0 : group_write + 3'd1;
             end
             if (retire) begin
-                group_read <= group_read + 2'd1;
+                group_read <= (group_read == 3'(GROUPS - 1)) ? 3'd0 : group_read + 3'd1;
             end
             group_count <= group_count + {2'd0, c1_writes} - {2'd0, retire};
             for (int g = 0; g < GROUPS; g++) begin
@@ -708,13 +721,13 @@ module shp_pairer #(
                 end else begin
                     group_pending[g] <= pending_base[g];
                 end
-                if (c1_writes & (group_write == 2'(g))) begin
+                if (c1_writes & (group_write == 3'(g))) begin
                     group_used[g]   <= 1'b1;
                     group_marker[g] <= (c1_kind == KIND_MARKER);
                     group_time[g]   <= c1_time;
                     group_strip[g]  <= c1_strip;
                     group_charge[g] <= c1_charge;
-                end else if (retire & (group_read == 2'(g))) begin
+                end else if (retire & (group_read == 3'(g))) begin
                     group_used[g]   <= 1'b0;
                 end
             end

@@ -38,7 +38,7 @@ module shp_sorter #(
     // limit (local time less DELAY) may be started.
     logic [15:0]  read_position;
     logic [11:0]  group_next;
-    logic [5:0]   headroom;
+    logic [11:0]  group_after;
     logic         far;
     logic [15:0]  limit;
     logic         marker_pending;
@@ -116,8 +116,9 @@ module shp_sorter #(
 
     logic [3:0]   group;
     logic [3:0]   offset;
-    logic [15:0]  occupied_low;
-    logic [15:0]  occupied_high;
+    logic [15:0]  window_low;
+    logic [15:0]  window_high;
+    logic [15:0]  occupied_after;
     logic [31:0]  window_occupied;
     logic [63:0]  window_last;
     logic [15:0]  write_onehot;
@@ -133,26 +134,28 @@ module shp_sorter #(
     assign offset = read_position[3:0];
 
     always_comb begin
-        occupied_low  = '0;
-        occupied_high = '0;
-        window_last   = '0;
+        occupied_after = '0;
+        window_last    = '0;
         for (int g = 0; g < 16; g++) begin
             if (group == g[3:0]) begin
-                occupied_low = occupied[16*g +: 16];
                 for (int i = 0; i < 16; i++) begin
                     window_last[2*i +: 2] = last_slot[16*g + i];
                 end
             end
             if (group_next[3:0] == g[3:0]) begin
-                occupied_high = occupied[16*g +: 16];
                 for (int i = 0; i < 16; i++) begin
                     window_last[32 + 2*i +: 2] = last_slot[16*g + i];
                 end
             end
+            if (group_after[3:0] == g[3:0]) begin
+                occupied_after = occupied[16*g +: 16];
+            end
         end
     end
 
-    assign window_occupied = {occupied_high, occupied_low};
+    // window_low and window_high mirror the occupied bits of the read
+    // position's group and the next one, so the search starts from flops.
+    assign window_occupied = {window_high, window_low};
 
     // The cluster now being written stops the search at its bucket, so
     // the read position never passes a bucket in the edge that fills it.
@@ -165,14 +168,9 @@ module shp_sorter #(
     assign write_hit[31:16] = (in_valid & (in_time[15:4] == group_next))          ? write_onehot : 16'd0;
     assign stop             = window_occupied | write_hit;
 
-    // The n sorter stops at each epoch boundary to insert its marker
-    assign epoch_edge = MARKERS & (read_position[13:4] == 10'h3FF);
-    assign window_end = (epoch_edge & (headroom > 6'd16)) ? 6'd16 : headroom;
-
     always_comb begin
         for (int i = 0; i < 32; i++) begin
             from_mask[i] = (i >= 16) | (i[3:0] >= offset);
-            to_mask[i]   = (6'(i) < window_end);
         end
     end
 
@@ -243,7 +241,7 @@ module shp_sorter #(
         if (marker_pending) begin
             advance = {2'b00, offset};
         end else if (found & start) begin
-            advance = (first_index == 5'd31) ? 6'd32 : {1'b0, after_index};
+            advance = {1'b0, after_index};
         end else if (found) begin
             advance = {1'b0, first_index};
         end else begin
@@ -251,46 +249,68 @@ module shp_sorter #(
         end
     end
 
-    assign group_base    = read_position[15:4] + {10'd0, advance[5:4]};
+    // The next two group numbers are kept in registers, so the search
+    // result only selects among them and no adder follows the search.
+    logic [11:0]  group_next_next;
+    logic [11:0]  group_after_next;
+
+    assign group_base       = advance[4] ? group_next  : read_position[15:4];
+    assign group_next_next  = advance[4] ? group_after : group_next;
+    assign group_after_next = advance[4] ? group_after + 12'd1 : group_after;
+
     assign position_next = {group_base, advance[3:0]};
     assign start_bucket  = {first_index[4] ? group_next[3:0] : group, first_index[3:0]};
 
     // ------------------------------------------------------------------
-    // Headroom to the limit, relative to the next group base
+    // Window end for the next cycle
     // ------------------------------------------------------------------
+
+    // The search ends at the limit and before position 31, so the read
+    // position moves at most one group per cycle. The n sorter also stops
+    // at each epoch boundary to insert its marker. Both outcomes, staying
+    // in the group or moving one group on, are prepared from registers.
+    function automatic logic [5:0] end_of(input logic [15:0] room, input logic far_behind, input logic edge_group);
+        logic [5:0] limit_end;
+        if (far_behind) begin
+            limit_end = 6'd31;
+        end else if (room[15]) begin
+            limit_end = 6'd0;
+        end else if ((room[14:5] != 10'd0) | (room[4:0] == 5'd31)) begin
+            limit_end = 6'd31;
+        end else begin
+            limit_end = {1'b0, room[4:0]};
+        end
+        if (edge_group & (limit_end > 6'd16)) begin
+            limit_end = 6'd16;
+        end
+        return limit_end;
+    endfunction
 
     logic [15:0]  room_now;
     logic [15:0]  room_one;
-    logic [15:0]  room_two;
-    logic [15:0]  room_pick;
-    logic [5:0]   headroom_next;
     logic         far_next;
+    logic         edge_stay;
+    logic         edge_move;
+    logic [5:0]   end_stay;
+    logic [5:0]   end_move;
+    logic [31:0]  mask_stay;
+    logic [31:0]  mask_move;
 
-    assign room_now = limit + 16'd1 - {read_position[15:4], 4'd0};
-    assign room_one = room_now - 16'd16;
-    assign room_two = room_now - 16'd32;
-
-    always_comb begin
-        case (advance[5:4])
-            2'd0:    room_pick = room_now;
-            2'd1:    room_pick = room_one;
-            default: room_pick = room_two;
-        endcase
-    end
+    assign room_now  = limit + 16'd1 - {read_position[15:4], 4'd0};
+    assign room_one  = room_now - 16'd16;
+    assign edge_stay = MARKERS & (read_position[13:4] == 10'h3FF);
+    assign edge_move = MARKERS & (group_next[9:0] == 10'h3FF);
+    assign end_stay  = end_of(room_now, far, edge_stay);
+    assign end_move  = end_of(room_one, far, edge_move);
 
     // A read position more than a quarter of the time range behind the
-    // limit keeps full headroom even after the difference wraps.
+    // limit keeps the full window even after the difference wraps.
     assign far_next = (~room_now[15] & room_now[14]) | (far & room_now[15]);
 
     always_comb begin
-        if (far) begin
-            headroom_next = 6'd32;
-        end else if (room_pick[15]) begin
-            headroom_next = 6'd0;
-        end else if (room_pick[14:5] != 10'd0) begin
-            headroom_next = 6'd32;
-        end else begin
-            headroom_next = {1'b0, room_pick[4:0]};
+        for (int i = 0; i < 32; i++) begin
+            mask_stay[i] = (6'(i) < end_stay);
+            mask_move[i] = (6'(i) < end_move);
         end
     end
 
@@ -306,15 +326,21 @@ module shp_sorter #(
         if (!rst_n) begin
             read_position  <= '0;
             group_next     <= 12'd1;
-            headroom       <= '0;
+            group_after    <= 12'd2;
+            window_end     <= '0;
+            to_mask        <= '0;
+            epoch_edge     <= 1'b0;
             far            <= 1'b0;
             limit          <= '0;
             marker_pending <= 1'b0;
             credits        <= 4'(CREDITS);
         end else begin
             read_position  <= position_next;
-            group_next     <= position_next[15:4] + 12'd1;
-            headroom       <= headroom_next;
+            group_next     <= group_next_next;
+            group_after    <= group_after_next;
+            window_end     <= advance[4] ? end_move  : end_stay;
+            to_mask        <= advance[4] ? mask_move : mask_stay;
+            epoch_edge     <= advance[4] ? edge_move : edge_stay;
             far            <= far_next;
             limit          <= local_time - 16'(DELAY);
             marker_pending <= (marker_pending & ~issue_marker) | marker_reached;
@@ -349,13 +375,13 @@ module shp_sorter #(
     // Bucket state
     // ------------------------------------------------------------------
 
-    logic         group_clear_low  [16];
-    logic         group_clear_high [16];
+    logic         clear_low  [16];
+    logic         clear_high [16];
 
     always_comb begin
         for (int g = 0; g < 16; g++) begin
-            group_clear_low[g]  = start & ~first_index[4] & (group == g[3:0]);
-            group_clear_high[g] = start &  first_index[4] & (group_next[3:0] == g[3:0]);
+            clear_low[g]  = start & (group == g[3:0]);
+            clear_high[g] = start & (group_next[3:0] == g[3:0]);
         end
     end
 
@@ -370,10 +396,38 @@ module shp_sorter #(
                 if (accept & (write_bucket == 8'(b))) begin
                     occupied[b]  <= 1'b1;
                     last_slot[b] <= write_slot;
-                end else if ((group_clear_low[b/16] | group_clear_high[b/16]) & (first_index[3:0] == 4'(b % 16))) begin
+                end else if ((clear_low[b/16] & first[b%16]) | (clear_high[b/16] & first[16 + b%16])) begin
                     occupied[b]  <= 1'b0;
                 end
             end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Registered copy of the search window
+    // ------------------------------------------------------------------
+
+    logic [15:0]  set_low;
+    logic [15:0]  set_high;
+    logic [15:0]  set_after;
+    logic [15:0]  low_kept;
+    logic [15:0]  high_kept;
+    logic [15:0]  after_kept;
+
+    assign set_low    = (accept & (write_bucket[7:4] == group))            ? write_onehot : 16'd0;
+    assign set_high   = (accept & (write_bucket[7:4] == group_next[3:0]))  ? write_onehot : 16'd0;
+    assign set_after  = (accept & (write_bucket[7:4] == group_after[3:0])) ? write_onehot : 16'd0;
+    assign low_kept   = (window_low  & ~(start ? first[15:0]  : 16'd0)) | set_low;
+    assign high_kept  = (window_high & ~(start ? first[31:16] : 16'd0)) | set_high;
+    assign after_kept = occupied_after | set_after;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_low  <= '0;
+            window_high <= '0;
+        end else begin
+            window_low  <= advance[4] ? high_kept  : low_kept;
+            window_high <= advance[4] ? after_kept : high_kept;
         end
     end
 
