@@ -122,8 +122,9 @@ module shp_sorter #(
     logic [31:0]  window_occupied;
     logic [63:0]  window_last;
     logic [15:0]  write_onehot;
+    logic         hit_low;
+    logic         hit_high;
     logic [31:0]  write_hit;
-    logic [31:0]  stop;
     logic [31:0]  from_mask;
     logic [31:0]  to_mask;
     logic [5:0]   window_end;
@@ -164,9 +165,11 @@ module shp_sorter #(
         write_onehot[write_bucket[3:0]] = 1'b1;
     end
 
-    assign write_hit[15:0]  = (in_valid & (in_time[15:4] == read_position[15:4])) ? write_onehot : 16'd0;
-    assign write_hit[31:16] = (in_valid & (in_time[15:4] == group_next))          ? write_onehot : 16'd0;
-    assign stop             = window_occupied | write_hit;
+    // The group compare is the late input, so the write's bucket joins
+    // the search after the window's own priority is resolved.
+    assign hit_low   = in_valid & (in_time[15:4] == read_position[15:4]);
+    assign hit_high  = in_valid & (in_time[15:4] == group_next);
+    assign write_hit = {hit_high ? write_onehot : 16'd0, hit_low ? write_onehot : 16'd0};
 
     always_comb begin
         for (int i = 0; i < 32; i++) begin
@@ -174,7 +177,7 @@ module shp_sorter #(
         end
     end
 
-    assign candidate = stop & from_mask & to_mask;
+    assign candidate = window_occupied & from_mask & to_mask;
 
     // ------------------------------------------------------------------
     // First stop in the window
@@ -182,7 +185,13 @@ module shp_sorter #(
 
     logic [31:0]  below;
     logic [31:0]  first;
+    logic [31:0]  hit_place;
+    logic [31:0]  hit_after_low;
+    logic [31:0]  hit_after_high;
+    logic [31:0]  hit_before;
+    logic [31:0]  hit_first;
     logic         found;
+    logic         found_low;
     logic         blocked;
     logic [4:0]   first_index;
     logic [4:0]   after_index;
@@ -198,9 +207,24 @@ module shp_sorter #(
         below = level;
     end
 
-    assign first   = candidate & ~below;
-    assign found   = |candidate;
-    assign blocked = |(first & write_hit);
+    // Positions after the write's bucket, in either half, from registers
+    assign hit_place = {write_onehot, write_onehot} & from_mask & to_mask;
+
+    always_comb begin
+        hit_after_low  = '0;
+        hit_after_high = '0;
+        for (int i = 1; i < 32; i++) begin
+            hit_after_low[i]  = hit_after_low[i-1] | ((i <= 16) & hit_place[i-1]);
+            hit_after_high[i] = hit_after_high[i-1] | ((i > 16) & hit_place[i-1]);
+        end
+    end
+
+    assign hit_before = (hit_low ? hit_after_low : 32'd0) | (hit_high ? hit_after_high : 32'd0);
+    assign hit_first  = hit_place & write_hit & ~below;
+    assign first      = (candidate & ~below & ~hit_before) | hit_first;
+    assign blocked    = |hit_first;
+    assign found      = (|candidate) | (|(hit_place & write_hit));
+    assign found_low  = (|candidate[15:0]) | (hit_low & (|hit_place[15:0]));
 
     always_comb begin
         first_index = '0;
@@ -225,6 +249,7 @@ module shp_sorter #(
     logic         issue_marker;
     logic         issue;
     logic [5:0]   advance;
+    logic         move_group;
     logic [11:0]  group_base;
     logic [15:0]  position_next;
     logic [7:0]   start_bucket;
@@ -249,14 +274,18 @@ module shp_sorter #(
         end
     end
 
+    // Moving to the next group is known from the half-window ORs, ahead of
+    // the encoded position.
+    assign move_group = ~marker_pending & (found ? (~found_low | (start & first[15])) : window_end[4]);
+
     // The next two group numbers are kept in registers, so the search
     // result only selects among them and no adder follows the search.
     logic [11:0]  group_next_next;
     logic [11:0]  group_after_next;
 
-    assign group_base       = advance[4] ? group_next  : read_position[15:4];
-    assign group_next_next  = advance[4] ? group_after : group_next;
-    assign group_after_next = advance[4] ? group_after + 12'd1 : group_after;
+    assign group_base       = move_group ? group_next  : read_position[15:4];
+    assign group_next_next  = move_group ? group_after : group_next;
+    assign group_after_next = move_group ? group_after + 12'd1 : group_after;
 
     assign position_next = {group_base, advance[3:0]};
     assign start_bucket  = {first_index[4] ? group_next[3:0] : group, first_index[3:0]};
@@ -338,9 +367,9 @@ module shp_sorter #(
             read_position  <= position_next;
             group_next     <= group_next_next;
             group_after    <= group_after_next;
-            window_end     <= advance[4] ? end_move  : end_stay;
-            to_mask        <= advance[4] ? mask_move : mask_stay;
-            epoch_edge     <= advance[4] ? edge_move : edge_stay;
+            window_end     <= move_group ? end_move  : end_stay;
+            to_mask        <= move_group ? mask_move : mask_stay;
+            epoch_edge     <= move_group ? edge_move : edge_stay;
             far            <= far_next;
             limit          <= local_time - 16'(DELAY);
             marker_pending <= (marker_pending & ~issue_marker) | marker_reached;
@@ -426,8 +455,8 @@ module shp_sorter #(
             window_low  <= '0;
             window_high <= '0;
         end else begin
-            window_low  <= advance[4] ? high_kept  : low_kept;
-            window_high <= advance[4] ? after_kept : high_kept;
+            window_low  <= move_group ? high_kept  : low_kept;
+            window_high <= move_group ? after_kept : high_kept;
         end
     end
 
