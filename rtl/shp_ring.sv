@@ -35,11 +35,12 @@ module shp_ring (
     assign engaged = busy || command_valid;
 
     // Command shift register and frame length
-    // frame_last and bit_count leave reset as if a frame were running, so a
-    // frame is recognized only after ring_frame has been sampled low once.
+    // The reset state counts as ring_frame sampled low, so a frame can start
+    // at the first edge after the release. A frame already running then is
+    // counted from that edge, falls short of 48 bits and is ignored.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_last <= 1'b1;
+            frame_last <= 1'b0;
             bit_count  <= COUNT_MAX;
             shift      <= '0;
         end else begin
