@@ -21,8 +21,8 @@ module shp_link (
     input  logic [31:0] cfg_rdata,
 
     // Merge side
-    output logic        head_valid,
-    output logic [55:0] head_record,
+    output logic        front_valid,
+    output logic [55:0] front_record,
     input  logic        pop,
     output logic        strobe_seen,
 
@@ -41,6 +41,9 @@ module shp_link (
 
     logic                   in_valid;
     logic [55:0]            in_record;
+    logic                   head_valid;
+    logic [55:0]            head_record;
+    logic                   input_taken;
     logic [55:0]            body_record [BODY_DEPTH];
     logic [2:0]             write_ptr;
     logic [2:0]             read_ptr;
@@ -69,16 +72,25 @@ module shp_link (
         end
     end
 
+    // Front record seen by the merge
+    // The head is empty only when the body is empty. An arriving record is
+    // offered to the merge from the input register while the head is empty,
+    // so a record can be taken the cycle after it arrives.
+    assign front_valid  = head_valid || in_valid;
+    assign front_record = head_valid ? head_record : in_record;
+
     // Buffer control
-    // The head is empty only when the body is empty, so an arriving record
-    // goes straight to the head whenever the head loads from an empty body.
-    assign body_empty = (body_count == 3'd0);
-    assign head_load  = pop || !head_valid;
-    assign head_fill  = head_load && (!body_empty || in_valid);
-    assign bypass     = head_load && body_empty;
-    assign body_push  = in_valid && !bypass;
-    assign body_pop   = head_load && !body_empty;
-    assign head_next  = body_empty ? in_record : body_record[read_ptr];
+    // A record taken from the input register is not stored; otherwise an
+    // arriving record goes straight to the head whenever the head loads from
+    // an empty body.
+    assign input_taken = pop && !head_valid;
+    assign body_empty  = (body_count == 3'd0);
+    assign head_load   = pop || !head_valid;
+    assign head_fill   = head_load && (!body_empty || (in_valid && !input_taken));
+    assign bypass      = head_load && body_empty;
+    assign body_push   = in_valid && !bypass;
+    assign body_pop    = head_load && !body_empty;
+    assign head_next   = body_empty ? in_record : body_record[read_ptr];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,7 +105,7 @@ module shp_link (
             body_count <= 3'd0;
         end else begin
             if (head_load) begin
-                head_valid <= !body_empty || in_valid;
+                head_valid <= !body_empty || (in_valid && !input_taken);
             end
             if (body_push) begin
                 write_ptr <= (write_ptr == BODY_LAST) ? 3'd0 : write_ptr + 3'd1;

@@ -5,8 +5,8 @@
 module shp_merge (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic [3:0]       head_valid,
-    input  logic [3:0][55:0] head_record,
+    input  logic [3:0]       front_valid,
+    input  logic [3:0][55:0] front_record,
     input  logic [3:0]       active,
     input  logic [3:0]       numbered,
     input  logic [3:0][6:0]  epoch,
@@ -21,8 +21,8 @@ module shp_merge (
     logic [3:0]             present;
     logic [3:0]             is_marker;
     logic [3:0]             is_epoch_marker;
-    logic [3:0]             pair_at_head;
-    logic [3:0][13:0]       head_time;
+    logic [3:0]             pair_at_front;
+    logic [3:0][13:0]       record_time;
     logic [3:0][13:0]       front_time;
     logic [3:0][13:0]       bound;
     logic [3:0][20:0]       key;
@@ -39,14 +39,14 @@ module shp_merge (
     // The key ignores active, which is applied only after the compare to
     // keep the reset request off the compare path.
     for (genvar s = 0; s < 4; s++) begin : g_front
-        assign present[s]         = head_valid[s] && numbered[s];
-        assign is_marker[s]       = head_record[s][55];
-        assign is_epoch_marker[s] = head_record[s][55] && head_record[s][40];
-        assign pair_at_head[s]    = present[s] && active[s] && !is_marker[s];
-        assign head_time[s]       = head_record[s][54:41];
+        assign present[s]         = front_valid[s] && numbered[s];
+        assign is_marker[s]       = front_record[s][55];
+        assign is_epoch_marker[s] = front_record[s][55] && front_record[s][40];
+        assign pair_at_front[s]   = present[s] && active[s] && !is_marker[s];
+        assign record_time[s]     = front_record[s][54:41];
         assign front_time[s]      = !present[s]         ? bound[s] :
                                     is_epoch_marker[s]  ? 14'h3FFF :
-                                                          head_time[s];
+                                                          record_time[s];
         assign key[s]             = {epoch[s], front_time[s]};
     end
 
@@ -64,7 +64,7 @@ module shp_merge (
     // Winner and issue
     for (genvar s = 0; s < 4; s++) begin : g_issue
         assign winner[s]             = active[s] && ((precedes[s] | ~active) == 4'hF);
-        assign issue[s]              = winner[s] && pair_at_head[s] && outbuf_ready;
+        assign issue[s]              = winner[s] && pair_at_front[s] && outbuf_ready;
         assign pop[s]                = issue[s] || (present[s] && active[s] && is_marker[s]);
         assign epoch_marker_taken[s] = present[s] && active[s] && is_epoch_marker[s];
     end
@@ -77,7 +77,7 @@ module shp_merge (
             end else if (!active[s]) begin
                 bound[s] <= 14'd0;
             end else if (pop[s]) begin
-                bound[s] <= is_epoch_marker[s] ? 14'd0 : head_time[s];
+                bound[s] <= is_epoch_marker[s] ? 14'd0 : record_time[s];
             end
         end
     end
@@ -86,7 +86,7 @@ module shp_merge (
     for (genvar s = 0; s < 4; s++) begin : g_select
         localparam logic [1:0] SENSOR = s;
 
-        assign candidate[s] = {64{winner[s]}} & {SENSOR, epoch[s], head_record[s][54:0]};
+        assign candidate[s] = {64{winner[s]}} & {SENSOR, epoch[s], front_record[s][54:0]};
     end
 
     assign selected = candidate[0] | candidate[1] | candidate[2] | candidate[3];
@@ -99,7 +99,7 @@ module shp_merge (
         end else begin
             issue_valid  <= issue != 4'd0;
             issue_record <= selected;
-            stall        <= ((winner & pair_at_head) != 4'd0) && !outbuf_ready;
+            stall        <= ((winner & pair_at_front) != 4'd0) && !outbuf_ready;
         end
     end
 

@@ -100,8 +100,8 @@ module turbot_shp (
     logic [3:0]        part_cfg_done;
     logic [3:0][31:0]  part_cfg_rdata;
 
-    logic [3:0]        head_valid;
-    logic [3:0][55:0]  head_record;
+    logic [3:0]        front_valid;
+    logic [3:0][55:0]  front_record;
     logic [3:0]        pop;
     logic [3:0]        strobe_seen;
 
@@ -242,8 +242,8 @@ module turbot_shp (
             .cfg_wdata    (part_cfg_wdata[s]),
             .cfg_done     (part_cfg_done[s]),
             .cfg_rdata    (part_cfg_rdata[s]),
-            .head_valid   (head_valid[s]),
-            .head_record  (head_record[s]),
+            .front_valid  (front_valid[s]),
+            .front_record (front_record[s]),
             .pop          (pop[s]),
             .strobe_seen  (strobe_seen[s]),
             .bridge_valid (cfg_valid[s]),
@@ -310,8 +310,8 @@ module turbot_shp (
     shp_merge u_merge (
         .clk                (clk_core),
         .rst_n              (rst_core_n),
-        .head_valid         (head_valid),
-        .head_record        (head_record),
+        .front_valid        (front_valid),
+        .front_record       (front_record),
         .active             (active),
         .numbered           (numbered),
         .epoch              (sensor_epoch),
