@@ -26,27 +26,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
-    {"port": "clk_fe0",  "period_ns": 10, "target_ns": 10},
-    {"port": "clk_fe1",  "period_ns": 10, "target_ns": 10},
-    {"port": "clk_fe2",  "period_ns": 10, "target_ns": 10},
-    {"port": "clk_fe3",  "period_ns": 10, "target_ns": 10},
-    {"port": "clk_ring", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_fe0",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_fe1",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_fe2",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_fe3",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "turbot_shp_tb",
-    "files": ["tb/turbot_shp_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/turbot_shp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=single", "+test=stop_fe2", "+test=resets", "+test=epoch", "+test=backpressure", "+test=skew", "+test=overlap", "+test=overflow"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=stop_fe2",
+      "+test=resets",
+      "+test=epoch",
+      "+test=backpressure",
+      "+test=skew",
+      "+test=overlap",
+      "+test=overflow"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/shp_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "shp_sensor"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/turbot_shp/config.tcl", "sdc": ["sdc/turbot_shp_func.sdc"]},
-  "goal": {"figure": "bench_pairs_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/turbot_shp/config.tcl",
+    "sdc": [
+      "sdc/turbot_shp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pairs_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
