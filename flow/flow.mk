@@ -91,8 +91,9 @@ place-$(1): $(BUILD)/$(1)/3_place.odb
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
 endef
 
-# The top reads the partition's abstract and timing view
-SENSOR_VIEWS := $(BUILD)/shp_sensor/shp_sensor.lef $(BUILD)/shp_sensor/shp_sensor_slow.lib
+# The top reads the partition's abstract and timing views
+SENSOR_VIEWS := $(BUILD)/shp_sensor/shp_sensor.lef \
+                $(foreach corner,slow typ fast,$(BUILD)/shp_sensor/shp_sensor_$(corner).lib)
 
 $(eval $(call level_stages,shp_sensor,,))
 $(eval $(call level_stages,turbot_shp,,$(SENSOR_VIEWS)))
@@ -103,10 +104,15 @@ $(BUILD)/turbot_shp/2_1_floorplan.odb: $(SENSOR_VIEWS)
 # Partition abstract for the top
 # ----------------------------------------------------------------------
 
-$(call stamp,shp_sensor,abstract,flow/abstract.tcl $(COMMON_TCL) $(shp_sensor_CONFIG) $(shp_sensor_SDC))
+$(eval $(call stamp,shp_sensor,abstract,flow/abstract.tcl $(COMMON_TCL) $(shp_sensor_CONFIG) $(shp_sensor_SDC)))
 
+# One session for each corner: with several loaded, every view would get
+# the slow corner's clock-to-output
 $(SENSOR_VIEWS) &: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/shp_sensor/abstract.inputs
-	$(shp_sensor_RUN) $(OPENROAD) -log $(BUILD)/shp_sensor/abstract.log flow/abstract.tcl
+	for corner in slow typ fast; do \
+	    $(shp_sensor_RUN) CORNER=$$corner $(OPENROAD) -log $(BUILD)/shp_sensor/abstract_$$corner.log \
+	        flow/abstract.tcl || exit 1; \
+	done
 
 abstract-shp_sensor: $(SENSOR_VIEWS)
 .PHONY: abstract-shp_sensor

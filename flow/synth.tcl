@@ -18,7 +18,12 @@ set slang_args [list --top $top]
 foreach module $synth_blackboxes { lappend slang_args --blackboxed-module $module }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
-foreach module $synth_blackboxes { blackbox $module }
+
+# Hardened blocks are instantiated with their defaults, which their own
+# views already hold, so the netlist names no parameter on them
+foreach module $synth_blackboxes {
+    foreach parameter $blackbox_parameters($module) { setparam -unset $parameter t:$module }
+}
 
 # Generic synthesis
 synth -top $top -flatten

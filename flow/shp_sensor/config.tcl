@@ -25,8 +25,8 @@ set sdc_shift         sdc/shp_sensor_shift.sdc
 # ----------------------------------------------------------------------
 
 # Die and core, um; the core edge lies on the site and row grid
-set die_area          {0 0 1080.0 1720.0}
-set core_area         {4.80 3.78 1075.20 1716.12}
+set die_area          {0 0 1116.0 1792.0}
+set core_area         {4.80 3.78 1111.20 1787.94}
 set site              CoreSite
 set utilization_goal  56.0
 set utilization_margin 2.0

@@ -16,6 +16,7 @@ set extra_liberty(slow) [list $partition_dir/${partition}_slow.lib]
 
 set synth_clock_ps    10000
 set synth_blackboxes  [list $partition]
+set blackbox_parameters($partition) {WINDOW_DEPTH}
 set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # ----------------------------------------------------------------------
@@ -68,14 +69,16 @@ set macro_places [list \
 # ----------------------------------------------------------------------
 
 # Sensor inputs and clocks on the south edge below their partitions, the
-# uplink on the north edge, the ring on the west edge
+# uplink on the north edge east of the output-buffer SRAMs, the ring and
+# test pins on the west edge
 set pin_groups {}
 for {set sensor 0} {$sensor < 4} {incr sensor} {
     set west [expr {$south_margin + $sensor * ($partition_width + $channel) + 700}]
     lappend pin_groups [list south Metal4 [list $west [expr {$west + 360}]] \
         [list clk_fe$sensor fe${sensor}_epoch fe${sensor}_p_valid fe${sensor}_p_word* fe${sensor}_n_valid fe${sensor}_n_word*]]
 }
-lappend pin_groups [list north Metal4 [list [expr {$die_width / 2 - 700}] [expr {$die_width / 2 + 700}]] \
+set uplink_west       [expr {$sram_x + 2 * $sram_width + 4 * $macro_halo}]
+lappend pin_groups [list north Metal4 [list $uplink_west [expr {$uplink_west + 640}]] \
     {clk_core up_ready up_valid up_data*}]
 lappend pin_groups [list west Metal3 [list [expr {$die_height - 400}] [expr {$die_height - 40}]] \
     {clk_ring ring_in ring_frame ring_out rst_n test_mode scan_en scan_in* scan_out*}]
