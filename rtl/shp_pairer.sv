@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module shp_pairer #(
-    parameter int unsigned WINDOW_DEPTH = 16
+    parameter int unsigned WINDOW_DEPTH = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module shp_sensor #(
-    parameter int unsigned WINDOW_DEPTH = 16
+    parameter int unsigned WINDOW_DEPTH = 8
 ) (
     input  logic        clk_fe,
     input  logic        clk_core,
@@ -81,11 +81,19 @@ module shp_sensor #(
     // Clock alive toggle, pin reset only
     // ------------------------------------------------------------------
 
+    // alive toggles every second fe cycle, so clk_core samples each level
+    // at least twice and the watchdog never aliases the toggle.
+    logic alive_phase;
+
     always_ff @(posedge clk_fe or negedge rst_fe_n) begin
         if (!rst_fe_n) begin
-            alive <= 1'b0;
+            alive_phase <= 1'b0;
+            alive       <= 1'b0;
         end else begin
-            alive <= ~alive;
+            alive_phase <= ~alive_phase;
+            if (alive_phase) begin
+                alive <= ~alive;
+            end
         end
     end
 
