@@ -17,6 +17,9 @@ from shp_model import (Case, Clock, Frame, Line, cluster_word, local_time, NS,
                        WINDOW_START, WINDOW_END)
 
 FRAME_SPACING = 112
+INITIAL_RESET = 200
+THROUGH_RESET = 1000
+RING_RESET_EDGES = 2
 EDGE_CLEARANCE = 300
 FIRST_STROBE = 100
 EPOCH_LINES = 5120
@@ -28,7 +31,7 @@ P_RANGE = (512, 1535)
 # ----------------------------------------------------------------------
 
 class Builder:
-    def __init__(self, name, seed, fe_periods=(10000, 10001, 10002, 10001)):
+    def __init__(self, name, seed, fe_periods=(9997, 10001, 10002, 10001)):
         self.name = name
         self.random = random.Random(seed)
         self.clocks = [Clock(10000, 8000)]
@@ -37,8 +40,8 @@ class Builder:
         self.clocks.append(Clock(40000, 20000))
         self.lines = [dict() for _ in range(shp.SENSORS)]
         self.frames = []
-        self.events = [(0, PIN_RESET, 200)]
-        self.next_ring = 8
+        self.events = [(0, PIN_RESET, INITIAL_RESET)]
+        self.next_ring = self.first_ring_edge(INITIAL_RESET)
         self.tables = [dict() for _ in range(shp.SENSORS)]
         self.params = [(shp.DEFAULT_T, shp.DEFAULT_Q)] * shp.SENSORS
 
@@ -48,6 +51,10 @@ class Builder:
 
     def ring_time(self, k):
         return self.clocks[shp.RING].edge(k)
+
+    def first_ring_edge(self, release_ns):
+        """the first ring edge out of reset after a pin reset that ends at release_ns"""
+        return self.clocks[shp.RING].first_edge_from(release_ns * NS) + RING_RESET_EDGES
 
     def line_at(self, sensor, time):
         return self.clocks[1 + sensor].first_edge_from(time)
@@ -62,6 +69,15 @@ class Builder:
 
     def frame_end_ns(self, start):
         return self.ring_time(start + 48) // NS
+
+    # The testbench adds a read that ends at each clock stop and a read after each restart,
+    # each in the first free ring slot, so a stop leaves room for them.
+    def stop_clear_ns(self):
+        return self.ring_time(self.next_ring + 48) // NS + 1
+
+    def after_stop(self, stop_ns):
+        edge = self.clocks[shp.RING].first_edge_from(stop_ns * NS)
+        self.next_ring = max(self.next_ring, edge - 49 + 2 * FRAME_SPACING)
 
     def write_table(self, sensor, strip, first, last, enable=True, after_ns=0):
         self.tables[sensor][strip] = (first, last, enable)
@@ -103,6 +119,9 @@ class Stream:
         self.strobes = list(strobes)
         self.n_placed = []
         self.p_placed = []
+        self.p_times = []
+        self.n_by_time = {}
+        self.p_by_time = {}
         for k in self.strobes:
             builder.strobe(sensor, k)
 
@@ -141,14 +160,31 @@ class Stream:
         if side == "p":
             line.p_word = word
             self.p_placed.append((ext, centroid, charge, k))
+            self.p_by_time.setdefault(ext, []).append(self.p_placed[-1])
+            bisect.insort(self.p_times, ext)
         else:
             line.n_word = word
             self.n_placed.append((ext, centroid, charge, k))
+            self.n_by_time.setdefault(ext, []).append(self.n_placed[-1])
         return k
 
     # matching as the pairer sees it, for placement only
     def params(self):
         return self.builder.params[self.sensor]
+
+    def crowded(self, ext):
+        """a p at ext would put more than WINDOW_DEPTH p clusters within 2T + 1 units"""
+        span = 2 * self.params()[0]
+        depth = shp.WINDOW_DEPTH
+        times = self.p_times
+        low = bisect.bisect_left(times, ext - span)
+        high = bisect.bisect_right(times, ext + span)
+        near = times[low:high]
+        bisect.insort(near, ext)
+        for first in range(len(near) - depth):
+            if near[first + depth] - near[first] <= span:
+                return True
+        return False
 
     def would_match(self, p, n):
         t, q = self.params()
@@ -156,11 +192,13 @@ class Stream:
         return (abs(p[0] - n[0]) <= t and abs(p[2] - n[2]) <= q and enable
                 and first <= p[1] <= last)
 
+    def near(self, by_time, ext):
+        for time in range(ext - 15, ext + 16):
+            yield from by_time.get(time, [])
+
     def conflicts(self, p, partner):
-        for n in self.n_placed:
-            if n is partner or abs(n[0] - p[0]) > 15:
-                continue
-            if self.would_match(p, n):
+        for n in self.near(self.n_by_time, p[0]):
+            if n is not partner and self.would_match(p, n):
                 return True
         return False
 
@@ -174,7 +212,7 @@ class Stream:
             dt = self.random.choice(dts)
             charge = min(127, max(0, n[2] + self.random.randint(-q, q)))
             p = (n[0] + dt, self.random.randint(first, last), charge)
-            if self.conflicts(p, n):
+            if self.conflicts(p, n) or self.crowded(p[0]):
                 continue
             self.place("p", p[0], p[1], p[2], k=k)
             return p
@@ -182,13 +220,15 @@ class Stream:
 
     def n_is_safe(self, n):
         """no placed in-range p matches this n"""
-        for p in self.p_placed:
-            if abs(p[0] - n[0]) <= 15 and self.would_match(p, n):
+        for p in self.near(self.p_by_time, n[0]):
+            if self.would_match(p, n):
                 return False
         return True
 
     def filler_p(self, ext, k=None, delay=0):
-        """a p outside every enabled overlap range of this sensor"""
+        """a p outside every enabled overlap range of this sensor, unless it crowds the window"""
+        if self.crowded(ext):
+            return None
         ranges = [(first, last) for first, last, enable in self.builder.tables[self.sensor].values()
                   if enable]
         for _ in range(100):
@@ -200,7 +240,7 @@ class Stream:
         return self.place("p", ext, centroid, self.random.randint(0, 127), k=k, delay=delay)
 
     def new_n(self, ext, strip, k=None, delay=0, charge=None, avoid=True):
-        known = {placed[:3] for placed in self.n_placed}
+        known = {placed[:3] for placed in self.near(self.n_by_time, ext)}
         for _ in range(40):
             value = charge if charge is not None else self.random.randint(0, 127)
             n = (ext, 2 * strip + self.random.randint(0, 1), value)
@@ -214,11 +254,11 @@ class Stream:
 # Traffic patterns
 # ----------------------------------------------------------------------
 
-def full_rate(stream, first_line, last_line, strip, share, phase=0, jitter=8):
-    """One n and one p on every line, and a share of the n clusters with one partner each"""
+def full_rate(stream, first_line, last_line, strip, share, phase=0, jitter=8, n_share=1.0):
+    """One p and up to one n on every line, with share partners per line"""
     for k in range(first_line, last_line):
         local = stream.local(k)
-        if stream.free("n", k):
+        if stream.free("n", k) and stream.random.random() < n_share:
             stream.new_n(local - stream.random.randint(0, jitter), strip, k=k)
     by_line = {n[3]: n for n in stream.n_placed}
     placed = 0
@@ -228,7 +268,9 @@ def full_rate(stream, first_line, last_line, strip, share, phase=0, jitter=8):
         if stream.place_partner(by_line[k], k=k) is not None:
             placed += 1
     for k in range(first_line, last_line):
-        if stream.free("p", k):
+        for _ in range(4):
+            if not stream.free("p", k):
+                break
             stream.filler_p(stream.local(k) - stream.random.randint(0, jitter), k=k)
     return placed
 
@@ -241,15 +283,20 @@ def one_match_per_n(stream, first_line, last_line, strip, shift=0):
                      min(127, max(0, n[2] + stream.random.randint(-8, 8))), k=k)
 
 
-def two_matches_per_n(stream, first_line, last_line, strip):
-    """T = 2: each p sits two units after its n, so it also matches the next n"""
+def two_matches_per_n(stream, first_line, doubles, strip):
+    """T = 2: each p sits two units after its n, so it also matches the next n
+
+    Gives doubles n clusters with two matches between two with one, on consecutive
+    lines. Each of them holds the compare for a second cycle, so the pairer falls
+    behind by doubles cycles.
+    """
     charge = stream.random.randint(30, 90)
-    for k in range(first_line, last_line):
+    for k in range(first_line, first_line + doubles + 1):
         n = stream.new_n(stream.local(k), strip, k=k, avoid=False,
                          charge=charge + stream.random.randint(-4, 4))
         stream.place("p", n[0] + 2, stream.random.randint(*P_RANGE),
                      charge + stream.random.randint(-4, 4), k=k)
-    k = last_line
+    k = first_line + doubles + 1
     stream.new_n(stream.local(k), strip, k=k, avoid=False,
                  charge=charge + stream.random.randint(-4, 4))
 
@@ -291,7 +338,7 @@ def case_workload():
     builder = Builder("workload", 1)
     standard_tables(builder, range(4))
     start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
-    stop = start + 2100
+    stop = start + 1800
     for sensor in range(4):
         stream = Stream(builder, sensor, [FIRST_STROBE])
         full_rate(stream, start, stop, strip_of(sensor), 0.249, phase=sensor)
@@ -311,7 +358,7 @@ def case_single():
     builder.write_param(0, 2, shp.DEFAULT_Q)
     idle_strobes(builder, (1, 2, 3), [FIRST_STROBE])
     start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
-    stop = start + 2000
+    stop = start + 1800
     stream = Stream(builder, 0, [FIRST_STROBE])
     one_match_per_n(stream, start, stop, strip_of(0))
     builder.event(builder.line_time(0, start + 200) // NS, WINDOW_START)
@@ -370,9 +417,11 @@ def case_resets():
     streams = [Stream(builder, sensor, [FIRST_STROBE]) for sensor in range(4)]
 
     # shortest clock stop that is a loss, on sensor 3
-    stop_ns = avoid_edges(builder, builder.line_time(0, begin) // NS + 1500)
+    stop_ns = avoid_edges(builder, max(builder.line_time(0, begin) // NS + 1500,
+                                       builder.stop_clear_ns()))
     builder.event(stop_ns, STOP, 3)
     builder.event(avoid_edges(builder, stop_ns + 400), START, 3)
+    builder.after_stop(stop_ns)
 
     # soft reset of sensor 1 alone
     builder.frame(True, shp.TOP_CONTROL, 0x2, after_ns=stop_ns + 1500)
@@ -380,16 +429,16 @@ def case_resets():
     builder.read(shp.TOP_CLOCK_LOSS + 3)
     last_frame = builder.frame(True, shp.TOP_CONTROL, 0x0)
 
-    # pin reset alone
+    # pin reset alone, with every sensor sending through it
     pin_ns = avoid_edges(builder, builder.frame_end_ns(last_frame) + 1500, 100)
     release_ns = pin_ns + 100
     builder.event(pin_ns, PIN_RESET, 100)
     for sensor in range(4):
-        sparse(streams[sensor], begin, builder.line_at(sensor, (pin_ns - 3000) * NS),
+        sparse(streams[sensor], begin, builder.line_at(sensor, (pin_ns + THROUGH_RESET) * NS),
                strip_of(sensor), 4, 0.5)
 
     # first ring cycle after the reset, first fe edge after it (ignored), then the strobe
-    ring_first = builder.clocks[shp.RING].first_edge_from(release_ns * NS) + 2
+    ring_first = builder.first_ring_edge(release_ns)
     builder.frame(True, 0x0000, shp.param_value(6, 12), start=ring_first)
     builder.params[0] = (6, 12)
     streams = []
@@ -398,22 +447,21 @@ def case_resets():
         strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
         streams.append(Stream(builder, sensor, [strobe]))
     second_begin = builder.line_at(0, (builder.settled_ns() + 300) * NS)
-    second_end = second_begin + 350
-    for sensor in range(4):
-        sparse(streams[sensor], second_begin, second_end, strip_of(sensor), 4, 0.5)
 
     # the resets together: sensor 0 soft reset, clk_fe1 stopped, then the pin
-    control = builder.frame(True, shp.TOP_CONTROL, 0x1,
-                            after_ns=builder.line_time(0, second_end) // NS + 2000)
-    stop_ns = avoid_edges(builder, builder.frame_end_ns(control) + 1500)
-    pin_ns = avoid_edges(builder, stop_ns + 1000, 100)
+    builder.frame(True, shp.TOP_CONTROL, 0x1,
+                  after_ns=builder.line_time(0, second_begin + 250) // NS)
+    stop_ns = avoid_edges(builder, builder.stop_clear_ns())
+    pin_ns = avoid_edges(builder, stop_ns + 3000, 100)
     builder.event(stop_ns, STOP, 1)
     builder.event(pin_ns, PIN_RESET, 100)
     builder.event(avoid_edges(builder, pin_ns + 600), START, 1)
+    for sensor in range(4):
+        sparse(streams[sensor], second_begin,
+               builder.line_at(sensor, (pin_ns + THROUGH_RESET) * NS), strip_of(sensor), 4, 0.5)
     builder.params[0] = (shp.DEFAULT_T, shp.DEFAULT_Q)
     release_ns = pin_ns + 100
-    ring_first = builder.clocks[shp.RING].first_edge_from(release_ns * NS) + 2
-    builder.frame(False, 0x0000, start=ring_first)
+    builder.frame(False, 0x0000, start=builder.first_ring_edge(release_ns))
     streams = []
     for sensor in range(4):
         strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
@@ -439,6 +487,11 @@ def avoid_edges(builder, time_ns, length=0):
             return time_ns
         time_ns += 1
     raise ValueError("no reset time clear of the clock edges")
+
+
+ONE_MATCH_LINES = 120
+DOUBLE_SPACING = 100
+DOUBLE_BURST = 8
 
 
 def case_epoch():
@@ -485,14 +538,6 @@ def case_epoch():
     sparse(stream, stream.line_for(boundary + 150), stream.line_for(boundary + 900),
            strip_of(0), 6, 0.6)
 
-    # sensor 1 (T = 2): one and two matches per n at full rate
-    stream = streams[1]
-    one_match_per_n(stream, begin + 200, begin + 400, strip_of(1))
-    two_matches_per_n(stream, begin + 500, begin + 512, strip_of(1))
-    two_matches_per_n(stream, begin + 600, begin + 612, strip_of(1))
-    one_match_per_n(stream, stream.line_for(boundary - 40), stream.line_for(boundary + 40),
-                    strip_of(1))
-
     # sensor 3 (strobes 20 cycles late): traffic, soft reset, rejoin at the boundary
     stream = streams[3]
     control_on = builder.frame(True, shp.TOP_CONTROL, 0x8, after_ns=40000)
@@ -502,6 +547,19 @@ def case_epoch():
            strip_of(3), 4, 0.5)
     rejoin = stream.line_for(boundary + 300)
     sparse(stream, rejoin, rejoin + 500, strip_of(3), 4, 0.5)
+
+    # sensor 1 (T = 2): one and two matches per n at full rate. This runs while sensor 3 is
+    # held in reset, because sensor 3's bound trails by its 20 cycles of skew and a pair a
+    # cycle would then fill sensor 1's FIFO and link buffer.
+    stream = streams[1]
+    quiet = builder.line_at(1, (builder.frame_end_ns(control_on) + 1500) * NS)
+    one_match_per_n(stream, quiet, quiet + ONE_MATCH_LINES, strip_of(1))
+    for burst in range(2):
+        first = quiet + ONE_MATCH_LINES + (burst + 1) * DOUBLE_SPACING
+        two_matches_per_n(stream, first, DOUBLE_BURST, strip_of(1))
+    one_match_per_n(stream, stream.line_for(boundary - 40), stream.line_for(boundary + 40),
+                    strip_of(1))
+
     builder.read(shp.TOP_STATUS, builder.line_time(3, skewed[1]) // NS + 1500)
     last = max(line for sensor in range(4) for line in builder.lines[sensor])
     builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, last) // NS + 1500)
@@ -540,7 +598,7 @@ def case_skew():
         jitter = 64 if sensor == 1 else 8
         offset = 20 if sensor == 3 else 0
         full_rate(stream, start + offset, stop + offset, strip_of(sensor), 0.249,
-                  phase=sensor, jitter=jitter)
+                  phase=sensor, jitter=jitter, n_share=0.7 if sensor == 1 else 1.0)
     after = builder.line_time(0, stop + 20) // NS + 2000
     builder.read(0x300A, after)
     builder.read(0x1006)
@@ -572,7 +630,7 @@ def case_overlap():
                          charge=builder.random.randint(0, 127))
         centroid = builder.random.choice([700, 1500, 699, 1501, 1100])
         stream.place("p", n[0] + builder.random.randint(-8, 8), centroid, n[2], k=k + 2)
-    full_rate(stream, start, stop, 10, 0.3)
+    full_rate(stream, start, stop, 10, 0.3, n_share=0.9)
 
     # sensor 1: strip 20 rewritten in a gap of its traffic
     stream = streams[1]
@@ -607,11 +665,11 @@ def case_overflow():
         stream.place("p", -10 - k % 5, 700, 60, k=k)
         stream.place("n", -8 - k % 5, 2 * strip_of(0), 60, k=k)
 
-    # twenty p within T of one n, four to a time unit
+    # two, four and six p more than the window holds within T of two n, four to a time unit
     ext = stream.local(start + 50)
     for group in range(3):
         base = ext + 200 * group
-        count = 16 + 2 * group + 2
+        count = shp.WINDOW_DEPTH + 2 * group + 2
         for index in range(count):
             stream.place("p", base + index // 4, 600 + 20 * index, 64, delay=0)
         stream.new_n(base + 3, strip_of(0), charge=64, avoid=False)
@@ -652,11 +710,42 @@ CASES = {
 # Main
 # ----------------------------------------------------------------------
 
-def summary(case, result):
+# Runs that must see no window overflow, and the run that must see some
+PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap")
+OVERFLOW_RUN = "overflow"
+
+
+def window_counts(result):
+    """the most p clusters within T of one n, and the WINDOW_OVERFLOW counts"""
+    crowd = 0
+    for session in result.sessions:
+        times = sorted(cluster.ext for cluster in session.p_stream)
+        for n, _, _, t in session.schedule:
+            crowd = max(crowd, bisect.bisect_right(times, n.ext + t) -
+                        bisect.bisect_left(times, n.ext - t))
+    counts = [result.counters[(sensor << 12) | 0x00C] for sensor in range(shp.SENSORS)]
+    return crowd, counts
+
+
+def check_window(name, result):
+    crowd, counts = window_counts(result)
+    if name in PLAIN_WINDOW and (crowd > shp.WINDOW_DEPTH or any(high for _, high in counts)):
+        raise ValueError(f"{name}: {crowd} p clusters within T of one n, overflow {counts}")
+    if name == OVERFLOW_RUN and counts[0][0] == 0:
+        raise ValueError(f"{name}: no window overflow")
+    return crowd
+
+
+def summary(case, result, crowd):
     end = [time for time, code, _ in case.events if code == END][0]
     required = sum(1 for kind, _ in result.records if kind == 0)
-    return (f"{case.name:14s} {end / 1000:7.1f} us  {len(result.records):6d} records  "
-            f"{required:6d} required  {len(case.frames):3d} frames")
+    margins = result.margins
+    text = (f"{case.name:14s} {end / 1000:7.1f} us  {len(result.records):6d} records  "
+            f"{required:6d} required  {len(case.frames):3d} frames  window {crowd:2d}")
+    if margins:
+        text += (f"  lag {margins['lag']:2d}  lap margin {margins['lap']:3d}  "
+                 f"backlog {margins['backlog']:2d}")
+    return text
 
 
 def main():
@@ -669,8 +758,9 @@ def main():
             continue
         case = build()
         result = shp.run_case(case)
+        crowd = check_window(name, result)
         shp.write_case(case, result, os.path.join(arguments.out, name))
-        print(summary(case, result))
+        print(summary(case, result, crowd))
 
 
 if __name__ == "__main__":

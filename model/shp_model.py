@@ -15,7 +15,7 @@ LAP_UNITS = 256
 BUCKET_SLOTS = 4
 P_DELAY = 160
 N_DELAY = 192
-WINDOW_DEPTH = 16
+WINDOW_DEPTH = 8
 DEFAULT_T = 8
 DEFAULT_Q = 16
 GROUP_CYCLES = 32
@@ -66,6 +66,14 @@ COMPARE_LAG = 1 * US            # pairer back-log on top of the ideal compare ti
 ISSUE_LAG = 2 * US              # compare to the record leaving the partition link
 PULSE_LATENCY = (20 * NS, 60 * NS)
 STROBE_MARGIN = 2               # fe lines kept clear of clusters around a first strobe
+
+# Rates the design can carry. A case that asks for more than these without a stall,
+# or whose lagging read positions come near a lap limit, is refused.
+PAIR_LATENCY = 8                # core cycles from the pairer to the head of the merge
+WATERMARK_UNITS = 16            # a partition's bound trails its n read position by this much
+OUTPUT_STORAGE = 24             # pair FIFO and link buffer, in records
+BACKLOG_MARGIN = 4
+COMPARE_SLIP = 12               # cycles a compare may start late, of the n sorter's 20
 
 
 class AmbiguityError(Exception):
@@ -173,6 +181,7 @@ class Cluster:
     charge: int
     order: int
     time: int
+    local: int = 0
 
 
 WRITE_MARGIN = 16       # read position advance between sampling and the SRAM write
@@ -180,7 +189,7 @@ LAG_MARGIN = 32         # read position behind its ideal value under a short bac
 LAP_MARGIN = 48         # room kept below the lap limit for the same back-log
 
 
-def sort_side(arrivals, delay, counters, side):
+def sort_side(arrivals, delay, counters, side, late=None):
     """arrivals: (local ext time, word, event time) in arrival order
 
     The ideal read position is max(0, L - delay). A cluster close enough to a
@@ -198,6 +207,8 @@ def sort_side(arrivals, delay, counters, side):
             if ext >= lagged:
                 raise AmbiguityError(f"{side} cluster at {ext} near the late limit {read}")
             counters.append((side + "_LATE", when))
+            if late is not None:
+                late.append((ext, when))
             continue
         if ext >= read + LAP_UNITS:
             if ext < soon + LAP_UNITS:
@@ -211,7 +222,7 @@ def sort_side(arrivals, delay, counters, side):
             counters.append((side + "_FULL", when))
             continue
         bucket_count[ext] = bucket_count.get(ext, 0) + 1
-        accepted.append(Cluster(ext, centroid, charge, order, when))
+        accepted.append(Cluster(ext, centroid, charge, order, when, local))
     accepted.sort(key=lambda cluster: (cluster.ext, cluster.order))
     return accepted
 
@@ -315,6 +326,13 @@ class Session:
     pairs: list = field(default_factory=list)
     events: list = field(default_factory=list)
     first_group: int = 0
+    p_stream: list = field(default_factory=list)
+    n_stream: list = field(default_factory=list)
+    schedule: list = field(default_factory=list)
+    emitted: list = field(default_factory=list)
+    begins: list = field(default_factory=list)
+    n_exts: list = field(default_factory=list)
+    late: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -332,6 +350,7 @@ class Result:
     frames: list             # frames with their checks filled in
     sessions: list
     pairs_by_sensor: list
+    margins: dict = None
 
 
 class Model:
@@ -608,8 +627,9 @@ class Model:
             if line.n_word is not None:
                 n_arrivals.append((local, line.n_word, time))
         drops = []
-        p_stream = sort_side(p_arrivals, P_DELAY, drops, "P")
-        n_sorted = sort_side(n_arrivals, N_DELAY, drops, "N")
+        session.late = {"p": [], "n": []}
+        p_stream = sort_side(p_arrivals, P_DELAY, drops, "P", session.late["p"])
+        n_sorted = sort_side(n_arrivals, N_DELAY, drops, "N", session.late["n"])
         n_stream = [(n, self.edge_for_local(session, n.ext + N_DELAY)) for n in n_sorted]
         if emit_end is not None:
             n_stream = [(n, compare) for n, compare in n_stream if compare <= emit_end]
@@ -629,6 +649,8 @@ class Model:
         for order, pair in enumerate(lazy_pairs):
             pair.order = order
         session.pairs = lazy_pairs
+        session.p_stream = p_stream
+        session.n_stream = n_stream
 
         # counter events
         for name, when in drops:
@@ -725,6 +747,14 @@ class Model:
 
         self.entries = entries
         self.all_sessions = all_sessions
+        self.margins = {}
+        for session in all_sessions:
+            self.schedule_pairer(session)
+        if not self.ready_low:
+            self.margins = {"lag": 0, "lap": LAP_UNITS, "backlog": 0}
+            for session in all_sessions:
+                self.check_sorter_margins(session)
+            self.check_output_backlog(all_sessions, entries)
         if any(kind for _, kind, _, _, _ in entries) and self.ready_low:
             used = set()
             for _, _, _, pair, session in entries:
@@ -738,7 +768,128 @@ class Model:
         counters = self.final_counters(counter_events)
         pairs_by_sensor = [[entry for entry in entries if entry[4].sensor == sensor]
                            for sensor in range(SENSORS)]
-        return Result(records, counters, frames, all_sessions, pairs_by_sensor)
+        return Result(records, counters, frames, all_sessions, pairs_by_sensor, self.margins)
+
+    # ------------------------------------------------------------------
+    # Realizability
+    # ------------------------------------------------------------------
+
+    def schedule_pairer(self, session):
+        """An n cluster holds the compare for one cycle per match, and for one cycle
+        without a match, so its compare may start after its ideal time."""
+        period = self.clocks[1 + session.sensor].period
+        settings = self.settings(session.sensor)
+        matches = {}
+        for pair in session.pairs:
+            matches[pair.n.order] = matches.get(pair.n.order, 0) + 1
+        session.schedule = []
+        session.emitted = []
+        free = None
+        for n, ideal in session.n_stream:
+            begin = ideal if free is None else max(ideal, free)
+            if begin - ideal > COMPARE_SLIP * period:
+                raise AmbiguityError(f"sensor {session.sensor}: n at {n.ext} compared "
+                                     f"{(begin - ideal) // period} cycles late")
+            count = matches.get(n.order, 0)
+            session.emitted += [begin + index * period for index in range(count)]
+            free = begin + max(1, count) * period
+            session.schedule.append((n, ideal, begin, settings(n, ideal)[0]))
+        session.begins = [begin for _, _, begin, _ in session.schedule]
+        session.n_exts = [n.ext for n, _, _, _ in session.schedule]
+
+    def lagged_reads(self, session, local, when):
+        """read positions (p, n) at time when, held back by a pending compare"""
+        read_p = max(0, local - P_DELAY)
+        read_n = max(0, local - N_DELAY)
+        index = bisect.bisect_right(session.begins, when)
+        if index < len(session.schedule):
+            n, _, _, t = session.schedule[index]
+            read_p = min(read_p, n.ext + t + 1)
+            read_n = min(read_n, n.ext)
+        return read_p, read_n
+
+    def check_sorter_margins(self, session):
+        if not session.schedule:
+            return
+        period = self.clocks[1 + session.sensor].period
+        for _, ideal, begin, _ in session.schedule:
+            self.margins["lag"] = max(self.margins["lag"], (begin - ideal) // period)
+        accepted = [("p", cluster) for cluster in session.p_stream]
+        accepted += [("n", n) for n, _ in session.n_stream]
+        for side, cluster in accepted:
+            reads = self.lagged_reads(session, cluster.local, cluster.time)
+            read = reads[0] if side == "p" else reads[1]
+            margin = read + LAP_UNITS - cluster.ext
+            self.margins["lap"] = min(self.margins["lap"], margin)
+            if margin < LAP_MARGIN:
+                raise AmbiguityError(
+                    f"sensor {session.sensor}: {side} cluster at {cluster.ext} accepted "
+                    f"{margin} units below the lap limit of a lagging read position")
+        for side, late in session.late.items():
+            delay = P_DELAY if side == "p" else N_DELAY
+            for ext, when in late:
+                local = self.local_ext(session, self.case_line(session, when))
+                reads = self.lagged_reads(session, local, when)
+                read = reads[0] if side == "p" else reads[1]
+                if read < max(0, local - delay) and ext >= max(0, read - LAG_MARGIN):
+                    raise AmbiguityError(f"sensor {session.sensor}: late {side} cluster at {ext} "
+                                         "near a lagging read position")
+
+    def case_line(self, session, when):
+        clock = self.clocks[1 + session.sensor]
+        return (when - clock.phase) // clock.period
+
+    def bound_time(self, session, key):
+        """when the merge bound of a session passes the key of another sensor's pair"""
+        epoch, time = key[1], key[2]
+        ext = (epoch - session.first_group) * EPOCH_UNITS + time
+        if ext < 0:
+            return None
+        lag = 0
+        index = bisect.bisect_right(session.n_exts, ext) - 1
+        if index >= 0:
+            _, ideal, begin, _ = session.schedule[index]
+            lag = begin - ideal
+        when = self.edge_for_local(session, ext + N_DELAY + WATERMARK_UNITS) + lag + \
+            PAIR_LATENCY * self.clocks[CORE].period
+        if session.end is not None:
+            when = min(when, session.end.assert_high)
+        return when
+
+    def check_output_backlog(self, sessions, entries):
+        """The merge issues in key order, one pair per cycle, once every other active
+        sensor's bound has passed. A sensor whose records would fill its FIFO and link
+        buffer would stall its pairer, which is refused."""
+        core = self.clocks[CORE].period
+        emitted = {}
+        for session in sessions:
+            for pair, when in zip(session.pairs, session.emitted):
+                emitted[id(pair)] = when
+        times = {}
+        issue = None
+        for key, _, _, pair, session in entries:
+            ready = emitted[id(pair)] + PAIR_LATENCY * core
+            for other in sessions:
+                if other.sensor == session.sensor or other.pin_period != session.pin_period:
+                    continue
+                block = self.bound_time(other, key)
+                if block is not None:
+                    ready = max(ready, block)
+            if session.end is not None and ready > session.end.assert_low:
+                continue
+            issue = ready if issue is None else max(ready, issue + core)
+            times.setdefault(id(session), (session, []))[1].append((emitted[id(pair)], issue))
+        for session, pairs in times.values():
+            issues = [issued for _, issued in pairs]
+            worst = 0
+            for index, (emit, _) in enumerate(pairs):
+                waiting = index + 1 - bisect.bisect_right(issues, emit, 0, index + 1)
+                worst = max(worst, waiting)
+                if waiting > OUTPUT_STORAGE - BACKLOG_MARGIN:
+                    raise AmbiguityError(
+                        f"sensor {session.sensor}: {waiting} records wait for the merge at "
+                        f"{emit // NS} ns, its pairer would stall")
+            self.margins["backlog"] = max(self.margins["backlog"], worst)
 
     def drain_time(self):
         if not self.ready_low:

@@ -96,6 +96,12 @@ class PairerTest(unittest.TestCase):
         self.assertEqual(overflow, 4)
         self.assertEqual(len(result), 16)
 
+    def test_window_overflow_at_the_default_depth(self):
+        p = clusters(*[(100 + index // 4, 900 + index, 10) for index in range(10)])
+        result, overflow = pairs_of(p, [(103, 200, 10)], depth=shp.WINDOW_DEPTH)
+        self.assertEqual(shp.WINDOW_DEPTH, 8)
+        self.assertEqual((len(result), overflow), (8, 2))
+
     def test_expired_entry_stays_expired_when_t_grows(self):
         p = clusters((100, 900, 10))
         settings = iter([(4, 16, (0, 2047, True)), (10, 16, (0, 2047, True))])
@@ -156,6 +162,59 @@ class RunTest(unittest.TestCase):
         self.assertEqual((read.check, read.low, read.high), (shp.CHECK_DATA, 4, 4))
 
 
+class RealizabilityTest(unittest.TestCase):
+    def start(self, builder):
+        return builder.line_at(0, (builder.settled_ns() + 200) * NS)
+
+    def finish(self, builder, last):
+        builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, last) // NS + 2000)
+        return builder.finish()
+
+    def burst_case(self, doubles):
+        builder = gen_cases.Builder("burst", 12)
+        builder.write_table(0, 5, *gen_cases.P_RANGE)
+        builder.write_param(0, 2, shp.DEFAULT_Q)
+        gen_cases.idle_strobes(builder, (1, 2, 3), [100])
+        stream = gen_cases.Stream(builder, 0, [100])
+        start = self.start(builder)
+        gen_cases.two_matches_per_n(stream, start, doubles, 5)
+        return self.finish(builder, start + doubles + 2)
+
+    def stretch_case(self, late):
+        builder = gen_cases.Builder("stretch", 13)
+        builder.write_table(0, 5, *gen_cases.P_RANGE)
+        builder.write_param(0, 2, shp.DEFAULT_Q)
+        gen_cases.idle_strobes(builder, (1,), [100 + late])
+        gen_cases.idle_strobes(builder, (2, 3), [100])
+        stream = gen_cases.Stream(builder, 0, [100])
+        start = self.start(builder)
+        gen_cases.one_match_per_n(stream, start, start + 60, 5)
+        return self.finish(builder, start + 60)
+
+    def test_short_burst_of_two_matches_is_taken(self):
+        result = shp.run_case(self.burst_case(8))
+        self.assertEqual(len(result.records), 18)
+        self.assertEqual(result.margins["lag"], 8)
+
+    def test_long_burst_of_two_matches_is_refused(self):
+        with self.assertRaisesRegex(shp.AmbiguityError, "cycles late"):
+            shp.run_case(self.burst_case(shp.COMPARE_SLIP + 4))
+
+    def test_full_rate_behind_a_skewed_sensor_is_refused(self):
+        result = shp.run_case(self.stretch_case(0))
+        self.assertLessEqual(result.margins["backlog"], shp.OUTPUT_STORAGE - shp.BACKLOG_MARGIN)
+        with self.assertRaisesRegex(shp.AmbiguityError, "pairer would stall"):
+            shp.run_case(self.stretch_case(20))
+
+    def test_crowded_window(self):
+        builder = gen_cases.Builder("crowd", 14)
+        stream = gen_cases.Stream(builder, 0, [100])
+        for index in range(shp.WINDOW_DEPTH):
+            stream.place("p", 1000 + 2 * index, 700, 10)
+        self.assertTrue(stream.crowded(1000 + 2 * shp.DEFAULT_T))
+        self.assertFalse(stream.crowded(1001 + 2 * shp.DEFAULT_T))
+
+
 class JudgementTest(unittest.TestCase):
     expected = [(0, 0x10), (1, 0x11), (0, 0x12), (1, 0x13)]
 
@@ -203,11 +262,17 @@ class JudgementTest(unittest.TestCase):
 class CommittedCasesTest(unittest.TestCase):
     def test_committed_files_match_the_generator(self):
         directory = os.path.join(ROOT, "tests", "cases")
-        for name in ("single", "overflow", "overlap"):
-            case = gen_cases.CASES[name]()
+        for name, build in gen_cases.CASES.items():
+            case = build()
             result = shp.run_case(case)
-            self.assertEqual(shp.read_expected(os.path.join(directory, name)), result.records,
-                             name)
+            with tempfile.TemporaryDirectory() as fresh:
+                shp.write_case(case, result, fresh)
+                for file_name in sorted(os.listdir(fresh)):
+                    with open(os.path.join(fresh, file_name)) as handle:
+                        written = handle.read()
+                    with open(os.path.join(directory, name, file_name)) as handle:
+                        committed = handle.read()
+                    self.assertTrue(written == committed, f"{name}/{file_name} differs")
 
 
 if __name__ == "__main__":
