@@ -9,8 +9,24 @@ then fixed. A second review of the fixed design found five more cases, of which 
 and two remain known limits of this version.
 
 Bench runs are named as they stand in the testbench (``+test=NAME``), and flow runs by their
-command or script. No run listed here has been made on this version yet, because the testbench
-and the flow scripts are still being written. Every status is therefore planned.
+command or script. The bench runs were made on commit d27b37b with
+``signoff run signoff/turbot_shp.toml --only lock,design,bench``. The flow and sign-off runs
+named below have not been made yet. Their status is planned, or not written yet where the
+script does not exist. The bench results are given in the next table.
+
+============  ======================  =========================================================
+Run           Result                  Figures
+============  ======================  =========================================================
+workload      passes                  ``pairs_per_kcycle`` 996.0
+single        passes                  ``n_per_kcycle`` 1000.0, 999.3 pairs per 1,000 core cycles
+stop_fe2      passes
+resets        fails, one error        see section 3
+epoch         passes
+backpressure  passes
+skew          passes
+overlap       passes
+overflow      passes
+============  ======================  =========================================================
 
 
 1. First review
@@ -20,7 +36,7 @@ The faults of the first review are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 27 20 8
+   :widths: 5 8 30 25 18 14
 
    * - ID
      - Severity
@@ -36,40 +52,40 @@ The faults of the first review are listed in the following table.
        depended on the clock phase, and three p clusters in one unit also missed.
      - The p sorter reads 160 units behind and the n sorter 192. An n cluster enters the compare
        only when every p cluster up to t_n + T has been admitted.
-     - ``+test=single``, with partners at dt = +T and -T and bursts of p clusters in one unit,
-       against the model
-     - planned
+     - ``+test=epoch``, with partners at dt = +T and -T and four p clusters in one unit, against
+       the model
+     - ``epoch`` passes (bench run of commit d27b37b)
    * - R2
      - high
      - Registered ready, send and capture made a four-cycle loop in which a two-entry skid moved
        two records, so one sensor alone reached 0.5 pairs per cycle. Keeping ready high instead
        lost two pairs whenever the merge stalled.
-     - Credit flow. The 8-entry link buffer covers the 5-cycle credit loop (Turbot-SHP
+     - Credit flow. The 8 credits of the link cover the 5-cycle credit loop (Turbot-SHP
        specification, section 9.1).
-     - ``+test=single``: ``n_per_kcycle`` and ``pairs_per_kcycle`` both 990 or more
-     - planned
+     - ``+test=single``: ``n_per_kcycle`` and pairs per 1,000 core cycles both 990 or more
+     - ``single`` passes (bench run of commit d27b37b), 1000.0 and 999.3
    * - R3
      - high
      - With ``up_ready`` low, or after 20 cycles of emission stalls, the read position R lagged. A
        cluster of time R + 256 was written into bucket R[7:0] beside unread clusters, read 256
        units early, compared against the wrong window and issued below a watermark already
        sent, and nothing was counted.
-     - A cluster is written only if R <= t < R + 256. Otherwise it is dropped and counted as late
-       or overrun.
+     - A cluster is written only if R <= t < B + 256, with B the bucket being read. Otherwise it
+       is dropped and counted as late or overrun.
      - ``+test=backpressure``: ``up_ready`` held low in mid-traffic, issued pairs are the model's
        in its order, and the counters account for the rest
-     - planned
+     - ``backpressure`` passes (bench run of commit d27b37b)
    * - R4
      - high
      - With one sensor's data 320 units behind another's, the leading sensor had to hold 40 pairs
        with room for 18, and a 64-unit watermark interval alone needed 20. Its pairer stalled and
        its sorters overran at 80% load.
-     - Skew bound of 64 units, a watermark after every 16 units without a pair, and 44 cycles of
-       storage (FIFO 16, link 8, n sorter slack 64 units) against the 33 cycles needed
+     - Skew bound of 64 units, a watermark after every 16 units without a record, and 44 cycles
+       of storage (FIFO 16, link 8, n sorter slack 64 units) against the 34 cycles needed
        (specification, section 9.4).
      - ``+test=skew``: one sensor's data offset by 64 units at full aggregate rate, no drop,
        order kept
-     - planned
+     - ``skew`` passes (bench run of commit d27b37b)
    * - R5
      - medium
      - n cluster k matched entry 5 while the admission for n cluster k + 1 shifted the window at
@@ -77,8 +93,9 @@ The faults of the first review are listed in the following table.
        former entry 4. With two matches, a partner could be pushed out before its emission.
      - The match stage captures the matched entries, and no admission overwrites an entry whose
        match is pending.
-     - ``+test=workload``, at full rate with one and with two matches per n cluster
-     - planned
+     - ``+test=epoch``, with one and with two matches per n cluster at full rate, and
+       ``+test=workload``
+     - ``epoch``, ``workload`` pass (bench run of commit d27b37b)
    * - R6
      - high
      - In the stop test, with T = 4 and Q = 10 written through the ring, the clock-loss reset
@@ -87,19 +104,20 @@ The faults of the first review are listed in the following table.
      - PARAM and the counters are reset by the pin reset only. Soft and clock-loss resets clear
        the data path and keep the configuration.
      - ``+test=stop_fe2``, with non-default T and Q written before the stop
-     - planned
+     - ``stop_fe2`` passes (bench run of commit d27b37b)
    * - R7
      - high
      - A soft reset with the clock running left the sensor active and silent for up to 51.8 us,
        stalling the merge. A restarted sensor that rejoined early stalled the others, and one that
        rejoined late broke the order. Records left in its skid were issued after the restart
        under the new epoch.
-     - Any reset request drops the sensor from the merge at once and clears its link buffer, head
-       and epoch state. At a group opening an unnumbered sensor joins with an implied watermark at
+     - Any reset request drops the sensor from the merge at once and clears its link, head and
+       epoch state. At a group opening an unnumbered sensor joins with an implied watermark at
        (E, 0) and leaves if its pulse does not come.
-     - ``+test=softreset``, ``+test=stop_fe2``, ``+test=epoch`` (restarted sensor's strobe late
-       within the skew bound), ``+test=resets``
-     - planned
+     - ``+test=stop_fe2``, ``+test=epoch`` (soft reset of a sensor whose strobes are 20 cycles
+       late, and its rejoin), ``+test=resets``
+     - ``stop_fe2``, ``epoch`` pass (bench run of commit d27b37b). ``resets`` fails, see open
+       items
    * - R8
      - medium
      - The watchdog and reset-control flops sit on scan chains, so shifted values reached a
@@ -108,7 +126,7 @@ The faults of the first review are listed in the following table.
      - Soft and clock-loss requests are forced off by ``test_mode`` ahead of every reset
        synchronizer. A pin reset is required after scan.
      - Scan shift simulation through every chain, with patterns that toggle the request flops
-     - planned, script not written yet
+     - not written yet
    * - R9
      - medium
      - At the slow corner ``A_DIN`` needed about 1.0 ns of hold and ``B_ADDR`` 0.9 ns, against
@@ -137,7 +155,7 @@ The faults of the first review are listed in the following table.
      - The partition publishes its ``clk_core`` latency per corner, the top's tree is balanced at
        slow and fast, and the link flops lie within 0.15 ns of the partition's port flops at fast.
      - Flat timing script ``flow/scripts/flat_timing.tcl``, hold at the fast corner in both modes
-     - planned, script not written yet
+     - not written yet
 
 
 2. Second review
@@ -149,7 +167,7 @@ specification's known limits (section 10).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 27 20 8
+   :widths: 5 8 30 25 18 14
 
    * - ID
      - Severity
@@ -165,24 +183,24 @@ specification's known limits (section 10).
        fall below the n sorter's delay of 192 units plus its slack. The drops are counted in
        P_FULL, N_FULL, P_OVERRUN and N_OVERRUN.
      - ``+test=overflow``, ``+test=backpressure``, counts against the model
-     - planned
+     - open, listed. ``overflow``, ``backpressure`` pass (bench run of commit d27b37b)
    * - S2
      - medium
      - More than ``WINDOW_DEPTH`` p clusters lie within T of one n cluster. The oldest entries
        still in range are pushed out and their pairs are lost.
-     - Open. The depth is bounded by area (8 to 24, set after synthesis), and sustained flow
-       needs at most 10 entries at T = 15, so only bursts exceed it. The loss is counted in
-       WINDOW_OVERFLOW.
+     - Open. The depth is set by area to 8, the legal depth nearest the planned 17,000 cells. At
+       that depth sustained full-rate p traffic fits the window only with T of 12 or less, and
+       bursts can exceed it at any T. The loss is counted in WINDOW_OVERFLOW.
      - ``+test=overflow``, counts against the model
-     - planned
+     - open, listed. ``overflow`` passes (bench run of commit d27b37b)
    * - S3
      - high
      - After a gap of about one epoch in the p stream an old entry was still valid. Its 14-bit
        time difference to an n cluster one epoch later fell within T, and it formed a false pair.
-     - Fixed. An entry expires when ext_t_p + T < ext_t_n, on n clusters and watermarks, and the
-       compare uses the 16-bit extended times, which carry epoch bits.
-     - ``+test=epoch``
-     - planned
+     - Fixed. An entry expires when ext_t_p + T < ext_t_n, on n clusters and in cycles without
+       one, and the compare uses the 16-bit extended times, which carry epoch bits.
+     - ``+test=epoch``, with an entry one epoch old
+     - fixed. ``epoch`` passes (bench run of commit d27b37b)
    * - S4
      - high
      - A sensor out of reset whose strobe did not come joined at a group opening with an implied
@@ -190,15 +208,48 @@ specification's known limits (section 10).
        window, far beyond the 44 cycles of storage behind their pairers, and they overran.
      - Fixed. The group window is 32 cycles, above the 22 cycles of strobe skew and crossing
        spread and below the 60 cycles before any pair of the new epoch can reach the merge.
-     - ``+test=epoch``, ``+test=stop_fe2``
-     - planned
+     - ``+test=stop_fe2``, and the late rejoin in ``+test=epoch``
+     - fixed. ``stop_fe2``, ``epoch`` pass (bench run of commit d27b37b)
    * - S5
      - medium
      - A soft reset reached the asynchronous reset of the fe data path at any point of the
        ``clk_fe`` cycle, so SRAM control inputs could change inside the setup and hold window of
        an access in progress and leave a sorter write or an overlap-table write half done.
      - Fixed. The fe data-path reset is the pin reset combined with the request synchronized by
-       ``shp_sync``, so a soft or clock-loss reset asserts synchronously to ``clk_fe``.
-     - ``+test=softreset``, ``+test=resets`` (soft reset in each cycle of a transfer, including a
-       table write)
-     - planned
+       ``shp_sync``, so a soft or clock-loss reset asserts synchronously to ``clk_fe``. The
+       synchronous assertion is covered by the RTL structure and the ``resets`` run. The SRAM
+       hold at the assertion edge is a timing matter for sign-off.
+     - ``+test=resets`` (soft reset in each cycle of a transfer, including a table write), the
+       soft resets in ``+test=epoch``, and ``signoff run --only timing``
+     - fixed. ``epoch`` passes (bench run of commit d27b37b). ``resets`` fails, see open items.
+       Sign-off timing planned
+
+
+3. Open items
+=============
+
+The items still open are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Item
+     - State
+     - Affects
+   * - ``resets`` bench run
+     - Fails with one error. A STATUS read made after every sensor was held in soft reset shows
+       all four sensors numbered. Under investigation.
+     - R7, S5
+   * - Scan shift simulation
+     - Not written yet.
+     - R8
+   * - Flat timing script
+     - Not written yet.
+     - R11
+   * - Sign-off timing, power grid and macro checks
+     - Not run yet.
+     - R9, R10, S5
+   * - Sorter capacity and window depth
+     - Known limits of this version, counted and listed in the specification (section 10).
+     - S1, S2

@@ -59,9 +59,9 @@ The ports of ``shp_sensor`` are listed in the following table. Every output come
 and every input goes to a flop first, apart from the static ``test_mode`` and ``scan_en`` and
 the asynchronous ``rst_n``.
 
-==================  ====  =====  ==============  ===============================================================
+==================  ====  =====  ==============  ===================================================================
 Port                Dir   Width  Clock           Function
-==================  ====  =====  ==============  ===============================================================
+==================  ====  =====  ==============  ===================================================================
 ``clk_fe``          in    1                      sensor clock
 ``clk_core``        in    1                      core clock
 ``rst_n``           in    1      async           pin reset, active low
@@ -74,8 +74,9 @@ Port                Dir   Width  Clock           Function
 ``pair_valid``      out   1      ``clk_core``    one record per cycle while high
 ``pair_record``     out   56     ``clk_core``    partition record
 ``pair_ready``      in    1      ``clk_core``    credit return, one credit per cycle high
-``alive``           out   1      ``clk_fe``      toggles on every ``clk_fe`` edge, reset by the pin reset only
-``epoch_pulse``     out   1      ``clk_core``    one-cycle pulse per strobe accepted by the data path
+``alive``           out   1      ``clk_fe``      toggles every second ``clk_fe`` cycle, reset by the pin reset only
+``epoch_pulse``     out   1      ``clk_core``    one-cycle pulse per strobe accepted by the data path, low while
+                                                 the core side of the data path is in reset
 ``cfg_valid``       in    1      ``clk_core``    configuration request, one cycle
 ``cfg_write``       in    1      ``clk_core``    1 write, 0 read
 ``cfg_addr``        in    11     ``clk_core``    configuration address
@@ -86,7 +87,7 @@ Port                Dir   Width  Clock           Function
 ``scan_en``         in    1      static          scan shift
 ``scan_in``         in    4      shift mode      chains 0 to 2 on ``clk_fe``, chain 3 on ``clk_core``
 ``scan_out``        out   4      shift mode      tied to 0 in the RTL, stitched by the flow
-==================  ====  =====  ==============  ===============================================================
+==================  ====  =====  ==============  ===================================================================
 
 
 3. Protocols
@@ -109,17 +110,24 @@ The partition sends records to the top on ``pair_valid`` and ``pair_record`` aga
 returned on ``pair_ready``. The rules are:
 
 1. After its core-side data-path reset the partition holds ``LINK_DEPTH`` = 8 credits and the
-   top's link buffer is empty.
+   top's link is empty.
 2. Each cycle with ``pair_valid`` high transfers one record and spends one credit. The partition
    asserts ``pair_valid`` only while it holds a credit.
 3. Each cycle with ``pair_ready`` high returns one credit. The top raises ``pair_ready`` for one
-   cycle for every record that it pops from its buffer, so it never returns more credits than
-   it received records.
-4. While the sensor's reset request is asserted, the top holds ``pair_ready`` low and discards
-   every record that arrives. The partition registers ``sensor_rst_n``, so it releases its core
-   side one cycle after the top's link and cannot send into a link that is still cleared.
+   cycle for every record that it pops, pair or marker, so it never returns more credits than it
+   received records. The partition registers ``pair_ready`` before its credit counter, so a
+   record can be sent on a returned credit at the third edge after the one that raises
+   ``pair_ready``.
+4. From the cycle in which the sensor's reset request is asserted until the cycle in which it
+   falls, the top holds ``pair_ready`` low and discards every record that arrives.
+   ``sensor_rst_n`` passes a flop in the top and a register in the partition, so the partition's
+   core side enters reset two cycles after the request and leaves it two cycles after the link
+   takes records again. The records that it sends in those first two cycles are discarded.
 
-Records include pairs, watermarks and epoch markers, in the order of the partition's stream.
+The top registers every record in its link, holds 8 records in a head register and a 7-entry
+buffer, and offers an arriving record to the merge from the input register while the head is
+empty. The credit loop is 5 cycles (Turbot-SHP specification, section 9.1). Records include
+pairs, watermarks and epoch markers, in the order of the partition's stream.
 
 3.3 Uplink
 ----------
@@ -140,11 +148,12 @@ one cycle, with ``cfg_rdata`` holding the read data (0 after a write).
 
 The core side latches the request and passes it to ``clk_fe`` by a four-phase
 request/acknowledge handshake, and the ``clk_fe`` side performs every access, so an access needs
-the sensor's clock. While ``clk_fe`` runs, ``cfg_done`` follows within 16 core cycles. If
-``clk_fe`` stops with a request in flight, the request completes when the clock returns and
-``cfg_done`` follows then. An access to the overlap table takes the table SRAM for one fe cycle.
-Writes to read-only registers are ignored, and unmapped registers read 0. Requests are accepted
-while the sensor's data path is in reset, because the configuration is kept through that reset.
+the sensor's clock. An access to the overlap table waits for a cycle in which no n cluster reads
+the table, and holds the n sorter's issue meanwhile, so it takes the SRAM within 4 fe cycles.
+While ``clk_fe`` runs, ``cfg_done`` follows ``cfg_valid`` within 20 core cycles. If ``clk_fe``
+stops with a request in flight, the request completes when the clock returns and ``cfg_done``
+follows then. Writes to read-only registers are ignored. Requests are accepted while the
+sensor's data path is in reset, because the configuration is kept through that reset.
 
 3.5 Register ring
 -----------------
@@ -185,11 +194,13 @@ Bits       Field      Content
 
 The response register is loaded at the first edge of every frame with the status and data of the
 last executed command, and it is not cleared by being read. Status 00 means that no command has
-been executed since the pin reset. Status 11 means that the last command is still running. The
-frame that receives busy is discarded, and the master repeats it. A frame of any length other
-than 48 cycles is not executed, although its response bits are still shifted out. A frame is
-recognized only after ``ring_frame`` has been sampled low at least once since the ring left
-reset. Between frames ``ring_out`` is low.
+been executed since the pin reset. Status 11 means that the last command is still running at the
+first edge of the frame, and its data field is 0. The frame that receives busy is discarded, and
+the master repeats it. A frame of any length other than 48 cycles is not executed, although its
+response bits are still shifted out. The ring's reset state counts as ``ring_frame`` sampled low,
+so a frame whose first bit is sampled at the first edge after the ring leaves reset is executed.
+A frame already running at that edge is counted from it, falls short of 48 cycles and is
+ignored. Between frames ``ring_out`` is low.
 
 A command ends with the status given in the next table.
 
@@ -199,6 +210,7 @@ Access                                                                  Status
 top register                                                            ok, within a few core cycles
 sensor register or table entry, sensor clock running                    ok, when ``cfg_done`` returns
 sensor marked lost by its watchdog                                      error at once, without an access
+sensor marked lost while the bridge waits for ``cfg_done``              error at once
 sensor that does not answer within 128 core cycles                      error
 sensor whose earlier access timed out and has not yet completed         error at once, without an access
 ======================================================================  ===========================================
@@ -239,35 +251,42 @@ Address        Name              Access  Reset value    Content
 =============  ================  ======  =============  ================================================================
 0x4000         ID                RO      0x5348_5001    constant
 0x4001         CONTROL           RW      0x0000_0000    [3:0] soft reset of sensor 3..0, request held while the bit is 1
-                                                        and for at least 16 core cycles
+                                                        and for at least 16 core cycles from its onset
 0x4002         STATUS            RO      0x0000_00FF    [3:0] clock lost, [7:4] reset request, [11:8] numbered (a
                                                         sensor's bit also cleared by its reset request)
 0x4004         PAIRS_ISSUED      RO      0              pairs written into the output buffer by the merge
 0x4005         OBUF_FULL         RO      0              core cycles in which the merge held a pair to issue and the
-                                                        output buffer was full
+                                                        output buffer had no room, counted from a registered flag
+                                                        one cycle after the stall
 0x4008 + N     CLOCK_LOSS_N      RO      0              transitions of sensor N from present to lost
 =============  ================  ======  =============  ================================================================
 
 Every watchdog starts in the lost state after the pin reset and becomes present after 4 alive
 edges without counting a loss. STATUS reads 0x0000_00FF until the sensor clocks have been seen.
-Other top addresses read 0, and writes to them are ignored.
+A sensor's reset request bit follows its cause in the same cycle and stays set for at least 16
+core cycles from its onset. Other top addresses read 0 with status ok, and writes to them are
+ignored.
 
 4.3 Sensor registers
 --------------------
 
-The sensor registers are listed in the next table by ``cfg_addr``. With ``cfg_addr[10]`` = 0,
-bits [3:0] select the register and bits [9:4] are not decoded. With ``cfg_addr[10]`` = 1, bits
-[9:0] select an overlap table entry. Counters are 32 bits and wrap, and a read returns the value
-before any increment in the same cycle.
+The sensor registers are listed in the next table by ``cfg_addr``. With ``cfg_addr[10]`` = 0 a
+register is selected only when bits [9:4] are 0, and every other address reads 0. With
+``cfg_addr[10]`` = 1, bits [9:0] select an overlap table entry. A write returns ``cfg_rdata`` 0.
+Counters are 32 bits and wrap, and a read returns the value before any increment in the same
+cycle. PAIRS is counted on the ``clk_core`` side as pair records leave the partition, and read
+there when the access completes. Every other counter is counted and read on the ``clk_fe``
+side.
 
 =============  ==================  ======  =============  =================  =====================================================
 Address        Name                Access  Reset value    Cleared by         Content
 =============  ==================  ======  =============  =================  =====================================================
 0x000          PARAM               RW      0x0000_1008    pin reset          [3:0] T (8), [14:8] Q (16)
-0x001          STATUS              RO      0x0000_0001    see content        [0] fe data path in reset, [1] first strobe seen
-                                                                             since the last data-path reset (cleared by it)
+0x001          STATUS              RO      0x0000_0001    see content        [0] data-path reset request as synchronized on the
+                                                                             fe side, [1] first strobe seen since the last
+                                                                             data-path reset (cleared by it)
 0x004          N_RETIRED           RO      0              pin reset          n clusters that left the compare
-0x005          PAIRS               RO      0              pin reset          pair records written into the pair FIFO
+0x005          PAIRS               RO      0              pin reset          pair records sent on ``pair_record``
 0x006          P_LATE              RO      0              pin reset          p clusters dropped, ext_t < R
 0x007          P_OVERRUN           RO      0              pin reset          p clusters dropped, ext_t >= R + 256
 0x008          P_FULL              RO      0              pin reset          p clusters dropped, bucket full
@@ -278,8 +297,8 @@ Address        Name                Access  Reset value    Cleared by         Con
 0x400..0x7FF   overlap entry       RW      undefined      never              entry of n strip [9:0] (next table)
 =============  ==================  ======  =============  =================  =====================================================
 
-Registers 0x002, 0x003 and 0x00D to 0x00F read 0. A T or Q written to PARAM applies from the
-next n cluster that reaches the compare.
+Registers 0x002, 0x003 and 0x00D to 0x00F read 0. A T written to PARAM applies from the next n
+cluster that enters the first compare stage, and a Q from the next n cluster that is compared.
 
 The overlap entry of an n strip has the format given in the next table. All 32 bits are stored
 and read back as written.
@@ -368,13 +387,14 @@ Where the order is free, the table says so.
 
    * - Situation
      - Outcome
-   * - Configuration access to the overlap table in the cycle of a pairer read
-     - The configuration access takes the SRAM for that fe cycle and the pairer's read is stalled
-       one cycle. After a write, the stalled read returns the new entry.
-   * - Sorter write to the bucket being read
-     - The write goes to the next free slot, and the read never addresses the slot written in
-       that cycle. The new cluster is read in the same pass, after the clusters written before
-       it. Once R has passed the bucket, a cluster for it is late.
+   * - Configuration access to the overlap table while n clusters read it
+     - The n clusters keep the SRAM. The access waits for a free fe cycle and holds the n
+       sorter's issue meanwhile, at most 4 fe cycles. n clusters read before a write see the old
+       entry and all later ones the new entry.
+   * - Sorter write to the bucket at the read position
+     - The read position stops at a bucket written at the same edge and starts it at a later
+       edge, with the new cluster read after the clusters written before it. A cluster for a
+       bucket already started is late.
    * - Two clusters for one bucket
      - Slots are filled and read in write order. A fifth cluster is dropped and counted as full.
    * - p word and n word in the same cycle
@@ -390,7 +410,9 @@ Where the order is free, the table says so.
    * - Link buffer full
      - Cannot occur, because the partition sends only against credits.
    * - Output buffer full
-     - The merge stalls and OBUF_FULL counts each such cycle.
+     - The merge stops issuing from the cycle after the buffer holds 1,022 records, which leaves
+       room for the three records already on their way. OBUF_FULL counts each cycle in which the
+       merge held a pair back, one cycle late.
    * - Output buffer empty
      - ``up_valid`` stays low.
    * - Pairs of different sensors with equal epoch and time
@@ -402,21 +424,34 @@ Where the order is free, the table says so.
      - The marker is consumed in the same cycle as the issue and takes no output cycle.
    * - Epoch pulses of several sensors in one cycle
      - They fall into the same group. The first pulse outside a group opens it.
+   * - Sensor leaves reset while a group is open
+     - If its pulse falls in the group it takes that group's number, otherwise it joins at the
+       next group.
    * - PARAM written while pairs of an n cluster are pending
      - The pending pairs keep the T and Q with which they were compared.
+   * - PARAM written while an n cluster is between the first compare stage and the compare
+     - That n cluster uses the old T and the new Q. The order is free, so exact results need the
+       write in a gap of the n stream.
    * - Strobe and cluster sampled at the same edge
      - The cluster is tagged against the new epoch (local time 0).
+   * - Strobe one cycle early or late
+     - The local time is set to the nearest epoch start, which moves it by at most 4 units.
    * - Ring access to a sensor marked lost
      - Error status at once, without an access.
    * - Sensor clock stops during a ring access
-     - Error status after 128 core cycles. A write in flight completes when the clock returns.
-       Until then every access to that sensor ends at once with error.
+     - Error status when the watchdog marks the sensor lost, or after 128 core cycles, whichever
+       comes first. A write in flight completes when the clock returns. Until then every access
+       to that sensor ends at once with error.
    * - Ring frame while the previous command is still running
      - Busy status, and the frame's command is discarded.
    * - Ring access to a sensor whose data path is in reset
      - Performed normally, because configuration is kept.
    * - Soft-reset bit and clock loss of one sensor together
-     - The request is asserted while either holds, and for at least 16 core cycles.
+     - The request is asserted while either holds, and for at least 16 core cycles from the
+       onset of the first.
+   * - Records sent by a partition as its reset request starts
+     - Records that reach the link from the cycle of the request on are discarded. They are
+       counted in PAIRS but not in PAIRS_ISSUED.
    * - Clock-loss events of several sensors
      - Independent. The order of their counter increments is free.
    * - Pin reset during an overlap table write
@@ -460,7 +495,7 @@ during a reset and in the first cycle after it is given in the next table.
      - Accepted.
    * - ``alive``
      - Low during the pin reset of the ``clk_fe`` domain. Toggles during a data-path reset.
-     - Toggles on every ``clk_fe`` edge.
+     - Toggles every second ``clk_fe`` cycle.
    * - ``up_valid``, ``up_data``
      - ``up_valid`` low.
      - ``up_valid`` rises once the output buffer holds a record.
@@ -469,7 +504,7 @@ during a reset and in the first cycle after it is given in the next table.
      - Sampled.
    * - ``ring_frame``, ``ring_in``
      - Ignored.
-     - A frame is recognized after ``ring_frame`` has been sampled low once.
+     - A frame whose first bit is sampled at the first edge after the release is executed.
    * - ``ring_out``
      - Low.
      - Low until the first frame, then the response with status 00.

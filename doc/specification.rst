@@ -18,15 +18,18 @@ specification.
 The block has two levels. The sensor partition ``shp_sensor`` is hardened once and placed four
 times (``u_sensor0`` to ``u_sensor3``). The top level ``turbot_shp`` holds the four partitions,
 the time merge, the output buffer, the register ring, the counters, the clock-loss watchdogs and
-the reset control. The planned sizes are given in the following table.
+the reset control. The sizes are given in the following table.
 
-=========================  =========  ================  ================================  ======================
-Level                      Instances  Cells (estimate)  SRAMs                             Clocks
-=========================  =========  ================  ================================  ======================
-``shp_sensor``             4          17,000 each       two 2P 1024x32, one 1P 1024x32    ``clk_fe``, ``clk_core``
-``turbot_shp`` own logic   1          11,000            two 2P 1024x32                    ``clk_core``, ``clk_ring``
-Total                                 79,000            14
-=========================  =========  ================  ================================  ======================
+=========================  =========  ===========================  ================================  ========================
+Level                      Instances  Cells                        SRAMs                             Clocks
+=========================  =========  ===========================  ================================  ========================
+``shp_sensor``             4          25,639 each (synthesis)      two 2P 1024x32, one 1P 1024x32    ``clk_fe``, ``clk_core``
+``turbot_shp`` own logic   1          11,000 (estimate)            two 2P 1024x32                    ``clk_core``, ``clk_ring``
+Total                                 about 113,600                14
+=========================  =========  ===========================  ================================  ========================
+
+The partition was planned at 17,000 cells, and its window depth was chosen by trial synthesis
+(section 9.3).
 
 The main characteristics are listed in the next table.
 
@@ -38,12 +41,14 @@ Cluster input per sensor           one p word and one n word per fe cycle, no ba
 n clusters retired per partition   one per fe cycle while at most ``WINDOW_DEPTH`` p clusters
                                    lie in range
 Pair output                        one 64-bit record per ``clk_core`` cycle
-Match window                       ``WINDOW_DEPTH`` = 16 p clusters (parameter, 8 to 24)
+Match window                       ``WINDOW_DEPTH`` = 8 p clusters (parameter, 8 to 24)
 Match parameters                   T = 0 to 15 time units, Q = 0 to 127 charge counts
+Full-rate p traffic in window      T = 12 or less at ``WINDOW_DEPTH`` = 8
 Sensor time skew accepted          64 units (200 ns)
 Output buffer                      1,024 records
-Clock-loss detection and release   lost after 8 core cycles without an edge, data path
-                                   released within 20 fe cycles of the clock's return
+Clock-loss detection               lost after 8 core cycles without an ``alive`` edge
+Clock-loss release                 data path released within 64 fe cycles of the clock's
+                                   return (15 cycles by design)
 =================================  ==========================================================
 
 1.1 Time base
@@ -54,20 +59,19 @@ Time is counted in units of 3.125 ns. An epoch is 16,384 units (51.2 us, 5,120 c
 marks the start of each epoch with a one-cycle strobe on ``epoch``, every 5,120 of its own clock
 cycles.
 
-Each partition keeps a local time. At the ``clk_fe`` edge that samples the strobe, the local
-time becomes 0 and the local epoch count increments. At the k-th edge after it the local time is
-floor(16k/5), which advances 16 units every 5 cycles in steps of 3, 3, 3, 3 and 4. Inside the
-partition every time is extended to 16 bits with the two low bits of the local epoch count
-(ext = {epoch[1:0], time[13:0]}), and extended times are compared by their signed 16-bit
-difference.
+Each partition keeps its local time in a 16-bit counter, ext = {epoch[1:0], time[13:0]}, whose
+two upper bits count the local epochs. The counter advances 16 units every 5 cycles in steps of
+3, 3, 3, 3 and 4, so at the k-th edge after a strobe the time within the epoch is floor(16k/5).
+The first strobe after a data-path reset sets the counter to 0. Every later strobe sets it to
+the nearest epoch start, so a strobe one cycle early or late moves the local time by at most
+4 units and never by an epoch. Extended times are compared by their signed 16-bit difference.
 
 A cluster is tagged with the local extended time L of the edge that samples its word:
 s = signed14(t - L[13:0]) and ext_t = L + s, the extended time nearest L. A cluster sampled at
-the same edge as a strobe is tagged against the new epoch (L = 0).
+the same edge as a strobe is tagged against the start of the new epoch (time 0).
 
 After a data-path reset the partition discards every cluster, without counting it, until it
-samples its first strobe. That strobe sets the local epoch to 0 and starts both sorters' read
-positions at extended time 0. A cluster whose ext_t is then below 0 belongs to the epoch before
+samples its first strobe. That strobe starts both sorters' read positions at extended time 0. A cluster whose ext_t is then below 0 belongs to the epoch before
 the first strobe and is dropped and counted as late.
 
 
@@ -83,10 +87,11 @@ Unit                    Function                                                
 ======================  ===========================================================================  ==============
 ``shp_input``           registers both streams and the strobe, keeps the local time, tags each       ``clk_fe``
                         cluster, discards clusters until the first strobe
-``shp_sorter`` (p, n)   bucket sort of one stream in a 2P SRAM, drop counters, markers (n only)      ``clk_fe``
+``shp_sorter`` (p, n)   bucket sort of one stream in a 2P SRAM, drop counts, epoch markers (n only)  ``clk_fe``
 ``shp_overlap``         overlap table in a 1P SRAM, one entry per n strip, read once per n cluster   ``clk_fe``
-``shp_pairer``          window of ``WINDOW_DEPTH`` p clusters, compare, match capture, emission      ``clk_fe``
-``shp_pair_fifo``       16 x 56-bit asynchronous FIFO for pairs and markers                          both
+``shp_pairer``          window of ``WINDOW_DEPTH`` p clusters, compare, match capture, emission,     ``clk_fe``
+                        watermarks
+``shp_pair_fifo``       16 x 56-bit asynchronous FIFO for pairs and markers, credit counter          both
 ``shp_sensor_cfg``      configuration port, crossing to ``clk_fe``, PARAM, STATUS, counters          both
 ======================  ===========================================================================  ==============
 
@@ -95,27 +100,34 @@ Unit                    Function                                                
 
 Each sorter holds one lap of 256 time units in a two-port 1024x32 SRAM: 256 buckets of one unit
 with four slots each, at address {ext_t[7:0], slot[1:0]}. Port A writes and port B reads, one
-cluster each per cycle. The read position R is the oldest bucket that has not been read
-completely. A cluster is written only if R <= ext_t < R + 256 and its bucket holds fewer than
-four clusters. Otherwise it is dropped and counted in exactly one counter, as given in the next
-table.
+cluster each per cycle. The read position R is the first bucket not yet started, and B is the
+bucket whose slots are being read, or R when none is. A cluster is written only if
+R <= ext_t < B + 256 and its bucket holds fewer than four clusters. Counting the upper limit
+from B keeps a cluster of the next lap out of a bucket whose slots are still being read.
+A dropped cluster is counted in exactly one counter, as given in the next table.
 
 =============================  ============================
 Condition                      Counter (p sorter, n sorter)
 =============================  ============================
 ext_t < R                      P_LATE, N_LATE
-ext_t >= R + 256               P_OVERRUN, N_OVERRUN
+ext_t >= B + 256               P_OVERRUN, N_OVERRUN
 bucket already holds four      P_FULL, N_FULL
 =============================  ============================
 
-Bucket X becomes readable when the local time has passed it by the sorter's delay
-(L - X >= 160 for the p sorter, L - X >= 192 for the n sorter), and R never passes L minus the
-delay. Empty buckets are skipped with a 256-bit occupancy vector, and a sorter delivers one
-cluster per cycle whenever a readable bucket holds one. Slots are read in write order.
+Bucket X may be started when the local time has passed it by the sorter's delay
+(L - X >= 160 for the p sorter, L - X >= 192 for the n sorter). R skips empty buckets with a
+256-bit occupancy vector and moves at most 31 buckets per cycle. It never passes a bucket that is
+written at the same edge, and it does not start that bucket at that edge, so the new cluster is
+read with the others when the bucket is started at a later edge. Slots are read in write order,
+and a sorter delivers one cluster per cycle while a bucket that may be started holds one. A
+cluster for a bucket that has been started is late.
 
-The n sorter's stream also carries the markers for the merge. It inserts an epoch marker where R
-crosses into the next epoch, and a watermark with time R after every 16 units of R advance in
-which neither a pair nor a watermark was sent.
+The reference model judges acceptance against the ideal read position max(0, L - delay). The
+real R trails it by a few units, so the test cases keep every accepted cluster at least 16 units
+above R and 48 units below the lap limit.
+
+The n sorter stops its read position at every epoch boundary and inserts an epoch marker into
+its stream there, ahead of the first cluster of the next epoch.
 
 2.2 Pairer
 ----------
@@ -125,34 +137,61 @@ clusters in sorted order. Its result depends on the data alone, whatever the tim
 cluster goes through these steps:
 
 1. Admit. Every p cluster with ext_t_p <= ext_t_n + T is shifted into the window in order. An
-   entry shifted out that is still valid and still in range (ext_t_p + T >= ext_t_n) is counted
-   as a window overflow. The n cluster enters the compare only when the p stream has passed
-   ext_t_n + T, that is, when the next p cluster is later or the p sorter's R lies beyond it.
-2. Expire. Every entry with ext_t_p + T < ext_t_n becomes invalid. A watermark expires entries
-   in the same way, with its time W in place of t_n.
+   entry pushed out of the ``WINDOW_DEPTH`` newest entries while it is still valid and in range
+   (ext_t_p + T >= ext_t_n) is counted as a window overflow. The n cluster enters the compare
+   only when the p stream has passed ext_t_n + T, that is, when the next p cluster is later or
+   the p sorter's R lies beyond it.
+2. Expire. Every entry with ext_t_p + T < ext_t_n becomes invalid.
 3. Compare. The n cluster matches every valid entry with abs(ext_t_p - ext_t_n) <= T,
    abs(q_p - q_n) <= Q, and the p centroid inside the range that the overlap entry of the n
    strip gives, if that entry is enabled.
 4. Emit. Each match is a pair, across the epoch boundary too. The pairs of one n cluster leave
-   one per cycle, oldest entry first, and the next n cluster waits at the compare meanwhile. The
-   match stage captures the matched entries, so a later admission never changes a pending pair.
+   one per cycle, oldest entry first. The matched entries are captured, so a later admission
+   never changes a pending pair.
 
-T and Q are read from PARAM at the compare and change only between n clusters.
+T is taken from PARAM when an n cluster enters the first compare stage, and Q when it is
+compared, one or more cycles later. Both stay fixed for the pairs of that n cluster.
 
-The pipeline has five stages: sorter DOUT register, overlap SRAM address, overlap DOUT register,
-window compare with match register, and pair emission. Admission for an n cluster runs while it
-waits for its overlap entry, and the compare sees the finished window. The admission decision, a
-modulo time compare, selects the window shift in the same cycle. It is computed from registered
-values for the next p head, and the select is duplicated per byte lane to limit its fanout.
+The hardware reaches the same result with some look-ahead. It admits up to two p clusters per
+cycle and may run up to 4 entries ahead of the waiting n cluster. It therefore compares
+``WINDOW_DEPTH`` + 4 positions, each n cluster masked to its own window of ``WINDOW_DEPTH``
+entries, and keeps 2 spill slots for entries whose pairs are not yet sent. The pairs of an n
+cluster wait in one of six match groups, and an n cluster without a match takes no group and no
+emission cycle.
 
-2.3 Pair FIFO and link
+Expiry also runs in every cycle in which no n cluster advances, against the waiting n cluster's
+time or, with none waiting, the lower bound on later n times that the n sorter passes on. While T
+is unchanged this never removes a partner of a later n cluster. WINDOW_OVERFLOW counts an entry
+once: when a compare finds it beyond that n cluster's own window while it is valid and not
+expired for it, or when it is dropped from the last position unseen and still in range of the
+waiting n cluster (of the n stream's bound when none waits). With a full window the timing of
+admission and expiry between n clusters can change this count, and the reference model rejects
+cases in which it would.
+
+The pipeline runs from the sorter DOUT register through the overlap SRAM address, the overlap DOUT
+register, the n queue and admission stage, the window compare with match capture, to pair
+emission. Admission for an n cluster runs while it waits for its overlap entry, and the compare
+sees the finished window. The admission decision, a modulo time compare, selects the window
+shift in the same cycle. It is computed from registers alone: the p queue heads, the waiting n
+cluster's limit and the window entries that bound the look-ahead.
+
+2.3 Markers
+-----------
+
+The record stream of a partition carries two kinds of marker for the merge, in order with its
+pairs. The n sorter's epoch marker is passed on by the pairer with its time field at 0. The
+pairer also sends a watermark in a cycle in which it sends no pair or epoch marker, once the
+lower bound on the n times of the pairs not yet sent is 16 units past the last record sent,
+within the same epoch. The watermark carries that bound as its time.
+
+2.4 Pair FIFO and link
 ----------------------
 
 Pairs and markers cross to ``clk_core`` through a 16-entry asynchronous FIFO of 56-bit records
 with Gray pointers and two-flop synchronizers. When the FIFO is full the pairer stops and the
 sorters stop reading, and a stall longer than the sorters' slack ends in counted overrun drops.
 The FIFO's read side feeds the partition's output register, which sends one record per cycle to
-the top against credits. The top's link buffer holds ``LINK_DEPTH`` = 8 records, one per credit
+the top against credits. The top's link holds ``LINK_DEPTH`` = 8 records, one per credit
 (section 9.1).
 
 
@@ -165,37 +204,53 @@ them to the framer through the output buffer. Its units are listed in the follow
 ======================  ==========================================================================  ==============
 Unit                    Function                                                                    Clock
 ======================  ==========================================================================  ==============
-``shp_link`` (x4)       8-entry receive buffer, one credit returned per record popped               ``clk_core``
+``shp_link`` (x4)       partition port registers, head register and 7-entry buffer, one credit      ``clk_core``
+                        returned per record popped
 ``shp_merge``           four-way time merge on the key (epoch, time, sensor)                        ``clk_core``
 ``shp_epoch``           epoch numbering by groups of strobe pulses                                  ``clk_core``
 ``shp_outbuf``          1,024 x 64-bit FIFO in two 2P SRAMs, read pipeline, 3-entry output skid     ``clk_core``
 ``shp_ring``            serial register ring, frame decode and response                             ``clk_ring``
-``shp_ring_bridge``     request/acknowledge crossing to ``clk_core``, configuration master           both
+``shp_ring_bridge``     request/acknowledge crossing to ``clk_core``, configuration master,         both
+                        CONTROL register
 ``shp_watchdog`` (x4)   clock-loss detection from the partition's ``alive`` toggle                  ``clk_core``
 ``shp_reset_ctrl``      per-sensor data-path reset request                                          ``clk_core``
 ``shp_counters``        PAIRS_ISSUED, OBUF_FULL, CLOCK_LOSS_N                                        ``clk_core``
 ======================  ==========================================================================  ==============
 
+Every partition signal passes a register in its link, the configuration port included, so a
+configuration access takes one more core cycle each way.
+
 3.1 Merge
 ---------
 
-The merge orders pairs by the key (epoch, time, sensor), with epochs compared modulo 128. For
-each active sensor it keeps a bound, the last key seen from that sensor: a pair, a watermark, an
-implied watermark at joining, or (e + 1, 0) after an epoch marker. The head pair with the
-smallest key is issued when it is below every other active sensor's head key or bound, and a
-sensor with an empty buffer blocks with its bound. At most one pair is issued per cycle. Markers
-are consumed in any cycle, including one with an issue, and take no output cycle.
+The merge orders pairs by the key (epoch, time, sensor). Keys are compared by the sign of their
+difference, with the 7-bit epoch wrapping, which orders the sensors correctly while they are
+fewer than 64 epochs apart. For each active sensor the merge keeps a bound, the last key seen
+from that sensor: a pair, a watermark, an implied watermark at joining, or (e + 1, 0) after an
+epoch marker. The head pair with the smallest key is issued when it is below every other active
+sensor's head key or bound, and a sensor with an empty link blocks with its bound. Equal keys go
+to the lower sensor number. At most one pair is issued per cycle. Markers are consumed in any
+cycle, including one with an issue, and take no output cycle.
+
+An epoch marker at the head of a link takes the key (e, 0x3FFF) in place of (e + 1, 0). It
+orders the same against every other key except a pair of epoch e at time 0x3FFF, which it holds
+back for the one cycle in which the marker is consumed.
 
 A sensor leaves the active set in the cycle its reset request is asserted, whatever the cause.
-Its link buffer, head, bound and epoch number are cleared in that cycle.
+Its link, head, bound and epoch number are cleared in that cycle. While a sensor is inactive its
+bound is held at time 0, which gives the implied watermark (E, 0) when it joins. The records of
+a sensor that has joined but is not yet numbered wait in its link, and the sensor blocks the
+others with its bound.
 
 3.2 Epoch numbering
 -------------------
 
 Each partition sends a one-cycle ``epoch_pulse`` on ``clk_core`` for every strobe that its data
 path accepts. A pulse that falls in no open group opens a group: the group number E increments
-(the first group after the pin reset is 0) and the group stays open for 32 core cycles. A sensor
-that is not numbered and whose pulse falls in the group takes the number E.
+and the group stays open for 32 core cycles, counting the opening cycle. The group number is
+reset to 127 by the pin reset, so the first group is 0. A sensor that is not numbered and whose
+pulse falls in the group takes the number E. This includes a sensor that leaves reset while the
+group is open.
 
 When a group opens, each sensor that is out of reset and not numbered joins the merge with an
 implied watermark at (E, 0). If its pulse does not come within the 32 cycles it leaves again and
@@ -208,18 +263,23 @@ section 9.4, because a pulse outside every group opens a group of its own.
 
 A sensor clock that stops and returns is handled in these steps:
 
-1. The watchdog synchronizes ``alive``, which toggles on every ``clk_fe`` edge. After 8 core
-   cycles without an edge it marks the sensor lost and counts one CLOCK_LOSS event.
-2. The reset control asserts the sensor's reset request. The merge drops the sensor at once, so
-   the other sensors' pairs continue unchanged. The link buffer and the core side of the
-   partition are cleared. The ``clk_fe`` side keeps its state while its clock is stopped.
-3. When the clock returns, the ``clk_fe`` side sees the request within three edges and is reset.
+1. The watchdog synchronizes ``alive``, which toggles every second ``clk_fe`` cycle. Each level
+   lasts about two core cycles, so ``clk_core`` samples every level and no edge is missed. After
+   8 core cycles without an edge the watchdog marks the sensor lost and counts one CLOCK_LOSS
+   event.
+2. The reset request is asserted in the same cycle. The merge drops the sensor at once, so the
+   other sensors' pairs continue unchanged. The link and the core side of the partition are
+   cleared. The ``clk_fe`` side keeps its state while its clock is stopped.
+3. When the clock returns, the ``clk_fe`` side sees the request at its second edge and is reset.
    After 4 alive edges the watchdog marks the sensor present and the request is released. The
-   data path leaves reset within 20 fe cycles of the clock's return (section 9.6).
+   data path leaves reset within 15 fe cycles of the clock's return (section 9.6).
 4. The partition accepts clusters at once, discards them until its next strobe, and pairs from
    that epoch, which ``shp_epoch`` numbers by its group. PARAM, the overlap table and the
    counters are kept.
 
+While a sensor is lost, a gap of 8 core cycles between alive edges starts the count of 4 edges
+again. After the pin reset every watchdog starts in the lost state, without counting a loss,
+and becomes present after 4 edges.
 
 4. Memories
 ===========
@@ -289,17 +349,17 @@ flops at the fast corner, so the boundary hold is met in flat timing.
 
 Signals cross between clocks only at the points given in the next table.
 
-==================================  ======================  ======================================================
+==================================  ======================  ==========================================================
 Crossing                            Clocks                  Method
-==================================  ======================  ======================================================
+==================================  ======================  ==========================================================
 Pair FIFO                           ``clk_fe`` to core      Gray pointers, two-flop synchronizers
 Configuration access                core to ``clk_fe``      four-phase request/acknowledge, ``shp_sync`` both ways
 Epoch pulse                         ``clk_fe`` to core      toggle, ``shp_sync``, edge detect
 Data-path reset request             core to ``clk_fe``      ``shp_sync``
-Alive toggle                        ``clk_fe`` to core      ``shp_sync`` in the watchdog
+Alive toggle                        ``clk_fe`` to core      ``shp_sync`` in the watchdog, each level held 2 fe cycles
 Ring access                         ``clk_ring`` to core    four-phase request/acknowledge, ``shp_sync`` both ways
 Pin reset release                   every domain            ``shp_reset_sync`` per domain
-==================================  ======================  ======================================================
+==================================  ======================  ==========================================================
 
 Gray pointers and request/acknowledge signals are constrained with ``set_max_delay`` of one
 destination period without clock latency, with a false path for hold. The data held stable by a
@@ -337,8 +397,8 @@ Source           Asserted by                     Clears                         
 Pin reset        ``rst_n`` low                   every flop in every domain                  SRAM contents (the overlap table is
                                                                                              undefined until written)
 Soft reset N     CONTROL bit N                   sensor N data path on both clocks, the      PARAM, overlap table, counters,
-                                                 top's link N and the merge and epoch        ``alive`` toggle, configuration
-                                                 state of sensor N                           crossing, the other three sensors
+                                                 top's link N, the merge and epoch state     ``alive`` toggle, configuration
+                                                 of sensor N, sensor STATUS bit 1            crossing, the other three sensors
 Clock loss N     watchdog N                      as soft reset N                             as soft reset N
 ===============  ==============================  ==========================================  ======================================
 
@@ -346,26 +406,30 @@ The data path on ``clk_fe`` comprises the input registers, local time, sorter po
 occupancy, window, match stage, FIFO write side and marker state. On ``clk_core`` it comprises
 the FIFO read side, the output register, the credit counter and the epoch pulse.
 
-The reset control holds every soft and clock-loss request for at least 16 core cycles. In
-``test_mode`` both are forced off ahead of the reset synchronizers, which leaves ``rst_n`` as
-the only reset of each domain.
+The reset control asserts a sensor's request in the cycle in which its cause appears and holds
+it for at least 16 core cycles from that onset. In ``test_mode`` the soft and clock-loss causes
+are forced off ahead of the reset synchronizers, which leaves ``rst_n`` as the only reset of each
+domain.
 
 6.2 Reset of one domain alone
 -----------------------------
 
 A soft or clock-loss reset of one sensor runs in these steps:
 
-1. The reset control registers the request and drives ``sensor_rst_n`` low from a flop. In the
-   same cycle the merge drops the sensor, the link discards its buffer and stops returning
-   credits, and ``shp_epoch`` clears the sensor's numbering.
+1. The request is asserted in the cycle in which its cause appears. In that cycle the merge
+   drops the sensor, the link discards its records and holds ``pair_ready`` low, and
+   ``shp_epoch`` clears the sensor's numbering. ``sensor_rst_n`` falls at the next edge, from a
+   flop.
 2. The partition registers ``sensor_rst_n`` on ``clk_core`` and resets its core side.
-   ``pair_valid`` and ``epoch_pulse`` stay low, and the credit counter returns to 8.
+   ``pair_valid`` and ``epoch_pulse`` stay low, and the credit counter returns to 8. A record
+   sent in the two cycles before is discarded by the link.
 3. The request reaches the ``clk_fe`` side through ``shp_sync``, which resets the fe data path
    synchronously to ``clk_fe``, so no SRAM access is cut in mid-cycle. With ``clk_fe`` stopped,
    this step waits for the clock's return.
-4. At release the core side leaves reset first and the fe side about three fe cycles later. The
-   partition samples its south inputs at the first ``clk_fe`` edge after its release, discards
-   clusters until its first strobe and pairs from that epoch.
+4. At release the link takes records again in the cycle in which the request falls, the
+   partition's core side leaves reset two cycles later and its fe side about three fe cycles
+   after that. The partition samples its south inputs at the first ``clk_fe`` edge after its
+   release, discards clusters until its first strobe and pairs from that epoch.
 
 The configuration crossing, PARAM, the counters and the ``alive`` toggle use the pin-reset
 synchronizers. The ring keeps access to the sensor's registers and table throughout. The
@@ -387,9 +451,9 @@ The minimum length of each reset is given in the next table and derived below it
 Reset              Minimum length
 =================  =================================================================
 ``rst_n``          100 ns low
-Soft reset         16 core cycles, enforced by the reset control
+Soft reset         16 core cycles from its onset, enforced by the reset control
 Clock loss         from detection until 4 alive edges after the clock returns,
-                   and at least 16 core cycles
+                   and at least 16 core cycles from its onset
 =================  =================================================================
 
 The pin reset asserts all flops asynchronously. It needs no clock edge and clears all
@@ -399,7 +463,7 @@ margin over that and spans at least two edges of every running clock, the slowes
 ``clk_ring`` with its 40 ns period.
 
 A soft reset must clear both sides of the partition and the FIFO crossing between them. The
-steps, counted in core cycles from the request flop, are given in the next table.
+steps, counted in core cycles from the onset of the request, are given in the next table.
 
 ==================================================================================  ======
 Step                                                                                Cycles
@@ -412,71 +476,78 @@ Total                                                                           
 ==================================================================================  ======
 
 The hold of 16 cycles leaves 8 cycles of margin. If ``clk_fe`` stops before the fe side has seen
-the request, the watchdog marks the sensor lost 11 core cycles after the last edge (8 cycles
-plus the synchronizer), and the loss request holds the reset until the clock returns.
+the request, the watchdog marks the sensor lost within 12 core cycles of the last ``clk_fe``
+edge (section 9.6), and the loss request holds the reset until the clock returns.
 
-A clock-loss request is held until the clock has returned and shown 4 alive edges, which is at
-least 7 core cycles after the first returning edge. The fe side sees the request at its second
-or third edge after the return, and its cleared write pointer is back in the core domain three
-cycles later, before the core side is released (section 9.6).
+A clock-loss request is held until the clock has returned and shown 4 alive edges, which the
+watchdog sees at least 8 core cycles after the first returning edge. The fe side sees the
+request at its second returning edge, and its cleared write pointer is back in the core domain
+three cycles later, before the core side is released (section 9.6).
 
 
 7. Floorplan
 ============
 
-The die is a rectangle of 3,940 x 1,960 um (7.72 mm2, ratio 2.0). The four partitions stand in a
-row along the south edge and the top strip runs along the north edge, as given in the next
-table. These sizes are the first estimate and are derived again from the synthesized area
-before the outlines are frozen at RTL freeze.
+The four partitions stand in a row along the south edge of the die and the top strip runs along
+the north edge. The outlines of the current flow are given in the next table. They follow the
+synthesized area of the present RTL and are not frozen. They are fixed at RTL freeze, from the
+synthesized area of the frozen RTL.
 
 =======================  ===============  =================================================================
 Region                   Size (um)        Content
 =======================  ===============  =================================================================
-Die                      3,940 x 1,960    30 + 4 x 940 + 3 x 40 + 30 wide, 30 + 1,440 + 20 + 470 high
-Partition (x4)           940 x 1,440      three SRAM rows on the west, a 210 um logic corridor on the east
+Die                      4,644 x 2,312    30 + 4 x 1,116 + 3 x 40 + 30 wide, 30 + 1,792 + 20 + 470 high,
+                                          10.74 mm2, ratio 2.01
+Partition (x4)           1,116 x 1,792    SRAM column on the west, a logic corridor of about 400 um on
+                                          the east
 Channels (x3)            40 wide          top-level buffers and power only
 West and east margins    30 wide
 South margin             30 high          port buffers for the south inputs
 Partition to top strip   20 high          top-level buffers and power only
-Top strip                3,940 x 470      logic band along its south side, output-buffer SRAMs above it
+Top strip                4,644 x 470      logic band along its south side, output-buffer SRAMs above it
 =======================  ===============  =================================================================
 
-The partition outline follows from its macros. The 2P SRAM is 685.5 x 385.4 um and the 1P SRAM
-416.6 x 336.5 um. With halos of 20 um the SRAM column is 725.5 um wide, and with the 210 um
-corridor it fills 935.5 um of the 940 um width. The three SRAMs with their halos take 1,227 um
-of the 1,440 um height, and the remaining 213 um hold the logic bands. The rows of the
-partition, from south to north, are given in the next table.
+The partition outline is set by its standard-cell area, because the SRAM column alone would fit a
+smaller one. The core lies 4.80 um inside the die on the west and east and 3.78 um on the south
+and north, on the site and row grid, which gives 1,106.4 x 1,784.2 um. The 2P SRAM is
+685.5 x 385.4 um and the 1P SRAM 416.6 x 336.5 um, with halos of 20 um. The column stands
+against the west core edge, so with its east halo it takes 705.5 um of the core width and leaves
+the corridor of about 400 um. The core less the macros and their halos leaves 1.22 mm2 for
+standard cells. The outline was grown from the first estimate of 940 x 1,440 um until the
+synthesized partition placed at the starting utilization of 56%, and the floorplan check holds the
+placed partition to 56 +- 2%. The rows of the partition, from south to north, are given in the
+next table.
 
 ===================  ==============================================================  ===================
 Row                  Content                                                         SRAM orientation
 ===================  ==============================================================  ===================
-Input band           south pins, input registers, local time
+Input band           about 60 um: input registers, local time
 p sorter             ``u_sort_p/u_ram``                                              mirrored, pins up
-p control band       p sorter control and occupancy vector
+p control band       about 140 um: p sorter control and occupancy vector
 n sorter             ``u_sort_n/u_ram``                                              mirrored, pins up
-Pairer band          window, compare, match stage, n sorter control
-Overlap              ``u_overlap/u_ram``, with the FIFO and configuration logic      pins down
-                     east of it
-North edge           ``clk_core`` side pins
+Pairer band          the rest, about 372 um: window, compare, match stage, n sorter
+                     control
+Overlap              ``u_overlap/u_ram`` against the north core edge, with the FIFO   pins down
+                     and configuration logic east of it
 ===================  ==============================================================  ===================
 
 The n sorter and the overlap SRAM face the pairer band with their pins. Vertical signals pass
 only through the corridor, because the SRAMs block Metal1 to Metal4 and Metal5 runs
-horizontally. The south pins carry the sensor inputs and ``clk_fe``, and the north pins carry
-the record link, the configuration port, ``clk_core``, the resets, ``alive``, ``epoch_pulse``
-and the scan ports.
+horizontally. The south pins lie over the corridor, from 725 um to 10 um short of the east edge,
+and carry the sensor inputs and ``clk_fe``. The north pins lie from 465 um to 10 um short of the
+east edge and carry the record link, the configuration port, ``clk_core``, the resets,
+``alive``, ``epoch_pulse`` and the scan ports. All pins are on Metal4.
 
 Utilization is the standard-cell area of the placed netlist before clock tree synthesis over the
-core area less the macros and their halos. About 0.56 mm2 of each partition remain for standard
-cells, and the starting utilization of 56% places about 0.32 mm2 of cells there.
+core area less the macros and their halos.
 
-In the top strip the two output-buffer SRAMs stand side by side at the centre with their pins
-down to the logic band. The merge sits under them, each link above its partition's north pins,
-the ring registers at the west end and the output registers beside the SRAMs near the north
-pins. The strip's height is set by the SRAM with its halos (425 um) and its width by the
-partitions, which makes it much less dense than a partition. The uplink ports lie on the north
-edge, the ring and test ports on the west edge, and ``clk_core`` and ``rst_n`` on the north edge
-near the centre.
+In the top strip the two output-buffer SRAMs stand side by side at the centre against the north
+core edge, with their pins down to the logic band. The merge sits under them, each link above
+its partition's north pins, the ring registers at the west end and the output registers beside
+the SRAMs near the north pins. The strip's height is set by the SRAM with its halos and its width
+by the partitions, which makes it much less dense than a partition. The sensor inputs and clocks
+lie on the south edge below their partitions' corridors. The uplink ports and ``clk_core`` lie on
+the north edge east of the SRAMs, and the ring, test ports and ``rst_n`` on the west edge.
 
 
 8. Power grid
@@ -522,20 +593,23 @@ if every credit returns within ``LINK_DEPTH`` cycles. The loop, counted from the
 a record to the first edge that can send on the same credit, is given in the next table. Every
 step is registered, so no combinational path crosses the partition boundary.
 
-=====  ====================================================================
+=====  ====================================================================================
 Edge   Event
-=====  ====================================================================
+=====  ====================================================================================
 0      partition output register sends the record and spends the credit
-1      top link captures the record into its buffer
-2      merge pops the record, and the credit flop raises ``pair_ready``
+1      link input register captures the record, which is offered to the merge from there
+       while the link's head register is empty
+2      merge pops the record, and the link's flop raises ``pair_ready``
 3      partition input flop captures ``pair_ready``
 4      credit counter increments
 5      a record can be sent on that credit
-=====  ====================================================================
+=====  ====================================================================================
 
-The loop is 5 cycles, and 5 credits would sustain one record per cycle. ``LINK_DEPTH`` = 8
-leaves 3 entries of margin for a record that waits at the head of the merge, and every entry
-adds to the elasticity of section 9.4.
+The loop is 5 cycles, and 5 credits would sustain one record per cycle. The 8 credits of
+``LINK_DEPTH`` are held by the link's head register and its 7-entry buffer. The input register
+needs no entry of its own, because its record moves to the head or the buffer at the next edge
+unless the merge takes it. The 3 credits beyond the loop cover a record that waits at the head
+of the merge, and every entry adds to the elasticity of section 9.4.
 
 9.2 Sorter lap, delays and capacity
 -----------------------------------
@@ -561,23 +635,39 @@ below the n sorter's delay of 192 units plus its slack, which fixes the 1,024 en
 9.3 Window depth and throughput
 -------------------------------
 
-A p cluster can match an n cluster only if their times differ by at most T. The window must
-therefore hold the p clusters of 2T + 1 units, 31 units at T = 15. At one p cluster per fe cycle
-that is at most 10 clusters in sustained flow, and ``WINDOW_DEPTH`` = 16 leaves 6 entries for
-bursts. The depth is a parameter from 8 to 24, set after the first synthesis to bring the
-partition nearest 17,000 cells, and the throughput follows it. The pairer retires one n cluster
-per fe cycle while no more than ``WINDOW_DEPTH`` p clusters lie within T of it and each n
-cluster has at most one match. An n cluster with k matches holds the compare for k cycles.
+A p cluster can match an n cluster only if their times differ by at most T, so the window must
+hold the p clusters of 2T + 1 units. At one p cluster per fe cycle the local time advances 16
+units every 5 cycles, and a span of W units holds at most ceil(5W / 16) p clusters. The next
+table gives this figure for some values of T against ``WINDOW_DEPTH`` = 8.
+
+==============  ===========  =======================  =========================
+T               2T + 1       Most p clusters in       At depth 8
+                             range, full rate
+==============  ===========  =======================  =========================
+8 (default)     17 units     6                        2 entries spare
+12              25 units     8                        none spare
+13              27 units     9                        window overflow
+15              31 units     10                       window overflow
+==============  ===========  =======================  =========================
+
+Sustained full-rate p traffic therefore needs T <= 12 to avoid window overflow, and bursts above
+the average need a smaller T. The depth is a parameter from 8 to 24, chosen after trial synthesis
+to bring the partition nearest the planned 17,000 cells. Synthesis gave 29,003 cells at depth 16
+and 25,639 at depth 8, so the depth is 8, and the throughput follows it. The pairer retires one
+n cluster per fe cycle while no more than ``WINDOW_DEPTH`` p clusters lie within T of it, and it
+emits one record per cycle, so n clusters with more than one match slow it down on average.
 
 The top issues one pair per core cycle while the output buffer has room. The throughput targets
-are given in the next table. They allow 1% for the start and end of a run and for markers.
+are given in the next table, with the figures measured by the bench runs of commit d27b37b. The
+targets allow 1% for the start and end of a run and for markers.
 
-============================================  ===========================  ==============
-Figure                                        Run                          Target
-============================================  ===========================  ==============
-n clusters retired per 1,000 fe cycles        single sensor                990 or more
-Pairs issued per 1,000 core cycles            four sensors saturated       990 or more
-============================================  ===========================  ==============
+==============================================  ===========================  ==============  ==========
+Figure                                          Run                          Target          Measured
+==============================================  ===========================  ==============  ==========
+n clusters retired per 1,000 fe cycles          single sensor (``single``)   990 or more     1000.0
+Pairs issued per 1,000 core cycles, one sensor  single sensor (``single``)   990 or more     999.3
+Pairs issued per 1,000 core cycles              four sensors (``workload``)  990 or more     996.0
+==============================================  ===========================  ==============  ==========
 
 9.4 Elasticity against sensor skew
 ----------------------------------
@@ -594,7 +684,8 @@ Term                                                                       Units
 Skew bound                                                                 64      20
 Watermark interval of the lagging sensor                                   16      5
 Crossing round trip (credit loop 5, FIFO read pointer back to writer 3)            8
-Total                                                                              33
+Epoch marker key of the lagging sensor, once per epoch                             1
+Total                                                                              34
 =========================================================================  ======  ======
 
 The storage behind the pairer covers that time even when the leading sensor produces one record
@@ -604,12 +695,12 @@ per cycle, as the next table shows.
 Storage                 Size         Cycles at one record a cycle
 ======================  ===========  ============================
 Pair FIFO               16 records   16
-Link buffer             8 records    8
+Link                    8 records    8
 n sorter slack          64 units     20
 Total                                44
 ======================  ===========  ============================
 
-The margin is 11 cycles. A larger skew leads to counted overrun drops in the leading sensor's
+The margin is 10 cycles. A larger skew leads to counted overrun drops in the leading sensor's
 sorters, never to disorder, because the merge issues only below every bound.
 
 9.5 Epoch group window
@@ -618,36 +709,54 @@ sorters, never to disorder, because the merge issues only below every bound.
 A group must collect the pulses of one strobe from every sensor, and it must close before any
 sensor's first pairs of the new epoch reach the merge. The lower bound is the strobe skew of 20
 cycles plus the difference between two sensors' pulse crossings, at most 2 cycles (one fe and
-one core sampling phase), which gives 22 cycles. The upper bound is set by the n sorter delay.
-No pair of the new epoch leaves a partition earlier than 192 units (60 cycles) after its strobe,
-and the implied watermark (E, 0) of a joining sensor blocks only pairs of epoch E. The window of
-32 cycles lies between the two bounds, and a sensor whose pulse does not come delays no other
-sensor's pair. It is also far below the epoch of 5,120 cycles, which keeps two strobes of one
-sensor out of one group.
+one core sampling phase), which gives 22 cycles. Every pulse passes the same register in its
+link, which adds no difference. The upper bound is set by the n sorter delay. No pair of the new
+epoch leaves a partition earlier than 192 units (60 cycles) after its strobe, and the implied
+watermark (E, 0) of a joining sensor blocks only pairs of epoch E. The window of 32 cycles lies
+between the two bounds, and a sensor whose pulse does not come delays no other sensor's pair. It
+is also far below the epoch of 5,120 cycles, which keeps two strobes of one sensor out of one
+group.
 
-9.6 Clock-loss release
-----------------------
+9.6 Clock-loss detection and release
+------------------------------------
+
+The ``alive`` toggle changes every 2 fe cycles, and the watchdog sees an edge every 2 core cycles,
+or 1 to 3 as the clocks' phases drift. The limit of 8 cycles without an edge leaves 5 cycles of
+margin over that. A stopped clock is marked lost 10 core cycles after the first core edge that
+sees its last toggle (2 cycles of synchronizer and 8 without an edge), which is within 12 core
+cycles of the last ``clk_fe`` edge. The reset request is asserted in the next cycle.
 
 After a stopped clock returns, the data path is released as given in the next table. Core and fe
-cycles are both 10 ns and are counted alike here.
+cycles are both 10 ns and are counted alike here, from the first returning ``clk_fe`` edge.
 
 ==================================================================  ======
 Step                                                                Cycles
 ==================================================================  ======
-4 alive edges, from the first returning ``clk_fe`` edge              4
-``alive`` synchronizer and edge detection in the watchdog           3
-Lost flag and reset request flops                                   2
-``sensor_rst_n`` flop in the top and register in the partition      2
+4 alive edges, the first at the first or second returning edge      7
+and then one every second edge
+``alive`` synchronizer and edge detection in the watchdog, with     3
+up to one cycle of phase
+``sensor_rst_n`` flop in the top                                    1
+``sensor_rst_n`` register in the partition                          1
 ``shp_sync`` on ``clk_fe``, with up to one cycle of phase           3
-Total                                                               14
+Total                                                               15
 ==================================================================  ======
 
-The fe data path is released within 14 cycles and samples its first cluster at the next edge.
-The limit stated for the design is 20 fe cycles, which keeps 5 cycles for the phases of the two
-clocks, well inside the 64 cycles required. Detection takes 11 core cycles from the last edge
-(the synchronizer and 8 cycles without an edge).
+The fe data path is released within 15 cycles and samples its first cluster at the next edge,
+well inside the 64 cycles required. If the clock returns within 16 core cycles of the onset of
+the request, the 16-cycle hold can end later than the 4 alive edges. The release then follows
+the end of the hold by 5 cycles, still within 21 cycles of the onset.
 
-9.7 Timing budgets
+9.7 Output buffer threshold
+---------------------------
+
+The output buffer tells the merge that it has room from a flop, set while fewer than 1,022
+records are stored. When the flop is set at 1,021 records, three more can still arrive: the
+record being written, the one in the merge's output register and the one that the merge decides
+in the cycle after. The threshold of 1,022 therefore fills the 1,024 entries exactly. An entry is
+read no earlier than the cycle after its write, so the two ports never meet on one address.
+
+9.8 Timing budgets
 ------------------
 
 The paths that set the clock at the slow corner are listed in the next table. Each is registered
@@ -658,8 +767,8 @@ Path                                     Budget
 =======================================  =====================================================================
 SRAM DOUT to capture flop                1.95 ns (2P), 2.12 ns (1P) of wire and skew (section 4)
 Admission compare to shift select        one cycle, the known critical loop, with the compare on registered
-                                         values and a duplicated select
-Window compare (16 entries)              16-bit modulo difference, charge and strip range, about 4 ns
+                                         values
+Window compare (12 positions)            16-bit modulo difference, charge and strip range, about 4 ns
 Partition port to top flop               30% of the period inside each partition, 40% for the top-level wire
                                          (up to 1,800 um); hold met at the fast corner by the clock
                                          balance of section 5
@@ -691,7 +800,8 @@ count. They are given in the next table.
    * - A bucket holds four clusters of one time unit, and a sorter holds one lap of 256 units
      - a fifth cluster with the same time stamp, or one beyond the lap, is dropped
      - P_FULL, N_FULL, P_OVERRUN, N_OVERRUN
-   * - More than ``WINDOW_DEPTH`` p clusters lie within T of one n cluster
+   * - More than ``WINDOW_DEPTH`` = 8 p clusters lie within T of one n cluster, as in
+       sustained full-rate p traffic with T above 12, or in bursts
      - the oldest entries still in range are pushed out and their pairs are lost
      - WINDOW_OVERFLOW
 
