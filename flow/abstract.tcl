@@ -9,12 +9,21 @@ read_db $build_dir/3_place.odb
 read_corner $corner
 read_constraints $sdc_func
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 # An ideal clock pin, or the view counts the driver into every arc
 set_drive 0 [get_ports {clk_fe clk_core}]
 
-# Preliminary views from the placed partition, with ideal clocks
+# A trial clock tree, kept out of the database: without one the view
+# takes the unbuffered clock nets' delay as the partition's insertion
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+
+# Preliminary views from the placed partition
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 }

@@ -38,7 +38,6 @@ endef
 COMMON_TCL := flow/paths.tcl flow/stage.tcl
 
 define level_stages
-$(1)_DIR     := $(BUILD)/$(1)
 $(1)_CONFIG  := flow/$(1)/config.tcl
 $(1)_RTL     := $(call rtl_files,$(1))
 $(1)_SDC     := sdc/$(1)_func.sdc sdc/$(1)_shift.sdc
@@ -122,9 +121,9 @@ abstract-shp_sensor: $(SENSOR_VIEWS)
 # ----------------------------------------------------------------------
 
 doc/figures/shp_sensor_placed.png: $(BUILD)/shp_sensor/3_place.odb flow/image.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) && mkdir -p -m 700 $(BUILD)/gui
 	LEVEL=shp_sensor BUILD_DIR=$(BUILD)/shp_sensor IN_DB=$< OUT_PNG=$@ \
-	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/gui \
 	    $(OPENROAD) -gui -log $(BUILD)/shp_sensor/image.log flow/image.tcl
 
 image: doc/figures/shp_sensor_placed.png
@@ -133,7 +132,7 @@ check-floorplan: $(BUILD)/shp_sensor/3_place.odb
 	LEVEL=shp_sensor BUILD_DIR=$(BUILD)/shp_sensor IN_DB=$< \
 	    $(ORPYTHON) scripts/check_floorplan.py
 
-early: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/turbot_shp/synth.v
+early: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/turbot_shp/synth.v $(SENSOR_VIEWS)
 	signoff run signoff/shp_sensor.toml --early $(BUILD)/shp_sensor/3_place.odb --out $(BUILD)/signoff/shp_sensor.early
 	signoff run signoff/turbot_shp.toml --early $(BUILD)/turbot_shp/synth.v --out $(BUILD)/signoff/turbot_shp.early
 

@@ -25,8 +25,8 @@ set sdc_shift         sdc/shp_sensor_shift.sdc
 # ----------------------------------------------------------------------
 
 # Die and core, um; the core edge lies on the site and row grid
-set die_area          {0 0 1116.0 1792.0}
-set core_area         {4.80 3.78 1111.20 1787.94}
+set die_area          {0 0 1098.24 1754.0}
+set core_area         {4.80 3.78 1093.44 1750.14}
 set site              CoreSite
 set utilization_goal  56.0
 set utilization_margin 2.0
@@ -101,3 +101,14 @@ set sram_strap_offset 4.80
 set signal_layers     Metal2-Metal5
 set place_density     0.66
 set layer_adjustment  0.30
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the leaves too
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
