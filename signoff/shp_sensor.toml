@@ -103,8 +103,8 @@ reason = "pin reset, asserted asynchronously and released by u_reset_fe and u_re
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pair_fifo.write_gray*", "u_pair_fifo.read_gray*"]
-reason = "Gray pointers of the pair FIFO, two-flop synchronizers on the other side"
+from   = ["u_pair_fifo.u_write_sync.d*", "u_pair_fifo.read_gray*", "u_pair_fifo.read_binary[4]"]
+reason = "Gray pointers of the pair FIFO, two-flop synchronizers on the other side; synthesis names the write pointer by its synchronizer's input and shares the read pointer's top bit with the binary count"
 
 [[crossing]]
 scheme = "qualified"
@@ -118,7 +118,7 @@ reason = "configuration request and acknowledge, four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cfg.core_*", "u_cfg.fe_rdata*", "table_wdata*"]
+from   = ["u_cfg.core_*", "u_cfg.fe_rdata*"]
 reason = "configuration command and read data, held while the request or acknowledge is asserted"
 
 [[crossing]]

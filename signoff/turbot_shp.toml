@@ -94,14 +94,21 @@ modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers; a pin reset is required after scan"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_sensor*.rst_n"]
+modes  = ["func"]
+reason = "each partition releases the pin reset through its own synchronizers, which its own sign-off judges"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "pin reset, released by u_reset_core and u_reset_ring here and by each partition's own synchronizers"
+reason = "pin reset, released by u_reset_core and u_reset_ring on their own clocks"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["alive*"]
+from   = ["u_sensor*.alive"]
 reason = "clock-alive toggles of the partitions, synchronized on clk_core in each watchdog"
 
 [[crossing]]
