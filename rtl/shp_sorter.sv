@@ -20,6 +20,7 @@ module shp_sorter #(
     output logic [31:0] out_word,
     output logic [15:0] out_time,
     output logic [15:0] out_bound,
+    output logic [15:0] out_bound_next,
     output logic        drop_late,
     output logic        drop_overrun,
     output logic        drop_full
@@ -35,18 +36,21 @@ module shp_sorter #(
     logic [1:0]   last_slot [256];
 
     // read_position is the first bucket not yet started. Buckets up to
-    // limit (local time less DELAY) may be started.
+    // the local time less DELAY may be started; room_now counts them from
+    // the start of the read position's group, room_one from the next group.
     logic [15:0]  read_position;
     logic [11:0]  group_next;
     logic [11:0]  group_after;
     logic         far;
-    logic [15:0]  limit;
+    logic [15:0]  room_now;
+    logic [15:0]  room_one;
     logic         marker_pending;
     logic [3:0]   credits;
 
     // Read request presented to the SRAM and the slots still to read
     logic         read_valid;
     logic         read_marker;
+    logic         read_started;
     logic [9:0]   read_address;
     logic [15:0]  read_time;
     logic [1:0]   remaining;
@@ -56,35 +60,60 @@ module shp_sorter #(
     logic         stage_marker;
     logic [15:0]  stage_time;
 
+    // Cluster being written and its bucket state
+    logic         write_valid;
+    logic [31:0]  write_word;
+    logic         write_before;
+    logic         write_low;
+    logic         write_high;
+    logic         write_beyond;
+    logic         write_occupied;
+    logic [1:0]   write_last;
+    logic [7:0]   write_bucket;
+    logic [1:0]   write_slot;
+    logic         accept;
+
+    // Search result that moves the window one group on
+    logic         move_group;
+
     // ------------------------------------------------------------------
-    // Time order on the 16-bit extended time
+    // Write side, first stage: relations to the next read position
     // ------------------------------------------------------------------
 
-    function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
-        return 1'((first - second) >> 15);
+    // A cluster is judged and written one cycle after it arrives. Its group
+    // is compared here with both groups that the read position can hold
+    // next, and the move decision only selects among the results, so no
+    // compare of the arriving time sits in the search loop.
+    function automatic logic group_before(input logic [11:0] first, input logic [11:0] second);
+        return 1'((first - second) >> 11);
     endfunction
 
-    // ------------------------------------------------------------------
-    // Write side
-    // ------------------------------------------------------------------
-
-    logic [7:0]   write_bucket;
+    logic [11:0]  in_group;
     logic [15:0]  reference;
     logic [15:0]  ahead_of_reference;
     logic         is_late;
     logic         is_overrun;
     logic         is_full;
-    logic         bucket_occupied;
-    logic [1:0]   bucket_last;
-    logic [1:0]   write_slot;
-    logic         accept;
+    logic         before_stay;
+    logic         before_move;
+    logic         equal_stay;
+    logic         equal_next;
+    logic         equal_after;
+    logic         forward;
+    logic         in_occupied;
+    logic [1:0]   in_last;
 
-    assign write_bucket       = in_time[7:0];
-    assign bucket_occupied    = occupied[write_bucket];
-    assign bucket_last        = last_slot[write_bucket];
+    assign in_group    = in_time[15:4];
+    assign before_stay = group_before(in_group, read_position[15:4]);
+    assign before_move = group_before(in_group, group_next);
+    assign equal_stay  = (in_group == read_position[15:4]);
+    assign equal_next  = (in_group == group_next);
+    assign equal_after = (in_group == group_after);
 
     // The upper bound counts from the bucket being read, so a cluster of
-    // the next lap never lands in a bucket whose slots are still read.
+    // the next lap never lands in a bucket whose slots are still read. It
+    // is taken one cycle early; the reference never moves back, so the
+    // early test drops nothing that the later one would keep.
     assign reference          = ((read_valid & ~read_marker) | (remaining != 2'd0)) ? read_time : read_position;
     assign ahead_of_reference = in_time - reference;
 
@@ -92,11 +121,46 @@ module shp_sorter #(
 
     assign unused_reference = ^ahead_of_reference[7:0];
 
-    assign is_late    = earlier(in_time, read_position);
-    assign is_overrun = ~is_late & (ahead_of_reference[15:8] != 8'd0);
-    assign is_full    = ~is_late & ~is_overrun & bucket_occupied & (bucket_last == 2'd3);
-    assign accept     = in_valid & ~is_late & ~is_overrun & ~is_full;
-    assign write_slot = bucket_occupied ? bucket_last + 2'd1 : 2'd0;
+    // Bucket state of the arriving cluster, with the write now in the
+    // second stage forwarded. A bucket started in this cycle needs no
+    // forwarding: the cluster is then late or beyond the lap.
+    assign forward     = accept & (write_bucket == in_time[7:0]);
+    assign in_occupied = forward | occupied[in_time[7:0]];
+    assign in_last     = forward ? write_slot : last_slot[in_time[7:0]];
+
+    // ------------------------------------------------------------------
+    // Write side, second stage: accept, count and write
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid    <= 1'b0;
+            write_bucket   <= '0;
+            write_word     <= '0;
+            write_before   <= 1'b0;
+            write_low      <= 1'b0;
+            write_high     <= 1'b0;
+            write_beyond   <= 1'b0;
+            write_occupied <= 1'b0;
+            write_last     <= '0;
+        end else begin
+            write_valid    <= in_valid;
+            write_bucket   <= in_time[7:0];
+            write_word     <= in_word;
+            write_before   <= move_group ? before_move : before_stay;
+            write_low      <= move_group ? equal_next  : equal_stay;
+            write_high     <= move_group ? equal_after : equal_next;
+            write_beyond   <= (ahead_of_reference[15:8] != 8'd0);
+            write_occupied <= in_occupied;
+            write_last     <= in_last;
+        end
+    end
+
+    assign is_late      = write_before | (write_low & (write_bucket[3:0] < read_position[3:0]));
+    assign is_overrun   = ~is_late & write_beyond;
+    assign is_full      = ~is_late & ~is_overrun & write_occupied & (write_last == 2'd3);
+    assign accept       = write_valid & ~is_late & ~is_overrun & ~is_full;
+    assign write_slot   = write_occupied ? write_last + 2'd1 : 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -104,9 +168,9 @@ module shp_sorter #(
             drop_overrun <= 1'b0;
             drop_full    <= 1'b0;
         end else begin
-            drop_late    <= in_valid & is_late;
-            drop_overrun <= in_valid & is_overrun;
-            drop_full    <= in_valid & is_full;
+            drop_late    <= write_valid & is_late;
+            drop_overrun <= write_valid & is_overrun;
+            drop_full    <= write_valid & is_full;
         end
     end
 
@@ -158,17 +222,14 @@ module shp_sorter #(
     // position's group and the next one, so the search starts from flops.
     assign window_occupied = {window_high, window_low};
 
-    // The cluster now being written stops the search at its bucket, so
-    // the read position never passes a bucket in the edge that fills it.
+    // Position of the cluster now being written
     always_comb begin
         write_onehot = '0;
         write_onehot[write_bucket[3:0]] = 1'b1;
     end
 
-    // The group compare is the late input, so the write's bucket joins
-    // the search after the window's own priority is resolved.
-    assign hit_low   = in_valid & (in_time[15:4] == read_position[15:4]);
-    assign hit_high  = in_valid & (in_time[15:4] == group_next);
+    assign hit_low   = write_valid & write_low;
+    assign hit_high  = write_valid & write_high;
     assign write_hit = {hit_high ? write_onehot : 16'd0, hit_low ? write_onehot : 16'd0};
 
     always_comb begin
@@ -183,89 +244,96 @@ module shp_sorter #(
     // First stop in the window
     // ------------------------------------------------------------------
 
-    logic [31:0]  below;
-    logic [31:0]  first;
+    // A write into the part of the window that the search can pass holds
+    // the read position for that cycle, unless it lies in the upper half
+    // and the lower half has an occupied bucket, which stops the search
+    // first. So the search never passes a bucket in the edge that fills
+    // it, and the bucket is in the window registers in the next cycle.
+    logic [31:0]  first_occupied;
     logic [31:0]  hit_place;
-    logic [31:0]  hit_after_low;
-    logic [31:0]  hit_after_high;
-    logic [31:0]  hit_before;
-    logic [31:0]  hit_first;
+    logic         hit_low_any;
+    logic         hit_high_any;
+    logic         hold_search;
     logic         found;
     logic         found_low;
-    logic         blocked;
+    logic         found_high;
+    logic         only_last_low;
     logic [4:0]   first_index;
     logic [4:0]   after_index;
     logic [1:0]   first_last;
 
-    // Prefix OR in five levels
+    // Priority tree in five levels: each node keeps the first occupied
+    // position of its two halves and that bucket's last slot.
     always_comb begin
-        logic [31:0] level;
-        level = {candidate[30:0], 1'b0};
-        for (int s = 1; s < 32; s = s * 2) begin
-            level = level | (level << s);
-        end
-        below = level;
-    end
-
-    // Positions after the write's bucket, in either half, from registers
-    assign hit_place = {write_onehot, write_onehot} & from_mask & to_mask;
-
-    always_comb begin
-        hit_after_low  = '0;
-        hit_after_high = '0;
-        for (int i = 1; i < 32; i++) begin
-            hit_after_low[i]  = hit_after_low[i-1] | ((i <= 16) & hit_place[i-1]);
-            hit_after_high[i] = hit_after_high[i-1] | ((i > 16) & hit_place[i-1]);
-        end
-    end
-
-    assign hit_before = (hit_low ? hit_after_low : 32'd0) | (hit_high ? hit_after_high : 32'd0);
-    assign hit_first  = hit_place & write_hit & ~below;
-    assign first      = (candidate & ~below & ~hit_before) | hit_first;
-    assign blocked    = |hit_first;
-    assign found      = (|candidate) | (|(hit_place & write_hit));
-    assign found_low  = (|candidate[15:0]) | (hit_low & (|hit_place[15:0]));
-
-    always_comb begin
-        first_index = '0;
-        after_index = '0;
-        first_last  = '0;
+        logic        present [6][32];
+        logic [4:0]  index   [6][32];
+        logic [1:0]  last    [6][32];
         for (int i = 0; i < 32; i++) begin
-            if (first[i]) begin
-                first_index = first_index | 5'(i);
-                after_index = after_index | 5'(i + 1);
-                first_last  = first_last | window_last[2*i +: 2];
+            present[0][i] = candidate[i];
+            index[0][i]   = '0;
+            last[0][i]    = window_last[2*i +: 2];
+        end
+        for (int l = 1; l < 6; l++) begin
+            for (int i = 0; i < (32 >> l); i++) begin
+                present[l][i] = present[l-1][2*i] | present[l-1][2*i+1];
+                if (present[l-1][2*i]) begin
+                    index[l][i] = index[l-1][2*i];
+                    last[l][i]  = last[l-1][2*i];
+                end else begin
+                    index[l][i] = index[l-1][2*i+1] | 5'(1 << (l - 1));
+                    last[l][i]  = last[l-1][2*i+1];
+                end
             end
         end
+        first_index = index[5][0];
+        first_last  = last[5][0];
     end
+
+    assign after_index = first_index + 5'd1;
+
+    always_comb begin
+        first_occupied = '0;
+        first_occupied[first_index] = found;
+    end
+
+    assign hit_place     = {write_onehot, write_onehot} & from_mask & to_mask;
+    assign hit_low_any   = |(hit_place[15:0] & write_hit[15:0]);
+    assign hit_high_any  = |(hit_place[31:16] & write_hit[31:16]);
+    assign found_low     = |candidate[15:0];
+    assign found_high    = |candidate[31:16];
+    assign found         = found_low | found_high;
+    assign only_last_low = candidate[15] & (candidate[14:0] == 15'd0);
+    assign hold_search   = hit_low_any | (hit_high_any & ~found_low);
+
 
     // ------------------------------------------------------------------
     // Issue: next slot, new bucket or epoch marker
     // ------------------------------------------------------------------
 
     logic         issue_free;
+    logic         issue_bucket;
     logic         continue_drain;
     logic         start;
     logic         issue_marker;
     logic         issue;
     logic [5:0]   advance;
-    logic         move_group;
     logic [11:0]  group_base;
     logic [15:0]  position_next;
     logic [7:0]   start_bucket;
 
     assign issue_free     = (credits != 4'd0) & ~hold;
+    assign issue_bucket   = issue_free & (remaining == 2'd0) & ~marker_pending;
     assign continue_drain = issue_free & (remaining != 2'd0);
-    assign start          = issue_free & (remaining == 2'd0) & ~marker_pending & found & ~blocked;
+    assign start          = issue_bucket & found & ~hold_search;
     assign issue_marker   = issue_free & (remaining == 2'd0) & marker_pending;
     assign issue          = continue_drain | start | issue_marker;
 
     // Offset of the next read position from the group base. A found
     // bucket that cannot start yet becomes the read position.
     always_comb begin
-        if (marker_pending) begin
+        if (marker_pending | hold_search) begin
             advance = {2'b00, offset};
-        end else if (found & start) begin
+        end else if (start) begin
             advance = {1'b0, after_index};
         end else if (found) begin
             advance = {1'b0, first_index};
@@ -275,8 +343,9 @@ module shp_sorter #(
     end
 
     // Moving to the next group is known from the half-window ORs, ahead of
-    // the encoded position.
-    assign move_group = ~marker_pending & (found ? (~found_low | (start & first[15])) : window_end[4]);
+    // the encoded position: with a stop in the low half, only a start at
+    // its last position moves on.
+    assign move_group = ~marker_pending & ~hold_search & (found_low ? (issue_bucket & only_last_low) : (found_high | window_end[4]));
 
     // The next two group numbers are kept in registers, so the search
     // result only selects among them and no adder follows the search.
@@ -315,8 +384,10 @@ module shp_sorter #(
         return limit_end;
     endfunction
 
-    logic [15:0]  room_now;
-    logic [15:0]  room_one;
+    logic [15:0]  room_base;
+    logic [15:0]  room_stay;
+    logic [15:0]  room_move;
+    logic [15:0]  room_after;
     logic         far_next;
     logic         edge_stay;
     logic         edge_move;
@@ -325,12 +396,16 @@ module shp_sorter #(
     logic [31:0]  mask_stay;
     logic [31:0]  mask_move;
 
-    assign room_now  = limit + 16'd1 - {read_position[15:4], 4'd0};
-    assign room_one  = room_now - 16'd16;
-    assign edge_stay = MARKERS & (read_position[13:4] == 10'h3FF);
-    assign edge_move = MARKERS & (group_next[9:0] == 10'h3FF);
-    assign end_stay  = end_of(room_now, far, edge_stay);
-    assign end_move  = end_of(room_one, far, edge_move);
+    // The room of the next cycle, for either group the read position can
+    // hold, is prepared from registers, so no adder follows the search.
+    assign room_base  = local_time - 16'(DELAY) + 16'd1;
+    assign room_stay  = room_base - {read_position[15:4], 4'd0};
+    assign room_move  = room_base - {group_next, 4'd0};
+    assign room_after = room_base - {group_after, 4'd0};
+    assign edge_stay  = MARKERS & (read_position[13:4] == 10'h3FF);
+    assign edge_move  = MARKERS & (group_next[9:0] == 10'h3FF);
+    assign end_stay   = end_of(room_now, far, edge_stay);
+    assign end_move   = end_of(room_one, far, edge_move);
 
     // A read position more than a quarter of the time range behind the
     // limit keeps the full window even after the difference wraps.
@@ -360,7 +435,8 @@ module shp_sorter #(
             to_mask        <= '0;
             epoch_edge     <= 1'b0;
             far            <= 1'b0;
-            limit          <= '0;
+            room_now       <= 16'd1;
+            room_one       <= 16'hFFF1;
             marker_pending <= 1'b0;
             credits        <= 4'(CREDITS);
         end else begin
@@ -371,7 +447,8 @@ module shp_sorter #(
             to_mask        <= move_group ? mask_move : mask_stay;
             epoch_edge     <= move_group ? edge_move : edge_stay;
             far            <= far_next;
-            limit          <= local_time - 16'(DELAY);
+            room_now       <= move_group ? room_move  : room_stay;
+            room_one       <= move_group ? room_after : room_move;
             marker_pending <= (marker_pending & ~issue_marker) | marker_reached;
             credits        <= credits - {3'd0, issue} + {2'd0, credit_return};
         end
@@ -381,18 +458,20 @@ module shp_sorter #(
         if (!rst_n) begin
             read_valid   <= 1'b0;
             read_marker  <= 1'b0;
+            read_started <= 1'b0;
             read_address <= '0;
             read_time    <= '0;
             remaining    <= '0;
         end else begin
-            read_valid  <= issue;
-            read_marker <= issue_marker;
+            read_valid   <= issue;
+            read_marker  <= issue_marker;
+            read_started <= start;
             if (continue_drain) begin
                 read_address[1:0] <= read_address[1:0] + 2'd1;
                 remaining         <= remaining - 2'd1;
             end else if (start) begin
                 read_address <= {start_bucket, 2'd0};
-                read_time    <= {read_position[15:4] + {11'd0, first_index[4]}, first_index[3:0]};
+                read_time    <= {first_index[4] ? group_next : read_position[15:4], first_index[3:0]};
                 remaining    <= first_last;
             end else if (issue_marker) begin
                 read_time    <= read_position;
@@ -404,16 +483,9 @@ module shp_sorter #(
     // Bucket state
     // ------------------------------------------------------------------
 
-    logic         clear_low  [16];
-    logic         clear_high [16];
-
-    always_comb begin
-        for (int g = 0; g < 16; g++) begin
-            clear_low[g]  = start & (group == g[3:0]);
-            clear_high[g] = start & (group_next[3:0] == g[3:0]);
-        end
-    end
-
+    // A started bucket leaves the occupancy vector one cycle later, from
+    // the read address. Until then any cluster for it is late or beyond
+    // the lap, so the stale bit is never used.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             occupied <= '0;
@@ -425,7 +497,7 @@ module shp_sorter #(
                 if (accept & (write_bucket == 8'(b))) begin
                     occupied[b]  <= 1'b1;
                     last_slot[b] <= write_slot;
-                end else if ((clear_low[b/16] & first[b%16]) | (clear_high[b/16] & first[16 + b%16])) begin
+                end else if (read_started & (read_address[9:2] == 8'(b))) begin
                     occupied[b]  <= 1'b0;
                 end
             end
@@ -446,8 +518,8 @@ module shp_sorter #(
     assign set_low    = (accept & (write_bucket[7:4] == group))            ? write_onehot : 16'd0;
     assign set_high   = (accept & (write_bucket[7:4] == group_next[3:0]))  ? write_onehot : 16'd0;
     assign set_after  = (accept & (write_bucket[7:4] == group_after[3:0])) ? write_onehot : 16'd0;
-    assign low_kept   = (window_low  & ~(start ? first[15:0]  : 16'd0)) | set_low;
-    assign high_kept  = (window_high & ~(start ? first[31:16] : 16'd0)) | set_high;
+    assign low_kept   = (window_low  & ~(start ? first_occupied[15:0]  : 16'd0)) | set_low;
+    assign high_kept  = (window_high & ~(start ? first_occupied[31:16] : 16'd0)) | set_high;
     assign after_kept = occupied_after | set_after;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -470,7 +542,7 @@ module shp_sorter #(
         .clk_a      (clk),
         .write_en   (accept),
         .write_addr ({write_bucket, write_slot}),
-        .write_data (in_word),
+        .write_data (write_word),
         .clk_b      (clk),
         .read_en    (read_valid & ~read_marker),
         .read_addr  (read_address),
@@ -509,15 +581,22 @@ module shp_sorter #(
     // Lower bound of every item after the one now at the output
     // ------------------------------------------------------------------
 
+    // The next value leaves too, for the pairer's readiness flags
+    always_comb begin
+        if (stage_valid) begin
+            out_bound_next = stage_time;
+        end else if (read_valid | (remaining != 2'd0)) begin
+            out_bound_next = read_time;
+        end else begin
+            out_bound_next = read_position;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_bound <= '0;
-        end else if (stage_valid) begin
-            out_bound <= stage_time;
-        end else if (read_valid | (remaining != 2'd0)) begin
-            out_bound <= read_time;
         end else begin
-            out_bound <= read_position;
+            out_bound <= out_bound_next;
         end
     end
 
