@@ -13,7 +13,7 @@ module shp_pairer #(
     input  logic        p_valid,
     input  logic [31:0] p_word,
     input  logic [15:0] p_time,
-    input  logic [15:0] p_bound,
+    input  logic [15:0] p_bound_next,
     output logic [1:0]  p_credit,
     input  logic        n_valid,
     input  logic        n_marker,
@@ -40,7 +40,7 @@ module shp_pairer #(
     localparam int unsigned POSITIONS = WINDOW_DEPTH + EXTRA;
     localparam int unsigned SLOTS     = POSITIONS + 2;
     localparam int unsigned P_QUEUE   = 8;
-    localparam int unsigned N_QUEUE   = 12;
+    localparam int unsigned N_QUEUE   = 11;
     localparam int unsigned GROUPS    = 6;
 
     localparam logic [1:0] KIND_NONE   = 2'd0;
@@ -73,6 +73,9 @@ module shp_pairer #(
     logic [3:0]   n_write;
     logic [3:0]   n_read;
     logic [3:0]   n_count;
+    logic         front_valid;
+    logic [57:0]  front_entry;
+    logic [15:0]  front_time;
 
     logic         a_valid;
     logic         a_marker;
@@ -99,16 +102,15 @@ module shp_pairer #(
     // ------------------------------------------------------------------
 
     logic [1:0]   c1_kind;
-    logic [15:0]  c1_time;
-    logic [15:0]  c1_low;
-    logic [4:0]   c1_twice_t;
-    logic [10:0]  c1_strip;
-    logic [6:0]   c1_charge;
-    logic [7:0]   c1_charge_low;
-    logic [7:0]   c1_twice_q;
-    logic [10:0]  c1_first;
-    logic [10:0]  c1_last;
-    logic         c1_enable;
+    logic [15:0]          c1_time;
+    logic [10:0]          c1_strip;
+    logic [6:0]           c1_charge;
+    logic                 c1_enable;
+    logic [POSITIONS-1:0] c1_in_time;
+    logic [POSITIONS-1:0] c1_in_charge;
+    logic [POSITIONS-1:0] c1_in_strip;
+    logic [POSITIONS-1:0] c1_expired;
+    logic         c1_busy;
 
     // ------------------------------------------------------------------
     // Match groups, one per compared n cluster or marker
@@ -128,9 +130,10 @@ module shp_pairer #(
     // Admission
     // ------------------------------------------------------------------
 
-    // Every input of the admission decision is a register: the three p
-    // queue heads, the limit of the waiting n cluster, the two window
-    // entries that bound the extra entries, and the spill slots.
+    // Admission and readiness read flags that the cycle before prepared
+    // for the three queue heads, the p stream's bound and the two window
+    // entries that bound the extra entries, so no time compare comes
+    // before the shift select.
     logic        head_within [3];
     logic        bound_within;
     logic        extra_full;
@@ -144,16 +147,6 @@ module shp_pairer #(
     logic        ready;
     logic        room;
     logic        advance;
-
-    always_comb begin
-        for (int i = 0; i < 3; i++) begin
-            head_within[i] = p_queue_valid[i] & ~earlier(a_limit, p_queue_time[i]);
-        end
-    end
-
-    assign bound_within = ~earlier(a_limit, p_bound);
-    assign extra_full   = window_valid[EXTRA-1] & earlier(a_limit, window_time[EXTRA-1]);
-    assign extra_last   = window_valid[EXTRA-2] & earlier(a_limit, window_time[EXTRA-2]);
 
     always_comb begin
         spill_one = 1'b0;
@@ -183,7 +176,7 @@ module shp_pairer #(
     end
 
     assign ready    = ~next_within;
-    assign room     = (group_count + {2'd0, (c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER)}) < 3'(GROUPS);
+    assign room     = (group_count + {2'd0, c1_busy}) < 3'(GROUPS);
     assign advance  = a_valid & (a_marker | ready) & room;
     assign p_credit = admitted;
 
@@ -248,24 +241,34 @@ module shp_pairer #(
     end
 
     // ------------------------------------------------------------------
-    // n queue: clock-gated entries
+    // n queue: clock-gated entries behind a front register
     // ------------------------------------------------------------------
 
+    // The oldest queued n cluster waits in front_entry, so stage A and the
+    // admission flags read it from flops. With the 11 entries behind it the
+    // queue holds the n sorter's 12 credits.
     logic         load_a;
-    logic [57:0]  n_head;
-    logic [15:0]  n_head_time;
+    logic         front_free;
+    logic         front_load;
+    logic         buffer_any;
+    logic         bypass;
+    logic [57:0]  n_arriving;
 
-    assign load_a      = (~a_valid | advance) & (n_count != 4'd0);
+    assign load_a      = (~a_valid | advance) & front_valid;
     assign n_credit    = load_a;
-    assign n_head      = n_queue[n_read];
-    assign n_head_time = n_head[57:42];
+    assign front_free  = ~front_valid | load_a;
+    assign buffer_any  = (n_count != 4'd0);
+    assign front_load  = front_free & (buffer_any | n_valid);
+    assign bypass      = front_free & ~buffer_any & n_valid;
+    assign n_arriving  = {n_time, n_marker, n_word[17:7], n_word[6:0], n_range};
+    assign front_time  = front_entry[57:42];
 
     for (genvar e = 0; e < N_QUEUE; e++) begin : g_n_entry
         logic entry_clock;
 
         shp_clock_gate u_gate (
             .clk     (clk),
-            .enable  (n_valid & (n_write == 4'(e))),
+            .enable  (n_valid & ~bypass & (n_write == 4'(e))),
             .scan_en (scan_en),
             .gclk    (entry_clock)
         );
@@ -276,26 +279,45 @@ module shp_pairer #(
             if (!rst_n) begin
                 entry <= '0;
             end else begin
-                entry <= {n_time, n_marker, n_word[17:7], n_word[6:0], n_range};
+                entry <= n_arriving;
             end
         end
 
         assign n_queue[e] = entry;
     end
 
+    logic front_clock;
+
+    shp_clock_gate u_front_gate (
+        .clk     (clk),
+        .enable  (front_load),
+        .scan_en (scan_en),
+        .gclk    (front_clock)
+    );
+
+    always_ff @(posedge front_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            front_entry <= '0;
+        end else begin
+            front_entry <= buffer_any ? n_queue[n_read] : n_arriving;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            n_write <= '0;
-            n_read  <= '0;
-            n_count <= '0;
+            front_valid <= 1'b0;
+            n_write    <= '0;
+            n_read     <= '0;
+            n_count    <= '0;
         end else begin
-            if (n_valid) begin
+            front_valid <= front_load | (front_valid & ~load_a);
+            if (n_valid & ~bypass) begin
                 n_write <= (n_write == 4'(N_QUEUE - 1)) ? 4'd0 : n_write + 4'd1;
             end
-            if (load_a) begin
+            if (front_free & buffer_any) begin
                 n_read <= (n_read == 4'(N_QUEUE - 1)) ? 4'd0 : n_read + 4'd1;
             end
-            n_count <= n_count + {3'd0, n_valid} - {3'd0, load_a};
+            n_count <= n_count + {3'd0, n_valid & ~bypass} - {3'd0, front_free & buffer_any};
         end
     end
 
@@ -305,26 +327,40 @@ module shp_pairer #(
 
     // With no n cluster waiting, the limit follows the n stream's bound,
     // which no later n cluster can precede. The bound's limits are
-    // registered on their own, so only one adder feeds each select.
+    // registered on their own, so only one adder feeds each select. The
+    // stage's fields sit behind a clock gate that opens whenever the stage
+    // is free, and the head's valid bit alone picks their source.
+    logic         a_free;
     logic         a_next_valid;
     logic [15:0]  bound_limit;
     logic [15:0]  bound_low;
 
+    assign a_free       = ~a_valid | advance;
     assign a_next_valid = load_a | (a_valid & ~advance);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bound_limit <= '0;
             bound_low   <= '0;
+            a_valid     <= 1'b0;
         end else begin
             bound_limit <= n_bound + {12'd0, param_t};
             bound_low   <= n_bound - {12'd0, param_t};
+            a_valid     <= a_next_valid;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic a_clock;
+
+    shp_clock_gate u_a_gate (
+        .clk     (clk),
+        .enable  (a_free),
+        .scan_en (scan_en),
+        .gclk    (a_clock)
+    );
+
+    always_ff @(posedge a_clock or negedge rst_n) begin
         if (!rst_n) begin
-            a_valid   <= 1'b0;
             a_marker  <= 1'b0;
             a_time    <= '0;
             a_limit   <= '0;
@@ -334,23 +370,64 @@ module shp_pairer #(
             a_charge  <= '0;
             a_range   <= '0;
         end else begin
-            a_valid <= a_next_valid;
-            if (load_a) begin
-                a_marker  <= n_head[41];
-                a_time    <= n_head_time;
-                a_limit   <= n_head_time + {12'd0, param_t};
-                a_low     <= n_head_time - {12'd0, param_t};
-                a_twice_t <= {param_t, 1'b0};
-                a_strip   <= n_head[40:30];
-                a_charge  <= n_head[29:23];
-                a_range   <= n_head[22:0];
-            end else if (~a_next_valid) begin
-                a_marker  <= 1'b0;
-                a_time    <= n_bound;
-                a_limit   <= bound_limit;
-                a_low     <= bound_low;
-                a_twice_t <= {param_t, 1'b0};
-            end
+            a_marker  <= front_valid & front_entry[41];
+            a_time    <= front_valid ? front_time : n_bound;
+            a_limit   <= front_valid ? front_time + {12'd0, param_t} : bound_limit;
+            a_low     <= front_valid ? front_time - {12'd0, param_t} : bound_low;
+            a_twice_t <= {param_t, 1'b0};
+            a_strip   <= front_entry[40:30];
+            a_charge  <= front_entry[29:23];
+            a_range   <= front_entry[22:0];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Compare, prepared in stage A
+    // ------------------------------------------------------------------
+
+    // The n cluster in stage A is compared with every cluster that can sit
+    // in the window in the next cycle: the window entries and the two queue
+    // heads. The results move with this cycle's admission into C1, which
+    // then only combines flags. Source k is queue head 1 for k = 0, queue
+    // head 0 for k = 1 and window entry k - 2 above.
+    // d = t_p - (t_n - T): in time when 0 <= d <= 2T, expired when d < 0,
+    // newer than the n limit when d > 2T.
+    localparam int unsigned SOURCES_A = POSITIONS + 2;
+
+    logic [15:0]          compare_time   [SOURCES_A];
+    logic [10:0]          compare_strip  [SOURCES_A];
+    logic [6:0]           compare_charge [SOURCES_A];
+    logic [SOURCES_A-1:0] source_in_time;
+    logic [SOURCES_A-1:0] source_in_charge;
+    logic [SOURCES_A-1:0] source_in_strip;
+    logic [SOURCES_A-1:0] source_expired;
+    logic [7:0]           charge_low;
+    logic [7:0]           twice_q;
+
+    assign charge_low = {1'b0, a_charge} - {1'b0, param_q};
+    assign twice_q    = {param_q, 1'b0};
+
+    always_comb begin
+        compare_time[0]   = p_queue_time[1];
+        compare_strip[0]  = p_queue_strip[1];
+        compare_charge[0] = p_queue_charge[1];
+        compare_time[1]   = p_queue_time[0];
+        compare_strip[1]  = p_queue_strip[0];
+        compare_charge[1] = p_queue_charge[0];
+        for (int k = 2; k < SOURCES_A; k++) begin
+            compare_time[k]   = window_time[k-2];
+            compare_strip[k]  = window_strip[k-2];
+            compare_charge[k] = window_charge[k-2];
+        end
+        for (int k = 0; k < SOURCES_A; k++) begin
+            logic [15:0] difference;
+            logic [8:0]  charge_gap;
+            difference          = compare_time[k] - a_low;
+            charge_gap          = {2'b00, compare_charge[k]} - {charge_low[7], charge_low};
+            source_in_time[k]   = ~difference[15] & (difference[14:5] == 10'd0) & (difference[4:0] <= a_twice_t);
+            source_in_charge[k] = ~charge_gap[8] & (charge_gap[7:0] <= twice_q);
+            source_in_strip[k]  = (compare_strip[k] >= a_range[10:0]) & (compare_strip[k] <= a_range[21:11]);
+            source_expired[k]   = difference[15];
         end
     end
 
@@ -360,33 +437,31 @@ module shp_pairer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            c1_kind       <= KIND_NONE;
-            c1_time       <= '0;
-            c1_low        <= '0;
-            c1_twice_t    <= '0;
-            c1_strip      <= '0;
-            c1_charge     <= '0;
-            c1_charge_low <= '0;
-            c1_twice_q    <= '0;
-            c1_first      <= '0;
-            c1_last       <= '0;
-            c1_enable     <= 1'b0;
+            c1_kind      <= KIND_NONE;
+            c1_time      <= '0;
+            c1_strip     <= '0;
+            c1_charge    <= '0;
+            c1_enable    <= 1'b0;
+            c1_in_time   <= '0;
+            c1_in_charge <= '0;
+            c1_in_strip  <= '0;
+            c1_expired   <= '0;
         end else begin
             if (advance) begin
                 c1_kind <= a_marker ? KIND_MARKER : KIND_PAIR;
             end else begin
                 c1_kind <= KIND_EXPIRE;
             end
-            c1_time       <= a_time;
-            c1_low        <= a_low;
-            c1_twice_t    <= a_twice_t;
-            c1_strip      <= a_strip;
-            c1_charge     <= a_charge;
-            c1_charge_low <= {1'b0, a_charge} - {1'b0, param_q};
-            c1_twice_q    <= {param_q, 1'b0};
-            c1_first      <= a_range[10:0];
-            c1_last       <= a_range[21:11];
-            c1_enable     <= a_range[22];
+            c1_time   <= a_time;
+            c1_strip  <= a_strip;
+            c1_charge <= a_charge;
+            c1_enable <= a_range[22];
+            for (int i = 0; i < POSITIONS; i++) begin
+                c1_in_time[i]   <= source_in_time[2+i-32'(admitted)];
+                c1_in_charge[i] <= source_in_charge[2+i-32'(admitted)];
+                c1_in_strip[i]  <= source_in_strip[2+i-32'(admitted)];
+                c1_expired[i]   <= source_expired[2+i-32'(admitted)];
+            end
         end
     end
 
@@ -394,12 +469,8 @@ module shp_pairer #(
     // Window compare
     // ------------------------------------------------------------------
 
-    // d = t_p - (t_n - T): in time when 0 <= d <= 2T, expired when d < 0,
-    // newer than the n limit when d > 2T. Entries are in time order, so
-    // the newer ones form a prefix and the n cluster's own window of
-    // WINDOW_DEPTH entries starts just after it.
-    logic [15:0]          difference [POSITIONS];
-    logic [8:0]           charge_gap [POSITIONS];
+    // Entries are in time order, so the newer ones form a prefix and the
+    // n cluster's own window of WINDOW_DEPTH entries starts just after it.
     logic [POSITIONS-1:0] expired;
     logic [POSITIONS-1:0] newer;
     logic [POSITIONS-1:0] match;
@@ -408,24 +479,16 @@ module shp_pairer #(
 
     always_comb begin
         for (int i = 0; i < POSITIONS; i++) begin
-            logic in_time;
-            logic in_charge;
-            logic in_strip;
             logic in_window;
-            difference[i] = window_time[i] - c1_low;
-            charge_gap[i] = {2'b00, window_charge[i]} - {c1_charge_low[7], c1_charge_low};
-            in_time       = ~difference[i][15] & (difference[i][14:5] == 10'd0) & (difference[i][4:0] <= c1_twice_t);
-            in_charge     = ~charge_gap[i][8] & (charge_gap[i][7:0] <= c1_twice_q);
-            in_strip      = (window_strip[i] >= c1_first) & (window_strip[i] <= c1_last);
-            expired[i]    = difference[i][15];
-            newer[i]      = window_valid[i] & ~difference[i][15] & ~in_time;
-            in_window     = 1'b1;
-            beyond[i]     = 1'b0;
+            expired[i] = c1_expired[i];
+            newer[i]   = window_valid[i] & ~c1_expired[i] & ~c1_in_time[i];
+            in_window  = 1'b1;
+            beyond[i]  = 1'b0;
             if (i >= WINDOW_DEPTH) begin
                 in_window = newer[(i >= WINDOW_DEPTH) ? i - WINDOW_DEPTH : 0];
                 beyond[i] = (c1_kind == KIND_PAIR) & ~in_window;
             end
-            match[i]   = (c1_kind == KIND_PAIR) & c1_enable & window_valid[i] & in_time & in_charge & in_strip & in_window;
+            match[i]   = (c1_kind == KIND_PAIR) & c1_enable & window_valid[i] & c1_in_time[i] & c1_in_charge[i] & c1_in_strip[i] & in_window;
             counted[i] = beyond[i] & window_valid[i] & ~expired[i] & ~window_seen[i];
         end
     end
@@ -551,6 +614,82 @@ module shp_pairer #(
     end
 
     // ------------------------------------------------------------------
+    // Admission flags for the next cycle
+    // ------------------------------------------------------------------
+
+    // The next limit is that of the n cluster loaded from the queue, or
+    // else the present one. While no n cluster waits, the limit follows
+    // the n stream's bound and the flags trail it by one cycle, which
+    // only delays an admission because the bound never moves back.
+    localparam int unsigned SOURCES = 11;
+
+    function automatic logic within_load(input logic [15:0] time_p, input logic [15:0] time_n, input logic [3:0] t);
+        logic [15:0] difference_p;
+        difference_p = time_p - time_n;
+        return difference_p[15] | ((difference_p[14:4] == 11'd0) & (difference_p[3:0] <= t));
+    endfunction
+
+    // Sources 0 to 4 are queue entries, 5 the arriving p cluster, 6 the
+    // p stream's next bound and 7 to 10 window entries EXTRA-4 to EXTRA-1.
+    logic [15:0]        source_time [SOURCES];
+    logic [SOURCES-1:0] keep_within;
+    logic [SOURCES-1:0] load_within;
+    logic [SOURCES-1:0] next_within_of;
+    logic               head_valid_next [3];
+    logic [3:0]         head_pick       [3];
+    logic               head_within_next [3];
+    logic               full_valid_next;
+    logic               last_valid_next;
+
+    always_comb begin
+        for (int k = 0; k < 5; k++) begin
+            source_time[k] = p_queue_time[k];
+        end
+        source_time[5] = p_time;
+        source_time[6] = p_bound_next;
+        for (int k = 0; k < 4; k++) begin
+            source_time[7+k] = window_time[EXTRA-4+k];
+        end
+        for (int k = 0; k < SOURCES; k++) begin
+            keep_within[k] = ~earlier(a_limit, source_time[k]);
+            load_within[k] = within_load(source_time[k], front_time, param_t);
+        end
+    end
+
+    assign next_within_of = load_a ? load_within : keep_within;
+
+    // A head of the next cycle is a kept queue entry or the arriving one
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            head_valid_next[i] = p_kept_valid[i] | (p_valid & ((i == 0) || p_kept_valid[(i == 0) ? 0 : i-1]));
+            head_pick[i]       = p_kept_valid[i] ? 4'(i) + {2'd0, admitted} : 4'd5;
+            head_within_next[i] = head_valid_next[i] & next_within_of[head_pick[i]];
+        end
+    end
+
+    // Window entries EXTRA-1 and EXTRA-2 of the next cycle
+    assign full_valid_next = keep_valid[EXTRA-1-32'(admitted)];
+    assign last_valid_next = keep_valid[EXTRA-2-32'(admitted)];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 3; i++) begin
+                head_within[i] <= 1'b0;
+            end
+            bound_within <= 1'b0;
+            extra_full   <= 1'b0;
+            extra_last   <= 1'b0;
+        end else begin
+            for (int i = 0; i < 3; i++) begin
+                head_within[i] <= head_within_next[i];
+            end
+            bound_within <= next_within_of[6];
+            extra_full   <= full_valid_next & ~next_within_of[10-32'(admitted)];
+            extra_last   <= last_valid_next & ~next_within_of[9-32'(admitted)];
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Emission, oldest pending entry of the oldest group first
     // ------------------------------------------------------------------
 
@@ -595,7 +734,11 @@ module shp_pairer #(
     assign emit_marker    = head_used & head_marker & record_room;
     assign retire         = head_used & (head_marker ? record_room : (~head_any | (record_room & (rest == '0))));
     assign slot_free      = ~head_used | (~head_marker & ~head_any);
-    // An n cluster without a match takes no group and no emission cycle
+    // An n cluster without a match takes no group and no emission cycle.
+    // The free group at group_write takes every compared n cluster's
+    // fields and matches, and the match only decides whether it is used,
+    // so the wide group registers do not wait for the match result.
+    assign c1_busy        = (c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER);
     assign c1_writes      = ((c1_kind == KIND_PAIR) & (|match)) | (c1_kind == KIND_MARKER);
 
     // ------------------------------------------------------------------
@@ -619,12 +762,12 @@ module shp_pairer #(
         end else begin
             if (group_count != 3'd0) begin
                 watermark_time <= head_time;
-            end else if ((c1_kind == KIND_PAIR) | (c1_kind == KIND_MARKER)) begin
+            end else if (c1_busy) begin
                 watermark_time <= c1_time;
             end else if (a_valid) begin
                 watermark_time <= a_time;
-            end else if (n_count != 4'd0) begin
-                watermark_time <= n_head_time;
+            end else if (front_valid) begin
+                watermark_time <= front_time;
             end else begin
                 watermark_time <= n_bound;
             end
@@ -682,7 +825,7 @@ module shp_pairer #(
 
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
-            if (c1_writes & (group_write == 3'(g))) begin
+            if (c1_busy & (group_write == 3'(g))) begin
                 pending_base[g] = match_slots;
             end else if (emit_pair & (group_read == 3'(g))) begin
                 pending_base[g] = group_pending[g] & ~oldest;
@@ -721,14 +864,16 @@ module shp_pairer #(
                 end else begin
                     group_pending[g] <= pending_base[g];
                 end
-                if (c1_writes & (group_write == 3'(g))) begin
-                    group_used[g]   <= 1'b1;
+                if (c1_busy & (group_write == 3'(g))) begin
                     group_marker[g] <= (c1_kind == KIND_MARKER);
                     group_time[g]   <= c1_time;
                     group_strip[g]  <= c1_strip;
                     group_charge[g] <= c1_charge;
+                end
+                if (c1_writes & (group_write == 3'(g))) begin
+                    group_used[g] <= 1'b1;
                 end else if (retire & (group_read == 3'(g))) begin
-                    group_used[g]   <= 1'b0;
+                    group_used[g] <= 1'b0;
                 end
             end
         end

@@ -139,6 +139,7 @@ module shp_sensor #(
     logic [31:0] p_sorted_word;
     logic [15:0] p_sorted_time;
     logic [15:0] p_sorted_bound;
+    logic [15:0] p_sorted_bound_next;
     logic [1:0]  p_credit;
     logic        p_late;
     logic        p_overrun;
@@ -149,6 +150,7 @@ module shp_sensor #(
     logic [31:0] n_sorted_word;
     logic [15:0] n_sorted_time;
     logic [15:0] n_sorted_bound;
+    logic [15:0] n_sorted_bound_next;
     logic        n_credit;
     logic        n_late;
     logic        n_overrun;
@@ -173,6 +175,7 @@ module shp_sensor #(
         .out_word      (p_sorted_word),
         .out_time      (p_sorted_time),
         .out_bound     (p_sorted_bound),
+        .out_bound_next(p_sorted_bound_next),
         .drop_late     (p_late),
         .drop_overrun  (p_overrun),
         .drop_full     (p_full)
@@ -196,6 +199,7 @@ module shp_sensor #(
         .out_word      (n_sorted_word),
         .out_time      (n_sorted_time),
         .out_bound     (n_sorted_bound),
+        .out_bound_next(n_sorted_bound_next),
         .drop_late     (n_late),
         .drop_overrun  (n_overrun),
         .drop_full     (n_full)
@@ -267,7 +271,7 @@ module shp_sensor #(
         .p_valid      (p_sorted_valid),
         .p_word       (p_sorted_word),
         .p_time       (p_sorted_time),
-        .p_bound      (p_sorted_bound),
+        .p_bound_next (p_sorted_bound_next),
         .p_credit     (p_credit),
         .n_valid      (n_range_valid),
         .n_marker     (n_range_marker),
@@ -382,6 +386,6 @@ module shp_sensor #(
 
     logic unused_inputs;
 
-    assign unused_inputs = ^{scan_in, p_sorted_marker};
+    assign unused_inputs = ^{scan_in, p_sorted_marker, p_sorted_bound, n_sorted_bound_next};
 
 endmodule

@@ -78,11 +78,13 @@ module shp_sensor_cfg (
             cfg_rdata    <= '0;
         end else begin
             cfg_done <= 1'b0;
-            if (cfg_valid & ~core_pending & ~request) begin
+            // The request fields are captured in every idle cycle, so the
+            // port inputs reach their flops without passing cfg_valid.
+            if (~core_pending & ~request) begin
                 core_write   <= cfg_write;
                 core_addr    <= cfg_addr;
                 core_wdata   <= cfg_wdata;
-                core_pending <= 1'b1;
+                core_pending <= cfg_valid;
             end
             if (core_pending & ~request & ~acknowledge_sync) begin
                 request <= 1'b1;
@@ -129,35 +131,51 @@ module shp_sensor_cfg (
     // fe side: counters
     // ------------------------------------------------------------------
 
-    logic [31:0] count_n_retired;
-    logic [31:0] count_p_late;
-    logic [31:0] count_p_overrun;
-    logic [31:0] count_p_full;
-    logic [31:0] count_n_late;
-    logic [31:0] count_n_overrun;
-    logic [31:0] count_n_full;
-    logic [31:0] count_window_overflow;
+    // Each counter is four byte slices, and the carry out of a slice is
+    // added to the next one a cycle later, so no 32-bit carry chain is
+    // needed. A carry still on its way is at most three cycles old and
+    // holds a read of that counter until it has landed.
+    localparam int unsigned COUNTERS = 8;
 
-    always_ff @(posedge clk_fe or negedge rst_fe_n) begin
-        if (!rst_fe_n) begin
-            count_n_retired       <= '0;
-            count_p_late          <= '0;
-            count_p_overrun       <= '0;
-            count_p_full          <= '0;
-            count_n_late          <= '0;
-            count_n_overrun       <= '0;
-            count_n_full          <= '0;
-            count_window_overflow <= '0;
-        end else begin
-            count_n_retired       <= count_n_retired + {31'd0, n_retired};
-            count_p_late          <= count_p_late + {31'd0, p_late};
-            count_p_overrun       <= count_p_overrun + {31'd0, p_overrun};
-            count_p_full          <= count_p_full + {31'd0, p_full};
-            count_n_late          <= count_n_late + {31'd0, n_late};
-            count_n_overrun       <= count_n_overrun + {31'd0, n_overrun};
-            count_n_full          <= count_n_full + {31'd0, n_full};
-            count_window_overflow <= count_window_overflow + {29'd0, window_overflow};
+    logic [2:0]  count_step  [COUNTERS];
+    logic [7:0]  count_slice [COUNTERS][4];
+    logic [2:0]  count_carry [COUNTERS];
+    logic [31:0] count_value [COUNTERS];
+    logic        count_busy  [COUNTERS];
+
+    assign count_step[0] = {2'd0, n_retired};
+    assign count_step[1] = {2'd0, p_late};
+    assign count_step[2] = {2'd0, p_overrun};
+    assign count_step[3] = {2'd0, p_full};
+    assign count_step[4] = {2'd0, n_late};
+    assign count_step[5] = {2'd0, n_overrun};
+    assign count_step[6] = {2'd0, n_full};
+    assign count_step[7] = window_overflow;
+
+    for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+        logic [8:0] sum [4];
+
+        assign sum[0] = {1'b0, count_slice[c][0]} + {6'd0, count_step[c]};
+        for (genvar b = 1; b < 4; b++) begin : g_slice
+            assign sum[b] = {1'b0, count_slice[c][b]} + {8'd0, count_carry[c][b-1]};
         end
+
+        always_ff @(posedge clk_fe or negedge rst_fe_n) begin
+            if (!rst_fe_n) begin
+                for (int b = 0; b < 4; b++) begin
+                    count_slice[c][b] <= '0;
+                end
+                count_carry[c] <= '0;
+            end else begin
+                for (int b = 0; b < 4; b++) begin
+                    count_slice[c][b] <= sum[b][7:0];
+                end
+                count_carry[c] <= {sum[2][8], sum[1][8], sum[0][8]};
+            end
+        end
+
+        assign count_value[c] = {count_slice[c][3], count_slice[c][2], count_slice[c][1], count_slice[c][0]};
+        assign count_busy[c]  = |count_carry[c];
     end
 
     // ------------------------------------------------------------------
@@ -176,6 +194,7 @@ module shp_sensor_cfg (
     logic [10:0] fe_addr;
     logic [31:0] fe_wdata;
     logic [31:0] register_rdata;
+    logic        register_busy;
 
     always_comb begin
         register_rdata = '0;
@@ -183,16 +202,30 @@ module shp_sensor_cfg (
             case (fe_addr[3:0])
                 ADDR_PARAM:           register_rdata = {17'd0, param_q, 4'd0, param_t};
                 ADDR_STATUS:          register_rdata = {30'd0, started, data_reset};
-                ADDR_N_RETIRED:       register_rdata = count_n_retired;
-                ADDR_P_LATE:          register_rdata = count_p_late;
-                ADDR_P_OVERRUN:       register_rdata = count_p_overrun;
-                ADDR_P_FULL:          register_rdata = count_p_full;
-                ADDR_N_LATE:          register_rdata = count_n_late;
-                ADDR_N_OVERRUN:       register_rdata = count_n_overrun;
-                ADDR_N_FULL:          register_rdata = count_n_full;
-                ADDR_WINDOW_OVERFLOW: register_rdata = count_window_overflow;
+                ADDR_N_RETIRED:       register_rdata = count_value[0];
+                ADDR_P_LATE:          register_rdata = count_value[1];
+                ADDR_P_OVERRUN:       register_rdata = count_value[2];
+                ADDR_P_FULL:          register_rdata = count_value[3];
+                ADDR_N_LATE:          register_rdata = count_value[4];
+                ADDR_N_OVERRUN:       register_rdata = count_value[5];
+                ADDR_N_FULL:          register_rdata = count_value[6];
+                ADDR_WINDOW_OVERFLOW: register_rdata = count_value[7];
                 default:              register_rdata = '0;
             endcase
+        end
+    end
+
+    localparam logic [3:0] COUNTER_ADDR [COUNTERS] = '{
+        ADDR_N_RETIRED, ADDR_P_LATE, ADDR_P_OVERRUN, ADDR_P_FULL,
+        ADDR_N_LATE, ADDR_N_OVERRUN, ADDR_N_FULL, ADDR_WINDOW_OVERFLOW
+    };
+
+    always_comb begin
+        register_busy = 1'b0;
+        for (int c = 0; c < COUNTERS; c++) begin
+            if (fe_addr[9:0] == {6'd0, COUNTER_ADDR[c]}) begin
+                register_busy = count_busy[c];
+            end
         end
     end
 
@@ -223,7 +256,7 @@ module shp_sensor_cfg (
                     if (fe_addr[10]) begin
                         table_request <= 1'b1;
                         state         <= STATE_TABLE;
-                    end else begin
+                    end else if (~register_busy) begin
                         fe_rdata    <= fe_write ? 32'd0 : register_rdata;
                         acknowledge <= 1'b1;
                         state       <= STATE_IDLE;
