@@ -29,7 +29,7 @@ step() {
 
 # Model
 step "model unit tests"        python3 -m unittest discover -s tests/model -t .
-step "cases up to date"        bash -c 'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q tests/cases build/ci_cases'
+step "cases up to date"        bash -c 'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst tests/cases build/ci_cases'
 
 # Bench through the sign-off command
 step "bench shp_sensor"        make -s bench-shp_sensor JOBS="$JOBS"
@@ -38,8 +38,7 @@ step "bench turbot_shp"        make -s bench-turbot_shp JOBS="$JOBS"
 # Partition through global placement
 step "place shp_sensor"        make -s place-shp_sensor
 step "floorplan shp_sensor"    make -s check-floorplan
-step "early shp_sensor"        make -s early-shp_sensor
-step "early turbot_shp"        make -s early-turbot_shp
+step "early both levels"       make -s early
 
 echo "CI time: $(( $(date +%s) - start_all )) s"
 for name in "${failures[@]}"; do
