@@ -36,6 +36,11 @@ stage = Stage()
 block = stage.block
 errors = []
 
+# Every rail and strap in one piece with the supply pins
+for name in ("VDD", "VSS"):
+    if stage.tcl(f"catch {{check_power_grid -net {name}}}") != "0":
+        errors.append(f"check_power_grid fails on {name}")
+
 # Every supply pin of every instance is on a supply net
 for inst in block.getInsts():
     for iterm in inst.getITerms():

@@ -48,10 +48,10 @@ $(call stamp,$(1),floorplan,flow/floorplan.tcl $(COMMON_TCL) $$($(1)_CONFIG) $(3
 $(call stamp,$(1),macros,flow/place_macros.py flow/odb_stage.py $$($(1)_CONFIG))
 $(call stamp,$(1),tap,flow/tap_scan.tcl $(COMMON_TCL) $$($(1)_CONFIG))
 $(call stamp,$(1),pins,flow/place_pins.py flow/odb_stage.py $$($(1)_CONFIG))
-$(call stamp,$(1),pdn,flow/pdn.tcl flow/check_supply.py flow/odb_stage.py $(COMMON_TCL) $$($(1)_CONFIG))
-$(call stamp,$(1),gplace,flow/global_place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC) $(3))
+$(call stamp,$(1),pdn,flow/pdn.tcl flow/channel_straps.py flow/check_supply.py flow/odb_stage.py $(COMMON_TCL) $$($(1)_CONFIG))
+$(call stamp,$(1),gplace,flow/global_place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),scan,flow/stitch_scan.py flow/odb_stage.py $$($(1)_CONFIG))
-$(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC) $(3))
+$(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	mkdir -p $$(@D)
@@ -73,6 +73,7 @@ $(BUILD)/$(1)/2_4_pins.odb: $(BUILD)/$(1)/2_3_tap.odb $(BUILD)/$(1)/pins.inputs
 
 $(BUILD)/$(1)/2_5_pdn.odb: $(BUILD)/$(1)/2_4_pins.odb $(BUILD)/$(1)/pdn.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/2_5_pdn.log flow/pdn.tcl
+	$$($(1)_RUN) IN_DB=$$@ OUT_DB=$$@ $(ORPYTHON) -log $$(@D)/2_5_channels.log flow/channel_straps.py
 	$$($(1)_RUN) IN_DB=$$@ $(ORPYTHON) -log $$(@D)/2_5_supply.log flow/check_supply.py
 
 $(BUILD)/$(1)/3_1_gplace.odb: $(BUILD)/$(1)/2_5_pdn.odb $(BUILD)/$(1)/gplace.inputs
@@ -94,8 +95,9 @@ endef
 SENSOR_VIEWS := $(BUILD)/shp_sensor/shp_sensor.lef \
                 $(foreach corner,slow typ fast,$(BUILD)/shp_sensor/shp_sensor_$(corner).lib)
 
+# Stamps hold committed files only; built views count by date
 $(eval $(call level_stages,shp_sensor,,))
-$(eval $(call level_stages,turbot_shp,,$(SENSOR_VIEWS)))
+$(eval $(call level_stages,turbot_shp,,flow/shp_sensor/config.tcl))
 
 $(BUILD)/turbot_shp/2_1_floorplan.odb: $(SENSOR_VIEWS)
 

@@ -17,9 +17,9 @@ set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 write_db $build_dir/3_place.odb

@@ -8,13 +8,14 @@ read_db $build_dir/2_2_macros.odb
 read_corner slow
 
 # The kit has no tap or end cap, so rows are only cut around the macros
-cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
+lassign $row_halo halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 
 # Where the row cut is narrower than the SRAM halo, a placement blockage
 # keeps cells out of the rest of it
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu $macro_halo]
-if {$row_halo < $macro_halo} {
+if {min($halo_x, $halo_y) < $macro_halo} {
     foreach inst [$block getInsts] {
         if {[lsearch -exact $srams [[$inst getMaster] getName]] < 0} continue
         set box [$inst getBBox]

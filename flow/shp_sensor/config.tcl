@@ -35,7 +35,8 @@ set utilization_margin 2.0
 # standard-cell height between two halos; "rest" takes what is left.
 # The last macro stands against the north core edge.
 set macro_halo        20.0
-set row_halo          20.0
+set row_halo          {20.0 20.0}
+set row_min_width     20.0
 set macro_column {
     {band   60}
     {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_p*   MX}
@@ -86,6 +87,7 @@ set grid_top_layer    TopMetal1
 set rail_width        0.44
 set strap_width       4.00
 set strap_pitch       60.48
+set strap_spacing     26.24
 set strap_offset      20.0
 
 # SRAM grids: Metal5 straps of both nets every half pitch, so the 39 um
@@ -100,6 +102,7 @@ set sram_strap_offset 4.80
 
 set signal_layers     Metal2-Metal5
 set place_density     0.66
+set max_displacement  {200 100}
 set layer_adjustment  0.30
 
 # ----------------------------------------------------------------------

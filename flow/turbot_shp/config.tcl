@@ -37,13 +37,17 @@ $settings eval [list source flow/$partition/config.tcl]
 set partition_width   [$settings eval {lindex $die_area 2}]
 set partition_height  [$settings eval {lindex $die_area 3}]
 interp delete $settings
+
+# The core starts at the partitions' west edge and ends at the east one,
+# on the site grid, so that no row lies in the side margins.
 set channel           40.0
 set south_margin      30.0
+set side_margin       29.76
 set strip_height      470.0
-set die_width         [expr {4 * $partition_width + 3 * $channel + 2 * $south_margin}]
+set die_width         [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
 set die_height        [expr {$south_margin + $partition_height + $channel / 2 + $strip_height}]
 set die_area          [list 0 0 $die_width $die_height]
-set core_area         [list 4.80 3.78 [expr {$die_width - 4.80}] [expr {3.78 + 3.78 * floor(($die_height - 7.56) / 3.78)}]]
+set core_area         [list $side_margin 3.78 [expr {$die_width - $side_margin}] [expr {3.78 + 3.78 * floor(($die_height - 7.56) / 3.78)}]]
 set site              CoreSite
 
 # Hard macros by master and instance, lower-left corner in um. The
@@ -52,14 +56,20 @@ set site              CoreSite
 set sram_width        685.49
 set sram_height       385.37
 set macro_halo        20.0
-set row_halo          4.0
+
+# Rows only in the top strip: a row in a channel or in the south margin
+# would form an island of the grid, since the partitions cut every strap
+# in between. The sensor inputs reach the partition pins unbuffered.
+set row_halo          {20.0 20.0}
+set row_min_width     20.0
+
 set sram_y            [expr {[lindex $core_area 3] - $sram_height}]
 set sram_x            [expr {$die_width / 2 - $sram_width - $macro_halo}]
 set macro_places [list \
-    [list $partition *u_sensor0* R0 $south_margin $south_margin] \
-    [list $partition *u_sensor1* R0 [expr {$south_margin + 1 * ($partition_width + $channel)}] $south_margin] \
-    [list $partition *u_sensor2* R0 [expr {$south_margin + 2 * ($partition_width + $channel)}] $south_margin] \
-    [list $partition *u_sensor3* R0 [expr {$south_margin + 3 * ($partition_width + $channel)}] $south_margin] \
+    [list $partition *u_sensor0* R0 [expr {$side_margin + 0 * ($partition_width + $channel)}] $south_margin] \
+    [list $partition *u_sensor1* R0 [expr {$side_margin + 1 * ($partition_width + $channel)}] $south_margin] \
+    [list $partition *u_sensor2* R0 [expr {$side_margin + 2 * ($partition_width + $channel)}] $south_margin] \
+    [list $partition *u_sensor3* R0 [expr {$side_margin + 3 * ($partition_width + $channel)}] $south_margin] \
     [list RM_IHPSG13_2P_1024x32_c2_bm_bist *ram_lo* R0 $sram_x $sram_y] \
     [list RM_IHPSG13_2P_1024x32_c2_bm_bist *ram_hi* R0 [expr {$sram_x + $sram_width + 2 * $macro_halo}] $sram_y] \
 ]
@@ -73,7 +83,7 @@ set macro_places [list \
 # test pins on the west edge
 set pin_groups {}
 for {set sensor 0} {$sensor < 4} {incr sensor} {
-    set west [expr {$south_margin + $sensor * ($partition_width + $channel) + 700}]
+    set west [expr {$side_margin + $sensor * ($partition_width + $channel) + 700}]
     lappend pin_groups [list south Metal4 [list $west [expr {$west + 360}]] \
         [list clk_fe$sensor fe${sensor}_epoch fe${sensor}_p_valid fe${sensor}_p_word* fe${sensor}_n_valid fe${sensor}_n_word*]]
 }
@@ -105,8 +115,16 @@ set supply_pin_layer  TopMetal2
 set grid_top_layer    TopMetal2
 set rail_width        0.44
 set strap_width       4.00
+
 set strap_pitch       60.48
+set strap_spacing     26.24
 set strap_offset      20.0
+
+# TopMetal1 straps down each channel, from the partitions' south edge to
+# the first TopMetal2 pair of the strip, join the strip's grid to the
+# partitions' one: pdngen draws no strap where there is no row
+set channel_strap_width 4.00
+set channel_strap_gap   8.0
 set tm2_width         5.00
 set tm2_pitch         60.0
 set tm2_offset        30.0
@@ -120,4 +138,9 @@ set sram_strap_offset 4.80
 
 set signal_layers     Metal2-Metal5
 set place_density     0.40
+set unbuffered_ports  {fe*}
+
+# Repair buffers on the nets between the two SRAMs land in their halos, and
+# the nearest rows lie 350 um away below them
+set max_displacement  {800 500}
 set layer_adjustment  0.30
