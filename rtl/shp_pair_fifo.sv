@@ -29,12 +29,29 @@ module shp_pair_fifo (
     logic [4:0]  read_binary;
     logic [4:0]  read_gray;
 
+    // A record is held one cycle before it is stored, so the pairer's
+    // emission logic ends at one register instead of sixteen entries.
+    logic        held_valid;
+    logic [55:0] held_data;
+
+    always_ff @(posedge clk_fe or negedge rst_fe_n) begin
+        if (!rst_fe_n) begin
+            held_valid <= 1'b0;
+            held_data  <= '0;
+        end else begin
+            held_valid <= write_en;
+            if (write_en) begin
+                held_data <= write_data;
+            end
+        end
+    end
+
     for (genvar e = 0; e < 16; e++) begin : g_entry
         logic entry_clock;
 
         shp_clock_gate u_gate (
             .clk     (clk_fe),
-            .enable  (write_en & (write_binary[3:0] == 4'(e))),
+            .enable  (held_valid & (write_binary[3:0] == 4'(e))),
             .scan_en (scan_en),
             .gclk    (entry_clock)
         );
@@ -45,7 +62,7 @@ module shp_pair_fifo (
             if (!rst_fe_n) begin
                 entry <= '0;
             end else begin
-                entry <= write_data;
+                entry <= held_data;
             end
         end
 
@@ -59,7 +76,7 @@ module shp_pair_fifo (
     logic [4:0]  write_binary_next;
     logic [4:0]  read_gray_sync;
 
-    assign write_binary_next = write_binary + {4'd0, write_en};
+    assign write_binary_next = write_binary + {4'd0, held_valid};
 
     always_ff @(posedge clk_fe or negedge rst_fe_n) begin
         if (!rst_fe_n) begin
@@ -78,7 +95,11 @@ module shp_pair_fifo (
         .q     (read_gray_sync)
     );
 
-    assign write_room = (write_gray != {~read_gray_sync[4:3], read_gray_sync[2:0]});
+    // Room is judged with the held record counted in
+    logic [4:0]  write_ahead_gray;
+
+    assign write_ahead_gray = write_binary_next ^ (write_binary_next >> 1);
+    assign write_room       = (write_ahead_gray != {~read_gray_sync[4:3], read_gray_sync[2:0]});
 
     // ------------------------------------------------------------------
     // Read pointer and credits, on clk_core

@@ -820,6 +820,12 @@ module shp_pairer #(
 
     logic [SLOTS-1:0] match_slots;
     logic [SLOTS-1:0] pending_base [GROUPS];
+    logic [2:0]       group_count_kept;
+    logic [2:0]       group_count_up;
+
+    // Both counts are formed ahead of the late match result
+    assign group_count_kept = group_count - {2'd0, retire};
+    assign group_count_up   = group_count_kept + 3'd1;
 
     assign match_slots = {2'b00, match};
 
@@ -855,7 +861,7 @@ module shp_pairer #(
             if (retire) begin
                 group_read <= (group_read == 3'(GROUPS - 1)) ? 3'd0 : group_read + 3'd1;
             end
-            group_count <= group_count + {2'd0, c1_writes} - {2'd0, retire};
+            group_count <= c1_writes ? group_count_up : group_count_kept;
             for (int g = 0; g < GROUPS; g++) begin
                 if (admit_second) begin
                     group_pending[g] <= pending_base[g] << 2;

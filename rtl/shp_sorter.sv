@@ -423,6 +423,12 @@ module shp_sorter #(
     // ------------------------------------------------------------------
 
     logic         marker_reached;
+    logic [3:0]   credits_kept;
+    logic [3:0]   credits_spent;
+
+    // Both credit counts are formed ahead of the late issue decision
+    assign credits_kept  = credits + {2'd0, credit_return};
+    assign credits_spent = credits_kept - 4'd1;
 
     assign marker_reached = epoch_edge & ~marker_pending & (advance == 6'd16);
 
@@ -450,7 +456,7 @@ module shp_sorter #(
             room_now       <= move_group ? room_move  : room_stay;
             room_one       <= move_group ? room_after : room_move;
             marker_pending <= (marker_pending & ~issue_marker) | marker_reached;
-            credits        <= credits - {3'd0, issue} + {2'd0, credit_return};
+            credits        <= issue ? credits_spent : credits_kept;
         end
     end
 
