@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 LEVELS  := shp_sensor turbot_shp
 
-.PHONY: all cases model-test bench bench-shp_sensor bench-turbot_shp mutants early ci signoff clean
+.PHONY: all cases model-test bench ci signoff clean
 
 all: cases bench place
 
@@ -30,11 +30,18 @@ model-test:
 
 bench: bench-shp_sensor bench-turbot_shp
 
-bench-%:
-	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+# Explicit per-level targets: a phony target never takes a pattern rule
+define level_bench
+bench-$(1):
+	signoff run signoff/$(1).toml -j $$(JOBS) --only lock,design,bench --out $$(BUILD)/signoff/$(1).bench
 
-mutants-%:
-	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.mutants
+mutants-$(1):
+	signoff run signoff/$(1).toml -j $$(JOBS) --only lock,design,bench,mutants --out $$(BUILD)/signoff/$(1).mutants
+
+.PHONY: bench-$(1) mutants-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_bench,$(level))))
 
 # ----------------------------------------------------------------------
 # Physical flow
