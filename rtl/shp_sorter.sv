@@ -62,7 +62,7 @@ module shp_sorter #(
 
     // Cluster being written and its bucket state
     logic         write_valid;
-    logic [31:0]  write_word;
+    logic [17:0]  write_word;
     logic         write_before;
     logic         write_low;
     logic         write_high;
@@ -117,9 +117,11 @@ module shp_sorter #(
     assign reference          = ((read_valid & ~read_marker) | (remaining != 2'd0)) ? read_time : read_position;
     assign ahead_of_reference = in_time - reference;
 
+    // The stored word drops its time field, which the read side takes
+    // from the bucket address instead.
     logic unused_reference;
 
-    assign unused_reference = ^ahead_of_reference[7:0];
+    assign unused_reference = ^{ahead_of_reference[7:0], in_word[31:18]};
 
     // Bucket state of the arriving cluster, with the write now in the
     // second stage forwarded. A bucket started in this cycle needs no
@@ -146,7 +148,7 @@ module shp_sorter #(
         end else begin
             write_valid    <= in_valid;
             write_bucket   <= in_time[7:0];
-            write_word     <= in_word;
+            write_word     <= in_word[17:0];
             write_before   <= move_group ? before_move : before_stay;
             write_low      <= move_group ? equal_next  : equal_stay;
             write_high     <= move_group ? equal_after : equal_next;
@@ -548,7 +550,7 @@ module shp_sorter #(
         .clk_a      (clk),
         .write_en   (accept),
         .write_addr ({write_bucket, write_slot}),
-        .write_data (write_word),
+        .write_data ({14'd0, write_word}),
         .clk_b      (clk),
         .read_en    (read_valid & ~read_marker),
         .read_addr  (read_address),
