@@ -43,7 +43,7 @@ module shp_link (
     logic [55:0]            in_record;
     logic                   head_valid;
     logic [55:0]            head_record;
-    logic                   input_taken;
+    logic                   pop_q;
     logic [55:0]            body_record [BODY_DEPTH];
     logic [2:0]             write_ptr;
     logic [2:0]             read_ptr;
@@ -63,30 +63,30 @@ module shp_link (
             in_valid    <= 1'b0;
             in_record   <= '0;
             strobe_seen <= 1'b0;
+            pop_q       <= 1'b0;
             pair_ready  <= 1'b0;
         end else begin
             in_valid    <= pair_valid && !request;
             in_record   <= pair_record;
             strobe_seen <= epoch_pulse && !request;
-            pair_ready  <= pop && !request;
+            pop_q       <= pop && !request;
+            pair_ready  <= pop_q && !request;
         end
     end
 
     // Front record seen by the merge
-    // The head is empty only when the body is empty. An arriving record is
-    // offered to the merge from the input register while the head is empty,
-    // so a record can be taken the cycle after it arrives.
-    assign front_valid  = head_valid || in_valid;
-    assign front_record = head_valid ? head_record : in_record;
+    // The merge compares the head register alone. The input register sits at
+    // the partition pins and the pop comes back registered, so no path runs
+    // from one end of the die through the merge's compare to the other.
+    assign front_valid  = head_valid;
+    assign front_record = head_record;
 
     // Buffer control
-    // A record taken from the input register is not stored; otherwise an
-    // arriving record goes straight to the head whenever the head loads from
-    // an empty body.
-    assign input_taken = pop && !head_valid;
+    // An arriving record goes straight to the head whenever the head loads
+    // from an empty body.
     assign body_empty  = (body_count == 3'd0);
     assign head_load   = pop || !head_valid;
-    assign head_fill   = head_load && (!body_empty || (in_valid && !input_taken));
+    assign head_fill   = head_load && (!body_empty || in_valid);
     assign bypass      = head_load && body_empty;
     assign body_push   = in_valid && !bypass;
     assign body_pop    = head_load && !body_empty;
@@ -105,7 +105,7 @@ module shp_link (
             body_count <= 3'd0;
         end else begin
             if (head_load) begin
-                head_valid <= !body_empty || (in_valid && !input_taken);
+                head_valid <= !body_empty || in_valid;
             end
             if (body_push) begin
                 write_ptr <= (write_ptr == BODY_LAST) ? 3'd0 : write_ptr + 3'd1;
