@@ -43,6 +43,7 @@
       "rtl/shp_ring_bridge.sv",
       "rtl/shp_watchdog.sv",
       "rtl/shp_reset_ctrl.sv",
+      "rtl/shp_event_counter.sv",
       "rtl/shp_counters.sv",
       "rtl/turbot_shp.sv",
       "tb/turbot_shp_tb.sv"

@@ -14,29 +14,28 @@ module shp_counters (
 );
 
     // Pairs and full-buffer stalls
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pairs_issued <= 32'd0;
-            outbuf_full  <= 32'd0;
-        end else begin
-            if (pair_issued) begin
-                pairs_issued <= pairs_issued + 32'd1;
-            end
-            if (outbuf_stall) begin
-                outbuf_full <= outbuf_full + 32'd1;
-            end
-        end
-    end
+    shp_event_counter u_pairs_issued (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .event_in (pair_issued),
+        .count    (pairs_issued)
+    );
+
+    shp_event_counter u_outbuf_full (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .event_in (outbuf_stall),
+        .count    (outbuf_full)
+    );
 
     // Clock-loss events per sensor
     for (genvar s = 0; s < 4; s++) begin : g_sensor
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                clock_loss_count[s] <= 32'd0;
-            end else if (clock_loss[s]) begin
-                clock_loss_count[s] <= clock_loss_count[s] + 32'd1;
-            end
-        end
+        shp_event_counter u_clock_loss (
+            .clk      (clk),
+            .rst_n    (rst_n),
+            .event_in (clock_loss[s]),
+            .count    (clock_loss_count[s])
+        );
     end
 
 endmodule
