@@ -13,7 +13,10 @@ module shp_pairer #(
     input  logic        p_valid,
     input  logic [31:0] p_word,
     input  logic [15:0] p_time,
-    input  logic [15:0] p_bound_next,
+    input  logic [15:0] p_bound_stage,
+    input  logic [15:0] p_bound_read,
+    input  logic [15:0] p_bound_position,
+    input  logic [1:0]  p_bound_pick,
     output logic [1:0]  p_credit,
     input  logic        n_valid,
     input  logic        n_marker,
@@ -621,7 +624,7 @@ module shp_pairer #(
     // else the present one. While no n cluster waits, the limit follows
     // the n stream's bound and the flags trail it by one cycle, which
     // only delays an admission because the bound never moves back.
-    localparam int unsigned SOURCES = 11;
+    localparam int unsigned SOURCES = 13;
 
     function automatic logic within_load(input logic [15:0] time_p, input logic [15:0] time_n, input logic [3:0] t);
         logic [15:0] difference_p;
@@ -629,8 +632,9 @@ module shp_pairer #(
         return difference_p[15] | ((difference_p[14:4] == 11'd0) & (difference_p[3:0] <= t));
     endfunction
 
-    // Sources 0 to 4 are queue entries, 5 the arriving p cluster, 6 the
-    // p stream's next bound and 7 to 10 window entries EXTRA-4 to EXTRA-1.
+    // Sources 0 to 4 are queue entries, 5 the arriving p cluster, 6 to 8
+    // the three candidates for the p stream's next bound and 9 to 12 window
+    // entries EXTRA-4 to EXTRA-1.
     logic [15:0]        source_time [SOURCES];
     logic [SOURCES-1:0] keep_within;
     logic [SOURCES-1:0] load_within;
@@ -646,9 +650,11 @@ module shp_pairer #(
             source_time[k] = p_queue_time[k];
         end
         source_time[5] = p_time;
-        source_time[6] = p_bound_next;
+        source_time[6] = p_bound_stage;
+        source_time[7] = p_bound_read;
+        source_time[8] = p_bound_position;
         for (int k = 0; k < 4; k++) begin
-            source_time[7+k] = window_time[EXTRA-4+k];
+            source_time[9+k] = window_time[EXTRA-4+k];
         end
         for (int k = 0; k < SOURCES; k++) begin
             keep_within[k] = ~earlier(a_limit, source_time[k]);
@@ -683,9 +689,9 @@ module shp_pairer #(
             for (int i = 0; i < 3; i++) begin
                 head_within[i] <= head_within_next[i];
             end
-            bound_within <= next_within_of[6];
-            extra_full   <= full_valid_next & ~next_within_of[10-32'(admitted)];
-            extra_last   <= last_valid_next & ~next_within_of[9-32'(admitted)];
+            bound_within <= p_bound_pick[1] ? next_within_of[6] : p_bound_pick[0] ? next_within_of[7] : next_within_of[8];
+            extra_full   <= full_valid_next & ~next_within_of[12-32'(admitted)];
+            extra_last   <= last_valid_next & ~next_within_of[11-32'(admitted)];
         end
     end
 

@@ -139,7 +139,10 @@ module shp_sensor #(
     logic [31:0] p_sorted_word;
     logic [15:0] p_sorted_time;
     logic [15:0] p_sorted_bound;
-    logic [15:0] p_sorted_bound_next;
+    logic [15:0] p_bound_stage;
+    logic [15:0] p_bound_read;
+    logic [15:0] p_bound_position;
+    logic [1:0]  p_bound_pick;
     logic [1:0]  p_credit;
     logic        p_late;
     logic        p_overrun;
@@ -150,7 +153,10 @@ module shp_sensor #(
     logic [31:0] n_sorted_word;
     logic [15:0] n_sorted_time;
     logic [15:0] n_sorted_bound;
-    logic [15:0] n_sorted_bound_next;
+    logic [15:0] n_bound_stage;
+    logic [15:0] n_bound_read;
+    logic [15:0] n_bound_position;
+    logic [1:0]  n_bound_pick;
     logic        n_credit;
     logic        n_late;
     logic        n_overrun;
@@ -162,23 +168,26 @@ module shp_sensor #(
         .DELAY   (160),
         .CREDITS (8)
     ) u_sort_p (
-        .clk           (clk_fe),
-        .rst_n         (rst_data_fe_n),
-        .local_time    (local_time),
-        .in_valid      (p_tag_valid),
-        .in_word       (p_tag_word),
-        .in_time       (p_tag_time),
-        .hold          (1'b0),
-        .credit_return (p_credit),
-        .out_valid     (p_sorted_valid),
-        .out_marker    (p_sorted_marker),
-        .out_word      (p_sorted_word),
-        .out_time      (p_sorted_time),
-        .out_bound     (p_sorted_bound),
-        .out_bound_next(p_sorted_bound_next),
-        .drop_late     (p_late),
-        .drop_overrun  (p_overrun),
-        .drop_full     (p_full)
+        .clk            (clk_fe),
+        .rst_n          (rst_data_fe_n),
+        .local_time     (local_time),
+        .in_valid       (p_tag_valid),
+        .in_word        (p_tag_word),
+        .in_time        (p_tag_time),
+        .hold           (1'b0),
+        .credit_return  (p_credit),
+        .out_valid      (p_sorted_valid),
+        .out_marker     (p_sorted_marker),
+        .out_word       (p_sorted_word),
+        .out_time       (p_sorted_time),
+        .out_bound      (p_sorted_bound),
+        .bound_stage    (p_bound_stage),
+        .bound_read     (p_bound_read),
+        .bound_position (p_bound_position),
+        .bound_pick     (p_bound_pick),
+        .drop_late      (p_late),
+        .drop_overrun   (p_overrun),
+        .drop_full      (p_full)
     );
 
     shp_sorter #(
@@ -186,23 +195,26 @@ module shp_sensor #(
         .DELAY   (192),
         .CREDITS (12)
     ) u_sort_n (
-        .clk           (clk_fe),
-        .rst_n         (rst_data_fe_n),
-        .local_time    (local_time),
-        .in_valid      (n_tag_valid),
-        .in_word       (n_tag_word),
-        .in_time       (n_tag_time),
-        .hold          (n_hold),
-        .credit_return ({1'b0, n_credit}),
-        .out_valid     (n_sorted_valid),
-        .out_marker    (n_sorted_marker),
-        .out_word      (n_sorted_word),
-        .out_time      (n_sorted_time),
-        .out_bound     (n_sorted_bound),
-        .out_bound_next(n_sorted_bound_next),
-        .drop_late     (n_late),
-        .drop_overrun  (n_overrun),
-        .drop_full     (n_full)
+        .clk            (clk_fe),
+        .rst_n          (rst_data_fe_n),
+        .local_time     (local_time),
+        .in_valid       (n_tag_valid),
+        .in_word        (n_tag_word),
+        .in_time        (n_tag_time),
+        .hold           (n_hold),
+        .credit_return  ({1'b0, n_credit}),
+        .out_valid      (n_sorted_valid),
+        .out_marker     (n_sorted_marker),
+        .out_word       (n_sorted_word),
+        .out_time       (n_sorted_time),
+        .out_bound      (n_sorted_bound),
+        .bound_stage    (n_bound_stage),
+        .bound_read     (n_bound_read),
+        .bound_position (n_bound_position),
+        .bound_pick     (n_bound_pick),
+        .drop_late      (n_late),
+        .drop_overrun   (n_overrun),
+        .drop_full      (n_full)
     );
 
     // ------------------------------------------------------------------
@@ -263,28 +275,31 @@ module shp_sensor #(
     shp_pairer #(
         .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_pairer (
-        .clk          (clk_fe),
-        .rst_n        (rst_data_fe_n),
-        .scan_en      (scan_en),
-        .param_t      (param_t),
-        .param_q      (param_q),
-        .p_valid      (p_sorted_valid),
-        .p_word       (p_sorted_word),
-        .p_time       (p_sorted_time),
-        .p_bound_next (p_sorted_bound_next),
-        .p_credit     (p_credit),
-        .n_valid      (n_range_valid),
-        .n_marker     (n_range_marker),
-        .n_word       (n_range_word),
-        .n_time       (n_range_time),
-        .n_bound      (n_range_bound),
-        .n_range      (n_range),
-        .n_credit     (n_credit),
-        .record_room  (record_room),
-        .record_valid (record_valid),
-        .record       (record),
-        .n_retired    (n_retired),
-        .overflow     (window_overflow)
+        .clk              (clk_fe),
+        .rst_n            (rst_data_fe_n),
+        .scan_en          (scan_en),
+        .param_t          (param_t),
+        .param_q          (param_q),
+        .p_valid          (p_sorted_valid),
+        .p_word           (p_sorted_word),
+        .p_time           (p_sorted_time),
+        .p_bound_stage    (p_bound_stage),
+        .p_bound_read     (p_bound_read),
+        .p_bound_position (p_bound_position),
+        .p_bound_pick     (p_bound_pick),
+        .p_credit         (p_credit),
+        .n_valid          (n_range_valid),
+        .n_marker         (n_range_marker),
+        .n_word           (n_range_word),
+        .n_time           (n_range_time),
+        .n_bound          (n_range_bound),
+        .n_range          (n_range),
+        .n_credit         (n_credit),
+        .record_room      (record_room),
+        .record_valid     (record_valid),
+        .record           (record),
+        .n_retired        (n_retired),
+        .overflow         (window_overflow)
     );
 
     // ------------------------------------------------------------------
@@ -386,6 +401,6 @@ module shp_sensor #(
 
     logic unused_inputs;
 
-    assign unused_inputs = ^{scan_in, p_sorted_marker, p_sorted_bound, n_sorted_bound_next};
+    assign unused_inputs = ^{scan_in, p_sorted_marker, p_sorted_bound, n_bound_stage, n_bound_read, n_bound_position, n_bound_pick};
 
 endmodule

@@ -20,7 +20,10 @@ module shp_sorter #(
     output logic [31:0] out_word,
     output logic [15:0] out_time,
     output logic [15:0] out_bound,
-    output logic [15:0] out_bound_next,
+    output logic [15:0] bound_stage,
+    output logic [15:0] bound_read,
+    output logic [15:0] bound_position,
+    output logic [1:0]  bound_pick,
     output logic        drop_late,
     output logic        drop_overrun,
     output logic        drop_full
@@ -589,22 +592,22 @@ module shp_sorter #(
     // Lower bound of every item after the one now at the output
     // ------------------------------------------------------------------
 
-    // The next value leaves too, for the pairer's readiness flags
-    always_comb begin
-        if (stage_valid) begin
-            out_bound_next = stage_time;
-        end else if (read_valid | (remaining != 2'd0)) begin
-            out_bound_next = read_time;
-        end else begin
-            out_bound_next = read_position;
-        end
-    end
+    // The three sources of the next value and its choice leave too, so
+    // the pairer's readiness flags compare each source before choosing.
+    assign bound_stage    = stage_time;
+    assign bound_read     = read_time;
+    assign bound_position = read_position;
+    assign bound_pick     = {stage_valid, read_valid | (remaining != 2'd0)};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_bound <= '0;
+        end else if (bound_pick[1]) begin
+            out_bound <= bound_stage;
+        end else if (bound_pick[0]) begin
+            out_bound <= bound_read;
         end else begin
-            out_bound <= out_bound_next;
+            out_bound <= bound_position;
         end
     end
 
