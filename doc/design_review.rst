@@ -60,7 +60,7 @@ The faults of the first review are listed in the following table.
      - Registered ready, send and capture made a four-cycle loop in which a two-entry skid moved
        two records, so one sensor alone reached 0.5 pairs per cycle. Keeping ready high instead
        lost two pairs whenever the merge stalled.
-     - Credit flow. The 8 credits of the link cover the 5-cycle credit loop (Turbot-SHP
+     - Credit flow. The 8 credits of the link cover the 7-cycle credit loop (Turbot-SHP
        specification, section 9.1).
      - ``+test=single``: ``n_per_kcycle`` and pairs per 1,000 core cycles both 990 or more
      - ``single`` passes (bench run of commit d27b37b), 1000.0 and 999.3
@@ -81,7 +81,7 @@ The faults of the first review are listed in the following table.
        with room for 18, and a 64-unit watermark interval alone needed 20. Its pairer stalled and
        its sorters overran at 80% load.
      - Skew bound of 64 units, a watermark after every 16 units without a record, and 44 cycles
-       of storage (FIFO 16, link 8, n sorter slack 64 units) against the 34 cycles needed
+       of storage (FIFO 16, link 8, n sorter slack 64 units) against the 36 cycles needed
        (specification, section 9.4).
      - ``+test=skew``: one sensor's data offset by 64 units at full aggregate rate, no drop,
        order kept

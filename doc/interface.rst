@@ -125,8 +125,7 @@ returned on ``pair_ready``. The rules are:
    takes records again. The records that it sends in those first two cycles are discarded.
 
 The top registers every record in its link, holds 8 records in a head register and a 7-entry
-buffer, and offers an arriving record to the merge from the input register while the head is
-empty. The credit loop is 5 cycles (Turbot-SHP specification, section 9.1). Records include
+buffer, and offers a record to the merge only from the head register. The credit loop is 7 cycles (Turbot-SHP specification, section 9.1). Records include
 pairs, watermarks and epoch markers, in the order of the partition's stream.
 
 3.3 Uplink

@@ -597,19 +597,22 @@ step is registered, so no combinational path crosses the partition boundary.
 Edge   Event
 =====  ====================================================================================
 0      partition output register sends the record and spends the credit
-1      link input register captures the record, which is offered to the merge from there
-       while the link's head register is empty
-2      merge pops the record, and the link's flop raises ``pair_ready``
-3      partition input flop captures ``pair_ready``
-4      credit counter increments
-5      a record can be sent on that credit
+1      link input register captures the record
+2      link head register (or buffer) holds the record, which the merge can pop from there
+3      the pop is registered in the link
+4      the link's flop raises ``pair_ready``
+5      partition input flop captures ``pair_ready``
+6      credit counter increments
+7      a record can be sent on that credit
 =====  ====================================================================================
 
-The loop is 5 cycles, and 5 credits would sustain one record per cycle. The 8 credits of
+The loop is 7 cycles, and 7 credits would sustain one record per cycle. The 8 credits of
 ``LINK_DEPTH`` are held by the link's head register and its 7-entry buffer. The input register
-needs no entry of its own, because its record moves to the head or the buffer at the next edge
-unless the merge takes it. The 3 credits beyond the loop cover a record that waits at the head
-of the merge, and every entry adds to the elasticity of section 9.4.
+needs no entry of its own, because its record moves to the head or the buffer at the next edge.
+The merge compares head registers only and the pop is registered before the credit returns,
+because the input register stands at the partition pins, up to 1.8 mm from the merge. The one
+credit beyond the loop covers a record that waits at the head of the merge, and every entry adds
+to the elasticity of section 9.4.
 
 9.2 Sorter lap, delays and capacity
 -----------------------------------
@@ -683,9 +686,9 @@ Term                                                                       Units
 =========================================================================  ======  ======
 Skew bound                                                                 64      20
 Watermark interval of the lagging sensor                                   16      5
-Crossing round trip (credit loop 5, FIFO read pointer back to writer 3)            8
+Crossing round trip (credit loop 7, FIFO read pointer back to writer 3)            10
 Epoch marker key of the lagging sensor, once per epoch                             1
-Total                                                                              34
+Total                                                                              36
 =========================================================================  ======  ======
 
 The storage behind the pairer covers that time even when the leading sensor produces one record
@@ -700,7 +703,7 @@ n sorter slack          64 units     20
 Total                                44
 ======================  ===========  ============================
 
-The margin is 10 cycles. A larger skew leads to counted overrun drops in the leading sensor's
+The margin is 8 cycles. A larger skew leads to counted overrun drops in the leading sensor's
 sorters, never to disorder, because the merge issues only below every bound.
 
 9.5 Epoch group window
