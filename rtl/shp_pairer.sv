@@ -74,7 +74,7 @@ module shp_pairer #(
 
     logic [57:0]  n_queue [N_QUEUE];
     logic [3:0]   n_write;
-    logic [3:0]   n_read;
+    logic [N_QUEUE-1:0] n_read;
     logic [3:0]   n_count;
     logic         front_valid;
     logic [57:0]  front_entry;
@@ -126,7 +126,7 @@ module shp_pairer #(
     logic [6:0]       group_charge  [GROUPS];
     logic [SLOTS-1:0] group_pending [GROUPS];
     logic [2:0]       group_write;
-    logic [2:0]       group_read;
+    logic [GROUPS-1:0] group_read;
     logic [2:0]       group_count;
 
     // ------------------------------------------------------------------
@@ -289,6 +289,17 @@ module shp_pairer #(
         assign n_queue[e] = entry;
     end
 
+    // The read pointer is one-hot, so each of its bits selects one entry
+    // and no binary decode fans out to the whole queue.
+    logic [57:0] n_oldest;
+
+    always_comb begin
+        n_oldest = '0;
+        for (int e = 0; e < N_QUEUE; e++) begin
+            n_oldest = n_oldest | (n_read[e] ? n_queue[e] : 58'd0);
+        end
+    end
+
     logic front_clock;
 
     shp_clock_gate u_front_gate (
@@ -302,7 +313,7 @@ module shp_pairer #(
         if (!rst_n) begin
             front_entry <= '0;
         end else begin
-            front_entry <= buffer_any ? n_queue[n_read] : n_arriving;
+            front_entry <= buffer_any ? n_oldest : n_arriving;
         end
     end
 
@@ -310,7 +321,7 @@ module shp_pairer #(
         if (!rst_n) begin
             front_valid <= 1'b0;
             n_write    <= '0;
-            n_read     <= '0;
+            n_read     <= N_QUEUE'(1);
             n_count    <= '0;
         end else begin
             front_valid <= front_load | (front_valid & ~load_a);
@@ -318,7 +329,7 @@ module shp_pairer #(
                 n_write <= (n_write == 4'(N_QUEUE - 1)) ? 4'd0 : n_write + 4'd1;
             end
             if (front_free & buffer_any) begin
-                n_read <= (n_read == 4'(N_QUEUE - 1)) ? 4'd0 : n_read + 4'd1;
+                n_read <= {n_read[N_QUEUE-2:0], n_read[N_QUEUE-1]};
             end
             n_count <= n_count + {3'd0, n_valid & ~bypass} - {3'd0, front_free & buffer_any};
         end
@@ -716,12 +727,25 @@ module shp_pairer #(
     logic             slot_free;
     logic             c1_writes;
 
-    assign head_used    = group_used[group_read];
-    assign head_marker  = group_marker[group_read];
-    assign head_time    = group_time[group_read];
-    assign head_strip   = group_strip[group_read];
-    assign head_charge  = group_charge[group_read];
-    assign head_pending = group_pending[group_read];
+    // The read pointer is one-hot, for the same reason as the n queue's
+    always_comb begin
+        head_used    = 1'b0;
+        head_marker  = 1'b0;
+        head_time    = '0;
+        head_strip   = '0;
+        head_charge  = '0;
+        head_pending = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+            if (group_read[g]) begin
+                head_used    = head_used | group_used[g];
+                head_marker  = head_marker | group_marker[g];
+                head_time    = head_time | group_time[g];
+                head_strip   = head_strip | group_strip[g];
+                head_charge  = head_charge | group_charge[g];
+                head_pending = head_pending | group_pending[g];
+            end
+        end
+    end
     assign head_any     = |head_pending;
 
     // Suffix OR: older[i] is set when a higher (older) slot is pending
@@ -839,7 +863,7 @@ module shp_pairer #(
         for (int g = 0; g < GROUPS; g++) begin
             if (c1_busy & (group_write == 3'(g))) begin
                 pending_base[g] = match_slots;
-            end else if (emit_pair & (group_read == 3'(g))) begin
+            end else if (emit_pair & group_read[g]) begin
                 pending_base[g] = group_pending[g] & ~oldest;
             end else begin
                 pending_base[g] = group_pending[g];
@@ -850,7 +874,7 @@ module shp_pairer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             group_write <= '0;
-            group_read  <= '0;
+            group_read  <= GROUPS'(1);
             group_count <= '0;
             for (int g = 0; g < GROUPS; g++) begin
                 group_used[g]    <= 1'b0;
@@ -865,7 +889,7 @@ module shp_pairer #(
                 group_write <= (group_write == 3'(GROUPS - 1)) ? 3'd0 : group_write + 3'd1;
             end
             if (retire) begin
-                group_read <= (group_read == 3'(GROUPS - 1)) ? 3'd0 : group_read + 3'd1;
+                group_read <= {group_read[GROUPS-2:0], group_read[GROUPS-1]};
             end
             group_count <= c1_writes ? group_count_up : group_count_kept;
             for (int g = 0; g < GROUPS; g++) begin
@@ -884,7 +908,7 @@ module shp_pairer #(
                 end
                 if (c1_writes & (group_write == 3'(g))) begin
                     group_used[g] <= 1'b1;
-                end else if (retire & (group_read == 3'(g))) begin
+                end else if (retire & group_read[g]) begin
                     group_used[g] <= 1'b0;
                 end
             end
