@@ -1,0 +1,23 @@
+Runs
+====
+
+The table lists the runs of the flow, newest last. Timing is at the slow corner after global
+placement, with ideal clocks and placement parasitics; hold is before the clock tree. Overflow
+and DRC counts come with routing, which no run has reached yet.
+
+==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
+Commit      Level       Stage       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Cell area (um2)                Record
+==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
+ccf3359     shp_sensor  placement   +0.140     0           -0.269    n/a       n/a  545,870 (depth 16)             2026-12-24-window-depth.rst
+working     shp_sensor  placement   +0.239     0           -0.610    n/a       n/a  644,816 placed                 2026-12-24-placement.rst
+working     turbot_shp  placement   -3.757     -270.9      -0.573    n/a       n/a  220,387                        2026-12-24-placement.rst
+cc6992c     turbot_shp  placement   -0.78      -5.6        -0.43     n/a       n/a  about 220,000                  2026-12-24-placement.rst
+8be0309     shp_sensor  placement   +0.400     0           -0.422    n/a       n/a  528,762 synthesized, 56.58%    2026-12-24-placement.rst
+8be0309     turbot_shp  placement   -1.943     -31.7       -0.465    n/a       n/a  217,480 synthesized            2026-12-24-placement.rst
+==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
+
+"working" marks a run on the working tree of that hour, with partition edits not yet committed.
+The run of commit cc6992c was made in a separate build folder on partition views of 23:37; the
+run of 8be0309 in a fresh clone after the CI run. The two top runs differ by 1.2 ns on the link
+pointers of sensor 0, whose link lies 1.8 mm from the merge: the path depends on where the
+placer puts the link, which the next fix removes by registering the pop.

@@ -19,11 +19,53 @@ in [doc/interface.rst](doc/interface.rst), and the design review with its coveri
 The design is at the trial netlist: RTL, reference model, testbench and constraints of both
 levels, and both levels placed. Nothing is routed and nothing is signed off. RTL is not frozen.
 
-TABLE
+The next table gives the targets against the measured results. Each figure names the commit
+and the run that produced it. Timing figures are after global placement, at the slow corner
+(1.08 V, 125 C) with placement parasitics, ideal clocks, scan flops, clock gates, 5% OCV and the
+specification's uncertainty; they are estimates until the layout is routed and extracted, and
+the top's rest on the partition's abstract and timing views.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 996 | 8be0309, CI `make bench-turbot_shp` (`+test=workload`) |
+| n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | 8be0309, same run (`+test=single`) |
+| Pairs per 1,000 core cycles, one sensor | 990 or more | 999.3 | 8be0309, same run |
+| Testbench runs passing, both levels | 9 of 9 | 8 of 9 (`resets` fails) | 8be0309, CI `make bench-shp_sensor bench-turbot_shp` |
+| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 27,748 (25,888 logic, 5,995 registers) | 8be0309, CI `make place-shp_sensor` |
+| Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,176 (8,696 logic, 3,277 registers) | 8be0309, `make place-turbot_shp` |
+| `WINDOW_DEPTH` | 8 to 24 | 8 (29,003 cells at 16, 25,639 at 8) | runs/2026-12-24-window-depth.rst |
+| Partition utilization (plan's definition) | 56% | 56.58% on 1,098.24 x 1,754 um | 8be0309, CI `make check-floorplan` |
+| Partition setup WNS / TNS, `func` | -0.5 ns or better | +0.400 / 0 ns | 8be0309, CI `make place-shp_sensor` |
+| Partition hold WNS (before clock tree) | for the clock tree stage | -0.422 ns, SRAM inputs (R9) | 8be0309, same run |
+| Top setup WNS / TNS, `func` | -0.5 ns or better | -1.94 / -31.7 ns (link pop across the die) | 8be0309, `make place-turbot_shp` |
+| Top die | near 2:1 | 4,572.48 x 2,274 um | flow/turbot_shp/config.tcl |
+| Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes | 8be0309, CI `make early` |
+| CI time | about 20 minutes | 9 min 28 s | 8be0309, `bash .ci/run` in a fresh clone |
 
 ## Open items
 
-OPEN
+The items below are open. The sign-off command's own rows are in `signoff/pending`.
+
+- The `resets` bench run fails at both levels with one error: after every sensor has been held
+  in soft reset while its traffic replays, and released with no strobe, the top's STATUS shows
+  all four sensors numbered. The cause is not found yet.
+- The top misses setup at placement by 1.94 ns. The merge's pop reaches the link of sensor 0,
+  about 1.8 mm away at the west end, and that link's pointers close in the same cycle. The
+  planned fix is to split each link into a part at the partition pins and a head register
+  beside the merge, with the pop registered between them.
+- The partition is 27,748 cells against the 17,000 planned, so its outline grew from
+  940 x 1,440 um to 1,098.24 x 1,754 um at 56%. The sorters' per-bucket state and the pairer's
+  look-ahead compare dominate.
+- Two cases of the second review of the plan are not fixed: a sorter bucket holds four clusters
+  of one time unit and the lap spans 256 units, so a fifth cluster or a lagging read position
+  leads to counted drops while the SRAM has room; and more than `WINDOW_DEPTH` p clusters in
+  range lose pairs as counted window overflows instead of lowering throughput.
+- Nothing is routed: clock trees (with the SRAM clocks 0.5 ns early, R9), routing, GDS and the
+  full sign-off runs are the next stage. The flat timing script across the hierarchy (R11) and
+  the scan shift simulation (R8) are not written. Mutants and coverage are not run in CI,
+  because the bench does not pass every run yet.
+- Hold at placement misses by up to 0.42 ns (partition) and 0.47 ns (top), all on SRAM inputs;
+  this is left for the clock tree stage.
 
 ## Test command
 
