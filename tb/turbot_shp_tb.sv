@@ -326,8 +326,10 @@ module turbot_shp_tb;
         cycle++;
         rise_ps = phase_ps[1+n] + cycle * period_ps[1+n];
         if (replay_start_ps >= 0 && rise_ps >= replay_start_ps && strobe_line >= 0) begin
-          longint replay = (rise_ps - replay_start_ps) / period_ps[1+n];
-          drive = (replay < REPLAY_LINES) ? stimulus[strobe_line + int'(replay)] : '0;
+          // Assigned apart from its declaration: an initializer in a static block runs only once
+          longint replay;
+          replay = (rise_ps - replay_start_ps) / period_ps[1+n];
+          drive  = (replay < REPLAY_LINES) ? stimulus[strobe_line + int'(replay)] : '0;
         end else
           drive = (cycle < STIMULUS_DEPTH) ? stimulus[cycle] : '0;
       end
