@@ -10,8 +10,10 @@ and two remain known limits of this version.
 
 Bench runs are named as they stand in the testbench (``+test=NAME``), and flow runs by their
 command or script. The bench runs were made on commit d27b37b with
-``signoff run signoff/turbot_shp.toml --only lock,design,bench``. The flow and sign-off runs
-named below have not been made yet. Their status is planned, or not written yet where the
+``signoff run signoff/turbot_shp.toml --only lock,design,bench``, and ``resets`` again on commit
+beb9c57, after a testbench fault in its replay of the sensor streams was corrected. Global
+placement of both levels, with the partition's unconnected-supply check, runs in CI. The
+sign-off runs named below have not been made yet. Their status is planned, or not written yet where the
 script does not exist. The bench results are given in the next table.
 
 ============  ======================  =========================================================
@@ -20,7 +22,7 @@ Run           Result                  Figures
 workload      passes                  ``pairs_per_kcycle`` 996.0
 single        passes                  ``n_per_kcycle`` 1000.0, 999.3 pairs per 1,000 core cycles
 stop_fe2      passes
-resets        fails, one error        see section 3
+resets        passes                  commit beb9c57
 epoch         passes
 backpressure  passes
 skew          passes
@@ -116,8 +118,8 @@ The faults of the first review are listed in the following table.
        (E, 0) and leaves if its pulse does not come.
      - ``+test=stop_fe2``, ``+test=epoch`` (soft reset of a sensor whose strobes are 20 cycles
        late, and its rejoin), ``+test=resets``
-     - ``stop_fe2``, ``epoch`` pass (bench run of commit d27b37b). ``resets`` fails, see open
-       items
+     - ``stop_fe2``, ``epoch`` pass (bench run of commit d27b37b). ``resets`` passes (commit
+       beb9c57).
    * - R8
      - medium
      - The watchdog and reset-control flops sit on scan chains, so shifted values reached a
@@ -221,7 +223,7 @@ specification's known limits (section 10).
        hold at the assertion edge is a timing matter for sign-off.
      - ``+test=resets`` (soft reset in each cycle of a transfer, including a table write), the
        soft resets in ``+test=epoch``, and ``signoff run --only timing``
-     - fixed. ``epoch`` passes (bench run of commit d27b37b). ``resets`` fails, see open items.
+     - fixed. ``epoch`` passes (bench run of commit d27b37b). ``resets`` passes (commit beb9c57).
        Sign-off timing planned
 
 
@@ -237,10 +239,6 @@ The items still open are listed in the next table.
    * - Item
      - State
      - Affects
-   * - ``resets`` bench run
-     - Fails with one error. A STATUS read made after every sensor was held in soft reset shows
-       all four sensors numbered. Under investigation.
-     - R7, S5
    * - Scan shift simulation
      - Not written yet.
      - R8

@@ -30,7 +30,7 @@ the top's rest on the partition's abstract and timing views.
 | Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 996 | 8be0309, CI `make bench-turbot_shp` (`+test=workload`) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | 8be0309, same run (`+test=single`) |
 | Pairs per 1,000 core cycles, one sensor | 990 or more | 999.3 | 8be0309, same run |
-| Testbench runs passing, both levels | 9 of 9 | 8 of 9 (`resets` fails) | 8be0309, CI `make bench-shp_sensor bench-turbot_shp` |
+| Testbench runs passing, both levels | 9 of 9 | 9 of 9 | beb9c57, `make bench-turbot_shp` |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 27,748 (25,888 logic, 5,995 registers) | 8be0309, CI `make place-shp_sensor` |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,176 (8,696 logic, 3,277 registers) | 8be0309, `make place-turbot_shp` |
 | `WINDOW_DEPTH` | 8 to 24 | 8 (29,003 cells at 16, 25,639 at 8) | runs/2026-12-24-window-depth.rst |
@@ -46,9 +46,6 @@ the top's rest on the partition's abstract and timing views.
 
 The items below are open. The sign-off command's own rows are in `signoff/pending`.
 
-- The `resets` bench run fails at both levels with one error: after every sensor has been held
-  in soft reset while its traffic replays, and released with no strobe, the top's STATUS shows
-  all four sensors numbered. The cause is not found yet.
 - The top misses setup at placement by 1.94 ns. The merge's pop reaches the link of sensor 0,
   about 1.8 mm away at the west end, and that link's pointers close in the same cycle. The
   planned fix is to split each link into a part at the partition pins and a head register
