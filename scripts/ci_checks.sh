@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-JOBS="${JOBS:-8}"
+JOBS="${JOBS:-12}"
 export TMPDIR=/tmp
 passed=0
 failed=0
@@ -31,9 +31,9 @@ step() {
 step "model unit tests"        python3 -m unittest discover -s tests/model -t .
 step "cases up to date"        bash -c 'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst tests/cases build/ci_cases'
 
-# Bench through the sign-off command
-step "bench shp_sensor"        make -s bench-shp_sensor JOBS="$JOBS"
-step "bench turbot_shp"        make -s bench-turbot_shp JOBS="$JOBS"
+# Bench and mutants through the sign-off command
+step "bench and mutants shp_sensor"   make -s mutants-shp_sensor JOBS="$JOBS"
+step "bench and mutants turbot_shp"   make -s mutants-turbot_shp JOBS="$JOBS"
 
 # Partition through global placement
 step "place shp_sensor"        make -s place-shp_sensor
