@@ -70,13 +70,17 @@ module shp_merge (
     end
 
     // Bound per sensor
+    // The bound is read only while the sensor has no record at the front, and
+    // a record leaves the front only by a pop or with the sensor leaving the
+    // merge. Every present record is therefore loaded, popped or not, which
+    // gives the bound of its pop without the compare in front of the register.
     for (genvar s = 0; s < 4; s++) begin : g_bound
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 bound[s] <= 14'd0;
             end else if (!active[s]) begin
                 bound[s] <= 14'd0;
-            end else if (pop[s]) begin
+            end else if (present[s]) begin
                 bound[s] <= is_epoch_marker[s] ? 14'd0 : record_time[s];
             end
         end
