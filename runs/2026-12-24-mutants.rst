@@ -33,3 +33,29 @@ Number  Draw     Mutant                                                     Miss
 
 The "missing test" column is a reading of each mutant, not a tested claim. The mutants now run
 in CI at both levels, with this miss listed as pending.
+
+Partition
+---------
+
+``signoff run signoff/shp_sensor.toml --only design,bench,mutants`` on commit 9a71664 (6 cores,
+6 minutes) drew its mutants over the partition's modules, tested through the top's bench in all
+four instances::
+
+    FAIL  mutants      1 of 2 items passed, 343 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+======  =======  =========================================================  ==================================================
+Number  Draw     Mutant                                                     Missing test
+======  =======  =========================================================  ==================================================
+8       all      shp_sync: pair FIFO write-pointer synchronizer not reset    pin reset with records in flight in the FIFO
+23      all      shp_sorter: n write-valid stuck at 1 in the high-half hit   late n cluster in the same cycle as a read start
+24      all      shp_sorter: p stage valid not reset                         pin reset in the cycle a p cluster arrives
+25      all      shp_sensor_cfg: read data not reset                         read of a register in the first cycle after reset
+30      all      shp_clock_gate: pair FIFO gate clock inverted               FIFO entry 12 written and read in one run
+91      control  shp_sorter: p write-occupied flag not reset                 pin reset in the cycle a p cluster is written
+95      control  shp_sync: strobe synchronizer first stage inverted          strobe toggle checked right after a pin reset
+101     control  shp_pairer: last-valid flag stuck at 1                      n stream ending with an unmatched n
+108     control  shp_sorter: occupancy set stuck on for every bucket         empty buckets skipped while others are written
+======  =======  =========================================================  ==================================================
+
+Control logic: 15 of 20 caught counting the one proved equivalent, which passes.

@@ -37,7 +37,7 @@ the top's rest on the partition's abstract and timing views.
 | Partition utilization (plan's definition) | 56% | 56.58% on 1,098.24 x 1,754 um | 8be0309, CI `make check-floorplan` |
 | Partition setup WNS / TNS, `func` | -0.5 ns or better | +0.400 / 0 ns | 8be0309, CI `make place-shp_sensor` |
 | Partition hold WNS (before clock tree) | for the clock tree stage | -0.422 ns, SRAM inputs (R9) | 8be0309, same run |
-| Top setup WNS / TNS, `func` | -0.5 ns or better | -1.94 / -31.7 ns (link pop across the die) | 8be0309, `make place-turbot_shp` |
+| Top setup WNS / TNS, `func` | -0.5 ns or better | -1.31 / -1.31 ns (one ring-bridge path; merge and links meet) | 9a71664, `make place-turbot_shp` in a separate build folder on partition views of 00:02 |
 | Top die | near 2:1 | 4,572.48 x 2,274 um | flow/turbot_shp/config.tcl |
 | Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes | 8be0309, CI `make early` |
 | CI time | about 20 minutes | 9 min 28 s | 8be0309, `bash .ci/run` in a fresh clone |
@@ -46,10 +46,11 @@ the top's rest on the partition's abstract and timing views.
 
 The items below are open. The sign-off command's own rows are in `signoff/pending`.
 
-- The top misses setup at placement by 1.94 ns. The merge's pop reaches the link of sensor 0,
-  about 1.8 mm away at the west end, and that link's pointers close in the same cycle. The
-  planned fix is to split each link into a part at the partition pins and a head register
-  beside the merge, with the pop registered between them.
+- The top misses setup at placement by 1.31 ns on one ring-bridge path (`u_bridge.data_core`),
+  after the merge's bound registers were taken off the key compare (commit 9a71664; -1.94 ns
+  before). A split of each link into a buffer at the partition pins and a head stage beside the
+  merge was tried and placed worse (-0.95 ns WNS but -8.3 ns TNS), because the placer kept the
+  head stages away from the merge; it needs a placement region for the merge and heads.
 - The partition is 27,748 cells against the 17,000 planned, so its outline grew from
   940 x 1,440 um to 1,098.24 x 1,754 um at 56%. The sorters' per-bucket state and the pairer's
   look-ahead compare dominate.
@@ -59,8 +60,10 @@ The items below are open. The sign-off command's own rows are in `signoff/pendin
   range lose pairs as counted window overflows instead of lowering throughput.
 - Nothing is routed: clock trees (with the SRAM clocks 0.5 ns early, R9), routing, GDS and the
   full sign-off runs are the next stage. The flat timing script across the hierarchy (R11) and
-  the scan shift simulation (R8) are not written. Mutants and coverage are not run in CI,
-  because the bench does not pass every run yet.
+  the scan shift simulation (R8) are not written. Coverage is not run yet.
+- Mutants run in CI at both levels and miss the 85% bar over all modules: 20 of 30 at the top
+  (commit beb9c57) and 25 of 30 in the partition (commit 9a71664). The survivors and the tests
+  they call for are in runs/2026-12-24-mutants.rst.
 - Hold at placement misses by up to 0.42 ns (partition) and 0.47 ns (top), all on SRAM inputs;
   this is left for the clock tree stage.
 
