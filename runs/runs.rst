@@ -21,3 +21,7 @@ The run of commit cc6992c was made in a separate build folder on partition views
 run of 8be0309 in a fresh clone after the CI run. The two top runs differ by 1.2 ns on the link
 pointers of sensor 0, whose link lies 1.8 mm from the merge: the path depends on where the
 placer puts the link, which the next fix removes by registering the pop.
+
+The partition run of commit 5479244, from the CI run in a fresh clone (21 min 19 s in all):
+setup WNS +0.915 ns, TNS 0, hold -0.258 ns before the clock tree, 27,403 cells synthesized
+(524,691 um2), utilization 56.21%.

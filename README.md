@@ -30,17 +30,17 @@ the top's rest on the partition's abstract and timing views.
 | Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 996 | 8be0309, CI `make bench-turbot_shp` (`+test=workload`) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | 8be0309, same run (`+test=single`) |
 | Pairs per 1,000 core cycles, one sensor | 990 or more | 999.3 | 8be0309, same run |
-| Testbench runs passing, both levels | 9 of 9 | 9 of 9 | beb9c57, `make bench-turbot_shp` |
-| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 27,748 (25,888 logic, 5,995 registers) | 8be0309, CI `make place-shp_sensor` |
+| Testbench runs passing, both levels | 9 of 9 | 9 of 9 | 5479244, CI `make mutants-shp_sensor mutants-turbot_shp` |
+| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 27,403 (25,597 logic, 6,005 registers) | 5479244, CI `make place-shp_sensor` |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,176 (8,696 logic, 3,277 registers) | 8be0309, `make place-turbot_shp` |
 | `WINDOW_DEPTH` | 8 to 24 | 8 (29,003 cells at 16, 25,639 at 8) | runs/2026-12-24-window-depth.rst |
-| Partition utilization (plan's definition) | 56% | 56.58% on 1,098.24 x 1,754 um | 8be0309, CI `make check-floorplan` |
-| Partition setup WNS / TNS, `func` | -0.5 ns or better | +0.400 / 0 ns | 8be0309, CI `make place-shp_sensor` |
-| Partition hold WNS (before clock tree) | for the clock tree stage | -0.422 ns, SRAM inputs (R9) | 8be0309, same run |
+| Partition utilization (plan's definition) | 56% | 56.21% on 1,098.24 x 1,754 um | 5479244, CI `make check-floorplan` |
+| Partition setup WNS / TNS, `func` | -0.5 ns or better | +0.915 / 0 ns | 5479244, CI `make place-shp_sensor` |
+| Partition hold WNS (before clock tree) | for the clock tree stage | -0.258 ns, SRAM inputs (R9) | 5479244, same run |
 | Top setup WNS / TNS, `func` | -0.5 ns or better | -1.31 / -1.31 ns (one ring-bridge path; merge and links meet) | 9a71664, `make place-turbot_shp` in a separate build folder on partition views of 00:02 |
 | Top die | near 2:1 | 4,572.48 x 2,274 um | flow/turbot_shp/config.tcl |
-| Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes | 8be0309, CI `make early` |
-| CI time | about 20 minutes | 9 min 28 s | 8be0309, `bash .ci/run` in a fresh clone |
+| Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes | 5479244, CI `make early` |
+| CI time | about 20 minutes | 21 min 19 s, of which mutants 12.6 min | 5479244, `bash .ci/run` in a fresh clone |
 
 ## Open items
 
@@ -64,7 +64,7 @@ The items below are open. The sign-off command's own rows are in `signoff/pendin
 - Mutants run in CI at both levels and miss the 85% bar over all modules: 20 of 30 at the top
   (commit beb9c57) and 25 of 30 in the partition (commit 9a71664). The survivors and the tests
   they call for are in runs/2026-12-24-mutants.rst.
-- Hold at placement misses by up to 0.42 ns (partition) and 0.47 ns (top), all on SRAM inputs;
+- Hold at placement misses by up to 0.26 ns (partition) and 0.47 ns (top), all on SRAM inputs;
   this is left for the clock tree stage.
 
 ## Test command
