@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------
+# timing_session.tcl   Shared steps of the project's sta sessions
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Design, parasitics and constraints
+# ----------------------------------------------------------------------
+
+proc read_spef_file {file {instance ""}} {
+    set divider [lindex [exec grep -m1 DIVIDER $file] 1]
+    sta::set_path_divider $divider
+    if {$instance eq ""} {
+        read_spef $file
+    } else {
+        read_spef -path $instance $file
+    }
+    sta::set_path_divider /
+}
+
+# The partition is read as its netlist, never as its timing view. At the
+# top, each copy gets the partition's own parasitics under its instance.
+proc load_level {level mode corner} {
+    global partitions
+    foreach file [concat [cell_liberty $corner] [sram_liberty $corner]] { read_liberty $file }
+    read_verilog $::env(SENSOR_NETLIST)
+    if {$level eq "turbot_shp"} { read_verilog $::env(TOP_NETLIST) }
+    link_design $level
+
+    set partitions {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq "shp_sensor"} { lappend partitions [get_full_name $cell] }
+    }
+    emit partitions {*}$partitions
+
+    set own_spef [expr {$level eq "turbot_shp" ? $::env(TOP_SPEF) : $::env(SENSOR_SPEF)}]
+    if {$own_spef ne ""} { read_spef_file $own_spef }
+    if {$::env(SENSOR_SPEF) ne ""} {
+        foreach partition $partitions { read_spef_file $::env(SENSOR_SPEF) $partition }
+    }
+
+    if {!$::env(IDEAL_CLOCKS)} { set ::clock_tree_built 1 }
+    read_sdc sdc/${level}_$mode.sdc
+
+    # The SDC's output loads come after the parasitics, which OpenSTA then
+    # leaves out of those nets' delays until the level's SPEF is read again
+    if {$own_spef ne ""} { read_spef_file $own_spef }
+}
+
+# ----------------------------------------------------------------------
+# Records for the driver
+# ----------------------------------------------------------------------
+
+# One tab-separated record a line, for the driver to collect
+proc emit {args} {
+    global facts
+    puts $facts [join [lmap word $args { string map {\t { } \n { }} $word }] \t]
+}
+
+proc ns {seconds} {
+    format %.3f [expr {$seconds * 1e9}]
+}
+
+proc clock_name {clock} {
+    if {$clock in {NULL {}}} { return "-" }
+    get_name $clock
+}
+
+proc path_kind {end side} {
+    if {[$end is_unconstrained]} { return unconstrained }
+    if {[$end is_path_delay]} { return ${side}_delay }
+    if {[$end is_output_delay]} { return output }
+    if {[$end is_gated_clock]} { return gating }
+    if {[$end is_check] || [$end is_latch_check] || [$end is_data_check]} { return [$end check_role] }
+    return other
+}
+
+# Worst paths of a list, one an endpoint, at most count of them
+proc emit_paths {label side count ends} {
+    set rows {}
+    foreach end $ends {
+        lappend rows [list [get_property $end slack] $end]
+    }
+    set shown 0
+    foreach row [lsort -real -index 0 $rows] {
+        if {$shown == $count} break
+        set end [lindex $row 1]
+        emit path $label $side [format %.3f [get_property $end slack]] [path_kind $end $side] \
+            [clock_name [get_property $end startpoint_clock]] [clock_name [get_property $end endpoint_clock]] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+        incr shown
+    }
+    emit path_count $label $side [llength $ends]
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# The worst path of a list in full, clock paths expanded
+proc report_worst {side ends} {
+    if {![llength $ends]} return
+    set worst [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0 1]
+    report_checks -path_delay $side -through [get_property $worst startpoint] -to [get_property $worst endpoint] \
+        -format full_clock_expanded -fields {slew cap input_pins} -digits 3 >> $::env(PATHS_FILE)
+}
+
+proc report_check_setup {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    set log [sta::redirect_string_end]
+    foreach line [split [string trim $log] \n] {
+        if {[string trim $line] ne ""} { emit check_setup $line }
+    }
+}
+
+proc report_summary {} {
+    foreach side {max min} {
+        emit summary $side [ns [sta::worst_slack_cmd $side]] [ns [sta::total_negative_slack_cmd $side]] \
+            [sta::endpoint_violation_count $side]
+    }
+}
+
+# Every ordered pair of clocks: for each check that its paths get, the
+# endpoints, the worst slack and its endpoint
+proc report_crossings {} {
+    set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+    foreach from $clocks {
+        foreach to $clocks {
+            if {$from eq $to} continue
+            foreach side {max min} {
+                set ends [sta::find_timing_paths -path_delay $side -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 100000 -endpoint_path_count 1]
+                set kinds {}
+                foreach end $ends {
+                    set kind [path_kind $end $side]
+                    set slack [get_property $end slack]
+                    dict incr kinds $kind
+                    if {![info exists worst($kind)] || $slack < [lindex $worst($kind) 0]} {
+                        set worst($kind) [list $slack $end]
+                    }
+                }
+                dict for {kind count} $kinds {
+                    lassign $worst($kind) slack end
+                    emit crossing $from $to $side $kind $count [format %.3f $slack] \
+                        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+                }
+                array unset worst
+            }
+        }
+    }
+}
