@@ -24,6 +24,7 @@ TARGET_CORNER = "slow"
 LINK_WINDOW = 0.15
 LINK_CORNER = "fast"
 SRAM_OFFSET = -0.5
+SLEW_LISTED = 10
 
 
 def parse_arguments():
@@ -259,11 +260,14 @@ def build_report(results, notes, estimate):
         report.lines.append(f"note: {note}")
     report.lines.append("")
 
-    clock_table = []
+    clock_tables = {}
     sram_table = []
     link_table = []
     slew_table = []
-    for session, data in results:
+    over_table = []
+    order = {name: index for index, name in enumerate(CORNERS + MODES)}
+    for session, data in sorted(results, key=lambda item: (item[0]["level"] != PARTITION,
+                                                           order[item[0]["corner"]], order[item[0]["mode"]])):
         corner, mode, level = session["corner"], session["mode"], session["level"]
         worst, over = slew_summary(data)
         for row in clock_rows(session, data):
@@ -284,9 +288,10 @@ def build_report(results, notes, estimate):
                                                f"mean {mean:.3f} ns, skew {skew:.3f} ns against {target_text}")
             limit = data["limit"].get(clock)
             slew_text = f"{report.number(worst[clock][1])}/{limit:.2f}" if clock in worst and limit else "-"
-            clock_table.append([level, row["scope"], clock, corner, mode, row["origin"], len(times),
-                                report.number(mean), report.number(min(times)), report.number(max(times)),
-                                report.number(skew), target_text, result, slew_text])
+            clock_tables.setdefault(base_clock(clock), []).append(
+                [level, row["scope"], clock, corner, mode, row["origin"], len(times), report.number(mean),
+                 report.number(min(times)), report.number(max(times)), report.number(skew), target_text,
+                 result, slew_text])
             for pin, time in sorted(row["srams"].items()):
                 sram_table.append([level, row["scope"], clock, corner, mode, pin, report.number(time),
                                    report.number(time - mean), f"{SRAM_OFFSET:+.2f}"])
@@ -302,15 +307,17 @@ def build_report(results, notes, estimate):
             count = len(over.get(clock, []))
             result = "pass" if count == 0 else f"FAIL ({count} pins)"
             if count:
-                worst_over = sorted(over[clock], reverse=True)[:10]
+                slew, pin, cell = max(over[clock])
                 report.failures.append(f"{level} {clock} {corner} {mode}: {count} clock-tree pins over "
-                                       f"{limit:.2f} ns, worst " +
-                                       ", ".join(f"{pin} ({cell}) {slew:.3f}" for slew, pin, cell in worst_over))
+                                       f"{limit:.2f} ns, worst {pin} ({cell}) {slew:.3f} ns")
+                for slew, pin, cell in sorted(over[clock], reverse=True)[:SLEW_LISTED]:
+                    over_table.append([level, clock, corner, mode, pin, cell, report.number(slew)])
             slew_table.append([level, clock, corner, mode, pins, report.number(worst[clock][1]),
                                f"{limit:.2f}", result, worst[clock][0]])
 
         if level == TOP:
-            for copy, pairs in sorted(link_summary(data).items()):
+            links = link_summary(data)
+            for copy, pairs in sorted(links.items()):
                 differences = [pair[0] for pair in pairs]
                 extreme = max(pairs, key=lambda pair: abs(pair[0]))
                 result = "report"
@@ -322,22 +329,28 @@ def build_report(results, notes, estimate):
                                                f"flop {extreme[2]} ({extreme[3]}) differ by {extreme[0]:+.3f} ns")
                 link_table.append([copy, corner, mode, len(pairs), report.number(min(differences)),
                                    report.number(max(differences)), f"{LINK_WINDOW:.2f}", result,
-                                   f"{extreme[1]} / {extreme[2]}"])
-            if not link_summary(data) and corner == LINK_CORNER:
+                                   f"{extreme[3]}: {extreme[1]} / {extreme[2]}"])
+            if not links and corner == LINK_CORNER:
                 report.failures.append(f"{TOP} {corner} {mode}: no boundary register pair on clk_core found")
 
     report.title("1. Insertion and skew by clock, corner and mode (ns)")
-    report.table(["Level", "Scope", "Clock", "Corner", "Mode", "From", "Flops", "Mean", "Min", "Max",
-                  "Skew", "Target", "Result", "Worst slew/limit"], clock_table)
+    header = ["Level", "Scope", "Clock", "Corner", "Mode", "From", "Flops", "Mean", "Min", "Max", "Skew",
+              "Target", "Result", "Worst slew/limit"]
+    for number, clock in enumerate(sorted(clock_tables), 1):
+        report.lines += [f"1.{number} {clock}", ""]
+        report.table(header, clock_tables[clock])
     report.title("2. SRAM clock pins beside their domain (ns; offset from the mean of the row's flops)")
     report.table(["Level", "Scope", "Clock", "Corner", "Mode", "Pin", "Insertion", "Offset", "Scheduled"],
                  sram_table)
     report.title("3. Boundary registers on clk_core (ns; link flop less partition port flop)")
-    report.table(["Partition", "Corner", "Mode", "Pairs", "Least", "Most", "Window", "Result", "Widest pair"],
-                 link_table)
+    report.table(["Partition", "Corner", "Mode", "Pairs", "Least", "Most", "Window", "Result",
+                  "Widest pair (port: link flop / port flop)"], link_table)
     report.title("4. Clock-tree slew at every pin of each tree (ns)")
     report.table(["Level", "Clock", "Corner", "Mode", "Pins", "Worst", "Limit", "Result", "Worst pin"],
                  slew_table)
+    if over_table:
+        report.lines += [f"Pins over the limit, worst {SLEW_LISTED} for each clock, corner and mode:", ""]
+        report.table(["Level", "Clock", "Corner", "Mode", "Pin", "Cell", "Slew"], over_table)
     return report
 
 
@@ -364,8 +377,10 @@ def main():
                         (" (estimate)" if arguments.estimate else ""))
     with open(arguments.report, "w") as file:
         file.write("\n".join(report.lines) + "\n")
-    for failure in report.failures:
+    for failure in report.failures[:20]:
         print(f"FAIL {failure}")
+    if len(report.failures) > 20:
+        print(f"... {len(report.failures) - 20} more")
     print(f"clock report: {'FAIL' if report.failures else 'PASS'}, see {arguments.report}")
     return 1 if report.failures else 0
 
