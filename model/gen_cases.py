@@ -376,8 +376,9 @@ def case_stop_fe2():
     strobes = [FIRST_STROBE, FIRST_STROBE + EPOCH_LINES]
     begin = builder.line_at(0, (builder.settled_ns() + 200) * NS)
 
-    # clk_fe2 stop of 20 us, back 80 cycles before its next strobe
-    restart_line = strobes[1] - 80
+    # clk_fe2 stop of 20 us. The clock returns 65 cycles before its next strobe, so the strobe is
+    # taken only if the data path left reset within 64 cycles of the first returning edge.
+    restart_line = strobes[1] - 65
     restart_ns = builder.line_time(2, restart_line) // NS - 3
     stop_ns = avoid_edges(builder, restart_ns - 20000)
     builder.event(stop_ns, STOP, 2)
@@ -467,11 +468,22 @@ def case_resets():
         strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
         streams.append(Stream(builder, sensor, [strobe]))
     third_begin = builder.line_at(0, (release_ns + 2500) * NS)
-    third_end = third_begin + 250
+    third_end = third_begin + 900
     for sensor in range(4):
         sparse(streams[sensor], third_begin, third_end, strip_of(sensor), 3, 0.6)
-    builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, third_end) // NS + 1000)
+
+    # sensor 3: late, then overrun clusters on both sides, each drop count past one byte
+    stream = streams[3]
+    for k in range(third_end + 10, third_end + 10 + 2 * DROP_LINES):
+        offset = -300 if k < third_end + 10 + DROP_LINES else 400
+        for side in ("p", "n"):
+            stream.place(side, stream.local(k) + offset, 1000 + k % 200, 40, k=k)
+    drops_end = third_end + 10 + 2 * DROP_LINES
+    builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, drops_end) // NS + 1000)
     return builder.finish()
+
+
+DROP_LINES = 270
 
 
 def avoid_edges(builder, time_ns, length=0):
@@ -498,7 +510,7 @@ def case_epoch():
     builder = Builder("epoch", 5)
     standard_tables(builder, range(4))
     builder.write_param(1, 2, shp.DEFAULT_Q)
-    strobes = [FIRST_STROBE, FIRST_STROBE + EPOCH_LINES]
+    strobes = [FIRST_STROBE, FIRST_STROBE + EPOCH_LINES, FIRST_STROBE + 2 * EPOCH_LINES]
     skewed = [k + 20 for k in strobes]
     streams = [Stream(builder, 0, strobes), Stream(builder, 1, strobes),
                Stream(builder, 2, strobes), Stream(builder, 3, skewed)]
@@ -535,7 +547,7 @@ def case_epoch():
     for number, (n_offset, dt, charge) in enumerate(crossing):
         stream.new_n(boundary + n_offset, strip_of(0), charge=charge, avoid=False)
         stream.place("p", boundary + n_offset + dt, 560 + 50 * number, charge)
-    sparse(stream, stream.line_for(boundary + 150), stream.line_for(boundary + 900),
+    sparse(stream, stream.line_for(boundary + 150), stream.line_for(boundary + 1900),
            strip_of(0), 6, 0.6)
 
     # sensor 3 (strobes 20 cycles late): traffic, soft reset, rejoin at the boundary
@@ -561,6 +573,14 @@ def case_epoch():
                     strip_of(1))
 
     builder.read(shp.TOP_STATUS, builder.line_time(3, skewed[1]) // NS + 1500)
+
+    # sensor 2 at full rate across the second boundary, where the extended time's top bit
+    # changes in every queue and window entry
+    stream = streams[2]
+    first_line = stream.line_for(2 * boundary - 400)
+    full_rate(stream, first_line, first_line + 700, strip_of(2), 0.249)
+    queued_partners(stream, stream.local(first_line + 760), strip_of(2))
+
     last = max(line for sensor in range(4) for line in builder.lines[sensor])
     builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, last) // NS + 1500)
     return builder.finish()
@@ -653,10 +673,98 @@ def case_overlap():
     return builder.finish()
 
 
+def crowded_groups(stream, ext, strip):
+    """two, four and six p more than the window holds within T of two n, four to a time unit"""
+    for group in range(3):
+        base = ext + 200 * group
+        count = shp.WINDOW_DEPTH + 2 * group + 2
+        for index in range(count):
+            stream.place("p", base + index // 4, 600 + 20 * index, 64, delay=0)
+        stream.new_n(base + 3, strip, charge=64, avoid=False)
+        stream.new_n(base + 4, strip, charge=66, avoid=False)
+
+
+def full_buckets(stream, ext, strip, step=19):
+    """three and then four n in one time unit, in every sorter bucket
+
+    The step is odd, so 256 steps visit every bucket once. One p at the same time
+    matches every n of its bucket.
+    """
+    time = ext
+    for number in range(256):
+        count = 3 + number % 2
+        charge = 8 + number % 100
+        for index in range(count):
+            stream.new_n(time, strip, charge=charge + index, avoid=False)
+        stream.place("p", time, 600 + 3 * number, charge)
+        time += step
+
+
+def queued_partners(stream, ext, strip, count=4, spacing=60):
+    """p clusters queued behind a full window extension when their n is loaded
+
+    Each burst has an n, then eight p clusters just beyond its limit that all match
+    the next n, then six more beyond that. The first four wait in the window's extra
+    entries and the rest fill the p queue, so the next n finds its partners in queue
+    entries and admits them two at a time.
+    """
+    t = stream.params()[0]
+    for burst in range(count):
+        base = ext + spacing * burst
+        charge = 20 + 10 * burst
+        stream.new_n(base, strip, charge=charge + 40, avoid=False)
+        for index in range(8):
+            stream.place("p", base + t + 1 + index, 620 + 40 * index, charge)
+        stream.new_n(base + t + 3 + burst % 3, strip, charge=charge + 2, avoid=False)
+        for index in range(6):
+            stream.place("p", base + 2 * t + 13 + index, 640 + 40 * index, charge + 60)
+
+
+def lagging_compare(stream, ext, strip, burst=13, lead=64):
+    """an n read late behind a burst of n clusters, with p clusters lead units ahead of it
+
+    The burst fills three sorter buckets and matches nothing, so the last n reaches
+    the compare about burst cycles late. By then the p sorter has read on to the p
+    clusters lead units ahead, and four of them fill the window's extra entries while
+    eight partners of the last n sit behind them.
+    """
+    for index in range(8):
+        stream.place("p", ext - 2 + index // 2, 560 + 50 * index, 100)
+    for index in range(burst):
+        stream.new_n(ext - 3 + index // 4, strip, charge=10 + index, avoid=False)
+    stream.new_n(ext, strip, charge=100, avoid=False)
+    for index in range(8):
+        stream.place("p", ext + lead + index // 4, 900 + 30 * index, 20)
+
+
+def limit_partners(stream, ext, strip, spacing=40):
+    """a partner at T above its n, arriving behind a few queued p clusters
+
+    Each burst has an n, then two to seven p clusters beyond its limit, and the next n
+    matches them all and one more p at T above it, whose time stamp has bit 1 clear.
+    """
+    t = stream.params()[0]
+    base = ext
+    for count in range(2, 8):
+        for gap in (1, 3, 5):
+            stream.new_n(base, strip, charge=20, avoid=False)
+            second = base + t + 1 + gap
+            edge = second + t
+            while edge & 2:
+                second += 1
+                edge += 1
+            for index in range(count):
+                stream.place("p", base + t + 1 + index // 2, 600 + 40 * index, 90)
+            stream.new_n(second, strip, charge=90, avoid=False)
+            stream.place("p", edge, 1400, 92)
+            base += spacing
+
+
 def case_overflow():
     builder = Builder("overflow", 10)
     builder.write_table(0, strip_of(0), *P_RANGE)
-    idle_strobes(builder, (1, 2, 3), [FIRST_STROBE])
+    builder.write_table(3, strip_of(3), *P_RANGE)
+    idle_strobes(builder, (1, 2), [FIRST_STROBE])
     stream = Stream(builder, 0, [FIRST_STROBE])
     start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
 
@@ -665,15 +773,17 @@ def case_overflow():
         stream.place("p", -10 - k % 5, 700, 60, k=k)
         stream.place("n", -8 - k % 5, 2 * strip_of(0), 60, k=k)
 
-    # two, four and six p more than the window holds within T of two n, four to a time unit
     ext = stream.local(start + 50)
-    for group in range(3):
-        base = ext + 200 * group
-        count = shp.WINDOW_DEPTH + 2 * group + 2
-        for index in range(count):
-            stream.place("p", base + index // 4, 600 + 20 * index, 64, delay=0)
-        stream.new_n(base + 3, strip_of(0), charge=64, avoid=False)
-        stream.new_n(base + 4, strip_of(0), charge=66, avoid=False)
+    crowded_groups(stream, ext, strip_of(0))
+
+    # sensor 3: the same crowding, partners queued, late and at T, then full buckets
+    third = Stream(builder, 3, [FIRST_STROBE])
+    third_ext = third.local(start + 50)
+    crowded_groups(third, third_ext, strip_of(3))
+    queued_partners(third, third_ext + 620, strip_of(3))
+    lagging_compare(third, third_ext + 900, strip_of(3))
+    limit_partners(third, third_ext + 1160, strip_of(3))
+    full_buckets(third, third_ext + 1960, strip_of(3))
 
     # a fifth p in one time unit, and a p far in the future
     full = ext + 800
@@ -685,7 +795,7 @@ def case_overflow():
     stream.place("p", future + 400, 950, 30, k=k)
     stream.new_n(future + 10, strip_of(0), charge=30, avoid=False)
 
-    last = max(builder.lines[0])
+    last = max(max(builder.lines[0]), max(builder.lines[3]))
     after = builder.line_time(0, last) // NS + 1500
     for register in (0x00C, 0x008, 0x007, 0x006, 0x009):
         builder.read(register, after)

@@ -27,6 +27,8 @@ module turbot_shp_tb;
   localparam logic [10:0] CFG_PARAM        = 11'h000;
   localparam logic [10:0] CFG_STATUS       = 11'h001;
   localparam logic [10:0] CFG_RETIRED      = 11'h004;
+  localparam logic [10:0] CFG_PAIRS        = 11'h005;
+  localparam logic [14:0] ADDR_CLOCK_LOSS  = 15'h4008;
 
   localparam logic [1:0] STATUS_NONE  = 2'b00;
   localparam logic [1:0] STATUS_OK    = 2'b01;
@@ -42,6 +44,7 @@ module turbot_shp_tb;
   localparam logic [3:0] CHECK_SETTLED  = 4'd8;       // ok or error, never busy
   localparam logic [3:0] CHECK_MASKED   = 4'd9;       // ok, (data & low) == high
   localparam logic [3:0] CHECK_RETIRED  = 4'd10;      // ok, data kept for the rate
+  localparam logic [3:0] CHECK_STARTED  = 4'd11;      // ok, out of reset with its strobe seen
 
   localparam int EVENT_STOP         = 1;
   localparam int EVENT_START        = 2;
@@ -276,6 +279,12 @@ module turbot_shp_tb;
   longint stop_times  [4][$];
   longint start_times [4][$];
 
+  // First grid edge after the last restart of each sensor, and its first strobe after that edge
+  longint stopped_ps      [4] = '{-1, -1, -1, -1};
+  longint restart_edge_ps [4] = '{-1, -1, -1, -1};
+  longint return_strobe   [4] = '{-1, -1, -1, -1};
+  logic [31:0] return_status [4] = '{default: '1};
+
   function automatic bit fe_running(int sensor, longint time_ps);
     bit running = 1'b1;
     foreach (stop_times[sensor][index]) begin
@@ -497,6 +506,12 @@ module turbot_shp_tb;
         if (status != STATUS_OK || (data & frame.low) != frame.high)
           fail($sformatf("response to %s: status %b data %h, expected ok and %h under mask %h",
                          what, status, data, frame.high, frame.low));
+      CHECK_STARTED: begin
+        return_status[frame.command[45:44]] = status == STATUS_OK ? data : '1;
+        if (status != STATUS_OK || data[1:0] != 2'b10)
+          fail($sformatf("response to %s: status %b data %h, expected ok, strobe seen and out of reset",
+                         what, status, data));
+      end
       CHECK_RETIRED:
         if (status != STATUS_OK)
           fail($sformatf("response to %s: status %b, expected ok", what, status));
@@ -588,6 +603,11 @@ module turbot_shp_tb;
   int unsigned optional_missing  = 0;
   int unsigned required_missing  = 0;
   int unsigned received_sensor [4] = '{0, 0, 0, 0};
+  int unsigned matched_sensor  [4] = '{0, 0, 0, 0};
+  int unsigned wrong_sensor    [4] = '{0, 0, 0, 0};
+  int unsigned missing_sensor  [4] = '{0, 0, 0, 0};
+  int unsigned matched_after   [4] = '{0, 0, 0, 0};
+  int unsigned optional_sensor [4] = '{0, 0, 0, 0};
   bit          stall_pending     = 1'b0;
   logic [63:0] stall_data        = '0;
   int unsigned stall_resets      = 0;
@@ -598,6 +618,13 @@ module turbot_shp_tb;
 
   function automatic string record_text(logic [63:0] record);
     return $sformatf("%016h (sensor %0d, epoch %0d, n time %0d)", record, record[63:62], record[61:55], record[54:41]);
+  endfunction
+
+  // Matches after a clock's restart count apart, for the stop and restart report
+  function automatic void count_match(logic [1:0] sensor);
+    matched_sensor[sensor]++;
+    if (restart_edge_ps[sensor] >= 0 && longint'($realtime * 1000.0) > restart_edge_ps[sensor])
+      matched_after[sensor]++;
   endfunction
 
   // Issued records are the class 0 records and some class 1 records, in file order. After a
@@ -613,17 +640,27 @@ module turbot_shp_tb;
     end
     if (index < expect_total && skipped_required == 0) begin
       optional_missing += index - expect_index;
+      for (int line = expect_index; line < index; line++)
+        optional_sensor[expect_lines[line][63:62]]++;
       expect_index = index + 1;
+      count_match(record[63:62]);
     end else if (index < expect_total) begin
       fail_record($sformatf("record %0d is %s, expected %s; %0d required records skipped", received,
                             record_text(record), record_text(expect_lines[expect_index][63:0]), skipped_required));
       required_missing += skipped_required;
+      for (int line = expect_index; line < index; line++)
+        if (expect_lines[line][67:64] == 4'd0)
+          missing_sensor[expect_lines[line][63:62]]++;
       expect_index = index + 1;
-    end else if (expect_index >= expect_total)
+      count_match(record[63:62]);
+    end else if (expect_index >= expect_total) begin
       fail_record($sformatf("record %0d %s beyond the %0d expected", received, record_text(record), expect_total));
-    else
+      wrong_sensor[record[63:62]]++;
+    end else begin
       fail_record($sformatf("record %0d %s is not expected at or after %s", received, record_text(record),
                             record_text(expect_lines[expect_index][63:0])));
+      wrong_sensor[record[63:62]]++;
+    end
     received++;
   endfunction
 
@@ -762,6 +799,7 @@ module turbot_shp_tb;
           slot = first_ring_edge_from(restart_ps + 64 * period_ps[1+n]) - 48;
           add_frame(slot, slot + 4 * FRAME_SLOT, {1'b0, status_address, 32'd0}, CHECK_MASKED, 1, 0,
                     "the data path out of reset after a restart");
+          note_return(n, stop_ps, restart_ps);
         end
       end
 
@@ -778,6 +816,33 @@ module turbot_shp_tb;
           break;
         end
     end
+  endtask
+
+  // The first strobe after a restart must be taken, which STATUS shows until the strobe after it.
+  // Its edge, counted from the first returning edge as 1, bounds the cycles to the first acceptance.
+  logic [67:0] return_lines [0:STIMULUS_DEPTH-1];
+
+  localparam int RETURN_STROBE_LIMIT = 200;
+
+  task automatic note_return(int n, longint stop_ps, longint restart_ps);
+    longint first_edge = (restart_ps - phase_ps[1+n] + period_ps[1+n] - 1) / period_ps[1+n];
+    longint slot;
+    string  file_name = $sformatf("%s/fe%0d.hex", case_dir, n);
+    stopped_ps[n]      = stop_ps;
+    restart_edge_ps[n] = phase_ps[1+n] + first_edge * period_ps[1+n];
+    return_strobe[n]   = -1;
+    for (int index = 0; index < STIMULUS_DEPTH; index++)
+      return_lines[index] = '0;
+    if (file_exists(file_name))
+      $readmemh(file_name, return_lines);
+    for (longint line = first_edge; line < STIMULUS_DEPTH && return_strobe[n] < 0; line++)
+      if (return_lines[line][67])
+        return_strobe[n] = line - first_edge + 1;
+    if (return_strobe[n] < 0 || return_strobe[n] > RETURN_STROBE_LIMIT)
+      return;
+    slot = first_ring_edge_from(restart_edge_ps[n] + (return_strobe[n] + 200) * period_ps[1+n]);
+    add_frame(slot, slot + 8 * FRAME_SLOT, {1'b0, sensor_address(n, CFG_STATUS), 32'd0}, CHECK_STARTED, 0, 0,
+              "the first strobe after a restart");
   endtask
 
   // ----------------------------------------------------------------------
@@ -856,6 +921,41 @@ module turbot_shp_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Counters after the sweep, clock losses
+  // ----------------------------------------------------------------------
+
+  // Every sensor counted traffic before the sweep's pin resets, so its counters must now read 0.
+  // Each sensor clock then stops twice for longer than the loss limit, and each stop must count
+  // exactly one loss, also across the low half of the counter.
+  localparam int     LOSS_STOPS   = 2;
+  localparam longint LOSS_STOP_PS = 1_000_000;
+  localparam longint LOSS_GAP_PS  = 3_000_000;
+
+  task automatic loss_check();
+    longint start  = longint'(ring_edges) + 8;
+    longint now_ps = longint'($realtime * 1000.0);
+    longint first_ps;
+    for (int n = 0; n < 4; n++) begin
+      append_frame(start, {1'b0, sensor_address(n, CFG_RETIRED), 32'd0}, CHECK_DATA, 0, 0);
+      append_frame(start, {1'b0, sensor_address(n, CFG_PAIRS), 32'd0}, CHECK_DATA, 0, 0);
+    end
+    first_ps = ring_edge_ps(longint'(frames[$].start) + FRAME_SLOT);
+    for (int stop = 0; stop < LOSS_STOPS; stop++)
+      for (int n = 0; n < 4; n++)
+        if (stop_times[n].size() == start_times[n].size()) begin
+          longint stop_ps = first_ps + stop * (LOSS_STOP_PS + LOSS_GAP_PS) + n * 1_700;
+          stop_times[n].push_back(stop_ps);
+          start_times[n].push_back(stop_ps + LOSS_STOP_PS);
+        end else
+          fail($sformatf("clk_fe%0d has a stop without a restart, so the loss count is not checked", n));
+    start = first_ring_edge_from(first_ps + LOSS_STOPS * (LOSS_STOP_PS + LOSS_GAP_PS));
+    for (int n = 0; n < 4; n++)
+      append_frame(start, {1'b0, ADDR_CLOCK_LOSS + 15'(n), 32'd0}, CHECK_DATA, LOSS_STOPS, LOSS_STOPS);
+    append_frame(start, {1'b0, ADDR_ID, 32'd0}, CHECK_NONE, 0, 0);
+    play_ring();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Counters
   // ----------------------------------------------------------------------
 
@@ -895,8 +995,11 @@ module turbot_shp_tb;
           fail($sformatf("record %s never issued (%0d of %0d issued)", record_text(expect_lines[index][63:0]),
                          received, expect_total));
         missing_at_end++;
-      end else
+        missing_sensor[expect_lines[index][63:62]]++;
+      end else begin
         optional_missing++;
+        optional_sensor[expect_lines[index][63:62]]++;
+      end
     if (missing_at_end + required_missing > 1)
       fail($sformatf("%0d required records never issued", missing_at_end + required_missing));
     if (drop_sum != 0 || optional_missing != 0)
@@ -914,6 +1017,17 @@ module turbot_shp_tb;
     return 1'b0;
   endfunction
 
+  // Lines for the stop and restart report, which reads them from the run's log
+  task automatic report_restart(int stopped);
+    $display("STOP_RESTART clock clk_fe%0d stopped_ns %0d returned_ns %0d", stopped, stopped_ps[stopped] / 1000,
+             restart_edge_ps[stopped] / 1000);
+    $display("STOP_RESTART acceptance strobe_edge %0d status %08h", return_strobe[stopped], return_status[stopped]);
+    for (int n = 0; n < 4; n++)
+      $display("STOP_RESTART sensor %0d matched %0d after_return %0d mismatched %0d missing %0d optional_missing %0d",
+               n, matched_sensor[n], matched_after[n], wrong_sensor[n], missing_sensor[n], optional_sensor[n]);
+    $display("STOP_RESTART errors %0d", errors);
+  endtask
+
   task automatic report_figures();
     if (window_cycles > 0) begin
       real rate = 1000.0 * real'(window_transfers) / real'(window_cycles);
@@ -923,6 +1037,8 @@ module turbot_shp_tb;
         $display("FIGURE %s_pairs_per_kcycle %0.1f", test_name, rate);
       $display("window: %0d records in %0d core cycles", window_transfers, window_cycles);
     end
+    if (test_name == "stop_fe2")
+      report_restart(2);
     if (test_name == "single") begin
       if (retired_reads == 2 && retired_edges[1] > retired_edges[0]) begin
         real rate = 1000.0 * real'(retired_last - retired_first) / real'(retired_edges[1] - retired_edges[0]);
@@ -967,8 +1083,10 @@ module turbot_shp_tb;
     if (test_name == "resets")
       hold_every_sensor();
     read_counters();
-    if (test_name == "resets")
+    if (test_name == "resets") begin
       reset_sweep();
+      loss_check();
+    end
     report_figures();
     $display("records issued %0d (sensor 0..3: %0d %0d %0d %0d), ring frames judged %0d", received,
              received_sensor[0], received_sensor[1], received_sensor[2], received_sensor[3], frames_judged);
