@@ -29,9 +29,10 @@ INVERTING = re.compile(r"sg13g2_inv_\w+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 
 # Watchdog, reset-control and reset-synchronizer flops (review item R8)
-RESET_FLOP = re.compile(r"(^|\.)(g_watchdog\[\d+\]|u_reset_ctrl|u_reset_\w+|u_data_request_sync|data_request_\w+)[.$]")
+RESET_FLOP = re.compile(r"(^|\.)(g_watchdog\[\d+\]|u_reset_ctrl|u_reset_\w+|u_data_request_sync|data_request_\w+)[.$]"
+                        r"|^(sensor_rst_n|soft_reset)\[")
 
-# Physical-only cells may stand in a routed netlist; they get empty models
+# Physical-only cells of a routed netlist get empty models
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antennanp)\w*$")
 
 
@@ -121,8 +122,9 @@ def read_netlist(path):
                 if value != ",":
                     fail(f"{path}: bad concatenation near '{value}'")
         if kind == "num":
-            constant = value.split("'")[-1][1:]
-            return [f"1'b{bit}" for bit in constant]
+            if not re.fullmatch(r"\d+'[bB][01xXzZ_]+", value):
+                fail(f"{path}: constant {value} is not read")
+            return [f"1'b{bit}" for bit in value.split("'")[1][1:].replace("_", "")]
         if peek()[1] == "[":
             take()
             index = take()[1]
@@ -425,7 +427,7 @@ def probe_path(name):
     return path + ".Q"
 
 
-def write_setup(work, level, chains, rows, reset_cycle, watched):
+def write_setup(work, chains, rows, reset_cycle, watched):
     count = len(chains)
     with open(os.path.join(work, "scan_vectors.hex"), "w") as handle:
         handle.write("// mask, expected scan_out and scan_in, one line a shift cycle\n")
@@ -501,7 +503,7 @@ def main():
     load, unload = patterns(longest, arguments.seed)
     rows, reset_cycle = expected_stream(chains, load, unload, arguments.seed)
     watched = [flop for members, inverted in chains for flop in members if flop.watched]
-    write_setup(work, arguments.level, chains, rows, reset_cycle, watched)
+    write_setup(work, chains, rows, reset_cycle, watched)
 
     # Build
     models, stubs = cell_models(work, netlists)
@@ -510,7 +512,8 @@ def main():
     build = ["verilator", "--binary", "--timing", "-j", "1", "--top-module", "scan_tb",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
              "-Wno-TIMESCALEMOD", "--x-initial", "unique",
-             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--Mdir", os.path.join(work, "obj"), "-o", "scan_sim",
+             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+             "--Mdir", os.path.join(work, "obj"), "-o", "scan_sim",
              f"-I{work}", *defines,
              models, os.path.join(bench, "sg13g2_slgcp_1.v"), *SRAM_MODELS, *files,
              os.path.join(bench, "scan_tb.sv")]
@@ -561,14 +564,16 @@ def main():
         f"each pattern {longest} cycles",
         f"Patterns        " + " ".join(name for name, stream in load) + " | pin reset | "
         + " ".join(name for name, stream in unload),
-        f"Time            netlist {read_time:.0f} s, build {build_time:.0f} s, run {run_time:.0f} s",
+        f"Time            netlist {read_time:.0f} s, build {build_time:.0f} s, run {run_time:.0f} s, "
+        f"total {time.time() - start:.0f} s",
         "",
         f"{'Chain':<7}{'Length':>8}{'Inverted':>10}{'Mismatches':>12}",
     ]
     for chain, (members, inverted) in enumerate(chains):
         lines.append(f"{chain:<7}{len(members):>8}{inverted:>10}{mismatches.get(chain, -1):>12}")
     unreset = sum(1 for members, inverted in chains for flop in members if flop.reset_value is None)
-    lines += ["", f"Flops without a reset, not compared after the pin reset: {unreset}", "",
+    lines += ["", f"Flops without a reset, not compared after the pin reset: {unreset}",
+              f"Physical cells without function, given empty models: {stubs}", "",
               f"Watchdog and reset-control flops on the chains: {len(watched)}",
               f"{'Chain':<7}{'Position':>9}{'Rises':>7}{'Falls':>7}  Flop"]
     for chain, (members, inverted) in enumerate(chains):

@@ -76,6 +76,12 @@ def main():
         if not os.path.isfile(model):
             fail(f"model {model} does not exist")
 
+    # Icarus 12 runs this RTL differently (wrong ring read data, extra pairs)
+    version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
+    major = re.search(r"Icarus Verilog version (\d+)", version)
+    if not major or int(major.group(1)) < 13:
+        fail("Icarus Verilog 13 or newer is needed, PATH gives " + (version.splitlines() or ["none"])[0])
+
     # RTL as the design description lists it
     design = json.load(open(os.path.join(ROOT, "designs", "turbot_shp.json")))
     sources = []

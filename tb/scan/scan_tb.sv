@@ -82,7 +82,7 @@ module scan_tb;
   wire        cfg_done;
   wire [31:0] cfg_rdata;
 
-  // The data-path reset request toggles during shift: test mode must ignore it
+  // The data-path reset request toggles during shift, which test mode must ignore
   shp_sensor dut (
     .clk_fe       (clock),
     .clk_core     (clock),
