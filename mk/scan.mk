@@ -2,14 +2,16 @@
 # scan.mk   Scan shift simulation and four-state run
 # ----------------------------------------------------------------------
 
-# SCAN_STAGE=3_place runs the scan simulation on the placed databases
-SCAN_STAGE          ?= final
-SCAN_ODB_shp_sensor ?= $(BUILD)/shp_sensor/$(SCAN_STAGE).odb
-SCAN_ODB_turbot_shp ?= $(BUILD)/turbot_shp/$(SCAN_STAGE).odb
-SCAN_BUILD          ?= $(BUILD)/scan
-SCAN_CPUS           ?= 0
-REPORTS             ?= $(BUILD)/reports
-XCHECK_DEFINES      ?=
+# SCAN_STAGE=3_place runs the scan simulation on the placed databases, and
+# SCAN_SHIFT_TEST_MODE=0 shifts with the reset requests unblocked
+SCAN_STAGE           ?= final
+SCAN_ODB_shp_sensor  ?= $(BUILD)/shp_sensor/$(SCAN_STAGE).odb
+SCAN_ODB_turbot_shp  ?= $(BUILD)/turbot_shp/$(SCAN_STAGE).odb
+SCAN_BUILD           ?= $(BUILD)/scan
+SCAN_CPUS            ?= 0
+SCAN_SHIFT_TEST_MODE ?= 1
+REPORTS              ?= $(BUILD)/reports
+XCHECK_DEFINES       ?=
 
 SCAN_PIN := taskset -c $(SCAN_CPUS)
 
@@ -22,11 +24,13 @@ SCAN_PIN := taskset -c $(SCAN_CPUS)
 scan-sim-shp_sensor:
 	$(SCAN_PIN) $(PYTHON) scripts/scan_sim.py --level shp_sensor \
 	    --odb $(SCAN_ODB_shp_sensor) \
+	    --shift-test-mode $(SCAN_SHIFT_TEST_MODE) \
 	    --work $(SCAN_BUILD) --report $(REPORTS)/scan_sim_shp_sensor.txt
 
 scan-sim-turbot_shp:
 	$(SCAN_PIN) $(PYTHON) scripts/scan_sim.py --level turbot_shp \
 	    --odb $(SCAN_ODB_turbot_shp) --partition-odb $(SCAN_ODB_shp_sensor) \
+	    --shift-test-mode $(SCAN_SHIFT_TEST_MODE) \
 	    --work $(SCAN_BUILD) --report $(REPORTS)/scan_sim_turbot_shp.txt
 
 scan-sim: scan-sim-shp_sensor scan-sim-turbot_shp
