@@ -22,6 +22,8 @@ def parse_arguments():
     parser.add_argument("--partition", default=os.path.join(ROOT, "build", "shp_sensor", "final.gds"))
     parser.add_argument("--partition-cell", default="shp_sensor")
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "reports", "tm2_spacing.txt"))
+    parser.add_argument("--lef", nargs="*", default=[],
+                        help="LEF files for a DEF given in place of a GDS, before the layout is streamed out")
     return parser.parse_args()
 
 
@@ -67,12 +69,27 @@ def region_of(layout, cell, layer):
     return region
 
 
-def check(path, cell_name, layers, rule):
-    """Shape counts and violations of one GDS; raises where the file or cell is missing."""
+# A placed database written as DEF is read through the kit's layer map, so
+# that its power straps land on the same layer as in the GDS
+def read_layout(path, lefs):
+    layout = db.Layout()
+    if path.endswith(".def"):
+        options = db.LoadLayoutOptions()
+        options.lefdef_config.map_file = os.path.join(KLAYOUT_TECH, "sg13g2.map")
+        # klayout looks for relative LEF paths beside the DEF
+        options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
+        options.lefdef_config.read_lef_with_def = False
+        layout.read(path, options)
+    else:
+        layout.read(path)
+    return layout
+
+
+def check(path, cell_name, layers, rule, lefs):
+    """Shape counts and violations of one layout; raises where the file or cell is missing."""
     topmetal2, inductor = layers
     space, width, run = rule
-    layout = db.Layout()
-    layout.read(path)
+    layout = read_layout(path, lefs)
     cell = layout.cell(cell_name)
     if cell is None:
         raise RuntimeError(f"{path} has no cell {cell_name}")
@@ -117,11 +134,13 @@ def main():
             rows.append([role, path, "-", "-", "-", "FAIL (missing)"])
             continue
         try:
-            result = check(path, cell, layers, rule)
+            result = check(path, cell, layers, rule, arguments.lef)
         except RuntimeError as error:
             failures.append(f"{role}: {error}")
             rows.append([role, path, "-", "-", "-", "FAIL (unread)"])
             continue
+        if path.endswith(".def"):
+            lines.insert(-1, f"note: {role} read from the placed database ({path}), not from its GDS.")
         verdict = "pass"
         if result["pairs"]:
             verdict = "FAIL"
@@ -140,7 +159,7 @@ def main():
             listed.append([role, f"{pair['x']:.2f}", f"{pair['y']:.2f}", f"{pair['space']:.3f}",
                            f"{pair['run']:.1f}"])
 
-    lines += table(["Level", "GDS", "TM2 shapes", "Wide", "Violations", "Result"], rows)
+    lines += table(["Level", "Layout", "TM2 shapes", "Wide", "Violations", "Result"], rows)
     if listed:
         lines += [f"Violations, closest first (at most {LISTED} a level; um):", ""]
         lines += table(["Level", "X", "Y", "Space", "Run"], listed)
