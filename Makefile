@@ -49,6 +49,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_bench,$(level))))
 
 -include flow/flow.mk
 
+# Project checks, one file for each group
+-include mk/*.mk
+
 # ----------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------

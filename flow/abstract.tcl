@@ -5,25 +5,34 @@
 source flow/stage.tcl
 
 set corner $::env(CORNER)
-read_db $build_dir/3_place.odb
+set stage  $::env(STAGE)
+read_db $build_dir/$stage.odb
 read_corner $corner
+set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_constraints $sdc_func
 source $platform_dir/setRC.tcl
 
 # An ideal clock pin, or the view counts the driver into every arc
 set_drive 0 [get_ports {clk_fe clk_core}]
 
-# A trial clock tree, kept out of the database: without one the view
-# takes the unbuffered clock nets' delay as the partition's insertion
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_latency
+if {$stage eq "3_place"} {
+    # A trial clock tree, kept out of the database: without one the view
+    # takes the unbuffered clock nets' delay as the partition's insertion
+    clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+        -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter \
+        -distance_between_buffers $cts_buffer_distance
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+} elseif {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+} else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+report_clock_latency -digits 3
 
-# Preliminary views from the placed partition
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 }

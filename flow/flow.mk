@@ -5,12 +5,20 @@
 FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
-export FLOW_HOME PDK_ROOT
+FLOW_THREADS ?= 4
+PYTHON_EXE ?= python3
+export FLOW_HOME PDK_ROOT FLOW_THREADS
 
+# A stage holds its level's lock while it runs, so that a second make
+# started on the same build folder fails at once instead of racing it
 PIN_CPUS   := taskset -c $(FLOW_CPUS)
-OPENROAD   := $(PIN_CPUS) openroad -no_init -no_splash -threads 4 -exit
-ORPYTHON   := $(PIN_CPUS) openroad -no_init -no_splash -threads 4 -python -exit
+OPENROAD   := flow/locked.sh $(PIN_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+ORPYTHON   := flow/locked.sh $(PIN_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -python -exit
 YOSYS      := $(PIN_CPUS) yosys
+KLAYOUT    := $(PIN_CPUS) klayout
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 
 # RTL files of a level, as its design description lists them
 rtl_files   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
@@ -52,6 +60,9 @@ $(call stamp,$(1),pdn,flow/pdn.tcl flow/channel_straps.py flow/check_supply.py f
 $(call stamp,$(1),gplace,flow/global_place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),scan,flow/stitch_scan.py flow/odb_stage.py $$($(1)_CONFIG))
 $(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
+$(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
+$(call stamp,$(1),route,flow/route.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
+$(call stamp,$(1),final,flow/final.tcl $(COMMON_TCL) $$($(1)_CONFIG))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	mkdir -p $$(@D)
@@ -85,10 +96,34 @@ $(BUILD)/$(1)/3_2_scan.odb: $(BUILD)/$(1)/3_1_gplace.odb $(BUILD)/$(1)/scan.inpu
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_2_scan.odb $(BUILD)/$(1)/place.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/3_place.log flow/place.tcl
 
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/cts.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/4_cts.log flow/cts.tcl
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_route.log flow/route.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/final.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
+
+# Stream out: the DEF with the kit's cell and SRAM layouts, and the
+# partition's own layout at the top
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	    --output $$(@D)/klayout.lyt --reference-dir $$(@D) --map-files $(PLATFORM)/sg13g2.map \
+	    --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	        $(foreach name,$(SRAM_NAMES),$(SRAM_REF)/lef/$(name).lef) $(4)
+	$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def -rd seal_file= \
+	    -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_REF)/gds/$(name).gds) $(5)" \
+	    -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/final_gds.log 2>&1
+
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_5_pdn.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+route-$(1): $(BUILD)/$(1)/5_route.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1)
 endef
 
 # The top reads the partition's abstract and timing views
@@ -96,8 +131,10 @@ SENSOR_VIEWS := $(BUILD)/shp_sensor/shp_sensor.lef \
                 $(foreach corner,slow typ fast,$(BUILD)/shp_sensor/shp_sensor_$(corner).lib)
 
 # Stamps hold committed files only; built views count by date
-$(eval $(call level_stages,shp_sensor,,))
-$(eval $(call level_stages,turbot_shp,,flow/shp_sensor/config.tcl))
+$(eval $(call level_stages,shp_sensor,,,,))
+$(eval $(call level_stages,turbot_shp,,flow/shp_sensor/config.tcl,$(BUILD)/shp_sensor/shp_sensor.lef,$(BUILD)/shp_sensor/final.gds))
+
+$(BUILD)/turbot_shp/final.gds: $(BUILD)/shp_sensor/final.gds
 
 $(BUILD)/turbot_shp/2_1_floorplan.odb: $(SENSOR_VIEWS)
 
@@ -109,9 +146,13 @@ $(eval $(call stamp,shp_sensor,abstract,flow/abstract.tcl $(COMMON_TCL) $(shp_se
 
 # One session for each corner: with several loaded, every view would get
 # the slow corner's clock-to-output
-$(SENSOR_VIEWS) &: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/shp_sensor/abstract.inputs
+# The views come from the routed partition; ABSTRACT_STAGE=4_cts gives
+# preliminary ones from the built tree, so that the top can start early
+ABSTRACT_STAGE ?= final
+
+$(SENSOR_VIEWS) &: $(BUILD)/shp_sensor/$(ABSTRACT_STAGE).odb $(BUILD)/shp_sensor/abstract.inputs
 	for corner in slow typ fast; do \
-	    $(shp_sensor_RUN) CORNER=$$corner $(OPENROAD) -log $(BUILD)/shp_sensor/abstract_$$corner.log \
+	    $(shp_sensor_RUN) CORNER=$$corner STAGE=$(ABSTRACT_STAGE) $(OPENROAD) -log $(BUILD)/shp_sensor/abstract_$$corner.log \
 	        flow/abstract.tcl || exit 1; \
 	done
 

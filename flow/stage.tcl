@@ -7,7 +7,7 @@ set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/$level/config.tcl
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Liberty of one corner: kit cells, SRAMs and hardened partitions
 proc read_corner {corner} {

@@ -38,7 +38,7 @@ step "bench and mutants turbot_shp"   make -s mutants-turbot_shp JOBS="$JOBS"
 # Partition through global placement
 step "place shp_sensor"        make -s place-shp_sensor
 step "floorplan shp_sensor"    make -s check-floorplan
-step "early both levels"       make -s early
+step "early both levels"       make -s early ABSTRACT_STAGE=3_place
 
 echo "CI time: $(( $(date +%s) - start_all )) s"
 for name in "${failures[@]}"; do

@@ -24,6 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock tree slew, held by the tree stage at the slow corner
+set_max_transition 0.40 -clock_path [all_clocks]
+
 # The SRAM clock pins are scheduled 0.5 ns ahead of their registers by the
 # clock tree stage, which buffers the register branches; no latency is set here.
 

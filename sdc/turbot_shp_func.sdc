@@ -30,6 +30,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock tree slew, held by the tree stage at the slow corner
+set_max_transition 0.40 -clock_path [all_clocks]
+
 # The output-buffer SRAM clock pins are scheduled 0.5 ns ahead of their
 # registers by the clock tree stage; no latency is set here.
 
@@ -62,11 +65,49 @@ set_load 0.020 [all_outputs]
 # South interface: sensor inputs on clk_feN
 # ----------------------------------------------------------------------
 
+# Every clk_feN register lies in a partition, and at_mean_arrival leaves
+# hardened partitions out, so with the partition as a block the budgets
+# count from its mean clk_fe latency as its timing view of the session's
+# corner gives it (the clock tree path of pin clk_fe). Flat, the
+# partition's registers give the reference and no offset is added.
+proc partition_latency {pin} {
+    set corner slow
+    if {[info exists ::SIGNOFF_ROLE]} {
+        set corner $::SIGNOFF_ROLE
+    } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+        set corner $::env(SIGNOFF_ROLE)
+    } elseif {[info exists ::env(CORNER)]} {
+        set corner $::env(CORNER)
+    }
+    if {$corner eq "typical"} { set corner typ }
+    set file build/shp_sensor/shp_sensor_$corner.lib
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} { error "$file has no pin $pin" }
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first $type $text $start]
+        if {![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            error "$file has no $type on $pin"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+proc fe_offset {reference} {
+    if {[llength $reference] > 2} { return 0.0 }
+    return [partition_latency clk_fe]
+}
+
 foreach sensor $sensors {
     set reference [at_mean_arrival clk_fe$sensor]
+    set offset [fe_offset $reference]
     set inputs [get_ports "fe${sensor}_p_valid fe${sensor}_p_word[*] fe${sensor}_n_valid fe${sensor}_n_word[*] fe${sensor}_epoch"]
-    set_input_delay {*}$reference -max 4.0 $inputs
-    set_input_delay {*}$reference -min 0.0 $inputs
+    set_input_delay {*}$reference -max [expr {4.0 + $offset}] $inputs
+    set_input_delay {*}$reference -min [expr {0.0 + $offset}] $inputs
 }
 
 # ----------------------------------------------------------------------
@@ -95,16 +136,17 @@ set_output_delay {*}$ring_reference -min 0.0  [get_ports ring_out]
 
 proc scan_port_delays {clock bits delay} {
     set reference [at_mean_arrival $clock]
+    set offset [expr {[string match clk_fe* $clock] ? [fe_offset $reference] : 0.0}]
     set inputs  {}
     set outputs {}
     foreach bit $bits {
         lappend inputs  "scan_in\[$bit\]"
         lappend outputs "scan_out\[$bit\]"
     }
-    set_input_delay  {*}$reference -max $delay [get_ports $inputs]
-    set_input_delay  {*}$reference -min 0.0    [get_ports $inputs]
-    set_output_delay {*}$reference -max $delay [get_ports $outputs]
-    set_output_delay {*}$reference -min 0.0    [get_ports $outputs]
+    set_input_delay  {*}$reference -max [expr {$delay + $offset}] [get_ports $inputs]
+    set_input_delay  {*}$reference -min $offset                   [get_ports $inputs]
+    set_output_delay {*}$reference -max [expr {$delay - $offset}] [get_ports $outputs]
+    set_output_delay {*}$reference -min [expr {-$offset}]         [get_ports $outputs]
 }
 foreach sensor $sensors {
     set base [expr {4 * $sensor}]

@@ -115,3 +115,22 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
+
+# Mean insertion targets at the slow corner, ns from the pin
+set clock_targets     {{clk_fe 2.70}}
+set delay_cell        sg13g2_dlygate4sd3_1
+set trim_cell         sg13g2_buf_8
+
+# SRAM clock pins scheduled ahead of the mean of their flip-flops, ns
+set early_pins        {{*/A_CLK 0.5} {*/B_CLK 0.5}}
+set early_buffer      sg13g2_buf_4
+set repair_hold_margin 0.05
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Metal2 and Metal3 kept light: the detailed router spends its time there
+set clock_layers      Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

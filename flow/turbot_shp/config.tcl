@@ -8,7 +8,9 @@ set top               turbot_shp
 set partition         shp_sensor
 set partition_dir     [file join [file dirname $::env(BUILD_DIR)] $partition]
 set extra_lefs        [list $partition_dir/$partition.lef]
-set extra_liberty(slow) [list $partition_dir/${partition}_slow.lib]
+foreach corner {slow typ fast} {
+    set extra_liberty($corner) [list $partition_dir/${partition}_$corner.lib]
+}
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -144,3 +146,31 @@ set unbuffered_ports  {fe*}
 # the nearest rows lie 350 um away below them
 set max_displacement  {800 500}
 set layer_adjustment  0.30
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The partitions' clk_core pins stay on the tree, which reads their
+# internal latency from the partition's timing view and balances them
+# against the top's flip-flops
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set clock_targets        {{clk_core 5.10}}
+set delay_cell           sg13g2_dlygate4sd3_1
+set trim_cell            sg13g2_buf_8
+set early_pins           {{*/A_CLK 0.5} {*/B_CLK 0.5}}
+set early_buffer         sg13g2_buf_4
+set repair_hold_margin   0.05
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Metal2 and Metal3 kept light: the detailed router spends its time there
+set clock_layers      Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

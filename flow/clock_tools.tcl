@@ -1,0 +1,203 @@
+# ----------------------------------------------------------------------
+# clock_tools.tcl   Clock tree measurement and scheduling procedures
+# ----------------------------------------------------------------------
+
+# Clock pins of a clock's flip-flops, kit cells only
+proc flop_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_* $cell]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+proc arrival_range {pins} {
+    set low 1e9
+    set high -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set low  [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    return [list $low $high]
+}
+
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc refresh_parasitics {} {
+    estimate_parasitics -placement
+}
+
+proc iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ----------------------------------------------------------------------
+# Root delay
+# ----------------------------------------------------------------------
+
+# Delay cells between the clock port and the tree root until the mean
+# arrival over the clock's flip-flops reaches the target. Each new cell
+# goes in on the port side: the first, a buffer, drives the root, then
+# delay cells for the coarse steps and buffers for the last ones.
+proc insert_root_delay {clock target coarse fine} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set port  [$block findBTerm $clock]
+    set root  [lindex [[$port getNet] getITerms] 0]
+    lassign [iterm_xy $root] x y
+    set pins [flop_clock_pins $clock]
+    set mean [mean_arrival $pins]
+    puts [format "root delay %s: mean flop arrival %.3f ns before" $clock $mean]
+    set count 0
+    while {$count < 64} {
+        set need [expr {$target - $mean}]
+        if {$need < 0.06} { break }
+        set cell [expr {$count > 0 && $need > 0.70 ? $coarse : $fine}]
+        set net [[$port getNet] getName]
+        insert_buffer -net $net -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkdelay_${clock}_$count -net_name clkdelay_${clock}_net$count
+        incr count
+        refresh_parasitics
+        set mean [mean_arrival $pins]
+        puts [format "root delay %s: %s added, mean %.3f ns" $clock $cell $mean]
+    }
+    puts [format "root delay %s: %d cells, mean flop arrival %.3f ns, target %.3f ns" $clock $count $mean $target]
+    return $mean
+}
+
+# ----------------------------------------------------------------------
+# Early macro clock pins
+# ----------------------------------------------------------------------
+
+# Nets of a clock tree below a source net, through buffers, inverters and
+# delay cells only
+proc tree_nets {source} {
+    set result [list $source]
+    set queue  [list $source]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} { continue }
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal]} { continue }
+                set next [$out getNet]
+                if {$next ne "NULL" && [lsearch -exact $result $next] < 0} {
+                    lappend result $next
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $result
+}
+
+# Clock port above a net, through buffers and clock gates; clock names
+# equal their ports' names
+proc source_clock {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        foreach port [$net getBTerms] { return [$port getName] }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            foreach pin {A CLK} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} { set next [$input getNet] }
+            }
+        }
+        if {$next eq ""} { error "no clock port above [$net getName]" }
+        set net $next
+    }
+    error "no clock port above [$net getName]"
+}
+
+proc net_driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [list [pin_arrival [iterm_name $iterm]] [iterm_xy $iterm]] }
+    }
+    set port [lindex [$net getBTerms] 0]
+    set box [$port getBBox]
+    return [list 0.0 [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Ranks the tree nets by the arrival that each would give through one
+# buffer beside the pin, and times the four best. A pin wired straight
+# onto a tree net would slow that net's other sinks.
+proc place_early_pin {iterm source target buffer} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set name  [iterm_name $iterm]
+    lassign [iterm_xy $iterm] px py
+    set reach [expr {400 * $dbu}]
+    set ranked {}
+    foreach net [tree_nets $source] {
+        lassign [net_driver_arrival $net] arrival xy
+        lassign $xy dx dy
+        if {abs($dx - $px) + abs($dy - $py) > $reach} { continue }
+        lappend ranked [list [expr {abs($arrival + 0.15 - $target)}] $net buffered]
+    }
+    set candidates [lrange [lsort -real -index 0 $ranked] 0 3]
+    set master [[ord::get_db] findMaster $buffer]
+    set best {}
+    set best_error 1e9
+    foreach candidate $candidates {
+        lassign $candidate estimate net style
+        if {$style eq "direct"} {
+            $iterm connect $net
+        } else {
+            set inst [odb::dbInst_create $block $master early_probe]
+            set wire [odb::dbNet_create $block early_probe_net]
+            $inst setLocation $px $py
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $wire
+            $iterm connect $wire
+        }
+        refresh_parasitics
+        set error [expr {abs([pin_arrival $name] - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best [list $net $style]
+        }
+        $iterm disconnect
+        if {$style eq "buffered"} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $wire
+        }
+    }
+    if {$best eq {}} { error "no tree net leads $name by enough to reach [format %.3f $target] ns" }
+    lassign $best net style
+    if {$style eq "direct"} {
+        $iterm connect $net
+    } else {
+        set label [regsub -all {[^A-Za-z0-9_]} $name _]
+        set inst [odb::dbInst_create $block $master clkearly_$label]
+        set wire [odb::dbNet_create $block clkearly_${label}_net]
+        $inst setLocation $px $py
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $wire
+        $iterm connect $wire
+    }
+    refresh_parasitics
+    puts [format "early pin %s: %s from %s, arrival %.3f ns, target %.3f ns" \
+        $name $style [$net getName] [pin_arrival $name] $target]
+}
