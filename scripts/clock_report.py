@@ -124,7 +124,7 @@ def run_session(session, work):
 
 
 def read_table(path):
-    data = {"limit": {}, "tree": [], "sink": {}, "partition_pin": [], "link": [], "source": {}}
+    data = {"limit": {}, "tree": [], "sink": {}, "partition_pin": [], "link": [], "source": {}, "unannotated": []}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -141,6 +141,8 @@ def read_table(path):
                 data["link"].append(tuple(fields[1:6]))
             elif kind == "source":
                 data["source"].setdefault(fields[1], []).append(fields[2])
+            elif kind == "unannotated":
+                data["unannotated"].append((fields[1], fields[2]))
     return data
 
 
@@ -188,6 +190,14 @@ def clock_rows(session, data):
             rows.append({"scope": scope, "clock": clock, "origin": origin, "flops": flops,
                          "srams": srams, "target": target})
     return rows
+
+
+def required_rows(level, data):
+    """Scopes and clocks that carry a target and must be found in a session."""
+    if level == PARTITION:
+        return [(PARTITION, "clk_fe")]
+    copies = sorted({pin[0] for pin in data["partition_pin"]}) or ["u_sensor*"]
+    return [(TOP, "clk_core")] + [(copy, "clk_fe") for copy in copies]
 
 
 def slew_summary(data):
@@ -270,7 +280,20 @@ def build_report(results, notes, estimate):
                                                            order[item[0]["corner"]], order[item[0]["mode"]])):
         corner, mode, level = session["corner"], session["mode"], session["level"]
         worst, over = slew_summary(data)
-        for row in clock_rows(session, data):
+        if data["unannotated"]:
+            clock, pin = data["unannotated"][0]
+            message = (f"{level} {corner} {mode}: {len(data['unannotated'])} clock-tree drivers without "
+                       f"parasitics, first {pin} on {clock}")
+            if estimate:
+                report.lines.append(f"note: {message}")
+            else:
+                report.failures.append(message)
+        rows = clock_rows(session, data)
+        judged = {(row["scope"], base_clock(row["clock"])) for row in rows if row["target"]}
+        for needed in required_rows(level, data):
+            if needed not in judged:
+                report.failures.append(f"{level} {corner} {mode}: no flip-flops found for {needed[1]} in {needed[0]}")
+        for row in rows:
             times = list(row["flops"].values())
             mean = sum(times) / len(times)
             skew = max(times) - min(times)

@@ -37,6 +37,18 @@ foreach entry $spefs {
     sta::set_path_divider /
 }
 
+# Drivers that the SPEF left without parasitics, to be matched against the
+# clock trees below
+set unannotated {}
+if {[llength $spefs]} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    foreach line [split [sta::redirect_string_end] \n] {
+        set name [string trim $line]
+        if {$name ne "" && ![string match "Found *" $name]} { dict set unannotated $name 1 }
+    }
+}
+
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
@@ -160,6 +172,7 @@ foreach clock [all_clocks] {
         set kind [pin_kind $pin]
         set slew [get_property $pin slew_max]
         emit tree $name [get_full_name $pin] $kind [cell_name $pin] $slew
+        if {[dict exists $unannotated [get_full_name $pin]]} { emit unannotated $name [get_full_name $pin] }
         if {$kind ni {flop sram}} continue
         set edge [active_edge $pin]
         if {$edge eq ""} { set edge rise }
