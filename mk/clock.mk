@@ -31,14 +31,17 @@ TM2_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
             $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_1024x32_c2_bm_bist.lef) \
             $(BUILD)/shp_sensor/shp_sensor.lef
 
-# The databases are read as they stand and never rebuilt from here
+# The databases are read as they stand and never rebuilt from here. The
+# straps exist from the power grid stage on (TM2_STAGE=2_5_pdn).
+TM2_STAGE ?= 3_place
+
 check-tm2-placed:
 	mkdir -p $(CLOCK_BUILD)
 	for level in turbot_shp shp_sensor; do \
-	    IN_DB=$(BUILD)/$$level/3_place.odb OUT_DEF=$(CLOCK_BUILD)/$${level}_place.def \
+	    IN_DB=$(BUILD)/$$level/$(TM2_STAGE).odb OUT_DEF=$(CLOCK_BUILD)/$${level}_$(TM2_STAGE).def \
 	        taskset -c $(CLOCK_CPUS) openroad -no_init -no_splash -threads 1 -exit \
 	        -log $(CLOCK_BUILD)/$${level}_def.log scripts/placed_def.tcl || exit 1; \
 	done
 	taskset -c $(CLOCK_CPUS) $(KLAYOUT_PYTHON) scripts/check_tm2.py \
-	    --top $(CLOCK_BUILD)/turbot_shp_place.def --partition $(CLOCK_BUILD)/shp_sensor_place.def \
+	    --top $(CLOCK_BUILD)/turbot_shp_$(TM2_STAGE).def --partition $(CLOCK_BUILD)/shp_sensor_$(TM2_STAGE).def \
 	    --lef $(TM2_LEFS) --report $(REPORTS)/tm2_spacing_placed.txt

@@ -109,7 +109,7 @@ def run_session(session, work):
     table = os.path.join(work, name + ".tsv")
     log = os.path.join(work, name + ".log")
     environment = dict(os.environ,
-                       CLOCK_LEVEL=session["level"], CLOCK_CORNER=session["corner"],
+                       CLOCK_LEVEL=session["level"], CLOCK_CORNER=session["corner"], CORNER=session["corner"],
                        CLOCK_NETLISTS=" ".join(session["netlists"]),
                        CLOCK_SPEFS=tcl_list(session["spefs"]),
                        CLOCK_SDC=session["sdc"], CLOCK_OUT=table)
