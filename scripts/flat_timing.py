@@ -165,13 +165,19 @@ for (mode, corner), facts in results.items():
         rows.append([mode, corner, source, target, check, kind, count, figure(number(slack), estimate), verdict, end])
 lines += table(rows, ["mode", "corner", "from", "to", "side", "check", "endpoints", "worst", "verdict", "worst endpoint"]) + [""]
 
-lines += ["5. Constraint check", ""]
+lines += ["5. Constraints and parasitics", ""]
 for (mode, corner), facts in results.items():
     findings = [record[0] for record in records(facts, "check_setup")]
     lines.append(f"{mode} at {corner}: " + ("check_setup is clean" if not findings else f"{len(findings)} lines"))
     lines += [f"  {finding}" for finding in findings[:20]]
     if findings:
         faults.append(f"{mode} at {corner}: check_setup reports {findings[0].strip()}")
+    for kind, text in (("unannotated", "loaded drivers without parasitics"),
+                       ("partially_annotated", "drivers with loads outside their parasitics")):
+        for count, *names in records(facts, kind):
+            lines.append(f"{mode} at {corner}: {count} {text} {' '.join(names[:3])}".rstrip())
+            if int(count):
+                faults.append(f"{mode} at {corner}: {count} {text}, e.g. {names[0]}")
 lines.append("")
 
 lines += ["6. Result", ""]

@@ -161,6 +161,10 @@ for (level, mode, corner), facts in results.items():
         faults.append(f"{tag}: {found} asynchronous pins timed, {in_netlist} in the netlist")
     for finding in setup_findings[:1]:
         faults.append(f"{tag}: check_setup reports {finding.strip()}")
+    for record in facts:
+        if record[0] in ("unannotated", "partially_annotated") and int(record[1]):
+            text = "loaded drivers without" if record[0] == "unannotated" else "drivers with loads outside their"
+            faults.append(f"{tag}: {record[1]} {text} parasitics, e.g. {record[2]}")
 
     for clock in sorted(domains):
         members = domains[clock]

@@ -32,18 +32,55 @@ proc load_level {level mode corner} {
     }
     emit partitions {*}$partitions
 
-    set own_spef [expr {$level eq "turbot_shp" ? $::env(TOP_SPEF) : $::env(SENSOR_SPEF)}]
-    if {$own_spef ne ""} { read_spef_file $own_spef }
-    if {$::env(SENSOR_SPEF) ne ""} {
-        foreach partition $partitions { read_spef_file $::env(SENSOR_SPEF) $partition }
-    }
+    read_parasitics $level
 
     if {!$::env(IDEAL_CLOCKS)} { set ::clock_tree_built 1 }
     read_sdc sdc/${level}_$mode.sdc
 
     # The SDC's output loads come after the parasitics, which OpenSTA then
-    # leaves out of those nets' delays until the level's SPEF is read again
-    if {$own_spef ne ""} { read_spef_file $own_spef }
+    # leaves out of those nets' delays until the SPEF files are read again
+    if {[read_parasitics $level]} { report_annotation }
+}
+
+# The level's own SPEF, then the partition's under each copy; true when
+# every net should be annotated
+proc read_parasitics {level} {
+    global partitions
+    set own [expr {$level eq "turbot_shp" ? $::env(TOP_SPEF) : $::env(SENSOR_SPEF)}]
+    if {$own ne ""} { read_spef_file $own }
+    if {$level eq "shp_sensor"} { return [expr {$own ne ""}] }
+    if {$::env(SENSOR_SPEF) ne ""} {
+        foreach partition $partitions { read_spef_file $::env(SENSOR_SPEF) $partition }
+    }
+    expr {$own ne "" && $::env(SENSOR_SPEF) ne ""}
+}
+
+# Drivers left without parasitics, unless nothing loads them (the SRAMs'
+# unused read ports)
+proc report_annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set log [sta::redirect_string_end]
+    set missing {}
+    set partial {}
+    set section ""
+    foreach line [split $log \n] {
+        set name [string trim $line]
+        if {[regexp {^Found \d+ (partially )?unannotated} $name -> word]} {
+            set section [expr {$word eq "" ? "none" : "partial"}]
+            continue
+        }
+        if {$name eq ""} continue
+        if {$section eq "partial"} { lappend partial $name; continue }
+        set pin [get_pins -quiet $name]
+        set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+        if {$net eq ""} continue
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction != output"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads]} { lappend missing $name }
+    }
+    emit partially_annotated [llength $partial] {*}[lrange $partial 0 9]
+    emit unannotated [llength $missing] {*}[lrange $missing 0 9]
 }
 
 # ----------------------------------------------------------------------
