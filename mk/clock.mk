@@ -13,7 +13,7 @@ CLOCK_BUILD    ?= $(BUILD)/clock
 # CLOCK_ARGS=--estimate runs where a SPEF is still missing
 clock-report:
 	taskset -c $(CLOCK_CPUS) $(PYTHON) scripts/clock_report.py \
-	    --report $(REPORTS)/clock_report.txt $(CLOCK_ARGS)
+	    --work $(CLOCK_BUILD)/sessions --report $(REPORTS)/clock_report.txt $(CLOCK_ARGS)
 
 # ----------------------------------------------------------------------
 # TopMetal2 spacing

@@ -34,7 +34,7 @@ def parse_arguments():
     parser.add_argument("--top", default=os.path.join(ROOT, "build", "signoff", TOP),
                         help="sign-off output of the top")
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "reports", "clock_report.txt"))
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "clock_report"))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "clock", "sessions"))
     parser.add_argument("--estimate", action="store_true",
                         help="run where a SPEF is missing; every figure is then an estimate")
     return parser.parse_args()
@@ -263,6 +263,8 @@ def build_report(results, notes, estimate):
     report.lines.append("early and late arrival, counted from the origin named in each row. Skew is the")
     report.lines.append("spread over the flip-flops alone. Targets are judged at the slow corner, the")
     report.lines.append("boundary window at the fast corner, and clock-tree slew at every corner and mode.")
+    report.lines.append("In the flat layout a partition's rows count from the driver of the net that reaches")
+    report.lines.append("the partition's pin, so they include the top-level wire up to that pin.")
     if estimate:
         report.lines.append("")
         report.lines.append("ESTIMATE: run with --estimate; every figure marked ~ is an estimate.")
