@@ -25,29 +25,20 @@ link_design $level
 
 # Each entry is {instance file}; the top's own SPEF has an empty instance.
 # The divider is taken from each file, since the extractor may not use '/'.
-foreach entry $spefs {
-    lassign $entry instance file
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-    sta::set_path_divider $divider
-    if {$instance eq ""} {
-        read_spef $file
-    } else {
-        read_spef -path $instance $file
-    }
-    sta::set_path_divider /
-}
-
-# Drivers that the SPEF left without parasitics, to be matched against the
-# clock trees below
-set unannotated {}
-if {[llength $spefs]} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    foreach line [split [sta::redirect_string_end] \n] {
-        set name [string trim $line]
-        if {$name ne "" && ![string match "Found *" $name]} { dict set unannotated $name 1 }
+proc read_parasitics {} {
+    foreach entry $::spefs {
+        lassign $entry instance file
+        set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+        sta::set_path_divider $divider
+        if {$instance eq ""} {
+            read_spef $file
+        } else {
+            read_spef -path $instance $file
+        }
+        sta::set_path_divider /
     }
 }
+read_parasitics
 
 # ----------------------------------------------------------------------
 # Constraints
@@ -80,6 +71,22 @@ foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
 }
 dict for {name value} $slew_limits { emit limit $name $value }
+
+# Loads that the constraints set after the parasitics were read are timed
+# wrongly until the SPEF files are read again
+read_parasitics
+
+# Drivers that the SPEF left without parasitics, to be matched against the
+# clock trees below
+set unannotated {}
+if {[llength $spefs]} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    foreach line [split [sta::redirect_string_end] \n] {
+        set name [string trim $line]
+        if {$name ne "" && ![string match "Found *" $name]} { dict set unannotated $name 1 }
+    }
+}
 
 # ----------------------------------------------------------------------
 # Clock trees
