@@ -358,6 +358,10 @@ def build_report(results, notes, estimate):
             if not links and corner == LINK_CORNER:
                 report.failures.append(f"{TOP} {corner} {mode}: no boundary register pair on clk_core found")
 
+    if not results:
+        report.lines.append("No session ran.")
+        report.lines.append("")
+        return report
     report.title("1. Insertion and skew by clock, corner and mode (ns)")
     header = ["Level", "Scope", "Clock", "Corner", "Mode", "From", "Flops", "Mean", "Min", "Max", "Skew",
               "Target", "Result", "Worst slew/limit"]
