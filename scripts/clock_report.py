@@ -124,7 +124,7 @@ def run_session(session, work):
 
 
 def read_table(path):
-    data = {"limit": {}, "tree": [], "sink": {}, "partition_pin": [], "link": [], "source": {}, "unannotated": []}
+    data = {"limit": {}, "tree": [], "sink": {}, "partition_pin": [], "link": [], "unannotated": []}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -139,8 +139,6 @@ def read_table(path):
                 data["partition_pin"].append((fields[1], fields[2], fields[3], fields[4], float(fields[5])))
             elif kind == "link":
                 data["link"].append(tuple(fields[1:6]))
-            elif kind == "source":
-                data["source"].setdefault(fields[1], []).append(fields[2])
             elif kind == "unannotated":
                 data["unannotated"].append((fields[1], fields[2]))
     return data

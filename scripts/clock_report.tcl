@@ -150,9 +150,8 @@ proc tree_pins {clock} {
     set seen {}
     set queue [get_property $clock sources]
     foreach pin $queue { dict set seen [get_full_name $pin] $pin }
-    while {[llength $queue]} {
-        set pin [lindex $queue 0]
-        set queue [lrange $queue 1 end]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set pin [lindex $queue $index]
         foreach vertex [$pin vertices] {
             set edges [$vertex out_edge_iterator]
             while {[$edges has_next]} {
@@ -214,13 +213,6 @@ proc net_driver {pin} {
 }
 
 set partitions [get_cells -quiet -filter "ref_name == shp_sensor" *]
-foreach clock [all_clocks] {
-    if {[get_property $clock is_virtual]} continue
-    set name [get_name $clock]
-    foreach source [get_property $clock sources] {
-        emit source $name [get_full_name $source]
-    }
-}
 foreach partition $partitions {
     set instance [get_full_name $partition]
     foreach port {clk_fe clk_core} {
