@@ -580,6 +580,7 @@ def case_epoch():
     first_line = stream.line_for(2 * boundary - 400)
     full_rate(stream, first_line, first_line + 700, strip_of(2), 0.249)
     queued_partners(stream, stream.local(first_line + 760), strip_of(2))
+    shared_buckets(stream, stream.local(first_line + 900), strip_of(2))
 
     last = max(line for sensor in range(4) for line in builder.lines[sensor])
     builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, last) // NS + 1500)
@@ -700,13 +701,24 @@ def full_buckets(stream, ext, strip, step=19):
         time += step
 
 
-def queued_partners(stream, ext, strip, count=4, spacing=60):
+def shared_buckets(stream, ext, strip, count=6, spacing=40):
+    """two and four p clusters in one time unit, all partners of one n"""
+    for group in range(count):
+        base = ext + spacing * group
+        charge = 30 + 12 * group
+        for index in range(2 + 2 * (group % 2)):
+            stream.place("p", base, 620 + 90 * index, charge + index)
+        stream.new_n(base + 1 + group % 3, strip, charge=charge, avoid=False)
+
+
+def queued_partners(stream, ext, strip, count=4, spacing=100):
     """p clusters queued behind a full window extension when their n is loaded
 
     Each burst has an n, then eight p clusters just beyond its limit that all match
-    the next n, then six more beyond that. The first four wait in the window's extra
-    entries and the rest fill the p queue, so the next n finds its partners in queue
-    entries and admits them two at a time.
+    the next n, then six more beyond that, two to a time unit, that match a third n.
+    The first four wait in the window's extra entries and the rest fill the p queue, so
+    the next n finds its partners in queue entries and admits them two at a time, and
+    the p sorter stops inside a bucket while the queue is full.
     """
     t = stream.params()[0]
     for burst in range(count):
@@ -717,7 +729,8 @@ def queued_partners(stream, ext, strip, count=4, spacing=60):
             stream.place("p", base + t + 1 + index, 620 + 40 * index, charge)
         stream.new_n(base + t + 3 + burst % 3, strip, charge=charge + 2, avoid=False)
         for index in range(6):
-            stream.place("p", base + 2 * t + 13 + index, 640 + 40 * index, charge + 60)
+            stream.place("p", base + 2 * t + 13 + index // 2, 640 + 40 * index, charge + 60)
+        stream.new_n(base + 2 * t + 14, strip, charge=charge + 62, avoid=False)
 
 
 def lagging_compare(stream, ext, strip, burst=13, lead=64):
@@ -780,7 +793,7 @@ def case_overflow():
     third = Stream(builder, 3, [FIRST_STROBE])
     third_ext = third.local(start + 50)
     crowded_groups(third, third_ext, strip_of(3))
-    queued_partners(third, third_ext + 620, strip_of(3))
+    queued_partners(third, third_ext + 560, strip_of(3), spacing=80)
     lagging_compare(third, third_ext + 900, strip_of(3))
     limit_partners(third, third_ext + 1160, strip_of(3))
     full_buckets(third, third_ext + 1960, strip_of(3))

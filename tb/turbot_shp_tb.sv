@@ -925,9 +925,10 @@ module turbot_shp_tb;
   // ----------------------------------------------------------------------
 
   // Every sensor counted traffic before the sweep's pin resets, so its counters must now read 0.
-  // Each sensor clock then stops twice for longer than the loss limit, and each stop must count
-  // exactly one loss, also across the low half of the counter.
-  localparam int     LOSS_STOPS   = 2;
+  // Each sensor clock then stops four times for longer than the loss limit, and each stop must
+  // count exactly one loss. Each stop is one cycle longer than the one before, which moves the
+  // alive toggle by a cycle, so the loss events fall on both core cycle parities.
+  localparam int     LOSS_STOPS   = 4;
   localparam longint LOSS_STOP_PS = 1_000_000;
   localparam longint LOSS_GAP_PS  = 3_000_000;
 
@@ -945,7 +946,7 @@ module turbot_shp_tb;
         if (stop_times[n].size() == start_times[n].size()) begin
           longint stop_ps = first_ps + stop * (LOSS_STOP_PS + LOSS_GAP_PS) + n * 1_700;
           stop_times[n].push_back(stop_ps);
-          start_times[n].push_back(stop_ps + LOSS_STOP_PS);
+          start_times[n].push_back(stop_ps + LOSS_STOP_PS + stop * period_ps[1+n]);
         end else
           fail($sformatf("clk_fe%0d has a stop without a restart, so the loss count is not checked", n));
     start = first_ring_edge_from(first_ps + LOSS_STOPS * (LOSS_STOP_PS + LOSS_GAP_PS));
