@@ -85,7 +85,7 @@ lines.append("")
 
 
 def number(text):
-    return None if text in ("", None) else float(text)
+    return None if text in ("", "-", None) else float(text)
 
 
 def records(facts, kind):
@@ -119,16 +119,17 @@ for (mode, corner), facts in results.items():
     rows.append([mode, corner, figure(number(setup_wns), estimate), figure(number(setup_tns), estimate), setup_count,
                  figure(number(hold_wns), estimate), figure(number(hold_tns), estimate), hold_count])
     if float(setup_wns) < 0:
-        faults.append(f"{mode} at {corner}: setup WNS {setup_wns} ns on {setup_count} endpoints")
+        faults.append(f"{mode} at {corner}: setup WNS {figure(number(setup_wns), estimate)} ns on {setup_count} endpoints")
     if float(hold_wns) < 0:
-        faults.append(f"{mode} at {corner}: hold WNS {hold_wns} ns on {hold_count} endpoints")
+        faults.append(f"{mode} at {corner}: hold WNS {figure(number(hold_wns), estimate)} ns on {hold_count} endpoints")
 summary_table = table(rows, ["mode", "corner", "setup WNS", "setup TNS", "failing", "hold WNS", "hold TNS", "failing"])
 lines += [""] + summary_table + [""]
 
 lines += ["2. Boundary between the top and the partitions", "",
           "Register-to-register paths through the partitions' data ports, worst first. Into the",
           "partitions, the top's link and control registers launch; out of them, the partitions'",
-          "port registers launch. The path in full is in the work folder (MODE_CORNER.paths.txt).", ""]
+          "port registers launch. The worst path of each list is given in full, with the clock",
+          "arrivals at both registers, in the work folder (MODE_CORNER.paths.txt).", ""]
 section = 1
 for (mode, corner), facts in results.items():
     for direction, title in (("into", "into the partitions"), ("out_of", "out of the partitions")):
@@ -185,13 +186,16 @@ lines += [f"FAIL  {fault}" for fault in faults] or ["PASS  no violation"]
 if estimate:
     lines.append("The result rests on estimates and is no sign-off figure.")
 
+SHOWN = 12
 report = os.path.join(ROOT, options.report)
 os.makedirs(os.path.dirname(report), exist_ok=True)
 with open(report, "w") as stream:
     stream.write("\n".join(lines) + "\n")
 
 print("\n".join(summary_table))
-for fault in faults:
+for fault in faults[:SHOWN]:
     print(f"FAIL  {fault}")
+if len(faults) > SHOWN:
+    print(f"FAIL  {len(faults) - SHOWN} more in the report")
 print(f"report: {options.report}")
 sys.exit(1 if faults else 0)

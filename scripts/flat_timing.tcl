@@ -62,8 +62,13 @@ foreach {direction pins} [list into $into out_of $out_of] {
             if {[$start is_top_level_port] || [$finish is_top_level_port]} continue
             lappend registered $end
         }
+        set worst [lindex [lsort -real -index 0 [lmap end $registered { list [get_property $end slack] $end }]] 0 1]
+        set shown [expr {[llength $registered] ? [list [get_property $worst startpoint] [get_property $worst endpoint]] : {}}]
         emit_paths boundary_$direction $side $path_count $registered
-        report_worst $side $registered
+        if {[llength $shown]} {
+            report_checks -path_delay $side -through [lindex $shown 0] -to [lindex $shown 1] \
+                -format full_clock_expanded -fields {slew cap input_pins} -digits 3 >> $::env(PATHS_FILE)
+        }
     }
 }
 

@@ -176,7 +176,7 @@ for (level, mode, corner), facts in results.items():
             row.append(figure(worst[0], estimate) if worst else "-")
             if worst and worst[0] < 0:
                 negative = sum(slack < 0 for slack, _ in timed)
-                faults.append(f"{tag}: {kind} slack {worst[0]:.3f} ns at {worst[1]} ({clock}, {negative} pins negative)")
+                faults.append(f"{tag}: {kind} slack {figure(worst[0], estimate)} ns at {worst[1]} ({clock}, {negative} pins negative)")
         domain_rows.append(row)
         untimed = [pin for pin in members if pin[2] in ("untimed", "constant")]
         for pin in untimed[:5]:
@@ -211,13 +211,16 @@ lines += [f"FAIL  {fault}" for fault in faults] or ["PASS  every pin timed, no n
 if estimate:
     lines.append("The result rests on estimates and is no sign-off figure.")
 
+SHOWN = 12
 report = os.path.join(ROOT, options.report)
 os.makedirs(os.path.dirname(report), exist_ok=True)
 with open(report, "w") as stream:
     stream.write("\n".join(lines) + "\n")
 
 print("\n".join(summary_table))
-for fault in faults:
+for fault in faults[:SHOWN]:
     print(f"FAIL  {fault}")
+if len(faults) > SHOWN:
+    print(f"FAIL  {len(faults) - SHOWN} more in the report")
 print(f"report: {options.report}")
 sys.exit(1 if faults else 0)

@@ -117,14 +117,11 @@ proc emit_paths {label side count ends} {
     foreach end $ends {
         lappend rows [list [get_property $end slack] $end]
     }
-    set shown 0
-    foreach row [lsort -real -index 0 $rows] {
-        if {$shown == $count} break
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
         set end [lindex $row 1]
         emit path $label $side [format %.3f [get_property $end slack]] [path_kind $end $side] \
             [clock_name [get_property $end startpoint_clock]] [clock_name [get_property $end endpoint_clock]] \
             [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
-        incr shown
     }
     emit path_count $label $side [llength $ends]
 }
@@ -132,14 +129,6 @@ proc emit_paths {label side count ends} {
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
-
-# The worst path of a list in full, clock paths expanded
-proc report_worst {side ends} {
-    if {![llength $ends]} return
-    set worst [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0 1]
-    report_checks -path_delay $side -through [get_property $worst startpoint] -to [get_property $worst endpoint] \
-        -format full_clock_expanded -fields {slew cap input_pins} -digits 3 >> $::env(PATHS_FILE)
-}
 
 proc report_check_setup {} {
     sta::redirect_string_begin
