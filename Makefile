@@ -59,10 +59,22 @@ $(foreach level,$(LEVELS),$(eval $(call level_bench,$(level))))
 ci:
 	bash scripts/ci_checks.sh
 
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks on the signed-off layouts. Every step runs; the target fails if any
+# one of them failed.
+SIGNOFF_CHECKS := scan-sim xcheck flat-timing reset-timing clock-report check-tm2 stop-restart-report
+
 signoff:
+	$(MAKE) gds-shp_sensor abstract-shp_sensor
+	$(MAKE) gds-turbot_shp
+	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(JOBS) --out $(BUILD)/signoff/$$level || exit 1; \
-	done
+	    signoff run signoff/$$level.toml -j $(JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check || { echo "failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -378,6 +378,30 @@ shift     every clock at 40 ns        1                       1
 Scan chains never mix clock domains, so no lockup latch is needed. A pin reset is required after
 scan before functional use.
 
+5.1 Clock trees
+---------------
+
+Each tree is built in the clock tree stage of the flow in four steps.
+
+1. The SRAM clock pins are taken off their nets, and the tree builder buffers every clock to its
+   flip-flops, clock gates and partition pins. At the top it reads each partition's internal
+   ``clk_core`` latency from the partition's timing view and balances the partition pins against
+   the top's own flip-flops.
+2. Where a clock has an insertion target, buffers and delay cells go in between the pin and the
+   tree root until the mean arrival over its flip-flops at the slow corner is within one buffer
+   delay of the target. The first cell is a ``sg13g2_buf_8`` beside the root buffer, the coarse
+   steps are ``sg13g2_dlygate4sd3_1`` cells of about 0.6 ns and the fine ones ``sg13g2_buf_8``.
+3. Each SRAM clock pin returns through its own ``sg13g2_buf_4`` beside the pin, driven from the
+   tree net whose timed arrival brings the pin closest to 0.5 ns ahead of that mean. A pin wired
+   straight onto a tree net would slow that net's other sinks.
+4. Setup and hold are repaired with the tree in place, at the slow and the fast corner together,
+   with the scan enable and ``test_mode`` left free so that shift paths get hold repair too.
+
+At the top, every ``clk_feN`` register lies in partition N. The port budgets of the ``fe``
+inputs count from the mean arrival at those registers, which is the partition's published
+``clk_fe`` latency, so the top's constraints add that latency to the input delays when the
+partition is a block.
+
 
 6. Resets
 =========
@@ -496,15 +520,15 @@ synthesized area of the frozen RTL.
 =======================  ===============  =================================================================
 Region                   Size (um)        Content
 =======================  ===============  =================================================================
-Die                      4,644 x 2,312    30 + 4 x 1,116 + 3 x 40 + 30 wide, 30 + 1,792 + 20 + 470 high,
-                                          10.74 mm2, ratio 2.01
-Partition (x4)           1,116 x 1,792    SRAM column on the west, a logic corridor of about 400 um on
-                                          the east
-Channels (x3)            40 wide          top-level buffers and power only
-West and east margins    30 wide
-South margin             30 high          port buffers for the south inputs
-Partition to top strip   20 high          top-level buffers and power only
-Top strip                4,644 x 470      logic band along its south side, output-buffer SRAMs above it
+Die                      4,572 x 2,404    29.76 + 4 x 1,098.24 + 3 x 40 + 29.76 wide, 30 + 1,754 + 20 + 600
+                                          high, 10.99 mm2, ratio 1.90
+Partition (x4)           1,098 x 1,754    west channel of 40 um, SRAM column, a logic corridor of about
+                                          350 um on the east
+Channels (x3)            40 wide          power only
+West and east margins    29.76 wide
+South margin             30 high          routing of the south inputs
+Partition to top strip   20 high          power only
+Top strip                4,572 x 600      logic band along its south side, output-buffer SRAMs above it
 =======================  ===============  =================================================================
 
 The partition outline is set by its standard-cell area, because the SRAM column alone would fit a
@@ -531,9 +555,11 @@ Overlap              ``u_overlap/u_ram`` against the north core edge, with the F
                      and configuration logic east of it
 ===================  ==============================================================  ===================
 
-The n sorter and the overlap SRAM face the pairer band with their pins. Vertical signals pass
-only through the corridor, because the SRAMs block Metal1 to Metal4 and Metal5 runs
-horizontally. The south pins lie over the corridor, from 725 um to 10 um short of the east edge,
+The n sorter and the overlap SRAM face the pairer band with their pins. The SRAMs block Metal1
+to Metal4 and Metal5 runs horizontally, so vertical signals pass through the corridor or through
+a 40.32 um channel between the west core edge and the SRAM column. Without that channel every
+band was a dead end, and global routing took about 70 nets between bands straight over the SRAMs
+(4,215 overflowing tiles, all over the SRAMs). The south pins lie over the corridor, from 765 um to 10 um short of the east edge,
 and carry the sensor inputs and ``clk_fe``. The north pins lie from 465 um to 10 um short of the
 east edge and carry the record link, the configuration port, ``clk_core``, the resets,
 ``alive``, ``epoch_pulse`` and the scan ports. All pins are on Metal4.
@@ -544,8 +570,10 @@ core area less the macros and their halos.
 In the top strip the two output-buffer SRAMs stand side by side at the centre against the north
 core edge, with their pins down to the logic band. The merge sits under them, each link above
 its partition's north pins, the ring registers at the west end and the output registers beside
-the SRAMs near the north pins. The strip's height is set by the SRAM with its halos and its width
-by the partitions, which makes it much less dense than a partition. The sensor inputs and clocks
+the SRAMs near the north pins. The strip is 600 um high, so that a band of about 195 um under the SRAMs carries the
+east-west nets across the middle of the die, and its width is set by the partitions, which makes
+it much less dense than a partition. At a height of 470 um that band was 65 um, and global routing
+overflowed on Metal3 by 24,700 tiles. The sensor inputs and clocks
 lie on the south edge below their partitions' corridors. The uplink ports and ``clk_core`` lie on
 the north edge east of the SRAMs, and the ring, test ports and ``rst_n`` on the west edge.
 

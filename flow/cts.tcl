@@ -5,15 +5,7 @@
 source flow/stage.tcl
 source flow/clock_tools.tcl
 
-read_db $build_dir/3_place.odb
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach file [concat [cell_liberty $corner] [sram_liberty $corner]] { read_liberty -corner $corner $file }
-    if {[info exists extra_liberty($corner)]} {
-        foreach file $extra_liberty($corner) { read_liberty -corner $corner $file }
-    }
-}
-read_constraints $sdc_func
+load_corners $build_dir/3_place.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]

@@ -64,6 +64,7 @@ if stage.tcl("info exists macro_places") == "1":
 
 # Otherwise a column on the west, matched to the column's entries
 column = stage.rows("macro_column")
+channel = stage.dbu_of(stage.number("column_channel"))
 
 entries = []
 for entry in column:
@@ -106,7 +107,7 @@ for index, entry in enumerate(entries):
             fail(f"{inst.getName()} leaves {stage.um(y - below):.2f} um to the macro below")
     else:
         y = snap(y, core.yMin(), row_height)
-    x = snap(core.xMin(), core.xMin(), site_width)
+    x = snap(core.xMin() + channel, core.xMin(), site_width)
 
     place(inst, orient, x, y)
     y += master.getHeight()

@@ -5,7 +5,7 @@
 source flow/stage.tcl
 source flow/clock_tools.tcl
 
-load_stage $build_dir/4_cts.odb
+load_corners $build_dir/4_cts.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -58,9 +58,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $build_dir/5_route_congestion.rpt
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+
+# Hold and setup again with the routed wires, and the new cells routed in
+# place; the test pins are freed as in the clock tree stage
+estimate_parasitics -global_routing
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+set test_pins [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100 -max_passes 100
+unset_case_analysis $test_pins
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 20
+set_case_analysis 0 $test_pins
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_final.rpt
 write_db $build_dir/5_1_groute.odb
 
 estimate_parasitics -global_routing

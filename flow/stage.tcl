@@ -53,3 +53,17 @@ proc load_stage {db} {
     read_corner slow
     read_constraints $sdc_func
 }
+
+# Slow and fast together, for repair at both corners
+proc load_corners {db} {
+    global sdc_func extra_liberty
+    read_db $db
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file [concat [cell_liberty $corner] [sram_liberty $corner]] { read_liberty -corner $corner $file }
+        if {[info exists extra_liberty($corner)]} {
+            foreach file $extra_liberty($corner) { read_liberty -corner $corner $file }
+        }
+    }
+    read_constraints $sdc_func
+}

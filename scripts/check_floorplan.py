@@ -61,6 +61,8 @@ check(abs(utilization - goal) <= tolerance, f"utilization {utilization:.2f} % is
 # ----------------------------------------------------------------------
 
 column = [entry for entry in stage.rows("macro_column") if entry[0] == "macro"]
+channel = stage.dbu_of(stage.number("column_channel"))
+column_x = core_box[0] + channel
 previous_top = None
 for _, master_pattern, name_pattern, orient in column:
     found = [inst for inst in macros if fnmatch.fnmatch(inst.getMaster().getName(), master_pattern)
@@ -71,7 +73,7 @@ for _, master_pattern, name_pattern, orient in column:
     box = box_of(inst.getBBox())
     check(inst.getOrient() == orient, f"{inst.getName()} is {inst.getOrient()}, not {orient}")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{inst.getName()} is not fixed")
-    check(box[0] == core_box[0], f"{inst.getName()} is not on the west core edge")
+    check(box[0] == column_x, f"{inst.getName()} is not {stage.um(channel):.2f} um off the west core edge")
     check(box[1] >= core_box[1] and box[3] <= core_box[3] and box[2] <= core_box[2],
           f"{inst.getName()} leaves the core")
     if previous_top is not None:

@@ -35,6 +35,11 @@ set utilization_margin 2.0
 # standard-cell height between two halos; "rest" takes what is left.
 # The last macro stands against the north core edge.
 set macro_halo        20.0
+
+# A routing channel between the west core edge and the column, so that
+# nets between the bands on either side of an SRAM need not go round its
+# east end; without it global routing took them straight over the SRAMs
+set column_channel    40.32
 set row_halo          {20.0 20.0}
 set row_min_width     20.0
 set macro_column {
@@ -53,7 +58,7 @@ set macro_column {
 # Edge, layer, span along the edge and ports in order. The span counts
 # from the west edge, or from the east edge where it is negative.
 set pin_groups {
-    {south  Metal4  {725 -10}  {clk_fe epoch p_valid p_word* n_valid n_word*}}
+    {south  Metal4  {765 -10}  {clk_fe epoch p_valid p_word* n_valid n_word*}}
     {north  Metal4  {465 -10}  {clk_core rst_n sensor_rst_n test_mode scan_en scan_in* scan_out*
                                 alive epoch_pulse pair_ready pair_valid pair_record*
                                 cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_done cfg_rdata*}}
@@ -130,7 +135,8 @@ set repair_hold_margin 0.05
 # Routing
 # ----------------------------------------------------------------------
 
-# Metal2 and Metal3 kept light: the detailed router spends its time there
+# Metal2 and Metal3 a little lighter than the upper layers, where the
+# detailed router spends most of its time
 set clock_layers      Metal2-Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

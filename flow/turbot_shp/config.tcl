@@ -45,7 +45,7 @@ interp delete $settings
 set channel           40.0
 set south_margin      30.0
 set side_margin       29.76
-set strip_height      470.0
+set strip_height      600.0
 set die_width         [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
 set die_height        [expr {$south_margin + $partition_height + $channel / 2 + $strip_height}]
 set die_area          [list 0 0 $die_width $die_height]
@@ -85,8 +85,8 @@ set macro_places [list \
 # test pins on the west edge
 set pin_groups {}
 for {set sensor 0} {$sensor < 4} {incr sensor} {
-    set west [expr {$side_margin + $sensor * ($partition_width + $channel) + 700}]
-    lappend pin_groups [list south Metal4 [list $west [expr {$west + 360}]] \
+    set west [expr {$side_margin + $sensor * ($partition_width + $channel) + 740}]
+    lappend pin_groups [list south Metal4 [list $west [expr {$west + 350}]] \
         [list clk_fe$sensor fe${sensor}_epoch fe${sensor}_p_valid fe${sensor}_p_word* fe${sensor}_n_valid fe${sensor}_n_word*]]
 }
 set uplink_west       [expr {$sram_x + 2 * $sram_width + 4 * $macro_halo}]
@@ -170,7 +170,8 @@ set repair_hold_margin   0.05
 # Routing
 # ----------------------------------------------------------------------
 
-# Metal2 and Metal3 kept light: the detailed router spends its time there
+# Metal2 and Metal3 a little lighter than the upper layers, where the
+# detailed router spends most of its time
 set clock_layers      Metal2-Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
