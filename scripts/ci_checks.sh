@@ -34,10 +34,14 @@ step "cases up to date"        bash -c 'python3 model/gen_cases.py --out build/c
 # Bench and mutants through the sign-off command
 step "bench and mutants shp_sensor"   make -s mutants-shp_sensor JOBS="$JOBS"
 step "bench and mutants turbot_shp"   make -s mutants-turbot_shp JOBS="$JOBS"
+step "coverage shp_sensor"     make -s coverage-shp_sensor JOBS="$JOBS"
+step "coverage turbot_shp"     make -s coverage-turbot_shp JOBS="$JOBS"
+step "four-state run"          make -s xcheck
 
 # Partition through global placement
 step "place shp_sensor"        make -s place-shp_sensor
 step "floorplan shp_sensor"    make -s check-floorplan
+step "scan shift shp_sensor"   make -s scan-sim-shp_sensor SCAN_STAGE=3_place
 step "early both levels"       make -s early ABSTRACT_STAGE=3_place
 
 echo "CI time: $(( $(date +%s) - start_all )) s"
