@@ -53,12 +53,14 @@ for mode in options.modes:
         for suffix in (".tsv", ".paths.txt"):
             if os.path.exists(os.path.join(ROOT, stem + suffix)):
                 os.remove(os.path.join(ROOT, stem + suffix))
+        # The SDCs read the corner from the sign-off variables, as in its own runs
         environment = {
             "TIMING_MODE": mode, "TIMING_CORNER": corner, "PATH_COUNT": str(options.paths),
             "FACTS_FILE": stem + ".tsv", "PATHS_FILE": stem + ".paths.txt",
             "SENSOR_NETLIST": sensor_netlist, "TOP_NETLIST": top_netlist,
             "SENSOR_SPEF": spefs[("shp_sensor", corner)], "TOP_SPEF": spefs[("turbot_shp", corner)],
             "IDEAL_CLOCKS": "1" if options.ideal_clocks else "0",
+            "SIGNOFF_MODE": mode, "SIGNOFF_ROLE": corner, "SIGNOFF_CORNER": inputs.corner_names[corner],
         }
         print(f"flat timing: {mode} at {corner}", flush=True)
         code = run_session("scripts/flat_timing.tcl", environment, os.path.join(ROOT, stem + ".log"))

@@ -57,6 +57,7 @@ for level in options.levels:
             stem = os.path.join(options.work, f"{level}_{mode}_{corner}")
             if os.path.exists(os.path.join(ROOT, stem + ".tsv")):
                 os.remove(os.path.join(ROOT, stem + ".tsv"))
+            # The SDCs read the corner from the sign-off variables, as in its own runs
             environment = {
                 "TIMING_LEVEL": level, "TIMING_MODE": mode, "TIMING_CORNER": corner,
                 "FACTS_FILE": stem + ".tsv",
@@ -64,6 +65,7 @@ for level in options.levels:
                 "SENSOR_SPEF": spefs[("shp_sensor", corner)],
                 "TOP_SPEF": spefs[("turbot_shp", corner)] if level == "turbot_shp" else "",
                 "IDEAL_CLOCKS": "1" if options.ideal_clocks else "0",
+            "SIGNOFF_MODE": mode, "SIGNOFF_ROLE": corner, "SIGNOFF_CORNER": inputs.corner_names[corner],
             }
             print(f"reset timing: {level} {mode} at {corner}", flush=True)
             code = run_session("scripts/reset_timing.tcl", environment, os.path.join(ROOT, stem + ".log"))
