@@ -15,6 +15,8 @@ parser.add_argument("--estimate", action="store_true",
                     help="allow missing routed inputs: placed netlists, no parasitics; every figure is marked")
 parser.add_argument("--ideal-clocks", action="store_true",
                     help="leave clocks ideal, for netlists without a clock tree (needs --estimate)")
+parser.add_argument("--database", default="3_place",
+                    help="stage of the flow whose database gives a missing routed netlist (with --estimate)")
 parser.add_argument("--signoff-dir", default="build/signoff")
 parser.add_argument("--work", default="build/flat_timing")
 parser.add_argument("--report", default="build/reports/flat_timing.txt")
@@ -29,7 +31,7 @@ if options.ideal_clocks and not options.estimate:
 # Inputs
 # ----------------------------------------------------------------------
 
-inputs = Inputs(options.signoff_dir, options.work, options.estimate)
+inputs = Inputs(options.signoff_dir, options.work, options.estimate, options.database)
 try:
     sensor_netlist = inputs.netlist("shp_sensor")
     top_netlist = inputs.netlist("turbot_shp")

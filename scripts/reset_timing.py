@@ -17,6 +17,8 @@ parser.add_argument("--estimate", action="store_true",
                     help="allow missing routed inputs: placed netlists, no parasitics; every figure is marked")
 parser.add_argument("--ideal-clocks", action="store_true",
                     help="leave clocks ideal, for netlists without a clock tree (needs --estimate)")
+parser.add_argument("--database", default="3_place",
+                    help="stage of the flow whose database gives a missing routed netlist (with --estimate)")
 parser.add_argument("--signoff-dir", default="build/signoff")
 parser.add_argument("--work", default="build/reset_timing")
 parser.add_argument("--report", default="build/reports/reset_timing.txt")
@@ -33,7 +35,7 @@ if options.ideal_clocks and not options.estimate:
 # ----------------------------------------------------------------------
 
 # The top is timed flat, so its pins include those of every partition copy
-inputs = Inputs(options.signoff_dir, options.work, options.estimate)
+inputs = Inputs(options.signoff_dir, options.work, options.estimate, options.database)
 try:
     netlists = {"shp_sensor": inputs.netlist("shp_sensor")}
     if "turbot_shp" in options.levels:

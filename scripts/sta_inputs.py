@@ -15,7 +15,7 @@ CORNERS = ("slow", "fast")
 # Each sign-off level writes its routed netlist and one SPEF a corner here
 SIGNOFF_NETLIST = "{signoff}/{level}/layout/final.v"
 SIGNOFF_SPEF = "{signoff}/{level}/parasitics/{name}.spef"
-PLACED_DATABASE = "build/{level}/3_place.odb"
+FLOW_DATABASE = "build/{level}/{stage}.odb"
 
 WRITE_NETLIST_TCL = """read_db {database}
 write_verilog {netlist}
@@ -43,8 +43,9 @@ def run_pinned(command, log):
 class Inputs:
     """Routed inputs from the sign-off runs, or estimates when allowed."""
 
-    def __init__(self, signoff_dir, work_dir, estimate):
+    def __init__(self, signoff_dir, work_dir, estimate, stage="3_place"):
         self.signoff_dir = signoff_dir
+        self.stage = stage
         self.work_dir = work_dir
         self.estimate = estimate
         self.notes = []
@@ -57,14 +58,14 @@ class Inputs:
             return routed
         if not self.estimate:
             raise InputError(f"{routed} is missing: run the sign-off of {level}, or give --estimate")
-        return self.placed_netlist(level)
+        return self.flow_netlist(level)
 
-    # Before routing, the netlist is written from the placed database
-    def placed_netlist(self, level):
-        database = PLACED_DATABASE.format(level=level)
+    # Before routing, the netlist is written from a database of the flow
+    def flow_netlist(self, level):
+        database = FLOW_DATABASE.format(level=level, stage=self.stage)
         if not os.path.exists(os.path.join(ROOT, database)):
             raise InputError(f"neither the routed netlist nor {database} exists for {level}")
-        netlist = os.path.join(self.work_dir, f"{level}_placed.v")
+        netlist = os.path.join(self.work_dir, f"{level}_{self.stage}.v")
         absolute = os.path.join(ROOT, netlist)
         if not os.path.exists(absolute) or os.path.getmtime(absolute) < os.path.getmtime(os.path.join(ROOT, database)):
             script = os.path.join(ROOT, self.work_dir, f"{level}_write_netlist.tcl")
@@ -74,7 +75,7 @@ class Inputs:
             code = run_pinned(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script], log)
             if code or not os.path.exists(absolute):
                 raise InputError(f"writing the netlist of {database} failed, see {log}")
-        self.note(f"{level}: netlist written from the placed database {database}")
+        self.note(f"{level}: netlist written from the database {database}")
         return netlist
 
     def spef(self, level, corner):
