@@ -8,8 +8,9 @@ RESET_TIMING_ARGS ?=
 
 .PHONY: flat-timing reset-timing
 
-# Both read the sign-off runs' routed netlists and SPEF files, and fail
-# without them unless given --estimate (placed netlists, no parasitics)
+# Both read the routed netlists and SPEF files of the sign-off runs and
+# fail without them. With --estimate they take the netlist of a flow
+# database instead (--database, 3_place by default) and no parasitics.
 flat-timing:
 	taskset -c $(STA_CPUS) $(PYTHON) scripts/flat_timing.py --report $(BUILD)/reports/flat_timing.txt $(FLAT_TIMING_ARGS)
 
