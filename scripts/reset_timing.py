@@ -14,7 +14,7 @@ from sta_inputs import (CORNERS, LEVELS, MODES, ROOT, InputError, Inputs, fail,
 
 parser = argparse.ArgumentParser(description="Recovery and removal slack at every asynchronous pin of both levels.")
 parser.add_argument("--estimate", action="store_true",
-                    help="allow missing routed inputs: placed netlists, no parasitics; every figure is marked")
+                    help="allow missing routed inputs: a flow database's netlist, no parasitics; every figure is marked")
 parser.add_argument("--ideal-clocks", action="store_true",
                     help="leave clocks ideal, for netlists without a clock tree (needs --estimate)")
 parser.add_argument("--database", default="3_place",
@@ -44,7 +44,7 @@ try:
 except InputError as error:
     fail(str(error))
 if options.ideal_clocks:
-    inputs.note("clocks ideal: the netlists have no clock tree")
+    inputs.note("clocks ideal, so the SDCs add the partition's clk_fe latency to the clk_feN port delays")
 estimate = options.estimate and bool(inputs.notes)
 
 # ----------------------------------------------------------------------
