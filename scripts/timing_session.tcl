@@ -37,6 +37,18 @@ proc load_level {level mode corner} {
     if {!$::env(IDEAL_CLOCKS)} { set ::clock_tree_built 1 }
     read_sdc sdc/${level}_$mode.sdc
 
+    # Read flat, the top's constraints miss the partitions' own crossings
+    # from clk_core into clk_fe: the configuration and reset requests and
+    # the FIFO read pointer, each into a two-flop synchronizer. They get
+    # the partition's bound of one period without latency, and no hold.
+    if {$level eq "turbot_shp" && [llength $partitions]} {
+        set bound [expr {$mode eq "shift" ? 40.0 : 10.0}]
+        foreach sensor {0 1 2 3} {
+            set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe$sensor]
+            set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe$sensor]
+        }
+    }
+
     # The SDC's output loads come after the parasitics, which OpenSTA then
     # leaves out of those nets' delays until the SPEF files are read again
     if {[read_parasitics $level]} { report_annotation }
