@@ -4,7 +4,9 @@
 
 source flow/stage.tcl
 
-load_stage $build_dir/5_route.odb
+# The routed database, or the ECO round's when ROUTED=5_2_eco
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_route"}]
+load_stage $build_dir/$routed.odb
 
 # Metal fill by the platform's density rules
 density_fill -rules $platform_dir/fill.json

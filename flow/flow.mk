@@ -6,6 +6,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
+ROUTED     ?= 5_route
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -102,8 +103,13 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/cts.inputs
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_route.log flow/route.tcl
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/final.inputs
-	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
+# A timing repair round on the routed database, taken into the final
+# views with ROUTED=5_2_eco
+$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED).odb $(BUILD)/$(1)/final.inputs
+	$$($(1)_RUN) ROUTED=$(ROUTED) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
 
 # Stream out: the DEF with the kit's cell and SRAM layouts, and the
 # partition's own layout at the top
@@ -123,7 +129,8 @@ place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1)
+eco-$(1): $(BUILD)/$(1)/5_2_eco.odb
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) eco-$(1)
 endef
 
 # The top reads the partition's abstract and timing views

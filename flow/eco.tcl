@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# eco.tcl   Timing repair round on the routed database
+# ----------------------------------------------------------------------
+
+source flow/stage.tcl
+source flow/clock_tools.tcl
+
+load_corners $build_dir/5_route.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+# Slack as the sign-off run's parasitics give it, where it has written
+# them; the repair itself works on the global route's estimate
+set spef_dir build/signoff/$top/parasitics
+foreach corner {slow fast} {
+    set files [glob -nocomplain $spef_dir/${corner}*.spef]
+    if {[llength $files] == 1} {
+        read_spef -corner $corner [lindex $files 0]
+    } else {
+        puts "eco: no sign-off parasitics at $corner"
+    }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------
+# Repair and incremental routing
+# ----------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------
+
+# Each partition's clk_core pin moves to a buffer of its own beside the
+# pin, driven from the tree net that brings it closest to the top's mean
+# flip-flop arrival less the partition's internal latency at the slow
+# corner (the clock tree path of its timing view). The tree builder's
+# own balance left the partitions' port flops up to 1.4 ns from the
+# link flops.
+proc view_latency {file pin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first $type $text $start]
+        if {$start < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            error "$file has no $type on $pin"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+if {[info exists partition]} {
+    estimate_parasitics -placement
+    set latency [view_latency $partition_dir/${partition}_slow.lib clk_core]
+    set mean [mean_arrival [flop_clock_pins clk_core]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} { continue }
+        set iterm [$inst findITerm clk_core]
+        set old [$iterm getNet]
+        $iterm disconnect
+
+        # Drivers left with no load go
+        while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+            set driver [[lindex [$old getITerms] 0] getInst]
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} { break }
+            set next [$input getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+            set old $next
+        }
+        place_early_pin $iterm [$block findNet clk_core] [expr {$mean - $latency}] $early_buffer
+    }
+}
+
+estimate_parasitics -global_routing
+array set master_before {}
+foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
+
+# Slew and capacitance first: long routed nets break the Liberty limits
+# that the placement estimate met
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design
+set_case_analysis 0 $test_pins
+repair_timing -setup -repair_tns 100 -max_passes 50
+unset_case_analysis $test_pins
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 5
+set_case_analysis 0 $test_pins
+
+# Only new and resized cells may move: the others are locked around the
+# legalization and released after it
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
+        && $master_before($name) eq [[$inst getMaster] getName]} {
+        lappend held $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 0
+
+# Antenna rounds: the detailed router's own wires can break a ratio that
+# the global route met, and each repair costs another detailed route
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 0
+}
+filler_placement $fill_cells
+global_connect
+check_antennas -report_file $build_dir/5_2_eco_antenna.rpt
+
+write_db $build_dir/5_2_eco.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
