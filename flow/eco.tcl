@@ -32,6 +32,8 @@ report_worst_slack -min -digits 3
 remove_fillers
 global_route -start_incremental
 set block [ord::get_db_block]
+array set master_before {}
+foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
 
 # ----------------------------------------------------------------------
 # Partition clock pins
@@ -83,9 +85,9 @@ if {[info exists partition]} {
     }
 }
 
-estimate_parasitics -global_routing
-array set master_before {}
-foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
+# The repair reads placement estimates: the global routes of the nets
+# that it changes are stale until the incremental route ends
+estimate_parasitics -placement
 
 # Slew and capacitance first: long routed nets break the Liberty limits
 # that the placement estimate met

@@ -176,7 +176,14 @@ doc/figures/shp_sensor_placed.png: $(BUILD)/shp_sensor/3_place.odb flow/image.tc
 	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/gui \
 	    $(OPENROAD) -gui -log $(BUILD)/shp_sensor/image.log flow/image.tcl
 
-image: doc/figures/shp_sensor_placed.png
+# Routed pictures, from the database before metal fill
+doc/figures/%_routed.png: $(BUILD)/%/final.odb flow/image_routed.tcl
+	mkdir -p $(@D) && mkdir -p -m 700 $(BUILD)/gui
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* IN_DB=$(BUILD)/$*/$(ROUTED).odb OUT_PNG=$@ WIDTH=640 \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/gui \
+	    $(PIN_CPUS) openroad -no_init -no_splash -gui -exit -log $(BUILD)/$*/image_routed.log flow/image_routed.tcl
+
+image: doc/figures/shp_sensor_placed.png doc/figures/shp_sensor_routed.png doc/figures/turbot_shp_routed.png
 
 check-floorplan: $(BUILD)/shp_sensor/3_place.odb
 	LEVEL=shp_sensor BUILD_DIR=$(BUILD)/shp_sensor IN_DB=$< \

@@ -16,72 +16,91 @@ in [doc/interface.rst](doc/interface.rst), and the design review with its coveri
 
 ## Status
 
-The design is at the trial netlist: RTL, reference model, testbench and constraints of both
-levels, and both levels placed. Nothing is routed and nothing is signed off. RTL is not frozen.
+The design is in its first full pass. Both levels have clock trees, and the top is routed with
+no router violation and no antenna violation, on the partition views of the partition's clock
+tree stage. The partition's own detailed route was still running when this README was written;
+its results are in the table only where a run has made them. Nothing is signed off, and RTL is
+not frozen.
 
 The next table gives the targets against the measured results. Each figure names the commit
-and the run that produced it. Timing figures are after global placement, at the slow corner
-(1.08 V, 125 C) with placement parasitics, ideal clocks, scan flops, clock gates, 5% OCV and the
-specification's uncertainty; they are estimates until the layout is routed and extracted, and
-the top's rest on the partition's abstract and timing views.
+and the run that produced it. "Sign-off run" figures come from `signoff run` on the routed
+database with extracted parasitics; "flow" figures from the flow's own reports, with
+placement or global-route parasitics, and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 996 | 8be0309, CI `make bench-turbot_shp` (`+test=workload`) |
-| n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | 8be0309, same run (`+test=single`) |
-| Pairs per 1,000 core cycles, one sensor | 990 or more | 999.3 | 8be0309, same run |
-| Testbench runs passing, both levels | 9 of 9 | 9 of 9 | 5479244, CI `make mutants-shp_sensor mutants-turbot_shp` |
+| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 996 | 5479244, CI bench (`+test=workload`) |
+| n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | 5479244, CI bench (`+test=single`) |
+| Testbench runs passing, both levels | 9 of 9 | 9 of 9 | d83d9b2, CI in a fresh clone (`bash .ci/run`) |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | 78ad4ea, runs/2026-12-25-mutants.rst |
+| Mutants caught, partition | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 (open) | 78ad4ea, same record |
+| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.0%, partition 99.8% / 97.9% | 78ad4ea, `make coverage-<level>` |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 27,403 (25,597 logic, 6,005 registers) | 5479244, CI `make place-shp_sensor` |
-| Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,176 (8,696 logic, 3,277 registers) | 8be0309, `make place-turbot_shp` |
+| Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic, 3,277 registers) | 058b301, sign-off run `size` |
 | `WINDOW_DEPTH` | 8 to 24 | 8 (29,003 cells at 16, 25,639 at 8) | runs/2026-12-24-window-depth.rst |
-| Partition utilization (plan's definition) | 56% | 56.21% on 1,098.24 x 1,754 um | 5479244, CI `make check-floorplan` |
-| Partition setup WNS / TNS, `func` | -0.5 ns or better | +0.915 / 0 ns | 5479244, CI `make place-shp_sensor` |
-| Partition hold WNS (before clock tree) | for the clock tree stage | -0.258 ns, SRAM inputs (R9) | 5479244, same run |
-| Top setup WNS / TNS, `func` | -0.5 ns or better | -1.31 / -1.31 ns (one ring-bridge path; merge and links meet) | 9a71664, `make place-turbot_shp` in a separate build folder on partition views of 00:02 |
-| Top die | near 2:1 | 4,572.48 x 2,274 um | flow/turbot_shp/config.tcl |
-| Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes | 5479244, CI `make early` |
-| CI time | about 20 minutes | 21 min 19 s, of which mutants 12.6 min | 5479244, `bash .ci/run` in a fresh clone |
+| Partition utilization (plan's definition) | 56% | 57.44% on 1,098.24 x 1,754 um | 6d3acfa, `check_floorplan.py` on the placed partition |
+| Die | near 2:1 | 4,572.48 x 2,404 um (ratio 1.90) | 6d3acfa, sign-off run of the top |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.703 / 0.606 ns (late-derated arrival, flow) | 6d3acfa, `make cts-shp_sensor` |
+| Partition SRAM clock lead (slow) | 0.5 ns | 0.47 to 0.53 ns (flow) | 6d3acfa, same run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.070 / 0.807 ns (top's own flip-flops) | 058b301, sign-off run of the routed top |
+| Top setup / hold WNS, func and shift, slow to fast | 0 / 0 | +0.247 / +0.017 ns | 058b301, sign-off run of the routed top |
+| Top router violations, antenna violations | 0 / 0 | 0 / 0 | 058b301, same run |
+| Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes, with the listed `tool:` rows | d83d9b2, CI |
+| CI time | about 20 minutes | 37 min 16 s at 4 jobs on 5 cores | d83d9b2, `bash .ci/run` in a fresh clone |
 
 ## Open items
 
 The items below are open. The sign-off command's own rows are in `signoff/pending`.
 
-- The top misses setup at placement by 1.31 ns on one ring-bridge path (`u_bridge.data_core`),
-  after the merge's bound registers were taken off the key compare (commit 9a71664; -1.94 ns
-  before). A split of each link into a buffer at the partition pins and a head stage beside the
-  merge was tried and placed worse (-0.95 ns WNS but -8.3 ns TNS), because the placer kept the
-  head stages away from the merge; it needs a placement region for the merge and heads.
-- The partition is 27,748 cells against the 17,000 planned, so its outline grew from
-  940 x 1,440 um to 1,098.24 x 1,754 um at 56%. The sorters' per-bucket state and the pairer's
-  look-ahead compare dominate.
-- Two cases of the second review of the plan are not fixed: a sorter bucket holds four clusters
-  of one time unit and the lap spans 256 units, so a fifth cluster or a lagging read position
-  leads to counted drops while the SRAM has room; and more than `WINDOW_DEPTH` p clusters in
-  range lose pairs as counted window overflows instead of lowering throughput.
-- Nothing is routed: clock trees (with the SRAM clocks 0.5 ns early, R9), routing, GDS and the
-  full sign-off runs are the next stage. The flat timing script across the hierarchy (R11) and
-  the scan shift simulation (R8) are not written. Coverage is not run yet.
-- Mutants run in CI at both levels and miss the 85% bar over all modules: 20 of 30 at the top
-  (commit beb9c57) and 25 of 30 in the partition (commit 9a71664). The survivors and the tests
-  they call for are in runs/2026-12-24-mutants.rst.
-- Hold at placement misses by up to 0.26 ns (partition) and 0.47 ns (top), all on SRAM inputs;
-  this is left for the clock tree stage.
+- The partition's detailed route, final views, GDS and sign-off run are not finished (see the
+  run table). The top is routed on the partition's clock-tree-stage views, whose abstract has the
+  same outline, pins and obstructions as the routed one; its timing views are estimates.
+- No GDS of either level has been streamed and checked by DRC or LVS, and no power or IR-drop
+  run has been made.
+- Top electrical: 14 pins over the 600 fF capacitance limit and 5 over slew at the slow corner
+  after the ECO round's repair (repair buffers on long nets and two SRAM inputs), and 12 clock
+  pins over the 150 ps clock-slew limit at the typical corner.
+- The top's `fe` inputs reach the partition pins with no top-level buffer (269 ports), because
+  the south margin has no rows. Rows there need a supply connection of their own.
+- The top's `fe` port budgets count from the partition's published `clk_fe` latency, which the
+  sign-off command reads as a minimum input delay above 0 (`tool:` rows in `signoff/pending`).
+  The flat timing script times those ports against the partition's registers instead.
+- Partition `clk_fe` skew is 0.606 ns against 0.5 ns: the gated branches of the pairer's n entries
+  arrive up to 0.2 ns after the rest. Its hold repair after global route was left to the ECO
+  stage, because the global route left 612 overflowing tiles and every change rerouted them.
+- The flow targets the late-derated clock arrival (1.05 times the nominal one), while the
+  sign-off command and the clock report take the mean of early and late: the partition's
+  `clk_fe` mean is about 2.57 ns by the second measure, inside 5% of 2.7 ns by a few ps.
+- Partition mutants miss by one (25 of 30); the survivors are invisible from the top's ports and
+  need a bench of the partition alone.
+- Partition utilization is 57.44% with the west routing channel, inside the floorplan check's
+  56 +- 2% but above the plan's 56%.
+- Two cases of the second review are not fixed: a sorter bucket holds four clusters of one time
+  unit and the lap spans 256 units; and more than `WINDOW_DEPTH` p clusters in range lose pairs as
+  counted window overflows instead of lowering throughput.
+- RTL freeze is not declared.
+- Icarus 12 runs the RTL differently from Icarus 13 and Verilator (the ID read comes back wrong
+  and 319 pairs are issued instead of 192 in the four-state run); the four-state run requires
+  Icarus 13. Whether this is a simulator fault or a race in the RTL is not known.
 
 ## Test command
 
     bash .ci/run
 
 It installs the distribution packages it uses and runs `make ci`, which runs the model's unit
-tests, checks that the committed test cases are what the model generates, runs the testbench at
-both levels through the sign-off command (`signoff run --only lock,design,bench`), takes the
-partition through global placement, holds the placed partition to its floorplan and scan plan,
-and runs the early constraint sign-off of both levels. It ends with a line `N passed, N failed`.
+tests, checks that the committed test cases are what the model generates, runs the testbench
+and mutants at both levels through the sign-off command (`signoff run --only
+lock,design,bench,mutants`), measures coverage at both levels, runs the four-state simulation,
+takes the partition through global placement, holds the placed partition to its floorplan and
+scan plan, shifts every scan chain of the placed partition, and runs the early constraint
+sign-off of both levels. It ends with a line `N passed, N failed`.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off; only its verdict
-SIGNOFF PASS counts as signed off), Yosys with its built-in `read_slang`, OpenROAD, Verilator,
-KLayout, Python 3.11 and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`. The flow reads the
+SIGNOFF PASS counts as signed off), Yosys with its built-in `read_slang`, OpenROAD, OpenSTA,
+Verilator, Icarus Verilog 13, KLayout, Python 3.11 and the IHP SG13G2 PDK at
+`$PDK_ROOT/ihp-sg13g2`. The flow reads the
 platform files of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 
 ## Layout of the repository
@@ -96,8 +115,19 @@ platform files of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 | `sdc/` | constraints per level and mode |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, per-level settings |
 | `signoff/` | sign-off configurations, locked limits and pending rows |
-| `scripts/` | CI checks and the floorplan check |
+| `scripts/` | CI checks and the project's own checks: floorplan, scan shift, four-state run, flat timing, reset timing, clock report, TopMetal2 spacing, stop/restart report |
+| `mk/` | make targets of those checks |
 | `doc/` | specification, interface, design review, figures |
 | `runs/` | table of runs and records of the runs that decided something |
 
 `build/` holds every generated result and is not committed.
+
+## Flow
+
+`make signoff` takes both levels from the RTL to GDS, runs the sign-off command on each, and then
+the project's own checks (`scan-sim`, `xcheck`, `flat-timing`, `reset-timing`, `clock-report`,
+`check-tm2`, `stop-restart-report`). The stages of a level are `synth`, `floorplan`, `place`,
+`cts`, `route`, `eco` (a timing, electrical and antenna repair round on the routed database,
+taken into the final views with `ROUTED=5_2_eco`) and `gds`; each reruns when the content of its
+inputs changes. `ABSTRACT_STAGE=4_cts` gives the top preliminary partition views from the
+partition's clock tree stage.
