@@ -79,3 +79,56 @@ die, and the router sent the rest over the partitions. With the strip raised fro
 The die grows from 4,572 x 2,274 um to 4,572 x 2,404 um (ratio 1.90). In that trial the top's
 clock tree gave ``clk_core`` a mean insertion of 5.136 ns over its 3,086 flip-flops (target
 5.1 ns) with a skew of 0.723 ns, and the output-buffer SRAM clocks led by 0.47 to 0.53 ns.
+
+Partition route, second try
+---------------------------
+
+With the channel, global routing of the partition left 612 overflowing tiles, mostly over the
+east end of the n sorter and in the corridor beside it (make, commit 6d3acfa)::
+
+    Metal2          209532        130898           62.47%             0 /  2 / 224
+    Metal3          264896        144598           54.59%             1 /  0 / 45
+    Metal4          253286         82171           32.44%             0 /  2 / 264
+    Metal5          336466         58270           17.32%             2 /  1 / 79
+
+Two steps then stalled on that overflow. Antenna repair ran for over 20 minutes inside its first
+iteration, and the hold repair after global routing (689 endpoints, worst -0.666 ns on the
+pairer's n entries) for over 20 minutes inside its first pass, because every change rerouted the
+congested area with the full set of congestion iterations. Antenna repair now inserts diodes
+without congestion rounds, and took under a minute (188, then 6, 2 and 0 violations). The timing
+repair after global routing is skipped where overflow remains and is left to the ECO stage.
+
+Routed top
+----------
+
+The top was routed on the partition's clock-tree-stage views (``ABSTRACT_STAGE=4_cts``) and taken
+through the ECO stage, which moves each partition's ``clk_core`` pin to a buffer of its own
+driven from the tree net closest to the top's mean flip-flop arrival less the partition's
+latency (0.75 ns at slow), then repairs slew, capacitance, setup and hold, and routes the changes
+with antenna rounds::
+
+    early pin u_sensor0/clk_core: buffered from delaynet_31_clk_core, arrival 4.531 ns, target 4.521 ns
+    early pin u_sensor1/clk_core: buffered from clknet_3_1_0_clk_core_regs, arrival 4.500 ns, target 4.521 ns
+    early pin u_sensor2/clk_core: buffered from delaynet_6_clk_core, arrival 4.518 ns, target 4.521 ns
+    early pin u_sensor3/clk_core: buffered from clknet_leaf_6_clk_core, arrival 4.662 ns, target 4.521 ns
+
+``signoff run signoff/turbot_shp.toml --only`` with every check that needs no GDS, simulation or
+partition sign-off, on the final database of commit 9fd8493, gave the results in the next table.
+
+=====================================  =================================================
+Check                                  Result
+=====================================  =================================================
+slack (2 modes x 3 corners)            pass: setup +0.247 ns (func, slow), hold +0.017 ns (fast)
+routing, antenna, grid, macros         pass: 0 router violations, 0 antenna violations
+placement, size, equiv, rtl            pass: 9,141 synthesized cells
+structure, crossings, constrained      pass
+exceptions                             pass
+clocks                                 fail: clock slew 302.8 ps at typical on 12 of 3,277 pins
+                                       (limit 150 ps); ``clk_core`` mean 5.070 ns, skew 0.807 ns
+electrical                             fail: 14 pins over 600 fF and 5 over slew at slow;
+                                       269 ``fe`` ports with no top-level buffer
+sdc                                    open: the ``fe`` port references (``tool:`` rows)
+=====================================  =================================================
+
+Not run on the top: design, bench, coverage and mutants (in CI), gatesim, power, ir, drc, lvs
+and levels, which need the partition's GDS, sign-off run and the gate-level simulations.

@@ -1,9 +1,11 @@
 Runs
 ====
 
-The table lists the runs of the flow, newest last. Timing is at the slow corner after global
-placement, with ideal clocks and placement parasitics; hold is before the clock tree. Overflow
-and DRC counts come with routing, which no run has reached yet.
+The table lists the runs of the flow, newest last. Placement rows are at the slow corner with
+ideal clocks and placement parasitics, hold before the clock tree. Clock tree and global route
+rows are the flow's own figures with estimated parasitics. The routed rows come from the
+sign-off command's timing checks on extracted parasitics, worst over both modes and the slow,
+typical and fast corners; DRC there means the router's own checker.
 
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 Commit      Level       Stage       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Cell area (um2)                Record
@@ -14,6 +16,11 @@ working     turbot_shp  placement   -3.757     -270.9      -0.573    n/a       n
 cc6992c     turbot_shp  placement   -0.78      -5.6        -0.43     n/a       n/a  about 220,000                  2026-12-24-placement.rst
 8be0309     shp_sensor  placement   +0.400     0           -0.422    n/a       n/a  528,762 synthesized, 56.58%    2026-12-24-placement.rst
 8be0309     turbot_shp  placement   -1.943     -31.7       -0.465    n/a       n/a  217,480 synthesized            2026-12-24-placement.rst
+6d3acfa     shp_sensor  placement   +0.430     0           -0.235    n/a       n/a  placed 643,980, 57.44%         2026-12-25-clock-tree-and-routing.rst
+6d3acfa     shp_sensor  clock tree  +0.346     0           +0.050    n/a       n/a  same                           2026-12-25-clock-tree-and-routing.rst
+6d3acfa     shp_sensor  glob. route n/a        n/a         n/a       612       n/a  same                           2026-12-25-clock-tree-and-routing.rst
+058b301     turbot_shp  glob. route -0.298     -0.317      -0.020    0         n/a  die 4,572 x 2,404              2026-12-25-clock-tree-and-routing.rst
+9fd8493     turbot_shp  routed+ECO  +0.247     0           +0.017    0         0    338,574 (cells placed)         2026-12-25-clock-tree-and-routing.rst
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
