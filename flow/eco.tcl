@@ -90,10 +90,13 @@ if {[info exists partition]} {
 estimate_parasitics -placement
 
 # Slew and capacitance first: long routed nets break the Liberty limits
-# that the placement estimate met
+# that the placement estimate met, by up to 20% at the sign-off's
+# extraction, so the repair keeps that margin. Clock leaves whose flops
+# the placer spread over a millimetre get buffers along the wire.
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
-repair_design
+repair_clock_nets -max_wire_length 300
+repair_design -cap_margin 25 -slew_margin 25
 set_case_analysis 0 $test_pins
 repair_timing -setup -repair_tns 100 -max_passes 50
 unset_case_analysis $test_pins

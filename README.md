@@ -36,15 +36,16 @@ placement or global-route parasitics, and are estimates.
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 (open) | 78ad4ea, same record |
 | Coverage, lines / branches | 90% / 90% | top 99.3% / 98.0%, partition 99.8% / 97.9% | 78ad4ea, `make coverage-<level>` |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 27,403 (25,597 logic, 6,005 registers) | 5479244, CI `make place-shp_sensor` |
-| Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic, 3,277 registers) | 058b301, sign-off run `size` |
+| Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic, 3,277 registers) | 9fd8493, sign-off run `size` |
 | `WINDOW_DEPTH` | 8 to 24 | 8 (29,003 cells at 16, 25,639 at 8) | runs/2026-12-24-window-depth.rst |
 | Partition utilization (plan's definition) | 56% | 57.44% on 1,098.24 x 1,754 um | 6d3acfa, `check_floorplan.py` on the placed partition |
 | Die | near 2:1 | 4,572.48 x 2,404 um (ratio 1.90) | 6d3acfa, sign-off run of the top |
 | Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.703 / 0.606 ns (late-derated arrival, flow) | 6d3acfa, `make cts-shp_sensor` |
 | Partition SRAM clock lead (slow) | 0.5 ns | 0.47 to 0.53 ns (flow) | 6d3acfa, same run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.070 / 0.807 ns (top's own flip-flops) | 058b301, sign-off run of the routed top |
-| Top setup / hold WNS, func and shift, slow to fast | 0 / 0 | +0.247 / +0.017 ns | 058b301, sign-off run of the routed top |
-| Top router violations, antenna violations | 0 / 0 | 0 / 0 | 058b301, same run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.248 / 1.264 ns (top's own flip-flops; open) | ECO commit after 9fd8493, sign-off run of the routed top |
+| Top setup / hold WNS, func and shift, slow to fast | 0 / 0 | +0.041 / +0.012 ns | ECO commit after 9fd8493, same run |
+| Top router violations, antenna violations | 0 / 0 | 0 / 0 | ECO commit after 9fd8493, same run |
+| Top clock-pin slew at typical | 150 ps | 89.8 ps | ECO commit after 9fd8493, same run |
 | Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes, with the listed `tool:` rows | d83d9b2, CI |
 | CI time | about 20 minutes | 37 min 16 s at 4 jobs on 5 cores | d83d9b2, `bash .ci/run` in a fresh clone |
 
@@ -57,9 +58,12 @@ The items below are open. The sign-off command's own rows are in `signoff/pendin
   same outline, pins and obstructions as the routed one; its timing views are estimates.
 - No GDS of either level has been streamed and checked by DRC or LVS, and no power or IR-drop
   run has been made.
-- Top electrical: 14 pins over the 600 fF capacitance limit and 5 over slew at the slow corner
-  after the ECO round's repair (repair buffers on long nets and two SRAM inputs), and 12 clock
-  pins over the 150 ps clock-slew limit at the typical corner.
+- Top electrical: three output-buffer SRAM data outputs (`B_DOUT`) drive up to 75 fF against
+  their 64 fF limit at the slow corner.
+- Top `clk_core` skew is 1.264 ns against 0.8 ns. The ECO round buffered clock leaves whose
+  flip-flops the placer had spread over up to 1.6 mm (the links' head registers, pulled towards
+  the merge), which cured the clock-slew failure (302.8 ps before, 89.8 ps after, at typical)
+  but made those leaves late. The tree stage must keep such leaves compact instead.
 - The top's `fe` inputs reach the partition pins with no top-level buffer (269 ports), because
   the south margin has no rows. Rows there need a supply connection of their own.
 - The top's `fe` port budgets count from the partition's published `clk_fe` latency, which the
