@@ -42,10 +42,10 @@ placement or global-route parasitics, and are estimates.
 | Die | near 2:1 | 4,572.48 x 2,404 um (ratio 1.90) | 6d3acfa, sign-off run of the top |
 | Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.703 / 0.606 ns (late-derated arrival, flow) | 6d3acfa, `make cts-shp_sensor` |
 | Partition SRAM clock lead (slow) | 0.5 ns | 0.47 to 0.53 ns (flow) | 6d3acfa, same run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.248 / 1.264 ns (top's own flip-flops; open) | ECO commit after 9fd8493, sign-off run of the routed top |
-| Top setup / hold WNS, func and shift, slow to fast | 0 / 0 | +0.041 / +0.012 ns | ECO commit after 9fd8493, same run |
-| Top router violations, antenna violations | 0 / 0 | 0 / 0 | ECO commit after 9fd8493, same run |
-| Top clock-pin slew at typical | 150 ps | 89.8 ps | ECO commit after 9fd8493, same run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.248 / 1.264 ns (top's own flip-flops; open) | 71e43d5, sign-off run of the routed top |
+| Top setup / hold WNS, func and shift, slow to fast | 0 / 0 | +0.041 / +0.012 ns | 71e43d5, same run |
+| Top router violations, antenna violations | 0 / 0 | 0 / 0 | 71e43d5, same run |
+| Top clock-pin slew at typical | 150 ps | 89.8 ps | 71e43d5, same run |
 | Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes, with the listed `tool:` rows | d83d9b2, CI |
 | CI time | about 20 minutes | 37 min 16 s at 4 jobs on 5 cores | d83d9b2, `bash .ci/run` in a fresh clone |
 
