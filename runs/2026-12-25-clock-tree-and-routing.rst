@@ -132,3 +132,21 @@ sdc                                    open: the ``fe`` port references (``tool:
 
 Not run on the top: design, bench, coverage and mutants (in CI), gatesim, power, ir, drc, lvs
 and levels, which need the partition's GDS, sign-off run and the gate-level simulations.
+
+A second ECO round (commit 71e43d5) added ``repair_clock_nets -max_wire_length 300`` and a 25%
+margin on the slew and capacitance repair. The clock leaves of the links' head registers had
+their flip-flops spread over up to 1.6 mm, because the placer pulls them towards the merge. The
+next table compares the two rounds (sign-off run, same checks).
+
+=================================  ==================  ==================
+Figure                             9fd8493             71e43d5
+=================================  ==================  ==================
+Setup / hold WNS                   +0.247 / +0.017 ns  +0.041 / +0.012 ns
+Clock slew at typical              302.8 ps (fail)     89.8 ps (pass)
+``clk_core`` mean / skew           5.070 / 0.807 ns    5.248 / 1.264 ns
+Capacitance over limit (slow)      14 pins             3 SRAM outputs
+Slew over limit (slow)             5 pins              0
+=================================  ==================  ==================
+
+The buffered leaves are now late, which the skew shows. The tree stage should keep those leaves
+compact, or balance them, rather than the ECO round.
