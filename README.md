@@ -8,7 +8,7 @@ cycle. The block has two levels: the sensor partition `shp_sensor` (three SRAMs,
 and placed four times) and the top level `turbot_shp` (time merge, 1,024-record output buffer in
 two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
-![Placed sensor partition](doc/figures/shp_sensor_placed.png)
+![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
