@@ -144,7 +144,8 @@ The faults of the first review are listed in the following table.
        SRAM pins in the placed-design report
      - the clock tree stage schedules every SRAM clock pin 0.46 to 0.53 ns ahead of the mean of
        its flip-flops (specification section 5.1); sign-off timing results are in the run
-       records
+       records. The top's sign-off run (commit 71e43d5) passes setup and hold at every corner
+       in both modes, SRAM pins included; the partition's run is not made yet
    * - R10
      - medium
      - ``VDD!`` reaches only 39 to 47 um from the SRAM pin edge, so a Metal5 strap pitch over
@@ -154,7 +155,8 @@ The faults of the first review are listed in the following table.
        the array, and global connections for all three pins.
      - CI's global placement of ``shp_sensor`` with its unconnected-supply check, and the power
        grid and macro checks of ``make signoff`` at both levels
-     - planned
+     - the top's sign-off run (commit 71e43d5) passes grid and macros, with both output-buffer
+       SRAMs on the grid; the partition's run is not made yet
    * - R11
      - medium
      - A partition output flop launched at 0.15 ns. With the top's tree balanced at the slow
@@ -165,7 +167,11 @@ The faults of the first review are listed in the following table.
      - Flat timing script (``make flat-timing``), hold at the fast corner in both modes, and the
        clock report (``make clock-report``), which pairs each link flop with the partition's port
        flop
-     - scripts written; results on the routed layouts are in the run records
+     - scripts written. The top's ECO stage drives each partition's ``clk_core`` pin from the
+       tree net closest to the top's mean less the partition's latency (within 0.02 ns for three
+       partitions, 0.14 ns late for ``u_sensor3``). Flat timing needs the routed partition and has
+       not run on the routed layouts; on the clock-tree-stage databases it estimated the link and
+       port flops 0.6 to 1.4 ns apart before that change
 
 
 2. Second review
@@ -251,10 +257,10 @@ The items still open are listed in the next table.
      - Written and passing on the placed databases, partition in CI.
      - R8
    * - Flat timing script
-     - Written, run on the routed layouts.
+     - Written; run only on estimates, since the partition is not routed yet.
      - R11
    * - Sign-off timing, power grid and macro checks
-     - Not run yet.
+     - Passing at the top (commit 71e43d5); not run on the partition.
      - R9, R10, S5
    * - Sorter capacity and window depth
      - Known limits of this version, counted and listed in the specification (section 10).
