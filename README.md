@@ -16,11 +16,13 @@ in [doc/interface.rst](doc/interface.rst), and the design review with its coveri
 
 ## Status
 
-The design is in its first full pass. Both levels have clock trees, and the top is routed with
-no router violation and no antenna violation, on the partition views of the partition's clock
-tree stage. The partition's own detailed route was still running when this README was written;
-its results are in the table only where a run has made them. Nothing is signed off, and RTL is
-not frozen.
+The design is in its first full pass. Both levels have clock trees. The top is routed with no
+router violation and no antenna violation, on the partition views of the partition's clock tree
+stage, and its sign-off run passes timing, clocks, routing, grid and logic checks. The
+partition's detailed route did not converge within the session: after two hours it was still in
+the router's late repair iterations on the congested area at the east end of the n sorter. So no
+GDS exists for either level, no DRC, LVS, power or IR-drop run has been made, and nothing is
+signed off. RTL is not frozen.
 
 The next table gives the targets against the measured results. Each figure names the commit
 and the run that produced it. "Sign-off run" figures come from `signoff run` on the routed
@@ -53,9 +55,13 @@ placement or global-route parasitics, and are estimates.
 
 The items below are open. The sign-off command's own rows are in `signoff/pending`.
 
-- The partition's detailed route, final views, GDS and sign-off run are not finished (see the
-  run table). The top is routed on the partition's clock-tree-stage views, whose abstract has the
-  same outline, pins and obstructions as the routed one; its timing views are estimates.
+- The partition's detailed route does not converge. Global routing left 612 overflowing tiles,
+  over the east end of the n sorter and in the corridor beside it, and the detailed router spent
+  over an hour in its late repair iterations there. The partition's final views, GDS and sign-off
+  run, and the flat timing, reset timing, clock report and TopMetal2 checks on the routed
+  layouts, wait for it. The top is routed on the partition's clock-tree-stage views, whose
+  abstract has the same outline, pins and obstructions as a routed one; its timing views are
+  estimates.
 - No GDS of either level has been streamed and checked by DRC or LVS, and no power or IR-drop
   run has been made.
 - Top electrical: three output-buffer SRAM data outputs (`B_DOUT`) drive up to 75 fF against
