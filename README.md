@@ -49,7 +49,7 @@ placement or global-route parasitics, and are estimates.
 | Top router violations, antenna violations | 0 / 0 | 0 / 0 | 71e43d5, same run |
 | Top clock-pin slew at typical | 150 ps | 89.8 ps | 71e43d5, same run |
 | Early sign-off (constraints) of both levels | SIGNOFF PARTIAL with no failure | passes, with the listed `tool:` rows | d83d9b2, CI |
-| CI time | about 20 minutes | 37 min 16 s at 4 jobs on 5 cores | d83d9b2, `bash .ci/run` in a fresh clone |
+| CI time | about 20 minutes | 38 min 6 s at 4 jobs on 5 cores, 11 steps passed | c00a92c, `bash .ci/run` in a fresh clone |
 
 ## Open items
 
