@@ -154,9 +154,9 @@ compact, or balance them, rather than the ECO round.
 Partition detailed route
 ------------------------
 
-The partition's detailed route (make, commit 058b301, 6 threads) started at 05:43 and had not
-ended at 07:40. From about 06:40 the router sat in its stubborn-tile repair, on the area left
-congested by the global route. It was stopped with the session, so no routed partition exists.
+The partition's detailed route (make, commit 058b301, 6 threads) started at 05:43 and was
+stopped at 07:55 with nothing written. From about 06:40 the router sat in its stubborn-tile
+repair, on the area left congested by the global route, so no routed partition exists.
 The overflow that remains lies over the east end of the n sorter and in the corridor beside it
 (x 500 to 1,000 um, y 800 to 1,000 um), where the pairer band meets the corridor. The next
 attempt should lower the cell density there, with a wider partition or a placement density
