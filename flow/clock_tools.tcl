@@ -12,9 +12,19 @@ proc flop_clock_pins {clock} {
     return $pins
 }
 
+# Arrivals midway between the early and the late derated edge, as the
+# insertion targets and sign-off count them. With slow and fast loaded
+# together the early arrival is the fast corner's, so the midway is taken
+# from the late one by the SDC's derates (0.95 early, 1.05 late).
+set midway_scale [expr {(0.95 + 1.05) / 2.0 / 1.05}]
+
+proc midway_arrival {pin} {
+    return [expr {[get_property $pin arrival_max_rise] * $::midway_scale}]
+}
+
 proc mean_arrival {pins} {
     set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    foreach pin $pins { set total [expr {$total + [midway_arrival $pin]}] }
     return [expr {$total / max(1, [llength $pins])}]
 }
 
@@ -22,7 +32,7 @@ proc arrival_range {pins} {
     set low 1e9
     set high -1e9
     foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [midway_arrival $pin]
         set low  [expr {min($low, $arrival)}]
         set high [expr {max($high, $arrival)}]
     }
@@ -30,7 +40,7 @@ proc arrival_range {pins} {
 }
 
 proc pin_arrival {name} {
-    return [get_property [get_pins $name] arrival_max_rise]
+    return [midway_arrival [get_pins $name]]
 }
 
 proc refresh_parasitics {} {
@@ -146,7 +156,7 @@ proc place_early_pin {iterm source target buffer} {
     set dbu   [$block getDbUnitsPerMicron]
     set name  [iterm_name $iterm]
     lassign [iterm_xy $iterm] px py
-    set reach [expr {400 * $dbu}]
+    set reach [expr {700 * $dbu}]
     set ranked {}
     foreach net [tree_nets $source] {
         lassign [net_driver_arrival $net] arrival xy

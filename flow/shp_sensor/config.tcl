@@ -25,8 +25,8 @@ set sdc_shift         sdc/shp_sensor_shift.sdc
 # ----------------------------------------------------------------------
 
 # Die and core, um; the core edge lies on the site and row grid
-set die_area          {0 0 1098.24 1754.0}
-set core_area         {4.80 3.78 1093.44 1750.14}
+set die_area          {0 0 1200.0 1629.26}
+set core_area         {4.80 3.78 1195.20 1625.40}
 set site              CoreSite
 set utilization_goal  56.0
 set utilization_margin 2.0
@@ -45,8 +45,8 @@ set row_min_width     20.0
 set macro_column {
     {band   60}
     {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_p*   MX}
-    {band   140}
-    {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_n*   MX}
+    {band   200}
+    {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_n*   R0}
     {band   rest}
     {macro  RM_IHPSG13_1P_1024x32_c2_bm_bist  *overlap*  R0}
 }
@@ -106,7 +106,7 @@ set sram_strap_offset 4.80
 # ----------------------------------------------------------------------
 
 set signal_layers     Metal2-Metal5
-set place_density     0.66
+set place_density     0.62
 set max_displacement  {200 100}
 set layer_adjustment  0.30
 

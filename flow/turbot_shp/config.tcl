@@ -85,8 +85,8 @@ set macro_places [list \
 # test pins on the west edge
 set pin_groups {}
 for {set sensor 0} {$sensor < 4} {incr sensor} {
-    set west [expr {$side_margin + $sensor * ($partition_width + $channel) + 740}]
-    lappend pin_groups [list south Metal4 [list $west [expr {$west + 350}]] \
+    set origin [expr {$side_margin + $sensor * ($partition_width + $channel)}]
+    lappend pin_groups [list south Metal4 [list [expr {$origin + 740}] [expr {$origin + $partition_width - 8}]] \
         [list clk_fe$sensor fe${sensor}_epoch fe${sensor}_p_valid fe${sensor}_p_word* fe${sensor}_n_valid fe${sensor}_n_word*]]
 }
 set uplink_west       [expr {$sram_x + 2 * $sram_width + 4 * $macro_halo}]
