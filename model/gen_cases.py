@@ -315,6 +315,28 @@ def sparse(stream, first_line, last_line, strip, every, partner_share, jitter=12
         stream.place_partner(n, k=None)
 
 
+def stale_n_words(stream, first_line, lines, strip):
+    """p clusters alone, with a stale time stamp on the idle n words
+
+    An n cluster 13 units into a sorter group is read as the read limit passes the
+    end of that group, so the read position then stays in the group while the first
+    units of the next group are already due. From the n cluster's line until lines
+    after it is read, the idle n words carry the time stamp of that next group's
+    first unit, which the sorter must ignore. The p clusters are admitted only as
+    the n stream's bound passes them, so a stalled n sorter ends in p overruns.
+    """
+    group = stream.local(first_line) // 16 + 1
+    n = stream.new_n(16 * group + 13, strip, avoid=False)
+    stale = cluster_word(16 * (group + 1), 0, 0)
+    last_line = stream.line_for(n[0] + shp.N_DELAY) + lines
+    for k in range(n[3] + 1, last_line):
+        stream.filler_p(stream.local(k) - stream.random.randint(0, 8), k=k)
+        line = stream.builder.lines[stream.sensor].setdefault(k, Line())
+        if line.n_word is None:
+            line.n_idle = stale
+    return last_line
+
+
 # ----------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------
@@ -363,7 +385,8 @@ def case_single():
     one_match_per_n(stream, start, stop, strip_of(0))
     builder.event(builder.line_time(0, start + 200) // NS, WINDOW_START)
     builder.event(builder.line_time(0, stop - 100) // NS, WINDOW_END)
-    after = builder.line_time(0, stop) // NS + 2000
+    last = stale_n_words(stream, stop + 100, 60, strip_of(0))
+    after = builder.line_time(0, last) // NS + 2000
     builder.read(shp.TOP_PAIRS_ISSUED, after)
     builder.read(0x004)
     return builder.finish()
