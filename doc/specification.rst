@@ -520,13 +520,13 @@ synthesized area of the frozen RTL.
 =======================  ===============  =================================================================
 Region                   Size (um)        Content
 =======================  ===============  =================================================================
-Die                      4,572 x 2,404    29.76 + 4 x 1,098.24 + 3 x 40 + 29.76 wide, 30 + 1,754 + 20 + 600
-                                          high, 10.99 mm2, ratio 1.90
+Die                      4,572 x 2,424    29.76 + 4 x 1,098.24 + 3 x 40 + 29.76 wide, 50 + 1,754 + 20 + 600
+                                          high, 11.08 mm2, ratio 1.89
 Partition (x4)           1,098 x 1,754    west channel of 40 um, SRAM column, a logic corridor of about
                                           350 um on the east
 Channels (x3)            40 wide          power only
 West and east margins    29.76 wide
-South margin             30 high          routing of the south inputs
+South margin             50 high          six rows of fe port buffers below the partitions' halo
 Partition to top strip   20 high          power only
 Top strip                4,572 x 600      logic band along its south side, output-buffer SRAMs above it
 =======================  ===============  =================================================================
@@ -547,15 +547,18 @@ Row                  Content                                                    
 ===================  ==============================================================  ===================
 Input band           about 60 um: input registers, local time
 p sorter             ``u_sort_p/u_ram``                                              mirrored, pins up
-p control band       about 140 um: p sorter control and occupancy vector
-n sorter             ``u_sort_n/u_ram``                                              mirrored, pins up
-Pairer band          the rest, about 372 um: window, compare, match stage, n sorter
-                     control
+Sorter band          200 um: both sorters' control and occupancy vectors
+n sorter             ``u_sort_n/u_ram``                                              pins down
+Pairer band          the rest, about 274 um: window, compare and match stage
 Overlap              ``u_overlap/u_ram`` against the north core edge, with the FIFO   pins down
                      and configuration logic east of it
 ===================  ==============================================================  ===================
 
-The n sorter and the overlap SRAM face the pairer band with their pins. The SRAMs block Metal1
+The two sorter SRAMs face the sorter band with their pins, and the overlap SRAM faces the pairer
+band. With the n sorter facing north into the pairer band, the placer drew pairer registers
+toward both SRAMs' pins, into the bands south of the n sorter, and the nets between them crossed
+the SRAM column's height in the corridor. Global routing then left 612 overflowing tiles there.
+With both sorters facing one band and a placement density of 0.62 it routes with none. The SRAMs block Metal1
 to Metal4 and Metal5 runs horizontally, so vertical signals pass through the corridor or through
 a 40.32 um channel between the west core edge and the SRAM column. Without that channel every
 band was a dead end, and global routing took about 70 nets between bands straight over the SRAMs

@@ -43,11 +43,12 @@ boxes = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().
 if len(boxes) < 2:
     fail("fewer than two partitions")
 nets = {name: block.findNet(name) for name in ("VSS", "VDD")}
-# The first TopMetal2 strap of each net above the partitions bounds the straps
+# From the core's south edge, where the port buffer rows lie, to the first
+# TopMetal2 strap of each net above the partitions
 first_above = {name: min((box for box in shapes(net, tm2) if box[1] > boxes[0].yMax()), key=lambda box: box[1])
                for name, net in nets.items()}
 y_top = max(box[3] for box in first_above.values())
-y_bottom = boxes[0].yMin()
+y_bottom = block.getCoreArea().yMin()
 
 # The grid's own TopVia2 array for a TopMetal1 strap of this width
 size = f"_{width}_"
@@ -58,16 +59,37 @@ via = next((candidate for candidate in block.getVias()
 if via is None:
     fail("no TopVia2 array of the strap width in the database")
 
+# Below the partitions the core grid has straps of its own for the port
+# buffer rows: a channel strap lies on one of its own net there, or else
+# clear of the other net's, at least the TopMetal1 spacing away
+clearance = stage.dbu_of(2.0)
+step = stage.dbu_of(0.48)
+
+
+def grown(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
 added = 0
 for west, east in zip(boxes, boxes[1:]):
     middle = (west.xMax() + east.xMin()) // 2
     places = {"VSS": middle - gap // 2 - width, "VDD": middle + gap // 2}
-    for name, x in places.items():
+    low = west.xMax() + clearance
+    high = east.xMin() - clearance - width
+    taken = []
+    for name, preferred in places.items():
         net = nets[name]
-        strap = (x, y_bottom, x + width, y_top)
         other = nets["VDD" if name == "VSS" else "VSS"]
-        if any(overlaps(strap, box) for box in shapes(other, tm1)):
-            fail(f"a {name} channel strap at {stage.um(x):.2f} um would touch the other net")
+        blocked = [grown(box, clearance) for box in shapes(other, tm1)] + [grown(box, clearance) for box in taken]
+        own = [box[0] for box in shapes(net, tm1)
+               if box[2] - box[0] == width and low <= box[0] <= high and box[1] < west.yMin()]
+        candidates = own + [preferred] + [low + index * step for index in range((high - low) // step + 1)]
+        x = next((candidate for candidate in candidates
+                  if not any(overlaps((candidate, y_bottom, candidate + width, y_top), box) for box in blocked)), None)
+        if x is None:
+            fail(f"no room for a {name} channel strap between {stage.um(west.xMax()):.2f} and {stage.um(east.xMin()):.2f} um")
+        strap = (x, y_bottom, x + width, y_top)
+        taken.append(strap)
         wire = odb.dbSWire.create(net, "ROUTED")
         odb.dbSBox.create(wire, tm1, *strap, "STRIPE")
         for box in shapes(net, tm2):
@@ -76,7 +98,7 @@ for west, east in zip(boxes, boxes[1:]):
                 centre_y = (box[1] + box[3]) // 2
                 odb.dbSBox.create(wire, via, centre_x, centre_y, "STRIPE")
         added += 1
-    print(f"channel {stage.um(west.xMax()):9.2f} to {stage.um(east.xMin()):9.2f}: VSS and VDD straps")
+        print(f"channel {stage.um(west.xMax()):9.2f} to {stage.um(east.xMin()):9.2f}: {name} strap at {stage.um(x):.2f} um")
 
 print(f"{added} channel straps")
 stage.save()

@@ -10,6 +10,28 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 require_clean_setup
 
+# SRAM read data across the strip: a buffer beside each output pin, since
+# repair_design leaves the SRAMs' own pins at their 64 fF limit unrepaired
+if {[info exists sram_output_buffer]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $srams [[$inst getMaster] getName]] < 0} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $sram_output_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+                -buffer_name sramout_$count -net_name sramout_${count}_net
+            incr count
+        }
+    }
+    puts "SRAM output buffers: $count"
+}
+
 # Slew, capacitance and fanout, then legal rows. The test pins are freed
 # for the repair, or their nets stay unbuffered under case analysis.
 estimate_parasitics -placement

@@ -25,8 +25,8 @@ set sdc_shift         sdc/shp_sensor_shift.sdc
 # ----------------------------------------------------------------------
 
 # Die and core, um; the core edge lies on the site and row grid
-set die_area          {0 0 1200.0 1629.26}
-set core_area         {4.80 3.78 1195.20 1625.40}
+set die_area          {0 0 1098.24 1754.0}
+set core_area         {4.80 3.78 1093.44 1750.14}
 set site              CoreSite
 set utilization_goal  56.0
 set utilization_margin 2.0

@@ -41,9 +41,11 @@ set partition_height  [$settings eval {lindex $die_area 3}]
 interp delete $settings
 
 # The core starts at the partitions' west edge and ends at the east one,
-# on the site grid, so that no row lies in the side margins.
+# on the site grid, so that no row lies in the side margins. The south
+# margin holds seven rows below the partitions' halo for the fe port
+# buffers, fed by the first TopMetal2 strap pair and the channel straps.
 set channel           40.0
-set south_margin      30.0
+set south_margin      50.0
 set side_margin       29.76
 set strip_height      600.0
 set die_width         [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
@@ -59,9 +61,8 @@ set sram_width        685.49
 set sram_height       385.37
 set macro_halo        20.0
 
-# Rows only in the top strip: a row in a channel or in the south margin
-# would form an island of the grid, since the partitions cut every strap
-# in between. The sensor inputs reach the partition pins unbuffered.
+# Rows in the top strip and in the south margin. The channels keep none,
+# since the partitions cut every strap there.
 set row_halo          {20.0 20.0}
 set row_min_width     20.0
 
@@ -140,7 +141,7 @@ set sram_strap_offset 4.80
 
 set signal_layers     Metal2-Metal5
 set place_density     0.40
-set unbuffered_ports  {fe*}
+set sram_output_buffer sg13g2_buf_4
 
 # Repair buffers on the nets between the two SRAMs land in their halos, and
 # the nearest rows lie 350 um away below them
