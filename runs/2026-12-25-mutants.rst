@@ -109,3 +109,65 @@ admission flags that they corrupt are read in the cycle after an n is loaded, an
 pattern tried within the model's limits the queue did not hold the required entries in that
 cycle. The p clusters 64 units ahead of an n were reached (the ``overflow`` run's late compare),
 but with one admission in the load cycle instead of two.
+
+4. Third run
+------------
+
+The partition's five survivors were worked through again against the interface specification.
+Four of them cannot show at the partition's ports in mode ``func``, and one needs a statement
+that the documents do not make:
+
+* Mutants 8 and 24 take the reset off a flop whose input is itself reset. Every data-path
+  reset, a pin reset given while the clock is stopped included, holds for at least one edge of
+  that flop's clock, and that edge clears the flop. Only ``test_mode``, which releases the data
+  path straight from ``rst_n``, would show them.
+* Mutant 30 writes FIFO entry 12 half a cycle early, with the data and enable of the same
+  cycle, and the entry is read no earlier than two cycles later.
+* Mutant 25 keeps ``cfg_rdata`` through the pin reset. The port is specified only in the cycle
+  of ``cfg_done``, so a check of its value after reset needs a reset value in the interface
+  specification.
+
+Mutant 23 can be caught. The interface specification says that a word with its valid low is
+ignored, so an idle word may carry any value. Without its valid, the n sorter's write-hit flag
+takes an idle word whose time stamp falls in the group after the read position for a cluster
+being written there, and holds the read position. That group is only exposed while the read
+position lags the read limit, because the limit moves 16 units every 5 cycles and otherwise
+carries the read position across each group boundary exactly. The ``single`` run therefore ends
+with an n cluster 13 units into a group and one p cluster per line. From the n cluster on, the
+idle n words carry the time stamp of the next group's first unit, until 60 cycles after the
+n cluster is read. With the mutant the n read position stops there, the p clusters wait behind
+the n stream's bound, and sensor 0 counts p overruns::
+
+    ERROR at 59020.000 ns: response to read 0007 at ring edge 1315 (bench): status 01 data 26 (0000001a), expected ok and 0 to 0
+    BENCH FAIL 1 errors
+
+Only ``model/gen_cases.py`` and the ``single`` case changed, at commit 5fbfd63. The RTL, the
+testbench and the sign-off configuration are those of commit 78ad4ea. Both levels were run again
+on 3 cores, and the nine runs simulate in 19.4 s together::
+
+    signoff run signoff/shp_sensor.toml -j 3 --only lock,design,bench,mutants
+    FAIL  mutants      2 of 3 items passed, 581 s
+            fail pending/all: nothing fails under the pending row shp_sensor:mutants:all: remove the row
+
+    signoff run signoff/turbot_shp.toml -j 3 --only lock,design,bench,mutants
+    PASS  mutants      2 of 2 items passed, 1273 s
+
+The partition's row in ``signoff/pending`` is removed. The next table compares the runs.
+
+==========  ========  =====================  =====================  =====================
+Level       Draw      Second run             This run               Bar
+==========  ========  =====================  =====================  =====================
+turbot_shp  all       26 of 30 (78ad4ea)     26 of 30 (5fbfd63)     26 of 30
+turbot_shp  control   16 of 20 (78ad4ea)     16 of 20 (5fbfd63)     14 of 20
+shp_sensor  all       25 of 30 (78ad4ea)     26 of 30 (5fbfd63)     26 of 30
+shp_sensor  control   16 of 20 (78ad4ea)     16 of 20 (5fbfd63)     14 of 20
+==========  ========  =====================  =====================  =====================
+
+The partition's draw is the one of commit 78ad4ea, mutant for mutant, as the RTL is unchanged.
+Only the verdict of mutant 13 (pairer group charge not reset) differs. The analysis that set it
+aside at commit 78ad4ea stopped at its time limit in this run, so it stays a survivor and mutant
+30 is not drawn in its place. The figure is 26 of 30 either way.
+
+The partition's survivors are now 8, 13, 24 and 25 in the draw over all modules and 91, 95, 101
+and 108 in control logic. The top's draw and every verdict in it are those of commit 78ad4ea,
+so its survivors remain those of section 3 (0, 17, 22 and 23, and 94, 96, 106 and 109).
