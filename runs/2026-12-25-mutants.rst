@@ -152,7 +152,12 @@ on 3 cores, and the nine runs simulate in 19.4 s together::
     signoff run signoff/turbot_shp.toml -j 3 --only lock,design,bench,mutants
     PASS  mutants      2 of 2 items passed, 1273 s
 
-The partition's row in ``signoff/pending`` is removed. The next table compares the runs.
+The partition's row in ``signoff/pending`` is removed, and the partition's run on the commit
+that removes it passes::
+
+    PASS  mutants      2 of 2 items passed, 572 s
+
+The next table compares the runs.
 
 ==========  ========  =====================  =====================  =====================
 Level       Draw      Second run             This run               Bar
