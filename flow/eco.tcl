@@ -85,6 +85,33 @@ if {[info exists partition]} {
     }
 }
 
+# ----------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------
+
+# Stitching joined the scan ports straight to the chains' end flops, after
+# the port buffers went in
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+    set net [$port getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match *buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$port getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[$port getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+            -buffer_name scan_port_$count -net_name scan_port_${count}_net
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports $name] -location $location \
+            -buffer_name scan_port_$count -net_name scan_port_${count}_net
+    }
+    incr count
+}
+puts "scan port buffers: $count"
+
 # The repair reads placement estimates: the global routes of the nets
 # that it changes are stale until the incremental route ends
 estimate_parasitics -placement
@@ -92,13 +119,19 @@ estimate_parasitics -placement
 # Slew and capacitance first: long routed nets break the Liberty limits
 # that the placement estimate met, by up to 20% at the sign-off's
 # extraction, so the repair keeps that margin. Clock leaves whose flops
-# the placer spread over a millimetre get buffers along the wire.
+# the placer spread over a millimetre get buffers along the wire. Each
+# buffered net moves its flops by up to 0.4 ns, late or early, so only
+# the nets that break the 150 ps clock slew are taken: at 300 um the top
+# had 37 of them and a skew of 1.26 ns, at 600 um 10 and 0.79 ns, while
+# the failing leaves were all longer than 800 um.
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
-repair_clock_nets -max_wire_length 300
+repair_clock_nets -max_wire_length 800
 repair_design -cap_margin 25 -slew_margin 25
 set_case_analysis 0 $test_pins
-repair_timing -setup -repair_tns 100 -max_passes 50
+# Buffer removal on the routed database stopped the incremental global
+# route with GRT-0703, so setup repair only sizes and adds
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffer_removal
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 5
 set_case_analysis 0 $test_pins
