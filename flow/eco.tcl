@@ -11,17 +11,27 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
-# Slack as the sign-off run's parasitics give it, where it has written
-# them; the repair itself works on the global route's estimate
-set spef_dir build/signoff/$top/parasitics
+# The repair works on the sign-off command's extraction of this routed
+# database (SPEF_DIR, both corners), else on the placement estimate. The
+# estimate missed long routed nets: one nand2 drove 453 fF against 300 at
+# slow, and setup repair saw no violation where sign-off found -0.455 ns.
+set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
+set spef_files {}
 foreach corner {slow fast} {
     set files [glob -nocomplain $spef_dir/${corner}*.spef]
-    if {[llength $files] == 1} {
-        read_spef -corner $corner [lindex $files 0]
+    if {[llength $files] == 1} { lappend spef_files $corner [lindex $files 0] }
+}
+
+proc read_parasitics {} {
+    if {[llength $::spef_files] == 4} {
+        foreach {corner file} $::spef_files { read_spef -corner $corner $file }
     } else {
-        puts "eco: no sign-off parasitics at $corner"
+        puts "eco: no sign-off parasitics for both corners in $::spef_dir, placement estimate"
+        estimate_parasitics -placement
     }
 }
+
+read_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -112,9 +122,9 @@ foreach port [$block getBTerms] {
 }
 puts "scan port buffers: $count"
 
-# The repair reads placement estimates: the global routes of the nets
-# that it changes are stale until the incremental route ends
-estimate_parasitics -placement
+# Nets that the repair adds or changes have no extracted parasitics, and
+# their global routes are stale until the incremental route ends
+read_parasitics
 
 # Slew and capacitance first: long routed nets break the Liberty limits
 # that the placement estimate met, by up to 20% at the sign-off's

@@ -6,7 +6,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
-ROUTED     ?= 5_route
+ROUTED     ?= 5_2_eco
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -103,10 +103,12 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/cts.inputs
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_route.log flow/route.tcl
 
-# A timing repair round on the routed database, taken into the final
-# views with ROUTED=5_2_eco
+# A timing repair round on the routed database, which the final views
+# take unless ROUTED=5_route. It repairs on the sign-off command's own
+# extraction of the routed database.
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
-	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
+	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED).odb $(BUILD)/$(1)/final.inputs
 	$$($(1)_RUN) ROUTED=$(ROUTED) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
