@@ -114,13 +114,14 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED).odb $(BUILD)/$(1)/final.inputs
 	$$($(1)_RUN) ROUTED=$(ROUTED) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
 
 # Stream out: the DEF with the kit's cell and SRAM layouts, and the
-# partition's own layout at the top
+# partition's own layout at the top. The SRAM LEF files also define their
+# bit-cell kit, which no design instantiates and no GDS holds.
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
 	    --output $$(@D)/klayout.lyt --reference-dir $$(@D) --map-files $(PLATFORM)/sg13g2.map \
 	    --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	        $(foreach name,$(SRAM_NAMES),$(SRAM_REF)/lef/$(name).lef) $(4)
-	$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def -rd seal_file= \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def -rd seal_file= \
 	    -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_REF)/gds/$(name).gds) $(5)" \
 	    -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/final_gds.log 2>&1
