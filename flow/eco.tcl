@@ -5,7 +5,11 @@
 source flow/stage.tcl
 source flow/clock_tools.tcl
 
-load_corners $build_dir/5_route.odb
+# One round from the routed database to 5_2_eco, or a further one
+# (ECO_IN, ECO_OUT) on the last round's database
+set eco_in  [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
+load_corners $build_dir/$eco_in.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -160,19 +164,19 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $max_displacement
 foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental
-detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 0
+detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 0
 
 # Antenna rounds: the detailed router's own wires can break a ratio that
 # the global route met, and each repair costs another detailed route
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 0
+    detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 0
 }
 filler_placement $fill_cells
 global_connect
-check_antennas -report_file $build_dir/5_2_eco_antenna.rpt
+check_antennas -report_file $build_dir/${eco_out}_antenna.rpt
 
-write_db $build_dir/5_2_eco.odb
+write_db $build_dir/$eco_out.odb
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

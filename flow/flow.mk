@@ -6,7 +6,9 @@ FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
-ROUTED     ?= 5_2_eco
+# The database that the final views take, per level
+ROUTED_shp_sensor ?= 5_3_eco
+ROUTED_turbot_shp ?= 5_2_eco
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -103,15 +105,21 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/cts.inputs
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_route.log flow/route.tcl
 
-# A timing repair round on the routed database, which the final views
-# take unless ROUTED=5_route. It repairs on the sign-off command's own
-# extraction of the routed database.
+# Timing, electrical and antenna repair rounds on the routed database,
+# each on the sign-off command's own extraction of the one before. The
+# partition takes two: new buffers of the first round have no extracted
+# wires, and it left 6 slew and 5 capacitance misses.
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED).odb $(BUILD)/$(1)/final.inputs
-	$$($(1)_RUN) ROUTED=$(ROUTED) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_eco.odb flow/eco.tcl
+	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_2_eco --out $(BUILD)/signoff/$(1).eco
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco \
+	    $(OPENROAD) -log $$(@D)/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/final.inputs
+	$$($(1)_RUN) ROUTED=$(ROUTED_$(1)) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
 
 # Stream out: the DEF with the kit's cell and SRAM layouts, and the
 # partition's own layout at the top. The SRAM LEF files also define their
@@ -182,7 +190,7 @@ doc/figures/shp_sensor_placed.png: $(BUILD)/shp_sensor/3_place.odb flow/image.tc
 # Routed pictures, from the database before metal fill
 doc/figures/%_routed.png: $(BUILD)/%/final.odb flow/image_routed.tcl
 	mkdir -p $(@D) && mkdir -p -m 700 $(BUILD)/gui
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* IN_DB=$(BUILD)/$*/$(ROUTED).odb OUT_PNG=$@ WIDTH=640 \
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* IN_DB=$(BUILD)/$*/$(ROUTED_$*).odb OUT_PNG=$@ WIDTH=640 \
 	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/gui \
 	    $(PIN_CPUS) openroad -no_init -no_splash -gui -exit -log $(BUILD)/$*/image_routed.log flow/image_routed.tcl
 
