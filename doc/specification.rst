@@ -389,13 +389,18 @@ Each tree is built in the clock tree stage of the flow in four steps.
    the top's own flip-flops.
 2. Where a clock has an insertion target, buffers and delay cells go in between the pin and the
    tree root until the mean arrival over its flip-flops at the slow corner is within one buffer
-   delay of the target. The first cell is a ``sg13g2_buf_8`` beside the root buffer, the coarse
+   delay of the target. Arrivals are taken midway between the early and the late derated edge,
+   as sign-off takes them. The first cell is a ``sg13g2_buf_8`` beside the root buffer, the coarse
    steps are ``sg13g2_dlygate4sd3_1`` cells of about 0.6 ns and the fine ones ``sg13g2_buf_8``.
 3. Each SRAM clock pin returns through its own ``sg13g2_buf_4`` beside the pin, driven from the
    tree net whose timed arrival brings the pin closest to 0.5 ns ahead of that mean. A pin wired
    straight onto a tree net would slow that net's other sinks.
 4. Setup and hold are repaired with the tree in place, at the slow and the fast corner together,
    with the scan enable and ``test_mode`` left free so that shift paths get hold repair too.
+
+After routing, the ECO stage buffers the clock leaves longer than 800 um, which alone broke the
+150 ps clock slew limit, and at the top moves each partition's ``clk_core`` pin onto the tree net
+that brings the partition's flip-flops to the top's mean.
 
 At the top, every ``clk_feN`` register lies in partition N. The port budgets of the ``fe``
 inputs count from the mean arrival at those registers, which is the partition's published

@@ -8,7 +8,7 @@ FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
 # The database that the final views take, per level
 ROUTED_shp_sensor ?= 5_3_eco
-ROUTED_turbot_shp ?= 5_2_eco
+ROUTED_turbot_shp ?= 5_3_eco
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -106,9 +106,10 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_route.log flow/route.tcl
 
 # Timing, electrical and antenna repair rounds on the routed database,
-# each on the sign-off command's own extraction of the one before. The
-# partition takes two: new buffers of the first round have no extracted
-# wires, and it left 6 slew and 5 capacitance misses.
+# each on the sign-off command's own extraction of the one before. Both
+# levels take two, because the first round's new buffers have no
+# extracted wires: after it the partition kept 6 slew and 5 capacitance
+# misses, and the top one setup miss (-0.072 ns).
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
