@@ -7,7 +7,7 @@ PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
 # The database that the final views take, per level
-ROUTED_shp_sensor ?= 5_3_eco
+ROUTED_shp_sensor ?= 5_4_eco
 ROUTED_turbot_shp ?= 5_3_eco
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
@@ -109,7 +109,9 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 # each on the sign-off command's own extraction of the one before. Both
 # levels take two, because the first round's new buffers have no
 # extracted wires: after it the partition kept 6 slew and 5 capacitance
-# misses, and the top one setup miss (-0.072 ns).
+# misses, and the top one setup miss (-0.072 ns). The partition takes a
+# third: its second left 4 slew misses, on one nand3 whose load lies
+# beyond the n sorter's SRAM (2.67 ns against 2.51 at slow).
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
@@ -118,6 +120,11 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_eco.odb flow/eco.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_2_eco --out $(BUILD)/signoff/$(1).eco
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco \
 	    $(OPENROAD) -log $$(@D)/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb flow/eco.tcl
+	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_3_eco --out $(BUILD)/signoff/$(1).eco2
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco \
+	    $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/final.inputs
 	$$($(1)_RUN) ROUTED=$(ROUTED_$(1)) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
