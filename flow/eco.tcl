@@ -97,6 +97,10 @@ if {[info exists partition]} {
         }
         place_early_pin $iterm [$block findNet clk_core] [expr {$mean - $latency}] $early_buffer
     }
+
+    # A new early buffer takes the name of the last round's, and must not
+    # be held in place as an unchanged cell
+    foreach name [array names master_before clkearly_*] { unset master_before($name) }
 }
 
 # ----------------------------------------------------------------------
