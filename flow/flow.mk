@@ -7,7 +7,7 @@ PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
 # The database that the final views take, per level
-ROUTED_shp_sensor ?= 5_4_eco
+ROUTED_shp_sensor ?= 5_3_eco
 ROUTED_turbot_shp ?= 5_3_eco
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
@@ -109,9 +109,10 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 # each on the sign-off command's own extraction of the one before. Both
 # levels take two, because the first round's new buffers have no
 # extracted wires: after it the partition kept 6 slew and 5 capacitance
-# misses, and the top one setup miss (-0.072 ns). The partition takes a
-# third: its second left 4 slew misses, on one nand3 whose load lies
-# beyond the n sorter's SRAM (2.67 ns against 2.51 at slow).
+# misses, and the top one setup miss (-0.072 ns). The partition's second
+# left 4 slew misses, on one nand3 whose load lies beyond the n sorter's
+# SRAM (2.67 ns against 2.51 at slow); a third round (5_4_eco) is there
+# for them, and ROUTED_shp_sensor=5_4_eco takes it.
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
