@@ -129,10 +129,11 @@ The faults of the first review are listed in the following table.
        synchronizer. A pin reset is required after scan.
      - Scan shift simulation through every chain, with patterns that toggle the request flops
        (``make scan-sim-shp_sensor``, ``make scan-sim-turbot_shp``)
-     - passes on the placed databases of commit 83445d9: 13,545 shift cycles a level
-       with no mismatch, every watchdog and reset-control flop toggled, reset state after the
-       pin reset. With ``test_mode`` low in shift every chain fails, as R8 expects. The partition
-       run is in CI.
+     - passes on the final routed databases of both levels (commit dd712de): 13,545 shift
+       cycles a level with no mismatch on any of the top's 20 chains, every watchdog and
+       reset-control flop toggled, reset state after the pin reset. With ``test_mode`` low in
+       shift every chain fails, as R8 expects. The partition's run on its placed database is in
+       CI.
    * - R9
      - medium
      - At the slow corner ``A_DIN`` needed about 1.0 ns of hold and ``B_ADDR`` 0.9 ns, against
@@ -142,10 +143,11 @@ The faults of the first review are listed in the following table.
        the DOUT budget. Delay cells meet the rest and are counted in the cell estimates.
      - ``signoff run --only timing`` at both levels, slow and fast corners, and the hold slack on
        SRAM pins in the placed-design report
-     - the clock tree stage schedules every SRAM clock pin 0.46 to 0.53 ns ahead of the mean of
-       its flip-flops (specification section 5.1); sign-off timing results are in the run
-       records. The top's sign-off run (commit 71e43d5) passes setup and hold at every corner
-       in both modes, SRAM pins included; the partition's run is not made yet
+     - the clock tree stage schedules the partition's SRAM clock pins 0.52 to 0.54 ns and the
+       top's 0.45 to 0.51 ns ahead of the mean of their flip-flops (flow report, commit
+       f79fd15 and the top's run of 2744e2c). The sign-off runs of the final databases (commit
+       dd712de) pass setup and hold at every corner in both modes at both levels, SRAM pins
+       included: partition hold +0.050 ns, top +0.021 ns
    * - R10
      - medium
      - ``VDD!`` reaches only 39 to 47 um from the SRAM pin edge, so a Metal5 strap pitch over
@@ -155,8 +157,8 @@ The faults of the first review are listed in the following table.
        the array, and global connections for all three pins.
      - CI's global placement of ``shp_sensor`` with its unconnected-supply check, and the power
        grid and macro checks of ``make signoff`` at both levels
-     - the top's sign-off run (commit 71e43d5) passes grid and macros, with both output-buffer
-       SRAMs on the grid; the partition's run is not made yet
+     - the sign-off runs of the final databases (commit dd712de) pass grid, macros, LVS of the
+       partition and IR drop at both levels, with all 14 SRAMs on the grid
    * - R11
      - medium
      - A partition output flop launched at 0.15 ns. With the top's tree balanced at the slow
@@ -167,11 +169,11 @@ The faults of the first review are listed in the following table.
      - Flat timing script (``make flat-timing``), hold at the fast corner in both modes, and the
        clock report (``make clock-report``), which pairs each link flop with the partition's port
        flop
-     - scripts written. The top's ECO stage drives each partition's ``clk_core`` pin from the
-       tree net closest to the top's mean less the partition's latency (within 0.02 ns for three
-       partitions, 0.14 ns late for ``u_sensor3``). Flat timing needs the routed partition and has
-       not run on the routed layouts; on the clock-tree-stage databases it estimated the link and
-       port flops 0.6 to 1.4 ns apart before that change
+     - flat timing on the final layouts with extracted parasitics (commit dd712de) passes in both
+       modes at slow and fast: the worst boundary hold is +0.141 ns into the partitions and
+       +0.155 ns out of them at fast, and no endpoint fails anywhere. The top's ECO stage drives
+       each partition's ``clk_core`` pin from the tree net closest to the top's mean less the
+       partition's latency; @R11CLOCK@
 
 
 2. Second review

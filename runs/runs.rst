@@ -21,6 +21,15 @@ cc6992c     turbot_shp  placement   -0.78      -5.6        -0.43     n/a       n
 6d3acfa     shp_sensor  glob. route n/a        n/a         n/a       612       n/a  same                           2026-12-25-clock-tree-and-routing.rst
 058b301     turbot_shp  glob. route -0.298     -0.317      -0.020    0         n/a  die 4,572 x 2,404              2026-12-25-clock-tree-and-routing.rst
 9fd8493     turbot_shp  routed+ECO  +0.247     0           +0.017    0         0    338,574 (cells placed)         2026-12-25-clock-tree-and-routing.rst
+f79fd15     shp_sensor  placement   +0.884     0           -0.522    n/a       n/a  placed 644,974, 57.53%         2026-12-25-partition-congestion.rst
+f79fd15     shp_sensor  clock tree  +0.818     0           +0.052    n/a       n/a  same                           2026-12-25-partition-congestion.rst
+f79fd15     shp_sensor  glob. route n/a        n/a         n/a       0         n/a  same                           2026-12-25-partition-congestion.rst
+f79fd15     shp_sensor  routed      -0.455     -7.227      +0.049    0         0    sign-off run, --only timing    2026-12-25-eco-and-electrical.rst
+2744e2c     shp_sensor  ECO round 1 +0.223     0           +0.050    0         0    695,470                        2026-12-25-eco-and-electrical.rst
+trial       turbot_shp  routed      +0.023     0           +0.008    0         0    on older partition views       2026-12-25-eco-and-electrical.rst
+trial       turbot_shp  ECO round 1 +0.043     0           +0.011    0         0    same                           2026-12-25-eco-and-electrical.rst
+2744e2c     turbot_shp  ECO round 1 -0.072     -0.072      +0.028    0         0    339,667                        2026-12-25-eco-and-electrical.rst
+4fb3e0b     turbot_shp  ECO round 2 +0.075     0           +0.021    0         0    same                           2026-12-25-eco-and-electrical.rst
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -32,3 +41,9 @@ placer puts the link, which the next fix removes by registering the pop.
 The partition run of commit 5479244, from the CI run in a fresh clone (21 min 19 s in all):
 setup WNS +0.915 ns, TNS 0, hold -0.258 ns before the clock tree, 27,403 cells synthesized
 (524,691 um2), utilization 56.21%.
+
+The partition rows of commit f79fd15 on are its floorplan E1 of the congestion record, placed in
+a separate worktree and taken on from the clock tree in the main build folder. The "trial" rows
+are the top on the earlier partition's placement views, with the ECO round's first version. The
+routed and ECO rows are sign-off runs (slack at slow and fast, both modes); the partition's
+routed row and the top's ECO round 2 row come from runs with ``--only slack,clocks,electrical``.
