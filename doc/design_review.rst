@@ -13,8 +13,8 @@ command or script. The bench runs were made on commit d27b37b with
 ``signoff run signoff/turbot_shp.toml --only lock,design,bench``, and ``resets`` again on commit
 beb9c57, after a testbench fault in its replay of the sensor streams was corrected. Global
 placement of both levels, with the partition's unconnected-supply check, runs in CI. The
-sign-off runs named below have not been made yet. Their status is planned, or not written yet where the
-script does not exist. The bench results are given in the next table.
+sign-off runs of the final layouts were made on commit dd712de; the top's DRC run did not
+finish. The bench results are given in the next table.
 
 ============  ======================  =========================================================
 Run           Result                  Figures
@@ -173,7 +173,10 @@ The faults of the first review are listed in the following table.
        modes at slow and fast: the worst boundary hold is +0.141 ns into the partitions and
        +0.155 ns out of them at fast, and no endpoint fails anywhere. The top's ECO stage drives
        each partition's ``clk_core`` pin from the tree net closest to the top's mean less the
-       partition's latency; @R11CLOCK@
+       partition's latency; the clock report (same commit) finds the link flops of
+       ``u_sensor0``, ``u_sensor2`` and ``u_sensor3`` within 0.15 ns of the port flops at
+       fast, and those of ``u_sensor1`` 0.123 to 0.181 ns early, which fails the window while
+       flat hold passes
 
 
 2. Second review

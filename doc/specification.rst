@@ -575,6 +575,15 @@ east edge and carry the record link, the configuration port, ``clk_core``, the r
 Utilization is the standard-cell area of the placed netlist before clock tree synthesis over the
 core area less the macros and their halos.
 
+The routed partition is shown in the next figure, generated from its final database by
+``flow/image_routed.tcl``.
+
+.. figure:: figures/shp_sensor_routed.png
+   :width: 50%
+
+   Routed sensor partition: overlap SRAM at the north-west, the n and p sorter SRAMs below it
+   facing the sorter band between them, the corridor on the east.
+
 In the top strip the two output-buffer SRAMs stand side by side at the centre against the north
 core edge, with their pins down to the logic band. The merge sits under them, each link above
 its partition's north pins, the ring registers at the west end and the output registers beside
