@@ -74,7 +74,7 @@ placement or global-route parasitics, and are estimates.
 | Clock report: insertion, skew, SRAM lead, boundary window, tree slew, every clock, corner and mode | targets of the specification | FAIL: partition `clk_fe` 3.004 ns and 0.549 ns skew at slow; `u_sensor1`'s link flops up to 0.181 ns from its port flops at fast (window 0.15). Passes: `clk_core` over all 3,890 flops 5.296 ns and 0.788 ns; SRAM clocks 0.53 to 0.71 ns early; tree slew at most 0.374 ns against 0.40 | dd712de, `make clock-report` |
 | TopMetal2 spacing (TM2.bR) on the GDS | 0 | 0 (80 TopMetal2 shapes at the top, none wide; none in the partition) | dd712de, `make check-tm2` |
 | Stop/restart of `clk_fe2` | the three requirements | all three pass; sensor 2 takes the strobe on returning edge 66 | dd712de, `make stop-restart-report` |
-| CI | passes | 11 passed, 0 failed, 2,133 s at 4 jobs on 5 cores | efc4830, `bash .ci/run` in a fresh clone |
+| CI | passes | 11 passed, 0 failed, 2,164 s at 4 jobs on 6 cores | 6444d4b, `bash .ci/run` in a fresh clone |
 
 ### RTL freeze
 
