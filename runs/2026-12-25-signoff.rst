@@ -23,7 +23,8 @@ The run passes 27 checks and fails two, on 5 pins::
     PASS  mutants      2 of 2 items passed, 2789 s
 
 Both misses were written into ``signoff/pending`` after the run had started, so its verdict is
-FAIL where the rows now make it OPEN. The slow slew pins are one ``sg13g2_nand3_1`` whose load
+FAIL. A run of the two checks alone against the rows (``--only clocks,electrical``, same
+database) reports both OPEN. The slow slew pins are one ``sg13g2_nand3_1`` whose load
 lies 461 um away beyond the n sorter's SRAM, reached through the west channel, and one SRAM
 address pin. The first ECO round's database (commit 2744e2c) had passed clocks and failed 6 slew
 and 5 capacitance pins; the second round cleared the capacitance and left these.
