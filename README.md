@@ -22,9 +22,9 @@ GDS and run through the sign-off command in both modes. Nothing is signed off ye
 partition's whole run passes 27 checks, DRC, LVS, IR drop, timing and mutants among them, and
 fails two on 5 pins (4 slew pins at slow and one clock pin at 157 ps), which now stand as
 pending rows. The top passes 26 checks in a run of every check but DRC, LVS and the levels
-check, with `sdc` open on its `tool:` rows; its LVS passes (11 of 11 items, the partitions by their own LVS), its levels check fails
-because the partition's run says FAIL, and its DRC run did not finish.
-RTL is frozen (see below).
+check, with `sdc` open on its `tool:` rows. Its LVS passes (11 of 11 items, the partitions by
+their own LVS), its levels check fails because the partition's run says FAIL, and its DRC run
+did not finish. RTL is frozen (see below).
 
 The next table gives the targets against the measured results. Each figure names the commit
 and the run that produced it. "Sign-off run" figures come from `signoff run` on the final
@@ -35,7 +35,7 @@ placement or global-route parasitics, and are estimates.
 |---|---|---|---|
 | Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 996 | dd712de, partition sign-off run (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | dd712de, same run |
-| Testbench runs passing, both levels | all | 17 of 17 items at the top, 13 of 13 in the partition | dd712de and dd712de, sign-off runs (bench) |
+| Testbench runs passing, both levels | all | 17 of 17 items at the top, 13 of 13 in the partition | dd712de, sign-off runs of both levels (bench) |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | dd712de, top sign-off run |
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | dd712de, partition sign-off run |
 | Coverage, lines / branches | 90% / 90% | passes at both levels (3 of 3 items each) | same runs; 78ad4ea: top 99.3% / 98.0%, partition 99.8% / 97.9% |
@@ -101,7 +101,8 @@ The items below are open. The sign-off command's own rows are in `signoff/pendin
 - Partition `clk_fe` insertion and skew miss at sign-off: a mean of 3.004 ns and a skew of 0.549
   ns at slow, against 2.7 ns +-5% and 0.5 ns. The clock tree stage measured 2.706 and 0.367 ns
   on placement parasitics. The routed wire from the south pin to the root delay chain carries
-  240 fF (0.33 ns at the port in the sign-off path), and the ECO rounds added clock buffers;
+  240 fF (0.33 ns at the port in the sign-off path of the routed database before the ECO
+  rounds), and the ECO rounds added clock buffers;
   the root delay is set before either, and the difference has not been analysed further.
 - The top's `fe` port budgets count from the partition's published `clk_fe` latency, which the
   sign-off command reads as a minimum input delay above 0 (`tool:` rows in `signoff/pending`,
