@@ -150,19 +150,29 @@ proc net_driver_arrival {net} {
 
 # Ranks the tree nets by the arrival that each would give through one
 # buffer beside the pin, and times the four best. A pin wired straight
-# onto a tree net would slow that net's other sinks.
-proc place_early_pin {iterm source target buffer} {
+# onto a tree net would slow that net's other sinks. The timing runs on
+# the placement estimate, since the new wires have no extraction; with
+# extracted arrivals of the tree nets' drivers (net name to ns), each
+# candidate is corrected by its driver's extracted less estimated
+# arrival, and the target counts in extracted time.
+proc place_early_pin {iterm source target buffer {extracted {}}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set name  [iterm_name $iterm]
     lassign [iterm_xy $iterm] px py
     set reach [expr {700 * $dbu}]
     set ranked {}
+    set shift [dict create]
     foreach net [tree_nets $source] {
         lassign [net_driver_arrival $net] arrival xy
         lassign $xy dx dy
         if {abs($dx - $px) + abs($dy - $py) > $reach} { continue }
-        lappend ranked [list [expr {abs($arrival + 0.15 - $target)}] $net buffered]
+        set delta 0.0
+        if {[dict exists $extracted [$net getName]]} {
+            set delta [expr {[dict get $extracted [$net getName]] - $arrival}]
+        }
+        dict set shift [$net getName] $delta
+        lappend ranked [list [expr {abs($arrival + $delta + 0.15 - $target)}] $net buffered]
     }
     set candidates [lrange [lsort -real -index 0 $ranked] 0 3]
     set master [[ord::get_db] findMaster $buffer]
@@ -182,7 +192,7 @@ proc place_early_pin {iterm source target buffer} {
             $iterm connect $wire
         }
         refresh_parasitics
-        set error [expr {abs([pin_arrival $name] - $target)}]
+        set error [expr {abs([pin_arrival $name] + [dict get $shift [$net getName]] - $target)}]
         if {$error < $best_error} {
             set best_error $error
             set best [list $net $style]
@@ -208,6 +218,11 @@ proc place_early_pin {iterm source target buffer} {
         $iterm connect $wire
     }
     refresh_parasitics
-    puts [format "early pin %s: %s from %s, arrival %.3f ns, target %.3f ns" \
-        $name $style [$net getName] [pin_arrival $name] $target]
+    if {[llength $extracted]} {
+        puts [format "early pin %s: %s from %s, arrival %.3f ns estimated, %.3f ns corrected, target %.3f ns" \
+            $name $style [$net getName] [pin_arrival $name] [expr {[pin_arrival $name] + [dict get $shift [$net getName]]}] $target]
+    } else {
+        puts [format "early pin %s: %s from %s, arrival %.3f ns, target %.3f ns" \
+            $name $style [$net getName] [pin_arrival $name] $target]
+    }
 }

@@ -50,6 +50,26 @@ array set master_before {}
 foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
 
 # ----------------------------------------------------------------------
+# Clock tree trims
+# ----------------------------------------------------------------------
+
+# ECO_CLOCK_TRIM lists clock and skew target pairs (ns). For each, the
+# early gated branches get a buffer, clock pins over the slew bound a
+# stronger driver, and the root delay is cut back to the level's
+# insertion target. Only the partition's third round sets it.
+if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
+    source flow/clock_trim.tcl
+    foreach {clock skew} $::env(ECO_CLOCK_TRIM) {
+        delay_early_gates $clock $skew 0.05 $trim_cell
+    }
+    strengthen_slow_clock_pins 0.25 sg13g2_buf_16
+    foreach target $clock_targets {
+        lassign $target clock insertion
+        if {[lsearch -exact $::env(ECO_CLOCK_TRIM) $clock] >= 0} { trim_root_delay $clock $insertion }
+    }
+}
+
+# ----------------------------------------------------------------------
 # Partition clock pins
 # ----------------------------------------------------------------------
 
@@ -75,9 +95,56 @@ proc view_latency {file pin} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
+# Top-level flip-flops on the far side of a partition's data pins, by
+# their clock pins
+proc link_flop_pins {inst} {
+    set found [dict create]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin name] in {clk_fe clk_core}} { continue }
+        if {[get_property $pin direction] eq "input"} {
+            set ends [get_fanin -to $pin -startpoints_only -flat]
+        } else {
+            set ends [get_fanout -from $pin -endpoints_only -flat]
+        }
+        foreach end $ends {
+            if {[$end is_top_level_port]} { continue }
+            set cell [get_cells -of_objects $end]
+            if {![string match sg13g2_* [get_property $cell ref_name]]} { continue }
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {[llength $clock_pin]} { dict set found [get_full_name $clock_pin] 1 }
+        }
+    }
+    set pins {}
+    foreach name [dict keys $found] { lappend pins [get_pins $name] }
+    return $pins
+}
+
 if {[info exists partition]} {
-    estimate_parasitics -placement
     set latency [view_latency $partition_dir/${partition}_slow.lib clk_core]
+
+    # ECO_PIN_TARGET=link, with extracted parasitics: each pin's target
+    # is the extracted mean arrival of the partition's own link flops
+    # less the partition's latency, and the candidate taps are corrected
+    # to extracted time. The placement estimate alone had put the
+    # partitions' port flops 0.05 to 0.27 ns after their link flops at
+    # slow (5_3_eco), outside the 0.15 ns boundary window at fast for one.
+    set extracted {}
+    set link_target [dict create]
+    if {[info exists ::env(ECO_PIN_TARGET)] && $::env(ECO_PIN_TARGET) eq "link"} {
+        if {[llength $::spef_files] != 4} { error "ECO_PIN_TARGET=link needs extracted parasitics" }
+        foreach net [tree_nets [$block findNet clk_core]] {
+            dict set extracted [$net getName] [lindex [net_driver_arrival $net] 0]
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $partition} { continue }
+            set pins [link_flop_pins $inst]
+            if {![llength $pins]} { error "no link flip-flops found for [$inst getName]" }
+            dict set link_target [$inst getName] [expr {[mean_arrival $pins] - $latency}]
+            puts [format "link target %s: %d link flops, mean %.3f ns, pin target %.3f ns" \
+                [$inst getName] [llength $pins] [mean_arrival $pins] [dict get $link_target [$inst getName]]]
+        }
+    }
+    estimate_parasitics -placement
     set mean [mean_arrival [flop_clock_pins clk_core]]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $partition} { continue }
@@ -95,7 +162,11 @@ if {[info exists partition]} {
             odb::dbNet_destroy $old
             set old $next
         }
-        place_early_pin $iterm [$block findNet clk_core] [expr {$mean - $latency}] $early_buffer
+        if {[dict exists $link_target [$inst getName]]} {
+            place_early_pin $iterm [$block findNet clk_core] [dict get $link_target [$inst getName]] $early_buffer $extracted
+        } else {
+            place_early_pin $iterm [$block findNet clk_core] [expr {$mean - $latency}] $early_buffer
+        }
     }
 
     # A new early buffer takes the name of the last round's, and must not

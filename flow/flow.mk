@@ -7,8 +7,14 @@ PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
 # The database that the final views take, per level
-ROUTED_shp_sensor ?= 5_3_eco
-ROUTED_turbot_shp ?= 5_3_eco
+ROUTED_shp_sensor ?= 5_4_eco
+ROUTED_turbot_shp ?= 5_4_eco
+# What a level's third ECO round adds (flow/eco.tcl): the partition trims
+# its clk_fe tree to the insertion and skew targets on the extraction
+# (flow/clock_trim.tcl); the top places its partition clock pins against
+# the extracted arrivals of each partition's link flops
+shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5"
+turbot_shp_ECO4 := ECO_PIN_TARGET=link
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -122,10 +128,10 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_eco.odb flow/eco.tcl
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco \
 	    $(OPENROAD) -log $$(@D)/5_3_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb flow/eco.tcl
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb flow/eco.tcl flow/clock_trim.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_3_eco --out $(BUILD)/signoff/$(1).eco2
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco \
-	    $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
+	    $$($(1)_ECO4) $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/final.inputs
 	$$($(1)_RUN) ROUTED=$(ROUTED_$(1)) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl

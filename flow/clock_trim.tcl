@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------
+# clock_trim.tcl   Clock tree trims on the routed database
+# ----------------------------------------------------------------------
+
+# The tree stage sets the root delay and balances the branches on the
+# placement estimate of the clock wires. On the partition's routed and
+# extracted layout the clk_fe flip-flops arrived 0.30 ns later than that
+# estimate (3.004 ns mean against 2.706), the two gated pairer branches
+# nearest the root 0.28 ns ahead of the mean, and one register clock pin
+# at 157 ps of slew at the typical corner. These procedures correct the
+# three on the sign-off command's extraction, inside an ECO round's
+# incremental route. Sourced by eco.tcl after clock_tools.tcl.
+
+# Input loads of a net, antenna diodes left out
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} { continue }
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Buffers in a single-load line from a clock port
+proc root_chain {clock} {
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set chain {}
+    for {set step 0} {$step < 64} {incr step} {
+        set loads [signal_loads $net]
+        if {[llength $loads] != 1} { break }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { break }
+        lappend chain $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    return $chain
+}
+
+# Takes a buffer out: its loads move to its input net
+proc remove_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} { continue }
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# ----------------------------------------------------------------------
+# Root delay
+# ----------------------------------------------------------------------
+
+# Removes root delay cells until the mean flip-flop arrival comes nearest
+# the target. Each cell saves the arrival step from its input to the
+# next cell's input. Only cells that drive another delay cell go, from
+# the tree end of the line, so that the cell driving the tree root and
+# the long wire from the pin stay as routed.
+proc trim_root_delay {clock target} {
+    set pins   [flop_clock_pins $clock]
+    set mean   [mean_arrival $pins]
+    set excess [expr {$mean - $target}]
+    set chain  [root_chain $clock]
+    set removable {}
+    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+        set inst [lindex $chain $index]
+        set next [lindex $chain [expr {$index + 1}]]
+        if {![string match clkdelay_${clock}_* [$inst getName]]} { continue }
+        if {![string match clkdelay_${clock}_* [$next getName]]} { continue }
+        set step [expr {[pin_arrival [$next getName]/A] - [pin_arrival [$inst getName]/A]}]
+        lappend removable [list $inst $step]
+    }
+    set saved 0.0
+    set taken {}
+    foreach entry [lreverse $removable] {
+        lassign $entry inst step
+        if {abs($excess - $saved - $step) >= abs($excess - $saved)} { break }
+        set saved [expr {$saved + $step}]
+        lappend taken $inst
+    }
+    set names {}
+    foreach inst $taken {
+        lappend names [$inst getName]
+        remove_buffer $inst
+    }
+    puts [format "clock trim %s: mean %.3f ns, target %.3f ns; %d of %d root delay cells removed (%s), %.3f ns saved" \
+        $clock $mean $target [llength $taken] [llength $removable] [join $names " "] $saved]
+}
+
+# ----------------------------------------------------------------------
+# Early gated branches
+# ----------------------------------------------------------------------
+
+# Flip-flop clock pins below a clock gate's output
+proc gate_flop_pins {gate} {
+    set pins {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+            if {[string match sg13g2_*gcp* [[[$iterm getInst] getMaster] getName]]} { continue }
+            lappend pins [get_pins [iterm_name $iterm]]
+        }
+    }
+    return $pins
+}
+
+# A gate whose earliest flip-flop arrives more than the skew target less
+# a margin ahead of the clock's latest gets one buffer ahead of its clock
+# pin (about 0.09 ns at the slow corner), beside the gate
+proc delay_early_gates {clock skew margin buffer} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [arrival_range [flop_clock_pins $clock]] low high
+    set bound [expr {$high - $skew + $margin}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { continue }
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL" || [source_clock [$clock_pin getNet]] ne $clock} { continue }
+        set pins [gate_flop_pins $inst]
+        if {![llength $pins]} { continue }
+        lassign [arrival_range $pins] first last
+        if {$first >= $bound} { continue }
+        lassign [iterm_xy $clock_pin] x y
+        set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [iterm_name $clock_pin]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkskew_$label -net_name clkskew_${label}_net
+        incr count
+        puts [format "clock trim %s: gate %s, %d flip-flops at %.3f to %.3f ns, under %.3f ns: one %s added" \
+            $clock [$inst getName] [llength $pins] $first $last $bound $buffer]
+    }
+    puts [format "clock trim %s: arrivals %.3f to %.3f ns, skew %.3f ns; %d gates delayed" \
+        $clock $low $high [expr {$high - $low}] $count]
+}
+
+# ----------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------
+
+# The sign-off bounds clock pin slew at 150 ps at the typical corner. The
+# worst pin of the partition's layout read 157 ps there and 0.280 ns at
+# slow, so 0.25 ns at slow stands for about 140 ps at typical. A driver
+# of such a pin is resized to the strongest buffer.
+proc strengthen_slow_clock_pins {limit strong} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $strong]
+    set count 0
+    foreach clock_object [all_clocks] {
+        set clock [get_name $clock_object]
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set slew [get_property $pin slew_max_rise]
+            if {$slew <= $limit} { continue }
+            set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+            if {$driver eq ""} { continue }
+            set inst [$driver getInst]
+            set old [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $old] || $old eq $strong} {
+                puts [format "clock trim: %s at %.3f ns, driver %s (%s) left" [get_full_name $pin] $slew [$inst getName] $old]
+                continue
+            }
+            $inst swapMaster $master
+            incr count
+            puts [format "clock trim: %s at %.3f ns, driver %s from %s to %s" [get_full_name $pin] $slew [$inst getName] $old $strong]
+        }
+    }
+    puts "clock trim: $count clock pin drivers resized"
+}
