@@ -25,8 +25,15 @@ if {$stage eq "3_place"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 } elseif {$stage eq "final"} {
+    # The sign-off command's extraction of the routed partition for this
+    # corner (SPEF_DIR). OpenROAD's own extraction with the platform's
+    # rules gave clk_core 0.43 to 0.49 ns of latency at slow where the
+    # sign-off extraction gives 0.62 to 0.73, and the top balanced its
+    # tree to the smaller figure.
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    set files [glob -nocomplain $::env(SPEF_DIR)/${corner}_*.spef]
+    if {[llength $files] != 1} { error "no sign-off extraction for $corner in $::env(SPEF_DIR)" }
+    read_spef [lindex $files 0]
 } else {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement

@@ -70,6 +70,52 @@ if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
 }
 
 # ----------------------------------------------------------------------
+# Slew buffers
+# ----------------------------------------------------------------------
+
+# repair_design on the routed database reports nets over their slew
+# limit and then neither resizes nor buffers them: on the partition's
+# third round one sg13g2_nand3_1, which has no stronger size, kept 2.67
+# ns against 2.51 at slow on a 461 um net through three rounds. With
+# ECO_SLEW_BUFFER=1, every net whose pins break the slew limit on the
+# extraction gets a buffer beside its driver that takes all its loads.
+proc slew_violator_nets {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} { continue }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { continue }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+    }
+    return [dict keys $nets]
+}
+
+if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach name [slew_violator_nets] {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+            puts "slew buffer: $name has no cell driver or is a clock net, left"
+            continue
+        }
+        lassign [iterm_xy $driver] x y
+        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name slew_buffer_$count -net_name slew_buffer_${count}_net
+        puts "slew buffer: $name, driven by [iterm_name $driver], buffered"
+        incr count
+    }
+    puts "slew buffers: $count"
+}
+
+# ----------------------------------------------------------------------
 # Partition clock pins
 # ----------------------------------------------------------------------
 

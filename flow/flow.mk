@@ -13,7 +13,7 @@ ROUTED_turbot_shp ?= 5_4_eco
 # its clk_fe tree to the insertion and skew targets on the extraction
 # (flow/clock_trim.tcl); the top places its partition clock pins against
 # the extracted arrivals of each partition's link flops
-shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5"
+shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5" ECO_SLEW_BUFFER=1
 turbot_shp_ECO4 := ECO_PIN_TARGET=link
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
@@ -184,9 +184,12 @@ $(eval $(call stamp,shp_sensor,abstract,flow/abstract.tcl $(COMMON_TCL) $(shp_se
 ABSTRACT_STAGE ?= final
 
 $(SENSOR_VIEWS) &: $(BUILD)/shp_sensor/$(ABSTRACT_STAGE).odb $(BUILD)/shp_sensor/abstract.inputs
+	if [ $(ABSTRACT_STAGE) = final ]; then \
+	    $(PIN_CPUS) signoff run signoff/shp_sensor.toml --only parasitics --out $(BUILD)/signoff/shp_sensor.views || exit 1; \
+	fi
 	for corner in slow typ fast; do \
-	    $(shp_sensor_RUN) CORNER=$$corner STAGE=$(ABSTRACT_STAGE) $(OPENROAD) -log $(BUILD)/shp_sensor/abstract_$$corner.log \
-	        flow/abstract.tcl || exit 1; \
+	    $(shp_sensor_RUN) CORNER=$$corner STAGE=$(ABSTRACT_STAGE) SPEF_DIR=$(BUILD)/signoff/shp_sensor.views/parasitics \
+	        $(OPENROAD) -log $(BUILD)/shp_sensor/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
 abstract-shp_sensor: $(SENSOR_VIEWS)
