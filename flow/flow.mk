@@ -113,12 +113,14 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 
 # Timing, electrical and antenna repair rounds on the routed database,
 # each on the sign-off command's own extraction of the one before. Both
-# levels take two, because the first round's new buffers have no
-# extracted wires: after it the partition kept 6 slew and 5 capacitance
+# levels take three, because a round's new buffers have no extracted
+# wires: after the first the partition kept 6 slew and 5 capacitance
 # misses, and the top one setup miss (-0.072 ns). The partition's second
-# left 4 slew misses, on one nand3 whose load lies beyond the n sorter's
-# SRAM (2.67 ns against 2.51 at slow); a third round (5_4_eco) is there
-# for them, and ROUTED_shp_sensor=5_4_eco takes it.
+# left 3 slew pins on one nand3 net (2.67 ns against 2.51 at slow), a
+# clock pin at 157 ps and its clk_fe tree 0.30 ns over its insertion
+# target; its third round (ECO4 above) buffers the net and trims the
+# tree. The top's third places the partitions' clock pins against their
+# link flops on the corrected partition views.
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl

@@ -2,7 +2,7 @@ name,figure,value
 shp_sensor,bench_n_per_kcycle,1000
 shp_sensor,bench_pairs_per_kcycle,996
 shp_sensor,bench_single_pairs_per_kcycle,999.3
-shp_sensor,cell_area_um2,695688
+shp_sensor,cell_area_um2,695792
 shp_sensor,core_area_um2,1.90116e+06
 shp_sensor,die_area_um2,1.92631e+06
 shp_sensor,excepted_endpoints,24224
@@ -10,11 +10,11 @@ shp_sensor,exceptions,16
 shp_sensor,hold_slack_ns,0.050524
 shp_sensor,max_delays_ns,50
 shp_sensor,period_ns,10
-shp_sensor,power_mw,32.5875
-shp_sensor,setup_slack_ns,0.23327
+shp_sensor,power_mw,32.5948
+shp_sensor,setup_slack_ns,0.234023
 shp_sensor,synth_cells,27400
 shp_sensor,timed_endpoints,36567
-shp_sensor,wire_length_um,2.94251e+06
+shp_sensor,wire_length_um,2.94261e+06
 turbot_shp,bench_n_per_kcycle,1000
 turbot_shp,bench_pairs_per_kcycle,996
 turbot_shp,bench_single_pairs_per_kcycle,999.3
