@@ -146,8 +146,10 @@ The faults of the first review are listed in the following table.
      - the clock tree stage schedules the partition's SRAM clock pins 0.52 to 0.54 ns and the
        top's 0.45 to 0.51 ns ahead of the mean of their flip-flops (flow report, commit
        f79fd15 and the top's run of 2744e2c). The sign-off runs of the final databases (commit
-       dd712de) pass setup and hold at every corner in both modes at both levels, SRAM pins
-       included: partition hold +0.050 ns, top +0.021 ns
+       7fb0e1a) pass setup and hold at every corner in both modes at both levels, SRAM pins
+       included: partition hold +0.051 ns, top +0.029 ns; the clock report on those layouts
+       puts the partition's SRAM clocks 0.552 to 0.566 ns and the top's 0.505 to 0.686 ns
+       ahead of their flip-flops at slow
    * - R10
      - medium
      - ``VDD!`` reaches only 39 to 47 um from the SRAM pin edge, so a Metal5 strap pitch over
@@ -157,8 +159,8 @@ The faults of the first review are listed in the following table.
        the array, and global connections for all three pins.
      - CI's global placement of ``shp_sensor`` with its unconnected-supply check, and the power
        grid and macro checks of ``make signoff`` at both levels
-     - the sign-off runs of the final databases (commit dd712de) pass grid, macros, LVS of the
-       partition and IR drop at both levels, with all 14 SRAMs on the grid
+     - the sign-off runs of the final databases (commit 7fb0e1a) pass grid, macros, LVS and
+       IR drop at both levels, with all 14 SRAMs on the grid
    * - R11
      - medium
      - A partition output flop launched at 0.15 ns. With the top's tree balanced at the slow
@@ -169,14 +171,14 @@ The faults of the first review are listed in the following table.
      - Flat timing script (``make flat-timing``), hold at the fast corner in both modes, and the
        clock report (``make clock-report``), which pairs each link flop with the partition's port
        flop
-     - flat timing on the final layouts with extracted parasitics (commit dd712de) passes in both
-       modes at slow and fast: the worst boundary hold is +0.141 ns into the partitions and
-       +0.155 ns out of them at fast, and no endpoint fails anywhere. The top's ECO stage drives
-       each partition's ``clk_core`` pin from the tree net closest to the top's mean less the
-       partition's latency; the clock report (same commit) finds the link flops of
-       ``u_sensor0``, ``u_sensor2`` and ``u_sensor3`` within 0.15 ns of the port flops at
-       fast, and those of ``u_sensor1`` 0.123 to 0.181 ns early, which fails the window while
-       flat hold passes
+     - flat timing on the final layouts with extracted parasitics (commit 7fb0e1a) passes in both
+       modes at slow and fast: the worst boundary hold is +0.153 ns into the partitions and
+       +0.155 ns out of them at fast, and no endpoint fails anywhere. The partition's views now
+       publish the ``clk_core`` latency of the sign-off extraction (0.655 to 0.697 ns at slow;
+       OpenROAD's own extraction had given 0.43 to 0.49), and the top's third ECO round aims
+       each partition's pin at its own link flops; the clock report (same commit) finds every
+       partition's link flops -0.091 to +0.031 ns from its port flops at fast, inside the
+       0.15 ns window (``u_sensor1`` had been 0.123 to 0.181 ns early on commit dd712de)
 
 
 2. Second review

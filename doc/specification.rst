@@ -400,7 +400,20 @@ Each tree is built in the clock tree stage of the flow in four steps.
 
 After routing, the ECO stage buffers the clock leaves longer than 800 um, which alone broke the
 150 ps clock slew limit, and at the top moves each partition's ``clk_core`` pin onto the tree net
-that brings the partition's flip-flops to the top's mean.
+that brings the partition's flip-flops to the top's mean. The routed and extracted tree is slower
+than the placement estimate on which steps 2 and 3 worked (0.30 ns on the partition's
+``clk_fe``), so the last ECO round corrects both on the sign-off command's extraction:
+
+- in the partition, each clock gate whose branch starts more than the skew target less 0.05 ns
+  ahead of the clock's latest flip-flop gets one ``sg13g2_buf_8`` before its clock pin, each
+  clock pin over 0.25 ns of slew at slow gets a ``sg13g2_buf_16`` driver, and root delay cells
+  are removed while each brings the mean nearer its target;
+- at the top, each partition's ``clk_core`` pin is aimed at the extracted mean arrival of the
+  partition's own link flip-flops less its published latency.
+
+The partition's timing views take their clock latencies from the sign-off command's extraction of
+the final database, one corner a session, so that the top balances against the latency that
+sign-off measures.
 
 At the top, every ``clk_feN`` register lies in partition N. The port budgets of the ``fe``
 inputs count from the mean arrival at those registers, which is the partition's published

@@ -111,3 +111,64 @@ TNS is 0 at every corner and mode. Before the round the same run had failed on t
 the slow slew pins; both pending rows are removed. The insertion target is met at 2.718 ns
 (2.565 to 2.835 allowed) and the skew at 0.454 ns (0.5 allowed); the port registers spread 0.264
 ns at slow.
+
+5. Top sign-off
+---------------
+
+The top's third round (5_4_eco, commit 7fb0e1a) ran on the extraction of its second and the
+partition's final views. With the corrected latency (0.676 ns at slow) its pin targets were 4.536
+to 4.578 ns; the taps within reach gave 4.647 to 4.771 ns corrected. On the extraction of the
+result the pins arrive at 4.714, 4.658, 4.737 and 4.758 ns, and the clock report puts the link
+flops -0.091 to +0.031 ns from the port flops at fast (window 0.15; before, ``u_sensor1`` was
+-0.181 to -0.123). The top's whole run (``signoff run signoff/turbot_shp.toml -j 9 --record``, 88
+minutes, most of it DRC) reads::
+
+    SIGNOFF OPEN turbot_shp (not signed off): 29 passed; open: sdc
+
+======================================  ==========================  ==========================
+Figure                                  Slow                        Fast
+======================================  ==========================  ==========================
+Setup WNS, func / shift                 +0.076 / +14.754 ns         +3.301 / +17.457 ns
+Hold WNS, func and shift                +0.163 ns                   +0.029 ns
+Recovery / removal, func                +3.582 / +0.847 ns          +7.349 / +0.275 ns
+``clk_core`` mean insertion / skew      5.262 / 0.788 ns            2.231 ns (mean)
+Clock pin slew                          120.4 ps at typical (150)
+IR drop, VDD / VSS                      0.049% / 0.032%
+Power (workload, typical)               143.0 mW (12.7 mW own, 4 x 32.6 mW partitions)
+DRC / LVS                               0 / clean (11 of 11 items)
+======================================  ==========================  ==========================
+
+TNS is 0 at every corner and mode. ``levels`` passes on the partition's PASS, and the power check
+now counts each partition by its own run's 32.6 mW; before, with the partition's run failing, the
+partitions counted by their views alone and the top read 12.6 mW. The four ``sdc`` items are the
+``tool:`` rows of the pending file, unchanged with signoff 1.6d.
+
+A DRC run of the top's earlier GDS (both levels' 5_3_eco, commit dd712de), started first in this
+session (``--only drc``), also passed, 3 of 3 items in 58 minutes.
+
+The ECO's two-corner session takes the partition's slow ``clk_fe`` latency for the top's scan
+output budgets at the fast corner too; its hold repair reported -0.295 ns on ``scan_out[10]`` and
+added 3 buffers, where sign-off, one corner a run, passes hold at +0.029 ns.
+
+6. Project checks
+-----------------
+
+On the two runs' netlists and SPEF (``make -k scan-sim xcheck flat-timing reset-timing
+clock-report check-tm2 stop-restart-report``), every check passes. Flat timing: setup +0.076 ns at
+slow, hold +0.030 ns at fast, boundary hold at fast +0.153 ns into the partitions and +0.155 ns
+out. Reset timing: all 6,005 partition and 27,297 flat asynchronous pins timed, worst recovery
++2.833 ns and removal +0.275 ns. Clock report: PASS, with the partition's ``clk_fe`` at 2.718 /
+0.454 ns, the top's ``clk_core`` over all 3,890 flip-flops at 5.269 / 0.788 ns, SRAM clocks 0.505
+to 0.686 ns early and tree slew at most 0.374 ns against 0.40.
+
+7. Clean rebuild of the top
+---------------------------
+
+The top's stages up to 5_3_eco had been built on the partition's earlier views. To see what a
+clean ``make`` gives, the top was rebuilt from its floorplan in a separate work tree of commit
+7fb0e1a, on a copy of the partition's final build, through its third ECO round (about 65 minutes
+on 5 cores), and the sign-off command ran ``--only slack,clocks,electrical`` on it: slack, clocks
+and electrical pass (setup +0.009 ns at slow, hold +0.059 ns at fast, clock pin slew 143.7 ps), but
+the ``clk_core`` mean is 5.371 ns and the skew 0.911 ns, outside 5.1 ns +-5% and 0.8 ns. The
+signed-off top and this rebuild differ in the leaves that the ECO rounds buffer; the clean flow
+does not yet meet the top's clock targets.

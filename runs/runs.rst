@@ -30,6 +30,9 @@ trial       turbot_shp  routed      +0.023     0           +0.008    0         0
 trial       turbot_shp  ECO round 1 +0.043     0           +0.011    0         0    same                           2026-12-25-eco-and-electrical.rst
 2744e2c     turbot_shp  ECO round 1 -0.072     -0.072      +0.028    0         0    339,667                        2026-12-25-eco-and-electrical.rst
 4fb3e0b     turbot_shp  ECO round 2 +0.075     0           +0.021    0         0    same                           2026-12-25-eco-and-electrical.rst
+7fb0e1a     shp_sensor  ECO round 3 +0.234     0           +0.051    0         0    695,792                        2026-12-25-clock-trim.rst
+7fb0e1a     turbot_shp  ECO round 3 +0.076     0           +0.029    0         0    340,104                        2026-12-25-clock-trim.rst
+clean       turbot_shp  ECO round 3 +0.009     0           +0.059    0         n/a  rebuilt from floorplan         2026-12-25-clock-trim.rst
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -47,3 +50,8 @@ a separate worktree and taken on from the clock tree in the main build folder. T
 are the top on the earlier partition's placement views, with the ECO round's first version. The
 routed and ECO rows are sign-off runs (slack at slow and fast, both modes); the partition's
 routed row and the top's ECO round 2 row come from runs with ``--only slack,clocks,electrical``.
+
+The round 3 rows of commit 7fb0e1a are the whole sign-off runs of both levels. The "clean" row
+is the top rebuilt from its floorplan on the partition's final views in a separate work tree of
+the same commit, judged by a sign-off run of slack, clocks and electrical alone; its ``clk_core``
+mean (5.371 ns) and skew (0.911 ns) miss the top's targets.
