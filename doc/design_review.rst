@@ -13,8 +13,8 @@ command or script. The bench runs were made on commit d27b37b with
 ``signoff run signoff/turbot_shp.toml --only lock,design,bench``, and ``resets`` again on commit
 beb9c57, after a testbench fault in its replay of the sensor streams was corrected. Global
 placement of both levels, with the partition's unconnected-supply check, runs in CI. The
-sign-off runs of the final layouts were made on commit dd712de; the top's DRC run did not
-finish. The bench results are given in the next table.
+first sign-off runs of the final layouts were made on commit dd712de, and the runs of the
+third ECO round's layouts, whole at both levels with the top's DRC, on commit 7fb0e1a. The bench results are given in the next table.
 
 ============  ======================  =========================================================
 Run           Result                  Figures
@@ -129,7 +129,7 @@ The faults of the first review are listed in the following table.
        synchronizer. A pin reset is required after scan.
      - Scan shift simulation through every chain, with patterns that toggle the request flops
        (``make scan-sim-shp_sensor``, ``make scan-sim-turbot_shp``)
-     - passes on the final routed databases of both levels (commit dd712de): 13,545 shift
+     - passes on the final routed databases of both levels (commits dd712de and 7fb0e1a): 13,545 shift
        cycles a level with no mismatch on any of the top's 20 chains, every watchdog and
        reset-control flop toggled, reset state after the pin reset. With ``test_mode`` low in
        shift every chain fails, as R8 expects. The partition's run on its placed database is in
