@@ -74,7 +74,7 @@ partition's views of that database); the project's scripts ran on those runs' ne
 | Clock report: insertion, skew, SRAM lead, boundary window, tree slew, every clock, corner and mode | targets of the specification | PASS: partition `clk_fe` 2.718 / 0.454 ns at slow (2.732 to 2.736 ns from the top's pins); top `clk_core` over all 3,890 flops 5.269 / 0.788 ns; link flops -0.091 to +0.031 ns from the port flops at fast (window 0.15); SRAM clocks 0.505 to 0.686 ns early at slow; tree slew at most 0.374 ns against 0.40 | 7fb0e1a, `make clock-report` |
 | TopMetal2 spacing (TM2.bR) on the GDS | 0 | 0 (80 TopMetal2 shapes at the top, none wide; none in the partition) | 7fb0e1a, `make check-tm2` |
 | Stop/restart of `clk_fe2` | the three requirements | all three pass; sensor 2 takes the strobe on returning edge 66 | 7fb0e1a, `make stop-restart-report` |
-| CI | passes | 11 passed, 0 failed, 2,214 s at 4 jobs on 6 cores | 7fb0e1a, `bash .ci/run` in a fresh clone |
+| CI | passes | 11 passed, 0 failed, 2,167 s at 4 jobs on 6 cores (2,214 s on 7fb0e1a) | 2d50e44, `bash .ci/run` in a fresh clone |
 
 The top's stages up to its second ECO round (`5_3_eco`) were built on the partition's views of
 its second round, and its third round and sign-off read the views of the partition's final
