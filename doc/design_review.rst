@@ -248,7 +248,120 @@ specification's known limits (section 10).
        Sign-off timing planned
 
 
-3. Open items
+3. Review of the sorter and pairer change
+=========================================
+
+The second review left two cases open: a sorter dropped a fifth cluster of one time unit and any
+cluster beyond its lap of 256 units, and more than ``WINDOW_DEPTH`` p clusters in range lost
+pairs. The sorters were therefore redesigned as a sort stage and a time-ordered ring, and the
+pairer takes such an n cluster in passes (specification, sections 2.1 and 2.2.1). The changed
+specification was reviewed before its RTL was written, by a reviewer who had only the
+requirements and the specification. It worked a 1,000-cycle stall at full rate, 40 clusters of
+one time unit on each side, 16 p clusters within T of one n cluster (also across an epoch
+boundary), and a soft reset and a clock loss within each of them. Its findings and their fixes
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 18 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - high
+     - 40 p and 40 n clusters of one time, all matching. After the first group of the first n
+       cluster in passes, the oldest p cluster still needed moved to the queue head, the p sorter
+       released the first group, and every later n cluster found only 8 partners: 1,248 of 1,600
+       pairs lost.
+     - In passes, the oldest p cluster still needed is fixed at the first p cluster with
+       ext_t_p + T >= ext_t_n through every group and the restart after it (section 2.2.1).
+     - ``+test=pileup``
+     - fixed in the specification
+   * - C2
+     - high
+     - At a restart of the p stream the p bound still stood beyond t_n + T, so an n cluster of
+       the same time was found ready on an empty window and retired without pairs.
+     - A restart sets the p sorter's bound to the time of the restart cluster until it is
+       delivered again (sections 2.1, 2.2.1).
+     - ``+test=pileup``, ``+test=window``
+     - fixed in the specification
+   * - C3
+     - high
+     - With a register between sampling and the sort stage, a cluster accepted at R = 840 could
+       reach the stage after one at 843 was released, which put 843 ahead of 840 in the ring,
+       lost a pair and let the bound, a marker and the fullness run ahead of a cluster in flight.
+     - The sort stage takes every decision with the R of the sampling edge of the word it takes
+       in, a fixed number of edges behind the sampling (section 2.1).
+     - ``+test=workload``, ``+test=epoch``, against the model
+     - fixed in the specification
+   * - C4
+     - high
+     - An n cluster between the n sorter and the pairer's queue was covered by no bound, so
+       expiry against the n sorter's bound could release its partner, and a watermark could pass
+       it.
+     - The bound is passed on with the words and covers every cluster not delivered before that
+       cycle; the overlap stage delays it with the words (section 2.1).
+     - ``+test=single``, ``+test=skew``
+     - fixed in the specification
+   * - C5
+     - medium
+     - T raised between two n clusters 1 unit apart: p clusters expired under the old T are gone.
+     - Not changed in the hardware. A raised T finds every partner only for n clusters more
+       than 15 units after those compared before the write (section 2.2, interface section 4).
+     - ``+test=overlap`` (PARAM writes in gaps)
+     - stated as a rule
+   * - C6
+     - medium
+     - A 1,000-cycle stall at full rate began with about 60 clusters held, so a limit of 1,024
+       held clusters refused some 40 clusters of the stall.
+     - A cluster is refused only when the sort stage is full, which happens only with the ring
+       full, so a sorter holds 1,080 (p) or 1,092 (n) clusters before it refuses.
+     - ``+test=stall``
+     - fixed in the specification
+   * - C7
+     - medium
+     - The stage-full refusal was not in the condition table, and the n sort stage of 64 had no
+       spare over 62 edges, one for a strobe and one for the release race.
+     - Stage full is the FULL condition, and the n sort stage has 68 entries (section 9.2).
+     - ``+test=stall``, ``+test=skew``
+     - fixed in the specification
+   * - C8
+     - medium
+     - A stall of about three epochs: held clusters fell more than half the 16-bit range behind
+       R, so compares saw them in the future and a late release could pair stale clusters.
+     - A held cluster one epoch behind R is dropped and counted as full, and epoch boundaries
+       are counted as R passes them (sections 2.1, 10).
+     - not covered by a bench run (a stall of one epoch is 5,120 cycles, beyond the bench's
+       time)
+     - fixed in the specification
+   * - C9
+     - medium
+     - No n cluster for 1,100 cycles while p ran at full rate: p clusters waited in the queue,
+       the kept position stood still and the p sorter filled.
+     - With no n cluster waiting, admission follows the n bound plus T and expiry the n bound
+       (section 2.2).
+     - ``+test=stall``
+     - fixed in the specification
+   * - C10
+     - low
+     - Two marker rules could both fire for one boundary, which counted the epoch twice.
+     - Exactly one marker per boundary that R passes, once nothing below it is undelivered
+       (section 2.1).
+     - ``+test=epoch``, ``+test=window``
+     - fixed in the specification
+   * - C11
+     - low
+     - Wording: N_RETIRED in passes, Q in passes, the cleared state in section 6.1, the late
+       limit at a strobe, and the departure from the requirements' buckets.
+     - Text corrected (sections 2.1, 2.2.1, 6.1, 9.2, interface section 4).
+     - none needed
+     - fixed in the specification
+
+4. Open items
 =============
 
 The items still open are listed in the next table.

@@ -101,7 +101,7 @@ and receives no back-pressure. ``feN_epoch`` is high for one cycle at the start 
 every 5,120 cycles. While its data path is out of reset the partition samples every input at
 each ``clk_feN`` edge. A word with its valid low is ignored. Each sampled cluster is discarded
 before the first strobe after a data-path reset, and afterwards either written into its sorter
-or dropped and counted as late, overrun or full (Turbot-SHP specification, section 2.1).
+or dropped and counted as late or full (Turbot-SHP specification, section 2.1).
 
 3.2 Record link and credits
 ---------------------------
@@ -284,20 +284,23 @@ Address        Name                Access  Reset value    Cleared by         Con
 0x001          STATUS              RO      0x0000_0001    see content        [0] data-path reset request as synchronized on the
                                                                              fe side, [1] first strobe seen since the last
                                                                              data-path reset (cleared by it)
-0x004          N_RETIRED           RO      0              pin reset          n clusters that left the compare
+0x004          N_RETIRED           RO      0              pin reset          n clusters retired, each once
 0x005          PAIRS               RO      0              pin reset          pair records sent on ``pair_record``
 0x006          P_LATE              RO      0              pin reset          p clusters dropped, ext_t < R
-0x007          P_OVERRUN           RO      0              pin reset          p clusters dropped, ext_t >= R + 256
-0x008          P_FULL              RO      0              pin reset          p clusters dropped, bucket full
+0x007          reserved            RO      0              never              reads 0
+0x008          P_FULL              RO      0              pin reset          p clusters dropped, sort stage full
 0x009          N_LATE              RO      0              pin reset          n clusters dropped, ext_t < R
-0x00A          N_OVERRUN           RO      0              pin reset          n clusters dropped, ext_t >= R + 256
-0x00B          N_FULL              RO      0              pin reset          n clusters dropped, bucket full
-0x00C          WINDOW_OVERFLOW     RO      0              pin reset          p entries pushed out while still in range
+0x00A          reserved            RO      0              never              reads 0
+0x00B          N_FULL              RO      0              pin reset          n clusters dropped, sort stage full
+0x00C          WINDOW_OVERFLOW     RO      0              pin reset          n clusters compared in passes (more than
+                                                                             ``WINDOW_DEPTH`` p clusters in range)
 0x400..0x7FF   overlap entry       RW      undefined      never              entry of n strip [9:0] (next table)
 =============  ==================  ======  =============  =================  =====================================================
 
 Registers 0x002, 0x003 and 0x00D to 0x00F read 0. A T written to PARAM applies from the next n
-cluster that enters the first compare stage, and a Q from the next n cluster that is compared.
+cluster that enters the first compare stage, and a Q from the next n cluster that is compared. A
+raised T does not bring back p clusters that have already expired, so exact results need the
+write between n clusters more than 15 units apart (Turbot-SHP specification, section 2.2).
 
 The overlap entry of an n strip has the format given in the next table. All 32 bits are stored
 and read back as written.
@@ -390,20 +393,24 @@ Where the order is free, the table says so.
      - The n clusters keep the SRAM. The access waits for a free fe cycle and holds the n
        sorter's issue meanwhile, at most 4 fe cycles. n clusters read before a write see the old
        entry and all later ones the new entry.
-   * - Sorter write to the bucket at the read position
-     - The read position stops at a bucket written at the same edge and starts it at a later
-       edge, with the new cluster read after the clusters written before it. A cluster for a
-       bucket already started is late.
-   * - Two clusters for one bucket
-     - Slots are filled and read in write order. A fifth cluster is dropped and counted as full.
+   * - A cluster with the time of a cluster being released
+     - It is accepted if its time is at least R at its sampling edge, and it leaves after every
+       accepted cluster of that time that arrived before it.
+   * - Clusters of one time
+     - They leave a sorter in arrival order, any number of them.
+   * - Sorter with a full ring and a full sort stage (at least 1,024 clusters held)
+     - A further cluster is dropped and counted as full, and nothing held is lost.
+   * - More than ``WINDOW_DEPTH`` p clusters within T of one n cluster
+     - Every pair is issued, oldest p cluster first, and the n cluster takes more cycles
+       (Turbot-SHP specification, section 2.2.1).
    * - p word and n word in the same cycle
      - They go to separate sorters. Their order is free.
    * - Output buffer write and read
      - The read never addresses the entry written in the same cycle. An entry written at one edge
        can be read from the next edge.
    * - Pair FIFO full
-     - The pairer stops and no record is lost in the FIFO. The sorters stop reading, and a long
-       stall ends in counted overrun drops.
+     - The pairer stops and no record is lost in the FIFO. The sorters stop delivering and keep
+       accepting until each holds at least 1,024 clusters.
    * - Pair FIFO empty
      - ``pair_valid`` stays low.
    * - Link buffer full

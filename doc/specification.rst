@@ -66,13 +66,17 @@ The first strobe after a data-path reset sets the counter to 0. Every later stro
 the nearest epoch start, so a strobe one cycle early or late moves the local time by at most
 4 units and never by an epoch. Extended times are compared by their signed 16-bit difference.
 
-A cluster is tagged with the local extended time L of the edge that samples its word:
-s = signed14(t - L[13:0]) and ext_t = L + s, the extended time nearest L. A cluster sampled at
-the same edge as a strobe is tagged against the start of the new epoch (time 0).
+A cluster is tagged with the local extended time L of the edge that samples its word. Its
+extended time is the one with ext_t[13:0] = t in the range L - 16,379 to L + 4, that is
+ext_t = L + 4 - ((L[13:0] + 4 - t) mod 16,384). A time stamp up to 4 units ahead of L, as from a
+strobe one cycle off, thus belongs to the current epoch, and any other stamp is taken as earlier
+than L. A cluster sampled at the same edge as a strobe is tagged against the start of the new
+epoch (time 0).
 
 After a data-path reset the partition discards every cluster, without counting it, until it
-samples its first strobe. That strobe starts both sorters' read positions at extended time 0. A cluster whose ext_t is then below 0 belongs to the epoch before
-the first strobe and is dropped and counted as late.
+samples its first strobe. That strobe starts both sorters' read positions at extended time 0. A
+cluster whose ext_t is then below 0 belongs to the epoch before the first strobe and is dropped
+and counted as late.
 
 
 2. Sensor partition
@@ -87,7 +91,8 @@ Unit                    Function                                                
 ======================  ===========================================================================  ==============
 ``shp_input``           registers both streams and the strobe, keeps the local time, tags each       ``clk_fe``
                         cluster, discards clusters until the first strobe
-``shp_sorter`` (p, n)   bucket sort of one stream in a 2P SRAM, drop counts, epoch markers (n only)  ``clk_fe``
+``shp_sorter`` (p, n)   sort stage and time-ordered ring in a 2P SRAM, drop counts, epoch markers    ``clk_fe``
+                        (n only)
 ``shp_overlap``         overlap table in a 1P SRAM, one entry per n strip, read once per n cluster   ``clk_fe``
 ``shp_pairer``          window of ``WINDOW_DEPTH`` p clusters, compare, match capture, emission,     ``clk_fe``
                         watermarks
@@ -98,49 +103,85 @@ Unit                    Function                                                
 2.1 Sorters
 -----------
 
-Each sorter holds one lap of 256 time units in a two-port 1024x32 SRAM: 256 buckets of one unit
-with four slots each, at address {ext_t[7:0], slot[1:0]}. Port A writes and port B reads, one
-cluster each per cycle. The read position R is the first bucket not yet started, and B is the
-bucket whose slots are being read, or R when none is. A cluster is written only if
-R <= ext_t < B + 256 and its bucket holds fewer than four clusters. Counting the upper limit
-from B keeps a cluster of the next lap out of a bucket whose slots are still being read.
-A dropped cluster is counted in exactly one counter, as given in the next table.
+Each sorter has two parts. A sort stage of ``SORT_DEPTH`` registers (56 for the p sorter, 68 for
+the n sorter) keeps the clusters whose time may still be preceded by a later arrival, in time
+order. A two-port 1024x32 SRAM then holds the released clusters as a ring in time order, written
+at port A and read at port B, one cluster each per cycle. The ring stores the cluster word as it
+arrived. Together they hold at least 1,024 clusters of any time stamps. The requirements name
+buckets for this SRAM. A ring in time order replaces them, because a bucket per time unit over
+the range that a stall needs (about 3,300 units) would take more head and tail pointers than the
+partition has room for, while the sort stage needs to span only the sorter's delay.
 
-=============================  ============================
-Condition                      Counter (p sorter, n sorter)
-=============================  ============================
-ext_t < R                      P_LATE, N_LATE
-ext_t >= B + 256               P_OVERRUN, N_OVERRUN
-bucket already holds four      P_FULL, N_FULL
-=============================  ============================
+The read position R of a sorter at a sampling edge is the largest value of L - delay reached
+since the first strobe, that edge's L included, and 0 before L reaches the delay (delay 160 units for the p sorter and
+192 for the n sorter). R never moves back, also when a strobe sets L back by up to 4 units. A
+cluster is accepted unless one of the conditions in the next table holds. A refused cluster is
+counted in exactly one counter, as late when both conditions hold.
 
-Bucket X may be started when the local time has passed it by the sorter's delay
-(L - X >= 160 for the p sorter, L - X >= 192 for the n sorter). R skips empty buckets with a
-256-bit occupancy vector and moves at most 31 buckets per cycle. It never passes a bucket that is
-written at the same edge, and it does not start that bucket at that edge, so the new cluster is
-read with the others when the bucket is started at a later edge. Slots are read in write order,
-and a sorter delivers one cluster per cycle while a bucket that may be started holds one. A
-cluster for a bucket that has been started is late.
+=============================================  ============================
+Condition                                      Counter (p sorter, n sorter)
+=============================================  ============================
+ext_t < R of its sampling edge                 P_LATE, N_LATE
+the sort stage holds ``SORT_DEPTH`` clusters   P_FULL, N_FULL
+=============================================  ============================
 
-The reference model judges acceptance against the ideal read position max(0, L - delay). The
-real R trails it by a few units, so the test cases keep every accepted cluster at least 16 units
-above R and 48 units below the lap limit.
+The sort stage works a fixed number of edges behind the sampling. Every decision in it (the
+acceptance, the release, the bound passed on and the epoch marker) uses the R of the sampling
+edge of the word that it takes in at that edge, and the fullness of the stage at that edge. A
+word still on its way to the stage therefore never has a time below the stage's R.
 
-The n sorter stops its read position at every epoch boundary and inserts an epoch marker into
-its stream there, ahead of the first cluster of the next epoch.
+An accepted cluster enters the sort stage behind every held cluster of equal or earlier time, so
+clusters of one time keep their arrival order. The first held cluster is released to the ring in
+a cycle in which its time is at most the stage's R and the ring has room. Because a cluster is
+accepted only with ext_t >= R and R never falls, no later arrival can precede a released cluster.
+The stage fills only while the ring holds 1,024 clusters, or under the limit of section 10, so a
+sorter refuses a cluster only when it holds at least 1,024.
+
+A cluster stays in the sorter until it leaves: for the n sorter when it is passed to the overlap
+stage, for the p sorter when the pairer releases it (section 2.2).
+
+The tag rule of section 1.1 takes a time stamp at most 4 units ahead of L, so an accepted
+cluster was sampled within delay + 4 units of local time of its own time. The sort stage
+therefore never holds more than the clusters sampled at the edges of such a span, which is 52
+edges for the p sorter (164 units) and 62 for the n sorter (196 units), plus one edge for a
+strobe that holds L and one for the arrival in the edge at which the first held cluster becomes
+releasable. Its depth covers that with room to spare, so only a full ring fills it.
+
+The ring keeps no epoch bits. A word read from it takes the extended time nearest below the
+newest time written, which is exact while the ring spans less than one epoch. A sorter
+therefore releases a cluster to the ring only while its time is less than 16,384 units after the
+oldest cluster that the ring holds. A stall of the pairer longer than about one epoch (51.2 us)
+with clusters held can stop the releases, and the sort stage then fills and refuses as full
+while the ring has room. A held cluster whose time falls one epoch below R is then dropped and
+counted as full, so that no time compare is taken across more than half of the 16-bit range.
+This limit is listed in section 10.
+
+The n sorter sends exactly one epoch marker for each epoch boundary B that R passes, once no
+cluster below B is left undelivered, and before any cluster at or above B. The boundaries are
+counted as R passes them, so a stall that spans several boundaries still gives one marker each.
+
+Each sorter passes on, with every word it delivers and in every cycle, a lower bound on the time
+of every cluster not delivered before that cycle. It is the time of the last delivered cluster
+while the ring holds clusters not yet delivered (including those being read), and otherwise the
+smaller of the stage's R and the first time in the sort stage. The overlap stage passes the n
+sorter's bound on delayed as its words, so the bound that the pairer sees covers every n cluster
+that has not reached its n queue.
+
+The p sorter keeps every delivered cluster until the pairer releases it, and delivers again from
+a kept cluster when the pairer asks for it (section 2.2). Its bound is then the time of that
+cluster until the cluster is delivered again.
 
 2.2 Pairer
 ----------
 
 The pairer keeps a window of the last ``WINDOW_DEPTH`` admitted p clusters and takes the n
 clusters in sorted order. Its result depends on the data alone, whatever the timing. Each n
-cluster goes through these steps:
+cluster is paired with every p cluster that matches it. Normally each n cluster goes through
+these steps in one pass:
 
-1. Admit. Every p cluster with ext_t_p <= ext_t_n + T is shifted into the window in order. An
-   entry pushed out of the ``WINDOW_DEPTH`` newest entries while it is still valid and in range
-   (ext_t_p + T >= ext_t_n) is counted as a window overflow. The n cluster enters the compare
-   only when the p stream has passed ext_t_n + T, that is, when the next p cluster is later or
-   the p sorter's R lies beyond it.
+1. Admit. Every p cluster with ext_t_p <= ext_t_n + T is shifted into the window in order. The n
+   cluster enters the compare only when the p stream has passed ext_t_n + T, that is, when the
+   next p cluster is later or the p sorter's bound lies beyond it.
 2. Expire. Every entry with ext_t_p + T < ext_t_n becomes invalid.
 3. Compare. The n cluster matches every valid entry with abs(ext_t_p - ext_t_n) <= T,
    abs(q_p - q_n) <= Q, and the p centroid inside the range that the overlap entry of the n
@@ -153,27 +194,68 @@ T is taken from PARAM when an n cluster enters the first compare stage, and Q wh
 compared, one or more cycles later. Both stay fixed for the pairs of that n cluster.
 
 The hardware reaches the same result with some look-ahead. It admits up to two p clusters per
-cycle and may run up to 4 entries ahead of the waiting n cluster. It therefore compares
+cycle and may hold up to 4 entries beyond ext_t_n + T of the waiting n cluster. It therefore compares
 ``WINDOW_DEPTH`` + 4 positions, each n cluster masked to its own window of ``WINDOW_DEPTH``
 entries, and keeps 2 spill slots for entries whose pairs are not yet sent. The pairs of an n
 cluster wait in one of six match groups, and an n cluster without a match takes no group and no
 emission cycle.
 
 Expiry also runs in every cycle in which no n cluster advances, against the waiting n cluster's
-time or, with none waiting, the lower bound on later n times that the n sorter passes on. While T
-is unchanged this never removes a partner of a later n cluster. WINDOW_OVERFLOW counts an entry
-once: when a compare finds it beyond that n cluster's own window while it is valid and not
-expired for it, or when it is dropped from the last position unseen and still in range of the
-waiting n cluster (of the n stream's bound when none waits). With a full window the timing of
-admission and expiry between n clusters can change this count, and the reference model rejects
-cases in which it would.
+time or, with none waiting in the n queue or the first compare stage, the lower bound on later n
+times that the n sorter passes on. With none waiting, p clusters are also admitted up to that
+bound plus T, so the window follows the p stream through a silence of the n side. While T is
+unchanged this never removes a partner of a later n cluster. A raised T does not bring back p
+clusters that have already expired, so it finds every partner only for n clusters more than
+15 units after those compared before the write.
 
-The pipeline runs from the sorter DOUT register through the overlap SRAM address, the overlap DOUT
-register, the n queue and admission stage, the window compare with match capture, to pair
-emission. Admission for an n cluster runs while it waits for its overlap entry, and the compare
-sees the finished window. The admission decision, a modulo time compare, selects the window
-shift in the same cycle. It is computed from registers alone: the p queue heads, the waiting n
-cluster's limit and the window entries that bound the look-ahead.
+The pairer tells the p sorter the oldest p cluster that it may still need, which is the oldest
+valid entry in its window or queue, or the next one to be delivered when it holds none. The p
+sorter releases every cluster before that one.
+
+2.2.1 More than ``WINDOW_DEPTH`` p clusters in range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An n cluster with more than ``WINDOW_DEPTH`` p clusters within T of it cannot be compared in one
+pass. The waiting n cluster is found to be such a cluster before it is compared, when either of
+two conditions holds:
+
+- an admission would push an entry out of the compared positions while the entry is valid and
+  not expired for the waiting n cluster;
+- the waiting n cluster is ready, and more than ``WINDOW_DEPTH`` valid entries lie within its
+  range.
+
+No pair is then lost. The pairer takes that n cluster alone, in passes:
+
+1. Admission stops, and the pairer waits until every captured pair has left. The oldest p
+   cluster that it may still need is fixed at the first p cluster with ext_t_p + T >= ext_t_n,
+   and stays there through every group and the restart of step 5, so the p sorter keeps every
+   partner of this and of later n clusters.
+2. The window and the p queue are emptied, and the p sorter delivers again from that cluster.
+   Its bound is that cluster's time until the cluster arrives, so no n cluster is found ready
+   on the old bound.
+3. The p clusters are admitted in time order, and those expired for the n cluster
+   (ext_t_p + T < ext_t_n) are discarded at admission. When ``WINDOW_DEPTH`` entries are
+   admitted and the next p cluster is still within ext_t_n + T, the n cluster is compared with
+   those entries as in step 3 above, their pairs are emitted oldest first, and the window is
+   emptied for the next group.
+4. When the p stream has passed ext_t_n + T, the n cluster is compared with the last group and
+   retired.
+5. The window and the p queue are emptied again, the p sorter delivers again from the fixed
+   cluster, and normal operation resumes with the next n cluster.
+
+T and Q are those of the n cluster's first group. The pairs of such an n cluster therefore leave
+in the same order as in one pass, oldest entry first, and each pair once. WINDOW_OVERFLOW counts
+the n clusters that were taken in passes, and N_RETIRED counts such an n cluster once. The
+n cluster takes about WINDOW_DEPTH + 3 cycles for each group and about 12 more cycles for the
+two restarts of the p stream. The throughput of section 1 holds while at most ``WINDOW_DEPTH`` p
+clusters lie within T of each n cluster.
+
+The pipeline runs from the sorter's read data register through the overlap SRAM address, the
+overlap DOUT register, the n queue and admission stage, the window compare with match capture, to
+pair emission. Admission for an n cluster runs while it waits for its overlap entry, and the
+compare sees the finished window. The admission decision, a modulo time compare, selects the
+window shift in the same cycle. It is computed from registers alone: the p queue heads, the
+waiting n cluster's limit and the window entries that bound the look-ahead.
 
 2.3 Markers
 -----------
@@ -189,7 +271,7 @@ within the same epoch. The watermark carries that bound as its time.
 
 Pairs and markers cross to ``clk_core`` through a 16-entry asynchronous FIFO of 56-bit records
 with Gray pointers and two-flop synchronizers. When the FIFO is full the pairer stops and the
-sorters stop reading, and a stall longer than the sorters' slack ends in counted overrun drops.
+sorters stop delivering. The sorters keep accepting until they hold 1,024 clusters each.
 The FIFO's read side feeds the partition's output register, which sends one record per cycle to
 the top against credits. The top's link holds ``LINK_DEPTH`` = 8 records, one per credit
 (section 9.1).
@@ -291,7 +373,7 @@ instances are listed in the following table.
 ====================================================  ==================================  =====  ==================================
 Instance                                              Macro                               Count  Use
 ====================================================  ==================================  =====  ==================================
-``u_sensorN/u_sort_p/u_ram``, ``u_sort_n/u_ram``      RM_IHPSG13_2P_1024x32_c2_bm_bist    8      bucket sort, port A write, B read
+``u_sensorN/u_sort_p/u_ram``, ``u_sort_n/u_ram``      RM_IHPSG13_2P_1024x32_c2_bm_bist    8      sorted ring, port A write, B read
 ``u_sensorN/u_overlap/u_ram``                         RM_IHPSG13_1P_1024x32_c2_bm_bist    4      overlap table
 ``u_outbuf/u_ram_lo``, ``u_outbuf/u_ram_hi``          RM_IHPSG13_2P_1024x32_c2_bm_bist    2      output buffer, low and high word
 ====================================================  ==================================  =====  ==================================
@@ -444,8 +526,10 @@ Soft reset N     CONTROL bit N                   sensor N data path on both cloc
 Clock loss N     watchdog N                      as soft reset N                             as soft reset N
 ===============  ==============================  ==========================================  ======================================
 
-The data path on ``clk_fe`` comprises the input registers, local time, sorter positions and
-occupancy, window, match stage, FIFO write side and marker state. On ``clk_core`` it comprises
+The data path on ``clk_fe`` comprises the input registers, local time, the sort stages, the ring
+pointers, the kept and restart positions of the p sorter, the window, the pass state of the
+pairer with its fixed oldest p cluster, the match stage, the FIFO write side and the marker
+state. On ``clk_core`` it comprises
 the FIFO read side, the output register, the credit counter and the epoch pulse.
 
 The reset control asserts a sensor's request in the cycle in which its cause appears and holds
@@ -672,26 +756,37 @@ because the input register stands at the partition pins, up to 1.8 mm from the m
 credit beyond the loop covers a record that waits at the head of the merge, and every entry adds
 to the elasticity of section 9.4.
 
-9.2 Sorter lap, delays and capacity
------------------------------------
+9.2 Sorter delays and capacity
+------------------------------
 
-A sorter's lap is 256 units (800 ns, 80 fe cycles). An n cluster at time t is read when
-L >= t + 192, and by then the p sorter has released every bucket up to t + 32. With T at most 15
-every p cluster up to t + T has been released 17 units (5 cycles) earlier, which covers the
-pairer's pipeline ahead of the compare. An n cluster therefore waits for admission only when
-the p sorter lags.
+An n cluster at time t is released when R >= t in the n sorter, that is L >= t + 192, and by then
+the p sorter's R has passed t + 32. With T at most 15 every p cluster up to t + T has been
+released 17 units (5 cycles) earlier, which covers the pairer's pipeline ahead of the compare. An
+n cluster therefore waits for admission only when the p sorter lags.
 
 A cluster that arrives up to 160 units (p) or 192 units (n) after its time stamp is accepted,
-and a later one is counted as late. The n sorter's slack to the end of its lap is
-256 - 192 = 64 units, and its read position can lag by 20 cycles before an arriving cluster is
-counted as overrun. The p sorter's slack is 96 units.
+and a later one is counted as late, within the 4 units by which a strobe moves L. Lateness
+depends on the local time at the sampling edge alone, never on a stall behind the sorter.
 
-Each bucket holds four clusters of one time unit. At one cluster per side per fe cycle the input
-brings 0.31 clusters per unit on average. A lap then holds at most 60 clusters in flight at the
-nominal read position and 80 at the overrun limit. The 1,024 entries are never all in use, and
-the capacity limit is the bucket depth (section 10). More slots per bucket would shorten the lap
-below the n sorter's delay of 192 units plus its slack, which fixes the 1,024 entries at
-256 buckets of 4.
+The sort stage holds only clusters above R. Each was sampled at an edge whose local time lies
+within delay + 4 units below the latest, and one cluster per side is sampled per edge. The
+largest number of edges in such a span is given in the next table, with the local time advancing
+3, 3, 3, 3 and 4 units, one edge more for a strobe that holds L and one for the arrival in the
+edge at which the first held cluster becomes releasable.
+
+==========  ===========  ===============  ==========  ============
+Sorter      Delay        Span             Edges       SORT_DEPTH
+==========  ===========  ===============  ==========  ============
+p           160 units    164 units        54          56
+n           192 units    196 units        64          68
+==========  ===========  ===============  ==========  ============
+
+A released cluster waits in the ring until the pairer takes it, so the ring absorbs a stall
+behind the sorter. A sorter refuses only when its ring holds 1,024 clusters and its stage is
+full, that is with 1,080 (p) or 1,092 (n) clusters held. At one cluster per fe cycle a stall of
+1,000 cycles adds at most 1,000 clusters to the roughly 60 that a sorter holds when it begins,
+and a sorter accepts every cluster of such a stall. The p sorter also keeps the p
+clusters that the pairer may still need, normally those within T of the waiting n cluster.
 
 9.3 Window depth and throughput
 -------------------------------
@@ -757,12 +852,13 @@ Storage                 Size         Cycles at one record a cycle
 ======================  ===========  ============================
 Pair FIFO               16 records   16
 Link                    8 records    8
-n sorter slack          64 units     20
-Total                                44
+n sorter ring           1,024        about 1,000
+Total                                about 1,024
 ======================  ===========  ============================
 
-The margin is 8 cycles. A larger skew leads to counted overrun drops in the leading sensor's
-sorters, never to disorder, because the merge issues only below every bound.
+The FIFO and the link alone cover 24 of the 36 cycles, and the n sorter's ring the rest many
+times over. A skew beyond the bound fills the leading sensor's sorters and ends in counted full
+drops, never in disorder, because the merge issues only below every bound.
 
 9.5 Epoch group window
 ----------------------
@@ -847,9 +943,9 @@ after the clock, both measured from the mean clock arrival. The ring ports have 
 10. Known limits
 ================
 
-Two limits found in review are not fixed in this version. Both lead to counted drops, never to
-wrong or disordered pairs. The reference model reproduces them, and the testbench checks them by
-count. They are given in the next table.
+One limit of the sorters remains. It leads to counted drops, never to wrong or disordered pairs.
+The reference model does not simulate it, because it needs a stall of about one epoch, and no
+test case comes near it. It is given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -858,14 +954,12 @@ count. They are given in the next table.
    * - Limit
      - Effect
      - Counter
-   * - A bucket holds four clusters of one time unit, and a sorter holds one lap of 256 units
-     - a fifth cluster with the same time stamp, or one beyond the lap, is dropped
-     - P_FULL, N_FULL, P_OVERRUN, N_OVERRUN
-   * - More than ``WINDOW_DEPTH`` = 8 p clusters lie within T of one n cluster, as in
-       sustained full-rate p traffic with T above 12, or in bursts
-     - the oldest entries still in range are pushed out and their pairs are lost
-     - WINDOW_OVERFLOW
+   * - A ring holds clusters of less than one epoch, because it stores no epoch bits
+     - after a stall of the pairer of about one epoch with clusters held, the sort stage fills
+       and further clusters are refused while the ring has room, and held clusters that fall one
+       epoch behind R are dropped
+     - P_FULL, N_FULL
 
 Data of equal time that reach the block more than 64 units apart, and strobes outside that skew
-bound, are also outside the specification. The first leads to counted overrun drops, the second
+bound, are also outside the specification. The first leads to counted full drops, the second
 to a wrong epoch number for a sensor that joins in that group.
