@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# abstract.tcl   Partition abstract and timing view of one corner
+# abstract.tcl   Abstract and timing view of one corner
 # ----------------------------------------------------------------------
 
 source flow/stage.tcl
@@ -12,8 +12,10 @@ set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_constraints $sdc_func
 source $platform_dir/setRC.tcl
 
-# An ideal clock pin, or the view counts the driver into every arc
-set_drive 0 [get_ports {clk_fe clk_core}]
+# Ideal clock ports, or the view counts the driver into every arc
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { set_drive 0 [get_ports [get_full_name $source]] }
+}
 
 if {$stage eq "3_place"} {
     # A trial clock tree, kept out of the database: without one the view
@@ -40,7 +42,9 @@ if {$stage eq "3_place"} {
 }
 report_clock_latency -digits 3
 
+# The level's build folder, or VIEW_DIR for the hand-off views
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
 }
-write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib

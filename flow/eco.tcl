@@ -9,11 +9,54 @@ source flow/clock_tools.tcl
 # (ECO_IN, ECO_OUT) on the last round's database
 set eco_in  [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
-load_corners $build_dir/$eco_in.odb
+read_db $build_dir/$eco_in.odb
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# One constraint mode for each corner, each with its own reading of the
+# SDC: the top counts the partitions' clk_fe port budgets from the
+# partition's view of the corner in CORNER. Under one SDC for both, the
+# fast corner took the slow latency and hold repair worked on -0.295 ns
+# at scan_out[10] that sign-off, one corner a run, does not see.
+set corners {slow fast}
+foreach corner $corners {
+    set liberty($corner) [concat [cell_liberty $corner] [sram_liberty $corner]]
+    if {[info exists extra_liberty($corner)]} { lappend liberty($corner) {*}$extra_liberty($corner) }
+    foreach file $liberty($corner) { read_liberty $file }
+}
+foreach corner $corners {
+    set_mode $corner
+    define_scene $corner -mode $corner -liberty $liberty($corner)
+}
+
+# Wire RC after the scenes: set before them, hold repair crashed in the
+# estimate of its first buffer's wires
 source $platform_dir/setRC.tcl
+
+# Clocks and case analysis belong to a mode, so each change is made in
+# every one, with corner set. The set_scene command fails in this build
+# (no set_scene_cmd), so the scene is set through sta::set_cmd_scene.
+proc each_mode {script} {
+    upvar 1 corner corner
+    foreach corner $::corners {
+        sta::set_cmd_scene [sta::find_scene $corner]
+        uplevel 1 $script
+    }
+    sta::set_cmd_scene [sta::find_scene [lindex $::corners 0]]
+}
+
+# The sign-off's port budget helper refuses a reference pin on a port
+# that has one already, the other mode's included, so its record starts
+# empty for each mode
 set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
+each_mode {
+    set ::env(CORNER) $corner
+    if {[namespace exists ::clock_arrival]} { set ::clock_arrival::referenced {} }
+    read_constraints $sdc_func
+    set_propagated_clock [all_clocks]
+}
 
 # The repair works on the sign-off command's extraction of this routed
 # database (SPEF_DIR, both corners), else on the placement estimate. The
@@ -260,16 +303,16 @@ read_parasitics
 # had 37 of them and a skew of 1.26 ns, at 600 um 10 and 0.79 ns, while
 # the failing leaves were all longer than 800 um.
 set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
+each_mode { unset_case_analysis $test_pins }
 repair_clock_nets -max_wire_length 800
 repair_design -cap_margin 25 -slew_margin 25
-set_case_analysis 0 $test_pins
+each_mode { set_case_analysis 0 $test_pins }
 # Buffer removal on the routed database stopped the incremental global
 # route with GRT-0703, so setup repair only sizes and adds
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffer_removal
-unset_case_analysis $test_pins
+each_mode { unset_case_analysis $test_pins }
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 5
-set_case_analysis 0 $test_pins
+each_mode { set_case_analysis 0 $test_pins }
 
 # Only new and resized cells may move: the others are locked around the
 # legalization and released after it

@@ -41,10 +41,11 @@ rtl_files   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only
 # when one of them changes, so a stage reruns on content, not on dates.
+# Settings given as the fourth argument are held as a line of their own.
 define stamp
 $(BUILD)/$(1)/$(2).inputs: FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(3) > $$@.new
+	@{ md5sum $(3)$(if $(4),; echo 'settings: $(4)'); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -72,6 +73,10 @@ $(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC
 $(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),route,flow/route.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),final,flow/final.tcl $(COMMON_TCL) $$($(1)_CONFIG))
+$(1)_ECO_FILES := flow/eco.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $$($(1)_CONFIG) $(3) sdc/$(1)_func.sdc
+$(call stamp,$(1),5_2_eco,$$($(1)_ECO_FILES))
+$(call stamp,$(1),5_3_eco,$$($(1)_ECO_FILES))
+$(call stamp,$(1),5_4_eco,$$($(1)_ECO_FILES),$$($(1)_ECO4))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	mkdir -p $$(@D)
@@ -121,16 +126,16 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 # target; its third round (ECO4 above) buffers the net and trims the
 # tree. The top's third places the partitions' clock pins against their
 # link flops on the corrected partition views.
-$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
+$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_2_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_eco.odb flow/eco.tcl
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/5_3_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_2_eco --out $(BUILD)/signoff/$(1).eco
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco \
 	    $(OPENROAD) -log $$(@D)/5_3_eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb flow/eco.tcl flow/clock_trim.tcl
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_4_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_3_eco --out $(BUILD)/signoff/$(1).eco2
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco \
 	    $$($(1)_ECO4) $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
