@@ -4,6 +4,7 @@
     "rtl/shp_sync.sv",
     "rtl/shp_reset_sync.sv",
     "rtl/shp_clock_gate.sv",
+    "rtl/shp_mux4.sv",
     "rtl/shp_sram_2p.sv",
     "rtl/shp_sram_1p.sv",
     "rtl/shp_input.sv",
@@ -64,7 +65,10 @@
       "+test=backpressure",
       "+test=skew",
       "+test=overlap",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=stall",
+      "+test=pileup",
+      "+test=window"
     ],
     "instance": "dut.u_sensor0"
   },

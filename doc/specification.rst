@@ -152,9 +152,14 @@ newest time written, which is exact while the ring spans less than one epoch. A 
 therefore releases a cluster to the ring only while its time is less than 16,384 units after the
 oldest cluster that the ring holds. A stall of the pairer longer than about one epoch (51.2 us)
 with clusters held can stop the releases, and the sort stage then fills and refuses as full
-while the ring has room. A held cluster whose time falls one epoch below R is then dropped and
-counted as full, so that no time compare is taken across more than half of the 16-bit range.
-This limit is listed in section 10.
+while the ring has room. This limit is listed in section 10.
+
+The sort stage keeps the low 12 bits of each time and compares them by their signed 12-bit
+difference, which is exact while its times and R lie within 2,048 units of each other. A held
+cluster stays above R - 1,536, because one that falls further behind, which needs the ring full
+or stopped for about 480 cycles, is dropped and counted as full. With the 196 units that a
+cluster can lie above R, the stage spans at most 1,732 units. The head's full time is taken from
+R when it is released.
 
 The n sorter sends exactly one epoch marker for each epoch boundary B that R passes, once no
 cluster below B is left undelivered, and before any cluster at or above B. The boundaries are
@@ -195,8 +200,10 @@ compared, one or more cycles later. Both stay fixed for the pairs of that n clus
 
 The hardware reaches the same result with some look-ahead. It admits up to two p clusters per
 cycle and may hold up to 4 entries beyond ext_t_n + T of the waiting n cluster. It therefore compares
-``WINDOW_DEPTH`` + 4 positions, each n cluster masked to its own window of ``WINDOW_DEPTH``
-entries, and keeps 2 spill slots for entries whose pairs are not yet sent. The pairs of an n
+``WINDOW_DEPTH`` + 4 positions and keeps 2 spill slots for entries whose pairs are not yet sent.
+An n cluster compared in one pass has at most ``WINDOW_DEPTH`` entries in range, so no mask to
+its own window is needed. An admission that would push out an entry still valid for the waiting
+n cluster, or with none waiting for the n stream's bound, waits. The pairs of an n
 cluster wait in one of six match groups, and an n cluster without a match takes no group and no
 emission cycle.
 
@@ -246,8 +253,8 @@ No pair is then lost. The pairer takes that n cluster alone, in passes:
 T and Q are those of the n cluster's first group. The pairs of such an n cluster therefore leave
 in the same order as in one pass, oldest entry first, and each pair once. WINDOW_OVERFLOW counts
 the n clusters that were taken in passes, and N_RETIRED counts such an n cluster once. The
-n cluster takes about WINDOW_DEPTH + 3 cycles for each group and about 12 more cycles for the
-two restarts of the p stream. The throughput of section 1 holds while at most ``WINDOW_DEPTH`` p
+n cluster takes about 10 cycles for each group of ``WINDOW_DEPTH`` and a few more for the two
+restarts of the p stream (about 52 cycles for 40 p clusters in range). The throughput of section 1 holds while at most ``WINDOW_DEPTH`` p
 clusters lie within T of each n cluster.
 
 The pipeline runs from the sorter's read data register through the overlap SRAM address, the
@@ -684,12 +691,38 @@ The routed partition is shown in the next figure, generated from its final datab
 In the top strip the two output-buffer SRAMs stand side by side at the centre against the north
 core edge, with their pins down to the logic band. The merge sits under them, each link above
 its partition's north pins, the ring registers at the west end and the output registers beside
-the SRAMs near the north pins. The strip is 600 um high, so that a band of about 195 um under the SRAMs carries the
-east-west nets across the middle of the die, and its width is set by the partitions, which makes
-it much less dense than a partition. At a height of 470 um that band was 65 um, and global routing
-overflowed on Metal3 by 24,700 tiles. The sensor inputs and clocks
-lie on the south edge below their partitions' corridors. The uplink ports and ``clk_core`` lie on
-the north edge east of the SRAMs, and the ring, test ports and ``rst_n`` on the west edge.
+the SRAMs near the north pins. The sensor inputs and clocks lie on the south edge below their
+partitions' corridors. The uplink ports and ``clk_core`` lie on the north edge east of the SRAMs,
+and the ring, test ports and ``rst_n`` on the west edge.
+
+The strip's height is the SRAM height plus a band under the SRAMs that carries the east-west
+nets across the middle of the die. Its logic needs far less area, since the strip's width is set
+by the partitions. The band is derived from the routing demand of the routed top of commit
+7fb0e1a, counted as horizontal wire crossings of vertical lines in the strip. Under the SRAMs
+(x = 1,829 to 2,743 um) there were 413 to 450 crossings on Metal3 and Metal5, the two horizontal
+layers. The derivation is given in the next table.
+
+==============================================================  ============
+Term                                                            Value
+==============================================================  ============
+Crossings under the SRAMs, most                                 450
+Horizontal tracks per um of band (0.42 um pitch, Metal3 at     3.69
+0.70 and Metal5 at 0.85 of their tracks after the flow's
+global-route adjustments)
+Band for 70% of those tracks                                    174 um
+SRAM height                                                     385.37 um
+SRAM top to die edge                                            4.99 um
+Less the half channel below the strip, counted with the         -20.00 um
+partitions
+Strip height, rounded up so that the band holds 174 um          550 um
+with the SRAM's top on the row grid
+==============================================================  ============
+
+A band of 65 um (a strip of 470 um) had overflowed on Metal3 by 24,700 tiles, and the strip of
+600 um left a band of 230 um. A strip of 545 um, whose band came to 173.8 um on the row grid,
+routed globally with no overflow after placement, using 20.2% of Metal3 and 10.1% of Metal5
+(trial on commit c0d8db4 with the partition views of commit 7fb0e1a). The floorplan check holds
+the band between the derived 174 um and 10 um more.
 
 
 8. Power grid
@@ -956,8 +989,7 @@ test case comes near it. It is given in the next table.
      - Counter
    * - A ring holds clusters of less than one epoch, because it stores no epoch bits
      - after a stall of the pairer of about one epoch with clusters held, the sort stage fills
-       and further clusters are refused while the ring has room, and held clusters that fall one
-       epoch behind R are dropped
+       and further clusters are refused while the ring has room
      - P_FULL, N_FULL
 
 Data of equal time that reach the block more than 64 units apart, and strobes outside that skew

@@ -146,7 +146,9 @@ class Stream:
             return True
         return (line.p_word if side == "p" else line.n_word) is None
 
-    def place(self, side, ext, centroid, charge, k=None, delay=0, limit=24):
+    def place(self, side, ext, centroid, charge, k=None, delay=0, limit=24, ahead=False):
+        """ahead: the time stamp may lie more than 4 units ahead of the local time, which
+        the tag rule takes as the previous epoch"""
         if k is None:
             k = self.line_for(ext + delay)
         for _ in range(limit):
@@ -155,6 +157,9 @@ class Stream:
             k += 1
         else:
             raise ValueError(f"{self.builder.name}: no free {side} line near {k}")
+        if not ahead and ext > self.local(k) + shp.TAG_AHEAD:
+            raise ValueError(f"{self.builder.name}: {side} at {ext} is {ext - self.local(k)} "
+                             f"units ahead of line {k}")
         line = self.builder.lines[self.sensor].setdefault(k, Line())
         word = cluster_word(ext, centroid, charge)
         if side == "p":
@@ -208,6 +213,8 @@ class Stream:
         first, last, _ = self.builder.tables[self.sensor][n[1] >> 1]
         dts = dts if dts is not None else range(-t, t + 1)
         dts = list(dts)
+        if k is not None:
+            dts = [dt for dt in dts if n[0] + dt <= self.local(k) + shp.TAG_AHEAD]
         for _ in range(tries):
             dt = self.random.choice(dts)
             charge = min(127, max(0, n[2] + self.random.randint(-q, q)))
@@ -318,12 +325,9 @@ def sparse(stream, first_line, last_line, strip, every, partner_share, jitter=12
 def stale_n_words(stream, first_line, lines, strip):
     """p clusters alone, with a stale time stamp on the idle n words
 
-    An n cluster 13 units into a sorter group is read as the read limit passes the
-    end of that group, so the read position then stays in the group while the first
-    units of the next group are already due. From the n cluster's line until lines
-    after it is read, the idle n words carry the time stamp of that next group's
-    first unit, which the sorter must ignore. The p clusters are admitted only as
-    the n stream's bound passes them, so a stalled n sorter ends in p overruns.
+    From an n cluster's line until lines after it is released, the idle n words carry
+    a time stamp 3 units after it, which the sorter must ignore. A sorter that took
+    them would issue pairs with the p clusters that arrive on every line.
     """
     group = stream.local(first_line) // 16 + 1
     n = stream.new_n(16 * group + 13, strip, avoid=False)
@@ -495,12 +499,13 @@ def case_resets():
     for sensor in range(4):
         sparse(streams[sensor], third_begin, third_end, strip_of(sensor), 3, 0.6)
 
-    # sensor 3: late, then overrun clusters on both sides, each drop count past one byte
+    # sensor 3: late clusters on both sides, each drop count past one byte. The second half
+    # is 400 units ahead, which the tag rule takes as the previous epoch.
     stream = streams[3]
     for k in range(third_end + 10, third_end + 10 + 2 * DROP_LINES):
         offset = -300 if k < third_end + 10 + DROP_LINES else 400
         for side in ("p", "n"):
-            stream.place(side, stream.local(k) + offset, 1000 + k % 200, 40, k=k)
+            stream.place(side, stream.local(k) + offset, 1000 + k % 200, 40, k=k, ahead=True)
     drops_end = third_end + 10 + 2 * DROP_LINES
     builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, drops_end) // NS + 1000)
     return builder.finish()
@@ -603,7 +608,7 @@ def case_epoch():
     first_line = stream.line_for(2 * boundary - 400)
     full_rate(stream, first_line, first_line + 700, strip_of(2), 0.249)
     queued_partners(stream, stream.local(first_line + 760), strip_of(2))
-    shared_buckets(stream, stream.local(first_line + 900), strip_of(2))
+    p_sharing_a_unit(stream, stream.local(first_line + 900), strip_of(2))
 
     last = max(line for sensor in range(4) for line in builder.lines[sensor])
     builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, last) // NS + 1500)
@@ -623,12 +628,16 @@ def case_backpressure():
     high_ns = builder.line_time(0, stop) // NS - 100
     builder.event(low_ns, READY_LOW)
     builder.event(high_ns, READY_HIGH)
-    after = high_ns + 2000
-    for register in (0x007, 0x00A):
+    builder.read(shp.TOP_OBUF_FULL, high_ns + 2000)
+    after = high_ns + DRAIN_NS
+    for register in (0x008, 0x00B):
         builder.read(register, after)
-    builder.read(shp.TOP_OBUF_FULL)
-    builder.read(shp.TOP_PAIRS_ISSUED, high_ns + 13000)
+    builder.read(shp.TOP_PAIRS_ISSUED)
     return builder.finish()
+
+
+# Time for the output buffer and one full n sorter to drain after up_ready returns
+DRAIN_NS = 22000
 
 
 def case_skew():
@@ -708,15 +717,11 @@ def crowded_groups(stream, ext, strip):
         stream.new_n(base + 4, strip, charge=66, avoid=False)
 
 
-def full_buckets(stream, ext, strip, step=19):
-    """three and then four n in one time unit, in every sorter bucket
-
-    The step is odd, so 256 steps visit every bucket once. One p at the same time
-    matches every n of its bucket.
-    """
+def n_sharing_a_unit(stream, ext, strip, steps=128, step=19):
+    """three to six n in one time unit, again and again, with one p that matches them all"""
     time = ext
-    for number in range(256):
-        count = 3 + number % 2
+    for number in range(steps):
+        count = 3 + number % 4
         charge = 8 + number % 100
         for index in range(count):
             stream.new_n(time, strip, charge=charge + index, avoid=False)
@@ -724,7 +729,7 @@ def full_buckets(stream, ext, strip, step=19):
         time += step
 
 
-def shared_buckets(stream, ext, strip, count=6, spacing=40):
+def p_sharing_a_unit(stream, ext, strip, count=6, spacing=40):
     """two and four p clusters in one time unit, all partners of one n"""
     for group in range(count):
         base = ext + spacing * group
@@ -741,7 +746,7 @@ def queued_partners(stream, ext, strip, count=4, spacing=100):
     the next n, then six more beyond that, two to a time unit, that match a third n.
     The first four wait in the window's extra entries and the rest fill the p queue, so
     the next n finds its partners in queue entries and admits them two at a time, and
-    the p sorter stops inside a bucket while the queue is full.
+    the p sorter holds its delivery while the queue is full.
     """
     t = stream.params()[0]
     for burst in range(count):
@@ -759,8 +764,8 @@ def queued_partners(stream, ext, strip, count=4, spacing=100):
 def lagging_compare(stream, ext, strip, burst=13, lead=64):
     """an n read late behind a burst of n clusters, with p clusters lead units ahead of it
 
-    The burst fills three sorter buckets and matches nothing, so the last n reaches
-    the compare about burst cycles late. By then the p sorter has read on to the p
+    The burst shares three time units and matches nothing, so the last n reaches
+    the compare about burst cycles late. By then the p sorter has delivered the p
     clusters lead units ahead, and four of them fill the window's extra entries while
     eight partners of the last n sit behind them.
     """
@@ -796,6 +801,42 @@ def limit_partners(stream, ext, strip, spacing=40):
             base += spacing
 
 
+def late_limits(stream, k, strip):
+    """p and n clusters exactly at R and one unit below it
+
+    The late p would match the n at R, and the late n has a p partner, so a sorter that
+    took either would issue a pair that the model does not expect.
+    """
+    stream.new_n(stream.local(k) - shp.P_DELAY + 1, strip, k=k, charge=50, avoid=False)
+    stream.place("p", stream.local(k) - shp.P_DELAY, 1000, 50, k=k)
+    stream.place("p", stream.local(k + 1) - shp.P_DELAY - 1, 1001, 50, k=k + 1)
+    n = stream.new_n(stream.local(k + 3) - shp.N_DELAY, strip, k=k + 3, charge=70, avoid=False)
+    stream.place("p", n[0] + 1, 1002, 70)
+    n = stream.new_n(stream.local(k + 4) - shp.N_DELAY - 1, strip, k=k + 4, charge=90,
+                     avoid=False)
+    stream.place("p", n[0] + 1, 1003, 90)
+
+
+def tag_limits(stream, k, strip):
+    """time stamps 4, 5 and 400 units ahead of the local time on both sides
+
+    4 ahead is still the current epoch. 5 and 400 ahead are taken as the previous epoch
+    and are late. Each late cluster has a would-be partner, so taking it as a future
+    cluster would issue a pair.
+    """
+    stream.place("p", stream.local(k) + 4, 1100, 20, k=k)
+    stream.new_n(stream.local(k) + 2, strip, charge=20, avoid=False)
+    stream.place("p", stream.local(k + 1) + 5, 1101, 20, k=k + 1, ahead=True)
+    far = stream.local(k + 2) + 400
+    stream.place("p", far, 1102, 24, k=k + 2, ahead=True)
+    stream.new_n(far + 1, strip, charge=24, avoid=False)
+    k += 40
+    n = stream.place("n", stream.local(k) + 4, 2 * strip, 30, k=k)
+    stream.place("p", stream.local(k) + 3, 1103, 30)
+    stream.place("n", stream.local(k + 1) + 5, 2 * strip, 32, k=k + 1, ahead=True)
+    stream.place("p", stream.local(k + 1) + 6, 1104, 32)
+
+
 def case_overflow():
     builder = Builder("overflow", 10)
     builder.write_table(0, strip_of(0), *P_RANGE)
@@ -812,29 +853,138 @@ def case_overflow():
     ext = stream.local(start + 50)
     crowded_groups(stream, ext, strip_of(0))
 
-    # sensor 3: the same crowding, partners queued, late and at T, then full buckets
+    # sensor 3: the same crowding, partners queued, late and at T, then shared time units
     third = Stream(builder, 3, [FIRST_STROBE])
     third_ext = third.local(start + 50)
-    crowded_groups(third, third_ext, strip_of(3))
+    crowded_groups(third, third_ext + 100, strip_of(3))
     queued_partners(third, third_ext + 560, strip_of(3), spacing=80)
     lagging_compare(third, third_ext + 900, strip_of(3))
     limit_partners(third, third_ext + 1160, strip_of(3))
-    full_buckets(third, third_ext + 1960, strip_of(3))
+    n_sharing_a_unit(third, third_ext + 1960, strip_of(3))
 
-    # a fifth p in one time unit, and a p far in the future
+    # six p in one time unit, all partners of one n
     full = ext + 800
-    for slot in range(5):
+    for slot in range(6):
         stream.place("p", full, 900 + slot, 30)
     stream.new_n(full + 1, strip_of(0), charge=30, avoid=False)
-    future = ext + 1000
-    k = stream.line_for(future)
-    stream.place("p", future + 400, 950, 30, k=k)
-    stream.new_n(future + 10, strip_of(0), charge=30, avoid=False)
+
+    late_limits(stream, stream.line_for(ext + 1100), strip_of(0))
+    tag_limits(stream, stream.line_for(ext + 1300), strip_of(0))
 
     last = max(max(builder.lines[0]), max(builder.lines[3]))
     after = builder.line_time(0, last) // NS + 1500
-    for register in (0x00C, 0x008, 0x007, 0x006, 0x009):
+    for register in (0x00C, 0x006, 0x009):
         builder.read(register, after)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
+def matched_lines(stream, first_line, last_line, strip):
+    """one p and one n on every line, each n with one partner at its own time
+
+    Charges step by 20 over six lines, so no p matches an n within T = 8 of it but its
+    own, and every cluster belongs to exactly one pair.
+    """
+    for k in range(first_line, last_line):
+        charge = 5 + 20 * (k % 6)
+        stream.new_n(stream.local(k), strip, k=k, charge=charge, avoid=False)
+        stream.place("p", stream.local(k), stream.random.randint(*P_RANGE), charge, k=k)
+
+
+STALL_LEAD = 400
+STALL_LINES = 2300
+STALL_DRAIN_NS = 26000
+
+
+def case_stall():
+    builder = Builder("stall", 15)
+    standard_tables(builder, range(4))
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    streams = [Stream(builder, sensor, [FIRST_STROBE]) for sensor in range(4)]
+
+    # four sensors busy, sensor 0 at one pair per cycle, so the merge holds it back
+    end_line = start + STALL_LEAD + STALL_LINES
+    matched_lines(streams[0], start, end_line, strip_of(0))
+    for sensor in (1, 2, 3):
+        full_rate(streams[sensor], start, start + STALL_LEAD, strip_of(sensor), 0.249,
+                  phase=sensor)
+
+    # then up_ready low while sensor 0 runs on, until both its sorters are full
+    low_ns = builder.line_time(0, start + STALL_LEAD) // NS
+    high_ns = builder.line_time(0, end_line) // NS + 1000
+    builder.event(low_ns, READY_LOW)
+    builder.event(high_ns, READY_HIGH)
+    for register in (0x008, 0x00B):
+        builder.read(register, high_ns + STALL_DRAIN_NS)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
+PILEUP = 40
+
+
+def case_pileup():
+    builder = Builder("pileup", 16)
+    builder.write_table(0, strip_of(0), *P_RANGE)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stream = Stream(builder, 0, [FIRST_STROBE])
+
+    # 40 p and 40 n of one time unit, each n a partner of every p
+    time = stream.local(start)
+    for index in range(PILEUP):
+        stream.place("p", time, P_RANGE[0] + 20 * index, 64, k=start + index)
+        stream.place("n", time, 2 * strip_of(0) + index % 2, 56 + index // 2, k=start + index)
+
+    after = builder.line_time(0, start + PILEUP) // NS + 35000
+    builder.read(0x00C, after)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
+def crowded_n(stream, ext, strip, count, matching=None, charge=60):
+    """an n with count p clusters within T, behind an n with WINDOW_DEPTH partners
+
+    The earlier n lies 2T + 1 units before it, so the two share no p cluster, and its
+    pairs keep the pairer busy until the crowded n is due. Only the first matching p
+    clusters of the crowded n have its charge.
+    """
+    t = stream.params()[0]
+    depth = shp.WINDOW_DEPTH
+    matching = count if matching is None else matching
+    before = ext - 2 * t - 1
+    for index in range(depth):
+        stream.place("p", before - t + 2 * index, 560 + 20 * index, charge + 40)
+    stream.new_n(before, strip, charge=charge + 40, avoid=False)
+    for index in range(count):
+        time = ext - t + (2 * t * index) // max(1, count - 1)
+        value = charge + index % 5 if index < matching else charge - 30
+        stream.place("p", time, 900 + 20 * index, value)
+    stream.new_n(ext, strip, charge=charge, avoid=False)
+
+
+def case_window():
+    builder = Builder("window", 17)
+    builder.write_table(0, strip_of(0), *P_RANGE)
+    strobes = [FIRST_STROBE, FIRST_STROBE + EPOCH_LINES]
+    stream = Stream(builder, 0, strobes)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    depth = shp.WINDOW_DEPTH
+
+    # depth + 8 partners, then just over the depth, then a crowd that mostly does not match,
+    # then two crowded n one unit apart that share their p clusters
+    ext = stream.local(start + 20)
+    crowded_n(stream, ext, strip_of(0), depth + 8)
+    crowded_n(stream, ext + 100, strip_of(0), depth + 1)
+    crowded_n(stream, ext + 200, strip_of(0), depth + 4, matching=4)
+    crowded_n(stream, ext + 300, strip_of(0), depth + 8, charge=20)
+    stream.new_n(ext + 301, strip_of(0), charge=21, avoid=False)
+
+    # depth + 8 partners across the epoch boundary
+    crowded_n(stream, shp.EPOCH_UNITS + 2, strip_of(0), depth + 8)
+
+    last = max(builder.lines[0])
+    after = builder.line_time(0, last) // NS + 3000
+    builder.read(0x00C, after)
     builder.read(shp.TOP_PAIRS_ISSUED)
     return builder.finish()
 
@@ -849,6 +999,9 @@ CASES = {
     "skew": case_skew,
     "overlap": case_overlap,
     "overflow": case_overflow,
+    "stall": case_stall,
+    "pileup": case_pileup,
+    "window": case_window,
 }
 
 
@@ -856,9 +1009,9 @@ CASES = {
 # Main
 # ----------------------------------------------------------------------
 
-# Runs that must see no window overflow, and the run that must see some
-PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap")
-OVERFLOW_RUN = "overflow"
+# Runs that must see no window overflow, and those that must see some
+PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall")
+CROWDED_RUNS = ("overflow", "pileup", "window")
 
 
 def window_counts(result):
@@ -877,7 +1030,7 @@ def check_window(name, result):
     crowd, counts = window_counts(result)
     if name in PLAIN_WINDOW and (crowd > shp.WINDOW_DEPTH or any(high for _, high in counts)):
         raise ValueError(f"{name}: {crowd} p clusters within T of one n, overflow {counts}")
-    if name == OVERFLOW_RUN and counts[0][0] == 0:
+    if name in CROWDED_RUNS and counts[0][0] == 0:
         raise ValueError(f"{name}: no window overflow")
     return crowd
 
@@ -889,7 +1042,7 @@ def summary(case, result, crowd):
     text = (f"{case.name:14s} {end / 1000:7.1f} us  {len(result.records):6d} records  "
             f"{required:6d} required  {len(case.frames):3d} frames  window {crowd:2d}")
     if margins:
-        text += (f"  lag {margins['lag']:2d}  lap margin {margins['lap']:3d}  "
+        text += (f"  lag {margins['lag']:3d}  held {margins['held']:4d}  "
                  f"backlog {margins['backlog']:2d}")
     return text
 

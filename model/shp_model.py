@@ -11,8 +11,8 @@ from dataclasses import dataclass, field
 # ----------------------------------------------------------------------
 
 EPOCH_UNITS = 16384
-LAP_UNITS = 256
-BUCKET_SLOTS = 4
+TAG_AHEAD = 4
+SORTER_CAPACITY = 1024
 P_DELAY = 160
 N_DELAY = 192
 WINDOW_DEPTH = 8
@@ -31,10 +31,10 @@ SENSOR_COUNTERS = {
     0x004: "N_RETIRED",
     0x005: "PAIRS",
     0x006: "P_LATE",
-    0x007: "P_OVERRUN",
+    0x007: "RESERVED",
     0x008: "P_FULL",
     0x009: "N_LATE",
-    0x00A: "N_OVERRUN",
+    0x00A: "RESERVED",
     0x00B: "N_FULL",
     0x00C: "WINDOW_OVERFLOW",
 }
@@ -68,12 +68,19 @@ PULSE_LATENCY = (20 * NS, 60 * NS)
 STROBE_MARGIN = 2               # fe lines kept clear of clusters around a first strobe
 
 # Rates the design can carry. A case that asks for more than these without a stall,
-# or whose lagging read positions come near a lap limit, is refused.
+# or whose sorters could come near their capacity, is refused.
 PAIR_LATENCY = 8                # core cycles from the pairer to the head of the merge
 WATERMARK_UNITS = 16            # a partition's bound trails its n read position by this much
 OUTPUT_STORAGE = 24             # pair FIFO and link buffer, in records
 BACKLOG_MARGIN = 4
-COMPARE_SLIP = 12               # cycles a compare may start late, of the n sorter's 20
+CAPACITY_MARGIN = 64            # clusters kept free in a sorter where no stall is planned
+GROUP_EXTRA = 3                 # cycles per group of an n cluster taken in passes
+RESTART_CYCLES = 12             # the two restarts of the p stream around such a cluster
+
+# Records that one sensor's pairer can still pass on while up_ready is low: the output
+# buffer and its skid, the merge and link registers, the link, the pair FIFO and the
+# pairer's own stages, with room to spare.
+STALL_CONSUMPTION = 1200
 
 
 class AmbiguityError(Exception):
@@ -101,10 +108,8 @@ def cycles_to_reach(units):
 
 
 def extend_time(local, time):
-    offset = (time - local) & 0x3FFF
-    if offset >= 8192:
-        offset -= EPOCH_UNITS
-    return local + offset
+    """the extended time with these 14 bits in local - 16,379 .. local + 4"""
+    return local + TAG_AHEAD - ((local % EPOCH_UNITS + TAG_AHEAD - time) % EPOCH_UNITS)
 
 
 def pair_bits(n_time, dt, p_centroid, n_centroid, p_charge, n_charge):
@@ -183,46 +188,30 @@ class Cluster:
     order: int
     time: int
     local: int = 0
+    certain: bool = True
 
 
-WRITE_MARGIN = 16       # read position advance between sampling and the SRAM write
-LAG_MARGIN = 32         # read position behind its ideal value under a short back-log
-LAP_MARGIN = 48         # room kept below the lap limit for the same back-log
+def read_position(peak, delay):
+    """R from the largest local time reached since the first strobe"""
+    return max(0, peak - delay)
 
 
 def sort_side(arrivals, delay, counters, side, late=None):
-    """arrivals: (local ext time, word, event time) in arrival order
+    """arrivals: (local ext time, largest local time so far, word, event time) in order
 
-    The ideal read position is max(0, L - delay). A cluster close enough to a
-    limit that the real read position could decide otherwise is refused.
+    A cluster is late when its extended time lies below R at its sampling edge. Every
+    other cluster is kept here; the sorter's capacity is judged after the pairer has
+    been scheduled (Model.check_sorter_capacity).
     """
     accepted = []
-    bucket_count = {}
-    for order, (local, word, when) in enumerate(arrivals):
+    for order, (local, peak, word, when) in enumerate(arrivals):
         time, centroid, charge = word_fields(word)
         ext = extend_time(local, time)
-        read = max(0, local - delay)
-        soon = max(0, local + WRITE_MARGIN - delay)
-        lagged = max(0, local - LAG_MARGIN - delay)
-        if ext < read:
-            if ext >= lagged:
-                raise AmbiguityError(f"{side} cluster at {ext} near the late limit {read}")
+        if ext < read_position(peak, delay):
             counters.append((side + "_LATE", when))
             if late is not None:
                 late.append((ext, when))
             continue
-        if ext >= read + LAP_UNITS:
-            if ext < soon + LAP_UNITS:
-                raise AmbiguityError(f"{side} cluster at {ext} near the lap limit")
-            counters.append((side + "_OVERRUN", when))
-            continue
-        if ext < soon or ext >= read + LAP_UNITS - LAP_MARGIN:
-            raise AmbiguityError(f"{side} cluster at {ext} accepted too close to a limit "
-                                 f"(read position {read})")
-        if bucket_count.get(ext, 0) >= BUCKET_SLOTS:
-            counters.append((side + "_FULL", when))
-            continue
-        bucket_count[ext] = bucket_count.get(ext, 0) + 1
         accepted.append(Cluster(ext, centroid, charge, order, when, local))
     accepted.sort(key=lambda cluster: (cluster.ext, cluster.order))
     return accepted
@@ -238,15 +227,26 @@ class Pair:
     p: Cluster
     compare: int
     order: int = 0
+    begin: int = 0
 
 
 def run_pairer(p_stream, n_stream, settings, depth, mode="lazy"):
-    """settings(n) gives (T, Q, overlap entry) for an n cluster at its compare.
+    """settings(n, compare) gives (T, Q, overlap entry) for an n cluster at its compare.
+
+    Every match is a pair, so the window is modelled without a depth. An n cluster is
+    taken in passes when more than depth valid entries lie within T of it, whatever
+    their charge or strip. The hardware finds it either by that count or when an
+    admission would push a valid, unexpired entry out of its depth + 4 compared
+    positions; since it runs at most 4 entries ahead of the waiting n cluster, such a
+    push also means more than depth entries within T, so the two agree.
 
     mode "lazy" expires and admits only at n clusters. "eager_previous" and
     "eager_next" also place a watermark at every time unit between n clusters,
     with the T of the n before or after. Watermark timing is not defined by the
     data, so a case must give the same result in all three modes.
+
+    Returns the pairs, the (n, compare) of every n taken in passes, and the
+    (n, compare, crowd) of every n retired.
     """
     window = []
     pairs = []
@@ -260,32 +260,33 @@ def run_pairer(p_stream, n_stream, settings, depth, mode="lazy"):
         if mode != "lazy" and last_n is not None:
             watermark_t = t if mode == "eager_next" or previous_t is None else previous_t
             for watermark in range(last_n + 1, n.ext + 1):
-                for entry_index in range(len(window)):
-                    p, valid = window[entry_index]
-                    if valid and p.ext + watermark_t < watermark:
-                        window[entry_index] = (p, False)
+                for item in window:
+                    if item[1] and item[0].ext + watermark_t < watermark:
+                        item[1] = False
                 while next_p < len(p_stream) and p_stream[next_p].ext <= watermark + watermark_t:
-                    window.append((p_stream[next_p], True))
+                    window.append([p_stream[next_p], True])
                     next_p += 1
-                    if len(window) > depth:
-                        old, valid = window.pop(0)
-                        if valid and old.ext + watermark_t >= watermark:
-                            overflow.append(compare)
 
         # admission
         while next_p < len(p_stream) and p_stream[next_p].ext <= n.ext + t:
-            window.append((p_stream[next_p], True))
+            window.append([p_stream[next_p], True])
             next_p += 1
-            if len(window) > depth:
-                old, valid = window.pop(0)
-                if valid and old.ext + t >= n.ext:
-                    overflow.append(compare)
 
-        # expiry
-        for entry_index in range(len(window)):
-            p, valid = window[entry_index]
-            if valid and p.ext + t < n.ext:
-                window[entry_index] = (p, False)
+        # expiry, and entries that no T can bring back
+        for item in window:
+            if item[1] and item[0].ext + t < n.ext:
+                item[1] = False
+        while window and window[0][0].ext + 15 < n.ext:
+            window.pop(0)
+
+        # crowding
+        in_range = [item for item in window if abs(item[0].ext - n.ext) <= t]
+        crowd = sum(1 for item in in_range if item[1])
+        if crowd > depth:
+            if any(not item[1] for item in in_range):
+                raise AmbiguityError(f"n at {n.ext} taken in passes with an entry expired "
+                                     "under a smaller T in range")
+            overflow.append((n, compare))
 
         # compare, oldest entry first
         first, last, enable = entry
@@ -297,7 +298,7 @@ def run_pairer(p_stream, n_stream, settings, depth, mode="lazy"):
             if not enable or not (first <= p.centroid <= last):
                 continue
             pairs.append(Pair(n, p, compare))
-        retired.append(compare)
+        retired.append((n, compare, crowd))
         last_n = n.ext
         previous_t = t
     return pairs, overflow, retired
@@ -525,8 +526,8 @@ class Model:
         return False
 
     def settings(self, sensor):
-        def lookup(n, compare):
-            low, high = compare, compare + COMPARE_LAG
+        def lookup(n, compare, until=None):
+            low, high = compare, (compare if until is None else until) + COMPARE_LAG
             t = q = None
             for change_low, change_high, change_t, change_q in self.param_changes[sensor]:
                 if change_high < low:
@@ -614,6 +615,14 @@ class Model:
             k = session.strobes[epoch + 1]
         return self.clocks[1 + session.sensor].edge(k)
 
+    def peak_ext(self, session, k):
+        """the largest local time reached at or before line k, which a strobe never lowers"""
+        index = bisect.bisect_right(session.strobes, k) - 1
+        peak = self.local_ext(session, k)
+        for earlier in range(index):
+            peak = max(peak, self.local_ext(session, session.strobes[earlier + 1] - 1))
+        return peak
+
     def run_session(self, session):
         p_arrivals = []
         n_arrivals = []
@@ -623,10 +632,11 @@ class Model:
             if emit_end is not None and time > emit_end:
                 break
             local = self.local_ext(session, k)
+            peak = self.peak_ext(session, k)
             if line.p_word is not None:
-                p_arrivals.append((local, line.p_word, time))
+                p_arrivals.append((local, peak, line.p_word, time))
             if line.n_word is not None:
-                n_arrivals.append((local, line.n_word, time))
+                n_arrivals.append((local, peak, line.n_word, time))
         drops = []
         session.late = {"p": [], "n": []}
         p_stream = sort_side(p_arrivals, P_DELAY, drops, "P", session.late["p"])
@@ -637,14 +647,13 @@ class Model:
         settings = self.settings(session.sensor)
         outcomes = {}
         for mode in ("lazy", "eager_previous", "eager_next"):
-            pairs, overflow, retired = run_pairer(p_stream, n_stream, settings,
-                                                  self.case.window_depth, mode)
-            outcomes[mode] = (pairs, overflow)
-        lazy_pairs, lazy_overflow = outcomes["lazy"]
-        for mode, (pairs, overflow) in outcomes.items():
+            outcomes[mode] = run_pairer(p_stream, n_stream, settings, self.case.window_depth,
+                                        mode)
+        lazy_pairs, lazy_overflow, lazy_retired = outcomes["lazy"]
+        for mode, (pairs, overflow, retired) in outcomes.items():
             if [(pair.n.order, pair.p.order) for pair in pairs] != \
                     [(pair.n.order, pair.p.order) for pair in lazy_pairs] or \
-                    len(overflow) != len(lazy_overflow):
+                    [n.order for n, _ in overflow] != [n.order for n, _ in lazy_overflow]:
                 raise AmbiguityError(
                     f"sensor {session.sensor}: result depends on watermark timing ({mode})")
         for order, pair in enumerate(lazy_pairs):
@@ -652,18 +661,31 @@ class Model:
         session.pairs = lazy_pairs
         session.p_stream = p_stream
         session.n_stream = n_stream
+        session.crowds = {n.order: crowd for n, _, crowd in lazy_retired}
+        self.schedule_pairer(session)
+        full = self.check_sorter_capacity(session, p_arrivals, n_arrivals)
+        begins = {n.order: begin for n, _, begin, _ in session.schedule}
+        for pair in lazy_pairs:
+            pair.begin = begins[pair.n.order]
 
         # counter events
         for name, when in drops:
             events.append((name, when, when + 100 * NS, False))
+        for name, when, certain in full:
+            events.append((name, when, when + 100 * NS, not certain))
         for n, compare in n_stream:
-            events.append(("N_RETIRED", compare, compare + COMPARE_LAG,
-                           self.in_backpressure(n.time)))
-        for compare in lazy_overflow:
-            events.append(("WINDOW_OVERFLOW", compare, compare + COMPARE_LAG, False))
+            events.append(("N_RETIRED", compare, begins[n.order] + COMPARE_LAG, not n.certain))
+        p_exts = [p.ext for p in p_stream]
+        limits = {n.order: t for n, _, _, t in session.schedule}
+        for n, compare in lazy_overflow:
+            t = limits[n.order]
+            near = p_stream[bisect.bisect_left(p_exts, n.ext - t):
+                            bisect.bisect_right(p_exts, n.ext + t)]
+            fragile = not n.certain or not all(p.certain for p in near)
+            events.append(("WINDOW_OVERFLOW", compare, begins[n.order] + COMPARE_LAG, fragile))
         for pair in lazy_pairs:
-            fragile = self.in_backpressure(pair.n.time) or self.in_backpressure(pair.p.time)
-            events.append(("PAIRS", pair.compare, pair.compare + ISSUE_LAG, fragile))
+            fragile = not (pair.n.certain and pair.p.certain)
+            events.append(("PAIRS", pair.compare, pair.begin + ISSUE_LAG, fragile))
         session.events = []
         for name, low, high, fragile in events:
             event = self.classify_event(session, name, low, high)
@@ -714,6 +736,7 @@ class Model:
 
     def run(self):
         self.build_configuration()
+        self.margins = {"lag": 0, "held": 0, "backlog": 0}
         all_sessions = []
         for sensor in range(SENSORS):
             for session in self.sessions(sensor):
@@ -726,8 +749,8 @@ class Model:
             for pair in session.pairs:
                 if session.end is not None and pair.compare > session.end.emit_end:
                     continue
-                certain = session.end is None or pair.compare + ISSUE_LAG < session.end.assert_low
-                certain = certain and not self.backpressure_may_drop(session, pair)
+                certain = session.end is None or pair.begin + ISSUE_LAG < session.end.assert_low
+                certain = certain and pair.n.certain and pair.p.certain
                 epoch = session.first_group + pair.n.ext // EPOCH_UNITS
                 n = pair.n
                 p = pair.p
@@ -742,19 +765,13 @@ class Model:
             if record in seen:
                 raise AmbiguityError(f"record {record:016x} appears twice")
             seen.add(record)
-        last_compare = max((entry[3].compare for entry in entries), default=0)
+        self.all_sessions = all_sessions
+        last_compare = max((entry[3].begin for entry in entries), default=0)
         if last_compare + ISSUE_LAG + self.drain_time() > self.end_time:
             raise AmbiguityError("the run ends before the last pair can be issued")
 
         self.entries = entries
-        self.all_sessions = all_sessions
-        self.margins = {}
-        for session in all_sessions:
-            self.schedule_pairer(session)
         if not self.ready_low:
-            self.margins = {"lag": 0, "lap": LAP_UNITS, "backlog": 0}
-            for session in all_sessions:
-                self.check_sorter_margins(session)
             self.check_output_backlog(all_sessions, entries)
         if any(kind for _, kind, _, _, _ in entries) and self.ready_low:
             used = set()
@@ -777,68 +794,109 @@ class Model:
 
     def schedule_pairer(self, session):
         """An n cluster holds the compare for one cycle per match, and for one cycle
-        without a match, so its compare may start after its ideal time."""
+        without a match. One taken in passes holds it for its groups and the two
+        restarts of the p stream. Its compare may therefore start after its ideal time."""
         period = self.clocks[1 + session.sensor].period
+        depth = self.case.window_depth
         settings = self.settings(session.sensor)
         matches = {}
         for pair in session.pairs:
             matches[pair.n.order] = matches.get(pair.n.order, 0) + 1
         session.schedule = []
         session.emitted = []
+        session.finish = {}
         free = None
         for n, ideal in session.n_stream:
             begin = ideal if free is None else max(ideal, free)
-            if begin - ideal > COMPARE_SLIP * period:
-                raise AmbiguityError(f"sensor {session.sensor}: n at {n.ext} compared "
-                                     f"{(begin - ideal) // period} cycles late")
             count = matches.get(n.order, 0)
-            session.emitted += [begin + index * period for index in range(count)]
-            free = begin + max(1, count) * period
-            session.schedule.append((n, ideal, begin, settings(n, ideal)[0]))
+            crowd = session.crowds.get(n.order, 0)
+            if crowd > depth:
+                groups = -(-crowd // depth)
+                cycles = max(count, groups * (depth + GROUP_EXTRA) + RESTART_CYCLES)
+                first = RESTART_CYCLES // 2
+            else:
+                cycles = max(1, count)
+                first = 0
+            session.emitted += [begin + (first + index) * period for index in range(count)]
+            free = begin + cycles * period
+            session.finish[n.order] = free
+            t = settings(n, ideal, begin)[0]
+            session.schedule.append((n, ideal, begin, t))
+            self.margins["lag"] = max(self.margins["lag"], (begin - ideal) // period)
         session.begins = [begin for _, _, begin, _ in session.schedule]
         session.n_exts = [n.ext for n, _, _, _ in session.schedule]
 
-    def lagged_reads(self, session, local, when):
-        """read positions (p, n) at time when, held back by a pending compare"""
-        read_p = max(0, local - P_DELAY)
-        read_n = max(0, local - N_DELAY)
-        index = bisect.bisect_right(session.begins, when)
-        if index < len(session.schedule):
-            n, _, _, t = session.schedule[index]
-            read_p = min(read_p, n.ext + t + 1)
-            read_n = min(read_n, n.ext)
-        return read_p, read_n
+    def check_sorter_capacity(self, session, p_arrivals, n_arrivals):
+        """Full drops, as (counter, time, certain), with every accepted cluster marked
+        certain or not.
 
-    def check_sorter_margins(self, session):
-        if not session.schedule:
-            return
-        period = self.clocks[1 + session.sensor].period
-        for _, ideal, begin, _ in session.schedule:
-            self.margins["lag"] = max(self.margins["lag"], (begin - ideal) // period)
-        accepted = [("p", cluster) for cluster in session.p_stream]
-        accepted += [("n", n) for n, _ in session.n_stream]
-        for side, cluster in accepted:
-            reads = self.lagged_reads(session, cluster.local, cluster.time)
-            read = reads[0] if side == "p" else reads[1]
-            margin = read + LAP_UNITS - cluster.ext
-            self.margins["lap"] = min(self.margins["lap"], margin)
-            if margin < LAP_MARGIN:
-                raise AmbiguityError(
-                    f"sensor {session.sensor}: {side} cluster at {cluster.ext} accepted "
-                    f"{margin} units below the lap limit of a lagging read position")
-        for side, late in session.late.items():
-            delay = P_DELAY if side == "p" else N_DELAY
-            for ext, when in late:
-                local = self.local_ext(session, self.case_line(session, when))
-                reads = self.lagged_reads(session, local, when)
-                read = reads[0] if side == "p" else reads[1]
-                if read < max(0, local - delay) and ext >= max(0, read - LAG_MARGIN):
-                    raise AmbiguityError(f"sensor {session.sensor}: late {side} cluster at {ext} "
-                                         "near a lagging read position")
+        Without a stall the model bounds what each sorter holds: an n cluster until its
+        compare begins and a p cluster until no later n cluster can reach it, each with
+        the compare lag on top. A case that could come near the capacity is refused.
 
-    def case_line(self, session, when):
-        clock = self.clocks[1 + session.sensor]
-        return (when - clock.phase) // clock.period
+        In a run with up_ready low the pairer's progress is not modelled. A sorter then
+        certainly accepts the first 1,024 clusters that are not late, and any later one
+        may be refused as full. Each ready-low interval with more than 1,024 arrivals
+        plus the most that the pairer can pass on while the output is held must end in
+        that many full drops on the side.
+        """
+        sides = (("p", "P", session.p_stream, len(p_arrivals)),
+                 ("n", "N", [n for n, _ in session.n_stream], len(n_arrivals)))
+        full = []
+        if self.ready_low:
+            for side, prefix, _, _ in sides:
+                accepted = sorted(session.p_stream if side == "p" else
+                                  [n for n, _ in session.n_stream],
+                                  key=lambda cluster: cluster.order)
+                uncertain = accepted[SORTER_CAPACITY:]
+                for cluster in uncertain:
+                    cluster.certain = False
+                if uncertain:
+                    first = uncertain[0].time
+                    if any(when >= first for _, when in session.late[side]):
+                        raise AmbiguityError(f"sensor {session.sensor}: a late {side} cluster "
+                                             "while the sorter may be full")
+                certain_count = {id(cluster): False for cluster in uncertain}
+                for low, high in self.ready_low:
+                    inside = [cluster for cluster in accepted if low <= cluster.time <= high]
+                    sure = len(inside) - SORTER_CAPACITY - STALL_CONSUMPTION
+                    for cluster in inside[max(0, len(inside) - sure):] if sure > 0 else []:
+                        certain_count[id(cluster)] = True
+                for cluster in uncertain:
+                    full.append((prefix + "_FULL", cluster.time, certain_count[id(cluster)]))
+                self.margins["held"] = max(self.margins["held"],
+                                           min(len(accepted), SORTER_CAPACITY))
+            return full
+
+        ends = session.end.assert_high if session.end else self.end_time * 2
+        starts = {n.order: begin for n, _, begin, _ in session.schedule}
+        finish = [session.finish[n.order] for n, _ in session.n_stream]
+        reach = []
+        latest = None
+        for value in finish:
+            latest = value if latest is None else max(latest, value)
+            reach.append(latest)
+        for side, prefix, stream, _ in sides:
+            changes = []
+            for cluster in stream:
+                if side == "n":
+                    leave = starts[cluster.order] + COMPARE_LAG
+                else:
+                    leave = self.edge_for_local(session, cluster.ext + 15 + N_DELAY)
+                    index = bisect.bisect_right(session.n_exts, cluster.ext + 15) - 1
+                    if index >= 0:
+                        leave = max(leave, reach[index])
+                    leave += COMPARE_LAG
+                changes.append((cluster.time, 1))
+                changes.append((min(leave, ends), -1))
+            held = 0
+            for _, step in sorted(changes):
+                held += step
+                self.margins["held"] = max(self.margins["held"], held)
+                if held > SORTER_CAPACITY - CAPACITY_MARGIN:
+                    raise AmbiguityError(f"sensor {session.sensor}: the {side} sorter may hold "
+                                         f"{held} clusters")
+        return full
 
     def bound_time(self, session, key):
         """when the merge bound of a session passes the key of another sensor's pair"""
@@ -893,18 +951,14 @@ class Model:
             self.margins["backlog"] = max(self.margins["backlog"], worst)
 
     def drain_time(self):
+        """after up_ready returns: the output buffer, and the pairs of a full n sorter in
+        each sensor"""
         if not self.ready_low:
             return 0
-        return 1100 * self.clocks[CORE].period
-
-    def backpressure_may_drop(self, session, pair):
-        for low, high in self.ready_low:
-            fill = low + 1000 * self.clocks[CORE].period
-            release = high + 1100 * self.clocks[CORE].period
-            for cluster in (pair.n, pair.p):
-                if fill <= cluster.time <= release:
-                    return True
-        return False
+        held = 0
+        for session in getattr(self, "all_sessions", []):
+            held += min(SORTER_CAPACITY, len(session.pairs))
+        return (1100 + held) * self.clocks[CORE].period
 
     # ------------------------------------------------------------------
     # Counters and register reads
@@ -937,22 +991,7 @@ class Model:
             events.setdefault(TOP_OBUF_FULL, []).append(
                 CounterEvent("OBUF_FULL", low, high + self.drain_time(), False))
 
-        # back-pressure overruns are possible, never certain
-        for session in sessions:
-            for k, time, line in session.lines:
-                if not self.in_backpressure(time):
-                    continue
-                for register, word in ((0x007, line.p_word), (0x00A, line.n_word)):
-                    if word is not None:
-                        events.setdefault((session.sensor << 12) | register, []).append(
-                            CounterEvent(SENSOR_COUNTERS[register], time, time + 100 * NS, False))
         return events
-
-    def in_backpressure(self, time):
-        for low, high in self.ready_low:
-            if low + 1000 * self.clocks[CORE].period <= time <= high + 1100 * self.clocks[CORE].period:
-                return True
-        return False
 
     def counter_range(self, events, address, low_time, high_time):
         period = self.pin_period(low_time)
@@ -1028,8 +1067,8 @@ class Model:
                                                            low_time, high_time)
                 register = frame.address & 0x7FF
                 name = SENSOR_COUNTERS.get(register, "")
-                judged.check = CHECK_DROPS if ("LATE" in name or "OVERRUN" in name or
-                                               "FULL" in name) else CHECK_DATA
+                judged.check = CHECK_DROPS if ("LATE" in name or "FULL" in name) \
+                    else CHECK_DATA
             frame.check, frame.low, frame.high = judged.check, judged.low, judged.high
         return frames
 

@@ -107,18 +107,22 @@ module shp_input (
     end
 
     // ------------------------------------------------------------------
-    // Stage 2: extended time nearest the local time
+    // Stage 2: extended time in L - 16,379 .. L + 4
     // ------------------------------------------------------------------
 
-    logic [13:0] p_offset;
-    logic [13:0] n_offset;
+    // With A = L + 4, the stamp keeps its 14 bits and takes the epoch of
+    // A, or the one before when the stamp lies above A within the epoch.
+    logic [15:0] time_ahead;
+    logic        p_earlier;
+    logic        n_earlier;
     logic [15:0] p_extended;
     logic [15:0] n_extended;
 
-    assign p_offset   = p_word_1[31:18] - local_time[13:0];
-    assign n_offset   = n_word_1[31:18] - local_time[13:0];
-    assign p_extended = local_time + {{2{p_offset[13]}}, p_offset};
-    assign n_extended = local_time + {{2{n_offset[13]}}, n_offset};
+    assign time_ahead = local_time + 16'd4;
+    assign p_earlier  = (p_word_1[31:18] > time_ahead[13:0]);
+    assign n_earlier  = (n_word_1[31:18] > time_ahead[13:0]);
+    assign p_extended = {time_ahead[15:14] - {1'b0, p_earlier}, p_word_1[31:18]};
+    assign n_extended = {time_ahead[15:14] - {1'b0, n_earlier}, n_word_1[31:18]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

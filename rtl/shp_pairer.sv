@@ -13,11 +13,12 @@ module shp_pairer #(
     input  logic        p_valid,
     input  logic [31:0] p_word,
     input  logic [15:0] p_time,
-    input  logic [15:0] p_bound_stage,
-    input  logic [15:0] p_bound_read,
-    input  logic [15:0] p_bound_position,
-    input  logic [1:0]  p_bound_pick,
+    input  logic [9:0]  p_address,
+    input  logic [15:0] p_bound,
     output logic [1:0]  p_credit,
+    output logic        p_rewind,
+    output logic [9:0]  p_retain_address,
+    output logic [15:0] p_retain_time,
     input  logic        n_valid,
     input  logic        n_marker,
     input  logic [31:0] n_word,
@@ -29,7 +30,7 @@ module shp_pairer #(
     output logic        record_valid,
     output logic [55:0] record,
     output logic        n_retired,
-    output logic [2:0]  overflow
+    output logic        overflow
 );
 
     // ------------------------------------------------------------------
@@ -39,17 +40,26 @@ module shp_pairer #(
     // The window holds EXTRA entries beyond WINDOW_DEPTH, so p clusters for
     // later n clusters can be admitted before the waiting n cluster is
     // compared. Two spill slots keep entries whose pairs are not yet sent.
-    localparam int unsigned EXTRA     = 4;
-    localparam int unsigned POSITIONS = WINDOW_DEPTH + EXTRA;
-    localparam int unsigned SLOTS     = POSITIONS + 2;
-    localparam int unsigned P_QUEUE   = 8;
-    localparam int unsigned N_QUEUE   = 11;
-    localparam int unsigned GROUPS    = 6;
+    localparam int unsigned EXTRA      = 4;
+    localparam int unsigned POSITIONS  = WINDOW_DEPTH + EXTRA;
+    localparam int unsigned SLOTS      = POSITIONS + 2;
+    localparam int unsigned P_QUEUE    = 8;
+    localparam int unsigned N_QUEUE    = 11;
+    localparam int unsigned GROUPS     = 6;
+    localparam int unsigned COUNT_BITS = $clog2(WINDOW_DEPTH + 1);
+    localparam int unsigned HELD_BITS  = $clog2(POSITIONS + P_QUEUE + 1);
 
     localparam logic [1:0] KIND_NONE   = 2'd0;
     localparam logic [1:0] KIND_PAIR   = 2'd1;
     localparam logic [1:0] KIND_MARKER = 2'd2;
     localparam logic [1:0] KIND_EXPIRE = 2'd3;
+
+    // Pass states, one-hot
+    localparam int unsigned STATE_NORMAL  = 0;
+    localparam int unsigned STATE_DRAIN   = 1;
+    localparam int unsigned STATE_REWIND  = 2;
+    localparam int unsigned STATE_GROUP   = 3;
+    localparam int unsigned STATE_RESTART = 4;
 
     // ------------------------------------------------------------------
     // Time order on the 16-bit extended time
@@ -81,6 +91,7 @@ module shp_pairer #(
     logic [15:0]  front_time;
 
     logic         a_valid;
+    logic         a_fresh;
     logic         a_marker;
     logic [15:0]  a_time;
     logic [15:0]  a_limit;
@@ -98,13 +109,14 @@ module shp_pairer #(
     logic [10:0]  window_strip  [SLOTS];
     logic [6:0]   window_charge [SLOTS];
     logic         window_valid  [POSITIONS];
-    logic         window_seen   [POSITIONS];
 
     // ------------------------------------------------------------------
     // Compare stage (C1)
     // ------------------------------------------------------------------
 
-    logic [1:0]   c1_kind;
+    logic [1:0]           c1_kind;
+    logic                 c1_pass;
+    logic                 c1_partial;
     logic [15:0]          c1_time;
     logic [10:0]          c1_strip;
     logic [6:0]           c1_charge;
@@ -113,7 +125,7 @@ module shp_pairer #(
     logic [POSITIONS-1:0] c1_in_charge;
     logic [POSITIONS-1:0] c1_in_strip;
     logic [POSITIONS-1:0] c1_expired;
-    logic         c1_busy;
+    logic                 c1_busy;
 
     // ------------------------------------------------------------------
     // Match groups, one per compared n cluster or marker
@@ -130,26 +142,56 @@ module shp_pairer #(
     logic [2:0]       group_count;
 
     // ------------------------------------------------------------------
+    // Pass state
+    // ------------------------------------------------------------------
+
+    logic [4:0]            pass_state;
+    logic [COUNT_BITS-1:0] pass_count;
+    logic                  pass_full;
+    logic                  pass_q_hold;
+    logic [6:0]            pass_q;
+    logic                  normal;
+    logic                  in_group;
+
+    assign normal   = pass_state[STATE_NORMAL];
+    assign in_group = pass_state[STATE_GROUP];
+
+    // ------------------------------------------------------------------
     // Admission
     // ------------------------------------------------------------------
 
     // Admission and readiness read flags that the cycle before prepared
-    // for the three queue heads, the p stream's bound and the two window
+    // for the three queue heads, the p stream's bound and the window
     // entries that bound the extra entries, so no time compare comes
     // before the shift select.
     logic        head_within [3];
+    logic        head_expired;
     logic        bound_within;
-    logic        extra_full;
-    logic        extra_last;
+    logic        beyond [EXTRA];
     logic        spill_one;
     logic        spill_two;
+    logic        live [WINDOW_DEPTH-2:POSITIONS-1];
+    logic        normal_first;
+    logic        normal_second;
+    logic        group_admit;
+    logic        group_discard;
+    logic        group_split;
+    logic        group_passed;
     logic        admit_first;
     logic        admit_second;
+    logic        pop_first;
     logic [1:0]  admitted;
+    logic [1:0]  taken;
     logic        next_within;
     logic        ready;
+    logic        crowd;
+    logic        crowd_beyond;
     logic        room;
     logic        advance;
+    logic        pass_compare;
+    logic        pass_last;
+    logic        release_a;
+    logic        compare_any;
 
     always_comb begin
         spill_one = 1'b0;
@@ -161,10 +203,24 @@ module shp_pairer #(
     end
 
     // A p cluster within the limit is always admitted; one beyond it only
-    // while fewer than EXTRA such entries are in the window.
-    assign admit_first  = p_queue_valid[0] & (head_within[0] | ~extra_full) & ~spill_one;
-    assign admit_second = admit_first & p_queue_valid[1] & (head_within[0] | ~extra_last) & ~spill_one & ~spill_two;
+    // while fewer than EXTRA such entries are in the window. No admission
+    // pushes a live entry, valid and not expired for the limit's n
+    // cluster, out of the compared positions.
+    assign normal_first  = normal & p_queue_valid[0] & (head_within[0] | ~beyond[EXTRA-1]) & ~spill_one & ~live[POSITIONS-1];
+    assign normal_second = p_queue_valid[1] & (head_within[0] | ~beyond[EXTRA-2]) & ~spill_two & ~live[POSITIONS-2];
+
+    // In passes one p cluster moves per cycle: an expired one is dropped,
+    // one within the limit is admitted until the group is full.
+    assign group_discard = in_group & p_queue_valid[0] & head_expired;
+    assign group_admit   = in_group & p_queue_valid[0] & ~head_expired & head_within[0] & ~pass_full & ~spill_one;
+    assign group_split   = p_queue_valid[0] & ~head_expired & head_within[0] & pass_full;
+    assign group_passed  = p_queue_valid[0] ? ~head_within[0] : ~bound_within;
+
+    assign admit_first  = normal_first | group_admit;
+    assign admit_second = normal_first & normal_second;
     assign admitted     = {admit_second, admit_first & ~admit_second};
+    assign pop_first    = admit_first | group_discard;
+    assign taken        = {admit_second, pop_first & ~admit_second};
 
     // The n cluster is ready when the first p cluster left in the queue,
     // or the p stream's bound when the queue empties, is beyond its limit.
@@ -178,10 +234,90 @@ module shp_pairer #(
         end
     end
 
-    assign ready    = ~next_within;
-    assign room     = (group_count + {2'd0, c1_busy}) < 3'(GROUPS);
-    assign advance  = a_valid & (a_marker | ready) & room;
-    assign p_credit = admitted;
+    // More than WINDOW_DEPTH entries in range once the queue heads within
+    // the limit are admitted. Those heads leave no entry beyond the limit,
+    // and otherwise the entries beyond it form a prefix of at most EXTRA.
+    always_comb begin
+        crowd_beyond = 1'b0;
+        for (int j = 0; j < EXTRA; j++) begin
+            crowd_beyond = crowd_beyond | (live[WINDOW_DEPTH+j] & ~beyond[j]);
+        end
+        if (head_within[1]) begin
+            crowd = live[WINDOW_DEPTH-2];
+        end else if (head_within[0]) begin
+            crowd = live[WINDOW_DEPTH-1];
+        end else begin
+            crowd = crowd_beyond;
+        end
+    end
+
+    assign ready        = ~next_within;
+    assign room         = (group_count + {2'd0, c1_busy}) < 3'(GROUPS);
+    assign advance      = normal & a_valid & (a_marker | (ready & ~crowd)) & room;
+    assign pass_last    = group_passed;
+    assign pass_compare = in_group & room & (group_split | group_passed);
+    assign release_a    = advance | (pass_compare & pass_last);
+    assign compare_any  = advance | pass_compare;
+    assign p_credit     = taken;
+
+    // ------------------------------------------------------------------
+    // Pass control
+    // ------------------------------------------------------------------
+
+    // A crowded n cluster is taken in passes when an admission within its
+    // limit would push a live entry out, or when it is ready with more than
+    // WINDOW_DEPTH entries in range. It waits for this one cycle after its
+    // load, so that the expiry of the window against it is complete before
+    // the oldest p cluster still needed is fixed.
+    logic trigger;
+    logic drained;
+
+    assign trigger = normal & a_valid & ~a_marker & ~a_fresh & ((head_within[0] & live[POSITIONS-1]) | (ready & crowd));
+    assign drained = (group_count == 3'd0) & ~c1_busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_state  <= 5'(1 << STATE_NORMAL);
+            p_rewind    <= 1'b0;
+            pass_count  <= '0;
+            pass_full   <= 1'b0;
+            pass_q_hold <= 1'b0;
+            pass_q      <= '0;
+        end else begin
+            p_rewind <= 1'b0;
+            if (pass_state[STATE_NORMAL] & trigger) begin
+                pass_state <= 5'(1 << STATE_DRAIN);
+            end
+            if (pass_state[STATE_DRAIN] & drained) begin
+                pass_state <= 5'(1 << STATE_REWIND);
+                p_rewind   <= 1'b1;
+            end
+            if (pass_state[STATE_REWIND]) begin
+                pass_state <= 5'(1 << STATE_GROUP);
+            end
+            if (pass_compare & pass_last) begin
+                pass_state <= 5'(1 << STATE_RESTART);
+                p_rewind   <= 1'b1;
+            end
+            if (pass_state[STATE_RESTART]) begin
+                pass_state <= 5'(1 << STATE_NORMAL);
+            end
+
+            if (pass_compare | p_rewind) begin
+                pass_count <= '0;
+                pass_full  <= 1'b0;
+            end else if (group_admit) begin
+                pass_count <= pass_count + 1'b1;
+                pass_full  <= (pass_count == COUNT_BITS'(WINDOW_DEPTH - 1));
+            end
+
+            // Q of the first group holds for the later groups
+            if (pass_compare & ~pass_q_hold) begin
+                pass_q <= param_q;
+            end
+            pass_q_hold <= in_group & (pass_q_hold | pass_compare);
+        end
+    end
 
     // ------------------------------------------------------------------
     // p queue update
@@ -205,7 +341,7 @@ module shp_pairer #(
                     p_kept_strip[i]  = p_queue_strip[i+2];
                     p_kept_charge[i] = p_queue_charge[i+2];
                 end
-            end else if (admit_first) begin
+            end else if (pop_first) begin
                 if (i + 1 < P_QUEUE) begin
                     p_kept_valid[i]  = p_queue_valid[i+1];
                     p_kept_time[i]   = p_queue_time[i+1];
@@ -218,6 +354,7 @@ module shp_pairer #(
         end
     end
 
+    // A rewind empties the queue and drops the word presented with it
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < P_QUEUE; i++) begin
@@ -229,12 +366,12 @@ module shp_pairer #(
         end else begin
             for (int i = 0; i < P_QUEUE; i++) begin
                 if (p_valid & ~p_kept_valid[i] & ((i == 0) || p_kept_valid[(i == 0) ? 0 : i-1])) begin
-                    p_queue_valid[i]  <= 1'b1;
+                    p_queue_valid[i]  <= ~p_rewind;
                     p_queue_time[i]   <= p_time;
                     p_queue_strip[i]  <= p_word[17:7];
                     p_queue_charge[i] <= p_word[6:0];
                 end else begin
-                    p_queue_valid[i]  <= p_kept_valid[i];
+                    p_queue_valid[i]  <= p_kept_valid[i] & ~p_rewind;
                     p_queue_time[i]   <= p_kept_time[i];
                     p_queue_strip[i]  <= p_kept_strip[i];
                     p_queue_charge[i] <= p_kept_charge[i];
@@ -257,7 +394,7 @@ module shp_pairer #(
     logic         bypass;
     logic [57:0]  n_arriving;
 
-    assign load_a      = (~a_valid | advance) & front_valid;
+    assign load_a      = (~a_valid | release_a) & front_valid;
     assign n_credit    = load_a;
     assign front_free  = ~front_valid | load_a;
     assign buffer_any  = (n_count != 4'd0);
@@ -343,24 +480,27 @@ module shp_pairer #(
     // which no later n cluster can precede. The bound's limits are
     // registered on their own, so only one adder feeds each select. The
     // stage's fields sit behind a clock gate that opens whenever the stage
-    // is free, and the head's valid bit alone picks their source.
+    // is free, and the head's valid bit alone picks their source. An n
+    // cluster in passes holds the stage until its last group.
     logic         a_free;
     logic         a_next_valid;
     logic [15:0]  bound_limit;
     logic [15:0]  bound_low;
 
-    assign a_free       = ~a_valid | advance;
-    assign a_next_valid = load_a | (a_valid & ~advance);
+    assign a_free       = ~a_valid | release_a;
+    assign a_next_valid = load_a | (a_valid & ~release_a);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bound_limit <= '0;
             bound_low   <= '0;
             a_valid     <= 1'b0;
+            a_fresh     <= 1'b0;
         end else begin
             bound_limit <= n_bound + {12'd0, param_t};
             bound_low   <= n_bound - {12'd0, param_t};
             a_valid     <= a_next_valid;
+            a_fresh     <= load_a;
         end
     end
 
@@ -415,11 +555,13 @@ module shp_pairer #(
     logic [SOURCES_A-1:0] source_in_charge;
     logic [SOURCES_A-1:0] source_in_strip;
     logic [SOURCES_A-1:0] source_expired;
+    logic [6:0]           compare_q;
     logic [7:0]           charge_low;
     logic [7:0]           twice_q;
 
-    assign charge_low = {1'b0, a_charge} - {1'b0, param_q};
-    assign twice_q    = {param_q, 1'b0};
+    assign compare_q  = pass_q_hold ? pass_q : param_q;
+    assign charge_low = {1'b0, a_charge} - {1'b0, compare_q};
+    assign twice_q    = {compare_q, 1'b0};
 
     always_comb begin
         compare_time[0]   = p_queue_time[1];
@@ -452,6 +594,8 @@ module shp_pairer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             c1_kind      <= KIND_NONE;
+            c1_pass      <= 1'b0;
+            c1_partial   <= 1'b0;
             c1_time      <= '0;
             c1_strip     <= '0;
             c1_charge    <= '0;
@@ -461,15 +605,17 @@ module shp_pairer #(
             c1_in_strip  <= '0;
             c1_expired   <= '0;
         end else begin
-            if (advance) begin
+            if (compare_any) begin
                 c1_kind <= a_marker ? KIND_MARKER : KIND_PAIR;
             end else begin
                 c1_kind <= KIND_EXPIRE;
             end
-            c1_time   <= a_time;
-            c1_strip  <= a_strip;
-            c1_charge <= a_charge;
-            c1_enable <= a_range[22];
+            c1_pass    <= pass_compare;
+            c1_partial <= pass_compare & ~pass_last;
+            c1_time    <= a_time;
+            c1_strip   <= a_strip;
+            c1_charge  <= a_charge;
+            c1_enable  <= a_range[22];
             for (int i = 0; i < POSITIONS; i++) begin
                 c1_in_time[i]   <= source_in_time[2+i-32'(admitted)];
                 c1_in_charge[i] <= source_in_charge[2+i-32'(admitted)];
@@ -483,62 +629,28 @@ module shp_pairer #(
     // Window compare
     // ------------------------------------------------------------------
 
-    // Entries are in time order, so the newer ones form a prefix and the
-    // n cluster's own window of WINDOW_DEPTH entries starts just after it.
-    logic [POSITIONS-1:0] expired;
-    logic [POSITIONS-1:0] newer;
+    // An n cluster is compared only with at most WINDOW_DEPTH entries in
+    // range, so every valid entry in time is its own.
     logic [POSITIONS-1:0] match;
-    logic [POSITIONS-1:0] beyond;
-    logic [POSITIONS-1:0] counted;
 
     always_comb begin
         for (int i = 0; i < POSITIONS; i++) begin
-            logic in_window;
-            expired[i] = c1_expired[i];
-            newer[i]   = window_valid[i] & ~c1_expired[i] & ~c1_in_time[i];
-            in_window  = 1'b1;
-            beyond[i]  = 1'b0;
-            if (i >= WINDOW_DEPTH) begin
-                in_window = newer[(i >= WINDOW_DEPTH) ? i - WINDOW_DEPTH : 0];
-                beyond[i] = (c1_kind == KIND_PAIR) & ~in_window;
-            end
-            match[i]   = (c1_kind == KIND_PAIR) & c1_enable & window_valid[i] & c1_in_time[i] & c1_in_charge[i] & c1_in_strip[i] & in_window;
-            counted[i] = beyond[i] & window_valid[i] & ~expired[i] & ~window_seen[i];
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Window overflow
-    // ------------------------------------------------------------------
-
-    // An entry pushed out of the compared positions before any compare
-    // saw it beyond its window is charged to the waiting n cluster.
-    logic        drop_one;
-    logic        drop_two;
-    logic [2:0]  overflow_sum;
-
-    assign drop_one = admit_first & window_valid[POSITIONS-1] & ~window_seen[POSITIONS-1] & ~beyond[POSITIONS-1] & ~earlier(window_time[POSITIONS-1], a_low);
-    assign drop_two = admit_second & window_valid[POSITIONS-2] & ~window_seen[POSITIONS-2] & ~beyond[POSITIONS-2] & ~earlier(window_time[POSITIONS-2], a_low);
-
-    always_comb begin
-        overflow_sum = {2'b00, drop_one} + {2'b00, drop_two};
-        for (int i = WINDOW_DEPTH; i < POSITIONS; i++) begin
-            overflow_sum = overflow_sum + {2'b00, counted[i]};
+            match[i] = (c1_kind == KIND_PAIR) & c1_enable & window_valid[i] & c1_in_time[i] & c1_in_charge[i] & c1_in_strip[i];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            overflow  <= '0;
+            overflow  <= 1'b0;
             n_retired <= 1'b0;
         end else begin
-            overflow  <= overflow_sum;
-            n_retired <= (c1_kind == KIND_PAIR);
+            overflow  <= (c1_kind == KIND_PAIR) & c1_pass & ~c1_partial;
+            n_retired <= (c1_kind == KIND_PAIR) & ~c1_partial;
         end
     end
 
     // ------------------------------------------------------------------
-    // Window shift: clock-gated data, valid and seen flags
+    // Window shift: clock-gated data, valid flags
     // ------------------------------------------------------------------
 
     logic shift;
@@ -595,13 +707,13 @@ module shp_pairer #(
         assign window_charge[e] = entry_charge;
     end
 
+    // A group compare in passes and a rewind empty the window. The data
+    // stays for the pairs still pending.
     logic keep_valid [POSITIONS];
-    logic keep_seen  [POSITIONS];
 
     always_comb begin
         for (int i = 0; i < POSITIONS; i++) begin
-            keep_valid[i] = window_valid[i] & ~((c1_kind != KIND_NONE) & expired[i]);
-            keep_seen[i]  = window_seen[i] | beyond[i];
+            keep_valid[i] = window_valid[i] & ~((c1_kind != KIND_NONE) & c1_expired[i]) & ~c1_pass & ~p_rewind;
         end
     end
 
@@ -609,19 +721,15 @@ module shp_pairer #(
         if (!rst_n) begin
             for (int i = 0; i < POSITIONS; i++) begin
                 window_valid[i] <= 1'b0;
-                window_seen[i]  <= 1'b0;
             end
         end else begin
             for (int i = 0; i < POSITIONS; i++) begin
                 if (admit_second) begin
                     window_valid[i] <= (i < 2) ? 1'b1 : keep_valid[(i < 2) ? 0 : i-2];
-                    window_seen[i]  <= (i < 2) ? 1'b0 : keep_seen[(i < 2) ? 0 : i-2];
                 end else if (admit_first) begin
                     window_valid[i] <= (i < 1) ? 1'b1 : keep_valid[(i < 1) ? 0 : i-1];
-                    window_seen[i]  <= (i < 1) ? 1'b0 : keep_seen[(i < 1) ? 0 : i-1];
                 end else begin
                     window_valid[i] <= keep_valid[i];
-                    window_seen[i]  <= keep_seen[i];
                 end
             end
         end
@@ -635,7 +743,9 @@ module shp_pairer #(
     // else the present one. While no n cluster waits, the limit follows
     // the n stream's bound and the flags trail it by one cycle, which
     // only delays an admission because the bound never moves back.
-    localparam int unsigned SOURCES = 13;
+    localparam int unsigned SOURCES = 7 + EXTRA;
+    localparam int unsigned ARRIVING = 5;
+    localparam int unsigned BOUND    = 6;
 
     function automatic logic within_load(input logic [15:0] time_p, input logic [15:0] time_n, input logic [3:0] t);
         logic [15:0] difference_p;
@@ -643,33 +753,35 @@ module shp_pairer #(
         return difference_p[15] | ((difference_p[14:4] == 11'd0) & (difference_p[3:0] <= t));
     endfunction
 
-    // Sources 0 to 4 are queue entries, 5 the arriving p cluster, 6 to 8
-    // the three candidates for the p stream's next bound and 9 to 12 window
-    // entries EXTRA-4 to EXTRA-1.
+    // Sources 0 to 4 are queue entries, 5 the arriving p cluster, 6 the p
+    // stream's bound and 7 up the window entries that can hold the extra
+    // entries in the next cycle.
     logic [15:0]        source_time [SOURCES];
     logic [SOURCES-1:0] keep_within;
     logic [SOURCES-1:0] load_within;
     logic [SOURCES-1:0] next_within_of;
-    logic               head_valid_next [3];
-    logic [3:0]         head_pick       [3];
+    logic [ARRIVING:0]  keep_expired;
+    logic               head_valid_next  [3];
+    logic [3:0]         head_pick        [3];
     logic               head_within_next [3];
-    logic               full_valid_next;
-    logic               last_valid_next;
+    logic               beyond_next      [EXTRA];
 
     always_comb begin
         for (int k = 0; k < 5; k++) begin
             source_time[k] = p_queue_time[k];
         end
-        source_time[5] = p_time;
-        source_time[6] = p_bound_stage;
-        source_time[7] = p_bound_read;
-        source_time[8] = p_bound_position;
-        for (int k = 0; k < 4; k++) begin
-            source_time[9+k] = window_time[EXTRA-4+k];
+        source_time[ARRIVING] = p_time;
+        source_time[BOUND]    = p_bound;
+        for (int k = 0; k < EXTRA; k++) begin
+            source_time[7+k] = window_time[k];
         end
         for (int k = 0; k < SOURCES; k++) begin
             keep_within[k] = ~earlier(a_limit, source_time[k]);
             load_within[k] = within_load(source_time[k], front_time, param_t);
+        end
+        // Only the pass n cluster's own limit matters here, and it holds
+        for (int k = 0; k <= ARRIVING; k++) begin
+            keep_expired[k] = earlier(source_time[k], a_low);
         end
     end
 
@@ -678,31 +790,141 @@ module shp_pairer #(
     // A head of the next cycle is a kept queue entry or the arriving one
     always_comb begin
         for (int i = 0; i < 3; i++) begin
-            head_valid_next[i] = p_kept_valid[i] | (p_valid & ((i == 0) || p_kept_valid[(i == 0) ? 0 : i-1]));
-            head_pick[i]       = p_kept_valid[i] ? 4'(i) + {2'd0, admitted} : 4'd5;
+            head_valid_next[i] = ~p_rewind & (p_kept_valid[i] | (p_valid & ((i == 0) || p_kept_valid[(i == 0) ? 0 : i-1])));
+            head_pick[i]       = p_kept_valid[i] ? 4'(i) + {2'd0, taken} : 4'(ARRIVING);
             head_within_next[i] = head_valid_next[i] & next_within_of[head_pick[i]];
         end
     end
 
-    // Window entries EXTRA-1 and EXTRA-2 of the next cycle
-    assign full_valid_next = keep_valid[EXTRA-1-32'(admitted)];
-    assign last_valid_next = keep_valid[EXTRA-2-32'(admitted)];
+    // Window entry j of the next cycle is beyond the next limit. Entries
+    // admitted in this cycle come from queue heads 0 and 1.
+    always_comb begin
+        for (int j = 0; j < EXTRA; j++) begin
+            int index;
+            index = j - 32'(admitted);
+            if (index >= 0) begin
+                beyond_next[j] = keep_valid[(index >= 0) ? index : 0] & ~next_within_of[7 + ((index >= 0) ? index : 0)];
+            end else begin
+                beyond_next[j] = ~next_within_of[(index < 0) ? -index - 1 : 0];
+            end
+        end
+    end
 
+    // Window positions WINDOW_DEPTH-2 up of the next cycle are live. The
+    // expiry flags of the n cluster in stage A are those that C1 takes, and
+    // an n cluster loaded from the queue has its own compares.
+    localparam int unsigned LIVE_FIRST = WINDOW_DEPTH - 2;
+    localparam int unsigned LIVE_SOURCE = WINDOW_DEPTH - 4;
+
+    logic [15:0] front_low;
+    logic        load_expired [LIVE_SOURCE:POSITIONS-1];
+    logic        live_next    [LIVE_FIRST:POSITIONS-1];
+
+    assign front_low = front_time - {12'd0, param_t};
+
+    always_comb begin
+        for (int k = LIVE_SOURCE; k < POSITIONS; k++) begin
+            load_expired[k] = earlier(window_time[k], front_low);
+        end
+        for (int i = LIVE_FIRST; i < POSITIONS; i++) begin
+            int index;
+            index = i - 32'(admitted);
+            live_next[i] = keep_valid[index] & ~(load_a ? load_expired[index] : source_expired[2+index]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = LIVE_FIRST; i < POSITIONS; i++) begin
+                live[i] <= 1'b0;
+            end
+        end else begin
+            for (int i = LIVE_FIRST; i < POSITIONS; i++) begin
+                live[i] <= live_next[i];
+            end
+        end
+    end
+
+    // The flag of the p stream's bound is forced within for the cycle after
+    // a rewind, because the bound that the sorter gave in the rewind cycle
+    // belongs to the discarded read position.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 3; i++) begin
                 head_within[i] <= 1'b0;
             end
+            for (int j = 0; j < EXTRA; j++) begin
+                beyond[j] <= 1'b0;
+            end
+            head_expired <= 1'b0;
             bound_within <= 1'b0;
-            extra_full   <= 1'b0;
-            extra_last   <= 1'b0;
         end else begin
             for (int i = 0; i < 3; i++) begin
                 head_within[i] <= head_within_next[i];
             end
-            bound_within <= p_bound_pick[1] ? next_within_of[6] : p_bound_pick[0] ? next_within_of[7] : next_within_of[8];
-            extra_full   <= full_valid_next & ~next_within_of[12-32'(admitted)];
-            extra_last   <= last_valid_next & ~next_within_of[11-32'(admitted)];
+            for (int j = 0; j < EXTRA; j++) begin
+                beyond[j] <= beyond_next[j];
+            end
+            head_expired <= head_valid_next[0] & keep_expired[head_pick[0][2:0]];
+            bound_within <= p_rewind | next_within_of[BOUND];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Oldest p cluster still needed
+    // ------------------------------------------------------------------
+
+    // The sorter delivers consecutive ring addresses, and valid window
+    // entries are the newest ones, so the oldest held cluster lies as many
+    // addresses before the next one as the pairer holds. The value trails
+    // the window by one cycle and is fixed from the rewind of a pass until
+    // normal operation resumes.
+    logic [9:0]           next_address;
+    logic [15:0]          last_time;
+    logic [HELD_BITS-1:0] held;
+    logic                 window_any;
+    logic [15:0]          oldest_time;
+
+    always_comb begin
+        held        = '0;
+        window_any  = 1'b0;
+        oldest_time = '0;
+        for (int i = 0; i < POSITIONS; i++) begin
+            held       = held + HELD_BITS'(window_valid[i]);
+            window_any = window_any | window_valid[i];
+            if (window_valid[i] & ((i == POSITIONS - 1) || ~window_valid[(i == POSITIONS - 1) ? i : i+1])) begin
+                oldest_time = oldest_time | window_time[i];
+            end
+        end
+        for (int i = 0; i < P_QUEUE; i++) begin
+            held = held + HELD_BITS'(p_queue_valid[i]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_address     <= '0;
+            last_time        <= '0;
+            p_retain_address <= '0;
+            p_retain_time    <= '0;
+        end else begin
+            if (p_rewind) begin
+                next_address <= p_retain_address;
+                last_time    <= p_retain_time;
+            end else if (p_valid) begin
+                next_address <= p_address + 10'd1;
+                last_time    <= p_time;
+            end
+            if (normal | pass_state[STATE_DRAIN]) begin
+                p_retain_address <= next_address - 10'(held);
+                if (window_any) begin
+                    p_retain_time <= oldest_time;
+                end else if (p_queue_valid[0]) begin
+                    p_retain_time <= p_queue_time[0];
+                end else begin
+                    p_retain_time <= last_time;
+                end
+            end
         end
     end
 

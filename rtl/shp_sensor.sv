@@ -138,82 +138,81 @@ module shp_sensor #(
     logic        p_sorted_marker;
     logic [31:0] p_sorted_word;
     logic [15:0] p_sorted_time;
+    logic [9:0]  p_sorted_address;
     logic [15:0] p_sorted_bound;
-    logic [15:0] p_bound_stage;
-    logic [15:0] p_bound_read;
-    logic [15:0] p_bound_position;
-    logic [1:0]  p_bound_pick;
     logic [1:0]  p_credit;
+    logic        p_rewind;
+    logic [9:0]  p_retain_address;
+    logic [15:0] p_retain_time;
     logic        p_late;
-    logic        p_overrun;
     logic        p_full;
 
     logic        n_sorted_valid;
     logic        n_sorted_marker;
     logic [31:0] n_sorted_word;
     logic [15:0] n_sorted_time;
+    logic [9:0]  n_sorted_address;
     logic [15:0] n_sorted_bound;
-    logic [15:0] n_bound_stage;
-    logic [15:0] n_bound_read;
-    logic [15:0] n_bound_position;
-    logic [1:0]  n_bound_pick;
     logic        n_credit;
     logic        n_late;
-    logic        n_overrun;
     logic        n_full;
     logic        n_hold;
 
     shp_sorter #(
         .MARKERS (1'b0),
+        .KEEP    (1'b1),
         .DELAY   (160),
+        .DEPTH   (56),
         .CREDITS (8)
     ) u_sort_p (
         .clk            (clk_fe),
         .rst_n          (rst_data_fe_n),
+        .scan_en        (scan_en),
         .local_time     (local_time),
         .in_valid       (p_tag_valid),
         .in_word        (p_tag_word),
         .in_time        (p_tag_time),
         .hold           (1'b0),
         .credit_return  (p_credit),
+        .rewind         (p_rewind),
+        .retain_address (p_retain_address),
+        .retain_time    (p_retain_time),
         .out_valid      (p_sorted_valid),
         .out_marker     (p_sorted_marker),
         .out_word       (p_sorted_word),
         .out_time       (p_sorted_time),
+        .out_address    (p_sorted_address),
         .out_bound      (p_sorted_bound),
-        .bound_stage    (p_bound_stage),
-        .bound_read     (p_bound_read),
-        .bound_position (p_bound_position),
-        .bound_pick     (p_bound_pick),
         .drop_late      (p_late),
-        .drop_overrun   (p_overrun),
         .drop_full      (p_full)
     );
 
     shp_sorter #(
         .MARKERS (1'b1),
+        .KEEP    (1'b0),
         .DELAY   (192),
+        .DEPTH   (68),
         .CREDITS (12)
     ) u_sort_n (
         .clk            (clk_fe),
         .rst_n          (rst_data_fe_n),
+        .scan_en        (scan_en),
         .local_time     (local_time),
         .in_valid       (n_tag_valid),
         .in_word        (n_tag_word),
         .in_time        (n_tag_time),
         .hold           (n_hold),
         .credit_return  ({1'b0, n_credit}),
+        .rewind         (1'b0),
+        .retain_address (10'd0),
+        .retain_time    (16'd0),
         .out_valid      (n_sorted_valid),
         .out_marker     (n_sorted_marker),
         .out_word       (n_sorted_word),
         .out_time       (n_sorted_time),
+        .out_address    (n_sorted_address),
         .out_bound      (n_sorted_bound),
-        .bound_stage    (n_bound_stage),
-        .bound_read     (n_bound_read),
-        .bound_position (n_bound_position),
-        .bound_pick     (n_bound_pick),
         .drop_late      (n_late),
-        .drop_overrun   (n_overrun),
         .drop_full      (n_full)
     );
 
@@ -270,7 +269,7 @@ module shp_sensor #(
     logic        record_valid;
     logic [55:0] record;
     logic        n_retired;
-    logic [2:0]  window_overflow;
+    logic        window_overflow;
 
     shp_pairer #(
         .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -283,11 +282,12 @@ module shp_sensor #(
         .p_valid          (p_sorted_valid),
         .p_word           (p_sorted_word),
         .p_time           (p_sorted_time),
-        .p_bound_stage    (p_bound_stage),
-        .p_bound_read     (p_bound_read),
-        .p_bound_position (p_bound_position),
-        .p_bound_pick     (p_bound_pick),
+        .p_address        (p_sorted_address),
+        .p_bound          (p_sorted_bound),
         .p_credit         (p_credit),
+        .p_rewind         (p_rewind),
+        .p_retain_address (p_retain_address),
+        .p_retain_time    (p_retain_time),
         .n_valid          (n_range_valid),
         .n_marker         (n_range_marker),
         .n_word           (n_range_word),
@@ -345,10 +345,8 @@ module shp_sensor #(
         .started           (started),
         .n_retired         (n_retired),
         .p_late            (p_late),
-        .p_overrun         (p_overrun),
         .p_full            (p_full),
         .n_late            (n_late),
-        .n_overrun         (n_overrun),
         .n_full            (n_full),
         .window_overflow   (window_overflow),
         .table_request     (table_request),
@@ -401,6 +399,6 @@ module shp_sensor #(
 
     logic unused_inputs;
 
-    assign unused_inputs = ^{scan_in, p_sorted_marker, p_sorted_bound, n_bound_stage, n_bound_read, n_bound_position, n_bound_pick};
+    assign unused_inputs = ^{scan_in, p_sorted_marker, n_sorted_address};
 
 endmodule

@@ -20,12 +20,10 @@ module shp_sensor_cfg (
     input  logic        started,
     input  logic        n_retired,
     input  logic        p_late,
-    input  logic        p_overrun,
     input  logic        p_full,
     input  logic        n_late,
-    input  logic        n_overrun,
     input  logic        n_full,
-    input  logic [2:0]  window_overflow,
+    input  logic        window_overflow,
     output logic        table_request,
     output logic        table_write,
     output logic [9:0]  table_addr,
@@ -44,10 +42,8 @@ module shp_sensor_cfg (
     localparam logic [3:0] ADDR_N_RETIRED       = 4'h4;
     localparam logic [3:0] ADDR_PAIRS           = 4'h5;
     localparam logic [3:0] ADDR_P_LATE          = 4'h6;
-    localparam logic [3:0] ADDR_P_OVERRUN       = 4'h7;
     localparam logic [3:0] ADDR_P_FULL          = 4'h8;
     localparam logic [3:0] ADDR_N_LATE          = 4'h9;
-    localparam logic [3:0] ADDR_N_OVERRUN       = 4'hA;
     localparam logic [3:0] ADDR_N_FULL          = 4'hB;
     localparam logic [3:0] ADDR_WINDOW_OVERFLOW = 4'hC;
 
@@ -135,27 +131,25 @@ module shp_sensor_cfg (
     // added to the next one a cycle later, so no 32-bit carry chain is
     // needed. A carry still on its way is at most three cycles old and
     // holds a read of that counter until it has landed.
-    localparam int unsigned COUNTERS = 8;
+    localparam int unsigned COUNTERS = 6;
 
-    logic [2:0]  count_step  [COUNTERS];
+    logic        count_step  [COUNTERS];
     logic [7:0]  count_slice [COUNTERS][4];
     logic [2:0]  count_carry [COUNTERS];
     logic [31:0] count_value [COUNTERS];
     logic        count_busy  [COUNTERS];
 
-    assign count_step[0] = {2'd0, n_retired};
-    assign count_step[1] = {2'd0, p_late};
-    assign count_step[2] = {2'd0, p_overrun};
-    assign count_step[3] = {2'd0, p_full};
-    assign count_step[4] = {2'd0, n_late};
-    assign count_step[5] = {2'd0, n_overrun};
-    assign count_step[6] = {2'd0, n_full};
-    assign count_step[7] = window_overflow;
+    assign count_step[0] = n_retired;
+    assign count_step[1] = p_late;
+    assign count_step[2] = p_full;
+    assign count_step[3] = n_late;
+    assign count_step[4] = n_full;
+    assign count_step[5] = window_overflow;
 
     for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
         logic [8:0] sum [4];
 
-        assign sum[0] = {1'b0, count_slice[c][0]} + {6'd0, count_step[c]};
+        assign sum[0] = {1'b0, count_slice[c][0]} + {8'd0, count_step[c]};
         for (genvar b = 1; b < 4; b++) begin : g_slice
             assign sum[b] = {1'b0, count_slice[c][b]} + {8'd0, count_carry[c][b-1]};
         end
@@ -204,20 +198,18 @@ module shp_sensor_cfg (
                 ADDR_STATUS:          register_rdata = {30'd0, started, data_reset};
                 ADDR_N_RETIRED:       register_rdata = count_value[0];
                 ADDR_P_LATE:          register_rdata = count_value[1];
-                ADDR_P_OVERRUN:       register_rdata = count_value[2];
-                ADDR_P_FULL:          register_rdata = count_value[3];
-                ADDR_N_LATE:          register_rdata = count_value[4];
-                ADDR_N_OVERRUN:       register_rdata = count_value[5];
-                ADDR_N_FULL:          register_rdata = count_value[6];
-                ADDR_WINDOW_OVERFLOW: register_rdata = count_value[7];
+                ADDR_P_FULL:          register_rdata = count_value[2];
+                ADDR_N_LATE:          register_rdata = count_value[3];
+                ADDR_N_FULL:          register_rdata = count_value[4];
+                ADDR_WINDOW_OVERFLOW: register_rdata = count_value[5];
                 default:              register_rdata = '0;
             endcase
         end
     end
 
     localparam logic [3:0] COUNTER_ADDR [COUNTERS] = '{
-        ADDR_N_RETIRED, ADDR_P_LATE, ADDR_P_OVERRUN, ADDR_P_FULL,
-        ADDR_N_LATE, ADDR_N_OVERRUN, ADDR_N_FULL, ADDR_WINDOW_OVERFLOW
+        ADDR_N_RETIRED, ADDR_P_LATE, ADDR_P_FULL,
+        ADDR_N_LATE, ADDR_N_FULL, ADDR_WINDOW_OVERFLOW
     };
 
     always_comb begin

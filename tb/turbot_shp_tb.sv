@@ -16,6 +16,7 @@ module turbot_shp_tb;
   localparam int EVENT_DEPTH    = 256;
   localparam int COUNTER_DEPTH  = 256;
   localparam int ERROR_LIMIT    = 20;
+  localparam int WINDOW_DEPTH   = 8;
 
   localparam int          FRAME_SLOT       = 112;       // 48 frame cycles and the 64-cycle wait
   localparam int          RING_RESET_EDGES = 2;
@@ -173,6 +174,7 @@ module turbot_shp_tb;
   logic [63:0]  event_lines   [0:EVENT_DEPTH-1];
   logic [147:0] frame_lines   [0:FRAME_DEPTH-1];
   logic [67:0]  expect_lines  [0:EXPECT_DEPTH-1];
+  longint       issue_cycle   [0:EXPECT_DEPTH-1];
   logic [63:0]  count_line    [0:0];
   logic [79:0]  counter_lines [0:COUNTER_DEPTH-1];
 
@@ -196,8 +198,10 @@ module turbot_shp_tb;
       event_lines[index] = '0;
     for (int index = 0; index < FRAME_DEPTH; index++)
       frame_lines[index] = '0;
-    for (int index = 0; index < EXPECT_DEPTH; index++)
+    for (int index = 0; index < EXPECT_DEPTH; index++) begin
       expect_lines[index] = '0;
+      issue_cycle[index]  = -1;
+    end
     for (int index = 0; index < COUNTER_DEPTH; index++)
       counter_lines[index] = '0;
     count_line[0] = '0;
@@ -615,6 +619,7 @@ module turbot_shp_tb;
   bit          window_open       = 1'b0;
   longint      window_cycles     = 0;
   longint      window_transfers  = 0;
+  longint      core_cycles       = 0;
 
   function automatic string record_text(logic [63:0] record);
     return $sformatf("%016h (sensor %0d, epoch %0d, n time %0d)", record, record[63:62], record[61:55], record[54:41]);
@@ -642,6 +647,7 @@ module turbot_shp_tb;
       optional_missing += index - expect_index;
       for (int line = expect_index; line < index; line++)
         optional_sensor[expect_lines[line][63:62]]++;
+      issue_cycle[index] = core_cycles;
       expect_index = index + 1;
       count_match(record[63:62]);
     end else if (index < expect_total) begin
@@ -665,6 +671,7 @@ module turbot_shp_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    core_cycles++;
     if (reset_acted) begin
       if ($isunknown(up_valid))
         fail("up_valid unknown after reset");
@@ -1029,6 +1036,43 @@ module turbot_shp_tb;
     $display("STOP_RESTART errors %0d", errors);
   endtask
 
+  // Pairs of one n cluster share the n fields of the record.
+  function automatic bit same_n(logic [63:0] first, logic [63:0] second);
+    return first[63:41] == second[63:41] && first[24:14] == second[24:14] && first[6:0] == second[6:0];
+  endfunction
+
+  // An n cluster with more than WINDOW_DEPTH pairs is timed at the uplink, from the last pair of the
+  // n cluster before it, whose pairs keep the pairer busy until this one is due, to its own last
+  // pair. The output must not wait for up_ready or another sensor's bound in between.
+  task automatic report_window();
+    int unsigned first = 0;
+    int unsigned timed = 0;
+    while (first < expect_total) begin
+      int unsigned last = first;
+      while (last + 1 < expect_total && same_n(expect_lines[last+1][63:0], expect_lines[first][63:0]))
+        last++;
+      if (last - first + 1 > WINDOW_DEPTH) begin
+        bit issued = first != 0;
+        for (int unsigned index = first - 1; issued && index <= last; index++)
+          issued = issue_cycle[index] >= 0;
+        if (!issued || expect_lines[first-1][63:62] != expect_lines[first][63:62])
+          fail($sformatf("n cluster of %s with %0d pairs cannot be timed", record_text(expect_lines[first][63:0]),
+                         last - first + 1));
+        else begin
+          longint cycles = issue_cycle[last] - issue_cycle[first-1];
+          if (timed == 0)
+            $display("FIGURE window_n_cycles %0d", cycles);
+          $display("window: n cluster at epoch %0d time %0d, %0d pairs, %0d core cycles after the n cluster before it",
+                   expect_lines[first][61:55], expect_lines[first][54:41], last - first + 1, cycles);
+          timed++;
+        end
+      end
+      first = last + 1;
+    end
+    if (timed == 0)
+      fail($sformatf("no n cluster with more than %0d pairs was timed", WINDOW_DEPTH));
+  endtask
+
   task automatic report_figures();
     if (window_cycles > 0) begin
       real rate = 1000.0 * real'(window_transfers) / real'(window_cycles);
@@ -1040,6 +1084,8 @@ module turbot_shp_tb;
     end
     if (test_name == "stop_fe2")
       report_restart(2);
+    if (test_name == "window")
+      report_window();
     if (test_name == "single") begin
       if (retired_reads == 2 && retired_edges[1] > retired_edges[0]) begin
         real rate = 1000.0 * real'(retired_last - retired_first) / real'(retired_edges[1] - retired_edges[0]);

@@ -36,23 +36,49 @@ class TimeTest(unittest.TestCase):
         self.assertEqual(shp.local_time(5119), 16380)
         self.assertEqual(shp.cycles_to_reach(16), 5)
 
-    def test_extension_picks_nearest_epoch(self):
+    def test_extension_reaches_four_units_ahead(self):
+        self.assertEqual(shp.extend_time(100, 104), 104)
+        self.assertEqual(shp.extend_time(100, 105), 105 - 16384)
+        self.assertEqual(shp.extend_time(16380, 0), 16384)
+        self.assertEqual(shp.extend_time(16380, 3), 3)
         self.assertEqual(shp.extend_time(16384 + 5, 16380), 16380)
-        self.assertEqual(shp.extend_time(16380, 3), 16387)
         self.assertEqual(shp.extend_time(20, 16374), -10)
 
 
 class SorterTest(unittest.TestCase):
-    def arrive(self, local, time):
-        return (local, shp.cluster_word(time, 800, 10), 0)
+    def arrive(self, local, time, peak=None, charge=10):
+        return (local, local if peak is None else peak, shp.cluster_word(time, 800, charge), 0)
 
-    def test_drops_are_counted(self):
+    def test_late_limit_is_exact(self):
         drops = []
-        accepted = shp.sort_side([self.arrive(1000, 700),
-                                  self.arrive(1000, 1000 + 200),
-                                  *[self.arrive(1000, 950)] * 5], shp.P_DELAY, drops, "P")
-        self.assertEqual([name for name, _ in drops], ["P_LATE", "P_OVERRUN", "P_FULL"])
-        self.assertEqual([cluster.order for cluster in accepted], [2, 3, 4, 5])
+        accepted = shp.sort_side([self.arrive(1000, 840), self.arrive(1000, 839)],
+                                 shp.P_DELAY, drops, "P")
+        self.assertEqual([cluster.ext for cluster in accepted], [840])
+        accepted = shp.sort_side([self.arrive(1000, 808), self.arrive(1000, 807)],
+                                 shp.N_DELAY, drops, "N")
+        self.assertEqual([cluster.ext for cluster in accepted], [808])
+        self.assertEqual([name for name, _ in drops], ["P_LATE", "N_LATE"])
+
+    def test_read_position_never_moves_back(self):
+        drops = []
+        accepted = shp.sort_side([self.arrive(997, 838, peak=1000), self.arrive(997, 840, peak=1000)],
+                                 shp.P_DELAY, drops, "P")
+        self.assertEqual([name for name, _ in drops], ["P_LATE"])
+        self.assertEqual([cluster.ext for cluster in accepted], [840])
+
+    def test_far_ahead_is_late(self):
+        drops = []
+        accepted = shp.sort_side([self.arrive(1000, 1004), self.arrive(1000, 1005),
+                                  self.arrive(1000, 1400)], shp.P_DELAY, drops, "P")
+        self.assertEqual([cluster.ext for cluster in accepted], [1004])
+        self.assertEqual([name for name, _ in drops], ["P_LATE", "P_LATE"])
+
+    def test_one_time_unit_has_no_limit(self):
+        drops = []
+        accepted = shp.sort_side([self.arrive(1000, 950, charge=index) for index in range(40)],
+                                 shp.P_DELAY, drops, "P")
+        self.assertEqual(drops, [])
+        self.assertEqual([cluster.charge for cluster in accepted], list(range(40)))
 
     def test_previous_epoch_is_late_after_first_strobe(self):
         drops = []
@@ -64,12 +90,6 @@ class SorterTest(unittest.TestCase):
         accepted = shp.sort_side([self.arrive(1000, 960), self.arrive(1003, 950),
                                   self.arrive(1006, 960)], shp.P_DELAY, drops, "P")
         self.assertEqual([(c.ext, c.order) for c in accepted], [(950, 1), (960, 0), (960, 2)])
-
-    def test_limit_cases_are_refused(self):
-        with self.assertRaises(shp.AmbiguityError):
-            shp.sort_side([self.arrive(1000, 1000 - 160 + 3)], shp.P_DELAY, [], "P")
-        with self.assertRaises(shp.AmbiguityError):
-            shp.sort_side([self.arrive(1000, 1000 - 160 - 10)], shp.P_DELAY, [], "P")
 
 
 class PairerTest(unittest.TestCase):
@@ -90,17 +110,28 @@ class PairerTest(unittest.TestCase):
         result, _ = pairs_of(p, [(100, 200, 10)])
         self.assertEqual([p_ext for _, p_ext in result], [99, 100, 101])
 
-    def test_window_overflow(self):
+    def test_crowded_n_gets_every_pair_oldest_first(self):
         p = clusters(*[(100 + index // 4, 900 + index, 10) for index in range(20)])
-        result, overflow = pairs_of(p, [(103, 200, 10)])
-        self.assertEqual(overflow, 4)
-        self.assertEqual(len(result), 16)
-
-    def test_window_overflow_at_the_default_depth(self):
-        p = clusters(*[(100 + index // 4, 900 + index, 10) for index in range(10)])
         result, overflow = pairs_of(p, [(103, 200, 10)], depth=shp.WINDOW_DEPTH)
-        self.assertEqual(shp.WINDOW_DEPTH, 8)
-        self.assertEqual((len(result), overflow), (8, 2))
+        self.assertEqual(overflow, 1)
+        self.assertEqual(result, [(103, 100 + index // 4) for index in range(20)])
+
+    def test_overflow_counts_p_clusters_of_any_charge(self):
+        p = clusters(*[(100 + index, 900 + index, 10 if index < 3 else 90) for index in range(10)])
+        result, overflow = pairs_of(p, [(104, 200, 10)], depth=shp.WINDOW_DEPTH)
+        self.assertEqual((len(result), overflow), (3, 1))
+
+    def test_depth_p_clusters_are_no_overflow(self):
+        p = clusters(*[(100 + index, 900 + index, 10) for index in range(shp.WINDOW_DEPTH)])
+        result, overflow = pairs_of(p, [(104, 200, 10)], depth=shp.WINDOW_DEPTH)
+        self.assertEqual((len(result), overflow), (shp.WINDOW_DEPTH, 0))
+
+    def test_each_crowded_n_counts_once(self):
+        p = clusters(*[(100 + index // 2, 900 + index, 10) for index in range(24)])
+        result, overflow = pairs_of(p, [(104, 200, 10), (105, 201, 10), (130, 202, 10)],
+                                    depth=shp.WINDOW_DEPTH)
+        self.assertEqual(overflow, 2)
+        self.assertEqual(len(result), 48)
 
     def test_expired_entry_stays_expired_when_t_grows(self):
         p = clusters((100, 900, 10))
@@ -196,9 +227,25 @@ class RealizabilityTest(unittest.TestCase):
         self.assertEqual(len(result.records), 18)
         self.assertEqual(result.margins["lag"], 8)
 
-    def test_long_burst_of_two_matches_is_refused(self):
-        with self.assertRaisesRegex(shp.AmbiguityError, "cycles late"):
-            shp.run_case(self.burst_case(shp.COMPARE_SLIP + 4))
+    def test_long_burst_of_two_matches_is_taken(self):
+        result = shp.run_case(self.burst_case(24))
+        self.assertEqual(len(result.records), 50)
+        self.assertEqual(result.margins["lag"], 24)
+
+    def test_crowded_full_rate_is_refused(self):
+        """T = 15 at full rate puts about 10 p clusters within T of every n, so each n is
+        taken in passes and the n sorter fills without a stall"""
+        builder = gen_cases.Builder("crowd", 15)
+        builder.write_table(0, 5, *gen_cases.P_RANGE)
+        builder.write_param(0, 15, shp.DEFAULT_Q)
+        gen_cases.idle_strobes(builder, (1, 2, 3), [100])
+        stream = gen_cases.Stream(builder, 0, [100])
+        start = self.start(builder)
+        for k in range(start, start + 1100):
+            stream.place("n", stream.local(k), 10, 20, k=k)
+            stream.place("p", stream.local(k), 700, 90, k=k)
+        with self.assertRaisesRegex(shp.AmbiguityError, "sorter may hold"):
+            shp.run_case(self.finish(builder, start + 1100))
 
     def test_full_rate_behind_a_skewed_sensor_is_refused(self):
         result = shp.run_case(self.stretch_case(0))
@@ -213,6 +260,31 @@ class RealizabilityTest(unittest.TestCase):
             stream.place("p", 1000 + 2 * index, 700, 10)
         self.assertTrue(stream.crowded(1000 + 2 * shp.DEFAULT_T))
         self.assertFalse(stream.crowded(1001 + 2 * shp.DEFAULT_T))
+
+
+class StallTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.result = shp.run_case(gen_cases.case_stall())
+
+    def test_first_clusters_of_each_side_are_certain(self):
+        sensor_0 = [kind for kind, record in self.result.records if record >> 62 == 0]
+        self.assertEqual(sensor_0.count(0), 1024)
+        self.assertEqual(sensor_0[:1024], [0] * 1024)
+
+    def test_full_drops_are_bounded(self):
+        lines = gen_cases.STALL_LEAD + gen_cases.STALL_LINES
+        sure = gen_cases.STALL_LINES - 1024 - shp.STALL_CONSUMPTION
+        for address in (0x008, 0x00B):
+            self.assertEqual(self.result.counters[address], (sure, lines - 1024))
+        self.assertEqual(self.result.counters[0x007], (0, 0))
+        self.assertEqual(self.result.counters[0x00A], (0, 0))
+        self.assertEqual(self.result.counters[0x1008], (0, 0))
+
+    def test_drops_are_judged_by_count(self):
+        checks = {frame.address: frame.check for frame in self.result.frames}
+        self.assertEqual(checks[0x008], shp.CHECK_DROPS)
+        self.assertEqual(checks[0x00B], shp.CHECK_DROPS)
 
 
 class JudgementTest(unittest.TestCase):
