@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
-# bench.mk   Coverage and stop/restart report targets
+# bench.mk   Coverage, mutants and stop/restart report targets
 # ----------------------------------------------------------------------
 
-.PHONY: coverage coverage-shp_sensor coverage-turbot_shp stop-restart-report
+.PHONY: coverage coverage-shp_sensor coverage-turbot_shp stop-restart-report \
+        mutants-coverage-shp_sensor mutants-coverage-turbot_shp
 
 # Coverage of all bench runs, per level
 coverage: coverage-shp_sensor coverage-turbot_shp
@@ -12,6 +13,13 @@ coverage-shp_sensor:
 
 coverage-turbot_shp:
 	signoff run signoff/turbot_shp.toml -j $(JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/turbot_shp.coverage
+
+# Mutants and coverage on one bench run, as CI takes them
+mutants-coverage-shp_sensor:
+	signoff run signoff/shp_sensor.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/shp_sensor.mutants_coverage
+
+mutants-coverage-turbot_shp:
+	signoff run signoff/turbot_shp.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/turbot_shp.mutants_coverage
 
 # Stop and restart report from the stop_fe2 run
 stop-restart-report:

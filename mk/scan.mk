@@ -15,7 +15,7 @@ XCHECK_DEFINES       ?=
 
 SCAN_PIN := taskset -c $(SCAN_CPUS)
 
-.PHONY: scan-sim scan-sim-shp_sensor scan-sim-turbot_shp xcheck
+.PHONY: scan-sim scan-sim-shp_sensor scan-sim-turbot_shp xcheck icarus-case
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the stitched netlist
@@ -40,6 +40,10 @@ scan-sim: scan-sim-shp_sensor scan-sim-turbot_shp
 # ----------------------------------------------------------------------
 
 # XCHECK_DEFINES=XCHECK_NO_RESET=u_outbuf keeps one module out of the pin reset
-xcheck:
+xcheck: icarus-case
 	$(SCAN_PIN) $(PYTHON) scripts/xcheck.py --work $(SCAN_BUILD)/xcheck \
 	    --report $(REPORTS)/xcheck.txt $(addprefix --define ,$(XCHECK_DEFINES))
+
+# Icarus 13 must drive the delayed nets of a timing check
+icarus-case:
+	$(SCAN_PIN) bash tests/cases/icarus12/run_case.sh

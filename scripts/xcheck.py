@@ -76,7 +76,8 @@ def main():
         if not os.path.isfile(model):
             fail(f"model {model} does not exist")
 
-    # Icarus 12 runs this RTL differently (wrong ring read data, extra pairs)
+    # Icarus 12 leaves the $setuphold delayed nets of the PDK clock gate
+    # undriven, so every gated clock stays unknown (tests/cases/icarus12)
     version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
     major = re.search(r"Icarus Verilog version (\d+)", version)
     if not major or int(major.group(1)) < 13:

@@ -29,6 +29,30 @@ period_ns      = 10.0
 uncertainty_ns = [0.05, 0.3]
 
 # ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# South: sensor inputs on clk_fe, receivers beside the pins. Every clk_feN
+# register lies in a partition, so the budget is judged here.
+[[timing.port]]
+name     = "p_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+against  = "mean"
+
+[[timing.port]]
+name     = "n_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+against  = "mean"
+
+[[timing.port]]
+name     = "epoch"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+against  = "mean"
+
+# ----------------------------------------------------------------------
 # Layers and power
 # ----------------------------------------------------------------------
 

@@ -41,37 +41,36 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 20
 
-# South: sensor receivers next to the pins, in every mode
+# South: the functional budget is locked, and shift mode keeps it
 [[timing.port]]
 name     = "p_*"
+modes    = ["shift"]
 input_ns = [0.0, 4.0]
-against  = "mean"
 
 [[timing.port]]
 name     = "n_*"
+modes    = ["shift"]
 input_ns = [0.0, 4.0]
-against  = "mean"
 
 [[timing.port]]
 name     = "epoch"
+modes    = ["shift"]
 input_ns = [0.0, 4.0]
-against  = "mean"
 
 # North: 30% of the period inside the partition, the rest for the top's
-# wire and flop
+# wire and flop. The scan ports of all four chains are held here too,
+# beside their registers.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 7.0]
 output_ns = [0.0, 7.0]
-against   = "mean"
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 28.0]
 output_ns = [0.0, 28.0]
-against   = "mean"
 
 # ----------------------------------------------------------------------
 # Scan, added by the flow

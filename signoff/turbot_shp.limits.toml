@@ -43,12 +43,8 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 20
 
-# South: sensor inputs
-[[timing.port]]
-name     = "fe*"
-modes    = ["func"]
-input_ns = [0.0, 4.0]
-against  = "mean"
+# South: the sensor inputs' budget is judged in the partition, which
+# holds every clk_feN register
 
 # North: uplink, framer clock delayed as ours
 [[timing.port]]

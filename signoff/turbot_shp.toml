@@ -42,25 +42,48 @@ sdc  = ["sdc/turbot_shp_shift.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------
 
-# Scan ports: 40% of the period outside, in each mode
+# Scan ports on clk_core and clk_ring: the top's own chains 16 to 19 and
+# chain 3 of each partition, 40% of the period outside in each mode
 [[timing.port]]
-name      = "scan_*"
+name      = ["scan_*[3]", "scan_*[7]", "scan_*[11]", "scan_*[15]", "scan_*[16]", "scan_*[17]", "scan_*[18]", "scan_*[19]"]
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name      = "scan_*"
+name      = ["scan_*[3]", "scan_*[7]", "scan_*[11]", "scan_*[15]", "scan_*[16]", "scan_*[17]", "scan_*[18]", "scan_*[19]"]
 modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
-# Shift mode keeps the functional budgets of the other interfaces
+# Sensor inputs and the partitions' clk_fe chains at this level's pins.
+# Their registers lie in the partitions, whose budget is 0 to 4.0 ns (40%
+# of the period for scan) after the mean clk_fe arrival there. Here it is
+# counted from the clock at the pin, with the partition's clk_fe latency
+# taken at its extremes over the corners: at most 2.835 ns (the 2.7 ns
+# insertion target +5%, slow) and at least 0.8 ns (fast; 1.06 ns in the
+# views of commit 7fb0e1a). An input may change from 2.9 ns and must be
+# stable by 4.0 + 0.8 ns; an output is held from -0.8 ns and valid by
+# 4.0 - 2.9 ns.
 [[timing.port]]
-name     = "fe*"
-modes    = ["shift"]
-input_ns = [0.0, 4.0]
+name      = "fe*"
+input_ns  = [2.9, 4.8]
 
+[[timing.port]]
+name      = ["scan_*[0]", "scan_*[1]", "scan_*[2]", "scan_*[4]", "scan_*[5]", "scan_*[6]",
+             "scan_*[8]", "scan_*[9]", "scan_*[10]", "scan_*[12]", "scan_*[13]", "scan_*[14]"]
+modes     = ["func"]
+input_ns  = [2.9, 4.8]
+output_ns = [-0.8, 1.1]
+
+[[timing.port]]
+name      = ["scan_*[0]", "scan_*[1]", "scan_*[2]", "scan_*[4]", "scan_*[5]", "scan_*[6]",
+             "scan_*[8]", "scan_*[9]", "scan_*[10]", "scan_*[12]", "scan_*[13]", "scan_*[14]"]
+modes     = ["shift"]
+input_ns  = [2.9, 16.8]
+output_ns = [-0.8, 13.1]
+
+# Shift mode keeps the functional budgets of the other interfaces
 [[timing.port]]
 name      = "up_*"
 modes     = ["shift"]
