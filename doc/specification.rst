@@ -23,9 +23,9 @@ the reset control. The sizes are given in the following table.
 =========================  =========  ===========================  ================================  ========================
 Level                      Instances  Cells                        SRAMs                             Clocks
 =========================  =========  ===========================  ================================  ========================
-``shp_sensor``             4          25,639 each (synthesis)      two 2P 1024x32, one 1P 1024x32    ``clk_fe``, ``clk_core``
-``turbot_shp`` own logic   1          11,000 (estimate)            two 2P 1024x32                    ``clk_core``, ``clk_ring``
-Total                                 about 113,600                14
+``shp_sensor``             4          28,668 each (synthesis)      two 2P 1024x32, one 1P 1024x32    ``clk_fe``, ``clk_core``
+``turbot_shp`` own logic   1          9,141 (synthesis)            two 2P 1024x32                    ``clk_core``, ``clk_ring``
+Total                                 about 123,800                14
 =========================  =========  ===========================  ================================  ========================
 
 The partition was planned at 17,000 cells, and its window depth was chosen by trial synthesis
@@ -622,33 +622,49 @@ three cycles later, before the core side is released (section 9.6).
 ============
 
 The four partitions stand in a row along the south edge of the die and the top strip runs along
-the north edge. The outlines of the current flow are given in the next table. They follow the
-synthesized area of the present RTL and are not frozen. They are fixed at RTL freeze, from the
-synthesized area of the frozen RTL.
+the north edge. The outlines are derived below from the placed area of the partition and the
+routing demand of the strip, and are given in the next table.
 
 =======================  ===============  =================================================================
 Region                   Size (um)        Content
 =======================  ===============  =================================================================
-Die                      4,572 x 2,424    29.76 + 4 x 1,098.24 + 3 x 40 + 29.76 wide, 50 + 1,754 + 20 + 600
-                                          high, 11.08 mm2, ratio 1.89
-Partition (x4)           1,098 x 1,754    west channel of 40 um, SRAM column, a logic corridor of about
-                                          350 um on the east
+Die                      5,035 x 2,674    29.76 + 4 x 1,213.92 + 3 x 40 + 29.76 = 5,035.20 wide,
+                                          50 + 2,054 + 20 + 550 = 2,674 high, 13,464,125 um2, ratio 1.88
+Partition (x4)           1,214 x 2,054    west channel of 40 um, SRAM column, a logic corridor of about
+                                          480 um on the east
 Channels (x3)            40 wide          power only
 West and east margins    29.76 wide
 South margin             50 high          six rows of fe port buffers below the partitions' halo
 Partition to top strip   20 high          power only
-Top strip                4,572 x 600      logic band along its south side, output-buffer SRAMs above it
+Top strip                5,035 x 550      logic band along its south side, output-buffer SRAMs above it
 =======================  ===============  =================================================================
 
 The partition outline is set by its standard-cell area, because the SRAM column alone would fit a
-smaller one. The core lies 4.80 um inside the die on the west and east and 3.78 um on the south
-and north, on the site and row grid, which gives 1,106.4 x 1,784.2 um. The 2P SRAM is
-685.5 x 385.4 um and the 1P SRAM 416.6 x 336.5 um, with halos of 20 um. The column stands
-against the west core edge, so with its east halo it takes 705.5 um of the core width and leaves
-the corridor of about 400 um. The core less the macros and their halos leaves 1.22 mm2 for
-standard cells. The outline was grown from the first estimate of 940 x 1,440 um until the
-synthesized partition placed at the starting utilization of 56%, and the floorplan check holds the
-placed partition to 56 +- 2%. The rows of the partition, from south to north, are given in the
+smaller one. The core lies 4.80 um inside the die on the west and east, 3.78 um on the south and
+5.24 um on the north, on the site and row grid, which gives 1,204.32 x 2,044.98 um. The 2P SRAM
+is 685.5 x 385.4 um and the 1P SRAM 416.6 x 336.5 um, with halos of 20 um. The column stands
+40.32 um from the west core edge, so with its east halo it takes 745.8 um of the core width and
+leaves a corridor of about 460 um. Utilization is 56% by the definition below. The sort stages
+of the frozen RTL brought the placed cell area from 644,974 um2 (commit f79fd15, 57.53% of
+1,121,180 um2) to about 940,000 um2, so the free area had to grow by about 0.53 mm2. Height adds
+free area along the whole core width and width only along the corridor's height, and the top
+strip grows with the die width, so the outline grew by 300 um in height (150 um each to the
+sorter band and the pairer band) and by the width that brings the placed partition to 56%. The
+derivation is given in the next table (placement of commit ae71c1a).
+
+==========================================  ===================  ===================
+Term                                        1,211.52 x 2,054     1,213.92 x 2,054
+==========================================  ===================  ===================
+Placed cell area before the clock tree      942,218 um2          (as left)
+Core less macros and halos                  1,677,925 um2        1,682,833 um2
+Utilization                                 56.15%               55.99%
+==========================================  ===================  ===================
+
+The floorplan check holds the placed partition to 56 +- 1% and prints the outline and its area.
+The placed partition at 1,211.52 um width routed globally with no overflow (Metal2 54.8%,
+Metal3 37.1%).
+
+The rows of the partition, from south to north, are given in the
 next table.
 
 ===================  ==============================================================  ===================
@@ -656,9 +672,9 @@ Row                  Content                                                    
 ===================  ==============================================================  ===================
 Input band           about 60 um: input registers, local time
 p sorter             ``u_sort_p/u_ram``                                              mirrored, pins up
-Sorter band          200 um: both sorters' control and occupancy vectors
+Sorter band          350 um: both sorters' sort stages and ring control
 n sorter             ``u_sort_n/u_ram``                                              pins down
-Pairer band          the rest, about 274 um: window, compare and match stage
+Pairer band          the rest, about 424 um: window, compare and match stage
 Overlap              ``u_overlap/u_ram`` against the north core edge, with the FIFO   pins down
                      and configuration logic east of it
 ===================  ==============================================================  ===================

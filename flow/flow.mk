@@ -33,7 +33,7 @@ SRAM_NAMES := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 rtl_files   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth place floorplan early check-floorplan image
+.PHONY: FORCE synth place floorplan early check-floorplan check-floorplan-top image
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -223,6 +223,11 @@ image: doc/figures/shp_sensor_placed.png doc/figures/shp_sensor_routed.png doc/f
 
 check-floorplan: $(BUILD)/shp_sensor/3_place.odb
 	LEVEL=shp_sensor BUILD_DIR=$(BUILD)/shp_sensor IN_DB=$< \
+	    $(ORPYTHON) scripts/check_floorplan.py
+
+# The top's die against the partition row and the strip's derivation
+check-floorplan-top: $(BUILD)/turbot_shp/2_2_macros.odb
+	LEVEL=turbot_shp BUILD_DIR=$(BUILD)/turbot_shp IN_DB=$< \
 	    $(ORPYTHON) scripts/check_floorplan.py
 
 early: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/turbot_shp/synth.v $(SENSOR_VIEWS)

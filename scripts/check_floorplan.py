@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# check_floorplan.py   Placed partition against floorplan and scan plan
+# check_floorplan.py   Placed levels against floorplan and scan plan
 # ----------------------------------------------------------------------
 
 import fnmatch
@@ -37,6 +37,46 @@ def overlap(a, b):
     return max(0, min(a[2], b[2]) - max(a[0], b[0])) * max(0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+# ----------------------------------------------------------------------
+# Top level: die from the partition row and the strip's routing demand
+# ----------------------------------------------------------------------
+
+if os.environ["LEVEL"] == "turbot_shp":
+    partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() == stage.setting("partition")]
+    srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst not in partitions]
+    check(len(partitions) == 4, f"{len(partitions)} partitions placed, not 4")
+    check(len(srams) == 2, f"{len(srams)} output-buffer SRAMs placed, not 2")
+    width = stage.um(die.xMax() - die.xMin())
+    height = stage.um(die.yMax() - die.yMin())
+    partition_width = stage.number("partition_width")
+    partition_height = stage.number("partition_height")
+    channel = stage.number("channel")
+    row_width = 4 * partition_width + 3 * channel + 2 * stage.number("side_margin")
+    check(abs(width - row_width) < 0.01, f"die width {width:.2f} um is not the partition row's {row_width:.2f}")
+
+    # Horizontal tracks per um of band on the strip's horizontal layers
+    adjustments = dict(zip(stage.items("route_adjustments")[0::2], stage.items("route_adjustments")[1::2]))
+    tracks_per_um = 0.0
+    for layer in tech.getLayers():
+        if layer.getType() == "ROUTING" and layer.getDirection() == "HORIZONTAL" and layer.getName() in adjustments:
+            tracks_per_um += (1.0 - float(adjustments[layer.getName()])) / stage.um(layer.getPitch())
+    crossings = stage.number("strip_crossings")
+    track_use = stage.number("strip_track_use")
+    band_needed = crossings / (tracks_per_um * track_use)
+    band_top = min(inst.getBBox().yMin() for inst in srams)
+    band_bottom = max(inst.getBBox().yMax() for inst in partitions)
+    band = stage.um(band_top - band_bottom)
+    check(band >= band_needed, f"band under the SRAMs {band:.1f} um, routing demand needs {band_needed:.1f}")
+    check(band <= band_needed + 10.0, f"band under the SRAMs {band:.1f} um is more than 10 um over the {band_needed:.1f} needed")
+    strip = height - stage.number("south_margin") - partition_height - channel / 2
+    print(f"strip            {strip:8.2f} um high, band {band:.1f} um for {crossings:.0f} crossings "
+          f"at {tracks_per_um:.2f} tracks per um and {100 * track_use:.0f}% use ({band_needed:.1f} um)")
+    print(f"die              {width:8.2f} x {height:.2f} um, {width * height:,.0f} um2")
+    for message in failures:
+        print("FAIL:", message)
+    print("floorplan check", "failed" if failures else "passed")
+    sys.exit(1 if failures else 0)
+
 core_box = box_of(core)
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
@@ -52,6 +92,8 @@ free = overlap(core_box, core_box) - blocked
 utilization = 100.0 * cell_area / free
 goal = stage.number("utilization_goal")
 tolerance = stage.number("utilization_margin")
+print(f"outline          {stage.um(die.xMax()):8.2f} x {stage.um(die.yMax()):.2f} um, "
+      f"{stage.um(die.xMax()) * stage.um(die.yMax()):,.0f} um2")
 print(f"utilization      {utilization:6.2f} %  ({cell_area / stage.dbu ** 2:,.0f} um2 of cells "
       f"in {free / stage.dbu ** 2:,.0f} um2, goal {goal:.0f} +- {tolerance:.0f})")
 check(abs(utilization - goal) <= tolerance, f"utilization {utilization:.2f} % is not {goal} +- {tolerance}")

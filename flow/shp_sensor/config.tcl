@@ -25,11 +25,11 @@ set sdc_shift         sdc/shp_sensor_shift.sdc
 # ----------------------------------------------------------------------
 
 # Die and core, um; the core edge lies on the site and row grid
-set die_area          {0 0 1098.24 1754.0}
-set core_area         {4.80 3.78 1093.44 1750.14}
+set die_area          {0 0 1213.92 2054.0}
+set core_area         {4.80 3.78 1209.12 2048.76}
 set site              CoreSite
 set utilization_goal  56.0
-set utilization_margin 2.0
+set utilization_margin 1.0
 
 # SRAM column on the west, from south to north. A band is the
 # standard-cell height between two halos; "rest" takes what is left.
@@ -45,7 +45,7 @@ set row_min_width     20.0
 set macro_column {
     {band   60}
     {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_p*   MX}
-    {band   200}
+    {band   350}
     {macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  *sort_n*   R0}
     {band   rest}
     {macro  RM_IHPSG13_1P_1024x32_c2_bm_bist  *overlap*  R0}

@@ -47,7 +47,13 @@ interp delete $settings
 set channel           40.0
 set south_margin      50.0
 set side_margin       29.76
-set strip_height      600.0
+set strip_height      550.0
+# The strip is the SRAM height and a band under the SRAMs for the
+# east-west nets: 450 horizontal crossings there in the routed top of
+# commit 7fb0e1a, at 70% of the Metal3 and Metal5 tracks that global
+# routing may use, need 174 um of band
+set strip_crossings   450
+set strip_track_use   0.70
 set die_width         [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
 set die_height        [expr {$south_margin + $partition_height + $channel / 2 + $strip_height}]
 set die_area          [list 0 0 $die_width $die_height]
