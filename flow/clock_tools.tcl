@@ -56,6 +56,48 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Internal latency of a hardened partition's clock pin in its timing
+# view: the midway of the minimum and maximum clock tree path
+proc view_latency {file pin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first $type $text $start]
+        if {$start < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            error "$file has no $type on $pin"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Top-level flip-flops on the far side of a partition's data pins, by
+# their clock pins
+proc link_flop_pins {inst} {
+    set found [dict create]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin name] in {clk_fe clk_core}} { continue }
+        if {[get_property $pin direction] eq "input"} {
+            set ends [get_fanin -to $pin -startpoints_only -flat]
+        } else {
+            set ends [get_fanout -from $pin -endpoints_only -flat]
+        }
+        foreach end $ends {
+            if {[$end is_top_level_port]} { continue }
+            set cell [get_cells -of_objects $end]
+            if {![string match sg13g2_* [get_property $cell ref_name]]} { continue }
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {[llength $clock_pin]} { dict set found [get_full_name $clock_pin] 1 }
+        }
+    }
+    set pins {}
+    foreach name [dict keys $found] { lappend pins [get_pins $name] }
+    return $pins
+}
+
 # ----------------------------------------------------------------------
 # Root delay
 # ----------------------------------------------------------------------

@@ -29,7 +29,7 @@ proc net_driver {net} {
     return ""
 }
 
-# Buffers in a single-load line from a clock port
+# Buffers and delay cells in a single-load line from a clock port
 proc root_chain {clock} {
     set net [[[ord::get_db_block] findBTerm $clock] getNet]
     set chain {}
@@ -37,7 +37,7 @@ proc root_chain {clock} {
         set loads [signal_loads $net]
         if {[llength $loads] != 1} { break }
         set inst [[lindex $loads 0] getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { break }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { break }
         lappend chain $inst
         set net [[$inst findITerm X] getNet]
     }
@@ -95,6 +95,43 @@ proc trim_root_delay {clock target} {
     }
     puts [format "clock trim %s: mean %.3f ns, target %.3f ns; %d of %d root delay cells removed (%s), %.3f ns saved" \
         $clock $mean $target [llength $taken] [llength $removable] [join $names " "] $saved]
+}
+
+# Swaps root delay cells among a family of buffers and delay cells, one
+# at a time, while each swap brings the mean flip-flop arrival nearer the
+# target. The top's routed and extracted trunk came out slower than the
+# placement estimate on which the clock tree stage set its root delay,
+# and a whole delay cell is too coarse a step to take back.
+proc tune_root_delay {clock target family} {
+    set pins  [flop_clock_pins $clock]
+    set start [mean_arrival $pins]
+    set swaps 0
+    while {$swaps < 16} {
+        set mean [mean_arrival $pins]
+        set best ""
+        set best_error [expr {abs($mean - $target)}]
+        foreach inst [root_chain $clock] {
+            set old [[$inst getMaster] getName]
+            if {![string match clkdelay_${clock}_* [$inst getName]] || $old ni $family} { continue }
+            foreach name $family {
+                if {$name eq $old} { continue }
+                $inst swapMaster [[ord::get_db] findMaster $name]
+                set error [expr {abs([mean_arrival $pins] - $target)}]
+                if {$error < $best_error - 0.005} {
+                    set best_error $error
+                    set best [list $inst $name]
+                }
+                $inst swapMaster [[ord::get_db] findMaster $old]
+            }
+        }
+        if {$best eq ""} { break }
+        lassign $best inst name
+        puts [format "clock trim %s: %s from %s to %s" $clock [$inst getName] [[$inst getMaster] getName] $name]
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        incr swaps
+    }
+    puts [format "clock trim %s: mean %.3f ns, target %.3f ns; %d root delay cells swapped, mean %.3f ns" \
+        $clock $start $target $swaps [mean_arrival $pins]]
 }
 
 # ----------------------------------------------------------------------
@@ -175,4 +212,75 @@ proc strengthen_slow_clock_pins {limit strong} {
         }
     }
     puts "clock trim: $count clock pin drivers resized"
+}
+
+# ----------------------------------------------------------------------
+# Partition taps
+# ----------------------------------------------------------------------
+
+# Delay cells between a partition pin and the tap buffer that drives it,
+# pin side first
+proc tap_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    for {set step 0} {$step < 32} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { break }
+        set inst [$driver getInst]
+        if {![string match clkbalance_* [$inst getName]] || [llength [signal_loads $net]] != 1} { break }
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Each partition pin is brought toward the extracted mean arrival of the
+# partition's link flip-flops less its published latency: delay cells of
+# its tap chain go while each brings the pin nearer, or balance cells are
+# added at the pin at the chain's own mean step. The clock tree stage set
+# the chain on the placement estimate.
+proc trim_partition_taps {partition view} {
+    global balance_cell balance_tolerance
+    set block   [ord::get_db_block]
+    set dbu     [$block getDbUnitsPerMicron]
+    set latency [view_latency $view clk_core]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} { continue }
+        set iterm  [$inst findITerm clk_core]
+        set name   [iterm_name $iterm]
+        set pins   [link_flop_pins $inst]
+        if {![llength $pins]} { error "no link flip-flops found for [$inst getName]" }
+        set target [expr {[mean_arrival $pins] - $latency}]
+        set excess [expr {[pin_arrival $name] - $target}]
+        set chain  [tap_chain $iterm]
+        set steps  {}
+        foreach cell $chain {
+            lappend steps [expr {[pin_arrival [$cell getName]/X] - [pin_arrival [$cell getName]/A]}]
+        }
+        set removed 0
+        set added 0
+        if {$excess > $balance_tolerance} {
+            foreach cell $chain step $steps {
+                if {abs($excess - $step) >= abs($excess)} { break }
+                set excess [expr {$excess - $step}]
+                remove_buffer $cell
+                incr removed
+            }
+        } elseif {$excess < -$balance_tolerance} {
+            set step 0.09
+            if {[llength $steps]} { set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}] }
+            set count [expr {int(round(-$excess / $step))}]
+            lassign [iterm_xy $iterm] x y
+            set label clkbalance_[regsub -all {[^A-Za-z0-9_]} $name _]_trim
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $name] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name ${label}$index -net_name ${label}${index}_net
+            }
+            set excess [expr {$excess + $count * $step}]
+            set added $count
+        }
+        puts [format "partition tap %s: %d link flops, pin target %.3f ns, %d delay cells removed, %d added, %+.3f ns from target" \
+            $name [llength $pins] $target $removed $added $excess]
+    }
 }

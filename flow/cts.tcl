@@ -34,13 +34,19 @@ puts "early clock pins: [llength $early_list]"
 # Trees
 # ----------------------------------------------------------------------
 
-set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-refresh_parasitics
+# A level that sets trunk_clock builds that clock's trunk and taps itself
+# and gives the tree builder only the nets below them
+if {[info exists trunk_clock]} {
+    source flow/clock_tree.tcl
+} else {
+    set_wire_rc -clock -layer Metal4
+    clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+        -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+        -sink_clustering_max_diameter $cts_cluster_diameter \
+        -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
+    set_propagated_clock [all_clocks]
+    refresh_parasitics
+}
 report_clock_latency -digits 3
 
 # Root delay for the clocks with an insertion target
@@ -49,9 +55,11 @@ foreach target $clock_targets {
     insert_root_delay $clock $insertion $delay_cell $trim_cell
 }
 
-# SRAM pins back, ahead of the mean of their clock's flip-flops
+# SRAM pins back, ahead of the mean of their clock's flip-flops, unless
+# a trunk already took them
 foreach entry $early_list {
     lassign $entry iterm source offset
+    if {[$iterm getNet] ne "NULL"} { continue }
     set clock [source_clock [$block findNet $source]]
     set mean [mean_arrival [flop_clock_pins $clock]]
     place_early_pin $iterm [$block findNet $source] [expr {$mean - $offset}] $early_buffer
@@ -100,6 +108,13 @@ foreach clock_object [all_clocks] {
 foreach entry $early_list {
     set name [iterm_name [lindex $entry 0]]
     puts $report [format "%-40s arrival %.3f ns (slow)" $name [pin_arrival $name]]
+}
+if {[info exists partition]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} { continue }
+        set name [$inst getName]/clk_core
+        puts $report [format "%-40s arrival %.3f ns (slow)" $name [pin_arrival $name]]
+    }
 }
 close $report
 

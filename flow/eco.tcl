@@ -119,105 +119,24 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
 # Partition clock pins
 # ----------------------------------------------------------------------
 
-# Each partition's clk_core pin moves to a buffer of its own beside the
-# pin, driven from the tree net that brings it closest to the top's mean
-# flip-flop arrival less the partition's internal latency at the slow
-# corner (the clock tree path of its timing view). The tree builder's
-# own balance left the partitions' port flops up to 1.4 ns from the
-# link flops.
-proc view_latency {file pin} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set at [string first $type $text $start]
-        if {$start < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-            error "$file has no $type on $pin"
-        }
-        lappend values $value
+# The clock tree stage gave the top's clk_core its own trunk, with a tap
+# for each partition pin (flow/clock_tree.tcl), and no round moves them.
+# ECO_ROOT_TRIM lists clocks whose root delay cells are swapped toward
+# the insertion target on the extraction. With ECO_PIN_TARGET=link each
+# partition tap is then trimmed toward the extracted mean arrival of the
+# partition's link flops less its published latency.
+if {[info exists ::env(ECO_ROOT_TRIM)] && $::env(ECO_ROOT_TRIM) ne ""} {
+    if {[llength $::spef_files] != 4} { error "ECO_ROOT_TRIM needs extracted parasitics" }
+    source flow/clock_trim.tcl
+    foreach target $clock_targets {
+        lassign $target clock insertion
+        if {$clock in $::env(ECO_ROOT_TRIM)} { tune_root_delay $clock $insertion $delay_family }
     }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
-
-# Top-level flip-flops on the far side of a partition's data pins, by
-# their clock pins
-proc link_flop_pins {inst} {
-    set found [dict create]
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin name] in {clk_fe clk_core}} { continue }
-        if {[get_property $pin direction] eq "input"} {
-            set ends [get_fanin -to $pin -startpoints_only -flat]
-        } else {
-            set ends [get_fanout -from $pin -endpoints_only -flat]
-        }
-        foreach end $ends {
-            if {[$end is_top_level_port]} { continue }
-            set cell [get_cells -of_objects $end]
-            if {![string match sg13g2_* [get_property $cell ref_name]]} { continue }
-            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-            if {[llength $clock_pin]} { dict set found [get_full_name $clock_pin] 1 }
-        }
-    }
-    set pins {}
-    foreach name [dict keys $found] { lappend pins [get_pins $name] }
-    return $pins
-}
-
-if {[info exists partition]} {
-    set latency [view_latency $partition_dir/${partition}_slow.lib clk_core]
-
-    # ECO_PIN_TARGET=link, with extracted parasitics: each pin's target
-    # is the extracted mean arrival of the partition's own link flops
-    # less the partition's latency, and the candidate taps are corrected
-    # to extracted time. The placement estimate alone had put the
-    # partitions' port flops 0.05 to 0.27 ns after their link flops at
-    # slow (5_3_eco), outside the 0.15 ns boundary window at fast for one.
-    set extracted {}
-    set link_target [dict create]
-    if {[info exists ::env(ECO_PIN_TARGET)] && $::env(ECO_PIN_TARGET) eq "link"} {
-        if {[llength $::spef_files] != 4} { error "ECO_PIN_TARGET=link needs extracted parasitics" }
-        foreach net [tree_nets [$block findNet clk_core]] {
-            dict set extracted [$net getName] [lindex [net_driver_arrival $net] 0]
-        }
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $partition} { continue }
-            set pins [link_flop_pins $inst]
-            if {![llength $pins]} { error "no link flip-flops found for [$inst getName]" }
-            dict set link_target [$inst getName] [expr {[mean_arrival $pins] - $latency}]
-            puts [format "link target %s: %d link flops, mean %.3f ns, pin target %.3f ns" \
-                [$inst getName] [llength $pins] [mean_arrival $pins] [dict get $link_target [$inst getName]]]
-        }
-    }
-    estimate_parasitics -placement
-    set mean [mean_arrival [flop_clock_pins clk_core]]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $partition} { continue }
-        set iterm [$inst findITerm clk_core]
-        set old [$iterm getNet]
-        $iterm disconnect
-
-        # Drivers left with no load go
-        while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
-            set driver [[lindex [$old getITerms] 0] getInst]
-            set input [$driver findITerm A]
-            if {$input eq "NULL"} { break }
-            set next [$input getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-            set old $next
-        }
-        if {[dict exists $link_target [$inst getName]]} {
-            place_early_pin $iterm [$block findNet clk_core] [dict get $link_target [$inst getName]] $early_buffer $extracted
-        } else {
-            place_early_pin $iterm [$block findNet clk_core] [expr {$mean - $latency}] $early_buffer
-        }
-    }
-
-    # A new early buffer takes the name of the last round's, and must not
-    # be held in place as an unchanged cell
-    foreach name [array names master_before clkearly_*] { unset master_before($name) }
+if {[info exists ::env(ECO_PIN_TARGET)] && $::env(ECO_PIN_TARGET) eq "link"} {
+    if {[llength $::spef_files] != 4} { error "ECO_PIN_TARGET=link needs extracted parasitics" }
+    source flow/clock_trim.tcl
+    trim_partition_taps $partition $partition_dir/${partition}_slow.lib
 }
 
 # ----------------------------------------------------------------------

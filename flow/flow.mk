@@ -11,10 +11,11 @@ ROUTED_shp_sensor ?= 5_4_eco
 ROUTED_turbot_shp ?= 5_4_eco
 # What a level's third ECO round adds (flow/eco.tcl): the partition trims
 # its clk_fe tree to the insertion and skew targets on the extraction
-# (flow/clock_trim.tcl); the top places its partition clock pins against
-# the extracted arrivals of each partition's link flops
+# (flow/clock_trim.tcl); the top tunes its clk_core root delay to the
+# insertion target and trims its partition clock taps toward the
+# extracted arrivals of each partition's link flops
 shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5" ECO_SLEW_BUFFER=1
-turbot_shp_ECO4 := ECO_PIN_TARGET=link
+turbot_shp_ECO4 := ECO_ROOT_TRIM=clk_core ECO_PIN_TARGET=link
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -69,7 +70,7 @@ $(call stamp,$(1),pdn,flow/pdn.tcl flow/channel_straps.py flow/check_supply.py f
 $(call stamp,$(1),gplace,flow/global_place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),scan,flow/stitch_scan.py flow/odb_stage.py $$($(1)_CONFIG))
 $(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
-$(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
+$(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl flow/clock_tree.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),route,flow/route.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),final,flow/final.tcl $(COMMON_TCL) $$($(1)_CONFIG))
 
@@ -119,7 +120,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
 # left 3 slew pins on one nand3 net (2.67 ns against 2.51 at slow), a
 # clock pin at 157 ps and its clk_fe tree 0.30 ns over its insertion
 # target; its third round (ECO4 above) buffers the net and trims the
-# tree. The top's third places the partitions' clock pins against their
+# tree. The top's third trims the partitions' clock taps against their
 # link flops on the corrected partition views.
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb flow/eco.tcl
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route

@@ -152,9 +152,16 @@ set layer_adjustment  0.30
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The partitions' clk_core pins stay on the tree, which reads their
-# internal latency from the partition's timing view and balances them
-# against the top's flip-flops
+# clk_core has its own trunk (flow/clock_tree.tcl): a feed from the port,
+# a binary trunk with one node above each partition, and taps for the
+# flip-flops, the clock gates and the partition pins of each half
+# partition. The tree builder buffers below the taps only.
+set trunk_clock          clk_core
+set trunk_buffer         sg13g2_buf_16
+set trunk_max_wire       600.0
+set tap_buffer           sg13g2_buf_8
+set balance_cell         sg13g2_buf_4
+set balance_tolerance    0.045
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size     8
@@ -162,6 +169,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set clock_targets        {{clk_core 5.10}}
 set delay_cell           sg13g2_dlygate4sd3_1
+# Cells that the last ECO round may swap the root delay cells among
+set delay_family         {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set trim_cell            sg13g2_buf_8
 set early_pins           {{*/A_CLK 0.5} {*/B_CLK 0.5}}
 set early_buffer         sg13g2_buf_4
