@@ -158,8 +158,8 @@ set partition_nets [trunk_nodes clktrunk_node $feed $root_x $trunk_y $centres]
 # ----------------------------------------------------------------------
 
 # Each partition node feeds two slices, the west and the east half of the
-# partition below it. A slice has one tap for its flip-flops and one for
-# its clock gates, so that delay can go in ahead of either branch.
+# partition below it. A slice has one tap for its free flip-flops and one
+# for its clock gates, whose flip-flops lie a gate stage and a tree later.
 set slices {}
 foreach entry $partitions net $partition_nets {
     lassign $entry inst west east
@@ -276,10 +276,12 @@ proc prune_unloaded {net} {
     }
 }
 
-# Tries the three trunk nets whose driver lies within trunk_max_wire and
-# whose estimated result lies nearest below the target, and keeps the best
+# Tries the three trunk nets whose driver lies within trunk_max_wire, has
+# a load to spare under the kit's fanout limit, and whose estimated
+# result, with about 0.15 ns for the new buffer, lies nearest below the
+# target, and keeps the best
 proc feed_from_trunk {iterm pins target label buffer} {
-    global balance_tolerance trunk_max_wire
+    global balance_tolerance trunk_max_wire trunk_max_fanout
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set old   [$iterm getNet]
@@ -291,6 +293,7 @@ proc feed_from_trunk {iterm pins target label buffer} {
         lassign [net_driver_arrival $net] arrival xy
         lassign $xy dx dy
         if {abs($dx - $px) + abs($dy - $py) > $trunk_max_wire * $dbu} { continue }
+        if {[llength [$net getITerms]] > $trunk_max_fanout} { continue }
         set estimate [expr {$arrival + 0.15 + $offset}]
         set miss [expr {$estimate <= $target ? $target - $estimate : 10.0 + $estimate - $target}]
         lappend ranked [list $miss $net]

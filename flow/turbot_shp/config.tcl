@@ -159,6 +159,7 @@ set layer_adjustment  0.30
 set trunk_clock          clk_core
 set trunk_buffer         sg13g2_buf_16
 set trunk_max_wire       600.0
+set trunk_max_fanout     8
 set tap_buffer           sg13g2_buf_8
 set balance_cell         sg13g2_buf_4
 set balance_tolerance    0.045
