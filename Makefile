@@ -62,7 +62,7 @@ ci:
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks on the signed-off layouts. Every step runs; the target fails if any
 # one of them failed.
-SIGNOFF_CHECKS := scan-sim xcheck flat-timing reset-timing clock-report check-tm2 stop-restart-report
+SIGNOFF_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck flat-timing reset-timing clock-report check-tm2 stop-restart-report views docs
 
 signoff:
 	$(MAKE) gds-shp_sensor abstract-shp_sensor

@@ -5,29 +5,33 @@ Turbot-SHP design review
 The architecture of Turbot-SHP was reviewed before design work by reviewers who had only the
 requirements and the architecture. They worked concrete cases through it, recomputed its budgets
 and reported the faults that they could show, each with its failing case. The architecture was
-then fixed. A second review of the fixed design found five more cases, of which three are fixed
-and two remain known limits of this version.
+then fixed. A second review of the fixed design found five more cases. Three were fixed at once,
+and the other two by a change of the sorters and the pairer, which was itself reviewed before
+its RTL (section 3).
 
 Bench runs are named as they stand in the testbench (``+test=NAME``), and flow runs by their
-command or script. The bench runs were made on commit d27b37b with
-``signoff run signoff/turbot_shp.toml --only lock,design,bench``, and ``resets`` again on commit
-beb9c57, after a testbench fault in its replay of the sensor streams was corrected. Global
-placement of both levels, with the partition's unconnected-supply check, runs in CI. The
-first sign-off runs of the final layouts were made on commit dd712de, and the runs of the
-third ECO round's layouts, whole at both levels with the top's DRC, on commit 7fb0e1a. The bench results are given in the next table.
+command or script. The bench runs of the table below were made on commit bb9b8c4, in its CI run
+in a fresh clone (``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
+for each level), after the sorters and the pairer were changed (section 3). Earlier results
+named in the tables were made on the commits given there. The first sign-off runs of the final
+layouts were made on commit dd712de, and the whole runs of the third ECO round's layouts on
+commit 7fb0e1a, both on the RTL before the change. The bench results are given in the next table.
 
 ============  ======================  =========================================================
 Run           Result                  Figures
 ============  ======================  =========================================================
-workload      passes                  ``pairs_per_kcycle`` 996.0
-single        passes                  ``n_per_kcycle`` 1000.0, 999.3 pairs per 1,000 core cycles
+workload      passes                  ``pairs_per_kcycle`` 995.3
+single        passes                  ``n_per_kcycle`` 1000, 1000 pairs per 1,000 core cycles
 stop_fe2      passes
-resets        passes                  commit beb9c57
+resets        passes
 epoch         passes
 backpressure  passes
 skew          passes
 overlap       passes
 overflow      passes
+stall         passes
+pileup        passes
+window        passes                  ``window_n_cycles`` 33
 ============  ======================  =========================================================
 
 
@@ -184,9 +188,8 @@ The faults of the first review are listed in the following table.
 2. Second review
 ================
 
-The cases of the second review are listed in the following table. S1 and S2 are not fixed in
-this version. Their drops are counted, reproduced by the reference model and listed in the
-specification's known limits (section 10).
+The cases of the second review are listed in the following table. S1 and S2 were left open in
+the first full pass and are fixed by the change of section 3.
 
 .. list-table::
    :header-rows: 1
@@ -202,20 +205,20 @@ specification's known limits (section 10).
      - medium
      - A fifth cluster with one time stamp on one side, or a cluster more than 256 units ahead of
        a lagging read position, is dropped, and its pairs are lost.
-     - Open. The 1,024-entry SRAM fixes 256 buckets of four slots, because a shorter lap would
-       fall below the n sorter's delay of 192 units plus its slack. The drops are counted in
-       P_FULL, N_FULL, P_OVERRUN and N_OVERRUN.
-     - ``+test=overflow``, ``+test=backpressure``, counts against the model
-     - open, listed. ``overflow``, ``backpressure`` pass (bench run of commit d27b37b)
+     - Fixed by the sort stage and ring of section 3: a sorter refuses a cluster only when it is
+       late or when its ring and stage are full, with at least 1,024 clusters held.
+     - ``+test=stall``, ``+test=pileup``, ``+test=overflow``, ``+test=backpressure``, against the
+       model
+     - fixed. The four runs pass at both levels (CI run of commit bb9b8c4)
    * - S2
      - medium
      - More than ``WINDOW_DEPTH`` p clusters lie within T of one n cluster. The oldest entries
        still in range are pushed out and their pairs are lost.
-     - Open. The depth is set by area to 8, the legal depth nearest the planned 17,000 cells. At
-       that depth sustained full-rate p traffic fits the window only with T of 12 or less, and
-       bursts can exceed it at any T. The loss is counted in WINDOW_OVERFLOW.
-     - ``+test=overflow``, counts against the model
-     - open, listed. ``overflow`` passes (bench run of commit d27b37b)
+     - Fixed by the pairer's passes of section 3: such an n cluster gets every pair and takes
+       more cycles. WINDOW_OVERFLOW counts those n clusters.
+     - ``+test=window``, ``+test=pileup``, ``+test=overflow``, against the model
+     - fixed. The three runs pass at both levels (CI run of commit bb9b8c4);
+       ``window_n_cycles`` 33
    * - S3
      - high
      - After a gap of about one epoch in the p stream an old entry was still valid. Its 14-bit
@@ -280,7 +283,7 @@ are listed in the following table.
      - In passes, the oldest p cluster still needed is fixed at the first p cluster with
        ext_t_p + T >= ext_t_n through every group and the restart after it (section 2.2.1).
      - ``+test=pileup``
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C2
      - high
      - At a restart of the p stream the p bound still stood beyond t_n + T, so an n cluster of
@@ -288,7 +291,7 @@ are listed in the following table.
      - A restart sets the p sorter's bound to the time of the restart cluster until it is
        delivered again (sections 2.1, 2.2.1).
      - ``+test=pileup``, ``+test=window``
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C3
      - high
      - With a register between sampling and the sort stage, a cluster accepted at R = 840 could
@@ -297,7 +300,7 @@ are listed in the following table.
      - The sort stage takes every decision with the R of the sampling edge of the word it takes
        in, a fixed number of edges behind the sampling (section 2.1).
      - ``+test=workload``, ``+test=epoch``, against the model
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C4
      - high
      - An n cluster between the n sorter and the pairer's queue was covered by no bound, so
@@ -306,14 +309,14 @@ are listed in the following table.
      - The bound is passed on with the words and covers every cluster not delivered before that
        cycle; the overlap stage delays it with the words (section 2.1).
      - ``+test=single``, ``+test=skew``
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C5
      - medium
      - T raised between two n clusters 1 unit apart: p clusters expired under the old T are gone.
      - Not changed in the hardware. A raised T finds every partner only for n clusters more
        than 15 units after those compared before the write (section 2.2, interface section 4).
      - ``+test=overlap`` (PARAM writes in gaps)
-     - stated as a rule
+     - stated as a rule; ``overlap`` passes (CI run of commit bb9b8c4)
    * - C6
      - medium
      - A 1,000-cycle stall at full rate began with about 60 clusters held, so a limit of 1,024
@@ -321,23 +324,24 @@ are listed in the following table.
      - A cluster is refused only when the sort stage is full, which happens only with the ring
        full, so a sorter holds 1,080 (p) or 1,092 (n) clusters before it refuses.
      - ``+test=stall``
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C7
      - medium
      - The stage-full refusal was not in the condition table, and the n sort stage of 64 had no
        spare over 62 edges, one for a strobe and one for the release race.
      - Stage full is the FULL condition, and the n sort stage has 68 entries (section 9.2).
      - ``+test=stall``, ``+test=skew``
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C8
      - medium
      - A stall of about three epochs: held clusters fell more than half the 16-bit range behind
        R, so compares saw them in the future and a late release could pair stale clusters.
-     - A held cluster one epoch behind R is dropped and counted as full, and epoch boundaries
-       are counted as R passes them (sections 2.1, 10).
+     - A held cluster more than 1,536 units behind R is dropped and counted as full, which
+       keeps the sort stage's 12-bit compares exact, and epoch boundaries are counted as R
+       passes them (sections 2.1, 10).
      - not covered by a bench run (a stall of one epoch is 5,120 cycles, beyond the bench's
-       time)
-     - fixed in the specification
+       time); the sorter's unit testbench checks the 1,536-unit drop
+     - fixed, not covered by the bench
    * - C9
      - medium
      - No n cluster for 1,100 cycles while p ran at full rate: p clusters waited in the queue,
@@ -345,21 +349,21 @@ are listed in the following table.
      - With no n cluster waiting, admission follows the n bound plus T and expiry the n bound
        (section 2.2).
      - ``+test=stall``
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C10
      - low
      - Two marker rules could both fire for one boundary, which counted the epoch twice.
      - Exactly one marker per boundary that R passes, once nothing below it is undelivered
        (section 2.1).
      - ``+test=epoch``, ``+test=window``
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
    * - C11
      - low
      - Wording: N_RETIRED in passes, Q in passes, the cleared state in section 6.1, the late
        limit at a strobe, and the departure from the requirements' buckets.
      - Text corrected (sections 2.1, 2.2.1, 6.1, 9.2, interface section 4).
      - none needed
-     - fixed in the specification
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
 
 4. Open items
 =============
@@ -383,5 +387,6 @@ The items still open are listed in the next table.
      - Passing at the top (commit 71e43d5); not run on the partition.
      - R9, R10, S5
    * - Sorter capacity and window depth
-     - Known limits of this version, counted and listed in the specification (section 10).
-     - S1, S2
+     - Fixed by the change of section 3; the bench runs pass. The clean build of both levels at
+       the new outline has not been run.
+     - S1, S2, C1 to C11

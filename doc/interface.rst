@@ -399,7 +399,8 @@ Where the order is free, the table says so.
    * - Clusters of one time
      - They leave a sorter in arrival order, any number of them.
    * - Sorter with a full ring and a full sort stage (at least 1,024 clusters held)
-     - A further cluster is dropped and counted as full, and nothing held is lost.
+     - A further cluster is dropped and counted as full. A held cluster that falls more than
+       1,536 units behind R, because the ring stays full, is dropped and counted as full too.
    * - More than ``WINDOW_DEPTH`` p clusters within T of one n cluster
      - Every pair is issued, oldest p cluster first, and the n cluster takes more cycles
        (Turbot-SHP specification, section 2.2.1).

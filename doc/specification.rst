@@ -487,18 +487,49 @@ Each tree is built in the clock tree stage of the flow in four steps.
 4. Setup and hold are repaired with the tree in place, at the slow and the fast corner together,
    with the scan enable and ``test_mode`` left free so that shift paths get hold repair too.
 
-After routing, the ECO stage buffers the clock leaves longer than 800 um, which alone broke the
-150 ps clock slew limit, and at the top moves each partition's ``clk_core`` pin onto the tree net
-that brings the partition's flip-flops to the top's mean. The routed and extracted tree is slower
-than the placement estimate on which steps 2 and 3 worked (0.30 ns on the partition's
-``clk_fe``), so the last ECO round corrects both on the sign-off command's extraction:
+The top's ``clk_core`` has a structure of its own, built by ``flow/clock_tree.tcl`` before the
+tree builder. A clean build of the top had left its skew at 0.911 ns, because the tree builder
+put the 36 clock gates and the 4 partition pins on one tree with leaves of about 2,700 um and
+balanced them with delay buffers sized on the placement estimate. The structure is given in the
+next table.
+
+====================  ========================================================================
+Part                  Structure
+====================  ========================================================================
+Root                  a ``sg13g2_buf_16`` beside the north clock pin, after the root delay
+                      chain of step 2, and a repeated feed (at most 600 um a driver) down to
+                      the logic band
+Trunk                 a binary tree of ``sg13g2_buf_16`` nodes at the flip-flops' median height,
+                      with one leaf node above each partition's centre, found by query, so
+                      every root-to-partition path has the same cells and wire
+Taps                  two half-partition slices under each leaf node, each with a
+                      ``sg13g2_buf_8`` tap for its ungated flip-flops and one for its clock
+                      gates; the tree builder builds only below the taps and gates
+Branch balance        branches later than the median gated branch are fed from an earlier trunk
+                      net, and ``sg13g2_buf_4`` cells bring every branch within 0.045 ns of it
+Partition pins        a buffer beside each pin on the trunk net, with delay cells, aimed at the
+                      mean of the partition's link flip-flops less the latency that its slow
+                      timing view publishes
+====================  ========================================================================
+
+After routing, the ECO rounds buffer the clock leaves longer than 800 um, which alone broke the
+150 ps clock slew limit, and leave the top's trunk and taps as built. The routed and extracted
+tree is slower than the placement estimate on which steps 2 and 3 worked (0.30 ns on the
+partition's ``clk_fe``), so the last ECO round corrects both on the sign-off command's
+extraction:
 
 - in the partition, each clock gate whose branch starts more than the skew target less 0.05 ns
   ahead of the clock's latest flip-flop gets one ``sg13g2_buf_8`` before its clock pin, each
   clock pin over 0.25 ns of slew at slow gets a ``sg13g2_buf_16`` driver, and root delay cells
   are removed while each brings the mean nearer its target;
-- at the top, each partition's ``clk_core`` pin is aimed at the extracted mean arrival of the
-  partition's own link flip-flops less its published latency.
+- at the top, the root delay cells are swapped toward the insertion target, and each partition's
+  tap is trimmed toward the extracted mean arrival of the partition's link flip-flops less its
+  published latency.
+
+A clean top build on the partition views of commit 7fb0e1a (at the 600 um strip) gave 5.165 ns
+of mean insertion and 0.522 ns of skew over the top's 3,086 flip-flops at slow in a sign-off run
+of slack, clocks and electrical, against 5.371 and 0.911 ns before (run record "Designed top
+clk_core tree").
 
 The partition's timing views take their clock latencies from the sign-off command's extraction of
 the final database, one corner a session, so that the top balances against the latency that
@@ -660,7 +691,9 @@ Core less macros and halos                  1,677,925 um2        1,682,833 um2
 Utilization                                 56.15%               55.99%
 ==========================================  ===================  ===================
 
-The floorplan check holds the placed partition to 56 +- 1% and prints the outline and its area.
+Placed in the CI run of commit bb9b8c4, the partition at 1,213.92 um came to 55.79% (938,898 um2
+of cells). The floorplan check holds the placed partition to 56 +- 1% and prints the outline
+and its area.
 The placed partition at 1,211.52 um width routed globally with no overflow (Metal2 54.8%,
 Metal3 37.1%).
 

@@ -226,6 +226,34 @@ each_mode { unset_case_analysis $test_pins }
 repair_clock_nets -max_wire_length 800
 repair_design -cap_margin 25 -slew_margin 25
 each_mode { set_case_analysis 0 $test_pins }
+
+# A repeater that the repair adds drives a net with no extracted wire, so
+# it is sized as if for no wire at all: the top's third round left a
+# buf_1 on 1,470 um of cfg_wdata[12] at 417 fF against 300. A new buf_1
+# or buf_2 whose net spans more than 300 um becomes a buf_4.
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[info exists master_before([$inst getName])]} { continue }
+    if {![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} { continue }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([$block getDbUnitsPerMicron])}]
+    if {$span > 300} {
+        $inst swapMaster $strong
+        incr upsized
+    }
+}
+puts "new repeaters on long nets made buf_4: $upsized"
 # Buffer removal on the routed database stopped the incremental global
 # route with GRT-0703, so setup repair only sizes and adds
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffer_removal
