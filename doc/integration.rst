@@ -8,10 +8,11 @@ level. The partition's own views are needed wherever the chip times or checks th
 its hierarchy. The ports, protocols and registers are specified in the Turbot-SHP interface
 specification, and the design in the Turbot-SHP specification.
 
-The partition is signed off. The top is not, because its sign-off run reads OPEN on the four
-port-budget rows of the ``fe`` and scan ports, which the sign-off command cannot judge while
-every ``clk_feN`` register lies in a partition. The project's flat timing covers those ports and
-passes. The status and open items of both levels are kept in the repository's README.
+The sorters and the pairer were changed after the first full pass, and the partition's outline
+and the top strip were derived again. Neither level has been rebuilt since, so the measured
+figures below describe the layouts before the change, and the outline, pins, clocks and views
+of the next build replace them. The status and open items of both levels are kept in the
+repository's README.
 
 Measured figures below come from the final databases of commit 7fb0e1a (third ECO round of both
 levels). "Sign-off" names the whole run of the sign-off command on the level concerned, and other
@@ -265,9 +266,14 @@ of the ports are given in the Turbot-SHP interface specification, section 1.
      - held at 1
      - SDC case analysis
 
-Every output is timed with a 20 fF load. The ``fe`` budgets of the top are judged against the
-partition's registers by ``make flat-timing``, because the sign-off command's port check leaves
-a hardened partition's registers out (``tool:`` rows of ``signoff/pending``).
+Every output is timed with a 20 fF load. The ``fe`` inputs and the partitions' ``clk_fe`` scan
+ports (chains 0 to 2 of each partition) have their registers in a partition, so their 4.0 / 0 ns
+count from the partition's mean ``clk_fe`` arrival. Counted from the clock at the top's pin,
+with the partition's ``clk_fe`` latency between 0.8 ns (fast) and 2.835 ns (slow, the 2.7 ns
+target +5%), an ``fe`` or scan input may change from 2.9 ns after the pin's clock edge and must
+be stable by 4.8 ns (16.8 ns for scan in shift), and a scan output is held from -0.8 ns and
+valid by 1.1 ns (13.1 ns in shift). These pin budgets are the top's sign-off configuration,
+and ``make flat-timing`` times the same ports against the partition's registers.
 
 Inside the top, the partition keeps 30% of the period for its own side of every north port and
 leaves 7.0 ns (28.0 ns in shift) to the top, against the mean arrival of ``clk_core``, or of
