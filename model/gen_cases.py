@@ -322,6 +322,44 @@ def sparse(stream, first_line, last_line, strip, every, partner_share, jitter=12
         stream.place_partner(n, k=None)
 
 
+def equal_time_probes(stream, first_line, blocks, strip, lag_first, lag_last, spacing=24):
+    """one p and one n on every line, lag units behind the local time, with probes of
+    three n and three p clusters at times s, s and s - 1 on consecutive lines
+
+    The lag moves from lag_first to lag_last, which sweeps the depth of both sort
+    stages, and s is even and odd in turn. Each probe gives five pairs, whose order
+    shows the arrival order of equal times and the place of the cluster one unit
+    earlier, on both sides.
+    """
+    t, q = stream.params()
+    step = q // 2 + 2
+    first, last, _ = stream.builder.tables[stream.sensor][strip]
+    last_line = first_line + blocks * spacing
+
+    def lag(k):
+        return lag_first + (lag_last - lag_first) * (k - first_line) // (last_line - first_line)
+
+    for block in range(blocks):
+        k = first_line + block * spacing
+        s = stream.local(k) - lag(k)
+        s -= (s - block) % 2
+        c = stream.random.randint(2 * step, 127 - 2 * step)
+        n_charges = (c - 2 * step, c, c + 2 * step)
+        p_charges = (c - step, c, c + step)
+        for index, time in enumerate((s, s, s - 1)):
+            stream.place("n", time, 2 * strip + index % 2, n_charges[index], k=k + index)
+            stream.place("p", time, stream.random.randint(first, last), p_charges[index],
+                         k=k + index)
+    for k in range(first_line, last_line):
+        local = stream.local(k) - lag(k)
+        ahead = stream.local(k) + shp.TAG_AHEAD
+        if stream.free("n", k):
+            stream.new_n(min(local - stream.random.randint(0, 3), ahead), strip, k=k)
+        if stream.free("p", k):
+            stream.filler_p(min(local - stream.random.randint(0, 3), ahead), k=k)
+    return last_line
+
+
 def stale_n_words(stream, first_line, lines, strip):
     """p clusters alone, with a stale time stamp on the idle n words
 
@@ -396,6 +434,9 @@ def case_single():
     return builder.finish()
 
 
+PROBE_BLOCKS = 50
+
+
 def case_stop_fe2():
     builder = Builder("stop_fe2", 3)
     standard_tables(builder, range(4))
@@ -412,11 +453,17 @@ def case_stop_fe2():
     builder.event(restart_ns, START, 2)
     stop_line = builder.line_at(2, stop_ns * NS)
 
+    # equal time stamps at every depth of the sort stages, all sensors together
     end_line = strobes[1] + 2400
     streams = [Stream(builder, sensor, strobes) for sensor in range(4)]
+    probe_first = begin + 200
+    for sensor in range(4):
+        sparse(streams[sensor], begin, probe_first - 40, strip_of(sensor), 5, 0.6)
+        probe_last = equal_time_probes(streams[sensor], probe_first, PROBE_BLOCKS,
+                                       strip_of(sensor), 72, -4)
     for sensor in (0, 1, 3):
-        sparse(streams[sensor], begin, end_line, strip_of(sensor), 5, 0.6)
-    sparse(streams[2], begin, stop_line - 10, strip_of(2), 5, 0.6)
+        sparse(streams[sensor], probe_last + 40, end_line, strip_of(sensor), 5, 0.6)
+    sparse(streams[2], probe_last + 40, stop_line - 10, strip_of(2), 5, 0.6)
 
     # sensor 2 after its restart: partners inside and just outside T = 4, Q = 10
     stream = streams[2]
@@ -706,9 +753,9 @@ def case_overlap():
     return builder.finish()
 
 
-def crowded_groups(stream, ext, strip):
+def crowded_groups(stream, ext, strip, groups=3):
     """two, four and six p more than the window holds within T of two n, four to a time unit"""
-    for group in range(3):
+    for group in range(groups):
         base = ext + 200 * group
         count = shp.WINDOW_DEPTH + 2 * group + 2
         for index in range(count):
@@ -837,11 +884,29 @@ def tag_limits(stream, k, strip):
     stream.place("p", stream.local(k + 1) + 6, 1104, 32)
 
 
+def crowd_at_load(stream, ext, strip, repeats=6, spacing=60):
+    """an n with nine p clusters within T, loaded behind an n with eight
+
+    The p cluster at or above the later n and two beyond its limit are admitted early,
+    so the window holds the nine within T from the third entry on when the later n
+    loads, and only the flags of that load can take it in passes.
+    """
+    t = stream.params()[0]
+    for repeat in range(repeats):
+        n = ext + spacing * repeat
+        charge = 10 + 8 * repeat
+        stream.new_n(n - t - 1, strip, charge=charge + 35, avoid=False)
+        for index in range(t):
+            stream.place("p", n - t + index, 600 + 40 * index, charge + 70)
+        stream.place("p", n + (t * (repeat % 3)) // 2, 1000, charge)
+        stream.place("p", n + t + 1, 1100, charge + 55)
+        stream.place("p", n + t + 2, 1200, charge + 55)
+        stream.new_n(n, strip, charge=charge, avoid=False)
+
+
 def case_overflow():
     builder = Builder("overflow", 10)
-    builder.write_table(0, strip_of(0), *P_RANGE)
-    builder.write_table(3, strip_of(3), *P_RANGE)
-    idle_strobes(builder, (1, 2), [FIRST_STROBE])
+    standard_tables(builder, range(4))
     stream = Stream(builder, 0, [FIRST_STROBE])
     start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
 
@@ -871,7 +936,23 @@ def case_overflow():
     late_limits(stream, stream.line_for(ext + 1100), strip_of(0))
     tag_limits(stream, stream.line_for(ext + 1300), strip_of(0))
 
-    last = max(max(builder.lines[0]), max(builder.lines[3]))
+    # sensors 1 and 2: crowded n clusters, the last with nothing pending before it, then
+    # limits of the sorters. Their last n clusters have no p cluster after them, so only the p
+    # stream's bound lets them be compared.
+    for sensor in (1, 2):
+        other = Stream(builder, sensor, [FIRST_STROBE])
+        other_ext = third_ext + 5200 + 600 * sensor
+        crowd_at_load(other, other_ext - 300, strip_of(sensor), repeats=3)
+        crowded_groups(other, other_ext, strip_of(sensor), groups=1)
+        late_limits(other, other.line_for(other_ext + 250), strip_of(sensor))
+        tag_limits(other, other.line_for(other_ext + 400), strip_of(sensor))
+    late_limits(third, third.line_for(third_ext + 4500), strip_of(3))
+    tag_limits(third, third.line_for(third_ext + 4650), strip_of(3))
+    crowd_at_load(third, third_ext + 5300, strip_of(3))
+    third.new_n(third_ext + 5800, strip_of(3), avoid=False)
+    crowd_at_load(stream, third_ext + 5500, strip_of(0), repeats=3)
+
+    last = max(max(lines) for lines in builder.lines if lines)
     after = builder.line_time(0, last) // NS + 1500
     for register in (0x00C, 0x006, 0x009):
         builder.read(register, after)

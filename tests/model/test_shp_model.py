@@ -262,6 +262,38 @@ class RealizabilityTest(unittest.TestCase):
         self.assertFalse(stream.crowded(1001 + 2 * shp.DEFAULT_T))
 
 
+class ProbeTest(unittest.TestCase):
+    def probe_case(self, pattern):
+        builder = gen_cases.Builder("probe", 14)
+        builder.write_table(0, 5, *gen_cases.P_RANGE)
+        gen_cases.idle_strobes(builder, (1, 2, 3), [100])
+        stream = gen_cases.Stream(builder, 0, [100])
+        start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+        last = pattern(stream, start)
+        builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, last) // NS + 3000)
+        return shp.run_case(builder.finish())
+
+    def test_equal_times_keep_arrival_order(self):
+        result = self.probe_case(
+            lambda stream, start: gen_cases.equal_time_probes(stream, start, 3, 5, 40, 0))
+        step = shp.DEFAULT_Q // 2 + 2
+        charges = [(record & 0x7F, (record >> 7) & 0x7F) for _, record in result.records]
+        self.assertEqual(len(charges), 15)
+        for block in range(3):
+            n_charge, p_charge = charges[5 * block + 4]
+            offsets = [(n - n_charge, p - p_charge) for n, p in charges[5 * block:5 * block + 5]]
+            self.assertEqual(offsets, [(2 * step, step), (-2 * step, -step), (0, step),
+                                       (0, -step), (0, 0)])
+
+    def test_crowd_at_load_counts_once_per_repeat(self):
+        def pattern(stream, start):
+            gen_cases.crowd_at_load(stream, stream.local(start + 20), 5, repeats=3)
+            return max(stream.builder.lines[0])
+        result = self.probe_case(pattern)
+        self.assertEqual(result.counters[0x00C], (3, 3))
+        self.assertEqual(len(result.records), 3)
+
+
 class StallTest(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
