@@ -82,8 +82,32 @@ overflow, at 20.2% of Metal3 and 10.1% of Metal5.
 The die becomes 5,035.20 x 2,674 um, 13,464,125 um2 (ratio 1.88), against 4,572.48 x 2,424 um
 and 11,083,692 um2 before.
 
-4. Not yet run
-==============
+4. First physical build
+=======================
 
-Neither level has been routed at the new outline. The partition's clock tree, detailed route
-and ECO rounds, and the whole top, are left to the clean ``make signoff`` of the frozen commit.
+The partition was built from commit bec8c07 in a separate worktree on 5 CPUs, to its routing
+stage. The figures are in the next table.
+
+=======================================  ==============================================
+Stage                                    Result
+=======================================  ==============================================
+Synthesis                                28,668 cells, 8,259 registers, 758,672 um2
+Clock tree, ``clk_fe`` (slow, estimate)  mean 2.666 ns, skew 0.528 ns over 8,058 flops
+Clock tree, setup and hold               +0.010 ns and +0.050 ns after repair
+Global route                             0 overflow (Metal2 59.9%, Metal3 41.0%)
+Timing at global route                   -3.118 ns worst, 2,791 failing endpoints
+Incremental route after repair           stopped with GRT-0228
+=======================================  ==============================================
+
+The failing paths ran from the head entry and the incoming word through the 12-bit compares
+against every held entry to the entries' selects and clock-gate enables, spread over a band about
+1 mm wide, and a gate's clock arrives about 1.35 ns ahead of its flip-flops. A sorter that takes
+the compares one cycle earlier, keeps their results with each entry as it moves, and registers
+its release decision was written and compared cycle by cycle with the one on main (200 random
+sessions, every port equal in every cycle). On a placement of it, global route gave -0.929 ns
+worst before any repair, on five flip-flop inputs of the p sorter fed by weak buffers, and no
+clock-gate enable failed. It adds 3% of partition area (29,920 cells, 781,475 um2), so the
+outline must be derived again with it before it lands.
+
+The partition's ECO rounds, the top at the new outline and both sign-off runs have not been
+run.
