@@ -469,7 +469,7 @@ The views for each task of chip integration are given in the next table.
      - the measured figures of section 2
      - workload activity
 
-The SDC files apply 5% on-chip variation and take their port delays from the helper of the
+The SDC files apply 5% on-chip variation and take their port delays from a procedure of the
 sign-off command (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). They set propagated clocks
 only where the variable ``clock_tree_built`` is 1, so a session on the routed views sets it
 before reading them. With the partition as a block, the top's SDC reads the partition's

@@ -47,7 +47,7 @@ proc each_mode {script} {
     sta::set_cmd_scene [sta::find_scene [lindex $::corners 0]]
 }
 
-# The sign-off's port budget helper refuses a reference pin on a port
+# The sign-off command's at_mean_arrival refuses a reference pin on a port
 # that has one already, the other mode's included, so its record starts
 # empty for each mode
 set ::clock_tree_built 1

@@ -125,8 +125,9 @@ empty at this commit.
   `sdc.tcl` and read the partition's Liberty from `build/`; chip integration needs them resolved.
 - The ECO's two-corner session now reads the constraints once per corner (one timing scene per
   corner). That fix clears the -0.295 ns that the old session chased on `scan_out[10]`, but no
-  layout has been rebuilt with it. It empties the helper's list of referenced ports before each
-  mode's read, which relies on that helper's internal state.
+  layout has been rebuilt with it. It empties the list of referenced ports that the sign-off
+  command's `at_mean_arrival` keeps before each mode's read, which relies on that procedure's
+  internal state.
 - The ECO round's scan-port step counts an antenna diode as a second load, so a second round
   adds a second buffer to such a port. It is harmless and not fixed.
 - CI takes about 26 minutes on 9 CPUs against an aim of 20 (run of 6c6394c); the top's mutant
