@@ -106,8 +106,12 @@ the compares one cycle earlier, keeps their results with each entry as it moves,
 its release decision was written and compared cycle by cycle with the one on main (200 random
 sessions, every port equal in every cycle). On a placement of it, global route gave -0.929 ns
 worst before any repair, on five flip-flop inputs of the p sorter fed by weak buffers, and no
-clock-gate enable failed. It adds 3% of partition area (29,920 cells, 781,475 um2), so the
-outline must be derived again with it before it lands.
+clock-gate enable failed. It adds 3% of partition area (29,920 cells, 781,475 um2). Placed at
+1,213.92 um it read 57.12%, so with it the partition becomes 1,230.72 um wide, where the CI run
+of commit 9df1dc7 placed it at 55.87% (959,408 um2 of cells in 1,717,189 um2). That CI run
+passed every step but the mutant runs, at 25 of 30 at each level against 26: the new logic
+draws mutants that the cases do not reach. The change was taken back on main (commit 1300e43)
+and waits on branch ``sorter3`` for cases that reach them.
 
 The partition's ECO rounds, the top at the new outline and both sign-off runs have not been
 run.

@@ -97,15 +97,21 @@ route then stopped (GRT-0228). A sorter that compares one cycle earlier and regi
 release decision, cycle for cycle equal at its ports to the one on main (200 random sessions
 compared cycle by cycle), gave -0.929 ns at global route before any repair, with no clock-gate
 enable failing. It adds 3% of partition area (29,920 cells, 781,475 um2), so the outline must be
-derived again with it. It is kept off main until then, together with a fresh mutant run.
+derived again with it. With it and the partition widened to 1,230.72 um for it (55.87% placed),
+the CI run of commit 9df1dc7 in a fresh clone passed every step but the mutant runs: the new
+logic draws new mutants that the cases do not reach (25 of 30 at each level, against 26;
+survivors in the release decision, the span and marker logic and the registered compares). The
+change was therefore taken back on main (commit 1300e43) and stays on branch `sorter3` until
+cases reach those mutants.
 
 ## Open items
 
 The items below are open. The sign-off command's own rows are in `signoff/pending`, which is
 empty at this commit.
 
-- The sort stage's insertion path (see RTL freeze): the timing change of the sorter, the outline
-  derived again with it, a fresh mutant run and the freeze.
+- The sort stage's insertion path (see RTL freeze): the timing change of the sorter (branch
+  `sorter3`), cases that reach its new mutants, the outline derived again with it (1,230.72 um
+  wide, 55.87% in the CI run of 9df1dc7; die 5,102.40 x 2,674 um, 13,643,818 um2) and the freeze.
 - The clean `make signoff` of the frozen commit, which takes both levels to GDS at the new
   outline and through the sign-off command and the project's checks, has not been run. Every
   physical figure above is from the old RTL and outline.
