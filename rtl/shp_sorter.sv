@@ -74,6 +74,24 @@ module shp_sorter #(
     logic [17:0]      stage_data [DEPTH];
 
     // ------------------------------------------------------------------
+    // Arrival register
+    // ------------------------------------------------------------------
+
+    // An accepted word waits here for one cycle before it is placed among
+    // the entries, with its order against each entry already registered.
+    // The stage seen by every decision is the entries together with this
+    // word, which is the head when no valid entry is at or before it.
+    logic             arrival_valid;
+    logic [11:0]      arrival_time;
+    logic [17:0]      arrival_data;
+    logic [DEPTH-1:0] arrival_order;
+    logic [DEPTH-1:0] ahead;
+    logic             arrival_first;
+
+    assign ahead         = stage_valid & arrival_order;
+    assign arrival_first = arrival_valid & ~ahead[0];
+
+    // ------------------------------------------------------------------
     // Ring state
     // ------------------------------------------------------------------
 
@@ -92,46 +110,32 @@ module shp_sorter #(
     // ------------------------------------------------------------------
 
     logic        head_valid;
+    logic [11:0] head_stamp;
+    logic [17:0] head_data;
     logic [11:0] head_age;
     logic [15:0] head_extended;
     logic [15:0] head_time;
-    logic [15:0] oldest_span;
-    logic [11:0] limit_offset;
     logic        head_due;
     logic        head_expired;
     logic        ring_empty;
-    logic        ring_room;
-    logic        span_ok;
-    logic        marker_clear;
     logic        write_head;
     logic        drop_head;
     logic        leave;
 
-    // A head lies at most 196 units above R, and one more than 1,536 units
-    // below R is expired. Up to then its full time follows from its 12-bit
-    // age.
-    assign head_valid    = stage_valid[0];
-    assign head_age      = read_position[11:0] - stage_time[0];
+    // The head's full time follows from its 12-bit age up to expiry
+    assign head_valid    = stage_valid[0] | arrival_valid;
+    assign head_stamp    = arrival_first ? arrival_time : stage_time[0];
+    assign head_data     = arrival_first ? arrival_data : stage_data[0];
+    assign head_age      = read_position[11:0] - head_stamp;
     assign head_extended = read_position - {{4{head_age[11]}}, head_age};
-    assign head_time     = {head_extended[15:12], stage_time[0]};
+    assign head_time     = {head_extended[15:12], head_stamp};
     assign head_due      = ~head_age[11];
     assign head_expired  = ~head_age[11] & (head_age[10:9] == 2'b11) & (head_age[8:0] != 9'd0);
     assign ring_empty    = (ring_held == 11'd0);
-    assign ring_room     = ~ring_held[10];
-
-    // Span limit, one epoch above the oldest ring time. R alone decides
-    // unless R lies less than 2,048 units beyond the limit; a due head is
-    // then within 2,048 units of it, and its low 12 bits decide. This keeps
-    // the head's full time off the release decision.
-    assign oldest_span  = read_position - ring_oldest;
-    assign limit_offset = stage_time[0] - ring_oldest[11:0];
-    assign span_ok      = ring_empty | (oldest_span[15:14] == 2'b00) | ((oldest_span[15:11] == 5'b01000) & limit_offset[11]);
 
     // An expired head is dropped even when it could be written, so the
     // stage never spans more than its 12-bit compares resolve.
-    assign write_head = head_valid & head_due & ~head_expired & ring_room & span_ok & marker_clear;
-    assign drop_head  = head_valid & head_expired;
-    assign leave      = write_head | drop_head;
+    assign leave = write_head | drop_head;
 
     // ------------------------------------------------------------------
     // Acceptance
@@ -142,7 +146,7 @@ module shp_sorter #(
     logic accept;
     logic refuse_full;
 
-    assign stage_full  = stage_valid[DEPTH-1];
+    assign stage_full  = stage_valid[DEPTH-1] | (arrival_valid & stage_valid[DEPTH-2]);
     assign late        = earlier(in_time, read_position);
     assign accept      = in_valid & ~late & (~stage_full | leave);
     assign refuse_full = in_valid & ~late & stage_full & ~leave;
@@ -158,13 +162,15 @@ module shp_sorter #(
     end
 
     // ------------------------------------------------------------------
-    // Insertion
+    // Placement
     // ------------------------------------------------------------------
 
-    // ahead is a thermometer code: every held entry of equal or earlier
-    // time stays ahead of the new word, so equal times keep arrival order.
-    // A leaving head is always ahead, because its time is at most R.
-    logic [DEPTH-1:0] ahead;
+    // The arrival word is placed behind every entry of equal or earlier
+    // time, so equal times keep arrival order. A leaving entry head is
+    // always ahead of it, because its time is at most R. An arrival word
+    // that leaves as the head is never placed, and the entries hold.
+    logic             shift;
+    logic             place;
     logic [DEPTH-1:0] ahead_prior;
     logic [DEPTH-1:0] ahead_next;
     logic [DEPTH-1:0] valid_prior;
@@ -172,34 +178,64 @@ module shp_sorter #(
     logic [DEPTH-1:0] take_new;
     logic [DEPTH-1:0] take_next;
     logic [DEPTH-1:0] entry_enable;
+    logic [DEPTH-1:0] compare;
+    logic [DEPTH-1:0] order_next;
+    logic [DEPTH-1:0] valid_update;
+    logic [11:0]      time_update [DEPTH];
+    logic             follows;
 
+    assign shift       = leave & ~arrival_first;
+    assign place       = arrival_valid & ~(leave & arrival_first);
     assign ahead_prior = {ahead[DEPTH-2:0], 1'b1};
     assign ahead_next  = {1'b0, ahead[DEPTH-1:1]};
     assign valid_prior = {stage_valid[DEPTH-2:0], 1'b1};
     assign valid_next  = {1'b0, stage_valid[DEPTH-1:1]};
 
-    // With a leave, entries up to the new word move towards the head and
-    // the new word takes the place of the last of them. Without one, the
-    // new word takes the first place behind them and the rest move back.
+    // With a shift, entries up to the arrival word move towards the head
+    // and the word takes the place of the last of them. Without one, the
+    // word takes the first place behind them and the rest move back.
     // Every other entry keeps its content with its clock gated.
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
-            if (leave) begin
-                take_new[i]     = accept & ahead[i] & ~ahead_next[i];
-                entry_enable[i] = ~accept | ahead[i];
+            if (shift) begin
+                take_new[i]     = place & ahead[i] & ~ahead_next[i];
+                entry_enable[i] = ~place | ahead[i];
             end else begin
-                take_new[i]     = accept & ahead_prior[i] & ~ahead[i];
-                entry_enable[i] = accept & ~ahead[i];
+                take_new[i]     = place & ahead_prior[i] & ~ahead[i];
+                entry_enable[i] = place & ~ahead[i];
             end
         end
     end
 
-    assign take_next = {DEPTH{leave}} & ~take_new;
+    assign take_next = {DEPTH{shift}} & ~take_new;
+
+    // Order of the arrival word against the word at the input, in the
+    // 12-bit sense of the entry compares
+    logic [11:0] arrival_distance;
+
+    assign arrival_distance = in_time[11:0] - arrival_time;
+    assign follows          = ~arrival_distance[11];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_valid <= 1'b0;
+            arrival_time  <= '0;
+            arrival_data  <= '0;
+            arrival_order <= '0;
+        end else begin
+            arrival_valid <= accept;
+            arrival_time  <= in_time[11:0];
+            arrival_data  <= in_word[17:0];
+            arrival_order <= order_next;
+        end
+    end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic        entry_clock;
         logic [11:1] not_above;
-        logic        order;
+        logic        compare_prior;
+        logic        compare_next;
+        logic        order_moved;
         logic [29:0] prior_bits;
         logic [29:0] next_bits;
         logic [29:0] new_bits;
@@ -212,10 +248,11 @@ module shp_sorter #(
             .gclk    (entry_clock)
         );
 
-        // Order against the new word. Bit k of not_above is set when the
-        // entry's time bits below k are at most those of the new word. Each
-        // step is the majority of the new bit, the inverted entry bit and
-        // the step below, which one four-input multiplexer cell forms.
+        // Order against the input word, registered for the next cycle. Bit
+        // k of not_above is set when the entry's time bits below k are at
+        // most those of the input word. Each step is the majority of the
+        // input bit, the inverted entry bit and the step below, which one
+        // four-input multiplexer cell forms.
         assign not_above[1] = in_time[0] | ~stage_time[i][0];
 
         for (genvar k = 1; k < 11; k++) begin : g_order
@@ -236,25 +273,27 @@ module shp_sorter #(
             .data2  (~in_time[11]),
             .data3  (in_time[11]),
             .select ({not_above[11], stage_time[i][11]}),
-            .result (order)
+            .result (compare[i])
         );
-
-        assign ahead[i] = stage_valid[i] & order;
 
         // The last entry takes an empty place behind it and entry 0 never
         // takes a prior one, so both use their own value there.
-        assign new_bits = {in_time[11:0], in_word[17:0]};
+        assign new_bits = {arrival_time, arrival_data};
 
         if (i == 0) begin : g_first
-            assign prior_bits = {stage_time[i], stage_data[i]};
+            assign prior_bits    = {stage_time[i], stage_data[i]};
+            assign compare_prior = compare[i];
         end else begin : g_middle
-            assign prior_bits = {stage_time[i-1], stage_data[i-1]};
+            assign prior_bits    = {stage_time[i-1], stage_data[i-1]};
+            assign compare_prior = compare[i-1];
         end
 
         if (i == DEPTH - 1) begin : g_last
-            assign next_bits = {stage_time[i], stage_data[i]};
+            assign next_bits    = {stage_time[i], stage_data[i]};
+            assign compare_next = compare[i];
         end else begin : g_inner
-            assign next_bits = {stage_time[i+1], stage_data[i+1]};
+            assign next_bits    = {stage_time[i+1], stage_data[i+1]};
+            assign compare_next = compare[i+1];
         end
 
         // Select 0 takes the prior entry, 1 and 3 the next one, 2 the new word
@@ -269,14 +308,28 @@ module shp_sorter #(
             );
         end
 
+        // The order follows the entry's content into the next cycle
+        shp_mux4 u_order (
+            .data0  (compare_prior),
+            .data1  (compare_next),
+            .data2  (follows),
+            .data3  (compare_next),
+            .select ({take_new[i], take_next[i]}),
+            .result (order_moved)
+        );
+
+        assign order_next[i]   = entry_enable[i] ? order_moved : compare[i];
+        assign valid_update[i] = take_new[i] | (take_next[i] ? valid_next[i] : valid_prior[i]);
+        assign time_update[i]  = entry_bits[29:18];
+
         always_ff @(posedge entry_clock or negedge rst_n) begin
             if (!rst_n) begin
                 stage_valid[i] <= 1'b0;
                 stage_time[i]  <= '0;
                 stage_data[i]  <= '0;
             end else begin
-                stage_valid[i] <= take_new[i] | (take_next[i] ? valid_next[i] : valid_prior[i]);
-                stage_time[i]  <= entry_bits[29:18];
+                stage_valid[i] <= valid_update[i];
+                stage_time[i]  <= time_update[i];
                 stage_data[i]  <= entry_bits[17:0];
             end
         end
@@ -295,8 +348,12 @@ module shp_sorter #(
     // expired then lies above B unless R is less than 1,536 units beyond
     // it, and the head's bit 11 decides there, because B ends in 12 zeros.
     logic [7:0]  markers_owed;
+    logic [7:0]  owed_next;
     logic [1:0]  place_epoch;
+    logic [1:0]  epoch_next;
     logic [1:0]  marker_count;
+    logic [1:0]  count_next;
+    logic        marker_single;
     logic [10:0] marker_position [2];
     logic [1:0]  marker_epoch;
     logic [15:0] boundary_offset;
@@ -305,9 +362,9 @@ module shp_sorter #(
     logic        marker_due;
 
     assign boundary_offset = {read_position[15:14] - place_epoch, read_position[13:0]};
-    assign head_below      = head_valid & ~head_expired & (markers_owed == 8'd1) & (boundary_offset < 16'd1536) & stage_time[0][11];
+    assign marker_single   = (markers_owed == 8'd1) & (boundary_offset < 16'd1536);
+    assign head_below      = head_valid & ~head_expired & marker_single & head_stamp[11];
     assign marker_place    = MARKERS & (markers_owed != 8'd0) & ~head_below & (marker_count != 2'd2);
-    assign marker_clear    = ~MARKERS | (markers_owed == 8'd0) | head_below | (marker_count != 2'd2);
     assign marker_due      = MARKERS & (marker_count != 2'd0) & ({read_lap, ring_read} == marker_position[0]);
 
     // ------------------------------------------------------------------
@@ -335,6 +392,11 @@ module shp_sorter #(
         end
     end
 
+    assign owed_next  = markers_owed + {7'd0, MARKERS & boundary_passed} - {7'd0, marker_place};
+    assign epoch_next = place_epoch + {1'b0, marker_place};
+    assign count_next = (marker_place == issue_marker) ? marker_count :
+                        marker_place ? marker_count + 2'd1 : marker_count - 2'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             markers_owed       <= '0;
@@ -343,21 +405,18 @@ module shp_sorter #(
             marker_position[0] <= '0;
             marker_position[1] <= '0;
         end else begin
-            markers_owed <= markers_owed + {7'd0, MARKERS & boundary_passed} - {7'd0, marker_place};
-            if (marker_place) begin
-                place_epoch <= place_epoch + 2'd1;
-            end
+            markers_owed <= owed_next;
+            place_epoch  <= epoch_next;
+            marker_count <= count_next;
             if (marker_place & issue_marker) begin
                 marker_position[0] <= {write_lap, ring_write};
             end else if (marker_place) begin
-                marker_count <= marker_count + 2'd1;
                 if (marker_count == 2'd0) begin
                     marker_position[0] <= {write_lap, ring_write};
                 end else begin
                     marker_position[1] <= {write_lap, ring_write};
                 end
             end else if (issue_marker) begin
-                marker_count       <= marker_count - 2'd1;
                 marker_position[0] <= marker_position[1];
             end
         end
@@ -415,6 +474,20 @@ module shp_sorter #(
     // Newest and oldest ring times
     // ------------------------------------------------------------------
 
+    logic [15:0] oldest_next;
+
+    always_comb begin
+        if (write_head & ring_empty) begin
+            oldest_next = head_time;
+        end else if (KEEP & retain_moved) begin
+            oldest_next = retain_time;
+        end else if (~KEEP & presented) begin
+            oldest_next = out_time;
+        end else begin
+            oldest_next = ring_oldest;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_newest <= '0;
@@ -423,13 +496,70 @@ module shp_sorter #(
             if (write_head) begin
                 ring_newest <= head_time;
             end
-            if (write_head & ring_empty) begin
-                ring_oldest <= head_time;
-            end else if (KEEP & retain_moved) begin
-                ring_oldest <= retain_time;
-            end else if (~KEEP & presented) begin
-                ring_oldest <= out_time;
-            end
+            ring_oldest <= oldest_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Release decision
+    // ------------------------------------------------------------------
+
+    // The head's release is decided a cycle ahead from the state that the
+    // coming edge loads, and registered, because it steers every entry's
+    // clock gate and select. The head after the edge is entry 0 as loaded,
+    // or the input word when it is accepted and that entry is empty or
+    // later. Both are judged in parallel and the select comes last.
+    //
+    // A head lies at most 196 units above R, and one more than 1,536 units
+    // below R is expired. The span limit lies one epoch above the oldest
+    // ring time. R alone decides it unless R lies less than 2,048 units
+    // beyond the limit; a due head is then within 2,048 units of it, and
+    // its low 12 bits decide. With one marker owed, a head that is not
+    // expired lies above its boundary unless R is less than 1,536 units
+    // beyond it, and the head's bit 11 decides there.
+    logic        after_valid;
+    logic        after_arrival;
+    logic        after_empty;
+    logic [15:0] after_span;
+    logic [15:0] after_boundary;
+    logic        after_single;
+    logic [11:0] after_stamp [2];
+    logic [1:0]  after_ready;
+    logic [1:0]  after_expired;
+
+    assign after_valid    = (entry_enable[0] ? valid_update[0] : stage_valid[0]) | accept;
+    assign after_arrival  = accept & ~((entry_enable[0] ? valid_update[0] : stage_valid[0]) & order_next[0]);
+    assign after_empty    = (held_next == 11'd0);
+    assign after_span     = position_next - oldest_next;
+    assign after_boundary = {position_next[15:14] - epoch_next, position_next[13:0]};
+    assign after_single   = (owed_next == 8'd1) & (after_boundary < 16'd1536);
+    assign after_stamp[0] = entry_enable[0] ? time_update[0] : stage_time[0];
+    assign after_stamp[1] = in_time[11:0];
+
+    for (genvar c = 0; c < 2; c++) begin : g_after
+        logic [11:0] age;
+        logic [11:0] offset;
+        logic        span;
+        logic        below;
+        logic        clear;
+
+        assign age    = position_next[11:0] - after_stamp[c];
+        assign offset = after_stamp[c] - oldest_next[11:0];
+        assign span   = after_empty | (after_span[15:14] == 2'b00) | ((after_span[15:11] == 5'b01000) & offset[11]);
+        assign below  = ~after_expired[c] & after_stamp[c][11];
+        assign clear  = ~MARKERS | (owed_next == 8'd0) | (after_single & below) | (count_next != 2'd2);
+
+        assign after_expired[c] = ~age[11] & (age[10:9] == 2'b11) & (age[8:0] != 9'd0);
+        assign after_ready[c]   = ~age[11] & ~after_expired[c] & span & clear;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_head <= 1'b0;
+            drop_head  <= 1'b0;
+        end else begin
+            write_head <= after_valid & ~held_next[10] & (after_arrival ? after_ready[1] : after_ready[0]);
+            drop_head  <= after_valid & (after_arrival ? after_expired[1] : after_expired[0]);
         end
     end
 
@@ -443,7 +573,7 @@ module shp_sorter #(
         .clk_a      (clk),
         .write_en   (write_head),
         .write_addr (ring_write),
-        .write_data ({head_time[13:0], stage_data[0]}),
+        .write_data ({head_time[13:0], head_data}),
         .clk_b      (clk),
         .read_en    (issue_read),
         .read_addr  (ring_read),

@@ -25,8 +25,8 @@ set sdc_shift         sdc/shp_sensor_shift.sdc
 # ----------------------------------------------------------------------
 
 # Die and core, um; the core edge lies on the site and row grid
-set die_area          {0 0 1213.92 2054.0}
-set core_area         {4.80 3.78 1209.12 2048.76}
+set die_area          {0 0 1230.72 2054.0}
+set core_area         {4.80 3.78 1225.92 2048.76}
 set site              CoreSite
 set utilization_goal  56.0
 set utilization_margin 1.0
