@@ -61,16 +61,23 @@ ci:
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks on the signed-off layouts. Every step runs; the target fails if any
-# one of them failed.
+# one of them failed. The partition's sign-off run needs only the partition's
+# layout, so it runs on PART_SIGNOFF_CPUS while the top is built on FLOW_CPUS;
+# the top's run waits for it, since its levels item reads the partition's
+# verdict. SIGNOFF_FLAGS (for example --record) goes to both runs.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck flat-timing reset-timing clock-report check-tm2 stop-restart-report views docs
+PART_SIGNOFF_CPUS ?= $(FLOW_CPUS)
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds-shp_sensor abstract-shp_sensor
-	$(MAKE) gds-turbot_shp
-	status=0; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(JOBS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
+	status=0; mkdir -p $(BUILD)/signoff; \
+	taskset -c $(PART_SIGNOFF_CPUS) signoff run signoff/shp_sensor.toml -j $(JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/shp_sensor >$(BUILD)/signoff/shp_sensor.log 2>&1 & part=$$!; \
+	$(MAKE) gds-turbot_shp || status=1; \
+	wait $$part || status=1; \
+	cat $(BUILD)/signoff/shp_sensor.log; \
+	signoff run signoff/turbot_shp.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/turbot_shp || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || { echo "failed: $$check"; status=1; }; \
 	done; \
