@@ -161,6 +161,12 @@ or stopped for about 480 cycles, is dropped and counted as full. With the 196 un
 cluster can lie above R, the stage spans at most 1,732 units. The head's full time is taken from
 R when it is released.
 
+An arriving word is compared with every held cluster one cycle before it is placed, and the
+results are registered and shift with the entries they belong to. The release decision is
+registered as well. No path then runs in one cycle from the compares to the entries' selects and
+clock-gate enables, which spread over about 1 mm of the sorter band. The behaviour at the
+sorter's ports is the same in every cycle as with the compares taken in the placing cycle.
+
 The n sorter sends exactly one epoch marker for each epoch boundary B that R passes, once no
 cluster below B is left undelivered, and before any cluster at or above B. The boundaries are
 counted as R passes them, so a stall that spans several boundaries still gives one marker each.
@@ -659,23 +665,23 @@ routing demand of the strip, and are given in the next table.
 =======================  ===============  =================================================================
 Region                   Size (um)        Content
 =======================  ===============  =================================================================
-Die                      5,035 x 2,674    29.76 + 4 x 1,213.92 + 3 x 40 + 29.76 = 5,035.20 wide,
-                                          50 + 2,054 + 20 + 550 = 2,674 high, 13,464,125 um2, ratio 1.88
-Partition (x4)           1,214 x 2,054    west channel of 40 um, SRAM column, a logic corridor of about
-                                          480 um on the east
+Die                      5,102 x 2,674    29.76 + 4 x 1,230.72 + 3 x 40 + 29.76 = 5,102.40 wide,
+                                          50 + 2,054 + 20 + 550 = 2,674 high, 13,643,818 um2, ratio 1.91
+Partition (x4)           1,231 x 2,054    west channel of 40 um, SRAM column, a logic corridor of about
+                                          495 um on the east
 Channels (x3)            40 wide          power only
 West and east margins    29.76 wide
 South margin             50 high          six rows of fe port buffers below the partitions' halo
 Partition to top strip   20 high          power only
-Top strip                5,035 x 550      logic band along its south side, output-buffer SRAMs above it
+Top strip                5,102 x 550      logic band along its south side, output-buffer SRAMs above it
 =======================  ===============  =================================================================
 
 The partition outline is set by its standard-cell area, because the SRAM column alone would fit a
 smaller one. The core lies 4.80 um inside the die on the west and east, 3.78 um on the south and
-5.24 um on the north, on the site and row grid, which gives 1,204.32 x 2,044.98 um. The 2P SRAM
+5.24 um on the north, on the site and row grid, which gives 1,221.12 x 2,044.98 um. The 2P SRAM
 is 685.5 x 385.4 um and the 1P SRAM 416.6 x 336.5 um, with halos of 20 um. The column stands
 40.32 um from the west core edge, so with its east halo it takes 745.8 um of the core width and
-leaves a corridor of about 460 um. Utilization is 56% by the definition below. The sort stages
+leaves a corridor of about 475 um. Utilization is 56% by the definition below. The sort stages
 of the frozen RTL brought the placed cell area from 644,974 um2 (commit f79fd15, 57.53% of
 1,121,180 um2) to about 940,000 um2, so the free area had to grow by about 0.53 mm2. Height adds
 free area along the whole core width and width only along the corridor's height, and the top
@@ -683,19 +689,22 @@ strip grows with the die width, so the outline grew by 300 um in height (150 um 
 sorter band and the pairer band) and by the width that brings the placed partition to 56%. The
 derivation is given in the next table (placement of commit ae71c1a).
 
-==========================================  ===================  ===================
-Term                                        1,211.52 x 2,054     1,213.92 x 2,054
-==========================================  ===================  ===================
-Placed cell area before the clock tree      942,218 um2          (as left)
-Core less macros and halos                  1,677,925 um2        1,682,833 um2
-Utilization                                 56.15%               55.99%
-==========================================  ===================  ===================
+==========================================  ===================  ===================  ===================
+Term                                        1,211.52 x 2,054     1,213.92 x 2,054     1,230.72 x 2,054
+==========================================  ===================  ===================  ===================
+RTL                                         ae71c1a              ae71c1a              9df1dc7
+Placed cell area before the clock tree      942,218 um2          938,898 um2          959,408 um2
+Core less macros and halos                  1,677,925 um2        1,682,833 um2        1,717,189 um2
+Utilization                                 56.15%               55.79%               55.87%
+==========================================  ===================  ===================  ===================
 
-Placed in the CI run of commit bb9b8c4, the partition at 1,213.92 um came to 55.79% (938,898 um2
-of cells). The floorplan check holds the placed partition to 56 +- 1% and prints the outline
-and its area.
-The placed partition at 1,211.52 um width routed globally with no overflow (Metal2 54.8%,
-Metal3 37.1%).
+The first two columns are the placement of commit ae71c1a and the CI run of commit bb9b8c4. The
+sort stage's timing change (section 2.1) compares each word a cycle before it is placed and adds
+3% of area, and placed at 1,213.92 um it read 57.12%. The free area grows by about 2,045 um2 for
+each micrometre of width, because the corridor runs the full core height, so 56% needs 16.5 um
+more, or 16.8 um on the site grid. The last column is the CI run of commit 9df1dc7. The floorplan
+check holds the placed partition to 56 +- 1% and prints the outline and its area. The placed
+partition at 1,211.52 um width routed globally with no overflow (Metal2 54.8%, Metal3 37.1%).
 
 The rows of the partition, from south to north, are given in the
 next table.
