@@ -1035,8 +1035,10 @@ after the clock, both measured from the mean clock arrival. The ring ports have 
 ================
 
 One limit of the sorters remains. It leads to counted drops, never to wrong or disordered pairs.
-The reference model does not simulate it, because it needs a stall of about one epoch, and no
-test case comes near it. It is given in the next table.
+The reference model does not simulate its drops, because they need a stall of about one epoch.
+The ``window`` run reaches the limit without a drop: an n cluster waits in the sort stage while
+the n ring spans more than an epoch, and is released before it expires. The limit is given in
+the next table.
 
 .. list-table::
    :header-rows: 1

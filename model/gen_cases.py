@@ -322,19 +322,23 @@ def sparse(stream, first_line, last_line, strip, every, partner_share, jitter=12
         stream.place_partner(n, k=None)
 
 
-def equal_time_probes(stream, first_line, blocks, strip, lag_first, lag_last, spacing=24):
+def equal_time_probes(stream, first_line, blocks, strip, lag_first, lag_last, spacing=24,
+                      spaced=False):
     """one p and one n on every line, lag units behind the local time, with probes of
-    three n and three p clusters at times s, s and s - 1 on consecutive lines
+    three n and three p clusters at times s, s and s - 1
 
     The lag moves from lag_first to lag_last, which sweeps the depth of both sort
     stages, and s is even and odd in turn. Each probe gives five pairs, whose order
     shows the arrival order of equal times and the place of the cluster one unit
-    earlier, on both sides.
+    earlier, on both sides. A probe takes three consecutive lines. With spaced, the
+    line after the first s carries no cluster, so the second s meets the first in the
+    sort stage itself rather than in the stage's arrival register.
     """
     t, q = stream.params()
     step = q // 2 + 2
     first, last, _ = stream.builder.tables[stream.sensor][strip]
     last_line = first_line + blocks * spacing
+    quiet = set()
 
     def lag(k):
         return lag_first + (lag_last - lag_first) * (k - first_line) // (last_line - first_line)
@@ -346,13 +350,19 @@ def equal_time_probes(stream, first_line, blocks, strip, lag_first, lag_last, sp
         c = stream.random.randint(2 * step, 127 - 2 * step)
         n_charges = (c - 2 * step, c, c + 2 * step)
         p_charges = (c - step, c, c + step)
+        lines = (k, k + 1, k + 2)
+        if spaced:
+            lines = (k, k + 2, k + 3)
+            quiet.add(k + 1)
         for index, time in enumerate((s, s, s - 1)):
-            stream.place("n", time, 2 * strip + index % 2, n_charges[index], k=k + index)
+            stream.place("n", time, 2 * strip + index % 2, n_charges[index], k=lines[index])
             stream.place("p", time, stream.random.randint(first, last), p_charges[index],
-                         k=k + index)
+                         k=lines[index])
     for k in range(first_line, last_line):
         local = stream.local(k) - lag(k)
         ahead = stream.local(k) + shp.TAG_AHEAD
+        if k in quiet:
+            continue
         if stream.free("n", k):
             stream.new_n(min(local - stream.random.randint(0, 3), ahead), strip, k=k)
         if stream.free("p", k):
@@ -460,7 +470,7 @@ def case_stop_fe2():
     for sensor in range(4):
         sparse(streams[sensor], begin, probe_first - 40, strip_of(sensor), 5, 0.6)
         probe_last = equal_time_probes(streams[sensor], probe_first, PROBE_BLOCKS,
-                                       strip_of(sensor), 72, -4)
+                                       strip_of(sensor), 72, -4, spaced=True)
     for sensor in (0, 1, 3):
         sparse(streams[sensor], probe_last + 40, end_line, strip_of(sensor), 5, 0.6)
     sparse(streams[2], probe_last + 40, stop_line - 10, strip_of(2), 5, 0.6)
@@ -747,10 +757,25 @@ def case_overlap():
         centroid = builder.random.choice([200, 900, 999, 1000, 1800, 1801, 1400])
         stream.place("p", n[0] + builder.random.randint(-8, 8), centroid, 60 + k % 7, k=k + 1)
 
+    # sensor 2: one late p cluster per line, and P_LATE read while it counts, in the cycle
+    # in which a carry into its second byte is still on its way
+    stream = Stream(builder, 2, [FIRST_STROBE])
+    late_base = builder.line_at(2, (rewrite_end + 1000) * NS)
+    late_first = late_base + LATE_SHIFT
+    for k in range(late_first, late_first + 600):
+        stream.place("p", stream.local(k) - 300, 1000, 40, k=k)
+    builder.read(0x2006, builder.line_time(2, late_base + 300) // NS)
+
     after = builder.line_time(0, stop) // NS + 2000
     builder.read(0x0400 | 11, after)
     builder.read(shp.TOP_PAIRS_ISSUED)
     return builder.finish()
+
+
+# Lines by which the late p clusters of overlap start before the reference line of the
+# read. With -7 the 512th one is counted in the cycle before the partition samples P_LATE,
+# as measured on the RTL. The read is judged by its range either way.
+LATE_SHIFT = -7
 
 
 def crowded_groups(stream, ext, strip, groups=3):
@@ -1043,6 +1068,72 @@ def crowded_n(stream, ext, strip, count, matching=None, charge=60):
     stream.new_n(ext, strip, charge=charge, avoid=False)
 
 
+def deep_insertion(stream, k, strip, depth=59, back=30):
+    """an n cluster placed among depth held n clusters, with no release in that cycle
+
+    The held n clusters arrive on consecutive lines 4 units ahead of the local time, so
+    the n sort stage holds all of them until the first is due. The last one lies back
+    units behind the local time and moves the later part of the stage back by one
+    entry. Each n has one partner at its own time. The first line is chosen so that the
+    last three held n clusters have time bit 7 set.
+    """
+    while not all((stream.local(k + index) + shp.TAG_AHEAD) & 0x80
+                  for index in range(depth - 3, depth)):
+        k += 1
+    first, last, _ = stream.builder.tables[stream.sensor][strip]
+    for index in range(depth + 1):
+        time = stream.local(k + index) + (shp.TAG_AHEAD if index < depth else -back)
+        charge = 5 + 20 * (index % 6)
+        stream.place("n", time, 2 * strip + index % 2, charge, k=k + index)
+        stream.place("p", time, stream.random.randint(first, last), charge + 3, k=k + index)
+
+
+def free_line(stream, side, k):
+    while not stream.free(side, k):
+        k += 1
+    return k
+
+
+# Cycles from the first lagging compare to the n cluster at R in window. From about 5,180
+# cycles on, it waits less than its expiry, and up to about 5,760 the queued n clusters
+# are still in the ring when it arrives. Both limits were measured on the RTL.
+LAG_LATE_CYCLES = 5470
+
+
+def epoch_behind(stream, k, strip, span=16, queued=12, late_cycles=LAG_LATE_CYCLES):
+    """a pairer more than one epoch behind its n sorter, with n clusters still in the ring
+
+    One n cluster on every line for 67 lines, their times within span units, and 51 p
+    clusters of one time unit within T of all of them, none of them a match. Each n is
+    taken in passes, which leaves the compare about 6,000 cycles behind. The queued n
+    clusters after them, each with one partner, wait in the n ring while the last
+    presented n lies more than an epoch below R. An n cluster at R then arrives with
+    the sort stage empty. Because the ring stores no epoch bits, it must wait in the
+    stage until a presented n lies within an epoch of R, which comes before it expires.
+    """
+    t = stream.params()[0]
+    x = stream.local(k) + 4
+    for line in range(k, stream.line_for(x + span + shp.N_DELAY) + 1):
+        time = min(x + span, stream.local(line) + shp.TAG_AHEAD)
+        if time >= max(x, stream.local(line) - shp.N_DELAY):
+            stream.place("n", time, 2 * strip, 10, k=line)
+        time = min(x + t, stream.local(line) + shp.TAG_AHEAD)
+        if time >= max(x + span - t, stream.local(line) - shp.P_DELAY):
+            stream.place("p", time, 100 + line % 300, 100, k=line)
+    first, last, _ = stream.builder.tables[stream.sensor][strip]
+    y = x + span + 2 * t + 1
+    n_line = stream.line_for(x + span + shp.N_DELAY) + 1
+    p_line = stream.line_for(x + t + shp.P_DELAY) + 1
+    for index in range(queued):
+        charge = 5 + 20 * (index % 6)
+        n_line = free_line(stream, "n", n_line)
+        p_line = free_line(stream, "p", p_line)
+        stream.place("n", y + 3 * index, 2 * strip + index % 2, charge, k=n_line)
+        stream.place("p", y + 3 * index, stream.random.randint(first, last), charge + 3, k=p_line)
+    late = stream.line_for(x + shp.N_DELAY) + late_cycles
+    stream.place("n", stream.local(late) - shp.N_DELAY, 2 * strip, 127, k=late)
+
+
 def case_window():
     builder = Builder("window", 17)
     builder.write_table(0, strip_of(0), *P_RANGE)
@@ -1059,6 +1150,12 @@ def case_window():
     crowded_n(stream, ext + 200, strip_of(0), depth + 4, matching=4)
     crowded_n(stream, ext + 300, strip_of(0), depth + 8, charge=20)
     stream.new_n(ext + 301, strip_of(0), charge=21, avoid=False)
+
+    # a compare more than an epoch late, and while it lags, an n placed deep in a nearly
+    # full n sort stage
+    lag_start = max(placed[3] for placed in stream.n_placed + stream.p_placed) + 1
+    epoch_behind(stream, lag_start, strip_of(0))
+    deep_insertion(stream, lag_start + 400, strip_of(0))
 
     # depth + 8 partners across the epoch boundary
     crowded_n(stream, shp.EPOCH_UNITS + 2, strip_of(0), depth + 8)
