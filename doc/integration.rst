@@ -469,10 +469,28 @@ The views for each task of chip integration are given in the next table.
      - the measured figures of section 2
      - workload activity
 
-The SDC files apply 5% on-chip variation and take their port delays from a procedure of the
-sign-off command (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). They set propagated clocks
-only where the variable ``clock_tree_built`` is 1, so a session on the routed views sets it
-before reading them. With the partition as a block, the top's SDC reads the partition's
-``clk_fe`` latency from ``build/shp_sensor/shp_sensor_<corner>.lib`` of the repository, for the
-corner named by ``SIGNOFF_ROLE`` or ``CORNER`` (slow when neither is set). Through the
-hierarchy it counts from the partition's registers and reads no view.
+The SDC views are written by ``make views`` from the repository's constraints of each mode, on
+the level's final layout and its extraction at the slow corner, where the port budgets are
+measured. They need neither the sign-off command nor the repository's build folder. Each view
+creates the same clocks, propagated, with the same uncertainties, case analysis, exceptions, 5%
+on-chip variation, drivers and loads as the repository's SDC. A port delay that counts from the
+mean clock arrival names one register clock pin of the level as its ``-reference_pin``, the pin
+that the sign-off command takes for that mean at slow, so it follows the clock tree at every
+corner. At typical and fast, the partition's worst setup and hold slack with its views come
+within 5 ps of its sign-off figures (commit 7fb0e1a). Each view is read again in a fresh session
+on the same netlist and extraction, where it must raise no warning, give back its own statements
+when written out, and give the worst setup and hold slack of the repository's SDC at slow within
+1 ps.
+
+The top's ``fe`` ports and its ``clk_fe`` scan ports have no register in the top. Their delays
+count from the clock edge at the port and are offset from the budgets of section 4 by the
+partition's ``clk_fe`` latency at slow, 2.567 ns, written as a number. This is the mean of the
+minimum and maximum clock tree path of pin ``clk_fe`` in the partition's Liberty view (commit
+7fb0e1a), which is 1.598 ns at typical and 1.060 ns at fast. A session at typical or fast must
+therefore lower the input delays of these ports and raise their output delays by 0.969 ns or
+1.507 ns. Without this, hold at those inputs is optimistic by that much, and at fast the
+``clk_fe`` scan outputs show false hold violations (-0.145 ns worst on the views of commit
+7fb0e1a). With it, the top's worst setup and hold slack at fast come within 5 ps of its sign-off
+figures. The repository's own SDC files read the latency of the session's corner, but they need
+the sign-off command's procedure ``at_mean_arrival`` and the partition's Liberty in the build
+folder, and set propagated clocks only where the variable ``clock_tree_built`` is 1.

@@ -6,6 +6,11 @@ VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
+# The SDC sessions only read the level's build folder, so they take no
+# stage lock and both modes can run side by side
+SDC_OPENROAD     := $(PIN_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+SDC_VIEW_SCRIPTS := scripts/resolve_sdc.tcl scripts/check_sdc_view.tcl flow/stage.tcl flow/paths.tcl
+
 # Every file that the hand-off holds, by level
 view_files = $(foreach name,$(1).gds $(1).lef $(1).v \
                  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -28,9 +33,18 @@ $(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.v $$@
 
-$(VIEWS)/$(1)/$(1)_%.sdc: sdc/$(1)_%.sdc
+# Constraints with the sign-off command's port references resolved on the
+# final layout at slow, then read back in a fresh session and held to the
+# committed file's worst slack
+$(VIEWS)/$(1)/$(1)_%.sdc: sdc/$(1)_%.sdc $(BUILD)/$(1)/final.odb $(VIEWS)/$(1)/$(1)_slow.spef $(SDC_VIEW_SCRIPTS)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	$$($(1)_RUN) MODE=$$* CORNER=slow SPEF_FILE=$(VIEWS)/$(1)/$(1)_slow.spef VIEW_FILE=$$@.new \
+	    SLACK_FILE=$(BUILD)/$(1)/sdc_view_$$*.slack \
+	    $(SDC_OPENROAD) -log $(BUILD)/$(1)/resolve_sdc_$$*.log scripts/resolve_sdc.tcl
+	$$($(1)_RUN) MODE=$$* CORNER=slow SPEF_FILE=$(VIEWS)/$(1)/$(1)_slow.spef VIEW_FILE=$$@.new \
+	    SLACK_FILE=$(BUILD)/$(1)/sdc_view_$$*.slack \
+	    $(SDC_OPENROAD) -log $(BUILD)/$(1)/check_sdc_$$*.log scripts/check_sdc_view.tcl
+	mv $$@.new $$@
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final.odb
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics --out $(BUILD)/signoff/$(1).handoff
@@ -42,6 +56,10 @@ endef
 
 $(eval $(call level_views,shp_sensor))
 $(eval $(call level_views,turbot_shp))
+
+# The top's constraints read the partition's clk_fe latency from its
+# timing view of the corner
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/turbot_shp/turbot_shp_$(mode).sdc): $(SENSOR_VIEWS)
 
 # ----------------------------------------------------------------------
 # Abstracts and timing views
