@@ -33,6 +33,9 @@ trial       turbot_shp  ECO round 1 +0.043     0           +0.011    0         0
 7fb0e1a     shp_sensor  ECO round 3 +0.234     0           +0.051    0         0    695,792                        2026-12-25-clock-trim.rst
 7fb0e1a     turbot_shp  ECO round 3 +0.076     0           +0.029    0         0    340,104                        2026-12-25-clock-trim.rst
 clean       turbot_shp  ECO round 3 +0.009     0           +0.059    0         n/a  rebuilt from floorplan         2026-12-25-clock-trim.rst
+1fdc2a5     shp_sensor  clock tree  +0.243     0           +0.047    n/a       n/a  29,920 cells synthesized       2026-12-26-signoff.rst
+1fdc2a5     shp_sensor  glob. route +0.009     0           +0.050    0         n/a  same                           2026-12-26-signoff.rst
+1fdc2a5     shp_sensor  ECO round 3 +0.039     0           -0.025    0         0    1,078,381 (69.96% of core)     2026-12-26-signoff.rst
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -55,3 +58,7 @@ The round 3 rows of commit 7fb0e1a are the whole sign-off runs of both levels. T
 is the top rebuilt from its floorplan on the partition's final views in a separate work tree of
 the same commit, judged by a sign-off run of slack, clocks and electrical alone; its ``clk_core``
 mean (5.371 ns) and skew (0.911 ns) miss the top's targets.
+
+The rows of commit 1fdc2a5 come from one ``make signoff`` in a fresh clone. The clock tree and
+global route rows are the flow's own figures after repair; the ECO round 3 row is the
+partition's whole sign-off run (hold -0.025 ns at fast on one endpoint).

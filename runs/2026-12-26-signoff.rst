@@ -1,0 +1,148 @@
+Clean sign-off of the frozen RTL
+================================
+
+Both levels were taken from the RTL to GDS and through the sign-off command by one
+``make signoff`` in a fresh clone of commit 1fdc2a5, whose RTL is the frozen RTL of commit
+221dfac, with the build folder empty at the start::
+
+    make signoff FLOW_CPUS=0-7 FLOW_THREADS=8 PART_SIGNOFF_CPUS=8-14 JOBS=7 SIGNOFF_FLAGS=--record
+
+The clone's test cases are those of commit 1fdc2a5, from before the cases that reach the
+sorter's new mutants (commit b202772). The next table gives the times of its steps.
+
+=============================================  ===========  ================================
+Step                                           Finished     Note
+=============================================  ===========  ================================
+Start                                          00:56
+Partition synthesis                            00:57        29,920 cells, 781,475 um2
+Partition clock tree                           01:09
+Partition detailed route                       02:15
+Partition ECO rounds 1 to 3, GDS               03:45
+Partition timing views (three sessions)        03:48
+Top GDS (partition sign-off run beside it)     04:57
+Partition sign-off run                         about 05:10  1 h 22 min on CPUs 8 to 14
+Top sign-off run                               TOP_END
+Project checks                                 CHECKS_END
+=============================================  ===========  ================================
+
+1. Partition
+------------
+
+The partition's run ends ``SIGNOFF FAIL shp_sensor (not signed off): 25 passed; failed:
+mutants, slack, clocks, electrical``. DRC (862 rules), LVS (107,433 instances), IR drop,
+power, equivalence, gate-level simulation and the bench pass::
+
+    FAIL  electrical   17 of 19 items passed, 598 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_sort_p.u_ram.u_ram/A_ADDR[6] 0.632 ns (at most 0.5952), u_sort_p.u_ram.u_ram/A_ADDR[2] 0.6181 ns (at most 0.5952)
+    FAIL  slack        37 of 39 items passed, 607 s
+            fail hold/func/fast_1p32V_m40C: -0.024828 ns (at least 0), u_sort_p.arrival_order[18]$_DFF_PN0_/Q to u_sort_p.g_entry[18].g_bit[26].u_select.data1$_DFF_PN0_/SCD; 1 of 17206 endpoints miss, by 0.02483 ns in all
+    FAIL  clocks       14 of 16 items passed, 1206 s
+            fail slew/func/typ_1p20V_25C: 430.75 ps (at most 150), u_sort_p.g_entry[0].g_bit[15].u_select.data1$_DFF_PN0_/CLK; 90 of 8449 pins over
+    FAIL  mutants      1 of 2 items passed, 4015 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 4742 s
+
+The mutant miss is that of the clone's older cases. The cases of commit b202772 catch 27 of 30
+on the same RTL (CI run of commit b202772, and runs/2026-12-26-sorter-mutants.rst). The three
+other misses are in ``signoff/pending`` with their figures. The next table gives the
+partition's figures.
+
+======================================  ==========================  ==========================
+Figure                                  Slow                        Fast
+======================================  ==========================  ==========================
+Setup WNS, func / shift                 +0.039 / +8.958 ns          +1.833 / +10.133 ns
+Hold WNS, func and shift                +0.129 ns                   -0.025 ns (1 endpoint)
+Recovery / removal, func                +2.231 / +1.029 ns          +6.919 / +0.324 ns
+``clk_fe`` mean insertion / skew        2.939 / 0.831 ns            1.231 ns (mean)
+``clk_fe`` port register skew           0.284 ns                    0.181 ns
+``clk_core`` mean insertion             0.765 ns                    0.307 ns
+Clock pin slew, typical                 430.7 ps on 90 pins (limit 150 ps)
+IR drop, VDD / VSS                      0.057% / 0.037%
+Power, workload (typical)               31.6 mW
+Cells after the flow                    1,078,381 um2, 69.96% of the core
+DRC                                     0 (862 rules)
+LVS                                     clean, 107,433 instances, 41,522 nets
+======================================  ==========================  ==========================
+
+``clk_fe`` misses the specification's 2.7 ns +-5% by 0.104 ns and its 0.5 ns skew by 0.331 ns.
+The sign-off command's ``clocks`` check holds only the port registers' skew, which passes.
+
+1.1 Clock tree
+~~~~~~~~~~~~~~
+
+The tree stage estimated a mean of 2.812 ns and a skew of 0.497 ns at slow with no root delay
+cell, so the third ECO round had no root delay to take back. On the second round's extraction
+the flip-flops arrived between 2.557 and 3.316 ns (mean 2.918 ns, skew 0.759 ns), and the round
+delayed 57 early gates by one buffer each. A trace of the tree at the clock tree stage shows why
+the tree is slow. The builder balances every flip-flop against the deepest gated branch, and
+with a buffer every 100 um the path from the port to a gate takes 11 to 13 buffer stages (about
+1.55 ns) before the gate and four more below it. The ungated registers are padded to match
+by a chain of six buffers.
+
+Trial trees on the same placement, run alone, gave the next figures (flow estimate at slow).
+
+=====================================================  ==========  ==========  ===========
+Tree settings                                          Tree mean   After root  Skew
+                                                                   delay
+=====================================================  ==========  ==========  ===========
+buf_4 and buf_8, 100 um (the run above)                2.808 ns    2.808 ns    0.497 ns
+buf_4 and buf_8, 200 um                                2.289 ns    2.728 ns    0.558 ns
+buf_8 and buf_16, 200 um                               2.075 ns    2.710 ns    0.479 ns
+buf_8 and buf_16, 200 um, branch buffers at 50 um      2.667 ns    2.667 ns    0.432 ns
+=====================================================  ==========  ==========  ===========
+
+With 200 um the builder left one gated root buffer (``u_pairer.front_clock``) driving 16 leaf
+buffers, against the fanout limit of 8. A step that splits such a buffer into two of the same
+cell, each with the loads on one side, clears it. The tree of buf_8 and buf_16 at 200 um
+leaves about 0.63 ns of root delay for the third round to take back, where the run above had
+none. A full build with it, and with the clock pin relay below, was started in a separate
+worktree and had not finished at the time of this record.
+
+1.2 Clock pin slew
+~~~~~~~~~~~~~~~~~~
+
+The 90 clock pins over the limit belong to leaf nets of five p sort stage entries (0, 1, 17,
+18 and 20). Their flip-flops were placed up to 470 um from their leaf buffer, north of the n
+sorter's SRAM, and the third round had already made each driver a ``sg13g2_buf_16``. A relay
+step that gives the far sinks of such a net a buffer of their own, fed from the leaf buffer's
+input and placed at their centre, found 15 such nets on the final database. It was not part of
+this run.
+
+2. Top
+------
+
+The top's run started at about 05:10, after the partition's, and had not finished when this
+record was written. Its results so far::
+
+    PASS  electrical   19 of 19 items passed, 169 s
+    PASS  slack        39 of 39 items passed, 171 s
+    FAIL  clocks       14 of 16 items passed, 480 s
+            fail slew/func/typ_1p20V_25C: 215.87 ps (at most 150), front_record[47]$_DFF_PN0_/CLK; 8 of 3277 pins over
+    PASS  sdc          25 of 25 items passed, 488 s
+    FAIL  gatesim      0 of 24 items passed, 678 s
+            fail synth/test=resets: fails from seed1, seed2, seed3: BENCH FAIL 60 errors ...
+    PASS  ir           2 of 2 items passed, 1618 s
+    PASS  coverage     3 of 3 items passed, 1628 s
+    PASS  lvs          11 of 11 items passed, 1973 s
+
+Its ``levels`` check cannot pass while the partition's run fails, and its mutant check runs on
+the clone's older cases.
+
+2.1 Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bench run of the top fails from each of the sign-off command's three random starts, on the
+synthesized and on the final netlist, and passes from all ones. In the ``single`` run with seed
+1 the first error is ``record 2 is 0012c008a632470b (sensor 0, epoch 0, n time 2400), expected
+00114c0ae4320689 (sensor 0, epoch 0, n time 2214); 58 required records skipped``. The top's
+gate-level runs simulate the partition as its RTL inside the top's netlist. The partition's own
+gate-level runs (its netlist inside the top's RTL) pass 24 of 24 from the same starts, and the
+RTL bench of the CI run of commit b202772 passes the ``single`` run from random starts with
+seeds 1 and 2. The top's RTL has not changed since commit 7fb0e1a, whose run passed this check.
+The cause is not known at the time of this record.
+
+3. Project checks
+-----------------
+
+The project's checks run after the top's sign-off run and had not run when this record was
+written.

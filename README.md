@@ -16,128 +16,113 @@ in [doc/interface.rst](doc/interface.rst), and the design review with its coveri
 
 ## Status
 
-The second full pass is under way. The sorters and the pairer were changed so that a sorter
-holds any 1,024 clusters and an n cluster with more than `WINDOW_DEPTH` p clusters in range gets
-every pair (the two open cases of the second review). The change was reviewed before its RTL,
-and its RTL, reference model and bench runs are in and pass in CI at both levels. The
-partition's outline and the top strip were derived again from the new RTL. The RTL is not yet
-frozen again: the partition's first physical build showed the sort stage's insertion path
-3.1 ns short at global route (below).
+The RTL is frozen again, at commit 221dfac (below). Each sorter holds any 1,024 clusters, and an
+n cluster with more than `WINDOW_DEPTH` p clusters in range gets every pair, taken in passes
+(the two open cases of the second review). The sort stage compares each word a cycle before it
+places it, which met the partition's timing at global route.
 
-Neither level has been routed since the change. The physical figures below therefore come from
-the layouts of commit 7fb0e1a, on the RTL before the change, with the old outline of
-4,572.48 x 2,424 um: there the partition read `SIGNOFF PASS shp_sensor: 29 passed` and the top
-`SIGNOFF OPEN turbot_shp: 29 passed; open: sdc`. The top's `sdc` check now passes (25 of 25 items
-on those layouts, commit bd4cc2b), because the port budgets of the sensor inputs and the
-partitions' clk_fe scan ports are given at the top's pins. The clean `make signoff` of the frozen
-commit, which takes both levels to GDS at the new outline, is the next step and has not been run.
+One `make signoff` in a fresh clone of commit 1fdc2a5, whose RTL is the frozen RTL, took both
+levels from the RTL to GDS at the new outline and through the sign-off command and the project's
+checks (run record [runs/2026-12-26-signoff.rst](runs/2026-12-26-signoff.rst)). The partition
+read `SIGNOFF FAIL shp_sensor (not signed off): 25 passed; failed: mutants, slack, clocks,
+electrical`. Its mutant miss is that of the clone's older test cases: the cases of commit
+b202772 catch 27 of 30 at each level on the same RTL. Its three physical misses are small and
+listed in `signoff/pending`: clock pin slew on 90 pins of five sort stage entries, one hold
+endpoint at fast (-0.025 ns) and two SRAM address pins over their slew limit. Its `clk_fe` tree
+misses the specification's 2.7 ns +-5% and 0.5 ns (2.939 and 0.831 ns). The top's run had not finished when this was written; its `slack`, `electrical`, `sdc`, `lvs`, `ir` and `bench` checks pass, its `clocks` check fails on clock pin slew at typical (215.9 ps on 8 of 3,277 pins), and its `gatesim` check fails on every bench run from the three random starts while the runs from all ones pass (below). Its `levels` check cannot pass while the partition's run fails.
 
 The next table gives the targets against the measured results. Each figure names the commit and
-the run that produced it. "CI run" figures come from `bash .ci/run` in a fresh clone of commit 6c6394c, whose RTL is that
-of ae71c1a. "Sign-off
-run" figures come from `signoff run` on the final database with extracted parasitics: the
-partition's `signoff run signoff/shp_sensor.toml -j 4 --record` and the top's
-`signoff run signoff/turbot_shp.toml -j 9 --record`, both whole runs on the final databases of
-commit 7fb0e1a; the project's scripts ran on those runs' netlists and SPEF.
+the run that produced it. "Sign-off run" figures come from the `make signoff` above: the
+partition's `signoff run signoff/shp_sensor.toml -j 7 --record` and the top's
+`signoff run signoff/turbot_shp.toml -j 7 --record` on the final databases, and the project's
+checks on their netlists and extraction. "CI run" figures come from `bash .ci/run` in a fresh
+clone of commit b202772.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | 6c6394c, CI run (bench, both levels) |
-| n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | 6c6394c, same run |
-| Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | 6c6394c, same run |
-| Testbench runs passing, both levels | all | 12 of 12 runs at each level (20 of 20 items at the top, 16 of 16 in the partition) | 6c6394c, same run |
-| Mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | 6c6394c, CI run |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 | 6c6394c, CI run |
-| Coverage, lines / branches | 90% / 90% | partition 99.53% / 98.22%, top 99.34% / 98.44% | RTL of bb9b8c4 with the cases of 6c6394c, `signoff run --only lock,design,bench,coverage,mutants` at each level; passes again in the CI run of 6c6394c |
-| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 28,668 (8,259 registers), 758,672 um2 | ae71c1a, `make synth-shp_sensor` |
+| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | b202772, CI run (bench, both levels) |
+| n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | b202772, same run |
+| Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | b202772, same run |
+| Testbench runs passing, both levels | all | 12 of 12 runs at each level (20 of 20 items at the top, 16 of 16 in the partition) | b202772, same run; also both sign-off runs |
+| Mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | b202772, CI run |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | b202772, CI run |
+| Coverage, lines / branches | 90% / 90% | partition 99.54% / 98.58%, top 99.35% / 98.67% | cases of b202772 on the RTL of 221dfac, `signoff run --only lock,design,bench,mutants,coverage` at each level (runs/2026-12-26-sorter-mutants.rst); passes again in the CI run |
+| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 28,819 logic cells (29,920 with buffers and ties, 8,449 registers), 781,475 um2 | 1fdc2a5, partition sign-off run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (3,277 registers) | 7fb0e1a, top sign-off run (`size`); the top's RTL is unchanged |
 | `WINDOW_DEPTH` | 8 to 24 | 8 | runs/2026-12-24-window-depth.rst |
-| Partition utilization (specification's definition) | 56% | 55.79% on 1,213.92 x 2,054 um | bb9b8c4, CI run (`check_floorplan.py` on the placed partition) |
+| Partition utilization (specification's definition) | 56% | 55.87% on 1,230.72 x 2,054 um | b202772, CI run (`check_floorplan.py` on the placed partition) |
 | Top strip band (routing demand) | 174 um derived | 181.4 um in a 550 um strip | bb9b8c4 settings, `check-floorplan-top` on a trial floorplan |
-| Die | near 2:1 | 5,035.20 x 2,674 um, 13,464,125 um2 (ratio 1.88), derived; not yet built | bb9b8c4, specification section 7 |
-| Partition global-route overflow at the new outline | 0 | 0 tiles (1,211.52 um wide trial) | ae71c1a, trial placement and global route |
-| Top strip global-route overflow | 0 | 0 tiles (545 um strip trial) | c0d8db4, trial placement and global route |
-| Top `sdc` check (port budgets) | passes | 25 of 25 items | bd4cc2b, `signoff run --only sdc` on the layouts of 7fb0e1a; early run of bb9b8c4 in CI |
-| Partition setup WNS / TNS, func, slow / fast | 0 / 0 | +0.234 / +1.754 ns, TNS 0 (shift +8.710 / +10.054) | 7fb0e1a (old RTL), partition sign-off run |
-| Partition hold WNS, slow / fast | 0 | +0.193 / +0.051 ns (both modes) | 7fb0e1a (old RTL), same run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.718 / 0.454 ns | 7fb0e1a (old RTL), same run |
-| Partition clock-pin slew at typical | 150 ps | 64.4 ps | 7fb0e1a (old RTL), same run |
-| Partition DRC / LVS | 0 / clean | 0 / clean (78,132 instances) | 7fb0e1a (old RTL), same run |
-| Partition IR drop, VDD / VSS | 1.5% | 0.069% / 0.057% | 7fb0e1a (old RTL), same run |
-| Top setup WNS, func, slow / fast | 0 | +0.076 / +3.301 ns | 7fb0e1a (old RTL), top sign-off run |
-| Top hold WNS, slow / fast | 0 | +0.163 / +0.029 ns | 7fb0e1a (old RTL), same run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.262 / 0.788 ns | 7fb0e1a (old RTL), same run |
-| Top DRC / LVS | 0 / clean | 0 / clean (11 of 11 items) | 7fb0e1a (old RTL), same run |
-| Top IR drop, VDD / VSS | 1.5% | 0.049% / 0.032% | 7fb0e1a (old RTL), same run |
-| Flat timing, reset timing, clock report, scan shift, TopMetal2 spacing | no miss | all pass | 7fb0e1a (old RTL), `make -k` of the project's checks |
-| Stop/restart of `clk_fe2` | the three requirements | all three pass (doc/stop_restart.rst) | c0d8db4, `make stop-restart-report` |
-| Four-state run | no unknown | passes (192 pairs) | 6c6394c, CI run |
-| CI | passes | 9 passed, 0 failed, 1,543 s on 9 CPUs (the same lanes on the old RTL took 1,352 s on 6 CPUs, against 2,347 s before) | 6c6394c, `bash .ci/run` in a fresh clone |
-
-The top's `clk_core` tree now has a designed structure (`flow/clock_tree.tcl`: root delay, a
-balanced trunk with a node above each partition, taps for the partition pins and the logic
-band), so that a clean build meets its targets without leaf-by-leaf repair. A clean top build
-from the floorplan on the partition views of commit 7fb0e1a gave 5.165 ns of mean insertion
-and 0.522 ns of skew at slow (targets 5.1 ns +-5% and 0.8 ns), against 5.371 and 0.911 ns
-before, with slack and clocks passing and the project's clock report passing (branch
-`clock-tree`, commit 4297c1a, `signoff run --only slack,clocks,electrical`; run record
-[runs/2026-12-25-top-clock-tree.rst](runs/2026-12-25-top-clock-tree.rst)). Its electrical check
-failed on two items, both fixed in the scripts since and not yet rerun.
+| Die | near 2:1 | 5,102.40 x 2,674 um, 13,643,818 um2 (ratio 1.91) | 1fdc2a5, top sign-off run (`placement`) |
+| Partition setup WNS / TNS, func, slow / fast | 0 / 0 | +0.039 / +1.833 ns, TNS 0 (shift +8.958 / +10.133) | 1fdc2a5, partition sign-off run |
+| Partition hold WNS, slow / fast | 0 | +0.129 / -0.025 ns (1 of 17,206 endpoints, pending) | 1fdc2a5, same run |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.939 / 0.831 ns (missed) | 1fdc2a5, same run |
+| Partition clock-pin slew at typical | 150 ps | 430.7 ps on 90 of 8,449 pins (pending) | 1fdc2a5, same run |
+| Partition electrical | no pin over | 2 SRAM address pins at 0.632 and 0.618 ns against 0.595 ns (pending) | 1fdc2a5, same run |
+| Partition DRC / LVS | 0 / clean | 0 / clean (107,433 instances) | 1fdc2a5, same run |
+| Partition IR drop, VDD / VSS | 1.5% | 0.057% / 0.037% | 1fdc2a5, same run |
+| Partition power, workload | none set | 31.6 mW | 1fdc2a5, same run |
+| Top setup, hold, electrical | no miss | pass (39 of 39 and 19 of 19 items) | 1fdc2a5, top sign-off run |
+| Top clock-pin slew at typical | 150 ps | 215.9 ps on 8 of 3,277 pins (pending) | 1fdc2a5, same run |
+| Top gate-level simulation | every run, random and all-ones starts | fails all 24 items from random starts; all-ones runs pass (pending) | 1fdc2a5, same run |
+| Top LVS, IR drop, `sdc` | clean, 1.5%, pass | clean (11 of 11), pass, 25 of 25 items | 1fdc2a5, same run |
+| Four-state run | no unknown | passes | b202772, CI run |
+| CI | passes | 9 passed, 0 failed, 1,654 s on 7 CPUs shared with a physical build | b202772, `bash .ci/run` in a fresh clone |
 
 ### RTL freeze
 
-The first freeze (commit 9a71664) was reopened for the two open cases of the second review. The
-changed RTL (commit ae71c1a, unchanged since) passes the bench, mutants and coverage at both
-levels, but it is not frozen, because timing asks for one more change. The partition built at
-the new outline from commit bec8c07 (a separate worktree, 5 CPUs) met setup at its clock-tree
-stage (+0.010 ns on the placement estimate), but at global route its repair met 2,791 failing
-endpoints, -3.118 ns worst, on the sort stage's insertion path (12-bit compares against every
-held entry, then the entries' selects and clock-gate enables), and the incremental global
-route then stopped (GRT-0228). A sorter that compares one cycle earlier and registers its
-release decision, cycle for cycle equal at its ports to the one on main (200 random sessions
-compared cycle by cycle), gave -0.929 ns at global route before any repair, with no clock-gate
-enable failing. It adds 3% of partition area (29,920 cells, 781,475 um2), so the outline must be
-derived again with it. With it and the partition widened to 1,230.72 um for it (55.87% placed),
-the CI run of commit 9df1dc7 in a fresh clone passed every step but the mutant runs: the new
-logic draws new mutants that the cases do not reach (25 of 30 at each level, against 26;
-survivors in the release decision, the span and marker logic and the registered compares). The
-change was therefore taken back on main (commit 1300e43) and stays on branch `sorter3` until
-cases reach those mutants.
+The RTL is frozen at commit 221dfac: `rtl/` has not changed since, and the clean sign-off was
+built from it. The first freeze (commit 9a71664) was reopened for the two open cases of the
+second review. The sorters and the pairer were changed for them (commit ae71c1a), and the sort
+stage's compares were then moved a cycle ahead of the placing cycle (commit 9df1dc7, taken back
+in 1300e43 and restored in 221dfac), because the partition built at the new outline missed
+setup at global route by 3.1 ns on the insertion path. With it global route met setup after
+repair (+0.009 ns, clean build of 1fdc2a5). The change is cycle for cycle equal at the
+sorter's ports to the one before (200 random sessions of the unit testbench), adds 3% of
+partition area, and widened the partition to 1,230.72 um for 56%. Its new mutants are reached
+by the cases of commit b202772, with no change of the RTL.
 
 ## Open items
 
-The items below are open. The sign-off command's own rows are in `signoff/pending`, which is
-empty at this commit.
+The sign-off command's own rows are in `signoff/pending`.
 
-- The sort stage's insertion path (see RTL freeze): the timing change of the sorter (branch
-  `sorter3`), cases that reach its new mutants, the outline derived again with it (1,230.72 um
-  wide, 55.87% in the CI run of 9df1dc7; die 5,102.40 x 2,674 um, 13,643,818 um2) and the freeze.
-- The clean `make signoff` of the frozen commit, which takes both levels to GDS at the new
-  outline and through the sign-off command and the project's checks, has not been run. Every
-  physical figure above is from the old RTL and outline.
-- The bench's 12 runs take about 45 s of simulation at the top (`rtl_simulation_s` 44.9),
-  against the plan's 40 s; about a third of it is the counter reads at the end of each run.
-- Surviving mutants that the cases do not reach are listed in the sign-off runs' mutant notes;
-  the top's control bar is met exactly (14 of 20).
-- The partition's `clk_fe` insertion and skew from a clean build: the old partition met them
-  only through its third ECO round (`flow/clock_trim.tcl`); whether the new, taller partition
-  meets them from a clean build is not known.
-- The partition's placed utilization depends slightly on the thread count (55.79% in CI,
-  56.15% projected to 55.99% from the trial), inside 56 +- 1%.
+- Partition `clk_fe` tree: 2.939 ns mean and 0.831 ns skew against 2.7 ns +-5% and 0.5 ns. The
+  tree builder pads every flip-flop to its deepest gated branch, and with a buffer every 100 um
+  the tree alone is 2.81 ns at the tree stage, so the third ECO round has no root delay to take
+  back. Trees of buf_8 and buf_16 at 200 um were 2.08 ns before root delay in a trial
+  (run record, section 1.1); a full build with them has not finished.
+- Partition clock pin slew (pending): flip-flops of five p sort stage entries lie up to 470 um
+  from their leaf buffer. A relay step for such nets was tried on the final database (15 nets)
+  and is not in the flow.
+- Partition hold (1 endpoint, -0.025 ns at fast) and the p sorter SRAM's two address pins
+  (0.632 ns against 0.595 ns at slow), both pending.
+- The partition's sign-off run of the clean build used the older cases and failed mutants at 25
+  of 30; the cases of commit b202772 pass (27 of 30) in CI and in their own runs.
+- The top's gate-level simulation fails every bench run from the sign-off command's three
+  random starts, on the synthesized and the final netlist, while the all-ones runs pass. The
+  partition's own gate-level runs (its netlist inside the top's RTL) and the RTL bench from a
+  random start pass, and the top's RTL has not changed since its last passing run. The cause is
+  not yet known (pending row).
+- The top's clock pin slew at typical: 215.9 ps on 8 of 3,277 pins (pending).
+- The top cannot be signed off while the partition's run fails (`levels`).
+- The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
+  plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
   clusters held stops the releases and then refuses clusters while the ring has room
-  (specification section 10). No bench run reaches it.
-- The hand-off SDC views are copies of the committed SDC, which source the sign-off command's
-  `sdc.tcl` and read the partition's Liberty from `build/`; chip integration needs them resolved.
-- The ECO's two-corner session now reads the constraints once per corner (one timing scene per
-  corner). That fix clears the -0.295 ns that the old session chased on `scan_out[10]`, but no
-  layout has been rebuilt with it. It empties the list of referenced ports that the sign-off
-  command's `at_mean_arrival` keeps before each mode's read, which relies on that procedure's
-  internal state.
+  (specification section 10). The `window` run now reaches the limit without a drop; no run
+  fills the stage under it.
+- The hand-off SDC views are now resolved on the final layout (commit 501549f), but the top's
+  `fe` and `clk_fe` scan port delays still carry the partition's slow latency as a number, so
+  those views are right at slow only (doc/integration.rst, section 8). The views of the clean
+  sign-off were written by the copy rule of commit 1fdc2a5.
+- The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
+  `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
+  state.
 - The ECO round's scan-port step counts an antenna diode as a second load, so a second round
   adds a second buffer to such a port. It is harmless and not fixed.
-- CI takes about 26 minutes on 9 CPUs against an aim of 20 (run of 6c6394c); the top's mutant
-  run (1,539 s) is its critical path.
+- CI took 1,654 s on 7 CPUs shared with a physical build (run of b202772); on 15 CPUs it took
+  1,045 s (commit 10537f8).
+- Surviving mutants that no run reaches are listed with their reasons in
+  runs/2026-12-26-sorter-mutants.rst.
 
 ## Test command
 
@@ -182,7 +167,8 @@ of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 
 ## Flow
 
-`make signoff` takes both levels from the RTL to GDS, runs the sign-off command on each, and then
+`make signoff` takes both levels from the RTL to GDS, runs the sign-off command on each (the
+partition's run beside the top's build, on `PART_SIGNOFF_CPUS`), and then
 the project's own checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, `xcheck`,
 `flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `stop-restart-report`), writes the
 hand-off views under `build/views/` (`make views`: GDS, LEF, Liberty at three corners, netlist,
