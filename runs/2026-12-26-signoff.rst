@@ -21,8 +21,8 @@ Partition ECO rounds 1 to 3, GDS               03:45
 Partition timing views (three sessions)        03:48
 Top GDS (partition sign-off run beside it)     04:57
 Partition sign-off run                         about 05:10  1 h 22 min on CPUs 8 to 14
-Top sign-off run                               TOP_END
-Project checks                                 CHECKS_END
+Top sign-off run                               running
+Project checks                                 not yet run
 =============================================  ===========  ================================
 
 1. Partition
