@@ -139,7 +139,34 @@ gate-level runs simulate the partition as its RTL inside the top's netlist. The 
 gate-level runs (its netlist inside the top's RTL) pass 24 of 24 from the same starts, and the
 RTL bench of the CI run of commit b202772 passes the ``single`` run from random starts with
 seeds 1 and 2. The top's RTL has not changed since commit 7fb0e1a, whose run passed this check.
-The cause is not known at the time of this record.
+The cause was found by runs in a separate folder, from the same netlists and the run commands
+of the check. The sort stage's ``stage_valid``, ``stage_time`` and ``stage_data`` are clocked
+through one clock gate per entry and reset asynchronously by the data reset of the ``clk_fe``
+side. During reset every entry gate is closed. Verilator runs such a register's reset only on a
+falling edge, and when the reset synchronizer's output starts at 0 it never falls, so random
+``stage_valid`` bits survive the reset and stale entries are released after it. A probe at the
+release of reset read 9 of 68 n stage entries valid (seed 1), and 0 from all ones. Over the
+``single`` run from seeds 1 to 12 at RTL, all six failures had the synchronizer start at 0 and
+all four runs where it started at 1 passed. The partition's netlist passes because the command
+gives every flip-flop of a netlist the reset level at time 0. In silicon the reset is level
+sensitive, so the registers are held cleared. The sort stage had no gated registers at commit
+7fb0e1a.
+
+The next table gives the passes out of 48 runs (12 runs from three random starts and from all
+ones).
+
+==================================================  ===============  ===========
+Build                                               Random starts    All ones
+==================================================  ===============  ===========
+Synthesized netlist, as built                       0 of 36          12 of 12
+Final netlist, as built                             0 of 36          12 of 12
+Top RTL and partition RTL                           9 of 36          12 of 12
+Synchronizers started at 1 (simulation only)        36 of 36         12 of 12
+``stage_valid`` on the free-running clock           36 of 36         12 of 12
+==================================================  ===============  ===========
+
+The last row is an RTL change and waits for the next freeze; it was run on both netlists and
+the RTL, and its synthesis, equivalence and timing were not run.
 
 3. Project checks
 -----------------

@@ -29,7 +29,7 @@ electrical`. Its mutant miss is that of the clone's older test cases: the cases 
 b202772 catch 27 of 30 at each level on the same RTL. Its three physical misses are small and
 listed in `signoff/pending`: clock pin slew on 90 pins of five sort stage entries, one hold
 endpoint at fast (-0.025 ns) and two SRAM address pins over their slew limit. Its `clk_fe` tree
-misses the specification's 2.7 ns +-5% and 0.5 ns (2.939 and 0.831 ns). The top's run had not finished when this was written; its `slack`, `electrical`, `sdc`, `lvs`, `ir` and `bench` checks pass, its `clocks` check fails on clock pin slew at typical (215.9 ps on 8 of 3,277 pins), and its `gatesim` check fails on every bench run from the three random starts while the runs from all ones pass (below). Its `levels` check cannot pass while the partition's run fails.
+misses the specification's 2.7 ns +-5% and 0.5 ns (2.939 and 0.831 ns). The top's run had not finished when this was written; its `slack`, `electrical`, `sdc`, `lvs`, `ir` and `bench` checks pass, its `clocks` check fails on clock pin slew at typical (215.9 ps on 8 of 3,277 pins), and its `gatesim` check fails on every bench run from the three random starts while the runs from all ones pass (open items). Its `levels` check cannot pass while the partition's run fails.
 
 The next table gives the targets against the measured results. Each figure names the commit and
 the run that produced it. "Sign-off run" figures come from the `make signoff` above: the
@@ -98,10 +98,16 @@ The sign-off command's own rows are in `signoff/pending`.
 - The partition's sign-off run of the clean build used the older cases and failed mutants at 25
   of 30; the cases of commit b202772 pass (27 of 30) in CI and in their own runs.
 - The top's gate-level simulation fails every bench run from the sign-off command's three
-  random starts, on the synthesized and the final netlist, while the all-ones runs pass. The
-  partition's own gate-level runs (its netlist inside the top's RTL) and the RTL bench from a
-  random start pass, and the top's RTL has not changed since its last passing run. The cause is
-  not yet known (pending row).
+  random starts, on the synthesized and the final netlist, while the all-ones runs pass
+  (pending row). The cause is found: the sort stage's registers sit behind entry clock gates
+  that stay closed during reset, and in the partition's RTL, which the top's runs simulate,
+  Verilator applies their asynchronous reset only on a falling edge. When the data reset
+  synchronizer starts at 0 it gives none, so the random start survives the reset. In silicon
+  the reset level holds them cleared, and in a netlist every flop gets the reset level at time
+  0, which is why the partition's own runs pass. The RTL bench from random starts fails the
+  same way (27 of 36 runs); CI runs it from zero. Moving `stage_valid` onto the free-running
+  clock passed 36 of 36 random starts and 12 of 12 all-ones starts at both netlists in a trial;
+  it is an RTL change, so it waits for the next freeze.
 - The top's clock pin slew at typical: 215.9 ps on 8 of 3,277 pins (pending).
 - The top cannot be signed off while the partition's run fails (`levels`).
 - The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
