@@ -44,7 +44,10 @@ power, equivalence, gate-level simulation and the bench pass::
 
 The mutant miss is that of the clone's older cases. The cases of commit b202772 catch 27 of 30
 on the same RTL (CI run of commit b202772, and runs/2026-12-26-sorter-mutants.rst). The three
-other misses are in ``signoff/pending`` with their figures. The next table gives the
+other misses are in ``signoff/pending`` with their figures. A run of ``--only
+clocks,slack,electrical,mutants`` on the same databases from commit f3f8604, which holds those
+rows, read ``OPEN`` on clocks, slack and electrical; it was stopped during its mutant check to
+free its cores. The next table gives the
 partition's figures.
 
 ======================================  ==========================  ==========================
