@@ -21,8 +21,8 @@ Partition ECO rounds 1 to 3, GDS               03:45
 Partition timing views (three sessions)        03:48
 Top GDS (partition sign-off run beside it)     04:57
 Partition sign-off run                         about 05:10  1 h 22 min on CPUs 8 to 14
-Top sign-off run                               running
-Project checks                                 not yet run
+Top sign-off run                               06:36
+Project checks                                 running
 =============================================  ===========  ================================
 
 1. Partition
@@ -114,22 +114,43 @@ this run.
 2. Top
 ------
 
-The top's run started at about 05:10, after the partition's, and had not finished when this
-record was written. Its results so far::
+The top's run started at about 05:10, after the partition's, and ended at 06:36 with
+``SIGNOFF FAIL turbot_shp (not signed off): 25 passed; failed: mutants, gatesim, drc, clocks,
+levels``::
 
-    PASS  electrical   19 of 19 items passed, 169 s
-    PASS  slack        39 of 39 items passed, 171 s
     FAIL  clocks       14 of 16 items passed, 480 s
             fail slew/func/typ_1p20V_25C: 215.87 ps (at most 150), front_record[47]$_DFF_PN0_/CLK; 8 of 3277 pins over
-    PASS  sdc          25 of 25 items passed, 488 s
     FAIL  gatesim      0 of 24 items passed, 678 s
             fail synth/test=resets: fails from seed1, seed2, seed3: BENCH FAIL 60 errors ...
-    PASS  ir           2 of 2 items passed, 1618 s
-    PASS  coverage     3 of 3 items passed, 1628 s
-    PASS  lvs          11 of 11 items passed, 1973 s
+    FAIL  mutants      1 of 2 items passed, 3541 s
+    FAIL  drc          3 of 4 items passed, 4986 s
+            fail rule/TV2.b: 12 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm' at (1288.62, 26.49) in turbot_shp, (1290.58, 26.49) in turbot_shp, (1290.58, 25.51) in turbot_shp and 9 more
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail shp_sensor: /var/cache/turbot-shp/so6_build/signoff/shp_sensor/report.json says FAIL
 
-Its ``levels`` check cannot pass while the partition's run fails, and its mutant check runs on
-the clone's older cases.
+The mutant miss is again the clone's older cases, and ``levels`` fails on the partition's
+verdict. The DRC markers lie in the top's own grid at the south end of the channel between
+``u_sensor0`` and ``u_sensor1``; their cause has not been traced. The next table gives the
+top's figures.
+
+======================================  ==========================  ==========================
+Figure                                  Slow                        Fast
+======================================  ==========================  ==========================
+Setup WNS, func / shift                 +0.032 / +14.160 ns         +3.328 / +17.074 ns
+Hold WNS, func and shift                +0.242 ns                   +0.051 ns
+Recovery / removal, func                +3.747 / +1.212 ns          +7.471 / +0.428 ns
+``clk_core`` mean insertion / skew      5.124 / 0.331 ns            2.204 ns (mean)
+``clk_ring`` mean insertion             1.629 ns                    0.697 ns
+Clock pin slew, typical                 215.9 ps on 8 pins (limit 150 ps)
+IR drop, VDD / VSS                      0.030% / 0.039%
+Power, workload, partitions included    139.6 mW
+Die                                     5,102.40 x 2,674 um, 13,643,818 um2
+Cells, all levels                       123,948
+LVS                                     clean, 11 of 11 items
+======================================  ==========================  ==========================
+
+The designed ``clk_core`` tree meets its targets from the clean build (5.1 ns +-5% and 0.8 ns),
+where the earlier clean rebuild of commit 7fb0e1a gave 5.371 and 0.911 ns.
 
 2.1 Gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,7 +29,13 @@ electrical`. Its mutant miss is that of the clone's older test cases: the cases 
 b202772 catch 27 of 30 at each level on the same RTL. Its three physical misses are small and
 listed in `signoff/pending`: clock pin slew on 90 pins of five sort stage entries, one hold
 endpoint at fast (-0.025 ns) and two SRAM address pins over their slew limit. Its `clk_fe` tree
-misses the specification's 2.7 ns +-5% and 0.5 ns (2.939 and 0.831 ns). The top's run had not finished when this was written; its `slack`, `electrical`, `sdc`, `lvs`, `ir` and `bench` checks pass, its `clocks` check fails on clock pin slew at typical (215.9 ps on 8 of 3,277 pins), and its `gatesim` check fails on every bench run from the three random starts while the runs from all ones pass (open items). Its `levels` check cannot pass while the partition's run fails.
+misses the specification's 2.7 ns +-5% and 0.5 ns (2.939 and 0.831 ns). The top read `SIGNOFF FAIL turbot_shp (not signed off): 25 passed; failed: mutants, gatesim,
+drc, clocks, levels`. Its slack, electrical, `sdc`, LVS and IR drop pass, and its `clk_core`
+tree meets its targets from the clean build (5.124 ns mean, 0.331 ns skew). It misses 12
+TopVia2 spacing markers in its own grid at the south end of one channel, clock pin slew at
+typical on 8 pins, and its gate-level runs from random starts, whose cause is found (open
+items). Its mutant miss is again that of the older cases, and its `levels` check fails on
+the partition's verdict. Every miss is in `signoff/pending`.
 
 The next table gives the targets against the measured results. Each figure names the commit and
 the run that produced it. "Sign-off run" figures come from the `make signoff` above: the
@@ -61,10 +67,15 @@ clone of commit b202772.
 | Partition DRC / LVS | 0 / clean | 0 / clean (107,433 instances) | 1fdc2a5, same run |
 | Partition IR drop, VDD / VSS | 1.5% | 0.057% / 0.037% | 1fdc2a5, same run |
 | Partition power, workload | none set | 31.6 mW | 1fdc2a5, same run |
-| Top setup, hold, electrical | no miss | pass (39 of 39 and 19 of 19 items) | 1fdc2a5, top sign-off run |
+| Top setup WNS, func, slow / fast | 0 | +0.032 / +3.328 ns (shift +14.160 / +17.074) | 1fdc2a5, top sign-off run |
+| Top hold WNS, slow / fast | 0 | +0.242 / +0.051 ns | 1fdc2a5, same run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.124 / 0.331 ns | 1fdc2a5, same run |
 | Top clock-pin slew at typical | 150 ps | 215.9 ps on 8 of 3,277 pins (pending) | 1fdc2a5, same run |
+| Top DRC / LVS | 0 / clean | 12 TopVia2 spacing markers (pending) / clean (11 of 11 items) | 1fdc2a5, same run |
+| Top IR drop, VDD / VSS | 1.5% | 0.030% / 0.039% | 1fdc2a5, same run |
+| Top power, workload, partitions included | none set | 139.6 mW | 1fdc2a5, same run |
 | Top gate-level simulation | every run, random and all-ones starts | fails all 24 items from random starts; all-ones runs pass (pending) | 1fdc2a5, same run |
-| Top LVS, IR drop, `sdc` | clean, 1.5%, pass | clean (11 of 11), pass, 25 of 25 items | 1fdc2a5, same run |
+| Top `sdc` check | passes | 25 of 25 items | 1fdc2a5, same run |
 | Four-state run | no unknown | passes | b202772, CI run |
 | CI | passes | 9 passed, 0 failed, 1,654 s on 7 CPUs shared with a physical build | b202772, `bash .ci/run` in a fresh clone |
 
@@ -109,6 +120,8 @@ The sign-off command's own rows are in `signoff/pending`.
   clock passed 36 of 36 random starts and 12 of 12 all-ones starts at both netlists in a trial;
   it is an RTL change, so it waits for the next freeze.
 - The top's clock pin slew at typical: 215.9 ps on 8 of 3,277 pins (pending).
+- The top's DRC: 12 TopVia2 spacing markers (1.06 um) in its own grid at the south end of the
+  channel between `u_sensor0` and `u_sensor1` (pending); the cause is not yet traced.
 - The top cannot be signed off while the partition's run fails (`levels`).
 - The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
   plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
