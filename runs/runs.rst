@@ -36,7 +36,7 @@ clean       turbot_shp  ECO round 3 +0.009     0           +0.059    0         n
 1fdc2a5     shp_sensor  clock tree  +0.243     0           +0.047    n/a       n/a  29,920 cells synthesized       2026-12-26-signoff.rst
 1fdc2a5     shp_sensor  glob. route +0.009     0           +0.050    0         n/a  same                           2026-12-26-signoff.rst
 1fdc2a5     shp_sensor  ECO round 3 +0.039     0           -0.025    0         0    1,078,381 (69.96% of core)     2026-12-26-signoff.rst
-1fdc2a5     turbot_shp  ECO round 3 +0.032     0           +0.051    0         12   330,770 (top's own cells)      2026-12-26-signoff.rst
+1fdc2a5     turbot_shp  ECO round 3 +0.032     0           +0.051    0         n/a  330,770 (top's own cells)      2026-12-26-signoff.rst
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -62,4 +62,5 @@ mean (5.371 ns) and skew (0.911 ns) miss the top's targets.
 
 The rows of commit 1fdc2a5 come from one ``make signoff`` in a fresh clone. The clock tree and
 global route rows are the flow's own figures after repair; the ECO round 3 row is the
-partition's whole sign-off run (hold -0.025 ns at fast on one endpoint).
+partition's whole sign-off run (hold -0.025 ns at fast on one endpoint), and the top's row its
+whole run, whose DRC deck found 12 TopVia2 spacing markers.
