@@ -22,7 +22,7 @@ Partition timing views (three sessions)        03:48
 Top GDS (partition sign-off run beside it)     04:57
 Partition sign-off run                         about 05:10  1 h 22 min on CPUs 8 to 14
 Top sign-off run                               06:36
-Project checks                                 running
+Project checks                                 from 06:37
 =============================================  ===========  ================================
 
 1. Partition
@@ -195,5 +195,26 @@ the RTL, and its synthesis, equivalence and timing were not run.
 3. Project checks
 -----------------
 
-The project's checks run after the top's sign-off run and had not run when this record was
-written.
+The project's checks run after the top's sign-off run, from 06:37. The next table gives those
+that had finished when this record was written.
+
+=======================  =======  ===========================================================
+Check                    Result   Figures
+=======================  =======  ===========================================================
+check-floorplan          pass     55.87% (959,408 um2 of cells in 1,717,189 um2), 0 cells
+                                  in halos, 0 misplaced pins, four chains of 2,750, 2,749,
+                                  2,749 and 201 flops
+check-floorplan-top      pass     strip 550 um, band 180.0 um (174.2 um needed), die
+                                  5,102.40 x 2,674 um, 13,643,818 um2
+scan-sim                 pass     both levels, every chain 0 mismatches
+xcheck                   pass
+flat-timing              fail     setup +0.037 ns (slow), hold -0.026 ns at fast on 4
+                                  endpoints, the partition's hold endpoint in each copy;
+                                  boundary hold at fast +0.359 ns into the partitions and
+                                  +0.079 ns out of them
+reset-timing             pass     every asynchronous pin timed (8,449 per partition, 37,073
+                                  flat); worst recovery +2.209 ns, worst removal +0.323 ns
+=======================  =======  ===========================================================
+
+``clock-report``, ``check-tm2``, ``stop-restart-report``, ``views`` and ``docs`` were still
+running or waiting when this record was written, so they have no result here.

@@ -76,6 +76,10 @@ clone of commit b202772.
 | Top power, workload, partitions included | none set | 139.6 mW | 1fdc2a5, same run |
 | Top gate-level simulation | every run, random and all-ones starts | fails all 24 items from random starts; all-ones runs pass (pending) | 1fdc2a5, same run |
 | Top `sdc` check | passes | 25 of 25 items | 1fdc2a5, same run |
+| Flat timing across both levels | no miss | setup +0.037 ns; hold -0.026 ns at fast on 4 endpoints (the partition's pending endpoint in each copy); boundary hold at fast +0.359 ns in, +0.079 ns out | 1fdc2a5, make signoff (`flat-timing`) |
+| Reset timing (recovery/removal at every asynchronous pin) | every pin timed, no miss | pass; worst recovery +2.209 ns, removal +0.323 ns | 1fdc2a5, make signoff (`reset-timing`) |
+| Floorplan checks, scan shift, four-state netlist run | pass | pass | 1fdc2a5, make signoff |
+| Clock report, TopMetal2 check, stop/restart report, views, generated documents | pass | not finished when this was written | 1fdc2a5, make signoff |
 | Four-state run | no unknown | passes | b202772, CI run |
 | CI | passes | 9 passed, 0 failed, 1,654 s on 7 CPUs shared with a physical build | b202772, `bash .ci/run` in a fresh clone |
 
