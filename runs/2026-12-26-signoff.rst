@@ -22,7 +22,8 @@ Partition timing views (three sessions)        03:48
 Top GDS (partition sign-off run beside it)     04:57
 Partition sign-off run                         about 05:10  1 h 22 min on CPUs 8 to 14
 Top sign-off run                               06:36
-Project checks                                 from 06:37
+Project checks, to ``reset-timing``            07:47
+Last five project checks (next day)            09:02        from 08:20; clock report 33 min
 =============================================  ===========  ================================
 
 1. Partition
@@ -195,8 +196,10 @@ the RTL, and its synthesis, equivalence and timing were not run.
 3. Project checks
 -----------------
 
-The project's checks run after the top's sign-off run, from 06:37. The next table gives those
-that had finished when this record was written.
+The project's checks ran after the top's sign-off run, from 06:37. The run stopped at the end of
+that session during ``clock-report``; the five checks from there on were run again in the same
+clone and build folder from 08:20 to 09:02 the next day, with the same commands (``make
+clock-report check-tm2 stop-restart-report views docs``). The next table gives every check.
 
 =======================  =======  ===========================================================
 Check                    Result   Figures
@@ -214,7 +217,28 @@ flat-timing              fail     setup +0.037 ns (slow), hold -0.026 ns at fast
                                   +0.079 ns out of them
 reset-timing             pass     every asynchronous pin timed (8,449 per partition, 37,073
                                   flat); worst recovery +2.209 ns, worst removal +0.323 ns
+clock-report             fail     top ``clk_core`` 5.083 ns mean, 0.383 ns skew (pass);
+                                  partition ``clk_fe`` 2.939 ns, 0.831 ns (fail); 21
+                                  ``clk_fe`` tree pins over 0.40 ns at slow, worst 0.510 ns;
+                                  boundary window at fast 0.158 ns against 0.15 ns on
+                                  ``u_sensor2`` (``cfg_addr[2]``)
+check-tm2                pass     89 TopMetal2 shapes at the top, 0 wide, 0 violations
+stop-restart-report      fail     the bench did not build (see below)
+views                    pass     22 files in ``build/views``
+docs                     fail     ``doc/outline.rst`` and ``doc/reset_timing.rst`` written;
+                                  ``doc/stop_restart.rst`` stopped on the missing report
 =======================  =======  ===========================================================
 
-``clock-report``, ``check-tm2``, ``stop-restart-report``, ``views`` and ``docs`` were still
-running or waiting when this record was written, so they have no result here.
+The stop/restart report's own Verilator build of the RTL bench stopped with ``Cannot find file
+containing module: 'sg13g2_mux4_1'``. The sort stage's selects instantiate that kit cell since
+commit ae71c1a, and the script modelled only the clock gate cell, so the report had not been
+built since that commit. The script now models the multiplexer as well (commit 8c9f919). Run
+from a copy of the same clone with only that script replaced, on the RTL of commit 221dfac, it
+gives the result below; ``doc/stop_restart.rst`` is written from that report.
+
+The clock report's ``clk_fe`` rows are the same tree that the sign-off run measured (section 1.1).
+Its tree-slew rows hold 0.40 ns at slow, where the sign-off command's own bound is 150 ps at
+typical; both find the far flip-flops of the p sort stage entries. The boundary window row is
+the spread between the link flip-flops of the top and the partitions' port flip-flops on
+``clk_core`` at fast. It exceeds the specification's 0.15 ns by 8 ps on one partition, and the
+flat timing across the boundary meets hold there (+0.359 ns in, +0.079 ns out).

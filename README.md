@@ -23,7 +23,10 @@ places it, which met the partition's timing at global route.
 
 One `make signoff` in a fresh clone of commit 1fdc2a5, whose RTL is the frozen RTL, took both
 levels from the RTL to GDS at the new outline and through the sign-off command and the project's
-checks (run record [runs/2026-12-26-signoff.rst](runs/2026-12-26-signoff.rst)). The partition
+checks (run record [runs/2026-12-26-signoff.rst](runs/2026-12-26-signoff.rst)). Its last five
+checks were finished in the same clone the next day: the clock report fails on the partition's
+`clk_fe` tree, and the stop/restart report failed to build its bench until its script was fixed
+(commit 8c9f919). The partition
 read `SIGNOFF FAIL shp_sensor (not signed off): 25 passed; failed: mutants, slack, clocks,
 electrical`. Its mutant miss is that of the clone's older test cases: the cases of commit
 b202772 catch 27 of 30 at each level on the same RTL. Its three physical misses are small and
@@ -79,7 +82,10 @@ clone of commit b202772.
 | Flat timing across both levels | no miss | setup +0.037 ns; hold -0.026 ns at fast on 4 endpoints (the partition's pending endpoint in each copy); boundary hold at fast +0.359 ns in, +0.079 ns out | 1fdc2a5, make signoff (`flat-timing`) |
 | Reset timing (recovery/removal at every asynchronous pin) | every pin timed, no miss | pass; worst recovery +2.209 ns, removal +0.323 ns | 1fdc2a5, make signoff (`reset-timing`) |
 | Floorplan checks, scan shift, four-state netlist run | pass | pass | 1fdc2a5, make signoff |
-| Clock report, TopMetal2 check, stop/restart report, views, generated documents | pass | not finished when this was written | 1fdc2a5, make signoff |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | fail: top `clk_core` 5.083 / 0.383 ns passes; partition `clk_fe` 2.939 / 0.831 ns, 21 tree pins over 0.40 ns at slow, boundary window 0.158 ns against 0.15 ns at fast on `u_sensor2` | 1fdc2a5, make signoff (`clock-report`, resumed the next day) |
+| TopMetal2 spacing, hand-off views | pass | pass (0 violations; 22 view files) | 1fdc2a5, make signoff (`check-tm2`, `views`) |
+| Stop/restart report | pass | failed to build in the clean run (no model of `sg13g2_mux4_1`); PASS with the script fixed in 8c9f919 on the same RTL | 1fdc2a5, make signoff (`stop-restart-report`); rerun in a copy of the clone |
+| Generated documents | written | outline and recovery/removal written; stop/restart stopped on the missing report, then written from the rerun | 1fdc2a5, make signoff (`docs`) |
 | Four-state run | no unknown | passes | b202772, CI run |
 | CI | passes | 9 passed, 0 failed, 1,654 s on 7 CPUs shared with a physical build | b202772, `bash .ci/run` in a fresh clone |
 
