@@ -167,6 +167,12 @@ registered as well. No path then runs in one cycle from the compares to the entr
 clock-gate enables, which spread over about 1 mm of the sorter band. The behaviour at the
 sorter's ports is the same in every cycle as with the compares taken in the placing cycle.
 
+Each entry's time and data registers are clocked through the entry's own clock gate, which opens
+only when the entry takes a new value. The entry's valid bit is on the free-running ``clk_fe``
+with the same enable, so that it is cleared at every clock edge while the reset is held, as well
+as by the asynchronous reset, and a simulation that starts from random register values leaves
+reset with the sort stage empty. The time and data of an entry count only while it is valid.
+
 The n sorter sends exactly one epoch marker for each epoch boundary B that R passes, once no
 cluster below B is left undelivered, and before any cluster at or above B. The boundaries are
 counted as R passes them, so a stall that spans several boundaries still gives one marker each.

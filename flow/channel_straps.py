@@ -50,14 +50,27 @@ first_above = {name: min((box for box in shapes(net, tm2) if box[1] > boxes[0].y
 y_top = max(box[3] for box in first_above.values())
 y_bottom = block.getCoreArea().yMin()
 
-# The grid's own TopVia2 array for a TopMetal1 strap of this width
-size = f"_{width}_"
-via = next((candidate for candidate in block.getVias()
-            if candidate.getBottomLayer().getName() == "TopMetal1"
-            and candidate.getTopLayer().getName() == "TopMetal2"
-            and size in candidate.getName()), None)
-if via is None:
-    fail("no TopVia2 array of the strap width in the database")
+# The grid's own TopVia2 arrays for a TopMetal1 strap of this width, by
+# height: the southmost TopMetal2 strap is cut to 2.5 um by the core's
+# edge, and takes the array that pdngen drew for that height
+def tv2_array(height):
+    size = f"_{width}_{height}_"
+    via = next((candidate for candidate in block.getVias()
+                if candidate.getBottomLayer().getName() == "TopMetal1"
+                and candidate.getTopLayer().getName() == "TopMetal2"
+                and size in candidate.getName()), None)
+    if via is None:
+        fail(f"no TopVia2 array of {stage.um(width):.2f} x {stage.um(height):.2f} um in the database")
+    return via
+
+
+def tv2_boxes(net):
+    found = []
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia() and (box.getBlockVia() or box.getTechVia()).getTopLayer().getName() == "TopMetal2":
+                found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return found
 
 # Below the partitions the core grid has straps of its own for the port
 # buffer rows: a channel strap lies on one of its own net there, or else
@@ -92,11 +105,20 @@ for west, east in zip(boxes, boxes[1:]):
         taken.append(strap)
         wire = odb.dbSWire.create(net, "ROUTED")
         odb.dbSBox.create(wire, tm1, *strap, "STRIPE")
+        # One TopVia2 array on each crossing with a TopMetal2 strap of the
+        # net, unless pdngen drew one there already: where the channel
+        # strap lies on the grid's own strap below the partitions, a
+        # second array beside pdngen's broke the TopVia2 spacing (TV2.b,
+        # 12 markers at the south margin in the top's sign-off run)
+        existing = tv2_boxes(net)
         for box in shapes(net, tm2):
-            if overlaps(strap, box):
-                centre_x = x + width // 2
-                centre_y = (box[1] + box[3]) // 2
-                odb.dbSBox.create(wire, via, centre_x, centre_y, "STRIPE")
+            if not overlaps(strap, box):
+                continue
+            crossing = (x, max(box[1], y_bottom), x + width, min(box[3], y_top))
+            if any(overlaps(crossing, via_box) for via_box in existing):
+                continue
+            via = tv2_array(box[3] - box[1])
+            odb.dbSBox.create(wire, via, x + width // 2, (box[1] + box[3]) // 2, "STRIPE")
         added += 1
         print(f"channel {stage.um(west.xMax()):9.2f} to {stage.um(east.xMin()):9.2f}: {name} strap at {stage.um(x):.2f} um")
 

@@ -268,3 +268,54 @@ proc place_early_pin {iterm source target buffer {extracted {}}} {
             $name $style [$net getName] [pin_arrival $name] $target]
     }
 }
+
+# Splits a clock buffer that drives more loads than the fanout limit into
+# two of the same cell, each taking the loads on one side of the median
+# along the wider spread. With long buffer distances the tree builder can
+# leave a root buffer driving a whole level of leaf buffers.
+proc split_wide_clock_drivers {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} { continue }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] <= $limit} { continue }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} { continue }
+        set input [[$inst findITerm A] getNet]
+        set xs [lmap iterm $loads {lindex [iterm_xy $iterm] 0}]
+        set ys [lmap iterm $loads {lindex [iterm_xy $iterm] 1}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
+        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set name [$inst getName]_split
+        set twin [odb::dbInst_create $block $master $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach entry $moved {
+            lassign [iterm_xy [lindex $entry 0]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect $input
+        [$twin findITerm X] connect $twin_net
+        foreach entry $moved {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        puts [format "clock split %s: %d loads, %d moved to %s" [$inst getName] [llength $loads] [llength $moved] $name]
+        incr count
+    }
+    return $count
+}

@@ -214,6 +214,102 @@ proc strengthen_slow_clock_pins {limit strong} {
     puts "clock trim: $count clock pin drivers resized"
 }
 
+# A clock pin can stay over the bound behind the strongest buffer when its
+# net's sinks lie far apart: the placer drew some flip-flops of a sort
+# stage entry 470 um from their leaf buffer. The far sinks then take a
+# second buffer of their own, fed from the leaf buffer's input and placed
+# at their centre.
+proc relay_far_clock_sinks {limit reach buffer} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set done {}
+    set count 0
+    foreach clock_object [all_clocks] {
+        set clock [get_name $clock_object]
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            if {[get_property $pin slew_max_rise] <= $limit} { continue }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {[lsearch -exact $done [$net getName]] >= 0} { continue }
+            lappend done [$net getName]
+            set driver [net_driver $net]
+            if {$driver eq ""} { continue }
+            set inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+            lassign [iterm_xy $driver] drive_x drive_y
+            set far {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { continue }
+                lassign [iterm_xy $iterm] x y
+                if {abs($x - $drive_x) + abs($y - $drive_y) > $reach * 1000} { lappend far $iterm }
+            }
+            if {![llength $far]} { continue }
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $far {
+                lassign [iterm_xy $iterm] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set name [$inst getName]_relay
+            set relay [odb::dbInst_create $block $master $name]
+            set relay_net [odb::dbNet_create $block ${name}_net]
+            $relay_net setSigType CLOCK
+            $relay setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            $relay setPlacementStatus PLACED
+            [$relay findITerm A] connect [[$inst findITerm A] getNet]
+            [$relay findITerm X] connect $relay_net
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $relay_net
+            }
+            incr count
+            puts [format "clock relay: %s, %d of its sinks beyond %d um moved to %s" [$inst getName] [llength $far] $reach $name]
+        }
+    }
+    puts "clock relay: $count buffers added"
+}
+
+# A clock pin over the bound behind a clock gate: the kit has one size of
+# gate, and the top's third round cloned one whose eight flip-flops then
+# read 215.87 ps at typical. The gate's net takes a buffer beside the gate
+# that drives all its loads.
+proc buffer_slow_gate_pins {limit buffer} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set done {}
+    set count 0
+    foreach clock_object [all_clocks] {
+        set clock [get_name $clock_object]
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set slew [get_property $pin slew_max_rise]
+            if {$slew <= $limit} { continue }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {[lsearch -exact $done [$net getName]] >= 0} { continue }
+            set driver [net_driver $net]
+            if {$driver eq ""} { continue }
+            set inst [$driver getInst]
+            if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { continue }
+            lappend done [$net getName]
+            lassign [iterm_xy $driver] x y
+            set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+            insert_buffer -net [get_nets -of_objects $pin] \
+                -buffer_cell $buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkslew_$label -net_name clkslew_${label}_net
+            incr count
+            puts [format "clock slew: %s at %.3f ns behind gate %s: one %s added" [get_full_name $pin] $slew [$inst getName] $buffer]
+        }
+    }
+    puts "clock slew: $count gate nets buffered"
+}
+
+# The three steps for clock pins over the bound (ns at the slow corner),
+# strongest buffer first
+proc repair_clock_pin_slew {limit} {
+    strengthen_slow_clock_pins $limit sg13g2_buf_16
+    buffer_slow_gate_pins $limit sg13g2_buf_8
+    relay_far_clock_sinks $limit 150 sg13g2_buf_8
+}
+
 # ----------------------------------------------------------------------
 # Partition taps
 # ----------------------------------------------------------------------

@@ -46,6 +46,9 @@ if {[info exists trunk_clock]} {
         -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
     set_propagated_clock [all_clocks]
     refresh_parasitics
+    # With buffers 200 um apart the builder left one root buffer of the
+    # partition's clk_fe driving 16 leaf buffers, past the fanout limit
+    if {[split_wide_clock_drivers $cts_cluster_size] > 0} { refresh_parasitics }
 }
 report_clock_latency -digits 3
 

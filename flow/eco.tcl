@@ -98,18 +98,26 @@ foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getM
 
 # ECO_CLOCK_TRIM lists clock and skew target pairs (ns). For each, the
 # early gated branches get a buffer, clock pins over the slew bound a
-# stronger driver, and the root delay is cut back to the level's
-# insertion target. Only the partition's third round sets it.
+# stronger driver, a buffer after their gate or a relay buffer for their
+# far sinks, and the root delay is cut back to the level's insertion
+# target. Only the partition's third round sets it.
 if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
     source flow/clock_trim.tcl
     foreach {clock skew} $::env(ECO_CLOCK_TRIM) {
         delay_early_gates $clock $skew 0.05 $trim_cell
     }
-    strengthen_slow_clock_pins 0.25 sg13g2_buf_16
+    repair_clock_pin_slew 0.25
     foreach target $clock_targets {
         lassign $target clock insertion
         if {[lsearch -exact $::env(ECO_CLOCK_TRIM) $clock] >= 0} { trim_root_delay $clock $insertion }
     }
+}
+
+# ECO_CLOCK_SLEW=1 takes the clock pin slew steps alone, for the top's
+# third round, whose tree the trims above do not suit
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
+    source flow/clock_trim.tcl
+    repair_clock_pin_slew 0.25
 }
 
 # ----------------------------------------------------------------------
@@ -121,26 +129,32 @@ if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
 # third round one sg13g2_nand3_1, which has no stronger size, kept 2.67
 # ns against 2.51 at slow on a 461 um net through three rounds. With
 # ECO_SLEW_BUFFER=1, every net whose pins break the slew limit on the
-# extraction gets a buffer beside its driver that takes all its loads.
-proc slew_violator_nets {} {
+# extraction gets a buffer. Where the violating pins are loads, the
+# buffer stands at their centre and takes them, so that the long wire
+# ends at the buffer's input: a buffer beside the driver left two p
+# sorter SRAM address pins at 0.632 and 0.618 ns against 0.5952 ns, at
+# the far end of 410 um of wire. Where only the driver's own pin breaks
+# the limit, the buffer stands beside the driver and takes every load.
+proc slew_violator_pins {} {
     utl::teeStringBegin
     report_check_types -max_slew -violators
     set text [utl::teeStringEnd]
-    set nets [dict create]
+    set pins [dict create]
     foreach line [split $text "\n"] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} { continue }
         set pin [get_pins -quiet $name]
         if {![llength $pin]} { continue }
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+        if {![llength $net]} { continue }
+        dict lappend pins [get_full_name $net] $name
     }
-    return [dict keys $nets]
+    return $pins
 }
 
 if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
-    foreach name [slew_violator_nets] {
+    dict for {name pin_names} [slew_violator_pins] {
         set net [$block findNet $name]
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
@@ -148,11 +162,37 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
             puts "slew buffer: $name has no cell driver or is a clock net, left"
             continue
         }
-        lassign [iterm_xy $driver] x y
-        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name slew_buffer_$count -net_name slew_buffer_${count}_net
-        puts "slew buffer: $name, driven by [iterm_name $driver], buffered"
+        set loads {}
+        set load_pins {}
+        foreach pin_name [lsort -unique $pin_names] {
+            set pin [get_pins $pin_name]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "" && $iterm ne "NULL" && ![$iterm isOutputSignal]} {
+                lappend loads $iterm
+                lappend load_pins $pin
+            }
+        }
+        if {[llength $loads]} {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $loads {
+                lassign [iterm_xy $iterm] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $loads]}]
+            set y [expr {$sum_y / [llength $loads]}]
+            insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name slew_buffer_$count -net_name slew_buffer_${count}_net
+            puts "slew buffer: $name, driven by [iterm_name $driver], [llength $loads] far loads buffered at their centre"
+        } else {
+            lassign [iterm_xy $driver] x y
+            insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name slew_buffer_$count -net_name slew_buffer_${count}_net
+            puts "slew buffer: $name, driven by [iterm_name $driver], buffered at the driver"
+        }
         incr count
     }
     puts "slew buffers: $count"

@@ -322,13 +322,24 @@ module shp_sorter #(
         assign valid_update[i] = take_new[i] | (take_next[i] ? valid_next[i] : valid_prior[i]);
         assign time_update[i]  = entry_bits[29:18];
 
-        always_ff @(posedge entry_clock or negedge rst_n) begin
+        // The valid bit is on the free-running clock with the entry's
+        // enable, so that it also takes the reset level at a clock edge
+        // while the reset is held and the entry's gate stays closed; the
+        // entry's time and data, which only count while it is valid,
+        // stay behind the gate
+        always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 stage_valid[i] <= 1'b0;
+            end else if (entry_enable[i]) begin
+                stage_valid[i] <= valid_update[i];
+            end
+        end
+
+        always_ff @(posedge entry_clock or negedge rst_n) begin
+            if (!rst_n) begin
                 stage_time[i]  <= '0;
                 stage_data[i]  <= '0;
             end else begin
-                stage_valid[i] <= valid_update[i];
                 stage_time[i]  <= time_update[i];
                 stage_data[i]  <= entry_bits[17:0];
             end

@@ -116,10 +116,10 @@ set layer_adjustment  0.30
 
 # The kit's fanout limit of 8 binds the leaves too
 set cts_root_buffer      sg13g2_buf_16
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
-set cts_buffer_distance  100
+set cts_buffer_distance  200
 
 # Mean insertion targets at the slow corner, ns from the pin
 set clock_targets     {{clk_fe 2.70}}
