@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
-# bench.mk   Coverage, mutants and stop/restart report targets
+# bench.mk   Coverage, mutants, stop/restart and random start targets
 # ----------------------------------------------------------------------
 
-.PHONY: coverage coverage-shp_sensor coverage-turbot_shp stop-restart-report \
+.PHONY: coverage coverage-shp_sensor coverage-turbot_shp stop-restart-report random-start \
         mutants-coverage-shp_sensor mutants-coverage-turbot_shp
 
 # Coverage of all bench runs, per level
@@ -24,3 +24,8 @@ mutants-coverage-turbot_shp:
 # Stop and restart report from the stop_fe2 run
 stop-restart-report:
 	$(PYTHON) scripts/stop_restart_report.py --jobs $(JOBS)
+
+# RTL bench of both levels from random starts
+random-start:
+	$(PYTHON) scripts/random_start.py --jobs $(JOBS) --work $(BUILD)/random_start \
+	    --report $(BUILD)/reports/random_start.txt

@@ -50,12 +50,14 @@ bench_lane() {
         nice -n 10 taskset -c "$BENCH_CPUS" make -s mutants-coverage-"$level" JOBS="$BENCH_JOBS"
 }
 
-# Model, four-state run, and the scan shift once the partition is placed
+# Model, four-state run, RTL bench from random starts, and the scan shift
+# once the partition is placed
 scan_lane() {
     step "model unit tests" taskset -c "$SCAN_CPUS" python3 -m unittest discover -s tests/model -t .
     step "cases up to date" taskset -c "$SCAN_CPUS" bash -c \
         'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 tests/cases build/ci_cases'
     step "four-state run" make -s xcheck
+    step "random starts" taskset -c "$SCAN_CPUS" make -s random-start JOBS="$(taskset -c "$SCAN_CPUS" nproc)"
     while [ ! -e "$LOGS/place_shp_sensor.result" ]; do sleep 5; done
     step "scan shift shp_sensor" make -s scan-sim-shp_sensor SCAN_STAGE=3_place
 }
@@ -92,7 +94,7 @@ for result in "$LOGS"/*.result; do
 done
 
 # A step that left no result counts as failed
-steps=9
+steps=10
 missing=$((steps - passed - failed))
 if [ "$missing" -ne 0 ]; then
     failed=$((failed + missing))

@@ -26,14 +26,20 @@ STOPPED = 2
 RELEASE_LIMIT = 64
 
 # The kit's clock gate model relies on timing checks that Verilator does not run, so the
-# simulation takes this functional latch instead.
-CLOCK_GATE_MODEL = """\
+# simulation takes this functional latch instead. The multiplexer cell is modelled here as
+# well, so that the kit's cell library is not read at all.
+CELL_MODELS = """\
 module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);
   logic enabled;
   always_latch
     if (!CLK)
       enabled = GATE | SCE;
   assign GCLK = CLK & enabled;
+endmodule
+
+module sg13g2_mux4_1 (output wire X, input wire A0, input wire A1, input wire A2, input wire A3,
+                      input wire S0, input wire S1);
+  assign X = S1 ? (S0 ? A3 : A2) : (S0 ? A1 : A0);
 endmodule
 """
 
@@ -46,14 +52,14 @@ class ReportError(Exception):
 # Simulation
 # ----------------------------------------------------------------------
 
-def build(work, jobs):
-    with open(DESIGN) as handle:
+def build(work, jobs, design_file=DESIGN, root=ROOT):
+    with open(design_file) as handle:
         design = json.load(handle)
-    gate = os.path.join(work, "clock_gate.sv")
-    with open(gate, "w") as handle:
-        handle.write(CLOCK_GATE_MODEL)
-    sources = [os.path.join(SRAM_MODELS, name) for name in SRAM_FILES] + [gate]
-    sources += [os.path.join(ROOT, name) for name in design["files"] + design["bench"]["files"]]
+    cells = os.path.join(work, "cells.sv")
+    with open(cells, "w") as handle:
+        handle.write(CELL_MODELS)
+    sources = [os.path.join(SRAM_MODELS, name) for name in SRAM_FILES] + [cells]
+    sources += [os.path.join(root, name) for name in design["files"] + design["bench"]["files"]]
     missing = [name for name in sources if not os.path.isfile(name)]
     if missing:
         raise ReportError(f"missing source {missing[0]}")
@@ -61,10 +67,10 @@ def build(work, jobs):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
                "--top-module", design["bench"]["top"], "--Mdir", os.path.join(work, "obj"),
-               "-o", "bench", "-j", str(jobs), "-I" + os.path.join(ROOT, "tb"),
-               "-I" + os.path.join(ROOT, "rtl")] + sources
+               "-o", "bench", "-j", str(jobs), "-I" + os.path.join(root, "tb"),
+               "-I" + os.path.join(root, "rtl")] + sources
     with open(os.path.join(work, "build.log"), "w") as log:
-        if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode:
+        if subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT).returncode:
             raise ReportError(f"Verilator build failed, see {log.name}")
     return os.path.join(work, "obj", "bench")
 
