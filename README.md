@@ -16,7 +16,11 @@ in [doc/interface.rst](doc/interface.rst), and the design review with its coveri
 
 ## Status
 
-The RTL is frozen again, at commit 221dfac (below). Each sorter holds any 1,024 clusters, and an
+The RTL is frozen at commit de85126 (below), which moves the sort stage's valid bits onto the
+free-running clock so that the top's gate-level runs from random starts leave reset clean. The
+clean sign-off below was built from the freeze before it, at commit 221dfac, and a build of
+de85126 with the clock tree and ECO changes for that run's misses is in progress (open items).
+Each sorter holds any 1,024 clusters, and an
 n cluster with more than `WINDOW_DEPTH` p clusters in range gets every pair, taken in passes
 (the two open cases of the second review). The sort stage compares each word a cycle before it
 places it, which met the partition's timing at global route.
@@ -87,12 +91,22 @@ clone of commit b202772.
 | Stop/restart report | pass | failed to build in the clean run (no model of `sg13g2_mux4_1`); PASS with the script fixed in 8c9f919 on the same RTL | 1fdc2a5, make signoff (`stop-restart-report`); rerun in a copy of the clone |
 | Generated documents | written | outline and recovery/removal written; stop/restart stopped on the missing report, then written from the rerun | 1fdc2a5, make signoff (`docs`) |
 | Four-state run | no unknown | passes | b202772, CI run |
-| CI | passes | 9 passed, 0 failed, 1,654 s on 7 CPUs shared with a physical build | b202772, `bash .ci/run` in a fresh clone |
+| RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 (221dfac: 27 of 36 failed) | 42f561b, CI run |
+| CI | passes | 10 passed, 0 failed, 1,641 s on 7 CPUs shared with a physical build | 42f561b, `bash .ci/run` in a fresh clone |
 
 ### RTL freeze
 
-The RTL is frozen at commit 221dfac: `rtl/` has not changed since, and the clean sign-off was
-built from it. The first freeze (commit 9a71664) was reopened for the two open cases of the
+The RTL is frozen at commit de85126: `rtl/` has not changed since. That commit changed one
+register group from 221dfac, the freeze of the clean sign-off. Each sort stage entry's
+`stage_valid` bit is clocked by `clk_fe` with the entry's enable instead of through the entry's
+clock gate (specification section 2.1), so it takes the reset level at the clock edges during
+reset. From random starts the RTL bench of 221dfac failed 27 of 36 runs and that of de85126
+passes 36 of 36 (`make random-start`, now in CI). The mutants and coverage of de85126 are those
+of 221dfac: 27 of 30 and 16 of 20 at each level, lines / branches 99.55% / 98.59% in the
+partition and 99.35% / 98.68% at the top (`signoff run --only lock,design,bench,mutants,coverage`
+at each level, and the CI run of 42f561b).
+
+The freeze before, at commit 221dfac, is the one the clean sign-off was built from. The first freeze (commit 9a71664) was reopened for the two open cases of the
 second review. The sorters and the pairer were changed for them (commit ae71c1a), and the sort
 stage's compares were then moved a cycle ahead of the placing cycle (commit 9df1dc7, taken back
 in 1300e43 and restored in 221dfac), because the partition built at the new outline missed
@@ -118,20 +132,22 @@ The sign-off command's own rows are in `signoff/pending`.
   (0.632 ns against 0.595 ns at slow), both pending.
 - The partition's sign-off run of the clean build used the older cases and failed mutants at 25
   of 30; the cases of commit b202772 pass (27 of 30) in CI and in their own runs.
-- The top's gate-level simulation fails every bench run from the sign-off command's three
-  random starts, on the synthesized and the final netlist, while the all-ones runs pass
-  (pending row). The cause is found: the sort stage's registers sit behind entry clock gates
-  that stay closed during reset, and in the partition's RTL, which the top's runs simulate,
-  Verilator applies their asynchronous reset only on a falling edge. When the data reset
-  synchronizer starts at 0 it gives none, so the random start survives the reset. In silicon
-  the reset level holds them cleared, and in a netlist every flop gets the reset level at time
-  0, which is why the partition's own runs pass. The RTL bench from random starts fails the
-  same way (27 of 36 runs); CI runs it from zero. Moving `stage_valid` onto the free-running
-  clock passed 36 of 36 random starts and 12 of 12 all-ones starts at both netlists in a trial;
-  it is an RTL change, so it waits for the next freeze.
+- The top's gate-level simulation of the clean sign-off failed every bench run from the sign-off
+  command's three random starts, on the synthesized and the final netlist, while the all-ones
+  runs passed (pending row). The sort stage's registers sat behind entry clock gates that stay
+  closed during reset, and Verilator applies an asynchronous reset only on a falling edge, which
+  the data reset synchronizer does not give when it starts at 0. In silicon the reset level
+  holds them cleared. The RTL of de85126 clocks `stage_valid` from the free-running clock, and
+  its RTL bench passes 36 of 36 random starts; the gate-level runs of its build have not been
+  run yet, so the row stays.
 - The top's clock pin slew at typical: 215.9 ps on 8 of 3,277 pins (pending).
 - The top's DRC: 12 TopVia2 spacing markers (1.06 um) in its own grid at the south end of the
-  channel between `u_sensor0` and `u_sensor1` (pending); the cause is not yet traced.
+  three channels between the partitions (pending). The channel strap step drew a second TopVia2
+  array, sized for a 5 um strap, beside pdngen's array on the southmost TopMetal2 strap, which
+  the core's edge cuts to 2.5 um. It now skips a crossing that has an array and sizes its own to
+  the crossing (commit de85126): the top's grid then has no two TopVia2 arrays closer than 1.06
+  um, against 111 such pairs before (the 12 markers among them). The sign-off DRC of a build with
+  it has not run yet.
 - The top cannot be signed off while the partition's run fails (`levels`).
 - The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
   plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
@@ -161,7 +177,8 @@ It installs the distribution packages it uses and runs `make ci` (`scripts/ci_ch
 lanes run side by side, each step with its own log: one sign-off run per level of the testbench,
 mutants and coverage (`signoff run --only lock,design,bench,coverage,mutants`); the model's unit
 tests, the check that the committed test cases are what the model generates, the Icarus 13 case
-and the four-state simulation, and the scan shift through every chain of the placed partition;
+and the four-state simulation, the RTL bench's twelve runs from three random starts each
+(`make random-start`), and the scan shift through every chain of the placed partition;
 and the partition through global placement, its floorplan and scan-plan check, and the early
 constraint sign-off of both levels. It ends with a line `N passed, N failed`.
 
@@ -199,7 +216,7 @@ of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 `make signoff` takes both levels from the RTL to GDS, runs the sign-off command on each (the
 partition's run beside the top's build, on `PART_SIGNOFF_CPUS`), and then
 the project's own checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, `xcheck`,
-`flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `stop-restart-report`), writes the
+`random-start`, `flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `stop-restart-report`), writes the
 hand-off views under `build/views/` (`make views`: GDS, LEF, Liberty at three corners, netlist,
 SPEF at three corners and the SDC of each mode, failing on a missing or empty one) and the
 generated documents (`make docs`). The stages of a level are `synth`, `floorplan`, `place`,
