@@ -155,7 +155,7 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     dict for {name pin_names} [slew_violator_pins] {
-        set net [$block findNet $name]
+        set net [[sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]] getNet]
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
