@@ -210,6 +210,12 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
 # partition's link flops less its published latency.
 if {[info exists ::env(ECO_ROOT_TRIM)] && $::env(ECO_ROOT_TRIM) ne ""} {
     if {[llength $::spef_files] != 4} { error "ECO_ROOT_TRIM needs extracted parasitics" }
+    # The partition's root delay cells are whole dlygate4sd3 cells, too
+    # coarse for trim_root_delay to take one back, and are swapped among
+    # the top's family instead
+    if {![info exists delay_family]} {
+        set delay_family {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    }
     source flow/clock_trim.tcl
     foreach target $clock_targets {
         lassign $target clock insertion

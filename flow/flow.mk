@@ -15,7 +15,7 @@ ROUTED_turbot_shp ?= 5_4_eco
 # insertion target and trims its partition clock taps toward the
 # extracted arrivals of each partition's link flops. Both take the clock
 # pin slew steps; the partition also buffers nets over their slew limit
-shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5" ECO_SLEW_BUFFER=1
+shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5" ECO_SLEW_BUFFER=1 ECO_ROOT_TRIM=clk_fe
 turbot_shp_ECO4 := ECO_ROOT_TRIM=clk_core ECO_PIN_TARGET=link ECO_CLOCK_SLEW=1
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
