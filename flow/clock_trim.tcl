@@ -214,6 +214,40 @@ proc strengthen_slow_clock_pins {limit strong} {
     puts "clock trim: $count clock pin drivers resized"
 }
 
+# Sinks grouped so that each lies within the radius (database units) of
+# its group's first sink, with each group's centre. One relay at the
+# centre of sinks on both sides of the leaf buffer had left them 480 to
+# 570 um away.
+proc sink_groups {iterms radius} {
+    set groups {}
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] seed_x seed_y members
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                lset groups $index [list $seed_x $seed_y [concat $members [list $iterm]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+    }
+    set result {}
+    foreach group $groups {
+        set members [lindex $group 2]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [iterm_xy $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend result [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+    }
+    return $result
+}
+
 # A clock pin can stay over the bound behind the strongest buffer when its
 # net's sinks lie far apart: the placer drew some flip-flops of a sort
 # stage entry 470 um from their leaf buffer. The far sinks then take a
@@ -243,27 +277,32 @@ proc relay_far_clock_sinks {limit reach buffer} {
                 if {abs($x - $drive_x) + abs($y - $drive_y) > $reach * 1000} { lappend far $iterm }
             }
             if {![llength $far]} { continue }
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $far {
-                lassign [iterm_xy $iterm] x y
-                incr sum_x $x
-                incr sum_y $y
+            set index 0
+            foreach group [sink_groups $far [expr {$reach * 500}]] {
+                lassign $group centre_x centre_y members
+                set name [$inst getName]_relay$index
+                set relay [odb::dbInst_create $block $master $name]
+                set relay_net [odb::dbNet_create $block ${name}_net]
+                $relay_net setSigType CLOCK
+                $relay setLocation $centre_x $centre_y
+                $relay setPlacementStatus PLACED
+                [$relay findITerm A] connect [[$inst findITerm A] getNet]
+                [$relay findITerm X] connect $relay_net
+                foreach iterm $members {
+                    $iterm disconnect
+                    $iterm connect $relay_net
+                }
+                incr index
+                incr count
+                puts [format "clock relay: %s, %d of its sinks beyond %d um moved to %s" [$inst getName] [llength $members] $reach $name]
             }
-            set name [$inst getName]_relay
-            set relay [odb::dbInst_create $block $master $name]
-            set relay_net [odb::dbNet_create $block ${name}_net]
-            $relay_net setSigType CLOCK
-            $relay setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-            $relay setPlacementStatus PLACED
-            [$relay findITerm A] connect [[$inst findITerm A] getNet]
-            [$relay findITerm X] connect $relay_net
-            foreach iterm $far {
-                $iterm disconnect
-                $iterm connect $relay_net
+
+            # A driver left with no load goes, with its net
+            if {[llength [$net getITerms]] == 1} {
+                puts "clock relay: [$inst getName] has no load left, removed"
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
             }
-            incr count
-            puts [format "clock relay: %s, %d of its sinks beyond %d um moved to %s" [$inst getName] [llength $far] $reach $name]
         }
     }
     puts "clock relay: $count buffers added"

@@ -135,9 +135,9 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
 # sorter SRAM address pins at 0.632 and 0.618 ns against 0.5952 ns, at
 # the far end of 410 um of wire. Where only the driver's own pin breaks
 # the limit, the buffer stands beside the driver and takes every load.
-proc slew_violator_pins {} {
+proc slew_violator_pins {{check -max_slew}} {
     utl::teeStringBegin
-    report_check_types -max_slew -violators
+    report_check_types $check -violators
     set text [utl::teeStringEnd]
     set pins [dict create]
     foreach line [split $text "\n"] {
@@ -155,7 +155,12 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     dict for {name pin_names} [slew_violator_pins] {
-        set net [[sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]] getNet]
+        set first [sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]]
+        if {$first eq "" || $first eq "NULL"} {
+            puts "slew buffer: $name is not a cell pin's net, left"
+            continue
+        }
+        set net [$first getNet]
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
@@ -196,6 +201,30 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
         incr count
     }
     puts "slew buffers: $count"
+
+    # A net over its capacitance limit takes a stronger buffer beside its
+    # driver for all its loads: after the partition's third round a
+    # nor2_2 drove 320 fF against 300 over 640 um of wire
+    dict for {name pin_names} [slew_violator_pins -max_capacitance] {
+        set first [sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]]
+        if {$first eq "" || $first eq "NULL"} {
+            puts "slew buffer: $name is not a cell pin's net, left"
+            continue
+        }
+        set net [$first getNet]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || [$net getSigType] eq "CLOCK" || [string match slew_buffer_* [$net getName]]} {
+            puts "cap buffer: $name has no cell driver, is a clock net or was buffered above, left"
+            continue
+        }
+        lassign [iterm_xy $driver] x y
+        insert_buffer -net [get_nets -of_objects [get_pins [lindex $pin_names 0]]] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name cap_buffer_$count -net_name cap_buffer_${count}_net
+        puts "cap buffer: $name, driven by [iterm_name $driver], buffered at the driver"
+        incr count
+    }
 }
 
 # ----------------------------------------------------------------------

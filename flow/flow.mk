@@ -7,7 +7,7 @@ PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
 # The database that the final views take, per level
-ROUTED_shp_sensor ?= 5_4_eco
+ROUTED_shp_sensor ?= 5_5_eco
 ROUTED_turbot_shp ?= 5_4_eco
 # What a level's third ECO round adds (flow/eco.tcl): the partition trims
 # its clk_fe tree to the insertion and skew targets on the extraction
@@ -17,6 +17,10 @@ ROUTED_turbot_shp ?= 5_4_eco
 # pin slew steps; the partition also buffers nets over their slew limit
 shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5" ECO_SLEW_BUFFER=1 ECO_ROOT_TRIM=clk_fe
 turbot_shp_ECO4 := ECO_ROOT_TRIM=clk_core ECO_PIN_TARGET=link ECO_CLOCK_SLEW=1
+# The partition's fourth round takes the slew, capacitance, clock pin and
+# hold misses that its third round's own changes left, without trimming
+# the tree again
+shp_sensor_ECO5 := ECO_SLEW_BUFFER=1 ECO_CLOCK_SLEW=1
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -79,6 +83,7 @@ $(1)_ECO_FILES := flow/eco.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON
 $(call stamp,$(1),5_2_eco,$$($(1)_ECO_FILES))
 $(call stamp,$(1),5_3_eco,$$($(1)_ECO_FILES))
 $(call stamp,$(1),5_4_eco,$$($(1)_ECO_FILES),$$($(1)_ECO4))
+$(call stamp,$(1),5_5_eco,$$($(1)_ECO_FILES),$$($(1)_ECO5))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	mkdir -p $$(@D)
@@ -141,6 +146,11 @@ $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_4_eco.input
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_3_eco --out $(BUILD)/signoff/$(1).eco2
 	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco \
 	    $$($(1)_ECO4) $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/5_5_eco.odb: $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_5_eco.inputs
+	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_4_eco --out $(BUILD)/signoff/$(1).eco3
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco3/parasitics ECO_IN=5_4_eco ECO_OUT=5_5_eco \
+	    $$($(1)_ECO5) $(OPENROAD) -log $$(@D)/5_5_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/final.inputs
 	$$($(1)_RUN) ROUTED=$(ROUTED_$(1)) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
