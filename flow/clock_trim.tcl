@@ -186,9 +186,9 @@ proc delay_early_gates {clock skew margin buffer} {
 # ----------------------------------------------------------------------
 
 # The sign-off bounds clock pin slew at 150 ps at the typical corner. The
-# worst pin of the partition's layout read 157 ps there and 0.280 ns at
-# slow, so 0.25 ns at slow stands for about 140 ps at typical. A driver
-# of such a pin is resized to the strongest buffer.
+# ratio of typical to slow slew on long clock wires was 0.56 to 0.76 (157
+# ps against 0.280 ns, 207 ps against 0.272 ns), so the bound at slow is
+# 0.18 ns. A driver of such a pin is resized to the strongest buffer.
 proc strengthen_slow_clock_pins {limit strong} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $strong]

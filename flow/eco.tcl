@@ -106,7 +106,7 @@ if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
     foreach {clock skew} $::env(ECO_CLOCK_TRIM) {
         delay_early_gates $clock $skew 0.05 $trim_cell
     }
-    repair_clock_pin_slew 0.25
+    repair_clock_pin_slew 0.18
     foreach target $clock_targets {
         lassign $target clock insertion
         if {[lsearch -exact $::env(ECO_CLOCK_TRIM) $clock] >= 0} { trim_root_delay $clock $insertion }
@@ -117,7 +117,7 @@ if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
 # third round, whose tree the trims above do not suit
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
     source flow/clock_trim.tcl
-    repair_clock_pin_slew 0.25
+    repair_clock_pin_slew 0.18
 }
 
 # ----------------------------------------------------------------------
