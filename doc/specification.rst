@@ -487,7 +487,11 @@ Each tree is built in the clock tree stage of the flow in four steps.
 1. The SRAM clock pins are taken off their nets, and the tree builder buffers every clock to its
    flip-flops, clock gates and partition pins. At the top it reads each partition's internal
    ``clk_core`` latency from the partition's timing view and balances the partition pins against
-   the top's own flip-flops.
+   the top's own flip-flops. The partition's tree uses ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with
+   a buffer every 200 um, which halves the number of stages from the pin to a gate against
+   ``sg13g2_buf_4`` and ``sg13g2_buf_8`` at 100 um (2.08 against 2.81 ns before root delay). A
+   tree buffer that the builder leaves driving more than eight loads is split in two along the
+   wider spread of its loads.
 2. Where a clock has an insertion target, buffers and delay cells go in between the pin and the
    tree root until the mean arrival over its flip-flops at the slow corner is within one buffer
    delay of the target. Arrivals are taken midway between the early and the late derated edge,
@@ -531,12 +535,20 @@ partition's ``clk_fe``), so the last ECO round corrects both on the sign-off com
 extraction:
 
 - in the partition, each clock gate whose branch starts more than the skew target less 0.05 ns
-  ahead of the clock's latest flip-flop gets one ``sg13g2_buf_8`` before its clock pin, each
-  clock pin over 0.25 ns of slew at slow gets a ``sg13g2_buf_16`` driver, and root delay cells
-  are removed while each brings the mean nearer its target;
-- at the top, the root delay cells are swapped toward the insertion target, and each partition's
-  tap is trimmed toward the extracted mean arrival of the partition's link flip-flops less its
-  published latency.
+  ahead of the clock's latest flip-flop gets one ``sg13g2_buf_8`` before its clock pin, and the
+  root delay cells are swapped among ``sg13g2_buf_8`` and the three ``sg13g2_dlygate4sd*_1``
+  sizes while each swap brings the mean nearer its target;
+- at the top, the root delay cells are swapped in the same way, and each partition's tap is
+  trimmed toward the extracted mean arrival of the partition's link flip-flops less its
+  published latency;
+- at both levels, a flip-flop clock pin over 0.18 ns of slew at slow (about 140 ps at typical)
+  gets a ``sg13g2_buf_16`` driver; behind a clock gate, which has one size, the gate's net gets
+  a ``sg13g2_buf_8`` beside the gate; and sinks more than 150 um from their leaf buffer are
+  moved, in groups of sinks within 75 um of each other, onto a ``sg13g2_buf_8`` relay at each
+  group's centre, fed from the leaf buffer's input.
+
+The partition takes a fourth round with the clock pin slew steps, the slew and capacitance
+buffers and the hold repair only, for what the third round's own changes leave.
 
 A clean top build on the partition views of commit 7fb0e1a (at the 600 um strip) gave 5.165 ns
 of mean insertion and 0.522 ns of skew over the top's 3,086 flip-flops at slow in a sign-off run
