@@ -347,6 +347,11 @@ proc repair_clock_pin_slew {limit} {
     strengthen_slow_clock_pins $limit sg13g2_buf_16
     buffer_slow_gate_pins $limit sg13g2_buf_8
     relay_far_clock_sinks $limit 150 sg13g2_buf_8
+
+    # A relay is one more load on its leaf buffer's input net, which took
+    # one tree buffer of the partition's fourth round to 9 against the
+    # fanout limit of 8
+    split_wide_clock_drivers 8
 }
 
 # ----------------------------------------------------------------------
