@@ -545,7 +545,8 @@ extraction:
   gets a ``sg13g2_buf_16`` driver; behind a clock gate, which has one size, the gate's net gets
   a ``sg13g2_buf_8`` beside the gate; and sinks more than 150 um from their leaf buffer are
   moved, in groups of sinks within 75 um of each other, onto a ``sg13g2_buf_8`` relay at each
-  group's centre, fed from the leaf buffer's input.
+  group's centre, fed from the leaf buffer's input. A tree buffer that these relays take past
+  eight loads is then split in two.
 
 The partition takes a fourth round with the clock pin slew steps, the slew and capacitance
 buffers and the hold repair only, for what the third round's own changes leave.
