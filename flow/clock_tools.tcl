@@ -280,8 +280,13 @@ proc split_wide_clock_drivers {limit} {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} { continue }
         set driver ""
         set loads {}
+        # Antenna diodes count toward no fanout and stay where they are
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
         }
         if {$driver eq "" || [llength $loads] <= $limit} { continue }
         set inst [$driver getInst]
