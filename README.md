@@ -17,13 +17,25 @@ in [doc/interface.rst](doc/interface.rst), and the design review with its coveri
 ## Status
 
 The RTL is frozen at commit de85126 (below), which moves the sort stage's valid bits onto the
-free-running clock so that the top's gate-level runs from random starts leave reset clean. The
-clean sign-off below was built from the freeze before it, at commit 221dfac, and a build of
-de85126 with the clock tree and ECO changes for that run's misses is in progress (open items).
-Each sorter holds any 1,024 clusters, and an
-n cluster with more than `WINDOW_DEPTH` p clusters in range gets every pair, taken in passes
-(the two open cases of the second review). The sort stage compares each word a cycle before it
-places it, which met the partition's timing at global route.
+free-running clock so that the top's gate-level runs from random starts leave reset clean. Each
+sorter holds any 1,024 clusters, and an n cluster with more than `WINDOW_DEPTH` p clusters in
+range gets every pair, taken in passes (the two open cases of the second review). The sort stage
+compares each word a cycle before it places it, which met the partition's timing at global
+route. Neither level is signed off yet.
+
+The closure build of de85126 (run record
+[runs/2026-12-26-closure-build.rst](runs/2026-12-26-closure-build.rst)) took both levels to GDS
+in separate work trees with the flow changes for the clean sign-off's misses. It is not a
+`make signoff` from a fresh clone; that run of the frozen RTL is still to be made. Its top,
+built on the partition of commit 691c6b9, read `SIGNOFF FAIL turbot_shp (not signed off): 26
+passed; failed: gatesim, drc, clocks, record; open: levels`. The three failed checks fail only
+because their pending rows had nothing left under them: the gate-level runs pass from every
+start, the DRC deck finds no TopVia2 marker, and clock pin slew is 98.2 ps against 150 ps. Those
+rows are removed. The top now misses only `levels`, the partition's verdict. The partition's
+run of 691c6b9 kept small misses (2 hold endpoints at -0.026 ns, 9 clock pins at 207 ps, one
+SRAM address pin at 0.612 ns, one net at 320 fF). A fourth ECO round of the partition removed
+them in a first version, which then left one tree buffer at 9 loads against a fanout limit of
+8; its version with a split of such buffers is being signed off (open items).
 
 One `make signoff` in a fresh clone of commit 1fdc2a5, whose RTL is the frozen RTL, took both
 levels from the RTL to GDS at the new outline and through the sign-off command and the project's
@@ -94,6 +106,32 @@ clone of commit b202772.
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 (221dfac: 27 of 36 failed) | 42f561b, CI run |
 | CI | passes | 10 passed, 0 failed, 1,641 s on 7 CPUs shared with a physical build | 42f561b, `bash .ci/run` in a fresh clone |
 
+### Closure build
+
+The next table gives the closure build's figures (run record
+[runs/2026-12-26-closure-build.rst](runs/2026-12-26-closure-build.rst)). "Top run" is
+`signoff run signoff/turbot_shp.toml -j 8` on the top built at commit 691c6b9, "partition run
+691c6b9" the partition's whole run after three ECO rounds, and "partition round 4" the
+`slack`, `clocks` and `electrical` items of runs on the fourth round (commit 76590cb, and
+6ad4355 with the split).
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Top setup WNS (registers / ports), slow | 0 | +0.306 / +0.080 ns (fast +3.346 ns) | 691c6b9, top run |
+| Top hold WNS, slow / fast | 0 | +0.149 / +0.059 ns | 691c6b9, top run |
+| Top clock pin slew at typical | 150 ps | 98.2 ps | 691c6b9, top run |
+| Top `clk_core` mean insertion (slow) | 5.1 ns +-5% | 5.104 ns (port registers); 5.100 ns mean, 0.203 ns skew at the clock tree stage | 691c6b9, top run; flow report |
+| Top gate-level runs | every run, random and all-ones starts | 24 of 24 items, each from three random starts and all ones | 691c6b9, top run |
+| Top DRC / LVS | 0 / clean | 0 (862 rules) / clean (159,474 instances) | 691c6b9, top run |
+| Top IR drop, VDD / VSS; power | 1.5% | 0.054% / 0.037%; 160.0 mW | 691c6b9, top run |
+| Top mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 691c6b9, top run |
+| Partition setup / hold WNS, slow / fast | 0 | +0.099 / +1.604 ns; hold +0.246 / -0.026 ns (2 endpoints) | 691c6b9, partition run |
+| Partition clock pin slew at typical | 150 ps | 206.86 ps on 9 pins | 691c6b9, partition run |
+| Partition electrical | no pin over | 1 SRAM address pin 0.612 ns (0.5952), 1 net 319.7 fF (300) | 691c6b9, partition run |
+| Partition DRC / LVS / IR drop / power | 0 / clean / 1.5% | 0 / clean (105,802 instances) / 0.041% / 36.5 mW | 691c6b9, partition run |
+| Partition `clk_fe` mean / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.743 / 0.770 ns (missed) | 691c6b9, `scripts/clock_report.tcl` session on the final netlist and SPEF |
+| Partition after round 4 | no miss | hold +0.007 ns at fast; clock pin slew and electrical slew and capacitance pass; one clock buffer at 9 loads (limit 8) | 76590cb, partition round 4 |
+
 ### RTL freeze
 
 The RTL is frozen at commit de85126: `rtl/` has not changed since. That commit changed one
@@ -120,34 +158,25 @@ by the cases of commit b202772, with no change of the RTL.
 
 The sign-off command's own rows are in `signoff/pending`.
 
-- Partition `clk_fe` tree: 2.939 ns mean and 0.831 ns skew against 2.7 ns +-5% and 0.5 ns. The
-  tree builder pads every flip-flop to its deepest gated branch, and with a buffer every 100 um
-  the tree alone is 2.81 ns at the tree stage, so the third ECO round has no root delay to take
-  back. Trees of buf_8 and buf_16 at 200 um were 2.08 ns before root delay in a trial
-  (run record, section 1.1); a full build with them has not finished.
-- Partition clock pin slew (pending): flip-flops of five p sort stage entries lie up to 470 um
-  from their leaf buffer. A relay step for such nets was tried on the final database (15 nets)
-  and is not in the flow.
-- Partition hold (1 endpoint, -0.025 ns at fast) and the p sorter SRAM's two address pins
-  (0.632 ns against 0.595 ns at slow), both pending.
-- The partition's sign-off run of the clean build used the older cases and failed mutants at 25
-  of 30; the cases of commit b202772 pass (27 of 30) in CI and in their own runs.
-- The top's gate-level simulation of the clean sign-off failed every bench run from the sign-off
-  command's three random starts, on the synthesized and the final netlist, while the all-ones
-  runs passed (pending row). The sort stage's registers sat behind entry clock gates that stay
-  closed during reset, and Verilator applies an asynchronous reset only on a falling edge, which
-  the data reset synchronizer does not give when it starts at 0. In silicon the reset level
-  holds them cleared. The RTL of de85126 clocks `stage_valid` from the free-running clock, and
-  its RTL bench passes 36 of 36 random starts; the gate-level runs of its build have not been
-  run yet, so the row stays.
-- The top's clock pin slew at typical: 215.9 ps on 8 of 3,277 pins (pending).
-- The top's DRC: 12 TopVia2 spacing markers (1.06 um) in its own grid at the south end of the
-  three channels between the partitions (pending). The channel strap step drew a second TopVia2
-  array, sized for a 5 um strap, beside pdngen's array on the southmost TopMetal2 strap, which
-  the core's edge cuts to 2.5 um. It now skips a crossing that has an array and sizes its own to
-  the crossing (commit de85126): the top's grid then has no two TopVia2 arrays closer than 1.06
-  um, against 111 such pairs before (the 12 markers among them). The sign-off DRC of a build with
-  it has not run yet.
+- No `make signoff` from a fresh clone of the RTL frozen at de85126 has been made. The closure
+  build was made in work trees, with the first two ECO rounds' stamps carried over by hand
+  across fixes that touch only the later rounds (run record).
+- Partition misses of the closure build after three rounds (pending rows of the clean sign-off
+  still stand for the same items): 2 hold endpoints at -0.026 ns at fast, 9 clock pins at 207
+  ps, one SRAM address pin at 0.612 ns and one net at 320 fF. The fourth round's first version
+  removed all four and left one tree buffer at 9 loads; its split of such buffers then put two
+  clock pins at 160 ps because it counted antenna diodes as loads (run of commit 6ad4355, whose
+  fanout item again read 9 on another buffer). Commit 8ef6a74 counts no diode, and its round is
+  in progress.
+- Partition `clk_fe` skew: 0.770 ns against 0.5 ns at slow, with the mean on target (2.743 ns).
+  The late end is 156 flip-flops of p sort stage entries 0 to 2 and 12 to 18, which the placer
+  spread up to 570 um from their leaf buffers. The sign-off command's `clocks` check does not
+  hold this skew; `make clock-report` does. A placement that keeps each entry's flip-flops
+  together is the likely fix and has not been tried.
+- The top of the closure build was built on the partition of 691c6b9, not on the fourth round's.
+- The clean sign-off's clock report also found the boundary window at fast 8 ps over the
+  specification's 0.15 ns on one partition (`cfg_addr[2]` of `u_sensor2`); flat timing across
+  that boundary met hold.
 - The top cannot be signed off while the partition's run fails (`levels`).
 - The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
   plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
@@ -222,9 +251,12 @@ SPEF at three corners and the SDC of each mode, failing on a missing or empty on
 generated documents (`make docs`). The stages of a level are `synth`, `floorplan`, `place`,
 `cts`, `route`, the ECO rounds and `gds`. Each ECO round is a timing, electrical and antenna
 repair on the routed database, on the sign-off command's own extraction of the round before
-(`5_2_eco`, `5_3_eco`, `5_4_eco`), and the final views take the last one. The third round adds
-the partition's clock tree trims and slew buffers and the top's placement of the partitions'
-clock pins against their link flops (`flow/clock_trim.tcl`, `flow/eco.tcl`). The partition's
+(`5_2_eco`, `5_3_eco`, `5_4_eco`, and the partition's `5_5_eco`), and the final views take the
+last one. The third round adds the partition's clock tree trims and slew buffers, the top's
+placement of the partitions' clock pins against their link flops, and at both levels the clock
+pin slew steps; the partition's fourth round repeats the slew, capacitance, clock pin and hold
+repairs without trimming the tree (`flow/clock_trim.tcl`, `flow/eco.tcl`, specification
+section 5.1). The partition's
 timing views read the sign-off command's extraction of its final database, one corner a session.
 Each stage reruns when the content of its inputs changes, the ECO rounds included.
 `ABSTRACT_STAGE=4_cts` gives the top preliminary partition views from the partition's clock tree
