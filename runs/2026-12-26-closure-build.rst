@@ -27,7 +27,8 @@ Partition sign-off run (8 to 14, -j 7)         12:13        48 min
 Top GDS (0 to 7)                               12:21        from 11:22
 Top sign-off run (0 to 7, -j 8)                13:43        81 min, DRC 75 min of it
 Partition ECO round 4, first version           12:45        76590cb, second work tree
-Partition ECO round 4 with the split           (below)      6ad4355
+Partition ECO round 4 with the split           13:29        6ad4355, run stopped at 14:17
+Partition ECO round 4, split without diodes    14:17        8ef6a74, third work tree
 =============================================  ===========  ====================================
 
 1. Partition after three rounds
@@ -90,7 +91,33 @@ electrical               slew and capacitance pass; one tree buffer drives 9 loa
                          a fanout limit of 8, the relays' feed net
 =======================  ===================================================================
 
-The round with the split of such buffers (commit 6ad4355) was run next.
+The round with the split of such buffers (commit 6ad4355) counted antenna diodes as loads, so
+it split four tree nets, three of them made mostly of diodes. Its run read two clock pins at
+160.02 ps at typical and again a buffer at 9 loads, on the feed of one of those twins. Commit
+8ef6a74 counts no diode, and its round split only the one buffer at 9 loads. The partition's
+whole sign-off run of that round gave the next results (items finished when this was written).
+
+=======================  ===================================================================
+Item                     Result (commit 8ef6a74)
+=======================  ===================================================================
+electrical               pass; the pending slew rows have nothing under them
+clocks                   pass, clock pin slew within 150 ps at typical
+slack                    setup +0.120 / +1.600 ns; hold +0.165 ns at slow and -0.088 ns at
+                         fast on 5 of 17,206 endpoints
+=======================  ===================================================================
+
+The hold endpoints are new, and the split caused them. In the worst, from ``n_sorted_word[10]``
+to the scan input of ``u_sort_p.g_entry[0].g_bit[20]``, the capture clock passes the split's
+twin buffer, which drives 346.6 fF with 0.319 ns of delay at fast::
+
+     3  334.3448    0.0307    0.0754    1.0833 ^ clkbuf_0_u_sort_p.g_entry[1].entry_clock/X
+     5  346.5823    0.0440    0.3193    1.4026 ^ clkbuf_1_1_0_u_sort_p.g_entry[1].entry_clock_split/X
+     3   16.2454    0.0178    0.1003    1.5029 ^ clkbuf_3_7_0_u_sort_p.g_entry[1].entry_clock_relay/X
+                                       -0.0880   slack (VIOLATED)
+
+The hold repair of the same round timed that net on estimated wires. The ``clk_fe`` skew at
+slow rose to 0.926 ns (mean 2.744 ns) on this database. A hold-only fifth round on its
+extraction was started as a trial.
 
 3. Top
 ------

@@ -35,7 +35,9 @@ rows are removed. The top now misses only `levels`, the partition's verdict. The
 run of 691c6b9 kept small misses (2 hold endpoints at -0.026 ns, 9 clock pins at 207 ps, one
 SRAM address pin at 0.612 ns, one net at 320 fF). A fourth ECO round of the partition removed
 them in a first version, which then left one tree buffer at 9 loads against a fanout limit of
-8; its version with a split of such buffers is being signed off (open items).
+8. Its version that splits such buffers (commit 8ef6a74) passes electrical and clock pin slew,
+and misses hold at fast on 5 endpoints (-0.088 ns), behind the split's own twin buffer. That is
+the partition's one pending item.
 
 One `make signoff` in a fresh clone of commit 1fdc2a5, whose RTL is the frozen RTL, took both
 levels from the RTL to GDS at the new outline and through the sign-off command and the project's
@@ -104,7 +106,7 @@ clone of commit b202772.
 | Generated documents | written | outline and recovery/removal written; stop/restart stopped on the missing report, then written from the rerun | 1fdc2a5, make signoff (`docs`) |
 | Four-state run | no unknown | passes | b202772, CI run |
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 (221dfac: 27 of 36 failed) | 42f561b, CI run |
-| CI | passes | 10 passed, 0 failed, 1,641 s on 7 CPUs shared with a physical build | 42f561b, `bash .ci/run` in a fresh clone |
+| CI | passes | 10 passed, 0 failed, 2,264 s on 4 CPUs | f1a0bb5, `bash .ci/run` in a fresh clone with an empty HOME |
 
 ### Closure build
 
@@ -131,6 +133,8 @@ The next table gives the closure build's figures (run record
 | Partition DRC / LVS / IR drop / power | 0 / clean / 1.5% | 0 / clean (105,802 instances) / 0.041% / 36.5 mW | 691c6b9, partition run |
 | Partition `clk_fe` mean / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.743 / 0.770 ns (missed) | 691c6b9, `scripts/clock_report.tcl` session on the final netlist and SPEF |
 | Partition after round 4 | no miss | hold +0.007 ns at fast; clock pin slew and electrical slew and capacitance pass; one clock buffer at 9 loads (limit 8) | 76590cb, partition round 4 |
+| Partition after round 4 with the split | no miss | electrical and clock pin slew pass; setup +0.120 / +1.600 ns; hold -0.088 ns at fast on 5 endpoints (pending) | 8ef6a74, partition round 4 |
+| Partition `clk_fe` mean / skew (slow) after round 4 | 2.7 ns +-5% / 0.5 ns | 2.744 / 0.926 ns (missed) | 8ef6a74, `scripts/clock_report.tcl` session |
 
 ### RTL freeze
 
@@ -161,14 +165,14 @@ The sign-off command's own rows are in `signoff/pending`.
 - No `make signoff` from a fresh clone of the RTL frozen at de85126 has been made. The closure
   build was made in work trees, with the first two ECO rounds' stamps carried over by hand
   across fixes that touch only the later rounds (run record).
-- Partition misses of the closure build after three rounds (pending rows of the clean sign-off
-  still stand for the same items): 2 hold endpoints at -0.026 ns at fast, 9 clock pins at 207
-  ps, one SRAM address pin at 0.612 ns and one net at 320 fF. The fourth round's first version
-  removed all four and left one tree buffer at 9 loads; its split of such buffers then put two
-  clock pins at 160 ps because it counted antenna diodes as loads (run of commit 6ad4355, whose
-  fanout item again read 9 on another buffer). Commit 8ef6a74 counts no diode, and its round is
-  in progress.
-- Partition `clk_fe` skew: 0.770 ns against 0.5 ns at slow, with the mean on target (2.743 ns).
+- Partition hold at fast: -0.088 ns on 5 endpoints after the fourth round of commit 8ef6a74
+  (pending). The round's split of a clock buffer that the relays had taken to 9 loads put a twin
+  buffer on 346.6 fF of wire (0.319 ns), which the round's hold repair timed only on estimated
+  wires. Each round so far has closed the misses it was given and opened a few of its own
+  (run record, sections 1 and 2); the clock steps that change a tree after routing are the
+  source. A hold-only fifth round was started as a trial.
+- Partition `clk_fe` skew: 0.770 ns against 0.5 ns at slow after three rounds and 0.926 ns after
+  four, with the mean on target (2.743 ns).
   The late end is 156 flip-flops of p sort stage entries 0 to 2 and 12 to 18, which the placer
   spread up to 570 um from their leaf buffers. The sign-off command's `clocks` check does not
   hold this skew; `make clock-report` does. A placement that keeps each entry's flip-flops
