@@ -37,6 +37,10 @@ clean       turbot_shp  ECO round 3 +0.009     0           +0.059    0         n
 1fdc2a5     shp_sensor  glob. route +0.009     0           +0.050    0         n/a  same                           2026-12-26-signoff.rst
 1fdc2a5     shp_sensor  ECO round 3 +0.039     0           -0.025    0         0    1,078,381 (69.96% of core)     2026-12-26-signoff.rst
 1fdc2a5     turbot_shp  ECO round 3 +0.032     0           +0.051    0         n/a  330,770 (top's own cells)      2026-12-26-signoff.rst
+691c6b9     shp_sensor  ECO round 3 +0.099     0           -0.026    0         0    1,090,900 (core 2,497,200)     2026-12-26-closure-build.rst
+691c6b9     turbot_shp  ECO round 3 +0.080     0           +0.059    0         0    332,700 (top's own cells)      2026-12-26-closure-build.rst
+76590cb     shp_sensor  ECO round 4 +0.120     0           +0.007    0         n/a  slack, clocks, electrical only 2026-12-26-closure-build.rst
+8ef6a74     shp_sensor  ECO round 4 +0.120     0           -0.088    0         n/a  same run, finished items       2026-12-26-closure-build.rst
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -64,3 +68,6 @@ The rows of commit 1fdc2a5 come from one ``make signoff`` in a fresh clone. The 
 global route rows are the flow's own figures after repair; the ECO round 3 row is the
 partition's whole sign-off run (hold -0.025 ns at fast on one endpoint), and the top's row its
 whole run, whose DRC deck found 12 TopVia2 spacing markers.
+
+The rows of commits 691c6b9 to 8ef6a74 are the closure build of the RTL frozen at de85126, made
+in work trees; the top's row is its whole sign-off run, on the partition of 691c6b9.
