@@ -39,7 +39,7 @@ clean       turbot_shp  ECO round 3 +0.009     0           +0.059    0         n
 1fdc2a5     turbot_shp  ECO round 3 +0.032     0           +0.051    0         n/a  330,770 (top's own cells)      2026-12-26-signoff.rst
 691c6b9     shp_sensor  ECO round 3 +0.099     0           -0.026    0         0    1,090,900 (core 2,497,200)     2026-12-26-closure-build.rst
 691c6b9     turbot_shp  ECO round 3 +0.080     0           +0.059    0         0    332,700 (top's own cells)      2026-12-26-closure-build.rst
-76590cb     shp_sensor  ECO round 4 +0.120     0           +0.007    0         n/a  slack, clocks, electrical only 2026-12-26-closure-build.rst
+76590cb     shp_sensor  ECO round 4 +0.120     0           +0.007    0         n/a  slack, clocks, electrical     2026-12-26-closure-build.rst
 8ef6a74     shp_sensor  ECO round 4 +0.120     0           -0.088    0         n/a  same run, finished items       2026-12-26-closure-build.rst
 ==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
 
