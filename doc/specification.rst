@@ -783,7 +783,7 @@ layers. The derivation is given in the next table.
 Term                                                            Value
 ==============================================================  ============
 Crossings under the SRAMs, most                                 450
-Horizontal tracks per um of band (0.42 um pitch, Metal3 at     3.69
+Horizontal tracks per um of band (0.42 um pitch, Metal3 at      3.69
 0.70 and Metal5 at 0.85 of their tracks after the flow's
 global-route adjustments)
 Band for 70% of those tracks                                    174 um

@@ -60,12 +60,12 @@ Recovery / removal, func                +2.231 / +1.029 ns          +6.919 / +0.
 ``clk_fe`` mean insertion / skew        2.939 / 0.831 ns            1.231 ns (mean)
 ``clk_fe`` port register skew           0.284 ns                    0.181 ns
 ``clk_core`` mean insertion             0.765 ns                    0.307 ns
-Clock pin slew, typical                 430.7 ps on 90 pins (limit 150 ps)
+Clock pin slew (typical, limit 150 ps)  430.7 ps on 90 pins
 IR drop, VDD / VSS                      0.057% / 0.037%
 Power, workload (typical)               31.6 mW
-Cells after the flow                    1,078,381 um2, 69.96% of the core
+Cells after the flow (69.96% of core)   1,078,381 um2
 DRC                                     0 (862 rules)
-LVS                                     clean, 107,433 instances, 41,522 nets
+LVS                                     clean, 107,433 instances
 ======================================  ==========================  ==========================
 
 ``clk_fe`` misses the specification's 2.7 ns +-5% by 0.104 ns and its 0.5 ns skew by 0.331 ns.
@@ -142,10 +142,10 @@ Hold WNS, func and shift                +0.242 ns                   +0.051 ns
 Recovery / removal, func                +3.747 / +1.212 ns          +7.471 / +0.428 ns
 ``clk_core`` mean insertion / skew      5.124 / 0.331 ns            2.204 ns (mean)
 ``clk_ring`` mean insertion             1.629 ns                    0.697 ns
-Clock pin slew, typical                 215.9 ps on 8 pins (limit 150 ps)
+Clock pin slew (typical, limit 150 ps)  215.9 ps on 8 pins
 IR drop, VDD / VSS                      0.030% / 0.039%
 Power, workload, partitions included    139.6 mW
-Die                                     5,102.40 x 2,674 um, 13,643,818 um2
+Die (13,643,818 um2)                    5,102.40 x 2,674 um
 Cells, all levels                       123,948
 LVS                                     clean, 11 of 11 items
 ======================================  ==========================  ==========================

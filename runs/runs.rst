@@ -7,41 +7,41 @@ rows are the flow's own figures with estimated parasitics. The routed rows come 
 sign-off command's timing checks on extracted parasitics, worst over both modes and the slow,
 typical and fast corners; DRC there means the router's own checker.
 
-==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
-Commit      Level       Stage       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Cell area (um2)                Record
-==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
-ccf3359     shp_sensor  placement   +0.140     0           -0.269    n/a       n/a  545,870 (depth 16)             2026-12-24-window-depth.rst
-working     shp_sensor  placement   +0.239     0           -0.610    n/a       n/a  644,816 placed                 2026-12-24-placement.rst
-working     turbot_shp  placement   -3.757     -270.9      -0.573    n/a       n/a  220,387                        2026-12-24-placement.rst
-cc6992c     turbot_shp  placement   -0.78      -5.6        -0.43     n/a       n/a  about 220,000                  2026-12-24-placement.rst
-8be0309     shp_sensor  placement   +0.400     0           -0.422    n/a       n/a  528,762 synthesized, 56.58%    2026-12-24-placement.rst
-8be0309     turbot_shp  placement   -1.943     -31.7       -0.465    n/a       n/a  217,480 synthesized            2026-12-24-placement.rst
-6d3acfa     shp_sensor  placement   +0.430     0           -0.235    n/a       n/a  placed 643,980, 57.44%         2026-12-25-clock-tree-and-routing.rst
-6d3acfa     shp_sensor  clock tree  +0.346     0           +0.050    n/a       n/a  same                           2026-12-25-clock-tree-and-routing.rst
-6d3acfa     shp_sensor  glob. route n/a        n/a         n/a       612       n/a  same                           2026-12-25-clock-tree-and-routing.rst
-058b301     turbot_shp  glob. route -0.298     -0.317      -0.020    0         n/a  die 4,572 x 2,404              2026-12-25-clock-tree-and-routing.rst
-9fd8493     turbot_shp  routed+ECO  +0.247     0           +0.017    0         0    338,574 (cells placed)         2026-12-25-clock-tree-and-routing.rst
-f79fd15     shp_sensor  placement   +0.884     0           -0.522    n/a       n/a  placed 644,974, 57.53%         2026-12-25-partition-congestion.rst
-f79fd15     shp_sensor  clock tree  +0.818     0           +0.052    n/a       n/a  same                           2026-12-25-partition-congestion.rst
-f79fd15     shp_sensor  glob. route n/a        n/a         n/a       0         n/a  same                           2026-12-25-partition-congestion.rst
-f79fd15     shp_sensor  routed      -0.455     -7.227      +0.049    0         0    sign-off run, --only timing    2026-12-25-eco-and-electrical.rst
-2744e2c     shp_sensor  ECO round 1 +0.223     0           +0.050    0         0    695,470                        2026-12-25-eco-and-electrical.rst
-trial       turbot_shp  routed      +0.023     0           +0.008    0         0    on older partition views       2026-12-25-eco-and-electrical.rst
-trial       turbot_shp  ECO round 1 +0.043     0           +0.011    0         0    same                           2026-12-25-eco-and-electrical.rst
-2744e2c     turbot_shp  ECO round 1 -0.072     -0.072      +0.028    0         0    339,667                        2026-12-25-eco-and-electrical.rst
-4fb3e0b     turbot_shp  ECO round 2 +0.075     0           +0.021    0         0    same                           2026-12-25-eco-and-electrical.rst
-7fb0e1a     shp_sensor  ECO round 3 +0.234     0           +0.051    0         0    695,792                        2026-12-25-clock-trim.rst
-7fb0e1a     turbot_shp  ECO round 3 +0.076     0           +0.029    0         0    340,104                        2026-12-25-clock-trim.rst
-clean       turbot_shp  ECO round 3 +0.009     0           +0.059    0         n/a  rebuilt from floorplan         2026-12-25-clock-trim.rst
-1fdc2a5     shp_sensor  clock tree  +0.243     0           +0.047    n/a       n/a  29,920 cells synthesized       2026-12-26-signoff.rst
-1fdc2a5     shp_sensor  glob. route +0.009     0           +0.050    0         n/a  same                           2026-12-26-signoff.rst
-1fdc2a5     shp_sensor  ECO round 3 +0.039     0           -0.025    0         0    1,078,381 (69.96% of core)     2026-12-26-signoff.rst
-1fdc2a5     turbot_shp  ECO round 3 +0.032     0           +0.051    0         n/a  330,770 (top's own cells)      2026-12-26-signoff.rst
-691c6b9     shp_sensor  ECO round 3 +0.099     0           -0.026    0         0    1,090,900 (core 2,497,200)     2026-12-26-closure-build.rst
-691c6b9     turbot_shp  ECO round 3 +0.080     0           +0.059    0         0    332,700 (top's own cells)      2026-12-26-closure-build.rst
-76590cb     shp_sensor  ECO round 4 +0.120     0           +0.007    0         n/a  slack, clocks, electrical     2026-12-26-closure-build.rst
-8ef6a74     shp_sensor  ECO round 4 +0.120     0           -0.088    0         n/a  same run, finished items       2026-12-26-closure-build.rst
-==========  ==========  ==========  =========  ==========  ========  ========  ===  =============================  ==============================
+==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
+Commit      Level       Stage        WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Cell area (um2)                Record
+==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
+ccf3359     shp_sensor  placement    +0.140     0           -0.269    n/a       n/a  545,870 (depth 16)             2026-12-24-window-depth.rst
+working     shp_sensor  placement    +0.239     0           -0.610    n/a       n/a  644,816 placed                 2026-12-24-placement.rst
+working     turbot_shp  placement    -3.757     -270.9      -0.573    n/a       n/a  220,387                        2026-12-24-placement.rst
+cc6992c     turbot_shp  placement    -0.78      -5.6        -0.43     n/a       n/a  about 220,000                  2026-12-24-placement.rst
+8be0309     shp_sensor  placement    +0.400     0           -0.422    n/a       n/a  528,762 synthesized, 56.58%    2026-12-24-placement.rst
+8be0309     turbot_shp  placement    -1.943     -31.7       -0.465    n/a       n/a  217,480 synthesized            2026-12-24-placement.rst
+6d3acfa     shp_sensor  placement    +0.430     0           -0.235    n/a       n/a  placed 643,980, 57.44%         2026-12-25-clock-tree-and-routing.rst
+6d3acfa     shp_sensor  clock tree   +0.346     0           +0.050    n/a       n/a  same                           2026-12-25-clock-tree-and-routing.rst
+6d3acfa     shp_sensor  glob. route  n/a        n/a         n/a       612       n/a  same                           2026-12-25-clock-tree-and-routing.rst
+058b301     turbot_shp  glob. route  -0.298     -0.317      -0.020    0         n/a  die 4,572 x 2,404              2026-12-25-clock-tree-and-routing.rst
+9fd8493     turbot_shp  routed+ECO   +0.247     0           +0.017    0         0    338,574 (cells placed)         2026-12-25-clock-tree-and-routing.rst
+f79fd15     shp_sensor  placement    +0.884     0           -0.522    n/a       n/a  placed 644,974, 57.53%         2026-12-25-partition-congestion.rst
+f79fd15     shp_sensor  clock tree   +0.818     0           +0.052    n/a       n/a  same                           2026-12-25-partition-congestion.rst
+f79fd15     shp_sensor  glob. route  n/a        n/a         n/a       0         n/a  same                           2026-12-25-partition-congestion.rst
+f79fd15     shp_sensor  routed       -0.455     -7.227      +0.049    0         0    sign-off run, --only timing    2026-12-25-eco-and-electrical.rst
+2744e2c     shp_sensor  ECO round 1  +0.223     0           +0.050    0         0    695,470                        2026-12-25-eco-and-electrical.rst
+trial       turbot_shp  routed       +0.023     0           +0.008    0         0    on older partition views       2026-12-25-eco-and-electrical.rst
+trial       turbot_shp  ECO round 1  +0.043     0           +0.011    0         0    same                           2026-12-25-eco-and-electrical.rst
+2744e2c     turbot_shp  ECO round 1  -0.072     -0.072      +0.028    0         0    339,667                        2026-12-25-eco-and-electrical.rst
+4fb3e0b     turbot_shp  ECO round 2  +0.075     0           +0.021    0         0    same                           2026-12-25-eco-and-electrical.rst
+7fb0e1a     shp_sensor  ECO round 3  +0.234     0           +0.051    0         0    695,792                        2026-12-25-clock-trim.rst
+7fb0e1a     turbot_shp  ECO round 3  +0.076     0           +0.029    0         0    340,104                        2026-12-25-clock-trim.rst
+clean       turbot_shp  ECO round 3  +0.009     0           +0.059    0         n/a  rebuilt from floorplan         2026-12-25-clock-trim.rst
+1fdc2a5     shp_sensor  clock tree   +0.243     0           +0.047    n/a       n/a  29,920 cells synthesized       2026-12-26-signoff.rst
+1fdc2a5     shp_sensor  glob. route  +0.009     0           +0.050    0         n/a  same                           2026-12-26-signoff.rst
+1fdc2a5     shp_sensor  ECO round 3  +0.039     0           -0.025    0         0    1,078,381 (69.96% of core)     2026-12-26-signoff.rst
+1fdc2a5     turbot_shp  ECO round 3  +0.032     0           +0.051    0         n/a  330,770 (top's own cells)      2026-12-26-signoff.rst
+691c6b9     shp_sensor  ECO round 3  +0.099     0           -0.026    0         0    1,090,900 (core 2,497,200)     2026-12-26-closure-build.rst
+691c6b9     turbot_shp  ECO round 3  +0.080     0           +0.059    0         0    332,700 (top's own cells)      2026-12-26-closure-build.rst
+76590cb     shp_sensor  ECO round 4  +0.120     0           +0.007    0         n/a  slack, clocks, electrical      2026-12-26-closure-build.rst
+8ef6a74     shp_sensor  ECO round 4  +0.120     0           -0.088    0         n/a  same run, finished items       2026-12-26-closure-build.rst
+==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
 The run of commit cc6992c was made in a separate build folder on partition views of 23:37; the
