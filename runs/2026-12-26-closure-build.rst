@@ -149,9 +149,26 @@ ps, and swapped two root delay cells (mean 5.254 to 5.101 ns on the second round
 extraction). The channel straps drew no TopVia2 array where pdngen had one: the deck ran its 862
 rules with no marker.
 
-4. Not run
-----------
+4. Project checks
+-----------------
 
-The project's checks (flat timing, reset timing, clock report, scan shift, four-state run,
-views and documents) were not run on this build. Power rose by 4.9 mW in each partition and
-20.4 mW at the top against the clean sign-off; the cause was not traced.
+``make clock-report`` and ``make flat-timing`` were run in the first work tree on the top and
+the partition of 691c6b9 and their sign-off extraction. The scan shift, four-state run, reset
+timing, views and documents were not run on this build.
+
+=======================  =======  ===========================================================
+Check                    Result   Figures
+=======================  =======  ===========================================================
+flat-timing              fail     setup +0.099 ns (slow); hold -0.026 ns at fast on 8
+                                  endpoints, the partition's 2 in each copy; boundary hold
+                                  at fast +0.254 ns into the partitions, +0.111 ns out
+clock-report             fail     top ``clk_core`` 5.083 ns mean, 0.348 ns skew (pass);
+                                  partition ``clk_fe`` 2.743 ns, 0.770 ns (fail); 18 tree
+                                  pins over 0.40 ns at slow, the worst 0.579 ns at a relay's
+                                  input; boundary window at fast 0.109 ns at most (pass)
+=======================  =======  ===========================================================
+
+The relays' inputs hang on the leaf buffers' input nets by up to 570 um of wire, which is why
+their own slew exceeds the clock report's 0.40 ns; the sign-off command bounds only flip-flop
+clock pins. Power rose by 4.9 mW in each partition and 20.4 mW at the top against the clean
+sign-off; the cause was not traced.
