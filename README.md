@@ -180,9 +180,11 @@ The sign-off command's own rows are in `signoff/pending`.
   hold this skew; `make clock-report` does. A placement that keeps each entry's flip-flops
   together is the likely fix and has not been tried.
 - The top of the closure build was built on the partition of 691c6b9, not on the fourth round's.
-- The clean sign-off's clock report also found the boundary window at fast 8 ps over the
-  specification's 0.15 ns on one partition (`cfg_addr[2]` of `u_sensor2`); flat timing across
-  that boundary met hold.
+- The clean sign-off's clock report found the boundary window at fast 8 ps over the
+  specification's 0.15 ns on one partition (`cfg_addr[2]` of `u_sensor2`); the closure build's
+  top meets it (0.109 ns at most), which no flow change aimed at, so it may come back.
+- The relay buffers' inputs hang on up to 570 um of leaf-input wire and read up to 0.579 ns of
+  slew at slow, over the clock report's 0.40 ns (not a sign-off limit).
 - The top cannot be signed off while the partition's run fails (`levels`).
 - The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
   plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
