@@ -116,8 +116,26 @@ twin buffer, which drives 346.6 fF with 0.319 ns of delay at fast::
                                        -0.0880   slack (VIOLATED)
 
 The hold repair of the same round timed that net on estimated wires. The ``clk_fe`` skew at
-slow rose to 0.926 ns (mean 2.744 ns) on this database. A hold-only fifth round on its
-extraction was started as a trial.
+slow rose to 0.926 ns (mean 2.744 ns) on this database.
+
+2.1 Trial fifth round
+~~~~~~~~~~~~~~~~~~~~~
+
+A plain round of ``flow/eco.tcl`` (design, setup and hold repair, no clock steps) was run by
+hand on the fourth round's database, with the sign-off run's extraction of the final database
+of 8ef6a74, in a third copy of the build folder. The flow has no such round; the run checks
+whether the rounds converge once the clock steps stop. A run of ``--only
+slack,clocks,electrical`` on its database (``-D stage=5_6_eco``) gave the next figures.
+
+=======================  ===================================================================
+Item                     Result (trial fifth round)
+=======================  ===================================================================
+slack                    setup +0.123 / +1.600 ns; hold +0.175 ns at slow, -0.001 ns at
+                         fast on 1 endpoint (``u_sort_p.g_entry[15].g_bit[14]`` to the scan
+                         input of ``g_bit[15]``)
+clocks                   pass
+electrical               pass
+=======================  ===================================================================
 
 3. Top
 ------
