@@ -29,6 +29,7 @@ Top sign-off run (0 to 7, -j 8)                13:43        81 min, DRC 75 min o
 Partition ECO round 4, first version           12:45        76590cb, second work tree
 Partition ECO round 4 with the split           13:29        6ad4355, run stopped at 14:17
 Partition ECO round 4, split without diodes    14:17        8ef6a74, third work tree
+Its sign-off run (8 to 14, -j 7)               15:00        43 min
 =============================================  ===========  ====================================
 
 1. Partition after three rounds
@@ -95,7 +96,11 @@ The round with the split of such buffers (commit 6ad4355) counted antenna diodes
 it split four tree nets, three of them made mostly of diodes. Its run read two clock pins at
 160.02 ps at typical and again a buffer at 9 loads, on the feed of one of those twins. Commit
 8ef6a74 counts no diode, and its round split only the one buffer at 9 loads. The partition's
-whole sign-off run of that round gave the next results (items finished when this was written).
+whole sign-off run of that round ends ``SIGNOFF FAIL shp_sensor (not signed off): 26 passed;
+failed: clocks, electrical, record; open: slack``. ``clocks`` and ``electrical`` fail only on
+pending rows with nothing under them, which are removed. DRC (862 rules, 0 markers), LVS
+(105,796 instances), gate-level runs, mutants, IR drop and power (36.55 mW) pass. The next table
+gives the three timing items.
 
 =======================  ===================================================================
 Item                     Result (commit 8ef6a74)
