@@ -135,7 +135,7 @@ The next table gives the closure build's figures (run record
 | Partition after round 4 | no miss | hold +0.007 ns at fast; clock pin slew and electrical slew and capacitance pass; one clock buffer at 9 loads (limit 8) | 76590cb, partition round 4 |
 | Flat timing, top and partitions of 691c6b9 | no miss | setup +0.099 ns; hold -0.026 ns at fast on 8 endpoints (the partition's 2 in each copy); boundary hold at fast +0.254 ns in, +0.111 ns out | 691c6b9, `make flat-timing` in the work tree |
 | Clock report, same build | pass | fail: partition `clk_fe` skew 0.770 ns and 18 relay inputs over 0.40 ns at slow; top `clk_core` 5.083 / 0.348 ns and boundary window at fast (0.109 ns) pass | 691c6b9, `make clock-report` in the work tree |
-| Partition after round 4 with the split | no miss | electrical and clock pin slew pass; setup +0.120 / +1.600 ns; hold -0.088 ns at fast on 5 endpoints (pending) | 8ef6a74, partition round 4 |
+| Partition after round 4 with the split | no miss | electrical and clock pin slew pass; setup +0.120 / +1.600 ns; hold -0.088 ns at fast on 5 endpoints (pending); DRC 0, LVS clean (105,796 instances), gate-level runs and mutants pass, 36.55 mW | 8ef6a74, whole partition run |
 | Partition `clk_fe` mean / skew (slow) after round 4 | 2.7 ns +-5% / 0.5 ns | 2.744 / 0.926 ns (missed) | 8ef6a74, `scripts/clock_report.tcl` session |
 
 ### RTL freeze
