@@ -142,6 +142,15 @@ clocks                   pass
 electrical               pass
 =======================  ===================================================================
 
+A sixth round of the same kind on the fifth's own extraction repaired that endpoint (one hold
+buffer) and left another at -0.011 ns (``u_sort_p.g_entry[17].g_bit[27]`` to the scan input of
+``g_entry[16].g_bit[29]``), which the round had seen above its 0.05 ns hold margin. Clocks and
+electrical passed again. The rounds converge to one endpoint within about 0.01 ns, and the
+incremental routing of each round moves some other hold path by more than the margin; the
+router also reroutes clock wires near the changed cells. A hold margin above 0.05 ns in the last
+round, or a last round whose detailed routing is restricted to the changed nets, are the next
+things to try.
+
 3. Top
 ------
 

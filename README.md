@@ -173,7 +173,9 @@ The sign-off command's own rows are in `signoff/pending`.
   wires. Each round so far has closed the misses it was given and opened a few of its own
   (run record, sections 1 and 2); the clock steps that change a tree after routing are the
   source. A plain fifth round, run by hand as a trial, left one endpoint at -0.001 ns with
-  clocks and electrical passing (run record, section 2.1); the flow has no such round yet.
+  clocks and electrical passing, and a sixth left another at -0.011 ns (run record, section
+  2.1): each round's incremental routing moves some path by more than the 0.05 ns hold margin.
+  The flow has no such rounds yet.
 - Partition `clk_fe` skew: 0.770 ns against 0.5 ns at slow after three rounds and 0.926 ns after
   four, with the mean on target (2.743 ns).
   The late end is 156 flip-flops of p sort stage entries 0 to 2 and 12 to 18, which the placer
