@@ -31,7 +31,8 @@ built on the partition of commit 691c6b9, read `SIGNOFF FAIL turbot_shp (not sig
 passed; failed: gatesim, drc, clocks, record; open: levels`. The three failed checks fail only
 because their pending rows had nothing left under them: the gate-level runs pass from every
 start, the DRC deck finds no TopVia2 marker, and clock pin slew is 98.2 ps against 150 ps. Those
-rows are removed. The top now misses only `levels`, the partition's verdict. The partition's
+rows are removed. `record` fails because the work-tree runs were not recorded. The top now
+misses only `levels`, the partition's verdict. The partition's
 run of 691c6b9 kept small misses (2 hold endpoints at -0.026 ns, 9 clock pins at 207 ps, one
 SRAM address pin at 0.612 ns, one net at 320 fF). A fourth ECO round of the partition removed
 them in a first version, which then left one tree buffer at 9 loads against a fanout limit of
@@ -39,7 +40,8 @@ them in a first version, which then left one tree buffer at 9 loads against a fa
 and misses hold at fast on 5 endpoints (-0.088 ns), behind the split's own twin buffer. That is
 the partition's one pending item.
 
-One `make signoff` in a fresh clone of commit 1fdc2a5, whose RTL is the frozen RTL, took both
+One `make signoff` in a fresh clone of commit 1fdc2a5, whose RTL is the previous freeze (commit
+221dfac), took both
 levels from the RTL to GDS at the new outline and through the sign-off command and the project's
 checks (run record [runs/2026-12-26-signoff.rst](runs/2026-12-26-signoff.rst)). Its last five
 checks were finished in the same clone the next day: the clock report fails on the partition's
