@@ -127,7 +127,7 @@ levels``::
     FAIL  drc          3 of 4 items passed, 4986 s
             fail rule/TV2.b: 12 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm' at (1288.62, 26.49) in turbot_shp, (1290.58, 26.49) in turbot_shp, (1290.58, 25.51) in turbot_shp and 9 more
     FAIL  levels       0 of 1 items passed, 0 s
-            fail shp_sensor: /var/cache/turbot-shp/so6_build/signoff/shp_sensor/report.json says FAIL
+            fail shp_sensor: build/signoff/shp_sensor/report.json says FAIL
 
 The mutant miss is again the clone's older cases, and ``levels`` fails on the partition's
 verdict. The DRC markers lie in the top's own grid at the south end of the channel between
