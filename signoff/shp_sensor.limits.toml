@@ -70,3 +70,12 @@ ir_drop_pct = 1.5                    # half of the block's 3%
 [[goal]]
 figure = "bench_n_per_kcycle"        # n clusters retired per 1,000 fe cycles
 min    = 990
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Fixed at RTL freeze: 1,230.72 x 2,054 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 2528000

@@ -80,3 +80,12 @@ ir_drop_pct = 1.5                    # half of the block's 3%
 [[goal]]
 figure = "bench_pairs_per_kcycle"    # pairs issued per 1,000 core cycles
 min    = 990
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Fixed at RTL freeze: 5,102.40 x 2,674 um, four partitions along the south
+[[goal]]
+figure = "die_area_um2"
+max    = 13644000
