@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 LEVELS  := shp_sensor turbot_shp
 
-.PHONY: all cases model-test bench ci signoff clean
+.PHONY: all cases model-test bench ci signoff check-inputs clean
 
 all: cases bench place
 
@@ -61,26 +61,87 @@ ci:
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks on the signed-off layouts. Every step runs; the target fails if any
-# one of them failed. The partition's sign-off run needs only the partition's
-# layout, so it runs on PART_SIGNOFF_CPUS while the top is built on FLOW_CPUS;
-# the top's run waits for it, since its levels item reads the partition's
+# one of them failed. FLOW_CPUS take the flow and the top's sign-off run,
+# SIDE_CPUS the work beside them: the RTL checks and the top's synthesis
+# during the partition's build, the partition's sign-off run during the
+# top's build, and the layout checks during the top's sign-off run. The top's
+# run waits for the partition's, since its levels item reads the partition's
 # verdict. SIGNOFF_FLAGS (for example --record) goes to both runs.
-SIGNOFF_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck random-start flat-timing reset-timing clock-report check-tm2 stop-restart-report views docs
-PART_SIGNOFF_CPUS ?= $(FLOW_CPUS)
+SIGNOFF_RTL_CHECKS    := random-start stop-restart-report
+SIGNOFF_LAYOUT_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck flat-timing reset-timing \
+                         clock-report check-tm2 views
+SIGNOFF_CHECKS        := $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) docs
+SIDE_CPUS     ?= $(FLOW_CPUS)
+SIDE_JOBS     ?= $(JOBS)
 SIGNOFF_FLAGS ?=
+WALL_TIMES    := $(BUILD)/signoff/wall_times.txt
+SIDE_MAKE     := $(MAKE) FLOW_CPUS=$(SIDE_CPUS) STA_CPUS=$(SIDE_CPUS) CLOCK_CPUS=$(SIDE_CPUS) \
+                 DOCS_CPUS=$(SIDE_CPUS) JOBS=$(SIDE_JOBS)
+
+# A level's sign-off run is held by the content of every committed file it
+# can read and of the level's layout, so that a stopped make signoff takes
+# up again at the first run whose inputs changed. The run's exit status is
+# kept with its output.
+signoff_inputs = git ls-files -z -- . ':!doc' ':!runs' ':!README.md' | xargs -0 md5sum; \
+                 md5sum $(foreach level,$(1),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.gds)
+
+$(BUILD)/signoff/shp_sensor.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ $(call signoff_inputs,shp_sensor); echo 'settings: $(SIGNOFF_FLAGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/signoff/turbot_shp.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ $(call signoff_inputs,shp_sensor turbot_shp); echo 'settings: $(SIGNOFF_FLAGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/signoff/%.status: $(BUILD)/signoff/%.inputs
+	taskset -c $(RUN_CPUS) signoff run signoff/$*.toml -j $(RUN_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; echo $$? > $@
+	cat $(BUILD)/signoff/$*.log
+
+# The layout checks read the routed netlists and extraction that the
+# sign-off runs write. They run beside the top's sign-off run, on the
+# partition's run and on an extraction of the top of their own.
+CHECK_SIGNOFF := $(BUILD)/signoff/checks
+CHECK_ARGS    := FLAT_TIMING_ARGS="--signoff-dir $(CHECK_SIGNOFF)" RESET_TIMING_ARGS="--signoff-dir $(CHECK_SIGNOFF)" \
+                 CLOCK_ARGS="--partition $(CHECK_SIGNOFF)/shp_sensor --top $(CHECK_SIGNOFF)/turbot_shp"
+
+check-inputs:
+	mkdir -p $(CHECK_SIGNOFF)
+	ln -sfn ../shp_sensor $(CHECK_SIGNOFF)/shp_sensor
+	taskset -c $(RUN_CPUS) signoff run signoff/turbot_shp.toml --only parasitics --out $(CHECK_SIGNOFF)/turbot_shp
+
+wall_time = echo "$(1) $$(date -u +%FT%TZ)" >> $(WALL_TIMES)
 
 signoff:
-	$(MAKE) gds-shp_sensor abstract-shp_sensor
-	status=0; mkdir -p $(BUILD)/signoff; \
-	taskset -c $(PART_SIGNOFF_CPUS) signoff run signoff/shp_sensor.toml -j $(JOBS) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/shp_sensor >$(BUILD)/signoff/shp_sensor.log 2>&1 & part=$$!; \
+	mkdir -p $(BUILD)/signoff $(BUILD)/reports
+	status=0; \
+	$(call wall_time,start); \
+	{ $(SIDE_MAKE) synth-turbot_shp && $(SIDE_MAKE) -k $(SIGNOFF_RTL_CHECKS); } \
+	    > $(BUILD)/signoff/side_rtl.log 2>&1 & side=$$!; \
+	$(MAKE) gds-shp_sensor abstract-shp_sensor || status=1; \
+	$(call wall_time,partition layout); \
+	$(MAKE) RUN_CPUS=$(SIDE_CPUS) RUN_JOBS=$(SIDE_JOBS) $(BUILD)/signoff/shp_sensor.status \
+	    > $(BUILD)/signoff/side_partition.log 2>&1 & part=$$!; \
+	wait $$side || status=1; \
 	$(MAKE) gds-turbot_shp || status=1; \
+	$(call wall_time,top layout); \
 	wait $$part || status=1; \
-	cat $(BUILD)/signoff/shp_sensor.log; \
-	signoff run signoff/turbot_shp.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/turbot_shp || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) $$check || { echo "failed: $$check"; status=1; }; \
+	$(call wall_time,partition sign-off); \
+	{ $(MAKE) RUN_CPUS=$(SIDE_CPUS) check-inputs && \
+	  $(SIDE_MAKE) -k $(SIGNOFF_LAYOUT_CHECKS) $(CHECK_ARGS); } > $(BUILD)/signoff/side_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) RUN_CPUS=$(FLOW_CPUS) RUN_JOBS=$(JOBS) $(BUILD)/signoff/turbot_shp.status || status=1; \
+	$(call wall_time,top sign-off); \
+	wait $$checks || status=1; \
+	$(call wall_time,layout checks); \
+	$(MAKE) docs || status=1; \
+	$(call wall_time,end); \
+	cat $(BUILD)/signoff/side_rtl.log $(BUILD)/signoff/side_partition.log $(BUILD)/signoff/side_checks.log; \
+	for level in shp_sensor turbot_shp; do \
+	    [ "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 ] || { echo "not signed off: $$level"; status=1; }; \
 	done; \
+	cat $(WALL_TIMES); \
 	exit $$status
 
 clean:

@@ -324,3 +324,58 @@ proc split_wide_clock_drivers {limit} {
     }
     return $count
 }
+
+# ----------------------------------------------------------------------
+# Tree summary
+# ----------------------------------------------------------------------
+
+# One line for each clock with an insertion target and one for the tree
+# pins: the slowest slew at slow on any clock net's load and the widest
+# fanout, antenna diodes left out
+proc clock_tree_summary {file label} {
+    global clock_targets
+    set channel [open $file a]
+    foreach target $clock_targets {
+        set clock [lindex $target 0]
+        set pins [flop_clock_pins $clock]
+        lassign [arrival_range $pins] low high
+        set first ""
+        set last ""
+        foreach pin $pins {
+            set arrival [midway_arrival $pin]
+            if {$arrival == $low} { set first [get_full_name $pin] }
+            if {$arrival == $high} { set last [get_full_name $pin] }
+        }
+        puts $channel [format "%-12s %-8s flops %5d  mean %.3f  min %.3f  max %.3f  skew %.3f ns (slow); first %s, last %s" \
+            $label $clock [llength $pins] [mean_arrival $pins] $low $high [expr {$high - $low}] $first $last]
+    }
+    set worst_slew 0.0
+    set worst_pin ""
+    set over 0
+    set loads_total 0
+    set widest 0
+    set widest_net ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} { continue }
+            incr loads
+            set slew [get_property [get_pins [iterm_name $iterm]] slew_max_rise]
+            if {$slew > 0.40} { incr over }
+            if {$slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin [iterm_name $iterm]
+            }
+        }
+        incr loads_total $loads
+        if {$loads > $widest} {
+            set widest $loads
+            set widest_net [$net getName]
+        }
+    }
+    puts $channel [format "%-12s tree pins %d: slew max %.3f ns (%s), %d over 0.40 ns; fanout max %d (%s)" \
+        $label $loads_total $worst_slew $worst_pin $over $widest $widest_net]
+    close $channel
+}

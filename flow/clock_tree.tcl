@@ -220,7 +220,7 @@ foreach clock_object [all_clocks] {
     if {$registers} { lappend other_nets [[$port getNet] getName] }
 }
 
-set_wire_rc -clock -layer Metal4
+set_wire_rc -clock -layers $clock_wire_layers
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -clk_nets [join [concat $tap_nets $gated_nets $other_nets] " "] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -394,31 +394,75 @@ puts [format "branch balance: target %.3f ns, %d branches, %d fed from the trunk
 
 # Each partition's pin must lead its link flip-flops, the top's registers
 # on the far side of its data pins, by the partition's own clk_core
-# latency as its slow timing view publishes it. The pin gets a buffer
-# beside it on the trunk net that leaves the most room, and delay cells
-# ahead of that. The fast corner's figures are reported beside.
+# latency as its slow timing view publishes it, and the four pins must
+# arrive together at every corner. Each pin gets a tap buffer beside it on
+# its own partition node, so that the four paths from the root node have
+# the same cells and wire, and all four take the same delay cells, one
+# kind a pass, until the mean of their leads reaches the target. Pins fed
+# from the nearest trunk net with their own delay cells had met the
+# window at slow and missed it at fast (0.158 ns against 0.15).
 set latency      [view_latency $partition_dir/${partition}_slow.lib $trunk_clock]
 set latency_fast [view_latency $partition_dir/${partition}_fast.lib $trunk_clock]
 proc fast_arrival {pin} {
     return [expr {[get_property $pin arrival_min_rise] / 0.95}]
 }
-foreach entry $partitions {
+set partition_taps {}
+foreach entry $partitions net $partition_nets {
     set inst  [lindex $entry 0]
     set iterm [$inst findITerm $trunk_clock]
-    set name  [iterm_name $iterm]
     set pins  [link_flop_pins $inst]
     if {![llength $pins]} { error "no link flip-flops found for [$inst getName]" }
-    set pin_target [expr {[mean_arrival $pins] - $latency}]
+    lassign [iterm_xy $iterm] x y
     set label clktap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-    set net [feed_from_trunk $iterm {} $pin_target $label $tap_buffer]
-    set cells [delay_branches [list [list $iterm {}]] $pin_target]
+    $iterm connect [clock_buffer $label $tap_buffer [um $x] [um $y] $net]
+    lappend partition_taps [list $iterm $pins]
+}
+refresh_parasitics
+
+proc tap_leads {taps} {
+    global latency
+    set leads {}
+    foreach entry $taps {
+        lassign $entry iterm pins
+        lappend leads [expr {[mean_arrival $pins] - $latency - [pin_arrival [iterm_name $iterm]]}]
+    }
+    return $leads
+}
+
+set tap_cells 0
+for {set pass 0} {$pass < 24} {incr pass} {
+    set leads [tap_leads $partition_taps]
+    set need 0.0
+    foreach lead $leads { set need [expr {$need + $lead / [llength $leads]}] }
+    if {$need < $balance_tolerance} { break }
+    set cell [expr {$need > 0.7 ? $delay_cell : $balance_cell}]
+    foreach entry $partition_taps {
+        set iterm [lindex $entry 0]
+        lassign [iterm_xy $iterm] x y
+        set label clkbalance_[regsub -all {[^A-Za-z0-9_]} [iterm_name $iterm] _]_$pass
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_name $iterm]] \
+            -location [list [um $x] [um $y]] -buffer_name $label -net_name ${label}_net
+    }
+    incr tap_cells
+    refresh_parasitics
+}
+set slow_pins {}
+set fast_pins {}
+foreach entry $partition_taps lead [tap_leads $partition_taps] {
+    lassign $entry iterm pins
+    set name [iterm_name $iterm]
     set link_fast 0.0
     foreach pin $pins { set link_fast [expr {$link_fast + [fast_arrival $pin]}] }
     set link_fast [expr {$link_fast / [llength $pins]}]
-    puts [format "partition tap %s: from %s, %d delay cells, %d link flops; slow: pin %.3f ns, target %.3f ns; fast: link flops %+.3f ns from the pin plus latency" \
-        $name [$net getName] $cells [llength $pins] [pin_arrival $name] $pin_target \
+    lappend slow_pins [pin_arrival $name]
+    lappend fast_pins [fast_arrival [get_pins $name]]
+    puts [format "partition tap %s: %d delay cells, %d link flops; slow: pin %.3f ns, lead to target %+.3f ns; fast: pin %.3f ns, link flops %+.3f ns from the pin plus latency" \
+        $name $tap_cells [llength $pins] [pin_arrival $name] $lead [fast_arrival [get_pins $name]] \
         [expr {$link_fast - [fast_arrival [get_pins $name]] - $latency_fast}]]
 }
+puts [format "partition pin window: slow %.3f ns, fast %.3f ns" \
+    [expr {[tcl::mathfunc::max {*}$slow_pins] - [tcl::mathfunc::min {*}$slow_pins]}] \
+    [expr {[tcl::mathfunc::max {*}$fast_pins] - [tcl::mathfunc::min {*}$fast_pins]}]]
 
 # The SRAM clock pins of this clock lead its flip-flops' mean by their
 # offset, through the early buffer beside each pin

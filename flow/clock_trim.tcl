@@ -1,15 +1,13 @@
 # ----------------------------------------------------------------------
-# clock_trim.tcl   Clock tree trims on the routed database
+# clock_trim.tcl   Clock tree repair on the global route
 # ----------------------------------------------------------------------
 
-# The tree stage sets the root delay and balances the branches on the
-# placement estimate of the clock wires. On the partition's routed and
-# extracted layout the clk_fe flip-flops arrived 0.30 ns later than that
-# estimate (3.004 ns mean against 2.706), the two gated pairer branches
-# nearest the root 0.28 ns ahead of the mean, and one register clock pin
-# at 157 ps of slew at the typical corner. These procedures correct the
-# three on the sign-off command's extraction, inside an ECO round's
-# incremental route. Sourced by eco.tcl after clock_tools.tcl.
+# The clock tree stage balances the tree on the placement estimate of its
+# wires, which draws each wire straight across the SRAMs. These procedures
+# correct it on the global route's parasitics, before detailed routing
+# (flow/groute.tcl): relays for far sinks, a buffer ahead of early gated
+# branches and fewer root delay cells. After routing, the ECO rounds only
+# resize clock drivers and swap root delay cells (flow/eco.tcl).
 
 # Input loads of a net, antenna diodes left out
 proc signal_loads {net} {
@@ -84,7 +82,7 @@ proc trim_root_delay {clock target} {
     set taken {}
     foreach entry [lreverse $removable] {
         lassign $entry inst step
-        if {abs($excess - $saved - $step) >= abs($excess - $saved)} { break }
+        if {abs($excess - $saved - $step) >= abs($excess - $saved)} { continue }
         set saved [expr {$saved + $step}]
         lappend taken $inst
     }
@@ -151,34 +149,76 @@ proc gate_flop_pins {gate} {
     return $pins
 }
 
-# A gate whose earliest flip-flop arrives more than the skew target less
+# Clock pins of a buffer's loads where every load is a flip-flop of the
+# kit, else nothing
+proc leaf_flop_pins {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return {} }
+    set pins {}
+    foreach iterm [signal_loads $net] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_*gcp* $master] || ![string match sg13g2_* $master]} { return {} }
+        lappend pins [get_pins [iterm_name $iterm]]
+    }
+    return $pins
+}
+
+# A branch, a clock gate or a leaf buffer of flip-flops only, whose
+# earliest flip-flop arrives more than the skew target less
 # a margin ahead of the clock's latest gets one buffer ahead of its clock
-# pin (about 0.09 ns at the slow corner), beside the gate
-proc delay_early_gates {clock skew margin buffer} {
+# or input pin (about 0.09 ns at the slow corner), beside it. A branch
+# whose latest flip-flop would pass the clock's latest with the buffer's
+# step (ns) is left, since it would widen the skew instead.
+proc delay_early_branches {clock skew margin buffer {step 0.10}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     lassign [arrival_range [flop_clock_pins $clock]] low high
     set bound [expr {$high - $skew + $margin}]
-    set count 0
+
+    # Every branch is timed before the first buffer goes in, since a new net
+    # has no parasitics until the next estimate. The buffers go in through
+    # the database, as insert_buffer inside an incremental global route
+    # stops on the estimate of its new wires (EST-0104).
+    set early {}
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { continue }
-        set clock_pin [$inst findITerm CLK]
-        if {[$clock_pin getNet] eq "NULL" || [source_clock [$clock_pin getNet]] ne $clock} { continue }
-        set pins [gate_flop_pins $inst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            set clock_pin [$inst findITerm CLK]
+            if {[$clock_pin getNet] eq "NULL" || [source_clock [$clock_pin getNet]] ne $clock} { continue }
+            set pins [gate_flop_pins $inst]
+        } elseif {[string match sg13g2_buf_* $master] && [leaf_flop_pins $inst] ne ""} {
+            set clock_pin [$inst findITerm A]
+            if {[$clock_pin getNet] eq "NULL" || [source_clock [$clock_pin getNet]] ne $clock} { continue }
+            set pins [leaf_flop_pins $inst]
+        } else {
+            continue
+        }
         if {![llength $pins]} { continue }
         lassign [arrival_range $pins] first last
-        if {$first >= $bound} { continue }
+        if {$first >= $bound || $last + $step > $high} { continue }
+        lappend early [list $inst $clock_pin [llength $pins] $first $last]
+    }
+    foreach entry $early {
+        lassign $entry inst clock_pin count first last
         lassign [iterm_xy $clock_pin] x y
         set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins [iterm_name $clock_pin]] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name clkskew_$label -net_name clkskew_${label}_net
-        incr count
-        puts [format "clock trim %s: gate %s, %d flip-flops at %.3f to %.3f ns, under %.3f ns: one %s added" \
-            $clock [$inst getName] [llength $pins] $first $last $bound $buffer]
+        set name clkskew_$label
+        for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} { set name clkskew_${label}_$index }
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect [$clock_pin getNet]
+        [$cell findITerm X] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts [format "clock trim %s: branch %s, %d flip-flops at %.3f to %.3f ns, under %.3f ns: one %s added" \
+            $clock [$inst getName] $count $first $last $bound $buffer]
     }
-    puts [format "clock trim %s: arrivals %.3f to %.3f ns, skew %.3f ns; %d gates delayed" \
-        $clock $low $high [expr {$high - $low}] $count]
+    puts [format "clock trim %s: arrivals %.3f to %.3f ns, skew %.3f ns; %d branches delayed" \
+        $clock $low $high [expr {$high - $low}] [llength $early]]
+    return [llength $early]
 }
 
 # ----------------------------------------------------------------------
@@ -297,130 +337,18 @@ proc relay_far_clock_sinks {limit reach buffer} {
                 puts [format "clock relay: %s, %d of its sinks beyond %d um moved to %s" [$inst getName] [llength $members] $reach $name]
             }
 
-            # A driver left with no load goes, with its net
-            if {[llength [$net getITerms]] == 1} {
+            # A driver left with no load goes, with its net and the net's
+            # antenna diodes: counted as loads, the diodes had kept 22
+            # unloaded buf_16 in the partition
+            if {![llength [signal_loads $net]]} {
                 puts "clock relay: [$inst getName] has no load left, removed"
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] ne $inst} { odb::dbInst_destroy [$iterm getInst] }
+                }
                 odb::dbInst_destroy $inst
                 odb::dbNet_destroy $net
             }
         }
     }
     puts "clock relay: $count buffers added"
-}
-
-# A clock pin over the bound behind a clock gate: the kit has one size of
-# gate, and the top's third round cloned one whose eight flip-flops then
-# read 215.87 ps at typical. The gate's net takes a buffer beside the gate
-# that drives all its loads.
-proc buffer_slow_gate_pins {limit buffer} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set done {}
-    set count 0
-    foreach clock_object [all_clocks] {
-        set clock [get_name $clock_object]
-        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-            set slew [get_property $pin slew_max_rise]
-            if {$slew <= $limit} { continue }
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {[lsearch -exact $done [$net getName]] >= 0} { continue }
-            set driver [net_driver $net]
-            if {$driver eq ""} { continue }
-            set inst [$driver getInst]
-            if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { continue }
-            lappend done [$net getName]
-            lassign [iterm_xy $driver] x y
-            set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-            insert_buffer -net [get_nets -of_objects $pin] \
-                -buffer_cell $buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clkslew_$label -net_name clkslew_${label}_net
-            incr count
-            puts [format "clock slew: %s at %.3f ns behind gate %s: one %s added" [get_full_name $pin] $slew [$inst getName] $buffer]
-        }
-    }
-    puts "clock slew: $count gate nets buffered"
-}
-
-# The three steps for clock pins over the bound (ns at the slow corner),
-# strongest buffer first
-proc repair_clock_pin_slew {limit} {
-    strengthen_slow_clock_pins $limit sg13g2_buf_16
-    buffer_slow_gate_pins $limit sg13g2_buf_8
-    relay_far_clock_sinks $limit 150 sg13g2_buf_8
-
-    # A relay is one more load on its leaf buffer's input net, which took
-    # one tree buffer of the partition's fourth round to 9 against the
-    # fanout limit of 8
-    split_wide_clock_drivers 8
-}
-
-# ----------------------------------------------------------------------
-# Partition taps
-# ----------------------------------------------------------------------
-
-# Delay cells between a partition pin and the tap buffer that drives it,
-# pin side first
-proc tap_chain {iterm} {
-    set chain {}
-    set net [$iterm getNet]
-    for {set step 0} {$step < 32} {incr step} {
-        set driver [net_driver $net]
-        if {$driver eq ""} { break }
-        set inst [$driver getInst]
-        if {![string match clkbalance_* [$inst getName]] || [llength [signal_loads $net]] != 1} { break }
-        lappend chain $inst
-        set net [[$inst findITerm A] getNet]
-    }
-    return $chain
-}
-
-# Each partition pin is brought toward the extracted mean arrival of the
-# partition's link flip-flops less its published latency: delay cells of
-# its tap chain go while each brings the pin nearer, or balance cells are
-# added at the pin at the chain's own mean step. The clock tree stage set
-# the chain on the placement estimate.
-proc trim_partition_taps {partition view} {
-    global balance_cell balance_tolerance
-    set block   [ord::get_db_block]
-    set dbu     [$block getDbUnitsPerMicron]
-    set latency [view_latency $view clk_core]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $partition} { continue }
-        set iterm  [$inst findITerm clk_core]
-        set name   [iterm_name $iterm]
-        set pins   [link_flop_pins $inst]
-        if {![llength $pins]} { error "no link flip-flops found for [$inst getName]" }
-        set target [expr {[mean_arrival $pins] - $latency}]
-        set excess [expr {[pin_arrival $name] - $target}]
-        set chain  [tap_chain $iterm]
-        set steps  {}
-        foreach cell $chain {
-            lappend steps [expr {[pin_arrival [$cell getName]/X] - [pin_arrival [$cell getName]/A]}]
-        }
-        set removed 0
-        set added 0
-        if {$excess > $balance_tolerance} {
-            foreach cell $chain step $steps {
-                if {abs($excess - $step) >= abs($excess)} { break }
-                set excess [expr {$excess - $step}]
-                remove_buffer $cell
-                incr removed
-            }
-        } elseif {$excess < -$balance_tolerance} {
-            set step 0.09
-            if {[llength $steps]} { set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}] }
-            set count [expr {int(round(-$excess / $step))}]
-            lassign [iterm_xy $iterm] x y
-            set label clkbalance_[regsub -all {[^A-Za-z0-9_]} $name _]_trim
-            for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $name] \
-                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name ${label}$index -net_name ${label}${index}_net
-            }
-            set excess [expr {$excess + $count * $step}]
-            set added $count
-        }
-        puts [format "partition tap %s: %d link flops, pin target %.3f ns, %d delay cells removed, %d added, %+.3f ns from target" \
-            $name [llength $pins] $target $removed $added $excess]
-    }
 }

@@ -7,7 +7,7 @@ source flow/clock_tools.tcl
 
 load_corners $build_dir/3_place.odb
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
@@ -39,7 +39,7 @@ puts "early clock pins: [llength $early_list]"
 if {[info exists trunk_clock]} {
     source flow/clock_tree.tcl
 } else {
-    set_wire_rc -clock -layer Metal4
+    set_wire_rc -clock -layers $clock_wire_layers
     clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
         -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
         -sink_clustering_max_diameter $cts_cluster_diameter \

@@ -9,6 +9,17 @@ source flow/clock_tools.tcl
 # (ECO_IN, ECO_OUT) on the last round's database
 set eco_in  [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
+
+# Each round takes some of three data-path steps, in this order: design
+# (slew, capacitance and fanout), setup and hold. The clock tree is
+# resized here, never rebuilt: it was built and balanced on the global
+# route's parasitics (flow/route.tcl).
+set steps       [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "design setup hold"}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $repair_hold_margin}]
+foreach step $steps {
+    if {$step ni {design setup hold}} { error "unknown ECO step $step" }
+}
+puts "eco $eco_in to $eco_out: steps $steps, hold margin $hold_margin ns"
 read_db $build_dir/$eco_in.odb
 
 # ----------------------------------------------------------------------
@@ -93,31 +104,15 @@ array set master_before {}
 foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
 
 # ----------------------------------------------------------------------
-# Clock tree trims
+# Clock pin drivers
 # ----------------------------------------------------------------------
 
-# ECO_CLOCK_TRIM lists clock and skew target pairs (ns). For each, the
-# early gated branches get a buffer, clock pins over the slew bound a
-# stronger driver, a buffer after their gate or a relay buffer for their
-# far sinks, and the root delay is cut back to the level's insertion
-# target. Only the partition's third round sets it.
-if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
+# The sign-off bounds clock pin slew at 150 ps at the typical corner,
+# about 0.18 ns at slow (flow/clock_trim.tcl). A buffer that drives such
+# a pin on the extraction becomes the strongest one, in place.
+if {"design" in $steps} {
     source flow/clock_trim.tcl
-    foreach {clock skew} $::env(ECO_CLOCK_TRIM) {
-        delay_early_gates $clock $skew 0.05 $trim_cell
-    }
-    repair_clock_pin_slew 0.18
-    foreach target $clock_targets {
-        lassign $target clock insertion
-        if {[lsearch -exact $::env(ECO_CLOCK_TRIM) $clock] >= 0} { trim_root_delay $clock $insertion }
-    }
-}
-
-# ECO_CLOCK_SLEW=1 takes the clock pin slew steps alone, for the top's
-# third round, whose tree the trims above do not suit
-if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
-    source flow/clock_trim.tcl
-    repair_clock_pin_slew 0.18
+    strengthen_slow_clock_pins 0.18 sg13g2_buf_16
 }
 
 # ----------------------------------------------------------------------
@@ -127,8 +122,8 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
 # repair_design on the routed database reports nets over their slew
 # limit and then neither resizes nor buffers them: on the partition's
 # third round one sg13g2_nand3_1, which has no stronger size, kept 2.67
-# ns against 2.51 at slow on a 461 um net through three rounds. With
-# ECO_SLEW_BUFFER=1, every net whose pins break the slew limit on the
+# ns against 2.51 at slow on a 461 um net through three rounds. In the
+# design step every net whose pins break the slew limit on the
 # extraction gets a buffer. Where the violating pins are loads, the
 # buffer stands at their centre and takes them, so that the long wire
 # ends at the buffer's input: a buffer beside the driver left two p
@@ -151,7 +146,7 @@ proc slew_violator_pins {{check -max_slew}} {
     return $pins
 }
 
-if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
+if {"design" in $steps} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     dict for {name pin_names} [slew_violator_pins] {
@@ -234,9 +229,7 @@ if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER)} {
 # The clock tree stage gave the top's clk_core its own trunk, with a tap
 # for each partition pin (flow/clock_tree.tcl), and no round moves them.
 # ECO_ROOT_TRIM lists clocks whose root delay cells are swapped toward
-# the insertion target on the extraction. With ECO_PIN_TARGET=link each
-# partition tap is then trimmed toward the extracted mean arrival of the
-# partition's link flops less its published latency.
+# the insertion target on the extraction.
 if {[info exists ::env(ECO_ROOT_TRIM)] && $::env(ECO_ROOT_TRIM) ne ""} {
     if {[llength $::spef_files] != 4} { error "ECO_ROOT_TRIM needs extracted parasitics" }
     # The partition's root delay cells are whole dlygate4sd3 cells, too
@@ -251,11 +244,6 @@ if {[info exists ::env(ECO_ROOT_TRIM)] && $::env(ECO_ROOT_TRIM) ne ""} {
         if {$clock in $::env(ECO_ROOT_TRIM)} { tune_root_delay $clock $insertion $delay_family }
     }
 }
-if {[info exists ::env(ECO_PIN_TARGET)] && $::env(ECO_PIN_TARGET) eq "link"} {
-    if {[llength $::spef_files] != 4} { error "ECO_PIN_TARGET=link needs extracted parasitics" }
-    source flow/clock_trim.tcl
-    trim_partition_taps $partition $partition_dir/${partition}_slow.lib
-}
 
 # ----------------------------------------------------------------------
 # Scan port buffers
@@ -265,7 +253,7 @@ if {[info exists ::env(ECO_PIN_TARGET)] && $::env(ECO_PIN_TARGET) eq "link"} {
 # the port buffers went in
 set dbu [$block getDbUnitsPerMicron]
 set count 0
-foreach port [$block getBTerms] {
+foreach port [expr {"design" in $steps ? [$block getBTerms] : {}}] {
     set name [$port getName]
     if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
     set net [$port getNet]
@@ -290,17 +278,13 @@ read_parasitics
 
 # Slew and capacitance first: long routed nets break the Liberty limits
 # that the placement estimate met, by up to 20% at the sign-off's
-# extraction, so the repair keeps that margin. Clock leaves whose flops
-# the placer spread over a millimetre get buffers along the wire. Each
-# buffered net moves its flops by up to 0.4 ns, late or early, so only
-# the nets that break the 150 ps clock slew are taken: at 300 um the top
-# had 37 of them and a skew of 1.26 ns, at 600 um 10 and 0.79 ns, while
-# the failing leaves were all longer than 800 um.
+# extraction, so the repair keeps that margin
 set test_pins [get_ports {scan_en test_mode}]
-each_mode { unset_case_analysis $test_pins }
-repair_clock_nets -max_wire_length 800
-repair_design -cap_margin 25 -slew_margin 25
-each_mode { set_case_analysis 0 $test_pins }
+if {"design" in $steps} {
+    each_mode { unset_case_analysis $test_pins }
+    repair_design -cap_margin 25 -slew_margin 25
+    each_mode { set_case_analysis 0 $test_pins }
+}
 
 # A repeater that the repair adds drives a net with no extracted wire, so
 # it is sized as if for no wire at all: the top's third round left a
@@ -331,10 +315,14 @@ foreach inst [$block getInsts] {
 puts "new repeaters on long nets made buf_4: $upsized"
 # Buffer removal on the routed database stopped the incremental global
 # route with GRT-0703, so setup repair only sizes and adds
-repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffer_removal
-each_mode { unset_case_analysis $test_pins }
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 5
-each_mode { set_case_analysis 0 $test_pins }
+if {"setup" in $steps} {
+    repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffer_removal
+}
+if {"hold" in $steps} {
+    each_mode { unset_case_analysis $test_pins }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    each_mode { set_case_analysis 0 $test_pins }
+}
 
 # Only new and resized cells may move: the others are locked around the
 # legalization and released after it

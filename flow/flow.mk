@@ -6,21 +6,19 @@ FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
-# The database that the final views take, per level
-ROUTED_shp_sensor ?= 5_5_eco
+# Three data-path rounds on the routed database of each level, each on
+# the sign-off command's extraction of the one before. The first also
+# swaps the root delay cells toward the insertion target. In trial rounds the
+# incremental route moved hold paths by up to 0.061 ns, and flat timing
+# reads hold 4 to 6 ps worse than a block alone, so the last round
+# repairs hold to 0.08 ns.
+ROUTED_shp_sensor ?= 5_4_eco
 ROUTED_turbot_shp ?= 5_4_eco
-# What a level's third ECO round adds (flow/eco.tcl): the partition trims
-# its clk_fe tree to the insertion and skew targets on the extraction
-# (flow/clock_trim.tcl); the top tunes its clk_core root delay to the
-# insertion target and trims its partition clock taps toward the
-# extracted arrivals of each partition's link flops. Both take the clock
-# pin slew steps; the partition also buffers nets over their slew limit
-shp_sensor_ECO4 := ECO_CLOCK_TRIM="clk_fe 0.5" ECO_SLEW_BUFFER=1 ECO_ROOT_TRIM=clk_fe
-turbot_shp_ECO4 := ECO_ROOT_TRIM=clk_core ECO_PIN_TARGET=link ECO_CLOCK_SLEW=1
-# The partition's fourth round takes the slew, capacitance, clock pin and
-# hold misses that its third round's own changes left, without trimming
-# the tree again
-shp_sensor_ECO5 := ECO_SLEW_BUFFER=1 ECO_CLOCK_SLEW=1
+ECO_FINAL_HOLD    := 0.08
+shp_sensor_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_fe
+turbot_shp_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_core
+ECO3            := ECO_STEPS="design setup hold"
+ECO4            := ECO_STEPS="setup hold" ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD)
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -77,13 +75,13 @@ $(call stamp,$(1),gplace,flow/global_place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$(
 $(call stamp,$(1),scan,flow/stitch_scan.py flow/odb_stage.py $$($(1)_CONFIG))
 $(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl flow/clock_tree.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
+$(call stamp,$(1),groute,flow/groute.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),route,flow/route.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),final,flow/final.tcl $(COMMON_TCL) $$($(1)_CONFIG))
 $(1)_ECO_FILES := flow/eco.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $$($(1)_CONFIG) $(3) sdc/$(1)_func.sdc
-$(call stamp,$(1),5_2_eco,$$($(1)_ECO_FILES))
-$(call stamp,$(1),5_3_eco,$$($(1)_ECO_FILES))
-$(call stamp,$(1),5_4_eco,$$($(1)_ECO_FILES),$$($(1)_ECO4))
-$(call stamp,$(1),5_5_eco,$$($(1)_ECO_FILES),$$($(1)_ECO5))
+$(call stamp,$(1),5_2_eco,$$($(1)_ECO_FILES),$$($(1)_ECO2))
+$(call stamp,$(1),5_3_eco,$$($(1)_ECO_FILES),$(ECO3))
+$(call stamp,$(1),5_4_eco,$$($(1)_ECO_FILES),$(ECO4))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	mkdir -p $$(@D)
@@ -120,37 +118,27 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_2_scan.odb $(BUILD)/$(1)/place.inputs
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/cts.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/4_cts.log flow/cts.tcl
 
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/route.inputs
+$(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/groute.inputs
+	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_1_groute.log flow/groute.tcl
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_groute.odb $(BUILD)/$(1)/route.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_route.log flow/route.tcl
 
-# Timing, electrical and antenna repair rounds on the routed database,
-# each on the sign-off command's own extraction of the one before. Both
-# levels take three, because a round's new buffers have no extracted
-# wires: after the first the partition kept 6 slew and 5 capacitance
-# misses, and the top one setup miss (-0.072 ns). The partition's second
-# left 3 slew pins on one nand3 net (2.67 ns against 2.51 at slow), a
-# clock pin at 157 ps and its clk_fe tree 0.30 ns over its insertion
-# target; its third round (ECO4 above) buffers the net and trims the
-# tree. The top's third trims the partitions' clock taps against their
-# link flops on the corrected partition views.
+# The three ECO rounds (ECO2 to ECO4 above)
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_2_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_route --out $(BUILD)/signoff/$(1).route
-	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).route/parasitics $$($(1)_ECO2) \
+	    $(OPENROAD) -log $$(@D)/5_2_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/5_3_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_2_eco --out $(BUILD)/signoff/$(1).eco
-	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco \
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco $(ECO3) \
 	    $(OPENROAD) -log $$(@D)/5_3_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_4_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_3_eco --out $(BUILD)/signoff/$(1).eco2
-	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco \
-	    $$($(1)_ECO4) $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
-
-$(BUILD)/$(1)/5_5_eco.odb: $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_5_eco.inputs
-	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_4_eco --out $(BUILD)/signoff/$(1).eco3
-	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco3/parasitics ECO_IN=5_4_eco ECO_OUT=5_5_eco \
-	    $$($(1)_ECO5) $(OPENROAD) -log $$(@D)/5_5_eco.log flow/eco.tcl
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco $(ECO4) \
+	    $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/final.inputs
 	$$($(1)_RUN) ROUTED=$(ROUTED_$(1)) $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
@@ -172,10 +160,11 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_5_pdn.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
+groute-$(1): $(BUILD)/$(1)/5_1_groute.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 eco-$(1): $(BUILD)/$(1)/5_2_eco.odb
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) eco-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) gds-$(1) eco-$(1)
 endef
 
 # The top reads the partition's abstract and timing views

@@ -1,69 +1,24 @@
 # ----------------------------------------------------------------------
-# route.tcl   Antenna cells, global and detailed routing, fill cells
+# route.tcl   Repair on the global route, detailed routing, fill cells
 # ----------------------------------------------------------------------
 
 source flow/stage.tcl
 source flow/clock_tools.tcl
 
-load_corners $build_dir/4_cts.odb
+# A session of its own after the tree repair: repair_timing inside an
+# incremental route stopped on EST-0104 in the session whose database
+# edits had built the relays and delay buffers
+load_corners $build_dir/5_1_groute.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------
-# Antenna cells at the partitions
-# ----------------------------------------------------------------------
-
-# The partition's abstract carries no antenna data, so a top-level wire
-# into a partition input, or from a partition output to a gate here, can
-# break the ratio unseen. A diode beside each such pin and gate covers it.
-if {[info exists partition]} {
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $partition} { continue }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { continue }
-            set targets {}
-            if {[$iterm isInputSignal]} {
-                lappend targets $iterm
-            } else {
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && ![[$load getInst] isBlock]} { lappend targets $load }
-                }
-            }
-            foreach target $targets {
-                lassign [iterm_xy $target] x y
-                set cell [odb::dbInst_create $block $diode antenna_$count]
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                [$cell findITerm A] connect $net
-                incr count
-            }
-        }
-    }
-    puts "partition antenna cells: $count"
-    global_connect
-    detailed_placement -max_displacement $max_displacement
-    check_placement -verbose
-}
-
-# ----------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-file delete -force $build_dir/5_route_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $build_dir/5_route_congestion.rpt
-# Diodes go in without another round of congestion repair: each round
-# reroutes the whole congested area and took over 20 minutes here
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+global_route -start_incremental
+global_route -end_incremental
 
 # Hold and setup again with the routed wires, and the new cells routed in
 # place; the test pins are freed as in the clock tree stage. Where the
@@ -82,9 +37,9 @@ if {$congested} {
     repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 20
     set_case_analysis 0 $test_pins
     detailed_placement -max_displacement $max_displacement
-    global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_final.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_route_congestion_final.rpt
 }
-write_db $build_dir/5_1_groute.odb
+write_db $build_dir/5_1_repair.odb
 
 estimate_parasitics -global_routing
 set report $build_dir/5_1_groute_timing.rpt

@@ -131,12 +131,26 @@ set early_pins        {{*/A_CLK 0.5} {*/B_CLK 0.5}}
 set early_buffer      sg13g2_buf_4
 set repair_hold_margin 0.05
 
+# Tree repair on the global route: relays for clock pins over the slew
+# bound (ns at slow) whose sinks lie beyond the reach (um), then early
+# gated branches delayed to the skew target (ns)
+set groute_clock_skew  {clk_fe 0.35}
+set groute_relay_slew  0.30
+set groute_relay_reach 150
+set delay_family       {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
+# Clock wires only on Metal4 and Metal5, whose resistance the tree is
+# built for: left on Metal2-Metal5, 80% of them went to Metal2 and Metal3,
+# at two to four times the resistance, and the routed tree read 0.3 ns
+# later and 0.33 ns wider than the clock tree stage's estimate
+set clock_layers      Metal4-Metal5
+set clock_wire_layers {Metal4 Metal5}
+
 # Metal2 and Metal3 a little lighter than the upper layers, where the
 # detailed router spends most of its time
-set clock_layers      Metal2-Metal5
 set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -183,12 +183,23 @@ set early_pins           {{*/A_CLK 0.5} {*/B_CLK 0.5}}
 set early_buffer         sg13g2_buf_4
 set repair_hold_margin   0.05
 
+# Relays on the global route for clock pins over the slew bound (ns at
+# slow) whose sinks lie beyond the reach (um): 8 register clock pins had
+# read 215.9 ps at typical against 150 ps behind leaf buffers whose
+# flip-flops the placer spread apart
+set groute_relay_slew    0.18
+set groute_relay_reach   150
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
+# Clock wires on Metal4 and Metal5 only, whose resistance the tree is
+# built for (flow/shp_sensor/config.tcl)
+set clock_layers      Metal4-Metal5
+set clock_wire_layers {Metal4 Metal5}
+
 # Metal2 and Metal3 a little lighter than the upper layers, where the
 # detailed router spends most of its time
-set clock_layers      Metal2-Metal5
 set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
