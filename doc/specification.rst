@@ -523,33 +523,46 @@ Taps                  two half-partition slices under each leaf node, each with 
                       gates; the tree builder builds only below the taps and gates
 Branch balance        branches later than the median gated branch are fed from an earlier trunk
                       net, and ``sg13g2_buf_4`` cells bring every branch within 0.045 ns of it
-Partition pins        a buffer beside each pin on the trunk net, with delay cells, aimed at the
-                      mean of the partition's link flip-flops less the latency that its slow
-                      timing view publishes
+Partition pins        a ``sg13g2_buf_8`` beside each pin on the leaf node above its partition,
+                      and the same delay cells ahead of all four pins, a kind a pass, until the
+                      mean of the four pins' leads on their link flip-flops, less the latency
+                      that the partition's slow timing view publishes, is within 0.045 ns
 ====================  ========================================================================
 
-After routing, the ECO rounds buffer the clock leaves longer than 800 um, which alone broke the
-150 ps clock slew limit, and leave the top's trunk and taps as built. The routed and extracted
-tree is slower than the placement estimate on which steps 2 and 3 worked (0.30 ns on the
-partition's ``clk_fe``), so the last ECO round corrects both on the sign-off command's
-extraction:
+The four paths from the root node to the partition pins hold the same cells and wire, so the
+pins arrive together at every corner. Pins fed from the nearest trunk net, each with delay cells
+of its own, had met the 0.15 ns window at slow and missed it at fast (0.158 ns).
 
-- in the partition, each clock gate whose branch starts more than the skew target less 0.05 ns
-  ahead of the clock's latest flip-flop gets one ``sg13g2_buf_8`` before its clock pin, and the
-  root delay cells are swapped among ``sg13g2_buf_8`` and the three ``sg13g2_dlygate4sd*_1``
-  sizes while each swap brings the mean nearer its target;
-- at the top, the root delay cells are swapped in the same way, and each partition's tap is
-  trimmed toward the extracted mean arrival of the partition's link flip-flops less its
-  published latency;
-- at both levels, a flip-flop clock pin over 0.18 ns of slew at slow (about 140 ps at typical)
-  gets a ``sg13g2_buf_16`` driver; behind a clock gate, which has one size, the gate's net gets
-  a ``sg13g2_buf_8`` beside the gate; and sinks more than 150 um from their leaf buffer are
-  moved, in groups of sinks within 75 um of each other, onto a ``sg13g2_buf_8`` relay at each
-  group's centre, fed from the leaf buffer's input. A tree buffer that these relays take past
-  eight loads is then split in two.
+Clock wires are routed on Metal4 and Metal5 only, and the tree builder estimates them with those
+two layers' resistance and capacitance. With Metal2 to Metal5 open, 80% of the partition's clock
+wire went to Metal2 and Metal3, at two to four times the resistance of Metal4.
 
-The partition takes a fourth round with the clock pin slew steps, the slew and capacitance
-buffers and the hold repair only, for what the third round's own changes leave.
+The tree is judged and repaired on the global route, before detailed routing, because the
+placement estimate draws each wire straight across the SRAMs while the route goes round them.
+The placer spreads some p sort stage entries' flip-flops over the three bands, and their leaf
+wires ran 500 to 840 um round the SRAMs, at up to 0.85 ns of slew. On the global route's
+parasitics, the steps are:
+
+1. A flip-flop clock pin over 0.18 ns of slew at slow (about 150 ps at typical) whose sinks lie
+   more than 150 um from their leaf buffer is moved, in groups of sinks within 75 um of each
+   other, onto a ``sg13g2_buf_8`` relay at each group's centre, fed from the leaf buffer's
+   input. A leaf buffer left without a load is removed, and a tree buffer that the relays take
+   past eight loads is split in two.
+2. In the partition, each clock gate whose earliest flip-flop lies more than 0.30 ns ahead of the
+   clock's latest gets one ``sg13g2_buf_8`` before its clock pin, unless its latest flip-flop
+   would then pass the clock's latest. This runs for at most four passes.
+3. Root delay cells are taken out while that brings the mean nearer its target.
+
+After routing, the tree is only resized. In the first ECO round a buffer driving a flip-flop clock
+pin over 0.18 ns of slew at slow becomes a ``sg13g2_buf_16``, and the root delay cells are swapped
+among ``sg13g2_buf_8`` and the three ``sg13g2_dlygate4sd*_1`` sizes while each swap brings the
+mean nearer its target.
+
+Each level takes three ECO rounds of data-path repair, each on the sign-off command's extraction
+of the database before it. The first repairs slew, capacitance and fanout and then setup, the
+second does the same and repairs hold to 0.05 ns, and the third repairs setup and then hold to
+0.08 ns. In trial rounds the incremental route moved hold paths by up to 0.061 ns, and flat
+timing reads hold 4 to 6 ps worse than a block alone, so the last margin covers both.
 
 A clean top build on the partition views of commit 7fb0e1a (at the 600 um strip) gave 5.165 ns
 of mean insertion and 0.522 ns of skew over the top's 3,086 flip-flops at slow in a sign-off run

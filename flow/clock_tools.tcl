@@ -377,5 +377,26 @@ proc clock_tree_summary {file label} {
     }
     puts $channel [format "%-12s tree pins %d: slew max %.3f ns (%s), %d over 0.40 ns; fanout max %d (%s)" \
         $label $loads_total $worst_slew $worst_pin $over $widest $widest_net]
+
+    # The window over the partitions' clock pins, at slow by the midway
+    # arrival and at fast by the early arrival without its derate
+    global partition
+    if {[info exists partition]} {
+        set slow {}
+        set fast {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $partition} { continue }
+            set pin [get_pins [$inst getName]/clk_core]
+            lappend slow [midway_arrival $pin]
+            lappend fast [expr {[get_property $pin arrival_min_rise] / 0.95}]
+        }
+        if {[llength $slow]} {
+            puts $channel [format "%-12s partition clk_core pins: window %.3f ns at slow (%.3f to %.3f), %.3f ns at fast (%.3f to %.3f)" \
+                $label [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+                [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+                [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}] \
+                [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+        }
+    }
     close $channel
 }

@@ -181,6 +181,16 @@ set members [dict create]
 foreach iterm $flop_pins { dict lappend members [list [nearest_slice $iterm] flops] $iterm }
 foreach iterm $gate_pins { dict lappend members [list [nearest_slice $iterm] gates] $iterm }
 
+# The partition pins' taps go on their nodes first, so that the branches
+# fed from the trunk below count them against the fanout limit
+foreach entry $partitions net $partition_nets {
+    set inst  [lindex $entry 0]
+    set iterm [$inst findITerm $trunk_clock]
+    lassign [iterm_xy $iterm] x y
+    set label clktap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    $iterm connect [clock_buffer $label $tap_buffer [um $x] [um $y] $net]
+}
+
 set tap_nets {}
 set taps {}
 foreach key [lsort [dict keys $members]] {
@@ -407,17 +417,12 @@ proc fast_arrival {pin} {
     return [expr {[get_property $pin arrival_min_rise] / 0.95}]
 }
 set partition_taps {}
-foreach entry $partitions net $partition_nets {
-    set inst  [lindex $entry 0]
-    set iterm [$inst findITerm $trunk_clock]
-    set pins  [link_flop_pins $inst]
-    if {![llength $pins]} { error "no link flip-flops found for [$inst getName]" }
-    lassign [iterm_xy $iterm] x y
-    set label clktap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-    $iterm connect [clock_buffer $label $tap_buffer [um $x] [um $y] $net]
+foreach entry $partitions {
+    set iterm [[lindex $entry 0] findITerm $trunk_clock]
+    set pins  [link_flop_pins [lindex $entry 0]]
+    if {![llength $pins]} { error "no link flip-flops found for [[lindex $entry 0] getName]" }
     lappend partition_taps [list $iterm $pins]
 }
-refresh_parasitics
 
 proc tap_leads {taps} {
     global latency

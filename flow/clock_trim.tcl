@@ -149,50 +149,29 @@ proc gate_flop_pins {gate} {
     return $pins
 }
 
-# Clock pins of a buffer's loads where every load is a flip-flop of the
-# kit, else nothing
-proc leaf_flop_pins {inst} {
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return {} }
-    set pins {}
-    foreach iterm [signal_loads $net] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_*gcp* $master] || ![string match sg13g2_* $master]} { return {} }
-        lappend pins [get_pins [iterm_name $iterm]]
-    }
-    return $pins
-}
-
-# A branch, a clock gate or a leaf buffer of flip-flops only, whose
-# earliest flip-flop arrives more than the skew target less
-# a margin ahead of the clock's latest gets one buffer ahead of its clock
-# or input pin (about 0.09 ns at the slow corner), beside it. A branch
-# whose latest flip-flop would pass the clock's latest with the buffer's
-# step (ns) is left, since it would widen the skew instead.
-proc delay_early_branches {clock skew margin buffer {step 0.10}} {
+# A clock gate whose earliest flip-flop arrives more than the skew target
+# less a margin ahead of the clock's latest gets one buffer ahead of its
+# clock pin (about 0.09 ns at the slow corner), beside it. A gate whose
+# latest flip-flop would pass the clock's latest with the buffer's step
+# (ns) is left, since it would widen the skew instead. Leaf buffers of
+# free flip-flops were tried too: 970 buffers on their parents' nets in
+# one pass slowed the whole tree and widened the skew to 0.707 ns.
+proc delay_early_gates {clock skew margin buffer {step 0.10}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     lassign [arrival_range [flop_clock_pins $clock]] low high
     set bound [expr {$high - $skew + $margin}]
 
-    # Every branch is timed before the first buffer goes in, since a new net
+    # Every gate is timed before the first buffer goes in, since a new net
     # has no parasitics until the next estimate. The buffers go in through
     # the database, as insert_buffer inside an incremental global route
     # stops on the estimate of its new wires (EST-0104).
     set early {}
     foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*lgcp* $master]} {
-            set clock_pin [$inst findITerm CLK]
-            if {[$clock_pin getNet] eq "NULL" || [source_clock [$clock_pin getNet]] ne $clock} { continue }
-            set pins [gate_flop_pins $inst]
-        } elseif {[string match sg13g2_buf_* $master] && [leaf_flop_pins $inst] ne ""} {
-            set clock_pin [$inst findITerm A]
-            if {[$clock_pin getNet] eq "NULL" || [source_clock [$clock_pin getNet]] ne $clock} { continue }
-            set pins [leaf_flop_pins $inst]
-        } else {
-            continue
-        }
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { continue }
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL" || [source_clock [$clock_pin getNet]] ne $clock} { continue }
+        set pins [gate_flop_pins $inst]
         if {![llength $pins]} { continue }
         lassign [arrival_range $pins] first last
         if {$first >= $bound || $last + $step > $high} { continue }
@@ -213,10 +192,10 @@ proc delay_early_branches {clock skew margin buffer {step 0.10}} {
         [$cell findITerm X] connect $net
         $clock_pin disconnect
         $clock_pin connect $net
-        puts [format "clock trim %s: branch %s, %d flip-flops at %.3f to %.3f ns, under %.3f ns: one %s added" \
+        puts [format "clock trim %s: gate %s, %d flip-flops at %.3f to %.3f ns, under %.3f ns: one %s added" \
             $clock [$inst getName] $count $first $last $bound $buffer]
     }
-    puts [format "clock trim %s: arrivals %.3f to %.3f ns, skew %.3f ns; %d branches delayed" \
+    puts [format "clock trim %s: arrivals %.3f to %.3f ns, skew %.3f ns; %d gates delayed" \
         $clock $low $high [expr {$high - $low}] [llength $early]]
     return [llength $early]
 }
@@ -351,4 +330,44 @@ proc relay_far_clock_sinks {limit reach buffer} {
         }
     }
     puts "clock relay: $count buffers added"
+}
+
+# A clock pin over the bound behind a clock gate, which the kit has in one
+# size: the gate's net takes a buffer beside the gate for all its loads.
+# The top's third round had left eight flip-flops of a gate at 215.87 ps
+# at typical.
+proc buffer_slow_gate_pins {limit buffer} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set done {}
+    foreach clock_object [all_clocks] {
+        foreach pin [all_registers -clock $clock_object -clock_pins] {
+            if {[get_property $pin slew_max_rise] <= $limit} { continue }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set driver [net_driver $net]
+            if {$driver eq "" || [lsearch -exact $done [$net getName]] >= 0} { continue }
+            if {![string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} { continue }
+            lappend done [$net getName]
+        }
+    }
+    foreach name $done {
+        set net [$block findNet $name]
+        set driver [net_driver $net]
+        set label clkslew_[regsub -all {[^A-Za-z0-9_]} [[$driver getInst] getName] _]
+        set cell [odb::dbInst_create $block $master $label]
+        set output [odb::dbNet_create $block ${label}_net]
+        $output setSigType CLOCK
+        lassign [iterm_xy $driver] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} { continue }
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        puts "clock slew: gate [[$driver getInst] getName] takes $label for its loads"
+    }
+    puts "clock slew: [llength $done] gate nets buffered"
 }

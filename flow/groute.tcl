@@ -74,7 +74,8 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestio
 # SRAM between them. The placer spread some sort stage entries' flip-flops
 # over three bands, and their leaf wires ran 500 to 840 um round the
 # SRAMs, at up to 0.85 ns of slew and 0.4 ns late. On the global route's
-# parasitics, such far sinks get a relay of their own, the early branches
+# parasitics, the drivers of slow clock pins become the strongest buffer,
+# a clock gate's slow net gets a buffer, far sinks a relay, the early gates
 # a buffer each, and the root delay is cut back toward the insertion
 # target. Each step reroutes only the nets that it changed.
 set tree_report $build_dir/5_1_groute_clocks.rpt
@@ -86,6 +87,8 @@ clock_tree_summary $tree_report "global route"
 
 if {[info exists groute_relay_slew]} {
     global_route -start_incremental
+    strengthen_slow_clock_pins $groute_relay_slew sg13g2_buf_16
+    buffer_slow_gate_pins $groute_relay_slew $trim_cell
     relay_far_clock_sinks $groute_relay_slew $groute_relay_reach $trim_cell
     split_wide_clock_drivers $cts_cluster_size
     detailed_placement -max_displacement $max_displacement
@@ -98,7 +101,7 @@ if {[info exists groute_clock_skew]} {
     foreach {clock skew} $groute_clock_skew {
         for {set pass 0} {$pass < 4} {incr pass} {
             global_route -start_incremental
-            set delayed [delay_early_branches $clock $skew 0.05 $trim_cell]
+            set delayed [delay_early_gates $clock $skew 0.05 $trim_cell]
             detailed_placement -max_displacement $max_displacement
             global_route -end_incremental
             estimate_parasitics -global_routing
