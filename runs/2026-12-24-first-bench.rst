@@ -22,19 +22,19 @@ cluster less than 48 units from the lap limit, or more than 20 of a sensor's 24 
 entries in use refuses the case), and the cases were regenerated at window depth 8 (commit
 d27b37b). The ring's first-frame rule was aligned with the specification (commit 381b1f6).
 
-===========  ===============  ===============
-Run          Before (643a369)  After (d27b37b)
-===========  ===============  ===============
-workload     pass             pass
-single       pass             pass
-stop_fe2     pass             pass
-resets       fail, 19 errors  fail, 1 error
-epoch        fail, 10 errors  pass
-backpressure pass             pass
-skew         fail, 37 errors  pass
-overlap      pass             pass
-overflow     pass             pass
-===========  ===============  ===============
+============  ================  ===============
+Run           Before (643a369)  After (d27b37b)
+============  ================  ===============
+workload      pass              pass
+single        pass              pass
+stop_fe2      pass              pass
+resets        fail, 19 errors   fail, 1 error
+epoch         fail, 10 errors   pass
+backpressure  pass              pass
+skew          fail, 37 errors   pass
+overlap       pass              pass
+overflow      pass              pass
+============  ================  ===============
 
 The remaining ``resets`` error is a STATUS read after every sensor was held in soft reset: all
 four sensors read as numbered although no strobe came after the release.

@@ -93,19 +93,19 @@ minutes on 4 cores) reads::
 
     SIGNOFF PASS shp_sensor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-======================================  ==========================  ==========================
-Figure                                  Slow                        Fast
-======================================  ==========================  ==========================
-Setup WNS, func / shift                 +0.234 / +8.710 ns          +1.754 / +10.054 ns
-Hold WNS, func and shift                +0.193 ns                   +0.051 ns
-Recovery / removal, func                +2.854 / +1.433 ns          +7.115 / +0.509 ns
-``clk_fe`` mean insertion / skew        2.718 / 0.454 ns            1.113 ns (mean)
-``clk_core`` mean insertion             0.672 ns                    0.276 ns
+======================================  ====================================================  ==========================
+Figure                                  Slow                                                  Fast
+======================================  ====================================================  ==========================
+Setup WNS, func / shift                 +0.234 / +8.710 ns                                    +1.754 / +10.054 ns
+Hold WNS, func and shift                +0.193 ns                                             +0.051 ns
+Recovery / removal, func                +2.854 / +1.433 ns                                    +7.115 / +0.509 ns
+``clk_fe`` mean insertion / skew        2.718 / 0.454 ns                                      1.113 ns (mean)
+``clk_core`` mean insertion             0.672 ns                                              0.276 ns
 Clock pin slew                          64.4 ps at typical (150)
 IR drop, VDD / VSS                      0.069% / 0.057%
 Power (workload, typical)               32.6 mW
 DRC / LVS                               0 (862 rules) / clean, 78,132 instances, 33,857 nets
-======================================  ==========================  ==========================
+======================================  ====================================================  ==========================
 
 TNS is 0 at every corner and mode. Before the round the same run had failed on the clock pin and
 the slow slew pins; both pending rows are removed. The insertion target is met at 2.718 ns
@@ -125,18 +125,18 @@ minutes, most of it DRC) reads::
 
     SIGNOFF OPEN turbot_shp (not signed off): 29 passed; open: sdc
 
-======================================  ==========================  ==========================
-Figure                                  Slow                        Fast
-======================================  ==========================  ==========================
-Setup WNS, func / shift                 +0.076 / +14.754 ns         +3.301 / +17.457 ns
-Hold WNS, func and shift                +0.163 ns                   +0.029 ns
-Recovery / removal, func                +3.582 / +0.847 ns          +7.349 / +0.275 ns
-``clk_core`` mean insertion / skew      5.262 / 0.788 ns            2.231 ns (mean)
+======================================  ==============================================  ==========================
+Figure                                  Slow                                            Fast
+======================================  ==============================================  ==========================
+Setup WNS, func / shift                 +0.076 / +14.754 ns                             +3.301 / +17.457 ns
+Hold WNS, func and shift                +0.163 ns                                       +0.029 ns
+Recovery / removal, func                +3.582 / +0.847 ns                              +7.349 / +0.275 ns
+``clk_core`` mean insertion / skew      5.262 / 0.788 ns                                2.231 ns (mean)
 Clock pin slew                          120.4 ps at typical (150)
 IR drop, VDD / VSS                      0.049% / 0.032%
 Power (workload, typical)               143.0 mW (12.7 mW own, 4 x 32.6 mW partitions)
 DRC / LVS                               0 / clean (11 of 11 items)
-======================================  ==========================  ==========================
+======================================  ==============================================  ==========================
 
 TNS is 0 at every corner and mode. ``levels`` passes on the partition's PASS, and the power check
 now counts each partition by its own run's 32.6 mW; before, with the partition's run failing, the

@@ -30,13 +30,13 @@ Before the ECO round the routed top passed slack and failed clock slew on one le
 ``repair_clock_nets`` buffers every clock net over a length limit, and each buffered net moves its
 flops by up to 0.4 ns, earlier as well as later, because a long leaf is slower than a buffered one.
 
-===============  ===========  ============  =============  ===========  =============
-Length limit     Nets         Skew (ns)     Clock slew     Setup (ns)   Hold (ns)
-===============  ===========  ============  =============  ===========  =============
-none (routed)    0            0.361         235.5 ps       +0.023       +0.008
-600 um           10           0.794         103.9 ps       +0.043       +0.011
-300 um (71e43d5) 39           1.264         89.8 ps        +0.041       +0.012
-===============  ===========  ============  =============  ===========  =============
+================  ===========  ============  =============  ===========  =============
+Length limit      Nets         Skew (ns)     Clock slew     Setup (ns)   Hold (ns)
+================  ===========  ============  =============  ===========  =============
+none (routed)     0            0.361         235.5 ps       +0.023       +0.008
+600 um            10           0.794         103.9 ps       +0.043       +0.011
+300 um (71e43d5)  39           1.264         89.8 ps        +0.041       +0.012
+================  ===========  ============  =============  ===========  =============
 
 At 600 um the bridge's capture leaves (750 to 780 um) arrived 0.38 ns earlier, and the skew was
 0.794 ns. The limit is now 800 um, so that only the leaves that broke the slew limit are buffered.

@@ -36,8 +36,8 @@ same synthesized netlist, with the clock tree of the commit before this fix.
 ==========  ==================================================================  ============  =================
 Run         Floorplan                                                           Utilization   Overflow
 ==========  ==================================================================  ============  =================
-6d3acfa     1,098 x 1,754 um, n sorter pins up, 140 um band, density 0.66      57.44%        612 tiles
-E1          1,098 x 1,754 um, n sorter pins down, 200 um band, density 0.62    57.53%        0
+6d3acfa     1,098 x 1,754 um, n sorter pins up, 140 um band, density 0.66       57.44%        612 tiles
+E1          1,098 x 1,754 um, n sorter pins down, 200 um band, density 0.62     57.53%        0
 E2          1,200 x 1,629 um, as E1, corridor 444 um                            55.99%        stopped in the
                                                                                               extra iterations
 ==========  ==================================================================  ============  =================
