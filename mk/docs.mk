@@ -11,9 +11,17 @@ DOCS_RUN     ?= the build of commit $(shell git rev-parse --short HEAD)
 
 GENERATED_DOCS := doc/outline.rst doc/reset_timing.rst doc/stop_restart.rst
 
-.PHONY: docs doc-outline
+# docutils is not in OpenROAD's Python, so the parse runs on its own
+DOCS_PYTHON  ?= $(PYTHON)
+
+.PHONY: docs doc-outline check-docs
 
 docs: $(GENERATED_DOCS)
+	$(DOCS_PYTHON) scripts/check_docs.py $(GENERATED_DOCS)
+
+# Every document and run record must parse without a docutils warning
+check-docs:
+	$(DOCS_PYTHON) scripts/check_docs.py
 
 # ----------------------------------------------------------------------
 # Reports of the project's checks

@@ -50,9 +50,10 @@ bench_lane() {
         nice -n 10 taskset -c "$BENCH_CPUS" make -s mutants-coverage-"$level" JOBS="$BENCH_JOBS"
 }
 
-# Model, four-state run, RTL bench from random starts, and the scan shift
-# once the partition is placed
+# Documents, model, four-state run, RTL bench from random starts, and the
+# scan shift once the partition is placed
 scan_lane() {
+    step "documents" taskset -c "$SCAN_CPUS" make -s check-docs
     step "model unit tests" taskset -c "$SCAN_CPUS" python3 -m unittest discover -s tests/model -t .
     step "cases up to date" taskset -c "$SCAN_CPUS" bash -c \
         'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 tests/cases build/ci_cases'
@@ -94,7 +95,7 @@ for result in "$LOGS"/*.result; do
 done
 
 # A step that left no result counts as failed
-steps=10
+steps=11
 missing=$((steps - passed - failed))
 if [ "$missing" -ne 0 ]; then
     failed=$((failed + missing))

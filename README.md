@@ -215,11 +215,13 @@ The sign-off command's own rows are in `signoff/pending`.
 
     bash .ci/run
 
-It installs the distribution packages it uses and runs `make ci` (`scripts/ci_checks.sh`). Four
+It installs the distribution packages it uses, puts docutils into a virtual environment under
+`build/` where the machine's Python lacks it, and runs `make ci` (`scripts/ci_checks.sh`). Four
 lanes run side by side, each step with its own log: one sign-off run per level of the testbench,
-mutants and coverage (`signoff run --only lock,design,bench,coverage,mutants`); the model's unit
-tests, the check that the committed test cases are what the model generates, the Icarus 13 case
-and the four-state simulation, the RTL bench's twelve runs from three random starts each
+mutants and coverage (`signoff run --only lock,design,bench,coverage,mutants`); the docutils
+parse of every document and run record (`make check-docs`), the model's unit tests, the check
+that the committed test cases are what the model generates, the Icarus 13 case and the
+four-state simulation, the RTL bench's twelve runs from three random starts each
 (`make random-start`), and the scan shift through every chain of the placed partition;
 and the partition through global placement, its floorplan and scan-plan check, and the early
 constraint sign-off of both levels. It ends with a line `N passed, N failed`.
@@ -228,7 +230,7 @@ constraint sign-off of both levels. It ends with a line `N passed, N failed`.
 
 The project needs the installed `signoff` command (the project's sign-off; only its verdict
 SIGNOFF PASS counts as signed off), Yosys with its built-in `read_slang`, OpenROAD, OpenSTA,
-Verilator, Icarus Verilog 13, KLayout, Python 3.11 and the IHP SG13G2 PDK at
+Verilator, Icarus Verilog 13, KLayout, Python 3.11 with docutils and the IHP SG13G2 PDK at
 `$PDK_ROOT/ihp-sg13g2`. The four-state run needs Icarus 13, because Icarus 12 leaves the delayed
 nets of the `$setuphold` checks in the PDK's clock gate model undriven, which holds every gated
 clock at x (`tests/cases/icarus12`, run by `make icarus-case`). The flow reads the platform files
