@@ -9,12 +9,12 @@ DOCS_REPORTS ?= $(BUILD)/reports
 # build folder holds the results of another commit than the checkout's.
 DOCS_RUN     ?= the build of commit $(shell git rev-parse --short HEAD)
 
-GENERATED_DOCS := doc/outline.rst doc/reset_timing.rst doc/stop_restart.rst
+GENERATED_DOCS := doc/outline.rst doc/integration.rst doc/reset_timing.rst doc/stop_restart.rst
 
 # docutils is not in OpenROAD's Python, so the parse runs on its own
 DOCS_PYTHON  ?= $(PYTHON)
 
-.PHONY: docs doc-outline check-docs
+.PHONY: docs doc-outline doc-integration check-docs
 
 docs: $(GENERATED_DOCS)
 	$(DOCS_PYTHON) scripts/check_docs.py $(GENERATED_DOCS)
@@ -48,3 +48,18 @@ doc/outline.rst: doc-outline
 doc-outline:
 	taskset -c $(DOCS_CPUS) openroad -no_init -no_splash -threads 1 -python -exit \
 	    scripts/outline_doc.py --build $(BUILD) --run "$(DOCS_RUN)" --out doc/outline.rst
+
+# ----------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------
+
+# Eight timing sessions, one for each level, corner and mode that the
+# notes need, on the final databases and the sign-off extraction, which
+# are read as they stand for the reason above. Each takes a minute or two.
+DOCS_JOBS ?= 1
+
+doc/integration.rst: doc-integration
+
+doc-integration:
+	taskset -c $(DOCS_CPUS) $(PYTHON) scripts/integration_doc.py --build $(BUILD) --run "$(DOCS_RUN)" \
+	    --jobs $(DOCS_JOBS) --out doc/integration.rst

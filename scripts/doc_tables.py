@@ -42,12 +42,24 @@ def title(text, mark="=", over=False):
     return ([rule] if over else []) + [text, rule, ""]
 
 
-def simple_table(header, rows):
-    """A simple table; empty cells become '-', since a blank first cell continues the row above."""
+def simple_table(header, rows, wrap=None):
+    """A simple table; empty cells become '-', since a blank first cell continues the row above.
+
+    With wrap, the last column is wrapped at that width onto lines whose other cells are blank.
+    """
     cells = [[str(cell) if str(cell).strip() else "-" for cell in row] for row in [header] + rows]
     for row in cells:
         if len(row) != len(header):
             raise SourceError(f"table row {row} has {len(row)} cells for {len(header)} columns")
+    if wrap:
+        wrapped = [cells[0]]
+        for row in cells[1:]:
+            held = re.sub(r"``[^`]*``", lambda match: match.group(0).replace(" ", "\0"), row[-1])
+            lines = [line.replace("\0", " ") for line in
+                     textwrap.wrap(held, width=wrap, break_long_words=False, break_on_hyphens=False)] or ["-"]
+            wrapped.append(row[:-1] + [lines[0]])
+            wrapped += [[""] * (len(row) - 1) + [line] for line in lines[1:]]
+        cells = wrapped
     widths = [max(len(row[index]) for row in cells) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
 

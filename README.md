@@ -191,6 +191,9 @@ The sign-off command's own rows are in `signoff/pending`.
 - The relay buffers' inputs hang on up to 570 um of leaf-input wire and read up to 0.579 ns of
   slew at slow, over the clock report's 0.40 ns (not a sign-off limit).
 - The top cannot be signed off while the partition's run fails (`levels`).
+- The integration notes (doc/integration.rst) were generated from the closure build of
+  691c6b9, whose sign-off runs failed at both levels. The figures to hand over come from the
+  `make docs` of the clean build that is signed off.
 - The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
   plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
@@ -248,9 +251,9 @@ of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 | `sdc/` | constraints per level and mode |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, per-level settings |
 | `signoff/` | sign-off configurations, locked limits and pending rows |
-| `scripts/` | CI checks and the project's own checks: floorplan, scan shift, four-state run, flat timing, reset timing, clock report, TopMetal2 spacing, stop/restart report |
+| `scripts/` | CI checks and the project's own checks: floorplan, scan shift, four-state run, flat timing, reset timing, clock report, TopMetal2 spacing, stop/restart report, document parse; generators of the documents |
 | `mk/` | make targets of those checks |
-| `doc/` | specification, interface, design review, integration notes, generated outline, recovery/removal and stop/restart documents (`make docs`), figures |
+| `doc/` | specification, interface, design review, generated integration notes, outline, recovery/removal and stop/restart documents (`make docs`), figures |
 | `runs/` | table of runs and records of the runs that decided something |
 
 `build/` holds every generated result and is not committed.
@@ -263,7 +266,10 @@ the project's own checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, 
 `random-start`, `flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `stop-restart-report`), writes the
 hand-off views under `build/views/` (`make views`: GDS, LEF, Liberty at three corners, netlist,
 SPEF at three corners and the SDC of each mode, failing on a missing or empty one) and the
-generated documents (`make docs`). The stages of a level are `synth`, `floorplan`, `place`,
+generated documents (`make docs`). The integration notes are written from timing sessions on
+the final databases, the sign-off extraction and the partition's timing views with the
+committed constraints (`make doc-integration`, eight sessions of a minute or two each on
+`DOCS_CPUS`). The stages of a level are `synth`, `floorplan`, `place`,
 `cts`, `route`, the ECO rounds and `gds`. Each ECO round is a timing, electrical and antenna
 repair on the routed database, on the sign-off command's own extraction of the round before
 (`5_2_eco`, `5_3_eco`, `5_4_eco`, and the partition's `5_5_eco`), and the final views take the
