@@ -11,9 +11,10 @@ import os
 import re
 import subprocess
 import sys
-from collections import Counter, defaultdict
+from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 
+import scan_sim
 from doc_tables import ROOT, SourceError, digest, fail, literal, paragraph, section_lines, simple_table, title
 
 GENERATOR = "scripts/integration_doc.py"
@@ -34,9 +35,6 @@ parser.add_argument("--jobs", type=int, default=1)
 parser.add_argument("--run", required=True, help="the run that made the build, named in the document's first line")
 parser.add_argument("--out", default="doc/integration.rst")
 options = parser.parse_args()
-
-sys.setrecursionlimit(10000)
-
 
 def ns(value):
     return f"{value:.3f}" if round(value, 3) != 0 else "0.000"
@@ -234,15 +232,6 @@ def published_latency(corner):
 
 latency = {corner: published_latency(corner) for corner in CORNERS}
 
-# Scan chains, traced through the final netlists
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import scan_sim  # noqa: E402
-
-netlists = {}
-for level in (PARTITION, TOP):
-    netlists.update(scan_sim.read_netlist(os.path.join(ROOT, options.build, level, "final.v")))
-partition_chains, _ = scan_sim.trace_chains(netlists[PARTITION], None, 0, SENSORS)
-top_chains, _ = scan_sim.trace_chains(netlists[TOP], partition_chains, 0, 20)
 
 # ----------------------------------------------------------------------
 # Pins, supply straps and macros
@@ -283,6 +272,18 @@ for name, master, x, y, orient, width, height in partitions:
         fail(GENERATOR, f"{name} is placed {orient}; the feed points are counted for R0 only")
 
 
+def scan_inputs(level):
+    return sum(1 for side in layouts[level]["pins"].values() for name, *_ in side if name.startswith("scan_in["))
+
+
+# Scan chains, traced through the final netlists
+netlists = {}
+for level in (PARTITION, TOP):
+    netlists.update(scan_sim.read_netlist(os.path.join(ROOT, options.build, level, "final.v")))
+partition_chains, _ = scan_sim.trace_chains(netlists[PARTITION], None, 0, scan_inputs(PARTITION))
+top_chains, _ = scan_sim.trace_chains(netlists[TOP], partition_chains, 0, scan_inputs(TOP))
+
+
 def die_size(level):
     x1, y1, x2, y2 = layouts[level]["die"]
     return f"{x2 - x1:,.2f} x {y2 - y1:,.2f} um"
@@ -320,7 +321,6 @@ def sensor_pins_below():
 def strap_rows():
     rows = []
     top_straps = layouts[TOP]["straps"]
-    x1, y1, x2, y2 = layouts[TOP]["die"]
     for net, boxes in sorted(top_straps.items()):
         layers = sorted({box[0] for box in boxes})
         horizontal = all(box[3] - box[1] > box[4] - box[2] for box in boxes)
@@ -343,7 +343,8 @@ def strap_rows():
                         crossings += 1
             counts.append(crossings)
         rows.append([PARTITION, net, ", ".join(layers), "north-south" if vertical else "east-west", len(boxes),
-                     f"the top's {net} straps, where they cross", f"{spread(counts)} in each copy".replace(".000", "")])
+                     f"the top's {net} straps, where they cross",
+                     f"{min(counts)}{'' if min(counts) == max(counts) else f' to {max(counts)}'} in each copy"])
     return rows
 
 
@@ -386,6 +387,14 @@ def periods(level):
     return found
 
 
+def fed_partition(clock):
+    """The partition copy whose clk_fe pin the clock reaches."""
+    copies = {name for name, pin, reached, _ in session(TOP)["partition_pin"] if pin == "clk_fe" and reached == clock}
+    if len(copies) != 1:
+        fail(GENERATOR, f"{clock} reaches the clk_fe pin of {len(copies)} partitions")
+    return copies.pop()
+
+
 def partition_pin(corner, instance, port):
     for name, pin, clock, time in session(TOP, corner)["partition_pin"]:
         if name == instance and pin == port:
@@ -410,17 +419,20 @@ def insertion_rows(level):
                      if corner == "slow" else ns(sum(values) / len(values)) for corner, values in per_corner.items()]
             rows.append([literal(clock), period, f"{len(per_corner['slow']):,}", "own registers", *cells])
             continue
-        # A clk_feN register of the top lies in a partition, timed by its view
-        copy = next((name for name, *_ in partitions if name.endswith(clock[-1])), None)
-        if level != TOP or copy is None:
+        # A clk_feN register of the top lies in a partition: the top's wire
+        # to the partition pin, then the partition's own tree
+        if level != TOP:
             fail(GENERATOR, f"{level}: clock {clock} reaches no register")
+        copy = fed_partition(clock)
         cells = []
         for corner in CORNERS:
             _, wire = partition_pin(corner, copy, "clk_fe")
-            low, high = latency[corner]["clk_fe"]
-            mean = wire + (low + high) / 2
-            cells.append(f"{ns(mean)} ({ns(wire + low)} to {ns(wire + high)})" if corner == "slow" else ns(mean))
-        rows.append([literal(clock), period, "-", f"``{copy}``, by its view", *cells])
+            inner = registers(PARTITION, corner)["clk_fe"]
+            mean = wire + sum(inner) / len(inner)
+            cells.append(f"{ns(mean)} ({ns(wire + min(inner))} to {ns(wire + max(inner))})" if corner == "slow"
+                         else ns(mean))
+        count = len(registers(PARTITION, "slow")["clk_fe"])
+        rows.append([literal(clock), period, f"{count:,}", f"in ``{copy}``", *cells])
     return rows
 
 
@@ -440,14 +452,11 @@ def reference_rows(level):
                 fail(GENERATOR, f"{level}: no arrival of {clock} at {pin} at every corner")
             rows.append([level, literal(clock), literal(pin), *[ns(time) for time in times]])
             continue
-        copy = next((name for name, *_ in partitions if name.endswith(clock[-1])), None)
-        if level != TOP or copy is None:
+        if level != TOP:
             fail(GENERATOR, f"{level}: no reference register for {clock}")
-        cells = []
-        for corner in CORNERS:
-            _, wire = partition_pin(corner, copy, "clk_fe")
-            cells.append(ns(wire + sum(latency[corner]["clk_fe"]) / 2))
-        rows.append([level, literal(clock), f"``{copy}/clk_fe`` and its view", *cells])
+        fed_partition(clock)
+        rows.append([level, literal(clock), "port clock and the published mean ``clk_fe`` path",
+                     *[ns(sum(latency[corner]["clk_fe"]) / 2) for corner in CORNERS]])
     return rows
 
 
@@ -457,6 +466,9 @@ def budget_rows(level):
     func = session(level, "slow", "func")["sdc"]["delays"]
     shift = session(level, "slow", "shift")["sdc"]["delays"]
     for port in sorted(set(func) | set(shift), key=bit_order):
+        # The reset pin's bound is given in section 5
+        if port == "rst_n":
+            continue
         key = []
         for delays in (func, shift):
             entry = delays.get(port, {})
@@ -474,8 +486,6 @@ def budget_rows(level):
         if known is None:
             continue
         direction, clock, referenced, _, _ = known
-        if port_list(ports) == "``rst_n``":
-            continue
         cells = [f"{ns(entry[3])} / {ns(entry[4])}" if entry else "none" for entry in (func_key, shift_key)]
         if shift_key and func_key and shift_key[1] != func_key[1]:
             clock = f"{func_key[1]}, {shift_key[1]}"
@@ -572,8 +582,8 @@ text += paragraph("All clocks are asynchronous to each other, and every SDC cloc
 text += title("3.1 Insertion", "-")
 text += paragraph("The insertion of each clock of the top is given in the next table in ns, with the period in",
                   "the func and shift modes. The registers of each ``clk_feN`` lie in partition N, which the top",
-                  "reads as a block, so its insertion is the arrival at the partition's pin plus the clock tree",
-                  "path that the partition's timing view publishes for that pin.")
+                  "reads as a block, so its insertion is the top's arrival at the partition's pin plus the",
+                  "partition's own insertion from the next table.")
 header = ["Clock", "Period, func / shift (ns)", "Registers", "Counted at", "Slow, mean (min to max)", "Typ, mean", "Fast, mean"]
 text += simple_table(header, insertion_rows(TOP))
 text += paragraph("The insertion of the partition's clocks, from its own pins, is given in the next table.")
@@ -593,9 +603,9 @@ text += paragraph("The port budgets of section 4 count from the clock arrival at
                   "which the constraints choose as the register nearest the mean arrival. The registers on the",
                   "chip's side of an interface must see their clock that much later than the block's clock port",
                   "at every corner. The reference register that the constraints choose at slow, which the SDC",
-                  "views name, and its arrival in ns at each corner are given in the next table.",
-                  "For a ``clk_feN`` the top has no register of its own, and the figure is the arrival at the",
-                  "partition pin plus the mean of the published ``clk_fe`` path.")
+                  "views name, and its arrival in ns at each corner are given in the next table. For a",
+                  "``clk_feN`` the top has no register of its own, and its budgets count from the clock edge at",
+                  "the port plus the mean of the ``clk_fe`` path that the partition's view publishes.")
 text += simple_table(["Level", "Clock", "Reference", "Slow", "Typ", "Fast"], reference_rows(TOP) + reference_rows(PARTITION))
 
 # 4. Port budgets
@@ -618,12 +628,18 @@ text += simple_table(budget_header, budget_rows(PARTITION), wrap=56)
 driver = only([entry for level in LEVELS for entry in sdc_func[level]["driver"]], "the driving cell")
 load = only([entry for level in LEVELS for entry in sdc_func[level]["load"]], "the output load")
 wires = [partition_pin("slow", name, "clk_fe")[1] for name, *_ in partitions]
+inner = registers(PARTITION, "slow")["clk_fe"]
+inner_mean = sum(inner) / len(inner)
+published_mean = sum(latency["slow"]["clk_fe"]) / 2
 text += paragraph(f"Every input, the clock ports included, is driven by ``{driver.split('/')[0]}`` and every output",
                   f"is timed with a load of {load * 1000:.0f} fF. Early and late derates are",
-                  f"{derate.get('early', 0):.2f} and {derate.get('late', 0):.2f} on cells and nets. The top's",
-                  "delays against the port clock leave out the top's own wire from the ``clk_feN`` port to the",
-                  f"partition pin, {spread(wires)} ns at slow, so they count from that much earlier than the",
-                  "partition's registers.")
+                  f"{derate.get('early', 0):.2f} and {derate.get('late', 0):.2f} on cells and nets.")
+text += paragraph("The top's delays against the port clock count from an earlier point than the partition's",
+                  "registers. At slow the mean arrival at those registers from the ``clk_feN`` port is",
+                  f"{spread([wire + inner_mean for wire in wires])} ns, where the budgets take",
+                  f"{ns(published_mean)} ns. The gap is the top's wire to the partition pin ({spread(wires)} ns)",
+                  "and the offset of the registers' mean from the middle of the published path, whose ends",
+                  f"include the SRAM clock pins ({ns(inner_mean - published_mean)} ns).")
 text += paragraph("The static ports are held by case analysis, as given in the next table.")
 rows = []
 for port in sorted(set(sdc_func[TOP]["case"]) | set(sdc_shift[TOP]["case"])):
@@ -714,15 +730,20 @@ text += paragraph("Any ``clk_feN`` may stop and return at any time, and the bloc
                   "or from software for it. ``clk_core`` must run for the block to operate. The sequence is given",
                   "in the next table, after the Turbot-SHP specification, sections 3.3 and 9.6, where the cycle",
                   "counts are derived.")
-text += simple_table(["Step", "Event", "When"], [
-    ["1", "``clk_feN`` stops", "last ``clk_feN`` edge"],
-    ["2", "watchdog N marks the sensor lost and asserts its reset request, the merge drops the sensor", "within 12 core cycles"],
-    ["3", "the partition's core side and link N are reset, the fe side keeps its state", "2 core cycles later"],
-    ["4", "``clk_feN`` returns, the fe side takes the request at its second edge", "first returning edge"],
-    ["5", "after 4 alive edges the request is released and the fe data path leaves reset", "within 15 cycles of the return"],
-    ["6", "the partition discards clusters until its next strobe and pairs from that epoch", "next ``feN_epoch``"],
-])
-text += paragraph("The configuration, the overlap table and the counters are kept. While the sensor is lost, a",
+text += simple_table(["Step", "When", "Event"], [
+    ["1", "last ``clk_feN`` edge", "``clk_feN`` stops"],
+    ["2", "within 12 core cycles", "watchdog N marks the sensor lost and asserts its reset request, and the merge "
+                                   "drops the sensor"],
+    ["3", "2 core cycles after step 2", "the partition's core side and link N are reset, and the fe side keeps its "
+                                        "state"],
+    ["4", "first returning edge", "``clk_feN`` returns, and the fe side takes the request at its second edge"],
+    ["5", "within 15 cycles of the return", "after 4 alive edges the request is released, and the fe data path "
+                                            "leaves reset"],
+    ["6", "next ``feN_epoch`` strobe", "the partition discards clusters until the strobe and pairs from that epoch"],
+], wrap=56)
+text += paragraph("If the clock returns within 16 core cycles of the request, the release follows the end of the",
+                  "request's minimum hold instead (Turbot-SHP specification, section 9.6).",
+                  "The configuration, the overlap table and the counters are kept. While the sensor is lost, a",
                   "ring access to it ends at once with error status (Turbot-SHP interface specification, section",
                   "3.5). The testbench stops a clock in its low phase and returns it with full cycles, so the",
                   "chip's clock source must stop and start without a shortened pulse. The stop of ``clk_fe2`` and",
