@@ -10,7 +10,6 @@ import json
 import os
 import re
 import subprocess
-import sys
 from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 
@@ -242,7 +241,7 @@ def layout(level):
     x1, y1, x2, y2 = map(float, data["die"][0])
     pins = defaultdict(list)
     straps = defaultdict(list)
-    for name, signal, io_type, layer, *box in data["pin"]:
+    for name, signal, _, layer, *box in data["pin"]:
         left, bottom, right, top = map(float, box)
         if signal in ("POWER", "GROUND"):
             straps[name].append((layer, left, bottom, right, top))
