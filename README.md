@@ -191,6 +191,9 @@ The sign-off command's own rows are in `signoff/pending`.
 - The relay buffers' inputs hang on up to 570 um of leaf-input wire and read up to 0.579 ns of
   slew at slow, over the clock report's 0.40 ns (not a sign-off limit).
 - The top cannot be signed off while the partition's run fails (`levels`).
+- The integration notes (doc/integration.rst) were generated from the closure build of
+  691c6b9, whose sign-off runs failed at both levels. The figures to hand over come from the
+  `make docs` of the clean build that is signed off.
 - The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the
   plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
@@ -215,11 +218,13 @@ The sign-off command's own rows are in `signoff/pending`.
 
     bash .ci/run
 
-It installs the distribution packages it uses and runs `make ci` (`scripts/ci_checks.sh`). Four
+It installs the distribution packages it uses, puts docutils into a virtual environment under
+`build/` where the machine's Python lacks it, and runs `make ci` (`scripts/ci_checks.sh`). Four
 lanes run side by side, each step with its own log: one sign-off run per level of the testbench,
-mutants and coverage (`signoff run --only lock,design,bench,coverage,mutants`); the model's unit
-tests, the check that the committed test cases are what the model generates, the Icarus 13 case
-and the four-state simulation, the RTL bench's twelve runs from three random starts each
+mutants and coverage (`signoff run --only lock,design,bench,coverage,mutants`); the docutils
+parse of every document and run record (`make check-docs`), the model's unit tests, the check
+that the committed test cases are what the model generates, the Icarus 13 case and the
+four-state simulation, the RTL bench's twelve runs from three random starts each
 (`make random-start`), and the scan shift through every chain of the placed partition;
 and the partition through global placement, its floorplan and scan-plan check, and the early
 constraint sign-off of both levels. It ends with a line `N passed, N failed`.
@@ -228,7 +233,7 @@ constraint sign-off of both levels. It ends with a line `N passed, N failed`.
 
 The project needs the installed `signoff` command (the project's sign-off; only its verdict
 SIGNOFF PASS counts as signed off), Yosys with its built-in `read_slang`, OpenROAD, OpenSTA,
-Verilator, Icarus Verilog 13, KLayout, Python 3.11 and the IHP SG13G2 PDK at
+Verilator, Icarus Verilog 13, KLayout, Python 3.11 with docutils and the IHP SG13G2 PDK at
 `$PDK_ROOT/ihp-sg13g2`. The four-state run needs Icarus 13, because Icarus 12 leaves the delayed
 nets of the `$setuphold` checks in the PDK's clock gate model undriven, which holds every gated
 clock at x (`tests/cases/icarus12`, run by `make icarus-case`). The flow reads the platform files
@@ -246,9 +251,9 @@ of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 | `sdc/` | constraints per level and mode |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, per-level settings |
 | `signoff/` | sign-off configurations, locked limits and pending rows |
-| `scripts/` | CI checks and the project's own checks: floorplan, scan shift, four-state run, flat timing, reset timing, clock report, TopMetal2 spacing, stop/restart report |
+| `scripts/` | CI checks and the project's own checks: floorplan, scan shift, four-state run, flat timing, reset timing, clock report, TopMetal2 spacing, stop/restart report, document parse; generators of the documents |
 | `mk/` | make targets of those checks |
-| `doc/` | specification, interface, design review, integration notes, generated outline, recovery/removal and stop/restart documents (`make docs`), figures |
+| `doc/` | specification, interface, design review, generated integration notes, outline, recovery/removal and stop/restart documents (`make docs`), figures |
 | `runs/` | table of runs and records of the runs that decided something |
 
 `build/` holds every generated result and is not committed.
@@ -261,7 +266,10 @@ the project's own checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, 
 `random-start`, `flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `stop-restart-report`), writes the
 hand-off views under `build/views/` (`make views`: GDS, LEF, Liberty at three corners, netlist,
 SPEF at three corners and the SDC of each mode, failing on a missing or empty one) and the
-generated documents (`make docs`). The stages of a level are `synth`, `floorplan`, `place`,
+generated documents (`make docs`). The integration notes are written from timing sessions on
+the final databases, the sign-off extraction and the partition's timing views with the
+committed constraints (`make doc-integration`, eight sessions of a minute or two each on
+`DOCS_CPUS`). The stages of a level are `synth`, `floorplan`, `place`,
 `cts`, `route`, the ECO rounds and `gds`. Each ECO round is a timing, electrical and antenna
 repair on the routed database, on the sign-off command's own extraction of the round before
 (`5_2_eco`, `5_3_eco`, `5_4_eco`, and the partition's `5_5_eco`), and the final views take the
