@@ -11,10 +11,19 @@ VIEW_MODES   := func shift
 SDC_OPENROAD     := $(PIN_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 SDC_VIEW_SCRIPTS := scripts/resolve_sdc.tcl scripts/check_sdc_view.tcl flow/stage.tcl flow/paths.tcl
 
+# The top's fe and clk_fe scan port delays carry the partition's clk_fe
+# latency of one corner as a number, so the top has an SDC view for each
+# mode and corner. The partition's follow its own tree at every corner.
+SDC_CORNERS_shp_sensor :=
+SDC_CORNERS_turbot_shp := $(VIEW_CORNERS)
+
+sdc_names = $(foreach mode,$(VIEW_MODES),$(if $(SDC_CORNERS_$(1)), \
+                $(foreach corner,$(SDC_CORNERS_$(1)),$(1)_$(mode)_$(corner).sdc),$(1)_$(mode).sdc))
+
 # Every file that the hand-off holds, by level
 view_files = $(foreach name,$(1).gds $(1).lef $(1).v \
                  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-                 $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc),$(VIEWS)/$(1)/$(name))
+                 $(call sdc_names,$(1)),$(VIEWS)/$(1)/$(name))
 
 .PHONY: views views-shp_sensor views-turbot_shp
 
@@ -33,19 +42,6 @@ $(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.v $$@
 
-# Constraints with the sign-off command's port references resolved on the
-# final layout at slow, then read back in a fresh session and held to the
-# committed file's worst slack
-$(VIEWS)/$(1)/$(1)_%.sdc: sdc/$(1)_%.sdc $(BUILD)/$(1)/final.odb $(VIEWS)/$(1)/$(1)_slow.spef $(SDC_VIEW_SCRIPTS)
-	mkdir -p $$(@D)
-	$$($(1)_RUN) MODE=$$* CORNER=slow SPEF_FILE=$(VIEWS)/$(1)/$(1)_slow.spef VIEW_FILE=$$@.new \
-	    SLACK_FILE=$(BUILD)/$(1)/sdc_view_$$*.slack \
-	    $(SDC_OPENROAD) -log $(BUILD)/$(1)/resolve_sdc_$$*.log scripts/resolve_sdc.tcl
-	$$($(1)_RUN) MODE=$$* CORNER=slow SPEF_FILE=$(VIEWS)/$(1)/$(1)_slow.spef VIEW_FILE=$$@.new \
-	    SLACK_FILE=$(BUILD)/$(1)/sdc_view_$$*.slack \
-	    $(SDC_OPENROAD) -log $(BUILD)/$(1)/check_sdc_$$*.log scripts/check_sdc_view.tcl
-	mv $$@.new $$@
-
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) &: $(BUILD)/$(1)/final.odb
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics --out $(BUILD)/signoff/$(1).handoff
 	mkdir -p $(VIEWS)/$(1)
@@ -57,9 +53,29 @@ endef
 $(eval $(call level_views,shp_sensor))
 $(eval $(call level_views,turbot_shp))
 
+# Constraints of a mode with the sign-off command's port references
+# resolved on the final layout at the corner, then read back in a fresh
+# session and held to the committed file's worst slack and to its slack
+# at every port. Arguments: level, mode, corner, view name, stem.
+define sdc_view
+$(VIEWS)/$(1)/$(4): sdc/$(1)_$(2).sdc $(BUILD)/$(1)/final.odb $(VIEWS)/$(1)/$(1)_$(3).spef $(SDC_VIEW_SCRIPTS)
+	mkdir -p $$(@D)
+	$$($(1)_RUN) MODE=$(2) CORNER=$(3) SPEF_FILE=$(VIEWS)/$(1)/$(1)_$(3).spef VIEW_FILE=$$@.new \
+	    SLACK_FILE=$(BUILD)/$(1)/sdc_view_$(5).slack \
+	    $(SDC_OPENROAD) -log $(BUILD)/$(1)/resolve_sdc_$(5).log scripts/resolve_sdc.tcl
+	$$($(1)_RUN) MODE=$(2) CORNER=$(3) SPEF_FILE=$(VIEWS)/$(1)/$(1)_$(3).spef VIEW_FILE=$$@.new \
+	    SLACK_FILE=$(BUILD)/$(1)/sdc_view_$(5).slack \
+	    $(SDC_OPENROAD) -log $(BUILD)/$(1)/check_sdc_$(5).log scripts/check_sdc_view.tcl
+	mv $$@.new $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,shp_sensor,$(mode),slow,shp_sensor_$(mode).sdc,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+    $(eval $(call sdc_view,turbot_shp,$(mode),$(corner),turbot_shp_$(mode)_$(corner).sdc,$(mode)_$(corner)))))
+
 # The top's constraints read the partition's clk_fe latency from its
 # timing view of the corner
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/turbot_shp/turbot_shp_$(mode).sdc): $(SENSOR_VIEWS)
+$(foreach file,$(call sdc_names,turbot_shp),$(VIEWS)/turbot_shp/$(file)): $(SENSOR_VIEWS)
 
 # ----------------------------------------------------------------------
 # Abstracts and timing views

@@ -51,17 +51,50 @@ read_spef $spef
 # ----------------------------------------------------------------------
 
 set channel [open $::env(SLACK_FILE)]
-set expected [read $channel]
+set ports {}
+foreach line [split [string trim [read $channel]] \n] {
+    switch -- [lindex $line 0] {
+        worst { set worst [lrange $line 1 2] }
+        port  { dict set ports [lindex $line 1] [lrange $line 2 3] }
+    }
+}
 close $channel
+if {![info exists worst] || ![dict size $ports]} {
+    error "$::env(SLACK_FILE) holds no slack of the committed constraints"
+}
+set committed_file sdc/${level}_$::env(MODE).sdc
 
 set figures {}
-foreach {side path_delay} {setup max hold min} {
-    set committed [dict get $expected $side]
+foreach side {setup hold} path_delay {max min} expected $worst {
     set resolved [expr {[sta::worst_slack_cmd $path_delay] * 1e9}]
-    if {abs($resolved - $committed) > 1e-3} {
-        error [format "%s: worst %s slack %.4f ns, %.4f ns with %s" $view $side $resolved $committed sdc/${level}_$::env(MODE).sdc]
+    if {abs($resolved - $expected) > 1e-3} {
+        error [format "%s: worst %s slack %.4f ns, %.4f ns with %s" $view $side $resolved $expected $committed_file]
     }
-    lappend figures [format "%s %.4f ns (%+.3f ps)" $side $resolved [expr {($resolved - $committed) * 1e3}]]
+    lappend figures [format "%s %.4f ns (%+.3f ps)" $side $resolved [expr {($resolved - $expected) * 1e3}]]
+}
+
+# A port delay that is off (a clk_fe latency of another corner, say)
+# may leave the worst slack alone, so every port is held to its own
+set differing {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $ports $name]} {
+        lappend differing "$name has no slack in the committed session"
+        continue
+    }
+    foreach side {setup hold} property {slack_max slack_min} expected [dict get $ports $name] {
+        set found [get_property $port $property]
+        if {$found eq $expected} continue
+        if {[string is double -strict $found] && [string is double -strict $expected]
+            && abs($found - $expected) <= 1e-3} continue
+        lappend differing "$name $side slack $found ns, $expected ns"
+    }
+}
+if {[llength [get_ports *]] != [dict size $ports]} {
+    lappend differing "[llength [get_ports *]] ports, [dict size $ports] in the committed session"
+}
+if {[llength $differing]} {
+    error "$view: [llength $differing] port slacks differ from $committed_file at $corner, first [join [lrange $differing 0 4] {; }]"
 }
 
 # ----------------------------------------------------------------------
@@ -85,4 +118,4 @@ if {$own ne $back} {
     error "$view read back differs, lost [llength $missing] and gained [llength $added] statements: [lindex [concat $missing $added] 0]"
 }
 
-puts "check_sdc_view: $view reads back clean, [llength $own] statements, worst [join $figures {, }] against the committed SDC at $corner"
+puts "check_sdc_view: $view reads back clean, [llength $own] statements, [dict size $ports] port slacks and worst [join $figures {, }] against the committed SDC at $corner"

@@ -29,10 +29,14 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 read_spef $spef
 
-# Worst slack in ns, for the read-back
+# Worst slack and the slack at every port in ns, for the read-back
 set record [open $::env(SLACK_FILE) w]
-puts $record "setup [expr {[sta::worst_slack_cmd max] * 1e9}]"
-puts $record "hold [expr {[sta::worst_slack_cmd min] * 1e9}]"
+puts $record "worst [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]"
+set ports [lsort -index 0 [lmap port [get_ports *] { list [get_full_name $port] $port }]]
+foreach entry $ports {
+    lassign $entry name port
+    puts $record "port $name [get_property $port slack_max] [get_property $port slack_min]"
+}
 close $record
 
 # ----------------------------------------------------------------------
@@ -42,9 +46,12 @@ close $record
 set body $view.body
 write_sdc -no_timestamp -digits 4 $body
 
+# The committed file's banner, under the view's own name
 set channel [open $sdc_file]
 set banner [lrange [split [read $channel] \n] 0 2]
 close $channel
+set name [file tail [regsub {\.new$} $view {}]]
+lset banner 1 [string map [list [file tail $sdc_file] $name] [lindex $banner 1]]
 
 set channel [open $body]
 set text [read $channel]
