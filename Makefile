@@ -65,7 +65,7 @@ ci:
 # layout, so it runs on PART_SIGNOFF_CPUS while the top is built on FLOW_CPUS;
 # the top's run waits for it, since its levels item reads the partition's
 # verdict. SIGNOFF_FLAGS (for example --record) goes to both runs.
-SIGNOFF_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck random-start flat-timing reset-timing clock-report check-tm2 stop-restart-report views docs
+SIGNOFF_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck random-start flat-timing reset-timing clock-report check-tm2 stop-restart-report views view-timing docs
 PART_SIGNOFF_CPUS ?= $(FLOW_CPUS)
 SIGNOFF_FLAGS ?=
 

@@ -1,12 +1,15 @@
 # ----------------------------------------------------------------------
-# sta.mk   Flat timing and reset timing across both levels
+# sta.mk   Flat, view and reset timing across both levels
 # ----------------------------------------------------------------------
 
 STA_CPUS          ?= $(FLOW_CPUS)
 FLAT_TIMING_ARGS  ?=
 RESET_TIMING_ARGS ?=
 
-.PHONY: flat-timing reset-timing
+VIEW_TIMING_JOBS  ?= 2
+VIEW_TIMING_ARGS  ?=
+
+.PHONY: flat-timing reset-timing view-timing
 
 # Both read the routed netlists and SPEF files of the sign-off runs and
 # fail without them. With --estimate they take the netlist of a flow
@@ -16,3 +19,12 @@ flat-timing:
 
 reset-timing:
 	taskset -c $(STA_CPUS) $(PYTHON) scripts/reset_timing.py --report $(BUILD)/reports/reset_timing.txt $(RESET_TIMING_ARGS)
+
+# The top on the hand-off views of make views, the partition as its LEF
+# abstract and Liberty, against flat timing on the sign-off runs' netlists
+# and SPEF files. Every mode and corner is timed in a session of its own,
+# once on the views and once flat. It fails on a missing or empty view,
+# and where the views are optimistic beyond the limit.
+view-timing:
+	taskset -c $(STA_CPUS) $(PYTHON) scripts/view_timing.py --jobs $(VIEW_TIMING_JOBS) \
+	    --report $(BUILD)/reports/view_timing.txt $(VIEW_TIMING_ARGS)
