@@ -426,8 +426,11 @@ Turbot-SHP stop and restart report.
 
 ``make views`` writes the hand-off views of each level under ``build/views/<level>/``: GDS, LEF,
 Liberty at the slow, typical and fast corner, the netlist, SPEF at each corner and the SDC of
-each mode. The corners are the kit's, given in the next table. The kit's SRAM model for the
-fast corner is characterized at -55 C (flow settings ``sram_corner``).
+each mode. The top's SDC is written once for each mode and corner
+(``turbot_shp_<mode>_<corner>.sdc``) and the partition's once for each mode
+(``shp_sensor_<mode>.sdc``). The target fails when a view is missing or empty. The corners are
+the kit's, given in the next table. The kit's SRAM model for the fast corner is characterized at
+-55 C (flow settings ``sram_corner``).
 
 =========  =========  ===========  ==========================================
 Corner     Supply     Temperature  Use
@@ -460,37 +463,61 @@ The views for each task of chip integration are given in the next table.
      - slow for setup and hold, fast for hold, typ where the chip times it
    * - Chip timing through the block
      - netlists of both levels, SPEF of both levels at the corner, SDC of the top for the mode
+       and corner
      - slow and fast, in ``func`` and ``shift``
    * - Timing of the top with the partition as a block
-     - netlist and SPEF of ``turbot_shp``, Liberty of ``shp_sensor`` at the corner, SDC of the
-       top for the mode
+     - netlist and SPEF of ``turbot_shp``, LEF and Liberty of ``shp_sensor`` at the corner, SDC
+       of the top for the mode and corner
      - slow and fast, in ``func`` and ``shift``
    * - Power
      - the measured figures of section 2
      - workload activity
 
 The SDC views are written by ``make views`` from the repository's constraints of each mode, on
-the level's final layout and its extraction at the slow corner, where the port budgets are
-measured. They need neither the sign-off command nor the repository's build folder. Each view
-creates the same clocks, propagated, with the same uncertainties, case analysis, exceptions, 5%
-on-chip variation, drivers and loads as the repository's SDC. A port delay that counts from the
-mean clock arrival names one register clock pin of the level as its ``-reference_pin``, the pin
-that the sign-off command takes for that mean at slow, so it follows the clock tree at every
-corner. At typical and fast, the partition's worst setup and hold slack with its views come
-within 5 ps of its sign-off figures (commit 7fb0e1a). Each view is read again in a fresh session
-on the same netlist and extraction, where it must raise no warning, give back its own statements
-when written out, and give the worst setup and hold slack of the repository's SDC at slow within
-1 ps.
+the level's final layout and its extraction, the partition's at the slow corner, where the port
+budgets are measured, and the top's at the corner of the view. They need neither the sign-off
+command nor the repository's build folder. Each view creates the same clocks, propagated, with
+the same uncertainties, case analysis, exceptions, 5% on-chip variation, drivers and loads as the
+repository's SDC. A port delay that counts from the mean clock arrival names one register clock
+pin of the level as its ``-reference_pin``, the pin that the sign-off command takes for that mean
+at the corner where the view is resolved, so it follows the clock tree at every corner. At
+typical and fast, the partition's worst setup and hold slack with its views come within 5 ps of
+its sign-off figures (commit 7fb0e1a). Each view is read again in a fresh session on the same
+netlist and extraction, where it must raise no warning, give back its own statements when written
+out, and give the worst setup and hold slack of the repository's SDC at its corner within 1 ps,
+and the setup and hold slack at every port within 1 ps as well.
 
 The top's ``fe`` ports and its ``clk_fe`` scan ports have no register in the top. Their delays
 count from the clock edge at the port and are offset from the budgets of section 4 by the
-partition's ``clk_fe`` latency at slow, 2.567 ns, written as a number. This is the mean of the
-minimum and maximum clock tree path of pin ``clk_fe`` in the partition's Liberty view (commit
-7fb0e1a), which is 1.598 ns at typical and 1.060 ns at fast. A session at typical or fast must
-therefore lower the input delays of these ports and raise their output delays by 0.969 ns or
-1.507 ns. Without this, hold at those inputs is optimistic by that much, and at fast the
-``clk_fe`` scan outputs show false hold violations (-0.145 ns worst on the views of commit
-7fb0e1a). With it, the top's worst setup and hold slack at fast come within 5 ps of its sign-off
-figures. The repository's own SDC files read the latency of the session's corner, but they need
-the sign-off command's procedure ``at_mean_arrival`` and the partition's Liberty in the build
-folder, and set propagated clocks only where the variable ``clock_tree_built`` is 1.
+partition's ``clk_fe`` latency, written as a number. This latency is the mean of the minimum and
+maximum clock tree path of pin ``clk_fe`` in the partition's Liberty view of the same corner. It
+is added to the input delays and taken from the output delays, so the top's SDC view of a corner
+must be used with the partition's Liberty view of that corner only. A view of another corner
+shifts these ports by the difference in latency, which is over 1 ns between slow and fast, and
+the read-back above fails on it. The repository's own SDC files read the latency of the
+session's corner, but they need the sign-off command's procedure ``at_mean_arrival`` and the
+partition's Liberty in the build folder, and set propagated clocks only where the variable
+``clock_tree_built`` is 1.
+
+Note that the midpoint of the clock tree paths is not the mean arrival at the partition's
+registers, to which the flat constraints refer these ports. The views shift the ports against
+flat timing by the difference between the two.
+
+``make view-timing`` times the top on these views as chip integration receives them, one session
+for each mode and corner: the partition as its LEF abstract and Liberty view, the top as its
+netlist, SPEF and SDC view. Each mode and corner is also timed flat, with both levels' netlists,
+their SPEF and the repository's SDC, in a session of its own. The report
+(``build/reports/view_timing.txt``) gives the worst setup and hold slack on views and flat over
+the paths that the views can time, which are those that end at the top's own registers, SRAMs
+and outputs and those through a partition's data, scan and reset pins. It also compares the two
+endpoint by endpoint. Figures on views rest on the partition's abstract and are marked as
+estimates. The target fails on a missing or empty view, a session that fails, a net without
+parasitics, a violation flat that passes on the views, and a worst slack on views, over both
+groups or in either, that is more than 20 ps above the flat one. The limit is small against the
+0.3 ns setup uncertainty, so that chip integration cannot sign off on a figure that is optimistic
+by more than a few percent of it.
+
+Note that the partition's Liberty view holds one delay for each output arc and one setup and
+one hold value for each input pin, with no dependence on slew. The views therefore cannot
+follow the slew that the top drives into a partition pin, and time hold on the partition's
+outputs with the same clock-to-output delay as setup.

@@ -197,10 +197,10 @@ The sign-off command's own rows are in `signoff/pending`.
   clusters held stops the releases and then refuses clusters while the ring has room
   (specification section 10). The `window` run now reaches the limit without a drop; no run
   fills the stage under it.
-- The hand-off SDC views are now resolved on the final layout (commit 501549f), but the top's
-  `fe` and `clk_fe` scan port delays still carry the partition's slow latency as a number, so
-  those views are right at slow only (doc/integration.rst, section 8). The views of the clean
-  sign-off were written by the copy rule of commit 1fdc2a5.
+- The top's hand-off SDC is now written for each mode and corner, so that its `fe` and `clk_fe`
+  scan port delays carry the partition's latency of that corner (doc/integration.rst, section
+  8). The views of the clean sign-off were written by the copy rule of commit 1fdc2a5, one SDC
+  for each mode at the slow latency, and no `make signoff` has run `make view-timing` yet.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
   state.
@@ -260,8 +260,9 @@ partition's run beside the top's build, on `PART_SIGNOFF_CPUS`), and then
 the project's own checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, `xcheck`,
 `random-start`, `flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `stop-restart-report`), writes the
 hand-off views under `build/views/` (`make views`: GDS, LEF, Liberty at three corners, netlist,
-SPEF at three corners and the SDC of each mode, failing on a missing or empty one) and the
-generated documents (`make docs`). The stages of a level are `synth`, `floorplan`, `place`,
+SPEF at three corners and the SDC of each mode, the top's for each corner too, failing on a
+missing or empty one), times the top on them against flat timing (`make view-timing`) and writes
+the generated documents (`make docs`). The stages of a level are `synth`, `floorplan`, `place`,
 `cts`, `route`, the ECO rounds and `gds`. Each ECO round is a timing, electrical and antenna
 repair on the routed database, on the sign-off command's own extraction of the round before
 (`5_2_eco`, `5_3_eco`, `5_4_eco`, and the partition's `5_5_eco`), and the final views take the
