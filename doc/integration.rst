@@ -520,4 +520,7 @@ by more than a few percent of it.
 Note that the partition's Liberty view holds one delay for each output arc and one setup and
 one hold value for each input pin, with no dependence on slew. The views therefore cannot
 follow the slew that the top drives into a partition pin, and time hold on the partition's
-outputs with the same clock-to-output delay as setup.
+outputs with the same clock-to-output delay as setup. The view also leaves out the 5% derates
+of the partition's own constraints: ``write_timing_model`` writes the same view with the derates
+set to 1.0. Its setup and hold values therefore carry no on-chip variation of the partition's
+internal clock and data paths, and the top's derates do not reach timing checks.
