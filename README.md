@@ -201,6 +201,10 @@ The sign-off command's own rows are in `signoff/pending`.
   scan port delays carry the partition's latency of that corner (doc/integration.rst, section
   8). The views of the clean sign-off were written by the copy rule of commit 1fdc2a5, one SDC
   for each mode at the slow latency, and no `make signoff` has run `make view-timing` yet.
+- The partition's Liberty view is written without the partition's derates and with setup and
+  hold values that do not follow the slew at its pins, so the top timed on the views is
+  optimistic on the paths into the partitions (doc/integration.rst, section 8). `make
+  view-timing` holds the views to flat timing and reports it.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
   state.
