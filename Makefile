@@ -69,7 +69,7 @@ ci:
 # verdict. SIGNOFF_FLAGS (for example --record) goes to both runs.
 SIGNOFF_RTL_CHECKS    := random-start stop-restart-report
 SIGNOFF_LAYOUT_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck flat-timing reset-timing \
-                         clock-report check-tm2 views
+                         clock-report check-tm2 views view-timing
 SIGNOFF_CHECKS        := $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) docs
 SIDE_CPUS     ?= $(FLOW_CPUS)
 SIDE_JOBS     ?= $(JOBS)
@@ -105,6 +105,7 @@ $(BUILD)/signoff/%.status: $(BUILD)/signoff/%.inputs
 # partition's run and on an extraction of the top of their own.
 CHECK_SIGNOFF := $(BUILD)/signoff/checks
 CHECK_ARGS    := FLAT_TIMING_ARGS="--signoff-dir $(CHECK_SIGNOFF)" RESET_TIMING_ARGS="--signoff-dir $(CHECK_SIGNOFF)" \
+                 VIEW_TIMING_ARGS="--signoff-dir $(CHECK_SIGNOFF)" VIEW_TIMING_JOBS=$(SIDE_JOBS) \
                  CLOCK_ARGS="--partition $(CHECK_SIGNOFF)/shp_sensor --top $(CHECK_SIGNOFF)/turbot_shp"
 
 check-inputs:
