@@ -365,7 +365,62 @@ are listed in the following table.
      - none needed
      - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
 
-4. Open items
+4. Review of the closure build
+==============================
+
+The review of the closure build of commit de85126 made five findings. They are listed in the
+following table with the change made for each and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Item
+     - Finding
+     - Change
+     - Covering run and state
+   * - CL1
+     - The partition's clock tree was repaired after routing instead of being built right. It
+       read 0.381 ns of skew at the clock tree stage and 0.770 to 0.926 ns routed and extracted.
+     - Clock wires on Metal4 and Metal5, estimated with their RC at the clock tree stage. The
+       tree is judged and repaired on the global route's parasitics before detailed routing
+       (drivers resized, gate buffers, relays for far sinks, early gates delayed, root delay cut
+       back). After routing the tree is only resized (specification section 5.1).
+     - Run record "Clock tree judged and repaired at global route": 0.444 ns skew and 2.771 ns
+       mean at global route on the closure build's placement, five relay inputs at 0.423 ns of
+       slew against 0.40 ns (open). The routed and extracted figures come from the clean make
+       signoff of commit 61a20f5, in progress.
+   * - CL2
+     - The ECO rounds did not converge; each opened misses of its own.
+     - Three fixed data-path rounds on the extraction (design and setup; design, setup and hold
+       at 0.05 ns; setup and hold at 0.08 ns), stamped by their inputs' content and settings.
+       No round is run by hand.
+     - Clean make signoff of commit 61a20f5, in progress.
+   * - CL3
+     - The top's boundary window was not aimed at, and missed 0.15 ns at fast in the clean
+       sign-off (0.158 ns).
+     - Each partition pin has a tap beside it on the leaf node above its partition, and all four
+       take the same delay cells, so the four paths hold the same cells and wire. The window is
+       reported at both corners at the clock tree stage and at global route.
+     - Trial on the closure build's top placement: 0.060 / 0.023 ns at slow / fast at the clock
+       tree stage, 0.083 / 0.034 ns at global route (run record above). The final layout's
+       window comes from the clock report of the clean run.
+   * - CL4
+     - Power rose from 31.6 to 36.5 mW (partition) and from 139.6 to 160.0 mW (top) without a
+       known cause.
+     - Split of each level's power into clock network, registers, logic, SRAMs and partitions
+       (``make power-split``).
+     - Run record "Workload power of the clean and closure builds": the ``clk_fe`` tree's ``sg13g2_buf_16`` cells give 4.46 of the
+       partition's 4.97 mW rise and the sort stage valid bits on ``clk_fe`` 0.47 mW. Closed.
+   * - CL5
+     - ``make signoff`` ran about 7 h and could not resume.
+     - The top's synthesis and the RTL checks run beside the partition's build, the layout
+       checks beside the top's sign-off run, and each level's sign-off run is held by the
+       content of its inputs, so a stopped run resumes at the first changed stage. Wall times
+       are written to ``build/signoff/wall_times.txt``.
+     - Clean make signoff of commit 61a20f5, in progress.
+
+5. Open items
 =============
 
 The items still open are listed in the next table.
