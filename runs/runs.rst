@@ -71,3 +71,6 @@ whole run, whose DRC deck found 12 TopVia2 spacing markers.
 
 The rows of commits 691c6b9 to 8ef6a74 are the closure build of the RTL frozen at de85126, made
 in work trees; the top's row is its whole sign-off run, on the partition of 691c6b9.
+
+The status and target figures of each build and the freezes of the RTL are kept in the record
+"Turbot-SHP build history" (``history.rst``).
