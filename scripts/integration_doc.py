@@ -601,11 +601,19 @@ text += title("3.2 Latency to balance against", "-")
 text += paragraph("The port budgets of section 4 count from the clock arrival at one register of the level,",
                   "which the constraints choose as the register nearest the mean arrival. The registers on the",
                   "chip's side of an interface must see their clock that much later than the block's clock port",
-                  "at every corner. The reference register that the constraints choose at slow, which the SDC",
-                  "views name, and its arrival in ns at each corner are given in the next table. For a",
-                  "``clk_feN`` the top has no register of its own, and its budgets count from the clock edge at",
-                  "the port plus the mean of the ``clk_fe`` path that the partition's view publishes.")
+                  "at every corner. The reference register that the constraints choose at slow, which the",
+                  "partition's SDC views and the top's views of the slow corner name, and its arrival in ns at",
+                  "each corner are given in the next table. For a ``clk_feN`` the top has no register of its own,",
+                  "and its budgets count from the clock edge at the port plus the mean of the ``clk_fe`` path that",
+                  "the partition's view publishes.")
 text += simple_table(["Level", "Clock", "Reference", "Slow", "Typ", "Fast"], reference_rows(TOP) + reference_rows(PARTITION))
+rows = []
+for corner in CORNERS[1:]:
+    for clock, pin, time in sorted(session(TOP, corner)["reference"]):
+        rows.append([corner, literal(clock), literal(pin), ns(float(time))])
+text += paragraph("The top's SDC views of the other corners are resolved at their own corner, where the",
+                  "constraints choose the reference registers given in the next table with their arrival in ns.")
+text += simple_table(["Corner", "Clock", "Reference", "Arrival"], rows)
 
 # 4. Port budgets
 text += title("4. Port budgets")
@@ -756,7 +764,60 @@ def condition(name):
     return f"{match.group(1)}.{match.group(2)} V, {'-' if match.group(3) else ''}{match.group(4)} C"
 
 
+def make_list(path, name):
+    """A list variable of a make file, with $(VAR) references to earlier lists resolved."""
+    with open(os.path.join(ROOT, path)) as stream:
+        found = {}
+        for line in stream:
+            match = re.match(r"(\w+)\s*:?=\s*(.*?)\s*$", line)
+            if match:
+                found[match.group(1)] = re.sub(r"\$\((\w+)\)", lambda word: " ".join(found.get(word.group(1), [])),
+                                               match.group(2)).split()
+    if name not in found:
+        fail(GENERATOR, f"{path} sets no {name}")
+    return found[name]
+
+
+def sdc_views(level):
+    """The SDC view files of a level by corner, as make views names them; None for one set at every corner."""
+    modes = make_list("mk/views.mk", "VIEW_MODES")
+    corners = make_list("mk/views.mk", f"SDC_CORNERS_{level}")
+    if not corners:
+        return {None: [f"{level}_{mode}.sdc" for mode in modes]}
+    return {corner: [f"{level}_{mode}_{corner}.sdc" for mode in modes] for corner in corners}
+
+
+def written_latency(corner):
+    """The clk_fe latency that the top's constraints at a corner add to the partition's fe budgets."""
+    found = set()
+    partition = session(PARTITION)["sdc"]["delays"]
+    for port, entry in session(TOP, corner)["sdc"]["delays"].items():
+        match = re.fullmatch(r"fe\d_(\w+)(\[\d+\])?", port)
+        if not match or "max" not in entry:
+            continue
+        direction, _, reference, value = entry["max"]
+        inner = partition.get(match.group(1) + (match.group(2) or ""), {}).get("max")
+        if direction != "input" or reference is not None or inner is None:
+            fail(GENERATOR, f"{TOP} {port} at {corner} is not an input against the port clock with a partition budget")
+        found.add(round(value - inner[3], 4))
+    if len(found) != 1:
+        fail(GENERATOR, f"the fe ports of {TOP} at {corner} carry latencies {sorted(found)}")
+    return found.pop()
+
+
+def view_tables(corner):
+    """Table indices of the partition's timing view: every check scalar, every delay on the output load only."""
+    path = os.path.join(ROOT, options.build, PARTITION, f"{PARTITION}_{corner}.lib")
+    text = open(path).read()
+    variables = set(re.findall(r"variable_\d\s*:\s*(\w+)", text))
+    constraints = re.findall(r"(?:rise|fall)_constraint\((\w+)\)", text)
+    if variables != {"total_output_net_capacitance"} or not constraints or set(constraints) != {"scalar"}:
+        fail(GENERATOR, f"{path}: tables on {sorted(variables)}, checks on {sorted(set(constraints))}; "
+                        "section 8.3 describes a view with scalar checks and delays on the output load only")
+
+
 text += title("8. Views and corners")
+text += title("8.1 Files and corners", "-")
 rows = []
 for corner in CORNERS:
     inputs = defaultdict(list)
@@ -766,10 +827,16 @@ for corner in CORNERS:
     sram = only([condition(name) for name in inputs["liberty"] if name.startswith("RM_")], "the SRAM corner")
     rows.append([corner, condition(cell), sram, cell, os.path.basename(inputs["partition_liberty"][0]),
                  os.path.basename(spef_file(TOP, corner))])
+top_views = sdc_views(TOP)
+partition_views = sdc_views(PARTITION)
+if set(top_views) != set(CORNERS) or list(partition_views) != [None]:
+    fail(GENERATOR, "mk/views.mk no longer writes the top's SDC for each corner and the partition's for each mode")
 text += paragraph("``make views`` writes the hand-off views of each level under ``build/views/<level>/``: GDS, LEF,",
-                  "the netlist, Liberty and SPEF at each corner and the SDC of each mode. The corners, with the",
-                  "supply and temperature of the kit's cell and SRAM views, and the files that this document's",
-                  "sessions read at each are given in the next table.")
+                  "the netlist, Liberty and SPEF at each corner and SDC. The partition's SDC is written once for",
+                  f"each mode ({', '.join(literal(name) for name in partition_views[None])}) and the top's once",
+                  "for each mode and corner (``turbot_shp_<mode>_<corner>.sdc``). The target fails when a view is",
+                  "missing or empty. The corners, with the supply and temperature of the kit's cell and SRAM",
+                  "views, and the files that this document's sessions read at each are given in the next table.")
 text += simple_table(["Corner", "Cells", "SRAMs", "Cell Liberty", "Partition view", "Top SPEF"], rows)
 text += paragraph("Setup is signed off at slow and hold at slow and fast. Typical serves clock-pin slew and",
                   "power. The views for each task of chip integration are given in the next table.")
@@ -778,17 +845,102 @@ text += simple_table(["Task", "Corner and mode", "Views"], [
     ["Stream-out, DRC", "-", "GDS of ``turbot_shp``, which holds the partitions and SRAMs"],
     ["LVS", "-", "netlists of both levels"],
     ["Chip timing with the block as a cell", "slow and fast", "Liberty of ``turbot_shp``"],
-    ["Chip timing through the block", "slow and fast, each mode", "netlists and SPEF of both levels, SDC of the top"],
+    ["Chip timing through the block", "slow and fast, each mode",
+     "netlists and SPEF of both levels, SDC of the top for the mode and corner"],
     ["Top timing with the partition as a block", "slow and fast, each mode",
-     "netlist and SPEF of the top, Liberty of ``shp_sensor``, SDC of the top"],
+     "netlist and SPEF of the top, LEF and Liberty of ``shp_sensor`` at the corner, SDC of the top for the mode "
+     "and corner"],
 ], wrap=48)
-shifts = [f"{ns(sum(latency[corner]['clk_fe']) / 2 - sum(latency['slow']['clk_fe']) / 2)} ns at {corner}"
-          for corner in CORNERS if corner != "slow"]
-text += paragraph("The SDC views are resolved on the final layout at slow, and a port delay against the mean",
-                  "arrival names its reference register, so it follows the tree at every corner. The top's delays",
-                  "against the port clock are written as numbers that hold the partition's slow ``clk_fe`` path. A",
-                  "session at another corner must add the change of that path to the input delays of these ports",
-                  f"and take it from their output delays: {' and '.join(shifts)}.")
+
+text += title("8.2 SDC views", "-")
+text += paragraph("The SDC views are written by ``make views`` from the repository's constraints of each mode, on",
+                  "the level's final layout and its extraction, the partition's at the slow corner, where the port",
+                  "budgets are measured, and the top's at the corner of the view. They need neither the sign-off",
+                  "command nor the repository's build folder. Each view creates the same clocks, propagated, with",
+                  "the same uncertainties, case analysis, exceptions, 5% on-chip variation, drivers and loads as",
+                  "the repository's SDC. A port delay that counts from the mean clock arrival names one register",
+                  "clock pin of the level as its ``-reference_pin``, the pin that the constraints choose at the",
+                  "corner where the view is resolved (section 3.2), so it follows the clock tree at every corner.",
+                  "Each view is read again in a fresh session on the same netlist and extraction. It must hold no",
+                  "reference to the sign-off command or a build folder, give back its own statements when written",
+                  "out, and give the worst setup and hold slack of the repository's SDC at its corner within 1 ps,",
+                  "and the setup and hold slack at every port within 1 ps as well.")
+rows = []
+for corner in CORNERS:
+    written = written_latency(corner)
+    published = sum(latency[corner]["clk_fe"]) / 2
+    if abs(written - published) > 0.001:
+        fail(GENERATOR, f"the top's fe ports at {corner} carry {written:.4f} ns, the partition's view {published:.4f} ns")
+    rows.append([", ".join(literal(name) for name in top_views[corner]), f"``{PARTITION}_{corner}.lib``",
+                 ns(written)])
+gap = max(abs(written_latency(corner) - written_latency("slow")) for corner in CORNERS)
+text += paragraph("The top's ``fe`` ports and its ``clk_fe`` scan ports have no register in the top. Their delays",
+                  "count from the clock edge at the port and are offset from the partition's budgets by the",
+                  "partition's ``clk_fe`` latency, written as a number. This latency is the mean of the minimum and",
+                  "maximum clock tree path of pin ``clk_fe`` in the partition's Liberty view of the same corner.",
+                  "It is added to the input delays and taken from the output delays, so the top's SDC view of a",
+                  "corner must be used with the partition's Liberty view of that corner only, as given in the next",
+                  f"table. A view of another corner shifts these ports by up to {ns(gap)} ns.")
+text += simple_table(["Top SDC views", "Partition view", "``clk_fe`` latency (ns)"], rows)
+offsets = []
+for corner in CORNERS:
+    inner = registers(PARTITION, corner)["clk_fe"]
+    for name, *_ in partitions:
+        offsets.append(partition_pin(corner, name, "clk_fe")[1] + sum(inner) / len(inner)
+                       - sum(latency[corner]["clk_fe"]) / 2)
+text += paragraph("The repository's own SDC files read the latency of the session's corner, but they need the",
+                  "sign-off command's procedure ``at_mean_arrival`` and the partition's Liberty in the build",
+                  "folder, and set propagated clocks only where the variable ``clock_tree_built`` is 1.")
+text += paragraph("Note that the midpoint of the clock tree paths is not the mean arrival at the partition's",
+                  "registers, to which the flat constraints refer these ports. The views shift the ports against",
+                  f"flat timing by the difference between the two, {spread(offsets)} ns over the three corners",
+                  "with the top's wire to the partition pin included (section 4 gives both parts at slow).")
+
+text += title("8.3 Timing on the views", "-")
+with open(os.path.join(ROOT, "scripts", "view_timing.py")) as stream:
+    limit = re.search(r'"--limit-ps", type=float, default=([0-9.]+)', stream.read())
+if not limit:
+    fail(GENERATOR, "scripts/view_timing.py gives no default --limit-ps")
+limit_ps = float(limit.group(1))
+text += paragraph("``make view-timing`` times the top on these views as chip integration receives them, one session",
+                  "for each mode and corner: the partition as its LEF abstract and Liberty view, the top as its",
+                  "netlist, SPEF and SDC view. Each mode and corner is also timed flat, with both levels'",
+                  "netlists, their SPEF and the repository's SDC, in a session of its own. The report",
+                  "(``build/reports/view_timing.txt``) gives the worst setup and hold slack on views and flat over",
+                  "the paths that the views can time, which are those that end at the top's own registers, SRAMs",
+                  "and outputs and those through a partition's data, scan and reset pins. It also compares the",
+                  "two endpoint by endpoint. Figures on views rest on the partition's abstract and are marked as",
+                  "estimates. The target fails on a missing or empty view, a session that fails, a net without",
+                  "parasitics, a violation flat that passes on the views, and a worst slack on views, over both",
+                  f"groups or in either, that is more than {limit_ps:g} ps above the flat one. The limit is small",
+                  "against the 0.3 ns setup uncertainty, so that chip integration cannot sign off on a figure that",
+                  "is optimistic by more than a few percent of it.")
+view_report = os.path.join(options.build, "reports", "view_timing.txt")
+if os.path.isfile(os.path.join(ROOT, view_report)):
+    with open(os.path.join(ROOT, view_report)) as stream:
+        report_lines = stream.read().splitlines()
+    verdicts = [line for line in report_lines if re.match(r"(PASS|FAIL)  ", line)]
+    if not verdicts:
+        fail(GENERATOR, f"{view_report} holds no PASS or FAIL line")
+    failures = [line for line in verdicts if line.startswith("FAIL")]
+    text += paragraph(f"The report in the build folder ({literal(view_report)}, listed in section 9)",
+                      f"{'passes' if not failures else f'fails on {len(failures)} items, the first'}:")
+    text += ["::", "", *[f"    {line}" for line in (failures[:1] or verdicts[:1])], ""]
+else:
+    view_report = None
+    text += paragraph("No report of ``make view-timing`` was found in the build folder, so this document gives no",
+                      "figure of it.")
+for corner in CORNERS:
+    view_tables(corner)
+text += paragraph("Note that the partition's Liberty view holds one delay for each output arc, a function of the",
+                  "output load only, and a single setup or hold value for each input pin, with no dependence",
+                  "on slew. The views therefore cannot follow the slew that the top",
+                  "drives into a partition pin, and time hold on the partition's outputs with the same",
+                  "clock-to-output delay as setup. The view also leaves out the 5% derates of the partition's",
+                  "own constraints, because ``write_timing_model`` writes the same view with the derates set to",
+                  "1.0. Its setup and hold values therefore carry no on-chip variation of the partition's",
+                  "internal clock and data paths, and the top's derates do not reach them, since they are",
+                  "constants of the view.")
 
 # 9. Sources
 text += title("9. Sources")
@@ -800,6 +952,8 @@ for (level, corner, mode), data in sessions.items():
 for level in LEVELS:
     files.add(os.path.join(options.build, level, "final.v"))
 files.update(signoff_reports)
+if view_report:
+    files.add(view_report)
 rows = []
 for path in sorted(files):
     full = path if os.path.isabs(path) else os.path.join(ROOT, path)
