@@ -70,7 +70,7 @@ ci:
 SIGNOFF_RTL_CHECKS    := random-start stop-restart-report
 SIGNOFF_LAYOUT_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck flat-timing reset-timing \
                          clock-report check-tm2 views view-timing
-SIGNOFF_CHECKS        := $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) docs
+SIGNOFF_CHECKS        := $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) power-split docs
 SIDE_CPUS     ?= $(FLOW_CPUS)
 SIDE_JOBS     ?= $(JOBS)
 SIGNOFF_FLAGS ?=
@@ -136,7 +136,7 @@ signoff:
 	$(call wall_time,top sign-off); \
 	wait $$checks || status=1; \
 	$(call wall_time,layout checks); \
-	$(MAKE) docs || status=1; \
+	$(MAKE) power-split docs || status=1; \
 	$(call wall_time,end); \
 	cat $(BUILD)/signoff/side_rtl.log $(BUILD)/signoff/side_partition.log $(BUILD)/signoff/side_checks.log; \
 	for level in shp_sensor turbot_shp; do \
