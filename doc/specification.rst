@@ -549,7 +549,9 @@ parasitics, the steps are:
    than 150 um from their leaf buffer are moved, in groups of sinks within 75 um of each other,
    onto a ``sg13g2_buf_8`` relay at each group's centre, fed from the leaf buffer's input. A
    leaf buffer left without a load is removed, and a tree buffer that the relays take past
-   eight loads is split in two.
+   eight loads is split in two. A tree pin over 0.36 ns of slew at slow on the far side of an
+   SRAM from its driver then takes a ``sg13g2_buf_16`` repeater halfway along the path round
+   the SRAM's nearer end.
 2. In the partition, each clock gate whose earliest flip-flop lies more than 0.30 ns ahead of the
    clock's latest gets one ``sg13g2_buf_8`` before its clock pin, unless its latest flip-flop
    would then pass the clock's latest. This runs for at most four passes.

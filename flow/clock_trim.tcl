@@ -371,3 +371,85 @@ proc buffer_slow_gate_pins {limit buffer} {
     }
     puts "clock slew: [llength $done] gate nets buffered"
 }
+
+# A tree pin over the bound at the far side of an SRAM from its driver:
+# the wire runs round the SRAM's nearer end, and a repeater at the middle
+# of that path takes the far loads. Five relay inputs of the partition
+# read 0.423 ns at the end of such wires, each behind a sg13g2_buf_16.
+proc repeat_round_macros {limit buffer} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set groups [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { continue }
+        lassign [iterm_xy $driver] xd yd
+        foreach iterm [signal_loads $net] {
+            if {[get_property [get_pins [iterm_name $iterm]] slew_max_rise] <= $limit} { continue }
+            lassign [iterm_xy $iterm] xl yl
+            foreach box $macros {
+                if {max($yd, $yl) < [$box yMin] || min($yd, $yl) > [$box yMax]} { continue }
+                if {min($yd, $yl) > [$box yMin] && max($yd, $yl) < [$box yMax]} { continue }
+                if {max($xd, $xl) < [$box xMin] || min($xd, $xl) > [$box xMax]} { continue }
+                set margin [expr {25 * $dbu}]
+                set east [expr {[$box xMax] + $margin}]
+                set west [expr {[$box xMin] - $margin}]
+                set end [expr {abs($east - $xd) + abs($east - $xl) <= abs($west - $xd) + abs($west - $xl) ? $east : $west}]
+                dict lappend groups [list [$net getName] $end [$box yMin] [$box yMax]] $iterm
+                break
+            }
+        }
+    }
+    set count 0
+    dict for {key loads} $groups {
+        lassign $key name end low high
+        set net [$block findNet $name]
+        lassign [iterm_xy [net_driver $net]] xd yd
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [iterm_xy $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set xl [expr {$sum_x / [llength $loads]}]
+        set yl [expr {$sum_y / [llength $loads]}]
+
+        # The path: along the driver's row to the SRAM's end, past the SRAM,
+        # and along the loads' row; the repeater stands halfway, clear of it
+        set legs [list [expr {abs($end - $xd)}] [expr {abs($yl - $yd)}] [expr {abs($xl - $end)}]]
+        set half [expr {([lindex $legs 0] + [lindex $legs 1] + [lindex $legs 2]) / 2.0}]
+        if {$half <= [lindex $legs 0]} {
+            set x [expr {$xd + ($end > $xd ? 1 : -1) * $half}]
+            set y $yd
+        } elseif {$half <= [lindex $legs 0] + [lindex $legs 1]} {
+            set x $end
+            set y [expr {$yd + ($yl > $yd ? 1 : -1) * ($half - [lindex $legs 0])}]
+        } else {
+            set x [expr {$end + ($xl > $end ? 1 : -1) * ($half - [lindex $legs 0] - [lindex $legs 1])}]
+            set y $yl
+        }
+        set label clkrepeat_$count
+        set cell [odb::dbInst_create $block $master $label]
+        set output [odb::dbNet_create $block ${label}_net]
+        $output setSigType CLOCK
+        $cell setLocation [expr {round($x)}] [expr {round($y)}]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr count
+        puts [format "clock repeat: %s, %d loads past an SRAM, repeater at %.0f %.0f um" $name [llength $loads] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+    puts "clock repeat: $count repeaters"
+    return $count
+}

@@ -75,7 +75,8 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestio
 # over three bands, and their leaf wires ran 500 to 840 um round the
 # SRAMs, at up to 0.85 ns of slew and 0.4 ns late. On the global route's
 # parasitics, the drivers of slow clock pins become the strongest buffer,
-# a clock gate's slow net gets a buffer, far sinks a relay, the early gates
+# a clock gate's slow net gets a buffer, far sinks a relay, tree pins at
+# the far side of an SRAM a repeater round its end, the early gates
 # a buffer each, and the root delay is cut back toward the insertion
 # target. Each step reroutes only the nets that it changed.
 set tree_report $build_dir/5_1_groute_clocks.rpt
@@ -91,6 +92,7 @@ if {[info exists groute_relay_slew]} {
     buffer_slow_gate_pins $groute_relay_slew $trim_cell
     relay_far_clock_sinks $groute_relay_slew $groute_relay_reach $trim_cell
     split_wide_clock_drivers $cts_cluster_size
+    repeat_round_macros $groute_tree_slew sg13g2_buf_16
     detailed_placement -max_displacement $max_displacement
     global_route -end_incremental
     estimate_parasitics -global_routing

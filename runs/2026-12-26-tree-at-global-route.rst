@@ -102,8 +102,13 @@ Root delay (one cell out)      2.771   2.578  3.022  0.444  0.423 ns           8
 The skew and the mean meet the specification's 0.5 ns and 2.7 ns +-5% at global route, and the
 skew meets the 0.45 ns aimed at there. The flip-flop clock pins read 0.292 ns of slew at most in
 a run with the relay bound at 0.30 ns. Five relay inputs read up to 0.423 ns, against 0.40 ns
-for a tree pin: they sit at the far end of the level-two nets that now run round the SRAM, each
-driven by a ``sg13g2_buf_16``. That is open.
+for a tree pin: they sit at the far end of one level-two net of entry 16 that now runs round the
+SRAM, driven by a ``sg13g2_buf_16``. A repeater step was added after the relays (commit of this
+record): a tree pin over 0.36 ns on the far side of an SRAM from its driver takes a
+``sg13g2_buf_16`` halfway along the path round the SRAM's nearer end. On the global route
+database of the clean run of commit 61a20f5 (which does not have the step), one repeater in the
+west channel took the five relay inputs to 0.354 ns at most for the worst tree pin, with the
+skew at 0.437 ns and the mean unchanged (2.771 ns).
 
 The earliest flip-flops are free ones of ``u_sort_n`` entry 0, which no gate buffer can move.
 Buffers ahead of the leaf buffers of free flip-flops were tried in the same pass: 970 went in at

@@ -133,10 +133,13 @@ set repair_hold_margin 0.05
 
 # Tree repair on the global route: relays for clock pins over the slew
 # bound (ns at slow, about 150 ps at typical) whose sinks lie beyond the
-# reach (um), then early gated branches delayed to the skew target (ns)
+# reach (um), repeaters round an SRAM for tree pins over the tree bound
+# less a margin for the extraction, then early gated branches delayed to
+# the skew target (ns)
 set groute_clock_skew  {clk_fe 0.35}
 set groute_relay_slew  0.18
 set groute_relay_reach 150
+set groute_tree_slew  0.36
 set delay_family       {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ----------------------------------------------------------------------

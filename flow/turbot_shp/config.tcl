@@ -184,11 +184,13 @@ set early_buffer         sg13g2_buf_4
 set repair_hold_margin   0.05
 
 # Relays on the global route for clock pins over the slew bound (ns at
-# slow) whose sinks lie beyond the reach (um): 8 register clock pins had
-# read 215.9 ps at typical against 150 ps behind leaf buffers whose
+# slow) whose sinks lie beyond the reach (um), and repeaters round an SRAM
+# for tree pins over the tree bound less a margin: 8 register clock pins
+# had read 215.9 ps at typical against 150 ps behind leaf buffers whose
 # flip-flops the placer spread apart
 set groute_relay_slew    0.18
 set groute_relay_reach   150
+set groute_tree_slew    0.36
 
 # ----------------------------------------------------------------------
 # Routing
