@@ -81,10 +81,20 @@ pending rows with nothing left under them, which were then removed, and `record`
 work-tree runs were not recorded. The partition's fourth ECO round (commit 8ef6a74) passes
 electrical and clock pin slew and misses hold at fast on 5 endpoints, its one pending item.
 
+The review of the closure build (design review, section 4) led to a new flow (commits 505e405
+to 7d718cb): clock wires on Metal4 and Metal5, the clock tree judged and repaired at global route
+instead of after routing, three fixed data-path ECO rounds with a final hold margin of 0.08 ns,
+matched partition clock taps at the top, and a `make signoff` that runs work side by side and
+resumes. On the closure build's placement the partition's `clk_fe` tree read 0.444 ns of skew
+and 2.771 ns of mean insertion at global route, against 0.710 ns and 2.908 ns before (run record
+"Clock tree judged and repaired at global route"). A `make signoff` of commit 61a20f5, which has
+every part of the new flow but the repeater step, was started from a fresh clone.
+
 Closed in the latest runs: function, throughput, mutants and coverage; the RTL bench from random
 starts and the four-state run; the top's setup, hold, clock pin slew, `clk_core` insertion and
 skew, DRC, LVS, IR drop and gate-level runs; the partition's setup, clock pin slew, electrical,
-DRC, LVS and IR drop; reset timing, the floorplan and scan checks and TopMetal2 spacing.
+DRC, LVS and IR drop; reset timing, the floorplan and scan checks and TopMetal2 spacing; the
+cause of the power rise (run record "Workload power of the clean and closure builds").
 
 ### Open items
 
@@ -189,24 +199,31 @@ of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 
 ## Flow
 
-`make signoff` takes both levels from the RTL to GDS, runs the sign-off command on each (the
-partition's run beside the top's build, on `PART_SIGNOFF_CPUS`), and then the project's own
-checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, `xcheck`, `random-start`,
-`flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `stop-restart-report`), writes the
-hand-off views under `build/views/` (`make views`: GDS, LEF, Liberty at three corners, netlist,
-SPEF at three corners and the SDC of each mode, the top's for each corner too, failing on a
-missing or empty one), times the top on them against flat timing (`make view-timing`) and writes
-the generated documents (`make docs`). The integration notes are written from timing sessions on
-the final databases, the sign-off extraction and the partition's timing views with the committed
-constraints (`make doc-integration`, eight sessions of a minute or two each on `DOCS_CPUS`). The
-stages of a level are `synth`, `floorplan`, `place`, `cts`, `route`, the ECO rounds and `gds`.
-Each ECO round is a timing, electrical and antenna repair on the routed database, on the
-sign-off command's own extraction of the round before (`5_2_eco`, `5_3_eco`, `5_4_eco`, and the
-partition's `5_5_eco`), and the final views take the last one. The third round adds the
-partition's clock tree trims and slew buffers, the top's placement of the partitions' clock pins
-against their link flops, and at both levels the clock pin slew steps; the partition's fourth
-round repeats the slew, capacitance, clock pin and hold repairs without trimming the tree
-(`flow/clock_trim.tcl`, `flow/eco.tcl`, specification section 5.1). The partition's timing views
-read the sign-off command's extraction of its final database, one corner a session. Each stage
-reruns when the content of its inputs changes, the ECO rounds included. `ABSTRACT_STAGE=4_cts`
+`make signoff` takes both levels from the RTL to GDS, runs the sign-off command on each and then
+the project's own checks. `FLOW_CPUS` take the flow and the top's sign-off run, and `SIDE_CPUS`
+the work beside them: the RTL checks (`random-start`, `stop-restart-report`) and the top's
+synthesis during the partition's build, the partition's sign-off run during the top's build,
+and the layout checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, `xcheck`,
+`flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `views`, `view-timing`) during the
+top's sign-off run. `power-split` and the generated documents (`make docs`) come last. Each
+level's sign-off run is held by the content of the committed files and of the level's layout,
+so a stopped `make signoff` resumes at the first stage or run whose inputs changed. The phases'
+end times go to `build/signoff/wall_times.txt`. `make views` writes the hand-off views under
+`build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of
+each mode, the top's for each corner too, failing on a missing or empty one), and `make
+view-timing` times the top on them against flat timing. The integration notes are written from
+timing sessions on the final databases (`make doc-integration`).
+
+The stages of a level are `synth`, `floorplan`, `place`, `cts`, `groute`, `route`, three ECO
+rounds and `gds`. Clock wires are routed on Metal4 and Metal5 and estimated with those layers at
+the clock tree stage. The `groute` stage judges and repairs the clock tree on the global route's
+parasitics before detailed routing: strongest drivers and gate buffers for slow clock pins,
+relays for far sinks, repeaters round the SRAMs, and in the partition buffers ahead of early
+gates and fewer root delay cells (`flow/groute.tcl`, `flow/clock_trim.tcl`, specification
+section 5.1). Its figures go to `build/<level>/5_1_groute_clocks.rpt`. After routing the tree is
+only resized. The ECO rounds repair the data path on the sign-off command's extraction of the
+round before: `5_2_eco` slew, capacitance and fanout, then setup (and the root delay swaps),
+`5_3_eco` the same and hold to 0.05 ns, `5_4_eco` setup and hold to 0.08 ns (`flow/eco.tcl`).
+The partition's timing views read the sign-off command's extraction of its final database, one
+corner a session. Each stage reruns when the content of its inputs changes. `ABSTRACT_STAGE=4_cts`
 gives the top preliminary partition views from the partition's clock tree stage.
