@@ -631,6 +631,26 @@ sensor whose clock does not run after the pin reset is held in its data-path res
 alive edges have been seen. While the ring is in reset it ignores frames and drives
 ``ring_out`` low. ``clk_core`` must run for the block to operate.
 
+The pin reset asserts every sensor's request, and the cycle that ends at the core domain's
+release edge counts as its onset. With the sensor clock running, the watchdog has seen 4 alive
+edges within 13 core cycles of ``rst_n`` rising, so the 16-cycle hold sets the release. The
+first edge that samples the south inputs then follows from the steps in the next table, counted
+in edges from the core domain's release edge.
+
+============================================================  ==================================
+Step                                                          Edge
+============================================================  ==================================
+Request falls, 16 cycles from the onset                       core edge 15
+``sensor_rst_n`` flop in the top                              core edge 16
+``sensor_rst_n`` register in the partition                    core edge 17
+``shp_sync`` releases the fe data path                        second ``clk_fe`` edge after it
+First edge that samples the south inputs and the strobe       third ``clk_fe`` edge after it
+============================================================  ==================================
+
+A strobe on the edge before that one is ignored, and the clusters after it are discarded
+until the next strobe. Where a ``clk_fe`` edge falls within 1 ns of core edge 17, either of two
+edges may be the first.
+
 6.3 Minimum lengths
 -------------------
 

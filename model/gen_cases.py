@@ -59,6 +59,11 @@ class Builder:
     def line_at(self, sensor, time):
         return self.clocks[1 + sensor].first_edge_from(time)
 
+    def sampling_edges(self, sensor, release_ns):
+        """the earliest and the latest fe edge that first samples after a pin reset ends"""
+        return shp.pin_release_edges(self.clocks[shp.CORE], self.clocks[1 + sensor],
+                                     release_ns * NS)
+
     # ring frames
     def frame(self, write, address, data=0, after_ns=0, start=None):
         if start is None:
@@ -514,22 +519,23 @@ def case_resets():
     builder.read(shp.TOP_CLOCK_LOSS + 3)
     last_frame = builder.frame(True, shp.TOP_CONTROL, 0x0)
 
-    # pin reset alone, with every sensor sending through it
+    # pin reset alone, with every sensor sending up to its end
     pin_ns = avoid_edges(builder, builder.frame_end_ns(last_frame) + 1500, 100)
     release_ns = pin_ns + 100
     builder.event(pin_ns, PIN_RESET, 100)
     for sensor in range(4):
-        sparse(streams[sensor], begin, builder.line_at(sensor, (pin_ns + THROUGH_RESET) * NS),
+        sparse(streams[sensor], begin, builder.line_at(sensor, release_ns * NS),
                strip_of(sensor), 4, 0.5)
 
     # first ring cycle after the reset, first fe edge after it (ignored), then the strobe
+    # on the first edge that samples
     ring_first = builder.first_ring_edge(release_ns)
     builder.frame(True, 0x0000, shp.param_value(6, 12), start=ring_first)
     builder.params[0] = (6, 12)
     streams = []
     for sensor in range(4):
         builder.strobe(sensor, builder.line_at(sensor, release_ns * NS))
-        strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
+        strobe = builder.sampling_edges(sensor, release_ns)[1]
         streams.append(Stream(builder, sensor, [strobe]))
     second_begin = builder.line_at(0, (builder.settled_ns() + 300) * NS)
 
@@ -547,9 +553,16 @@ def case_resets():
     builder.params[0] = (shp.DEFAULT_T, shp.DEFAULT_Q)
     release_ns = pin_ns + 100
     builder.frame(False, 0x0000, start=builder.first_ring_edge(release_ns))
+
+    # a strobe on the last edge before the data path samples (ignored) with pairs behind
+    # it, where the clock ran through the reset, then the strobe
     streams = []
     for sensor in range(4):
         strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
+        if sensor != 1:
+            refused = builder.sampling_edges(sensor, release_ns)[0] - 1
+            discarded_pairs(Stream(builder, sensor, [refused]), refused + 3, strobe - 3,
+                            strip_of(sensor))
         streams.append(Stream(builder, sensor, [strobe]))
     third_begin = builder.line_at(0, (release_ns + 2500) * NS)
     third_end = third_begin + 900
@@ -569,6 +582,15 @@ def case_resets():
 
 
 DROP_LINES = 270
+
+
+def discarded_pairs(stream, first_line, last_line, strip, every=4):
+    """an n and its partner every few lines, timed against a strobe that must be ignored"""
+    first, last, _ = stream.builder.tables[stream.sensor][strip]
+    for k in range(first_line, last_line, every):
+        local = stream.local(k)
+        stream.place("n", local, 2 * strip, 60, k=k)
+        stream.place("p", local, (first + last) // 2, 60, k=k)
 
 
 def avoid_edges(builder, time_ns, length=0):

@@ -57,7 +57,9 @@ NS = 1000
 US = 1000 * NS
 EXECUTE_LATENCY = 1 * US        # ring frame end to the access done in a partition
 CONTROL_LATENCY = 400 * NS      # ring frame end to a soft reset request on clk_fe
-PIN_RELEASE_LATENCY = 600 * NS  # rst_n release to the data path out of reset
+PIN_RELEASE_LATENCY = 600 * NS  # rst_n release to the data path out of reset, clock stopped
+HOLD_CYCLES = 16                # core cycles of a reset request from its onset
+PHASE_MARGIN = 1 * NS           # edges of two clocks closer than this may sample either way
 RESTART_LATENCY = 640 * NS      # clock return to the data path out of reset (64 cycles)
 LOSS_DETECT_MIN = 80 * NS       # last alive edge to the clock marked lost
 LOSS_DETECT_MAX = 250 * NS
@@ -305,6 +307,34 @@ def run_pairer(p_stream, n_stream, settings, depth, mode="lazy"):
 
 
 # ----------------------------------------------------------------------
+# Release after a pin reset
+# ----------------------------------------------------------------------
+
+def pin_release_edges(core, clock, high):
+    """the earliest and the latest fe edge that first samples after rst_n rises at high
+
+    The core domain leaves reset at its second edge, and the request falls HOLD_CYCLES - 1
+    edges later. sensor_rst_n and the partition's register add an edge each, shp_sync
+    releases the fe side at the second fe edge after that, and the next fe edge is the
+    first that samples. Two edges closer than PHASE_MARGIN may fall either way.
+    """
+    first = core.first_edge_from(high)
+    releases = {first + 1}
+    if core.edge(first) - high < PHASE_MARGIN:
+        releases.add(first + 2)
+    edges = set()
+    for release in releases:
+        registered = core.edge(release + HOLD_CYCLES + 1)
+        k = clock.first_edge_from(registered + 1)
+        edges.add(k + 2)
+        if clock.edge(k) - registered < PHASE_MARGIN:
+            edges.add(k + 3)
+        if registered - clock.edge(k - 1) < PHASE_MARGIN:
+            edges.add(k + 1)
+    return min(edges), max(edges)
+
+
+# ----------------------------------------------------------------------
 # Timeline of one run
 # ----------------------------------------------------------------------
 
@@ -452,10 +482,26 @@ class Model:
                 writes.append((end, frame.data & 0xF))
         return writes
 
+    def pin_release(self, sensor, low, high):
+        """the earliest and the latest time of the first sampling edge after a pin reset
+
+        A sensor whose clock stops near the reset may be seen late by its watchdog, so it
+        keeps the wide margin.
+        """
+        clock = self.clocks[1 + sensor]
+        for stop, start in self.stops[sensor]:
+            restart = self.restart_edge(sensor, start) if start is not None else None
+            if stop < high + PIN_RELEASE_LATENCY and \
+                    (restart is None or restart > low - LOSS_DETECT_MAX):
+                return high + 15 * NS, high + PIN_RELEASE_LATENCY
+        earliest, latest = pin_release_edges(self.clocks[CORE], clock, high)
+        return clock.edge(earliest), clock.edge(latest) - 1
+
     def spans(self, sensor):
         spans = []
         for low, high in self.pin_resets:
-            spans.append(Span("pin", low, low, low, high + 15 * NS, high + PIN_RELEASE_LATENCY))
+            release_low, release_high = self.pin_release(sensor, low, high)
+            spans.append(Span("pin", low, low, low, release_low, release_high))
         for last_edge, lost_low, lost_high, back_low, back_high in self.lost_intervals(sensor):
             release_low = back_low if back_low is not None else self.end_time * 2
             release_high = back_high if back_high is not None else self.end_time * 2
@@ -465,8 +511,10 @@ class Model:
         for end, value in self.control_writes():
             period_start = self.pin_resets[self.pin_period(end)][0]
             if asserted is not None and asserted < period_start:
+                pin_high = self.pin_resets[self.pin_period(end)][1]
+                release_low, release_high = self.pin_release(sensor, period_start, pin_high)
                 spans.append(Span("soft", asserted, asserted + CONTROL_LATENCY,
-                                  asserted + CONTROL_LATENCY, period_start, period_start))
+                                  asserted + CONTROL_LATENCY, release_low, release_high))
                 active = False
                 asserted = None
             bit = bool(value >> sensor & 1)
@@ -479,10 +527,13 @@ class Model:
                 active = False
                 asserted = None
         if active:
-            next_pins = [low for low, _ in self.pin_resets if low > asserted]
-            stop = next_pins[0] if next_pins else self.end_time * 2
+            next_pins = [(low, high) for low, high in self.pin_resets if low > asserted]
+            if next_pins:
+                release_low, release_high = self.pin_release(sensor, *next_pins[0])
+            else:
+                release_low = release_high = self.end_time * 2
             spans.append(Span("soft", asserted, asserted + CONTROL_LATENCY,
-                              asserted + CONTROL_LATENCY, stop, stop + PIN_RELEASE_LATENCY))
+                              asserted + CONTROL_LATENCY, release_low, release_high))
         spans.sort(key=lambda span: span.assert_low)
         return spans
 

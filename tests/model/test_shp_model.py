@@ -294,6 +294,30 @@ class ProbeTest(unittest.TestCase):
         self.assertEqual(len(result.records), 3)
 
 
+class PinReleaseTest(unittest.TestCase):
+    core = shp.Clock(10000, 8000)
+
+    def test_first_sampling_edge(self):
+        # release edge 218 ns, request falls at 368 ns, partition register at 388 ns
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(9997, 1300), 200 * NS), (41, 41))
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(10000, 7000), 200 * NS), (41, 41))
+
+    def test_close_edges_take_either(self):
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(10000, 8500), 200 * NS), (40, 41))
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(10000, 7600), 200 * NS), (40, 41))
+
+    def test_strobe_before_the_edge_is_ignored(self):
+        case = gen_cases.case_resets()
+        model = shp.Model(case)
+        low, high = model.pin_resets[2]
+        for sensor in (0, 2, 3):
+            release_low, _ = model.pin_release(sensor, low, high)
+            edge = model.clocks[1 + sensor].first_edge_from(release_low)
+            firsts = [session.strobes[0] for session in model.sessions(sensor)]
+            self.assertTrue(case.lines[sensor][edge - 1].strobe)
+            self.assertNotIn(edge - 1, firsts)
+
+
 class StallTest(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
