@@ -1074,10 +1074,11 @@ after the clock, both measured from the mean clock arrival. The ring ports have 
 ================
 
 One limit of the sorters remains. It leads to counted drops, never to wrong or disordered pairs.
-The reference model does not simulate its drops, because they need a stall of about one epoch.
 The ``window`` run reaches the limit without a drop: an n cluster waits in the sort stage while
-the n ring spans more than an epoch, and is released before it expires. The limit is given in
-the next table.
+the n ring spans more than an epoch, and is released before it expires. The ``epoch_limit`` run,
+which is too long for the testbench's budget and runs under ``make long-runs``, holds the output
+for more than an epoch with clusters in both rings, and the reference model counts its drops
+exactly. The limit is given in the next table.
 
 .. list-table::
    :header-rows: 1

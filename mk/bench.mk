@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: coverage coverage-shp_sensor coverage-turbot_shp stop-restart-report random-start \
-        mutants-coverage-shp_sensor mutants-coverage-turbot_shp
+        mutants-coverage-shp_sensor mutants-coverage-turbot_shp long-runs
 
 # Coverage of all bench runs, per level
 coverage: coverage-shp_sensor coverage-turbot_shp
@@ -29,3 +29,7 @@ stop-restart-report:
 random-start:
 	$(PYTHON) scripts/random_start.py --jobs $(JOBS) --work $(BUILD)/random_start \
 	    --report $(BUILD)/reports/random_start.txt
+
+# Cases too long for the sign-off bench's budget, run outside CI
+long-runs:
+	$(PYTHON) scripts/long_runs.py --jobs $(JOBS) --work $(BUILD)/long_runs

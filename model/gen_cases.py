@@ -1189,6 +1189,69 @@ def case_window():
     return builder.finish()
 
 
+STALL_GROUPS = 19
+STALL_TAIL = 40
+BURST_LINES = 100
+LIMIT_CLEARANCE = 640
+BURST_SPACING = 600
+RELEASE_LINES = 800
+
+
+def one_unit_group(stream, k, strip, size=8):
+    """size p and size n clusters of one time unit on size lines, every n a partner of
+    every p"""
+    time = stream.local(k)
+    for index in range(size):
+        stream.place("p", time, P_RANGE[0] + 40 * index, 64, k=k + index)
+        stream.place("n", time, 2 * strip + index % 2, 58 + index // 2, k=k + index)
+
+
+def held_output(builder, stream, start):
+    """up_ready falls, then more pairs than the output path holds, so the pairer stops
+    with n clusters and their partners in both rings, and n clusters without a partner
+    behind them; returns the time after the last of them"""
+    builder.event(builder.line_time(0, start) // NS - 200, READY_LOW)
+    for group in range(STALL_GROUPS):
+        one_unit_group(stream, start + 10 * group, strip_of(0))
+    tail = start + 10 * STALL_GROUPS + 10
+    for k in range(tail, tail + STALL_TAIL):
+        stream.place("n", stream.local(k), 2 * strip_of(0), 10, k=k)
+    return stream.local(tail + STALL_TAIL)
+
+
+def case_epoch_limit():
+    builder = Builder("epoch_limit", 17)
+    builder.write_table(0, strip_of(0), *P_RANGE)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stream = Stream(builder, 0, [FIRST_STROBE + EPOCH_LINES * index for index in range(3)])
+    held = held_output(builder, stream, start)
+
+    # more than one epoch later a p burst, then an n burst, each longer than its sort
+    # stage, with the full count read while the stage holds the rest
+    p_line = stream.line_for(held + shp.EPOCH_UNITS + LIMIT_CLEARANCE)
+    n_line = p_line + BURST_SPACING
+    for side, first in (("p", p_line), ("n", n_line)):
+        for k in range(first, first + BURST_LINES):
+            centroid = P_RANGE[0] + k % 500 if side == "p" else 2 * strip_of(0)
+            stream.place(side, stream.local(k) - 2, centroid, k % 100, k=k)
+        read_ns = builder.line_time(0, first + BURST_LINES) // NS + 500
+        ring = builder.clocks[shp.RING].first_edge_from(read_ns * NS) - 48
+        builder.frame(False, 0x008 if side == "p" else 0x00B, start=ring)
+
+    # the output returns once the stages have dropped what they hold
+    high_ns = builder.line_time(0, n_line + RELEASE_LINES) // NS
+    builder.event(high_ns, READY_HIGH)
+
+    # traffic once the held clusters have been taken
+    after = builder.line_at(0, (high_ns + 60000) * NS)
+    sparse(stream, after, after + 400, strip_of(0), 2, 0.8)
+    end_ns = builder.line_time(0, after + 400) // NS + 30000
+    builder.read(0x008, end_ns)
+    builder.read(0x00B)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -1202,6 +1265,7 @@ CASES = {
     "stall": case_stall,
     "pileup": case_pileup,
     "window": case_window,
+    "epoch_limit": case_epoch_limit,
 }
 
 
@@ -1210,7 +1274,7 @@ CASES = {
 # ----------------------------------------------------------------------
 
 # Runs that must see no window overflow, and those that must see some
-PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall")
+PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit")
 CROWDED_RUNS = ("overflow", "pileup", "window")
 
 

@@ -84,6 +84,17 @@ RESTART_CYCLES = 12             # the two restarts of the p stream around such a
 # pairer's own stages, with room to spare.
 STALL_CONSUMPTION = 1200
 
+# The ring's epoch limit: the sort stages, the age at which a held cluster is dropped,
+# the n clusters that the pairer can hold beyond the last one compared, the output
+# buffer, and the core cycles after up_ready returns, beyond one per pair left, in which
+# the pairer takes the held clusters.
+P_SORT_DEPTH = 56
+N_SORT_DEPTH = 68
+DROP_AGE = 1536
+N_IN_FLIGHT = 24
+OUTPUT_BUFFER = 1024
+LIFT_CYCLES = 200
+
 
 class AmbiguityError(Exception):
     pass
@@ -696,6 +707,8 @@ class Model:
         if emit_end is not None:
             n_stream = [(n, compare) for n, compare in n_stream if compare <= emit_end]
         settings = self.settings(session.sensor)
+        if self.ready_low:
+            p_stream, n_stream = self.epoch_limit(session, p_stream, n_stream, settings, events)
         outcomes = {}
         for mode in ("lazy", "eager_previous", "eager_next"):
             outcomes[mode] = run_pairer(p_stream, n_stream, settings, self.case.window_depth,
@@ -743,6 +756,101 @@ class Model:
             if event is not None:
                 event.certain = event.certain and not fragile
                 session.events.append(event)
+
+    def epoch_limit(self, session, p_stream, n_stream, settings, events):
+        """Clusters that a sorter cannot release while the output is held.
+
+        A ring holds clusters of less than one epoch. While up_ready is low the pairer
+        stops once it has passed on at most STALL_CONSUMPTION records, and its rings keep
+        what it has not taken. A cluster at least one epoch after the oldest of them waits
+        in the sort stage, which refuses it as full when it holds SORT_DEPTH clusters, and
+        drops it as full once R has passed it by DROP_AGE units. The oldest cluster held
+        is bounded below by the first n cluster compared after up_ready falls, and above
+        by the n cluster whose pairs reach STALL_CONSUMPTION, for the n ring plus the n
+        clusters in flight to the pairer.
+
+        The output buffer takes the first OUTPUT_BUFFER pairs of the stall, and after
+        up_ready returns the pairs leave one per core cycle, so the held clusters have
+        all been compared once the rest have left. A waiting cluster dropped before
+        up_ready returns is lost, one that waits past that bound is released and pairs.
+        A cluster between the two bounds on the oldest, one that could be dropped or
+        released, and another sensor's traffic near the stall are refused as a case.
+        """
+        if not n_stream:
+            return p_stream, n_stream
+        pairs, _, _ = run_pairer(p_stream, n_stream, settings, self.case.window_depth)
+        counts = {}
+        for pair in pairs:
+            counts[pair.n.order] = counts.get(pair.n.order, 0) + 1
+        core = self.clocks[CORE].period
+        blocked = {"p": set(), "n": set()}
+        for low, high in self.ready_low:
+            first = next((index for index, (_, compare) in enumerate(n_stream)
+                          if compare >= low - COMPARE_LAG), None)
+            if first is None:
+                continue
+            lower = n_stream[first][0].ext - 15 + EPOCH_UNITS
+            upper = {}
+            taken = 0
+            for index in range(first, len(n_stream)):
+                taken += counts.get(n_stream[index][0].order, 0)
+                if taken > STALL_CONSUMPTION:
+                    for side, ahead in (("p", 1), ("n", N_IN_FLIGHT)):
+                        if index + ahead < len(n_stream):
+                            upper[side] = n_stream[index + ahead][0].ext + 15 + EPOCH_UNITS
+                    break
+            stalled = sum(counts.get(n.order, 0) for n, compare in n_stream[first:]
+                          if compare <= high)
+            lift = high + (max(0, stalled - OUTPUT_BUFFER) + LIFT_CYCLES) * core
+            reaching = [(side, cluster) for side, stream in (("p", p_stream),
+                                                             ("n", [n for n, _ in n_stream]))
+                        for cluster in stream
+                        if low <= cluster.time <= lift and cluster.ext >= lower]
+            if not reaching:
+                continue
+            for sensor in range(SENSORS):
+                if sensor != session.sensor and any(
+                        low - COMPARE_LAG <= self.clocks[1 + sensor].edge(k) <= lift and
+                        (line.p_word is not None or line.n_word is not None)
+                        for k, line in self.case.lines[sensor].items()):
+                    raise AmbiguityError(f"sensor {sensor} sends while sensor "
+                                         f"{session.sensor} meets the ring's epoch limit")
+            for side, prefix, depth, delay, stream in (
+                    ("p", "P", P_SORT_DEPTH, P_DELAY, p_stream),
+                    ("n", "N", N_SORT_DEPTH, N_DELAY, [n for n, _ in n_stream])):
+                held = []
+                for cluster in sorted(stream, key=lambda item: item.order):
+                    if cluster.time < low or cluster.ext < lower or cluster.time > lift:
+                        continue
+                    held = [item for item in held if item > cluster.time]
+                    drop = self.edge_for_local(session, cluster.ext + DROP_AGE + 1 + delay)
+                    if drop > lift + COMPARE_LAG and len(held) < depth:
+                        held.append(lift)
+                        continue
+                    if cluster.time > high or side not in upper or cluster.ext < upper[side]:
+                        raise AmbiguityError(
+                            f"sensor {session.sensor}: {side} cluster at {cluster.ext} may "
+                            "meet the ring's epoch limit")
+                    if len(held) >= depth:
+                        blocked[side].add(cluster.order)
+                        events.append((prefix + "_FULL", cluster.time, cluster.time + 100 * NS,
+                                       False))
+                        continue
+                    if drop + COMPARE_LAG < high:
+                        blocked[side].add(cluster.order)
+                        held.append(drop)
+                        events.append((prefix + "_FULL", drop - 100 * NS, drop + 100 * NS,
+                                       False))
+                    elif drop > lift + COMPARE_LAG:
+                        held.append(lift)
+                    else:
+                        raise AmbiguityError(
+                            f"sensor {session.sensor}: {side} cluster at {cluster.ext} may be "
+                            "dropped or released after the stall")
+        if blocked["p"] or blocked["n"]:
+            p_stream = [p for p in p_stream if p.order not in blocked["p"]]
+            n_stream = [(n, compare) for n, compare in n_stream if n.order not in blocked["n"]]
+        return p_stream, n_stream
 
     def classify_event(self, session, name, low, high):
         if session.end is None or high < session.end.assert_low:
@@ -1246,8 +1354,8 @@ def write_case(case, result, directory):
         lines = case.lines[sensor]
         rows = [(k, line_value(lines[k])) for k in sorted(lines)
                 if line_value(lines[k]) != 0]
-        if rows and rows[-1][0] >= 0x4000:
-            raise ValueError("sensor file longer than 16,384 lines")
+        if rows and rows[-1][0] >= 0x10000:
+            raise ValueError("sensor file longer than 65,536 lines")
         write_hex(os.path.join(directory, f"fe{sensor}.hex"), rows, 17)
     rows = []
     for frame in result.frames:

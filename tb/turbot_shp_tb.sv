@@ -10,7 +10,7 @@ module turbot_shp_tb;
   // Sizes and constants
   // ----------------------------------------------------------------------
 
-  localparam int STIMULUS_DEPTH = 16384;
+  localparam int STIMULUS_DEPTH = 65536;
   localparam int EXPECT_DEPTH   = 1 << 16;
   localparam int FRAME_DEPTH    = 1024;
   localparam int EVENT_DEPTH    = 256;

@@ -343,6 +343,37 @@ class StallTest(unittest.TestCase):
         self.assertEqual(checks[0x00B], shp.CHECK_DROPS)
 
 
+class EpochLimitTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.case = gen_cases.case_epoch_limit()
+        cls.result = shp.run_case(cls.case)
+
+    def test_stage_fills_then_refuses(self):
+        reads = [(frame.address, frame.low, frame.high) for frame in self.result.frames
+                 if frame.address in (0x008, 0x00B)]
+        refused = [(0x008, gen_cases.BURST_LINES - shp.P_SORT_DEPTH),
+                   (0x00B, gen_cases.BURST_LINES - shp.N_SORT_DEPTH)]
+        self.assertEqual([(address, low) for address, low, _ in reads[:2]], refused)
+        self.assertEqual([low for _, low, high in reads], [high for _, low, high in reads])
+
+    def test_every_burst_cluster_counts_once(self):
+        for address in (0x008, 0x00B):
+            self.assertEqual(self.result.counters[address],
+                             (gen_cases.BURST_LINES, gen_cases.BURST_LINES))
+        self.assertTrue(all(kind == 0 for kind, _ in self.result.records))
+
+    def test_model_without_the_limit_counts_nothing(self):
+        original = shp.Model.epoch_limit
+        shp.Model.epoch_limit = lambda self, session, p, n, settings, events: (p, n)
+        try:
+            unlimited = shp.run_case(self.case)
+        finally:
+            shp.Model.epoch_limit = original
+        self.assertEqual(unlimited.counters[0x008], (0, 0))
+        self.assertEqual(unlimited.counters[0x00B], (0, 0))
+
+
 class JudgementTest(unittest.TestCase):
     expected = [(0, 0x10), (1, 0x11), (0, 0x12), (1, 0x13)]
 
