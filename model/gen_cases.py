@@ -951,6 +951,28 @@ def crowd_at_load(stream, ext, strip, repeats=6, spacing=60):
         stream.new_n(n, strip, charge=charge, avoid=False)
 
 
+def spill_at_load(stream, k, strip, crowd=1):
+    """8 p clusters of one unit on lines k to k + 7 with crowd n partners, whose pairs keep
+    the spill slots busy while six p clusters on the next units are admitted, then an n
+    cluster 9 or 10 units on with its partner at +T, time bit 1 clear, on one line"""
+    base = stream.local(k) - 2
+    for index in range(8):
+        stream.place("p", base, P_RANGE[0] + 40 * index + k % 7, 64, k=k + index)
+    for index in range(crowd):
+        stream.place("n", base, 2 * strip + index % 2, 58 + index, k=k + index)
+    n_time = base + 9
+    while ((n_time + 8) >> 1) & 1:
+        n_time += 1
+    line = k + 8
+    for step in range(6):
+        line = max(line, stream.line_for(base + 9 + step))
+        stream.place("p", base + 9 + step, P_RANGE[0] + 252, 100 + line % 20, k=line)
+        line += 1
+    line = max(line, stream.line_for(n_time + 8))
+    stream.place("p", n_time + 8, P_RANGE[0] + 536, 30, k=line)
+    stream.place("n", n_time, 2 * strip, 30, k=line)
+
+
 def case_overflow():
     builder = Builder("overflow", 10)
     standard_tables(builder, range(4))
@@ -986,8 +1008,10 @@ def case_overflow():
     # sensors 1 and 2: crowded n clusters, the last with nothing pending before it, then
     # limits of the sorters. Their last n clusters have no p cluster after them, so only the p
     # stream's bound lets them be compared.
+    streams = {0: stream, 3: third}
     for sensor in (1, 2):
         other = Stream(builder, sensor, [FIRST_STROBE])
+        streams[sensor] = other
         other_ext = third_ext + 5200 + 600 * sensor
         crowd_at_load(other, other_ext - 300, strip_of(sensor), repeats=3)
         crowded_groups(other, other_ext, strip_of(sensor), groups=1)
@@ -998,6 +1022,13 @@ def case_overflow():
     crowd_at_load(third, third_ext + 5300, strip_of(3))
     third.new_n(third_ext + 5800, strip_of(3), avoid=False)
     crowd_at_load(stream, third_ext + 5500, strip_of(0), repeats=3)
+
+    # on every sensor, an n cluster loaded as its partner at +T arrives while a spill slot
+    # blocks admission, at each phase of the local time against the lines
+    last = max(max(lines) for lines in builder.lines if lines)
+    for sensor, other in streams.items():
+        for shift in range(5):
+            spill_at_load(other, last + 100 + 20 * sensor + 71 * shift, strip_of(sensor))
 
     last = max(max(lines) for lines in builder.lines if lines)
     after = builder.line_time(0, last) // NS + 1500
