@@ -59,8 +59,9 @@ The faults of the first review are listed in the following table.
      - The p sorter reads 160 units behind and the n sorter 192. An n cluster enters the compare
        only when every p cluster up to t_n + T has been admitted.
      - ``+test=epoch``, with partners at dt = +T and -T and four p clusters in one unit, against
-       the model
-     - ``epoch`` passes (bench run of commit d27b37b)
+       the model; ``+test=overflow``, with a partner at +T that arrives as its n cluster loads
+       while a spill slot blocks its admission
+     - ``epoch`` passes (bench run of commit d27b37b); ``overflow`` passes (commit 00dcb4a)
    * - R2
      - high
      - Registered ready, send and capture made a four-cycle loop in which a two-entry skid moved
@@ -339,9 +340,11 @@ are listed in the following table.
      - A held cluster more than 1,536 units behind R is dropped and counted as full, which
        keeps the sort stage's 12-bit compares exact, and epoch boundaries are counted as R
        passes them (sections 2.1, 10).
-     - not covered by a bench run (a stall of one epoch is 5,120 cycles, beyond the bench's
-       time); the sorter's unit testbench checks the 1,536-unit drop
-     - fixed, not covered by the bench
+     - ``+test=epoch_limit`` under ``make long-runs``, outside the sign-off bench (a stall of
+       one epoch is 5,120 cycles, beyond the bench's time): the output is held for 70 us, and
+       the clusters that wait in the sort stages are dropped at 1,536 units and counted
+       exactly
+     - fixed; ``epoch_limit`` passes (long run of commit 8c47066)
    * - C9
      - medium
      - No n cluster for 1,100 cycles while p ran at full rate: p clusters waited in the queue,
