@@ -527,15 +527,18 @@ def case_resets():
         sparse(streams[sensor], begin, builder.line_at(sensor, release_ns * NS),
                strip_of(sensor), 4, 0.5)
 
-    # first ring cycle after the reset, first fe edge after it (ignored), then the strobe
-    # on the first edge that samples
+    # first ring cycle after the reset, first fe edge after it (ignored), a strobe on the
+    # last edge before the data path samples (ignored) with pairs behind it, then the strobe
     ring_first = builder.first_ring_edge(release_ns)
     builder.frame(True, 0x0000, shp.param_value(6, 12), start=ring_first)
     builder.params[0] = (6, 12)
     streams = []
     for sensor in range(4):
         builder.strobe(sensor, builder.line_at(sensor, release_ns * NS))
-        strobe = builder.sampling_edges(sensor, release_ns)[1]
+        strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
+        refused = builder.sampling_edges(sensor, release_ns)[0] - 1
+        discarded_pairs(Stream(builder, sensor, [refused]), refused + 3, strobe - 3,
+                        strip_of(sensor))
         streams.append(Stream(builder, sensor, [strobe]))
     second_begin = builder.line_at(0, (builder.settled_ns() + 300) * NS)
 
@@ -568,6 +571,18 @@ def case_resets():
     third_end = third_begin + 900
     for sensor in range(4):
         sparse(streams[sensor], third_begin, third_end, strip_of(sensor), 3, 0.6)
+
+    # a pin reset alone after that traffic, and every sensor's first strobe on the first
+    # edge that samples
+    pin_ns = avoid_edges(builder, builder.line_time(0, third_end) // NS + 4000, 100)
+    release_ns = pin_ns + 100
+    builder.event(pin_ns, PIN_RESET, 100)
+    streams = [Stream(builder, sensor, [builder.sampling_edges(sensor, release_ns)[1]])
+               for sensor in range(4)]
+    fourth_begin = builder.line_at(0, (release_ns + 2500) * NS)
+    third_end = fourth_begin + 300
+    for sensor in range(4):
+        sparse(streams[sensor], fourth_begin, third_end, strip_of(sensor), 3, 0.6)
 
     # sensor 3: late clusters on both sides, each drop count past one byte. The second half
     # is 400 units ahead, which the tag rule takes as the previous epoch.
