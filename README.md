@@ -73,8 +73,8 @@ clone of commit b202772.
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | b202772, same run |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | b202772, same run |
 | Testbench runs passing, both levels | all | 12 of 12 runs at each level (20 of 20 items at the top, 16 of 16 in the partition) | b202772, same run; also both sign-off runs |
-| Mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | b202772, CI run |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | b202772, CI run |
+| Mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | aad41db, `signoff run --only lock,design,bench,mutants,coverage` (run record "Tests for the surviving mutants") |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | aad41db, same run |
 | Coverage, lines / branches | 90% / 90% | partition 99.54% / 98.58%, top 99.35% / 98.67% | cases of b202772 on the RTL of 221dfac, `signoff run --only lock,design,bench,mutants,coverage` at each level (runs/2026-12-26-sorter-mutants.rst); passes again in the CI run |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 28,819 logic cells (29,920 with buffers and ties, 8,449 registers), 781,475 um2 | 1fdc2a5, partition sign-off run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (3,277 registers) | 7fb0e1a, top sign-off run (`size`); the top's RTL is unchanged |
@@ -195,8 +195,12 @@ The sign-off command's own rows are in `signoff/pending`.
   plan's 40 s; the sign-off command notes that this slows its gate-level and mutant runs.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
   clusters held stops the releases and then refuses clusters while the ring has room
-  (specification section 10). The `window` run now reaches the limit without a drop; no run
-  fills the stage under it.
+  (specification section 10). The `epoch_limit` run fills the stages under it and checks the
+  full counts against the model, outside CI (`make long-runs`). In a trial with a stall of 7
+  epochs the pairer took no cluster for 55 us once the output returned, because the clusters
+  still held lay more than half the 16-bit time range behind R, and the clusters sent then were
+  counted as full. The specification gives no bound on that wait (run record "Tests for the
+  surviving mutants", section 5).
 - The hand-off SDC views are now resolved on the final layout (commit 501549f), but the top's
   `fe` and `clk_fe` scan port delays still carry the partition's slow latency as a number, so
   those views are right at slow only (doc/integration.rst, section 8). The views of the clean
@@ -208,8 +212,9 @@ The sign-off command's own rows are in `signoff/pending`.
   adds a second buffer to such a port. It is harmless and not fixed.
 - CI took 1,654 s on 7 CPUs shared with a physical build (run of b202772); on 15 CPUs it took
   1,045 s (commit 10537f8).
-- Surviving mutants that no run reaches are listed with their reasons in
-  runs/2026-12-26-sorter-mutants.rst.
+- Surviving mutants that no run reaches are listed with their reasons in the run record
+  "Tests for the surviving mutants". Partition mutant 15 can be reached only after a stall of
+  more than 6 epochs, whose outcome the model cannot judge, and is not caught.
 
 ## Test command
 
@@ -223,6 +228,9 @@ and the four-state simulation, the RTL bench's twelve runs from three random sta
 (`make random-start`), and the scan shift through every chain of the placed partition;
 and the partition through global placement, its floorplan and scan-plan check, and the early
 constraint sign-off of both levels. It ends with a line `N passed, N failed`.
+
+`make long-runs` runs the cases that are too long for the sign-off bench (`epoch_limit`) on
+the RTL testbench of the top level. It is not part of CI.
 
 ## Tools
 
