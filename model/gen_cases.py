@@ -59,6 +59,11 @@ class Builder:
     def line_at(self, sensor, time):
         return self.clocks[1 + sensor].first_edge_from(time)
 
+    def sampling_edges(self, sensor, release_ns):
+        """the earliest and the latest fe edge that first samples after a pin reset ends"""
+        return shp.pin_release_edges(self.clocks[shp.CORE], self.clocks[1 + sensor],
+                                     release_ns * NS)
+
     # ring frames
     def frame(self, write, address, data=0, after_ns=0, start=None):
         if start is None:
@@ -514,15 +519,16 @@ def case_resets():
     builder.read(shp.TOP_CLOCK_LOSS + 3)
     last_frame = builder.frame(True, shp.TOP_CONTROL, 0x0)
 
-    # pin reset alone, with every sensor sending through it
+    # pin reset alone, with every sensor sending up to its end
     pin_ns = avoid_edges(builder, builder.frame_end_ns(last_frame) + 1500, 100)
     release_ns = pin_ns + 100
     builder.event(pin_ns, PIN_RESET, 100)
     for sensor in range(4):
-        sparse(streams[sensor], begin, builder.line_at(sensor, (pin_ns + THROUGH_RESET) * NS),
+        sparse(streams[sensor], begin, builder.line_at(sensor, release_ns * NS),
                strip_of(sensor), 4, 0.5)
 
-    # first ring cycle after the reset, first fe edge after it (ignored), then the strobe
+    # first ring cycle after the reset, first fe edge after it (ignored), a strobe on the
+    # last edge before the data path samples (ignored) with pairs behind it, then the strobe
     ring_first = builder.first_ring_edge(release_ns)
     builder.frame(True, 0x0000, shp.param_value(6, 12), start=ring_first)
     builder.params[0] = (6, 12)
@@ -530,6 +536,9 @@ def case_resets():
     for sensor in range(4):
         builder.strobe(sensor, builder.line_at(sensor, release_ns * NS))
         strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
+        refused = builder.sampling_edges(sensor, release_ns)[0] - 1
+        discarded_pairs(Stream(builder, sensor, [refused]), refused + 3, strobe - 3,
+                        strip_of(sensor))
         streams.append(Stream(builder, sensor, [strobe]))
     second_begin = builder.line_at(0, (builder.settled_ns() + 300) * NS)
 
@@ -547,14 +556,33 @@ def case_resets():
     builder.params[0] = (shp.DEFAULT_T, shp.DEFAULT_Q)
     release_ns = pin_ns + 100
     builder.frame(False, 0x0000, start=builder.first_ring_edge(release_ns))
+
+    # a strobe on the last edge before the data path samples (ignored) with pairs behind
+    # it, where the clock ran through the reset, then the strobe
     streams = []
     for sensor in range(4):
         strobe = builder.line_at(sensor, (release_ns + 1500) * NS)
+        if sensor != 1:
+            refused = builder.sampling_edges(sensor, release_ns)[0] - 1
+            discarded_pairs(Stream(builder, sensor, [refused]), refused + 3, strobe - 3,
+                            strip_of(sensor))
         streams.append(Stream(builder, sensor, [strobe]))
     third_begin = builder.line_at(0, (release_ns + 2500) * NS)
     third_end = third_begin + 900
     for sensor in range(4):
         sparse(streams[sensor], third_begin, third_end, strip_of(sensor), 3, 0.6)
+
+    # a pin reset alone after that traffic, and every sensor's first strobe on the first
+    # edge that samples
+    pin_ns = avoid_edges(builder, builder.line_time(0, third_end) // NS + 4000, 100)
+    release_ns = pin_ns + 100
+    builder.event(pin_ns, PIN_RESET, 100)
+    streams = [Stream(builder, sensor, [builder.sampling_edges(sensor, release_ns)[1]])
+               for sensor in range(4)]
+    fourth_begin = builder.line_at(0, (release_ns + 2500) * NS)
+    third_end = fourth_begin + 300
+    for sensor in range(4):
+        sparse(streams[sensor], fourth_begin, third_end, strip_of(sensor), 3, 0.6)
 
     # sensor 3: late clusters on both sides, each drop count past one byte. The second half
     # is 400 units ahead, which the tag rule takes as the previous epoch.
@@ -569,6 +597,15 @@ def case_resets():
 
 
 DROP_LINES = 270
+
+
+def discarded_pairs(stream, first_line, last_line, strip, every=4):
+    """an n and its partner every few lines, timed against a strobe that must be ignored"""
+    first, last, _ = stream.builder.tables[stream.sensor][strip]
+    for k in range(first_line, last_line, every):
+        local = stream.local(k)
+        stream.place("n", local, 2 * strip, 60, k=k)
+        stream.place("p", local, (first + last) // 2, 60, k=k)
 
 
 def avoid_edges(builder, time_ns, length=0):
@@ -929,6 +966,28 @@ def crowd_at_load(stream, ext, strip, repeats=6, spacing=60):
         stream.new_n(n, strip, charge=charge, avoid=False)
 
 
+def spill_at_load(stream, k, strip, crowd=1):
+    """8 p clusters of one unit on lines k to k + 7 with crowd n partners, whose pairs keep
+    the spill slots busy while six p clusters on the next units are admitted, then an n
+    cluster 9 or 10 units on with its partner at +T, time bit 1 clear, on one line"""
+    base = stream.local(k) - 2
+    for index in range(8):
+        stream.place("p", base, P_RANGE[0] + 40 * index + k % 7, 64, k=k + index)
+    for index in range(crowd):
+        stream.place("n", base, 2 * strip + index % 2, 58 + index, k=k + index)
+    n_time = base + 9
+    while ((n_time + 8) >> 1) & 1:
+        n_time += 1
+    line = k + 8
+    for step in range(6):
+        line = max(line, stream.line_for(base + 9 + step))
+        stream.place("p", base + 9 + step, P_RANGE[0] + 252, 100 + line % 20, k=line)
+        line += 1
+    line = max(line, stream.line_for(n_time + 8))
+    stream.place("p", n_time + 8, P_RANGE[0] + 536, 30, k=line)
+    stream.place("n", n_time, 2 * strip, 30, k=line)
+
+
 def case_overflow():
     builder = Builder("overflow", 10)
     standard_tables(builder, range(4))
@@ -964,8 +1023,10 @@ def case_overflow():
     # sensors 1 and 2: crowded n clusters, the last with nothing pending before it, then
     # limits of the sorters. Their last n clusters have no p cluster after them, so only the p
     # stream's bound lets them be compared.
+    streams = {0: stream, 3: third}
     for sensor in (1, 2):
         other = Stream(builder, sensor, [FIRST_STROBE])
+        streams[sensor] = other
         other_ext = third_ext + 5200 + 600 * sensor
         crowd_at_load(other, other_ext - 300, strip_of(sensor), repeats=3)
         crowded_groups(other, other_ext, strip_of(sensor), groups=1)
@@ -976,6 +1037,13 @@ def case_overflow():
     crowd_at_load(third, third_ext + 5300, strip_of(3))
     third.new_n(third_ext + 5800, strip_of(3), avoid=False)
     crowd_at_load(stream, third_ext + 5500, strip_of(0), repeats=3)
+
+    # on every sensor, an n cluster loaded as its partner at +T arrives while a spill slot
+    # blocks admission, at each phase of the local time against the lines
+    last = max(max(lines) for lines in builder.lines if lines)
+    for sensor, other in streams.items():
+        for shift in range(5):
+            spill_at_load(other, last + 100 + 20 * sensor + 71 * shift, strip_of(sensor))
 
     last = max(max(lines) for lines in builder.lines if lines)
     after = builder.line_time(0, last) // NS + 1500
@@ -1167,6 +1235,69 @@ def case_window():
     return builder.finish()
 
 
+STALL_GROUPS = 19
+STALL_TAIL = 40
+BURST_LINES = 100
+LIMIT_CLEARANCE = 640
+BURST_SPACING = 600
+RELEASE_LINES = 800
+
+
+def one_unit_group(stream, k, strip, size=8):
+    """size p and size n clusters of one time unit on size lines, every n a partner of
+    every p"""
+    time = stream.local(k)
+    for index in range(size):
+        stream.place("p", time, P_RANGE[0] + 40 * index, 64, k=k + index)
+        stream.place("n", time, 2 * strip + index % 2, 58 + index // 2, k=k + index)
+
+
+def held_output(builder, stream, start):
+    """up_ready falls, then more pairs than the output path holds, so the pairer stops
+    with n clusters and their partners in both rings, and n clusters without a partner
+    behind them; returns the time after the last of them"""
+    builder.event(builder.line_time(0, start) // NS - 200, READY_LOW)
+    for group in range(STALL_GROUPS):
+        one_unit_group(stream, start + 10 * group, strip_of(0))
+    tail = start + 10 * STALL_GROUPS + 10
+    for k in range(tail, tail + STALL_TAIL):
+        stream.place("n", stream.local(k), 2 * strip_of(0), 10, k=k)
+    return stream.local(tail + STALL_TAIL)
+
+
+def case_epoch_limit():
+    builder = Builder("epoch_limit", 17)
+    builder.write_table(0, strip_of(0), *P_RANGE)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stream = Stream(builder, 0, [FIRST_STROBE + EPOCH_LINES * index for index in range(3)])
+    held = held_output(builder, stream, start)
+
+    # more than one epoch later a p burst, then an n burst, each longer than its sort
+    # stage, with the full count read while the stage holds the rest
+    p_line = stream.line_for(held + shp.EPOCH_UNITS + LIMIT_CLEARANCE)
+    n_line = p_line + BURST_SPACING
+    for side, first in (("p", p_line), ("n", n_line)):
+        for k in range(first, first + BURST_LINES):
+            centroid = P_RANGE[0] + k % 500 if side == "p" else 2 * strip_of(0)
+            stream.place(side, stream.local(k) - 2, centroid, k % 100, k=k)
+        read_ns = builder.line_time(0, first + BURST_LINES) // NS + 500
+        ring = builder.clocks[shp.RING].first_edge_from(read_ns * NS) - 48
+        builder.frame(False, 0x008 if side == "p" else 0x00B, start=ring)
+
+    # the output returns once the stages have dropped what they hold
+    high_ns = builder.line_time(0, n_line + RELEASE_LINES) // NS
+    builder.event(high_ns, READY_HIGH)
+
+    # traffic once the held clusters have been taken
+    after = builder.line_at(0, (high_ns + 60000) * NS)
+    sparse(stream, after, after + 400, strip_of(0), 2, 0.8)
+    end_ns = builder.line_time(0, after + 400) // NS + 30000
+    builder.read(0x008, end_ns)
+    builder.read(0x00B)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -1180,6 +1311,7 @@ CASES = {
     "stall": case_stall,
     "pileup": case_pileup,
     "window": case_window,
+    "epoch_limit": case_epoch_limit,
 }
 
 
@@ -1188,7 +1320,7 @@ CASES = {
 # ----------------------------------------------------------------------
 
 # Runs that must see no window overflow, and those that must see some
-PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall")
+PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit")
 CROWDED_RUNS = ("overflow", "pileup", "window")
 
 

@@ -294,6 +294,30 @@ class ProbeTest(unittest.TestCase):
         self.assertEqual(len(result.records), 3)
 
 
+class PinReleaseTest(unittest.TestCase):
+    core = shp.Clock(10000, 8000)
+
+    def test_first_sampling_edge(self):
+        # release edge 218 ns, request falls at 368 ns, partition register at 388 ns
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(9997, 1300), 200 * NS), (41, 41))
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(10000, 7000), 200 * NS), (41, 41))
+
+    def test_close_edges_take_either(self):
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(10000, 8500), 200 * NS), (40, 41))
+        self.assertEqual(shp.pin_release_edges(self.core, shp.Clock(10000, 7600), 200 * NS), (40, 41))
+
+    def test_strobe_before_the_edge_is_ignored(self):
+        case = gen_cases.case_resets()
+        model = shp.Model(case)
+        low, high = model.pin_resets[2]
+        for sensor in (0, 2, 3):
+            release_low, _ = model.pin_release(sensor, low, high)
+            edge = model.clocks[1 + sensor].first_edge_from(release_low)
+            firsts = [session.strobes[0] for session in model.sessions(sensor)]
+            self.assertTrue(case.lines[sensor][edge - 1].strobe)
+            self.assertNotIn(edge - 1, firsts)
+
+
 class StallTest(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
@@ -317,6 +341,37 @@ class StallTest(unittest.TestCase):
         checks = {frame.address: frame.check for frame in self.result.frames}
         self.assertEqual(checks[0x008], shp.CHECK_DROPS)
         self.assertEqual(checks[0x00B], shp.CHECK_DROPS)
+
+
+class EpochLimitTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.case = gen_cases.case_epoch_limit()
+        cls.result = shp.run_case(cls.case)
+
+    def test_stage_fills_then_refuses(self):
+        reads = [(frame.address, frame.low, frame.high) for frame in self.result.frames
+                 if frame.address in (0x008, 0x00B)]
+        refused = [(0x008, gen_cases.BURST_LINES - shp.P_SORT_DEPTH),
+                   (0x00B, gen_cases.BURST_LINES - shp.N_SORT_DEPTH)]
+        self.assertEqual([(address, low) for address, low, _ in reads[:2]], refused)
+        self.assertEqual([low for _, low, high in reads], [high for _, low, high in reads])
+
+    def test_every_burst_cluster_counts_once(self):
+        for address in (0x008, 0x00B):
+            self.assertEqual(self.result.counters[address],
+                             (gen_cases.BURST_LINES, gen_cases.BURST_LINES))
+        self.assertTrue(all(kind == 0 for kind, _ in self.result.records))
+
+    def test_model_without_the_limit_counts_nothing(self):
+        original = shp.Model.epoch_limit
+        shp.Model.epoch_limit = lambda self, session, p, n, settings, events: (p, n)
+        try:
+            unlimited = shp.run_case(self.case)
+        finally:
+            shp.Model.epoch_limit = original
+        self.assertEqual(unlimited.counters[0x008], (0, 0))
+        self.assertEqual(unlimited.counters[0x00B], (0, 0))
 
 
 class JudgementTest(unittest.TestCase):
