@@ -544,8 +544,8 @@ wires ran 500 to 840 um round the SRAMs, at up to 0.85 ns of slew. On the global
 parasitics, the steps are:
 
 1. The buffer that drives a flip-flop clock pin over 0.18 ns of slew at slow (about 150 ps at
-   typical) becomes a ``sg13g2_buf_16``, and a clock gate's net with such a pin gets a
-   ``sg13g2_buf_8`` beside the gate for all its loads. Sinks of such a pin's net that lie more
+   typical) becomes a ``sg13g2_buf_16``, and a clock gate whose output net has a load over
+   0.15 ns gets a ``sg13g2_buf_8`` beside the gate for all its loads. Sinks of such a pin's net that lie more
    than 150 um from their leaf buffer are moved, in groups of sinks within 75 um of each other,
    onto a ``sg13g2_buf_8`` relay at each group's centre, fed from the leaf buffer's input. A
    leaf buffer left without a load is removed, and a tree buffer that the relays take past

@@ -332,28 +332,31 @@ proc relay_far_clock_sinks {limit reach buffer} {
     puts "clock relay: $count buffers added"
 }
 
-# A clock pin over the bound behind a clock gate, which the kit has in one
-# size: the gate's net takes a buffer beside the gate for all its loads.
+# A clock gate, which the kit has in one size, whose output net has a load
+# over the bound: the net takes a buffer beside the gate for all its loads.
 # The top's third round had left eight flip-flops of a gate at 215.87 ps
-# at typical.
+# at typical, and in the partition the gates of p sort stage entries 1 to
+# 7 drive a sg13g2_buf_16 up to 109 um away: entry 3's gate read 0.441 ns
+# on the global route and 0.597 ns routed and extracted.
 proc buffer_slow_gate_pins {limit buffer} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
-    set done {}
-    foreach clock_object [all_clocks] {
-        foreach pin [all_registers -clock $clock_object -clock_pins] {
-            if {[get_property $pin slew_max_rise] <= $limit} { continue }
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            set driver [net_driver $net]
-            if {$driver eq "" || [lsearch -exact $done [$net getName]] >= 0} { continue }
-            if {![string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} { continue }
-            lappend done [$net getName]
+    set slow {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { continue }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} { continue }
+        foreach iterm [signal_loads $net] {
+            if {[get_property [get_pins [iterm_name $iterm]] slew_max_rise] > $limit} {
+                lappend slow $inst
+                break
+            }
         }
     }
-    foreach name $done {
-        set net [$block findNet $name]
-        set driver [net_driver $net]
-        set label clkslew_[regsub -all {[^A-Za-z0-9_]} [[$driver getInst] getName] _]
+    foreach inst $slow {
+        set driver [$inst findITerm GCLK]
+        set net [$driver getNet]
+        set label clkslew_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
         set cell [odb::dbInst_create $block $master $label]
         set output [odb::dbNet_create $block ${label}_net]
         $output setSigType CLOCK
@@ -367,9 +370,9 @@ proc buffer_slow_gate_pins {limit buffer} {
         }
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $output
-        puts "clock slew: gate [[$driver getInst] getName] takes $label for its loads"
+        puts "clock slew: gate [$inst getName] takes $label for its loads"
     }
-    puts "clock slew: [llength $done] gate nets buffered"
+    puts "clock slew: [llength $slow] gate nets buffered"
 }
 
 # A tree pin over the bound at the far side of an SRAM from its driver:

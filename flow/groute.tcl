@@ -89,7 +89,7 @@ clock_tree_summary $tree_report "global route"
 if {[info exists groute_relay_slew]} {
     global_route -start_incremental
     strengthen_slow_clock_pins $groute_relay_slew sg13g2_buf_16
-    buffer_slow_gate_pins $groute_relay_slew $trim_cell
+    buffer_slow_gate_pins $groute_gate_slew $trim_cell
     relay_far_clock_sinks $groute_relay_slew $groute_relay_reach $trim_cell
     split_wide_clock_drivers $cts_cluster_size
     repeat_round_macros $groute_tree_slew sg13g2_buf_16

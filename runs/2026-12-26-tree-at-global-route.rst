@@ -142,8 +142,26 @@ The closure build's top had met the window at slow and at fast (0.109 ns) on its
 and the clean sign-off's had missed it at fast (0.158 ns on ``u_sensor2``). The global route
 figures above come from a version without the drivers' resize and the gate buffers of step 1.
 
-4. Not run
+4. Global route against the routed tree of the clean run
+--------------------------------------------------------
+
+The clean ``make signoff`` of commit 61a20f5 built the partition with the steps above (without
+the repeater). Its ``clk_fe`` tree read 2.771 ns of mean and 0.444 ns of skew at global route and
+2.821 ns and 0.638 ns on the sign-off command's extraction of the routed database, before the
+ECO rounds; the flip-flop clock pins read 0.177 ns of slew at most. Most groups moved by 0.00 to
+0.15 ns. The latest, p sort stage entries 1 to 7, moved by 0.14 to 0.28 ns: their clock gates
+(``sg13g2_slgcp_1``, the kit's one size) drive a ``sg13g2_buf_16`` subtree root 59 to 109 um
+away, and entry 3's gate read 0.441 ns on the global route and 0.597 ns extracted. A weak driver
+on a long wire is where the global route's estimate and the extraction part most.
+
+A step was added for the next run: a clock gate whose output net has a load over 0.15 ns of slew
+at slow gets a ``sg13g2_buf_8`` beside it for all its loads. On the clean run's global route it
+took 20 gates (p sort stage entries 1 to 8 among them) and left the mean and skew as they were
+(2.772 and 0.444 ns), since each buffer's delay is what it saves in the gate's. Whether it
+closes the gap to the extraction needs a routed run.
+
+5. Not run
 ----------
 
-No build in this record went through detailed routing. The routed and extracted figures of the
-new flow come from the clean ``make signoff`` of commit 61a20f5 (run record of that run).
+Apart from section 4, no build in this record went through detailed routing. The repeater step
+and the gate buffers of section 4 have not been routed.

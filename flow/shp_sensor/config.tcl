@@ -140,6 +140,7 @@ set groute_clock_skew  {clk_fe 0.35}
 set groute_relay_slew  0.18
 set groute_relay_reach 150
 set groute_tree_slew  0.36
+set groute_gate_slew  0.15
 set delay_family       {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ----------------------------------------------------------------------

@@ -191,6 +191,7 @@ set repair_hold_margin   0.05
 set groute_relay_slew    0.18
 set groute_relay_reach   150
 set groute_tree_slew    0.36
+set groute_gate_slew    0.15
 
 # ----------------------------------------------------------------------
 # Routing
