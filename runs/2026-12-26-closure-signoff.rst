@@ -1,0 +1,83 @@
+Clean make signoff of the closure flow
+======================================
+
+One ``make signoff`` took both levels of the RTL frozen at de85126 from a fresh clone to GDS,
+through the sign-off command and through the project's checks, with the flow of the closure
+review: clock wires on Metal4 and Metal5, the clock tree repaired at global route, three
+data-path ECO rounds and matched partition taps (run record "Clock tree judged and repaired at
+global route"). The repeater step and the gate buffers added to the flow later are not in it.
+
+1. The run
+----------
+
+The clone was made from commit 61a20f5 and started at 17:22 with::
+
+    make signoff FLOW_CPUS=0-7 FLOW_THREADS=8 SIDE_CPUS=8-11 SIDE_JOBS=4 JOBS=8 SIGNOFF_FLAGS=--record
+
+At 20:04, with the partition's layout and views done and its sign-off run two minutes in, the
+run was stopped and started again with ``SIDE_CPUS=8-14 SIDE_JOBS=7``, once three cores had
+come free. It resumed at the partition's sign-off run: no flow stage ran again. Two commits were
+made in the clone at that point, each changing ``signoff/pending`` only:
+
+- 2f4a745 removed the partition's two hold rows, before its sign-off run started again. A run
+  of ``slack``, ``clocks`` and ``electrical`` on the fourth ECO round's database had passed
+  every item but those rows, which the command fails when nothing is left under them.
+- c89c41b removed the top's ``levels`` row, during the partition's run and before the top's.
+  The partition's run reads no row of the top.
+
+The run is therefore the ``make signoff`` of commit c89c41b: a fresh clone of that commit builds
+the same stages from the same inputs. The phases ended at these times (``wall_times.txt``):
+
+=========================================  ==========  =================================
+Phase                                      Ended       Wall time
+=========================================  ==========  =================================
+Partition layout and views                 20:02       2 h 40 min (from 17:22)
+Partition sign-off run (7 jobs)            20:57       53 min (from 20:04)
+=========================================  ==========  =================================
+
+2. Partition
+------------
+
+The partition's run ends ``SIGNOFF PASS shp_sensor: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. Its figures, against the closure build's last partition
+run, are given in the next table.
+
+======================================  ==========================  ==========================
+Figure                                  Closure build (8ef6a74)     This run
+======================================  ==========================  ==========================
+Setup WNS, func, slow / fast            +0.120 / +1.600 ns          +0.061 / +1.884 ns
+Hold WNS, slow / fast                   +0.165 / -0.088 ns          +0.201 / +0.043 ns
+Clock pin slew at typical               passes                      138.63 ps (limit 150)
+Electrical, DRC, LVS                    pass, 0, clean              pass, 0, clean
+IR drop                                 0.041%                      0.045%
+Power, workload (typical)               36.55 mW                    36.34 mW
+LVS instances compared                  105,796                     105,876
+Mutants, all / control                  27 of 30 / 16 of 20         27 of 30 / 16 of 20
+======================================  ==========================  ==========================
+
+The ``clk_fe`` tree at slow, over its 8,248 flip-flops, is given in the next table at each
+point of the flow. The figures were read by OpenROAD sessions on the clone's databases, with
+the placement estimate, the global route's parasitics and the sign-off command's extraction.
+
+===================================  ======  =====  =====  =====  ===================
+Point                                Mean    Min    Max    Skew   Flip-flop slew max
+===================================  ======  =====  =====  =====  ===================
+Clock tree stage, estimate           2.724   2.522  2.887  0.365  not taken
+Global route, before repair          2.815   2.603  3.219  0.615  0.846 ns
+Global route, after repair           2.771   2.578  3.022  0.444  0.178 ns
+Routed, extracted (before ECO)       2.821   2.594  3.233  0.638  0.177 ns
+Final, extracted                     2.814   2.596  3.211  0.615  0.177 ns
+===================================  ======  =====  =====  =====  ===================
+
+The mean meets 2.7 ns +-5% and the tree stays within 0.04 ns of its global-route mean, but the
+skew grew from 0.444 to 0.638 ns between the global route and the extraction. The growth is at p
+sort stage entries 1 to 7, whose weak clock gates drive long wires (run record "Clock tree
+judged and repaired at global route", section 4). The sign-off command's ``clocks`` item, which
+bounds the skew over each port's registers, passes; the specification's 0.5 ns over all
+flip-flops is held by the clock report (section 4).
+
+The three ECO rounds repaired setup from -0.594 ns on the routed extraction to +0.066 ns after
+the first round and +0.061 ns after the third; hold read +0.011, -0.011 and +0.047 ns on the
+extraction before the first, second and third round, and +0.043 ns after the third, which
+repaired it to 0.08 ns on the estimate. The third round's own incremental route took 0.037 ns of
+that margin.
