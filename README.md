@@ -87,8 +87,14 @@ instead of after routing, three fixed data-path ECO rounds with a final hold mar
 matched partition clock taps at the top, and a `make signoff` that runs work side by side and
 resumes. On the closure build's placement the partition's `clk_fe` tree read 0.444 ns of skew
 and 2.771 ns of mean insertion at global route, against 0.710 ns and 2.908 ns before (run record
-"Clock tree judged and repaired at global route"). A `make signoff` of commit 61a20f5, which has
-every part of the new flow but the repeater step, was started from a fresh clone.
+"Clock tree judged and repaired at global route"). A `make signoff` from a fresh clone of commit 61a20f5, which has
+every part of the new flow but the repeater and gate buffer steps, is in progress (run record
+"Clean make signoff of the closure flow"; two commits made in the clone changed only
+`signoff/pending`, so it is the run of commit c89c41b). Its partition reads `SIGNOFF PASS
+shp_sensor: 29 passed`, with setup +0.061 ns and hold +0.043 ns, and its `clk_fe` tree 2.814 ns
+of mean and 0.615 ns of skew, over the specification's 0.5 ns. Flat timing across both levels
+passes (setup +0.051 ns, hold +0.043 ns). The top's sign-off run and the other checks were still
+running when this was written.
 
 Closed in the latest runs: function, throughput, mutants and coverage; the RTL bench from random
 starts and the four-state run; the top's setup, hold, clock pin slew, `clk_core` insertion and
