@@ -81,3 +81,8 @@ the first round and +0.061 ns after the third; hold read +0.011, -0.011 and +0.0
 extraction before the first, second and third round, and +0.043 ns after the third, which
 repaired it to 0.08 ns on the estimate. The third round's own incremental route took 0.037 ns of
 that margin.
+
+``signoff run signoff/shp_sensor.toml -j 4 --release`` on the same build, with its own output
+folder, reads ``SIGNOFF PASS shp_sensor: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``. Its ``record`` item compares the run's figures with those that the sign-off run wrote
+with ``--record`` and passes all 19.

@@ -93,7 +93,8 @@ every part of the new flow but the repeater and gate buffer steps, is in progres
 `signoff/pending`, so it is the run of commit c89c41b). Its partition reads `SIGNOFF PASS
 shp_sensor: 29 passed`, with setup +0.061 ns and hold +0.043 ns, and its `clk_fe` tree 2.814 ns
 of mean and 0.615 ns of skew, over the specification's 0.5 ns. Flat timing across both levels
-passes (setup +0.051 ns, hold +0.043 ns). The top's sign-off run and the other checks were still
+passes (setup +0.051 ns, hold +0.043 ns). `signoff run signoff/shp_sensor.toml --release` on the
+same build reads `SIGNOFF PASS shp_sensor: 30 passed`. The top's sign-off run and the other checks were still
 running when this was written.
 
 Closed in the latest runs: function, throughput, mutants and coverage; the RTL bench from random
