@@ -10,61 +10,50 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The next table gives the targets against the latest measured result of each. No `make signoff`
-of the frozen RTL has been made from a fresh clone yet, so the figures come from several runs,
-each named by its commit. "Closure top run" is `signoff run signoff/turbot_shp.toml -j 8` on the
-top of the closure build (commit 691c6b9), and "closure partition run" the partition's whole
-sign-off run of the same build at 691c6b9 or after its fourth ECO round at 8ef6a74 (run record
-[Closure build of the RTL frozen at de85126](runs/2026-12-26-closure-build.rst)). "Clean
-sign-off run" is the `make signoff` in a fresh clone of commit 1fdc2a5, built from the earlier
-freeze 221dfac (run record [Clean sign-off of the frozen RTL](runs/2026-12-26-signoff.rst)), and
-"CI run" is `bash .ci/run` in a fresh clone of the commit named. The figures of the earlier
-builds are kept in [Turbot-SHP build history](runs/history.rst).
+The next table gives the targets against the clean `make signoff` of commit c89c41b (run record
+[Clean make signoff of the closure flow](runs/2026-12-26-closure-signoff.rst)): a fresh clone of
+commit 61a20f5, whose only later commits change `signoff/pending`. "Partition run" is its
+`signoff run signoff/shp_sensor.toml -j 7 --record` and "top run" its `signoff run
+signoff/turbot_shp.toml -j 8 --record`; the project's checks ran in the same build. Rows marked
+"not finished" were still running when this table was written. The figures of earlier builds are
+kept in [Turbot-SHP build history](runs/history.rst).
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | b202772, CI run (bench, both levels) |
-| n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | b202772, same run |
-| Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | b202772, same run |
-| Testbench runs passing, both levels | all | 12 of 12 runs at each level (20 of 20 items at the top, 16 of 16 in the partition) | b202772, same run |
-| RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | 42f561b, CI run |
-| Four-state run | no unknown | passes | b202772, CI run |
-| Mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | aad41db, `signoff run --only lock,design,bench,mutants,coverage` (run record "Tests for the surviving mutants") |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | aad41db, same run |
-| Coverage, lines / branches | 90% / 90% | partition 99.55% / 98.59%, top 99.35% / 98.68% | RTL of de85126, `signoff run --only lock,design,bench,mutants,coverage` at each level and the CI run of 42f561b |
-| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 28,819 logic cells (29,920 with buffers and ties, 8,449 registers), 781,475 um2 | 1fdc2a5, clean sign-off run of the partition (`size`) |
-| Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (3,277 registers) | 7fb0e1a, top sign-off run (`size`); the top's RTL is unchanged |
-| `WINDOW_DEPTH` | 8 to 24 | 8 | run record [Window depth from the trial synthesis](runs/2026-12-24-window-depth.rst) |
-| Partition utilization (specification's definition) | 56% | 55.87% on 1,230.72 x 2,054 um | b202772, CI run (`check_floorplan.py` on the placed partition) |
-| Top strip band (routing demand) | 174 um derived | 181.4 um in a 550 um strip | bb9b8c4 settings, `check-floorplan-top` on a trial floorplan |
-| Die | near 2:1 | 5,102.40 x 2,674 um, 13,643,818 um2 (ratio 1.91) | 1fdc2a5, clean sign-off run of the top (`placement`) |
-| Partition setup WNS, func, slow / fast | 0 | +0.120 / +1.600 ns | 8ef6a74, closure partition run |
-| Partition hold WNS, slow / fast | 0 | +0.165 / -0.088 ns (5 endpoints at fast, pending) | 8ef6a74, same run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.744 / 0.926 ns (skew missed) | 8ef6a74, `scripts/clock_report.tcl` session |
-| Partition clock-pin slew at typical | 150 ps | passes | 8ef6a74, closure partition run |
-| Partition electrical | no pin over | passes | 8ef6a74, same run |
-| Partition DRC / LVS | 0 / clean | 0 / clean (105,796 instances) | 8ef6a74, same run |
-| Partition gate-level runs and mutants | pass | pass | 8ef6a74, same run |
-| Partition IR drop | 1.5% | 0.041% | 691c6b9, closure partition run |
-| Partition power, workload | none set | 36.55 mW | 8ef6a74, closure partition run |
-| Top setup WNS (registers / ports), slow; fast | 0 | +0.306 / +0.080 ns; +3.346 ns | 691c6b9, closure top run |
-| Top hold WNS, slow / fast | 0 | +0.149 / +0.059 ns | 691c6b9, same run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.104 ns at the port registers; 5.100 / 0.203 ns at the clock tree stage | 691c6b9, closure top run; flow report |
-| Top clock-pin slew at typical | 150 ps | 98.2 ps | 691c6b9, closure top run |
-| Top DRC / LVS | 0 / clean | 0 (862 rules) / clean (159,474 instances) | 691c6b9, same run |
-| Top IR drop, VDD / VSS | 1.5% | 0.054% / 0.037% | 691c6b9, same run |
-| Top power, workload, partitions included | none set | 160.0 mW | 691c6b9, same run |
-| Top gate-level simulation | every run, random and all-ones starts | 24 of 24 items, each from three random starts and all ones | 691c6b9, same run |
-| Top `sdc` check | passes | 25 of 25 items | 1fdc2a5, clean sign-off run of the top |
-| Flat timing across both levels | no miss | setup +0.099 ns; hold -0.026 ns at fast on 8 endpoints (the partition's 2 in each copy); boundary hold at fast +0.254 ns in, +0.111 ns out | 691c6b9, `make flat-timing` in the work tree |
-| Reset timing (recovery/removal at every asynchronous pin) | every pin timed, no miss | pass; worst recovery +2.209 ns, removal +0.323 ns | 1fdc2a5, make signoff (`reset-timing`) |
-| Floorplan checks, scan shift, four-state netlist run | pass | pass | 1fdc2a5, make signoff |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | fail: partition `clk_fe` skew 0.770 ns and 18 relay inputs over 0.40 ns at slow; top `clk_core` 5.083 / 0.348 ns and boundary window at fast (0.109 ns) pass | 691c6b9, `make clock-report` in the work tree |
-| TopMetal2 spacing, hand-off views | pass | pass (0 violations; 22 view files) | 1fdc2a5, make signoff (`check-tm2`, `views`) |
-| Top on the hand-off views against flat timing (`view-timing`) | 20 ps optimism at most | not run yet | none |
-| Stop/restart report | pass | PASS with the script fixed in 8c9f919 on the same RTL; failed to build in the clean run (no model of `sg13g2_mux4_1`) | 1fdc2a5, rerun in a copy of the clone |
-| Generated documents | written | outline and recovery/removal written; stop/restart written from the rerun; integration notes written from the closure build | 1fdc2a5, make signoff (`docs`); 691c6b9, `make doc-integration` |
-| CI | passes | 10 passed, 0 failed, 2,264 s on 4 CPUs | f1a0bb5, `bash .ci/run` in a fresh clone with an empty HOME |
+| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
+| Release bars (`--release`) | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 30 passed`; top not finished | `signoff run --release` at each level on the same build |
+| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | both runs (bench) |
+| n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
+| Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
+| Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
+| RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | `random-start` |
+| Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 at each level | both runs (`mutants`); the cases of commit aad41db, which the run predates, catch 29 of 30 at the top |
+| Coverage, lines / branches | 90% / 90% | partition 99.55% / 98.59%, top 99.35% / 98.68% | both runs (`coverage`) |
+| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 30,319 (29,230 logic cells, 8,449 registers) | partition run (`size`) |
+| Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
+| Partition utilization (specification's definition) | 56% +-1 | 55.99% | `check-floorplan` |
+| Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
+| Die, partition / top | locked goals | 2,527,899 / 13,643,818 um2 | both runs (`goals`) |
+| Partition setup WNS, func, slow / fast | 0 | +0.061 / +1.884 ns | partition run |
+| Partition hold WNS, slow / fast | 0 | +0.201 / +0.043 ns | partition run |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.814 / 0.615 ns (skew missed) | partition run (`clock_arrival`, `clock_skew`) |
+| Partition clock pin slew at typical | 150 ps | 138.63 ps | partition run |
+| Partition electrical, DRC, LVS | pass, 0, clean | pass, 0, clean (105,876 instances) | partition run |
+| Partition IR drop / power, workload | 1.5% / none set | 0.045% / 36.34 mW (19.21 mW clock network) | partition run |
+| Top setup WNS, func, slow / fast | 0 | +0.042 / +3.182 ns | top run |
+| Top hold WNS, slow / fast | 0 | +0.145 / +0.051 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.061 / 0.575 ns | top run |
+| Top clock pin slew at typical | 150 ps | 87.18 ps | top run |
+| Top DRC, LVS | 0, clean | 0 (862 rules), clean (159,324 instances) | top run |
+| Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.034% / 158.86 mW | top run |
+| Flat timing across both levels | no miss | setup +0.051 ns, hold +0.043 ns; boundary hold at fast +0.211 ns in, +0.093 ns out | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.677 ns, removal +0.335 ns | `reset-timing` |
+| Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | not finished | `clock-report` |
+| TopMetal2 spacing, hand-off views, top on the views | pass | not finished | `check-tm2`, `views`, `view-timing` |
+| CI | passes | 11 passed, 0 failed, 1,302 s on 15 CPUs shared with the run, at low priority | `bash .ci/run` in a fresh clone of commit b50f6e8 |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
