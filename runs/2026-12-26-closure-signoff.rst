@@ -33,7 +33,14 @@ Phase                                      Ended       Wall time
 =========================================  ==========  =================================
 Partition layout and views                 20:02       2 h 40 min (from 17:22)
 Partition sign-off run (7 jobs)            20:57       53 min (from 20:04)
+Top layout (8 threads)                     21:03       59 min (from 20:04)
+Top sign-off run (8 jobs)                  22:09       66 min
+Project checks beside it                   see text    from 21:03
 =========================================  ==========  =================================
+
+The partition took 3 h 35 min from the clone to its sign-off verdict and the top 4 h 47 min,
+less the two minutes lost at the restart. The RTL checks and the top's synthesis ran beside the
+partition's build and added nothing to the wall time.
 
 2. Partition
 ------------
@@ -86,3 +93,54 @@ that margin.
 folder, reads ``SIGNOFF PASS shp_sensor: 30 passed; not applicable: frozen, rebuilt, levels,
 faults``. Its ``record`` item compares the run's figures with those that the sign-off run wrote
 with ``--record`` and passes all 19.
+
+3. Top
+------
+
+The top's run ends ``SIGNOFF PASS turbot_shp: 30 passed; not applicable: frozen, rebuilt,
+faults, record``, with ``levels`` passing on the partition's verdict. Its figures are given in
+the next table.
+
+======================================  ==========================  ==========================
+Figure                                  Closure build (691c6b9)     This run
+======================================  ==========================  ==========================
+Setup WNS, func, slow / fast            +0.080 / +3.346 ns          +0.042 / +3.182 ns
+Hold WNS, slow / fast                   +0.149 / +0.059 ns          +0.145 / +0.051 ns
+Clock pin slew at typical               98.2 ps                     87.18 ps
+``clk_core`` mean / skew (sign-off)     5.104 ns                    5.061 / 0.575 ns
+DRC, LVS                                0, clean (159,474)          0, clean (159,324)
+IR drop                                 0.054%                      0.034%
+Power, workload, partitions included    160.0 mW                    158.86 mW
+Gate-level runs, mutants                24 of 24, 27 of 30          24 of 24, 27 of 30
+======================================  ==========================  ==========================
+
+The top's ``clk_core`` read 5.079 ns of mean and 0.610 ns of skew at the clock tree stage, 5.191
+ns and 0.608 ns at global route, and 5.437 ns of mean on the routed extraction, which the first
+ECO round's root delay swap took to 5.067 ns. The partition pins' window read 0.048 ns at slow
+and 0.020 ns at fast at the clock tree stage and 0.080 and 0.034 ns at global route.
+
+4. Project checks
+-----------------
+
+The project's checks ran in the same build, the layout checks beside the top's sign-off run on
+the partition's sign-off output and an extraction of the top of their own (``make
+check-inputs``).
+
+=======================  =======  ============================================================
+Check                    Result   Figures
+=======================  =======  ============================================================
+check-floorplan          pass     partition utilization 55.99% (56 +-1)
+check-floorplan-top      pass     band 180.0 um of the 550 um strip (174.2 um derived)
+scan-sim                 pass     every chain of both levels
+xcheck                   pass     four-state run, no unknown
+random-start             pass     36 of 36 runs
+stop-restart-report      pass     the three requirements
+flat-timing              pass     setup +0.051 ns, hold +0.043 ns; boundary hold at fast
+                                  +0.211 ns into the partitions, +0.093 ns out
+reset-timing             pass     every pin timed; worst recovery +3.677 ns, removal +0.335 ns
+clock-report             FAIL     partition ``clk_fe`` 2.814 ns mean, 0.615 ns skew (0.5);
+                                  2 tree pins at 0.415 ns (0.40), the clock pins of entry 3's
+                                  gate in the partition; top ``clk_core`` 5.053 / 0.671 ns
+                                  passes; boundary window at fast 0.122 ns at most, passes
+check-tm2                pass     0 violations at either level
+=======================  =======  ============================================================
