@@ -144,3 +144,38 @@ clock-report             FAIL     partition ``clk_fe`` 2.814 ns mean, 0.615 ns s
                                   passes; boundary window at fast 0.122 ns at most, passes
 check-tm2                pass     0 violations at either level
 =======================  =======  ============================================================
+
+5. Power
+--------
+
+``scripts/power_split.py`` on the two sign-off runs' power tables, run by hand after them, gives
+the split in the next table (mW, workload at typical). The clean sign-off of commit 1fdc2a5 is
+given beside the partition (run record "Workload power of the clean and closure builds").
+
+================  ==================  ==================  ==================
+Group             Partition, 1fdc2a5  Partition, c89c41b  Top, c89c41b
+================  ==================  ==================  ==================
+Clock network     14.836              19.212              7.103
+Registers         14.427              14.879              5.332
+Logic             1.800               1.752               0.629
+SRAMs             0.500               0.500               0.423
+Partitions                                                145.371 (4 x)
+Total             31.564              36.343              158.858
+================  ==================  ==================  ==================
+
+The partition's rise of 4.78 mW over 1fdc2a5 is that of the closure build: 4.38 mW in the clock
+network, whose tree is built of ``sg13g2_buf_16`` (2,528 of its 2,881 cells, 17.76 mW), and
+0.45 mW in the registers, where the sort stage's valid bits moved onto the free-running
+``clk_fe``.
+
+6. Not run, and open
+--------------------
+
+- The run's commit predates the per-corner SDC views of the top, ``make view-timing``, ``make
+  power-split`` in ``make signoff`` and the generated integration notes. Its views are those of
+  the copy rule of one SDC a mode, no ``view-timing`` ran, the power split above was run by
+  hand, and the integration notes were not written again from this build.
+- The partition's ``clk_fe`` skew (0.615 ns) and two tree pins (0.415 ns) miss the
+  specification. The repeater and gate buffer steps added after the run (run record "Clock tree
+  judged and repaired at global route", sections 2 and 4) aim at the second and at part of the
+  first; neither has been routed.
