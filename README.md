@@ -62,70 +62,57 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Neither level is signed off. The RTL is frozen at commit de85126 (Turbot-SHP build history,
-section 1). The closure build of it took both levels to GDS in work trees. Its top, on the
-partition of 691c6b9, read `SIGNOFF FAIL turbot_shp (not signed off): 26 passed; failed:
-gatesim, drc, clocks, record; open: levels`, where `gatesim`, `drc` and `clocks` failed only on
-pending rows with nothing left under them, which were then removed, and `record` because the
-work-tree runs were not recorded. The partition's fourth ECO round (commit 8ef6a74) passes
-electrical and clock pin slew and misses hold at fast on 5 endpoints, its one pending item.
+Both levels read SIGNOFF PASS from the installed sign-off command, in one `make signoff` from a
+fresh clone of commit c89c41b (run record "Clean make signoff of the closure flow"): `SIGNOFF
+PASS shp_sensor: 29 passed` and `SIGNOFF PASS turbot_shp: 30 passed`. The partition's
+`--release` run on the same build also reads SIGNOFF PASS. The RTL is the one frozen at commit
+de85126 (Turbot-SHP build history, section 1). The design is not closed against the
+specification: the project's clock report fails on the partition's `clk_fe` tree, with 0.615 ns
+of skew against 0.5 ns and two tree pins at 0.415 ns against 0.40 ns.
 
-The review of the closure build (design review, section 4) led to a new flow (commits 505e405
-to 7d718cb): clock wires on Metal4 and Metal5, the clock tree judged and repaired at global route
-instead of after routing, three fixed data-path ECO rounds with a final hold margin of 0.08 ns,
-matched partition clock taps at the top, and a `make signoff` that runs work side by side and
-resumes. On the closure build's placement the partition's `clk_fe` tree read 0.444 ns of skew
-and 2.771 ns of mean insertion at global route, against 0.710 ns and 2.908 ns before (run record
-"Clock tree judged and repaired at global route"). A `make signoff` from a fresh clone of commit 61a20f5, which has
-every part of the new flow but the repeater and gate buffer steps, is in progress (run record
-"Clean make signoff of the closure flow"; two commits made in the clone changed only
-`signoff/pending`, so it is the run of commit c89c41b). Its partition reads `SIGNOFF PASS
-shp_sensor: 29 passed`, with setup +0.061 ns and hold +0.043 ns, and its `clk_fe` tree 2.814 ns
-of mean and 0.615 ns of skew, over the specification's 0.5 ns. Flat timing across both levels
-passes (setup +0.051 ns, hold +0.043 ns). `signoff run signoff/shp_sensor.toml --release` on the
-same build reads `SIGNOFF PASS shp_sensor: 30 passed`. The top's sign-off run and the other checks were still
-running when this was written.
+The flow of that run follows the review of the closure build (design review, section 4):
+clock wires on Metal4 and Metal5, the clock tree judged and repaired at global route instead of
+after routing, three fixed data-path ECO rounds with a final hold margin of 0.08 ns, matched
+partition clock taps at the top, and a `make signoff` that runs work side by side and resumes
+(run record "Clock tree judged and repaired at global route"). The partition's `clk_fe` tree
+read 0.444 ns of skew at global route and 0.615 ns once routed and extracted. Two steps were
+added to the flow after the run for that gap and for the two slow tree pins (a buffer beside a
+clock gate with a slow output, a repeater round an SRAM); they have not been routed.
 
-Closed in the latest runs: function, throughput, mutants and coverage; the RTL bench from random
-starts and the four-state run; the top's setup, hold, clock pin slew, `clk_core` insertion and
-skew, DRC, LVS, IR drop and gate-level runs; the partition's setup, clock pin slew, electrical,
-DRC, LVS and IR drop; reset timing, the floorplan and scan checks and TopMetal2 spacing; the
-cause of the power rise (run record "Workload power of the clean and closure builds").
+Closed in this run: function, throughput, mutants and coverage; the RTL bench from random starts,
+the four-state run and the scan chains; setup, hold, clock pin slew, electrical, DRC, LVS, IR drop
+and gate-level runs at both levels; the top's `clk_core` insertion and skew and the boundary
+window at fast; flat timing, recovery and removal, stop and restart, the floorplan checks and
+TopMetal2 spacing. The cause of the power rise since the clean sign-off of 1fdc2a5 is known (run
+record "Workload power of the clean and closure builds").
 
 ### Open items
 
-The sign-off command's own rows are in `signoff/pending`.
-
-- No `make signoff` from a fresh clone of the RTL frozen at de85126 has been made. The closure
-  build was made in work trees, with the first two ECO rounds' stamps carried over by hand
-  across fixes that touch only the later rounds (closure build record).
-- Partition hold at fast: -0.088 ns on 5 endpoints after the fourth round of commit 8ef6a74
-  (pending). The round's split of a clock buffer that the relays had taken to 9 loads put a twin
-  buffer on 346.6 fF of wire (0.319 ns), which the round's hold repair timed only on estimated
-  wires. Each round so far has closed the misses it was given and opened a few of its own
-  (closure build record, sections 1 and 2); the clock steps that change a tree after routing are
-  the source. A plain fifth round, run by hand as a trial, left one endpoint at -0.001 ns with
-  clocks and electrical passing, and a sixth left another at -0.011 ns (closure build record,
-  section 2.1): each round's incremental routing moves some path by more than the 0.05 ns hold
-  margin. The flow has no such rounds yet.
-- Partition `clk_fe` skew: 0.770 ns against 0.5 ns at slow after three rounds and 0.926 ns after
-  four, with the mean on target (2.743 ns). The late end is 156 flip-flops of p sort stage
-  entries 0 to 2 and 12 to 18, which the placer spread up to 570 um from their leaf buffers. The
-  sign-off command's `clocks` check does not hold this skew; `make clock-report` does. A
-  placement that keeps each entry's flip-flops together is the likely fix and has not been
-  tried.
-- The top of the closure build was built on the partition of 691c6b9, not on the fourth round's.
-- The clean sign-off's clock report found the boundary window at fast 8 ps over the
-  specification's 0.15 ns on one partition (`cfg_addr[2]` of `u_sensor2`); the closure build's
-  top meets it (0.109 ns at most), which no flow change aimed at, so it may come back.
-- The relay buffers' inputs hang on up to 570 um of leaf-input wire and read up to 0.579 ns of
-  slew at slow, over the clock report's 0.40 ns (not a sign-off limit).
-- The top cannot be signed off while the partition's run fails (`levels`).
-- The Turbot-SHP integration notes were generated from the closure build of 691c6b9, whose
-  sign-off runs failed at both levels. The figures to hand over come from the `make docs` of the
-  clean build that is signed off.
-- The bench's 12 runs take 59 to 70 s of simulation at the top in these runs, against the plan's
-  40 s; the sign-off command notes that this slows its gate-level and mutant runs.
+- Partition `clk_fe` skew: 0.615 ns against 0.5 ns at slow in the clean run (mean 2.814 ns, on
+  target). Three attempts so far: the post-route trims of the closure build (0.770 to 0.926 ns),
+  the repair at global route of this run (0.444 ns there, 0.615 ns extracted), and the gate
+  buffers added since, which are not routed yet. The growth from the global route is at p sort
+  stage entries 1 to 7, whose `sg13g2_slgcp_1` gates drive long wires. The sign-off command's
+  `clocks` item does not bound this skew; `make clock-report` does.
+- Two partition tree pins at 0.415 ns of slew at slow (the clock pins of entry 3's gate) against
+  the clock report's 0.40 ns. At global route five relay inputs read 0.423 ns; the repeater step
+  took them to 0.354 ns on the clean run's global route and has not been routed.
+- The run's commit predates the top's per-corner SDC views, `make view-timing`, `make
+  power-split` in `make signoff` and the generated integration notes. No `make view-timing` has
+  run on a signed-off build, and the integration notes were generated from the closure build of
+  691c6b9. The next clean run of the current commit covers them.
+- The partition's Liberty view is written without the partition's derates and with setup and
+  hold values that do not follow the slew at its pins, so the top timed on the views is
+  optimistic on the paths into the partitions, by up to 536 ps at slow on the closure build
+  (Turbot-SHP integration notes, section 8.3). `make view-timing` holds the views to flat timing
+  within 20 ps and fails on them.
+- The top's `fe` port budgets count from the partition's published `clk_fe` path, 0.109 ns ahead
+  of the partition registers' own arrival on the closure build (0.077 ns of top wire, 0.032 ns
+  from the SRAM clock pins in the Liberty path). Flat timing covers the paths; the budgets are
+  pessimistic by that much.
+- The release run of the top (`signoff run --release`) had not finished when this was written.
+  No release 1.0 is named yet.
+- The bench's 12 runs take 44 to 70 s of simulation, against the plan's 40 s.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
   clusters held stops the releases and then refuses clusters while the ring has room
   (specification section 10). The `epoch_limit` run fills the stages under it and checks the
@@ -134,25 +121,17 @@ The sign-off command's own rows are in `signoff/pending`.
   still held lay more than half the 16-bit time range behind R, and the clusters sent then were
   counted as full. The specification gives no bound on that wait (run record "Tests for the
   surviving mutants", section 5).
-- The top's hand-off SDC is now written for each mode and corner, so that its `fe` and `clk_fe`
-  scan port delays carry the partition's latency of that corner (Turbot-SHP integration notes,
-  section 8.2). The views of the clean sign-off were written by the copy rule of commit 1fdc2a5,
-  one SDC for each mode at the slow latency, and no `make signoff` has run `make view-timing`
-  yet.
-- The partition's Liberty view is written without the partition's derates and with setup and
-  hold values that do not follow the slew at its pins, so the top timed on the views is
-  optimistic on the paths into the partitions (Turbot-SHP integration notes, section 8.3). `make
-  view-timing` holds the views to flat timing and reports it.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
   state.
-- The ECO round's scan-port step counts an antenna diode as a second load, so a second round
-  adds a second buffer to such a port. It is harmless and not fixed.
-- CI took 1,654 s on 7 CPUs shared with a physical build (run of b202772); on 15 CPUs it took
-  1,045 s (commit 10537f8).
-- Surviving mutants that no run reaches are listed with their reasons in the run record
-  "Tests for the surviving mutants". Partition mutant 15 can be reached only after a stall of
-  more than 6 epochs, whose outcome the model cannot judge, and is not caught.
+- The ECO's scan-port step counts an antenna diode as a second load, so a second round adds a
+  second buffer to such a port. It is harmless and not fixed.
+- Swapping root delay cells on the global route's parasitics misread the mean, so the global
+  route takes whole cells out and the swaps stay in the first ECO round. In the clean run's
+  partition that round found no swap that helped (mean 2.821 ns against 2.70 ns, within 5%).
+- Surviving mutants that no run reaches are listed with their reasons in the run record "Tests
+  for the surviving mutants". Partition mutant 15 can be reached only after a stall of more than
+  6 epochs, whose outcome the model cannot judge, and is not caught.
 
 ## Test command
 
