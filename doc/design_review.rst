@@ -389,25 +389,27 @@ following table with the change made for each and the run that covers it.
        tree is judged and repaired on the global route's parasitics before detailed routing
        (drivers resized, gate buffers, relays for far sinks, early gates delayed, root delay cut
        back). After routing the tree is only resized (specification section 5.1).
-     - Run record "Clock tree judged and repaired at global route": 0.444 ns skew and 2.771 ns
-       mean at global route on the closure build's placement, five relay inputs at 0.423 ns of
-       slew against 0.40 ns (open). The routed and extracted figures come from the clean make
-       signoff of commit 61a20f5, in progress.
+     - Clean make signoff of commit c89c41b: 0.444 ns skew and 2.771 ns mean at global route,
+       0.615 ns and 2.814 ns on the final extraction; two tree pins at 0.415 ns. Open: the skew
+       grows at the weak clock gates of p sort stage entries 1 to 7, and the gate buffer and
+       repeater steps added for it are not routed yet.
    * - CL2
      - The ECO rounds did not converge; each opened misses of its own.
      - Three fixed data-path rounds on the extraction (design and setup; design, setup and hold
        at 0.05 ns; setup and hold at 0.08 ns), stamped by their inputs' content and settings.
        No round is run by hand.
-     - Clean make signoff of commit 61a20f5, in progress.
+     - Clean make signoff of commit c89c41b: hold +0.043 ns (partition) and +0.051 ns (top)
+       at fast, setup +0.061 and +0.042 ns at slow; the third round's route took 0.037 ns of
+       its 0.08 ns margin. Closed.
    * - CL3
      - The top's boundary window was not aimed at, and missed 0.15 ns at fast in the clean
        sign-off (0.158 ns).
      - Each partition pin has a tap beside it on the leaf node above its partition, and all four
        take the same delay cells, so the four paths hold the same cells and wire. The window is
        reported at both corners at the clock tree stage and at global route.
-     - Trial on the closure build's top placement: 0.060 / 0.023 ns at slow / fast at the clock
-       tree stage, 0.083 / 0.034 ns at global route (run record above). The final layout's
-       window comes from the clock report of the clean run.
+     - Clean make signoff of commit c89c41b: 0.048 / 0.020 ns at slow / fast at the clock tree
+       stage, 0.080 / 0.034 ns at global route, and 0.122 ns at most at fast in the clock report
+       of the final layout. Closed.
    * - CL4
      - Power rose from 31.6 to 36.5 mW (partition) and from 139.6 to 160.0 mW (top) without a
        known cause.
@@ -421,7 +423,8 @@ following table with the change made for each and the run that covers it.
        checks beside the top's sign-off run, and each level's sign-off run is held by the
        content of its inputs, so a stopped run resumes at the first changed stage. Wall times
        are written to ``build/signoff/wall_times.txt``.
-     - Clean make signoff of commit 61a20f5, in progress.
+     - Clean make signoff of commit c89c41b: the partition's verdict after 3 h 35 min and the
+       top's after 4 h 47 min, with one stop and resume that ran no stage again. Closed.
 
 5. Open items
 =============
