@@ -433,21 +433,19 @@ The items still open are listed in the next table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 30 45 25
 
    * - Item
      - State
      - Affects
-   * - Scan shift simulation
-     - Written and passing on the placed databases, partition in CI.
-     - R8
-   * - Flat timing script
-     - Written; run only on estimates, since the partition is not routed yet.
+   * - Partition ``clk_fe`` skew and tree slew
+     - 0.615 ns against 0.5 ns and two tree pins at 0.415 ns against 0.40 ns in the clean make
+       signoff of commit c89c41b; the steps added since are not routed.
+     - CL1, R11
+   * - Partition timing views
+     - Optimistic on the paths into the partitions (no derates, constant setup and hold);
+       ``make view-timing`` fails on them.
      - R11
-   * - Sign-off timing, power grid and macro checks
-     - Passing at the top (commit 71e43d5); not run on the partition.
-     - R9, R10, S5
-   * - Sorter capacity and window depth
-     - Fixed by the change of section 3; the bench runs pass. The clean build of both levels at
-       the new outline has not been run.
-     - S1, S2, C1 to C11
+   * - Sorter ring epoch limit
+     - The wait after a stall of several epochs has no bound in the specification.
+     - S1, S2
