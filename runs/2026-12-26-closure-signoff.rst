@@ -168,6 +168,10 @@ network, whose tree is built of ``sg13g2_buf_16`` (2,528 of its 2,881 cells, 17.
 0.45 mW in the registers, where the sort stage's valid bits moved onto the free-running
 ``clk_fe``.
 
+The routed pictures ``doc/figures/shp_sensor_routed.png`` and ``doc/figures/turbot_shp_routed.png``
+were drawn from this build's last ECO round by ``flow/image_routed.tcl``, run by hand in the
+clone after the sign-off runs.
+
 6. Not run, and open
 --------------------
 
