@@ -35,11 +35,13 @@ Partition layout and views                 20:02       2 h 40 min (from 17:22)
 Partition sign-off run (7 jobs)            20:57       53 min (from 20:04)
 Top layout (8 threads)                     21:03       59 min (from 20:04)
 Top sign-off run (8 jobs)                  22:09       66 min
-Project checks beside it                   see text    from 21:03
+Project checks beside it                   22:28       85 min (from 21:03)
+Generated documents                        22:28       5 s
 =========================================  ==========  =================================
 
-The partition took 3 h 35 min from the clone to its sign-off verdict and the top 4 h 47 min,
-less the two minutes lost at the restart. The RTL checks and the top's synthesis ran beside the
+The partition took 3 h 35 min from the clone to its sign-off verdict, the top 4 h 47 min and
+the whole target 5 h 05 min, less the two minutes lost at the restart. ``make signoff`` exits
+with an error, since the clock report fails. The RTL checks and the top's synthesis ran beside the
 partition's build and added nothing to the wall time.
 
 2. Partition
@@ -143,7 +145,12 @@ clock-report             FAIL     partition ``clk_fe`` 2.814 ns mean, 0.615 ns s
                                   gate in the partition; top ``clk_core`` 5.053 / 0.671 ns
                                   passes; boundary window at fast 0.122 ns at most, passes
 check-tm2                pass     0 violations at either level
+views                    pass     22 files, each SDC view read back within 1 ps of its slack
+docs                     written  outline, recovery/removal and stop/restart documents
 =======================  =======  ============================================================
+
+The three documents were written again from this build's reports and databases with the
+generators of the current commit, which name this run as their source.
 
 5. Power
 --------
