@@ -41,6 +41,14 @@ clean       turbot_shp  ECO round 3  +0.009     0           +0.059    0         
 691c6b9     turbot_shp  ECO round 3  +0.080     0           +0.059    0         0    332,700 (top's own cells)      2026-12-26-closure-build.rst
 76590cb     shp_sensor  ECO round 4  +0.120     0           +0.007    0         n/a  slack, clocks, electrical      2026-12-26-closure-build.rst
 8ef6a74     shp_sensor  ECO round 4  +0.120     0           -0.088    0         n/a  same run, finished items       2026-12-26-closure-build.rst
+trial       shp_sensor  glob. route  +0.029     0           +0.052    0         n/a  clock tree repaired, 0.444 ns   2026-12-26-tree-at-global-route.rst
+c89c41b     shp_sensor  clock tree   +0.213     0           +0.051    n/a       n/a  30,319 cells synthesized       2026-12-26-closure-signoff.rst
+c89c41b     shp_sensor  glob. route  +0.029     0           +0.050    0         n/a  same                           2026-12-26-closure-signoff.rst
+c89c41b     shp_sensor  routed       -0.594     n/a         +0.011    0         0    extraction before ECO rounds   2026-12-26-closure-signoff.rst
+c89c41b     shp_sensor  ECO round 3  +0.061     0           +0.043    0         0    1,088,584 (70.36% of core)     2026-12-26-closure-signoff.rst
+c89c41b     turbot_shp  clock tree   -0.009     -0.009      +0.052    n/a       n/a  9,141 cells synthesized        2026-12-26-closure-signoff.rst
+c89c41b     turbot_shp  glob. route  +0.133     0           +0.059    0         n/a  same                           2026-12-26-closure-signoff.rst
+c89c41b     turbot_shp  ECO round 3  +0.042     0           +0.051    0         0    330,631 (top's own cells)      2026-12-26-closure-signoff.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -71,6 +79,10 @@ whole run, whose DRC deck found 12 TopVia2 spacing markers.
 
 The rows of commits 691c6b9 to 8ef6a74 are the closure build of the RTL frozen at de85126, made
 in work trees; the top's row is its whole sign-off run, on the partition of 691c6b9.
+
+The rows of commit c89c41b are the clean ``make signoff`` of the closure flow; its routed row is
+the extraction of the routed database before the ECO rounds, as the first round read it, and
+the trial row the global route of the closure build's placement with the new clock tree steps.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).
