@@ -93,6 +93,7 @@ that margin.
 
 ``signoff run signoff/shp_sensor.toml -j 4 --release`` on the same build, with its own output
 folder, reads ``SIGNOFF PASS shp_sensor: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, and the top's ``SIGNOFF PASS turbot_shp: 31 passed; not applicable: frozen, rebuilt,
 faults``. Its ``record`` item compares the run's figures with those that the sign-off run wrote
 with ``--record`` and passes all 19.
 

@@ -21,7 +21,7 @@ kept in [Turbot-SHP build history](runs/history.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
-| Release bars (`--release`) | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 30 passed`; top not finished | `signoff run --release` at each level on the same build |
+| Release bars (`--release`) | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 30 passed`; top `SIGNOFF PASS turbot_shp: 31 passed` | `signoff run --release` at each level on the same build |
 | Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
@@ -64,8 +64,8 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Both levels read SIGNOFF PASS from the installed sign-off command, in one `make signoff` from a
 fresh clone of commit c89c41b (run record "Clean make signoff of the closure flow"): `SIGNOFF
-PASS shp_sensor: 29 passed` and `SIGNOFF PASS turbot_shp: 30 passed`. The partition's
-`--release` run on the same build also reads SIGNOFF PASS. The RTL is the one frozen at commit
+PASS shp_sensor: 29 passed` and `SIGNOFF PASS turbot_shp: 30 passed`. The `--release`
+runs on the same build also read SIGNOFF PASS at both levels. The RTL is the one frozen at commit
 de85126 (Turbot-SHP build history, section 1). The design is not closed against the
 specification: the project's clock report fails on the partition's `clk_fe` tree, with 0.615 ns
 of skew against 0.5 ns and two tree pins at 0.415 ns against 0.40 ns.
@@ -110,8 +110,9 @@ record "Workload power of the clean and closure builds").
   of the partition registers' own arrival on the closure build (0.077 ns of top wire, 0.032 ns
   from the SRAM clock pins in the Liberty path). Flat timing covers the paths; the budgets are
   pessimistic by that much.
-- The release run of the top (`signoff run --release`) had not finished when this was written.
-  No release 1.0 is named yet.
+- No release 1.0 is named. The release bars pass at both levels on the clean build, but the
+  clock report's misses above stand with fewer than three routed attempts, and the views and
+  integration notes of the hand-off were not made by that run.
 - The bench's 12 runs take 44 to 70 s of simulation, against the plan's 40 s.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
   clusters held stops the releases and then refuses clusters while the ring has room
