@@ -185,8 +185,15 @@ clone after the sign-off runs.
 
 - The run's commit predates the per-corner SDC views of the top, ``make view-timing``, ``make
   power-split`` in ``make signoff`` and the generated integration notes. Its views are those of
-  the copy rule of one SDC a mode, no ``view-timing`` ran, the power split above was run by
-  hand, and the integration notes were not written again from this build.
+  the copy rule of one SDC a mode, the power split above was run by hand, and the integration
+  notes were not written again from this build.
+- ``make views view-timing`` of commit de42bd1 was run afterwards in a work tree on copies of
+  this build's final databases, partition views and sign-off output, with the flow stages held
+  back (``make -o``). Over the top's own endpoints the views come within 9 ps of flat timing,
+  and every hold figure is pessimistic or equal; on the paths into the partitions the views read
+  setup 451 ps (slow), 284 ps (typical) and 211 ps (fast) better than flat timing, so
+  ``view-timing`` fails at every mode and corner. The partition's Liberty views carry no derates
+  and constant setup and hold values (Turbot-SHP integration notes, section 8.3).
 - The partition's ``clk_fe`` skew (0.615 ns) and two tree pins (0.415 ns) miss the
   specification. The repeater and gate buffer steps added after the run (run record "Clock tree
   judged and repaired at global route", sections 2 and 4) aim at the second and at part of the

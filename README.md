@@ -14,8 +14,7 @@ The next table gives the targets against the clean `make signoff` of commit c89c
 [Clean make signoff of the closure flow](runs/2026-12-26-closure-signoff.rst)): a fresh clone of
 commit 61a20f5, whose only later commits change `signoff/pending`. "Partition run" is its
 `signoff run signoff/shp_sensor.toml -j 7 --record` and "top run" its `signoff run
-signoff/turbot_shp.toml -j 8 --record`; the project's checks ran in the same build. Rows marked
-"not finished" were still running when this table was written. The figures of earlier builds are
+signoff/turbot_shp.toml -j 8 --record`; the project's checks ran in the same build. The figures of earlier builds are
 kept in [Turbot-SHP build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
@@ -51,8 +50,9 @@ kept in [Turbot-SHP build history](runs/history.rst).
 | Flat timing across both levels | no miss | setup +0.051 ns, hold +0.043 ns; boundary hold at fast +0.211 ns in, +0.093 ns out | `flat-timing` |
 | Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.677 ns, removal +0.335 ns | `reset-timing` |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | not finished | `clock-report` |
-| TopMetal2 spacing, hand-off views, top on the views | pass | not finished | `check-tm2`, `views`, `view-timing` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | fail: partition `clk_fe` skew 0.615 ns, 2 tree pins at 0.415 ns; top `clk_core` 5.053 / 0.671 ns and boundary window at fast (0.122 ns at most) pass | `clock-report` |
+| TopMetal2 spacing, hand-off views | pass | pass (0 violations; 22 view files) | `check-tm2`, `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | fail: into the partitions, setup 451 ps optimistic at slow, 211 ps at fast; within 9 ps elsewhere | `make views view-timing` of de42bd1 on copies of the build, run afterwards |
 | CI | passes | 11 passed, 0 failed, 1,302 s on 15 CPUs shared with the run, at low priority | `bash .ci/run` in a fresh clone of commit b50f6e8 |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
@@ -98,9 +98,11 @@ record "Workload power of the clean and closure builds").
   the clock report's 0.40 ns. At global route five relay inputs read 0.423 ns; the repeater step
   took them to 0.354 ns on the clean run's global route and has not been routed.
 - The run's commit predates the top's per-corner SDC views, `make view-timing`, `make
-  power-split` in `make signoff` and the generated integration notes. No `make view-timing` has
-  run on a signed-off build, and the integration notes were generated from the closure build of
-  691c6b9. The next clean run of the current commit covers them.
+  power-split` in `make signoff` and the generated integration notes. `make views view-timing`
+  of commit de42bd1, run afterwards on copies of the clean build, fails on the paths into the
+  partitions (the views read setup up to 451 ps better than flat timing at slow, 211 ps at fast)
+  and agrees within 9 ps elsewhere. The integration notes were generated from the closure build
+  of 691c6b9. The next clean run of the current commit covers both.
 - The partition's Liberty view is written without the partition's derates and with setup and
   hold values that do not follow the slew at its pins, so the top timed on the views is
   optimistic on the paths into the partitions, by up to 536 ps at slow on the closure build
