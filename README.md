@@ -53,7 +53,7 @@ kept in [Turbot-SHP build history](runs/history.rst).
 | Clock report (insertion, skew, tree slew, boundary window) | pass | fail: partition `clk_fe` skew 0.615 ns, 2 tree pins at 0.415 ns; top `clk_core` 5.053 / 0.671 ns and boundary window at fast (0.122 ns at most) pass | `clock-report` |
 | TopMetal2 spacing, hand-off views | pass | pass (0 violations; 22 view files) | `check-tm2`, `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | fail: into the partitions, setup 451 ps optimistic at slow, 211 ps at fast; within 9 ps elsewhere | `make views view-timing` of de42bd1 on copies of the build, run afterwards |
-| CI | passes | 11 passed, 0 failed, 1,302 s on 15 CPUs shared with the run, at low priority | `bash .ci/run` in a fresh clone of commit b50f6e8 |
+| CI | passes | 11 passed, 0 failed, 1,292 s on 8 CPUs for the benches | `bash .ci/run` in a fresh clone of commit de42bd1 with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
