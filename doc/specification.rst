@@ -575,12 +575,19 @@ clk_core tree").
 
 The partition's timing views take their clock latencies from the sign-off command's extraction of
 the final database, one corner a session, so that the top balances against the latency that
-sign-off measures.
+sign-off measures. They are written from the constraints without their driving cell, which the
+timing model would otherwise count into every arc (0.19 ns on the ``clk_core`` clock tree path at
+slow). The model writer gives each input one setup and one hold value, at one input slew and
+without the constraints' derates; the flow's abstract stage replaces each by a table over the
+input slew (0.02, 0.30 and 0.80 ns), taken from the partition's own derated timing with an input
+delay of zero on the pin (``flow/view_constraints.tcl``). Clock-to-output arcs keep the model's
+values, which the top's derates scale.
 
-At the top, every ``clk_feN`` register lies in partition N. The port budgets of the ``fe``
-inputs count from the mean arrival at those registers, which is the partition's published
-``clk_fe`` latency, so the top's constraints add that latency to the input delays when the
-partition is a block.
+At the top, every ``clk_feN`` register lies in partition N. Flat, the port budgets of the ``fe``
+inputs and the ``clk_feN`` scan ports count from the derated arrival of the register nearest the
+mean (late for a -max input and a -min output delay, early for the others). With the partition
+as a block, they count from the arrival at the partition's ``clk_fe`` pin plus that register's
+derated arrival from the pin, which the timing view of each corner carries in its comment.
 
 
 6. Resets

@@ -3,18 +3,34 @@
 # ----------------------------------------------------------------------
 
 source flow/stage.tcl
+source flow/view_constraints.tcl
 
 set corner $::env(CORNER)
 set stage  $::env(STAGE)
 read_db $build_dir/$stage.odb
 read_corner $corner
 set ::clock_tree_built [expr {$stage ne "3_place"}]
-read_constraints $sdc_func
+
+# The constraints without their driving cell: write_timing_model counts a
+# driving cell into every arc, and the input slews of the view's setup
+# and hold tables are set here (view_constraints.tcl)
+set channel [open $sdc_func]
+set constraints [read $channel]
+close $channel
+set sdc_copy $build_dir/abstract_$corner.sdc
+set channel [open $sdc_copy w]
+puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $constraints "# (driving cell left out for the timing view)"]
+close $channel
+read_constraints $sdc_copy
 source $platform_dir/setRC.tcl
 
-# Ideal clock ports, or the view counts the driver into every arc
+# Ideal clock ports, and the first slew of the view's tables at the others
+set clock_ports {}
 foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { set_drive 0 [get_ports [get_full_name $source]] }
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { set_input_transition [lindex $::view_slews 0] $port }
 }
 
 if {$stage eq "3_place"} {
@@ -47,4 +63,7 @@ set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_di
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
 }
+set arrivals [view_reference_arrivals]
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib
+view_write_arrivals $view_dir/${top}_$corner.lib $arrivals
+view_patch_constraints $view_dir/${top}_$corner.lib

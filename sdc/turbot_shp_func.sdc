@@ -40,10 +40,12 @@ set_max_transition 0.40 -clock_path [all_clocks]
 # On-chip variation
 # ----------------------------------------------------------------------
 
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -early -net_delay  0.95
-set_timing_derate -late  -cell_delay 1.05
-set_timing_derate -late  -net_delay  1.05
+set ::derate_early 0.95
+set ::derate_late  1.05
+set_timing_derate -early -cell_delay $::derate_early
+set_timing_derate -early -net_delay  $::derate_early
+set_timing_derate -late  -cell_delay $::derate_late
+set_timing_derate -late  -net_delay  $::derate_late
 
 # ----------------------------------------------------------------------
 # Mode
@@ -66,11 +68,14 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------
 
 # Every clk_feN register lies in a partition, and at_mean_arrival leaves
-# hardened partitions out, so with the partition as a block the budgets
-# count from its mean clk_fe latency as its timing view of the session's
-# corner gives it (the clock tree path of pin clk_fe). Flat, the
-# partition's registers give the reference and no offset is added.
-proc partition_latency {pin} {
+# hardened partitions out. Flat, the partition's registers give the
+# reference, and a budget counts from the derated arrival of the register
+# nearest the mean: late for a -max input and a -min output delay, early
+# for the others. With the partition as a block, the budget counts from
+# the arrival at the partition's clk_fe pin, plus that register's derated
+# arrival from the pin, which the partition's timing view of the session's
+# corner carries in its comment (written by the flow's abstract stage).
+proc partition_latency {pin side} {
     set corner slow
     if {[info exists ::SIGNOFF_ROLE]} {
         set corner $::SIGNOFF_ROLE
@@ -84,30 +89,26 @@ proc partition_latency {pin} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} { error "$file has no pin $pin" }
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set at [string first $type $text $start]
-        if {![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-            error "$file has no $type on $pin"
-        }
-        lappend values $value
+    set pattern [format {%s reference arrival late ([0-9.]+) early ([0-9.]+)} $pin]
+    if {![regexp $pattern $text -> late early]} {
+        error "$file gives no reference arrival of $pin"
     }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+    return [expr {$side eq "late" ? $late : $early}]
 }
 
-proc fe_offset {reference} {
-    if {[llength $reference] > 2} { return 0.0 }
-    return [partition_latency clk_fe]
+# Reference and offsets (late, early) of sensor N's clk_fe budgets
+proc fe_reference {sensor} {
+    set reference [at_mean_arrival clk_fe$sensor]
+    if {[llength $reference] > 2} { return [list $reference 0.0 0.0] }
+    set reference [list -clock clk_fe$sensor -reference_pin [get_pins u_sensor$sensor/clk_fe]]
+    return [list $reference [partition_latency clk_fe late] [partition_latency clk_fe early]]
 }
 
 foreach sensor $sensors {
-    set reference [at_mean_arrival clk_fe$sensor]
-    set offset [fe_offset $reference]
+    lassign [fe_reference $sensor] reference late early
     set inputs [get_ports "fe${sensor}_p_valid fe${sensor}_p_word[*] fe${sensor}_n_valid fe${sensor}_n_word[*] fe${sensor}_epoch"]
-    set_input_delay {*}$reference -max [expr {4.0 + $offset}] $inputs
-    set_input_delay {*}$reference -min [expr {0.0 + $offset}] $inputs
+    set_input_delay {*}$reference -max [expr {4.0 + $late}]  $inputs
+    set_input_delay {*}$reference -min [expr {0.0 + $early}] $inputs
 }
 
 # ----------------------------------------------------------------------
@@ -135,18 +136,23 @@ set_output_delay {*}$ring_reference -min 0.0  [get_ports ring_out]
 # ----------------------------------------------------------------------
 
 proc scan_port_delays {clock bits delay} {
-    set reference [at_mean_arrival $clock]
-    set offset [expr {[string match clk_fe* $clock] ? [fe_offset $reference] : 0.0}]
+    if {[regexp {^clk_fe([0-9])$} $clock -> sensor]} {
+        lassign [fe_reference $sensor] reference late early
+    } else {
+        set reference [at_mean_arrival $clock]
+        set late 0.0
+        set early 0.0
+    }
     set inputs  {}
     set outputs {}
     foreach bit $bits {
         lappend inputs  "scan_in\[$bit\]"
         lappend outputs "scan_out\[$bit\]"
     }
-    set_input_delay  {*}$reference -max [expr {$delay + $offset}] [get_ports $inputs]
-    set_input_delay  {*}$reference -min $offset                   [get_ports $inputs]
-    set_output_delay {*}$reference -max [expr {$delay - $offset}] [get_ports $outputs]
-    set_output_delay {*}$reference -min [expr {-$offset}]         [get_ports $outputs]
+    set_input_delay  {*}$reference -max [expr {$delay + $late}]  [get_ports $inputs]
+    set_input_delay  {*}$reference -min $early                   [get_ports $inputs]
+    set_output_delay {*}$reference -max [expr {$delay - $early}] [get_ports $outputs]
+    set_output_delay {*}$reference -min [expr {-$late}]          [get_ports $outputs]
 }
 foreach sensor $sensors {
     set base [expr {4 * $sensor}]
