@@ -232,6 +232,24 @@ def published_latency(corner):
 latency = {corner: published_latency(corner) for corner in CORNERS}
 
 
+def published_arrivals(corner):
+    """Late and early derated arrival of the partition's reference register of each clock, from its pin,
+    as the timing view's comment carries them (the flow's abstract stage writes it)."""
+    path = os.path.join(ROOT, options.build, PARTITION, f"{PARTITION}_{corner}.lib")
+    match = re.search(r'comment\s*:\s*"([^"]*)"', open(path).read())
+    found = {}
+    for clock, late, early in re.findall(r"(\w+) reference arrival late ([0-9.]+) early ([0-9.]+)",
+                                         match.group(1) if match else ""):
+        found[clock] = (float(late), float(early))
+    for pin in ("clk_core", "clk_fe"):
+        if pin not in found:
+            fail(GENERATOR, f"{path} gives no reference arrival of {pin} in its comment")
+    return found
+
+
+arrival = {corner: published_arrivals(corner) for corner in CORNERS}
+
+
 # ----------------------------------------------------------------------
 # Pins, supply straps and macros
 # ----------------------------------------------------------------------
@@ -444,7 +462,7 @@ def reference_rows(level):
     rows = []
     chosen = {clock: pin for clock, pin, _ in session(level)["reference"]}
     for clock in periods(level):
-        if clock in chosen:
+        if clock in chosen and against(chosen[clock]) != "partition pin":
             pin = chosen[clock]
             times = [arrivals.get((corner, clock, pin)) for corner in CORNERS]
             if None in times:
@@ -454,9 +472,18 @@ def reference_rows(level):
         if level != TOP:
             fail(GENERATOR, f"{level}: no reference register for {clock}")
         fed_partition(clock)
-        rows.append([level, literal(clock), "port clock and the published mean ``clk_fe`` path",
-                     *[ns(sum(latency[corner]["clk_fe"]) / 2) for corner in CORNERS]])
+        rows.append([level, literal(clock), "partition pin, then the published ``clk_fe`` reference (late)",
+                     *[ns(arrival[corner]["clk_fe"][0]) for corner in CORNERS]])
     return rows
+
+
+def against(reference):
+    """What a port delay counts from: the port clock's edge, a partition's clock pin or a register."""
+    if reference is None:
+        return "port clock"
+    if re.fullmatch(r"u_sensor\d/clk_fe", reference):
+        return "partition pin"
+    return "mean arrival"
 
 
 def budget_rows(level):
@@ -477,7 +504,7 @@ def budget_rows(level):
             direction, clock, reference, _ = entry["max"]
             # The sensors' copies share a row
             clock = re.sub(r"^clk_fe\d$", "clk_feN", clock)
-            key.append((direction, clock, reference is not None, entry["max"][3], entry["min"][3]))
+            key.append((direction, clock, against(reference), entry["max"][3], entry["min"][3]))
         groups[tuple(key)].append(port)
     rows = []
     for (func_key, shift_key), ports in groups.items():
@@ -488,7 +515,7 @@ def budget_rows(level):
         cells = [f"{ns(entry[3])} / {ns(entry[4])}" if entry else "none" for entry in (func_key, shift_key)]
         if shift_key and func_key and shift_key[1] != func_key[1]:
             clock = f"{func_key[1]}, {shift_key[1]}"
-        rows.append((direction, clock, [direction, literal(clock), "mean arrival" if referenced else "port clock",
+        rows.append((direction, clock, [direction, literal(clock), referenced,
                                         *cells, port_list(ports)]))
     rows.sort(key=lambda row: (row[0], row[1], row[2][-1]))
     return [row for _, _, row in rows]
@@ -588,14 +615,22 @@ text += simple_table(header, insertion_rows(TOP))
 text += paragraph("The insertion of the partition's clocks, from its own pins, is given in the next table.")
 text += simple_table(header, insertion_rows(PARTITION))
 text += paragraph("The partition's timing views publish the clock tree path of each clock pin as given in the",
-                  "next table (rise, in ns). The top balances its ``clk_core`` partition pins against the",
-                  "``clk_core`` path, and its constraints add the mean of the ``clk_fe`` path to the budgets of the",
-                  "``fe`` ports.")
+                  "next table (rise, in ns), measured from the pin without a driving cell. The top balances its",
+                  "``clk_core`` partition pins against the middle of the ``clk_core`` path.")
 rows = []
 for pin in ("clk_core", "clk_fe"):
     rows.append([literal(pin)] + [f"{ns(latency[corner][pin][0])} to {ns(latency[corner][pin][1])}"
                                   for corner in CORNERS])
 text += simple_table(["Pin", "Slow, min to max", "Typ, min to max", "Fast, min to max"], rows)
+text += paragraph("Each view's comment also carries, for each clock pin, the late and the early derated arrival",
+                  "from the pin at the register that the partition's constraints take as the mean (section 3.2),",
+                  "given in the next table in ns. The top's constraints add these to the arrival at the",
+                  "partition's ``clk_fe`` pin for the budgets of the ``fe`` ports and the ``clk_feN`` scan ports.")
+rows = []
+for pin in ("clk_core", "clk_fe"):
+    rows.append([literal(pin)] + [f"{ns(arrival[corner][pin][0])} / {ns(arrival[corner][pin][1])}"
+                                  for corner in CORNERS])
+text += simple_table(["Pin", "Slow, late / early", "Typ, late / early", "Fast, late / early"], rows)
 
 text += title("3.2 Latency to balance against", "-")
 text += paragraph("The port budgets of section 4 count from the clock arrival at one register of the level,",
@@ -604,13 +639,14 @@ text += paragraph("The port budgets of section 4 count from the clock arrival at
                   "at every corner. The reference register that the constraints choose at slow, which the",
                   "partition's SDC views and the top's views of the slow corner name, and its arrival in ns at",
                   "each corner are given in the next table. For a ``clk_feN`` the top has no register of its own,",
-                  "and its budgets count from the clock edge at the port plus the mean of the ``clk_fe`` path that",
-                  "the partition's view publishes.")
+                  "and its budgets count from the arrival at the partition's ``clk_fe`` pin plus the late or early",
+                  "reference arrival that the partition's view publishes (section 3.1).")
 text += simple_table(["Level", "Clock", "Reference", "Slow", "Typ", "Fast"], reference_rows(TOP) + reference_rows(PARTITION))
 rows = []
 for corner in CORNERS[1:]:
     for clock, pin, time in sorted(session(TOP, corner)["reference"]):
-        rows.append([corner, literal(clock), literal(pin), ns(float(time))])
+        if against(pin) != "partition pin":
+            rows.append([corner, literal(clock), literal(pin), ns(float(time))])
 text += paragraph("The top's SDC views of the other corners are resolved at their own corner, where the",
                   "constraints choose the reference registers given in the next table with their arrival in ns.")
 text += simple_table(["Corner", "Clock", "Reference", "Arrival"], rows)
@@ -620,11 +656,13 @@ text += title("4. Port budgets")
 derate = sdc_func[TOP]["derate"]
 text += paragraph("The external delays that the constraints give each port are listed in the tables below, as",
                   "maximum and minimum in ns, in the func and shift modes at the slow corner. A delay against the",
-                  "mean arrival counts from the reference register of section 3.2. A delay against the port clock",
-                  "counts from the clock edge at the port, and at the top these are the ports whose registers lie",
-                  "in a partition. Their delays hold the partition's published mean ``clk_fe`` path of the",
-                  f"session's corner ({ns(sum(latency['slow']['clk_fe']) / 2)} ns at slow) on top of the",
-                  "partition's own budget. The functions of the ports are given in the Turbot-SHP interface",
+                  "mean arrival counts from the reference register of section 3.2, and one against the port clock",
+                  "from the clock edge at the port. At the top, the ports whose registers lie in a partition count",
+                  "from the partition pin: from the arrival at the partition's ``clk_fe`` pin, with the",
+                  "partition's published reference arrival of the session's corner",
+                  f"({ns(arrival['slow']['clk_fe'][0])} ns late, {ns(arrival['slow']['clk_fe'][1])} ns early at",
+                  "slow) on top of the partition's own budget: late for a maximum input and a minimum output",
+                  "delay, early for the others. The functions of the ports are given in the Turbot-SHP interface",
                   "specification, sections 1 and 2.")
 text += paragraph("The budgets of the top's ports are given in the next table.")
 budget_header = ["Direction", "Clock", "Against", "func, max / min", "shift, max / min", "Ports"]
@@ -637,16 +675,16 @@ load = only([entry for level in LEVELS for entry in sdc_func[level]["load"]], "t
 wires = [partition_pin("slow", name, "clk_fe")[1] for name, *_ in partitions]
 inner = registers(PARTITION, "slow")["clk_fe"]
 inner_mean = sum(inner) / len(inner)
-published_mean = sum(latency["slow"]["clk_fe"]) / 2
+published_late, published_early = arrival["slow"]["clk_fe"]
 text += paragraph(f"Every input, the clock ports included, is driven by ``{driver.split('/')[0]}`` and every output",
                   f"is timed with a load of {load * 1000:.0f} fF. Early and late derates are",
                   f"{derate.get('early', 0):.2f} and {derate.get('late', 0):.2f} on cells and nets.")
-text += paragraph("The top's delays against the port clock count from an earlier point than the partition's",
-                  "registers. At slow the mean arrival at those registers from the ``clk_feN`` port is",
-                  f"{spread([wire + inner_mean for wire in wires])} ns, where the budgets take",
-                  f"{ns(published_mean)} ns. The gap is the top's wire to the partition pin ({spread(wires)} ns)",
-                  "and the offset of the registers' mean from the middle of the published path, whose ends",
-                  f"include the SRAM clock pins ({ns(inner_mean - published_mean)} ns).")
+text += paragraph("At slow the mean arrival at the partition's registers from the ``clk_feN`` port, midway between",
+                  f"the early and the late derated edge, is {spread([wire + inner_mean for wire in wires])} ns.",
+                  f"The budgets take the top's wire to the partition pin ({spread(wires)} ns) plus",
+                  f"{ns(published_late)} ns (late) or {ns(published_early)} ns (early) from the pin. The timing",
+                  "views are written without the driving cell, whose delay the model writer would otherwise count",
+                  "into every arc.")
 text += paragraph("The static ports are held by case analysis, as given in the next table.")
 rows = []
 for port in sorted(set(sdc_func[TOP]["case"]) | set(sdc_shift[TOP]["case"])):
@@ -788,32 +826,43 @@ def sdc_views(level):
 
 
 def written_latency(corner):
-    """The clk_fe latency that the top's constraints at a corner add to the partition's fe budgets."""
+    """The late and early clk_fe offsets that the top's constraints at a corner add to the partition's fe
+    budgets, with the partition's clk_fe pin as the reference."""
     found = set()
     partition = session(PARTITION)["sdc"]["delays"]
     for port, entry in session(TOP, corner)["sdc"]["delays"].items():
-        match = re.fullmatch(r"fe\d_(\w+)(\[\d+\])?", port)
-        if not match or "max" not in entry:
+        match = re.fullmatch(r"fe(\d)_(\w+)(\[\d+\])?", port)
+        if not match or set(entry) != {"min", "max"}:
             continue
-        direction, _, reference, value = entry["max"]
-        inner = partition.get(match.group(1) + (match.group(2) or ""), {}).get("max")
-        if direction != "input" or reference is not None or inner is None:
-            fail(GENERATOR, f"{TOP} {port} at {corner} is not an input against the port clock with a partition budget")
-        found.add(round(value - inner[3], 4))
+        offsets = []
+        for side in ("max", "min"):
+            direction, _, reference, value = entry[side]
+            inner = partition.get(match.group(2) + (match.group(3) or ""), {}).get(side)
+            if direction != "input" or reference != f"u_sensor{match.group(1)}/clk_fe" or inner is None:
+                fail(GENERATOR, f"{TOP} {port} at {corner} is not an input against its partition's clk_fe pin "
+                                "with a partition budget")
+            offsets.append(round(value - inner[3], 4))
+        found.add(tuple(offsets))
     if len(found) != 1:
-        fail(GENERATOR, f"the fe ports of {TOP} at {corner} carry latencies {sorted(found)}")
+        fail(GENERATOR, f"the fe ports of {TOP} at {corner} carry offsets {sorted(found)}")
     return found.pop()
 
 
 def view_tables(corner):
-    """Table indices of the partition's timing view: every check scalar, every delay on the output load only."""
+    """Table indices of the partition's timing view: every check a table over the input slew, every delay
+    a table over the output load."""
     path = os.path.join(ROOT, options.build, PARTITION, f"{PARTITION}_{corner}.lib")
     text = open(path).read()
     variables = set(re.findall(r"variable_\d\s*:\s*(\w+)", text))
-    constraints = re.findall(r"(?:rise|fall)_constraint\((\w+)\)", text)
-    if variables != {"total_output_net_capacitance"} or not constraints or set(constraints) != {"scalar"}:
-        fail(GENERATOR, f"{path}: tables on {sorted(variables)}, checks on {sorted(set(constraints))}; "
-                        "section 8.3 describes a view with scalar checks and delays on the output load only")
+    constraints = set(re.findall(r"(?:rise|fall)_constraint\((\w+)\)", text))
+    if variables != {"total_output_net_capacitance", "constrained_pin_transition"} \
+            or constraints != {"constraint_by_slew"}:
+        fail(GENERATOR, f"{path}: tables on {sorted(variables)}, checks on {sorted(constraints)}; "
+                        "section 8.3 describes a view with checks over the input slew and delays over the output load")
+    match = re.search(r'lu_table_template\(constraint_by_slew\)\s*\{[^}]*index_1\("([^"]+)"\)', text)
+    if not match:
+        fail(GENERATOR, f"{path}: no input slews of the check tables")
+    return match.group(1).replace(" ", "")
 
 
 text += title("8. Views and corners")
@@ -868,33 +917,27 @@ text += paragraph("The SDC views are written by ``make views`` from the reposito
 rows = []
 for corner in CORNERS:
     written = written_latency(corner)
-    published = sum(latency[corner]["clk_fe"]) / 2
-    if abs(written - published) > 0.001:
-        fail(GENERATOR, f"the top's fe ports at {corner} carry {written:.4f} ns, the partition's view {published:.4f} ns")
+    published = arrival[corner]["clk_fe"]
+    if any(abs(value - expected) > 0.001 for value, expected in zip(written, published)):
+        fail(GENERATOR, f"the top's fe ports at {corner} carry {written} ns, the partition's view {published} ns")
     rows.append([", ".join(literal(name) for name in top_views[corner]), f"``{PARTITION}_{corner}.lib``",
-                 ns(written)])
-gap = max(abs(written_latency(corner) - written_latency("slow")) for corner in CORNERS)
+                 f"{ns(written[0])} / {ns(written[1])}"])
+gap = max(abs(written_latency(corner)[0] - written_latency("slow")[0]) for corner in CORNERS)
 text += paragraph("The top's ``fe`` ports and its ``clk_fe`` scan ports have no register in the top. Their delays",
-                  "count from the clock edge at the port and are offset from the partition's budgets by the",
-                  "partition's ``clk_fe`` latency, written as a number. This latency is the mean of the minimum and",
-                  "maximum clock tree path of pin ``clk_fe`` in the partition's Liberty view of the same corner.",
-                  "It is added to the input delays and taken from the output delays, so the top's SDC view of a",
-                  "corner must be used with the partition's Liberty view of that corner only, as given in the next",
-                  f"table. A view of another corner shifts these ports by up to {ns(gap)} ns.")
-text += simple_table(["Top SDC views", "Partition view", "``clk_fe`` latency (ns)"], rows)
-offsets = []
-for corner in CORNERS:
-    inner = registers(PARTITION, corner)["clk_fe"]
-    for name, *_ in partitions:
-        offsets.append(partition_pin(corner, name, "clk_fe")[1] + sum(inner) / len(inner)
-                       - sum(latency[corner]["clk_fe"]) / 2)
-text += paragraph("The repository's own SDC files read the latency of the session's corner, but they need the",
+                  "name the partition's ``clk_fe`` pin as the ``-reference_pin`` and are offset from the",
+                  "partition's budgets by the reference arrival that the partition's Liberty view of the same",
+                  "corner publishes (section 3.1), written as a number: the late one is added to the maximum input",
+                  "delays and taken from the minimum output delays, the early one the other way round. So the",
+                  "top's SDC view of a corner must be used with the partition's Liberty view of that corner only,",
+                  f"as given in the next table. A view of another corner shifts these ports by up to {ns(gap)} ns.")
+text += simple_table(["Top SDC views", "Partition view", "``clk_fe`` offset, late / early (ns)"], rows)
+text += paragraph("The repository's own SDC files read the offsets of the session's corner, but they need the",
                   "sign-off command's procedure ``at_mean_arrival`` and the partition's Liberty in the build",
                   "folder, and set propagated clocks only where the variable ``clock_tree_built`` is 1.")
-text += paragraph("Note that the midpoint of the clock tree paths is not the mean arrival at the partition's",
-                  "registers, to which the flat constraints refer these ports. The views shift the ports against",
-                  f"flat timing by the difference between the two, {spread(offsets)} ns over the three corners",
-                  "with the top's wire to the partition pin included (section 4 gives both parts at slow).")
+text += paragraph("Flat, the constraints refer these ports to the partition's register nearest the mean, with the",
+                  "arrival of the clock at the partition pin included as the top drives it. The view's figures",
+                  "are taken from the partition's own clock pin without a driving cell, so the two differ by the",
+                  "effect of the top's clock slew at the pin on the partition's first tree stage.")
 
 text += title("8.3 Timing on the views", "-")
 with open(os.path.join(ROOT, "scripts", "view_timing.py")) as stream:
@@ -930,17 +973,19 @@ else:
     view_report = None
     text += paragraph("No report of ``make view-timing`` was found in the build folder, so this document gives no",
                       "figure of it.")
-for corner in CORNERS:
-    view_tables(corner)
-text += paragraph("Note that the partition's Liberty view holds one delay for each output arc, a function of the",
-                  "output load only, and a single setup or hold value for each input pin, with no dependence",
-                  "on slew. The views therefore cannot follow the slew that the top",
-                  "drives into a partition pin, and time hold on the partition's outputs with the same",
-                  "clock-to-output delay as setup. The view also leaves out the 5% derates of the partition's",
-                  "own constraints, because ``write_timing_model`` writes the same view with the derates set to",
-                  "1.0. Its setup and hold values therefore carry no on-chip variation of the partition's",
-                  "internal clock and data paths, and the top's derates do not reach them, since they are",
-                  "constants of the view.")
+slews = {view_tables(corner) for corner in CORNERS}
+if len(slews) != 1:
+    fail(GENERATOR, f"the partition's views take their check tables at different input slews: {sorted(slews)}")
+text += paragraph("Note on the partition's Liberty view. The model writer (``write_timing_model``) gives each",
+                  "input one setup and one hold value, at one input slew, without the derates of the",
+                  "partition's constraints. The flow's abstract stage replaces each of them by a table over the",
+                  f"input pin's slew ({slews.pop().replace(',', ', ')} ns), taken from the partition's own",
+                  "timing with its derates and exceptions, an input delay of zero on the pin and no clock",
+                  "uncertainty, the worst of rise and fall for both. Clock-to-output arcs keep the model's one",
+                  "delay for each output, a function of the output load, which the top's derates scale. That",
+                  "delay is the latest path, so hold on the partition's outputs is timed with it as well, and",
+                  "the view can read hold at the top's registers behind a partition better than flat timing;",
+                  "the report of ``make view-timing`` gives those endpoints in its section 3.")
 
 # 9. Sources
 text += title("9. Sources")
