@@ -564,9 +564,11 @@ mean nearer its target.
 
 Each level takes three ECO rounds of data-path repair, each on the sign-off command's extraction
 of the database before it. The first repairs slew, capacitance and fanout and then setup, the
-second does the same and repairs hold to 0.05 ns, and the third repairs setup and then hold to
-0.08 ns. In trial rounds the incremental route moved hold paths by up to 0.061 ns, and flat
-timing reads hold 4 to 6 ps worse than a block alone, so the last margin covers both.
+second does the same and repairs hold to 0.05 ns, and the third does the same and repairs hold
+to 0.08 ns. In trial rounds the incremental route moved hold paths by up to 0.061 ns, and flat
+timing reads hold 4 to 6 ps worse than a block alone, so the last margin covers both. The third
+round repairs slew and capacitance too, since each round's incremental route can take a net over
+its limit (run record "Clean make signoff of ef27a73").
 
 A clean top build on the partition views of commit 7fb0e1a (at the 600 um strip) gave 5.165 ns
 of mean insertion and 0.522 ns of skew over the top's 3,086 flip-flops at slow in a sign-off run

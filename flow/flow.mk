@@ -11,14 +11,17 @@ FLOW_THREADS ?= 4
 # swaps the root delay cells toward the insertion target. In trial rounds the
 # incremental route moved hold paths by up to 0.061 ns, and flat timing
 # reads hold 4 to 6 ps worse than a block alone, so the last round
-# repairs hold to 0.08 ns.
+# repairs hold to 0.08 ns. Every round starts with the design step: in
+# the clean run of ef27a73 the second round's incremental route took a
+# placement repeater's net (a buf_1 over 473 um) from 296 to 312 fF
+# against 300, and a last round without that step left it to sign-off.
 ROUTED_shp_sensor ?= 5_4_eco
 ROUTED_turbot_shp ?= 5_4_eco
 ECO_FINAL_HOLD    := 0.08
 shp_sensor_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_fe
 turbot_shp_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_core
 ECO3            := ECO_STEPS="design setup hold"
-ECO4            := ECO_STEPS="setup hold" ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD)
+ECO4            := ECO_STEPS="design setup hold" ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD)
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
