@@ -390,9 +390,10 @@ following table with the change made for each and the run that covers it.
        (drivers resized, gate buffers, relays for far sinks, early gates delayed, root delay cut
        back). After routing the tree is only resized (specification section 5.1).
      - Clean make signoff of commit c89c41b: 0.444 ns skew and 2.771 ns mean at global route,
-       0.615 ns and 2.814 ns on the final extraction; two tree pins at 0.415 ns. Open: the skew
-       grows at the weak clock gates of p sort stage entries 1 to 7, and the gate buffer and
-       repeater steps added for it are not routed yet.
+       0.615 ns and 2.814 ns on the final extraction; two tree pins at 0.415 ns. Clean make
+       signoff of commit ef27a73, with the gate buffer and repeater steps: 0.359 ns at global
+       route, 0.513 ns and 2.755 ns at sign-off, every tree pin within 0.40 ns. Open: the skew,
+       missed under the three-attempts rule.
    * - CL2
      - The ECO rounds did not converge; each opened misses of its own.
      - Three fixed data-path rounds on the extraction (design and setup; design, setup and hold
@@ -400,7 +401,10 @@ following table with the change made for each and the run that covers it.
        No round is run by hand.
      - Clean make signoff of commit c89c41b: hold +0.043 ns (partition) and +0.051 ns (top)
        at fast, setup +0.061 and +0.042 ns at slow; the third round's route took 0.037 ns of
-       its 0.08 ns margin. Closed.
+       its 0.08 ns margin. Clean make signoff of commit ef27a73: hold +0.051 ns at both levels,
+       setup +0.129 and +0.124 ns; the partition kept one net over its capacitance limit after
+       the last round, which had no design step. The last round has it since d471379; not yet
+       run in a make signoff. Open.
    * - CL3
      - The top's boundary window was not aimed at, and missed 0.15 ns at fast in the clean
        sign-off (0.158 ns).
@@ -438,13 +442,19 @@ The items still open are listed in the next table.
    * - Item
      - State
      - Affects
-   * - Partition ``clk_fe`` skew and tree slew
-     - 0.615 ns against 0.5 ns and two tree pins at 0.415 ns against 0.40 ns in the clean make
-       signoff of commit c89c41b; the steps added since are not routed.
+   * - Partition ``clk_fe`` skew
+     - 0.513 ns against 0.5 ns in the clean make signoff of commit ef27a73, the third routed
+       attempt (0.770 to 0.926, 0.615, 0.513 ns), so it stands missed. The tree slew is met there
+       (0.397 ns at most).
      - CL1, R11
+   * - Partition capacitance after the last ECO round
+     - One placement buffer at 311.7 fF against 300 fF in the clean make signoff of commit
+       ef27a73; the last round has the design step since d471379, not yet run in a make signoff.
+     - CL2
    * - Partition timing views
-     - Optimistic on the paths into the partitions (no derates, constant setup and hold);
-       ``make view-timing`` fails on them.
+     - Since d60aae4 the setup and hold values carry the derates and follow the input slew, and
+       ``make view-timing`` passed on copies of the clean run of c89c41b; hold on the partition's
+       outputs still uses the latest clock-to-output path.
      - R11
    * - Sorter ring epoch limit
      - The wait after a stall of several epochs has no bound in the specification.

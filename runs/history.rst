@@ -344,3 +344,17 @@ split).
      - 2.7 ns +-5% / 0.5 ns
      - 2.744 / 0.926 ns (missed)
      - 8ef6a74, ``scripts/clock_report.tcl`` session
+
+4. Clean make signoff of commit c89c41b
+=======================================
+
+One ``make signoff`` from a fresh clone took both levels of the RTL frozen at de85126 through the
+closure flow (run record "Clean make signoff of the closure flow"). Both levels read SIGNOFF
+PASS: ``SIGNOFF PASS shp_sensor: 29 passed`` and ``SIGNOFF PASS turbot_shp: 30 passed``, and the
+``--release`` runs on the same build read SIGNOFF PASS with 30 and 31 passed. The design was not
+closed against the specification: the clock report failed on the partition's ``clk_fe`` skew
+(0.615 ns against 0.5 ns) and on two tree pins (0.415 ns against 0.40 ns). Setup read +0.061 /
++1.884 ns (partition) and +0.042 / +3.182 ns (top) at slow / fast, hold +0.201 / +0.043 ns and
++0.145 / +0.051 ns, and the workload power 36.34 mW and 158.86 mW. ``make view-timing``, run on
+copies of the build afterwards, failed on the paths into the partitions (setup up to 451 ps
+optimistic at slow). Every figure of that build is in its run record.

@@ -49,6 +49,13 @@ c89c41b     shp_sensor  ECO round 3  +0.061     0           +0.043    0         
 c89c41b     turbot_shp  clock tree   -0.009     -0.009      +0.052    n/a       n/a  9,141 cells synthesized        2026-12-26-closure-signoff.rst
 c89c41b     turbot_shp  glob. route  +0.133     0           +0.059    0         n/a  same                           2026-12-26-closure-signoff.rst
 c89c41b     turbot_shp  ECO round 3  +0.042     0           +0.051    0         0    330,631 (top's own cells)      2026-12-26-closure-signoff.rst
+ef27a73     shp_sensor  clock tree   +0.213     0           +0.051    n/a       n/a  30,319 cells synthesized       2026-12-27-clean-signoff.rst
+ef27a73     shp_sensor  glob. route  +0.029     0           +0.053    0         n/a  same                           2026-12-27-clean-signoff.rst
+ef27a73     shp_sensor  routed       -0.482     n/a         -0.012    0         0    extraction before ECO rounds   2026-12-27-clean-signoff.rst
+ef27a73     shp_sensor  ECO round 3  +0.129     0           +0.051    0         0    1,086,730; 1 cap pin over      2026-12-27-clean-signoff.rst
+ef27a73     turbot_shp  clock tree   -0.074     -0.074      +0.045    n/a       n/a  9,141 cells synthesized        2026-12-27-clean-signoff.rst
+ef27a73     turbot_shp  glob. route  +0.043     0           +0.052    0         n/a  same                           2026-12-27-clean-signoff.rst
+ef27a73     turbot_shp  ECO round 3  +0.124     0           +0.051    0         0    332,371 (top's own cells)      2026-12-27-clean-signoff.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -83,6 +90,9 @@ in work trees; the top's row is its whole sign-off run, on the partition of 691c
 The rows of commit c89c41b are the clean ``make signoff`` of the closure flow; its routed row is
 the extraction of the routed database before the ECO rounds, as the first round read it, and
 the trial row the global route of the closure build's placement with the new clock tree steps.
+
+The rows of commit ef27a73 are its clean ``make signoff``, read in the same way; the
+partition's sign-off run fails on one pin's capacitance.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).

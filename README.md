@@ -10,50 +10,54 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The next table gives the targets against the clean `make signoff` of commit c89c41b (run record
-[Clean make signoff of the closure flow](runs/2026-12-26-closure-signoff.rst)): a fresh clone of
-commit 61a20f5, whose only later commits change `signoff/pending`. "Partition run" is its
-`signoff run signoff/shp_sensor.toml -j 7 --record` and "top run" its `signoff run
-signoff/turbot_shp.toml -j 8 --record`; the project's checks ran in the same build. The figures of earlier builds are
-kept in [Turbot-SHP build history](runs/history.rst).
+The next table gives the targets against the clean `make signoff` of commit ef27a73 (run record
+[Clean make signoff of ef27a73](runs/2026-12-27-clean-signoff.rst)): a fresh clone started at
+commit 76d53be and brought forward to ef27a73 before any stage whose inputs that changes had
+run. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and "top run"
+its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran in the same
+build. The last build in which both levels read SIGNOFF PASS is the clean `make signoff` of
+commit c89c41b (run record [Clean make signoff of the closure flow](runs/2026-12-26-closure-signoff.rst));
+the figures of that and earlier builds are kept in [Turbot-SHP build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
-| Release bars (`--release`) | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 30 passed`; top `SIGNOFF PASS turbot_shp: 31 passed` | `signoff run --release` at each level on the same build |
+| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF FAIL shp_sensor: 28 passed; failed: electrical`; top `SIGNOFF FAIL turbot_shp: 29 passed; failed: levels` | partition run; top run |
+| Release bars (`--release`) | SIGNOFF PASS | not run: the partition is not signed off | none |
 | Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
 | Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 at each level | both runs (`mutants`); the cases of commit aad41db, which the run predates, catch 29 of 30 at the top |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 16 of 20, top 29 of 30 / 16 of 20 | both runs (`mutants`) |
 | Coverage, lines / branches | 90% / 90% | partition 99.55% / 98.59%, top 99.35% / 98.68% | both runs (`coverage`) |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 30,319 (29,230 logic cells, 8,449 registers) | partition run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
 | Partition utilization (specification's definition) | 56% +-1 | 55.99% | `check-floorplan` |
 | Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
 | Die, partition / top | locked goals | 2,527,899 / 13,643,818 um2 | both runs (`goals`) |
-| Partition setup WNS, func, slow / fast | 0 | +0.061 / +1.884 ns | partition run |
-| Partition hold WNS, slow / fast | 0 | +0.201 / +0.043 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.814 / 0.615 ns (skew missed) | partition run (`clock_arrival`, `clock_skew`) |
-| Partition clock pin slew at typical | 150 ps | 138.63 ps | partition run |
-| Partition electrical, DRC, LVS | pass, 0, clean | pass, 0, clean (105,876 instances) | partition run |
-| Partition IR drop / power, workload | 1.5% / none set | 0.045% / 36.34 mW (19.21 mW clock network) | partition run |
-| Top setup WNS, func, slow / fast | 0 | +0.042 / +3.182 ns | top run |
-| Top hold WNS, slow / fast | 0 | +0.145 / +0.051 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.061 / 0.575 ns | top run |
-| Top clock pin slew at typical | 150 ps | 87.18 ps | top run |
-| Top DRC, LVS | 0, clean | 0 (862 rules), clean (159,324 instances) | top run |
+| Partition setup WNS, func, slow / fast | 0 | +0.129 / +1.810 ns | partition run |
+| Partition hold WNS, slow / fast | 0 | +0.201 / +0.051 ns | partition run |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.755 / 0.513 ns (skew missed) | partition run (`clock_arrival`, `clock_skew`) |
+| Partition clock pin slew at typical | 150 ps | 128.88 ps | partition run |
+| Partition electrical | pass | fail: `place12331/X` 311.7 fF against 300 fF at slow | partition run (`electrical`) |
+| Partition DRC, LVS | 0, clean | 0, clean | partition run |
+| Partition IR drop / power, workload | 1.5% / none set | 0.045% / 35.53 mW (18.40 mW clock network) | partition run |
+| Top setup WNS, func, slow / fast | 0 | +0.124 / +3.281 ns | top run |
+| Top hold WNS, slow / fast | 0 | +0.216 / +0.051 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.129 / 0.337 ns | top run |
+| Top clock pin slew at typical | 150 ps | 86.45 ps | top run |
+| Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.034% / 158.86 mW | top run |
-| Flat timing across both levels | no miss | setup +0.051 ns, hold +0.043 ns; boundary hold at fast +0.211 ns in, +0.093 ns out | `flat-timing` |
-| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.677 ns, removal +0.335 ns | `reset-timing` |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.042% / 156.04 mW | top run |
+| Flat timing across both levels | no miss | setup +0.129 ns, hold +0.051 ns; boundary hold at fast +0.172 ns in, +0.162 ns out | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.550 ns, removal +0.350 ns | `reset-timing` |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | fail: partition `clk_fe` skew 0.615 ns, 2 tree pins at 0.415 ns; top `clk_core` 5.053 / 0.671 ns and boundary window at fast (0.122 ns at most) pass | `clock-report` |
-| TopMetal2 spacing, hand-off views | pass | pass (0 violations; 22 view files) | `check-tm2`, `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | fail: into the partitions, setup 451 ps optimistic at slow, 211 ps at fast; within 9 ps elsewhere | `make views view-timing` of de42bd1 on copies of the build, run afterwards |
-| CI | passes | 11 passed, 0 failed, 1,292 s on 8 CPUs for the benches | `bash .ci/run` in a fresh clone of commit de42bd1 with an empty HOME |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | fail: partition `clk_fe` skew 0.513 ns; every tree pin within 0.40 ns (0.397 ns); top `clk_core` 5.139 / 0.373 ns and boundary window at fast (0.097 ns at most) pass | `clock-report` |
+| TopMetal2 spacing | pass | pass (0 violations) | `check-tm2` |
+| Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: worst slack of each group within 17.4 ps at every mode and corner; 70 top hold endpoints up to 77 ps optimistic (outputs' clock-to-output is the latest path) | `view-timing` |
+| CI | passes | 11 passed, 0 failed, 1,269 s on 7 CPUs (commit d60aae4); CI_LAST | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -62,59 +66,46 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Both levels read SIGNOFF PASS from the installed sign-off command, in one `make signoff` from a
-fresh clone of commit c89c41b (run record "Clean make signoff of the closure flow"): `SIGNOFF
-PASS shp_sensor: 29 passed` and `SIGNOFF PASS turbot_shp: 30 passed`. The `--release`
-runs on the same build also read SIGNOFF PASS at both levels. The RTL is the one frozen at commit
-de85126 (Turbot-SHP build history, section 1). The design is not closed against the
-specification: the project's clock report fails on the partition's `clk_fe` tree, with 0.615 ns
-of skew against 0.5 ns and two tree pins at 0.415 ns against 0.40 ns.
+The design is not signed off. In the clean `make signoff` of commit ef27a73 (run record "Clean
+make signoff of ef27a73") the partition's sign-off run fails on one pin: a placement buffer
+(`place12331`, `sg13g2_buf_1` driving 473 um) at 311.7 fF against 300 fF, which the second ECO
+round's incremental route took over its limit and the last round, having no design step, left.
+The top passes every item of its run but `levels`, which reads the partition's verdict. Commit
+d471379 gives the last ECO round the design step; a trial of that round on a copy of the run's
+database buffered the net (run record, section 7), but no `make signoff` has run it. No release
+is named. The RTL is the one frozen at commit de85126 (Turbot-SHP build history, section 1).
 
-The flow of that run follows the review of the closure build (design review, section 4):
-clock wires on Metal4 and Metal5, the clock tree judged and repaired at global route instead of
-after routing, three fixed data-path ECO rounds with a final hold margin of 0.08 ns, matched
-partition clock taps at the top, and a `make signoff` that runs work side by side and resumes
-(run record "Clock tree judged and repaired at global route"). The partition's `clk_fe` tree
-read 0.444 ns of skew at global route and 0.615 ns once routed and extracted. Two steps were
-added to the flow after the run for that gap and for the two slow tree pins (a buffer beside a
-clock gate with a slow output, a repeater round an SRAM); they have not been routed.
+The partition's `clk_fe` skew is 0.513 ns against 0.5 ns, the third routed attempt's figure, so
+it stands missed under the three-attempts rule: the post-route trims of the closure build (0.770
+to 0.926 ns), the repair at global route (0.615 ns, clean run of c89c41b) and the gate buffers
+and repeaters of this run (0.359 ns at global route, 0.531 ns routed before the ECO rounds,
+0.513 ns at sign-off). The sign-off command's `clocks` item passes; the specification's bound
+over all flip-flops is held by the project's clock report, so no pending row applies.
 
 Closed in this run: function, throughput, mutants and coverage; the RTL bench from random starts,
-the four-state run and the scan chains; setup, hold, clock pin slew, electrical, DRC, LVS, IR drop
-and gate-level runs at both levels; the top's `clk_core` insertion and skew and the boundary
-window at fast; flat timing, recovery and removal, stop and restart, the floorplan checks and
-TopMetal2 spacing. The cause of the power rise since the clean sign-off of 1fdc2a5 is known (run
-record "Workload power of the clean and closure builds").
+the four-state run and the scan chains; setup, hold, clock pin slew, DRC, LVS, IR drop and
+gate-level runs at both levels; electrical at the top; the partition's tree slew (every tree pin
+within 0.40 ns), the top's `clk_core` insertion and skew (0.337 ns, from 0.575 ns) and the
+boundary window; flat timing, recovery and removal, stop and restart, the floorplan checks and
+TopMetal2 spacing. The hand-off views of both levels and the top timed on them (`make views view-timing`, within 17.4 ps of flat timing over each group), and the integration notes generated from this build.
 
 ### Open items
 
-- Partition `clk_fe` skew: 0.615 ns against 0.5 ns at slow in the clean run (mean 2.814 ns, on
-  target). Three attempts so far: the post-route trims of the closure build (0.770 to 0.926 ns),
-  the repair at global route of this run (0.444 ns there, 0.615 ns extracted), and the gate
-  buffers added since, which are not routed yet. The growth from the global route is at p sort
-  stage entries 1 to 7, whose `sg13g2_slgcp_1` gates drive long wires. The sign-off command's
-  `clocks` item does not bound this skew; `make clock-report` does.
-- Two partition tree pins at 0.415 ns of slew at slow (the clock pins of entry 3's gate) against
-  the clock report's 0.40 ns. At global route five relay inputs read 0.423 ns; the repeater step
-  took them to 0.354 ns on the clean run's global route and has not been routed.
-- The run's commit predates the top's per-corner SDC views, `make view-timing`, `make
-  power-split` in `make signoff` and the generated integration notes. `make views view-timing`
-  of commit de42bd1, run afterwards on copies of the clean build, fails on the paths into the
-  partitions (the views read setup up to 451 ps better than flat timing at slow, 211 ps at fast)
-  and agrees within 9 ps elsewhere. The integration notes were generated from the closure build
-  of 691c6b9. The next clean run of the current commit covers both.
-- The partition's Liberty view is written without the partition's derates and with setup and
-  hold values that do not follow the slew at its pins, so the top timed on the views is
-  optimistic on the paths into the partitions, by up to 536 ps at slow on the closure build
-  (Turbot-SHP integration notes, section 8.3). `make view-timing` holds the views to flat timing
-  within 20 ps and fails on them.
-- The top's `fe` port budgets count from the partition's published `clk_fe` path, 0.109 ns ahead
-  of the partition registers' own arrival on the closure build (0.077 ns of top wire, 0.032 ns
-  from the SRAM clock pins in the Liberty path). Flat timing covers the paths; the budgets are
-  pessimistic by that much.
-- No release 1.0 is named. The release bars pass at both levels on the clean build, but the
-  clock report's misses above stand with fewer than three routed attempts, and the views and
-  integration notes of the hand-off were not made by that run.
+- Partition electrical: one pin over its capacitance limit in the clean run of ef27a73. The
+  last ECO round has the design step since d471379; not run in a `make signoff`.
+- Partition `clk_fe` skew: 0.513 ns against 0.5 ns, missed under the three-attempts rule. The
+  late end is p sort entry 2's gated branch (3.05 to 3.11 ns on the routed extraction), the
+  early end leaves of `u_input` and `u_sort_n` (2.58 ns).
+- No release 1.0 is named: the clean run of ef27a73 is not signed off at either level, and the
+  release needs the `--release` runs and hand-off views of a clean run that is.
+- The partition's timing view times hold on its outputs with the model's one clock-to-output
+  delay, the latest path, so the top on the views reads hold at some of its registers behind a
+  partition better than flat timing (79 endpoints by more than 20 ps, up to 77 ps at slow, on
+  copies of the clean run of c89c41b with views from d60aae4). `make view-timing` bounds only
+  the worst slack of each group.
+- The partition's reference arrival in its views is taken from its clock pin without the top's
+  clock slew, so the views' `fe` budgets can differ from flat timing's by the effect of that slew
+  on the partition's first tree stage (integration notes, section 8.2).
 - The bench's 12 runs take 44 to 70 s of simulation, against the plan's 40 s.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
   clusters held stops the releases and then refuses clusters while the ring has room
@@ -129,9 +120,8 @@ record "Workload power of the clean and closure builds").
   state.
 - The ECO's scan-port step counts an antenna diode as a second load, so a second round adds a
   second buffer to such a port. It is harmless and not fixed.
-- Swapping root delay cells on the global route's parasitics misread the mean, so the global
-  route takes whole cells out and the swaps stay in the first ECO round. In the clean run's
-  partition that round found no swap that helped (mean 2.821 ns against 2.70 ns, within 5%).
+- In the clean runs the first ECO round's root delay swap found nothing that helped (partition
+  mean 2.759 ns against 2.70 ns, within 5%).
 - Surviving mutants that no run reaches are listed with their reasons in the run record "Tests
   for the surviving mutants". Partition mutant 15 can be reached only after a stall of more than
   6 epochs, whose outcome the model cannot judge, and is not caught.
@@ -209,7 +199,9 @@ gates and fewer root delay cells (`flow/groute.tcl`, `flow/clock_trim.tcl`, spec
 section 5.1). Its figures go to `build/<level>/5_1_groute_clocks.rpt`. After routing the tree is
 only resized. The ECO rounds repair the data path on the sign-off command's extraction of the
 round before: `5_2_eco` slew, capacitance and fanout, then setup (and the root delay swaps),
-`5_3_eco` the same and hold to 0.05 ns, `5_4_eco` setup and hold to 0.08 ns (`flow/eco.tcl`).
+`5_3_eco` the same and hold to 0.05 ns, `5_4_eco` the same and hold to 0.08 ns (`flow/eco.tcl`).
 The partition's timing views read the sign-off command's extraction of its final database, one
-corner a session. Each stage reruns when the content of its inputs changes. `ABSTRACT_STAGE=4_cts`
+corner a session, without the constraints' driving cell; their setup and hold values are tables
+over the input slew from the partition's own derated timing, and their comment carries the
+reference arrival from which the top counts its `fe` budgets (`flow/view_constraints.tcl`). Each stage reruns when the content of its inputs changes. `ABSTRACT_STAGE=4_cts`
 gives the top preliminary partition views from the partition's clock tree stage.
