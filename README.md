@@ -57,7 +57,7 @@ the figures of that and earlier builds are kept in [Turbot-SHP build history](ru
 | TopMetal2 spacing | pass | pass (0 violations) | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | pass: worst slack of each group within 17.4 ps at every mode and corner; 70 top hold endpoints up to 77 ps optimistic (outputs' clock-to-output is the latest path) | `view-timing` |
-| CI | passes | 11 passed, 0 failed, 1,269 s on 7 CPUs (commit d60aae4); CI_LAST | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 11 passed, 0 failed, 1,349 s on 8 CPUs (commit d471379, the last commit with code; later commits change documents only) | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
