@@ -562,6 +562,18 @@ pin over 0.18 ns of slew at slow becomes a ``sg13g2_buf_16``, and the root delay
 among ``sg13g2_buf_8`` and the three ``sg13g2_dlygate4sd*_1`` sizes while each swap brings the
 mean nearer its target.
 
+In every partition ECO round, before the data-path steps, ``clk_fe`` is resized toward 0.46 ns of
+skew on the extraction (``flow/clock_trim.tcl``). Each buffer on the clock path of a flip-flop
+later than the earliest pin plus 0.46 ns (root delay cells left out) is resized a step at a time,
+in whichever direction brings the latest pin earlier without moving the earliest one. Then each
+buffer that drives a flip-flop earlier than the latest pin less 0.46 ns, with only buffers and
+``clk_fe`` flip-flops below it, is made one size weaker (``sg13g2_buf_16`` to ``_8`` to ``_4``)
+while its flip-flops stay 20 ps earlier than the latest pin, its flip-flop loads within 0.175 ns
+of slew at slow and its buffer loads within 0.30 ns. The clean run of ef27a73 ended at 0.513 ns
+against the 0.5 ns limit: its late end is p sort entries 2 and 3 behind their gates at the far
+end of a wire of 0.39 ns slew, which no resize moves, and its early end one or two flip-flops
+joined to each of a dozen last-level buffers of the register tree beside five leaf buffers.
+
 Each level takes three ECO rounds of data-path repair, each on the sign-off command's extraction
 of the database before it. The first repairs slew, capacitance and fanout and then setup, the
 second does the same and repairs hold to 0.05 ns, and the third does the same and repairs hold

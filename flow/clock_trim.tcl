@@ -456,3 +456,178 @@ proc repeat_round_macros {limit buffer} {
     puts "clock repeat: $count repeaters"
     return $count
 }
+
+# ----------------------------------------------------------------------
+# Early branches
+# ----------------------------------------------------------------------
+
+# Flip-flop clock pins below a clock buffer, through buffers only: an
+# empty list if any load below it is not a buffer or a flip-flop of the
+# clock (a clock gate or an SRAM)
+proc buffer_subtree_pins {inst by_iterm {depth 0}} {
+    set pins {}
+    foreach iterm [signal_loads [[$inst findITerm X] getNet]] {
+        if {[dict exists $by_iterm $iterm]} {
+            lappend pins [dict get $by_iterm $iterm]
+            continue
+        }
+        set load [$iterm getInst]
+        if {$depth >= 6 || ![string match sg13g2_buf_* [[$load getMaster] getName]]} { return {} }
+        set below [buffer_subtree_pins $load $by_iterm [expr {$depth + 1}]]
+        if {![llength $below]} { return {} }
+        lappend pins {*}$below
+    }
+    return $pins
+}
+
+# On the routed database the tree is only resized. The clean run of
+# ef27a73 ended at 0.513 ns of clk_fe skew against 0.5: its late end was
+# p sort entries 2 and 3 (3.05 to 3.09 ns at slow), whose gates sit at
+# the far end of a 0.39 ns slew wire, and its early end one or two
+# flip-flops on each of a dozen last-level buffers of the register tree
+# (2.58 to 2.62 ns), joined there beside five further leaf buffers.
+# The buffer driving a flip-flop earlier than the latest pin less the
+# target is made one size weaker, then another, while every flip-flop
+# below it stays earlier than the latest pin less the margin, and the
+# pins it drives keep their slew within the limits: a flip-flop's within
+# the clock trim's 0.18 ns (less 5 ps), a buffer input's within 0.30 ns,
+# under the groute stage's 0.36 ns repair bound for tree pins. A buffer with a clock
+# gate or an SRAM below it is left. Weaker only: it slows the tree's
+# earliest pins, and no register moves past the latest one.
+proc balance_early_leaves {clock target {margin 0.02} {flop_slew 0.175} {buffer_slew 0.30}} {
+    set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+    set pins [flop_clock_pins $clock]
+    set by_iterm [dict create]
+    foreach pin $pins { dict set by_iterm [sta::sta_to_db_pin $pin] $pin }
+    lassign [arrival_range $pins] low high
+    set floor   [expr {$high - $target}]
+    set ceiling [expr {$high - $margin}]
+    # Drivers of the flip-flops below the floor
+    set drivers [dict create]
+    foreach pin $pins {
+        if {[midway_arrival $pin] >= $floor} { continue }
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver eq ""} { continue }
+        set inst [$driver getInst]
+        dict set drivers [$inst getName] $inst
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+        set old [[$inst getMaster] getName]
+        set below [buffer_subtree_pins $inst $by_iterm]
+        if {![llength $below] || $old ni $sizes} {
+            puts "clock balance $clock: $name ($old) is not a buffer of the family with only flip-flops below, left"
+            continue
+        }
+        set direct {}
+        foreach iterm [signal_loads [[$inst findITerm X] getNet]] {
+            if {[dict exists $by_iterm $iterm]} {
+                lappend direct [dict get $by_iterm $iterm] $flop_slew
+            } else {
+                lappend direct [get_pins [[$iterm getInst] getName]/A] $buffer_slew
+            }
+        }
+        lassign [arrival_range $below] first_low first_high
+        set kept $old
+        foreach size [lrange $sizes [expr {[lsearch $sizes $old] + 1}] end] {
+            lassign [arrival_range $below] before_low before_high
+            if {$before_low >= $floor} { break }
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            lassign [arrival_range $below] after_low after_high
+            set slew_over ""
+            foreach {load limit} $direct {
+                set slew [get_property $load slew_max_rise]
+                if {$slew > $limit} { set slew_over [format "%s at %.3f ns" [get_full_name $load] $slew] }
+            }
+            if {$after_high > $ceiling || $slew_over ne "" || $after_low <= $before_low} {
+                puts [format "clock balance %s: %s as %s refused: flip-flops %.3f-%.3f ns, ceiling %.3f%s" \
+                    $clock $name $size $after_low $after_high $ceiling [expr {$slew_over ne "" ? ", slew $slew_over" : ""}]]
+                $inst swapMaster [[ord::get_db] findMaster $kept]
+                break
+            }
+            set kept $size
+        }
+        if {$kept ne $old} {
+            incr resized
+            lassign [arrival_range $below] last_low last_high
+            puts [format "clock balance %s: %s from %s to %s, %d flip-flops below %.3f-%.3f ns to %.3f-%.3f ns" \
+                $clock $name $old $kept [llength $below] $first_low $first_high $last_low $last_high]
+        } else {
+            puts [format "clock balance %s: %s (%s) left, %d flip-flops below %.3f-%.3f ns" \
+                $clock $name $old [llength $below] $first_low $first_high]
+        }
+    }
+    lassign [arrival_range $pins] new_low new_high
+    puts [format "clock balance %s: %d of %d buffers made weaker; range %.3f-%.3f ns (skew %.3f) to %.3f-%.3f ns (skew %.3f), target %.3f" \
+        $clock $resized [dict size $drivers] $low $high [expr {$high - $low}] $new_low $new_high [expr {$new_high - $new_low}] $target]
+}
+
+# The late end's own drivers: a buffer on the clock path of a flip-flop
+# later than the earliest pin plus the target is resized one step, then
+# another, in whichever direction brings the latest pin earlier, while
+# the earliest one stays where it was. In the clean run of ef27a73 the
+# late branches of p sort entries 2 and 3 hang below a buf_8 behind a
+# weak gate, which a buf_16 loads more than it speeds (3.09 to 3.14 ns
+# on the trial). The root delay line moves every pin alike, and is left.
+proc clock_path_buffers {pin} {
+    set found {}
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set step 0} {$step < 24} {incr step} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} { break }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend found $inst
+            set iterm [$inst findITerm A]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            break
+        }
+    }
+    return $found
+}
+
+proc balance_late_branches {clock target {margin 0.002}} {
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set pins [flop_clock_pins $clock]
+    lassign [arrival_range $pins] low high
+    set start_high $high
+    set candidates [dict create]
+    foreach pin $pins {
+        if {[midway_arrival $pin] <= $low + $target} { continue }
+        foreach inst [clock_path_buffers $pin] {
+            if {[string match clkdelay_* [$inst getName]]} { continue }
+            if {[[$inst getMaster] getName] in $sizes} { dict set candidates [$inst getName] $inst }
+        }
+    }
+    set resized 0
+    dict for {name inst} $candidates {
+        set old [[$inst getMaster] getName]
+        set kept $old
+        foreach direction {1 -1} {
+            while {1} {
+                set index [expr {[lsearch $sizes $kept] + $direction}]
+                if {$index < 0 || $index >= [llength $sizes]} { break }
+                set size [lindex $sizes $index]
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                lassign [arrival_range $pins] new_low new_high
+                if {$new_high >= $high - $margin || $new_low < $low - $margin} {
+                    $inst swapMaster [[ord::get_db] findMaster $kept]
+                    break
+                }
+                set kept $size
+                set high $new_high
+            }
+            if {$kept ne $old} { break }
+        }
+        if {$kept ne $old} {
+            incr resized
+            puts [format "clock balance %s: %s from %s to %s, latest pin %.3f ns" $clock $name $old $kept $high]
+        }
+    }
+    lassign [arrival_range $pins] new_low new_high
+    puts [format "clock balance %s: %d of %d late-path buffers resized; latest pin %.3f to %.3f ns, range %.3f-%.3f ns (skew %.3f)" \
+        $clock $resized [dict size $candidates] $start_high $new_high $new_low $new_high [expr {$new_high - $new_low}]]
+}

@@ -245,6 +245,19 @@ if {[info exists ::env(ECO_ROOT_TRIM)] && $::env(ECO_ROOT_TRIM) ne ""} {
     }
 }
 
+# ECO_SKEW lists clocks, each with a skew target (ns): buffers on the
+# paths of the clock's latest flip-flops are resized, and those driving
+# its earliest ones made weaker, on the extraction, before the
+# data-path steps see the clock
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW) ne ""} {
+    if {[llength $::spef_files] != 4} { error "ECO_SKEW needs extracted parasitics" }
+    source flow/clock_trim.tcl
+    foreach {clock target} $::env(ECO_SKEW) {
+        balance_late_branches $clock $target
+        balance_early_leaves $clock $target
+    }
+}
+
 # ----------------------------------------------------------------------
 # Scan port buffers
 # ----------------------------------------------------------------------

@@ -15,13 +15,23 @@ FLOW_THREADS ?= 4
 # the clean run of ef27a73 the second round's incremental route took a
 # placement repeater's net (a buf_1 over 473 um) from 296 to 312 fF
 # against 300, and a last round without that step left it to sign-off.
+# In the partition each round also resizes clk_fe's late-path and
+# early-leaf buffers toward 0.46 ns of skew: the clean run of ef27a73
+# ended at 0.513 ns against 0.5, with the late end behind weak gates at
+# the far end of long wires, which no resize can move, and the early end
+# on a dozen buffers that a weaker size slows by 25 to 40 ps.
 ROUTED_shp_sensor ?= 5_4_eco
 ROUTED_turbot_shp ?= 5_4_eco
 ECO_FINAL_HOLD    := 0.08
-shp_sensor_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_fe
+shp_sensor_SKEW := ECO_SKEW="clk_fe 0.46"
+shp_sensor_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_fe $(shp_sensor_SKEW)
 turbot_shp_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_core
 ECO3            := ECO_STEPS="design setup hold"
 ECO4            := ECO_STEPS="design setup hold" ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD)
+shp_sensor_ECO3 := $(ECO3) $(shp_sensor_SKEW)
+turbot_shp_ECO3 := $(ECO3)
+shp_sensor_ECO4 := $(ECO4) $(shp_sensor_SKEW)
+turbot_shp_ECO4 := $(ECO4)
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
 
@@ -83,8 +93,8 @@ $(call stamp,$(1),route,flow/route.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1
 $(call stamp,$(1),final,flow/final.tcl $(COMMON_TCL) $$($(1)_CONFIG))
 $(1)_ECO_FILES := flow/eco.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $$($(1)_CONFIG) $(3) sdc/$(1)_func.sdc
 $(call stamp,$(1),5_2_eco,$$($(1)_ECO_FILES),$$($(1)_ECO2))
-$(call stamp,$(1),5_3_eco,$$($(1)_ECO_FILES),$(ECO3))
-$(call stamp,$(1),5_4_eco,$$($(1)_ECO_FILES),$(ECO4))
+$(call stamp,$(1),5_3_eco,$$($(1)_ECO_FILES),$$($(1)_ECO3))
+$(call stamp,$(1),5_4_eco,$$($(1)_ECO_FILES),$$($(1)_ECO4))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	mkdir -p $$(@D)
@@ -135,12 +145,12 @@ $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_2_eco.input
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/5_3_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_2_eco --out $(BUILD)/signoff/$(1).eco
-	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco $(ECO3) \
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco/parasitics ECO_IN=5_2_eco ECO_OUT=5_3_eco $$($(1)_ECO3) \
 	    $(OPENROAD) -log $$(@D)/5_3_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/5_4_eco.inputs
 	$(PIN_CPUS) signoff run signoff/$(1).toml --only parasitics -D stage=5_3_eco --out $(BUILD)/signoff/$(1).eco2
-	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco $(ECO4) \
+	$$($(1)_RUN) SPEF_DIR=$(BUILD)/signoff/$(1).eco2/parasitics ECO_IN=5_3_eco ECO_OUT=5_4_eco $$($(1)_ECO4) \
 	    $(OPENROAD) -log $$(@D)/5_4_eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(BUILD)/$(1)/final.inputs
