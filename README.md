@@ -66,6 +66,14 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
+A clean `make signoff` of commit 55312f1 (the partition ECO rounds' clock skew step) had not
+ended when this README was last written. Its partition sign-off run reads `SIGNOFF PASS
+shp_sensor: 29 passed` (`clk_fe` skew 0.4955 ns against 0.5, worst capacitance 298.2 fF against
+300), and the partition's `--release` run on the same build `SIGNOFF PASS shp_sensor: 30 passed`
+(run record "Clean make signoff of 55312f1"). The top's runs and the project's checks on that
+build were still running; the table above and the text below are those of the clean run of
+ef27a73.
+
 The design is not signed off. In the clean `make signoff` of commit ef27a73 (run record "Clean
 make signoff of ef27a73") the partition's sign-off run fails on one pin: a placement buffer
 (`place12331`, `sg13g2_buf_1` driving 473 um) at 311.7 fF against 300 fF, which the second ECO
