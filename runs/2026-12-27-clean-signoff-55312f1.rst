@@ -32,12 +32,19 @@ Phase                                      Ended       Wall time
 =========================================  ==========  =================================
 Partition layout and views                 09:46       2 h 42 min from the restart
                                                        (3 h 57 min from 05:49)
-Partition sign-off run (7 jobs)            10:35       49 min
+Partition sign-off run (7 jobs)            10:28       42 min
 Top layout (8 threads)                     10:28       42 min (from 09:46)
+Top sign-off run (8 jobs)                  11:57       89 min (DRC 5,341 s)
+Project checks beside it                   12:23       115 min (from 10:28)
+Power split and generated documents        12:30       7 min
 =========================================  ==========  =================================
 
-The top's sign-off run, the project's checks beside it and the documents had not ended when
-this record was first written (11:50); the following sections give only what had ended then.
+From the restart the whole target took 5 h 25 min (6 h 40 min from the first start, 63 min of
+it the repeated groute stage and detailed route). It exits with an error, since
+``view-timing`` fails (section 6). Both sign-off runs pass. The partition's and top's
+``--release`` runs ran beside the top's sign-off run and the checks (section 5). The top's
+sign-off run took 8 minutes longer than in the clean run of ef27a73, with the release runs
+beside it.
 
 2. The clock skew step
 ----------------------
@@ -122,26 +129,112 @@ Coverage, lines / branches              99.55% / 98.59%             99.55% / 98.
 ``place12331/X`` reads 298.2 fF, 1.8 fF under its limit: the last round's design step found it
 under 300 fF and left it, and that round's incremental route did not take it over.
 
-4. Release run of the partition
--------------------------------
+4. Top
+------
 
-``signoff run signoff/shp_sensor.toml -j 4 --release --out build/signoff/shp_sensor.release``
-on the same build, 10:35 to 11:18, beside the top's runs, reads ``SIGNOFF PASS shp_sensor: 30
-passed; not applicable: frozen, rebuilt, levels, faults``. Its ``record`` item compares the
-figures with those that the sign-off run wrote: 19 of 19 within their bounds. Its DRC ran the
-kit's 862 rules without the extra rules, which the sign-off command leaves out of a release of
-over 10,000 cells; the sign-off run above ran them.
+The top's run ends ``SIGNOFF PASS turbot_shp: 30 passed; not applicable: frozen, rebuilt,
+faults, record``; ``levels`` reads the partition's run of this build (``build/signoff/shp_sensor/
+report.json says PASS``), and ``record`` wrote its figures to ``runs/signoff.csv``.
 
-5. Checks ended by 11:50
-------------------------
+======================================  ==========================  ==========================
+Figure                                  Clean run of ef27a73        This run
+======================================  ==========================  ==========================
+Verdict                                 FAIL, 29 passed (levels)    PASS, 30 passed
+Setup WNS, func, slow / fast            +0.124 / +3.281 ns          +0.067 / +3.195 ns
+Hold WNS, slow / fast                   +0.216 / +0.051 ns          +0.103 / +0.059 ns
+Clock pin slew at typical               86.45 ps                    82.70 ps
+``clk_core`` mean / skew (sign-off)     5.129 / 0.337 ns            5.121 / 0.320 ns
+DRC (862 rules), LVS                    0, clean                    0, clean
+IR drop, VDD / VSS                      0.042%                      0.035% / 0.042%
+Power, workload, partitions included    156.04 mW                   155.10 mW
+Gate-level runs, mutants                24 of 24, 29 of 30          24 of 24, 29 of 30
+======================================  ==========================  ==========================
+
+The top's worst setup path at slow, +0.067 ns, is the same in flat timing (section 6).
+
+5. Release runs
+---------------
+
+On the same build, beside the top's sign-off run and the checks, with four jobs each:
+
+- ``signoff run signoff/shp_sensor.toml -j 4 --release --out build/signoff/shp_sensor.release``,
+  10:35 to 11:18: ``SIGNOFF PASS shp_sensor: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults``;
+- ``signoff run signoff/turbot_shp.toml -j 4 --release --out build/signoff/turbot_shp.release``,
+  11:00 to 11:59: ``SIGNOFF PASS turbot_shp: 31 passed; not applicable: frozen, rebuilt,
+  faults``.
+
+Each ``record`` item compared 19 figures with those that the sign-off runs wrote, all within
+their bounds. The release runs' DRC ran the kit's 862 rules without its extra rules, which the
+sign-off command leaves out of a release of over 10,000 cells; the sign-off runs above ran them
+and found nothing. No run checked density. The release is named in the run record "Release 1.0".
+
+6. Project checks
+-----------------
 
 =======================  =======  ============================================================
 Check                    Result   Figures
 =======================  =======  ============================================================
-random-start             pass     36 of 36 runs
-stop-restart-report      pass     sensor 2: 0 wrong, 0 missing
+check-floorplan          pass     partition utilization 55.99% (56 +-1)
+check-floorplan-top      pass     band 180.0 um of the 550 um strip (174.2 um derived)
 scan-sim                 pass     every chain of both levels
 xcheck                   pass     four-state run, no unknown
+random-start             pass     36 of 36 runs
+stop-restart-report      pass     the three requirements; sensor 2: 0 wrong, 0 missing
 flat-timing              pass     setup +0.067 ns, hold +0.048 ns; boundary hold at fast
                                   +0.161 ns into the partitions, +0.184 ns out
+reset-timing             pass     every pin timed; worst recovery +3.565 ns, removal
+                                  +0.429 ns
+clock-report             pass     partition ``clk_fe`` 2.759 ns mean, 0.495 ns skew (0.5);
+                                  every tree pin within 0.40 ns (0.398 ns, the clock pin of
+                                  p sort entry 3's gate); top ``clk_core`` 5.132 / 0.354 ns;
+                                  boundary window at fast 0.085 ns at most (0.15), at slow
+                                  0.218 ns at most (reported)
+check-tm2                pass     0 violations at either level
+views                    pass     26 files
+view-timing              FAIL     into the partitions, hold at slow: worst slack 0.564 ns on
+                                  the views, 0.537 ns flat, 27.0 ps optimistic (20 ps)
+docs                     written  outline, integration notes, recovery/removal and
+                                  stop/restart documents
 =======================  =======  ============================================================
+
+``make view-timing`` fails in both modes at slow on one group: hold into the partitions, whose
+worst slack reads 27.0 ps better on the views than flat (the clean run of ef27a73 read 13.6 ps
+there and passed). Its other groups are within 16.3 ps. Endpoint by endpoint, 9 hold endpoints
+into the partitions at slow are optimistic by more than 20 ps (up to 41.0 ps, at
+``u_sensor1/cfg_valid``), and 73 of the top's hold endpoints (up to 76.3 ps, at
+``g_link[0].u_link.in_record[43]``), where the partition's view times hold on its outputs with
+the latest clock-to-output path. In the shift mode the four ``rst_n`` pins read setup 2.0 to
+5.2 ns better, since the view's reset constraint was measured in the func mode. One known
+difference between the views and flat timing is the top's clock slew at the partition's clock
+pin, which the view's measurements leave out (integration notes, section 8.2); whether it
+explains this group was not tested in this session. The flat worst slack there is +0.537 ns.
+
+7. Power
+--------
+
+``make power-split`` gives the split in the next table (mW, workload at typical).
+
+================  ==================  ==================  ==================  ==================
+Group             Partition, ef27a73  Partition, 55312f1  Top, ef27a73        Top, 55312f1
+================  ==================  ==================  ==================  ==================
+Clock network     18.399              18.225              7.563               7.299
+Registers         14.880              14.877              5.332               5.337
+Logic             1.746               1.749               0.624               0.632
+SRAMs             0.500               0.500               0.423               0.423
+Partitions                                                142.101 (4 x)       141.405 (4 x)
+Total             35.525              35.351              156.043             155.097
+================  ==================  ==================  ==================  ==================
+
+The partition's clock network lost 0.17 mW: the skew step made leaf buffers weaker (2,484
+``sg13g2_buf_16`` give 17.13 mW of its 18.23 mW).
+
+8. Not run, and open
+--------------------
+
+- ``view-timing`` fails by 7 ps (section 6). The views' hold values into the partitions and on
+  their outputs are the open cause; no fix was tried.
+- The ``clk_fe`` skew meets its bound by 4.5 ps (section 2), and the worst tree pin its 0.40 ns
+  bound by 2 ps.
+- The release runs ran beside the build's other runs with four jobs each; their DRC left out the
+  kit's extra rules (section 5).

@@ -358,3 +358,17 @@ closed against the specification: the clock report failed on the partition's ``c
 +0.145 / +0.051 ns, and the workload power 36.34 mW and 158.86 mW. ``make view-timing``, run on
 copies of the build afterwards, failed on the paths into the partitions (setup up to 451 ps
 optimistic at slow). Every figure of that build is in its run record.
+
+5. Clean make signoff of commit ef27a73
+=======================================
+
+One ``make signoff`` from a fresh clone took both levels through the flow of ef27a73: the gate
+buffer and repeater steps at global route and the partition timing views with derated setup and
+hold tables (run record "Clean make signoff of ef27a73"). Neither level was signed off: the
+partition's run failed on one placement buffer at 311.7 fF against 300 fF after the last ECO
+round, which had no design step, and the top's run on ``levels`` alone. The clock report failed
+on the partition's ``clk_fe`` skew, 0.513 ns against 0.5 ns; every tree pin was within 0.40 ns.
+Setup read +0.129 / +1.810 ns (partition) and +0.124 / +3.281 ns (top) at slow / fast, hold
++0.201 / +0.051 ns and +0.216 / +0.051 ns, ``clk_core`` 5.129 / 0.337 ns, and the workload power
+35.53 mW and 156.04 mW. ``make view-timing`` passed, each group within 17.4 ps of flat timing.
+Every figure of that build is in its run record.

@@ -56,6 +56,11 @@ ef27a73     shp_sensor  ECO round 3  +0.129     0           +0.051    0         
 ef27a73     turbot_shp  clock tree   -0.074     -0.074      +0.045    n/a       n/a  9,141 cells synthesized        2026-12-27-clean-signoff.rst
 ef27a73     turbot_shp  glob. route  +0.043     0           +0.052    0         n/a  same                           2026-12-27-clean-signoff.rst
 ef27a73     turbot_shp  ECO round 3  +0.124     0           +0.051    0         0    332,371 (top's own cells)      2026-12-27-clean-signoff.rst
+55312f1     shp_sensor  clock tree   +0.213     0           +0.051    n/a       n/a  30,319 cells synthesized       2026-12-27-clean-signoff-55312f1.rst
+55312f1     shp_sensor  glob. route  +0.029     0           +0.053    0         n/a  same                           2026-12-27-clean-signoff-55312f1.rst
+55312f1     shp_sensor  routed       -0.482     n/a         -0.012    0         0    extraction before ECO rounds   2026-12-27-clean-signoff-55312f1.rst
+55312f1     shp_sensor  ECO round 3  +0.120     0           +0.048    0         0    1,085,811; skew 0.4955 ns      2026-12-27-clean-signoff-55312f1.rst
+55312f1     turbot_shp  ECO round 3  +0.067     0           +0.059    0         0    333,175 (top's own cells)      2026-12-27-clean-signoff-55312f1.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.

@@ -10,19 +10,19 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The next table gives the targets against the clean `make signoff` of commit ef27a73 (run record
-[Clean make signoff of ef27a73](runs/2026-12-27-clean-signoff.rst)): a fresh clone started at
-commit 76d53be and brought forward to ef27a73 before any stage whose inputs that changes had
-run. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and "top run"
-its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran in the same
-build. The last build in which both levels read SIGNOFF PASS is the clean `make signoff` of
-commit c89c41b (run record [Clean make signoff of the closure flow](runs/2026-12-26-closure-signoff.rst));
-the figures of that and earlier builds are kept in [Turbot-SHP build history](runs/history.rst).
+Release 1.0 is commit 55312f1 (run record [Release 1.0](runs/2026-12-27-release-1.0.rst)). The
+next table gives the targets against the clean `make signoff` of that commit (run record
+[Clean make signoff of 55312f1](runs/2026-12-27-clean-signoff-55312f1.rst)): a fresh clone of
+61aa507, brought forward to 55312f1 and restarted before any stage whose inputs that commit
+changes had been kept. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record`
+and "top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the `--release` runs and
+the project's checks ran on the same build. Figures of earlier builds are kept in
+[Turbot-SHP build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF FAIL shp_sensor: 28 passed; failed: electrical`; top `SIGNOFF FAIL turbot_shp: 29 passed; failed: levels` | partition run; top run |
-| Release bars (`--release`) | SIGNOFF PASS | not run: the partition is not signed off | none |
+| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
+| Release bars (`--release`) | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 30 passed`; top `SIGNOFF PASS turbot_shp: 31 passed` | `signoff run --release` at each level |
 | Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
@@ -36,28 +36,28 @@ the figures of that and earlier builds are kept in [Turbot-SHP build history](ru
 | Partition utilization (specification's definition) | 56% +-1 | 55.99% | `check-floorplan` |
 | Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
 | Die, partition / top | locked goals | 2,527,899 / 13,643,818 um2 | both runs (`goals`) |
-| Partition setup WNS, func, slow / fast | 0 | +0.129 / +1.810 ns | partition run |
-| Partition hold WNS, slow / fast | 0 | +0.201 / +0.051 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.755 / 0.513 ns (skew missed) | partition run (`clock_arrival`, `clock_skew`) |
-| Partition clock pin slew at typical | 150 ps | 128.88 ps | partition run |
-| Partition electrical | pass | fail: `place12331/X` 311.7 fF against 300 fF at slow | partition run (`electrical`) |
-| Partition DRC, LVS | 0, clean | 0, clean | partition run |
-| Partition IR drop / power, workload | 1.5% / none set | 0.045% / 35.53 mW (18.40 mW clock network) | partition run |
-| Top setup WNS, func, slow / fast | 0 | +0.124 / +3.281 ns | top run |
-| Top hold WNS, slow / fast | 0 | +0.216 / +0.051 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.129 / 0.337 ns | top run |
-| Top clock pin slew at typical | 150 ps | 86.45 ps | top run |
+| Partition setup WNS, func, slow / fast | 0 | +0.120 / +1.801 ns | partition run |
+| Partition hold WNS, slow / fast | 0 | +0.181 / +0.048 ns | partition run |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.759 / 0.4955 ns | partition run (`clock_arrival`, `clock_skew`) |
+| Partition clock pin slew at typical | 150 ps | 127.82 ps | partition run |
+| Partition electrical | pass | pass; worst capacitance 298.2 fF against 300 fF (`place12331/X`) | partition run (`electrical`) |
+| Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
+| Partition IR drop / power, workload | 1.5% / none set | 0.045% / 35.35 mW (18.23 mW clock network) | partition run |
+| Top setup WNS, func, slow / fast | 0 | +0.067 / +3.195 ns | top run |
+| Top hold WNS, slow / fast | 0 | +0.103 / +0.059 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.121 / 0.320 ns | top run |
+| Top clock pin slew at typical | 150 ps | 82.70 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.042% / 156.04 mW | top run |
-| Flat timing across both levels | no miss | setup +0.129 ns, hold +0.051 ns; boundary hold at fast +0.172 ns in, +0.162 ns out | `flat-timing` |
-| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.550 ns, removal +0.350 ns | `reset-timing` |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.042% / 155.10 mW | top run |
+| Flat timing across both levels | no miss | setup +0.067 ns, hold +0.048 ns; boundary hold at fast +0.161 ns in, +0.184 ns out | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.565 ns, removal +0.429 ns | `reset-timing` |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | fail: partition `clk_fe` skew 0.513 ns; every tree pin within 0.40 ns (0.397 ns); top `clk_core` 5.139 / 0.373 ns and boundary window at fast (0.097 ns at most) pass | `clock-report` |
-| TopMetal2 spacing | pass | pass (0 violations) | `check-tm2` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | pass: partition `clk_fe` 2.759 / 0.495 ns, every tree pin within 0.40 ns (0.398 ns, the clock pin of p sort entry 3's gate); top `clk_core` 5.132 / 0.354 ns; boundary window at fast 0.085 ns at most (0.218 ns at slow, reported) | `clock-report` |
+| TopMetal2 spacing | pass | pass (0 violations at either level) | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: worst slack of each group within 17.4 ps at every mode and corner; 70 top hold endpoints up to 77 ps optimistic (outputs' clock-to-output is the latest path) | `view-timing` |
-| CI | passes | 11 passed, 0 failed, 1,349 s on 8 CPUs (commit d471379, the last commit with code; later commits change documents only) | `bash .ci/run` in a fresh clone with an empty HOME |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | FAIL: hold into the partitions at slow 27.0 ps optimistic (0.564 ns on the views, 0.537 ns flat); every other group within 16.3 ps | `view-timing` |
+| CI | passes | 11 passed, 0 failed, 1,237 s on 8 CPUs shared with the build (commit a77dc82, whose code is that of 55312f1; later commits change documents only) | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -66,55 +66,51 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-A clean `make signoff` of commit 55312f1 (the partition ECO rounds' clock skew step) had not
-ended when this README was last written. Its partition sign-off run reads `SIGNOFF PASS
-shp_sensor: 29 passed` (`clk_fe` skew 0.4955 ns against 0.5, worst capacitance 298.2 fF against
-300), and the partition's `--release` run on the same build `SIGNOFF PASS shp_sensor: 30 passed`
-(run record "Clean make signoff of 55312f1"). The top's runs and the project's checks on that
-build were still running; the table above and the text below are those of the clean run of
-ef27a73.
+Both levels are signed off: in the clean `make signoff` of commit 55312f1 the partition reads
+`SIGNOFF PASS shp_sensor: 29 passed` and the top `SIGNOFF PASS turbot_shp: 30 passed`, and the
+`--release` runs on the same build read `SIGNOFF PASS` with 30 and 31 passed, with nothing
+pending. Release 1.0 is commit 55312f1 (run record "Release 1.0"). The RTL is the one frozen at
+commit de85126 (Turbot-SHP build history, section 1).
 
-The design is not signed off. In the clean `make signoff` of commit ef27a73 (run record "Clean
-make signoff of ef27a73") the partition's sign-off run fails on one pin: a placement buffer
-(`place12331`, `sg13g2_buf_1` driving 473 um) at 311.7 fF against 300 fF, which the second ECO
-round's incremental route took over its limit and the last round, having no design step, left.
-The top passes every item of its run but `levels`, which reads the partition's verdict. Commit
-d471379 gives the last ECO round the design step; a trial of that round on a copy of the run's
-database buffered the net (run record, section 7), but no `make signoff` has run it. No release
-is named. The RTL is the one frozen at commit de85126 (Turbot-SHP build history, section 1).
+Every project check of that build passes but one: `make view-timing` reads hold into the
+partitions at slow 27.0 ps better on the hand-off views than in flat timing, against the 20 ps it
+allows (worst slack 0.564 ns on the views, 0.537 ns flat). The design meets the specification's
+timing, clock and physical targets in flat timing and at each level, and its views are 7 ps
+further from flat timing than the project's bound on that one group.
 
-The partition's `clk_fe` skew is 0.513 ns against 0.5 ns, the third routed attempt's figure, so
-it stands missed under the three-attempts rule: the post-route trims of the closure build (0.770
-to 0.926 ns), the repair at global route (0.615 ns, clean run of c89c41b) and the gate buffers
-and repeaters of this run (0.359 ns at global route, 0.531 ns routed before the ECO rounds,
-0.513 ns at sign-off). The sign-off command's `clocks` item passes; the specification's bound
-over all flip-flops is held by the project's clock report, so no pending row applies.
-
-Closed in this run: function, throughput, mutants and coverage; the RTL bench from random starts,
-the four-state run and the scan chains; setup, hold, clock pin slew, DRC, LVS, IR drop and
-gate-level runs at both levels; electrical at the top; the partition's tree slew (every tree pin
-within 0.40 ns), the top's `clk_core` insertion and skew (0.337 ns, from 0.575 ns) and the
-boundary window; flat timing, recovery and removal, stop and restart, the floorplan checks and
-TopMetal2 spacing. The hand-off views of both levels and the top timed on them (`make views view-timing`, within 17.4 ps of flat timing over each group), and the integration notes generated from this build.
+Closed in this run: function, throughput, mutants and coverage; the RTL bench from random
+starts, the four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC,
+LVS, IR drop and gate-level runs at both levels; the partition's `clk_fe` insertion and skew
+(0.495 ns, from 0.513 ns) and tree slew, the top's `clk_core` and the boundary window; flat
+timing, recovery and removal, stop and restart, the floorplan checks, TopMetal2 spacing, the
+hand-off views and the integration notes generated from this build.
 
 ### Open items
 
-- Partition electrical: one pin over its capacitance limit in the clean run of ef27a73. The
-  last ECO round has the design step since d471379; not run in a `make signoff`.
-- Partition `clk_fe` skew: 0.513 ns against 0.5 ns, missed under the three-attempts rule. The
-  late end is p sort entry 2's gated branch (3.05 to 3.11 ns on the routed extraction), the
-  early end leaves of `u_input` and `u_sort_n` (2.58 ns).
-- No release 1.0 is named: the clean run of ef27a73 is not signed off at either level, and the
-  release needs the `--release` runs and hand-off views of a clean run that is.
+- `make view-timing`: hold into the partitions at slow, 27.0 ps optimistic on the views against
+  20 ps (run record "Clean make signoff of 55312f1", section 6). Endpoint by endpoint, 9 hold
+  endpoints into the partitions and 73 of the top's hold endpoints at slow read more than 20 ps
+  better on the views (up to 41.0 and 76.3 ps), and the shift mode's `rst_n` setup 2.0 to 5.2 ns
+  better. No fix was tried.
+- Partition `clk_fe` skew: 0.4955 ns against 0.5 ns at sign-off, 4.5 ps of margin. The late
+  end, p sort entries 1 to 3 behind their gates at the far end of `clknet_leaf_3_clk_fe`, moved
+  by 50 ps between ECO rounds with the coupling capacitance of the data wires routed beside that
+  net (0.069 to 0.142 pF); the clock nets have no wider spacing than data nets, and no relay
+  stands ahead of those gates. Neither is built (run record "Clean make signoff of 55312f1",
+  section 2).
+- The skew step's weaker leaf buffers lower their parent net's load, so a step can move other
+  pins earlier: in the last round it took the earliest pin from 2.599 to 2.597 ns.
+- `flow/eco.tcl` sets no routing layers before its incremental global route; whether nets that
+  the ECO rounds re-route keep the stages' layers (clock nets on Metal4 and Metal5) was not
+  checked. The sign-off runs' routing items pass at both levels.
 - The partition's timing view times hold on its outputs with the model's one clock-to-output
   delay, the latest path, so the top on the views reads hold at some of its registers behind a
-  partition better than flat timing (79 endpoints by more than 20 ps, up to 77 ps at slow, on
-  copies of the clean run of c89c41b with views from d60aae4). `make view-timing` bounds only
-  the worst slack of each group.
+  partition better than flat timing (73 endpoints by more than 20 ps at slow in this run).
 - The partition's reference arrival in its views is taken from its clock pin without the top's
   clock slew, so the views' `fe` budgets can differ from flat timing's by the effect of that slew
   on the partition's first tree stage (integration notes, section 8.2).
-- The bench's 12 runs take 44 to 70 s of simulation, against the plan's 40 s.
+- The bench's 12 runs take 44 to 70 s of simulation, against the plan's 40 s (the top's release
+  run: 59 s).
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
   clusters held stops the releases and then refuses clusters while the ring has room
   (specification section 10). The `epoch_limit` run fills the stages under it and checks the
@@ -128,11 +124,13 @@ TopMetal2 spacing. The hand-off views of both levels and the top timed on them (
   state.
 - The ECO's scan-port step counts an antenna diode as a second load, so a second round adds a
   second buffer to such a port. It is harmless and not fixed.
-- In the clean runs the first ECO round's root delay swap found nothing that helped (partition
-  mean 2.759 ns against 2.70 ns, within 5%).
+- The first ECO round's root delay swap found nothing that helped (partition mean 2.759 ns
+  against 2.70 ns, within 5%).
 - Surviving mutants that no run reaches are listed with their reasons in the run record "Tests
   for the surviving mutants". Partition mutant 15 can be reached only after a stall of more than
   6 epochs, whose outcome the model cannot judge, and is not caught.
+- The DRC of the `--release` runs leaves out the kit's extra rules, as the sign-off command does
+  for over 10,000 cells; the build's sign-off runs ran them. No run checked density.
 
 ## Test command
 
