@@ -13,8 +13,8 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 Release 1.0 is commit 55312f1 (run record [Release 1.0](runs/2026-12-27-release-1.0.rst)). The
 next table gives the targets against the clean `make signoff` of that commit (run record
 [Clean make signoff of 55312f1](runs/2026-12-27-clean-signoff-55312f1.rst)): a fresh clone of
-61aa507, brought forward to 55312f1 and restarted before any stage whose inputs that commit
-changes had been kept. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record`
+61aa507, brought forward to 55312f1 and restarted, so that every stage whose inputs that commit
+changes ran after the restart. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record`
 and "top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the `--release` runs and
 the project's checks ran on the same build. Figures of earlier builds are kept in
 [Turbot-SHP build history](runs/history.rst).
