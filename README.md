@@ -57,7 +57,7 @@ the project's checks ran on the same build. Figures of earlier builds are kept i
 | TopMetal2 spacing | pass | pass (0 violations at either level) | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | FAIL: hold into the partitions at slow 27.0 ps optimistic (0.564 ns on the views, 0.537 ns flat); every other group within 16.3 ps | `view-timing` |
-| CI | passes | 11 passed, 0 failed, 1,237 s on 8 CPUs shared with the build (commit a77dc82, whose code is that of 55312f1; later commits change documents only) | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 11 passed, 0 failed, 906 s on 15 CPUs (commit 9d6583e; its code is that of 55312f1, and later commits change documents only); 1,237 s on 8 CPUs shared with the build for a77dc82 | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
