@@ -597,6 +597,21 @@ input slew (0.02, 0.30 and 0.80 ns), taken from the partition's own derated timi
 delay of zero on the pin (``flow/view_constraints.tcl``). Clock-to-output arcs keep the model's
 values, which the top's derates scale.
 
+Without the driving cell the clock ports would see an ideal edge. The partition's first clock
+buffer is then about 80 ps faster at slow than where the top drives it, and the views read hold
+into the partition 27 ps optimistic against flat timing at slow (run record "Clean make signoff
+of 55312f1", view-timing). The abstract stage therefore measures, in a session of its own with
+the driving cell in place, the slew that the constraints' ``sg13g2_buf_4`` makes at each clock
+port (``flow/clock_port_slew.tcl``: 0.167 ns on ``clk_core`` and 0.130 ns on ``clk_fe`` at slow,
+rising), and writes the view with that slew on the clock ports. The top's taps drive the pins
+with the same cell, at 0.171 to 0.173 ns on ``clk_core`` and 0.140 to 0.141 ns on ``clk_fe``
+at slow in the views timing of that build. On that build's layouts, views written this way
+time hold into the partitions within 1.6 ps of flat timing at every endpoint (it was 41 ps), and
+the group worst slacks within 12.3 ps optimistic (run record "Timing views with the clock
+ports' slew"). The views still give each output one clock-to-output arc, the latest, which the
+top's hold checks use too: at slow, 366 of the top's hold endpoints read up to 155.5 ps
+optimistic on the views against flat timing.
+
 At the top, every ``clk_feN`` register lies in partition N. Flat, the port budgets of the ``fe``
 inputs and the ``clk_feN`` scan ports count from the derated arrival of the register nearest the
 mean (late for a -max input and a -min output delay, early for the others). With the partition

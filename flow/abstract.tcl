@@ -24,13 +24,26 @@ close $channel
 read_constraints $sdc_copy
 source $platform_dir/setRC.tcl
 
-# Ideal clock ports, and the first slew of the view's tables at the others
+# The first slew of the view's tables at the data ports. The clock ports
+# get the slew that the constraints' driving cell makes there, measured
+# in a session of its own (clock_port_slew.tcl); with an ideal edge the
+# block's tree starts faster than where it is driven, and the view read
+# hold into the block 27 ps optimistic at slow against flat timing (run
+# record "Clean make signoff of 55312f1", view-timing). Before the tree
+# is built the clock ports stay ideal.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 foreach port [all_inputs] {
     if {[get_full_name $port] ni $clock_ports} { set_input_transition [lindex $::view_slews 0] $port }
+}
+if {$stage ne "3_place"} {
+    set slew_file $build_dir/clock_port_slew_$corner.txt
+    file delete $slew_file
+    set ::env(OUT_FILE) $slew_file
+    puts [exec [info nameofexecutable] -no_init -no_splash -exit flow/clock_port_slew.tcl 2>@1]
+    view_set_clock_slews $slew_file $clock_ports
 }
 
 if {$stage eq "3_place"} {

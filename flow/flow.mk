@@ -196,7 +196,7 @@ $(BUILD)/turbot_shp/2_1_floorplan.odb: $(SENSOR_VIEWS)
 # Partition abstract for the top
 # ----------------------------------------------------------------------
 
-$(eval $(call stamp,shp_sensor,abstract,flow/abstract.tcl flow/view_constraints.tcl $(COMMON_TCL) $(shp_sensor_CONFIG) $(shp_sensor_SDC)))
+$(eval $(call stamp,shp_sensor,abstract,flow/abstract.tcl flow/clock_port_slew.tcl flow/view_constraints.tcl $(COMMON_TCL) $(shp_sensor_CONFIG) $(shp_sensor_SDC)))
 
 # One session for each corner: with several loaded, every view would get
 # the slow corner's clock-to-output

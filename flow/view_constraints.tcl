@@ -192,3 +192,29 @@ proc view_write_arrivals {file arrivals} {
     close $channel
     puts "view arrivals: [join $arrivals {; }]"
 }
+
+# Clock port slews from clock_port_slew.tcl: each port of the list once,
+# with four figures (rise and fall, late and early)
+proc view_set_clock_slews {file ports} {
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set found {}
+    foreach line $lines {
+        if {[llength $line] != 5} { error "$file: unparsed line '$line'" }
+        lassign $line port rise_max fall_max rise_min fall_min
+        if {$port ni $ports} { error "$file: $port is no clock port" }
+        foreach value [lrange $line 1 end] {
+            if {![string is double -strict $value] || $value <= 0.0} { error "$file: bad slew in '$line'" }
+        }
+        set_input_transition -rise -max $rise_max [get_ports $port]
+        set_input_transition -fall -max $fall_max [get_ports $port]
+        set_input_transition -rise -min $rise_min [get_ports $port]
+        set_input_transition -fall -min $fall_min [get_ports $port]
+        lappend found $port
+    }
+    foreach port $ports {
+        if {$port ni $found} { error "$file: no slew for clock port $port" }
+    }
+    puts "view clock slews: [join $lines {; }]"
+}

@@ -89,7 +89,7 @@ $(foreach name,shp_sensor.lef $(foreach corner,$(VIEW_CORNERS),shp_sensor_$(corn
 	cp $< $@
 
 # The top's in the same way, one corner a session on its own extraction
-$(eval $(call stamp,turbot_shp,abstract,flow/abstract.tcl flow/view_constraints.tcl $(COMMON_TCL) $(turbot_shp_CONFIG) flow/shp_sensor/config.tcl $(turbot_shp_SDC)))
+$(eval $(call stamp,turbot_shp,abstract,flow/abstract.tcl flow/clock_port_slew.tcl flow/view_constraints.tcl $(COMMON_TCL) $(turbot_shp_CONFIG) flow/shp_sensor/config.tcl $(turbot_shp_SDC)))
 
 TOP_VIEWS := $(VIEWS)/turbot_shp/turbot_shp.lef \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/turbot_shp/turbot_shp_$(corner).lib)

@@ -209,7 +209,8 @@ round before: `5_2_eco` slew, capacitance and fanout, then setup (and the root d
 in the partition each round first resizes `clk_fe` buffers at the tree's late and early ends
 toward 0.46 ns of skew.
 The partition's timing views read the sign-off command's extraction of its final database, one
-corner a session, without the constraints' driving cell; their setup and hold values are tables
+corner a session, without the constraints' driving cell but with the slew that it makes at each clock port
+(`flow/clock_port_slew.tcl`); their setup and hold values are tables
 over the input slew from the partition's own derated timing, and their comment carries the
 reference arrival from which the top counts its `fe` budgets (`flow/view_constraints.tcl`). Each stage reruns when the content of its inputs changes. `ABSTRACT_STAGE=4_cts`
 gives the top preliminary partition views from the partition's clock tree stage.
