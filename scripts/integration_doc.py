@@ -615,7 +615,8 @@ text += simple_table(header, insertion_rows(TOP))
 text += paragraph("The insertion of the partition's clocks, from its own pins, is given in the next table.")
 text += simple_table(header, insertion_rows(PARTITION))
 text += paragraph("The partition's timing views publish the clock tree path of each clock pin as given in the",
-                  "next table (rise, in ns), measured from the pin without a driving cell. The top balances its",
+                  "next table (rise, in ns), measured from the pin with the slew that the constraints' driving",
+                  "cell makes there but without its delay. The top balances its",
                   "``clk_core`` partition pins against the middle of the ``clk_core`` path.")
 rows = []
 for pin in ("clk_core", "clk_fe"):
@@ -684,7 +685,7 @@ text += paragraph("At slow the mean arrival at the partition's registers from th
                   f"The budgets take the top's wire to the partition pin ({spread(wires)} ns) plus",
                   f"{ns(published_late)} ns (late) or {ns(published_early)} ns (early) from the pin. The timing",
                   "views are written without the driving cell, whose delay the model writer would otherwise count",
-                  "into every arc.")
+                  "into every arc, but with the slew that it makes at each clock port.")
 text += paragraph("The static ports are held by case analysis, as given in the next table.")
 rows = []
 for port in sorted(set(sdc_func[TOP]["case"]) | set(sdc_shift[TOP]["case"])):
@@ -936,8 +937,9 @@ text += paragraph("The repository's own SDC files read the offsets of the sessio
                   "folder, and set propagated clocks only where the variable ``clock_tree_built`` is 1.")
 text += paragraph("Flat, the constraints refer these ports to the partition's register nearest the mean, with the",
                   "arrival of the clock at the partition pin included as the top drives it. The view's figures",
-                  "are taken from the partition's own clock pin without a driving cell, so the two differ by the",
-                  "effect of the top's clock slew at the pin on the partition's first tree stage.")
+                  "are taken from the partition's own clock pin with the slew that the constraints' driving cell",
+                  "makes there, so the two differ by the effect of the difference between that slew and the top's",
+                  "at the pin on the partition's first tree stage.")
 
 text += title("8.3 Timing on the views", "-")
 with open(os.path.join(ROOT, "scripts", "view_timing.py")) as stream:
