@@ -417,7 +417,8 @@ following table with the change made for each and the run that covers it.
        reported at both corners at the clock tree stage and at global route.
      - Clean make signoff of commit c89c41b: 0.048 / 0.020 ns at slow / fast at the clock tree
        stage, 0.080 / 0.034 ns at global route, and 0.122 ns at most at fast in the clock report
-       of the final layout. Closed.
+       of the final layout. Make signoff of commit 892f5ad, whose top tree was built on the new
+       partition views: 0.099 ns at most at fast (0.217 ns at slow, reported). Closed.
    * - CL4
      - Power rose from 31.6 to 36.5 mW (partition) and from 139.6 to 160.0 mW (top) without a
        known cause.
@@ -432,7 +433,10 @@ following table with the change made for each and the run that covers it.
        content of its inputs, so a stopped run resumes at the first changed stage. Wall times
        are written to ``build/signoff/wall_times.txt``.
      - Clean make signoff of commit c89c41b: the partition's verdict after 3 h 35 min and the
-       top's after 4 h 47 min, with one stop and resume that ran no stage again. Closed.
+       top's after 4 h 47 min, with one stop and resume that ran no stage again. Make signoff
+       of commit 892f5ad, resumed on the build of 55312f1: the partition's layout stages kept
+       their stamps, and the views, the top layout, both sign-off runs and the checks ran
+       again in 3 h 17 min. Closed.
 
 5. Open items
 =============
@@ -454,8 +458,11 @@ The items still open are listed in the next table.
      - CL1, R11
    * - Partition timing views
      - Since d60aae4 the setup and hold values carry the derates and follow the input slew, and
-       ``make view-timing`` passed on copies of the clean run of c89c41b; hold on the partition's
-       outputs still uses the latest clock-to-output path.
+       since 892f5ad the views carry the slew that the constraints' driving cell makes at the
+       clock ports. ``make view-timing`` passed in the ``make signoff`` of 892f5ad (every group
+       within 8.2 ps optimistic); it had failed in the clean run of 55312f1 by 7 ps. Hold on the
+       partition's outputs still uses the latest clock-to-output path (366 top hold endpoints
+       over 20 ps optimistic, up to 156.1 ps at slow).
      - R11
    * - Sorter ring epoch limit
      - The wait after a stall of several epochs has no bound in the specification.

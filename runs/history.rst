@@ -372,3 +372,16 @@ Setup read +0.129 / +1.810 ns (partition) and +0.124 / +3.281 ns (top) at slow /
 +0.201 / +0.051 ns and +0.216 / +0.051 ns, ``clk_core`` 5.129 / 0.337 ns, and the workload power
 35.53 mW and 156.04 mW. ``make view-timing`` passed, each group within 17.4 ps of flat timing.
 Every figure of that build is in its run record.
+
+6. Clean make signoff of commit 55312f1
+=======================================
+
+One ``make signoff`` from a fresh clone of 61aa507, brought forward to 55312f1 and restarted,
+took both levels through the flow of 55312f1, whose partition ECO rounds resize ``clk_fe``
+buffers toward 0.46 ns of skew (run record "Clean make signoff of 55312f1"). Both levels read
+SIGNOFF PASS (29 and 30 passed) and both ``--release`` runs passed; it was release 1.0 (run
+record "Release 1.0"). Setup read +0.120 / +1.801 ns (partition) and +0.067 / +3.195 ns (top) at
+slow / fast, hold +0.181 / +0.048 ns and +0.103 / +0.059 ns; ``clk_fe`` 2.759 / 0.4955 ns,
+``clk_core`` 5.121 / 0.320 ns; workload power 35.35 mW and 155.10 mW. Every project check passed
+but ``make view-timing``, which read hold into the partitions at slow 27.0 ps optimistic on the
+views against 20 ps. Every figure of that build is in its run record.

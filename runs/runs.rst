@@ -61,6 +61,9 @@ ef27a73     turbot_shp  ECO round 3  +0.124     0           +0.051    0         
 55312f1     shp_sensor  routed       -0.482     n/a         -0.012    0         0    extraction before ECO rounds   2026-12-27-clean-signoff-55312f1.rst
 55312f1     shp_sensor  ECO round 3  +0.120     0           +0.048    0         0    1,085,811; skew 0.4955 ns      2026-12-27-clean-signoff-55312f1.rst
 55312f1     turbot_shp  ECO round 3  +0.067     0           +0.059    0         0    333,175 (top's own cells)      2026-12-27-clean-signoff-55312f1.rst
+892f5ad     turbot_shp  clock tree   -0.018     -0.018      -0.017    n/a       n/a  skew 0.519 ns (flow)           2026-12-27-signoff-892f5ad.rst
+892f5ad     turbot_shp  glob. route  +0.059     0           -0.005    0         n/a  skew 0.534 ns (flow)           2026-12-27-signoff-892f5ad.rst
+892f5ad     turbot_shp  ECO round 3  +0.088     0           +0.017    0         0    330,662 (top's own cells)      2026-12-27-signoff-892f5ad.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -98,6 +101,9 @@ the trial row the global route of the closure build's placement with the new clo
 
 The rows of commit ef27a73 are its clean ``make signoff``, read in the same way; the
 partition's sign-off run fails on one pin's capacitance.
+
+The rows of commit 892f5ad are its ``make signoff``, resumed on the build of 55312f1; the
+partition's layout is that of 55312f1, and the top was built again on the new partition views.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).

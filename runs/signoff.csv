@@ -20,16 +20,16 @@ turbot_shp,bench_n_per_kcycle,1000
 turbot_shp,bench_pairs_per_kcycle,995.3
 turbot_shp,bench_single_pairs_per_kcycle,1000
 turbot_shp,bench_window_n_cycles,33
-turbot_shp,cell_area_um2,333175
+turbot_shp,cell_area_um2,330662
 turbot_shp,core_area_um2,1.34388e+07
 turbot_shp,die_area_um2,1.36438e+07
 turbot_shp,excepted_endpoints,7332
 turbot_shp,exceptions,20
-turbot_shp,hold_slack_ns,0.058808
+turbot_shp,hold_slack_ns,0.017344
 turbot_shp,max_delays_ns,50
 turbot_shp,period_ns,10
-turbot_shp,power_mw,155.097
-turbot_shp,setup_slack_ns,0.066616
+turbot_shp,power_mw,154.889
+turbot_shp,setup_slack_ns,0.087522
 turbot_shp,synth_cells,9141
-turbot_shp,timed_endpoints,21092
-turbot_shp,wire_length_um,1.91294e+06
+turbot_shp,timed_endpoints,21090
+turbot_shp,wire_length_um,1.90469e+06

@@ -10,13 +10,17 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-Release 1.0 is commit 55312f1 (run record [Release 1.0](runs/2026-12-27-release-1.0.rst)). The
-next table gives the targets against the clean `make signoff` of that commit (run record
-[Clean make signoff of 55312f1](runs/2026-12-27-clean-signoff-55312f1.rst)): a fresh clone of
-61aa507, brought forward to 55312f1 and restarted, so that every stage whose inputs that commit
-changes ran after the restart. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record`
-and "top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the `--release` runs and
-the project's checks ran on the same build. Figures of earlier builds are kept in
+Release 1.1 is commit 892f5ad (run record [Release 1.1](runs/2026-12-27-release-1.1.rst)); release
+1.0 was commit 55312f1. The next table gives the targets against the `make signoff` of 892f5ad
+(run record [Make signoff of 892f5ad](runs/2026-12-27-signoff-892f5ad.rst)), resumed on the build
+of the clean `make signoff` of 55312f1 (run record
+[Clean make signoff of 55312f1](runs/2026-12-27-clean-signoff-55312f1.rst), a fresh clone of
+61aa507 brought forward to 55312f1): every stage whose inputs' content 892f5ad changes ran again,
+that is the partition's views, the whole top layout, both sign-off runs and every project check;
+the partition's layout is that of 55312f1. "Partition run" is its
+`signoff run signoff/shp_sensor.toml -j 7 --record` and "top run" its
+`signoff run signoff/turbot_shp.toml -j 8 --record`; the `--release` runs and the project's checks
+ran on the same build. Figures of earlier builds are kept in
 [Turbot-SHP build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
@@ -43,21 +47,21 @@ the project's checks ran on the same build. Figures of earlier builds are kept i
 | Partition electrical | pass | pass; worst capacitance 298.2 fF against 300 fF (`place12331/X`) | partition run (`electrical`) |
 | Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
 | Partition IR drop / power, workload | 1.5% / none set | 0.045% / 35.35 mW (18.23 mW clock network) | partition run |
-| Top setup WNS, func, slow / fast | 0 | +0.067 / +3.195 ns | top run |
-| Top hold WNS, slow / fast | 0 | +0.103 / +0.059 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.121 / 0.320 ns | top run |
-| Top clock pin slew at typical | 150 ps | 82.70 ps | top run |
+| Top setup WNS, func, slow / fast | 0 | +0.088 / +3.254 ns | top run |
+| Top hold WNS, slow / fast | 0 | +0.178 / +0.017 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.097 / 0.620 ns (3,086 flip-flops) | top run |
+| Top clock pin slew at typical | 150 ps | 91.19 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.042% / 155.10 mW | top run |
-| Flat timing across both levels | no miss | setup +0.067 ns, hold +0.048 ns; boundary hold at fast +0.161 ns in, +0.184 ns out | `flat-timing` |
-| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.565 ns, removal +0.429 ns | `reset-timing` |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.048% / 154.89 mW | top run |
+| Flat timing across both levels | no miss | setup +0.088 ns, hold +0.019 ns; boundary hold at fast +0.209 ns in, +0.191 ns out | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.566 ns, removal +0.417 ns | `reset-timing` |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | pass: partition `clk_fe` 2.759 / 0.495 ns, every tree pin within 0.40 ns (0.398 ns, the clock pin of p sort entry 3's gate); top `clk_core` 5.132 / 0.354 ns; boundary window at fast 0.085 ns at most (0.218 ns at slow, reported) | `clock-report` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | pass: partition `clk_fe` 2.759 / 0.495 ns, every tree pin within 0.40 ns (0.398 ns, the clock pin of p sort entry 3's gate); top `clk_core` 5.105 / 0.620 ns (3,890 registers); boundary window at fast 0.099 ns at most (0.217 ns at slow, reported) | `clock-report` |
 | TopMetal2 spacing | pass | pass (0 violations at either level) | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | FAIL: hold into the partitions at slow 27.0 ps optimistic (0.564 ns on the views, 0.537 ns flat); every other group within 16.3 ps | `view-timing` |
-| CI | passes | 11 passed, 0 failed, 906 s on 15 CPUs (commit 9d6583e; its code is that of 55312f1, and later commits change documents only); 1,237 s on 8 CPUs shared with the build for a77dc82 | `bash .ci/run` in a fresh clone with an empty HOME |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 8.2 ps optimistic (setup into the partitions at slow); hold into the partitions 35 to 90 ps pessimistic | `view-timing` |
+| CI | passes | 11 passed, 0 failed, 1,122 s, for 892f5ad, with the build beside it on the same 15 CPUs (niced); commits after it change documents, `runs/signoff.csv` and the integration notes' text only | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -66,32 +70,33 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Both levels are signed off: in the clean `make signoff` of commit 55312f1 the partition reads
+Both levels are signed off: in the `make signoff` of commit 892f5ad the partition reads
 `SIGNOFF PASS shp_sensor: 29 passed` and the top `SIGNOFF PASS turbot_shp: 30 passed`, and the
 `--release` runs on the same build read `SIGNOFF PASS` with 30 and 31 passed, with nothing
-pending. Release 1.0 is commit 55312f1 (run record "Release 1.0"). The RTL is the one frozen at
+pending. Release 1.1 is commit 892f5ad (run record "Release 1.1"). The RTL is the one frozen at
 commit de85126 (Turbot-SHP build history, section 1).
 
-Every project check of that build passes but one: `make view-timing` reads hold into the
-partitions at slow 27.0 ps better on the hand-off views than in flat timing, against the 20 ps it
-allows (worst slack 0.564 ns on the views, 0.537 ns flat). The design meets the specification's
-timing, clock and physical targets in flat timing and at each level, and its views are 7 ps
-further from flat timing than the project's bound on that one group.
+Every project check of that build passes, `make view-timing` included: the partition's timing
+views now carry the slew that the constraints' driving cell makes at the clock ports, and the
+top timed on the views reads every group within 8.2 ps of flat timing on the optimistic side
+(run record "Timing views with the clock ports' slew"; the run of 55312f1 read hold into the
+partitions 27.0 ps optimistic).
 
 Closed in this run: function, throughput, mutants and coverage; the RTL bench from random
 starts, the four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC,
 LVS, IR drop and gate-level runs at both levels; the partition's `clk_fe` insertion and skew
-(0.495 ns, from 0.513 ns) and tree slew, the top's `clk_core` and the boundary window; flat
-timing, recovery and removal, stop and restart, the floorplan checks, TopMetal2 spacing, the
-hand-off views and the integration notes generated from this build.
+and tree slew, the top's `clk_core` and the boundary window; flat timing, recovery and removal,
+stop and restart, the floorplan checks, TopMetal2 spacing, the hand-off views, the views
+against flat timing and the integration notes generated from this build.
 
 ### Open items
 
-- `make view-timing`: hold into the partitions at slow, 27.0 ps optimistic on the views against
-  20 ps (run record "Clean make signoff of 55312f1", section 6). Endpoint by endpoint, 9 hold
-  endpoints into the partitions and 73 of the top's hold endpoints at slow read more than 20 ps
-  better on the views (up to 41.0 and 76.3 ps), and the shift mode's `rst_n` setup 2.0 to 5.2 ns
-  better. No fix was tried.
+- Top `clk_core` skew: 0.620 ns against 0.8 ns in the run of 892f5ad, 0.30 ns wider than in the
+  run of 55312f1 (0.320 ns). The late end is `front_record[47]` (5.541 ns at slow), behind three
+  long-wire buffers that the clock tree stage put on one net of the `g_link[0]` head gate's
+  tree; the tree stage already read 0.519 ns. Why placement put that register so far from its
+  branch was not looked into (run record "Make signoff of 892f5ad", section 3). The top's hold
+  at fast is +0.017 ns, at a top input port's path.
 - Partition `clk_fe` skew: 0.4955 ns against 0.5 ns at sign-off, 4.5 ps of margin. The late
   end, p sort entries 1 to 3 behind their gates at the far end of `clknet_leaf_3_clk_fe`, moved
   by 50 ps between ECO rounds with the coupling capacitance of the data wires routed beside that
@@ -100,15 +105,18 @@ hand-off views and the integration notes generated from this build.
   section 2).
 - The skew step's weaker leaf buffers lower their parent net's load, so a step can move other
   pins earlier: in the last round it took the earliest pin from 2.599 to 2.597 ns.
-- `flow/eco.tcl` sets no routing layers before its incremental global route; whether nets that
-  the ECO rounds re-route keep the stages' layers (clock nets on Metal4 and Metal5) was not
-  checked. The sign-off runs' routing items pass at both levels.
+- `flow/eco.tcl` sets no routing layers before its incremental global route. In the partition
+  of 55312f1 the three ECO rounds moved the clock nets' wire by under 0.2% between layers
+  (Metal2 30.7 to 30.6%, Metal4 31.4% before and after, from the databases of the detailed route
+  and the last round); the top was not looked at.
 - The partition's timing view times hold on its outputs with the model's one clock-to-output
   delay, the latest path, so the top on the views reads hold at some of its registers behind a
-  partition better than flat timing (73 endpoints by more than 20 ps at slow in this run).
-- The partition's reference arrival in its views is taken from its clock pin without the top's
-  clock slew, so the views' `fe` budgets can differ from flat timing's by the effect of that slew
-  on the partition's first tree stage (integration notes, section 8.2).
+  partition better than flat timing: 366 endpoints by more than 20 ps at each corner, up to
+  156.1 ps at slow, in the run of 892f5ad (73 and 76.3 ps before, when the views' short clock
+  latency hid part of it). The group's worst slack is the same on the views and flat, so
+  `view-timing` passes; no earliest-path view is built.
+- Hold into the partitions reads 35 to 90 ps pessimistic on the views, since their hold tables
+  are never set below the timing model's own value and take the worst of both edges.
 - The bench's 12 runs take 44 to 70 s of simulation, against the plan's 40 s (the top's release
   run: 59 s).
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
