@@ -78,8 +78,11 @@ counts (section 4). The skew meets the specification's 0.8 ns but is wider than 
 ``clkbuf_3_7_2_g_link[0].u_link.head_clk``; the clock tree stage already read 0.519 ns of skew
 (``4_cts_clocks.rpt``), and global route 0.534 ns. The tree was rebuilt on the new views, which
 give the partitions' ``clk_core`` 80 ps more latency at slow, so each partition tap now has 3
-delay cells in place of 4; why the top's placement put ``front_record[47]`` so far from its
-branch was not looked into.
+delay cells in place of 4. The 224 ``front_record`` flip-flops share the clock gate of
+``g_link[0]``'s head and lie across 2.9 mm of the strip (x 1,110 to 4,032 um in the final
+database), and the branch reaches ``front_record[47]`` from ``clkbuf_3_7_2`` at x 1,819 um
+through buffers at x 2,165, 2,451 and 2,940 um. Whether the placement of the run of 55312f1
+kept those registers closer was not checked (its top databases were replaced by this run).
 
 Hold at fast, +0.017 ns, is at ``up_ready`` into ``u_outbuf.pipe_count[1]``, a top input
 port's path; flat timing reads +0.019 ns there.

@@ -61,7 +61,7 @@ ran on the same build. Figures of earlier builds are kept in
 | TopMetal2 spacing | pass | pass (0 violations at either level) | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 8.2 ps optimistic (setup into the partitions at slow); hold into the partitions 35 to 90 ps pessimistic | `view-timing` |
-| CI | passes | 11 passed, 0 failed, 1,122 s, for 892f5ad, with the build beside it on the same 15 CPUs (niced); commits after it change documents, `runs/signoff.csv` and the integration notes' text only | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 11 passed, 0 failed, 1,019 s on 15 CPUs, for a2c4695 (the records of this run; its code is that of 892f5ad with the integration notes' new text); 1,122 s for 892f5ad with the build beside it (niced). Later commits change documents only | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -94,8 +94,9 @@ against flat timing and the integration notes generated from this build.
 - Top `clk_core` skew: 0.620 ns against 0.8 ns in the run of 892f5ad, 0.30 ns wider than in the
   run of 55312f1 (0.320 ns). The late end is `front_record[47]` (5.541 ns at slow), behind three
   long-wire buffers that the clock tree stage put on one net of the `g_link[0]` head gate's
-  tree; the tree stage already read 0.519 ns. Why placement put that register so far from its
-  branch was not looked into (run record "Make signoff of 892f5ad", section 3). The top's hold
+  tree; the tree stage already read 0.519 ns. The 224 `front_record` registers share that gate
+  and lie across 2.9 mm of the strip; no fix was tried (run record "Make signoff of 892f5ad",
+  section 3). The top's hold
   at fast is +0.017 ns, at a top input port's path.
 - Partition `clk_fe` skew: 0.4955 ns against 0.5 ns at sign-off, 4.5 ps of margin. The late
   end, p sort entries 1 to 3 behind their gates at the far end of `clknet_leaf_3_clk_fe`, moved
