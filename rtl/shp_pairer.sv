@@ -3,13 +3,15 @@
 // ----------------------------------------------------------------------
 
 module shp_pairer #(
-    parameter int unsigned WINDOW_DEPTH = 8
+    parameter int unsigned WINDOW_DEPTH = 8,
+    parameter int unsigned AGED_BITS    = $clog2(WINDOW_DEPTH + 6)
 ) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic [3:0]  param_t,
     input  logic [6:0]  param_q,
+    input  logic [15:0] n_position,
     input  logic        p_valid,
     input  logic [31:0] p_word,
     input  logic [15:0] p_time,
@@ -19,6 +21,7 @@ module shp_pairer #(
     output logic        p_rewind,
     output logic [9:0]  p_retain_address,
     output logic [15:0] p_retain_time,
+    output logic [15:0] p_skip_time,
     input  logic        n_valid,
     input  logic        n_marker,
     input  logic [31:0] n_word,
@@ -30,7 +33,9 @@ module shp_pairer #(
     output logic        record_valid,
     output logic [55:0] record,
     output logic        n_retired,
-    output logic        overflow
+    output logic        overflow,
+    output logic [AGED_BITS-1:0] p_aged,
+    output logic        n_aged
 );
 
     // ------------------------------------------------------------------
@@ -68,6 +73,30 @@ module shp_pairer #(
     function automatic logic earlier(input logic [15:0] first, input logic [15:0] second);
         return 1'((first - second) >> 15);
     endfunction
+
+    // ------------------------------------------------------------------
+    // Age limit
+    // ------------------------------------------------------------------
+
+    // Every held cluster stays within 32,768 units of R, so that each 16-bit
+    // compare places it. An n cluster is dropped 24,576 units behind the n
+    // sorter's R, a p cluster 16 units later, once every n cluster that can
+    // match it has been compared or dropped.
+    localparam logic [15:0] AGE_N = 16'd24576;
+    localparam logic [15:0] AGE_P = 16'd24592;
+
+    logic [15:0] age_n;
+    logic [15:0] age_p;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age_n <= '0;
+            age_p <= '0;
+        end else begin
+            age_n <= n_position - AGE_N;
+            age_p <= n_position - AGE_P;
+        end
+    end
 
     // ------------------------------------------------------------------
     // p queue, head at position 0
@@ -192,6 +221,17 @@ module shp_pairer #(
     logic        pass_last;
     logic        release_a;
     logic        compare_any;
+    logic        p_age_open;
+    logic        age_pop;
+    logic        head_stale;
+    logic        a_stale;
+    logic        n_drop;
+    logic        absorb;
+    logic        debt_send;
+    logic        debt_any;
+    logic [7:0]  debt;
+    logic [15:0] debt_time;
+    logic        drained;
 
     always_comb begin
         spill_one = 1'b0;
@@ -206,7 +246,7 @@ module shp_pairer #(
     // while fewer than EXTRA such entries are in the window. No admission
     // pushes a live entry, valid and not expired for the limit's n
     // cluster, out of the compared positions.
-    assign normal_first  = normal & p_queue_valid[0] & (head_within[0] | ~beyond[EXTRA-1]) & ~spill_one & ~live[POSITIONS-1];
+    assign normal_first  = normal & p_queue_valid[0] & ~age_pop & (head_within[0] | ~beyond[EXTRA-1]) & ~spill_one & ~live[POSITIONS-1];
     assign normal_second = p_queue_valid[1] & (head_within[0] | ~beyond[EXTRA-2]) & ~spill_two & ~live[POSITIONS-2];
 
     // In passes one p cluster moves per cycle: an expired one is dropped,
@@ -219,7 +259,7 @@ module shp_pairer #(
     assign admit_first  = normal_first | group_admit;
     assign admit_second = normal_first & normal_second;
     assign admitted     = {admit_second, admit_first & ~admit_second};
-    assign pop_first    = admit_first | group_discard;
+    assign pop_first    = admit_first | group_discard | age_pop;
     assign taken        = {admit_second, pop_first & ~admit_second};
 
     // The n cluster is ready when the first p cluster left in the queue,
@@ -253,12 +293,49 @@ module shp_pairer #(
 
     assign ready        = ~next_within;
     assign room         = (group_count + {2'd0, c1_busy}) < 3'(GROUPS);
-    assign advance      = normal & a_valid & (a_marker | (ready & ~crowd)) & room;
+    assign advance      = normal & a_valid & ~debt_any & ~n_drop & (a_marker | (ready & ~crowd)) & room;
     assign pass_last    = group_passed;
-    assign pass_compare = in_group & room & (group_split | group_passed);
-    assign release_a    = advance | (pass_compare & pass_last);
+    assign pass_compare = in_group & room & ~n_drop & (group_split | group_passed);
+    assign release_a    = advance | (pass_compare & pass_last) | n_drop | absorb;
     assign compare_any  = advance | pass_compare;
     assign p_credit     = taken;
+
+    // ------------------------------------------------------------------
+    // Drops at the age limit
+    // ------------------------------------------------------------------
+
+    // A waiting n cluster past the limit leaves without a compare, also in
+    // the middle of its passes. p clusters are dropped only where the
+    // retain address follows the window, so that no rewind delivers a
+    // dropped cluster again.
+    assign n_drop     = a_valid & a_stale & ~a_marker & (normal | pass_state[STATE_DRAIN] | in_group);
+    assign p_age_open = normal | (pass_state[STATE_DRAIN] & ~drained);
+    assign age_pop    = p_age_open & p_queue_valid[0] & head_stale;
+
+    // An epoch marker that cannot be sent before the limit is kept as a
+    // count and sent in order once a group is free. Later markers join the
+    // count, and no later n cluster is compared until it is sent.
+    assign debt_any  = (debt != 8'd0);
+    assign absorb    = normal & a_valid & a_marker & (debt_any | (a_stale & ~room));
+    assign debt_send = normal & debt_any & room;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            debt      <= '0;
+            debt_time <= '0;
+        end else begin
+            if (absorb & ~debt_send) begin
+                debt <= debt + 8'd1;
+            end else if (debt_send & ~absorb) begin
+                debt <= debt - 8'd1;
+            end
+            if (absorb & ~debt_any) begin
+                debt_time <= a_time;
+            end else if (debt_send) begin
+                debt_time <= {debt_time[15:14] + 2'd1, debt_time[13:0]};
+            end
+        end
+    end
 
     // ------------------------------------------------------------------
     // Pass control
@@ -270,9 +347,8 @@ module shp_pairer #(
     // load, so that the expiry of the window against it is complete before
     // the oldest p cluster still needed is fixed.
     logic trigger;
-    logic drained;
 
-    assign trigger = normal & a_valid & ~a_marker & ~a_fresh & ((head_within[0] & live[POSITIONS-1]) | (ready & crowd));
+    assign trigger = normal & a_valid & ~a_marker & ~a_fresh & ~debt_any & ~n_drop & ((head_within[0] & live[POSITIONS-1] & ~age_pop) | (ready & crowd));
     assign drained = (group_count == 3'd0) & ~c1_busy;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -288,14 +364,16 @@ module shp_pairer #(
             if (pass_state[STATE_NORMAL] & trigger) begin
                 pass_state <= 5'(1 << STATE_DRAIN);
             end
-            if (pass_state[STATE_DRAIN] & drained) begin
+            if (pass_state[STATE_DRAIN] & n_drop) begin
+                pass_state <= 5'(1 << STATE_NORMAL);
+            end else if (pass_state[STATE_DRAIN] & drained) begin
                 pass_state <= 5'(1 << STATE_REWIND);
                 p_rewind   <= 1'b1;
             end
             if (pass_state[STATE_REWIND]) begin
                 pass_state <= 5'(1 << STATE_GROUP);
             end
-            if (pass_compare & pass_last) begin
+            if ((pass_compare & pass_last) | (in_group & n_drop)) begin
                 pass_state <= 5'(1 << STATE_RESTART);
                 p_rewind   <= 1'b1;
             end
@@ -496,11 +574,13 @@ module shp_pairer #(
             bound_low   <= '0;
             a_valid     <= 1'b0;
             a_fresh     <= 1'b0;
+            a_stale     <= 1'b0;
         end else begin
             bound_limit <= n_bound + {12'd0, param_t};
             bound_low   <= n_bound - {12'd0, param_t};
             a_valid     <= a_next_valid;
             a_fresh     <= load_a;
+            a_stale     <= load_a ? earlier(front_time, age_n) : earlier(a_time, age_n);
         end
     end
 
@@ -607,12 +687,14 @@ module shp_pairer #(
         end else begin
             if (compare_any) begin
                 c1_kind <= a_marker ? KIND_MARKER : KIND_PAIR;
+            end else if (debt_send) begin
+                c1_kind <= KIND_MARKER;
             end else begin
                 c1_kind <= KIND_EXPIRE;
             end
             c1_pass    <= pass_compare;
             c1_partial <= pass_compare & ~pass_last;
-            c1_time    <= a_time;
+            c1_time    <= debt_send ? debt_time : a_time;
             c1_strip   <= a_strip;
             c1_charge  <= a_charge;
             c1_enable  <= a_range[22];
@@ -709,11 +791,14 @@ module shp_pairer #(
 
     // A group compare in passes and a rewind empty the window. The data
     // stays for the pairs still pending.
-    logic keep_valid [POSITIONS];
+    logic                 keep_valid [POSITIONS];
+    logic [POSITIONS-1:0] window_stale;
+    logic [POSITIONS-1:0] age_clear;
 
     always_comb begin
         for (int i = 0; i < POSITIONS; i++) begin
-            keep_valid[i] = window_valid[i] & ~((c1_kind != KIND_NONE) & c1_expired[i]) & ~c1_pass & ~p_rewind;
+            age_clear[i]  = p_age_open & window_valid[i] & window_stale[i];
+            keep_valid[i] = window_valid[i] & ~((c1_kind != KIND_NONE) & c1_expired[i]) & ~c1_pass & ~p_rewind & ~age_clear[i];
         end
     end
 
@@ -761,6 +846,7 @@ module shp_pairer #(
     logic [SOURCES-1:0] load_within;
     logic [SOURCES-1:0] next_within_of;
     logic [ARRIVING:0]  keep_expired;
+    logic [ARRIVING:0]  keep_stale;
     logic               head_valid_next  [3];
     logic [3:0]         head_pick        [3];
     logic               head_within_next [3];
@@ -782,6 +868,7 @@ module shp_pairer #(
         // Only the pass n cluster's own limit matters here, and it holds
         for (int k = 0; k <= ARRIVING; k++) begin
             keep_expired[k] = earlier(source_time[k], a_low);
+            keep_stale[k]   = earlier(source_time[k], age_p);
         end
     end
 
@@ -842,6 +929,59 @@ module shp_pairer #(
             for (int i = LIVE_FIRST; i < POSITIONS; i++) begin
                 live[i] <= live_next[i];
             end
+        end
+    end
+
+    // Age flags of the next cycle's window entries, which move with the
+    // admission like the entries. A flag one cycle old still holds,
+    // because the limit only moves forward.
+    logic [POSITIONS-1:0] stale_now;
+    logic [POSITIONS-1:0] stale_next;
+
+    always_comb begin
+        for (int k = 0; k < POSITIONS; k++) begin
+            stale_now[k] = earlier(window_time[k], age_p);
+        end
+        for (int i = 0; i < POSITIONS; i++) begin
+            int index;
+            index = i - 32'(admitted);
+            if (index >= 0) begin
+                stale_next[i] = stale_now[(index >= 0) ? index : 0];
+            end else begin
+                stale_next[i] = keep_stale[(index < 0) ? -index - 1 : 0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_stale <= '0;
+            head_stale   <= 1'b0;
+        end else begin
+            window_stale <= stale_next;
+            head_stale   <= head_valid_next[0] & keep_stale[head_pick[0][2:0]];
+        end
+    end
+
+    // Dropped clusters for the full counters
+    logic [AGED_BITS-1:0] aged_count;
+
+    always_comb begin
+        aged_count = AGED_BITS'(age_pop);
+        for (int i = 0; i < POSITIONS; i++) begin
+            aged_count = aged_count + AGED_BITS'(age_clear[i]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p_aged      <= '0;
+            n_aged      <= 1'b0;
+            p_skip_time <= '0;
+        end else begin
+            p_aged      <= aged_count;
+            n_aged      <= n_drop;
+            p_skip_time <= a_time - 16'd15;
         end
     end
 
@@ -1005,7 +1145,7 @@ module shp_pairer #(
     logic        watermark_due;
 
     assign watermark_due  = ~earlier(watermark_time, last_sent + 16'd16) & (watermark_time[15:14] == last_sent[15:14]);
-    assign emit_watermark = slot_free & record_room & watermark_due;
+    assign emit_watermark = slot_free & record_room & watermark_due & ~debt_any;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

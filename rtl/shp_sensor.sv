@@ -146,6 +146,8 @@ module shp_sensor #(
     logic [15:0] p_retain_time;
     logic        p_late;
     logic        p_full;
+    logic [15:0] p_skip_time;
+    logic [15:0] p_position;
 
     logic        n_sorted_valid;
     logic        n_sorted_marker;
@@ -157,6 +159,7 @@ module shp_sensor #(
     logic        n_late;
     logic        n_full;
     logic        n_hold;
+    logic [15:0] n_position;
 
     shp_sorter #(
         .MARKERS (1'b0),
@@ -177,6 +180,8 @@ module shp_sensor #(
         .rewind         (p_rewind),
         .retain_address (p_retain_address),
         .retain_time    (p_retain_time),
+        .skip_time      (p_skip_time),
+        .position       (p_position),
         .out_valid      (p_sorted_valid),
         .out_marker     (p_sorted_marker),
         .out_word       (p_sorted_word),
@@ -206,6 +211,8 @@ module shp_sensor #(
         .rewind         (1'b0),
         .retain_address (10'd0),
         .retain_time    (16'd0),
+        .skip_time      (16'd0),
+        .position       (n_position),
         .out_valid      (n_sorted_valid),
         .out_marker     (n_sorted_marker),
         .out_word       (n_sorted_word),
@@ -270,6 +277,8 @@ module shp_sensor #(
     logic [55:0] record;
     logic        n_retired;
     logic        window_overflow;
+    logic [$clog2(WINDOW_DEPTH + 6)-1:0] p_aged;
+    logic        n_aged;
 
     shp_pairer #(
         .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -279,6 +288,7 @@ module shp_sensor #(
         .scan_en          (scan_en),
         .param_t          (param_t),
         .param_q          (param_q),
+        .n_position       (n_position),
         .p_valid          (p_sorted_valid),
         .p_word           (p_sorted_word),
         .p_time           (p_sorted_time),
@@ -288,6 +298,7 @@ module shp_sensor #(
         .p_rewind         (p_rewind),
         .p_retain_address (p_retain_address),
         .p_retain_time    (p_retain_time),
+        .p_skip_time      (p_skip_time),
         .n_valid          (n_range_valid),
         .n_marker         (n_range_marker),
         .n_word           (n_range_word),
@@ -299,7 +310,9 @@ module shp_sensor #(
         .record_valid     (record_valid),
         .record           (record),
         .n_retired        (n_retired),
-        .overflow         (window_overflow)
+        .overflow         (window_overflow),
+        .p_aged           (p_aged),
+        .n_aged           (n_aged)
     );
 
     // ------------------------------------------------------------------
@@ -346,8 +359,10 @@ module shp_sensor #(
         .n_retired         (n_retired),
         .p_late            (p_late),
         .p_full            (p_full),
+        .p_aged            (5'(p_aged)),
         .n_late            (n_late),
         .n_full            (n_full),
+        .n_aged            (n_aged),
         .window_overflow   (window_overflow),
         .table_request     (table_request),
         .table_write       (table_write),
@@ -399,6 +414,6 @@ module shp_sensor #(
 
     logic unused_inputs;
 
-    assign unused_inputs = ^{scan_in, p_sorted_marker, n_sorted_address};
+    assign unused_inputs = ^{scan_in, p_sorted_marker, n_sorted_address, p_position};
 
 endmodule

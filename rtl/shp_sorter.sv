@@ -21,6 +21,8 @@ module shp_sorter #(
     input  logic        rewind,
     input  logic [9:0]  retain_address,
     input  logic [15:0] retain_time,
+    input  logic [15:0] skip_time,
+    output logic [15:0] position,
     output logic        out_valid,
     output logic        out_marker,
     output logic [31:0] out_word,
@@ -61,6 +63,8 @@ module shp_sorter #(
             read_position <= position_next;
         end
     end
+
+    assign position = read_position;
 
     // ------------------------------------------------------------------
     // Sort stage registers
@@ -388,7 +392,22 @@ module shp_sorter #(
     logic       issue;
     logic [3:0] credits;
 
-    assign issue_open   = (credits != 4'd0) & ~hold & ~rewind;
+    // Look-ahead of the p ring
+    localparam int unsigned STEP = 32;
+
+    logic       probe_issue;
+    logic       probe_access;
+    logic       probe_capture;
+    logic       probe_busy;
+    logic       probe_pass;
+    logic       skip;
+    logic       behind;
+    logic [4:0] probe_wait;
+    logic [9:0] ring_probe;
+
+    assign probe_busy   = probe_access | probe_capture;
+    assign probe_issue  = KEEP & ~rewind & ~probe_busy & behind & (probe_wait == 5'd0) & (ring_unread >= 11'(STEP));
+    assign issue_open   = (credits != 4'd0) & ~hold & ~rewind & ~probe_issue & ~probe_busy;
     assign issue_marker = issue_open & marker_due;
     assign issue_read   = issue_open & ~marker_due & (ring_unread != 11'd0);
     assign issue        = issue_marker | issue_read;
@@ -473,10 +492,12 @@ module shp_sorter #(
                 ring_read   <= retain_address;
                 ring_unread <= held_next;
             end else begin
-                if (issue_read) begin
+                if (skip) begin
+                    {read_lap, ring_read} <= {read_lap, ring_read} + 11'(STEP);
+                end else if (issue_read) begin
                     {read_lap, ring_read} <= {read_lap, ring_read} + 11'd1;
                 end
-                ring_unread <= ring_unread + {10'd0, write_head} - {10'd0, issue_read};
+                ring_unread <= ring_unread + {10'd0, write_head} - (skip ? 11'(STEP) : {10'd0, issue_read});
             end
         end
     end
@@ -586,8 +607,8 @@ module shp_sorter #(
         .write_addr (ring_write),
         .write_data ({head_time[13:0], head_data}),
         .clk_b      (clk),
-        .read_en    (issue_read),
-        .read_addr  (ring_read),
+        .read_en    (issue_read | probe_issue),
+        .read_addr  (probe_issue ? ring_probe : ring_read),
         .read_data  (read_data)
     );
 
@@ -694,6 +715,43 @@ module shp_sorter #(
             rewound        <= KEEP & (rewind | (rewound & ~out_valid));
             last_presented <= last_presented_next;
             out_bound      <= (undelivered | rewind) ? last_presented_next : stage_bound;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Look-ahead over p clusters that no n cluster can match
+    // ------------------------------------------------------------------
+
+    // While the last delivered p cluster lies below the pairer's skip
+    // bound, the 32nd undelivered cluster is read in place of the first.
+    // When it lies below the bound too, the ring is in time order, so all
+    // 32 are passed over. A failed look-ahead waits for 32 deliveries.
+    assign probe_pass = earlier({stored_epoch, stored_time}, skip_time);
+    assign skip       = probe_capture & ~rewind & probe_pass;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_access  <= 1'b0;
+            probe_capture <= 1'b0;
+            probe_wait    <= '0;
+            behind        <= 1'b0;
+            ring_probe    <= 10'(STEP - 1);
+        end else begin
+            probe_access  <= probe_issue;
+            probe_capture <= probe_access & ~rewind;
+            behind        <= KEEP & earlier(last_presented, skip_time);
+            if (probe_capture & ~rewind & ~probe_pass) begin
+                probe_wait <= 5'(STEP - 1);
+            end else if (issue_read & (probe_wait != 5'd0)) begin
+                probe_wait <= probe_wait - 5'd1;
+            end
+            if (KEEP & rewind) begin
+                ring_probe <= retain_address + 10'(STEP - 1);
+            end else if (skip) begin
+                ring_probe <= ring_probe + 10'(STEP);
+            end else if (issue_read) begin
+                ring_probe <= ring_probe + 10'd1;
+            end
         end
     end
 
