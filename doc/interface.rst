@@ -196,10 +196,10 @@ last executed command, and it is not cleared by being read. Status 00 means that
 been executed since the pin reset. Status 11 means that the last command is still running at the
 first edge of the frame, and its data field is 0. The frame that receives busy is discarded, and
 the master repeats it. A frame of any length other than 48 cycles is not executed, although its
-response bits are still shifted out. The ring's reset state counts as ``ring_frame`` sampled low,
-so a frame whose first bit is sampled at the first edge after the ring leaves reset is executed.
-A frame already running at that edge is counted from it, falls short of 48 cycles and is
-ignored. Between frames ``ring_out`` is low.
+response bits are still shifted out, and ``ring_out`` is 0 after the 48th bit. The ring's reset
+state counts as ``ring_frame`` sampled low, so a frame whose first bit is sampled at the first
+edge after the ring leaves reset is executed. A frame already running at that edge is counted
+from it, falls short of 48 cycles and is ignored. Between frames ``ring_out`` is low.
 
 A command ends with the status given in the next table.
 
@@ -269,13 +269,13 @@ ignored.
 4.3 Sensor registers
 --------------------
 
-The sensor registers are listed in the next table by ``cfg_addr``. With ``cfg_addr[10]`` = 0 a
-register is selected only when bits [9:4] are 0, and every other address reads 0. With
-``cfg_addr[10]`` = 1, bits [9:0] select an overlap table entry. A write returns ``cfg_rdata`` 0.
-Counters are 32 bits and wrap, and a read returns the value before any increment in the same
-cycle. PAIRS is counted on the ``clk_core`` side as pair records leave the partition, and read
-there when the access completes. Every other counter is counted and read on the ``clk_fe``
-side.
+The sensor registers are listed in the next table by ``cfg_addr``. Bits not listed read 0, and
+writes to them are ignored. With ``cfg_addr[10]`` = 0 a register is selected only when bits
+[9:4] are 0, and every other address reads 0. With ``cfg_addr[10]`` = 1, bits [9:0] select an
+overlap table entry. A write returns ``cfg_rdata`` 0. Counters are 32 bits and wrap, and a read
+returns the value before any increment in the same cycle. PAIRS is counted on the ``clk_core``
+side as pair records leave the partition, and read there when the access completes. Every other
+counter is counted and read on the ``clk_fe`` side.
 
 =============  ==================  ======  =============  =================  =====================================================
 Address        Name                Access  Reset value    Cleared by         Content
@@ -285,7 +285,7 @@ Address        Name                Access  Reset value    Cleared by         Con
                                                                              fe side, [1] first strobe seen since the last
                                                                              data-path reset (cleared by it)
 0x004          N_RETIRED           RO      0              pin reset          n clusters retired, each once
-0x005          PAIRS               RO      0              pin reset          pair records sent on ``pair_record``
+0x005          PAIRS               RO      0              pin reset          pairs sent on ``pair_record``, markers not counted
 0x006          P_LATE              RO      0              pin reset          p clusters dropped, ext_t < R
 0x007          reserved            RO      0              never              reads 0
 0x008          P_FULL              RO      0              pin reset          p clusters dropped, sort stage full
@@ -309,7 +309,9 @@ and read back as written.
 Bits       Content
 =========  ==============================================================
 [10:0]     first p centroid crossing the n strip (half strips)
-[21:11]    last p centroid crossing the n strip (half strips)
+[21:11]    last p centroid crossing the n strip (half strips). [10:0] and
+           [21:11] bound the range inclusively. An entry with first above
+           last matches no p cluster.
 [22]       enable (an n cluster on a disabled strip has no match)
 [31:23]    stored, not used
 =========  ==============================================================
@@ -419,7 +421,8 @@ Where the order is free, the table says so.
    * - Output buffer full
      - The merge stops issuing from the cycle after the buffer holds 1,022 records, which leaves
        room for the three records already on their way. OBUF_FULL counts each cycle in which the
-       merge held a pair back, one cycle late.
+       merge held a pair back, one cycle late. With ``up_ready`` low the block holds up to 1,027
+       records: 1,024 in the SRAMs and 3 in the output skid.
    * - Output buffer empty
      - ``up_valid`` stays low.
    * - Pairs of different sensors with equal epoch and time
@@ -457,8 +460,8 @@ Where the order is free, the table says so.
      - The request is asserted while either holds, and for at least 16 core cycles from the
        onset of the first.
    * - Records sent by a partition as its reset request starts
-     - Records that reach the link from the cycle of the request on are discarded. They are
-       counted in PAIRS but not in PAIRS_ISSUED.
+     - Records that reach the link from the cycle of the request on are discarded. The pairs
+       among them are counted in PAIRS but not in PAIRS_ISSUED.
    * - Clock-loss events of several sensors
      - Independent. The order of their counter increments is free.
    * - Pin reset during an overlap table write
@@ -479,7 +482,8 @@ during a reset and in the first cycle after it is given in the next table.
      - While its logic is in reset
      - First cycle after the reset ends
    * - ``feN_p_*``, ``feN_n_*``
-     - Ignored and not counted.
+     - Ignored and not counted. Clusters sampled in the last four ``clk_feN`` cycles before the
+       fe data path enters reset can be discarded without being counted.
      - Sampled at the first ``clk_feN`` edge after the release. Clusters are discarded until the
        first strobe.
    * - ``feN_epoch``

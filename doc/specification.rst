@@ -990,11 +990,13 @@ T               2T + 1       Most p clusters in       At depth 8
 ==============  ===========  =======================  =========================
 
 Sustained full-rate p traffic therefore needs T <= 12 to avoid window overflow, and bursts above
-the average need a smaller T. The depth is a parameter from 8 to 24, chosen after trial synthesis
-to bring the partition nearest the planned 17,000 cells. Synthesis gave 29,003 cells at depth 16
-and 25,639 at depth 8, so the depth is 8, and the throughput follows it. The pairer retires one
-n cluster per fe cycle while no more than ``WINDOW_DEPTH`` p clusters lie within T of it, and it
-emits one record per cycle, so n clusters with more than one match slow it down on average.
+the average need a smaller T. Next to a strobe one cycle early or late one more p cluster can lie
+in range, and an n cluster there can be taken in passes. The depth is a parameter from 8 to 24,
+chosen after trial synthesis to bring the partition nearest the planned 17,000 cells. Synthesis
+gave 29,003 cells at depth 16 and 25,639 at depth 8, so the depth is 8, and the throughput
+follows it. The pairer retires one n cluster per fe cycle while no more than ``WINDOW_DEPTH`` p
+clusters lie within T of it, and it emits one record per cycle, so n clusters with more than one
+match slow it down on average.
 
 The top issues one pair per core cycle while the output buffer has room. The throughput targets
 are given in the next table, with the figures measured by the bench runs of commit d27b37b. The
@@ -1005,7 +1007,9 @@ Figure                                          Run                          Tar
 ==============================================  ===========================  ==============  ==========
 n clusters retired per 1,000 fe cycles          single sensor (``single``)   990 or more     1000.0
 Pairs issued per 1,000 core cycles, one sensor  single sensor (``single``)   990 or more     999.3
-Pairs issued per 1,000 core cycles              four sensors (``workload``)  990 or more     996.0
+Pairs issued per 1,000 core cycles              four sensors offering 0.997  990 or more     996.0
+                                                pairs per core cycle in
+                                                total (``workload``)
 ==============================================  ===========================  ==============  ==========
 
 9.4 Elasticity against sensor skew
@@ -1064,7 +1068,7 @@ The ``alive`` toggle changes every 2 fe cycles, and the watchdog sees an edge ev
 or 1 to 3 as the clocks' phases drift. The limit of 8 cycles without an edge leaves 5 cycles of
 margin over that. A stopped clock is marked lost 10 core cycles after the first core edge that
 sees its last toggle (2 cycles of synchronizer and 8 without an edge), which is within 12 core
-cycles of the last ``clk_fe`` edge. The reset request is asserted in the next cycle.
+cycles of the last ``clk_fe`` edge. The reset request is asserted in the same cycle.
 
 After a stopped clock returns, the data path is released as given in the next table. Core and fe
 cycles are both 10 ns and are counted alike here, from the first returning ``clk_fe`` edge.
@@ -1093,8 +1097,10 @@ the end of the hold by 5 cycles, still within 21 cycles of the onset.
 The output buffer tells the merge that it has room from a flop, set while fewer than 1,022
 records are stored. When the flop is set at 1,021 records, three more can still arrive: the
 record being written, the one in the merge's output register and the one that the merge decides
-in the cycle after. The threshold of 1,022 therefore fills the 1,024 entries exactly. An entry is
-read no earlier than the cycle after its write, so the two ports never meet on one address.
+in the cycle after. The threshold of 1,022 therefore fills the 1,024 entries exactly. With
+``up_ready`` low the block holds up to 1,027 records: 1,024 in the SRAMs and 3 in the output
+skid. An entry is read no earlier than the cycle after its write, so the two ports never meet on
+one address.
 
 9.8 Timing budgets
 ------------------

@@ -27,7 +27,7 @@ ran on the same build. Figures of earlier builds are kept in
 |---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
 | Release bars (`--release`) | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 30 passed`; top `SIGNOFF PASS turbot_shp: 31 passed` | `signoff run --release` at each level |
-| Pairs issued per 1,000 core cycles, four sensors saturated | 990 or more | 995.3 | both runs (bench) |
+| Pairs issued per 1,000 core cycles, four sensors offering 0.997 pairs per core cycle in total (`workload`) | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
 | Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
