@@ -56,17 +56,18 @@ scan_lane() {
     step "documents" taskset -c "$SCAN_CPUS" make -s check-docs
     step "model unit tests" taskset -c "$SCAN_CPUS" python3 -m unittest discover -s tests/model -t .
     step "cases up to date" taskset -c "$SCAN_CPUS" bash -c \
-        'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 tests/cases build/ci_cases'
+        'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 -x overlap_pin_reset tests/cases build/ci_cases'
     step "four-state run" make -s xcheck
     step "random starts" taskset -c "$SCAN_CPUS" make -s random-start JOBS="$(taskset -c "$SCAN_CPUS" nproc)"
     while [ ! -e "$LOGS/place_shp_sensor.result" ]; do sleep 5; done
     step "scan shift shp_sensor" make -s scan-sim-shp_sensor SCAN_STAGE=3_place
 }
 
-# Partition through global placement, its floorplan, then the early
-# constraint sign-off of both levels
+# Partition through global placement, its overlap table against the pin
+# reset and its floorplan, then the early constraint sign-off of both levels
 flow_lane() {
     step "place shp_sensor" taskset -c "$FLOW_CPUS" make -s place-shp_sensor
+    step "overlap table shp_sensor" taskset -c "$FLOW_CPUS" make -s reset-tables
     step "floorplan shp_sensor" taskset -c "$FLOW_CPUS" make -s check-floorplan
     step "early both levels" taskset -c "$FLOW_CPUS" make -s early ABSTRACT_STAGE=3_place
 }
@@ -95,7 +96,7 @@ for result in "$LOGS"/*.result; do
 done
 
 # A step that left no result counts as failed
-steps=11
+steps=12
 missing=$((steps - passed - failed))
 if [ "$missing" -ne 0 ]; then
     failed=$((failed + missing))

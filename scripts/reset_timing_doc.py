@@ -12,7 +12,8 @@ from doc_tables import (ROOT, SourceError, aligned_table, fail, literal, paragra
                         section_lines, simple_table, title)
 
 GENERATOR = "scripts/reset_timing_doc.py"
-SECTIONS = ["1. Pins", "2. Worst slack by clock domain", "3. Worst pins", "4. Result"]
+SECTIONS = ["1. Pins", "2. Worst slack by clock domain", "3. Worst pins", "4. Overlap tables against the pin reset",
+            "5. Result"]
 
 parser = argparse.ArgumentParser(description="Writes the recovery and removal document from the report of make reset-timing.")
 parser.add_argument("--report", default="build/reports/reset_timing.txt")
@@ -61,7 +62,8 @@ try:
     pins_part = section_lines(lines, SECTIONS[0], SECTIONS[1:])
     domain_part = section_lines(lines, SECTIONS[1], SECTIONS[2:])
     worst_part = section_lines(lines, SECTIONS[2], SECTIONS[3:])
-    result_part = section_lines(lines, SECTIONS[3], [])
+    tables_part = section_lines(lines, SECTIONS[3], SECTIONS[4:])
+    result_part = section_lines(lines, SECTIONS[4], [])
 
     pins_header, pins_rows = first_table(pins_part, SECTIONS[0])
     domain_header, domain_rows = first_table(domain_part, SECTIONS[1])
@@ -87,9 +89,20 @@ try:
     if not worst and not empty:
         raise SourceError(f"section '{SECTIONS[2]}' holds no subsection")
 
+    tables_header, tables_rows = first_table(tables_part, SECTIONS[3])
+    if not tables_rows:
+        raise SourceError(f"section '{SECTIONS[3]}' lists no session")
+    findings = []
+    for index, line in enumerate(tables_part):
+        if re.match(r"4\.1 ", line):
+            start = next((position for position in range(index + 1, len(tables_part)) if tables_part[position].strip()), -1)
+            if start < 0:
+                raise SourceError(f"subsection '{line}' holds no table")
+            findings = aligned_table(tables_part, start)[1]
+
     verdicts = [line for line in result_part if re.match(r"(PASS|FAIL)  ", line)]
     if not verdicts:
-        raise SourceError(f"section '{SECTIONS[3]}' has no PASS or FAIL line")
+        raise SourceError(f"section '{SECTIONS[4]}' has no PASS or FAIL line")
 except SourceError as error:
     fail(GENERATOR, f"{options.report}: {error}")
 
@@ -120,8 +133,9 @@ text += title("2. Pins")
 text += paragraph("The next table counts the asynchronous pins in the netlist text and in the timing graph. A",
                   "pin is checked when it has a removal check together with a recovery check or the bound on",
                   "the pin reset. A pin that only the ``rst_n`` port reaches has that bound and no removal",
-                  "check, because the constraints free the reset's hold, and is counted under pin reset. A",
-                  "constant pin or one without checks is untimed and fails.")
+                  "check, because the constraints free the reset's hold, and is counted under pin reset. The",
+                  "registers that hold the overlap SRAM's inputs have their clear tied off and count under no",
+                  "reset (section 5). Any other constant pin, or one without checks, is untimed and fails.")
 text += simple_table([heading(cell) for cell in pins_header], pins_rows)
 
 text += title("3. Worst slack by clock domain")
@@ -148,7 +162,22 @@ if empty:
     text += ["No pin has a check in the following cases, where every pin counts under pin reset in",
              "section 2, timed by the bound on the reset port alone: " + ", ".join(cases) + ".", ""]
 
-text += title("5. Result")
+text += title("5. Overlap tables against the pin reset")
+text += paragraph("A pin reset keeps the overlap table while the reset tree clears the flops of each domain at",
+                  "different times. Every clear path from the assertion of ``rst_n`` to the inputs of each",
+                  "overlap SRAM is traced through the registers' clear and preset arcs, in the functional",
+                  "mode. No path may reach a held input (address, data, bit mask and BIST inputs), and none",
+                  "may raise an enable (``A_MEN``, ``A_WEN``, ``A_REN``). A register that drives a table input",
+                  "without a reset may drive nothing but table inputs and the scan chain. The sessions are",
+                  "counted in the next table.")
+text += simple_table([heading(cell) for cell in tables_header], tables_rows)
+if findings:
+    text += paragraph("The clear paths that change a table input are listed in the next table, one for each pin",
+                      "and edge, with the register whose clear starts it.")
+    text += simple_table(["Session", "Pin", "Edge", "Cleared register"],
+                         [[session, literal(pin), edge, literal(cleared)] for session, pin, edge, cleared in findings])
+
+text += title("6. Result")
 text += ["The report ends with the following result."
          if passed else "The report ends with the following failures.", ""]
 text += paragraph("::") + [f"    {line}" for line in verdicts] + [""]
