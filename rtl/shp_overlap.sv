@@ -34,25 +34,46 @@ module shp_overlap (
     // n clusters keep the port. A table access waits for a free cycle and
     // holds the n sorter's issue meanwhile, so one comes within four cycles.
     logic        lookup;
-    logic        enable;
-    logic        write;
-    logic [9:0]  address;
 
     assign lookup      = in_valid & ~in_marker;
     assign table_grant = table_request & ~lookup;
     assign sorter_hold = table_request;
-    assign enable      = lookup | table_grant;
-    assign write       = ~lookup & table_write;
-    assign address     = lookup ? in_word[17:8] : table_addr;
+
+    // ------------------------------------------------------------------
+    // SRAM input registers
+    // ------------------------------------------------------------------
+
+    // The pin reset clears each flop at its own time through the reset
+    // tree. Address, data and write select are therefore kept out of it,
+    // and only ram_enable clears, so an edge during the clear sees the
+    // access as it was or none, and the table keeps every other entry.
+    logic        ram_enable;
+    logic        ram_write;
+    logic [9:0]  ram_address;
+    logic [31:0] ram_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_enable <= 1'b0;
+        end else begin
+            ram_enable <= lookup | table_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ram_write   <= ~lookup & table_write;
+        ram_address <= lookup ? in_word[17:8] : table_addr;
+        ram_data    <= table_wdata;
+    end
 
     logic [31:0] read_data;
 
     shp_sram_1p u_ram (
         .clk        (clk),
-        .enable     (enable),
-        .write      (write),
-        .addr       (address),
-        .write_data (table_wdata),
+        .enable     (ram_enable),
+        .write      (ram_write),
+        .addr       (ram_address),
+        .write_data (ram_data),
         .read_data  (read_data)
     );
 
@@ -73,6 +94,12 @@ module shp_overlap (
     assign out_range   = entry[22:0];
     assign table_rdata = entry;
 
+    // Cluster alongside its read
+    logic        access_valid;
+    logic        access_marker;
+    logic [31:0] access_word;
+    logic [15:0] access_time;
+    logic [15:0] access_bound;
     logic        stage_valid;
     logic        stage_marker;
     logic [31:0] stage_word;
@@ -81,27 +108,37 @@ module shp_overlap (
 
     always_ff @(posedge clk or negedge rst_data_n) begin
         if (!rst_data_n) begin
-            stage_valid  <= 1'b0;
-            stage_marker <= 1'b0;
-            stage_word   <= '0;
-            stage_time   <= '0;
-            stage_bound  <= '0;
-            out_valid    <= 1'b0;
-            out_marker   <= 1'b0;
-            out_word     <= '0;
-            out_time     <= '0;
-            out_bound    <= '0;
+            access_valid  <= 1'b0;
+            access_marker <= 1'b0;
+            access_word   <= '0;
+            access_time   <= '0;
+            access_bound  <= '0;
+            stage_valid   <= 1'b0;
+            stage_marker  <= 1'b0;
+            stage_word    <= '0;
+            stage_time    <= '0;
+            stage_bound   <= '0;
+            out_valid     <= 1'b0;
+            out_marker    <= 1'b0;
+            out_word      <= '0;
+            out_time      <= '0;
+            out_bound     <= '0;
         end else begin
-            stage_valid  <= in_valid;
-            stage_marker <= in_marker;
-            stage_word   <= in_word;
-            stage_time   <= in_time;
-            stage_bound  <= in_bound;
-            out_valid    <= stage_valid;
-            out_marker   <= stage_marker;
-            out_word     <= stage_word;
-            out_time     <= stage_time;
-            out_bound    <= stage_bound;
+            access_valid  <= in_valid;
+            access_marker <= in_marker;
+            access_word   <= in_word;
+            access_time   <= in_time;
+            access_bound  <= in_bound;
+            stage_valid   <= access_valid;
+            stage_marker  <= access_marker;
+            stage_word    <= access_word;
+            stage_time    <= access_time;
+            stage_bound   <= access_bound;
+            out_valid     <= stage_valid;
+            out_marker    <= stage_marker;
+            out_word      <= stage_word;
+            out_time      <= stage_time;
+            out_bound     <= stage_bound;
         end
     end
 
@@ -109,14 +146,17 @@ module shp_overlap (
     // Table read response
     // ------------------------------------------------------------------
 
+    logic        grant_access;
     logic        grant_read;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            grant_access      <= 1'b0;
             grant_read        <= 1'b0;
             table_rdata_valid <= 1'b0;
         end else begin
-            grant_read        <= table_grant;
+            grant_access      <= table_grant;
+            grant_read        <= grant_access;
             table_rdata_valid <= grant_read;
         end
     end
