@@ -154,6 +154,26 @@ oldest cluster that the ring holds. A stall of the pairer longer than about one 
 with clusters held can stop the releases, and the sort stage then fills and refuses as full
 while the ring has room. This limit is listed in section 10.
 
+Every time held in a ring, in flight to the pairer or in the pairer is compared by its signed
+16-bit difference, which places it only while it lies within 32,768 units of R. No held cluster
+is therefore kept longer than the age limit of the next table, measured against the n sorter's
+R. A cluster that reaches it is dropped and counted as full, in time order, and takes part in no
+later compare. The p limit lies 16 units beyond the n limit, so every n cluster that could still
+match a dropped p cluster has been compared or dropped before it. The pairer makes the drops
+(section 2.2), at most one n cluster per cycle, and the rings deliver their held clusters to it
+as it frees credits. A backlog that reaches the limit together is worked through within about
+two cycles per cluster held, which keeps every time within the 16-bit range.
+
+=====================================================  ============  =========
+Cluster held                                           Age limit     Counter
+=====================================================  ============  =========
+n cluster not yet compared                             24,576 units  N_FULL
+p cluster not yet released by the pairer               24,592 units  P_FULL
+=====================================================  ============  =========
+
+Only a stall of the pairer of one and a half epochs (76.8 us) with clusters held reaches the age
+limit, and a shorter stall behaves as if there were none.
+
 The sort stage keeps the low 12 bits of each time and compares them by their signed 12-bit
 difference, which is exact while its times and R lie within 2,048 units of each other. A held
 cluster stays above R - 1,536, because one that falls further behind, which needs the ring full
@@ -187,6 +207,17 @@ that has not reached its n queue.
 The p sorter keeps every delivered cluster until the pairer releases it, and delivers again from
 a kept cluster when the pairer asks for it (section 2.2). Its bound is then the time of that
 cluster until the cluster is delivered again.
+
+The pairer also passes the p sorter a skip bound, 15 units below the waiting n cluster (or, with
+none waiting, the first queued n cluster or the n stream's bound). No later n cluster can match
+a p cluster below it. While the last delivered p cluster lies below the skip bound and at least
+32 clusters wait in the ring, the p sorter reads the 32nd of them in place of the first. When
+that one lies below the bound too, the 32 are passed over without being delivered, because the
+ring is in time order. The look-ahead takes three cycles. After one that finds a cluster at or
+above the bound, the next waits until 32 clusters have been delivered. Passed-over clusters are
+neither pairs nor drops, and no counter counts them. With p clusters arriving at one per cycle,
+the ring's backlog behind a stall of the pairer thus drains at up to about ten clusters per
+cycle once the n side no longer needs them (section 9.2).
 
 2.2 Pairer
 ----------
@@ -230,6 +261,16 @@ clusters that have already expired, so it finds every partner only for n cluster
 The pairer tells the p sorter the oldest p cluster that it may still need, which is the oldest
 valid entry in its window or queue, or the next one to be delivered when it holds none. The p
 sorter releases every cluster before that one.
+
+The pairer makes the drops at the age limit of section 2.1. A waiting n cluster that reaches the
+limit leaves without a compare, also in the middle of its passes (section 2.2.1), and is counted
+in N_FULL and in neither N_RETIRED nor WINDOW_OVERFLOW. Pairs of groups that it has already
+compared stand. Window entries and the p queue head that reach the p limit are dropped while the
+oldest p cluster still needed follows the window, that is, outside the groups of a pass, so no
+restart delivers a dropped cluster again. An epoch marker that cannot be sent before it reaches
+the n limit, because every match group is taken, is kept as a count. Later markers join the
+count, and the kept markers are sent in order as groups become free, before any later n cluster
+is compared and before any watermark.
 
 2.2.1 More than ``WINDOW_DEPTH`` p clusters in range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -971,6 +1012,14 @@ full, that is with 1,080 (p) or 1,092 (n) clusters held. At one cluster per fe c
 and a sorter accepts every cluster of such a stall. The p sorter also keeps the p
 clusters that the pairer may still need, normally those within T of the waiting n cluster.
 
+The pairer can take p clusters no faster than they arrive at full rate, one per cycle, so a
+backlog that forms in the p ring while the pairer waits, for example behind the pairs of an n
+burst, would never shrink by deliveries alone. Most of such a backlog lies below the skip bound
+once the n cluster after the burst waits, and the look-ahead of section 2.1 passes over it in
+blocks of 32 clusters every three cycles. The backlog of a burst is therefore worked off while
+the n side is sparse, and the ring never fills from repeated bursts whose pairs average less
+than one per cycle.
+
 9.3 Window depth and throughput
 -------------------------------
 
@@ -1132,7 +1181,7 @@ after the clock, both measured from the mean clock arrival. The ring ports have 
 10. Known limits
 ================
 
-One limit of the sorters remains. It leads to counted drops, never to wrong or disordered pairs.
+Two limits of the sorters remain. They lead to counted drops, never to wrong or disordered pairs.
 The ``window`` run reaches the limit without a drop: an n cluster waits in the sort stage while
 the n ring spans more than an epoch, and is released before it expires. The ``epoch_limit`` run,
 which is too long for the testbench's budget and runs under ``make long-runs``, holds the output
@@ -1149,6 +1198,10 @@ exactly. The limit is given in the next table.
    * - A ring holds clusters of less than one epoch, because it stores no epoch bits
      - after a stall of the pairer of about one epoch with clusters held, the sort stage fills
        and further clusters are refused while the ring has room
+     - P_FULL, N_FULL
+   * - Held times must stay within the 16-bit compare range (section 2.1)
+     - after a stall of the pairer of one and a half epochs, every held cluster that reaches
+       the age limit is dropped, and the rings take clusters again
      - P_FULL, N_FULL
 
 Data of equal time that reach the block more than 64 units apart, and strobes outside that skew
