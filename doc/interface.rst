@@ -469,7 +469,7 @@ Where the order is free, the table says so.
    * - Clock-loss events of several sensors
      - Independent. The order of their counter increments is free.
    * - Pin reset during an overlap table write
-     - The entry being written is undefined.
+     - The entry being written is undefined. Every other entry keeps its value.
 
 
 7. Behaviour at reset

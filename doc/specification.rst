@@ -310,12 +310,12 @@ n cluster takes about 10 cycles for each group of ``WINDOW_DEPTH`` and a few mor
 restarts of the p stream (about 52 cycles for 40 p clusters in range). The throughput of section 1 holds while at most ``WINDOW_DEPTH`` p
 clusters lie within T of each n cluster.
 
-The pipeline runs from the sorter's read data register through the overlap SRAM address, the
-overlap DOUT register, the n queue and admission stage, the window compare with match capture, to
-pair emission. Admission for an n cluster runs while it waits for its overlap entry, and the
-compare sees the finished window. The admission decision, a modulo time compare, selects the
-window shift in the same cycle. It is computed from registers alone: the p queue heads, the
-waiting n cluster's limit and the window entries that bound the look-ahead.
+The pipeline runs from the sorter's read data register through the overlap SRAM's input
+registers, the overlap DOUT register, the n queue and admission stage, the window compare with
+match capture, to pair emission. Admission for an n cluster runs while it waits for its overlap
+entry, and the compare sees the finished window. The admission decision, a modulo time compare,
+selects the window shift in the same cycle. It is computed from registers alone: the p queue
+heads, the waiting n cluster's limit and the window entries that bound the look-ahead.
 
 2.3 Markers
 -----------
@@ -675,8 +675,8 @@ bit and clock loss. The next table gives what each source clears and what it kee
 ===============  ==============================  ==========================================  ======================================
 Source           Asserted by                     Clears                                      Keeps
 ===============  ==============================  ==========================================  ======================================
-Pin reset        ``rst_n`` low                   every flop in every domain                  SRAM contents (the overlap table is
-                                                                                             undefined until written)
+Pin reset        ``rst_n`` low                   every flop in every domain but the overlap  SRAM contents (the overlap table is
+                                                 SRAM's input registers                      undefined until written)
 Soft reset N     CONTROL bit N                   sensor N data path on both clocks, the      PARAM, overlap table, counters,
                                                  top's link N, the merge and epoch state     ``alive`` toggle, configuration
                                                  of sensor N, sensor STATUS bit 1            crossing, the other three sensors
@@ -688,6 +688,16 @@ pointers, the kept and restart positions of the p sorter, the window, the pass s
 pairer with its fixed oldest p cluster, the match stage, the FIFO write side and the marker
 state. On ``clk_core`` it comprises
 the FIFO read side, the output register, the credit counter and the epoch pulse.
+
+A pin reset can assert in any cycle, and the reset tree clears the flops of a domain at
+different times. The overlap SRAM therefore takes its address, write data and write select from
+registers without a reset, which load in every cycle, and its enable from a register that the
+pin reset clears. A clock edge during the clear sees the SRAM's inputs as they were, with the
+access either still enabled or gone, so a pin reset during a table write changes at most the
+entry being written and every other entry keeps its value. The sorter rings and the output
+buffer keep their contents too, but their pointers are cleared and no entry is read again before
+it is written. The recovery and removal report checks the overlap SRAM's inputs against every
+clear path of the pin reset (Turbot-SHP recovery and removal report, section 5).
 
 The reset control asserts a sensor's request in the cycle in which its cause appears and holds
 it for at least 16 core cycles from that onset. In ``test_mode`` the soft and clock-loss causes
@@ -759,10 +769,10 @@ Clock loss         from detection until 4 alive edges after the clock returns,
                    and at least 16 core cycles from its onset
 =================  =================================================================
 
-The pin reset asserts all flops asynchronously. It needs no clock edge and clears all
-pipelines and handshakes at once, including those of a stopped clock. It must only outlast the
-buffered reset trees, which settle in a few nanoseconds. The 100 ns minimum carries a wide
-margin over that and spans at least two edges of every running clock, the slowest being
+The pin reset acts asynchronously on every flop that has a reset. It needs no clock edge and
+clears all pipelines and handshakes at once, including those of a stopped clock. It must only
+outlast the buffered reset trees, which settle in a few nanoseconds. The 100 ns minimum carries
+a wide margin over that and spans at least two edges of every running clock, the slowest being
 ``clk_ring`` with its 40 ns period.
 
 A soft reset must clear both sides of the partition and the FIFO crossing between them. The

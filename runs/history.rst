@@ -10,12 +10,18 @@ build hold the tool's own lines.
 1. RTL freezes
 ==============
 
-The RTL is frozen at commit de85126, and ``rtl/`` has not changed since. That commit moves the
-sort stage's valid bits onto the free-running clock so that the top's gate-level runs from
-random starts leave reset clean. Each sorter holds any 1,024 clusters, and an n cluster with more
-than ``WINDOW_DEPTH`` p clusters in range gets every pair, taken in passes (the two open cases of
-the second review). The sort stage compares each word a cycle before it places it, which met the
-partition's timing at global route.
+Commit 84f2112 changes ``rtl/shp_overlap.sv`` alone. The overlap SRAM takes its address, write
+data and write select from registers without a reset and its enable from a register that the pin
+reset clears, so a pin reset during a table write changes at most the entry being written
+(Turbot-SHP specification, section 6.1, and run record "Overlap table against the pin reset").
+No layout has been built from it, and release 1.1 has the RTL of de85126.
+
+The RTL was frozen at commit de85126, which moves the sort stage's valid bits onto the
+free-running clock so that the top's gate-level runs from random starts leave reset clean. Each
+sorter holds any 1,024 clusters, and an n cluster with more than ``WINDOW_DEPTH`` p clusters in
+range gets every pair, taken in passes (the two open cases of the second review). The sort stage
+compares each word a cycle before it places it, which met the partition's timing at global
+route.
 
 Commit de85126 changed one register group from 221dfac, the freeze of the clean sign-off. Each
 sort stage entry's ``stage_valid`` bit is clocked by ``clk_fe`` with the entry's enable instead

@@ -64,6 +64,7 @@ ef27a73     turbot_shp  ECO round 3  +0.124     0           +0.051    0         
 892f5ad     turbot_shp  clock tree   -0.018     -0.018      -0.017    n/a       n/a  skew 0.519 ns (flow)           2026-12-27-signoff-892f5ad.rst
 892f5ad     turbot_shp  glob. route  +0.059     0           -0.005    0         n/a  skew 0.534 ns (flow)           2026-12-27-signoff-892f5ad.rst
 892f5ad     turbot_shp  ECO round 3  +0.088     0           +0.017    0         0    330,662 (top's own cells)      2026-12-27-signoff-892f5ad.rst
+84f2112     shp_sensor  placement    +0.213     0           -0.493    n/a       n/a  30,372 cells synthesized       2026-12-28-overlap-pin-reset.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
