@@ -239,10 +239,18 @@ check-floorplan: $(BUILD)/shp_sensor/3_place.odb
 	LEVEL=shp_sensor BUILD_DIR=$(BUILD)/shp_sensor IN_DB=$< \
 	    $(ORPYTHON) scripts/check_floorplan.py
 
-# The top's die against the partition row and the strip's derivation
+# The top's die against the partition row and the strip's derivation,
+# then each channel between the placed partitions against the
+# specification's 40 um
+CHANNEL_LIMIT := 40.0
+
 check-floorplan-top: $(BUILD)/turbot_shp/2_2_macros.odb
 	LEVEL=turbot_shp BUILD_DIR=$(BUILD)/turbot_shp IN_DB=$< \
 	    $(ORPYTHON) scripts/check_floorplan.py
+	IN_DB=$< OUT_DEF=$(BUILD)/turbot_shp/2_2_macros.def \
+	    $(PIN_CPUS) openroad -no_init -no_splash -threads 1 -exit -log $(BUILD)/turbot_shp/2_2_macros_def.log scripts/placed_def.tcl
+	$(PYTHON) scripts/check_channels.py --def $(BUILD)/turbot_shp/2_2_macros.def \
+	    --lef $(BUILD)/shp_sensor/shp_sensor.lef --master shp_sensor --partitions 4 --limit $(CHANNEL_LIMIT)
 
 early: $(BUILD)/shp_sensor/3_place.odb $(BUILD)/turbot_shp/synth.v $(SENSOR_VIEWS)
 	signoff run signoff/shp_sensor.toml --early $(BUILD)/shp_sensor/3_place.odb --out $(BUILD)/signoff/shp_sensor.early

@@ -68,7 +68,7 @@ if os.environ["LEVEL"] == "turbot_shp":
     band = stage.um(band_top - band_bottom)
     check(band >= band_needed, f"band under the SRAMs {band:.1f} um, routing demand needs {band_needed:.1f}")
     check(band <= band_needed + 10.0, f"band under the SRAMs {band:.1f} um is more than 10 um over the {band_needed:.1f} needed")
-    strip = height - stage.number("south_margin") - partition_height - channel / 2
+    strip = height - stage.number("south_margin") - partition_height - stage.number("strip_gap")
     print(f"strip            {strip:8.2f} um high, band {band:.1f} um for {crossings:.0f} crossings "
           f"at {tracks_per_um:.2f} tracks per um and {100 * track_use:.0f}% use ({band_needed:.1f} um)")
     print(f"die              {width:8.2f} x {height:.2f} um, {width * height:,.0f} um2")

@@ -56,7 +56,7 @@ scan_lane() {
     step "documents" taskset -c "$SCAN_CPUS" make -s check-docs
     step "model unit tests" taskset -c "$SCAN_CPUS" python3 -m unittest discover -s tests/model -t .
     step "cases up to date" taskset -c "$SCAN_CPUS" bash -c \
-        'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 -x overlap_pin_reset tests/cases build/ci_cases'
+        'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 -x overlap_pin_reset -x channels tests/cases build/ci_cases'
     step "four-state run" make -s xcheck
     step "random starts" taskset -c "$SCAN_CPUS" make -s random-start JOBS="$(taskset -c "$SCAN_CPUS" nproc)"
     while [ ! -e "$LOGS/place_shp_sensor.result" ]; do sleep 5; done

@@ -32,8 +32,8 @@ set sdc_shift         sdc/turbot_shp_shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Partitions in a row along the south, 40 um apart, the top strip above.
-# The partition's outline comes from its own settings.
+# Partitions in a row along the south, the top strip above. The
+# partition's outline comes from its own settings.
 set settings          [interp create]
 $settings eval [list source flow/$partition/config.tcl]
 set partition_width   [$settings eval {lindex $die_area 2}]
@@ -44,10 +44,18 @@ interp delete $settings
 # on the site grid, so that no row lies in the side margins. The south
 # margin holds seven rows below the partitions' halo for the fe port
 # buffers, fed by the first TopMetal2 strap pair and the channel straps.
-set channel           40.0
+set site_width        0.48
 set south_margin      50.0
 set side_margin       29.76
+set strip_gap         20.0
 set strip_height      550.0
+
+# Channels of 83 whole sites (39.84 um), so that every place lies on the
+# site grid. The specification allows 40 um, which is no whole number of
+# sites, and place_macros.py snaps a place off the grid down on its own.
+set channel_sites     83
+set channel           [expr {$channel_sites * $site_width}]
+
 # The strip is the SRAM height and a band under the SRAMs for the
 # east-west nets: 450 horizontal crossings there in the routed top of
 # commit 7fb0e1a, at 70% of the Metal3 and Metal5 tracks that global
@@ -55,7 +63,7 @@ set strip_height      550.0
 set strip_crossings   450
 set strip_track_use   0.70
 set die_width         [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
-set die_height        [expr {$south_margin + $partition_height + $channel / 2 + $strip_height}]
+set die_height        [expr {$south_margin + $partition_height + $strip_gap + $strip_height}]
 set die_area          [list 0 0 $die_width $die_height]
 set core_area         [list $side_margin 3.78 [expr {$die_width - $side_margin}] [expr {3.78 + 3.78 * floor(($die_height - 7.56) / 3.78)}]]
 set site              CoreSite

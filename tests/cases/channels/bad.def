@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# bad.def   Places of build 892f5ad, last channel 40.32 um
+# ----------------------------------------------------------------------
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN turbot_shp ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 5102400 2674000 ) ;
+
+COMPONENTS 6 ;
+    - u_outbuf.u_ram_hi.u_ram RM_IHPSG13_2P_1024x32_c2_bm_bist + FIXED ( 2570880 2283120 ) N ;
+    - u_outbuf.u_ram_lo.u_ram RM_IHPSG13_2P_1024x32_c2_bm_bist + FIXED ( 1845600 2283120 ) N ;
+    - u_sensor0 shp_sensor + FIXED ( 29760 49140 ) N ;
+    - u_sensor1 shp_sensor + FIXED ( 1300320 49140 ) N ;
+    - u_sensor2 shp_sensor
+      + FIXED ( 2570880 49140 ) N ;
+    - u_sensor3 shp_sensor + FIXED ( 3841920 49140 ) N ;
+END COMPONENTS
+
+END DESIGN
