@@ -68,8 +68,8 @@ ci:
 # run waits for the partition's, since its levels item reads the partition's
 # verdict. SIGNOFF_FLAGS (for example --record) goes to both runs.
 SIGNOFF_RTL_CHECKS    := random-start stop-restart-report
-SIGNOFF_LAYOUT_CHECKS := check-floorplan check-floorplan-top scan-sim xcheck flat-timing reset-timing \
-                         clock-report check-tm2 views view-timing
+SIGNOFF_LAYOUT_CHECKS := check-floorplan check-floorplan-top check-feed-points scan-sim xcheck flat-timing \
+                         reset-timing clock-report check-tm2 views view-timing
 SIGNOFF_CHECKS        := $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) power-split docs
 SIDE_CPUS     ?= $(FLOW_CPUS)
 SIDE_JOBS     ?= $(JOBS)

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------
-# power.mk   Workload power split of both levels
+# power.mk   Workload power split and the top's feed points
 # ----------------------------------------------------------------------
 
 POWER_CPUS     ?= $(FLOW_CPUS)
 POWER_SIGNOFF  ?= $(BUILD)/signoff
 POWER_BASELINE ?=
 
-.PHONY: power-split
+.PHONY: power-split feed-points check-feed-points
 
 # Splits each level's sign-off power run into clock network, registers,
 # logic, SRAMs and partitions. POWER_BASELINE names the signoff/ folder of
@@ -26,3 +26,21 @@ power-split:
 	done >$(BUILD)/reports/power_split.txt; \
 	echo "report: $(BUILD)/reports/power_split.txt"; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Feed points of the top's IR-drop analysis
+# ----------------------------------------------------------------------
+
+# Both ends of every TopMetal2 strap of the top's power grid stage, written
+# into its sign-off configuration, and the committed list held to that
+# database. Run both on the routed partition's views: the obstructions of
+# the preliminary ones (ABSTRACT_STAGE=3_place) reach 31.6 um past the
+# partition's east edge, and pdngen then leaves out the VDD strap between
+# the partitions and the strip.
+feed-points: $(BUILD)/turbot_shp/2_5_pdn.odb
+	LEVEL=turbot_shp BUILD_DIR=$(BUILD)/turbot_shp IN_DB=$< \
+	    $(ORPYTHON) scripts/feed_points.py --config signoff/turbot_shp.toml
+
+check-feed-points: $(BUILD)/turbot_shp/2_5_pdn.odb
+	LEVEL=turbot_shp BUILD_DIR=$(BUILD)/turbot_shp IN_DB=$< \
+	    $(ORPYTHON) scripts/feed_points.py --config signoff/turbot_shp.toml --check
