@@ -1053,13 +1053,13 @@ def case_overflow():
     return builder.finish()
 
 
-def matched_lines(stream, first_line, last_line, strip):
-    """one p and one n on every line, each n with one partner at its own time
+def matched_lines(stream, first_line, last_line, strip, step=1):
+    """one p and one n on every step-th line, each n with one partner at its own time
 
     Charges step by 20 over six lines, so no p matches an n within T = 8 of it but its
     own, and every cluster belongs to exactly one pair.
     """
-    for k in range(first_line, last_line):
+    for k in range(first_line, last_line, step):
         charge = 5 + 20 * (k % 6)
         stream.new_n(stream.local(k), strip, k=k, charge=charge, avoid=False)
         stream.place("p", stream.local(k), stream.random.randint(*P_RANGE), charge, k=k)

@@ -95,9 +95,34 @@ N_IN_FLIGHT = 24
 OUTPUT_BUFFER = 1024
 LIFT_CYCLES = 200
 
+# The age limit of a held cluster, in units behind the n read position, and the slack of
+# the hardware around it: the drops of a backlog take up to DROP_CYCLES fe cycles each,
+# a sort stage decision may move by STAGE_SLACK units, and after up_ready returns the
+# pairer takes n clusters again within RESUME_LATENCY, at worst at half its rate. A sort
+# stage that comes within STAGE_ROOM of full behind a cluster the ring cannot take, and
+# a stall that comes within AGE_MARGIN of the limit under the epoch limit's rule, are
+# refused there.
+N_AGE_LIMIT = 24576
+P_AGE_LIMIT = 24592
+AGE_MARGIN = 512
+DROP_CYCLES = 2
+STAGE_SLACK = 4
+STAGE_ROOM = 4
+RESUME_LATENCY = 1 * US
+RESUME_SLOWDOWN = 2
+
 
 class AmbiguityError(Exception):
     pass
+
+
+class StallAmbiguity(AmbiguityError):
+    """Clusters of a long stall whose pairs depend on timing; clusters holds their
+    (sensor, side, arrival time in ps)"""
+
+    def __init__(self, message, clusters):
+        super().__init__(message)
+        self.clusters = clusters
 
 
 # ----------------------------------------------------------------------
@@ -317,6 +342,14 @@ def run_pairer(p_stream, n_stream, settings, depth, mode="lazy"):
     return pairs, overflow, retired
 
 
+def compare_cycles(count, crowd, depth):
+    """fe cycles that an n cluster holds the compare, and the cycle of its first pair"""
+    if crowd > depth:
+        groups = -(-crowd // depth)
+        return max(count, groups * (depth + GROUP_EXTRA) + RESTART_CYCLES), RESTART_CYCLES // 2
+    return max(1, count), 0
+
+
 # ----------------------------------------------------------------------
 # Release after a pin reset
 # ----------------------------------------------------------------------
@@ -376,6 +409,7 @@ class Session:
     begins: list = field(default_factory=list)
     n_exts: list = field(default_factory=list)
     late: dict = field(default_factory=dict)
+    age_limited: bool = False
 
 
 @dataclass
@@ -774,7 +808,9 @@ class Model:
         all been compared once the rest have left. A waiting cluster dropped before
         up_ready returns is lost, one that waits past that bound is released and pairs.
         A cluster between the two bounds on the oldest, one that could be dropped or
-        released, and another sensor's traffic near the stall are refused as a case.
+        released, and another sensor's traffic near the stall are refused as a case. A
+        stall in which a held n cluster could come near the age limit before that bound
+        is left to age_limit.
         """
         if not n_stream:
             return p_stream, n_stream
@@ -802,6 +838,12 @@ class Model:
             stalled = sum(counts.get(n.order, 0) for n, compare in n_stream[first:]
                           if compare <= high)
             lift = high + (max(0, stalled - OUTPUT_BUFFER) + LIFT_CYCLES) * core
+            if self.read_position_at(session, lift + COMPARE_LAG, N_DELAY) - \
+                    n_stream[first][0].ext > N_AGE_LIMIT - AGE_MARGIN:
+                if len(self.ready_low) > 1:
+                    raise AmbiguityError(f"sensor {session.sensor}: a stall past the age limit "
+                                         "among other stalls")
+                return self.age_limit(session, p_stream, n_stream, settings, events, low, high)
             reaching = [(side, cluster) for side, stream in (("p", p_stream),
                                                              ("n", [n for n, _ in n_stream]))
                         for cluster in stream
@@ -851,6 +893,259 @@ class Model:
             p_stream = [p for p in p_stream if p.order not in blocked["p"]]
             n_stream = [(n, compare) for n, compare in n_stream if n.order not in blocked["n"]]
         return p_stream, n_stream
+
+    def read_position_at(self, session, time, delay):
+        """R at the first edge from time on, with the local time running on after the
+        last strobe"""
+        k = self.clocks[1 + session.sensor].first_edge_from(time)
+        strobes = session.strobes
+        index = bisect.bisect_right(strobes, k) - 1
+        peak = index * EPOCH_UNITS + local_time(k - strobes[index])
+        for earlier in range(index):
+            before = strobes[earlier + 1] - 1 - strobes[earlier]
+            peak = max(peak, earlier * EPOCH_UNITS + local_time(before))
+        return read_position(peak, delay)
+
+    def age_limit(self, session, p_stream, n_stream, settings, events, low, high):
+        """Clusters that a stall past the age limit drops, and when the others are compared.
+
+        The pairer stops once the output path is full, which needs between OUTPUT_BUFFER
+        records beyond those taken before up_ready fell and STALL_CONSUMPTION beyond those
+        passed on by then. The sorters and the pairer are then followed edge by edge
+        (follow_stall) at both ends of every uncertainty: where the pairer stops and how
+        many n clusters are in flight to it, how fast a backlog at the age limit is
+        dropped and where a sort stage decides, and when and how fast the pairer takes n
+        clusters again after up_ready returns. A cluster whose fate differs between these
+        runs is uncertain, and is counted as a drop that may or may not happen. Such a
+        cluster with a pair that may be issued is refused with StallAmbiguity, unless it
+        belongs to the n clusters where the pairer stops or to their partners, whose pairs
+        may be missing.
+        """
+        depth = self.case.window_depth
+        period = self.clocks[1 + session.sensor].period
+        pairs, _, retired = run_pairer(p_stream, n_stream, settings, depth)
+        counts = {}
+        partners = {}
+        for pair in pairs:
+            counts[pair.n.order] = counts.get(pair.n.order, 0) + 1
+            partners.setdefault(("n", pair.n.order), []).append(("p", pair.p.order))
+            partners.setdefault(("p", pair.p.order), []).append(("n", pair.n.order))
+        crowds = {n.order: crowd for n, _, crowd in retired}
+        limits = {settings(n, compare)[0] for n, compare in n_stream}
+        if len(limits) != 1:
+            raise AmbiguityError(f"sensor {session.sensor}: T changes in a run with a stall "
+                                 "past the age limit")
+        t = limits.pop()
+
+        # compares without the stall
+        times = []
+        free = None
+        for n, ideal in n_stream:
+            begin = ideal if free is None else max(ideal, free)
+            cycles, _ = compare_cycles(counts.get(n.order, 0), crowds.get(n.order, 0), depth)
+            free = begin + cycles * period
+            times.append((begin, free))
+
+        # where the pairer stops
+        taken = sum(counts.get(n.order, 0) for (n, _), (_, finish) in zip(n_stream, times)
+                    if finish + ISSUE_LAG < low)
+        passed = sum(counts.get(n.order, 0) for (n, _), (begin, _) in zip(n_stream, times)
+                     if begin <= low)
+        least, most = taken + OUTPUT_BUFFER, passed + STALL_CONSUMPTION
+        stop_low = stop_high = len(n_stream)
+        total = 0
+        for index, (n, _) in enumerate(n_stream):
+            count = counts.get(n.order, 0)
+            if stop_low == len(n_stream) and total >= least:
+                stop_low = index
+            if total >= most and count:
+                stop_high = index
+                break
+            total += count
+        if stop_low < len(n_stream) and times[stop_low][0] < high + RESUME_LATENCY:
+            if stop_high == len(n_stream) or times[stop_high][0] > high - RESUME_LATENCY:
+                raise AmbiguityError(f"sensor {session.sensor}: the output path may fill as "
+                                     "up_ready returns")
+        else:
+            stop_low = stop_high = len(n_stream)
+        zone = set()
+        for n, _ in n_stream[stop_low:stop_high]:
+            zone.add(("n", n.order))
+            zone.update(partners.get(("n", n.order), []))
+
+        # both ends of every uncertainty
+        runs = []
+        for stop, ahead in ((stop_low, 0), (stop_high, N_IN_FLIGHT)):
+            for lag in (1, DROP_CYCLES):
+                for resume, slowdown in ((high, 1), (high + RESUME_LATENCY, RESUME_SLOWDOWN)):
+                    runs.append(self.follow_stall(session, p_stream, n_stream, counts, crowds,
+                                                  times, t, stop, ahead, lag, resume, slowdown))
+        held = max(max(most_held.values()) for _, most_held in runs)
+        self.margins["held"] = max(self.margins["held"], held)
+        if held > SORTER_CAPACITY - CAPACITY_MARGIN:
+            raise AmbiguityError(f"sensor {session.sensor}: a sorter may hold {held} clusters "
+                                 "in the stall")
+
+        # fates
+        refused = []
+        dropped = {"p": set(), "n": set()}
+        compares = {}
+        for side, prefix, stream in (("p", "P", p_stream), ("n", "N", [n for n, _ in n_stream])):
+            for cluster in stream:
+                key = (side, cluster.order)
+                seen = [fates[key] for fates, _ in runs]
+                drops = [when for kind, when in seen if kind in ("aged", "staged")]
+                if side == "n" and crowds.get(cluster.order, 0) > depth and drops:
+                    raise AmbiguityError(f"sensor {session.sensor}: n at {cluster.ext} taken in "
+                                         "passes meets the age limit")
+                if drops:
+                    events.append((prefix + "_FULL", min(drops) - 100 * NS, max(drops) + 100 * NS,
+                                   len(drops) < len(seen)))
+                if side == "n":
+                    if len(drops) == len(seen):
+                        dropped["n"].add(cluster.order)
+                    else:
+                        compares[cluster.order] = min(when for kind, when in seen
+                                                      if kind == "compared")
+                    uncertain = 0 < len(drops) < len(seen)
+                else:
+                    staged = sum(1 for kind, _ in seen if kind == "staged")
+                    if staged == len(seen):
+                        dropped["p"].add(cluster.order)
+                    uncertain = 0 < staged < len(seen)
+                if uncertain:
+                    cluster.certain = False
+                    compared = [other for other in partners.get(key, [])
+                                if any(fates[other][0] == "compared" for fates, _ in runs)]
+                    if key not in zone and (compared if side == "p" else partners.get(key)):
+                        refused.append((session.sensor, side, cluster.time))
+
+        # a p cluster never leaves before a partner that is compared
+        for pair in pairs:
+            for fates, _ in runs:
+                kind, when = fates[("n", pair.n.order)]
+                p_kind, p_when = fates[("p", pair.p.order)]
+                if kind == "compared" and p_kind in ("aged", "released") and p_when < when:
+                    raise AmbiguityError(f"sensor {session.sensor}: p at {pair.p.ext} leaves "
+                                         f"before its partner n at {pair.n.ext} is compared")
+        if refused:
+            raise StallAmbiguity(f"sensor {session.sensor}: {len(refused)} clusters with a "
+                                 "partner may or may not meet the age limit", refused)
+
+        session.age_limited = True
+        p_stream = [p for p in p_stream if p.order not in dropped["p"]]
+        n_stream = [(n, max(compare, compares[n.order]) if compares[n.order] > begin else compare)
+                    for (n, compare), (begin, _) in zip(n_stream, times)
+                    if n.order not in dropped["n"]]
+        return p_stream, n_stream
+
+    def follow_stall(self, session, p_stream, n_stream, counts, crowds, times, t, stop, ahead,
+                     lag, resume, slowdown):
+        """The sorters and the pairer edge by edge from the first strobe until the traffic
+        has drained. The pairer compares as without a stall up to the n cluster stop, then
+        waits until resume, and then takes each n cluster as soon as it is free and the p
+        stream has passed it. Returns the fate of every cluster, keyed by (side, order), as
+        (kind, time), and the most clusters that each sorter held."""
+        clock = self.clocks[1 + session.sensor]
+        depth = self.case.window_depth
+        slack = 0 if lag == 1 else STAGE_SLACK
+        arrivals = {}
+        for side, stream in (("p", p_stream), ("n", [n for n, _ in n_stream])):
+            for cluster in stream:
+                arrivals.setdefault(clock.first_edge_from(cluster.time), []).append((side, cluster))
+        index_of = {n.order: index for index, (n, _) in enumerate(n_stream)}
+        rings = {"p": [], "n": []}
+        stages = {"p": [], "n": []}
+        due = {"p": None, "n": None}
+        blocked = {"p": False, "n": False}
+        fates = {}
+        most = {"p": 0, "n": 0}
+        busy = 0
+        peak = None
+        edge = session.strobes[0]
+        last = max(arrivals)
+        while edge <= last or rings["n"] or stages["n"] or stages["p"]:
+            now = clock.edge(edge)
+            local = self.local_ext(session, edge)
+            peak = local if peak is None else max(peak, local)
+            reads = {"p": read_position(peak, P_DELAY), "n": read_position(peak, N_DELAY)}
+
+            # arrivals into the sort stages, which fill only behind a cluster the ring
+            # cannot take
+            for side, cluster in arrivals.get(edge, []):
+                stage = stages[side]
+                if len(stage) >= (P_SORT_DEPTH if side == "p" else N_SORT_DEPTH) - STAGE_ROOM \
+                        and blocked[side]:
+                    raise AmbiguityError(f"sensor {session.sensor}: the {side} sort stage may "
+                                         "fill in a stall past the age limit")
+                bisect.insort(stage, (cluster.ext, cluster.order, cluster))
+
+            # stage drops, then one release to the ring within an epoch of its oldest
+            for side in ("p", "n"):
+                stage, ring, read = stages[side], rings[side], reads[side]
+                while stage and read - stage[0][0] > DROP_AGE + slack:
+                    fates[(side, stage.pop(0)[1])] = ("staged", now)
+                blocked[side] = False
+                if stage and stage[0][0] <= read - slack:
+                    passed = min(ahead, len(ring)) if side == "n" else 0
+                    if len(ring) == passed or stage[0][0] < ring[passed].ext + EPOCH_UNITS:
+                        ring.append(stage.pop(0)[2])
+                    else:
+                        blocked[side] = True
+
+            # age drops, oldest first, n clusters one per cycle at most; the rate of the p
+            # drops is not given, so at the early end they all go at once
+            for side, limit in (("n", N_AGE_LIMIT), ("p", P_AGE_LIMIT)):
+                ring = rings[side]
+                while ring and reads["n"] - ring[0].ext > limit:
+                    if due[side] is None:
+                        due[side] = edge + lag - 1
+                    if edge < due[side]:
+                        break
+                    fates[(side, ring.pop(0).order)] = ("aged", now)
+                    due[side] = edge + lag
+                    if side == "n" or lag > 1:
+                        break
+                    due[side] = edge
+                if not ring or reads["n"] - ring[0].ext <= limit:
+                    due[side] = None
+
+            # compares
+            ring = rings["n"]
+            while ring:
+                n = ring[0]
+                index = index_of[n.order]
+                if index < stop:
+                    if times[index][0] > now:
+                        break
+                elif now < resume or busy > now:
+                    break
+                elif stages["p"] and stages["p"][0][0] <= n.ext + t or reads["p"] <= n.ext + t:
+                    break
+                else:
+                    cycles, _ = compare_cycles(counts.get(n.order, 0), crowds.get(n.order, 0),
+                                               depth)
+                    busy = now + cycles * slowdown * clock.period
+                fates[("n", ring.pop(0).order)] = ("compared", now)
+
+            # p clusters that no later n cluster can match
+            if ring:
+                front = ring[0].ext
+            elif stages["n"]:
+                front = min(reads["n"], stages["n"][0][0])
+            else:
+                front = reads["n"]
+            front -= slack
+            while rings["p"] and rings["p"][0].ext + t < front:
+                fates[("p", rings["p"].pop(0).order)] = ("released", now)
+
+            for side in most:
+                most[side] = max(most[side], len(rings[side]) + len(stages[side]))
+            edge += 1
+
+        for p in rings["p"]:
+            fates[("p", p.order)] = ("held", None)
+        return fates, most
 
     def classify_event(self, session, name, low, high):
         if session.end is None or high < session.end.assert_low:
@@ -933,13 +1228,15 @@ class Model:
         if not self.ready_low:
             self.check_output_backlog(all_sessions, entries)
         if any(kind for _, kind, _, _, _ in entries) and self.ready_low:
-            used = set()
+            used = {}
             for _, _, _, pair, session in entries:
                 for side, cluster in (("p", pair.p), ("n", pair.n)):
                     key = (id(session), side, cluster.order)
-                    if key in used:
-                        raise AmbiguityError("a cluster in two pairs spoils the count by drops")
-                    used.add(key)
+                    used[key] = used.get(key, 0) + 1
+            for _, kind, _, pair, session in entries:
+                if kind and (used[(id(session), "p", pair.p.order)] > 1 or
+                             used[(id(session), "n", pair.n.order)] > 1):
+                    raise AmbiguityError("a cluster in two pairs spoils the count by drops")
         counter_events = self.counter_events(all_sessions, entries)
         frames = self.judge_frames(counter_events)
         counters = self.final_counters(counter_events)
@@ -968,14 +1265,7 @@ class Model:
         for n, ideal in session.n_stream:
             begin = ideal if free is None else max(ideal, free)
             count = matches.get(n.order, 0)
-            crowd = session.crowds.get(n.order, 0)
-            if crowd > depth:
-                groups = -(-crowd // depth)
-                cycles = max(count, groups * (depth + GROUP_EXTRA) + RESTART_CYCLES)
-                first = RESTART_CYCLES // 2
-            else:
-                cycles = max(1, count)
-                first = 0
+            cycles, first = compare_cycles(count, session.crowds.get(n.order, 0), depth)
             session.emitted += [begin + (first + index) * period for index in range(count)]
             free = begin + cycles * period
             session.finish[n.order] = free
@@ -993,7 +1283,8 @@ class Model:
         compare begins and a p cluster until no later n cluster can reach it, each with
         the compare lag on top. A case that could come near the capacity is refused.
 
-        In a run with up_ready low the pairer's progress is not modelled. A sorter then
+        A session whose stall meets the age limit has been bounded by age_limit. In
+        another run with up_ready low the pairer's progress is not modelled. A sorter then
         certainly accepts the first 1,024 clusters that are not late, and any later one
         may be refused as full. Each ready-low interval with more than 1,024 arrivals
         plus the most that the pairer can pass on while the output is held must end in
@@ -1002,6 +1293,8 @@ class Model:
         sides = (("p", "P", session.p_stream, len(p_arrivals)),
                  ("n", "N", [n for n, _ in session.n_stream], len(n_arrivals)))
         full = []
+        if session.age_limited:
+            return full
         if self.ready_low:
             for side, prefix, _, _ in sides:
                 accepted = sorted(session.p_stream if side == "p" else

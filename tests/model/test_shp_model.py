@@ -374,6 +374,83 @@ class EpochLimitTest(unittest.TestCase):
         self.assertEqual(unlimited.counters[0x00B], (0, 0))
 
 
+def age_case(late_n=None):
+    """up_ready low, a pair every second line beyond what the output path holds, then 20 n
+    and 8 p clusters of one time unit; up_ready returns 1.7 epochs after them, and sparse
+    traffic follows. late_n puts an n cluster with its partner that many units before the
+    age limit at the return."""
+    builder = gen_cases.Builder("age", 20)
+    builder.write_table(0, 5, 0, 2047)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stream = gen_cases.Stream(builder, 0, [100 + gen_cases.EPOCH_LINES * index for index in range(4)])
+    builder.event(builder.line_time(0, start) // NS - 200, shp.READY_LOW)
+    fill_end = start + 2800
+    gen_cases.matched_lines(stream, start, fill_end, 5, step=2)
+    time = stream.local(fill_end + 10)
+    for index in range(20):
+        stream.place("n", time, 10 + index % 2, 26 + index % 9, k=fill_end + 10 + index)
+    for index in range(shp.WINDOW_DEPTH):
+        stream.place("p", time, 100 + 200 * index, 30, k=fill_end + 10 + index)
+    high_line = stream.line_for(time + 17 * shp.EPOCH_UNITS // 10)
+    if late_n is not None:
+        ext = stream.local(high_line) - shp.N_DELAY - shp.N_AGE_LIMIT + late_n
+        stream.place("n", ext, 10, 100)
+        stream.place("p", ext, 900, 100)
+    builder.event(builder.line_time(0, high_line) // NS, shp.READY_HIGH)
+    gen_cases.sparse(stream, high_line + 100, high_line + 500, 5, 4, 1.0)
+    builder.read(0x008, builder.line_time(0, high_line + 500) // NS + 25000)
+    builder.read(0x00B)
+    return builder.finish(), time
+
+
+class AgeLimitTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.case, cls.time = age_case()
+        cls.result = shp.run_case(cls.case)
+
+    def n_times(self, kind=None):
+        return [(record >> 41) & 0x3FFF for record_kind, record in self.result.records
+                if kind is None or record_kind == kind]
+
+    def test_held_n_clusters_are_dropped(self):
+        self.assertNotIn(self.time % shp.EPOCH_UNITS, self.n_times())
+        low, high = self.result.counters[0x00B]
+        self.assertGreaterEqual(low, 20 + 100)
+        self.assertLess(high - low, 250)
+
+    def test_pairs_after_the_stall_are_required(self):
+        after = [kind for kind, record in self.result.records
+                 if (record >> 55) & 0x7F >= 2]
+        self.assertGreater(len(after), 50)
+        self.assertEqual(set(after), {0})
+
+    def test_only_the_stop_is_uncertain(self):
+        uncertain = self.n_times(1)
+        self.assertEqual(len(uncertain), 1200 - 1024)
+        self.assertTrue(all(time < self.time % shp.EPOCH_UNITS for time in uncertain))
+
+    def test_p_clusters_outlive_their_partners(self):
+        """only the p clusters behind n clusters of one time unit, whose drops take a cycle
+        each, stay held past their own limit"""
+        self.assertEqual(self.result.counters[0x008], (shp.WINDOW_DEPTH, shp.WINDOW_DEPTH))
+
+    def test_timing_dependent_pair_is_refused(self):
+        """an n cluster 200 units before the age limit as up_ready returns may be compared
+        or dropped"""
+        case, _ = age_case(late_n=200)
+        with self.assertRaises(shp.StallAmbiguity) as caught:
+            shp.run_case(case)
+        clock = case.clocks[1]
+        lines = [clock.first_edge_from(time) for _, _, time in caught.exception.clusters]
+        self.assertEqual([side for _, side, _ in caught.exception.clusters], ["n"])
+        self.assertEqual(case.lines[0][lines[0]].n_word & 0x7F, 100)
+
+    def test_epoch_limit_stall_keeps_its_rule(self):
+        result = shp.run_case(gen_cases.case_epoch_limit())
+        self.assertFalse(any(session.age_limited for session in result.sessions))
+
+
 class JudgementTest(unittest.TestCase):
     expected = [(0, 0x10), (1, 0x11), (0, 0x12), (1, 0x13)]
 
