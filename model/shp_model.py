@@ -111,6 +111,15 @@ STAGE_ROOM = 4
 RESUME_LATENCY = 1 * US
 RESUME_SLOWDOWN = 2
 
+# The p sorter's look-ahead past clusters that no later n cluster can match: it reads the
+# SKIP_COUNT-th cluster waiting in the ring, which takes SKIP_CYCLES fe cycles, and passes
+# over all of them when that one lies below the skip bound too. The bound is the waiting n
+# cluster's time less SKIP_BELOW, and the pairer admits up to ADMIT_AHEAD units beyond T.
+SKIP_COUNT = 32
+SKIP_CYCLES = 3
+SKIP_BELOW = 15
+ADMIT_AHEAD = 4
+
 
 class AmbiguityError(Exception):
     pass
@@ -1328,13 +1337,15 @@ class Model:
         for value in finish:
             latest = value if latest is None else max(latest, value)
             reach.append(latest)
+        passes = self.p_sorter_passes(session, ends)
         for side, prefix, stream, _ in sides:
             changes = []
-            for cluster in stream:
+            for position, cluster in enumerate(stream):
                 if side == "n":
                     leave = starts[cluster.order] + COMPARE_LAG
                 else:
-                    leave = self.edge_for_local(session, cluster.ext + 15 + N_DELAY)
+                    leave = max(self.edge_for_local(session, cluster.ext + 15 + N_DELAY),
+                                passes[position])
                     index = bisect.bisect_right(session.n_exts, cluster.ext + 15) - 1
                     if index >= 0:
                         leave = max(leave, reach[index])
@@ -1349,6 +1360,101 @@ class Model:
                     raise AmbiguityError(f"sensor {session.sensor}: the {side} sorter may hold "
                                          f"{held} clusters")
         return full
+
+    def p_sorter_passes(self, session, ends):
+        """The time at which the p sorter has passed each p cluster, delivered or skipped.
+
+        The sorter delivers one cluster per cycle from the ring, up to ADMIT_AHEAD units
+        beyond T of the waiting n cluster, or up to T beyond the n stream's bound with
+        none waiting. While the last cluster that it delivered lies below the skip bound
+        and at least SKIP_COUNT clusters wait undelivered, it reads the last of them and
+        passes over all of them if that one lies below the bound too. After a failed read
+        it delivers SKIP_COUNT clusters before it reads again. An n cluster taken in passes
+        has the p stream to itself until it is retired, and the sorter then delivers again
+        from the first p cluster within T of it. A case in which an n cluster would wait
+        for the p sorter longer than the compare lag is refused.
+        """
+        p_stream = session.p_stream
+        passes = [cluster.time for cluster in p_stream]
+        if not p_stream:
+            return passes
+        clock = self.clocks[1 + session.sensor]
+        depth = self.case.window_depth
+        exts = [cluster.ext for cluster in p_stream]
+        ready = [max(cluster.time, self.edge_for_local(session, cluster.ext + P_DELAY))
+                 for cluster in p_stream]
+        schedule = session.schedule
+        position = 0
+        waiting = 0
+        credit = 0
+        reading = None
+        held_until = None
+        needs = []
+        edge = clock.first_edge_from(ready[0])
+        while position < len(p_stream):
+            now = clock.edge(edge)
+            if now > ends:
+                break
+
+            # n clusters whose compare has begun, and what they need delivered by then. The
+            # n clusters before one taken in passes are compared before it, so what they
+            # still need is delivered ahead of its passes.
+            while waiting < len(schedule) and schedule[waiting][2] <= now:
+                n, _, begin, t = schedule[waiting]
+                if session.crowds.get(n.order, 0) > depth:
+                    for need, deadline, earlier in needs:
+                        if now + max(0, need - position) * clock.period > deadline:
+                            raise AmbiguityError(f"sensor {session.sensor}: n at {earlier.ext} "
+                                                 "waits for the p sorter")
+                    needs = []
+                    held_until = session.finish[n.order]
+                    position = min(position, bisect.bisect_left(exts, n.ext - t))
+                    reading = None
+                else:
+                    needs.append((bisect.bisect_right(exts, n.ext + t), begin + COMPARE_LAG, n))
+                waiting += 1
+            for need, deadline, n in needs:
+                if position < need and now > deadline:
+                    raise AmbiguityError(f"sensor {session.sensor}: n at {n.ext} waits for the "
+                                         "p sorter")
+            needs = [item for item in needs if position < item[0]]
+            if held_until is not None and now < held_until:
+                edge += 1
+                continue
+            held_until = None
+
+            # limits of the waiting n cluster, or of the n stream's bound
+            if waiting < len(schedule) and schedule[waiting][1] <= now:
+                n, _, _, t = schedule[waiting]
+                limit, bound = n.ext + t + ADMIT_AHEAD, n.ext - SKIP_BELOW
+            else:
+                read = self.read_position_at(session, now, N_DELAY) - WATERMARK_UNITS
+                t = schedule[min(waiting, len(schedule) - 1)][3] if schedule else DEFAULT_T
+                if waiting < len(schedule):
+                    read = min(read, schedule[waiting][0].ext)
+                limit, bound = read + t, read - SKIP_BELOW
+
+            # the end of a look-ahead read, a new one, or one delivery
+            if reading is not None and now >= reading[1]:
+                target, _, below = reading
+                reading = None
+                if exts[target] < below:
+                    for index in range(position, target + 1):
+                        passes[index] = now
+                    position = target + 1
+                else:
+                    credit = SKIP_COUNT
+            if reading is None and position < len(p_stream):
+                if credit == 0 and position > 0 and exts[position - 1] < bound and \
+                        position + SKIP_COUNT - 1 < len(p_stream) and \
+                        ready[position + SKIP_COUNT - 1] <= now:
+                    reading = (position + SKIP_COUNT - 1, now + SKIP_CYCLES * clock.period, bound)
+                elif ready[position] <= now and exts[position] <= limit:
+                    passes[position] = now
+                    position += 1
+                    credit = max(0, credit - 1)
+            edge += 1
+        return passes
 
     def bound_time(self, session, key):
         """when the merge bound of a session passes the key of another sensor's pair"""

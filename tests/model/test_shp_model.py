@@ -451,6 +451,34 @@ class AgeLimitTest(unittest.TestCase):
         self.assertFalse(any(session.age_limited for session in result.sessions))
 
 
+class SkipTest(unittest.TestCase):
+    """the p sorter's look-ahead past p clusters that no later n cluster can match"""
+
+    def passes(self, exts):
+        model = shp.Model(gen_cases.Builder("skip", 21).finish())
+        session = shp.Session(0, 0, [100], None)
+        clock = model.clocks[1]
+        session.p_stream = [Cluster(ext, 500, 10, order, clock.edge(120))
+                            for order, ext in enumerate(exts)]
+        session.crowds = {}
+        session.finish = {}
+        times = model.p_sorter_passes(session, 1000 * shp.US)
+        return [(time - clock.phase) // clock.period for time in times]
+
+    def test_dead_backlog_is_passed_at_about_ten_per_cycle(self):
+        passes = self.passes([1900] * 100)
+        self.assertEqual(len(set(passes[7:39])), 1)
+        self.assertEqual(passes[39] - passes[7], 3)
+        self.assertLessEqual(passes[-1] - passes[0], 45)
+
+    def test_failed_look_ahead_waits_for_32_deliveries(self):
+        """the first read past the live clusters fails, so the next 32 are delivered one
+        a cycle before the sorter reads again"""
+        passes = self.passes([1900] * 20 + [2500] * 100)
+        self.assertEqual(passes[20:52], list(range(passes[20], passes[20] + 32)))
+        self.assertEqual(len(set(passes[52:84])), 1)
+
+
 class JudgementTest(unittest.TestCase):
     expected = [(0, 0x10), (1, 0x11), (0, 0x12), (1, 0x13)]
 
