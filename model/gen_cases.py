@@ -1298,6 +1298,118 @@ def case_epoch_limit():
     return builder.finish()
 
 
+LONG_BURST_LINES = 300
+LONG_FILL_LINES = 2800
+LONG_PILEUP = 40
+LONG_HOLD_LINES = 5 * EPOCH_LINES
+LONG_AFTER_LINES = 3 * EPOCH_LINES
+LIGHT_SHARE = 0.05
+SETTLE_ROUNDS = 12
+
+
+def mixed_burst(stream, first_line, lines, strips):
+    """p at 0.5 and n at 0.3 per line on three strips, charges 20 to 40, time stamps up
+    to 150 (p) and 180 (n) units behind the local time"""
+    for k in range(first_line, first_line + lines):
+        local = stream.local(k)
+        if stream.random.random() < 0.5:
+            stream.place("p", local - stream.random.randint(0, 150),
+                         stream.random.randint(0, 2047), stream.random.randint(20, 40), k=k)
+        if stream.random.random() < 0.3:
+            strip = stream.random.choice(strips)
+            stream.place("n", local - stream.random.randint(0, 180),
+                         2 * strip + stream.random.randint(0, 1), stream.random.randint(20, 40),
+                         k=k)
+
+
+def light_traffic(stream, first_line, last_line, strip):
+    """a p and an n each at LIGHT_SHARE of the lines, 50 to 57 units behind the local
+    time, charge 30, the n clusters on one strip"""
+    placed = []
+    for k in range(first_line, last_line):
+        local = stream.local(k)
+        if stream.random.random() < LIGHT_SHARE:
+            stream.place("p", local - stream.random.randint(50, 57), stream.random.randint(0, 2047),
+                         30, k=k)
+            placed.append(k)
+        if stream.random.random() < LIGHT_SHARE:
+            stream.place("n", local - stream.random.randint(50, 57),
+                         2 * strip + stream.random.randint(0, 1), 30, k=k)
+            placed.append(k)
+    return set(placed)
+
+
+def settle(case, removable):
+    """Runs the model and leaves out the clusters on removable lines whose pairs depend on
+    timing in a stall past the age limit, until none is left"""
+    for _ in range(SETTLE_ROUNDS):
+        try:
+            shp.run_case(case)
+            return case
+        except shp.StallAmbiguity as error:
+            for sensor, side, time in error.clusters:
+                k = case.clocks[1 + sensor].first_edge_from(time)
+                if k not in removable[sensor]:
+                    raise ValueError(f"{case.name}: cluster at line {k} of sensor {sensor} "
+                                     "cannot be left out") from error
+                line = case.lines[sensor][k]
+                if side == "p":
+                    line.p_word = None
+                else:
+                    line.n_word = None
+    raise ValueError(f"{case.name}: no settled traffic after {SETTLE_ROUNDS} rounds")
+
+
+def case_long_stall():
+    builder = Builder("long_stall", 18)
+    strips = [strip_of(0) + index for index in range(3)]
+    for strip in strips:
+        builder.write_table(0, strip, 0, 2047)
+    builder.write_param(0, 8, 8)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    low_line = start + 2 * LONG_BURST_LINES
+    high_line = low_line + LONG_HOLD_LINES
+    end_line = high_line + LONG_AFTER_LINES
+    epochs = (end_line + 200 - FIRST_STROBE) // EPOCH_LINES + 1
+    stream = Stream(builder, 0, [FIRST_STROBE + EPOCH_LINES * index for index in range(epochs)])
+
+    # the reported burst, drained before the output is held
+    mixed_burst(stream, start, LONG_BURST_LINES, strips)
+    builder.event(builder.line_time(0, low_line) // NS - 200, READY_LOW)
+
+    # a pair every second line, beyond what the output path holds, so the pairer stops
+    fill_end = low_line + LONG_FILL_LINES
+    matched_lines(stream, low_line, fill_end, strips[0], step=2)
+
+    # held n clusters of one time unit, whose drops keep the p clusters of that unit
+    # past their own age limit
+    time = stream.local(fill_end + 10)
+    for index in range(LONG_PILEUP):
+        stream.place("n", time, 2 * strips[0] + index % 2, 26 + index % 9,
+                     k=fill_end + 10 + index)
+    for index in range(shp.WINDOW_DEPTH):
+        stream.place("p", time, 100 + 200 * index, 30, k=fill_end + 10 + index)
+
+    # light traffic through the hold and three epochs after it
+    light = light_traffic(stream, fill_end + 10 + LONG_PILEUP + 30, end_line, strips[0])
+    builder.event(builder.line_time(0, high_line) // NS, READY_HIGH)
+
+    # drop counts before the held n clusters reach the age limit, once those of one time
+    # unit have been dropped, at the end of the hold and after the drain
+    aged = stream.line_for(stream.local(low_line) + shp.N_AGE_LIMIT + shp.N_DELAY)
+    gone = stream.line_for(time + shp.N_AGE_LIMIT + shp.N_DELAY) + 2 * LONG_PILEUP + 100
+    for line in (aged, gone):
+        for register in (0x008, 0x00B):
+            builder.read(register, builder.line_time(0, line) // NS)
+    for register in (0x008, 0x00B):
+        builder.read(register, builder.line_time(0, high_line) // NS - 5000)
+    after = builder.line_time(0, end_line) // NS + 30000
+    for register in (0x008, 0x00B, 0x004):
+        builder.read(register, after)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return settle(builder.finish(), [light, set(), set(), set()])
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -1312,6 +1424,7 @@ CASES = {
     "pileup": case_pileup,
     "window": case_window,
     "epoch_limit": case_epoch_limit,
+    "long_stall": case_long_stall,
 }
 
 
@@ -1320,7 +1433,8 @@ CASES = {
 # ----------------------------------------------------------------------
 
 # Runs that must see no window overflow, and those that must see some
-PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit")
+PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit",
+                "long_stall")
 CROWDED_RUNS = ("overflow", "pileup", "window")
 
 

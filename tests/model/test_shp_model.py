@@ -382,7 +382,8 @@ def age_case(late_n=None):
     builder = gen_cases.Builder("age", 20)
     builder.write_table(0, 5, 0, 2047)
     start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
-    stream = gen_cases.Stream(builder, 0, [100 + gen_cases.EPOCH_LINES * index for index in range(4)])
+    strobes = [100 + gen_cases.EPOCH_LINES * index for index in range(4)]
+    stream = gen_cases.Stream(builder, 0, strobes)
     builder.event(builder.line_time(0, start) // NS - 200, shp.READY_LOW)
     fill_end = start + 2800
     gen_cases.matched_lines(stream, start, fill_end, 5, step=2)
