@@ -1410,6 +1410,45 @@ def case_long_stall():
     return settle(builder.finish(), [light, set(), set(), set()])
 
 
+BACKLOG_BURSTS = 6
+BACKLOG_BURST_LINES = 60
+BACKLOG_SPARSE_LINES = 2500
+BACKLOG_SPARSE_SHARE = 0.02
+
+
+def case_p_backlog():
+    builder = Builder("p_backlog", 19)
+    strips = [strip_of(0), strip_of(0) + 1]
+    for strip in strips:
+        builder.write_table(0, strip, 0, 2047)
+    builder.write_param(0, 11, 127)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    end_line = start + BACKLOG_BURSTS * (BACKLOG_BURST_LINES + BACKLOG_SPARSE_LINES)
+    epochs = (end_line + 200 - FIRST_STROBE) // EPOCH_LINES + 1
+    stream = Stream(builder, 0, [FIRST_STROBE + EPOCH_LINES * index for index in range(epochs)])
+    behind = builder.random.randint(60, 119)
+
+    # a p cluster on every line from the first strobe on, at a fixed distance behind
+    for k in range(FIRST_STROBE + shp.STROBE_MARGIN + 1, end_line):
+        stream.place("p", stream.local(k) - behind, builder.random.randint(0, 2047),
+                     builder.random.randint(0, 127), k=k)
+
+    # n bursts of about 450 pairs, each followed by sparse n clusters, with P_FULL read
+    # after each
+    k = start
+    for _ in range(BACKLOG_BURSTS):
+        for line in range(k, k + BACKLOG_BURST_LINES + BACKLOG_SPARSE_LINES):
+            if line < k + BACKLOG_BURST_LINES or \
+                    builder.random.random() < BACKLOG_SPARSE_SHARE:
+                stream.place("n", stream.local(line) - behind - builder.random.randint(0, 2),
+                             2 * strips[0] + builder.random.randint(0, 1),
+                             builder.random.randint(0, 127), k=line)
+        k += BACKLOG_BURST_LINES + BACKLOG_SPARSE_LINES
+        builder.read(0x008, builder.line_time(0, k) // NS)
+    builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, end_line) // NS + 3000)
+    return builder.finish()
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -1425,6 +1464,7 @@ CASES = {
     "window": case_window,
     "epoch_limit": case_epoch_limit,
     "long_stall": case_long_stall,
+    "p_backlog": case_p_backlog,
 }
 
 
@@ -1434,7 +1474,7 @@ CASES = {
 
 # Runs that must see no window overflow, and those that must see some
 PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit",
-                "long_stall")
+                "long_stall", "p_backlog")
 CROWDED_RUNS = ("overflow", "pileup", "window")
 
 

@@ -14,7 +14,7 @@ from random_start import judge
 from stop_restart_report import ReportError, build
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TESTS = ["epoch_limit", "long_stall"]
+TESTS = ["epoch_limit", "long_stall", "p_backlog"]
 RUN_LIMIT_S = 600
 
 

@@ -479,6 +479,13 @@ class SkipTest(unittest.TestCase):
         self.assertEqual(passes[20:52], list(range(passes[20], passes[20] + 32)))
         self.assertEqual(len(set(passes[52:84])), 1)
 
+    def test_reported_p_backlog_drains_without_a_drop(self):
+        result = shp.run_case(gen_cases.case_p_backlog())
+        reads = [(frame.low, frame.high) for frame in result.frames if frame.address == 0x008]
+        self.assertEqual(reads, [(0, 0)] * gen_cases.BACKLOG_BURSTS)
+        self.assertEqual({kind for kind, _ in result.records}, {0})
+        self.assertLess(result.margins["held"], shp.SORTER_CAPACITY - shp.CAPACITY_MARGIN)
+
 
 class JudgementTest(unittest.TestCase):
     expected = [(0, 0x10), (1, 0x11), (0, 0x12), (1, 0x13)]
