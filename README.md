@@ -128,6 +128,15 @@ against flat timing and the integration notes generated from this build.
   still held lay more than half the 16-bit time range behind R, and the clusters sent then were
   counted as full. The specification gives no bound on that wait (run record "Tests for the
   surviving mutants", section 5).
+- Release 1.1 has two faults that the long runs `long_stall` and `p_backlog` show. After an
+  output hold of five epochs it pairs p clusters held since the start of the hold with n
+  clusters that arrive after it, 65,528 to 65,544 units apart. Under full-rate p traffic
+  behind bursts of n pairs its p backlog never drains, so the p ring fills and p clusters
+  are dropped with their pairs. The reference model follows the rules that correct them,
+  an age limit of held clusters and a p sorter that passes over clusters no later n
+  cluster can match. Both runs fail on the RTL of release 1.1, which lacks these rules
+  (run record "Long runs of two faults of release 1.1"), and no RTL with them has been run
+  on them yet.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
   state.
@@ -156,8 +165,10 @@ four-state simulation, the RTL bench's twelve runs from three random starts each
 and the partition through global placement, its floorplan and scan-plan check, and the early
 constraint sign-off of both levels. It ends with a line `N passed, N failed`.
 
-`make long-runs` runs the cases that are too long for the sign-off bench (`epoch_limit`) on
-the RTL testbench of the top level. It is not part of CI.
+`make long-runs` runs the cases that the sign-off bench cannot take (`epoch_limit`,
+`long_stall` and `p_backlog`) on the RTL testbench of the top level. The bench already holds
+twelve runs, the most that the sign-off command takes, and they are past its time budget.
+It is not part of CI.
 
 ## Tools
 
