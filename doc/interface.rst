@@ -288,7 +288,7 @@ Address        Name                Access  Reset value    Cleared by         Con
 0x005          PAIRS               RO      0              pin reset          pairs sent on ``pair_record``, markers not counted
 0x006          P_LATE              RO      0              pin reset          p clusters dropped, ext_t < R
 0x007          reserved            RO      0              never              reads 0
-0x008          P_FULL              RO      0              pin reset          p clusters dropped, sort stage full or age limit
+0x008          P_FULL              RO      0              pin reset          p clusters dropped, sort stage full
 0x009          N_LATE              RO      0              pin reset          n clusters dropped, ext_t < R
 0x00A          reserved            RO      0              never              reads 0
 0x00B          N_FULL              RO      0              pin reset          n clusters dropped, sort stage full or age limit
@@ -404,9 +404,10 @@ Where the order is free, the table says so.
      - A further cluster is dropped and counted as full. A held cluster that falls more than
        1,536 units behind R, because the ring stays full, is dropped and counted as full too.
    * - Output held for one and a half epochs or more with clusters held
-     - Every held cluster that falls 24,576 units (n) or 24,592 units (p) behind the n sorter's R
-       is dropped and counted as full, and no pair is formed with it (Turbot-SHP specification,
-       section 2.1). Epoch markers are still sent, in order.
+     - Every held n cluster that falls 24,576 units behind the n sorter's R is dropped and
+       counted as full, and every held p cluster 24,640 units behind it is dropped without a
+       count. No pair is formed with a dropped cluster (Turbot-SHP specification, section 2.1).
+       Epoch markers are still sent, in order.
    * - More than ``WINDOW_DEPTH`` p clusters within T of one n cluster
      - Every pair is issued, oldest p cluster first, and the n cluster takes more cycles
        (Turbot-SHP specification, section 2.2.1).

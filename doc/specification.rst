@@ -157,9 +157,10 @@ while the ring has room. This limit is listed in section 10.
 Every time held in a ring, in flight to the pairer or in the pairer is compared by its signed
 16-bit difference, which places it only while it lies within 32,768 units of R. No held cluster
 is therefore kept longer than the age limit of the next table, measured against the n sorter's
-R. A cluster that reaches it is dropped and counted as full, in time order, and takes part in no
-later compare. The p limit lies 16 units beyond the n limit, so every n cluster that could still
-match a dropped p cluster has been compared or dropped before it. The pairer makes the drops
+R. A cluster that reaches it is dropped in time order and takes part in no later compare. A
+dropped n cluster is counted as full. The p limit lies 64 units beyond the n limit, so every n
+cluster that could still match a dropped p cluster has been compared, or dropped and counted,
+before it, and the p cluster leaves without a count. The pairer makes the drops
 (section 2.2), at most one n cluster per cycle, and the rings deliver their held clusters to it
 as it frees credits. A backlog that reaches the limit together is worked through within about
 two cycles per cluster held, which keeps every time within the 16-bit range.
@@ -168,7 +169,7 @@ two cycles per cluster held, which keeps every time within the 16-bit range.
 Cluster held                                           Age limit     Counter
 =====================================================  ============  =========
 n cluster not yet compared                             24,576 units  N_FULL
-p cluster not yet released by the pairer               24,592 units  P_FULL
+p cluster not yet released by the pairer               24,640 units  none
 =====================================================  ============  =========
 
 Only a stall of the pairer of one and a half epochs (76.8 us) with clusters held reaches the age
@@ -1212,7 +1213,7 @@ exactly. The limit is given in the next table.
    * - Held times must stay within the 16-bit compare range (section 2.1)
      - after a stall of the pairer of one and a half epochs, every held cluster that reaches
        the age limit is dropped, and the rings take clusters again
-     - P_FULL, N_FULL
+     - N_FULL
 
 Data of equal time that reach the block more than 64 units apart, and strobes outside that skew
 bound, are also outside the specification. The first leads to counted full drops, the second

@@ -103,7 +103,7 @@ LIFT_CYCLES = 200
 # a stall that comes within AGE_MARGIN of the limit under the epoch limit's rule, are
 # refused there.
 N_AGE_LIMIT = 24576
-P_AGE_LIMIT = 24592
+P_AGE_LIMIT = 24640
 AGE_MARGIN = 512
 DROP_CYCLES = 2
 STAGE_SLACK = 4
@@ -1003,7 +1003,9 @@ class Model:
             for cluster in stream:
                 key = (side, cluster.order)
                 seen = [fates[key] for fates, _ in runs]
-                drops = [when for kind, when in seen if kind in ("aged", "staged")]
+                # a p cluster at its age limit has no partner left, so it is not counted
+                counted = ("aged", "staged") if side == "n" else ("staged",)
+                drops = [when for kind, when in seen if kind in counted]
                 if side == "n" and crowds.get(cluster.order, 0) > depth and drops:
                     raise AmbiguityError(f"sensor {session.sensor}: n at {cluster.ext} taken in "
                                          "passes meets the age limit")

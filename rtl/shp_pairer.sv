@@ -3,8 +3,7 @@
 // ----------------------------------------------------------------------
 
 module shp_pairer #(
-    parameter int unsigned WINDOW_DEPTH = 8,
-    parameter int unsigned AGED_BITS    = $clog2(WINDOW_DEPTH + 6)
+    parameter int unsigned WINDOW_DEPTH = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -34,7 +33,6 @@ module shp_pairer #(
     output logic [55:0] record,
     output logic        n_retired,
     output logic        overflow,
-    output logic [AGED_BITS-1:0] p_aged,
     output logic        n_aged
 );
 
@@ -80,10 +78,10 @@ module shp_pairer #(
 
     // Every held cluster stays within 32,768 units of R, so that each 16-bit
     // compare places it. An n cluster is dropped 24,576 units behind the n
-    // sorter's R, a p cluster 16 units later, once every n cluster that can
-    // match it has been compared or dropped.
+    // sorter's R. A p cluster goes 64 units later, once every n cluster that
+    // can match it has been compared or dropped, so it is not counted.
     localparam logic [15:0] AGE_N = 16'd24576;
-    localparam logic [15:0] AGE_P = 16'd24592;
+    localparam logic [15:0] AGE_P = 16'd24640;
 
     logic [15:0] age_n;
     logic [15:0] age_p;
@@ -963,23 +961,12 @@ module shp_pairer #(
         end
     end
 
-    // Dropped clusters for the full counters
-    logic [AGED_BITS-1:0] aged_count;
-
-    always_comb begin
-        aged_count = AGED_BITS'(age_pop);
-        for (int i = 0; i < POSITIONS; i++) begin
-            aged_count = aged_count + AGED_BITS'(age_clear[i]);
-        end
-    end
-
+    // Dropped n clusters and the skip bound
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p_aged      <= '0;
             n_aged      <= 1'b0;
             p_skip_time <= '0;
         end else begin
-            p_aged      <= aged_count;
             n_aged      <= n_drop;
             p_skip_time <= a_time - 16'd15;
         end

@@ -277,7 +277,6 @@ module shp_sensor #(
     logic [55:0] record;
     logic        n_retired;
     logic        window_overflow;
-    logic [$clog2(WINDOW_DEPTH + 6)-1:0] p_aged;
     logic        n_aged;
 
     shp_pairer #(
@@ -311,7 +310,6 @@ module shp_sensor #(
         .record           (record),
         .n_retired        (n_retired),
         .overflow         (window_overflow),
-        .p_aged           (p_aged),
         .n_aged           (n_aged)
     );
 
@@ -359,7 +357,6 @@ module shp_sensor #(
         .n_retired         (n_retired),
         .p_late            (p_late),
         .p_full            (p_full),
-        .p_aged            (5'(p_aged)),
         .n_late            (n_late),
         .n_full            (n_full),
         .n_aged            (n_aged),

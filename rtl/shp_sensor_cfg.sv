@@ -21,7 +21,6 @@ module shp_sensor_cfg (
     input  logic        n_retired,
     input  logic        p_late,
     input  logic        p_full,
-    input  logic [4:0]  p_aged,
     input  logic        n_late,
     input  logic        n_full,
     input  logic        n_aged,
@@ -135,23 +134,23 @@ module shp_sensor_cfg (
     // holds a read of that counter until it has landed.
     localparam int unsigned COUNTERS = 6;
 
-    logic [4:0]  count_step  [COUNTERS];
+    logic [1:0]  count_step  [COUNTERS];
     logic [7:0]  count_slice [COUNTERS][4];
     logic [2:0]  count_carry [COUNTERS];
     logic [31:0] count_value [COUNTERS];
     logic        count_busy  [COUNTERS];
 
-    assign count_step[0] = {4'd0, n_retired};
-    assign count_step[1] = {4'd0, p_late};
-    assign count_step[2] = {4'd0, p_full} + p_aged;
-    assign count_step[3] = {4'd0, n_late};
-    assign count_step[4] = {4'd0, n_full} + {4'd0, n_aged};
-    assign count_step[5] = {4'd0, window_overflow};
+    assign count_step[0] = {1'b0, n_retired};
+    assign count_step[1] = {1'b0, p_late};
+    assign count_step[2] = {1'b0, p_full};
+    assign count_step[3] = {1'b0, n_late};
+    assign count_step[4] = {1'b0, n_full} + {1'b0, n_aged};
+    assign count_step[5] = {1'b0, window_overflow};
 
     for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
         logic [8:0] sum [4];
 
-        assign sum[0] = {1'b0, count_slice[c][0]} + {4'd0, count_step[c]};
+        assign sum[0] = {1'b0, count_slice[c][0]} + {7'd0, count_step[c]};
         for (genvar b = 1; b < 4; b++) begin : g_slice
             assign sum[b] = {1'b0, count_slice[c][b]} + {8'd0, count_carry[c][b-1]};
         end

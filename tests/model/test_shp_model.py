@@ -432,9 +432,9 @@ class AgeLimitTest(unittest.TestCase):
         self.assertTrue(all(time < self.time % shp.EPOCH_UNITS for time in uncertain))
 
     def test_p_clusters_outlive_their_partners(self):
-        """only the p clusters behind n clusters of one time unit, whose drops take a cycle
-        each, stay held past their own limit"""
-        self.assertEqual(self.result.counters[0x008], (shp.WINDOW_DEPTH, shp.WINDOW_DEPTH))
+        """the p clusters behind n clusters of one time unit, whose drops take a cycle each,
+        stay held past their own limit and leave without a count"""
+        self.assertEqual(self.result.counters[0x008], (0, 0))
 
     def test_timing_dependent_pair_is_refused(self):
         """an n cluster 200 units before the age limit as up_ready returns may be compared
