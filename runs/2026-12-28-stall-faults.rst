@@ -78,12 +78,50 @@ Burst    Release 1.1    Expected
 6        1,133          0
 =======  =============  ========
 
-3. Not run
+3. The mended RTL
+-----------------
+
+Commit a48f03f added both rules to the RTL: the pairer drops held clusters at the age limit
+(specification section 2.1) and keeps an epoch marker that cannot be sent before it as a
+count, and the p sorter reads the 32nd undelivered cluster while the last delivered one lies
+below the pairer's skip bound. In the first version the pairer counted its p drops in
+P_FULL. On that RTL ``p_backlog`` passed and ``long_stall`` sent every pair right but read
+P_FULL beyond the model's ranges::
+
+    ERROR at 136540.000 ns: response to read 0008 at ring edge 3253: status 01 data 503 (000001f7), expected ok and 136 to 162
+    ERROR at 280220.000 ns: response to read 0008 at ring edge 6845: status 01 data 1326 (0000052e), expected ok and 572 to 640
+    ERROR at 468780.000 ns: response to read 0008 at ring edge 11559: status 01 data 1357 (0000054d), expected ok and 588 to 656
+
+The model releases a held p cluster as soon as the n cluster that waits passes it by T. The
+pairer releases one only when it reaches the window and expires there, and while every match
+group is full the spill slots stop admission, so the p queue and the ring kept p clusters
+that no n cluster needed until they reached their own limit. Such a p cluster has no partner
+left, since every n cluster within T of it is past the n limit, compared or dropped and
+counted. Commit 1f6c1a4 therefore drops it without a count, moves the p limit from 16 to 64
+units beyond the n limit so that an n cluster caught late by the registered limit is never
+compared after a partner has left, and takes the p count out of the model. The runs on the
+RTL bench of the top, as ``make long-runs`` builds it, then read:
+
+========================================  ================  ==================
+Run                                       Release 1.1       1f6c1a4
+========================================  ================  ==================
+``long_stall``                            FAIL, 565 errors  PASS
+``p_backlog``                             FAIL, 26 errors   PASS
+``epoch_limit``                           PASS              PASS
+the bench's twelve runs                   PASS              PASS
+========================================  ================  ==================
+
+The release 1.1 column was run again on the final expected files of 1f6c1a4 (``long_runs.py``
+with the RTL files of 69603d7). The sign-off runs of the build of this RTL are given in their
+own run record.
+
+4. Not run
 ----------
 
-No RTL with the two new rules was available, so neither run has passed yet. The expected
-output of ``long_stall`` rests on the model's reading of the age limit. A held p cluster is
-released once the last n cluster that could match it has been dropped, the rate of the p
-drops is taken as unknown, and the pairer is taken to stop within the pairs 1,025 to 1,200 of
-the hold. The reads of P_FULL and N_FULL are ranges over these uncertainties. The random-start
-runs, mutants, coverage and gate-level runs were not run on the new cases.
+The partition alone at ``WINDOW_DEPTH`` 24, as in the reports of both faults, was not run.
+The expected output of ``long_stall`` rests on the model's reading of the age limit. The
+pairer is taken to stop within the pairs 1,025 to 1,200 of the hold, so the reads of N_FULL
+and N_RETIRED are ranges over that uncertainty. The corners that the model refuses, an n
+cluster taken in passes that meets the age limit and a crowded n cluster that waits for its
+pairs to drain when it does, are run by no case. The random-start runs, mutants, coverage
+and gate-level runs do not include the new cases.

@@ -10,6 +10,16 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
+The RTL, the top's floorplan and its sign-off configuration have changed since release 1.1:
+held clusters have an age limit and the p sorter passes over p clusters that no n cluster can
+match (commits a48f03f and 1f6c1a4, run record
+[Long runs of two faults of release 1.1](runs/2026-12-28-stall-faults.rst)), the overlap
+SRAM's inputs come from registers that the pin reset leaves alone (859d8d1, run record
+[Overlap table against the pin reset](runs/2026-12-28-overlap-pin-reset.rst)), the channels are
+83 sites wide (bfad3b4) and the top's IR analysis is fed at both ends of each TopMetal2 strap
+(bb57b87). No build of these sources has been signed off yet, so the figures below are those of
+release 1.1 and not of the present sources.
+
 Release 1.1 is commit 892f5ad (run record [Release 1.1](runs/2026-12-27-release-1.1.rst)); release
 1.0 was commit 55312f1. The next table gives the targets against the `make signoff` of 892f5ad
 (run record [Make signoff of 892f5ad](runs/2026-12-27-signoff-892f5ad.rst)), resumed on the build
@@ -123,20 +133,17 @@ against flat timing and the integration notes generated from this build.
 - The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
   clusters held stops the releases and then refuses clusters while the ring has room
   (specification section 10). The `epoch_limit` run fills the stages under it and checks the
-  full counts against the model, outside CI (`make long-runs`). In a trial with a stall of 7
-  epochs the pairer took no cluster for 55 us once the output returned, because the clusters
-  still held lay more than half the 16-bit time range behind R, and the clusters sent then were
-  counted as full. The specification gives no bound on that wait (run record "Tests for the
-  surviving mutants", section 5).
+  full counts against the model, outside CI (`make long-runs`). A stall of one and a half
+  epochs reaches the age limit of held clusters: held n clusters are dropped and counted in
+  N_FULL, held p clusters leave without a count, and the rings take clusters again. The
+  `long_stall` run checks this, also outside CI.
 - Release 1.1 has two faults that the long runs `long_stall` and `p_backlog` show. After an
   output hold of five epochs it pairs p clusters held since the start of the hold with n
   clusters that arrive after it, 65,528 to 65,544 units apart. Under full-rate p traffic
   behind bursts of n pairs its p backlog never drains, so the p ring fills and p clusters
-  are dropped with their pairs. The reference model follows the rules that correct them,
-  an age limit of held clusters and a p sorter that passes over clusters no later n
-  cluster can match. Both runs fail on the RTL of release 1.1, which lacks these rules
-  (run record "Long runs of two faults of release 1.1"), and no RTL with them has been run
-  on them yet.
+  are dropped with their pairs. Both runs fail on the RTL of release 1.1 and pass on that of
+  1f6c1a4 (run record "Long runs of two faults of release 1.1"). They are not in the sign-off
+  bench, and no mutant or coverage run includes them.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
   state.
