@@ -1197,7 +1197,8 @@ The ``window`` run reaches the limit without a drop: an n cluster waits in the s
 the n ring spans more than an epoch, and is released before it expires. The ``epoch_limit`` run,
 which is too long for the testbench's budget and runs under ``make long-runs``, holds the output
 for more than an epoch with clusters in both rings, and the reference model counts its drops
-exactly. The limit is given in the next table.
+exactly. The ``long_stall`` run, also under ``make long-runs``, holds the output for five epochs
+and reaches the age limit. The limits are given in the next table.
 
 .. list-table::
    :header-rows: 1
