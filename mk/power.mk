@@ -33,10 +33,10 @@ power-split:
 
 # Both ends of every TopMetal2 strap of the top's power grid stage, written
 # into its sign-off configuration, and the committed list held to that
-# database. Run both on the routed partition's views: the obstructions of
-# the preliminary ones (ABSTRACT_STAGE=3_place) reach 31.6 um past the
-# partition's east edge, and pdngen then leaves out the VDD strap between
-# the partitions and the strip.
+# database. Run both on partition views from the clock tree stage on
+# (ABSTRACT_STAGE=4_cts or final). The obstructions of the placed stage's
+# views reach 31.6 um past the partition's east edge, and pdngen then
+# leaves out the VDD strap between the partitions and the strip.
 feed-points: $(BUILD)/turbot_shp/2_5_pdn.odb
 	LEVEL=turbot_shp BUILD_DIR=$(BUILD)/turbot_shp IN_DB=$< \
 	    $(ORPYTHON) scripts/feed_points.py --config signoff/turbot_shp.toml
