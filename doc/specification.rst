@@ -809,16 +809,35 @@ routing demand of the strip, and are given in the next table.
 =======================  ===============  =================================================================
 Region                   Size (um)        Content
 =======================  ===============  =================================================================
-Die                      5,102 x 2,674    29.76 + 4 x 1,230.72 + 3 x 40 + 29.76 = 5,102.40 wide,
-                                          50 + 2,054 + 20 + 550 = 2,674 high, 13,643,818 um2, ratio 1.91
-Partition (x4)           1,231 x 2,054    west channel of 40 um, SRAM column, a logic corridor of about
-                                          495 um on the east
-Channels (x3)            40 wide          power only
+Die                      5,102 x 2,674    29.76 + 4 x 1,230.72 + 3 x 39.84 + 29.76 = 5,101.92 wide,
+                                          50 + 2,054 + 20 + 550 = 2,674 high, 13,642,534 um2, ratio 1.91
+Partition (x4)           1,231 x 2,054    west channel of 40.32 um, SRAM column, a logic corridor of
+                                          about 495 um on the east
+Channels (x3)            39.84 wide       83 sites, power only
 West and east margins    29.76 wide
 South margin             50 high          six rows of fe port buffers below the partitions' halo
 Partition to top strip   20 high          power only
 Top strip                5,102 x 550      logic band along its south side, output-buffer SRAMs above it
 =======================  ===============  =================================================================
+
+Every place must lie on the site grid of 0.48 um, and the limit of 40 um between partitions is no
+whole number of sites, so each channel is 83 sites (39.84 um), the most that the limit holds. The
+flow snaps a place off the grid down to it. With a channel of 40 um in the settings, the build of
+commit 892f5ad had channels of 39.84, 39.84 and 40.32 um. The places of the partitions are given
+in the next table, as the top's floorplan stage of commit a3d3202 placed them with the partition
+views of its clock tree stage. The floorplan check of that stage read the die given above. Every
+partition stands at y = 49.14 um.
+
+=============  ========  ========================
+Partition      x (um)    Space to the east (um)
+=============  ========  ========================
+``u_sensor0``  29.76     39.84, channel
+``u_sensor1``  1,300.32  39.84, channel
+``u_sensor2``  2,570.88  39.84, channel
+``u_sensor3``  3,841.44  29.76, east margin
+=============  ========  ========================
+
+The floorplan check measures each channel between the placed partitions and fails above 40 um.
 
 The partition outline is set by its standard-cell area, because the SRAM column alone would fit a
 smaller one. The core lies 4.80 um inside the die on the west and east, 3.78 um on the south and
@@ -914,8 +933,7 @@ global-route adjustments)
 Band for 70% of those tracks                                    174 um
 SRAM height                                                     385.37 um
 SRAM top to die edge                                            4.99 um
-Less the half channel below the strip, counted with the         -20.00 um
-partitions
+Less the gap below the strip, counted with the partitions       -20.00 um
 Strip height, rounded up so that the band holds 174 um          550 um
 with the SRAM's top on the row grid
 ==============================================================  ============
@@ -956,7 +974,38 @@ layout.
 
 The static IR-drop limit of 3% per rail is split into 1.5% inside a partition and 1.5% in the
 top, because the drops of the two levels add. The top's analysis takes the east and west ends of
-the TopMetal2 straps as its feed points.
+the TopMetal2 straps as its feed points, where the chip grid joins them. The top's sign-off
+configuration lists 90 points on VDD and 88 on VSS, half a strap width inside each end of the 45
+VDD and 44 VSS straps, generated from the database of the power grid stage by ``make
+feed-points``. ``make check-feed-points`` fails where the list differs from the straps built. Up
+to the build of commit 892f5ad no feed points were given, so the sign-off command held the straps
+at the ideal supply over their whole length. The top's 0.048% (0.58 mV) in that build is
+therefore the drop below TopMetal2 alone.
+
+The drop along the straps is estimated by hand in the next table, from the figures of the build
+of commit 892f5ad. It is an estimate, not a measurement. Each strap is taken as a line fed at
+both ends that draws its current evenly along its length, so its drop is I R / 8 at the middle.
+
+==========================================================  ====================
+Term                                                        Value
+==========================================================  ====================
+Top power at the typical corner, partitions included        154.9 mW, 129 mA
+                                                            at 1.2 V
+Four partitions (4 x 35.35 mW)                              141.4 mW, 117.8 mA
+VDD straps across the partitions                            34
+Current of one of them                                      3.47 mA
+Resistance of a strap, 5,042.40 x 5 um at 0.0145 ohm per    14.6 ohm
+square (the flow platform's technology LEF)
+Drop at the middle of the strap                             6.3 mV
+Drop below TopMetal2 (sign-off run of commit 892f5ad)       0.58 mV
+Worst drop, estimated                                       6.9 mV, 0.58%
+==========================================================  ====================
+
+The top's own 13.5 mW flows through the ten VDD straps above the partitions, about 1.1 mA each,
+and drops less. Spread evenly over all VDD straps, 44 of 5 um and one of 2.5 um, the 129 mA would
+drop 5.3 mV (0.44%) at the middle. The VSS straps across the partitions carry the same current
+and drop alike. The estimate stays within the top's 1.5%, and the next build's sign-off run
+measures the drop.
 
 
 9. Sizes and margins

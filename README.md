@@ -63,7 +63,7 @@ ran on the same build. Figures of earlier builds are kept in
 | Top clock pin slew at typical | 150 ps | 91.19 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.048% / 154.89 mW | top run |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.048% / 154.89 mW; taken without sources at the strap ends, so only the drop below TopMetal2. The next build gives it fed at both ends of every TopMetal2 strap | top run |
 | Flat timing across both levels | no miss | setup +0.088 ns, hold +0.019 ns; boundary hold at fast +0.209 ns in, +0.191 ns out | `flat-timing` |
 | Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.566 ns, removal +0.417 ns | `reset-timing` |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
