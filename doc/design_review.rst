@@ -344,7 +344,11 @@ are listed in the following table.
        one epoch is 5,120 cycles, beyond the bench's time): the output is held for 70 us, and
        the clusters that wait in the sort stages are dropped at 1,536 units and counted
        exactly
-     - fixed; ``epoch_limit`` passes (long run of commit 8c47066)
+     - fixed in the sort stage only; ``epoch_limit`` passes (long run of commit 8c47066). The
+       rings and the pairer kept clusters without bound, and a hold of four epochs paired
+       clusters 65,533 units apart. Since 1f6c1a4 every held cluster has an age limit
+       (section 2.1); ``long_stall`` under ``make long-runs`` fails on release 1.1 and passes on
+       1f6c1a4
    * - C9
      - medium
      - No n cluster for 1,100 cycles while p ran at full rate: p clusters waited in the queue,
@@ -352,7 +356,10 @@ are listed in the following table.
      - With no n cluster waiting, admission follows the n bound plus T and expiry the n bound
        (section 2.2).
      - ``+test=stall``
-     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4). A backlog in
+       the p ring behind the pairs of n bursts still never drained at full-rate p. Since
+       a48f03f the p sorter passes over clusters below the pairer's skip bound (section 2.1);
+       ``p_backlog`` under ``make long-runs`` fails on release 1.1 and passes on 1f6c1a4
    * - C10
      - low
      - Two marker rules could both fire for one boundary, which counted the epoch twice.
@@ -465,5 +472,7 @@ The items still open are listed in the next table.
        over 20 ps optimistic, up to 156.1 ps at slow).
      - R11
    * - Sorter ring epoch limit
-     - The wait after a stall of several epochs has no bound in the specification.
+     - A stall of one and a half epochs or more reaches the age limit of section 2.1, and held
+       clusters are dropped there. ``long_stall`` and ``p_backlog`` run under ``make long-runs``
+       only, and no mutant or coverage run includes them.
      - S1, S2
