@@ -169,8 +169,10 @@ parse of every document and run record (`make check-docs`), the model's unit tes
 that the committed test cases are what the model generates, the Icarus 13 case and the
 four-state simulation, the RTL bench's twelve runs from three random starts each
 (`make random-start`), and the scan shift through every chain of the placed partition;
-and the partition through global placement, its floorplan and scan-plan check, and the early
-constraint sign-off of both levels. It ends with a line `N passed, N failed`.
+and the partition through global placement, its floorplan and scan-plan check, the check that
+no pin-reset clear changes an input of the overlap SRAM on its synthesized netlist
+(`make reset-tables`), and the early constraint sign-off of both levels. It ends with a line
+`N passed, N failed`.
 
 `make long-runs` runs the cases that the sign-off bench cannot take (`epoch_limit`,
 `long_stall` and `p_backlog`) on the RTL testbench of the top level. The bench already holds
