@@ -405,9 +405,9 @@ Where the order is free, the table says so.
        1,536 units behind R, because the ring stays full, is dropped and counted as full too.
    * - Output held for one and a half epochs or more with clusters held
      - Every held n cluster that falls 24,576 units behind the n sorter's R is dropped and
-       counted as full, and every held p cluster 24,640 units behind it is dropped without a
-       count. No pair is formed with a dropped cluster (Turbot-SHP specification, section 2.1).
-       Epoch markers are still sent, in order.
+       counted as full, and no pair is formed with it. The p clusters that only such n clusters
+       could match leave uncounted (Turbot-SHP specification, section 2.1). Epoch markers are
+       still sent, in order.
    * - More than ``WINDOW_DEPTH`` p clusters within T of one n cluster
      - Every pair is issued, oldest p cluster first, and the n cluster takes more cycles
        (Turbot-SHP specification, section 2.2.1).

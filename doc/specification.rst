@@ -155,22 +155,15 @@ with clusters held can stop the releases, and the sort stage then fills and refu
 while the ring has room. This limit is listed in section 10.
 
 Every time held in a ring, in flight to the pairer or in the pairer is compared by its signed
-16-bit difference, which places it only while it lies within 32,768 units of R. No held cluster
-is therefore kept longer than the age limit of the next table, measured against the n sorter's
-R. A cluster that reaches it is dropped in time order and takes part in no later compare. A
-dropped n cluster is counted as full. The p limit lies 64 units beyond the n limit, so every n
-cluster that could still match a dropped p cluster has been compared, or dropped and counted,
-before it, and the p cluster leaves without a count. The pairer makes the drops
-(section 2.2), at most one n cluster per cycle, and the rings deliver their held clusters to it
-as it frees credits. A backlog that reaches the limit together is worked through within about
-two cycles per cluster held, which keeps every time within the 16-bit range.
-
-=====================================================  ============  =========
-Cluster held                                           Age limit     Counter
-=====================================================  ============  =========
-n cluster not yet compared                             24,576 units  N_FULL
-p cluster not yet released by the pairer               24,640 units  none
-=====================================================  ============  =========
+16-bit difference, which places it only while it lies within 32,768 units of R. An n cluster
+that has not been compared is therefore dropped and counted in N_FULL once the n sorter's R
+lies more than 24,576 units (one and a half epochs) beyond its time, and it takes part in no
+later compare. The pairer makes the drops (section 2.2), in time order and at most one per
+cycle, and the n ring delivers its held clusters to it as it frees credits. The p clusters need
+no limit of their own. A p cluster leaves as soon as the waiting n cluster, or the n stream's
+bound with none waiting, lies more than T beyond it, so none is held more than T behind the
+oldest n cluster not yet compared. A backlog that reaches the limit together is worked through
+at a cluster per cycle, which keeps every time within the 16-bit range.
 
 Only a stall of the pairer of one and a half epochs (76.8 us) with clusters held reaches the age
 limit, and a shorter stall behaves as if there were none.
@@ -266,12 +259,12 @@ sorter releases every cluster before that one.
 The pairer makes the drops at the age limit of section 2.1. A waiting n cluster that reaches the
 limit leaves without a compare, also in the middle of its passes (section 2.2.1), and is counted
 in N_FULL and in neither N_RETIRED nor WINDOW_OVERFLOW. Pairs of groups that it has already
-compared stand. Window entries and the p queue head that reach the p limit are dropped while the
-oldest p cluster still needed follows the window, that is, outside the groups of a pass, so no
-restart delivers a dropped cluster again. An epoch marker that cannot be sent before it reaches
-the n limit, because every match group is taken, is kept as a count. Later markers join the
-count, and the kept markers are sent in order as groups become free, before any later n cluster
-is compared and before any watermark.
+compared stand. A p queue head that has expired for the waiting n cluster leaves the queue
+without being admitted, because admission can wait on the spill slots while every match group
+is taken, and the p sorter must not keep it. An epoch marker that cannot be sent before it
+reaches the limit, because every match group is taken, is kept as a count. Later markers join
+the count, and the kept markers are sent in order as groups become free, before any later n
+cluster is compared and before any watermark.
 
 2.2.1 More than ``WINDOW_DEPTH`` p clusters in range
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -78,23 +78,13 @@ module shp_pairer #(
 
     // Every held cluster stays within 32,768 units of R, so that each 16-bit
     // compare places it. An n cluster is dropped 24,576 units behind the n
-    // sorter's R. A p cluster goes 64 units later, once every n cluster that
-    // can match it has been compared or dropped, so it is not counted.
+    // sorter's R. No p cluster is held more than T behind the waiting n
+    // cluster, so the n limit bounds the p clusters too.
     localparam logic [15:0] AGE_N = 16'd24576;
-    localparam logic [15:0] AGE_P = 16'd24640;
 
     logic [15:0] age_n;
-    logic [15:0] age_p;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            age_n <= '0;
-            age_p <= '0;
-        end else begin
-            age_n <= n_position - AGE_N;
-            age_p <= n_position - AGE_P;
-        end
-    end
+    assign age_n = n_position - AGE_N;
 
     // ------------------------------------------------------------------
     // p queue, head at position 0
@@ -219,16 +209,14 @@ module shp_pairer #(
     logic        pass_last;
     logic        release_a;
     logic        compare_any;
-    logic        p_age_open;
-    logic        age_pop;
-    logic        head_stale;
+    logic        expire_pop;
     logic        a_stale;
     logic        n_drop;
     logic        absorb;
     logic        debt_send;
     logic        debt_any;
     logic [7:0]  debt;
-    logic [15:0] debt_time;
+    logic [1:0]  debt_epoch;
     logic        drained;
 
     always_comb begin
@@ -244,7 +232,7 @@ module shp_pairer #(
     // while fewer than EXTRA such entries are in the window. No admission
     // pushes a live entry, valid and not expired for the limit's n
     // cluster, out of the compared positions.
-    assign normal_first  = normal & p_queue_valid[0] & ~age_pop & (head_within[0] | ~beyond[EXTRA-1]) & ~spill_one & ~live[POSITIONS-1];
+    assign normal_first  = normal & p_queue_valid[0] & ~expire_pop & (head_within[0] | ~beyond[EXTRA-1]) & ~spill_one & ~live[POSITIONS-1];
     assign normal_second = p_queue_valid[1] & (head_within[0] | ~beyond[EXTRA-2]) & ~spill_two & ~live[POSITIONS-2];
 
     // In passes one p cluster moves per cycle: an expired one is dropped,
@@ -257,7 +245,7 @@ module shp_pairer #(
     assign admit_first  = normal_first | group_admit;
     assign admit_second = normal_first & normal_second;
     assign admitted     = {admit_second, admit_first & ~admit_second};
-    assign pop_first    = admit_first | group_discard | age_pop;
+    assign pop_first    = admit_first | group_discard | expire_pop;
     assign taken        = {admit_second, pop_first & ~admit_second};
 
     // The n cluster is ready when the first p cluster left in the queue,
@@ -303,12 +291,11 @@ module shp_pairer #(
     // ------------------------------------------------------------------
 
     // A waiting n cluster past the limit leaves without a compare, also in
-    // the middle of its passes. p clusters are dropped only where the
-    // retain address follows the window, so that no rewind delivers a
-    // dropped cluster again.
+    // the middle of its passes. An expired queue head leaves without
+    // admission, because the spill slots can hold admission while every
+    // match group waits, and the p sorter must not keep it.
     assign n_drop     = a_valid & a_stale & ~a_marker & (normal | pass_state[STATE_DRAIN] | in_group);
-    assign p_age_open = normal | (pass_state[STATE_DRAIN] & ~drained);
-    assign age_pop    = p_age_open & p_queue_valid[0] & head_stale;
+    assign expire_pop = normal & p_queue_valid[0] & head_expired;
 
     // An epoch marker that cannot be sent before the limit is kept as a
     // count and sent in order once a group is free. Later markers join the
@@ -317,10 +304,11 @@ module shp_pairer #(
     assign absorb    = normal & a_valid & a_marker & (debt_any | (a_stale & ~room));
     assign debt_send = normal & debt_any & room;
 
+    // A marker's time is its epoch boundary, so the epoch bits hold it
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            debt      <= '0;
-            debt_time <= '0;
+            debt       <= '0;
+            debt_epoch <= '0;
         end else begin
             if (absorb & ~debt_send) begin
                 debt <= debt + 8'd1;
@@ -328,9 +316,9 @@ module shp_pairer #(
                 debt <= debt - 8'd1;
             end
             if (absorb & ~debt_any) begin
-                debt_time <= a_time;
+                debt_epoch <= a_time[15:14];
             end else if (debt_send) begin
-                debt_time <= {debt_time[15:14] + 2'd1, debt_time[13:0]};
+                debt_epoch <= debt_epoch + 2'd1;
             end
         end
     end
@@ -346,7 +334,7 @@ module shp_pairer #(
     // the oldest p cluster still needed is fixed.
     logic trigger;
 
-    assign trigger = normal & a_valid & ~a_marker & ~a_fresh & ~debt_any & ~n_drop & ((head_within[0] & live[POSITIONS-1] & ~age_pop) | (ready & crowd));
+    assign trigger = normal & a_valid & ~a_marker & ~a_fresh & ~debt_any & ~n_drop & ((head_within[0] & live[POSITIONS-1] & ~expire_pop) | (ready & crowd));
     assign drained = (group_count == 3'd0) & ~c1_busy;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -692,7 +680,7 @@ module shp_pairer #(
             end
             c1_pass    <= pass_compare;
             c1_partial <= pass_compare & ~pass_last;
-            c1_time    <= debt_send ? debt_time : a_time;
+            c1_time    <= debt_send ? {debt_epoch, 14'd0} : a_time;
             c1_strip   <= a_strip;
             c1_charge  <= a_charge;
             c1_enable  <= a_range[22];
@@ -789,14 +777,11 @@ module shp_pairer #(
 
     // A group compare in passes and a rewind empty the window. The data
     // stays for the pairs still pending.
-    logic                 keep_valid [POSITIONS];
-    logic [POSITIONS-1:0] window_stale;
-    logic [POSITIONS-1:0] age_clear;
+    logic keep_valid [POSITIONS];
 
     always_comb begin
         for (int i = 0; i < POSITIONS; i++) begin
-            age_clear[i]  = p_age_open & window_valid[i] & window_stale[i];
-            keep_valid[i] = window_valid[i] & ~((c1_kind != KIND_NONE) & c1_expired[i]) & ~c1_pass & ~p_rewind & ~age_clear[i];
+            keep_valid[i] = window_valid[i] & ~((c1_kind != KIND_NONE) & c1_expired[i]) & ~c1_pass & ~p_rewind;
         end
     end
 
@@ -844,7 +829,6 @@ module shp_pairer #(
     logic [SOURCES-1:0] load_within;
     logic [SOURCES-1:0] next_within_of;
     logic [ARRIVING:0]  keep_expired;
-    logic [ARRIVING:0]  keep_stale;
     logic               head_valid_next  [3];
     logic [3:0]         head_pick        [3];
     logic               head_within_next [3];
@@ -863,10 +847,10 @@ module shp_pairer #(
             keep_within[k] = ~earlier(a_limit, source_time[k]);
             load_within[k] = within_load(source_time[k], front_time, param_t);
         end
-        // Only the pass n cluster's own limit matters here, and it holds
+        // Against the present limit only. A newly loaded n cluster's limit
+        // is never lower while T holds, so the flag stays true a cycle later.
         for (int k = 0; k <= ARRIVING; k++) begin
             keep_expired[k] = earlier(source_time[k], a_low);
-            keep_stale[k]   = earlier(source_time[k], age_p);
         end
     end
 
@@ -930,47 +914,16 @@ module shp_pairer #(
         end
     end
 
-    // Age flags of the next cycle's window entries, which move with the
-    // admission like the entries. A flag one cycle old still holds,
-    // because the limit only moves forward.
-    logic [POSITIONS-1:0] stale_now;
-    logic [POSITIONS-1:0] stale_next;
-
-    always_comb begin
-        for (int k = 0; k < POSITIONS; k++) begin
-            stale_now[k] = earlier(window_time[k], age_p);
-        end
-        for (int i = 0; i < POSITIONS; i++) begin
-            int index;
-            index = i - 32'(admitted);
-            if (index >= 0) begin
-                stale_next[i] = stale_now[(index >= 0) ? index : 0];
-            end else begin
-                stale_next[i] = keep_stale[(index < 0) ? -index - 1 : 0];
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            window_stale <= '0;
-            head_stale   <= 1'b0;
-        end else begin
-            window_stale <= stale_next;
-            head_stale   <= head_valid_next[0] & keep_stale[head_pick[0][2:0]];
-        end
-    end
-
     // Dropped n clusters and the skip bound
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            n_aged      <= 1'b0;
-            p_skip_time <= '0;
+            n_aged <= 1'b0;
         end else begin
-            n_aged      <= n_drop;
-            p_skip_time <= a_time - 16'd15;
+            n_aged <= n_drop;
         end
     end
+
+    assign p_skip_time = a_time - 16'd15;
 
     // The flag of the p stream's bound is forced within for the cycle after
     // a rewind, because the bound that the sorter gave in the rewind cycle

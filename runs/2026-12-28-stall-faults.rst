@@ -97,13 +97,23 @@ pairer releases one only when it reaches the window and expires there, and while
 group is full the spill slots stop admission, so the p queue and the ring kept p clusters
 that no n cluster needed until they reached their own limit. Such a p cluster has no partner
 left, since every n cluster within T of it is past the n limit, compared or dropped and
-counted. Commit 1f6c1a4 therefore drops it without a count, moves the p limit from 16 to 64
-units beyond the n limit so that an n cluster caught late by the registered limit is never
-compared after a partner has left, and takes the p count out of the model. The runs on the
-RTL bench of the top, as ``make long-runs`` builds it, then read:
+counted. Commit 1f6c1a4 therefore dropped it without a count, 64 units beyond the n limit,
+and took the p count out of the model.
+
+The partition's floorplan check then failed on the CI placement of db742a1 (utilization
+57.24% against 56 +- 1%): the p age compares on every window entry and queue head, with the
+flip-flops of the other changes, had added about 21,500 um2 of placed cells. The p limit was
+then taken out of the pairer altogether. An expired p queue head now leaves the queue without
+admission, so the queue and the ring never keep a p cluster that the waiting n cluster has
+passed, and since the waiting n cluster is dropped at the n limit no p cluster is held more
+than T behind it. The limit register, the skip bound register and the marker count's time
+field (only its epoch bits carry information) went too. Placed alone, as CI places it but with
+8 threads, the partition reads 56.62% (972,279 um2 of cells), synthesized 30,808 cells and
+793,952 um2 (release 1.1: 30,322 cells, 783,401 um2). The runs on the RTL bench of the top, as
+``make long-runs`` builds it, then read:
 
 ========================================  ================  ==================
-Run                                       Release 1.1       1f6c1a4
+Run                                       Release 1.1       this commit
 ========================================  ================  ==================
 ``long_stall``                            FAIL, 565 errors  PASS
 ``p_backlog``                             FAIL, 26 errors   PASS
