@@ -12,7 +12,7 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 The RTL, the top's floorplan and its sign-off configuration have changed since release 1.1:
 held clusters have an age limit and the p sorter passes over p clusters that no n cluster can
-match (commits a48f03f and 1f6c1a4, run record
+match (commits a48f03f, 1f6c1a4 and 472cbe9, run record
 [Long runs of two faults of release 1.1](runs/2026-12-28-stall-faults.rst)), the overlap
 SRAM's inputs come from registers that the pin reset leaves alone (859d8d1, run record
 [Overlap table against the pin reset](runs/2026-12-28-overlap-pin-reset.rst)), the channels are
@@ -142,7 +142,7 @@ against flat timing and the integration notes generated from this build.
   clusters that arrive after it, 65,528 to 65,544 units apart. Under full-rate p traffic
   behind bursts of n pairs its p backlog never drains, so the p ring fills and p clusters
   are dropped with their pairs. Both runs fail on the RTL of release 1.1 and pass on that of
-  1f6c1a4 (run record "Long runs of two faults of release 1.1"). They are not in the sign-off
+  472cbe9 (run record "Long runs of two faults of release 1.1"). They are not in the sign-off
   bench, and no mutant or coverage run includes them.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
