@@ -71,7 +71,7 @@ ran on the same build. Figures of earlier builds are kept in
 | TopMetal2 spacing | pass | pass (0 violations at either level) | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 8.2 ps optimistic (setup into the partitions at slow); hold into the partitions 35 to 90 ps pessimistic | `view-timing` |
-| CI | passes | 11 passed, 0 failed, 1,019 s on 15 CPUs, for a2c4695 (the records of this run; its code is that of 892f5ad with the integration notes' new text); 1,122 s for 892f5ad with the build beside it (niced). Later commits change documents only | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 12 passed, 0 failed, 765 s for 3f2d6fd, niced beside the build (the partition's mutant lane reads OPEN on its pending row) | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -201,7 +201,7 @@ of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 | `sdc/` | constraints per level and mode |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, per-level settings |
 | `signoff/` | sign-off configurations, locked limits and pending rows |
-| `scripts/` | CI checks and the project's own checks: floorplan, scan shift, four-state run, flat timing, reset timing, view timing, clock report, TopMetal2 spacing, stop/restart report, document parse; generators of the documents |
+| `scripts/` | CI checks and the project's own checks: floorplan and channels, feed points, scan shift, four-state run, flat timing, reset timing, view timing, clock report, TopMetal2 spacing, stop/restart report, document parse; generators of the documents |
 | `mk/` | make targets of those checks |
 | `doc/` | specification, interface, design review, generated integration notes, outline, recovery/removal and stop/restart documents (`make docs`), figures |
 | `runs/` | table of runs, records of the runs that decided something, and the build history |
