@@ -190,6 +190,11 @@ reset with the sort stage empty. The time and data of an entry count only while 
 The n sorter sends exactly one epoch marker for each epoch boundary B that R passes, once no
 cluster below B is left undelivered, and before any cluster at or above B. The boundaries are
 counted as R passes them, so a stall that spans several boundaries still gives one marker each.
+The marker is placed in the ring's write stream once the first cluster of the sort stage lies at
+or above B. An expired first cluster below B holds the marker until it has been dropped, because
+the clusters behind it can lie below B without being expired while the ring's span limit or a
+full ring stops the releases. They are written to the ring ahead of the marker once the releases
+go on, or dropped as full when they expire in turn.
 
 Each sorter passes on, with every word it delivers and in every cycle, a lower bound on the time
 of every cluster not delivered before that cycle. It is the time of the last delivered cluster
@@ -206,12 +211,18 @@ The pairer also passes the p sorter a skip bound, 15 units below the waiting n c
 none waiting, the first queued n cluster or the n stream's bound). No later n cluster can match
 a p cluster below it. While the last delivered p cluster lies below the skip bound and at least
 32 clusters wait in the ring, the p sorter reads the 32nd of them in place of the first. When
-that one lies below the bound too, the 32 are passed over without being delivered, because the
-ring is in time order. The look-ahead takes three cycles. After one that finds a cluster at or
-above the bound, the next waits until 32 clusters have been delivered. Passed-over clusters are
-neither pairs nor drops, and no counter counts them. With p clusters arriving at one per cycle,
-the ring's backlog behind a stall of the pairer thus drains at up to about ten clusters per
-cycle once the n side no longer needs them (section 9.2).
+that one lies below the bound too, it and every unread cluster before it are passed over without
+being delivered, because the ring is in time order. The look-ahead takes the read slot of one
+cycle. Reads go on while its word is read and judged, and a pass follows three cycles after the
+look-ahead, with the read of that cycle taking the cluster after the passed ones. A look-ahead
+is made in every cycle in
+which no read can issue, because the pairer holds no credit or the output is held, and then
+costs nothing. In a cycle in which a read could issue it is made only when the last look-ahead
+that found a cluster at or above the bound was followed by 32 deliveries, so a look-ahead that
+passes nothing over costs at most one delivery in 33. Passed-over clusters are neither pairs nor
+drops, and no counter counts them. With p clusters arriving at one per cycle, the ring's backlog
+behind a stall of the pairer thus drains at up to eight clusters per cycle where the n side
+no longer needs them (section 9.2).
 
 2.2 Pairer
 ----------
@@ -1065,13 +1076,19 @@ full, that is with 1,080 (p) or 1,092 (n) clusters held. At one cluster per fe c
 and a sorter accepts every cluster of such a stall. The p sorter also keeps the p
 clusters that the pairer may still need, normally those within T of the waiting n cluster.
 
-The pairer can take p clusters no faster than they arrive at full rate, one per cycle, so a
-backlog that forms in the p ring while the pairer waits, for example behind the pairs of an n
-burst, would never shrink by deliveries alone. Most of such a backlog lies below the skip bound
-once the n cluster after the burst waits, and the look-ahead of section 2.1 passes over it in
-blocks of 32 clusters every three cycles. The backlog of a burst is therefore worked off while
-the n side is sparse, and the ring never fills from repeated bursts whose pairs average less
-than one per cycle.
+The p ring is read once per cycle, and p clusters arrive at up to one per cycle. A backlog that
+forms in the p ring while the pairer waits, for example behind the pairs of an n burst, therefore
+shrinks by deliveries by one cluster for each cycle without an arrival, so it drains while the p
+rate is below full rate and the pairer keeps up. At full rate it shrinks only where the
+look-ahead of section 2.1 passes over it, that is where 32 consecutive p clusters lie more than
+15 units below the waiting n cluster. While the n side is sparse most of a backlog does, and the
+backlog of a burst is worked off at up to 33 clusters every four cycles (the
+``p_backlog`` run). Behind a dense n stream, with n clusters less than about 2T + 15 units
+apart, almost no block qualifies, because every p cluster still to be delivered lies within T of
+an n cluster that waits or is queued. Each cycle in which the compare then waits adds a cluster
+to the backlog for good, and repeated bursts fill the ring until the sort stage refuses p
+clusters as full (the ``p_backlog_dense`` run, section 10). Working off such a backlog needs more
+than one read of the p ring per cycle, which its two-port SRAM does not give.
 
 9.3 Window depth and throughput
 -------------------------------
@@ -1234,13 +1251,19 @@ after the clock, both measured from the mean clock arrival. The ring ports have 
 10. Known limits
 ================
 
-Two limits of the sorters remain. They lead to counted drops, never to wrong or disordered pairs.
+Three limits of the sorters remain. They lead to counted drops, never to wrong or disordered
+pairs.
 The ``window`` run reaches the limit without a drop: an n cluster waits in the sort stage while
 the n ring spans more than an epoch, and is released before it expires. The ``epoch_limit`` run,
 which is too long for the testbench's budget and runs under ``make long-runs``, holds the output
 for more than an epoch with clusters in both rings, and the reference model counts its drops
 exactly. The ``long_stall`` run, also under ``make long-runs``, holds the output for five epochs
-and reaches the age limit. The limits are given in the next table.
+and reaches the age limit. The ``marker_order`` run, under ``make long-runs`` as well, holds the
+output until an expired n cluster at the head of the sort stage has non-expired n clusters below
+an epoch boundary behind it when R passes that boundary. The ``p_backlog_dense`` run offers p
+clusters at full rate with n bursts between dense n clusters that have no partner, and it does
+not pass: the p ring fills and P_FULL counts drops (section 9.2). The limits are given in the
+next table.
 
 .. list-table::
    :header-rows: 1
@@ -1257,6 +1280,11 @@ and reaches the age limit. The limits are given in the next table.
      - after a stall of the pairer of one and a half epochs, every held cluster that reaches
        the age limit is dropped, and the rings take clusters again
      - N_FULL
+   * - The p ring is read once per cycle (section 9.2)
+     - with p clusters at full rate and n clusters less than about 2T + 15 units apart, a
+       backlog left by a wait of the compare does not drain, and repeated waits fill the p ring
+       and the p sort stage
+     - P_FULL
 
 Data of equal time that reach the block more than 64 units apart, and strobes outside that skew
 bound, are also outside the specification. The first leads to counted full drops, the second

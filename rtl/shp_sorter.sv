@@ -359,9 +359,11 @@ module shp_sorter #(
     // Up to two placed markers wait for the read side; with both slots in
     // use the head waits. While more than one marker is owed every head
     // that is not expired lies above B, so the compare is only taken with
-    // one owed, when R lies within one epoch above B. A head that is not
-    // expired then lies above B unless R is less than 1,536 units beyond
-    // it, and the head's bit 11 decides there, because B ends in 12 zeros.
+    // one owed, when R lies within one epoch above B. A head then lies
+    // above B unless R is less than 1,536 units beyond it, and the head's
+    // bit 11 decides there, because B ends in 12 zeros. An expired head
+    // below B holds the marker too, because entries behind it can lie below
+    // B without being expired and it only leaves in the cycle of its drop.
     logic [7:0]  markers_owed;
     logic [7:0]  owed_next;
     logic [1:0]  place_epoch;
@@ -378,7 +380,7 @@ module shp_sorter #(
 
     assign boundary_offset = {read_position[15:14] - place_epoch, read_position[13:0]};
     assign marker_single   = (markers_owed == 8'd1) & (boundary_offset < 16'd1536);
-    assign head_below      = head_valid & ~head_expired & marker_single & head_stamp[11];
+    assign head_below      = head_valid & marker_single & head_stamp[11];
     assign marker_place    = MARKERS & (markers_owed != 8'd0) & ~head_below & (marker_count != 2'd2);
     assign marker_due      = MARKERS & (marker_count != 2'd0) & ({read_lap, ring_read} == marker_position[0]);
 
@@ -395,21 +397,34 @@ module shp_sorter #(
     // Look-ahead of the p ring
     localparam int unsigned STEP = 32;
 
-    logic       probe_issue;
-    logic       probe_access;
-    logic       probe_capture;
-    logic       probe_busy;
-    logic       probe_pass;
-    logic       skip;
-    logic       behind;
-    logic [4:0] probe_wait;
-    logic [9:0] ring_probe;
+    logic        read_open;
+    logic        probe_issue;
+    logic        probe_access;
+    logic        probe_capture;
+    logic        probe_busy;
+    logic        probe_pass;
+    logic        skip;
+    logic        behind;
+    logic [4:0]  probe_wait;
+    logic [10:0] pass_target;
+    logic [10:0] skip_distance;
+    logic [9:0]  read_address;
+    logic        unread_left;
 
-    assign probe_busy   = probe_access | probe_capture;
-    assign probe_issue  = KEEP & ~rewind & ~probe_busy & behind & (probe_wait == 5'd0) & (ring_unread >= 11'(STEP));
-    assign issue_open   = (credits != 4'd0) & ~hold & ~rewind & ~probe_issue & ~probe_busy;
+    // A look-ahead takes the read slot when no read can issue, and a slot
+    // that a read could use only while the last delivery lies below the
+    // skip bound and none has failed in the last 32 deliveries. Reads go on
+    // while it is in flight. A pass moves the read position to the cluster
+    // after the one read, and the read of that cycle takes that cluster
+    // when the ring holds more than the 32 clusters that a pass can cover.
+    assign read_open    = (credits != 4'd0) & ~hold & ~rewind;
+    assign probe_busy   = probe_access | probe_capture | skip;
+    assign probe_issue  = KEEP & ~rewind & ~probe_busy & behind & (~read_open | (probe_wait == 5'd0)) & (ring_unread >= 11'(STEP));
+    assign read_address = skip ? pass_target[9:0] : ring_read;
+    assign unread_left  = skip ? (ring_unread > 11'(STEP)) : (ring_unread != 11'd0);
+    assign issue_open   = read_open & ~probe_issue;
     assign issue_marker = issue_open & marker_due;
-    assign issue_read   = issue_open & ~marker_due & (ring_unread != 11'd0);
+    assign issue_read   = issue_open & ~marker_due & unread_left;
     assign issue        = issue_marker | issue_read;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -493,11 +508,11 @@ module shp_sorter #(
                 ring_unread <= held_next;
             end else begin
                 if (skip) begin
-                    {read_lap, ring_read} <= {read_lap, ring_read} + 11'(STEP);
+                    {read_lap, ring_read} <= pass_target + {10'd0, issue_read};
                 end else if (issue_read) begin
                     {read_lap, ring_read} <= {read_lap, ring_read} + 11'd1;
                 end
-                ring_unread <= ring_unread + {10'd0, write_head} - (skip ? 11'(STEP) : {10'd0, issue_read});
+                ring_unread <= ring_unread + {10'd0, write_head} - (skip ? skip_distance : 11'd0) - {10'd0, issue_read};
             end
         end
     end
@@ -608,7 +623,7 @@ module shp_sorter #(
         .write_data ({head_time[13:0], head_data}),
         .clk_b      (clk),
         .read_en    (issue_read | probe_issue),
-        .read_addr  (probe_issue ? ring_probe : ring_read),
+        .read_addr  (probe_issue ? ring_read + 10'(STEP - 1) : read_address),
         .read_data  (read_data)
     );
 
@@ -636,7 +651,7 @@ module shp_sorter #(
         end else begin
             access_valid    <= issue;
             access_marker   <= issue_marker;
-            access_address  <= KEEP ? ring_read : 10'd0;
+            access_address  <= KEEP ? read_address : 10'd0;
             capture_valid   <= access_valid & ~rewind;
             capture_marker  <= access_marker;
             capture_address <= access_address;
@@ -722,35 +737,34 @@ module shp_sorter #(
     // Look-ahead over p clusters that no n cluster can match
     // ------------------------------------------------------------------
 
-    // While the last delivered p cluster lies below the pairer's skip
-    // bound, the 32nd undelivered cluster is read in place of the first.
-    // When it lies below the bound too, the ring is in time order, so all
-    // 32 are passed over. A failed look-ahead waits for 32 deliveries.
-    assign probe_pass = earlier({stored_epoch, stored_time}, skip_time);
-    assign skip       = probe_capture & ~rewind & probe_pass;
+    // The 32nd unread cluster is read in place of the first. When it lies
+    // below the pairer's skip bound, the ring is in time order, so it and
+    // every unread cluster before it are passed over. The decision is
+    // registered, because the compare is too long to steer the read in the
+    // same cycle.
+    assign probe_pass    = earlier({stored_epoch, stored_time}, skip_time);
+    assign skip_distance = pass_target - {read_lap, ring_read};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            probe_access  <= 1'b0;
-            probe_capture <= 1'b0;
-            probe_wait    <= '0;
-            behind        <= 1'b0;
-            ring_probe    <= 10'(STEP - 1);
+            probe_access   <= 1'b0;
+            probe_capture  <= 1'b0;
+            skip           <= 1'b0;
+            probe_wait     <= '0;
+            behind         <= 1'b0;
+            pass_target    <= '0;
         end else begin
-            probe_access  <= probe_issue;
+            probe_access  <= probe_issue & ~rewind;
             probe_capture <= probe_access & ~rewind;
+            skip          <= probe_capture & ~rewind & probe_pass;
             behind        <= KEEP & earlier(last_presented, skip_time);
             if (probe_capture & ~rewind & ~probe_pass) begin
                 probe_wait <= 5'(STEP - 1);
             end else if (issue_read & (probe_wait != 5'd0)) begin
                 probe_wait <= probe_wait - 5'd1;
             end
-            if (KEEP & rewind) begin
-                ring_probe <= retain_address + 10'(STEP - 1);
-            end else if (skip) begin
-                ring_probe <= ring_probe + 10'(STEP);
-            end else if (issue_read) begin
-                ring_probe <= ring_probe + 10'd1;
+            if (probe_issue) begin
+                pass_target <= {read_lap, ring_read} + 11'(STEP);
             end
         end
     end
