@@ -1449,6 +1449,48 @@ def case_p_backlog():
     return builder.finish()
 
 
+DENSE_SPARSE_SHARE = 0.3
+DENSE_P_CHARGE = 40
+DENSE_BURST_CHARGE = 20
+DENSE_SPARSE_CHARGE = 127
+
+
+def case_p_backlog_dense():
+    builder = Builder("p_backlog_dense", 20)
+    strips = [strip_of(0), strip_of(0) + 1]
+    for strip in strips:
+        builder.write_table(0, strip, 0, 2047)
+    builder.write_param(0, 11, 20)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    end_line = start + BACKLOG_BURSTS * (BACKLOG_BURST_LINES + BACKLOG_SPARSE_LINES)
+    epochs = (end_line + 200 - FIRST_STROBE) // EPOCH_LINES + 1
+    stream = Stream(builder, 0, [FIRST_STROBE + EPOCH_LINES * index for index in range(epochs)])
+    behind = builder.random.randint(60, 119)
+
+    # a p cluster on every line from the first strobe on, at a fixed distance behind
+    for k in range(FIRST_STROBE + shp.STROBE_MARGIN + 1, end_line):
+        stream.place("p", stream.local(k) - behind, builder.random.randint(0, 2047),
+                     builder.random.randint(0, DENSE_P_CHARGE), k=k)
+
+    # n bursts that match every p in range, then n clusters on 30% of the lines whose
+    # charge keeps them without a partner, with P_FULL read after each period
+    k = start
+    for _ in range(BACKLOG_BURSTS):
+        for line in range(k, k + BACKLOG_BURST_LINES + BACKLOG_SPARSE_LINES):
+            if line < k + BACKLOG_BURST_LINES:
+                charge = DENSE_BURST_CHARGE
+            elif builder.random.random() < DENSE_SPARSE_SHARE:
+                charge = DENSE_SPARSE_CHARGE
+            else:
+                continue
+            stream.place("n", stream.local(line) - behind - builder.random.randint(0, 2),
+                         2 * strips[0] + builder.random.randint(0, 1), charge, k=line)
+        k += BACKLOG_BURST_LINES + BACKLOG_SPARSE_LINES
+        builder.read(0x008, builder.line_time(0, k) // NS)
+    builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, end_line) // NS + 3000)
+    return builder.finish()
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -1465,6 +1507,7 @@ CASES = {
     "epoch_limit": case_epoch_limit,
     "long_stall": case_long_stall,
     "p_backlog": case_p_backlog,
+    "p_backlog_dense": case_p_backlog_dense,
 }
 
 
@@ -1474,7 +1517,7 @@ CASES = {
 
 # Runs that must see no window overflow, and those that must see some
 PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit",
-                "long_stall", "p_backlog")
+                "long_stall", "p_backlog", "p_backlog_dense")
 CROWDED_RUNS = ("overflow", "pileup", "window")
 
 
@@ -1503,7 +1546,7 @@ def summary(case, result, crowd):
     end = [time for time, code, _ in case.events if code == END][0]
     required = sum(1 for kind, _ in result.records if kind == 0)
     margins = result.margins
-    text = (f"{case.name:14s} {end / 1000:7.1f} us  {len(result.records):6d} records  "
+    text = (f"{case.name:15s} {end / 1000:7.1f} us  {len(result.records):6d} records  "
             f"{required:6d} required  {len(case.frames):3d} frames  window {crowd:2d}")
     if margins:
         text += (f"  lag {margins['lag']:3d}  held {margins['held']:4d}  "

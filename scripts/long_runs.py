@@ -14,7 +14,7 @@ from random_start import judge
 from stop_restart_report import ReportError, build
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TESTS = ["epoch_limit", "long_stall", "p_backlog"]
+TESTS = ["epoch_limit", "long_stall", "p_backlog", "p_backlog_dense"]
 RUN_LIMIT_S = 600
 
 
@@ -56,7 +56,7 @@ def main():
     for test, future in futures.items():
         verdict, reason = future.result()
         failed += verdict != "PASS"
-        print(f"{verdict:<5} {test:<14} {reason}".rstrip())
+        print(f"{verdict:<5} {test:<15} {reason}".rstrip())
     print(f"{len(futures) - failed} of {len(futures)} long runs passed in {time.time() - start:.0f} s, logs in {work}")
     return 1 if failed else 0
 

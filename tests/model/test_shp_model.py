@@ -486,6 +486,14 @@ class SkipTest(unittest.TestCase):
         self.assertEqual({kind for kind, _ in result.records}, {0})
         self.assertLess(result.margins["held"], shp.SORTER_CAPACITY - shp.CAPACITY_MARGIN)
 
+    def test_dense_p_backlog_drains_without_a_drop(self):
+        """n clusters on 30% of the lines between the bursts still let the backlog drain"""
+        result = shp.run_case(gen_cases.case_p_backlog_dense())
+        reads = [(frame.low, frame.high) for frame in result.frames if frame.address == 0x008]
+        self.assertEqual(reads, [(0, 0)] * gen_cases.BACKLOG_BURSTS)
+        self.assertEqual({kind for kind, _ in result.records}, {0})
+        self.assertLess(result.margins["held"], shp.SORTER_CAPACITY - shp.CAPACITY_MARGIN)
+
 
 class JudgementTest(unittest.TestCase):
     expected = [(0, 0x10), (1, 0x11), (0, 0x12), (1, 0x13)]
