@@ -1449,6 +1449,66 @@ def case_p_backlog():
     return builder.finish()
 
 
+MARKER_GROUPS = 16
+MARKER_SINGLES = 200
+MARKER_CHARGE = 60
+MARKER_WAITING = (9000, 40)
+MARKER_EXPIRED = 14
+MARKER_BELOW = [32368 + 30 * index for index in range(10)]
+MARKER_ABOVE = [32808 + 10 * index for index in range(5)]
+MARKER_RELEASE = 32828
+
+
+def case_marker_order():
+    builder = Builder("marker_order", 21)
+    strips = [strip_of(0) + index for index in range(3)]
+    for strip in strips:
+        builder.write_table(0, strip, 0, 2047)
+    builder.write_param(0, 8, 127)
+    first = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    stream = Stream(builder, 0, [first + EPOCH_LINES * index for index in range(5)])
+    builder.event(builder.line_time(0, first) // NS - 200, READY_LOW)
+
+    # more pairs than the output path holds, so the pairer stops with n clusters held.
+    # The pairs where it can stop belong to one n and one p each, 9 or 10 units apart,
+    # because the model cannot judge the count of a cluster in several of them.
+    for group in range(MARKER_GROUPS):
+        one_unit_group(stream, first + 19 + 10 * group, strips[0])
+    k = first + 19 + 10 * MARKER_GROUPS
+    for _ in range(MARKER_SINGLES):
+        stream.place("n", stream.local(k), 2 * strips[0], MARKER_CHARGE, k=k)
+        stream.place("p", stream.local(k), stream.random.randint(*P_RANGE), MARKER_CHARGE, k=k)
+        k += 3
+
+    # n clusters that wait behind the held ones, and keep the n ring spanning more than
+    # an epoch once the held ones have been dropped at the age limit
+    waiting, count = MARKER_WAITING
+    for index in range(count):
+        stream.place("n", waiting + index, 2 * strips[0], MARKER_CHARGE,
+                     k=stream.line_for(waiting + 60) + index)
+
+    # below the boundary at 2 epochs: n clusters that expire in the sort stage just as R
+    # passes it, then n clusters with a partner each behind them, then pairs above it
+    boundary = 2 * shp.EPOCH_UNITS
+    oldest = boundary - shp.DROP_AGE - MARKER_EXPIRED
+    for index in range(MARKER_EXPIRED):
+        stream.place("n", oldest + index, 2 * strips[0], MARKER_CHARGE,
+                     k=stream.line_for(oldest + 80) + index)
+    for time in MARKER_BELOW + MARKER_ABOVE:
+        k = stream.line_for(time + 10)
+        stream.place("n", time, 2 * strips[0], MARKER_CHARGE, k=k)
+        stream.place("p", time, stream.random.randint(*P_RANGE), MARKER_CHARGE, k=k)
+
+    # the output returns once the n sorter's R has passed the last pairs
+    release = stream.line_for(MARKER_RELEASE + shp.N_DELAY) + 1
+    builder.event(builder.line_time(0, release) // NS, READY_HIGH)
+    after = builder.line_time(0, release) // NS + 60000
+    for register in (0x008, 0x00B, 0x004):
+        builder.read(register, after)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
 DENSE_SPARSE_SHARE = 0.3
 DENSE_P_CHARGE = 40
 DENSE_BURST_CHARGE = 20
@@ -1507,6 +1567,7 @@ CASES = {
     "epoch_limit": case_epoch_limit,
     "long_stall": case_long_stall,
     "p_backlog": case_p_backlog,
+    "marker_order": case_marker_order,
     "p_backlog_dense": case_p_backlog_dense,
 }
 
@@ -1517,7 +1578,7 @@ CASES = {
 
 # Runs that must see no window overflow, and those that must see some
 PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit",
-                "long_stall", "p_backlog", "p_backlog_dense")
+                "long_stall", "p_backlog", "marker_order", "p_backlog_dense")
 CROWDED_RUNS = ("overflow", "pileup", "window")
 
 

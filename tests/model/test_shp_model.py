@@ -451,6 +451,19 @@ class AgeLimitTest(unittest.TestCase):
         result = shp.run_case(gen_cases.case_epoch_limit())
         self.assertFalse(any(session.age_limited for session in result.sessions))
 
+    def test_pairs_below_the_boundary_keep_their_epoch(self):
+        """the pairs of n clusters below 2 epochs that wait in the sort stage behind expired
+        heads end epoch 1, ahead of the pairs above the boundary"""
+        result = shp.run_case(gen_cases.case_marker_order())
+        self.assertTrue(all(session.age_limited for session in result.sessions))
+        tail = [(kind, (record >> 55) & 0x7F, (record >> 41) & 0x3FFF)
+                for kind, record in result.records[-15:]]
+        below = [(0, 1, time - shp.EPOCH_UNITS) for time in gen_cases.MARKER_BELOW]
+        above = [(0, 2, time - 2 * shp.EPOCH_UNITS) for time in gen_cases.MARKER_ABOVE]
+        self.assertEqual(tail, below + above)
+        low, _ = result.counters[0x00B]
+        self.assertGreaterEqual(low, gen_cases.MARKER_EXPIRED)
+
 
 class SkipTest(unittest.TestCase):
     """the p sorter's look-ahead past p clusters that no later n cluster can match"""
