@@ -359,14 +359,18 @@ are listed in the following table.
      - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4). A backlog in
        the p ring behind the pairs of n bursts still never drained at full-rate p. Since
        a48f03f the p sorter passes over clusters below the pairer's skip bound (section 2.1);
-       ``p_backlog`` under ``make long-runs`` fails on release 1.1 and passes on 1f6c1a4
+       ``p_backlog`` under ``make long-runs`` fails on release 1.1 and passes on 1f6c1a4.
+       With n clusters on 30% of the lines between the bursts the backlog still grows, and
+       ``p_backlog_dense`` under ``make long-runs`` fails on cff5834
    * - C10
      - low
      - Two marker rules could both fire for one boundary, which counted the epoch twice.
      - Exactly one marker per boundary that R passes, once nothing below it is undelivered
        (section 2.1).
-     - ``+test=epoch``, ``+test=window``
-     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4)
+     - ``+test=epoch``, ``+test=window``, ``marker_order`` under ``make long-runs``
+     - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4). A marker still
+       leaves early when an expired cluster leads the n sort stage as R passes the boundary,
+       with clusters below it behind, and ``marker_order`` fails on cff5834
    * - C11
      - low
      - Wording: N_RETIRED in passes, Q in passes, the cleared state in section 6.1, the late
@@ -473,6 +477,7 @@ The items still open are listed in the next table.
      - R11
    * - Sorter ring epoch limit
      - A stall of one and a half epochs or more reaches the age limit of section 2.1, and held
-       clusters are dropped there. ``long_stall`` and ``p_backlog`` run under ``make long-runs``
-       only, and no mutant or coverage run includes them.
+       clusters are dropped there. ``long_stall``, ``p_backlog``, ``marker_order`` and
+       ``p_backlog_dense`` run under ``make long-runs`` only, and no mutant or coverage run
+       includes them.
      - S1, S2

@@ -144,6 +144,13 @@ against flat timing and the integration notes generated from this build.
   are dropped with their pairs. Both runs fail on the RTL of release 1.1 and pass on that of
   472cbe9 (run record "Long runs of two faults of release 1.1"). They are not in the sign-off
   bench, and no mutant or coverage run includes them.
+- The RTL of cff5834 has two faults that the long runs `marker_order` and `p_backlog_dense`
+  show, and both runs fail on it (run record "Long runs of an early epoch marker and a dense p
+  backlog"). When R passes an epoch boundary with an expired cluster at the head of the n sort
+  stage, the n sorter sends the epoch marker ahead of the n clusters below the boundary that
+  wait behind that head, and their pairs leave in the next epoch or not at all. Behind bursts
+  of n pairs whose gaps carry n clusters on 30% of the lines, the p backlog does not drain, and
+  P_FULL reaches 1,225 after six bursts with 269 pairs missing.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
   state.
@@ -175,7 +182,8 @@ no pin-reset clear changes an input of the overlap SRAM on its synthesized netli
 `N passed, N failed`.
 
 `make long-runs` runs the cases that the sign-off bench cannot take (`epoch_limit`,
-`long_stall` and `p_backlog`) on the RTL testbench of the top level. The bench already holds
+`long_stall`, `p_backlog`, `marker_order` and `p_backlog_dense`) on the RTL testbench of the
+top level. The bench already holds
 twelve runs, the most that the sign-off command takes, and they are past its time budget.
 It is not part of CI.
 
