@@ -361,7 +361,8 @@ are listed in the following table.
        a48f03f the p sorter passes over clusters below the pairer's skip bound (section 2.1);
        ``p_backlog`` under ``make long-runs`` fails on release 1.1 and passes on 1f6c1a4.
        With n clusters on 30% of the lines between the bursts the backlog still grows, and
-       ``p_backlog_dense`` under ``make long-runs`` fails on cff5834
+       ``p_backlog_dense`` under ``make long-runs`` fails on cff5834 and on 8af3cd1 (a limit
+       of section 10)
    * - C10
      - low
      - Two marker rules could both fire for one boundary, which counted the epoch twice.
@@ -370,7 +371,8 @@ are listed in the following table.
      - ``+test=epoch``, ``+test=window``, ``marker_order`` under ``make long-runs``
      - fixed; the covering runs pass at both levels (CI run of commit bb9b8c4). A marker still
        leaves early when an expired cluster leads the n sort stage as R passes the boundary,
-       with clusters below it behind, and ``marker_order`` fails on cff5834
+       with clusters below it behind, and ``marker_order`` fails on cff5834. Since 8af3cd1
+       such a head holds the marker, and ``marker_order`` passes
    * - C11
      - low
      - Wording: N_RETIRED in passes, Q in passes, the cleared state in section 6.1, the late

@@ -95,9 +95,45 @@ below the waiting n cluster, and to deliver 32 clusters one a cycle after a look
 fails. On that rule a sorter holds at most 507 clusters, against the 960 at which the model
 refuses, and every pair is class 0.
 
-3. Not run
-----------
+3. The RTL of 8af3cd1
+---------------------
 
-No mended RTL was run, so the expected output of either run has not yet been met by any
-design. The partition alone at other window depths was not run. The random-start runs,
-mutants, coverage and gate-level runs do not include the new cases.
+Commit 8af3cd1 holds the epoch marker while an expired head below the owed boundary is in the
+sort stage, and makes the p look-ahead take one read slot. The same five runs on its RTL, with
+the cases of this record, read as given in the next table::
+
+    taskset -c 8-13 python3 scripts/long_runs.py --jobs 5 marker_order p_backlog_dense long_stall p_backlog epoch_limit
+    FAIL  p_backlog_dense ERROR at 116700.000 ns: response to read 0008 at ring edge 2229: status 01 data 79 (0000004f), expected ok and 0 to 0
+    4 of 5 long runs passed in 69 s
+
+====================  =====================  =====================
+Run                   cff5834                8af3cd1
+====================  =====================  =====================
+``marker_order``      FAIL, 5 errors         PASS
+``p_backlog_dense``   FAIL, 128 errors       FAIL, 104 errors
+``long_stall``        PASS                   PASS
+``p_backlog``         PASS                   PASS
+``epoch_limit``       PASS                   PASS
+====================  =====================  =====================
+
+On 8af3cd1 ``marker_order`` issues the ten pairs below 32,768 in epoch 1 and the five above it
+in epoch 2. ``p_backlog_dense`` reads P_FULL 0, 0, 79, 517, 708 and 1,092 after the six
+bursts, and PAIRS_ISSUED 2,356 against 2,598. The specification of 8af3cd1 lists this as a
+limit of a p ring that is read once per cycle (sections 9.2 and 10), and the run stays in the
+long runs as a miss.
+
+4. Doubts and runs not made
+---------------------------
+
+The model accepts ``p_backlog_dense`` with every pair, while section 9.2 of 8af3cd1 states
+that no backlog of full-rate p clusters drains behind such a dense n stream. The model's
+schedule starts the compare of each n cluster without a partner one cycle after the one before
+it, with no wait for the p clusters within T of it. The skip bound that it derives from that
+schedule therefore runs ahead of the p sorter, and its look-ahead passes over about 2,500 p
+clusters in blocks, so the backlog of each burst drains within 386 cycles. Its check that an
+n cluster waits no more than 1 us for the p sorter counts a passed-over block as delivered.
+The expected output of every pair follows from the pairing rule of section 2.2 and does not
+depend on that schedule.
+
+The partition alone at other window depths was not run. The random-start runs, mutants,
+coverage and gate-level runs do not include the new cases.

@@ -144,13 +144,15 @@ against flat timing and the integration notes generated from this build.
   are dropped with their pairs. Both runs fail on the RTL of release 1.1 and pass on that of
   472cbe9 (run record "Long runs of two faults of release 1.1"). They are not in the sign-off
   bench, and no mutant or coverage run includes them.
-- The RTL of cff5834 has two faults that the long runs `marker_order` and `p_backlog_dense`
-  show, and both runs fail on it (run record "Long runs of an early epoch marker and a dense p
-  backlog"). When R passes an epoch boundary with an expired cluster at the head of the n sort
-  stage, the n sorter sends the epoch marker ahead of the n clusters below the boundary that
-  wait behind that head, and their pairs leave in the next epoch or not at all. Behind bursts
-  of n pairs whose gaps carry n clusters on 30% of the lines, the p backlog does not drain, and
-  P_FULL reaches 1,225 after six bursts with 269 pairs missing.
+- The long runs `marker_order` and `p_backlog_dense` show two faults of the RTL of cff5834
+  (run record "Long runs of an early epoch marker and a dense p backlog"). When R passes an
+  epoch boundary with an expired cluster at the head of the n sort stage, the n sorter sent the
+  epoch marker ahead of the n clusters below the boundary that wait behind that head, and their
+  pairs left in the next epoch or not at all. `marker_order` passes on 8af3cd1. Behind bursts of
+  n pairs whose gaps carry n clusters on 30% of the lines, the p backlog does not drain, and
+  `p_backlog_dense` fails on both commits (P_FULL 1,092 after six bursts on 8af3cd1, with 242
+  pairs missing). The specification lists this as a limit of the p ring's single read per
+  cycle.
 - The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
   `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
   state.
