@@ -1097,6 +1097,46 @@ def case_stall():
 PILEUP = 40
 
 
+# Look-ahead behind the pileup: p clusters on every line from DRAIN_FIRST lines after
+# the pileup, so the p ring holds a backlog when the pairer returns, and DRAIN_PAIRS
+# single pairs whose spacing alternates between DRAIN_GAPS units. A short gap leaves
+# fewer than 32 p clusters below the skip bound, so its look-ahead fails.
+DRAIN_FIRST = 2200
+DRAIN_PAIRS = 24
+DRAIN_GAPS = (70, 300)
+DRAIN_SLACK = 2
+
+
+def lookahead_drain(stream, k, strip):
+    """single pairs behind a p backlog; returns the last line and the short-gap spans
+
+    Each span is a pair of n clusters one short gap apart, with the most core cycles that
+    may pass between their pairs: every p cluster after the first one's limit up to the
+    second one's is delivered, at one per cycle less one in 33 for a failed look-ahead.
+    """
+    t = stream.params()[0]
+    ext = stream.local(k) + 40
+    placed = []
+    for index in range(DRAIN_PAIRS):
+        line = stream.line_for(ext)
+        n = stream.new_n(ext, strip, k=line, charge=60, avoid=False)
+        stream.place("p", ext, stream.random.randint(*P_RANGE), 60, k=line)
+        placed.append(n)
+        ext += DRAIN_GAPS[index % len(DRAIN_GAPS)]
+    last = placed[-1][3]
+    for line in range(k, last + 1):
+        if stream.free("p", line):
+            stream.filler_p(stream.local(line) - stream.random.randint(0, 2), k=line)
+    spans = []
+    for index in range(0, DRAIN_PAIRS - 1, len(DRAIN_GAPS)):
+        first, second = placed[index], placed[index + 1]
+        low = bisect.bisect_right(stream.p_times, first[0] + t)
+        high = bisect.bisect_right(stream.p_times, second[0] + t)
+        cycles = -(-(high - low) * 33 // 32) + DRAIN_SLACK
+        spans.append((stream.sensor, first[0], second[0], cycles))
+    return last, spans
+
+
 def case_pileup():
     builder = Builder("pileup", 16)
     builder.write_table(0, strip_of(0), *P_RANGE)
@@ -1109,10 +1149,17 @@ def case_pileup():
         stream.place("p", time, P_RANGE[0] + 20 * index, 64, k=start + index)
         stream.place("n", time, 2 * strip_of(0) + index % 2, 56 + index // 2, k=start + index)
 
-    after = builder.line_time(0, start + PILEUP) // NS + 35000
+    # single pairs behind the p backlog that the pileup leaves
+    drain = start + PILEUP + DRAIN_FIRST
+    last, spans = lookahead_drain(stream, drain, strip_of(0))
+
+    after = max(builder.line_time(0, start + PILEUP) // NS + 35000,
+                builder.line_time(0, last) // NS + 3000)
     builder.read(0x00C, after)
     builder.read(shp.TOP_PAIRS_ISSUED)
-    return builder.finish()
+    case = builder.finish()
+    case.spans = spans
+    return case
 
 
 def crowded_n(stream, ext, strip, count, matching=None, charge=60):
@@ -1615,6 +1662,17 @@ def summary(case, result, crowd):
     return text
 
 
+def write_spans(case, path):
+    """sensor, epoch and time of both n clusters, and the most core cycles between pairs"""
+    rows = []
+    for sensor, first, second, cycles in case.spans:
+        value = (sensor << 62) | ((first // shp.EPOCH_UNITS) << 55) | \
+            ((first % shp.EPOCH_UNITS) << 41) | ((second // shp.EPOCH_UNITS) << 34) | \
+            ((second % shp.EPOCH_UNITS) << 20) | cycles
+        rows.append((None, value))
+    shp.write_hex(path, rows, 16)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench cases")
     parser.add_argument("--out", default="tests/cases")
@@ -1627,6 +1685,8 @@ def main():
         result = shp.run_case(case)
         crowd = check_window(name, result)
         shp.write_case(case, result, os.path.join(arguments.out, name))
+        if getattr(case, "spans", None):
+            write_spans(case, os.path.join(arguments.out, name, "spans.hex"))
         print(summary(case, result, crowd))
 
 

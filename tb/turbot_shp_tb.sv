@@ -15,6 +15,7 @@ module turbot_shp_tb;
   localparam int FRAME_DEPTH    = 1024;
   localparam int EVENT_DEPTH    = 256;
   localparam int COUNTER_DEPTH  = 256;
+  localparam int SPAN_DEPTH     = 64;
   localparam int ERROR_LIMIT    = 20;
   localparam int WINDOW_DEPTH   = 8;
 
@@ -177,11 +178,13 @@ module turbot_shp_tb;
   longint       issue_cycle   [0:EXPECT_DEPTH-1];
   logic [63:0]  count_line    [0:0];
   logic [79:0]  counter_lines [0:COUNTER_DEPTH-1];
+  logic [63:0]  span_lines    [0:SPAN_DEPTH-1];
 
   int unsigned event_count   = 0;
   int unsigned expect_total  = 0;
   int unsigned expect_must   = 0;
   int unsigned counter_count = 0;
+  int unsigned span_count    = 0;
 
   string required_files [4] = '{"clocks.hex", "events.hex", "expect.hex", "expect_count.hex"};
 
@@ -205,6 +208,8 @@ module turbot_shp_tb;
     for (int index = 0; index < COUNTER_DEPTH; index++)
       counter_lines[index] = '0;
     count_line[0] = '0;
+    for (int index = 0; index < SPAN_DEPTH; index++)
+      span_lines[index] = '0;
 
     file_name = {case_dir, "/clocks.hex"};
     $readmemh(file_name, clock_lines);
@@ -237,6 +242,12 @@ module turbot_shp_tb;
       $readmemh(file_name, counter_lines);
     while (counter_count < COUNTER_DEPTH && counter_lines[counter_count] != '0)
       counter_count++;
+
+    file_name = {case_dir, "/spans.hex"};
+    if (file_exists(file_name))
+      $readmemh(file_name, span_lines);
+    while (span_count < SPAN_DEPTH && span_lines[span_count] != '0)
+      span_count++;
   endtask
 
   // ----------------------------------------------------------------------
@@ -1073,6 +1084,36 @@ module turbot_shp_tb;
       fail($sformatf("no n cluster with more than %0d pairs was timed", WINDOW_DEPTH));
   endtask
 
+  // The first expected record of an n cluster, or -1
+  function automatic int first_record(logic [1:0] sensor, logic [6:0] epoch, logic [13:0] time_value);
+    for (int index = 0; index < expect_total; index++)
+      if (expect_lines[index][63:41] == {sensor, epoch, time_value})
+        return index;
+    return -1;
+  endfunction
+
+  // Each span of spans.hex joins the pairs of two n clusters whose p clusters the p sorter
+  // must deliver one by one, and gives the most core cycles between them. The spans are
+  // summed, so that a cycle of jitter at either pair does not decide the check.
+  task automatic check_spans();
+    longint measured = 0;
+    longint allowed  = 0;
+    for (int index = 0; index < span_count; index++) begin
+      int first  = first_record(span_lines[index][63:62], span_lines[index][61:55], span_lines[index][54:41]);
+      int second = first_record(span_lines[index][63:62], span_lines[index][40:34], span_lines[index][33:20]);
+      if (first < 0 || second < 0 || issue_cycle[first] < 0 || issue_cycle[second] < 0) begin
+        fail($sformatf("span %0d of spans.hex cannot be timed, its pairs were not both issued", index));
+        return;
+      end
+      measured += issue_cycle[second] - issue_cycle[first];
+      allowed  += longint'(span_lines[index][19:0]);
+    end
+    $display("spans: %0d, %0d core cycles between their pairs, at most %0d", span_count, measured, allowed);
+    if (measured > allowed)
+      fail($sformatf("the p sorter delivered too slowly: %0d core cycles over %0d spans, at most %0d", measured,
+                     span_count, allowed));
+  endtask
+
   task automatic report_figures();
     if (window_cycles > 0) begin
       real rate = 1000.0 * real'(window_transfers) / real'(window_cycles);
@@ -1127,6 +1168,8 @@ module turbot_shp_tb;
     wait (ended);
     wait (ring_done);
     final_checks();
+    if (span_count != 0)
+      check_spans();
     if (test_name == "resets")
       hold_every_sensor();
     read_counters();
