@@ -20,7 +20,15 @@ FLOW_THREADS ?= 4
 # ended at 0.513 ns against 0.5, with the late end behind weak gates at
 # the far end of long wires, which no resize can move, and the early end
 # on a dozen buffers that a weaker size slows by 25 to 40 ps.
-ROUTED_shp_sensor ?= 5_4_eco
+# The partition then takes one stage of last repairs on the extraction of
+# the third round (flow/eco_last.tcl): a clock branch driven from far off
+# while an earlier buffer of its path stands beside it is moved to that
+# buffer, far flip-flops of a leaf buffer get a buffer of their own, and
+# a weak driver of a long net gets a buffer beside it. The clean run of
+# 8af3cd1 ended at 0.515 ns of clk_fe skew against 0.5, 176.6 ps of clock
+# pin slew at typical against 150 and a 2.65 ns data slew against 2.51,
+# each of which the three rounds had left.
+ROUTED_shp_sensor ?= 5_5_last
 ROUTED_turbot_shp ?= 5_4_eco
 ECO_FINAL_HOLD    := 0.08
 shp_sensor_SKEW := ECO_SKEW="clk_fe 0.46"
@@ -189,6 +197,15 @@ $(eval $(call level_stages,shp_sensor,,,,))
 $(eval $(call level_stages,turbot_shp,,flow/shp_sensor/config.tcl,$(BUILD)/shp_sensor/shp_sensor.lef,$(BUILD)/shp_sensor/final.gds))
 
 $(BUILD)/turbot_shp/final.gds: $(BUILD)/shp_sensor/final.gds
+
+# Last repairs of the partition
+LAST_SETTINGS := LAST_CLOCK="clk_fe 0.46"
+$(eval $(call stamp,shp_sensor,5_5_last,flow/eco_last.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $(shp_sensor_CONFIG) sdc/shp_sensor_func.sdc,$(LAST_SETTINGS)))
+
+$(BUILD)/shp_sensor/5_5_last.odb: $(BUILD)/shp_sensor/5_4_eco.odb $(BUILD)/shp_sensor/5_5_last.inputs
+	$(PIN_CPUS) signoff run signoff/shp_sensor.toml --only parasitics -D stage=5_4_eco --out $(BUILD)/signoff/shp_sensor.eco3
+	$(shp_sensor_RUN) SPEF_DIR=$(BUILD)/signoff/shp_sensor.eco3/parasitics ECO_IN=5_4_eco ECO_OUT=5_5_last $(LAST_SETTINGS) \
+	    $(OPENROAD) -log $(@D)/5_5_last.log flow/eco_last.tcl
 
 $(BUILD)/turbot_shp/2_1_floorplan.odb: $(SENSOR_VIEWS)
 
