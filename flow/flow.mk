@@ -29,7 +29,10 @@ FLOW_THREADS ?= 4
 # pin slew at typical against 150 and a 2.65 ns data slew against 2.51,
 # each of which the three rounds had left.
 ROUTED_shp_sensor ?= 5_5_last
-ROUTED_turbot_shp ?= 5_4_eco
+# The top takes a fourth round: in that run the third round's incremental
+# route left the path from up_ready to the output buffer's read pointer
+# at -0.034 ns at slow, which the round's own repair had not seen.
+ROUTED_turbot_shp ?= 5_5_eco
 ECO_FINAL_HOLD    := 0.08
 shp_sensor_SKEW := ECO_SKEW="clk_fe 0.46"
 shp_sensor_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_fe $(shp_sensor_SKEW)
@@ -197,6 +200,14 @@ $(eval $(call level_stages,shp_sensor,,,,))
 $(eval $(call level_stages,turbot_shp,,flow/shp_sensor/config.tcl,$(BUILD)/shp_sensor/shp_sensor.lef,$(BUILD)/shp_sensor/final.gds))
 
 $(BUILD)/turbot_shp/final.gds: $(BUILD)/shp_sensor/final.gds
+
+# Fourth round of the top
+$(eval $(call stamp,turbot_shp,5_5_eco,$(turbot_shp_ECO_FILES),$(turbot_shp_ECO4)))
+
+$(BUILD)/turbot_shp/5_5_eco.odb: $(BUILD)/turbot_shp/5_4_eco.odb $(BUILD)/turbot_shp/5_5_eco.inputs
+	$(PIN_CPUS) signoff run signoff/turbot_shp.toml --only parasitics -D stage=5_4_eco --out $(BUILD)/signoff/turbot_shp.eco3
+	$(turbot_shp_RUN) SPEF_DIR=$(BUILD)/signoff/turbot_shp.eco3/parasitics ECO_IN=5_4_eco ECO_OUT=5_5_eco $(turbot_shp_ECO4) \
+	    $(OPENROAD) -log $(@D)/5_5_eco.log flow/eco.tcl
 
 # Last repairs of the partition
 LAST_SETTINGS := LAST_CLOCK="clk_fe 0.46"
