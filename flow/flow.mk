@@ -31,8 +31,10 @@ FLOW_THREADS ?= 4
 ROUTED_shp_sensor ?= 5_5_last
 # The top takes a fourth round: in that run the third round's incremental
 # route left the path from up_ready to the output buffer's read pointer
-# at -0.034 ns at slow, which the round's own repair had not seen.
-ROUTED_turbot_shp ?= 5_5_eco
+# at -0.034 ns at slow, which the round's own repair had not seen. The
+# fourth round changed only a pin order there, so the top then takes an
+# upsizing stage on the fourth round's extraction (flow/eco_size.tcl).
+ROUTED_turbot_shp ?= 5_6_size
 ECO_FINAL_HOLD    := 0.08
 shp_sensor_SKEW := ECO_SKEW="clk_fe 0.46"
 shp_sensor_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_fe $(shp_sensor_SKEW)
@@ -208,6 +210,15 @@ $(BUILD)/turbot_shp/5_5_eco.odb: $(BUILD)/turbot_shp/5_4_eco.odb $(BUILD)/turbot
 	$(PIN_CPUS) signoff run signoff/turbot_shp.toml --only parasitics -D stage=5_4_eco --out $(BUILD)/signoff/turbot_shp.eco3
 	$(turbot_shp_RUN) SPEF_DIR=$(BUILD)/signoff/turbot_shp.eco3/parasitics ECO_IN=5_4_eco ECO_OUT=5_5_eco $(turbot_shp_ECO4) \
 	    $(OPENROAD) -log $(@D)/5_5_eco.log flow/eco.tcl
+
+# Upsizing on the top's last setup misses
+SIZE_SETTINGS := SIZE_MARGIN=0.05
+$(eval $(call stamp,turbot_shp,5_6_size,flow/eco_size.tcl flow/clock_tools.tcl $(COMMON_TCL) $(turbot_shp_CONFIG) flow/shp_sensor/config.tcl sdc/turbot_shp_func.sdc,$(SIZE_SETTINGS)))
+
+$(BUILD)/turbot_shp/5_6_size.odb: $(BUILD)/turbot_shp/5_5_eco.odb $(BUILD)/turbot_shp/5_6_size.inputs
+	$(PIN_CPUS) signoff run signoff/turbot_shp.toml --only parasitics -D stage=5_5_eco --out $(BUILD)/signoff/turbot_shp.eco4
+	$(turbot_shp_RUN) SPEF_DIR=$(BUILD)/signoff/turbot_shp.eco4/parasitics ECO_IN=5_5_eco ECO_OUT=5_6_size $(SIZE_SETTINGS) \
+	    $(OPENROAD) -log $(@D)/5_6_size.log flow/eco_size.tcl
 
 # Last repairs of the partition
 LAST_SETTINGS := LAST_CLOCK="clk_fe 0.46"
