@@ -626,7 +626,32 @@ second does the same and repairs hold to 0.05 ns, and the third does the same an
 to 0.08 ns. In trial rounds the incremental route moved hold paths by up to 0.061 ns, and flat
 timing reads hold 4 to 6 ps worse than a block alone, so the last margin covers both. The third
 round repairs slew and capacitance too, since each round's incremental route can take a net over
-its limit (run record "Clean make signoff of ef27a73").
+its limit (run record "Clean make signoff of ef27a73"). The top takes a fourth round like the
+third, because in the build of the run record "Clean make signoff of b74be4d" the third round's
+incremental route left one path, from ``up_ready`` to the output buffer's read pointer, at -0.034 ns at slow. The fourth round
+changed only a pin order there, so the top then takes an upsizing stage on the fourth round's
+extraction (``flow/eco_size.tcl``). Each cell of a path that ends less than 0.05 ns above zero at
+slow takes the next larger size of its kind where that raises the endpoint's slack by 5 ps,
+until the endpoint reaches 0.05 ns, and the stage routes incrementally.
+
+The partition then takes one stage of last repairs on the extraction of the third round
+(``flow/eco_last.tcl``), with its own incremental route. The steps are:
+
+1. A buffer on the path of a ``clk_fe`` flip-flop later than the earliest pin plus 0.46 ns,
+   whose driver lies more than 200 um from it while an earlier buffer of the same path, below the
+   same clock gate, stands within 50 um, is fed from that buffer, if the latest pin then comes
+   earlier and the earliest stays.
+2. The loads of a buffer that drives a flip-flop clock pin over 0.18 ns of slew at slow, and lie
+   more than 150 um from it, move to a ``sg13g2_buf_8`` at their centre.
+3. A data net whose driver pin breaks the slew limit at slow gets a ``sg13g2_buf_8`` beside the
+   driver for all its loads.
+
+In that build the three rounds left 0.515 ns of skew, 176.6 ps of clock pin slew
+at typical and a data slew of 2.65 ns against 2.51 ns. The late end was two leaf buffers of p
+sort entry 16's gated branch, fed from a buffer 443 um away along the west channel while the
+branch's first buffer stood 10 um from them, the slew was at three p sort registers placed 536
+um from their leaf buffer, and the data slew at an ``sg13g2_nand3_1``, which has no stronger
+size, driving 450 um to a slew buffer that the rounds had put at its one load.
 
 A clean top build on the partition views of commit 7fb0e1a (at the 600 um strip) gave 5.165 ns
 of mean insertion and 0.522 ns of skew over the top's 3,086 flip-flops at slow in a sign-off run
@@ -826,11 +851,9 @@ Top strip                5,102 x 550      logic band along its south side, outpu
 
 Every place must lie on the site grid of 0.48 um, and the limit of 40 um between partitions is no
 whole number of sites, so each channel is 83 sites (39.84 um), the most that the limit holds. The
-flow snaps a place off the grid down to it. With a channel of 40 um in the settings, the build of
-commit 892f5ad had channels of 39.84, 39.84 and 40.32 um. The places of the partitions are given
-in the next table, as the top's floorplan stage of commit a3d3202 placed them with the partition
-views of its clock tree stage. The floorplan check of that stage read the die given above. Every
-partition stands at y = 49.14 um.
+places of the partitions are given in the next table, as the top's floorplan stage placed them
+in the build of commit b74be4d (run record "Clean make signoff of b74be4d"). Every partition
+stands at y = 49.14 um.
 
 =============  ========  ========================
 Partition      x (um)    Space to the east (um)
@@ -981,35 +1004,16 @@ top, because the drops of the two levels add. The top's analysis takes the east 
 the TopMetal2 straps as its feed points, where the chip grid joins them. The top's sign-off
 configuration lists 90 points on VDD and 88 on VSS, half a strap width inside each end of the 45
 VDD and 44 VSS straps, generated from the database of the power grid stage by ``make
-feed-points``. ``make check-feed-points`` fails where the list differs from the straps built. Up
-to the build of commit 892f5ad no feed points were given, so the sign-off command held the straps
-at the ideal supply over their whole length. The top's 0.048% (0.58 mV) in that build is
-therefore the drop below TopMetal2 alone.
+feed-points``. ``make check-feed-points`` fails where the list differs from the straps built.
 
-The drop along the straps is estimated by hand in the next table, from the figures of the build
-of commit 892f5ad. It is an estimate, not a measurement. Each strap is taken as a line fed at
-both ends that draws its current evenly along its length, so its drop is I R / 8 at the middle.
-
-==========================================================  ====================
-Term                                                        Value
-==========================================================  ====================
-Top power at the typical corner, partitions included        154.9 mW, 129 mA
-                                                            at 1.2 V
-Four partitions (4 x 35.35 mW)                              141.4 mW, 117.8 mA
-VDD straps across the partitions                            34
-Current of one of them                                      3.47 mA
-Resistance of a strap, 5,042.40 x 5 um at 0.0145 ohm per    14.6 ohm
-square (the flow platform's technology LEF)
-Drop at the middle of the strap                             6.3 mV
-Drop below TopMetal2 (sign-off run of commit 892f5ad)       0.58 mV
-Worst drop, estimated                                       6.9 mV, 0.58%
-==========================================================  ====================
-
-The top's own 13.5 mW flows through the ten VDD straps above the partitions, about 1.1 mA each,
-and drops less. Spread evenly over all VDD straps, 44 of 5 um and one of 2.5 um, the 129 mA would
-drop 5.3 mV (0.44%) at the middle. The VSS straps across the partitions carry the same current
-and drop alike. The estimate stays within the top's 1.5%, and the next build's sign-off run
-measures the drop.
+The drop along the straps can be estimated by hand. Each strap is taken as a line fed at both
+ends that draws its current evenly along its length, so its drop is I R / 8 at the middle. A
+VDD strap of 5 x 5,042.40 um has 14.6 ohm at 0.0145 ohm per square (the flow platform's
+technology LEF). The 34 VDD straps across the partitions carry the four partitions' current,
+about 118 mA at 1.2 V, so 3.5 mA each, which drops 6.3 mV at the middle. The top's sign-off run
+of the build of commit b74be4d reads 5.03 mV (0.419%) as the worst drop of either net below the
+feed points, within the top's 1.5%. The estimate, which takes the partitions' current through
+their 34 straps alone, lies above it.
 
 
 9. Sizes and margins

@@ -10,11 +10,16 @@ build hold the tool's own lines.
 1. RTL freezes
 ==============
 
-Commit 84f2112 changes ``rtl/shp_overlap.sv`` alone. The overlap SRAM takes its address, write
-data and write select from registers without a reset and its enable from a register that the pin
-reset clears, so a pin reset during a table write changes at most the entry being written
-(Turbot-SHP specification, section 6.1, and run record "Overlap table against the pin reset").
-No layout has been built from it, and release 1.1 has the RTL of de85126.
+The RTL of the latest build is that of commit 8af3cd1 (section 8). Since the freeze at de85126,
+which release 1.1 has, it has changed in four steps. Commit 84f2112 makes the overlap SRAM take
+its address, write data and write select from registers without a reset and its enable from a
+register that the pin reset clears, so a pin reset during a table write changes at most the
+entry being written (Turbot-SHP specification, section 6.1, and run record "Overlap table
+against the pin reset"). Commits a48f03f, 1f6c1a4 and 472cbe9 add the age limit of held n
+clusters and the p sorter's look-ahead (run record "Long runs of two faults of release 1.1").
+Commit 8af3cd1 holds an epoch marker behind an expired head below its boundary and lets the
+look-ahead go on without lost reads (run record "Long runs of an early epoch marker and a dense
+p backlog").
 
 The RTL was frozen at commit de85126, which moves the sort stage's valid bits onto the
 free-running clock so that the top's gate-level runs from random starts leave reset clean. Each
@@ -391,3 +396,32 @@ slow / fast, hold +0.181 / +0.048 ns and +0.103 / +0.059 ns; ``clk_fe`` 2.759 / 
 ``clk_core`` 5.121 / 0.320 ns; workload power 35.35 mW and 155.10 mW. Every project check passed
 but ``make view-timing``, which read hold into the partitions at slow 27.0 ps optimistic on the
 views against 20 ps. Every figure of that build is in its run record.
+
+7. Make signoff of commit 892f5ad, release 1.1
+==============================================
+
+The ``make signoff`` of commit 892f5ad, resumed on the build of 55312f1, wrote the partition's
+views again with the clock ports' slew and built the whole top again on them (run record "Make
+signoff of 892f5ad"). The partition's layout is that of 55312f1. Both levels read SIGNOFF PASS
+(29 and 30 passed), both ``--release`` runs passed with nothing pending, and every project check
+passed, ``make view-timing`` included; it was release 1.1 (run record "Release 1.1"). The top
+read setup +0.088 / +3.254 ns and hold +0.178 / +0.017 ns at slow / fast, ``clk_core`` 5.097 /
+0.620 ns over 3,086 flip-flops, and 154.89 mW at the workload. Its IR drop of 0.048% was taken
+with no feed points, so that the straps held the ideal supply over their whole length. Its
+channels between partitions were 39.84, 39.84 and 40.32 um. The long runs ``long_stall`` and
+``p_backlog`` fail on its RTL (run record "Long runs of two faults of release 1.1"), and
+``marker_order`` and ``p_backlog_dense`` do too (run record "Long runs of an early epoch marker
+and a dense p backlog"). Every figure of that build is in its run record.
+
+8. Clean make signoff of commit b74be4d
+=======================================
+
+One ``make signoff`` from a fresh clone of 8af3cd1, brought forward to aad36fb, 1aedb64 and
+b74be4d and restarted each time, took both levels of the RTL of 8af3cd1 through the flow of
+b74be4d (run record "Clean make signoff of b74be4d"). The partition read ``SIGNOFF OPEN
+shp_sensor: 28 passed; open: mutants`` (25 of 30 against 26, a pending row) and the top
+``SIGNOFF OPEN turbot_shp: 29 passed; open: levels``. Setup read +0.156 / +1.989 ns (partition)
+and +0.140 / +3.187 ns (top) at slow / fast, hold +0.189 / +0.057 ns and +0.090 / +0.032 ns;
+``clk_fe`` 2.719 / 0.478 ns, ``clk_core`` 5.084 / 0.745 ns; workload power 37.00 mW and 161.71
+mW; the top's IR drop 0.419% with feed points at the strap ends. Every figure of that build is in
+its run record.

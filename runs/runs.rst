@@ -65,6 +65,11 @@ ef27a73     turbot_shp  ECO round 3  +0.124     0           +0.051    0         
 892f5ad     turbot_shp  glob. route  +0.059     0           -0.005    0         n/a  skew 0.534 ns (flow)           2026-12-27-signoff-892f5ad.rst
 892f5ad     turbot_shp  ECO round 3  +0.088     0           +0.017    0         0    330,662 (top's own cells)      2026-12-27-signoff-892f5ad.rst
 84f2112     shp_sensor  placement    +0.213     0           -0.493    n/a       n/a  30,372 cells synthesized       2026-12-28-overlap-pin-reset.rst
+b74be4d     shp_sensor  glob. route  +0.009     0           +0.050    0         n/a  skew 0.466 ns (flow)           2026-12-28-clean-signoff-b74be4d.rst
+b74be4d     shp_sensor  ECO round 3  +0.156     0           +0.057    0         0    skew 0.515 ns, slew fails      2026-12-28-clean-signoff-b74be4d.rst
+b74be4d     shp_sensor  last repair  +0.156     0           +0.057    0         0    skew 0.478 ns, 56.65% placed   2026-12-28-clean-signoff-b74be4d.rst
+b74be4d     turbot_shp  ECO round 3  -0.034     -0.034      n/a       0         0    on the views of aad36fb        2026-12-28-clean-signoff-b74be4d.rst
+b74be4d     turbot_shp  upsizing     +0.140     0           +0.032    0         0    330,400 (top's own cells)      2026-12-28-clean-signoff-b74be4d.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -105,6 +110,9 @@ partition's sign-off run fails on one pin's capacitance.
 
 The rows of commit 892f5ad are its ``make signoff``, resumed on the build of 55312f1; the
 partition's layout is that of 55312f1, and the top was built again on the new partition views.
+
+The rows of commit b74be4d are its clean ``make signoff``, started at 8af3cd1; the ECO round 3
+rows are the sign-off runs before the last-repair and upsizing stages.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).

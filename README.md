@@ -10,68 +10,55 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The RTL, the top's floorplan and its sign-off configuration have changed since release 1.1:
-held clusters have an age limit and the p sorter passes over p clusters that no n cluster can
-match (commits a48f03f, 1f6c1a4 and 472cbe9, run record
-[Long runs of two faults of release 1.1](runs/2026-12-28-stall-faults.rst)), the overlap
-SRAM's inputs come from registers that the pin reset leaves alone (859d8d1, run record
-[Overlap table against the pin reset](runs/2026-12-28-overlap-pin-reset.rst)), the channels are
-83 sites wide (bfad3b4) and the top's IR analysis is fed at both ends of each TopMetal2 strap
-(bb57b87). No build of these sources has been signed off yet, so the figures below are those of
-release 1.1 and not of the present sources.
-
-Release 1.1 is commit 892f5ad (run record [Release 1.1](runs/2026-12-27-release-1.1.rst)); release
-1.0 was commit 55312f1. The next table gives the targets against the `make signoff` of 892f5ad
-(run record [Make signoff of 892f5ad](runs/2026-12-27-signoff-892f5ad.rst)), resumed on the build
-of the clean `make signoff` of 55312f1 (run record
-[Clean make signoff of 55312f1](runs/2026-12-27-clean-signoff-55312f1.rst), a fresh clone of
-61aa507 brought forward to 55312f1): every stage whose inputs' content 892f5ad changes ran again,
-that is the partition's views, the whole top layout, both sign-off runs and every project check;
-the partition's layout is that of 55312f1. "Partition run" is its
-`signoff run signoff/shp_sensor.toml -j 7 --record` and "top run" its
-`signoff run signoff/turbot_shp.toml -j 8 --record`; the `--release` runs and the project's checks
-ran on the same build. Figures of earlier builds are kept in
+The next table gives the targets against the clean `make signoff` of commit b74be4d (run record
+[Clean make signoff of b74be4d](runs/2026-12-28-clean-signoff-b74be4d.rst)): a fresh clone of
+8af3cd1, brought forward to aad36fb, 1aedb64 and b74be4d, in which every stage of b74be4d ran. Its RTL is
+that of 8af3cd1. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and
+"top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran on
+the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in
 [Turbot-SHP build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
-| Release bars (`--release`) | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 30 passed`; top `SIGNOFF PASS turbot_shp: 31 passed` | `signoff run --release` at each level |
+| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF OPEN shp_sensor: 28 passed; open: mutants`; top `SIGNOFF OPEN turbot_shp: 29 passed; open: levels` | partition run; top run |
 | Pairs issued per 1,000 core cycles, four sensors offering 0.997 pairs per core cycle in total (`workload`) | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
 | Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
+| Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`) | every run passes | 4 of 5: `p_backlog_dense` fails (P_FULL 79 after the third burst), a limit of the p ring's one read per cycle | `make long-runs` on the RTL of 8af3cd1 (run record "Long runs of an early epoch marker and a dense p backlog") |
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 16 of 20, top 29 of 30 / 16 of 20 | both runs (`mutants`) |
-| Coverage, lines / branches | 90% / 90% | partition 99.55% / 98.59%, top 99.35% / 98.68% | both runs (`coverage`) |
-| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 30,319 (29,230 logic cells, 8,449 registers) | partition run (`size`) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 25 of 30 / 16 of 20 (pending row), top 28 of 30 / 15 of 20 | both runs (`mutants`) |
+| Coverage, lines / branches | 90% / 90% | partition 98.31% / 96.88%, top 98.47% / 97.50% | both runs (`coverage`) |
+| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 30,995 (29,862 logic cells, 8,579 registers) | partition run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
-| Partition utilization (specification's definition) | 56% +-1 | 55.99% | `check-floorplan` |
+| Partition utilization (specification's definition) | 56% +-1 | 56.65% (CI run of 10a9af0, same RTL and floorplan) | `check-floorplan` |
+| Channels between partitions | 40 um at most | 39.84, 39.84 and 39.84 um (83 sites each), measured on the placed top | `check-floorplan-top` |
 | Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
-| Die, partition / top | locked goals | 2,527,899 / 13,643,818 um2 | both runs (`goals`) |
-| Partition setup WNS, func, slow / fast | 0 | +0.120 / +1.801 ns | partition run |
-| Partition hold WNS, slow / fast | 0 | +0.181 / +0.048 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.759 / 0.4955 ns | partition run (`clock_arrival`, `clock_skew`) |
-| Partition clock pin slew at typical | 150 ps | 127.82 ps | partition run |
-| Partition electrical | pass | pass; worst capacitance 298.2 fF against 300 fF (`place12331/X`) | partition run (`electrical`) |
+| Die, partition / top | locked goals | 2,527,899 / 13,642,534 um2 | both runs (`goals`) |
+| Partition setup WNS, func, slow / fast | 0 | +0.156 / +1.989 ns | partition run |
+| Partition hold WNS, slow / fast | 0 | +0.189 / +0.057 ns | partition run |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.719 / 0.4780 ns | partition run (`clock_arrival`, `clock_skew`) |
+| Partition clock pin slew at typical | 150 ps | 127.72 ps | partition run |
+| Partition electrical | pass | pass | partition run (`electrical`) |
 | Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
-| Partition IR drop / power, workload | 1.5% / none set | 0.045% / 35.35 mW (18.23 mW clock network) | partition run |
-| Top setup WNS, func, slow / fast | 0 | +0.088 / +3.254 ns | top run |
-| Top hold WNS, slow / fast | 0 | +0.178 / +0.017 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.097 / 0.620 ns (3,086 flip-flops) | top run |
-| Top clock pin slew at typical | 150 ps | 91.19 ps | top run |
+| Partition IR drop / power, workload | 1.5% / none set | 0.066% (0.80 mV) / 37.00 mW (19.24 mW clock network) | partition run |
+| Top setup WNS, func, slow / fast | 0 | +0.140 / +3.187 ns | top run |
+| Top hold WNS, slow / fast | 0 | +0.090 / +0.032 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.084 / 0.745 ns | top run |
+| Top clock pin slew at typical | 150 ps | 89.23 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.048% / 154.89 mW; taken without sources at the strap ends, so only the drop below TopMetal2. The next build gives it fed at both ends of every TopMetal2 strap | top run |
-| Flat timing across both levels | no miss | setup +0.088 ns, hold +0.019 ns; boundary hold at fast +0.209 ns in, +0.191 ns out | `flat-timing` |
-| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.566 ns, removal +0.417 ns | `reset-timing` |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.419% (5.03 mV) / 161.71 mW, fed at both ends of every TopMetal2 strap (90 VDD and 88 VSS points) | top run; `check-feed-points` |
+| Flat timing across both levels | no miss | setup +0.140 ns, hold +0.023 ns; boundary hold at fast +0.253 ns in, +0.107 ns out | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.382 ns, removal +0.385 ns | `reset-timing` |
+| Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | pass: partition `clk_fe` 2.759 / 0.495 ns, every tree pin within 0.40 ns (0.398 ns, the clock pin of p sort entry 3's gate); top `clk_core` 5.105 / 0.620 ns (3,890 registers); boundary window at fast 0.099 ns at most (0.217 ns at slow, reported) | `clock-report` |
-| TopMetal2 spacing | pass | pass (0 violations at either level) | `check-tm2` |
-| Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 8.2 ps optimistic (setup into the partitions at slow); hold into the partitions 35 to 90 ps pessimistic | `view-timing` |
-| CI | passes | 12 passed, 0 failed, 765 s for 3f2d6fd, niced beside the build (the partition's mutant lane reads OPEN on its pending row) | `bash .ci/run` in a fresh clone with an empty HOME |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | running when this table was written; see the run record | `clock-report` |
+| TopMetal2 spacing | pass | running when this table was written; see the run record | `check-tm2` |
+| Hand-off views | every view written | running when this table was written; see the run record | `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | running when this table was written; see the run record | `view-timing` |
+| CI | passes | 12 passed, 0 failed, 1,499 s for b74be4d, niced beside the build | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -80,91 +67,70 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Both levels are signed off: in the `make signoff` of commit 892f5ad the partition reads
-`SIGNOFF PASS shp_sensor: 29 passed` and the top `SIGNOFF PASS turbot_shp: 30 passed`, and the
-`--release` runs on the same build read `SIGNOFF PASS` with 30 and 31 passed, with nothing
-pending. Release 1.1 is commit 892f5ad (run record "Release 1.1"). The RTL is the one frozen at
-commit de85126 (Turbot-SHP build history, section 1).
+Neither level is signed off. In the clean `make signoff` of commit b74be4d every check of the
+partition's sign-off run passes but its mutant draw, which reads 25 of 30 against 26 and stands
+in signoff/pending, so the run reads `SIGNOFF OPEN shp_sensor: 28 passed; open: mutants`. Every
+check of the top's run passes but `levels`, which reads that verdict, so the top reads `SIGNOFF
+OPEN turbot_shp: 29 passed; open: levels`. No `--release` run was made, since `--release`
+takes no pending row. The RTL is that of commit 8af3cd1: the age limit of held n clusters and
+the p sorter's look-ahead (specification section 2.1), the epoch marker held by an expired head
+(section 2.3) and the overlap SRAM's inputs from registers (section 6.1). The top has channels
+of 83 sites between the partitions (section 7) and its IR drop is taken with feed points at both
+ends of every TopMetal2 strap (section 8). The long runs `epoch_limit`, `long_stall`, `p_backlog`
+and `marker_order` pass on this RTL, and `p_backlog_dense` fails on a limit of the p ring
+(section 10).
 
-Every project check of that build passes, `make view-timing` included: the partition's timing
-views now carry the slew that the constraints' driving cell makes at the clock ports, and the
-top timed on the views reads every group within 8.2 ps of flat timing on the optimistic side
-(run record "Timing views with the clock ports' slew"; the run of 55312f1 read hold into the
-partitions 27.0 ps optimistic).
+The partition took a stage of last repairs after its ECO rounds, since its first sign-off run
+in this build failed on `clk_fe` skew (0.515 ns), clock pin slew (176.6 ps) and one data slew,
+and the top took a fourth ECO round and an upsizing stage for one setup endpoint at -0.034 ns
+(run record "Clean make signoff of b74be4d", sections 2 and 4).
 
-Closed in this run: function, throughput, mutants and coverage; the RTL bench from random
-starts, the four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC,
-LVS, IR drop and gate-level runs at both levels; the partition's `clk_fe` insertion and skew
-and tree slew, the top's `clk_core` and the boundary window; flat timing, recovery and removal,
-stop and restart, the floorplan checks, TopMetal2 spacing, the hand-off views, the views
-against flat timing and the integration notes generated from this build.
+Closed in this run: function and throughput, coverage, the RTL bench from random starts, the
+four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop
+and gate-level runs at both levels; the partition's `clk_fe` insertion and skew, the top's
+`clk_core`; flat timing, recovery and removal, the overlap tables against the pin reset, stop
+and restart, the floorplan and channel checks, the feed points, and the generated documents of this build where the rows above give a result.
 
 ### Open items
 
-- Top `clk_core` skew: 0.620 ns against 0.8 ns in the run of 892f5ad, 0.30 ns wider than in the
-  run of 55312f1 (0.320 ns). The late end is `front_record[47]` (5.541 ns at slow), behind three
-  long-wire buffers that the clock tree stage put on one net of the `g_link[0]` head gate's
-  tree; the tree stage already read 0.519 ns. The 224 `front_record` registers share that gate
-  and lie across 2.9 mm of the strip; no fix was tried (run record "Make signoff of 892f5ad",
-  section 3). The top's hold
-  at fast is +0.017 ns, at a top input port's path.
-- Partition `clk_fe` skew: 0.4955 ns against 0.5 ns at sign-off, 4.5 ps of margin. The late
-  end, p sort entries 1 to 3 behind their gates at the far end of `clknet_leaf_3_clk_fe`, moved
-  by 50 ps between ECO rounds with the coupling capacitance of the data wires routed beside that
-  net (0.069 to 0.142 pF); the clock nets have no wider spacing than data nets, and no relay
-  stands ahead of those gates. Neither is built (run record "Clean make signoff of 55312f1",
-  section 2).
-- The skew step's weaker leaf buffers lower their parent net's load, so a step can move other
-  pins earlier: in the last round it took the earliest pin from 2.599 to 2.597 ns.
-- `flow/eco.tcl` sets no routing layers before its incremental global route. In the partition
-  of 55312f1 the three ECO rounds moved the clock nets' wire by under 0.2% between layers
-  (Metal2 30.7 to 30.6%, Metal4 31.4% before and after, from the databases of the detailed route
-  and the last round); the top was not looked at.
-- The partition's timing view times hold on its outputs with the model's one clock-to-output
-  delay, the latest path, so the top on the views reads hold at some of its registers behind a
-  partition better than flat timing: 366 endpoints by more than 20 ps at each corner, up to
-  156.1 ps at slow, in the run of 892f5ad (73 and 76.3 ps before, when the views' short clock
-  latency hid part of it). The group's worst slack is the same on the views and flat, so
-  `view-timing` passes; no earliest-path view is built.
-- Hold into the partitions reads 35 to 90 ps pessimistic on the views, since their hold tables
-  are never set below the timing model's own value and take the worst of both edges.
-- The bench's 12 runs take 44 to 70 s of simulation, against the plan's 40 s (the top's release
-  run: 59 s).
-- The ring of a sorter stores no epoch bits. A stall of the pairer of about one epoch with
-  clusters held stops the releases and then refuses clusters while the ring has room
-  (specification section 10). The `epoch_limit` run fills the stages under it and checks the
-  full counts against the model, outside CI (`make long-runs`). A stall of one and a half
-  epochs reaches the age limit of held clusters: held n clusters are dropped and counted in
-  N_FULL, held p clusters leave without a count, and the rings take clusters again. The
-  `long_stall` run checks this, also outside CI.
-- Release 1.1 has two faults that the long runs `long_stall` and `p_backlog` show. After an
-  output hold of five epochs it pairs p clusters held since the start of the hold with n
-  clusters that arrive after it, 65,528 to 65,544 units apart. Under full-rate p traffic
-  behind bursts of n pairs its p backlog never drains, so the p ring fills and p clusters
-  are dropped with their pairs. Both runs fail on the RTL of release 1.1 and pass on that of
-  472cbe9 (run record "Long runs of two faults of release 1.1"). They are not in the sign-off
-  bench, and no mutant or coverage run includes them.
-- The long runs `marker_order` and `p_backlog_dense` show two faults of the RTL of cff5834
-  (run record "Long runs of an early epoch marker and a dense p backlog"). When R passes an
-  epoch boundary with an expired cluster at the head of the n sort stage, the n sorter sent the
-  epoch marker ahead of the n clusters below the boundary that wait behind that head, and their
-  pairs left in the next epoch or not at all. `marker_order` passes on 8af3cd1. Behind bursts of
-  n pairs whose gaps carry n clusters on 30% of the lines, the p backlog does not drain, and
-  `p_backlog_dense` fails on both commits (P_FULL 1,092 after six bursts on 8af3cd1, with 242
-  pairs missing). The specification lists this as a limit of the p ring's single read per
-  cycle.
-- The ECO's per-corner scenes empty the list of referenced ports that the sign-off command's
-  `at_mean_arrival` keeps before each mode's read, which relies on that procedure's internal
-  state.
-- The ECO's scan-port step counts an antenna diode as a second load, so a second round adds a
-  second buffer to such a port. It is harmless and not fixed.
-- The first ECO round's root delay swap found nothing that helped (partition mean 2.759 ns
-  against 2.70 ns, within 5%).
-- Surviving mutants that no run reaches are listed with their reasons in the run record "Tests
-  for the surviving mutants". Partition mutant 15 can be reached only after a stall of more than
-  6 epochs, whose outcome the model cannot judge, and is not caught.
+- The partition's mutant draw catches 25 of 30 against 26 (signoff/pending, row
+  `shp_sensor:mutants:all`), so its run reads SIGNOFF OPEN and the top's `levels` follows it.
+  Survivors 9 and 30 are registers without reset that no port reaches, 15 and 16 need output
+  stalls longer than a run of the sign-off bench, and 24 changes the p look-ahead only in a
+  cycle without a credit while the last delivery lies below the skip bound, which no run
+  reached (run records "Tests for the surviving mutants" and "Tests for the look-ahead
+  mutants").
+- With p clusters at full rate and a dense n stream, a p backlog left by a wait of the compare
+  does not drain, and repeated bursts fill the p ring (`p_backlog_dense` fails; specification
+  sections 9.2 and 10). The p ring is read once per cycle, as fast as p clusters can arrive, and
+  the look-ahead passes over only p clusters that lie more than 15 units below the waiting n
+  cluster. Draining such a backlog needs more than one read of the p ring per cycle, which its
+  two-port SRAM does not give. A look-ahead that passes nothing over still costs one delivery in
+  a cycle in which a read could issue, at most one in 33.
+- The long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`)
+  run under `make long-runs` only. No mutant, coverage, random-start or gate-level run includes
+  them, and the partition alone at `WINDOW_DEPTH` 24 was not run.
+- The reference model expects every pair in `p_backlog_dense` through a schedule that starts
+  each n cluster without a partner one cycle after the last, so its own look-ahead passes over
+  more than the RTL's can (run record "Long runs of an early epoch marker and a dense p
+  backlog"). It keeps a p age limit of 24,640 units internally, while the RTL has none.
+- The last-repair stage of the partition and the top's fourth round fix what the rounds before
+  left in this build. Each round repairs to zero setup slack, and its own incremental route can
+  move a path past it again.
+- The top's `clk_core` skew is 0.745 ns against 0.8 ns in this build (0.620 ns in release 1.1,
+  0.487 ns in the build of 3f2d6fd). No fix was tried. The top's hold at fast is +0.032 ns, and
+  flat timing reads +0.023 ns.
+- Hold on the partitions' outputs is read with the views' latest clock-to-output path, so the
+  top on the views reads some hold endpoints better than flat timing; no earliest-path view is
+  built. Hold into the partitions reads pessimistic on the views.
+- The bench's 12 runs take 26 to 70 s of simulation, against the plan's 40 s.
+- The ECO's per-corner scenes rely on the internal state of the sign-off command's
+  `at_mean_arrival`, and its scan-port step counts an antenna diode as a second load.
+- The placement-stage partition views that CI's top placement reads carry obstructions that
+  reach 31.6 um past the partition's east edge.
 - The DRC of the `--release` runs leaves out the kit's extra rules, as the sign-off command does
-  for over 10,000 cells; the build's sign-off runs ran them. No run checked density.
+  for over 10,000 cells; the build's sign-off runs ran them. No run checked density. No
+  `--release` run was made on this build.
 
 ## Test command
 
@@ -185,7 +151,7 @@ no pin-reset clear changes an input of the overlap SRAM on its synthesized netli
 
 `make long-runs` runs the cases that the sign-off bench cannot take (`epoch_limit`,
 `long_stall`, `p_backlog`, `marker_order` and `p_backlog_dense`) on the RTL testbench of the
-top level. The bench already holds
+top level, and fails while `p_backlog_dense` fails. The bench already holds
 twelve runs, the most that the sign-off command takes, and they are past its time budget.
 It is not part of CI.
 
@@ -236,7 +202,8 @@ view-timing` times the top on them against flat timing. The integration notes ar
 timing sessions on the final databases (`make doc-integration`).
 
 The stages of a level are `synth`, `floorplan`, `place`, `cts`, `groute`, `route`, three ECO
-rounds and `gds`. Clock wires are routed on Metal4 and Metal5 and estimated with those layers at
+rounds, in the partition a stage of last repairs (`5_5_last`, `flow/eco_last.tcl`), in the top a
+fourth round (`5_5_eco`) and an upsizing stage (`5_6_size`, `flow/eco_size.tcl`), and `gds`. Clock wires are routed on Metal4 and Metal5 and estimated with those layers at
 the clock tree stage. The `groute` stage judges and repairs the clock tree on the global route's
 parasitics before detailed routing: strongest drivers and gate buffers for slow clock pins,
 relays for far sinks, repeaters round the SRAMs, and in the partition buffers ahead of early
