@@ -45,7 +45,8 @@ Top fourth round, final, GDS                19:44       3 min (from 19:42)
 Top upsizing stage, final, GDS              20:05       3 min (from 20:02)
 Partition sign-off run (7 jobs, beside)     20:27       25 min (from 20:02)
 Top sign-off run (8 jobs)                   21:02       35 min (DRC 1,990 s)
-Project checks (7 jobs, beside)             running     from 20:27
+Project checks (7 jobs, beside)             21:25       58 min (from 20:27)
+Power split and generated documents         21:29       4 min
 ==========================================  ==========  ====================================
 
 2. Partition before the last repairs
@@ -163,10 +164,8 @@ stuck at 1) and 28 (``load_a`` stuck at 0 in the n age compare of sensor 3).
 5. Project checks
 -----------------
 
-The project's checks ran on the same build beside the top's sign-off run. The next table gives
-the results read so far. ``clock-report``, ``check-tm2``, ``views`` and ``view-timing`` were
-still running when this record was written, and the generated documents of this build had not
-been written.
+The project's checks ran on the same build beside the top's sign-off run. ``make signoff``
+exits 1, because the clock report fails. The results are given in the next table.
 
 ==========================  ===================================================================
 Check                       Result
@@ -182,7 +181,20 @@ Check                       Result
                             +0.253 ns in, +0.107 ns out
 ``reset-timing``            pass; worst recovery +3.382 ns, removal +0.385 ns; every overlap
                             table held (0 held inputs changed, 0 enables raised)
+``clock-report``            FAIL: top ``clk_core`` 5.063 / 0.877 ns over 3,890 registers at
+                            slow against 0.8 ns; partition ``clk_fe`` and every tree pin pass
+``check-tm2``               pass
+``views``                   pass, 26 files
+``view-timing``             pass; every group within 8.9 ps optimistic; at the endpoints, top
+                            hold at slow up to 140.8 ps optimistic (366 over 20 ps), the
+                            latest clock-to-output path of the views
 ==========================  ===================================================================
+
+The clock report counts the partitions' ``clk_core`` registers with the top's, on the flat
+layout. Its late end is ``front_record[97]`` at 5.622 ns, 126 ps after the next register.
+Below ``g_link[1]``'s head gate at x = 2,604 um the branch runs west through seven tree buffers
+to x = 2,045 um and then back east through three long-wire buffers (``max_length7510``,
+``wire7509``, ``wire7508``) to x = 2,780 um. No fix was tried in this run.
 
 6. Not run
 ----------

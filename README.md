@@ -54,10 +54,10 @@ the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds a
 | Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.382 ns, removal +0.385 ns | `reset-timing` |
 | Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | running when this table was written; see the run record | `clock-report` |
-| TopMetal2 spacing | pass | running when this table was written; see the run record | `check-tm2` |
-| Hand-off views | every view written | running when this table was written; see the run record | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | running when this table was written; see the run record | `view-timing` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | FAIL: top `clk_core` 5.063 / 0.877 ns over 3,890 registers, flat (late end `front_record[97]` at 5.622 ns); partition `clk_fe` and every tree pin pass | `clock-report` |
+| TopMetal2 spacing | pass | pass | `check-tm2` |
+| Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 8.9 ps optimistic (hold at fast) | `view-timing` |
 | CI | passes | 12 passed, 0 failed, 1,499 s for b74be4d, niced beside the build | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
@@ -89,7 +89,9 @@ Closed in this run: function and throughput, coverage, the RTL bench from random
 four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop
 and gate-level runs at both levels; the partition's `clk_fe` insertion and skew, the top's
 `clk_core`; flat timing, recovery and removal, the overlap tables against the pin reset, stop
-and restart, the floorplan and channel checks, the feed points, and the generated documents of this build where the rows above give a result.
+and restart, the floorplan and channel checks, the feed points, TopMetal2 spacing, the hand-off views and the views against flat timing, and
+the integration notes and other generated documents of this build. `make signoff` exits 1,
+because the clock report fails on the top's `clk_core` skew.
 
 ### Open items
 
@@ -117,9 +119,15 @@ and restart, the floorplan and channel checks, the feed points, and the generate
 - The last-repair stage of the partition and the top's fourth round fix what the rounds before
   left in this build. Each round repairs to zero setup slack, and its own incremental route can
   move a path past it again.
-- The top's `clk_core` skew is 0.745 ns against 0.8 ns in this build (0.620 ns in release 1.1,
-  0.487 ns in the build of 3f2d6fd). No fix was tried. The top's hold at fast is +0.032 ns, and
-  flat timing reads +0.023 ns.
+- The top's `clk_core` skew fails the project's clock report: 0.877 ns against 0.8 ns over the
+  3,890 registers of the flat layout (partitions' `clk_core` registers included), and the
+  sign-off run reads 0.745 ns over the top's 3,086 flip-flops. The late end is
+  `front_record[97]` at 5.622 ns (the next is 5.496 ns). Below `g_link[1]`'s head gate at
+  x = 2,604 um its branch runs west through seven tree buffers to x = 2,045 um and then back
+  east through three long-wire buffers to x = 2,780 um. The last-repair stage's detour step,
+  which runs only in the partition and takes an earlier buffer within 50 um, would not reach
+  it. No fix was tried in this build. The top's hold at fast is +0.032 ns, and flat timing
+  reads +0.023 ns.
 - Hold on the partitions' outputs is read with the views' latest clock-to-output path, so the
   top on the views reads some hold endpoints better than flat timing; no earliest-path view is
   built. Hold into the partitions reads pessimistic on the views.
