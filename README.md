@@ -12,8 +12,8 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 The next table gives the targets against the clean `make signoff` of commit b74be4d (run record
 [Clean make signoff of b74be4d](runs/2026-12-28-clean-signoff-b74be4d.rst)): a fresh clone of
-8af3cd1, brought forward to aad36fb, 1aedb64 and b74be4d, in which every stage of b74be4d ran. Its RTL is
-that of 8af3cd1. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and
+8af3cd1, brought forward to aad36fb, 1aedb64 and b74be4d, in which every stage of b74be4d
+ran. Its RTL is that of 8af3cd1. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and
 "top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran on
 the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in
 [Turbot-SHP build history](runs/history.rst).
@@ -32,7 +32,7 @@ the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds a
 | Coverage, lines / branches | 90% / 90% | partition 98.31% / 96.88%, top 98.47% / 97.50% | both runs (`coverage`) |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 30,995 (29,862 logic cells, 8,579 registers) | partition run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
-| Partition utilization (specification's definition) | 56% +-1 | 56.65% (CI run of 10a9af0, same RTL and floorplan) | `check-floorplan` |
+| Partition utilization (specification's definition) | 56% +-1 | 56.65% | `check-floorplan` |
 | Channels between partitions | 40 um at most | 39.84, 39.84 and 39.84 um (83 sites each), measured on the placed top | `check-floorplan-top` |
 | Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
 | Die, partition / top | locked goals | 2,527,899 / 13,642,534 um2 | both runs (`goals`) |
@@ -88,9 +88,9 @@ and the top took a fourth ECO round and an upsizing stage for one setup endpoint
 Closed in this run: function and throughput, coverage, the RTL bench from random starts, the
 four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop
 and gate-level runs at both levels; the partition's `clk_fe` insertion and skew, the top's
-`clk_core`; flat timing, recovery and removal, the overlap tables against the pin reset, stop
-and restart, the floorplan and channel checks, the feed points, TopMetal2 spacing, the hand-off views and the views against flat timing, and
-the integration notes and other generated documents of this build. `make signoff` exits 1,
+`clk_core` in its sign-off run (the clock report fails it, see below); flat timing, recovery and removal, the overlap tables against the pin reset, stop
+and restart, the floorplan and channel checks, the feed points, TopMetal2 spacing, the hand-off
+views and the views against flat timing, and the integration notes and other generated documents of this build. `make signoff` exits 1,
 because the clock report fails on the top's `clk_core` skew.
 
 ### Open items
