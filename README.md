@@ -58,7 +58,7 @@ the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds a
 | TopMetal2 spacing | pass | pass | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 8.9 ps optimistic (hold at fast) | `view-timing` |
-| CI | passes | 12 passed, 0 failed, 1,499 s for b74be4d, niced beside the build | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 12 passed, 0 failed, 606 s for c1c07bd (1,499 s for b74be4d, niced beside the build) | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
