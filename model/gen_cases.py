@@ -1598,6 +1598,53 @@ def case_p_backlog_dense():
     return builder.finish()
 
 
+DRAIN_BURSTS = 3
+DRAIN_SPARSE_LINES = 21372
+DRAIN_N_SPACING = 12
+DRAIN_P_GAP = 50
+
+
+def case_p_backlog_drain():
+    builder = Builder("p_backlog_drain", 22)
+    strips = [strip_of(0), strip_of(0) + 1]
+    for strip in strips:
+        builder.write_table(0, strip, 0, 2047)
+    builder.write_param(0, 11, 20)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    end_line = start + DRAIN_BURSTS * (BACKLOG_BURST_LINES + DRAIN_SPARSE_LINES)
+    epochs = (end_line + 200 - FIRST_STROBE) // EPOCH_LINES + 1
+    stream = Stream(builder, 0, [FIRST_STROBE + EPOCH_LINES * index for index in range(epochs)])
+    behind = builder.random.randint(60, 119)
+
+    # a p cluster on every line but each 50th from the first strobe on, at a fixed
+    # distance behind
+    for k in range(FIRST_STROBE + shp.STROBE_MARGIN + 1, end_line):
+        if k % DRAIN_P_GAP == 0:
+            continue
+        stream.place("p", stream.local(k) - behind, builder.random.randint(0, 2047),
+                     builder.random.randint(0, DENSE_P_CHARGE), k=k)
+
+    # n bursts that match every p in range, then an n cluster without a partner on every
+    # 12th line, 38 or 39 units apart, with P_FULL read after each period. Sparse periods
+    # of 40,000 lines would take the case past the 65,536 lines of its files, so each
+    # is cut to the 21,372 lines that fit behind the configuration.
+    k = start
+    for _ in range(DRAIN_BURSTS):
+        for line in range(k, k + BACKLOG_BURST_LINES):
+            stream.place("n", stream.local(line) - behind - builder.random.randint(0, 2),
+                         2 * strips[0] + builder.random.randint(0, 1), DENSE_BURST_CHARGE,
+                         k=line)
+        k += BACKLOG_BURST_LINES
+        for line in range(k, k + DRAIN_SPARSE_LINES, DRAIN_N_SPACING):
+            stream.place("n", stream.local(line) - behind,
+                         2 * strips[0] + builder.random.randint(0, 1), DENSE_SPARSE_CHARGE,
+                         k=line)
+        k += DRAIN_SPARSE_LINES
+        builder.read(0x008, builder.line_time(0, k) // NS)
+    builder.read(shp.TOP_PAIRS_ISSUED, builder.line_time(0, end_line) // NS + 3000)
+    return builder.finish()
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -1616,6 +1663,7 @@ CASES = {
     "p_backlog": case_p_backlog,
     "marker_order": case_marker_order,
     "p_backlog_dense": case_p_backlog_dense,
+    "p_backlog_drain": case_p_backlog_drain,
 }
 
 
@@ -1625,7 +1673,8 @@ CASES = {
 
 # Runs that must see no window overflow, and those that must see some
 PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit",
-                "long_stall", "p_backlog", "marker_order", "p_backlog_dense")
+                "long_stall", "p_backlog", "marker_order", "p_backlog_dense",
+                "p_backlog_drain")
 CROWDED_RUNS = ("overflow", "pileup", "window")
 
 
