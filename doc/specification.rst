@@ -209,20 +209,22 @@ cluster until the cluster is delivered again.
 
 The pairer also passes the p sorter a skip bound, 15 units below the waiting n cluster (or, with
 none waiting, the first queued n cluster or the n stream's bound). No later n cluster can match
-a p cluster below it. While the last delivered p cluster lies below the skip bound and at least
-32 clusters wait in the ring, the p sorter reads the 32nd of them in place of the first. When
-that one lies below the bound too, it and every unread cluster before it are passed over without
-being delivered, because the ring is in time order. The look-ahead takes the read slot of one
-cycle. Reads go on while its word is read and judged, and a pass follows three cycles after the
-look-ahead, with the read of that cycle taking the cluster after the passed ones. A look-ahead
-is made in every cycle in
-which no read can issue, because the pairer holds no credit or the output is held, and then
-costs nothing. In a cycle in which a read could issue it is made only when the last look-ahead
-that found a cluster at or above the bound was followed by 32 deliveries, so a look-ahead that
-passes nothing over costs at most one delivery in 33. Passed-over clusters are neither pairs nor
-drops, and no counter counts them. With p clusters arriving at one per cycle, the ring's backlog
-behind a stall of the pairer thus drains at up to eight clusters per cycle where the n side
-no longer needs them (section 9.2).
+a p cluster below it. The p sorter holds one p cluster ahead of its read, the look-ahead
+cluster, in a register of its own. When that cluster lies below the skip bound, every unread
+cluster before it is passed over without being delivered, because the ring is in time order,
+and the read moves to the look-ahead cluster, which is then delivered from the register.
+
+The look-ahead cluster is read from the ring in a read slot that no delivery uses. The first is
+the 32nd unread cluster, read in a cycle in which no read can issue, because the pairer holds no
+credit or the output is held, while at least 32 clusters wait in the ring. When the read comes
+to the look-ahead cluster, that cluster is delivered from the register, and the ring read of the
+same cycle takes the cluster 32 places further on as the next one, if it has been written. A
+look-ahead therefore never costs a delivery, whether or not it passes anything over. The
+look-ahead cluster is judged in every cycle from the third after its read, and a pass follows
+one cycle after the judgement. A rewind drops the look-ahead cluster. Passed-over clusters are
+neither pairs nor drops, and no counter counts them. With p clusters arriving at one per cycle,
+the ring's backlog behind a stall of the pairer thus drains at up to 33 clusters every four
+cycles where the n side no longer needs them (section 9.2).
 
 2.2 Pairer
 ----------
@@ -1083,16 +1085,20 @@ clusters that the pairer may still need, normally those within T of the waiting 
 The p ring is read once per cycle, and p clusters arrive at up to one per cycle. A backlog that
 forms in the p ring while the pairer waits, for example behind the pairs of an n burst, therefore
 shrinks by deliveries by one cluster for each cycle without an arrival, so it drains while the p
-rate is below full rate and the pairer keeps up. At full rate it shrinks only where the
-look-ahead of section 2.1 passes over it, that is where 32 consecutive p clusters lie more than
-15 units below the waiting n cluster. While the n side is sparse most of a backlog does, and the
-backlog of a burst is worked off at up to 33 clusters every four cycles (the
-``p_backlog`` run). Behind a dense n stream, with n clusters less than about 2T + 15 units
-apart, almost no block qualifies, because every p cluster still to be delivered lies within T of
-an n cluster that waits or is queued. Each cycle in which the compare then waits adds a cluster
-to the backlog for good, and repeated bursts fill the ring until the sort stage refuses p
-clusters as full (the ``p_backlog_dense`` run, section 10). Working off such a backlog needs more
-than one read of the p ring per cycle, which its two-port SRAM does not give.
+rate is below full rate and the pairer keeps up. The look-ahead of section 2.1 takes no
+delivery's read slot, so this holds whatever the n side sends (the ``p_backlog_drain`` run). At
+full rate a backlog shrinks only where the look-ahead passes over it, that is where the
+look-ahead cluster lies more than 15 units below the waiting n cluster. That cluster lies up to
+32 p clusters after the read, about 102 units at full rate (16 units every 5 cycles), and just
+after an n cluster is compared the read lies about T above it. A block of 32 is therefore passed
+over only where the next n cluster lies more than about T + 117 units later (128 units, or 40 fe
+cycles, at T = 11). While the n side is that sparse most of a backlog is passed over, at up to
+33 clusters every four cycles (the ``p_backlog`` run). Behind n clusters less than about T + 117
+units apart, the look-ahead cluster lies below the skip bound only when the read has nearly
+reached it, so little or nothing is passed over. Each cycle in which the compare then waits
+adds a cluster to the backlog for good, and repeated bursts fill the ring until the sort stage
+refuses p clusters as full (the ``p_backlog_dense`` run, section 10). Working off such a backlog
+needs more than one read of the p ring per cycle, which its two-port SRAM does not give.
 
 9.3 Window depth and throughput
 -------------------------------
@@ -1285,9 +1291,9 @@ next table.
        the age limit is dropped, and the rings take clusters again
      - N_FULL
    * - The p ring is read once per cycle (section 9.2)
-     - with p clusters at full rate and n clusters less than about 2T + 15 units apart, a
-       backlog left by a wait of the compare does not drain, and repeated waits fill the p ring
-       and the p sort stage
+     - with p clusters at full rate and n clusters less than about T + 117 units apart (the
+       102 units of 32 p clusters at full rate, plus T + 15), a backlog left by a wait of the
+       compare does not drain, and repeated waits fill the p ring and the p sort stage
      - P_FULL
 
 Data of equal time that reach the block more than 64 units apart, and strobes outside that skew

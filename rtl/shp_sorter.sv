@@ -398,34 +398,43 @@ module shp_sorter #(
     localparam int unsigned STEP = 32;
 
     logic        read_open;
+    logic        probe_start;
+    logic        probe_next;
     logic        probe_issue;
+    logic [10:0] probe_address;
     logic        probe_access;
     logic        probe_capture;
-    logic        probe_busy;
-    logic        probe_pass;
+    logic        look_valid;
+    logic        look_ready;
+    logic [10:0] look_address;
+    logic [31:0] look_word;
+    logic [10:0] look_written;
+    logic        take_look;
+    logic        pass;
     logic        skip;
-    logic        behind;
-    logic [4:0]  probe_wait;
-    logic [10:0] pass_target;
     logic [10:0] skip_distance;
-    logic [9:0]  read_address;
+    logic [10:0] read_point;
     logic        unread_left;
 
-    // A look-ahead takes the read slot when no read can issue, and a slot
-    // that a read could use only while the last delivery lies below the
-    // skip bound and none has failed in the last 32 deliveries. Reads go on
-    // while it is in flight. A pass moves the read position to the cluster
-    // after the one read, and the read of that cycle takes that cluster
-    // when the ring holds more than the 32 clusters that a pass can cover.
-    assign read_open    = (credits != 4'd0) & ~hold & ~rewind;
-    assign probe_busy   = probe_access | probe_capture | skip;
-    assign probe_issue  = KEEP & ~rewind & ~probe_busy & behind & (~read_open | (probe_wait == 5'd0)) & (ring_unread >= 11'(STEP));
-    assign read_address = skip ? pass_target[9:0] : ring_read;
-    assign unread_left  = skip ? (ring_unread > 11'(STEP)) : (ring_unread != 11'd0);
-    assign issue_open   = read_open & ~probe_issue;
-    assign issue_marker = issue_open & marker_due;
-    assign issue_read   = issue_open & ~marker_due & unread_left;
-    assign issue        = issue_marker | issue_read;
+    // A look-ahead reads the 32nd unread cluster into a register of its
+    // own, in a slot that no delivery uses. The first is read in a cycle
+    // in which no read can issue. When the read comes to that cluster, it
+    // is delivered from the register, and the ring read of the cycle takes
+    // the next look-ahead, 32 clusters further on. A pass moves the read
+    // to the look-ahead cluster, so the chain goes on after it.
+    assign read_open     = (credits != 4'd0) & ~hold & ~rewind;
+    assign read_point    = skip ? look_address : {read_lap, ring_read};
+    assign unread_left   = skip | (ring_unread != 11'd0);
+    assign issue_open    = read_open;
+    assign issue_marker  = issue_open & marker_due;
+    assign issue_read    = issue_open & ~marker_due & unread_left;
+    assign issue         = issue_marker | issue_read;
+    assign look_written  = {write_lap, ring_write} - look_address;
+    assign take_look     = KEEP & look_valid & issue_read & (read_point == look_address);
+    assign probe_start   = KEEP & ~rewind & ~read_open & ~look_valid & (ring_unread >= 11'(STEP));
+    assign probe_next    = take_look & (look_written > 11'(STEP));
+    assign probe_issue   = probe_start | probe_next;
+    assign probe_address = probe_next ? look_address + 11'(STEP) : {read_lap, ring_read} + 11'(STEP - 1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -507,11 +516,7 @@ module shp_sorter #(
                 ring_read   <= retain_address;
                 ring_unread <= held_next;
             end else begin
-                if (skip) begin
-                    {read_lap, ring_read} <= pass_target + {10'd0, issue_read};
-                end else if (issue_read) begin
-                    {read_lap, ring_read} <= {read_lap, ring_read} + 11'd1;
-                end
+                {read_lap, ring_read} <= read_point + {10'd0, issue_read};
                 ring_unread <= ring_unread + {10'd0, write_head} - (skip ? skip_distance : 11'd0) - {10'd0, issue_read};
             end
         end
@@ -622,8 +627,8 @@ module shp_sorter #(
         .write_addr (ring_write),
         .write_data ({head_time[13:0], head_data}),
         .clk_b      (clk),
-        .read_en    (issue_read | probe_issue),
-        .read_addr  (probe_issue ? ring_read + 10'(STEP - 1) : read_address),
+        .read_en    ((issue_read & ~take_look) | probe_issue),
+        .read_addr  (probe_issue ? probe_address[9:0] : read_point[9:0]),
         .read_data  (read_data)
     );
 
@@ -633,27 +638,34 @@ module shp_sorter #(
 
     logic        access_valid;
     logic        access_marker;
+    logic        access_look;
     logic [9:0]  access_address;
     logic        capture_valid;
     logic        capture_marker;
+    logic        capture_look;
     logic [9:0]  capture_address;
     logic [31:0] capture_word;
+    logic [31:0] delivered_word;
 
     // Only the p consumer takes the ring address of a word
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_valid    <= 1'b0;
             access_marker   <= 1'b0;
+            access_look     <= 1'b0;
             access_address  <= '0;
             capture_valid   <= 1'b0;
             capture_marker  <= 1'b0;
+            capture_look    <= 1'b0;
             capture_address <= '0;
         end else begin
             access_valid    <= issue;
             access_marker   <= issue_marker;
-            access_address  <= KEEP ? read_address : 10'd0;
+            access_look     <= take_look;
+            access_address  <= KEEP ? read_point[9:0] : 10'd0;
             capture_valid   <= access_valid & ~rewind;
             capture_marker  <= access_marker;
+            capture_look    <= access_look;
             capture_address <= access_address;
         end
     end
@@ -668,6 +680,8 @@ module shp_sorter #(
         end
     end
 
+    assign delivered_word = capture_look ? look_word : capture_word;
+
     // ------------------------------------------------------------------
     // Time reconstruction and output
     // ------------------------------------------------------------------
@@ -677,7 +691,7 @@ module shp_sorter #(
     logic [13:0] stored_time;
     logic [1:0]  stored_epoch;
 
-    assign stored_time  = capture_word[31:18];
+    assign stored_time  = delivered_word[31:18];
     assign stored_epoch = ring_newest[15:14] - {1'b0, (stored_time > ring_newest[13:0])};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -692,7 +706,7 @@ module shp_sorter #(
             out_valid   <= capture_valid & ~rewind;
             out_marker  <= capture_marker;
             out_address <= capture_address;
-            out_word    <= capture_word;
+            out_word    <= delivered_word;
             if (capture_marker) begin
                 out_time <= {marker_epoch, 14'd0};
             end else begin
@@ -737,35 +751,58 @@ module shp_sorter #(
     // Look-ahead over p clusters that no n cluster can match
     // ------------------------------------------------------------------
 
-    // The 32nd unread cluster is read in place of the first. When it lies
-    // below the pairer's skip bound, the ring is in time order, so it and
-    // every unread cluster before it are passed over. The decision is
-    // registered, because the compare is too long to steer the read in the
-    // same cycle.
-    assign probe_pass    = earlier({stored_epoch, stored_time}, skip_time);
-    assign skip_distance = pass_target - {read_lap, ring_read};
+    // The look-ahead cluster is judged against the pairer's skip bound in
+    // every cycle once it has arrived. When it lies below the bound, the
+    // ring is in time order, so every unread cluster before it is passed
+    // over. The decision is registered, because the compare is too long
+    // to steer the read in the same cycle.
+    logic [13:0] look_time;
+    logic [1:0]  look_epoch;
+    logic        look_clock;
+
+    assign look_time     = look_word[31:18];
+    assign look_epoch    = ring_newest[15:14] - {1'b0, (look_time > ring_newest[13:0])};
+    assign look_ready    = look_valid & ~probe_access & ~probe_capture;
+    assign pass          = look_ready & ~take_look & ~skip & ~rewind & earlier({look_epoch, look_time}, skip_time);
+    assign skip_distance = look_address - {read_lap, ring_read};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            probe_access   <= 1'b0;
-            probe_capture  <= 1'b0;
-            skip           <= 1'b0;
-            probe_wait     <= '0;
-            behind         <= 1'b0;
-            pass_target    <= '0;
+            probe_access  <= 1'b0;
+            probe_capture <= 1'b0;
+            look_valid    <= 1'b0;
+            look_address  <= '0;
+            skip          <= 1'b0;
         end else begin
-            probe_access  <= probe_issue & ~rewind;
+            probe_access  <= probe_issue;
             probe_capture <= probe_access & ~rewind;
-            skip          <= probe_capture & ~rewind & probe_pass;
-            behind        <= KEEP & earlier(last_presented, skip_time);
-            if (probe_capture & ~rewind & ~probe_pass) begin
-                probe_wait <= 5'(STEP - 1);
-            end else if (issue_read & (probe_wait != 5'd0)) begin
-                probe_wait <= probe_wait - 5'd1;
+            skip          <= pass;
+            if (rewind) begin
+                look_valid <= 1'b0;
+            end else if (probe_issue) begin
+                look_valid <= 1'b1;
+            end else if (take_look) begin
+                look_valid <= 1'b0;
             end
             if (probe_issue) begin
-                pass_target <= {read_lap, ring_read} + 11'(STEP);
+                look_address <= probe_address;
             end
+        end
+    end
+
+    // Kept word
+    shp_clock_gate u_look_gate (
+        .clk     (clk),
+        .enable  (probe_capture),
+        .scan_en (scan_en),
+        .gclk    (look_clock)
+    );
+
+    always_ff @(posedge look_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            look_word <= '0;
+        end else begin
+            look_word <= capture_word;
         end
     end
 
