@@ -360,9 +360,11 @@ are listed in the following table.
        the p ring behind the pairs of n bursts still never drained at full-rate p. Since
        a48f03f the p sorter passes over clusters below the pairer's skip bound (section 2.1);
        ``p_backlog`` under ``make long-runs`` fails on release 1.1 and passes on 1f6c1a4.
-       With n clusters on 30% of the lines between the bursts the backlog still grows, and
-       ``p_backlog_dense`` under ``make long-runs`` fails on cff5834 and on 8af3cd1 (a limit
-       of section 10)
+       The look-ahead took read slots of deliveries until f85322b, which holds the look-ahead
+       cluster in a register of its own; ``p_backlog_drain`` under ``make long-runs`` (p on 49
+       of 50 lines, n 38 units apart) fails on f3cbb1c and passes on f85322b. With n clusters
+       on 30% of the lines between the bursts the backlog still grows, and ``p_backlog_dense``
+       fails on f3cbb1c and on f85322b (a limit of section 10)
    * - C10
      - low
      - Two marker rules could both fire for one boundary, which counted the epoch twice.
@@ -479,7 +481,7 @@ The items still open are listed in the next table.
      - R11
    * - Sorter ring epoch limit
      - A stall of one and a half epochs or more reaches the age limit of section 2.1, and held
-       clusters are dropped there. ``long_stall``, ``p_backlog``, ``marker_order`` and
-       ``p_backlog_dense`` run under ``make long-runs`` only, and no mutant or coverage run
+       clusters are dropped there. ``long_stall``, ``p_backlog``, ``marker_order``,
+       ``p_backlog_dense`` and ``p_backlog_drain`` run under ``make long-runs`` only, and no mutant or coverage run
        includes them.
      - S1, S2

@@ -552,10 +552,9 @@ Each tree is built in the clock tree stage of the flow in four steps.
    with the scan enable and ``test_mode`` left free so that shift paths get hold repair too.
 
 The top's ``clk_core`` has a structure of its own, built by ``flow/clock_tree.tcl`` before the
-tree builder. A clean build of the top had left its skew at 0.911 ns, because the tree builder
-put the 36 clock gates and the 4 partition pins on one tree with leaves of about 2,700 um and
-balanced them with delay buffers sized on the placement estimate. The structure is given in the
-next table.
+tree builder, because the tree builder alone puts the 36 clock gates and the 4 partition pins on
+one tree with leaves of about 2,700 um and balances them with delay buffers sized on the
+placement estimate. The structure is given in the next table.
 
 ====================  ========================================================================
 Part                  Structure
@@ -578,17 +577,16 @@ Partition pins        a ``sg13g2_buf_8`` beside each pin on the leaf node above 
 ====================  ========================================================================
 
 The four paths from the root node to the partition pins hold the same cells and wire, so the
-pins arrive together at every corner. Pins fed from the nearest trunk net, each with delay cells
-of its own, had met the 0.15 ns window at slow and missed it at fast (0.158 ns).
+pins arrive together at every corner, where pins fed from the nearest trunk net, each with delay
+cells of its own, would track the 0.15 ns window at one corner only.
 
 Clock wires are routed on Metal4 and Metal5 only, and the tree builder estimates them with those
-two layers' resistance and capacitance. With Metal2 to Metal5 open, 80% of the partition's clock
-wire went to Metal2 and Metal3, at two to four times the resistance of Metal4.
+two layers' resistance and capacitance, because Metal2 and Metal3 have two to four times the
+resistance of Metal4 and would otherwise take most of the clock wire.
 
 The tree is judged and repaired on the global route, before detailed routing, because the
-placement estimate draws each wire straight across the SRAMs while the route goes round them.
-The placer spreads some p sort stage entries' flip-flops over the three bands, and their leaf
-wires ran 500 to 840 um round the SRAMs, at up to 0.85 ns of slew. On the global route's
+placement estimate draws each wire straight across the SRAMs while the route goes round them,
+and the placer can spread a sort entry's flip-flops over the three bands. On the global route's
 parasitics, the steps are:
 
 1. The buffer that drives a flip-flop clock pin over 0.18 ns of slew at slow (about 150 ps at
@@ -617,24 +615,20 @@ in whichever direction brings the latest pin earlier without moving the earliest
 buffer that drives a flip-flop earlier than the latest pin less 0.46 ns, with only buffers and
 ``clk_fe`` flip-flops below it, is made one size weaker (``sg13g2_buf_16`` to ``_8`` to ``_4``)
 while its flip-flops stay 20 ps earlier than the latest pin, its flip-flop loads within 0.175 ns
-of slew at slow and its buffer loads within 0.30 ns. The clean run of ef27a73 ended at 0.513 ns
-against the 0.5 ns limit: its late end is p sort entries 2 and 3 behind their gates at the far
-end of a wire of 0.39 ns slew, which no resize moves, and its early end one or two flip-flops
-joined to each of a dozen last-level buffers of the register tree beside five leaf buffers.
+of slew at slow and its buffer loads within 0.30 ns.
 
 Each level takes three ECO rounds of data-path repair, each on the sign-off command's extraction
 of the database before it. The first repairs slew, capacitance and fanout and then setup, the
 second does the same and repairs hold to 0.05 ns, and the third does the same and repairs hold
-to 0.08 ns. In trial rounds the incremental route moved hold paths by up to 0.061 ns, and flat
-timing reads hold 4 to 6 ps worse than a block alone, so the last margin covers both. The third
-round repairs slew and capacitance too, since each round's incremental route can take a net over
-its limit (run record "Clean make signoff of ef27a73"). The top takes a fourth round like the
-third, because in the build of the run record "Clean make signoff of b74be4d" the third round's
-incremental route left one path, from ``up_ready`` to the output buffer's read pointer, at -0.034 ns at slow. The fourth round
-changed only a pin order there, so the top then takes an upsizing stage on the fourth round's
-extraction (``flow/eco_size.tcl``). Each cell of a path that ends less than 0.05 ns above zero at
-slow takes the next larger size of its kind where that raises the endpoint's slack by 5 ps,
-until the endpoint reaches 0.05 ns, and the stage routes incrementally.
+to 0.08 ns. The margin covers the hold paths that a round's own incremental route moves, by up
+to about 0.06 ns, and flat timing, which reads hold 4 to 6 ps worse than a block alone. Every
+round repairs slew and capacitance too, since its incremental route can take a net over its
+limit. Each round repairs setup only to zero slack, and its incremental route can move a path
+past it again, so the top takes a fourth round like the third and then an upsizing stage on the
+fourth round's extraction (``flow/eco_size.tcl``). There each cell of a path that ends less than
+0.05 ns above zero at slow takes the next larger size of its kind where that raises the
+endpoint's slack by 5 ps, until the endpoint reaches 0.05 ns, and the stage routes
+incrementally.
 
 The partition then takes one stage of last repairs on the extraction of the third round
 (``flow/eco_last.tcl``), with its own incremental route. The steps are:
@@ -648,18 +642,6 @@ The partition then takes one stage of last repairs on the extraction of the thir
 3. A data net whose driver pin breaks the slew limit at slow gets a ``sg13g2_buf_8`` beside the
    driver for all its loads.
 
-In that build the three rounds left 0.515 ns of skew, 176.6 ps of clock pin slew
-at typical and a data slew of 2.65 ns against 2.51 ns. The late end was two leaf buffers of p
-sort entry 16's gated branch, fed from a buffer 443 um away along the west channel while the
-branch's first buffer stood 10 um from them, the slew was at three p sort registers placed 536
-um from their leaf buffer, and the data slew at an ``sg13g2_nand3_1``, which has no stronger
-size, driving 450 um to a slew buffer that the rounds had put at its one load.
-
-A clean top build on the partition views of commit 7fb0e1a (at the 600 um strip) gave 5.165 ns
-of mean insertion and 0.522 ns of skew over the top's 3,086 flip-flops at slow in a sign-off run
-of slack, clocks and electrical, against 5.371 and 0.911 ns before (run record "Designed top
-clk_core tree").
-
 The partition's timing views take their clock latencies from the sign-off command's extraction of
 the final database, one corner a session, so that the top balances against the latency that
 sign-off measures. They are written from the constraints without their driving cell, which the
@@ -670,20 +652,15 @@ input slew (0.02, 0.30 and 0.80 ns), taken from the partition's own derated timi
 delay of zero on the pin (``flow/view_constraints.tcl``). Clock-to-output arcs keep the model's
 values, which the top's derates scale.
 
-Without the driving cell the clock ports would see an ideal edge. The partition's first clock
-buffer is then about 80 ps faster at slow than where the top drives it, and the views read hold
-into the partition 27 ps optimistic against flat timing at slow (run record "Clean make signoff
-of 55312f1", view-timing). The abstract stage therefore measures, in a session of its own with
-the driving cell in place, the slew that the constraints' ``sg13g2_buf_4`` makes at each clock
-port (``flow/clock_port_slew.tcl``: 0.167 ns on ``clk_core`` and 0.130 ns on ``clk_fe`` at slow,
-rising), and writes the view with that slew on the clock ports. The top's taps drive the pins
-with the same cell, at 0.171 to 0.173 ns on ``clk_core`` and 0.140 to 0.141 ns on ``clk_fe``
-at slow in the views timing of that build. On that build's layouts, views written this way
-time hold into the partitions within 1.6 ps of flat timing at every endpoint (it was 41 ps), and
-the group worst slacks within 12.3 ps optimistic (run record "Timing views with the clock
-ports' slew"). The views still give each output one clock-to-output arc, the latest, which the
-top's hold checks use too: at slow, 366 of the top's hold endpoints read up to 155.5 ps
-optimistic on the views against flat timing.
+Without the driving cell the clock ports would see an ideal edge, and the partition's first
+clock buffer would be about 80 ps faster at slow than where the top drives it, so hold into the
+partition would read optimistic on the views. The abstract stage therefore measures, in a
+session of its own with the driving cell in place, the slew that the constraints'
+``sg13g2_buf_4`` makes at each clock port (``flow/clock_port_slew.tcl``), and writes the view
+with that slew on the clock ports. The top's taps drive the pins with the same cell. The views
+still give each output one clock-to-output arc, the latest, which the top's hold checks use too,
+so hold on paths from the partitions' outputs reads optimistic on the views against flat timing
+(the ``view-timing`` check gives the figures of a build).
 
 At the top, every ``clk_feN`` register lies in partition N. Flat, the port budgets of the ``fe``
 inputs and the ``clk_feN`` scan ports count from the derated arrival of the register nearest the

@@ -480,12 +480,9 @@ proc buffer_subtree_pins {inst by_iterm {depth 0}} {
     return $pins
 }
 
-# On the routed database the tree is only resized. The clean run of
-# ef27a73 ended at 0.513 ns of clk_fe skew against 0.5: its late end was
-# p sort entries 2 and 3 (3.05 to 3.09 ns at slow), whose gates sit at
-# the far end of a 0.39 ns slew wire, and its early end one or two
-# flip-flops on each of a dozen last-level buffers of the register tree
-# (2.58 to 2.62 ns), joined there beside five further leaf buffers.
+# On the routed database the tree is only resized. The late end can sit
+# behind gates at the far end of a slow wire, which no resize moves, and
+# the early end on a few flip-flops of many last-level buffers.
 # The buffer driving a flip-flop earlier than the latest pin less the
 # target is made one size weaker, then another, while every flip-flop
 # below it stays earlier than the latest pin less the margin, and the
@@ -565,10 +562,10 @@ proc balance_early_leaves {clock target {margin 0.02} {flop_slew 0.175} {buffer_
 # The late end's own drivers: a buffer on the clock path of a flip-flop
 # later than the earliest pin plus the target is resized one step, then
 # another, in whichever direction brings the latest pin earlier, while
-# the earliest one stays where it was. In the clean run of ef27a73 the
-# late branches of p sort entries 2 and 3 hang below a buf_8 behind a
-# weak gate, which a buf_16 loads more than it speeds (3.09 to 3.14 ns
-# on the trial). The root delay line moves every pin alike, and is left.
+# the earliest one stays where it was. Behind a weak gate a larger
+# buffer can load the gate more than it speeds the branch, so both
+# directions are tried. The root delay line moves every pin alike, and
+# is left.
 proc clock_path_buffers {pin} {
     set found {}
     set iterm [sta::sta_to_db_pin $pin]

@@ -29,12 +29,10 @@ set db    [ord::get_db]
 # Upsizing
 # ----------------------------------------------------------------------
 
-# In the clean run of aad36fb the top's fourth round left up_ready to the
-# output buffer's read pointer at -0.034 ns at slow and changed only a pin
-# order there: the path runs through an sg13g2_a21oi_1 at 0.39 ns of slew
-# and a buf_4 driving 254 fF. Each cell of a path that ends below the
-# margin takes the next larger size of its own kind where that raises the
-# endpoint's slack by 5 ps or more.
+# Each cell of a path that ends below the margin takes the next larger
+# size of its own kind where that raises the endpoint's slack by 5 ps or
+# more, since repair_timing can leave a path of weak gates near zero
+# with only a pin swap.
 proc larger_size {master} {
     if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} { return "" }
     set best ""

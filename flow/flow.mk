@@ -7,32 +7,22 @@ PDK_ROOT   ?= /opt/pdk
 FLOW_CPUS  ?= 0-3
 FLOW_THREADS ?= 4
 # Three data-path rounds on the routed database of each level, each on
-# the sign-off command's extraction of the one before. The first also
-# swaps the root delay cells toward the insertion target. In trial rounds the
-# incremental route moved hold paths by up to 0.061 ns, and flat timing
-# reads hold 4 to 6 ps worse than a block alone, so the last round
-# repairs hold to 0.08 ns. Every round starts with the design step: in
-# the clean run of ef27a73 the second round's incremental route took a
-# placement repeater's net (a buf_1 over 473 um) from 296 to 312 fF
-# against 300, and a last round without that step left it to sign-off.
-# In the partition each round also resizes clk_fe's late-path and
-# early-leaf buffers toward 0.46 ns of skew: the clean run of ef27a73
-# ended at 0.513 ns against 0.5, with the late end behind weak gates at
-# the far end of long wires, which no resize can move, and the early end
-# on a dozen buffers that a weaker size slows by 25 to 40 ps.
+# the sign-off command's extraction of the one before, each starting with
+# the design step, since a round's incremental route can take a net over
+# its limit. The first also swaps the root delay cells toward the
+# insertion target. The last repairs hold to 0.08 ns, which covers the
+# hold paths that the incremental route moves and the 4 to 6 ps by which
+# flat timing reads hold worse than a block alone. In the partition each
+# round also resizes clk_fe's late-path and early-leaf buffers toward
+# 0.46 ns of skew.
 # The partition then takes one stage of last repairs on the extraction of
 # the third round (flow/eco_last.tcl): a clock branch driven from far off
 # while an earlier buffer of its path stands beside it is moved to that
 # buffer, far flip-flops of a leaf buffer get a buffer of their own, and
-# a weak driver of a long net gets a buffer beside it. The clean run of
-# 8af3cd1 ended at 0.515 ns of clk_fe skew against 0.5, 176.6 ps of clock
-# pin slew at typical against 150 and a 2.65 ns data slew against 2.51,
-# each of which the three rounds had left.
+# a weak driver of a long net gets a buffer beside it.
 ROUTED_shp_sensor ?= 5_5_last
-# The top takes a fourth round: in that run the third round's incremental
-# route left the path from up_ready to the output buffer's read pointer
-# at -0.034 ns at slow, which the round's own repair had not seen. The
-# fourth round changed only a pin order there, so the top then takes an
+# A round repairs setup only to zero slack, and its incremental route can
+# move a path past it, so the top takes a fourth round and then an
 # upsizing stage on the fourth round's extraction (flow/eco_size.tcl).
 ROUTED_turbot_shp ?= 5_6_size
 ECO_FINAL_HOLD    := 0.08

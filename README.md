@@ -25,7 +25,7 @@ the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds a
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
 | Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
-| Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`) | every run passes | 4 of 5: `p_backlog_dense` fails (P_FULL 79 after the third burst), a limit of the p ring's one read per cycle | `make long-runs` on the RTL of 8af3cd1 (run record "Long runs of an early epoch marker and a dense p backlog") |
+| Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`, `p_backlog_drain`) | every run passes | 5 of 6: `p_backlog_dense` fails (P_FULL 42 after the third burst), a limit of the p ring's one read per cycle | `make long-runs` on the RTL of f85322b (run record "Long runs of a look-ahead that takes no delivery's slot") |
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 25 of 30 / 16 of 20 (pending row), top 28 of 30 / 15 of 20 | both runs (`mutants`) |
@@ -102,16 +102,18 @@ because the clock report fails on the top's `clk_core` skew.
   cycle without a credit while the last delivery lies below the skip bound, which no run
   reached (run records "Tests for the surviving mutants" and "Tests for the look-ahead
   mutants").
-- With p clusters at full rate and a dense n stream, a p backlog left by a wait of the compare
+- With p clusters at full rate and n clusters less than about T + 117 units apart (the 102
+  units of 32 p clusters at full rate, plus T + 15), a p backlog left by a wait of the compare
   does not drain, and repeated bursts fill the p ring (`p_backlog_dense` fails; specification
   sections 9.2 and 10). The p ring is read once per cycle, as fast as p clusters can arrive, and
   the look-ahead passes over only p clusters that lie more than 15 units below the waiting n
-  cluster. Draining such a backlog needs more than one read of the p ring per cycle, which its
-  two-port SRAM does not give. A look-ahead that passes nothing over still costs one delivery in
-  a cycle in which a read could issue, at most one in 33.
-- The long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`)
-  run under `make long-runs` only. No mutant, coverage, random-start or gate-level run includes
-  them, and the partition alone at `WINDOW_DEPTH` 24 was not run.
+  cluster, up to its look-ahead cluster 32 places ahead. Draining such a backlog needs more
+  than one read of the p ring per cycle, which its two-port SRAM does not give.
+- The long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`,
+  `p_backlog_drain`) run under `make long-runs` only. No mutant, coverage, random-start or
+  gate-level run includes them. At `WINDOW_DEPTH` 24 the backlog runs were made once through the
+  top's bench, with the depth raised in a copy that is not committed, and the partition alone
+  was not run at that depth.
 - The reference model expects every pair in `p_backlog_dense` through a schedule that starts
   each n cluster without a partner one cycle after the last, so its own look-ahead passes over
   more than the RTL's can (run record "Long runs of an early epoch marker and a dense p
@@ -158,7 +160,7 @@ no pin-reset clear changes an input of the overlap SRAM on its synthesized netli
 `N passed, N failed`.
 
 `make long-runs` runs the cases that the sign-off bench cannot take (`epoch_limit`,
-`long_stall`, `p_backlog`, `marker_order` and `p_backlog_dense`) on the RTL testbench of the
+`long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense` and `p_backlog_drain`) on the RTL testbench of the
 top level, and fails while `p_backlog_dense` fails. The bench already holds
 twelve runs, the most that the sign-off command takes, and they are past its time budget.
 It is not part of CI.
