@@ -1112,7 +1112,8 @@ def lookahead_drain(stream, k, strip):
 
     Each span is a pair of n clusters one short gap apart, with the most core cycles that
     may pass between their pairs: every p cluster after the first one's limit up to the
-    second one's is delivered, at one per cycle less one in 33 for a failed look-ahead.
+    second one's is delivered at one per cycle, and DRAIN_SLACK covers the pipeline. A
+    failed look-ahead takes no delivery's read slot, so it adds nothing.
     """
     t = stream.params()[0]
     ext = stream.local(k) + 40
@@ -1132,7 +1133,7 @@ def lookahead_drain(stream, k, strip):
         first, second = placed[index], placed[index + 1]
         low = bisect.bisect_right(stream.p_times, first[0] + t)
         high = bisect.bisect_right(stream.p_times, second[0] + t)
-        cycles = -(-(high - low) * 33 // 32) + DRAIN_SLACK
+        cycles = high - low + DRAIN_SLACK
         spans.append((stream.sensor, first[0], second[0], cycles))
     return last, spans
 
