@@ -25,6 +25,12 @@ ROUTED_shp_sensor ?= 5_5_last
 # move a path past it, so the top takes a fourth round and then an
 # upsizing stage on the fourth round's extraction (flow/eco_size.tcl).
 ROUTED_turbot_shp ?= 5_6_size
+# The top's tree builder spreads a gate's tree over the box of all its
+# sinks and can hang a far flip-flop on a leaf at the other end of it.
+# After the top's tree, a buffer fed from over 200 um away while an
+# earlier cell of its branch stands nearer is fed from that cell and
+# delayed back to its branch (flow/clock_detour.tcl).
+turbot_shp_CTS_DETOURS := flow/clock_detour.tcl
 ECO_FINAL_HOLD    := 0.08
 shp_sensor_SKEW := ECO_SKEW="clk_fe 0.46"
 shp_sensor_ECO2 := ECO_STEPS="design setup" ECO_ROOT_TRIM=clk_fe $(shp_sensor_SKEW)
@@ -90,7 +96,7 @@ $(call stamp,$(1),pdn,flow/pdn.tcl flow/channel_straps.py flow/check_supply.py f
 $(call stamp,$(1),gplace,flow/global_place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),scan,flow/stitch_scan.py flow/odb_stage.py $$($(1)_CONFIG))
 $(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
-$(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl flow/clock_tree.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
+$(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl flow/clock_tree.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC) $$($(1)_CTS_DETOURS))
 $(call stamp,$(1),groute,flow/groute.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),route,flow/route.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),final,flow/final.tcl $(COMMON_TCL) $$($(1)_CONFIG))
@@ -133,6 +139,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_2_scan.odb $(BUILD)/$(1)/place.inputs
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/cts.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/4_cts.log flow/cts.tcl
+	$$(if $$($(1)_CTS_DETOURS),$$($(1)_RUN) $(OPENROAD) -log $$(@D)/4_cts_detours.log $$($(1)_CTS_DETOURS))
 
 $(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/groute.inputs
 	$$($(1)_RUN) $(OPENROAD) -log $$(@D)/5_1_groute.log flow/groute.tcl
