@@ -580,6 +580,14 @@ The four paths from the root node to the partition pins hold the same cells and 
 pins arrive together at every corner, where pins fed from the nearest trunk net, each with delay
 cells of its own, would track the 0.15 ns window at one corner only.
 
+The tree builder puts each clock gate at the centre of its sinks' box and spreads the gate's tree
+over the whole box, so a flip-flop far from the others can join a leaf at the other end of it,
+and the long-wire repair then takes its clock back across. At the end of the clock tree stage
+the top therefore takes one more step (``flow/clock_detour.tcl``). A buffer on a flip-flop's path
+below its gate or tap, fed from more than 200 um away while an earlier cell of the same branch
+stands nearer, is fed from the nearest of those cells, and ``sg13g2_buf_4`` cells ahead of it
+bring its flip-flops back within 0.045 ns of the mean of the branch's other flip-flops.
+
 Clock wires are routed on Metal4 and Metal5 only, and the tree builder estimates them with those
 two layers' resistance and capacitance, because Metal2 and Metal3 have two to four times the
 resistance of Metal4 and would otherwise take most of the clock wire.
