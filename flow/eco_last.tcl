@@ -25,11 +25,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 # The tree builder can give a branch a parent far away while an earlier
-# buffer of the same path stands beside it. In the build of 8af3cd1 the
-# latest clk_fe pins, p sort entry 16's registers in the west channel,
-# hung below a buffer at y = 1,278 um fed from y = 835 um, whose own
-# driver stood 3 um from it, so the clock crossed 443 um of channel twice
-# (0.43 ns). Such a buffer on the path of a pin later than the earliest
+# buffer of the same path stands beside it, so the clock crosses the
+# distance twice. Such a buffer on the path of a pin later than the earliest
 # plus the target is moved to the nearer net, where the latest pin comes
 # earlier by that and the earliest stays.
 proc inst_centre {inst} {
@@ -124,9 +121,7 @@ puts [format "clock detour %s: %d branches moved, range %.3f-%.3f ns (skew %.3f)
 # ----------------------------------------------------------------------
 
 # A flip-flop placed far from its siblings can hang on the end of a long
-# wire from the strongest buffer: in the build of 8af3cd1 one p sort
-# register stood 536 um from its leaf buffer at 176.6 ps of slew at typ
-# against 150. The loads of such a buffer more than 150 um from it move
+# wire from the strongest buffer, past the clock pin slew limit. The loads of such a buffer more than 150 um from it move
 # to a buf_8 at their centre. The long wire then ends at the buf_8's
 # input, and the sign-off bounds the slew at flip-flop clock pins. Halfway
 # would often fall on an SRAM.
@@ -179,9 +174,7 @@ puts "far clock pins: $count repeaters"
 # ----------------------------------------------------------------------
 
 # The ECO rounds buffer a slew violator at its loads' centre, which does
-# not help a driver with no stronger size whose one load is far: in the
-# build of 8af3cd1 an sg13g2_nand3_1 drove 450 um to the first of three
-# such buffers at 2.65 ns against 2.51. A data net whose driver pin
+# not help a driver with no stronger size whose one load is far. A data net whose driver pin
 # breaks the slew limit gets a buf_8 beside the driver for all its loads.
 set count 0
 utl::teeStringBegin
@@ -203,6 +196,38 @@ foreach line [split $text "\n"] {
     incr count
 }
 puts "weak drivers: $count buffers"
+
+# Slow drivers on setup misses
+# ----------------------------------------------------------------------
+
+# repair_timing cannot rebuffer some nets of a weak gate with a far load
+# (RSZ-0075), and the rounds then leave the path missing setup. A driver
+# on such a path with over 0.8 ns of slew at slow gets a buf_8 beside it
+# for all its loads.
+set slow_drivers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} { continue }
+        set name [get_full_name $pin]
+        if {[lsearch -exact $slow_drivers $name] >= 0} { continue }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} { continue }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} { continue }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= 0.8} { continue }
+        lappend slow_drivers $name
+        lassign [iterm_xy $iterm] x y
+        set index [expr {[llength $slow_drivers] - 1}]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name driver_buffer_setup_$index -net_name driver_buffer_setup_${index}_net
+        puts [format "slow driver: %s at %.3f ns of slew buffered beside it" $name $slew]
+    }
+}
+puts "slow drivers: [llength $slow_drivers] buffers"
+report_worst_slack -max -digits 3
 lassign [arrival_range $pins] low high
 puts [format "clock %s after the repairs: range %.3f-%.3f ns (skew %.3f)" $clock $low $high [expr {$high - $low}]]
 
