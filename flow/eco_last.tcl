@@ -201,11 +201,12 @@ puts "weak drivers: $count buffers"
 # ----------------------------------------------------------------------
 
 # repair_timing cannot rebuffer some nets of a weak gate with a far load
-# (RSZ-0075), and the rounds then leave the path missing setup. A driver
-# on such a path with over 0.8 ns of slew at slow gets a buf_8 beside it
-# for all its loads.
+# (RSZ-0075), and the rounds then leave the path near or past zero. A
+# driver with over 0.8 ns of slew at slow on a path within 0.3 ns of
+# missing setup gets a buf_8 beside it for all its loads. The margin
+# covers the paths that the incremental route moves.
 set slow_drivers {}
-foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.3] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} { continue }
