@@ -649,6 +649,9 @@ The partition then takes one stage of last repairs on the extraction of the thir
    more than 150 um from it, move to a ``sg13g2_buf_8`` at their centre.
 3. A data net whose driver pin breaks the slew limit at slow gets a ``sg13g2_buf_8`` beside the
    driver for all its loads.
+4. A driver with over 0.8 ns of slew at slow on a path within 0.3 ns of missing setup gets a
+   ``sg13g2_buf_8`` beside it for all its loads, since the rounds' timing repair cannot rebuffer
+   some nets of a weak gate with a far load.
 
 The partition's timing views take their clock latencies from the sign-off command's extraction of
 the final database, one corner a session, so that the top balances against the latency that
