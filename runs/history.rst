@@ -10,8 +10,8 @@ build hold the tool's own lines.
 1. RTL freezes
 ==============
 
-The RTL of the latest build is that of commit 8af3cd1 (section 8). Since the freeze at de85126,
-which release 1.1 has, it has changed in four steps. Commit 84f2112 makes the overlap SRAM take
+The RTL of the latest build is that of commit f85322b (section 9). Since the freeze at de85126,
+which release 1.1 has, it has changed in five steps. Commit 84f2112 makes the overlap SRAM take
 its address, write data and write select from registers without a reset and its enable from a
 register that the pin reset clears, so a pin reset during a table write changes at most the
 entry being written (Turbot-SHP specification, section 6.1, and run record "Overlap table
@@ -20,6 +20,9 @@ clusters and the p sorter's look-ahead (run record "Long runs of two faults of r
 Commit 8af3cd1 holds an epoch marker behind an expired head below its boundary and lets the
 look-ahead go on without lost reads (run record "Long runs of an early epoch marker and a dense
 p backlog").
+Commit f85322b holds the p sorter's look-ahead cluster in a register of its own, so that a
+look-ahead never takes a delivery's read slot (run record "Long runs of a look-ahead that takes
+no delivery's slot").
 
 The RTL was frozen at commit de85126, which moves the sort stage's valid bits onto the
 free-running clock so that the top's gate-level runs from random starts leave reset clean. Each
@@ -425,3 +428,18 @@ and +0.140 / +3.187 ns (top) at slow / fast, hold +0.189 / +0.057 ns and +0.090 
 ``clk_fe`` 2.719 / 0.478 ns, ``clk_core`` 5.084 / 0.745 ns; workload power 37.00 mW and 161.71
 mW; the top's IR drop 0.419% with feed points at the strap ends. Every figure of that build is in
 its run record.
+
+9. Clean make signoff of commit 681ec7c
+=======================================
+
+One ``make signoff`` from a fresh clone of f85322b, brought forward to be7ba17 and 681ec7c and
+restarted each time, took both levels of the RTL of f85322b (the p look-ahead cluster in a
+register of its own) through the flow of 681ec7c, with the top's clock detour step and the
+partition's slow-driver step (run record "Clean make signoff of 681ec7c"). The partition read
+``SIGNOFF FAIL shp_sensor: 28 passed; failed: mutants`` (25 of 30 against 26, the run made
+before the pending row was restored) and the top ``SIGNOFF OPEN turbot_shp: 29 passed; open:
+levels``. Setup read +0.078 / +1.837 ns (partition) and +0.073 / +3.147 ns (top) at slow / fast,
+hold +0.195 / +0.039 ns and +0.161 / +0.051 ns; ``clk_fe`` 2.837 / 0.449 ns, ``clk_core``
+5.089 / 0.354 ns, and 0.445 ns over the flat layout's 3,890 registers; workload power 36.53 mW
+and 159.72 mW; the top's IR drop 0.414%. The clock report failed on the partition's ``clk_fe``
+mean insertion (2.837 ns against 2.835 ns). Every figure of that build is in its run record.

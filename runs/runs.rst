@@ -70,6 +70,10 @@ b74be4d     shp_sensor  ECO round 3  +0.156     0           +0.057    0         
 b74be4d     shp_sensor  last repair  +0.156     0           +0.057    0         0    skew 0.478 ns, 56.65% placed   2026-12-28-clean-signoff-b74be4d.rst
 b74be4d     turbot_shp  ECO round 3  -0.034     -0.034      n/a       0         0    on the views of aad36fb        2026-12-28-clean-signoff-b74be4d.rst
 b74be4d     turbot_shp  upsizing     +0.140     0           +0.032    0         0    330,400 (top's own cells)      2026-12-28-clean-signoff-b74be4d.rst
+be7ba17     shp_sensor  last repair  -1.102     -1.102      +0.039    0         0    sign-off run, slack fails      2026-12-29-clean-signoff-681ec7c.rst
+d186ea3     shp_sensor  last repair  -0.081     -0.081      n/a       0         0    trial, parasitics and slack    2026-12-29-clean-signoff-681ec7c.rst
+681ec7c     shp_sensor  last repair  +0.078     0           +0.039    0         0    skew 0.449 ns, 56.82% placed   2026-12-29-clean-signoff-681ec7c.rst
+681ec7c     turbot_shp  upsizing     +0.073     0           +0.051    0         0    332,315 (top's own cells)      2026-12-29-clean-signoff-681ec7c.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -113,6 +117,9 @@ partition's layout is that of 55312f1, and the top was built again on the new pa
 
 The rows of commit b74be4d are its clean ``make signoff``, started at 8af3cd1; the ECO round 3
 rows are the sign-off runs before the last-repair and upsizing stages.
+
+The rows of commit 681ec7c are its clean ``make signoff``, started at f85322b; the be7ba17 row
+is the partition's first sign-off run, and the d186ea3 row a trial of the last-repair stage.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).

@@ -10,17 +10,17 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The next table gives the targets against the clean `make signoff` of commit b74be4d (run record
-[Clean make signoff of b74be4d](runs/2026-12-28-clean-signoff-b74be4d.rst)): a fresh clone of
-8af3cd1, brought forward to aad36fb, 1aedb64 and b74be4d, in which every stage of b74be4d
-ran. Its RTL is that of 8af3cd1. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and
-"top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran on
-the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in
+The next table gives the targets against the clean `make signoff` of commit 681ec7c (run record
+[Clean make signoff of 681ec7c](runs/2026-12-29-clean-signoff-681ec7c.rst)): a fresh clone of
+f85322b, brought forward to be7ba17 and 681ec7c, in which every stage of 681ec7c ran. Its RTL
+is that of f85322b. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record`
+and "top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran
+on the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in
 [Turbot-SHP build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF OPEN shp_sensor: 28 passed; open: mutants`; top `SIGNOFF OPEN turbot_shp: 29 passed; open: levels` | partition run; top run |
+| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF FAIL shp_sensor: 28 passed; failed: mutants` (run made before the pending row was restored); top `SIGNOFF OPEN turbot_shp: 29 passed; open: levels` | partition run; top run |
 | Pairs issued per 1,000 core cycles, four sensors offering 0.997 pairs per core cycle in total (`workload`) | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
@@ -29,36 +29,36 @@ the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds a
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 25 of 30 / 16 of 20 (pending row), top 28 of 30 / 15 of 20 | both runs (`mutants`) |
-| Coverage, lines / branches | 90% / 90% | partition 98.31% / 96.88%, top 98.47% / 97.50% | both runs (`coverage`) |
-| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 30,995 (29,862 logic cells, 8,579 registers) | partition run (`size`) |
+| Coverage, lines / branches | 90% / 90% | partition 98.32% / 96.89%, top 98.48% / 97.50% | both runs (`coverage`) |
+| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 31,018 (29,882 logic cells, 8,609 registers) | partition run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
-| Partition utilization (specification's definition) | 56% +-1 | 56.65% | `check-floorplan` |
+| Partition utilization (specification's definition) | 56% +-1 | 56.82% | `check-floorplan` |
 | Channels between partitions | 40 um at most | 39.84, 39.84 and 39.84 um (83 sites each), measured on the placed top | `check-floorplan-top` |
 | Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
 | Die, partition / top | locked goals | 2,527,899 / 13,642,534 um2 | both runs (`goals`) |
-| Partition setup WNS, func, slow / fast | 0 | +0.156 / +1.989 ns | partition run |
-| Partition hold WNS, slow / fast | 0 | +0.189 / +0.057 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.719 / 0.4780 ns | partition run (`clock_arrival`, `clock_skew`) |
-| Partition clock pin slew at typical | 150 ps | 127.72 ps | partition run |
+| Partition setup WNS, func, slow / fast | 0 | +0.078 / +1.837 ns | partition run |
+| Partition hold WNS, slow / fast | 0 | +0.195 / +0.039 ns | partition run |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.837 / 0.449 ns: the mean is 2 ps over 2.835 ns (signoff/pending, row `clock-report`) | partition run (`clock_arrival`, `clock_skew`) |
+| Partition clock pin slew at typical | 150 ps | 135.56 ps | partition run |
 | Partition electrical | pass | pass | partition run (`electrical`) |
 | Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
-| Partition IR drop / power, workload | 1.5% / none set | 0.066% (0.80 mV) / 37.00 mW (19.24 mW clock network) | partition run |
-| Top setup WNS, func, slow / fast | 0 | +0.140 / +3.187 ns | top run |
-| Top hold WNS, slow / fast | 0 | +0.090 / +0.032 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.084 / 0.745 ns | top run |
-| Top clock pin slew at typical | 150 ps | 89.23 ps | top run |
+| Partition IR drop / power, workload | 1.5% / none set | 0.052% (0.62 mV) / 36.53 mW (18.70 mW clock network) | partition run |
+| Top setup WNS, func, slow / fast | 0 | +0.073 / +3.147 ns | top run |
+| Top hold WNS, slow / fast | 0 | +0.161 / +0.051 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.089 / 0.354 ns over the top's flip-flops | top run |
+| Top clock pin slew at typical | 150 ps | 95.79 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.419% (5.03 mV) / 161.71 mW, fed at both ends of every TopMetal2 strap (90 VDD and 88 VSS points) | top run; `check-feed-points` |
-| Flat timing across both levels | no miss | setup +0.140 ns, hold +0.023 ns; boundary hold at fast +0.253 ns in, +0.107 ns out | `flat-timing` |
-| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +3.382 ns, removal +0.385 ns | `reset-timing` |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.414% (4.96 mV) / 159.72 mW, fed at both ends of every TopMetal2 strap (90 VDD and 88 VSS points) | top run; `check-feed-points` |
+| Flat timing across both levels | no miss | setup +0.075 ns, hold +0.039 ns; boundary hold at fast +0.233 ns in, +0.147 ns out | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.826 ns, removal +0.371 ns | `reset-timing` |
 | Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | FAIL: top `clk_core` 5.063 / 0.877 ns over 3,890 registers, flat (late end `front_record[97]` at 5.622 ns); partition `clk_fe` and every tree pin pass | `clock-report` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | FAIL: partition `clk_fe` mean 2.837 ns (2.852 to 2.853 ns in the top's copies) against 2.7 ns +-5% (signoff/pending, row `clock-report`); top `clk_core` 5.088 / 0.445 ns over 3,890 registers, flat, passes; skew, tree slew and boundary window pass | `clock-report` |
 | TopMetal2 spacing | pass | pass | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 8.9 ps optimistic (hold at fast) | `view-timing` |
-| CI | passes | 12 passed, 0 failed, 606 s for c1c07bd (1,499 s for b74be4d, niced beside the build) | `bash .ci/run` in a fresh clone with an empty HOME |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 4.6 ps optimistic (shift setup into the partitions at fast) | `view-timing` |
+| CI | passes | FAIL on 7645955: 11 passed, 1 failed, 609 s. Its run of the partition's bench, mutants and coverage set mutant 13 aside by rule and caught 26 of 30, so the pending row `shp_sensor:mutants:all` failed as one under which nothing fails. Last pass: 12 passed, 0 failed, 1,419 s for be7ba17, made with no row and niced beside the build | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -67,41 +67,48 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Neither level is signed off. In the clean `make signoff` of commit b74be4d every check of the
-partition's sign-off run passes but its mutant draw, which reads 25 of 30 against 26 and stands
-in signoff/pending, so the run reads `SIGNOFF OPEN shp_sensor: 28 passed; open: mutants`. Every
-check of the top's run passes but `levels`, which reads that verdict, so the top reads `SIGNOFF
-OPEN turbot_shp: 29 passed; open: levels`. No `--release` run was made, since `--release`
-takes no pending row. The RTL is that of commit 8af3cd1: the age limit of held n clusters and
-the p sorter's look-ahead (specification section 2.1), the epoch marker held by an expired head
-(section 2.3) and the overlap SRAM's inputs from registers (section 6.1). The top has channels
-of 83 sites between the partitions (section 7) and its IR drop is taken with feed points at both
-ends of every TopMetal2 strap (section 8). The long runs `epoch_limit`, `long_stall`, `p_backlog`
-and `marker_order` pass on this RTL, and `p_backlog_dense` fails on a limit of the p ring
+Neither level is signed off. In the clean `make signoff` of commit 681ec7c every check of the
+partition's sign-off run passes but its mutant draw, which reads 25 of 30 against 26. The run
+was made while signoff/pending held no row, since a run of the bench, coverage and mutants alone
+on the same RTL had caught 26 of 30, so it reads `SIGNOFF FAIL shp_sensor: 28 passed; failed:
+mutants`. Commit 7645955 restores the row, and the top's run, made with it, reads `SIGNOFF OPEN
+turbot_shp: 29 passed; open: levels`, where `levels` reads the partition's verdict. No run with
+the row restored was made for the partition, and no `--release` run was made, since `--release`
+takes no pending row.
+
+The RTL is that of commit f85322b: the p sorter's look-ahead cluster in a register of its own,
+so that a look-ahead never costs a delivery (specification section 2.1), with the age limit of
+held n clusters, the epoch marker held by an expired head (section 2.3) and the overlap SRAM's
+inputs from registers (section 6.1). The top's clock tree stage feeds far branches from a
+nearer cell (section 5.1), and the partition's last-repair stage buffers slow drivers on paths
+near a setup miss. The long runs `epoch_limit`, `long_stall`, `p_backlog`, `marker_order` and
+`p_backlog_drain` pass on this RTL, and `p_backlog_dense` fails on a limit of the p ring
 (section 10).
 
-The partition took a stage of last repairs after its ECO rounds, since its first sign-off run
-in this build failed on `clk_fe` skew (0.515 ns), clock pin slew (176.6 ps) and one data slew,
-and the top took a fourth ECO round and an upsizing stage for one setup endpoint at -0.034 ns
-(run record "Clean make signoff of b74be4d", sections 2 and 4).
+The partition's first sign-off run in this build failed setup by 1.102 ns on a path of weak
+gates with far loads, which the ECO rounds' timing repair could not rebuffer, and the
+last-repair stage took it to +0.078 ns (run record "Clean make signoff of 681ec7c", section 2).
 
 Closed in this run: function and throughput, coverage, the RTL bench from random starts, the
 four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop
-and gate-level runs at both levels; the partition's `clk_fe` insertion and skew, the top's
-`clk_core` in its sign-off run (the clock report fails it, see below); flat timing, recovery and removal, the overlap tables against the pin reset, stop
-and restart, the floorplan and channel checks, the feed points, TopMetal2 spacing, the hand-off
-views and the views against flat timing, and the integration notes and other generated documents of this build. `make signoff` exits 1,
-because the clock report fails on the top's `clk_core` skew.
+and gate-level runs at both levels; the partition's `clk_fe` skew and the top's `clk_core`
+insertion and skew, flat as well as in its sign-off run; flat timing, recovery and removal, the
+overlap tables against the pin reset, stop and restart, the floorplan and channel checks, the
+feed points, TopMetal2 spacing, the hand-off views and the views against flat timing, and the integration notes and other generated
+documents of this build. `make signoff` exits 1, because the partition's sign-off run fails its
+mutant draw and the clock report fails on the partition's `clk_fe` mean insertion.
 
 ### Open items
 
 - The partition's mutant draw catches 25 of 30 against 26 (signoff/pending, row
-  `shp_sensor:mutants:all`), so its run reads SIGNOFF OPEN and the top's `levels` follows it.
-  Survivors 9 and 30 are registers without reset that no port reaches, 15 and 16 need output
-  stalls longer than a run of the sign-off bench, and 24 changes the p look-ahead only in a
-  cycle without a credit while the last delivery lies below the skip bound, which no run
-  reached (run records "Tests for the surviving mutants" and "Tests for the look-ahead
-  mutants").
+  `shp_sensor:mutants:all`), and the top's `levels` follows it. Survivors 9, 13 and 28 remove
+  the reset of registers whose value no port shows before they are written, and 15 and 16 need
+  output stalls longer than a run of the sign-off bench (run records "Tests for the surviving
+  mutants" and "Tests for the look-ahead mutants"). A run of the bench, coverage and mutants
+  alone on the same RTL set mutant 13 aside by rule and caught 26 of 30, while the sign-off run
+  kept it. The pileup span check reads 259 of 284 allowed cycles on this RTL and 265 on the
+  sorter of f3cbb1c, so it does not catch a look-ahead that costs deliveries; `p_backlog_drain`
+  does, outside the bench.
 - With p clusters at full rate and n clusters less than about T + 117 units apart (the 102
   units of 32 p clusters at full rate, plus T + 15), a p backlog left by a wait of the compare
   does not drain, and repeated bursts fill the p ring (`p_backlog_dense` fails; specification
@@ -118,21 +125,23 @@ because the clock report fails on the top's `clk_core` skew.
   each n cluster without a partner one cycle after the last, so its own look-ahead passes over
   more than the RTL's can (run record "Long runs of an early epoch marker and a dense p
   backlog"). It keeps a p age limit of 24,640 units internally, while the RTL has none.
-- The last-repair stage of the partition and the top's fourth round fix what the rounds before
-  left in this build. Each round repairs to zero setup slack, and its own incremental route can
-  move a path past it again.
-- The top's `clk_core` skew fails the project's clock report: 0.877 ns against 0.8 ns over the
-  3,890 registers of the flat layout (partitions' `clk_core` registers included), and the
-  sign-off run reads 0.745 ns over the top's 3,086 flip-flops. The late end is
-  `front_record[97]` at 5.622 ns (the next is 5.496 ns). Below `g_link[1]`'s head gate at
-  x = 2,604 um its branch runs west through seven tree buffers to x = 2,045 um and then back
-  east through three long-wire buffers to x = 2,780 um. The last-repair stage's detour step,
-  which runs only in the partition and takes an earlier buffer within 50 um, would not reach
-  it. No fix was tried in this build. The top's hold at fast is +0.032 ns, and flat timing
-  reads +0.023 ns.
+- Each ECO round repairs to zero setup slack, and its own incremental route can move a path
+  past it again. In this build the top's fourth round left `up_ready` to the output buffer's
+  read pointer at -0.042 ns, which the upsizing stage took to +0.171 ns, and the rounds could
+  not rebuffer the partition's slow drivers (RSZ-0075), which the last-repair stage did.
+- The partition's `clk_fe` mean insertion misses its target in the project's clock report:
+  2.837 ns at slow (2.852 to 2.853 ns in the top's four copies) against 2.7 ns +-5%, that is
+  2.835 ns (signoff/pending, row `clock-report`; the sign-off command sets no insertion target
+  and passes). The tree stage reached 2.704 ns on the placement estimate. On the global route
+  the trim removed one of the three root delay cells (2.835 ns), routing and the ECO rounds added
+  6 ps, and the rounds' root swap among `sg13g2_buf_8` and the three `sg13g2_dlygate4sd*_1`
+  sizes found no swap nearer the target. No fix was tried in this build, and `make signoff`
+  exits 1 on the clock report. The top's `clk_core` skew over the flat layout, open in the
+  build of b74be4d, passes: 0.445 ns over 3,890 registers (0.354 ns over the top's 3,086
+  flip-flops in its sign-off run), with the clock detour step of the top's tree stage.
 - Hold on the partitions' outputs is read with the views' latest clock-to-output path, so the
-  top on the views reads some hold endpoints better than flat timing; no earliest-path view is
-  built. Hold into the partitions reads pessimistic on the views.
+  top on the views reads some hold endpoints better than flat timing (366 endpoints over 20 ps,
+  up to 121.8 ps at slow, in `view-timing`); no earliest-path view is built. Hold into the partitions reads pessimistic on the views.
 - The bench's 12 runs take 26 to 70 s of simulation, against the plan's 40 s.
 - The ECO's per-corner scenes rely on the internal state of the sign-off command's
   `at_mean_arrival`, and its scan-port step counts an antenna diode as a second load.
@@ -211,7 +220,8 @@ each mode, the top's for each corner too, failing on a missing or empty one), an
 view-timing` times the top on them against flat timing. The integration notes are written from
 timing sessions on the final databases (`make doc-integration`).
 
-The stages of a level are `synth`, `floorplan`, `place`, `cts`, `groute`, `route`, three ECO
+The stages of a level are `synth`, `floorplan`, `place`, `cts` (in the top with a step that
+feeds far clock branches from a nearer cell, `flow/clock_detour.tcl`), `groute`, `route`, three ECO
 rounds, in the partition a stage of last repairs (`5_5_last`, `flow/eco_last.tcl`), in the top a
 fourth round (`5_5_eco`) and an upsizing stage (`5_6_size`, `flow/eco_size.tcl`), and `gds`. Clock wires are routed on Metal4 and Metal5 and estimated with those layers at
 the clock tree stage. The `groute` stage judges and repairs the clock tree on the global route's
