@@ -652,6 +652,11 @@ The partition then takes one stage of last repairs on the extraction of the thir
 4. A driver with over 0.8 ns of slew at slow on a path within 0.3 ns of missing setup gets a
    ``sg13g2_buf_8`` beside it for all its loads, since the rounds' timing repair cannot rebuffer
    some nets of a weak gate with a far load.
+5. Each ``clk_fe`` root delay cell ahead of the one that drives the tree takes the size, among
+   ``sg13g2_buf_2``, ``_4`` and ``_8`` and the three ``sg13g2_dlygate4sd*_1`` sizes no wider
+   than the cell, of the combination whose mean flip-flop arrival comes nearest 2.7 ns. The
+   global route's trim takes out whole cells only, and one cell more or less moves the mean by
+   about 0.1 ns.
 
 The partition's timing views take their clock latencies from the sign-off command's extraction of
 the final database, one corner a session, so that the top balances against the latency that

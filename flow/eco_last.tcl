@@ -232,6 +232,60 @@ report_worst_slack -max -digits 3
 lassign [arrival_range $pins] low high
 puts [format "clock %s after the repairs: range %.3f-%.3f ns (skew %.3f)" $clock $low $high [expr {$high - $low}]]
 
+# ----------------------------------------------------------------------
+# Root delay
+# ----------------------------------------------------------------------
+
+# The tree stage sets the root delay on the placement estimate and the
+# global route's trim takes out whole cells, which can leave the mean
+# insertion a whole delay step off. Every root cell ahead of the one that
+# drives the tree is given the size, among those no wider than it, of the
+# combination whose mean flip-flop arrival on the extraction comes nearest
+# the target. No cell grows, so none moves.
+set insertion [lindex [lsearch -inline -index 0 $clock_targets $clock] 1]
+set root_family {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set root_cells [lrange [root_chain $clock] 0 end-1]
+set choices {}
+foreach inst $root_cells {
+    set width [[$inst getMaster] getWidth]
+    set fits {}
+    foreach name $root_family {
+        if {[[[ord::get_db] findMaster $name] getWidth] <= $width} { lappend fits $name }
+    }
+    lappend choices $fits
+}
+
+proc root_search {cells choices pins target} {
+    if {![llength $cells]} {
+        set mean [mean_arrival $pins]
+        return [list [expr {abs($mean - $target)}] $mean {}]
+    }
+    set inst [lindex $cells 0]
+    set old [[$inst getMaster] getName]
+    set best {}
+    foreach name [lindex $choices 0] {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        lassign [root_search [lrange $cells 1 end] [lrange $choices 1 end] $pins $target] error mean rest
+        if {![llength $best] || $error < [lindex $best 0] - 0.001} {
+            set best [list $error $mean [linsert $rest 0 $name]]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    return $best
+}
+
+set start [mean_arrival $pins]
+lassign [root_search $root_cells $choices $pins $insertion] error mean sizes
+foreach inst $root_cells name $sizes {
+    set old [[$inst getMaster] getName]
+    if {$name eq $old} { continue }
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    puts [format "root delay %s: %s from %s to %s" $clock [$inst getName] $old $name]
+}
+lassign [arrival_range $pins] low high
+puts [format "root delay %s: mean %.3f ns, target %.3f ns, now %.3f ns, range %.3f-%.3f ns (skew %.3f)" \
+    $clock $start $insertion [mean_arrival $pins] $low $high [expr {$high - $low}]]
+
 # New cells only are legalized
 set held {}
 foreach inst [$block getInsts] {
