@@ -847,7 +847,7 @@ Top strip                5,102 x 550      logic band along its south side, outpu
 Every place must lie on the site grid of 0.48 um, and the limit of 40 um between partitions is no
 whole number of sites, so each channel is 83 sites (39.84 um), the most that the limit holds. The
 places of the partitions are given in the next table, as the top's floorplan stage placed them
-in the build of commit 681ec7c (run record "Clean make signoff of 681ec7c"). Every partition
+in the build of commit 3377056 (run record "Make signoff of 3377056"). Every partition
 stands at y = 49.14 um.
 
 =============  ========  ========================
@@ -1006,7 +1006,7 @@ ends that draws its current evenly along its length, so its drop is I R / 8 at t
 VDD strap of 5 x 5,042.40 um has 14.6 ohm at 0.0145 ohm per square (the flow platform's
 technology LEF). The 34 VDD straps across the partitions carry the four partitions' current,
 about 118 mA at 1.2 V, so 3.5 mA each, which drops 6.3 mV at the middle. The top's sign-off run
-of the build of commit 681ec7c reads 4.96 mV (0.414%) as the worst drop of either net below the
+of the build of commit 3377056 reads 4.96 mV (0.414%) as the worst drop of either net below the
 feed points, within the top's 1.5%. The estimate, which takes the partitions' current through
 their 34 straps alone, lies above it.
 

@@ -10,7 +10,7 @@ build hold the tool's own lines.
 1. RTL freezes
 ==============
 
-The RTL of the latest build is that of commit f85322b (section 9). Since the freeze at de85126,
+The RTL of the latest build is that of commit f85322b (sections 9 and 10). Since the freeze at de85126,
 which release 1.1 has, it has changed in five steps. Commit 84f2112 makes the overlap SRAM take
 its address, write data and write select from registers without a reset and its enable from a
 register that the pin reset clears, so a pin reset during a table write changes at most the
@@ -443,3 +443,17 @@ hold +0.195 / +0.039 ns and +0.161 / +0.051 ns; ``clk_fe`` 2.837 / 0.449 ns, ``c
 5.089 / 0.354 ns, and 0.445 ns over the flat layout's 3,890 registers; workload power 36.53 mW
 and 159.72 mW; the top's IR drop 0.414%. The clock report failed on the partition's ``clk_fe``
 mean insertion (2.837 ns against 2.835 ns). Every figure of that build is in its run record.
+
+10. Make signoff of commit 3377056
+==================================
+
+The ``make signoff`` of 3377056 continued the build of 681ec7c from the partition's last-repair
+stage, which since commit 638533d sizes the ``clk_fe`` root delay cells toward 2.7 ns (run
+record "Make signoff of 3377056"). The partition was finished and its views written again, the
+top was laid out again on them, and both sign-off runs and every project check ran. The RTL is
+that of f85322b. The partition read ``SIGNOFF PASS shp_sensor: 29 passed`` (mutants 26 of 30)
+and the top ``SIGNOFF PASS turbot_shp: 30 passed``. ``clk_fe`` read 2.732 / 0.449 ns (2.747
+to 2.748 ns in the top's copies) and ``clk_core`` 5.138 / 0.379 ns, and 0.502 ns over the flat layout's 3,890 registers.
+Setup read +0.078 / +1.842 ns (partition) and +0.130 / +3.210 ns (top) at slow / fast, hold
++0.195 / +0.039 ns and +0.156 / +0.050 ns; workload power 36.53 mW and 159.95 mW; the top's IR
+drop 0.414%. Every project check passed.

@@ -10,17 +10,23 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The next table gives the targets against the clean `make signoff` of commit 681ec7c (run record
-[Clean make signoff of 681ec7c](runs/2026-12-29-clean-signoff-681ec7c.rst)): a fresh clone of
-f85322b, brought forward to be7ba17 and 681ec7c, in which every stage of 681ec7c ran. Its RTL
-is that of f85322b. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record`
-and "top run" its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran
-on the same build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in
-[Turbot-SHP build history](runs/history.rst).
+The routed pictures in doc/figures are those of the clean `make signoff` of 681ec7c; they were not
+drawn again for the build of 3377056, whose partition differs by two root clock cells and whose
+top was laid out again on the same floorplan.
+
+The next table gives the targets against the `make signoff` of commit 3377056 (run record
+[Make signoff of 3377056](runs/2026-12-29-signoff-3377056.rst)). It continued the build of the
+clean `make signoff` of 681ec7c (run record [Clean make signoff of
+681ec7c](runs/2026-12-29-clean-signoff-681ec7c.rst)): the partition from its last-repair stage,
+the top from its floorplan, both sign-off runs and every project check. Its RTL is that of
+f85322b. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and "top run"
+its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran on the same
+build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in [Turbot-SHP
+build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF FAIL shp_sensor: 28 passed; failed: mutants` (run made before the pending row was restored); top `SIGNOFF OPEN turbot_shp: 29 passed; open: levels` | partition run; top run |
+| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
 | Pairs issued per 1,000 core cycles, four sensors offering 0.997 pairs per core cycle in total (`workload`) | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
@@ -28,7 +34,7 @@ on the same build. Release 1.1 (commit 892f5ad) and the figures of earlier build
 | Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`, `p_backlog_drain`) | every run passes | 5 of 6: `p_backlog_dense` fails (P_FULL 42 after the third burst), a limit of the p ring's one read per cycle | `make long-runs` on the RTL of f85322b (run record "Long runs of a look-ahead that takes no delivery's slot") |
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 25 of 30 / 16 of 20 (pending row), top 28 of 30 / 15 of 20 | both runs (`mutants`) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 (mutant 13 set aside by rule) / 16 of 20, top 28 of 30 / 15 of 20 | both runs (`mutants`) |
 | Coverage, lines / branches | 90% / 90% | partition 98.32% / 96.89%, top 98.48% / 97.50% | both runs (`coverage`) |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 31,018 (29,882 logic cells, 8,609 registers) | partition run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
@@ -36,29 +42,29 @@ on the same build. Release 1.1 (commit 892f5ad) and the figures of earlier build
 | Channels between partitions | 40 um at most | 39.84, 39.84 and 39.84 um (83 sites each), measured on the placed top | `check-floorplan-top` |
 | Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
 | Die, partition / top | locked goals | 2,527,899 / 13,642,534 um2 | both runs (`goals`) |
-| Partition setup WNS, func, slow / fast | 0 | +0.078 / +1.837 ns | partition run |
+| Partition setup WNS, func, slow / fast | 0 | +0.078 / +1.842 ns | partition run |
 | Partition hold WNS, slow / fast | 0 | +0.195 / +0.039 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.837 / 0.449 ns: the mean is 2 ps over 2.835 ns (signoff/pending, row `clock-report`) | partition run (`clock_arrival`, `clock_skew`) |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.732 / 0.449 ns (2.747 to 2.748 ns in the top's four copies) | partition run (`clock_arrival`, `clock_skew`); `clock-report` |
 | Partition clock pin slew at typical | 150 ps | 135.56 ps | partition run |
 | Partition electrical | pass | pass | partition run (`electrical`) |
 | Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
-| Partition IR drop / power, workload | 1.5% / none set | 0.052% (0.62 mV) / 36.53 mW (18.70 mW clock network) | partition run |
-| Top setup WNS, func, slow / fast | 0 | +0.073 / +3.147 ns | top run |
-| Top hold WNS, slow / fast | 0 | +0.161 / +0.051 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.089 / 0.354 ns over the top's flip-flops | top run |
-| Top clock pin slew at typical | 150 ps | 95.79 ps | top run |
+| Partition IR drop / power, workload | 1.5% / none set | 0.052% (0.62 mV) / 36.53 mW (18.69 mW clock network) | partition run |
+| Top setup WNS, func, slow / fast | 0 | +0.130 / +3.210 ns | top run |
+| Top hold WNS, slow / fast | 0 | +0.156 / +0.050 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.138 / 0.379 ns over the top's flip-flops; 5.142 / 0.502 ns over all 3,890 `clk_core` registers, flat | top run; `clock-report` |
+| Top clock pin slew at typical | 150 ps | 104.11 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.414% (4.96 mV) / 159.72 mW, fed at both ends of every TopMetal2 strap (90 VDD and 88 VSS points) | top run; `check-feed-points` |
-| Flat timing across both levels | no miss | setup +0.075 ns, hold +0.039 ns; boundary hold at fast +0.233 ns in, +0.147 ns out | `flat-timing` |
-| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.826 ns, removal +0.371 ns | `reset-timing` |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.414% (4.96 mV) / 159.95 mW, fed at both ends of every TopMetal2 strap (90 VDD and 88 VSS points) | top run; `check-feed-points` |
+| Flat timing across both levels | no miss | setup +0.078 ns, hold +0.039 ns; boundary hold at fast +0.211 ns in, +0.167 ns out | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.828 ns, removal +0.338 ns | `reset-timing` |
 | Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | FAIL: partition `clk_fe` mean 2.837 ns (2.852 to 2.853 ns in the top's copies) against 2.7 ns +-5% (signoff/pending, row `clock-report`); top `clk_core` 5.088 / 0.445 ns over 3,890 registers, flat, passes; skew, tree slew and boundary window pass | `clock-report` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | pass | `clock-report` |
 | TopMetal2 spacing | pass | pass | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 4.6 ps optimistic (shift setup into the partitions at fast) | `view-timing` |
-| CI | passes | FAIL on 7645955: 11 passed, 1 failed, 609 s. Its run of the partition's bench, mutants and coverage set mutant 13 aside by rule and caught 26 of 30, so the pending row `shp_sensor:mutants:all` failed as one under which nothing fails. Last pass: 12 passed, 0 failed, 1,419 s for be7ba17, made with no row and niced beside the build | `bash .ci/run` in a fresh clone with an empty HOME |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 11.0 ps optimistic (into the partitions, setup at typical) | `view-timing` |
+| CI | passes | 12 passed, 0 failed, 1,090 s for 3377056 (fresh clone, empty HOME, 7 CPUs beside the partition's sign-off run) | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -67,46 +73,37 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Neither level is signed off. In the clean `make signoff` of commit 681ec7c every check of the
-partition's sign-off run passes but its mutant draw, which reads 25 of 30 against 26. The run
-was made while signoff/pending held no row, since a run of the bench, coverage and mutants alone
-on the same RTL had caught 26 of 30, so it reads `SIGNOFF FAIL shp_sensor: 28 passed; failed:
-mutants`. Commit 7645955 restores the row, and the top's run, made with it, reads `SIGNOFF OPEN
-turbot_shp: 29 passed; open: levels`, where `levels` reads the partition's verdict. No run with
-the row restored was made for the partition, and no `--release` run was made, since `--release`
-takes no pending row.
+Both levels are signed off. In the `make signoff` of commit 3377056 the partition's sign-off run reads
+`SIGNOFF PASS shp_sensor: 29 passed`, the top's run `SIGNOFF PASS turbot_shp: 30 passed`, and every project check passes.
+No `--release` run was made.
 
 The RTL is that of commit f85322b: the p sorter's look-ahead cluster in a register of its own,
 so that a look-ahead never costs a delivery (specification section 2.1), with the age limit of
 held n clusters, the epoch marker held by an expired head (section 2.3) and the overlap SRAM's
 inputs from registers (section 6.1). The top's clock tree stage feeds far branches from a
-nearer cell (section 5.1), and the partition's last-repair stage buffers slow drivers on paths
-near a setup miss. The long runs `epoch_limit`, `long_stall`, `p_backlog`, `marker_order` and
-`p_backlog_drain` pass on this RTL, and `p_backlog_dense` fails on a limit of the p ring
-(section 10).
+nearer cell (section 5.1). The partition's last-repair stage buffers slow drivers on paths
+near a setup miss and, since commit 638533d, sizes the `clk_fe` root delay cells toward the
+2.7 ns insertion target, which took the mean from 2.837 ns to 2.732 ns. The long runs
+`epoch_limit`, `long_stall`, `p_backlog`, `marker_order` and `p_backlog_drain` pass on this RTL,
+and `p_backlog_dense` fails on a limit of the p ring (section 10).
 
-The partition's first sign-off run in this build failed setup by 1.102 ns on a path of weak
-gates with far loads, which the ECO rounds' timing repair could not rebuffer, and the
-last-repair stage took it to +0.078 ns (run record "Clean make signoff of 681ec7c", section 2).
-
-Closed in this run: function and throughput, coverage, the RTL bench from random starts, the
-four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop
-and gate-level runs at both levels; the partition's `clk_fe` skew and the top's `clk_core`
-insertion and skew, flat as well as in its sign-off run; flat timing, recovery and removal, the
-overlap tables against the pin reset, stop and restart, the floorplan and channel checks, the
-feed points, TopMetal2 spacing, the hand-off views and the views against flat timing, and the integration notes and other generated
-documents of this build. `make signoff` exits 1, because the partition's sign-off run fails its
-mutant draw and the clock report fails on the partition's `clk_fe` mean insertion.
+Closed in this run: function and throughput, coverage, mutants, the RTL bench from random
+starts, the four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC,
+LVS, IR drop and gate-level runs at both levels; the partition's `clk_fe` insertion and skew and
+the top's `clk_core` insertion and skew, flat as well as in its sign-off run; flat timing,
+recovery and removal, the overlap tables against the pin reset, stop and restart, the floorplan
+and channel checks, the feed points, TopMetal2 spacing, the hand-off views and the views
+against flat timing, and the integration notes and other generated documents of this build.
+signoff/pending holds no row, and `make signoff` exits 0.
 
 ### Open items
 
-- The partition's mutant draw catches 25 of 30 against 26 (signoff/pending, row
-  `shp_sensor:mutants:all`), and the top's `levels` follows it. Survivors 9, 13 and 28 remove
-  the reset of registers whose value no port shows before they are written, and 15 and 16 need
-  output stalls longer than a run of the sign-off bench (run records "Tests for the surviving
-  mutants" and "Tests for the look-ahead mutants"). A run of the bench, coverage and mutants
-  alone on the same RTL set mutant 13 aside by rule and caught 26 of 30, while the sign-off run
-  kept it. The pileup span check reads 259 of 284 allowed cycles on this RTL and 265 on the
+- The partition's mutant draw sits at the bar: 26 of 30, with mutant 13 (`u_pairer.group_charge`
+  never reset) set aside by the sign-off command's rule. In the run of 681ec7c the same draw kept
+  mutant 13 and read 25 of 30. Survivors 9 and 28 remove the reset of registers whose value no
+  port shows before they are written, and 15 and 16 need output stalls longer than a run of the
+  sign-off bench (run records "Tests for the surviving mutants" and "Tests for the look-ahead
+  mutants"). The pileup span check reads 259 of 284 allowed cycles on this RTL and 265 on the
   sorter of f3cbb1c, so it does not catch a look-ahead that costs deliveries; `p_backlog_drain`
   does, outside the bench.
 - With p clusters at full rate and n clusters less than about T + 117 units apart (the 102
@@ -126,22 +123,13 @@ mutant draw and the clock report fails on the partition's `clk_fe` mean insertio
   more than the RTL's can (run record "Long runs of an early epoch marker and a dense p
   backlog"). It keeps a p age limit of 24,640 units internally, while the RTL has none.
 - Each ECO round repairs to zero setup slack, and its own incremental route can move a path
-  past it again. In this build the top's fourth round left `up_ready` to the output buffer's
-  read pointer at -0.042 ns, which the upsizing stage took to +0.171 ns, and the rounds could
-  not rebuffer the partition's slow drivers (RSZ-0075), which the last-repair stage did.
-- The partition's `clk_fe` mean insertion misses its target in the project's clock report:
-  2.837 ns at slow (2.852 to 2.853 ns in the top's four copies) against 2.7 ns +-5%, that is
-  2.835 ns (signoff/pending, row `clock-report`; the sign-off command sets no insertion target
-  and passes). The tree stage reached 2.704 ns on the placement estimate. On the global route
-  the trim removed one of the three root delay cells (2.835 ns), routing and the ECO rounds added
-  6 ps, and the rounds' root swap among `sg13g2_buf_8` and the three `sg13g2_dlygate4sd*_1`
-  sizes found no swap nearer the target. No fix was tried in this build, and `make signoff`
-  exits 1 on the clock report. The top's `clk_core` skew over the flat layout, open in the
-  build of b74be4d, passes: 0.445 ns over 3,890 registers (0.354 ns over the top's 3,086
-  flip-flops in its sign-off run), with the clock detour step of the top's tree stage.
+  past it again. The top's upsizing stage takes such paths back above 0.05 ns, and in this build
+  found none (worst +0.057 ns after the fourth round). The partition's last-repair stage buffers
+  the slow drivers that the rounds' timing repair cannot rebuffer (RSZ-0075).
 - Hold on the partitions' outputs is read with the views' latest clock-to-output path, so the
   top on the views reads some hold endpoints better than flat timing (366 endpoints over 20 ps,
-  up to 121.8 ps at slow, in `view-timing`); no earliest-path view is built. Hold into the partitions reads pessimistic on the views.
+  up to 120.1 ps at slow, in `view-timing`); no earliest-path view is built. Hold into the
+  partitions reads pessimistic on the views.
 - The bench's 12 runs take 26 to 70 s of simulation, against the plan's 40 s.
 - The ECO's per-corner scenes rely on the internal state of the sign-off command's
   `at_mean_arrival`, and its scan-port step counts an antenna diode as a second load.
