@@ -64,7 +64,7 @@ build history](runs/history.rst).
 | TopMetal2 spacing | pass | pass | `check-tm2` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 11.0 ps optimistic (into the partitions, setup at typical) | `view-timing` |
-| CI | passes | 12 passed, 0 failed, 1,090 s for 3377056 (fresh clone, empty HOME, 7 CPUs beside the partition's sign-off run) | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 12 passed, 0 failed, 718 s for f17bacb (fresh clone, empty HOME, 15 CPUs); 1,090 s for 3377056 beside the partition's sign-off run | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
