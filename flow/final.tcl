@@ -8,8 +8,12 @@ source flow/stage.tcl
 set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_route"}]
 load_stage $build_dir/$routed.odb
 
-# Metal fill by the platform's density rules
-density_fill -rules $platform_dir/fill.json
+# Metal fill by the platform's density rules, on the level's own layers.
+# A partition leaves TopMetal2 to the top, whose straps cross it and whose
+# fill would otherwise overlap the partition's own (TM2Fil rules).
+set fill_rules $build_dir/fill.json
+exec python3 flow/fill_rules.py $platform_dir/fill.json $grid_top_layer $fill_rules
+density_fill -rules $fill_rules
 global_connect
 check_placement -verbose
 

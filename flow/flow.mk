@@ -99,7 +99,7 @@ $(call stamp,$(1),place,flow/place.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC
 $(call stamp,$(1),cts,flow/cts.tcl flow/clock_tools.tcl flow/clock_tree.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC) $$($(1)_CTS_DETOURS))
 $(call stamp,$(1),groute,flow/groute.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
 $(call stamp,$(1),route,flow/route.tcl flow/clock_tools.tcl $(COMMON_TCL) $$($(1)_CONFIG) $$($(1)_SDC))
-$(call stamp,$(1),final,flow/final.tcl $(COMMON_TCL) $$($(1)_CONFIG))
+$(call stamp,$(1),final,flow/final.tcl flow/fill_rules.py $(COMMON_TCL) $$($(1)_CONFIG))
 $(1)_ECO_FILES := flow/eco.tcl flow/clock_tools.tcl flow/clock_trim.tcl $(COMMON_TCL) $$($(1)_CONFIG) $(3) sdc/$(1)_func.sdc
 $(call stamp,$(1),5_2_eco,$$($(1)_ECO_FILES),$$($(1)_ECO2))
 $(call stamp,$(1),5_3_eco,$$($(1)_ECO_FILES),$$($(1)_ECO3))
