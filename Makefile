@@ -69,7 +69,7 @@ ci:
 # verdict. SIGNOFF_FLAGS (for example --record) goes to both runs.
 SIGNOFF_RTL_CHECKS    := random-start stop-restart-report
 SIGNOFF_LAYOUT_CHECKS := check-floorplan check-floorplan-top check-feed-points scan-sim xcheck flat-timing \
-                         reset-timing clock-report check-tm2 views view-timing
+                         reset-timing clock-report check-tm2 check-drc-cut views view-timing
 SIGNOFF_CHECKS        := $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) power-split docs
 SIDE_CPUS     ?= $(FLOW_CPUS)
 SIDE_JOBS     ?= $(JOBS)

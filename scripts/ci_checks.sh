@@ -56,7 +56,7 @@ scan_lane() {
     step "documents" taskset -c "$SCAN_CPUS" make -s check-docs
     step "model unit tests" taskset -c "$SCAN_CPUS" python3 -m unittest discover -s tests/model -t .
     step "cases up to date" taskset -c "$SCAN_CPUS" bash -c \
-        'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 -x overlap_pin_reset -x channels tests/cases build/ci_cases'
+        'python3 model/gen_cases.py --out build/ci_cases >/dev/null && diff -r -q -x README.rst -x icarus12 -x overlap_pin_reset -x channels -x drc_cut tests/cases build/ci_cases'
     step "four-state run" make -s xcheck
     step "random starts" taskset -c "$SCAN_CPUS" make -s random-start JOBS="$(taskset -c "$SCAN_CPUS" nproc)"
     while [ ! -e "$LOGS/place_shp_sensor.result" ]; do sleep 5; done
@@ -64,12 +64,14 @@ scan_lane() {
 }
 
 # Partition through global placement, its overlap table against the pin
-# reset and its floorplan, then the early constraint sign-off of both levels
+# reset and its floorplan, the early constraint sign-off of both levels,
+# then the DRC cut check on its test layouts
 flow_lane() {
     step "place shp_sensor" taskset -c "$FLOW_CPUS" make -s place-shp_sensor
     step "overlap table shp_sensor" taskset -c "$FLOW_CPUS" make -s reset-tables
     step "floorplan shp_sensor" taskset -c "$FLOW_CPUS" make -s check-floorplan
     step "early both levels" taskset -c "$FLOW_CPUS" make -s early ABSTRACT_STAGE=3_place
+    step "DRC cut check on its test layouts" taskset -c "$FLOW_CPUS" make -s drc-cut-case JOBS=4
 }
 
 bench_lane turbot_shp &
@@ -96,7 +98,7 @@ for result in "$LOGS"/*.result; do
 done
 
 # A step that left no result counts as failed
-steps=12
+steps=13
 missing=$((steps - passed - failed))
 if [ "$missing" -ne 0 ]; then
     failed=$((failed + missing))
