@@ -20,6 +20,7 @@ module turbot_shp_tb;
   localparam int WINDOW_DEPTH   = 8;
 
   localparam int          FRAME_SLOT       = 112;       // 48 frame cycles and the 64-cycle wait
+  localparam int          FRAME_FOLLOW     = 49;        // the edge after the one that executes a frame
   localparam int          RING_RESET_EDGES = 2;
   localparam longint      CODA_LIMIT_PS    = 400_000_000;
   localparam logic [31:0] ID_VALUE         = 32'h5348_5001;
@@ -47,6 +48,7 @@ module turbot_shp_tb;
   localparam logic [3:0] CHECK_MASKED   = 4'd9;       // ok, (data & low) == high
   localparam logic [3:0] CHECK_RETIRED  = 4'd10;      // ok, data kept for the rate
   localparam logic [3:0] CHECK_STARTED  = 4'd11;      // ok, out of reset with its strobe seen
+  localparam logic [3:0] CHECK_BUSY     = 4'd12;      // busy and 0, for a frame followed at once
 
   localparam int EVENT_STOP         = 1;
   localparam int EVENT_START        = 2;
@@ -488,15 +490,15 @@ module turbot_shp_tb;
   int unsigned retired_reads   = 0;
   bit          ring_done       = 1'b0;
 
-  function automatic void judge(frame_t frame, logic [47:0] response);
+  function automatic void judge(frame_t frame, logic [47:0] response, longint idle_cycles);
     logic [1:0]  status = response[47:46];
     logic [31:0] data   = response[31:0];
     string       what   = frame_text(frame);
     frames_judged++;
     if (response[45:32] != '0)
       fail($sformatf("response to %s: bits 45:32 are %h", what, response[45:32]));
-    if (status == STATUS_BUSY)
-      fail($sformatf("response to %s: busy after %0d idle ring cycles", what, FRAME_SLOT - 48));
+    if (status == STATUS_BUSY && frame.check != CHECK_BUSY)
+      fail($sformatf("response to %s: busy after %0d idle ring cycles", what, idle_cycles));
     if (frame.command[47] && data != '0)
       fail($sformatf("response to %s: data %h, expected 0", what, data));
     case (frame.check)
@@ -527,6 +529,10 @@ module turbot_shp_tb;
           fail($sformatf("response to %s: status %b data %h, expected ok, strobe seen and out of reset",
                          what, status, data));
       end
+      CHECK_BUSY:
+        if (status != STATUS_BUSY || response[45:0] != '0)
+          fail($sformatf("response to %s, read by the frame that follows at once: status %b bits 45:0 %h, %s",
+                         what, status, response[45:0], "expected busy and 0"));
       CHECK_RETIRED:
         if (status != STATUS_OK)
           fail($sformatf("response to %s: status %b, expected ok", what, status));
@@ -595,7 +601,7 @@ module turbot_shp_tb;
       disturbed |= !rst_n || pin_resets != resets_at_start;
       if (!disturbed) begin
         if (ring_have_last && ring_last_resets == resets_at_start)
-          judge(ring_last, response);
+          judge(ring_last, response, longint'(frame.start) - longint'(ring_last.start) - 48);
         else if (response[47:46] != STATUS_NONE)
           fail($sformatf("response to %s, the first accepted frame after reset: status %b, expected none",
                          frame_text(frame), response[47:46]));
@@ -867,11 +873,12 @@ module turbot_shp_tb;
   // Every sensor held in soft reset
   // ----------------------------------------------------------------------
 
-  // A frame keeps the full slot after the one before it unless a pin reset falls between them.
+  // A frame keeps the full slot after the one before it unless a shorter spacing is given, such as
+  // FRAME_FOLLOW after a pin reset.
   function automatic void append_frame(longint start, logic [47:0] command, logic [3:0] check, logic [31:0] low,
-                                       logic [31:0] high, bit after_reset = 1'b0);
-    if (frames.size() != 0 && start < longint'(frames[$].start) + (after_reset ? 49 : FRAME_SLOT))
-      start = longint'(frames[$].start) + (after_reset ? 49 : FRAME_SLOT);
+                                       logic [31:0] high, longint spacing = FRAME_SLOT);
+    if (frames.size() != 0 && start < longint'(frames[$].start) + spacing)
+      start = longint'(frames[$].start) + spacing;
     frames.push_back('{start: 32'(start), command: command, check: check, low: low, high: high, added: 1'b1});
   endfunction
 
@@ -921,7 +928,7 @@ module turbot_shp_tb;
       reset_ps[cycle] = ring_edge_ps(start + 48) + cycle * period_ps[0] + 370;
       release_ps      = reset_ps[cycle] + 100_000;
       append_frame(first_ring_edge_from(release_ps) + RING_RESET_EDGES, {1'b0, address, 32'd0}, CHECK_DATA,
-                   PARAM_DEFAULT, PARAM_DEFAULT, 1'b1);
+                   PARAM_DEFAULT, PARAM_DEFAULT, FRAME_FOLLOW);
       if (longint'(frames[$].start) != first_ring_edge_from(release_ps) + RING_RESET_EDGES)
         fail("the read after a swept pin reset misses the first ring cycle");
       start = longint'(frames[$].start) + FRAME_SLOT;
@@ -972,6 +979,72 @@ module turbot_shp_tb;
       append_frame(start, {1'b0, ADDR_CLOCK_LOSS + 15'(n), 32'd0}, CHECK_DATA, LOSS_STOPS, LOSS_STOPS);
     append_frame(start, {1'b0, ADDR_ID, 32'd0}, CHECK_NONE, 0, 0);
     play_ring();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Busy status and aborted accesses
+  // ----------------------------------------------------------------------
+
+  // Each sensor clock in turn stops while a PARAM write to that sensor is in flight. The write
+  // must end with error when the sensor is marked lost and complete once the clock is back. Every
+  // sensor is then read, so a write that an earlier abort turned away, or an access refused after
+  // one, shows as a wrong value or an error. A frame that starts on the edge after one of these
+  // reads executes must read busy and be discarded.
+  //
+  // Every access here ends within 20 core cycles of its request or at the loss marking, so its
+  // frames leave 32 idle ring cycles. An access that ends later reads busy and fails.
+  localparam int          QUICK_SLOT     = 80;
+  localparam longint      ABORT_DELAY_PS = 45_000;
+  localparam logic [31:0] ABORT_PARAM    = 32'h0000_2105;
+
+  function automatic logic [31:0] abort_value(int sensor);
+    return ABORT_PARAM + 32'(sensor) * 32'h0000_0101;
+  endfunction
+
+  task automatic status_check();
+    longint      start  = longint'(ring_edges) + 8;
+    int unsigned judged = frames_judged;
+    int unsigned count;
+    longint      stop_ps;
+
+    // Writes in flight as the clock stops
+    // The clock stops 45 ns after the ring edge that executes the write. The bridge checks
+    // clock_lost in DECODE at most 80 ns after that edge (a ring cycle, two synchronizer flops
+    // and IDLE), while the loss is marked 10 core cycles after the first core edge that sees the
+    // last alive toggle, at least 80 ns after the stop and so 45 ns after DECODE. The request
+    // reaches the partition's request flop no earlier than 100 ns after the edge, when no fe edge
+    // is left to take it.
+    for (int n = 0; n < 4; n++) begin
+      append_frame(start, {1'b1, sensor_address(n, CFG_PARAM), abort_value(n)}, CHECK_ERROR, 0, 0, QUICK_SLOT);
+      stop_ps = ring_edge_ps(longint'(frames[$].start) + 48) + ABORT_DELAY_PS;
+      if (stop_times[n].size() == start_times[n].size()) begin
+        stop_times[n].push_back(stop_ps);
+        start_times[n].push_back(stop_ps + LOSS_STOP_PS);
+      end else
+        fail($sformatf("clk_fe%0d has a stop without a restart, so no access to it is aborted", n));
+    end
+
+    // Every sensor after its clock has returned
+    for (int n = 0; n < 4; n++) begin
+      append_frame(start, {1'b0, sensor_address(n, CFG_PARAM), 32'd0}, CHECK_DATA, abort_value(n), abort_value(n),
+                   QUICK_SLOT);
+
+      // Busy frame
+      // The response after the busy frame must still carry the data of the read before it.
+      if (n == 1) begin
+        frames[$].check = CHECK_BUSY;
+        append_frame(start, {1'b0, ADDR_ID, 32'd0}, CHECK_DATA, abort_value(n), abort_value(n), FRAME_FOLLOW);
+        if (longint'(frames[$].start) != longint'(frames[$-1].start) + FRAME_FOLLOW)
+          fail("the busy frame does not start on the edge after the read executes");
+      end
+    end
+
+    append_frame(start, {1'b0, ADDR_ID, 32'd0}, CHECK_NONE, 0, 0, QUICK_SLOT);
+    count = frames.size() - ring_next;
+    play_ring();
+    if (frames_judged - judged != count)
+      fail($sformatf("%0d of the %0d responses of the busy and abort frames were judged", frames_judged - judged,
+                     count));
   endtask
 
   // ----------------------------------------------------------------------
@@ -1176,6 +1249,7 @@ module turbot_shp_tb;
     if (test_name == "resets") begin
       reset_sweep();
       loss_check();
+      status_check();
     end
     report_figures();
     $display("records issued %0d (sensor 0..3: %0d %0d %0d %0d), ring frames judged %0d", received,
