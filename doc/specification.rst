@@ -994,6 +994,15 @@ A TopMetal2 line wider than 5 um keeps 5 um to its neighbours wherever they run 
 more than 50 um (TM2.bR), in straps and rings alike. This spacing is measured on the final
 layout.
 
+Each level fills the metal layers of its own grid with the flow platform's fill rules, after
+routing. The partition fills Metal1 to TopMetal1 and leaves TopMetal2 empty. The top fills
+Metal1 to TopMetal2, and its TopMetal2 fill covers the partitions too, because its straps cross
+them and the partition's abstract holds no TopMetal2. If both levels filled TopMetal2, their
+fillers would overlap on two grids and break the kit's filler rules (TM2Fil.a, a1, b and c).
+The shapes of the two levels meet only in the top's GDS, and ``make check-drc-cut`` runs the
+kit's main and extra DRC rules on cuts of it: a window of 120 um on each corner of every
+partition, SRAM and the die, and TopMetal1, TopVia2 and TopMetal2 over the whole die.
+
 The static IR-drop limit of 3% per rail is split into 1.5% inside a partition and 1.5% in the
 top, because the drops of the two levels add. The top's analysis takes the east and west ends of
 the TopMetal2 straps as its feed points, where the chip grid joins them. The top's sign-off
