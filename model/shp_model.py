@@ -819,7 +819,8 @@ class Model:
         A cluster between the two bounds on the oldest, one that could be dropped or
         released, and another sensor's traffic near the stall are refused as a case. A
         stall in which a held n cluster could come near the age limit before that bound
-        is left to age_limit.
+        is left to age_limit, which follows that stall alone, so another stall of the run
+        may neither hold nor receive clusters of the same session.
         """
         if not n_stream:
             return p_stream, n_stream
@@ -844,14 +845,14 @@ class Model:
                         if index + ahead < len(n_stream):
                             upper[side] = n_stream[index + ahead][0].ext + 15 + EPOCH_UNITS
                     break
-            stalled = sum(counts.get(n.order, 0) for n, compare in n_stream[first:]
-                          if compare <= high)
-            lift = high + (max(0, stalled - OUTPUT_BUFFER) + LIFT_CYCLES) * core
+            lift = self.stall_lift(n_stream, counts, first, high)
             if self.read_position_at(session, lift + COMPARE_LAG, N_DELAY) - \
                     n_stream[first][0].ext > N_AGE_LIMIT - AGE_MARGIN:
-                if len(self.ready_low) > 1:
-                    raise AmbiguityError(f"sensor {session.sensor}: a stall past the age limit "
-                                         "among other stalls")
+                for other_low, other_high in self.ready_low:
+                    if (other_low, other_high) != (low, high) and self.stall_touches(
+                            p_stream, n_stream, counts, other_low, other_high):
+                        raise AmbiguityError(f"sensor {session.sensor}: a stall past the age "
+                                             "limit among other stalls of its traffic")
                 return self.age_limit(session, p_stream, n_stream, settings, events, low, high)
             reaching = [(side, cluster) for side, stream in (("p", p_stream),
                                                              ("n", [n for n, _ in n_stream]))
@@ -902,6 +903,24 @@ class Model:
             p_stream = [p for p in p_stream if p.order not in blocked["p"]]
             n_stream = [(n, compare) for n, compare in n_stream if n.order not in blocked["n"]]
         return p_stream, n_stream
+
+    def stall_lift(self, n_stream, counts, first, high):
+        """the time by which the pairer has taken again what a stall held back, from the
+        n cluster first on"""
+        stalled = sum(counts.get(n.order, 0) for n, compare in n_stream[first:]
+                      if compare <= high)
+        return high + (max(0, stalled - OUTPUT_BUFFER) + LIFT_CYCLES) * self.clocks[CORE].period
+
+    def stall_touches(self, p_stream, n_stream, counts, low, high):
+        """a cluster of the session arrives during a stall, or an n cluster of it is compared
+        between the start of the stall and the pairer's return from it"""
+        first = next((index for index, (_, compare) in enumerate(n_stream)
+                      if compare >= low - COMPARE_LAG), None)
+        if first is not None and \
+                n_stream[first][1] <= self.stall_lift(n_stream, counts, first, high):
+            return True
+        return any(low - COMPARE_LAG <= cluster.time <= high
+                   for cluster in p_stream + [n for n, _ in n_stream])
 
     def read_position_at(self, session, time, delay):
         """R at the first edge from time on, with the local time running on after the

@@ -447,6 +447,26 @@ class AgeLimitTest(unittest.TestCase):
         self.assertEqual([side for _, side, _ in caught.exception.clusters], ["n"])
         self.assertEqual(case.lines[0][lines[0]].n_word & 0x7F, 100)
 
+    def with_stall(self, low_ns, high_ns):
+        case, _ = age_case()
+        case.events += [(low_ns, shp.READY_LOW, 0), (high_ns, shp.READY_HIGH, 0)]
+        case.events.sort(key=lambda event: event[0])
+        return case
+
+    def test_stall_apart_from_the_traffic_is_allowed(self):
+        """a short stall before the first cluster leaves the stall past the age limit to
+        its own rule"""
+        result = shp.run_case(self.with_stall(1000, 2000))
+        self.assertTrue(all(session.age_limited for session in result.sessions))
+        self.assertEqual(result.records, self.result.records)
+
+    def test_stall_in_the_same_traffic_is_refused(self):
+        ready_high = [time for time, code, _ in self.case.events if code == shp.READY_HIGH][0]
+        low_ns = ready_high + 3000
+        with self.assertRaises(shp.AmbiguityError) as caught:
+            shp.run_case(self.with_stall(low_ns, low_ns + 1000))
+        self.assertIn("among other stalls", str(caught.exception))
+
     def test_epoch_limit_stall_keeps_its_rule(self):
         result = shp.run_case(gen_cases.case_epoch_limit())
         self.assertFalse(any(session.age_limited for session in result.sessions))
