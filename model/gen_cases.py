@@ -709,25 +709,71 @@ def case_epoch():
     return builder.finish()
 
 
+# The debt hold: sensor 2 sends more pairs than the output path holds, the first of them in
+# groups of one time unit and the rest one per cluster, so that each pair that may be lost
+# is covered by one drop. up_ready stays low until its n sorter's R is DEBT_MARGIN units
+# past the third epoch boundary. The clusters that its pairer cannot take reach the age
+# limit, and so does the epoch marker of the first boundary behind them, which is kept as
+# a count together with the next two.
+DEBT_LOW_NS = 44000
+DEBT_GROUPS = 16
+DEBT_SINGLE_LINES = 300
+DEBT_MARGIN = 320
+DEBT_PROBE_AHEAD = 100
+DEBT_SLACK = 20
+
+
 def case_backpressure():
     builder = Builder("backpressure", 6)
+    strobes = [FIRST_STROBE + EPOCH_LINES * index for index in range(4)]
+    idle_strobes(builder, (3,), strobes)
+    streams = [Stream(builder, sensor, strobes) for sensor in range(3)]
+
+    # sensor 0 at one pair per cycle
     builder.write_table(0, strip_of(0), *P_RANGE)
     builder.write_param(0, 2, shp.DEFAULT_Q)
-    idle_strobes(builder, (1, 2, 3), [FIRST_STROBE])
     start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
     stop = start + 1700
-    stream = Stream(builder, 0, [FIRST_STROBE])
-    one_match_per_n(stream, start, stop, strip_of(0))
+    one_match_per_n(streams[0], start, stop, strip_of(0))
     low_ns = builder.line_time(0, start + 50) // NS
     high_ns = builder.line_time(0, stop) // NS - 100
     builder.event(low_ns, READY_LOW)
     builder.event(high_ns, READY_HIGH)
     builder.read(shp.TOP_OBUF_FULL, high_ns + 2000)
+
+    # debt hold
+    builder.write_table(2, strip_of(2), *P_RANGE)
+    builder.write_table(1, strip_of(1), *P_RANGE)
+    fill = builder.line_at(2, DEBT_LOW_NS * NS)
+    builder.event(builder.line_time(2, fill) // NS - 200, READY_LOW)
+    for group in range(DEBT_GROUPS):
+        one_unit_group(streams[2], fill + 10 * group, strip_of(2))
+    single = fill + 10 * DEBT_GROUPS + 10
+    matched_lines(streams[2], single, single + DEBT_SINGLE_LINES, strip_of(2))
+    boundary = 3 * shp.EPOCH_UNITS
+    debt_high_ns = builder.line_time(2, streams[2].line_for(boundary + shp.N_DELAY + DEBT_MARGIN)) // NS
+    builder.event(debt_high_ns, READY_HIGH)
+
+    # Sensor 1 has a pair held in its link through the hold and one compared after it.
+    # The second lies above the last boundary in debt, so only the watermarks of sensor 2
+    # let it pass before that sensor's next epoch marker.
+    probe = streams[1]
+    held = probe.new_n(boundary - shp.EPOCH_UNITS // 2, strip_of(1))
+    probe.place_partner(held)
+    later = probe.new_n(boundary + shp.N_DELAY + DEBT_MARGIN + DEBT_PROBE_AHEAD, strip_of(1))
+    probe.place_partner(later)
+    compare_ns = builder.line_time(1, probe.line_for(later[0] + shp.N_DELAY)) // NS
+    cycles = (compare_ns - debt_high_ns) // 10 + 2 * shp.PAIR_LATENCY + DEBT_SLACK
+
     after = high_ns + DRAIN_NS
     for register in (0x008, 0x00B):
         builder.read(register, after)
+    for register in (0x2008, 0x200B):
+        builder.read(register, debt_high_ns + DRAIN_NS)
     builder.read(shp.TOP_PAIRS_ISSUED)
-    return builder.finish()
+    case = builder.finish()
+    case.spans = [(1, held[0], later[0], cycles)]
+    return case
 
 
 # Time for the output buffer and one full n sorter to drain after up_ready returns

@@ -1165,9 +1165,9 @@ module turbot_shp_tb;
     return -1;
   endfunction
 
-  // Each span of spans.hex joins the pairs of two n clusters whose p clusters the p sorter
-  // must deliver one by one, and gives the most core cycles between them. The spans are
-  // summed, so that a cycle of jitter at either pair does not decide the check.
+  // Each span of spans.hex joins the first pairs of two n clusters of one sensor and gives the
+  // most core cycles between them. The spans are summed, so that a cycle of jitter at either
+  // pair does not decide the check.
   task automatic check_spans();
     longint measured = 0;
     longint allowed  = 0;
@@ -1183,8 +1183,8 @@ module turbot_shp_tb;
     end
     $display("spans: %0d, %0d core cycles between their pairs, at most %0d", span_count, measured, allowed);
     if (measured > allowed)
-      fail($sformatf("the p sorter delivered too slowly: %0d core cycles over %0d spans, at most %0d", measured,
-                     span_count, allowed));
+      fail($sformatf("pairs issued too slowly: %0d core cycles over %0d spans, at most %0d", measured, span_count,
+                     allowed));
   endtask
 
   task automatic report_figures();
