@@ -714,11 +714,13 @@ def case_epoch():
 # is covered by one drop. up_ready stays low until its n sorter's R is DEBT_MARGIN units
 # past the third epoch boundary. The clusters that its pairer cannot take reach the age
 # limit, and so does the epoch marker of the first boundary behind them, which is kept as
-# a count together with the next two.
+# a count together with the next two. The margin sets the cycle on which the markers
+# leave the count. At 320 or 324 units a debt epoch whose bit 1 flips in every cycle it
+# is held reads right again by then, and at 322 it does not.
 DEBT_LOW_NS = 44000
 DEBT_GROUPS = 16
 DEBT_SINGLE_LINES = 300
-DEBT_MARGIN = 320
+DEBT_MARGIN = 322
 DEBT_PROBE_AHEAD = 100
 DEBT_SLACK = 20
 
