@@ -8,10 +8,10 @@ DRC_CASE := $(BUILD)/drc_cut_case
 
 .PHONY: check-drc-cut drc-cut-case
 
-# The sign-off run of the top judges the partitions through their own
-# run, so fill and shapes of the two levels that meet in the top's GDS are
-# checked here: windows on every partition, SRAM and die corner, and the
-# top metals over the whole die
+# The kit's rules where the shapes of the two levels meet in the top's
+# GDS: windows on every partition, SRAM and die corner, and the top metals
+# over the whole die. The top's sign-off run did not report the
+# overlapping TopMetal2 fill of both levels, which this check finds.
 check-drc-cut:
 	taskset -c $(DRC_CPUS) $(KLAYOUT_PYTHON) scripts/check_drc_cut.py --jobs $(DRC_JOBS) \
 	    --work $(BUILD)/drc_cut --report $(REPORTS)/drc_cut.txt
