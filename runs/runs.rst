@@ -77,6 +77,8 @@ d186ea3     shp_sensor  last repair  -0.081     -0.081      n/a       0         
 681ec7c     shp_sensor  last repair  +0.078     0           +0.039    0         0    trial of 638533d, 2.732 ns     2026-12-29-signoff-3377056.rst
 3377056     shp_sensor  last repair  +0.078     0           +0.039    0         0    skew 0.449 ns, 56.82% placed   2026-12-29-signoff-3377056.rst
 3377056     turbot_shp  upsizing     +0.130     0           +0.050    0         0    331,683 (top's own cells)      2026-12-29-signoff-3377056.rst
+d8df18a     shp_sensor  last repair  +0.078     0           +0.039    0         0    clean, fill to TopMetal1       2026-12-30-fill-and-ring-status.rst
+d8df18a     turbot_shp  upsizing     +0.130     0           +0.050    0         0    331,683 (top's own cells)      2026-12-30-fill-and-ring-status.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -127,6 +129,8 @@ is the partition's first sign-off run, and the d186ea3 row a trial of the last-r
 The rows of commit 3377056 are its ``make signoff``, continued on the build of 681ec7c from the
 partition's last-repair stage (commit 638533d); the 681ec7c row of the trial is that stage of
 638533d on a copy of the 681ec7c build's third-round database.
+
+The rows of commit d8df18a are its clean ``make signoff``, started at c89f6a1.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).

@@ -11,18 +11,15 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
 The routed pictures in doc/figures are those of the clean `make signoff` of 681ec7c; they were not
-drawn again for the build of 3377056, whose partition differs by two root clock cells and whose
-top was laid out again on the same floorplan.
+drawn again for the build of d8df18a.
 
-The next table gives the targets against the `make signoff` of commit 3377056 (run record
-[Make signoff of 3377056](runs/2026-12-29-signoff-3377056.rst)). It continued the build of the
-clean `make signoff` of 681ec7c (run record [Clean make signoff of
-681ec7c](runs/2026-12-29-clean-signoff-681ec7c.rst)): the partition from its last-repair stage,
-the top from its floorplan, both sign-off runs and every project check. Its RTL is that of
-f85322b. "Partition run" is its `signoff run signoff/shp_sensor.toml -j 7 --record` and "top run"
-its `signoff run signoff/turbot_shp.toml -j 8 --record`; the project's checks ran on the same
-build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in [Turbot-SHP
-build history](runs/history.rst).
+The next table gives the targets against the clean `make signoff` of commit d8df18a (run record
+[Fill of the two levels, DRC cuts of the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)),
+from a fresh clone, with the RTL of f85322b. "Partition run" is its `signoff run
+signoff/shp_sensor.toml -j 7 --record` on d8df18a and "top run" its `signoff run
+signoff/turbot_shp.toml -j 8 --record`; the project's checks ran on the same build. Commit
+205c9af changes only a comment of `mk/drc.mk` after them. Release 1.1 (commit 892f5ad) and the
+figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,10 +29,10 @@ build history](runs/history.rst).
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
 | Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
 | Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`, `p_backlog_drain`) | every run passes | 5 of 6: `p_backlog_dense` fails (P_FULL 42 after the third burst), a limit of the p ring's one read per cycle | `make long-runs` on the RTL of f85322b (run record "Long runs of a look-ahead that takes no delivery's slot") |
-| RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36 | `random-start` |
+| RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36, on the testbench before 6a7974f; CI's step passed on 205c9af | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 (mutant 13 set aside by rule) / 16 of 20, top 28 of 30 / 15 of 20 | both runs (`mutants`) |
-| Coverage, lines / branches | 90% / 90% | partition 98.32% / 96.89%, top 98.48% / 97.50% | both runs (`coverage`) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 (mutant 13 kept) / 16 of 20, top 28 of 30 / 15 of 20 | both runs (`mutants`) |
+| Coverage, lines / branches | 90% / 90% | partition 99.58% / 98.71%, top 99.54% / 98.93% | both runs (`coverage`) |
 | Partition cells (synthesized) | 17,000 planned, 34,000 limit | 31,018 (29,882 logic cells, 8,609 registers) | partition run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
 | Partition utilization (specification's definition) | 56% +-1 | 56.82% | `check-floorplan` |
@@ -44,14 +41,14 @@ build history](runs/history.rst).
 | Die, partition / top | locked goals | 2,527,899 / 13,642,534 um2 | both runs (`goals`) |
 | Partition setup WNS, func, slow / fast | 0 | +0.078 / +1.842 ns | partition run |
 | Partition hold WNS, slow / fast | 0 | +0.195 / +0.039 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.732 / 0.449 ns (2.747 to 2.748 ns in the top's four copies) | partition run (`clock_arrival`, `clock_skew`); `clock-report` |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.732 / 0.449 ns (2.747 to 2.748 ns in the top's four copies in `clock-report` of the build of 3377056) | partition run (`clock_arrival`, `clock_skew`); `clock-report` |
 | Partition clock pin slew at typical | 150 ps | 135.56 ps | partition run |
 | Partition electrical | pass | pass | partition run (`electrical`) |
 | Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
 | Partition IR drop / power, workload | 1.5% / none set | 0.052% (0.62 mV) / 36.53 mW (18.69 mW clock network) | partition run |
 | Top setup WNS, func, slow / fast | 0 | +0.130 / +3.210 ns | top run |
 | Top hold WNS, slow / fast | 0 | +0.156 / +0.050 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.138 / 0.379 ns over the top's flip-flops; 5.142 / 0.502 ns over all 3,890 `clk_core` registers, flat | top run; `clock-report` |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.138 / 0.379 ns over the top's flip-flops; flat over all `clk_core` registers in `clock-report` of the build of 3377056: 5.142 / 0.502 ns | top run; `clock-report` |
 | Top clock pin slew at typical | 150 ps | 104.11 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
@@ -60,10 +57,11 @@ build history](runs/history.rst).
 | Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.828 ns, removal +0.338 ns | `reset-timing` |
 | Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | pass | `clock-report` |
-| TopMetal2 spacing | pass | pass | `check-tm2` |
-| Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 11.0 ps optimistic (into the partitions, setup at typical) | `view-timing` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | not finished in this build at the time of writing; pass in the build of 3377056 | `clock-report` |
+| TopMetal2 spacing | pass | pass: 0 violations (89 TopMetal2 shapes at the top, none in the partition) | `check-tm2` |
+| Kit's main and extra DRC rules where the two levels meet | no marker | pass: 0 markers in 29 cuts (28 windows of 120 um on the corners of the partitions, SRAMs and die; TopMetal1, TopVia2 and TopMetal2 over the whole die) | `check-drc-cut` |
+| Hand-off views | every view written | not run in this build at the time of writing; 26 files in the build of 3377056 | `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | not run in this build at the time of writing; every group within 11.0 ps in the build of 3377056 | `view-timing` |
 | CI | passes | 12 passed, 0 failed, 718 s for f17bacb (fresh clone, empty HOME, 15 CPUs); 1,090 s for 3377056 beside the partition's sign-off run | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
@@ -73,39 +71,61 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-Both levels are signed off. In the `make signoff` of commit 3377056 the partition's sign-off run reads
-`SIGNOFF PASS shp_sensor: 29 passed`, the top's run `SIGNOFF PASS turbot_shp: 30 passed`, and every project check passes.
+In the clean `make signoff` of commit d8df18a (run record [Fill of the two levels, DRC cuts of
+the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)) the partition's
+sign-off run reads `SIGNOFF PASS shp_sensor: 29 passed` and the top's run `SIGNOFF PASS turbot_shp: 30 passed`.
 No `--release` run was made.
+
+Each level now fills only the metal layers of its own grid, so the partition leaves TopMetal2
+to the top (specification section 8). In the build of c1b8968 both levels filled TopMetal2 and
+the top's GDS broke the kit's filler rules TM2Fil.a, a1, b and c. `check-drc-cut` runs the
+kit's main deck and extra rules on cuts of the top's GDS and passes on this build, and it fails
+on a generated two-level layout with that overlap (CI's `drc-cut-case`). The testbench's
+`resets` run now checks the busy status of a ring frame that starts while a command runs and
+accesses aborted by a clock loss on each sensor, which catch a busy status read as ok and a
+stale flag kept for the wrong sensor. The second hold of `backpressure` puts epoch markers
+into the pairer's debt and catches the partition's mutant 16.
 
 The RTL is that of commit f85322b: the p sorter's look-ahead cluster in a register of its own,
 so that a look-ahead never costs a delivery (specification section 2.1), with the age limit of
 held n clusters, the epoch marker held by an expired head (section 2.3) and the overlap SRAM's
 inputs from registers (section 6.1). The top's clock tree stage feeds far branches from a
 nearer cell (section 5.1). The partition's last-repair stage buffers slow drivers on paths
-near a setup miss and, since commit 638533d, sizes the `clk_fe` root delay cells toward the
-2.7 ns insertion target, which took the mean from 2.837 ns to 2.732 ns. The long runs
-`epoch_limit`, `long_stall`, `p_backlog`, `marker_order` and `p_backlog_drain` pass on this RTL,
-and `p_backlog_dense` fails on a limit of the p ring (section 10).
+near a setup miss and sizes the `clk_fe` root delay cells toward the 2.7 ns insertion target.
+The long runs `epoch_limit`, `long_stall`, `p_backlog`, `marker_order` and `p_backlog_drain`
+pass on this RTL (run record "Long runs of a look-ahead that takes no delivery's slot"), and
+`p_backlog_dense` fails on a limit of the p ring (section 10).
 
-Closed in this run: function and throughput, coverage, mutants, the RTL bench from random
-starts, the four-state run and the scan chains; setup, hold, electrical, clock pin slew, DRC,
-LVS, IR drop and gate-level runs at both levels; the partition's `clk_fe` insertion and skew and
-the top's `clk_core` insertion and skew, flat as well as in its sign-off run; flat timing,
-recovery and removal, the overlap tables against the pin reset, stop and restart, the floorplan
-and channel checks, the feed points, TopMetal2 spacing, the hand-off views and the views
-against flat timing, and the integration notes and other generated documents of this build.
-signoff/pending holds no row, and `make signoff` exits 0.
+Closed in this build: function and throughput, coverage, mutants, the four-state run and the
+scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop and gate-level runs at
+both levels; the partition's `clk_fe` insertion and skew and the top's `clk_core` insertion and
+skew in the sign-off runs; flat timing, recovery and removal, the floorplan and channel checks,
+the feed points, TopMetal2 spacing and the DRC cuts. signoff/pending holds no row.
+The clock report, the hand-off views and the views against flat timing had not finished on
+this build when this was written, nor had the power split and the generated documents, which
+are still those of the build of 3377056.
 
 ### Open items
 
-- The partition's mutant draw sits at the bar: 26 of 30, with mutant 13 (`u_pairer.group_charge`
-  never reset) set aside by the sign-off command's rule. In the run of 681ec7c the same draw kept
-  mutant 13 and read 25 of 30. Survivors 9 and 28 remove the reset of registers whose value no
-  port shows before they are written, and 15 and 16 need output stalls longer than a run of the
-  sign-off bench (run records "Tests for the surviving mutants" and "Tests for the look-ahead
-  mutants"). The pileup span check reads 259 of 284 allowed cycles on this RTL and 265 on the
-  sorter of f3cbb1c, so it does not catch a look-ahead that costs deliveries; `p_backlog_drain`
-  does, outside the bench.
+- The partition's mutant draw sits at the bar: 26 of 30 in the sign-off run of d8df18a, with
+  mutant 13 (`u_pairer.group_charge` never reset) kept. Where the command sets 13 aside, the
+  draw reads 27. Survivors 9 and 28 remove the reset of registers whose value no port shows
+  before they are written, and 15 needs an output stall longer than a run of the sign-off
+  bench. Mutant 16 (`debt_epoch[1]` inverted) is caught by the second hold of `backpressure`
+  only at the parity of cycles that its return time sets (322 units past the third boundary;
+  320 and 324 do not catch it), and it shows as a pair that is never issued (run record "Fill
+  of the two levels, DRC cuts of the top and ring status tests", section 4). The pileup span
+  check reads 259 of 284 allowed cycles on this RTL and 265 on the sorter of f3cbb1c, so it
+  does not catch a look-ahead that costs deliveries; `p_backlog_drain` does, outside the bench.
+- The sign-off command's DRC of the top did not show the TopMetal2 filler faults of the build
+  of c1b8968, in which both levels filled TopMetal2. `check-drc-cut` stands in for the rules
+  where the two levels' shapes meet: it runs the kit's main deck and extra rules on windows of
+  120 um on every partition, SRAM and die corner and on the top metals over the whole die. The
+  rest of the top's lower layers is checked in those cuts only, and density is checked by no
+  run. The check was seen to fail on its generated test layout, not on the layout of c1b8968,
+  which was not built again.
+- The bench's ring access checks cover a busy frame only on the edge right after a sensor read
+  executes, and never the 128-cycle time-out of an access.
 - With p clusters at full rate and n clusters less than about T + 117 units apart (the 102
   units of 32 p clusters at full rate, plus T + 15), a p backlog left by a wait of the compare
   does not drain, and repeated bursts fill the p ring (`p_backlog_dense` fails; specification
@@ -130,7 +150,8 @@ signoff/pending holds no row, and `make signoff` exits 0.
   top on the views reads some hold endpoints better than flat timing (366 endpoints over 20 ps,
   up to 120.1 ps at slow, in `view-timing`); no earliest-path view is built. Hold into the
   partitions reads pessimistic on the views.
-- The bench's 12 runs take 26 to 70 s of simulation, against the plan's 40 s.
+- The bench's 12 runs took 53 s of simulation in the partition's sign-off run of d8df18a and
+  61 to 63 s in CI runs made beside the layout, against the plan's 40 s.
 - The ECO's per-corner scenes rely on the internal state of the sign-off command's
   `at_mean_arrival`, and its scan-port step counts an antenna diode as a second load.
 - The placement-stage partition views that CI's top placement reads carry obstructions that
@@ -153,7 +174,9 @@ four-state simulation, the RTL bench's twelve runs from three random starts each
 (`make random-start`), and the scan shift through every chain of the placed partition;
 and the partition through global placement, its floorplan and scan-plan check, the check that
 no pin-reset clear changes an input of the overlap SRAM on its synthesized netlist
-(`make reset-tables`), and the early constraint sign-off of both levels. It ends with a line
+(`make reset-tables`), the early constraint sign-off of both levels, and the DRC cut check on
+its two generated test layouts (`make drc-cut-case`: overlapping TopMetal2 fill of two levels
+must break TM2Fil.a, a1, b and c, and the layout without it must pass). It ends with a line
 `N passed, N failed`.
 
 `make long-runs` runs the cases that the sign-off bench cannot take (`epoch_limit`,
@@ -184,7 +207,7 @@ of `$FLOW_HOME/platforms/ihp-sg13g2` where they lie.
 | `sdc/` | constraints per level and mode |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, per-level settings |
 | `signoff/` | sign-off configurations, locked limits and pending rows |
-| `scripts/` | CI checks and the project's own checks: floorplan and channels, feed points, scan shift, four-state run, flat timing, reset timing, view timing, clock report, TopMetal2 spacing, stop/restart report, document parse; generators of the documents |
+| `scripts/` | CI checks and the project's own checks: floorplan and channels, feed points, scan shift, four-state run, flat timing, reset timing, view timing, clock report, TopMetal2 spacing, the kit's DRC rules on cuts of the top's GDS, stop/restart report, document parse; generators of the documents |
 | `mk/` | make targets of those checks |
 | `doc/` | specification, interface, design review, generated integration notes, outline, recovery/removal and stop/restart documents (`make docs`), figures |
 | `runs/` | table of runs, records of the runs that decided something, and the build history |
@@ -198,7 +221,8 @@ the project's own checks. `FLOW_CPUS` take the flow and the top's sign-off run, 
 the work beside them: the RTL checks (`random-start`, `stop-restart-report`) and the top's
 synthesis during the partition's build, the partition's sign-off run during the top's build,
 and the layout checks (`check-floorplan`, `check-floorplan-top`, `scan-sim`, `xcheck`,
-`flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `views`, `view-timing`) during the
+`flat-timing`, `reset-timing`, `clock-report`, `check-tm2`, `check-drc-cut`, `views`,
+`view-timing`) during the
 top's sign-off run. `power-split` and the generated documents (`make docs`) come last. Each
 level's sign-off run is held by the content of the committed files and of the level's layout,
 so a stopped `make signoff` resumes at the first stage or run whose inputs changed. The phases'
@@ -211,7 +235,10 @@ timing sessions on the final databases (`make doc-integration`).
 The stages of a level are `synth`, `floorplan`, `place`, `cts` (in the top with a step that
 feeds far clock branches from a nearer cell, `flow/clock_detour.tcl`), `groute`, `route`, three ECO
 rounds, in the partition a stage of last repairs (`5_5_last`, `flow/eco_last.tcl`), in the top a
-fourth round (`5_5_eco`) and an upsizing stage (`5_6_size`, `flow/eco_size.tcl`), and `gds`. Clock wires are routed on Metal4 and Metal5 and estimated with those layers at
+fourth round (`5_5_eco`) and an upsizing stage (`5_6_size`, `flow/eco_size.tcl`), and `gds`. The
+final stage fills each level's own metal layers with the platform's fill rules: the partition
+up to TopMetal1, the top up to TopMetal2, over the partitions too (`flow/fill_rules.py`,
+specification section 8). Clock wires are routed on Metal4 and Metal5 and estimated with those layers at
 the clock tree stage. The `groute` stage judges and repairs the clock tree on the global route's
 parasitics before detailed routing: strongest drivers and gate buffers for slow clock pins,
 relays for far sinks, repeaters round the SRAMs, and in the partition buffers ahead of early
