@@ -62,7 +62,7 @@ figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rs
 | Kit's main and extra DRC rules where the two levels meet | no marker | pass: 0 markers in 29 cuts (28 windows of 120 um on the corners of the partitions, SRAMs and die; TopMetal1, TopVia2 and TopMetal2 over the whole die) | `check-drc-cut` |
 | Hand-off views | every view written | not run in this build at the time of writing; 26 files in the build of 3377056 | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | not run in this build at the time of writing; every group within 11.0 ps in the build of 3377056 | `view-timing` |
-| CI | passes | 12 passed, 0 failed, 718 s for f17bacb (fresh clone, empty HOME, 15 CPUs); 1,090 s for 3377056 beside the partition's sign-off run | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 13 passed, 0 failed, 1,896 s for 205c9af (fresh clone, empty HOME, 6 CPUs, beside the layout checks); later commits change documents only | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
