@@ -192,11 +192,15 @@ Check                       Result  Figures
 ``reset-timing``            pass    recovery +2.828 ns, removal +0.338 ns; overlap tables held
 ``check-drc-cut``           pass    0 markers in 29 cuts (28 windows, the top metals over the die);
                                     41 to 1,529 markers a window within 10 um of its edge, not counted
+``clock-report``            pass    partition ``clk_fe`` mean 2.732 ns (2.747 to 2.748 ns in the top's
+                                    copies) / skew 0.449 ns; top ``clk_core`` 5.142 / 0.502 ns over
+                                    3,890 flat registers
+``check-tm2``               pass    0 violations, 89 TopMetal2 shapes at the top, none in the partition
 ==========================  ======  ===================================================================
 
-``clock-report``, ``views`` and ``view-timing``, the power split and the generated documents
-had not finished when this record was written. ``check-tm2`` was run alone on the final GDS of
-both levels and passed (89 TopMetal2 shapes at the top, none in the partition).
+``check-drc-cut`` gave the same table in the recipe's run as in the run alone. ``views`` and
+``view-timing``, the power split and the generated documents had not finished when this record
+was written.
 
 The RTL checks of this build (``random-start``, ``stop-restart-report``) ran on the testbench
 before 6a7974f. CI's ``random-start`` step passed on 205c9af.

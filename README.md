@@ -41,14 +41,14 @@ figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rs
 | Die, partition / top | locked goals | 2,527,899 / 13,642,534 um2 | both runs (`goals`) |
 | Partition setup WNS, func, slow / fast | 0 | +0.078 / +1.842 ns | partition run |
 | Partition hold WNS, slow / fast | 0 | +0.195 / +0.039 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.732 / 0.449 ns (2.747 to 2.748 ns in the top's four copies in `clock-report` of the build of 3377056) | partition run (`clock_arrival`, `clock_skew`); `clock-report` |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.732 / 0.449 ns (2.747 to 2.748 ns in the top's four copies) | partition run (`clock_arrival`, `clock_skew`); `clock-report` |
 | Partition clock pin slew at typical | 150 ps | 135.56 ps | partition run |
 | Partition electrical | pass | pass | partition run (`electrical`) |
 | Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
 | Partition IR drop / power, workload | 1.5% / none set | 0.052% (0.62 mV) / 36.53 mW (18.69 mW clock network) | partition run |
 | Top setup WNS, func, slow / fast | 0 | +0.130 / +3.210 ns | top run |
 | Top hold WNS, slow / fast | 0 | +0.156 / +0.050 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.138 / 0.379 ns over the top's flip-flops; flat over all `clk_core` registers in `clock-report` of the build of 3377056: 5.142 / 0.502 ns | top run; `clock-report` |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.138 / 0.379 ns over the top's flip-flops; 5.142 / 0.502 ns over all 3,890 `clk_core` registers, flat | top run; `clock-report` |
 | Top clock pin slew at typical | 150 ps | 104.11 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
@@ -57,7 +57,7 @@ figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rs
 | Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.828 ns, removal +0.338 ns | `reset-timing` |
 | Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | not finished in this build at the time of writing; pass in the build of 3377056 | `clock-report` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | pass | `clock-report` |
 | TopMetal2 spacing | pass | pass: 0 violations (89 TopMetal2 shapes at the top, none in the partition) | `check-tm2` |
 | Kit's main and extra DRC rules where the two levels meet | no marker | pass: 0 markers in 29 cuts (28 windows of 120 um on the corners of the partitions, SRAMs and die; TopMetal1, TopVia2 and TopMetal2 over the whole die) | `check-drc-cut` |
 | Hand-off views | every view written | not run in this build at the time of writing; 26 files in the build of 3377056 | `views` |
@@ -100,10 +100,10 @@ Closed in this build: function and throughput, coverage, mutants, the four-state
 scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop and gate-level runs at
 both levels; the partition's `clk_fe` insertion and skew and the top's `clk_core` insertion and
 skew in the sign-off runs; flat timing, recovery and removal, the floorplan and channel checks,
-the feed points, TopMetal2 spacing and the DRC cuts. signoff/pending holds no row.
-The clock report, the hand-off views and the views against flat timing had not finished on
-this build when this was written, nor had the power split and the generated documents, which
-are still those of the build of 3377056.
+the feed points, TopMetal2 spacing, the DRC cuts and the clock report, flat as well as in the
+sign-off runs. signoff/pending holds no row. The hand-off views and the views against flat
+timing had not finished on this build when this was written, nor had the power split and the
+generated documents, which are still those of the build of 3377056.
 
 ### Open items
 
