@@ -178,7 +178,7 @@ and 28, with mutant 13 kept, and 16 is caught. The coverage rises with the new s
 
 The layout checks ran by hand from 11:24 on CPUs 8 to 14, one after the other, as the recipe
 runs them. ``check-drc-cut`` was also run alone from 11:29 (7 min 22 s on 4 CPUs) with its own
-work folder. The results at the time of writing are given in the next table.
+work folder. The results are given in the next table.
 
 ==========================  ======  ===================================================================
 Check                       Result  Figures
@@ -196,11 +196,13 @@ Check                       Result  Figures
                                     copies) / skew 0.449 ns; top ``clk_core`` 5.142 / 0.502 ns over
                                     3,890 flat registers
 ``check-tm2``               pass    0 violations, 89 TopMetal2 shapes at the top, none in the partition
+``views``                   pass    26 files
+``view-timing``             pass    every group within 11.0 ps optimistic; endpoint hold up to
+                                    120.0 ps, 366 endpoints over 20 ps
 ==========================  ======  ===================================================================
 
-``check-drc-cut`` gave the same table in the recipe's run as in the run alone. ``views`` and
-``view-timing``, the power split and the generated documents had not finished when this record
-was written.
+``check-drc-cut`` gave the same table in the recipe's run as in the run alone. The layout checks
+ended at 13:38. The power split and the generated documents were not run on this build.
 
 The RTL checks of this build (``random-start``, ``stop-restart-report``) ran on the testbench
 before 6a7974f. CI's ``random-start`` step passed on 205c9af.

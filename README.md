@@ -60,8 +60,8 @@ figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rs
 | Clock report (insertion, skew, tree slew, boundary window) | pass | pass | `clock-report` |
 | TopMetal2 spacing | pass | pass: 0 violations (89 TopMetal2 shapes at the top, none in the partition) | `check-tm2` |
 | Kit's main and extra DRC rules where the two levels meet | no marker | pass: 0 markers in 29 cuts (28 windows of 120 um on the corners of the partitions, SRAMs and die; TopMetal1, TopVia2 and TopMetal2 over the whole die) | `check-drc-cut` |
-| Hand-off views | every view written | not run in this build at the time of writing; 26 files in the build of 3377056 | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | not run in this build at the time of writing; every group within 11.0 ps in the build of 3377056 | `view-timing` |
+| Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 11.0 ps optimistic (into the partitions, setup at typical) | `view-timing` |
 | CI | passes | 13 passed, 0 failed, 1,896 s for 205c9af (fresh clone, empty HOME, 6 CPUs, beside the layout checks); later commits change documents only | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
@@ -101,9 +101,9 @@ scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop and gate
 both levels; the partition's `clk_fe` insertion and skew and the top's `clk_core` insertion and
 skew in the sign-off runs; flat timing, recovery and removal, the floorplan and channel checks,
 the feed points, TopMetal2 spacing, the DRC cuts and the clock report, flat as well as in the
-sign-off runs. signoff/pending holds no row. The hand-off views and the views against flat
-timing had not finished on this build when this was written, nor had the power split and the
-generated documents, which are still those of the build of 3377056.
+sign-off runs, the hand-off views and the views against flat timing. signoff/pending holds no
+row. The power split and the generated documents were not run on this build, and the
+generated documents are still those of the build of 3377056.
 
 ### Open items
 
@@ -148,7 +148,7 @@ generated documents, which are still those of the build of 3377056.
   the slow drivers that the rounds' timing repair cannot rebuffer (RSZ-0075).
 - Hold on the partitions' outputs is read with the views' latest clock-to-output path, so the
   top on the views reads some hold endpoints better than flat timing (366 endpoints over 20 ps,
-  up to 120.1 ps at slow, in `view-timing`); no earliest-path view is built. Hold into the
+  up to 120.0 ps at slow, in `view-timing` of the build of d8df18a); no earliest-path view is built. Hold into the
   partitions reads pessimistic on the views.
 - The bench's 12 runs took 53 s of simulation in the partition's sign-off run of d8df18a and
   61 to 63 s in CI runs made beside the layout, against the plan's 40 s.
