@@ -482,7 +482,9 @@ module shp_sorter #(
 
     // The n ring frees an entry when it is presented, the p ring every
     // entry before the pairer's retain address. A rewind makes every held
-    // entry unread again.
+    // entry unread again: the read, lap bit included, goes back that many
+    // entries behind the write pointer, so that the read and the write
+    // pointer stay in one frame across the ring's last address.
     logic [9:0]  freed;
     logic        presented;
     logic [10:0] held_next;
@@ -513,8 +515,8 @@ module shp_sorter #(
                 ring_free <= ring_free + {9'd0, presented};
             end
             if (KEEP & rewind) begin
-                ring_read   <= retain_address;
-                ring_unread <= held_next;
+                {read_lap, ring_read} <= {write_lap, ring_write} + {10'd0, write_head} - held_next;
+                ring_unread           <= held_next;
             end else begin
                 {read_lap, ring_read} <= read_point + {10'd0, issue_read};
                 ring_unread <= ring_unread + {10'd0, write_head} - (skip ? skip_distance : 11'd0) - {10'd0, issue_read};
