@@ -1694,6 +1694,107 @@ def case_p_backlog_drain():
     return builder.finish()
 
 
+REWIND_OFFSETS = (994, 997, 1000, 996)
+REWIND_BEHIND = 40
+REWIND_P_SHARE = 0.97
+REWIND_CROWD_LINES = 30
+REWIND_BURST_GAP = 300
+REWIND_BURST_LINES = 20
+REWIND_N_SPACING = 50
+REWIND_TAIL_LINES = 400
+REWIND_READ_LINES = 600
+
+
+def rewind_crowd(stream, k, strip, behind):
+    """p clusters one unit apart from T before an n cluster to 18 units after it, on
+    consecutive lines, and the n cluster on the last of them; returns its time"""
+    t = stream.params()[0]
+    time = stream.local(k) - behind
+    for index in range(REWIND_CROWD_LINES):
+        stream.place("p", time - t + index, stream.random.randint(0, 2047),
+                     stream.random.randint(0, DENSE_P_CHARGE), k=k + index)
+    stream.place("n", time, 2 * strip + stream.random.randint(0, 1), DENSE_BURST_CHARGE,
+                 k=k + REWIND_CROWD_LINES - 1)
+    return time
+
+
+def case_p_rewind_wrap():
+    builder = Builder("p_rewind_wrap", 23)
+    strip = strip_of(0)
+    builder.write_table(0, strip, 0, 2047)
+    builder.write_param(0, 11, 20)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    strobes = [FIRST_STROBE + EPOCH_LINES * index for index in range(2)]
+    stream = Stream(builder, 0, strobes)
+    t = stream.params()[0]
+
+    def background(k):
+        if builder.random.random() < REWIND_P_SHARE:
+            stream.place("p", stream.local(k) - REWIND_BEHIND, builder.random.randint(0, 2047),
+                         builder.random.randint(0, DENSE_P_CHARGE), k=k)
+
+    def retain_index(k):
+        return bisect.bisect_left(stream.p_times, stream.local(k) - REWIND_BEHIND - t)
+
+    # Each crowd starts once the count of p clusters before its first one, which is that
+    # cluster's ring address and the retain address of both rewinds, reaches the lap's
+    # offset. The read lies 18 to 20 entries past it at the first rewind and 34 at the
+    # second (measured on the RTL), so an offset from 990 to 1,003 takes the second
+    # rewind alone back across the ring's last address. Two such rewinds in one crowd
+    # would cancel in a read that keeps its lap bit. The p clusters start at local time 40,
+    # because earlier ones would be late and take no ring address.
+    k = FIRST_STROBE + shp.STROBE_MARGIN + 1
+    while stream.local(k) < REWIND_BEHIND:
+        k += 1
+    crowds = []
+    bursts = []
+    for lap, offset in enumerate(REWIND_OFFSETS):
+        target = lap * shp.SORTER_CAPACITY + offset
+        while k < start or retain_index(k) < target:
+            background(k)
+            k += 1
+        if retain_index(k) != target:
+            raise ValueError(f"p_rewind_wrap: no line for ring address {offset}")
+        crowds.append(rewind_crowd(stream, k, strip, REWIND_BEHIND))
+        k += REWIND_CROWD_LINES
+        bursts.append(k - 1 + REWIND_BURST_GAP)
+    end_line = bursts[-1] + REWIND_BURST_LINES + REWIND_TAIL_LINES
+    if end_line + 200 > strobes[-1] + EPOCH_LINES:
+        raise ValueError("p_rewind_wrap: traffic runs past the last strobe's epoch")
+    while k < end_line:
+        background(k)
+        k += 1
+
+    # n bursts with about 7 partners each, which hold the compare and leave a p backlog
+    for first in bursts:
+        for line in range(first, first + REWIND_BURST_LINES):
+            stream.place("n", stream.local(line) - REWIND_BEHIND - builder.random.randint(0, 2),
+                         2 * strip + builder.random.randint(0, 1), DENSE_BURST_CHARGE, k=line)
+
+    # an n cluster on every 50th line away from the crowds, behind which the look-ahead
+    # drains the backlog. Every second one has partners, so p clusters lost in the drain
+    # also cost pairs.
+    first_line = start - start % REWIND_N_SPACING + REWIND_N_SPACING
+    for line in range(first_line, end_line, REWIND_N_SPACING):
+        time = stream.local(line) - REWIND_BEHIND - builder.random.randint(0, 2)
+        near = any(crowd - 3 * t <= time <= crowd + REWIND_CROWD_LINES + t for crowd in crowds)
+        if not stream.free("n", line) or near:
+            continue
+        charge = DENSE_BURST_CHARGE if (line - first_line) % (2 * REWIND_N_SPACING) else \
+            DENSE_SPARSE_CHARGE
+        stream.place("n", time, 2 * strip + builder.random.randint(0, 1), charge, k=line)
+
+    # P_FULL after each drain, before the next crowd, and at the end
+    for first in bursts[:-1]:
+        read_line = first + REWIND_BURST_LINES + REWIND_READ_LINES
+        builder.read(0x008, builder.line_time(0, read_line) // NS)
+    after = builder.line_time(0, end_line) // NS + 3000
+    builder.read(0x008, after)
+    builder.read(0x00C)
+    builder.read(shp.TOP_PAIRS_ISSUED)
+    return builder.finish()
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -1713,6 +1814,7 @@ CASES = {
     "marker_order": case_marker_order,
     "p_backlog_dense": case_p_backlog_dense,
     "p_backlog_drain": case_p_backlog_drain,
+    "p_rewind_wrap": case_p_rewind_wrap,
 }
 
 
@@ -1724,7 +1826,7 @@ CASES = {
 PLAIN_WINDOW = ("workload", "single", "stop_fe2", "skew", "overlap", "stall", "epoch_limit",
                 "long_stall", "p_backlog", "marker_order", "p_backlog_dense",
                 "p_backlog_drain")
-CROWDED_RUNS = ("overflow", "pileup", "window")
+CROWDED_RUNS = ("overflow", "pileup", "window", "p_rewind_wrap")
 
 
 def window_counts(result):

@@ -14,7 +14,8 @@ from random_start import judge
 from stop_restart_report import ReportError, build
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TESTS = ["epoch_limit", "long_stall", "p_backlog", "marker_order", "p_backlog_dense", "p_backlog_drain"]
+TESTS = ["epoch_limit", "long_stall", "p_backlog", "marker_order", "p_backlog_dense", "p_backlog_drain",
+         "p_rewind_wrap"]
 RUN_LIMIT_S = 600
 
 

@@ -2,6 +2,7 @@
 # test_shp_model.py   Unit tests of the reference model
 # ----------------------------------------------------------------------
 
+import bisect
 import os
 import sys
 import tempfile
@@ -526,6 +527,20 @@ class SkipTest(unittest.TestCase):
         self.assertEqual(reads, [(0, 0)] * gen_cases.BACKLOG_BURSTS)
         self.assertEqual({kind for kind, _ in result.records}, {0})
         self.assertLess(result.margins["held"], shp.SORTER_CAPACITY - shp.CAPACITY_MARGIN)
+
+    def test_rewind_crowds_start_at_their_ring_offsets(self):
+        """the first p cluster within T of each crowded n lies at its lap's offset in the p
+        ring, and every read of P_FULL expects 0"""
+        result = shp.run_case(gen_cases.case_p_rewind_wrap())
+        session = [session for session in result.sessions if session.sensor == 0][0]
+        exts = [p.ext for p in session.p_stream]
+        addresses = [bisect.bisect_left(exts, n.ext - t) for n, _, _, t in session.schedule
+                     if session.crowds[n.order] > shp.WINDOW_DEPTH]
+        self.assertEqual(addresses, [lap * shp.SORTER_CAPACITY + offset
+                                     for lap, offset in enumerate(gen_cases.REWIND_OFFSETS)])
+        reads = [(frame.low, frame.high) for frame in result.frames if frame.address == 0x008]
+        self.assertEqual(reads, [(0, 0)] * len(gen_cases.REWIND_OFFSETS))
+        self.assertEqual({kind for kind, _ in result.records}, {0})
 
 
 class JudgementTest(unittest.TestCase):
