@@ -1,0 +1,70 @@
+Lap of the p ring's read after a rewind
+=======================================
+
+Under light and legal load, with no stall of credits or of ``up_ready``, sensor 0 lost pairs,
+sent wrong ones and counted p clusters as full (P_FULL 240 to 1,722). The fault lay in the p
+sorter of f85322b, which the signed-off layout of d8df18a carries. This record gives the cause,
+the fix, the test that now shows it and the build that followed.
+
+1. Cause
+--------
+
+The p sorter's read and write pointers are 11 bits wide, a lap bit above the 10-bit ring
+address. A rewind (specification section 2.2.1, the pairer taking an n cluster in passes) set
+only the 10-bit read address from the pairer's retain address and kept the read's lap bit. When
+the read had just wrapped past address 1,023 and the rewind went back to an address near 1,000,
+the read became {1, 998} where {0, 998} was right, 1,024 entries off in the write pointer's
+frame. The look-ahead counts the written clusters beyond its cluster as ``{write_lap,
+ring_write} - look_address``, so it then read 1,024 too many. ``probe_next`` read the next
+look-ahead cluster although it had not been written, and that entry still held the cluster of
+the lap before. When it lay below the skip bound, the pass moved the read over entries that
+were not there and ``ring_unread`` wrapped. The sorter then delivered stale entries as p
+clusters and dropped new ones as full. The older logic compared the read position only with
+itself, so the lap had not mattered before the look-ahead.
+
+2. Fix
+------
+
+Commit bf39cc5 sets the read, lap bit included, ``held_next`` entries behind the write pointer as
+it stands after the edge::
+
+    {read_lap, ring_read} <= {write_lap, ring_write} + {10'd0, write_head} - held_next;
+
+Its low 10 bits equal the retain address, so only the lap bit changes, and every compare of
+the read's frame with the write's (``look_written``, and through it ``probe_next``, the pass and
+``skip_distance``) holds across such a rewind. The n sorter's ``marker_due`` compares in the
+same frames, and the n sorter never rewinds. The partition's bench passed on the change
+(``signoff run signoff/shp_sensor.toml --only lock,design,bench``: 16 of 16 items), and the
+long runs read as before (5 of 6, ``p_backlog_dense`` with P_FULL 42 as on f85322b).
+
+At placement the partition's worst setup path, the release decision into
+``u_sort_p.u_ram.write_en``, read -0.444 ns, against +0.017 ns in the build of d8df18a. The
+clock tree stage's repair took it to +0.056 ns (+0.037 ns in that build).
+
+3. Test
+-------
+
+Commit b416c9e adds the long run ``p_rewind_wrap``. Sensor 0 alone sends a p cluster on 97% of
+its lines with T = 11 and Q = 20. Four times, one ring lap apart, a crowd of 30 p clusters lies
+around an n cluster that is taken in passes, and each crowd starts when its ring address reaches
+994, 997, 1,000 and 996. The read lies 18 to 20 entries beyond that address at the first rewind
+and 34 at the second, so only the second rewind goes back across address 1,023. A burst of 20 n
+clusters 300 lines later leaves a p backlog, which the look-ahead drains. Every pair is checked,
+and P_FULL must read 0 after each drain and at the end. On the p sorter of f85322b (commit
+198ceaf) the run fails with 10 errors, the first::
+
+    ERROR at 33078.000 ns: record 248 is 0033fd5390320a14 (sensor 0, epoch 0, n time 6654), expected 0030716ce0320894 (sensor 0, epoch 0, n time 6200); 14 required records skipped
+    ERROR at 33340.000 ns: response to read 0008 at ring edge 520: status 01 data 120 (00000078), expected ok and 0 to 0
+    ERROR at 69820.000 ns: 21 required records never issued
+
+and on bf39cc5 it passes. ``make long-runs`` on b416c9e read::
+
+    FAIL  p_backlog_dense ERROR at 116700.000 ns: response to read 0008 at ring edge 2229: status 01 data 42 (0000002a), expected ok and 0 to 0
+    PASS  p_rewind_wrap
+    6 of 7 long runs passed in 159 s
+
+Only the first round meets the fault on the old RTL, since the ring is broken from then on. The
+crossing rests on the read distances measured on this RTL, with 5 entries of margin at the first
+rewind and 6 at the second, and no check of the bench shows that a later change of the pairer
+keeps them. The sign-off bench takes at most twelve runs and holds twelve, so the case runs
+outside mutants, coverage and the gate-level runs.

@@ -13,6 +13,12 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 The routed pictures in doc/figures are those of the clean `make signoff` of 681ec7c; they were not
 drawn again for the build of d8df18a.
 
+Commit bf39cc5 mends a fault of the p sorter in the RTL of f85322b: a rewind back across the p
+ring's last address kept the read's lap bit, and the look-ahead then read clusters not yet
+written, so that pairs were lost or wrong and P_FULL rose under light load (run record "Lap of
+the p ring's read after a rewind"). No layout of the mended RTL has finished at this commit. The
+last finished layout is that of d8df18a, which carries the RTL of f85322b and so the fault.
+
 The next table gives the targets against the clean `make signoff` of commit d8df18a (run record
 [Fill of the two levels, DRC cuts of the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)),
 from a fresh clone, with the RTL of f85322b. "Partition run" is its `signoff run
@@ -28,7 +34,7 @@ figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rs
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
 | Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
-| Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`, `p_backlog_drain`) | every run passes | 5 of 6: `p_backlog_dense` fails (P_FULL 42 after the third burst), a limit of the p ring's one read per cycle | `make long-runs` on the RTL of f85322b (run record "Long runs of a look-ahead that takes no delivery's slot") |
+| Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`, `p_backlog_drain`, `p_rewind_wrap`) | every run passes | 6 of 7: `p_backlog_dense` fails (P_FULL 42 after the third burst), a limit of the p ring's one read per cycle; `p_rewind_wrap` fails on the p sorter of f85322b (21 pairs never issued, P_FULL 256) | `make long-runs` on b416c9e (RTL of bf39cc5); run record "Lap of the p ring's read after a rewind" |
 | RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36, on the testbench before 6a7974f; CI's step passed on 205c9af | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 (mutant 13 kept) / 16 of 20, top 28 of 30 / 15 of 20 | both runs (`mutants`) |
@@ -71,6 +77,11 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
+The RTL at this commit is that of bf39cc5, whose p sorter sets the read's lap bit on a rewind
+(specification sections 2.1 and 2.2.1). `p_rewind_wrap` checks it: four rewinds back across the
+p ring's last address, each followed by a p backlog that the look-ahead drains. No layout of
+this RTL has finished at this commit, so nothing below is signed off on it.
+
 In the clean `make signoff` of commit d8df18a (run record [Fill of the two levels, DRC cuts of
 the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)) the partition's
 sign-off run reads `SIGNOFF PASS shp_sensor: 29 passed` and the top's run `SIGNOFF PASS turbot_shp: 30 passed`.
@@ -107,6 +118,9 @@ generated documents are still those of the build of 3377056.
 
 ### Open items
 
+- The signed-off layout of d8df18a carries the p sorter of f85322b, whose rewind back across
+  the p ring's last address loses pairs. The mended RTL of bf39cc5 has no finished layout at
+  this commit.
 - The partition's mutant draw sits at the bar: 26 of 30 in the sign-off run of d8df18a, with
   mutant 13 (`u_pairer.group_charge` never reset) kept. Where the command sets 13 aside, the
   draw reads 27. Survivors 9 and 28 remove the reset of registers whose value no port shows
@@ -134,7 +148,7 @@ generated documents are still those of the build of 3377056.
   cluster, up to its look-ahead cluster 32 places ahead. Draining such a backlog needs more
   than one read of the p ring per cycle, which its two-port SRAM does not give.
 - The long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`,
-  `p_backlog_drain`) run under `make long-runs` only. No mutant, coverage, random-start or
+  `p_backlog_drain`, `p_rewind_wrap`) run under `make long-runs` only. No mutant, coverage, random-start or
   gate-level run includes them. At `WINDOW_DEPTH` 24 the backlog runs were made once through the
   top's bench, with the depth raised in a copy that is not committed, and the partition alone
   was not run at that depth.
@@ -180,7 +194,8 @@ must break TM2Fil.a, a1, b and c, and the layout without it must pass). It ends 
 `N passed, N failed`.
 
 `make long-runs` runs the cases that the sign-off bench cannot take (`epoch_limit`,
-`long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense` and `p_backlog_drain`) on the RTL testbench of the
+`long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`, `p_backlog_drain` and
+`p_rewind_wrap`) on the RTL testbench of the
 top level, and fails while `p_backlog_dense` fails. The bench already holds
 twelve runs, the most that the sign-off command takes, and they are past its time budget.
 It is not part of CI.
