@@ -1298,6 +1298,16 @@ def epoch_behind(stream, k, strip, span=16, queued=12, late_cycles=LAG_LATE_CYCL
     stream.place("n", stream.local(late) - shp.N_DELAY, 2 * strip, 127, k=late)
 
 
+# Sensor 1 sends its n clusters only once the compare of sensor 0 has caught up, at about
+# 67 us, because until then the bound of sensor 0 holds every pair of sensor 1 in the merge.
+# Its strobes start at the second epoch, after the timed n clusters of sensor 0. Its p
+# clusters start 850 lines before its n clusters, which puts the first crowd behind a pair of
+# sensor 1, because the testbench times a crowded n cluster from the pair before it.
+WINDOW_REWIND_OFFSETS = (994, 997)
+WINDOW_REWIND_START = 6700
+WINDOW_REWIND_LEAD = 850
+
+
 def case_window():
     builder = Builder("window", 17)
     builder.write_table(0, strip_of(0), *P_RANGE)
@@ -1326,7 +1336,23 @@ def case_window():
 
     last = max(builder.lines[0])
     after = builder.line_time(0, last) // NS + 3000
+
+    # Sensor 0 sends one more n cluster, without partners, once its compare has caught up,
+    # because the model holds a sensor's merge bound back by the lag of its last n cluster.
+    stream.place("n", stream.local(WINDOW_REWIND_START) - REWIND_BEHIND, 2 * strip_of(0),
+                 DENSE_SPARSE_CHARGE, k=WINDOW_REWIND_START)
+
+    # rewinds of sensor 1 back across its p ring's last address
+    rewind_strip = strip_of(1)
+    rewind = Stream(builder, 1, strobes[1:])
+    builder.write_table(1, rewind_strip, 0, 2047, after_ns=builder.line_time(1, strobes[1]) // NS)
+    builder.write_param(1, 11, 20)
     builder.read(0x00C, after)
+    end_line = rewind_rounds(rewind, rewind_strip, WINDOW_REWIND_OFFSETS,
+                             WINDOW_REWIND_START - WINDOW_REWIND_LEAD, WINDOW_REWIND_START)
+
+    after = builder.line_time(1, end_line) // NS + 3000
+    builder.read((1 << 12) | 0x008, after)
     builder.read(shp.TOP_PAIRS_ISSUED)
     return builder.finish()
 
@@ -1718,15 +1744,13 @@ def rewind_crowd(stream, k, strip, behind):
     return time
 
 
-def case_p_rewind_wrap():
-    builder = Builder("p_rewind_wrap", 23)
-    strip = strip_of(0)
-    builder.write_table(0, strip, 0, 2047)
-    builder.write_param(0, 11, 20)
-    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
-    strobes = [FIRST_STROBE + EPOCH_LINES * index for index in range(2)]
-    stream = Stream(builder, 0, strobes)
+def rewind_rounds(stream, strip, offsets, first_line, start):
+    """p clusters on most lines from first_line on, and from start on a crowd at each
+    offset of the p ring, one lap apart, with an n burst and a drain after each crowd;
+    returns the last line"""
+    builder = stream.builder
     t = stream.params()[0]
+    base = stream.sensor << 12
 
     def background(k):
         if builder.random.random() < REWIND_P_SHARE:
@@ -1743,24 +1767,24 @@ def case_p_rewind_wrap():
     # rewind alone back across the ring's last address. Two such rewinds in one crowd
     # would cancel in a read that keeps its lap bit. The p clusters start at local time 40,
     # because earlier ones would be late and take no ring address.
-    k = FIRST_STROBE + shp.STROBE_MARGIN + 1
+    k = first_line
     while stream.local(k) < REWIND_BEHIND:
         k += 1
     crowds = []
     bursts = []
-    for lap, offset in enumerate(REWIND_OFFSETS):
+    for lap, offset in enumerate(offsets):
         target = lap * shp.SORTER_CAPACITY + offset
         while k < start or retain_index(k) < target:
             background(k)
             k += 1
         if retain_index(k) != target:
-            raise ValueError(f"p_rewind_wrap: no line for ring address {offset}")
+            raise ValueError(f"{builder.name}: no line for ring address {offset}")
         crowds.append(rewind_crowd(stream, k, strip, REWIND_BEHIND))
         k += REWIND_CROWD_LINES
         bursts.append(k - 1 + REWIND_BURST_GAP)
     end_line = bursts[-1] + REWIND_BURST_LINES + REWIND_TAIL_LINES
-    if end_line + 200 > strobes[-1] + EPOCH_LINES:
-        raise ValueError("p_rewind_wrap: traffic runs past the last strobe's epoch")
+    if end_line + 200 > stream.strobes[-1] + EPOCH_LINES:
+        raise ValueError(f"{builder.name}: traffic runs past the last strobe's epoch")
     while k < end_line:
         background(k)
         k += 1
@@ -1784,10 +1808,25 @@ def case_p_rewind_wrap():
             DENSE_SPARSE_CHARGE
         stream.place("n", time, 2 * strip + builder.random.randint(0, 1), charge, k=line)
 
-    # P_FULL after each drain, before the next crowd, and at the end
+    # P_FULL after each drain but the last, before the next crowd
     for first in bursts[:-1]:
         read_line = first + REWIND_BURST_LINES + REWIND_READ_LINES
-        builder.read(0x008, builder.line_time(0, read_line) // NS)
+        builder.read(base | 0x008, builder.line_time(stream.sensor, read_line) // NS)
+    return end_line
+
+
+def case_p_rewind_wrap():
+    builder = Builder("p_rewind_wrap", 23)
+    strip = strip_of(0)
+    builder.write_table(0, strip, 0, 2047)
+    builder.write_param(0, 11, 20)
+    start = builder.line_at(0, (builder.settled_ns() + 200) * NS)
+    strobes = [FIRST_STROBE + EPOCH_LINES * index for index in range(2)]
+    stream = Stream(builder, 0, strobes)
+    end_line = rewind_rounds(stream, strip, REWIND_OFFSETS, FIRST_STROBE + shp.STROBE_MARGIN + 1,
+                             start)
+
+    # P_FULL at the end
     after = builder.line_time(0, end_line) // NS + 3000
     builder.read(0x008, after)
     builder.read(0x00C)

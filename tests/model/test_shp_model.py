@@ -528,19 +528,32 @@ class SkipTest(unittest.TestCase):
         self.assertEqual({kind for kind, _ in result.records}, {0})
         self.assertLess(result.margins["held"], shp.SORTER_CAPACITY - shp.CAPACITY_MARGIN)
 
-    def test_rewind_crowds_start_at_their_ring_offsets(self):
+    def check_rewind_rounds(self, result, sensor, offsets):
         """the first p cluster within T of each crowded n lies at its lap's offset in the p
         ring, and every read of P_FULL expects 0"""
-        result = shp.run_case(gen_cases.case_p_rewind_wrap())
-        session = [session for session in result.sessions if session.sensor == 0][0]
+        session = [session for session in result.sessions if session.sensor == sensor][0]
         exts = [p.ext for p in session.p_stream]
         addresses = [bisect.bisect_left(exts, n.ext - t) for n, _, _, t in session.schedule
                      if session.crowds[n.order] > shp.WINDOW_DEPTH]
         self.assertEqual(addresses, [lap * shp.SORTER_CAPACITY + offset
-                                     for lap, offset in enumerate(gen_cases.REWIND_OFFSETS)])
-        reads = [(frame.low, frame.high) for frame in result.frames if frame.address == 0x008]
-        self.assertEqual(reads, [(0, 0)] * len(gen_cases.REWIND_OFFSETS))
+                                     for lap, offset in enumerate(offsets)])
+        reads = [(frame.low, frame.high) for frame in result.frames
+                 if frame.address == (sensor << 12) | 0x008]
+        self.assertEqual(reads, [(0, 0)] * len(offsets))
         self.assertEqual({kind for kind, _ in result.records}, {0})
+
+    def test_rewind_crowds_start_at_their_ring_offsets(self):
+        result = shp.run_case(gen_cases.case_p_rewind_wrap())
+        self.check_rewind_rounds(result, 0, gen_cases.REWIND_OFFSETS)
+
+    def test_window_rewinds_on_sensor_1(self):
+        """the rewind rounds of window lie on sensor 1, each taken in passes, beside the
+        crowded n clusters of sensor 0"""
+        result = shp.run_case(gen_cases.case_window())
+        self.check_rewind_rounds(result, 1, gen_cases.WINDOW_REWIND_OFFSETS)
+        rounds = len(gen_cases.WINDOW_REWIND_OFFSETS)
+        self.assertEqual(result.counters[0x100C], (rounds, rounds))
+        self.assertGreater(result.counters[0x00C][0], rounds)
 
 
 class JudgementTest(unittest.TestCase):
