@@ -66,5 +66,21 @@ and on bf39cc5 it passes. ``make long-runs`` on b416c9e read::
 Only the first round meets the fault on the old RTL, since the ring is broken from then on. The
 crossing rests on the read distances measured on this RTL, with 5 entries of margin at the first
 rewind and 6 at the second, and no check of the bench shows that a later change of the pairer
-keeps them. The sign-off bench takes at most twelve runs and holds twelve, so the case runs
-outside mutants, coverage and the gate-level runs.
+keeps them.
+
+The sign-off bench takes at most twelve runs and holds twelve, so commit dc72037 puts two such
+rounds into its ``window`` run, on sensor 1 with its own strip and PARAM, with crowds at ring
+offsets 994 and 1,024 + 997. The read lay 20 and 18 entries beyond the retain address at the
+first rewinds and 34 at the second, so in both rounds only the second rewind crosses address
+1,023. Sensor 0's compare lags about 6,000 cycles in ``window``, and its bound holds every
+other sensor's pairs in the merge meanwhile, so sensor 1's n clusters start at 67 us. The run
+grows from 74.9 to 101.7 us simulated and from 190 to 646 records. Sensor 0 also sends one n
+cluster without partners at 67 us, because the model holds a sensor's merge bound back by the
+lag of its last n cluster. On the p sorter of f85322b ``window`` fails with 6 errors, all on
+sensor 1 (P_FULL 131 at both reads, 14 pairs never issued)::
+
+    ERROR at 89958.000 ns: record 412 is 40c2b1603e965114 (sensor 1, epoch 1, n time 8536), expected 40bdb161d8964794 (sensor 1, epoch 1, n time 7896); 14 required records skipped
+
+and it passes on bf39cc5. The partition's bench passed with it (16 of 16 items, the 12 runs
+taking 66 s in all). Through ``window`` the rewind is now in the sign-off runs' mutants,
+coverage and gate-level runs, and in CI.

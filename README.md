@@ -78,8 +78,10 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 ## Status
 
 The RTL at this commit is that of bf39cc5, whose p sorter sets the read's lap bit on a rewind
-(specification sections 2.1 and 2.2.1). `p_rewind_wrap` checks it: four rewinds back across the
-p ring's last address, each followed by a p backlog that the look-ahead drains. No layout of
+(specification sections 2.1 and 2.2.1). The long run `p_rewind_wrap` checks it with four
+rewinds back across the p ring's last address, each followed by a p backlog that the look-ahead
+drains, and the bench's `window` run with two such rounds on sensor 1. Both fail on the p
+sorter of f85322b. No layout of
 this RTL has finished at this commit, so nothing below is signed off on it.
 
 In the clean `make signoff` of commit d8df18a (run record [Fill of the two levels, DRC cuts of
