@@ -68,7 +68,7 @@ figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rs
 | Kit's main and extra DRC rules where the two levels meet | no marker | pass: 0 markers in 29 cuts (28 windows of 120 um on the corners of the partitions, SRAMs and die; TopMetal1, TopVia2 and TopMetal2 over the whole die) | `check-drc-cut` |
 | Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
 | Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 11.0 ps optimistic (into the partitions, setup at typical) | `view-timing` |
-| CI | passes | 13 passed, 0 failed, 1,896 s for 205c9af (fresh clone, empty HOME, 6 CPUs, beside the layout checks); later commits change documents only | `bash .ci/run` in a fresh clone with an empty HOME |
+| CI | passes | 13 passed, 0 failed, 1,747 s for c31783d (fresh clone, empty HOME, 7 CPUs, beside the partition's layout); partition mutants 27 of 30 / 16 of 20 there | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
