@@ -39,7 +39,13 @@ ECO3            := ECO_STEPS="design setup hold"
 ECO4            := ECO_STEPS="design setup hold" ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD)
 shp_sensor_ECO3 := $(ECO3) $(shp_sensor_SKEW)
 turbot_shp_ECO3 := $(ECO3)
-shp_sensor_ECO4 := $(ECO4) $(shp_sensor_SKEW)
+# The partition's third round repairs no setup. Its setup repair found
+# one endpoint in both builds where it ran, the release decision into
+# u_sort_p.u_ram.write_en, left it unchanged (RSZ-0075 on every driver)
+# and on the RTL of bf39cc5 stopped with RSZ-0074 on a net whose
+# incremental global route reached one of its two pins. Setup is left
+# to the last-repair stage.
+shp_sensor_ECO4 := ECO_STEPS="design hold" ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD) $(shp_sensor_SKEW)
 turbot_shp_ECO4 := $(ECO4)
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT FLOW_THREADS
