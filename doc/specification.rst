@@ -628,7 +628,9 @@ of slew at slow and its buffer loads within 0.30 ns.
 Each level takes three ECO rounds of data-path repair, each on the sign-off command's extraction
 of the database before it. The first repairs slew, capacitance and fanout and then setup, the
 second does the same and repairs hold to 0.05 ns, and the third does the same and repairs hold
-to 0.08 ns. The margin covers the hold paths that a round's own incremental route moves, by up
+to 0.08 ns. In the partition the third round repairs no setup, because its setup repair stopped
+on a net whose incremental global route reached only one of its pins (RSZ-0074), and setup is
+left to the stage of last repairs. The margin covers the hold paths that a round's own incremental route moves, by up
 to about 0.06 ns, and flat timing, which reads hold 4 to 6 ps worse than a block alone. Every
 round repairs slew and capacitance too, since its incremental route can take a net over its
 limit. Each round repairs setup only to zero slack, and its incremental route can move a path

@@ -263,7 +263,8 @@ gates and fewer root delay cells (`flow/groute.tcl`, `flow/clock_trim.tcl`, spec
 section 5.1). Its figures go to `build/<level>/5_1_groute_clocks.rpt`. After routing the tree is
 only resized. The ECO rounds repair the data path on the sign-off command's extraction of the
 round before: `5_2_eco` slew, capacitance and fanout, then setup (and the root delay swaps),
-`5_3_eco` the same and hold to 0.05 ns, `5_4_eco` the same and hold to 0.08 ns (`flow/eco.tcl`);
+`5_3_eco` the same and hold to 0.05 ns, `5_4_eco` the same and hold to 0.08 ns, without setup in
+the partition (`flow/eco.tcl`);
 in the partition each round first resizes `clk_fe` buffers at the tree's late and early ends
 toward 0.46 ns of skew.
 The partition's timing views read the sign-off command's extraction of its final database, one
