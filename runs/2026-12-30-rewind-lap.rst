@@ -84,3 +84,25 @@ sensor 1 (P_FULL 131 at both reads, 14 pairs never issued)::
 and it passes on bf39cc5. The partition's bench passed with it (16 of 16 items, the 12 runs
 taking 66 s in all). Through ``window`` the rewind is now in the sign-off runs' mutants,
 coverage and gate-level runs, and in CI.
+
+4. The build
+------------
+
+A fresh clone of bf39cc5 started at 16:17 with::
+
+    make signoff FLOW_CPUS=0-7 FLOW_THREADS=8 SIDE_CPUS=8-14 SIDE_JOBS=7 JOBS=8 SIGNOFF_FLAGS=--record
+
+It was brought forward to c31783d during the partition's route, since the later commits change
+tests, the model, test cases and documents, which no layout stage reads. The partition's global
+route had no overflow. Its third ECO round (``5_4_eco``) stopped at 18:53 in its setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_27855_/X' and net '_06311_' at grid (723600, 781200): found route to 1 pins, expected 2
+
+The make then went on and failed every later step, and it was stopped at 19:16. In the build of
+d8df18a the same step had found one endpoint, the release decision into
+``u_sort_p.u_ram.write_en`` at -1.083 ns in its own session, and left it unchanged with RSZ-0075
+on every driver that it tried. On this RTL the first two rounds took that endpoint from -1.810 to
+-1.006 ns in the session, with the sign-off extraction of each. Commit 36f03d8 takes setup out
+of the partition's third round, which then repairs slew, capacitance and hold only, and leaves
+setup to the last-repair stage. Only that round's stamp changed, so the make, started again at
+19:19 on 36f03d8, went on from the extraction of the second round.
