@@ -106,3 +106,39 @@ on every driver that it tried. On this RTL the first two rounds took that endpoi
 of the partition's third round, which then repairs slew, capacitance and hold only, and leaves
 setup to the last-repair stage. Only that round's stamp changed, so the make, started again at
 19:19 on 36f03d8, went on from the extraction of the second round.
+
+With setup left out, the third round added one hold buffer, and the last-repair stage and the
+final stage followed. The partition's layout ended at 19:57. Its sign-off run (``signoff run
+signoff/shp_sensor.toml -j 7 --record``, on 469f5ab) read::
+
+    PASS  mutants      2 of 2 items passed, 2085 s
+    PASS  drc          3 of 3 items passed, 3039 s
+    SIGNOFF PASS shp_sensor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+5. Results
+----------
+
+The next table compares the partition's sign-off run with that of the build of d8df18a.
+
+==========================================  ======================  ======================
+Figure                                      d8df18a                 this build
+==========================================  ======================  ======================
+Partition verdict                           PASS, 29 items          PASS, 29 items
+Partition setup, slow / typical / fast      +0.078 / +1.470 /       +0.198 / +1.249 /
+                                            +1.842 ns               +1.645 ns
+Partition hold, slow / typical / fast       +0.195 / +0.094 /       +0.133 / +0.106 /
+                                            +0.039 ns               +0.057 ns
+Partition ``clk_fe`` mean / skew, slow      2.732 / 0.449 ns        2.617 / 0.473 ns
+Partition clock pin slew, typical           135.56 ps               140.35 ps
+Partition IR drop, power                    0.052%, 36.53 mW        0.048%, 35.86 mW
+Partition cells (logic, registers)          29,882 / 8,609          30,103 / 8,609
+Partition mutants, all / control            26 of 30 / 16 of 20     27 of 30 / 16 of 20
+Partition coverage, lines / branches        99.58% / 98.71%         99.58% / 98.71%
+==========================================  ======================  ======================
+
+The partition's worst setup path at slow is now ``u_pairer.p_queue_valid[7]`` to
+``u_pairer.a_stale``. The release decision into ``u_sort_p.u_ram.write_en``, which read -1.006 ns
+in the third round's own session, does not bind at sign-off. The mutant draw sets mutant 13
+(``u_pairer.group_charge`` never reset) aside as proved equivalent, which the run of d8df18a
+kept, and reads 27 of 30 (survivors 9, 15 and 28). Mutant 16 is caught by ``backpressure``. The ``window`` run's bench
+phase leaves the coverage as it was (951 of 955 lines, 381 of 386 branches).
