@@ -16,8 +16,9 @@ drawn again for the build of d8df18a.
 Commit bf39cc5 mends a fault of the p sorter in the RTL of f85322b: a rewind back across the p
 ring's last address kept the read's lap bit, and the look-ahead then read clusters not yet
 written, so that pairs were lost or wrong and P_FULL rose under light load (run record "Lap of
-the p ring's read after a rewind"). No layout of the mended RTL has finished at this commit. The
-last finished layout is that of d8df18a, which carries the RTL of f85322b and so the fault.
+the p ring's read after a rewind"). The partition of the mended RTL is laid out and signed off;
+its top had not finished at this commit. The last finished layout of both levels is that of
+d8df18a, which carries the RTL of f85322b and so the fault.
 
 The next table gives the targets against the clean `make signoff` of commit d8df18a (run record
 [Fill of the two levels, DRC cuts of the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)),
@@ -81,8 +82,10 @@ The RTL at this commit is that of bf39cc5, whose p sorter sets the read's lap bi
 (specification sections 2.1 and 2.2.1). The long run `p_rewind_wrap` checks it with four
 rewinds back across the p ring's last address, each followed by a p backlog that the look-ahead
 drains, and the bench's `window` run with two such rounds on sensor 1. Both fail on the p
-sorter of f85322b. No layout of
-this RTL has finished at this commit, so nothing below is signed off on it.
+sorter of f85322b. In the `make signoff` of this RTL from a fresh clone (run record "Lap of the
+p ring's read after a rewind") the partition's sign-off run on 469f5ab reads `SIGNOFF PASS
+shp_sensor: 29 passed`. The top's layout and sign-off run of this RTL had not finished at this
+commit, so the top is not signed off on it, and the table above holds the build of d8df18a.
 
 In the clean `make signoff` of commit d8df18a (run record [Fill of the two levels, DRC cuts of
 the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)) the partition's
@@ -121,8 +124,8 @@ generated documents are still those of the build of 3377056.
 ### Open items
 
 - The signed-off layout of d8df18a carries the p sorter of f85322b, whose rewind back across
-  the p ring's last address loses pairs. The mended RTL of bf39cc5 has no finished layout at
-  this commit.
+  the p ring's last address loses pairs. Of the mended RTL of bf39cc5 only the partition was
+  laid out and signed off at this commit.
 - The partition's mutant draw sits at the bar: 26 of 30 in the sign-off run of d8df18a, with
   mutant 13 (`u_pairer.group_charge` never reset) kept. Where the command sets 13 aside, the
   draw reads 27. Survivors 9 and 28 remove the reset of registers whose value no port shows
