@@ -10,8 +10,9 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The routed pictures in doc/figures are those of the clean `make signoff` of 681ec7c; they were not
-drawn again for the build of d8df18a.
+The pictures in doc/figures are drawn by `make image` from the databases of the `make signoff`
+of the mended RTL (run record "Lap of the p ring's read after a rewind"): the partition placed
+and after its last repairs, the top after its upsizing stage.
 
 Commit bf39cc5 mends a fault of the p sorter in the RTL of f85322b: a rewind back across the p
 ring's last address kept the read's lap bit, and the look-ahead then read clusters not yet
