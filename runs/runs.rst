@@ -79,6 +79,9 @@ d186ea3     shp_sensor  last repair  -0.081     -0.081      n/a       0         
 3377056     turbot_shp  upsizing     +0.130     0           +0.050    0         0    331,683 (top's own cells)      2026-12-29-signoff-3377056.rst
 d8df18a     shp_sensor  last repair  +0.078     0           +0.039    0         0    clean, fill to TopMetal1       2026-12-30-fill-and-ring-status.rst
 d8df18a     turbot_shp  upsizing     +0.130     0           +0.050    0         0    331,683 (top's own cells)      2026-12-30-fill-and-ring-status.rst
+bf39cc5     shp_sensor  placement    -0.444     -0.444      -0.523    n/a       n/a  release path into write_en     2026-12-30-rewind-lap.rst
+bf39cc5     shp_sensor  clock tree   +0.056     0           n/a       n/a       n/a  after the tree's repair        2026-12-30-rewind-lap.rst
+36f03d8     shp_sensor  last repair  +0.198     0           +0.057    0         0    skew 0.473 ns, 2.617 ns        2026-12-30-rewind-lap.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -131,6 +134,10 @@ partition's last-repair stage (commit 638533d); the 681ec7c row of the trial is 
 638533d on a copy of the 681ec7c build's third-round database.
 
 The rows of commit d8df18a are its clean ``make signoff``, started at c89f6a1.
+
+The rows of commits bf39cc5 and 36f03d8 are the ``make signoff`` of the mended p sorter,
+started at bf39cc5 in a fresh clone and continued at 36f03d8 after the partition's third ECO
+round had stopped; the partition's sign-off run was made on 469f5ab.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).

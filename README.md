@@ -10,7 +10,7 @@ two SRAMs, register ring, counters, clock-loss watchdog and reset control).
 
 ![Routed top level: the four partitions along the south, the strip with the output-buffer SRAMs along the north](doc/figures/turbot_shp_routed.png)
 
-The pictures in doc/figures are drawn by `make image` from the databases of the `make signoff`
+The pictures in doc/figures are drawn with the scripts of `make image` from the databases of the `make signoff`
 of the mended RTL (run record "Lap of the p ring's read after a rewind"): the partition placed
 and after its last repairs, the top after its upsizing stage.
 
