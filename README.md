@@ -17,59 +17,61 @@ and after its last repairs, the top after its upsizing stage.
 Commit bf39cc5 mends a fault of the p sorter in the RTL of f85322b: a rewind back across the p
 ring's last address kept the read's lap bit, and the look-ahead then read clusters not yet
 written, so that pairs were lost or wrong and P_FULL rose under light load (run record "Lap of
-the p ring's read after a rewind"). The partition of the mended RTL is laid out and signed off;
-its top had not finished at this commit. The last finished layout of both levels is that of
-d8df18a, which carries the RTL of f85322b and so the fault.
+the p ring's read after a rewind"). The design is not signed off on the mended RTL: the
+partition reads SIGNOFF PASS and the top misses setup at one endpoint by 0.042 ns
+(signoff/pending). The last layout signed off at both levels is that of d8df18a, which carries
+the RTL of f85322b and so the fault; its figures are in the run record "Fill of the two levels,
+DRC cuts of the top and ring status tests".
 
-The next table gives the targets against the clean `make signoff` of commit d8df18a (run record
-[Fill of the two levels, DRC cuts of the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)),
-from a fresh clone, with the RTL of f85322b. "Partition run" is its `signoff run
-signoff/shp_sensor.toml -j 7 --record` on d8df18a and "top run" its `signoff run
-signoff/turbot_shp.toml -j 8 --record`; the project's checks ran on the same build. Commit
-205c9af changes only a comment of `mk/drc.mk` after them. Release 1.1 (commit 892f5ad) and the
-figures of earlier builds are kept in [Turbot-SHP build history](runs/history.rst).
+The next table gives the targets against the `make signoff` of the mended RTL, from a fresh clone
+of bf39cc5, continued at 36f03d8 after the partition's third ECO round had stopped (run record
+"Lap of the p ring's read after a rewind"). "Partition run" is its `signoff run
+signoff/shp_sensor.toml -j 7 --record` on 469f5ab and "top run" its `signoff run
+signoff/turbot_shp.toml -j 8 --record` on the same commit; the project's checks ran on the same
+build. Release 1.1 (commit 892f5ad) and the figures of earlier builds are kept in [Turbot-SHP
+build history](runs/history.rst) and in the run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF PASS turbot_shp: 30 passed` | partition run; top run |
+| Verdict of the sign-off command | SIGNOFF PASS | partition `SIGNOFF PASS shp_sensor: 29 passed`; top `SIGNOFF FAIL turbot_shp: 29 passed; failed: slack` | partition run; top run |
 | Pairs issued per 1,000 core cycles, four sensors offering 0.997 pairs per core cycle in total (`workload`) | 990 or more | 995.3 | both runs (bench) |
 | n clusters retired per 1,000 fe cycles, one sensor | 990 or more | 1000 | both runs (bench) |
 | Cycles of an n cluster with 16 p clusters in range (`window`) | none set | 33 | both runs (bench) |
-| Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top | both runs (`bench`) |
+| Testbench items passing | all | 16 of 16 in the partition, 20 of 20 at the top; the 12 runs took 69 s and 52 s | both runs (`bench`) |
 | Long runs (`epoch_limit`, `long_stall`, `p_backlog`, `marker_order`, `p_backlog_dense`, `p_backlog_drain`, `p_rewind_wrap`) | every run passes | 6 of 7: `p_backlog_dense` fails (P_FULL 42 after the third burst), a limit of the p ring's one read per cycle; `p_rewind_wrap` fails on the p sorter of f85322b (21 pairs never issued, P_FULL 256) | `make long-runs` on b416c9e (RTL of bf39cc5); run record "Lap of the p ring's read after a rewind" |
-| RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36, on the testbench before 6a7974f; CI's step passed on 205c9af | `random-start` |
+| RTL bench from random starts (12 runs, seeds 1 to 3) | every run passes | 36 of 36, on the testbench of 36f03d8 | `random-start` |
 | Four-state netlist run, scan shift through every chain | pass | pass, pass at both levels | `xcheck`, `scan-sim` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 26 of 30 (mutant 13 kept) / 16 of 20, top 28 of 30 / 15 of 20 | both runs (`mutants`) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 (mutant 13 set aside as equivalent) / 16 of 20, top 28 of 30 / 15 of 20 | both runs (`mutants`) |
 | Coverage, lines / branches | 90% / 90% | partition 99.58% / 98.71%, top 99.54% / 98.93% | both runs (`coverage`) |
-| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 31,018 (29,882 logic cells, 8,609 registers) | partition run (`size`) |
+| Partition cells (synthesized) | 17,000 planned, 34,000 limit | 31,237 (30,103 logic cells, 8,609 registers) | partition run (`size`) |
 | Top own cells (synthesized) | 11,000 planned, 22,000 limit | 9,141 (8,672 logic cells, 3,277 registers) | top run (`size`) |
-| Partition utilization (specification's definition) | 56% +-1 | 56.82% | `check-floorplan` |
+| Partition utilization (specification's definition) | 56% +-1 | 56.88% | `check-floorplan` |
 | Channels between partitions | 40 um at most | 39.84, 39.84 and 39.84 um (83 sites each), measured on the placed top | `check-floorplan-top` |
 | Top strip band (routing demand) | 174 um derived | 180.0 um in a 550 um strip | `check-floorplan-top` |
 | Die, partition / top | locked goals | 2,527,899 / 13,642,534 um2 | both runs (`goals`) |
-| Partition setup WNS, func, slow / fast | 0 | +0.078 / +1.842 ns | partition run |
-| Partition hold WNS, slow / fast | 0 | +0.195 / +0.039 ns | partition run |
-| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.732 / 0.449 ns (2.747 to 2.748 ns in the top's four copies) | partition run (`clock_arrival`, `clock_skew`); `clock-report` |
-| Partition clock pin slew at typical | 150 ps | 135.56 ps | partition run |
+| Partition setup WNS, func, slow / fast | 0 | +0.198 / +1.645 ns | partition run |
+| Partition hold WNS, slow / fast | 0 | +0.133 / +0.057 ns | partition run |
+| Partition `clk_fe` mean insertion / skew (slow) | 2.7 ns +-5% / 0.5 ns | 2.617 / 0.473 ns | partition run (`clock_arrival`, `clock_skew`) |
+| Partition clock pin slew at typical | 150 ps | 140.35 ps | partition run |
 | Partition electrical | pass | pass | partition run (`electrical`) |
 | Partition DRC, LVS | 0, clean | 0 (862 rules and the kit's extra rules), clean | partition run |
-| Partition IR drop / power, workload | 1.5% / none set | 0.052% (0.62 mV) / 36.53 mW (18.69 mW clock network) | partition run |
-| Top setup WNS, func, slow / fast | 0 | +0.130 / +3.210 ns | top run |
-| Top hold WNS, slow / fast | 0 | +0.156 / +0.050 ns | top run |
-| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.138 / 0.379 ns over the top's flip-flops; 5.142 / 0.502 ns over all 3,890 `clk_core` registers, flat | top run; `clock-report` |
-| Top clock pin slew at typical | 150 ps | 104.11 ps | top run |
+| Partition IR drop / power, workload | 1.5% / none set | 0.048% (0.58 mV) / 35.86 mW (18.12 mW clock network) | partition run |
+| Top setup WNS, func, slow / fast | 0 | **-0.042** / +3.105 ns: one endpoint, `up_ready` to `u_outbuf.read_ptr[10]` (signoff/pending) | top run |
+| Top hold WNS, slow / fast | 0 | +0.162 / +0.051 ns | top run |
+| Top `clk_core` mean insertion / skew (slow) | 5.1 ns +-5% / 0.8 ns | 5.109 / 0.653 ns over the top's flip-flops | top run |
+| Top clock pin slew at typical | 150 ps | 103.08 ps | top run |
 | Top electrical, DRC, LVS | pass, 0, clean | pass, 0, clean | top run |
 | Top gate-level runs | every run, random and all-ones starts | 24 of 24 items | top run (`gatesim`) |
-| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.414% (4.96 mV) / 159.95 mW, fed at both ends of every TopMetal2 strap (90 VDD and 88 VSS points) | top run; `check-feed-points` |
-| Flat timing across both levels | no miss | setup +0.078 ns, hold +0.039 ns; boundary hold at fast +0.211 ns in, +0.167 ns out | `flat-timing` |
-| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.828 ns, removal +0.338 ns | `reset-timing` |
+| Top IR drop / power, workload, partitions included | 1.5% / none set | 0.407% (4.88 mV) / 157.40 mW, fed at both ends of every TopMetal2 strap (90 VDD and 88 VSS points) | top run; `check-feed-points` |
+| Flat timing across both levels | no miss | setup +0.002 ns, hold +0.051 ns | `flat-timing` |
+| Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.768 ns, removal +0.246 ns | `reset-timing` |
 | Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | pass | `clock-report` |
-| TopMetal2 spacing | pass | pass: 0 violations (89 TopMetal2 shapes at the top, none in the partition) | `check-tm2` |
-| Kit's main and extra DRC rules where the two levels meet | no marker | pass: 0 markers in 29 cuts (28 windows of 120 um on the corners of the partitions, SRAMs and die; TopMetal1, TopVia2 and TopMetal2 over the whole die) | `check-drc-cut` |
-| Hand-off views | every view written | pass: 26 files (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode, the top's for each corner) | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | pass: every group within 11.0 ps optimistic (into the partitions, setup at typical) | `view-timing` |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | not finished at this commit | `clock-report` |
+| TopMetal2 spacing | pass | not run at this commit | `check-tm2` |
+| Kit's main and extra DRC rules where the two levels meet | no marker | not run at this commit | `check-drc-cut` |
+| Hand-off views | every view written | not run at this commit | `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | not run at this commit | `view-timing` |
 | CI | passes | 13 passed, 0 failed, 1,747 s for c31783d (fresh clone, empty HOME, 7 CPUs, beside the partition's layout); partition mutants 27 of 30 / 16 of 20 there | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
@@ -79,57 +81,59 @@ integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-The RTL at this commit is that of bf39cc5, whose p sorter sets the read's lap bit on a rewind
-(specification sections 2.1 and 2.2.1). The long run `p_rewind_wrap` checks it with four
-rewinds back across the p ring's last address, each followed by a p backlog that the look-ahead
-drains, and the bench's `window` run with two such rounds on sensor 1. Both fail on the p
-sorter of f85322b. In the `make signoff` of this RTL from a fresh clone (run record "Lap of the
-p ring's read after a rewind") the partition's sign-off run on 469f5ab reads `SIGNOFF PASS
-shp_sensor: 29 passed`. The top's layout and sign-off run of this RTL had not finished at this
-commit, so the top is not signed off on it, and the table above holds the build of d8df18a.
+The RTL is that of bf39cc5: the p sorter of f85322b, whose look-ahead cluster lies in a register
+of its own so that a look-ahead never costs a delivery (specification section 2.1), with the
+read's lap bit now set on a rewind (sections 2.1 and 2.2.1). The long run `p_rewind_wrap`
+checks the rewind with four rewinds back across the p ring's last address, each followed by a p
+backlog that the look-ahead drains, and the bench's `window` run with two such rounds on sensor
+1. Both fail on the p sorter of f85322b. The RTL also holds the age limit of held n clusters,
+the epoch marker held by an expired head (section 2.3) and the overlap SRAM's inputs from
+registers (section 6.1). The long runs pass but `p_backlog_dense`, which fails on a limit of the
+p ring (section 10).
 
-In the clean `make signoff` of commit d8df18a (run record [Fill of the two levels, DRC cuts of
-the top and ring status tests](runs/2026-12-30-fill-and-ring-status.rst)) the partition's
-sign-off run reads `SIGNOFF PASS shp_sensor: 29 passed` and the top's run `SIGNOFF PASS turbot_shp: 30 passed`.
-No `--release` run was made.
+In the `make signoff` of this RTL (run record "Lap of the p ring's read after a rewind") the
+partition's sign-off run reads `SIGNOFF PASS shp_sensor: 29 passed` and the top's run
+`SIGNOFF FAIL turbot_shp (not signed off): 29 passed; failed: slack`. The top misses setup at
+slow by 0.042 ns at one endpoint, from the input `up_ready` to `u_outbuf.read_ptr[10]`, through
+a `sg13g2_buf_4` on 258 fF and a `sg13g2_nand3_1` of 0.71 ns. The top's RTL did not change, but
+its layout was built again on the new partition views, and the flow's upsizing stage read the
+top at +0.167 ns and upsized nothing. Flat timing reads that corner at +0.002 ns. No ECO was
+made for it, so the design is not signed off on this RTL (signoff/pending). The partition's
+third ECO round repairs no setup, since its setup repair stopped with RSZ-0074 in this build
+(specification section 5.1). No `--release` run was made.
 
-Each level now fills only the metal layers of its own grid, so the partition leaves TopMetal2
-to the top (specification section 8). In the build of c1b8968 both levels filled TopMetal2 and
-the top's GDS broke the kit's filler rules TM2Fil.a, a1, b and c. `check-drc-cut` runs the
-kit's main deck and extra rules on cuts of the top's GDS and passes on this build, and it fails
-on a generated two-level layout with that overlap (CI's `drc-cut-case`). The testbench's
-`resets` run now checks the busy status of a ring frame that starts while a command runs and
-accesses aborted by a clock loss on each sensor, which catch a busy status read as ok and a
-stale flag kept for the wrong sensor. The second hold of `backpressure` puts epoch markers
-into the pairer's debt and catches the partition's mutant 16.
-
-The RTL is that of commit f85322b: the p sorter's look-ahead cluster in a register of its own,
-so that a look-ahead never costs a delivery (specification section 2.1), with the age limit of
-held n clusters, the epoch marker held by an expired head (section 2.3) and the overlap SRAM's
-inputs from registers (section 6.1). The top's clock tree stage feeds far branches from a
-nearer cell (section 5.1). The partition's last-repair stage buffers slow drivers on paths
-near a setup miss and sizes the `clk_fe` root delay cells toward the 2.7 ns insertion target.
-The long runs `epoch_limit`, `long_stall`, `p_backlog`, `marker_order` and `p_backlog_drain`
-pass on this RTL (run record "Long runs of a look-ahead that takes no delivery's slot"), and
-`p_backlog_dense` fails on a limit of the p ring (section 10).
+Each level fills only the metal layers of its own grid, so the partition leaves TopMetal2 to the
+top (specification section 8). `check-drc-cut` runs the kit's main deck and extra rules on cuts of
+the top's GDS, and it fails on a generated two-level layout with both levels' TopMetal2 fill (CI's
+`drc-cut-case`). The testbench's `resets` run checks the busy status of a ring frame that starts
+while a command runs and accesses aborted by a clock loss on each sensor. The second hold of
+`backpressure` puts epoch markers into the pairer's debt and catches the partition's mutant 16.
 
 Closed in this build: function and throughput, coverage, mutants, the four-state run and the
-scan chains; setup, hold, electrical, clock pin slew, DRC, LVS, IR drop and gate-level runs at
-both levels; the partition's `clk_fe` insertion and skew and the top's `clk_core` insertion and
-skew in the sign-off runs; flat timing, recovery and removal, the floorplan and channel checks,
-the feed points, TopMetal2 spacing, the DRC cuts and the clock report, flat as well as in the
-sign-off runs, the hand-off views and the views against flat timing. signoff/pending holds no
-row. The power split and the generated documents were not run on this build, and the
-generated documents are still those of the build of 3377056.
+scan chains; the partition's sign-off run; hold, electrical, clock pin slew, DRC, LVS, IR drop
+and gate-level runs of the top; the partition's `clk_fe` and the top's `clk_core` insertion and
+skew in the sign-off runs; flat timing, recovery and removal, the floorplan and channel checks
+and the feed points. Open: the top's setup at one endpoint. The clock report, TopMetal2
+spacing, the DRC cuts, the hand-off views and the views against flat timing had not finished on
+this build at this commit. The power split and the generated documents were not run on this
+build, and the generated documents are still those of the build of 3377056.
 
 ### Open items
 
-- The signed-off layout of d8df18a carries the p sorter of f85322b, whose rewind back across
-  the p ring's last address loses pairs. Of the mended RTL of bf39cc5 only the partition was
-  laid out and signed off at this commit.
-- The partition's mutant draw sits at the bar: 26 of 30 in the sign-off run of d8df18a, with
-  mutant 13 (`u_pairer.group_charge` never reset) kept. Where the command sets 13 aside, the
-  draw reads 27. Survivors 9 and 28 remove the reset of registers whose value no port shows
+- The top of the mended RTL misses setup at slow by 0.042 ns at one endpoint (`up_ready` to
+  `u_outbuf.read_ptr[10]`, signoff/pending), so the design is not signed off on it. The
+  signed-off layout of d8df18a carries the p sorter of f85322b, whose rewind back across the p
+  ring's last address loses pairs.
+- The rewind tests rest on read distances measured on this RTL (18 to 20 entries beyond the
+  retain address at the first rewind of a crowd, 34 at the second), with 5 and 6 entries of
+  margin. No check shows that a later change of the pairer keeps the second rewind alone
+  across the ring's last address. On the old RTL only the first round of each run meets the
+  fault, since the ring is broken from then on. `window` holds one n cluster of sensor 0 without
+  partners at 67 us, because the model holds a sensor's merge bound back by the lag of its
+  last n cluster.
+- The partition's mutant draw is close to the bar: 27 of 30 in the sign-off run of this build,
+  where the command set mutant 13 (`u_pairer.group_charge` never reset) aside as equivalent,
+  and 26 of 30 in that of d8df18a, where it was kept. Survivors 9 and 28 remove the reset of registers whose value no port shows
   before they are written, and 15 needs an output stall longer than a run of the sign-off
   bench. Mutant 16 (`debt_epoch[1]` inverted) is caught by the second hold of `backpressure`
   only at the parity of cycles that its return time sets (322 units past the third boundary;
