@@ -115,10 +115,33 @@ signoff/shp_sensor.toml -j 7 --record``, on 469f5ab) read::
     PASS  drc          3 of 3 items passed, 3039 s
     SIGNOFF PASS shp_sensor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The top's layout ran from 19:57 to 21:07 on the new partition views. Its fourth ECO round and
+the upsizing stage read the top's worst setup at slow at +0.167 ns in their own sessions, on the
+sign-off command's extraction of the round before, and the upsizing stage found nothing to
+upsize. The top's sign-off run (``signoff run signoff/turbot_shp.toml -j 8 --record``, on
+469f5ab) ended at 22:24 and read::
+
+    PASS  mutants      2 of 2 items passed, 2605 s
+    PASS  drc          3 of 3 items passed, 4620 s
+    SIGNOFF FAIL turbot_shp (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+with one endpoint at slow::
+
+    setup/func/slow_1p08V_125C: fail -0.042021 ns (at least 0), up_ready to u_outbuf.read_ptr[10]$_DFFE_PN0P_/D; 1 of 7184 endpoints miss, by 0.04202 ns in all
+
+The path starts at the input ``up_ready``, 4.5 ns after the clock arrival of its reference
+register (``sensor_epoch[13]`` at 5.364 ns), and runs through a ``sg13g2_buf_4`` on 258 fF
+(0.33 ns) and a ``sg13g2_nand3_1`` of 0.71 ns into the output buffer's read pointer. The top's
+RTL did not change from d8df18a, where the top read +0.130 ns. The flow times ``up_ready``
+against its own mean clock arrival of ``clk_core`` (``at_mean_arrival``), and why it read the
+path about 0.21 ns better than the sign-off run was not found. Flat timing read the func corner at
+slow at +0.002 ns. No ECO was made for the miss in this session, and it stands in
+signoff/pending.
+
 5. Results
 ----------
 
-The next table compares the partition's sign-off run with that of the build of d8df18a.
+The next table compares the sign-off runs with those of the build of d8df18a.
 
 ==========================================  ======================  ======================
 Figure                                      d8df18a                 this build
@@ -134,6 +157,16 @@ Partition IR drop, power                    0.052%, 36.53 mW        0.048%, 35.8
 Partition cells (logic, registers)          29,882 / 8,609          30,103 / 8,609
 Partition mutants, all / control            26 of 30 / 16 of 20     27 of 30 / 16 of 20
 Partition coverage, lines / branches        99.58% / 98.71%         99.58% / 98.71%
+Top verdict                                 PASS, 30 items          FAIL, 29 items passed
+Top setup, slow / typical / fast            +0.130 / +2.140 /       -0.042 / +1.973 /
+                                            +3.210 ns               +3.105 ns
+Top hold, slow / typical / fast             +0.156 / +0.095 /       +0.162 / +0.094 /
+                                            +0.050 ns               +0.051 ns
+Top ``clk_core`` mean / skew, own flops     5.138 / 0.379 ns        5.109 / 0.653 ns
+Top clock pin slew, typical                 104.11 ps               103.08 ps
+Top IR drop, power                          0.414%, 159.95 mW       0.407%, 157.40 mW
+Top mutants, all / control                  28 of 30 / 15 of 20     28 of 30 / 15 of 20
+Top coverage, lines / branches              99.54% / 98.93%         99.54% / 98.93%
 ==========================================  ======================  ======================
 
 The partition's worst setup path at slow is now ``u_pairer.p_queue_valid[7]`` to
