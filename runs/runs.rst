@@ -82,6 +82,7 @@ d8df18a     turbot_shp  upsizing     +0.130     0           +0.050    0         
 bf39cc5     shp_sensor  placement    -0.444     -0.444      -0.523    n/a       n/a  release path into write_en     2026-12-30-rewind-lap.rst
 bf39cc5     shp_sensor  clock tree   +0.056     0           n/a       n/a       n/a  after the tree's repair        2026-12-30-rewind-lap.rst
 36f03d8     shp_sensor  last repair  +0.198     0           +0.057    0         0    skew 0.473 ns, 2.617 ns        2026-12-30-rewind-lap.rst
+36f03d8     turbot_shp  upsizing     -0.042     -0.042      +0.051    0         0    fails at up_ready, 1 endpoint  2026-12-30-rewind-lap.rst
 ==========  ==========  ===========  =========  ==========  ========  ========  ===  =============================  ==============================
 
 "working" marks a run on the working tree of that hour, with partition edits not yet committed.
@@ -137,7 +138,7 @@ The rows of commit d8df18a are its clean ``make signoff``, started at c89f6a1.
 
 The rows of commits bf39cc5 and 36f03d8 are the ``make signoff`` of the mended p sorter,
 started at bf39cc5 in a fresh clone and continued at 36f03d8 after the partition's third ECO
-round had stopped; the partition's sign-off run was made on 469f5ab.
+round had stopped; both sign-off runs were made on 469f5ab.
 
 The status and target figures of each build and the freezes of the RTL are kept in the record
 "Turbot-SHP build history" (``history.rst``).

@@ -97,7 +97,8 @@ partition's sign-off run reads `SIGNOFF PASS shp_sensor: 29 passed` and the top'
 slow by 0.042 ns at one endpoint, from the input `up_ready` to `u_outbuf.read_ptr[10]`, through
 a `sg13g2_buf_4` on 258 fF and a `sg13g2_nand3_1` of 0.71 ns. The top's RTL did not change, but
 its layout was built again on the new partition views, and the flow's upsizing stage read the
-top at +0.167 ns and upsized nothing. Flat timing reads that corner at +0.002 ns. No ECO was
+top at +0.167 ns and upsized nothing; why the flow read the path about 0.21 ns better was not
+found. Flat timing reads that corner at +0.002 ns. No ECO was
 made for it, so the design is not signed off on this RTL (signoff/pending). The partition's
 third ECO round repairs no setup, since its setup repair stopped with RSZ-0074 in this build
 (specification section 5.1). No `--release` run was made.
