@@ -175,3 +175,36 @@ in the third round's own session, does not bind at sign-off. The mutant draw set
 (``u_pairer.group_charge`` never reset) aside as proved equivalent, which the run of d8df18a
 kept, and reads 27 of 30 (survivors 9, 15 and 28). Mutant 16 is caught by ``backpressure``. The ``window`` run's bench
 phase leaves the coverage as it was (951 of 955 lines, 381 of 386 branches).
+
+6. Project checks
+-----------------
+
+The layout checks ran from 21:07 to 23:01 on CPUs 8 to 14, and the power split after them. The
+results are given in the next table.
+
+==========================  ======  ===================================================================
+Check                       Result  Figures
+==========================  ======  ===================================================================
+``check-floorplan``         pass    utilization 56.88% (976,820 um2 of cells in 1,717,189 um2)
+``check-floorplan-top``     pass    channels 39.84, 39.84 and 39.84 um; band 180.0 um for 174.2 um
+``check-feed-points``       pass    VDD 45 straps, 90 points; VSS 44 straps, 88 points
+``xcheck``, ``scan-sim``    pass    both levels
+``flat-timing``             pass    setup +0.002 ns, hold +0.051 ns
+``reset-timing``            pass    recovery +2.768 ns, removal +0.246 ns
+``clock-report``            fail    ``u_sensor1`` at fast: ``cfg_rdata[61]`` and ``cfg_rdata[29]`` clocked
+                                    0.152 ns apart, window 0.15 ns; ``clk_fe`` 2.617 / 0.473 ns and
+                                    ``clk_core`` 5.067 / 0.688 ns over 3,890 flat registers pass
+``check-tm2``               pass    0 violations, 89 TopMetal2 shapes at the top, none in the partition
+``check-drc-cut``           pass    0 markers in 29 cuts
+``views``                   pass    26 files
+``view-timing``             fail    setup into the partitions at slow 23.2 ps optimistic (2.256 ns on
+                                    the views, 2.233 ns flat), func and shift, limit 20 ps
+==========================  ======  ===================================================================
+
+7. Open
+-------
+
+The top's setup miss, the clock report's window and the views' optimism are listed in
+signoff/pending, and no fix was tried for them in this session. The generated documents of
+``make docs`` were not copied from this build. CI passed on 420ddad (13 passed, 0 failed,
+1,552 s), with the partition's mutant draw at 27 of 30.

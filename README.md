@@ -18,8 +18,8 @@ Commit bf39cc5 mends a fault of the p sorter in the RTL of f85322b: a rewind bac
 ring's last address kept the read's lap bit, and the look-ahead then read clusters not yet
 written, so that pairs were lost or wrong and P_FULL rose under light load (run record "Lap of
 the p ring's read after a rewind"). The design is not signed off on the mended RTL: the
-partition reads SIGNOFF PASS and the top misses setup at one endpoint by 0.042 ns
-(signoff/pending). The last layout signed off at both levels is that of d8df18a, which carries
+partition reads SIGNOFF PASS, the top misses setup at one endpoint by 0.042 ns, and the
+project's clock report and view timing checks fail by 2 ps and 3.2 ps (signoff/pending). The last layout signed off at both levels is that of d8df18a, which carries
 the RTL of f85322b and so the fault; its figures are in the run record "Fill of the two levels,
 DRC cuts of the top and ring status tests".
 
@@ -67,12 +67,12 @@ build history](runs/history.rst) and in the run records.
 | Recovery and removal at every asynchronous pin | every pin timed, no miss | pass; worst recovery +2.768 ns, removal +0.246 ns | `reset-timing` |
 | Pin-reset clears at the overlap SRAM's inputs | none while a write can be enabled | pass; 0 held inputs changed, 0 enables raised, at both levels and corners | `reset-tables` (CI) |
 | Stop/restart of `clk_fe2` | three requirements | pass | `stop-restart-report` |
-| Clock report (insertion, skew, tree slew, boundary window) | pass | not finished at this commit | `clock-report` |
-| TopMetal2 spacing | pass | not run at this commit | `check-tm2` |
-| Kit's main and extra DRC rules where the two levels meet | no marker | not run at this commit | `check-drc-cut` |
-| Hand-off views | every view written | not run at this commit | `views` |
-| Top on the hand-off views against flat timing | 20 ps optimism at most | not run at this commit | `view-timing` |
-| CI | passes | 13 passed, 0 failed, 1,747 s for c31783d (fresh clone, empty HOME, 7 CPUs, beside the partition's layout); partition mutants 27 of 30 / 16 of 20 there | `bash .ci/run` in a fresh clone with an empty HOME |
+| Clock report (insertion, skew, tree slew, boundary window) | pass | **fail**: boundary window of `u_sensor1` at fast 0.152 ns against 0.15 (`cfg_rdata[29]`); `clk_fe` 2.617 / 0.473 ns, `clk_core` 5.067 / 0.688 ns over 3,890 flat registers pass (signoff/pending) | `clock-report` |
+| TopMetal2 spacing | pass | pass: 0 violations (89 TopMetal2 shapes at the top, none in the partition) | `check-tm2` |
+| Kit's main and extra DRC rules where the two levels meet | no marker | pass: 0 markers in 29 cuts (28 windows of 120 um on the corners of the partitions, SRAMs and die; TopMetal1, TopVia2 and TopMetal2 over the whole die) | `check-drc-cut` |
+| Hand-off views | every view written | pass: 26 files | `views` |
+| Top on the hand-off views against flat timing | 20 ps optimism at most | **fail**: setup into the partitions at slow 23.2 ps optimistic (2.256 against 2.233 ns), func and shift (signoff/pending) | `view-timing` |
+| CI | passes | 13 passed, 0 failed, 1,552 s for 420ddad (fresh clone, empty HOME, 7 CPUs, beside the layout checks); later commits change documents and signoff/pending only | `bash .ci/run` in a fresh clone with an empty HOME |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the design review with its covering tests is in
@@ -114,15 +114,20 @@ Closed in this build: function and throughput, coverage, mutants, the four-state
 scan chains; the partition's sign-off run; hold, electrical, clock pin slew, DRC, LVS, IR drop
 and gate-level runs of the top; the partition's `clk_fe` and the top's `clk_core` insertion and
 skew in the sign-off runs; flat timing, recovery and removal, the floorplan and channel checks
-and the feed points. Open: the top's setup at one endpoint. The clock report, TopMetal2
-spacing, the DRC cuts, the hand-off views and the views against flat timing had not finished on
-this build at this commit. The power split and the generated documents were not run on this
-build, and the generated documents are still those of the build of 3377056.
+the feed points, TopMetal2 spacing, the DRC cuts and the hand-off views. Open: the top's setup
+at one endpoint, the clock report's boundary window of `u_sensor1` at fast (0.152 ns against
+0.15) and the views against flat timing (23.2 ps optimistic against 20), each in
+signoff/pending. The power split ran on this build. The generated documents
+(doc/integration.rst and the others of `make docs`) were not copied from this build and are
+still those of the build of 3377056.
 
 ### Open items
 
 - The top of the mended RTL misses setup at slow by 0.042 ns at one endpoint (`up_ready` to
-  `u_outbuf.read_ptr[10]`, signoff/pending), so the design is not signed off on it. The
+  `u_outbuf.read_ptr[10]`, signoff/pending), so the design is not signed off on it. On the same
+  build `clock-report` fails on the boundary window of `u_sensor1` at fast (0.152 ns against
+  0.15) and `view-timing` on setup into the partitions at slow (23.2 ps optimistic against 20).
+  No fix was tried for any of the three. The
   signed-off layout of d8df18a carries the p sorter of f85322b, whose rewind back across the p
   ring's last address loses pairs.
 - The rewind tests rest on read distances measured on this RTL (18 to 20 entries beyond the
